@@ -1,0 +1,461 @@
+Haddock-OBR interface
+=====================
+
+Haddock-OBR receives bursts on four 64-bit PHY lanes, aligns the lanes on the
+burst marker, checks each burst against the slot schedule and its CRC, joins
+the fragments of each source into frames in a paged buffer, and sends the
+completed frames out on a 256-bit AXI4-Stream master at every epoch boundary.
+A 32-bit AXI4-Lite slave loads the schedule and reads counters and status.
+This page gives everything that can be seen at the ports and registers. The
+floorplan, clocking and budgets are in the plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - 1.0625 GHz core clock
+   * - ``cfg_clk``
+     - in
+     -
+     - 531.25 MHz register clock, rising edges aligned with every second
+       ``core_clk`` rising edge
+   * - ``rxclk0`` .. ``rxclk3``
+     - in
+     -
+     - 781.25 MHz recovered lane clocks, ±100 ppm, asynchronous to each other
+       and to the core
+   * - ``rst_core_n``, ``rst_cfg_n``, ``rst_rx0_n`` .. ``rst_rx3_n``
+     - in
+     - async
+     - active-low resets, asserted asynchronously, released through a
+       two-flop synchronizer in each clock domain that they clear
+   * - ``rxN_data[63:0]``, ``rxN_valid``
+     - in
+     - ``rxclkN``
+     - lane words. A word is taken on every ``rxclkN`` edge with
+       ``rxN_valid`` high. There is no back-pressure.
+   * - ``m_axis_tdata[255:0]``
+     - out
+     - ``core_clk``
+     - stream data, byte k on bits 8k+7 to 8k
+   * - ``m_axis_tkeep[31:0]``
+     - out
+     - ``core_clk``
+     - byte enables. All ones except on the last word of a frame.
+   * - ``m_axis_tlast``
+     - out
+     - ``core_clk``
+     - last word of a frame
+   * - ``m_axis_tid[4:0]``
+     - out
+     - ``core_clk``
+     - source of the frame, constant over the frame
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - out, in
+     - ``core_clk``
+     - AXI4-Stream handshake. ``tvalid`` never falls without a handshake.
+   * - ``s_axil_*``
+     - both
+     - ``cfg_clk``
+     - AXI4-Lite slave, 12-bit byte address, 32-bit data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static
+     - both low in functional mode. ``test_mode`` holds every synchronized
+       reset inactive and ``scan_en`` opens every clock gate.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - per chain
+     - scan chains, stitched after synthesis. Each chain lies in one clock
+       domain.
+
+Bursts on the lanes
+-------------------
+
+A burst is a run of lane words that every lane carries in step: one marker
+word, one header word, 0 to 511 payload words and one trailer word. The header,
+payload and trailer words are 256 bits wide, and lane N carries bits 64N+63 to
+64N of each of them. Gaps (``valid`` low) may appear anywhere on any lane. The
+lanes can be skewed by up to 6 lane words against each other.
+
+Marker
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:16
+     - ``48'hD5E7_1A92_4C3B``, the marker pattern
+   * - 15:8
+     - zero, ignored
+   * - 7:0
+     - tag: epoch number (bits 7:6, modulo 4) and slot number (bits 5:0)
+
+A lane word is a marker only when it carries the pattern and the deskew is not
+inside a burst. Between a header and its trailer the pattern has no meaning,
+so payload can hold any value.
+
+Header
+~~~~~~
+
+The header fields are in bits 63:0 (lane 0). Bits 255:64 are sent as zero and
+are ignored, but are covered by the burst CRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4:0
+     - ``source``
+     - source of the burst, 0 to 31
+   * - 10:5
+     - ``slot``
+     - slot number, 0 to 63
+   * - 19:11
+     - ``length``
+     - payload words, 0 to 511
+   * - 27:20
+     - ``sequence``
+     - fragment number within the frame, modulo 256
+   * - 28
+     - ``first``
+     - first fragment of a frame
+   * - 29
+     - ``last``
+     - last fragment of a frame
+   * - 34:30
+     - ``last_bytes``
+     - valid bytes in the frame's last word, minus one. Used when ``last``
+       is set.
+   * - 39:35
+     - zero
+     -
+   * - 47:40
+     - ``check``
+     - CRC-8 of bits 39:0
+   * - 63:48
+     - zero
+     -
+
+The header check is CRC-8 with polynomial 0x07, initial value 0, no
+reflection and no final inversion (CRC-8/SMBUS), over bits 39:0 taken as five
+bytes, bits 7:0 first. Its check value over the ASCII string ``123456789`` is
+0xF4. A header that fails its check is dropped with its burst and counted,
+and no field of it is used: it starts no epoch, swap or ageing.
+
+Trailer and burst CRC
+~~~~~~~~~~~~~~~~~~~~~
+
+The trailer carries in bits 31:0 the CRC-32 of the header and payload words,
+and zero elsewhere. The CRC is the Ethernet CRC-32 (polynomial 0x04C11DB7,
+reflected, initial value 0xFFFFFFFF, final inversion), taken over the bytes
+of each word from byte 0 to byte 31, header first. Its check value over
+``123456789`` is 0xCBF43926, and it equals Python's ``zlib.crc32``.
+
+Deskew
+------
+
+Each lane writes its words into its own elastic buffer of ``EB_DEPTH`` entries.
+While the deskew is between bursts, it discards every lane word that is not a
+marker and holds each lane at its first marker. When all four lanes hold a
+marker:
+
+* if the four tags are equal, the markers are dropped and the next word of
+  every lane is read together as the header;
+* otherwise every held marker whose tag is older than the newest tag is
+  discarded and counted, and that lane hunts again. Tag a is older than tag b
+  when (b - a) modulo 256 lies in 1 to 127.
+
+A lane that has held its marker for ``EB_DEPTH`` core cycles while another lane
+shows none releases it (discarded and counted), so that a lost marker cannot
+fill the other lanes' buffers. After a header that passes its check, the deskew
+reads the four lanes together for ``length`` payload words and the trailer,
+then returns to hunting. An elastic buffer that is full drops the arriving word
+and marks the next stored word as following a loss. A lane word read with that
+mark, or a lane reset, ends the burst in flight: the burst is dropped as a CRC
+failure would be, counted as an abort, and the deskew hunts for the next
+marker.
+
+Schedule and slot check
+-----------------------
+
+Two schedule tables of 64 entries are held in macros. One is active, the other
+is the shadow, which is the only one that the register file reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Field
+   * - 0
+     - ``valid``
+   * - 5:1
+     - ``source``
+   * - 14:6
+     - ``length``, payload words
+   * - 15
+     - ``end_of_epoch``
+   * - 27:16
+     - stored and read back, not used
+
+Each header that passes its check is looked up at its own slot number in the
+active table. It is accepted when the entry is valid and its source and length
+equal the header's. Otherwise the burst is dropped and counted as an invalid
+slot or a schedule mismatch, and the open frame of the header's source is
+dropped with it. A missing burst therefore costs only itself.
+
+An epoch boundary falls after the trailer of a burst whose entry has
+``end_of_epoch`` set, and before a header whose slot number is not above that
+of the previous checked header of the same epoch. At a boundary an armed swap
+takes effect: the shadow becomes active, and the header that caused the
+boundary is already checked against the new table.
+
+After a core reset table 0 is active and the schedule is not running: headers
+are dropped and counted without a table read, and no boundary occurs. A swap
+armed while the schedule is not running takes effect at once and starts the
+schedule. Writing 1 to ``CONTROL.swap`` while a swap is armed has no further
+effect.
+
+Frames and the buffer
+---------------------
+
+The buffer holds 1024 words of 256 bits, managed as 128 pages of 8 words. A
+frame always starts on a new page. Each source has at most one open frame.
+
+For each accepted header:
+
+* ``first`` set: an open frame of the same source is dropped and counted as a
+  sequence error, and a new frame starts with this fragment.
+* ``first`` clear: the fragment continues the open frame only when its
+  ``sequence`` is the open frame's last sequence plus one. A fragment with no
+  open frame or the wrong sequence is dropped with the open frame and counted
+  as a sequence error.
+* A fragment that would take the frame past 512 words is dropped with the
+  frame and counted as a sequence error.
+* The burst is admitted only when the free pages cover all of its words (one
+  page at least for a first fragment). Otherwise it is dropped with the open
+  frame and counted as no pages.
+
+An admitted burst writes its payload as it arrives. At its trailer a good CRC
+commits it. A bad CRC or an abort drops it with the open frame, and their pages
+return to the free list after the burst's last write. A committed fragment with
+``last`` set completes the frame, which then waits in a 128-entry queue in
+completion order. A completed frame of zero words is dropped and counted as a
+sequence error.
+
+At each epoch boundary:
+
+* every frame completed before the boundary is released, in completion order;
+* every open frame that committed no fragment during the epoch that ended is
+  dropped and counted as aged.
+
+Stream output
+-------------
+
+Released frames leave on the stream one after another, each as consecutive
+words with ``tid`` set to its source and ``tlast`` on its last word. ``tkeep``
+is all ones except on the last word, where its low ``last_bytes + 1`` bits are
+set. A page returns to the free list once its last word has been read.
+
+The release reads a bank in the same cycle in which a burst may want to write
+it. The read wins, and the write waits one cycle. A write that has already
+waited wins its bank in the next cycle, and the read waits instead. Neither
+order changes what is stored or sent.
+
+Schedule rule
+-------------
+
+No burst is dropped for lack of pages when, for every two consecutive epochs,
+the pages of the frames completed in both epochs, plus the pages of the frames
+still open, plus the largest burst, fit in 128 pages, and each epoch's release
+finishes before the next boundary. A frame of n words takes ceil(n/8) pages.
+The release finishes in time when ``m_axis_tready`` is high for at least the
+number of words released plus 16 cycles within the epoch that follows.
+
+Registers
+---------
+
+All registers are 32 bits wide. Reserved bits read as zero and ignore
+writes. Addresses marked core are served by the core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 8 52
+
+   * - Address
+     - Name
+     - Access
+     - Side
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - cfg
+     - 0x4F42_5201
+   * - 0x004
+     - ``SCRATCH``
+     - RW
+     - cfg
+     - free for software, cleared by the cfg reset
+   * - 0x008
+     - ``CORE_STATE``
+     - RO
+     - cfg
+     - bit 0: the core domain is in reset
+   * - 0x010
+     - ``CONTROL``
+     - WO
+     - core
+     - bit 0 ``swap``: writing 1 arms a swap. Reads as zero.
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - core
+     - bit 0 swap armed, bit 1 schedule running, bit 2 active table
+   * - 0x018
+     - ``STICKY``
+     - W1C
+     - core
+     - bit 0 ``core_reset``: set by every core reset, so the schedule must be
+       loaded again
+   * - 0x01C
+     - ``FREE_PAGES``
+     - RO
+     - core
+     - bits 7:0 free pages, 128 when the buffer is empty
+   * - 0x100 + 4i
+     - ``COUNT[i]``
+     - RO
+     - core
+     - event counters, table below
+   * - 0x400 + 4s
+     - ``SHADOW[s]``
+     - RW
+     - core
+     - shadow schedule entry of slot s, bits 27:0
+
+The 18 counters are 32 bits wide, wrap, and are cleared only by the core
+reset. A counter read returns the count of the events before the cycle in
+which the core serves the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - Counter
+     - Counts
+   * - 0
+     - ``BURSTS_OK``
+     - bursts committed to a frame
+   * - 1
+     - ``HEADER_ERRORS``
+     - headers that failed their check
+   * - 2
+     - ``MARKER_DISCARDS``
+     - cycles in which held markers were discarded
+   * - 3
+     - ``BURST_ABORTS``
+     - bursts ended by a lost word or a lane reset
+   * - 4
+     - ``NOT_RUNNING``
+     - headers dropped while the schedule was not running
+   * - 5
+     - ``SLOT_INVALID``
+     - headers whose entry is not valid
+   * - 6
+     - ``SCHEDULE_MISMATCH``
+     - headers whose source or length differ from the entry
+   * - 7
+     - ``SEQUENCE_ERRORS``
+     - fragments or frames dropped for order, length or emptiness
+   * - 8
+     - ``CRC_ERRORS``
+     - bursts whose CRC failed
+   * - 9
+     - ``NO_PAGES``
+     - bursts dropped for lack of pages
+   * - 10
+     - ``FRAMES_DONE``
+     - frames completed
+   * - 11
+     - ``FRAMES_AGED``
+     - open frames dropped at a boundary
+   * - 12
+     - ``FRAMES_SENT``
+     - frames whose last word was taken on the stream
+   * - 13
+     - ``EPOCHS``
+     - epoch boundaries
+   * - 14 to 17
+     - ``LANE0_LOSSES`` to ``LANE3_LOSSES``
+     - lane words read with the loss mark
+
+Register access
+~~~~~~~~~~~~~~~
+
+The slave serves one transaction at a time. A write is taken when
+``awvalid`` and ``wvalid`` are both high, and ``awready`` and ``wready`` rise
+together. When a write and a read are offered in the same cycle, the write is
+served first. The response is OKAY, or:
+
+* SLVERR for a write to ``SHADOW`` or a read of it while a swap is armed, and
+  for a write to ``CONTROL`` or ``SHADOW`` whose ``wstrb`` is not 4'b1111;
+  nothing is written;
+* SLVERR for a core access that a core reset ends before the core acknowledges
+  it;
+* DECERR for an address that the map does not name.
+
+Writes to read-only registers are ignored with OKAY. A core access is not
+taken (``awready`` or ``arready`` stays low) while the core domain is in
+reset. Otherwise it completes when the core acknowledges it, within 8 core
+cycles. A shadow write and a swap armed in the same core cycle are served in
+the order that the slave took them.
+
+Resets
+------
+
+Every reset is asserted asynchronously and must stay low for at least 32 ns.
+That covers, with margin, the longest chain that a reset must clear: three
+edges of a lane clock for the lane's own synchronizer, then three core edges
+for the cleared write pointer to cross, or the same in the other direction
+(7.7 ns together). Each domain leaves reset two edges of its own clock after
+its reset pin rises. A port accepts no transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - Clears the whole core domain: deskew, slot check (table 0 active, not
+       running, no swap armed), buffer (all pages free, no open frame, empty
+       queue), release (``tvalid`` low) and counters, and sets
+       ``STICKY.core_reset``. Both ends of every lane's elastic buffer are
+       cleared. Table contents are kept. A core access in flight ends with
+       SLVERR.
+   * - ``rst_rxN_n``
+     - Clears both ends of lane N's elastic buffer. Words on lane N are
+       ignored. A burst in flight is aborted, and the lanes realign on the
+       next marker. The other lanes, the core and the registers keep running.
+   * - ``rst_cfg_n``
+     - Ends the AXI4-Lite transaction in flight without a response and clears
+       ``SCRATCH``. A core access already handed to the core still completes
+       there. The datapath, schedule and counters keep running.
+
+With ``test_mode`` high the synchronized resets stay inactive.
