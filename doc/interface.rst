@@ -176,19 +176,22 @@ marker:
 
 * if the four tags are equal, the markers are dropped and the next word of
   every lane is read together as the header;
-* otherwise every held marker whose tag is older than the newest tag is
-  discarded and counted, and that lane hunts again. Tag a is older than tag b
-  when (b - a) modulo 256 lies in 1 to 127.
+* otherwise every held marker whose tag is older than another held tag is
+  discarded, and that lane hunts again. Tag a is older than tag b when
+  (b - a) modulo 256 lies in 1 to 127. When the tags differ but none is older
+  than another (tags exactly 128 apart), every held marker is discarded.
+  Either counts as a marker discard.
 
 A lane that has held its marker for ``EB_DEPTH`` core cycles while another lane
 shows none releases it (discarded and counted), so that a lost marker cannot
 fill the other lanes' buffers. After a header that passes its check, the deskew
 reads the four lanes together for ``length`` payload words and the trailer,
-then returns to hunting. An elastic buffer that is full drops the arriving word
+then returns to hunting. A burst is in flight from the cycle in which its
+four markers match until its trailer is read. An elastic buffer that is full drops the arriving word
 and marks the next stored word as following a loss. A lane word read with that
 mark, or a lane reset, ends the burst in flight: the burst is dropped as a CRC
 failure would be, counted as an abort, and the deskew hunts for the next
-marker.
+marker. A loss mark read while hunting is counted and ends nothing.
 
 Schedule and slot check
 -----------------------
@@ -218,8 +221,10 @@ equal the header's. Otherwise the burst is dropped and counted as an invalid
 slot or a schedule mismatch, and the open frame of the header's source is
 dropped with it. A missing burst therefore costs only itself.
 
-An epoch boundary falls after the trailer of a burst whose entry has
-``end_of_epoch`` set, and before a header whose slot number is not above that
+A checked header is one that passed its check while the schedule was
+running. An epoch boundary falls at the end (trailer or abort) of a burst
+whose entry has ``end_of_epoch`` set, whether or not the burst was accepted,
+and before a header whose slot number is not above that
 of the previous checked header of the same epoch. At a boundary an armed swap
 takes effect: the shadow becomes active, and the header that caused the
 boundary is already checked against the new table.
@@ -246,9 +251,10 @@ For each accepted header:
   as a sequence error.
 * A fragment that would take the frame past 512 words is dropped with the
   frame and counted as a sequence error.
-* The burst is admitted only when the free pages cover all of its words (one
-  page at least for a first fragment). Otherwise it is dropped with the open
-  frame and counted as no pages.
+* A frame of n words holds max(1, ceil(n/8)) pages. The burst is admitted
+  only when the free pages are at least the pages that its frame holds after
+  it, less those that it holds before it. Otherwise it is dropped with the
+  open frame and counted as no pages.
 
 An admitted burst writes its payload as it arrives. At its trailer a good CRC
 commits it. A bad CRC or an abort drops it with the open frame, and their pages
@@ -281,7 +287,7 @@ Schedule rule
 
 No burst is dropped for lack of pages when, for every two consecutive epochs,
 the pages of the frames completed in both epochs, plus the pages of the frames
-still open, plus the largest burst, fit in 128 pages, and each epoch's release
+still open, plus the pages of the largest burst, fit in 128 pages, and each epoch's release
 finishes before the next boundary. A frame of n words takes ceil(n/8) pages.
 The release finishes in time when ``m_axis_tready`` is high for at least the
 number of words released plus 16 cycles within the epoch that follows.
@@ -350,7 +356,9 @@ writes. Addresses marked core are served by the core domain.
 
 The 18 counters are 32 bits wide, wrap, and are cleared only by the core
 reset. A counter read returns the count of the events before the cycle in
-which the core serves the read.
+which the core serves the read. The open frame dropped with a burst for an
+invalid slot, a mismatch, no pages, a CRC error or an abort is not counted
+again.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +392,7 @@ which the core serves the read.
      - fragments or frames dropped for order, length or emptiness
    * - 8
      - ``CRC_ERRORS``
-     - bursts whose CRC failed
+     - bursts that matched their schedule entry and whose CRC failed
    * - 9
      - ``NO_PAGES``
      - bursts dropped for lack of pages
@@ -407,7 +415,7 @@ which the core serves the read.
 Register access
 ~~~~~~~~~~~~~~~
 
-The slave serves one transaction at a time. A write is taken when
+The slave serves one transaction at a time. Address bits 1:0 are ignored. A write is taken when
 ``awvalid`` and ``wvalid`` are both high, and ``awready`` and ``wready`` rise
 together. When a write and a read are offered in the same cycle, the write is
 served first. The response is OKAY, or:
@@ -432,7 +440,7 @@ Every reset is asserted asynchronously and must stay low for at least 32 ns.
 That covers, with margin, the longest chain that a reset must clear: three
 edges of a lane clock for the lane's own synchronizer, then three core edges
 for the cleared write pointer to cross, or the same in the other direction
-(7.7 ns together). Each domain leaves reset two edges of its own clock after
+(6.7 ns together). Each domain leaves reset two edges of its own clock after
 its reset pin rises. A port accepts no transfer while the logic behind it is in
 reset.
 

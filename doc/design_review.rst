@@ -1,0 +1,172 @@
+Haddock-OBR design review
+=========================
+
+The first plan was reviewed before design work, against the requirements only,
+by working concrete cases through it and recomputing its budgets. A second
+reading of the plan and the requirements found six more cases (S1 to S6). No
+simulation was run for either. Each fix below is now in the interface
+specification or in the plan, and no requirement was eased. Where the reference
+model shows a case, its pytest case is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Slots were counted by burst. After one missing burst, or a core reset
+       in slot 10, every later header meets the wrong entry and is dropped.
+     - high
+     - Each header is looked up at its own slot number (S2 replaced the
+       first fix, which predicted the next slot). A slot that does not rise
+       is a boundary.
+     - test=schedule (missing burst), test=resets (core reset in mid-traffic),
+       model ``test_case2_silent_source_costs_only_its_slot``
+   * - 2
+     - After power-up the swap waits for an end-of-epoch flag in a table of
+       random bits, and every shadow write meanwhile gets SLVERR.
+     - high
+     - After a core reset the schedule is not running. Headers are dropped
+       and counted, and the first swap takes effect at once and starts it.
+     - signoff gatesim (random and all-ones starts), test=schedule (first
+       schedule loaded with traffic on the lanes), model
+       ``test_schedule_starts_with_first_swap``
+   * - 3
+     - With 16-word pages, 32 sources sending one 17-word frame each hold all
+       64 pages at 53% of the buffer, and a 1023-word burst needs them all.
+     - high
+     - 128 pages of 8 words, a 128-entry queue, payload up to 511 words and
+       frames up to 512. The specification states the schedule rule.
+     - test=pages (64 one-word frames and 32 frames of 17 words per epoch),
+       test=workload (throughput)
+   * - 4
+     - Source 9 is swapped out of the schedule while its open frame holds 25
+       pages, which are then never freed.
+     - high
+     - An open frame that committed no fragment during an epoch is dropped at
+       the boundary and counted as aged.
+     - test=schedule (source swapped away in mid-frame, ``FREE_PAGES`` read
+       back), model ``test_open_frame_without_fragment_is_aged``
+   * - 5
+     - With writes winning bank conflicts, the release falls into the bank of
+       the next write after every gap and drains only as fast as bursts
+       arrive.
+     - high
+     - Reads win, and the write waits one cycle in its bank's write register.
+       S1 refines the rule.
+     - test=workload (release rate during arrivals), bench assertion that a
+       held write retires within two cycles
+   * - 6
+     - Source 7 owns slots 5 and 6. Burst B writes before A commits, and if A
+       then fails its CRC, A's chain returns a page that B is writing.
+     - high
+     - The CRC result is ready for a commit when the next header can read the
+       source's state, with a bypass in that cycle. A dropped chain returns
+       after its last write.
+     - the Murphi models (pipeline with back-to-back bursts and a CRC error
+       on the first), test=back_to_back
+   * - 7
+     - A core reset alone makes a half-loaded shadow table live, and an armed
+       flag held in the cfg domain outlives the core's swap state.
+     - high
+     - The active select and the armed swap live only in the core. A core
+       reset selects table 0, stops the schedule and sets
+       ``STICKY.core_reset``.
+     - test=resets (core reset during a shadow load after an odd number of
+       swaps, cfg reset while a swap is armed)
+   * - 8
+     - A table write completes its handshake 300 ps before ``rst_core_n``
+       falls, the core never captures it, and the slave answers OKAY.
+     - medium
+     - A core access is not taken while the core is in reset and completes
+       only on a core acknowledge. A reset before that ends it with SLVERR.
+     - test=reset_sweep (core reset in each cycle of a table write and a
+       counter read), test=resets (access in the first cycle after reset)
+   * - 9
+     - Page links and per-source state sit behind clock gates that stay closed
+       during reset, so their synchronous reset never lands.
+     - medium
+     - Every clock gate is forced open while its domain is in reset.
+     - signoff gatesim (all-ones start), the four-state reset simulation
+   * - 10
+     - At a depth of 12 the early lane needs about 13 entries at 6 words of
+       skew, so every burst loses a word.
+     - medium
+     - ``EB_DEPTH`` is set within 14 to 24.
+     - test=deskew (6 words, +100 and -100 ppm, no word lost), model
+       ``test_deskew_at_six_words_and_100_ppm``
+   * - 11
+     - The latency was counted from the capture edge. From the pins it came to
+       13.81 cycles with the one extra register that the plan allowed.
+     - medium
+     - Count from the marker's launch on the last lane, with the lane read
+       and the alignment in one register. With the decision stage and the
+       pointer path the plan now counts 13.45 of 14 cycles.
+     - the latency measurement (fails above 12.99 cycles of ideal RTL)
+   * - 12
+     - The macros have only a typical view (218 ps). A flat 5% derate fails
+       the constraint check, and a slow macro near 305 ps leaves little for
+       the one-cycle paths.
+     - medium
+     - Derate the macros by 10%, budget both one-cycle paths with 305 ps, and
+       mark the figures that rest on the macro views as estimates.
+     - signoff run --early (sdc check) in CI, the placed timing report of
+       both one-cycle paths
+   * - S1
+     - Every frame starts in bank 0. While eight one-word frames are read,
+       reads win bank 0 in every cycle, a waiting write loses each time, and
+       the bank's next word overwrites it.
+     - high
+     - A write that has already waited one cycle wins its bank in the next
+       cycle, and the release read waits.
+     - bench run to be named (one-word frames released while a burst writes
+       bank 0), model ``test_case1_waiting_write_wins_its_bank``
+   * - S2
+     - With the next slot predicted from the last accepted header, a silent
+       source makes the next slot's good burst meet the wrong entry, in every
+       epoch.
+     - high
+     - The schedule is looked up at the arriving header's own slot number.
+     - test=schedule, model ``test_case2_silent_source_costs_only_its_slot``
+   * - S3
+     - One unmatched marker shifts the four lanes against each other for
+       good, and a payload word equal to the marker can start that.
+     - high
+     - Each marker carries an epoch and slot tag, and older held markers are
+       discarded until all four tags match. A held marker is released after
+       ``EB_DEPTH`` cycles, the header gives the payload length, and marker
+       patterns are ignored until the trailer.
+     - test=lane_reset (one lane silent), bench run to be named (lost, stale
+       and payload markers), model ``test_case3_*`` (five cases)
+   * - S4
+     - A bit error in a header's slot number makes a false boundary, with a
+       swap in mid-epoch and healthy open frames aged.
+     - high
+     - A CRC-8 over the header fields is checked before any field is used. A
+       failed header drops its burst and causes no boundary, swap or ageing.
+     - test=errors (header with a slot bit flipped while a swap is armed),
+       model ``test_case4_header_bit_error_causes_no_boundary``
+   * - S5
+     - A lane reset changes core-clocked pointers asynchronously while the
+       core runs, and the ASAP7 scan flops have no asynchronous reset.
+     - high
+     - Each reset is synchronized into every domain that it clears, pointers
+       are cleared synchronously, and the read side leaves reset only after
+       the cleared write pointer has crossed. The minimum reset length
+       covers it.
+     - test=lane_reset, test=reset_sweep, the four-state reset simulation,
+       signoff gatesim
+   * - S6
+     - Epoch A holds 120 pages in 15 frames of 64 words. Epoch B, after a
+       swap, brings 64 one-word frames in 348 cycles while the release frees
+       about 43 of A's pages, so B runs out.
+     - high
+     - The schedule rule is stated over two consecutive epochs, and each
+       epoch's release must finish before the next boundary.
+     - test=pages, model
+       ``test_case6_old_rule_schedule_loses_bursts_across_swap`` (13 bursts
+       lost) and ``test_case6_new_rule_schedule_loses_nothing``

@@ -1,0 +1,733 @@
+Haddock-OBR plan
+================
+
+Haddock-OBR is the egress port of the rack interconnect chip. It receives
+bursts from four PHY lanes, aligns the lanes on each burst's marker, checks the
+burst against the slot schedule and its CRC, joins the fragments of each source
+into frames in a paged buffer, and sends the completed frames out on a 256-bit
+AXI4-Stream master at every epoch boundary. The block is one flat level,
+``haddock_obr``, on ASAP7 at 1.0625 GHz, with ten SRAM macros and about 50,000
+placed cells. Everything seen at the ports and registers is in the interface
+specification. Here we describe how the block is built and derive its main
+sizes and margins.
+
+The placed cell count comes from the first synthesis and will be entered here
+when that run is done.
+
+How a burst goes through
+------------------------
+
+A burst is a marker word on every lane, a header word, 0 to 511 payload words
+and a trailer. Each 256-bit word is carried as four 64-bit lane words, one per
+lane. The lanes run at 781.25 MHz, so together they bring 200 Gb/s. The core
+takes one 256-bit word per cycle at 1.0625 GHz (272 Gb/s), so in steady traffic
+a lane word arrives on 73.5% of core cycles and the core has room to spare.
+
+Take a burst of 16 payload words from source 7 in slot 5. Each lane sees 19
+words (marker, header, 16 payload words, trailer), which take 24.3 ns. The four
+lane front ends write them into their elastic buffers. The deskew holds each
+lane at its marker until all four show one with the same tag, then reads the
+lanes in step as 256-bit words. The slot check verifies the header's CRC-8,
+looks up slot 5 in the active schedule table and compares source and length.
+The reassembly takes two pages (16 words) for the fragment and writes the words
+as they come, and the trailer's CRC-32 commits the fragment to source 7's frame.
+When the frame's last fragment commits, the frame joins the queue of completed
+frames, and at the next epoch boundary the release sends it out on the stream.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``obr_lane_front_end`` (four)
+     - rxclkN, core
+     - port register, marker flag, elastic buffer of ``EB_DEPTH`` x 66 bits
+       in flops, Gray write and read pointers with two-flop synchronizers
+   * - ``obr_deskew``
+     - core
+     - marker hunt and tag compare, lockstep lane read, header CRC-8
+   * - ``obr_slot_check``
+     - core
+     - two 64 x 28 schedule tables, header lookup, epoch boundary and swap,
+       256-bit-per-cycle CRC-32
+   * - ``obr_reassembly``
+     - core
+     - page manager, per-source frame state, per-bank write registers,
+       completed-frame queue
+   * - ``obr_epoch_release``
+     - core
+     - release mark, bank read, stream skid buffer
+   * - ``obr_config``
+     - cfg, core
+     - AXI4-Lite slave, register file, table access, counters
+   * - wrappers
+     -
+     - ``obr_sram_256x128``, ``obr_sram_64x28``, ``obr_clock_gate``,
+       ``obr_sync``, ``obr_reset_sync``
+
+Lane front end
+~~~~~~~~~~~~~~
+
+Each lane's port register takes ``rxN_data`` and ``rxN_valid`` on ``rxclkN``.
+The marker compare (bits 63:16 against the pattern) is made on the port
+register's output, so the buffer stores a marker flag with each word and the
+deskew never compares 48 bits in its own cycle. On the next edge the word, the
+marker flag and the lost flag are written into the elastic buffer and the Gray
+write pointer steps. The core side sees the write pointer after two
+synchronizer flops and offers the oldest entry to the deskew (``head_valid``,
+``head_data``, ``head_marker``, ``head_lost``). A ``pop`` steps the read
+pointer, which crosses back to the lane clock the same way. When the buffer is
+full, the arriving word is dropped and the next stored word carries the lost
+flag. ``lane_ready`` tells the deskew that the lane is out of reset on both
+sides.
+
+Deskew
+~~~~~~
+
+Between bursts the deskew pops every lane word that is not a marker and holds
+each lane at its first marker. When all four hold one and the tags match, the
+markers are dropped and the next word of every lane is read together as the
+header. Unequal tags discard the older markers, and a marker held for
+``EB_DEPTH`` cycles while another lane shows none is released. The header's
+CRC-8 is computed from the lane heads in the same cycle, so ``dsk_hdr_ok``
+comes out with the header. After a good header the deskew reads exactly
+``length`` payload words and the trailer in step and then hunts again. A word
+read with the lost flag, or a lane reset, ends the burst with ``dsk_abort``.
+The lane read and the alignment share one register, because the latency budget
+below has no room for a second.
+
+Slot check
+~~~~~~~~~~
+
+The slot check owns the two schedule tables. A checked header is looked up at
+its own slot number in the active table, and the entry's valid bit, source and
+length are compared with the header. The slot check also finds the epoch
+boundaries (a slot number that does not rise, or the end of a burst whose entry
+has ``end_of_epoch`` set) and performs an armed swap at the boundary, so the
+header that caused it is already checked against the new table. The CRC-32
+runs over the header and payload at 256 bits per cycle and is ready when the
+trailer arrives. Only matched bursts pass their payload on to the reassembly.
+
+Reassembly
+~~~~~~~~~~
+
+The reassembly keeps, in flops, the open frame of each of the 32 sources (head
+page, tail page, length, last sequence, and whether it committed a fragment in
+this epoch), the page links and the free list. On each matched header it
+checks the sequence, the frame length and the free pages, and it reserves the
+pages that the fragment will add. Payload words go through a per-bank write
+register into the bank that ``offset[1:0]`` selects, so consecutive words
+rotate through the four banks. At the trailer a good CRC commits the fragment,
+and a bad one returns the chain to the free list after the fragment's last
+write. A completed frame enters a 128-entry queue. At each boundary the open
+frames that committed nothing during the epoch are dropped.
+
+When the release reads a bank in the cycle in which a write wants it, the read
+wins and the write waits in its bank's write register. A write that has waited
+one cycle wins the next cycle and the read waits. The next write to the same
+bank is at least four words later, so a write never waits twice and its
+register is free when the bank's next word arrives.
+
+Epoch release
+~~~~~~~~~~~~~
+
+At each boundary the release marks the current end of the completed-frame
+queue and then sends every frame up to that mark, in order. It reads one word
+per cycle through the bank read mux into a two-entry skid buffer that drives
+the stream, so ``m_axis_tready`` goes only into registers. A page goes back to
+the free list once its last word has been read.
+
+Register file
+~~~~~~~~~~~~~
+
+The AXI4-Lite slave and the cfg-side registers (``ID``, ``SCRATCH``,
+``CORE_STATE``) run on ``cfg_clk``. Every other register is served by the core
+through a request and acknowledge pair that is timed as a synchronous 2:1
+crossing. Table accesses go to the slot check as ``tbl_req``, and ``CONTROL``
+writes as ``swap_req``. The core holds the swap state, the active table select
+and the counters, so a reset of the cfg domain alone leaves them running.
+
+Wrappers
+~~~~~~~~
+
+The SRAM macros, the clock gates and the synchronizers are instantiated only
+through wrappers, so the RTL outside them contains no kit cell. Each domain has
+its own reset synchronizer with asynchronous assertion and a two-flop release.
+All other flops use a synchronous reset, because the ASAP7 scan flops have no
+asynchronous one, and every clock gate is forced open while its domain is in
+reset so that the reset reaches the flops behind it.
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+All of these are in the ``core_clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - From, to
+     - Signals
+     - Meaning
+   * - deskew, slot check
+     - ``dsk_valid``, ``dsk_data[255:0]``, ``dsk_sop``, ``dsk_hdr_ok``,
+       ``dsk_eop``, ``dsk_abort``
+     - one lockstep word. ``dsk_sop`` marks the header and ``dsk_hdr_ok``
+       its CRC-8 result, ``dsk_eop`` the trailer, ``dsk_abort`` a burst ended
+       by a lost word or a lane reset.
+   * - slot check, reassembly
+     - ``sc_hdr_valid``, ``sc_hdr_match`` and the header fields
+     - one cycle per checked header, after its lookup
+   * - slot check, reassembly
+     - ``sc_word_valid``, ``sc_word_data``
+     - payload of matched bursts only. Word 0 comes at least one cycle after
+       its header's ``sc_hdr_valid``.
+   * - slot check, reassembly
+     - ``sc_end_valid``, ``sc_end_good``
+     - end of a matched burst. Good means CRC good and not aborted.
+   * - slot check, reassembly
+     - ``sc_epoch``
+     - boundary. For a slot that does not rise it comes before that header,
+       for an end-of-epoch entry after that burst's end.
+   * - register file, slot check
+     - ``tbl_req``, ``tbl_write``, ``tbl_addr``, ``tbl_wdata``, then
+       ``tbl_ack``, ``tbl_error``, ``tbl_rdata``
+     - shadow table access. ``tbl_error`` is set while a swap is armed.
+   * - register file, slot check
+     - ``swap_req`` pulse, then ``swap_pending``, ``sched_running``,
+       ``active_table`` levels
+     - swap and status
+   * - reassembly, register file
+     - ``free_pages``
+     - free pages, 128 when empty
+   * - all, register file
+     - ``core_events[17:0]``
+     - one-cycle event pulses in the order of the counter map
+
+Header and payload pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted from the cycle in which the header sits in the deskew register, the
+header and payload word 0 move as follows when word 0 follows right behind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Cycle
+     - Header
+     - Payload word 0
+   * - n
+     - in the deskew register, with ``dsk_hdr_ok``
+     - in its lane buffers
+   * - n+1
+     - the table macros take the header's slot as their address, and the
+       header fields sit in the slot check register
+     - in the deskew register
+   * - n+2
+     - ``sc_hdr_valid`` and ``sc_hdr_match`` registered after the compare
+     - in the slot check register
+   * - n+3
+     - the reassembly's decision registered (admit, pages, bank enables)
+     - on ``sc_word_data``
+   * - n+4
+     -
+     - in its bank's write register
+   * - n+5
+     -
+     - written at the macro's clock edge
+
+Payload word 0 trails its header's decision by one cycle so that the
+reassembly can register the admit and the bank enables before the word reaches
+the write registers. This stage is new since the first plan and is counted in
+the latency below.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - ``core_clk``
+     - 941.17 ps
+     - 28.24 ps
+     - deskew, slot check, reassembly, release, counters, tables
+   * - ``cfg_clk``
+     - 1882.34 ps
+     - 56.47 ps
+     - AXI4-Lite slave and the cfg-side registers
+   * - ``rxclk0`` .. ``rxclk3``
+     - 1279.87 ps (781.25 MHz at +100 ppm)
+     - 38.40 ps
+     - port register and the write side of the lane's elastic buffer
+
+Setup uncertainty is 3% of each period, hold uncertainty 8 ps, and OCV 5%.
+Timing is closed at SS (0.63 V, 100 C) and hold is also checked at FF. In
+``shift`` all six clocks run at 5 ns with 150 ps of setup uncertainty,
+``scan_en`` and ``test_mode`` are high, and the scan chains never mix clock
+domains. ``cfg_clk`` is created on its own port with its rising edges on every
+second ``core_clk`` rising edge, and the pair is timed as synchronous. The rx
+clocks are asynchronous to each other and to the core.
+
+The constraints hold only these exceptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Exception
+     - Reason
+   * - ``set_max_delay 0.6 -ignore_clock_latency`` on every path between an
+       rx clock and ``core_clk``, both directions
+     - The clocks are asynchronous, so no edge relation exists. The Gray
+       pointers change one bit per step and pass two synchronizer flops, and
+       the buffer data is stable for at least the synchronizer latency before
+       it is read. The bound keeps each pointer bus coherent and the latency
+       within its budget.
+   * - ``set_false_path -hold`` on the same paths
+     - Hold between asynchronous clocks has no meaning.
+   * - bounded delay from the reset ports into the reset synchronizers
+     - The resets are asserted asynchronously. Their release is timed inside
+       each domain after the synchronizer.
+   * - ``scan_en`` and ``test_mode`` at 0 in ``func``, at 1 in ``shift``
+     - Both are static in each mode.
+
+There is no multicycle path and no other false path. Any that is added later
+needs a written proof or an assertion.
+
+Buffer and pages
+----------------
+
+Each bank is two ``fakeram_256x128`` macros side by side, giving 256 rows of
+256 bits. The four banks hold 1024 words, or 262,144 bits, which is 1.31 us at
+200 Gb/s. A word's address is ``{page, offset}``. The bank is ``offset[1:0]``
+and the row is ``{page, offset[2]}``, so consecutive words of a frame rotate
+through the banks and a frame that streams out at one word per cycle visits
+each bank every fourth cycle.
+
+The buffer is managed as 128 pages of 8 words. Every frame starts on a new
+page, so it wastes at most 7 words. We need at least as many pages as the
+frames that can be held at once. An epoch of 64 one-word frames takes 64 pages
+(6% of the words), and a full 512-word frame takes 64 pages, so 128 pages hold
+either case with as much again for the next epoch. Pages of 16 words would give
+only 64 pages, and 32 sources sending one 17-word frame each (53% of the
+buffer) would already hold them all. The completed-frame queue has
+128 entries, and it cannot overflow because every queued frame holds at least
+one page.
+
+A burst is admitted at its header only if the free pages cover the pages that
+the fragment adds to its frame. A continuation fragment that fits in its
+frame's last page needs none. Reserving at the header keeps the admission a
+single comparison, because only one burst is in flight at a time and the
+release only ever adds free pages.
+
+Schedule rule
+~~~~~~~~~~~~~
+
+At a boundary the frames completed in the ending epoch are still in the buffer,
+and they leave only as fast as the release reads them, one word per cycle at
+best. Meanwhile the next epoch's bursts arrive. So in the worst case the frames
+of two consecutive epochs share the buffer. The specification therefore states
+the rule over two consecutive epochs: the pages of the frames completed in both
+epochs, plus the pages of the frames still open, plus the largest burst, must
+fit in 128 pages, and each epoch's release must finish before the next boundary
+so that a third epoch never joins them.
+
+Here is a case that the one-epoch rule of the first plan allowed. Epoch A
+carries 15 frames of 64 words (120 pages). Epoch B, after a swap, carries 64
+one-word frames. Each epoch on its own passes the old rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Epoch A
+     - Epoch B
+   * - frames' pages
+     - 120
+     - 64
+   * - plus the largest burst (64 words)
+     - 8
+     - 8
+   * - total against 128
+     - 128, fits
+     - 72, fits
+
+Each one-word burst is four lane words on every lane (marker, header, payload,
+trailer), so B's 64 bursts arrive in 64 x 4 x 1.28 ns = 328 ns, or 348 core
+cycles. B starts with 8 free pages, and in those 348 cycles the release reads
+at most 348 of A's words, which frees about 43 pages. B needs 64 pages and gets
+at most 51, so its last bursts are dropped for lack of pages. The reference
+model drops 13 of them. The two-epoch rule gives 120 + 64 + 8 = 192 pages and
+rejects this schedule. With 5 long frames in A instead of 15 it gives 40 + 64
++ 8 = 112 pages, A's release needs 320 + 16 cycles of B's 348, and the model
+runs A, B, A, B without a loss.
+
+Elastic buffer depth
+--------------------
+
+``EB_DEPTH`` sets the skew that the deskew can absorb. The lane whose marker
+comes first must store words until the last lane's marker has crossed to the
+core and the deskew reads in step, and then keep enough entries in hand while
+its freed entries cross back to its write side. In lane words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane words
+   * - lane-to-lane skew
+     - 6
+   * - crossing of the late lane's write pointer (one lane cycle, two
+       synchronizer flops and phase, about 4.1 ns)
+     - 3
+   * - return of the read pointer to the early lane's write side
+     - 3
+   * - drift at +100 and -100 ppm over the longest burst (514 lane words)
+     - 0.1
+   * - deskew register
+     - 1
+   * - total
+     - 13.1
+
+So the deskew tolerates about ``EB_DEPTH`` - 8 words of skew with some margin,
+and 6 words need a depth of at least 14. Depths of 12 and 13, which the
+requirements allow, would drop a word of every burst at 6 words of skew, so
+our range is 14 to 24. A depth of 16 leaves 2.9 words and 24 leaves 10.9. The
+core reads one word per cycle, faster than a lane delivers, so once the lanes
+read in step the early lane's fill does not grow. The held-marker limit of ``EB_DEPTH``
+core cycles is well above the 9 or so cycles that a legal 6-word skew keeps the
+early lane waiting.
+
+At a depth of 16 each pointer has 5 bits (4 for the entry, one for the wrap).
+For a depth that is not a power of two the pointers step through a Gray
+sequence of 2 x ``EB_DEPTH`` codes that changes one bit per step, also across
+the wrap. Four lanes with a write and a read pointer each give 40 Gray bits.
+
+The depth is chosen from the first synthesis within 14 to 24 and will be
+entered here then. The figures in this plan assume 16, and each step of depth
+moves about 500 cells.
+
+Latency from the last lane's marker
+-----------------------------------
+
+The requirement is at most 14 core cycles from the marker on the last lane to
+the first word in a bank, without contention. We count from the rxclk edge that
+launches the marker onto the last lane at the pins, and take the worst case of
+every phase. Payload word 0 is the first stored word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+     - Total
+   * - payload word 0 launched two lane words after the marker
+     - 2.72
+     - 2.72
+   * - captured in the port register one lane cycle later, with up to
+       350 ps of rx insertion
+     - 1.73
+     - 4.45
+   * - elastic buffer write and Gray pointer update, one lane cycle
+     - 1.36
+     - 5.81
+   * - Gray pointer path, at most 600 ps
+     - 0.64
+     - 6.45
+   * - first synchronizer stage, including phase
+     - 1
+     - 7.45
+   * - second synchronizer stage
+     - 1
+     - 8.45
+   * - deskew register
+     - 1
+     - 9.45
+   * - slot check register
+     - 1
+     - 10.45
+   * - registered header decision
+     - 1
+     - 11.45
+   * - per-bank write register
+     - 1
+     - 12.45
+   * - macro write edge
+     - 1
+     - 13.45
+
+That leaves 0.55 cycles, about 0.52 ns. The first plan came to 11.81 cycles,
+without the decision stage and without the Gray path delay. No further stage
+fits on this path. A bank conflict can hold word 0 one more cycle, but the
+requirement leaves contention out. The latency simulation measures the count on the RTL
+without clock insertion or wire delay, where the worst case is 12.44 cycles. It
+fails above 12.99 cycles, which keeps room for the 350 ps of rx insertion and
+the 600 ps pointer path that it does not see.
+
+One-cycle paths
+---------------
+
+Two paths must close in one core cycle, and both involve the schedule macros,
+whose only timing view is typical (218 ps clock to output, 50 ps setup). The
+sign-off derates it by 10%, and we budget 305 ps for the clock to output and
+70 ps for the setup, which are our estimates of a slow-corner macro. Every
+margin in this section rests on them and is an estimate.
+
+The lookup runs from the table macro's clock edge at n+1 through the table
+select mux and the compare of valid, source and length with the header into
+the match register at n+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 941
+   * - setup uncertainty
+     - -28
+   * - skew between the macro clock pin and the capture flops
+     - -80
+   * - macro clock to output (estimate)
+     - -305
+   * - table select mux
+     - -40
+   * - compare (XNOR and a 15-input AND)
+     - -170
+   * - wire to the match register
+     - -60
+   * - flop setup
+     - -35
+   * - OCV, 5% of the 575 ps data path
+     - -29
+   * - margin (estimate)
+     - 194
+
+The bank write-enable decode follows in the next cycle, from the registered
+match through the admit terms (which the reassembly prepares from the
+per-source state while the macro is read) and the decode of ``offset[1:0]``
+into the decision registers. It has no macro on it and about 600 ps of margin.
+The route from the decision registers to the four bank channels, up to 180 um
+for bank 3, takes the following cycle together with the word.
+
+The swap runs from the header in the deskew register at n through the boundary
+test (slot not above the previous one, schedule running, swap armed) into the
+registered table select at n+1, which then picks the new table's output for
+that same header. While a swap is armed both tables are read at the header's
+slot, so the select acts on the macro outputs and the macro addresses do not
+wait for the boundary test. The shadow is free for this, because shadow
+accesses from the register file are refused while a swap is armed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 941
+   * - setup uncertainty
+     - -28
+   * - skew between launch and capture flops
+     - -80
+   * - flop clock to output
+     - -45
+   * - 6-bit compare with the previous slot
+     - -110
+   * - boundary, swap and table select
+     - -60
+   * - wire
+     - -60
+   * - flop setup
+     - -35
+   * - OCV, 5% of the 275 ps data path
+     - -14
+   * - margin
+     - 509
+
+The table address itself (the header's slot, or the register file's address)
+reaches the macros from the deskew register through one 2:1 mux, with about
+70 ps of macro setup (estimate), and has a similar margin. The swap after an end-of-epoch entry happens at the trailer, at least two
+cycles before the next header, and is not on a one-cycle path.
+
+Clock tree
+----------
+
+``core_clk`` and ``cfg_clk`` enter on the north edge, and the rx clocks on the
+west edge beside their lanes. Insertion is at most 350 ps for ``core_clk`` and
+the rx clocks, because the egress switch neighbor balances to the block, and
+``cfg_clk`` matches ``core_clk`` within 80 ps at the registers. Skew in every
+domain is at most 80 ps. The core tree reaches about 8,600 flops and the ten
+macros, spread over the whole outline. We split its insertion as below. The
+split is an allocation, and the clock tree report replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ps
+   * - port and root buffer
+     - 40
+   * - trunk across the core, two buffered levels over about 200 um
+     - 100
+   * - clock gate
+     - 50
+   * - three leaf levels
+     - 120
+   * - leaf wire
+     - 20
+   * - total, against 350
+     - 330
+
+``cfg_clk`` drives only the AXI4-Lite slave and a few registers in the north
+band, so its tree is short. It is padded at the root to land within 80 ps of
+the core tree's mean arrival, because the pair is timed as synchronous and each
+picosecond of difference comes off the 2:1 paths. Each rx tree is local to its
+lane (about 4,500 flops together) and has no trouble with 350 ps. The port
+budgets count from the mean arrival at the port registers, so the port
+registers of each edge are kept near that mean.
+
+Gray pointer buses
+------------------
+
+Each lane has two pointer buses, the write pointer into the core and the read
+pointer back to the lane, so there are eight buses and 40 bits at a depth of
+16. A bus is safe when the synchronizer never samples two changing bits at
+once. A pointer steps at most once per 941 ps (read side) or 1280 ps (write
+side), and the bits of a bus may arrive up to 150 ps apart, plus up to 80 ps of
+clock skew at the launching flops. That is 230 ps, well inside the 941 ps
+between steps. The 600 ps bound on each bit keeps the sampled pointer at most
+one step old and is the figure used in the latency budget. The flop arrays and
+their synchronizers sit together at the west edge, so we expect about 100 ps
+per bit. The per-bus report lists each bus's largest delay and its spread.
+
+Area and utilization
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - standard cells at synthesis, with scan flops (estimate)
+     - 10,000
+   * - eight ``fakeram_256x128``, 16.72 x 84 um each
+     - 11,236
+   * - two ``fakeram7_64x28``, 14.63 x 6 um each
+     - 176
+   * - total
+     - 21,412
+
+At 54% utilization the core is 21,412 / 0.54 = 39,650 um2. At 1.5:1 that is
+243.9 x 162.6 um, which we round to 245 x 163 um. The outline is fixed at RTL
+freeze. About 13,400 of the cells are flops, mostly the elastic buffers (4,224),
+the completed-frame queue (3,456), the per-bank write registers (1,056) and the
+per-source state and page links (about 2,000). At 0.36 um2 per scan flop they
+take about 4,900 um2, and the rest is logic. Outside the macros the standard
+cells fill about 35% of the area, which leaves room for the bank fan-out.
+
+The edges carry these signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length
+   * - west (lanes, rx clocks, rx resets)
+     - 268
+     - 163 um
+   * - east (stream)
+     - 296
+     - 163 um
+   * - north (clocks, core and cfg resets, AXI4-Lite, scan)
+     - 144
+     - 245 um
+
+Floorplan
+---------
+
+The eight bank macros form one row across the middle. Each bank is a mirrored
+macro and an unmirrored one whose pin edges face a 12 um channel, so a bank
+pair is 45.4 um wide and the row is 182 um. The macros have their pins on one
+long edge, with the read data at the bottom and the write data and controls at
+the top. Write data comes down from the north band and read data leaves into
+the south band. The per-bank write and read registers sit in their channel.
+In the drawing M is a macro and ch a pin channel.
+
+::
+
+   north: core_clk, cfg_clk, rst_core_n, rst_cfg_n, AXI4-Lite, scan
+  +--------+-----------------------------------------------------------+-------+
+  | lane 0 | slot check, CRC-32,       write registers, bank fan-out,  |       |
+  |        | tables                    frame state                     |       |
+  |        +--------+-----------+-----------+-----------+-----------+--+       |
+  | lane 1 |        | M |ch| M  | M |ch| M  | M |ch| M  | M |ch| M  |  |       |
+  |        | deskew |  bank 0   |  bank 1   |  bank 2   |  bank 3   |  |release|
+  | lane 2 |        |           |           |           |           |  |       |
+  |        +--------+-----------+-----------+-----------+-----------+--+       |
+  |        | read registers, bank mux, completed-frame queue           |  --> east
+  | lane 3 |                                                           |       |
+  +--------+-----------------------------------------------------------+-------+
+   west: rxclk0-3, rst_rx0_n to rst_rx3_n, lanes                   east: stream
+
+The lane front ends stack along the west edge in lane order, each with its pins
+beside its flop array and its core-side synchronizers next to that. The deskew
+sits between the lanes and bank 0. The two table macros sit beside the slot
+check in the north band. The release and the stream port registers are at the
+east edge. The macros block M1 to M4, and signals cross them on M5 to M7. The
+floorplan script finds the macros and ports by query and places them from
+these rules.
+
+Power grid and IR drop
+----------------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh. The
+block's supply pins are its M9 straps, which the chip grid feeds. The static
+drop may be at most 2.5% per rail (about 16 mV at 0.63 V), counted from those
+pins, with 6 mW for each ``fakeram_256x128`` and 1 mW for each
+``fakeram7_64x28``. The macros add 50 mW, 48 mW of it in the middle row, where
+each bank macro draws about 9.5 mA. The standard-cell power comes from the
+workload run. We share the drop out as below, and the IR check measures the
+total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the grid
+     - Share of the supply
+   * - M8 and M9 mesh from the block's pins
+     - 0.7%
+   * - M5 and M6 straps over the macros and bands
+     - 0.8%
+   * - M1 and M2 rails and the vias down to them
+     - 1.0%
+   * - total
+     - 2.5%
+
+The chip's own drop down to the block's M9 pins adds to these, so the chip
+budgets it separately.
+
+Verification
+------------
+
+The Python reference model follows the interface specification at transaction
+level, and its pytest cases show the specification's examples and the design
+review's cases. The self-checking testbench is written from the specification
+by another author. Its runs include a sustained full-rate workload that prints
+the throughput, deskew at 6 words with lanes at +100 and -100 ppm, each reset
+alone in mid-traffic with an access right after it, the resets together at
+minimum length, schedule swaps, error bursts, page exhaustion and stream
+back-pressure. The reassembly's ordering rules are model-checked in Murphi at
+two sources, four pages and two slots before its RTL is written. A four-state
+simulation checks that no control output is unknown after reset, and a short
+simulation measures the marker-to-bank latency.
