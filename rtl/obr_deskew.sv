@@ -1,0 +1,218 @@
+// Lane deskew: aligns the four lanes on the burst marker and reads them in lockstep.
+// Between bursts every lane word that is not a marker is discarded, and each lane is
+// held at its first marker until all four show one. Equal tags start a burst, and older
+// tags are discarded. The header, payload and trailer are then read from all four lanes
+// together straight into the dsk registers, with no stage between the lane heads and them.
+module obr_deskew #(
+    parameter int EB_DEPTH = 16
+) (
+    input  logic         core_clk,
+    input  logic         core_reset_n,
+    input  logic [3:0]   lane_ready,
+    input  logic [3:0]   head_valid,
+    input  logic [255:0] head_data,
+    input  logic [3:0]   head_marker,
+    input  logic [3:0]   head_lost,
+    output logic [3:0]   pop,
+    output logic         dsk_valid,
+    output logic [255:0] dsk_data,
+    output logic         dsk_sop,
+    output logic         dsk_eop,
+    output logic         dsk_hdr_ok,
+    output logic         dsk_abort,
+    output logic         ev_header_error,
+    output logic         ev_marker_discard,
+    output logic         ev_burst_abort,
+    output logic [3:0]   ev_lane_lost
+);
+
+    localparam int HOLD_WIDTH = $clog2(EB_DEPTH + 1);
+
+    typedef enum logic [1:0] {
+        HUNT,
+        HEADER,
+        BODY
+    } state_t;
+
+    state_t     state;
+    logic [9:0] remaining;
+    logic       header_gap;
+
+    // tag compare
+    logic [7:0] tag [4];
+    logic [3:0] showing;
+    logic       tags_equal;
+    logic [3:0] older;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            tag[i] = head_data[64 * i +: 8];
+            showing[i] = head_valid[i] & head_marker[i];
+        end
+
+        tags_equal = tag[0] == tag[1] && tag[0] == tag[2] && tag[0] == tag[3];
+
+        // Tag a is older than tag b when (b - a) modulo 256 lies in 1 to 127.
+        older = '0;
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                logic [7:0] distance;
+
+                distance = tag[j] - tag[i];
+                if (distance != 8'd0 && !distance[7]) begin
+                    older[i] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // held-marker wait limit
+    logic [HOLD_WIDTH-1:0] hold_time [4];
+    logic [3:0]            hold_expired;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            hold_expired[i] = showing[i] && hold_time[i] == HOLD_WIDTH'(EB_DEPTH - 1);
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int i = 0; i < 4; i++) begin
+            if (!core_reset_n || state != HUNT || !showing[i] || pop[i]) begin
+                hold_time[i] <= '0;
+            end else begin
+                hold_time[i] <= hold_time[i] + 1'b1;
+            end
+        end
+    end
+
+    // lane reads and burst sequence
+    logic       all_ready;
+    logic       all_valid;
+    logic       any_lost;
+    logic       header_ok;
+    logic       read_word;
+    logic       word_taken;
+    logic       abort_burst;
+    logic       discard_markers;
+
+    obr_header_check u_header_check (
+        .header   (head_data[47:0]),
+        .check_ok (header_ok)
+    );
+
+    assign all_ready = &lane_ready;
+    assign all_valid = &head_valid;
+    assign any_lost = |head_lost;
+
+    // We skip one cycle after a good header, so that the slot check has decided on it before
+    // payload word 0 reaches it and needs no stage of its own on the payload path.
+    assign read_word = state != HUNT && all_ready && all_valid && !header_gap;
+    assign word_taken = read_word && !any_lost;
+    assign abort_burst = state != HUNT && (!all_ready || (all_valid && any_lost));
+
+    // Unequal tags are resolved one cycle late, because the older-tag compare is too deep
+    // to drive the pops in the cycle the last marker shows. The held markers stay at the lane
+    // heads meanwhile, so the decision still applies. Tags exactly 128 apart are neither older
+    // nor newer, so then every held marker goes, to avoid a hold that nothing would end.
+    logic [3:0] discard_pending;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n || state != HUNT || discard_pending != 4'b0000 || !(&showing) || tags_equal) begin
+            discard_pending <= '0;
+        end else begin
+            discard_pending <= (|older) ? older : 4'b1111;
+        end
+    end
+
+    always_comb begin
+        pop = '0;
+        discard_markers = 1'b0;
+
+        if (state == HUNT) begin
+            if (discard_pending != 4'b0000) begin
+                pop = discard_pending & showing;
+                discard_markers = |(discard_pending & showing);
+            end else if (&showing) begin
+                pop = tags_equal ? 4'b1111 : 4'b0000;
+            end else begin
+                pop = (head_valid & ~head_marker) | hold_expired;
+                discard_markers = |hold_expired;
+            end
+        end else if (read_word) begin
+            pop = 4'b1111;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            state <= HUNT;
+            remaining <= '0;
+            header_gap <= 1'b0;
+        end else begin
+            header_gap <= state == HEADER && word_taken && header_ok;
+
+            case (state)
+                HUNT: begin
+                    if (discard_pending == 4'b0000 && &showing && tags_equal) begin
+                        state <= HEADER;
+                    end
+                end
+
+                HEADER: begin
+                    if (abort_burst || (read_word && !header_ok)) begin
+                        state <= HUNT;
+                    end else if (read_word) begin
+                        state <= BODY;
+                        remaining <= {1'b0, head_data[19:11]} + 10'd1;
+                    end
+                end
+
+                default: begin
+                    if (abort_burst || (read_word && remaining == 10'd1)) begin
+                        state <= HUNT;
+                    end else if (read_word) begin
+                        remaining <= remaining - 10'd1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // dsk registers
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            dsk_valid <= 1'b0;
+            dsk_sop <= 1'b0;
+            dsk_eop <= 1'b0;
+            dsk_hdr_ok <= 1'b0;
+            dsk_abort <= 1'b0;
+        end else begin
+            dsk_valid <= word_taken;
+            dsk_sop <= state == HEADER && word_taken;
+            dsk_eop <= state == BODY && word_taken && remaining == 10'd1;
+            dsk_hdr_ok <= state == HEADER && word_taken && header_ok;
+            dsk_abort <= state == BODY && abort_burst;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        dsk_data <= head_data;
+    end
+
+    // events
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            ev_header_error <= 1'b0;
+            ev_marker_discard <= 1'b0;
+            ev_burst_abort <= 1'b0;
+            ev_lane_lost <= '0;
+        end else begin
+            ev_header_error <= state == HEADER && word_taken && !header_ok;
+            ev_marker_discard <= discard_markers;
+            ev_burst_abort <= abort_burst;
+            ev_lane_lost <= pop & head_valid & head_lost;
+        end
+    end
+
+endmodule

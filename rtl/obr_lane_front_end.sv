@@ -1,0 +1,203 @@
+// One PHY lane: port register, marker flag and the elastic buffer into the core.
+// Each valid lane word is registered on rx_clk, flagged when it carries the marker
+// pattern, and written with its flags into a flop buffer of EB_DEPTH entries. The write
+// and read pointers count through a Gray sequence of 2 x EB_DEPTH codes and cross through
+// two-flop synchronizers, so full and empty are plain code compares. The core side shows
+// the word at the read pointer and steps to the next one on pop.
+module obr_lane_front_end #(
+    parameter int EB_DEPTH = 16
+) (
+    input  logic        rx_clk,
+    input  logic        rst_rx_n,
+    input  logic [63:0] rx_data,
+    input  logic        rx_valid,
+    input  logic        core_clk,
+    input  logic        rst_core_n,
+    input  logic        core_reset_n,
+    input  logic        test_mode,
+    input  logic        scan_en,
+    output logic        lane_ready,
+    output logic        head_valid,
+    output logic [63:0] head_data,
+    output logic        head_marker,
+    output logic        head_lost,
+    input  logic        pop
+);
+
+    localparam int INDEX_WIDTH = $clog2(EB_DEPTH);
+    localparam int CODE_WIDTH = $clog2(2 * EB_DEPTH);
+    localparam logic [47:0] MARKER_PATTERN = 48'hD5E7_1A92_4C3B;
+
+    // We use the middle 2 x EB_DEPTH codes of the reflected Gray code of CODE_WIDTH
+    // bits. Its two ends are mirror images, so the wrap is a single-bit step too.
+    localparam int CODE_OFFSET = 2 ** (CODE_WIDTH - 1) - EB_DEPTH;
+
+    typedef logic [INDEX_WIDTH-1:0] index_t;
+    typedef logic [CODE_WIDTH-1:0] code_t;
+
+    function automatic code_t pointer_code(input logic phase, input index_t index);
+        code_t count;
+
+        count = code_t'(index) + code_t'(CODE_OFFSET) + (phase ? code_t'(EB_DEPTH) : '0);
+        return count ^ (count >> 1);
+    endfunction
+
+    function automatic index_t next_index(input index_t index);
+        return (index == index_t'(EB_DEPTH - 1)) ? '0 : index + 1'b1;
+    endfunction
+
+    // rx side reset, also taken by a core reset
+    logic rx_reset_n;
+
+    obr_reset_sync u_rx_reset_sync (
+        .clk       (rx_clk),
+        .rst_n     (rst_rx_n & rst_core_n),
+        .test_mode (test_mode),
+        .reset_n   (rx_reset_n)
+    );
+
+    // port register
+    logic        port_valid;
+    logic [63:0] port_data;
+
+    always_ff @(posedge rx_clk) begin
+        if (!rx_reset_n) begin
+            port_valid <= 1'b0;
+        end else begin
+            port_valid <= rx_valid;
+        end
+    end
+
+    always_ff @(posedge rx_clk) begin
+        port_data <= rx_data;
+    end
+
+    // full test against the synchronized read pointer
+    code_t  read_code;
+    code_t  read_code_rx;
+    index_t write_index;
+    logic   write_phase;
+    code_t  write_code;
+    logic   full;
+    logic   write_enable;
+    logic   lost_pending;
+
+    obr_sync #(.WIDTH(CODE_WIDTH)) u_read_sync (
+        .clk (rx_clk),
+        .d   (read_code),
+        .q   (read_code_rx)
+    );
+
+    assign full = read_code_rx == pointer_code(!write_phase, write_index);
+    assign write_enable = port_valid & !full;
+
+    // write pointer, Gray code registered as it crosses
+    always_ff @(posedge rx_clk) begin
+        if (!rx_reset_n) begin
+            write_index <= '0;
+            write_phase <= 1'b0;
+            write_code <= pointer_code(1'b0, '0);
+        end else if (write_enable) begin
+            write_index <= next_index(write_index);
+            write_phase <= write_phase ^ (write_index == index_t'(EB_DEPTH - 1));
+            write_code <= pointer_code(write_phase ^ (write_index == index_t'(EB_DEPTH - 1)), next_index(write_index));
+        end
+    end
+
+    // A word that finds the buffer full is dropped, and the next stored word carries the mark.
+    always_ff @(posedge rx_clk) begin
+        if (!rx_reset_n) begin
+            lost_pending <= 1'b0;
+        end else if (port_valid) begin
+            lost_pending <= full;
+        end
+    end
+
+    // buffer entries
+    logic [65:0] write_word;
+    logic [65:0] entry [EB_DEPTH];
+
+    assign write_word = {lost_pending, port_data[63:16] == MARKER_PATTERN, port_data};
+
+    for (genvar i = 0; i < EB_DEPTH; i++) begin : g_entry
+        logic        entry_clk;
+        logic [65:0] word;
+
+        obr_clock_gate u_gate (
+            .clk         (rx_clk),
+            .enable      ((write_enable && write_index == index_t'(i)) || !rx_reset_n),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            word <= write_word;
+        end
+
+        assign entry[i] = word;
+    end
+
+    // core side reset, from either reset pin
+    logic lane_reset_core_n;
+    logic read_reset_n;
+
+    obr_reset_sync u_core_reset_sync (
+        .clk       (core_clk),
+        .rst_n     (rst_rx_n),
+        .test_mode (test_mode),
+        .reset_n   (lane_reset_core_n)
+    );
+
+    assign read_reset_n = lane_reset_core_n & core_reset_n;
+    assign lane_ready = read_reset_n;
+
+    // empty test against the synchronized write pointer
+    code_t                write_code_core;
+    index_t               read_index;
+    logic                 read_phase;
+    logic [EB_DEPTH-1:0]  read_select;
+    logic [65:0]          head_word;
+
+    obr_sync #(.WIDTH(CODE_WIDTH)) u_write_sync (
+        .clk (core_clk),
+        .d   (write_code),
+        .q   (write_code_core)
+    );
+
+    assign head_valid = read_reset_n && write_code_core != read_code;
+
+    // The read mux is an AND-OR on a one-hot select, because a binary index would fan
+    // out to every entry bit and the deskew decides its pops on this word in the same cycle.
+    always_comb begin
+        head_word = '0;
+        for (int i = 0; i < EB_DEPTH; i++) begin
+            head_word = head_word | (entry[i] & {66{read_select[i]}});
+        end
+    end
+
+    assign head_data = head_word[63:0];
+    assign head_marker = head_word[64];
+    assign head_lost = head_word[65];
+
+    // read pointer
+    always_ff @(posedge core_clk) begin
+        if (!read_reset_n) begin
+            read_index <= '0;
+            read_phase <= 1'b0;
+            read_select <= EB_DEPTH'(1);
+            read_code <= pointer_code(1'b0, '0);
+        end else if (pop) begin
+            read_select <= {read_select[EB_DEPTH-2:0], read_select[EB_DEPTH-1]};
+            read_index <= next_index(read_index);
+            read_phase <= read_phase ^ (read_index == index_t'(EB_DEPTH - 1));
+            read_code <= pointer_code(read_phase ^ (read_index == index_t'(EB_DEPTH - 1)), next_index(read_index));
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (read_reset_n && pop) begin
+            assert (head_valid);
+        end
+    end
+
+endmodule
