@@ -13,6 +13,7 @@
     "rtl/obr_slot_check.sv",
     "rtl/obr_reassembly.sv",
     "rtl/obr_epoch_release.sv",
+    "rtl/obr_config_core.sv",
     "rtl/obr_config.sv",
     "rtl/haddock_obr.sv"
   ],

@@ -1,6 +1,6 @@
 // Haddock-OBR egress burst deskew and reassembly port
 module haddock_obr #(
-    parameter int EB_DEPTH = 16,
+    parameter int EB_DEPTH = 14,
     parameter int SCAN_CHAINS = 16
 ) (
     // clocks and resets
@@ -173,7 +173,7 @@ module haddock_obr #(
     logic         dsk_hdr_ok;
     logic         dsk_abort;
 
-    obr_deskew u_deskew (
+    obr_deskew #(.EB_DEPTH(EB_DEPTH)) u_deskew (
         .core_clk         (core_clk),
         .core_reset_n     (core_reset_n),
         .lane_ready       (lane_ready),

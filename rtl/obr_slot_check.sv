@@ -123,20 +123,21 @@ module obr_slot_check (
     logic        table_go;
     logic [1:0]  table_ce;
     logic [1:0]  table_we;
-    logic [5:0]  table_addr;
+    logic [5:0]  table_addr [2];
     logic [27:0] table_rdata [2];
     logic [1:0]  lookup_read;
 
     // Register access reaches only the shadow and is refused while a swap is armed. Header
     // lookups read the shadow only while a swap is armed, so the two never meet on one macro.
+    // Each macro has its own address, so that a shadow access never moves the active lookup.
     assign table_go = tbl_req & !swap_pending;
-    assign table_addr = table_go ? tbl_addr : header_slot;
 
     always_comb begin
         for (int k = 0; k < 2; k++) begin
             lookup_read[k] = header_in && sched_running && (active_table == k[0] || swap_pending);
             table_we[k] = table_go && tbl_write && active_table != k[0];
             table_ce[k] = (table_go && active_table != k[0]) || lookup_read[k];
+            table_addr[k] = (table_go && active_table != k[0]) ? tbl_addr : header_slot;
         end
     end
 
@@ -144,7 +145,7 @@ module obr_slot_check (
         .clk   (core_clk),
         .ce    (table_ce[0]),
         .we    (table_we[0]),
-        .addr  (table_addr),
+        .addr  (table_addr[0]),
         .wdata (tbl_wdata),
         .rdata (table_rdata[0])
     );
@@ -153,7 +154,7 @@ module obr_slot_check (
         .clk   (core_clk),
         .ce    (table_ce[1]),
         .we    (table_we[1]),
-        .addr  (table_addr),
+        .addr  (table_addr[1]),
         .wdata (tbl_wdata),
         .rdata (table_rdata[1])
     );

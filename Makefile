@@ -1,0 +1,163 @@
+# Haddock-OBR build
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(PROJECT)/build
+FLOW_BUILD := $(BUILD)/flow
+FLOW_HOME ?= /opt/orfs/flow
+RESULTS := $(FLOW_BUILD)/results/asap7/haddock_obr/base
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+# A CI job may come with no home folder, and some tools write caches there.
+ifeq ($(HOME),)
+export HOME := $(BUILD)/home
+$(shell mkdir -p $(HOME))
+endif
+
+# The elastic buffer depth is the top level's parameter default.
+EB_DEPTH := $(shell sed -n 's/.*parameter int EB_DEPTH = \([0-9]*\).*/\1/p' $(PROJECT)/rtl/haddock_obr.sv)
+
+# Eight threads, never the machine's count, so that runs repeat exactly.
+NUM_CORES := 8
+
+# The platform sets DONT_USE_CELLS with "=", so only the command line can add
+# to it. DFFHQx4 and DFFLQx4 have no scan twin. SDF* stays usable, so that
+# repair can size the scan flops.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
+	'DONT_USE_CELLS=$(DONT_USE)'
+
+# Stage inputs
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT)/design.json)
+SETTINGS := EB_DEPTH=$(EB_DEPTH) NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE)
+CONSTRAINTS := constraints/haddock_obr_func.sdc constraints/haddock_obr_shift.sdc constraints/haddock_obr_common.sdc
+SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS)
+CHECKS := flow/lib.tcl flow/check_placed.tcl
+FLOORPLAN_INPUTS := flow/config.mk $(wildcard flow/floorplan.mk) $(filter-out flow/synth.tcl $(CHECKS),$(wildcard flow/*.tcl)) $(CONSTRAINTS)
+PLACE_INPUTS := $(FLOORPLAN_INPUTS)
+
+# A stage runs again only when the content of its inputs, its settings or the
+# stage before it changed. The key is kept beside the stage's result, so file
+# dates never matter.
+# $(1) result, $(2) key of the stage before, $(3) input files, $(4) commands
+define stage
+	@mkdir -p $(RESULTS)
+	@cd $(PROJECT); \
+	key=$$( { echo '$(SETTINGS)'; cat $(2) /dev/null; sha256sum $(3); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(RESULTS)/$(1) ] && [ "$$(cat $(RESULTS)/$(1).sha256 2>/dev/null)" = "$$key" ]; then \
+	  echo "$(1) is up to date"; \
+	else \
+	  rm -f $(RESULTS)/$(1).sha256; \
+	  $(4); \
+	  echo $$key > $(RESULTS)/$(1).sha256; \
+	fi
+endef
+
+.PHONY: synth floorplan place place-ci early check-floorplan cts route final signoff model bench latency ci clean
+
+synth:
+	$(call stage,1_synth.odb,,$(SYNTH_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	@awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; area += $$2; \
+	  if ($$3 ~ /^(DFF|SDF|ASYNC)/) flops += $$1; if ($$3 ~ /^BUF/) buffers += $$1 } \
+	  END { printf "Synthesis: %d cells (%d flops, %d buffers), %.0f um2 of standard cells\n", cells, flops, buffers, area }' \
+	  $(FLOW_BUILD)/reports/asap7/haddock_obr/base/synth_stat.txt
+
+# Scan flops go in between the outline and the macros.
+FLOORPLAN_STEPS := $(ORFS) do-2_1_floorplan; \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_1_scan_swap; \
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: synth
+	$(call stage,2_floorplan.odb,$(RESULTS)/1_synth.odb.sha256,$(FLOORPLAN_INPUTS),$(FLOORPLAN_STEPS))
+
+# Global placement only, for CI, followed by the flow's own checks.
+place-ci: floorplan
+	$(call stage,3_3_place_gp.odb,$(RESULTS)/2_floorplan.odb.sha256,$(PLACE_INPUTS),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	rm -f $(FLOW_BUILD)/objects/asap7/haddock_obr/base/exception_paths_*.txt
+	cd $(PROJECT); for mode in func shift; do \
+	  CHECK_ODB=3_3_place_gp.odb CHECK_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_$$mode; \
+	done
+
+place: place-ci
+	$(call stage,3_place.odb,$(RESULTS)/3_3_place_gp.odb.sha256,$(PLACE_INPUTS),$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+EARLY := cd $(PROJECT) && signoff run signoff/haddock_obr.toml --early $(RESULTS)/3_3_place_gp.odb --out $(FLOW_BUILD)/signoff_early
+CHECK_FLOORPLAN := cd $(PROJECT) && python3 scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb --config flow/config.mk
+
+early: place-ci
+	$(EARLY)
+
+check-floorplan: place-ci
+	$(CHECK_FLOORPLAN)
+
+cts route final signoff:
+	@echo "make $@: this stage is not part of the flow yet" >&2
+	@exit 1
+
+# Outside the flow
+model:
+	cd $(PROJECT) && model/murphi/run.sh
+
+bench:
+	cd $(PROJECT) && scripts/run_bench.sh
+
+latency:
+	cd $(PROJECT) && scripts/measure_latency.sh
+
+# Project checks beside sign-off
+CHECK_DIR := $(BUILD)/checks
+CLOCK_ODB = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb))
+GRAY_ODB = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb))
+VT_DESIGN = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb $(RESULTS)/1_2_yosys.v))
+# The routed database is timed with its SPEF, the others with estimates.
+check_spef = $(if $(filter %/6_final.odb,$(1)),$(RESULTS)/6_final.spef)
+
+.PHONY: checks reset-xsim gray-report clock-report vt-share model-tests
+
+checks: reset-xsim gray-report clock-report vt-share
+
+reset-xsim:
+	cd $(PROJECT) && scripts/reset_xsim.sh
+
+gray-report:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/$@*.rpt
+	@cd $(PROJECT); status=0; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_ODB='$(GRAY_ODB)' CHECK_SPEF='$(call check_spef,$(GRAY_ODB))' CHECK_EB_DEPTH=$(EB_DEPTH) \
+	    openroad -no_splash -exit -no_init scripts/gray_report.tcl > $(CHECK_DIR)/gray_report_$$corner.log 2>&1 || status=1; \
+	  cat $(CHECK_DIR)/gray_report_$$corner.log; \
+	done; \
+	cat $(CHECK_DIR)/gray_report_slow.rpt $(CHECK_DIR)/gray_report_fast.rpt > $(CHECK_DIR)/gray_report.rpt || status=1; \
+	exit $$status
+
+clock-report:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/$@*.rpt
+	@cd $(PROJECT); status=0; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_ODB='$(CLOCK_ODB)' CHECK_SPEF='$(call check_spef,$(CLOCK_ODB))' \
+	    openroad -no_splash -exit -no_init scripts/clock_report.tcl > $(CHECK_DIR)/clock_report_$$corner.log 2>&1 || status=1; \
+	  cat $(CHECK_DIR)/clock_report_$$corner.log; \
+	done; \
+	exit $$status
+
+vt-share:
+	cd $(PROJECT) && scripts/vt_share.py '$(VT_DESIGN)'
+
+model-tests:
+	cd $(PROJECT) && python3 -m pytest -q tests/test_model.py
+
+# Everything that CI runs on a landing
+ci: place-ci
+	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci
+	$(EARLY)
+	$(CHECK_FLOORPLAN)
+
+clean:
+	rm -rf $(FLOW_BUILD)
