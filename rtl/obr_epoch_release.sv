@@ -1,0 +1,200 @@
+// Epoch release: sends the frames completed before the last boundary.
+// It takes one descriptor at a time from the reassembly's queue, follows the frame's
+// page links and reads one word per cycle from the banks. Every word read lands in a
+// three-entry output buffer, and a read is issued only when the buffer has room for it
+// and the read still in flight. The buffer entries never move: m_axis_tready steps only
+// a read index and the fill count, so the port does not fan out to the 256-bit entries.
+// A page goes back to the free list with the read of its last word.
+module obr_epoch_release (
+    input  logic         core_clk,
+    input  logic         core_reset_n,
+
+    input  logic         desc_valid,
+    input  logic [6:0]   desc_head_page,
+    input  logic [9:0]   desc_length,
+    input  logic [4:0]   desc_last_bytes,
+    input  logic [4:0]   desc_source,
+    output logic         desc_pop,
+
+    output logic [6:0]   next_page_query,
+    input  logic [6:0]   next_page,
+    output logic         page_free_valid,
+    output logic [6:0]   page_free,
+
+    output logic         rd_req,
+    output logic [9:0]   rd_addr,
+    input  logic         rd_grant,
+    input  logic         rd_data_valid,
+    input  logic [255:0] rd_data,
+
+    output logic [255:0] m_axis_tdata,
+    output logic [31:0]  m_axis_tkeep,
+    output logic         m_axis_tlast,
+    output logic [4:0]   m_axis_tid,
+    output logic         m_axis_tvalid,
+    input  logic         m_axis_tready,
+
+    output logic         ev_frame_sent
+);
+
+    // frame being read
+    logic       frame_active;
+    logic [6:0] page;
+    logic [2:0] offset;
+    logic [9:0] words_left;
+    logic [4:0] last_bytes;
+    logic [4:0] source;
+    logic       last_word;
+    logic       page_end;
+
+    // output buffer
+    logic [1:0]   held;
+    logic         read_in_flight;
+    logic         buffer_pop;
+    logic [1:0]   write_index;
+    logic [1:0]   read_index;
+    logic [255:0] buffer_data [3];
+    logic [31:0]  buffer_keep [3];
+    logic         buffer_last [3];
+    logic [4:0]   buffer_id [3];
+    logic [31:0]  arriving_keep;
+
+    // tag of the read in flight
+    logic       tag_last;
+    logic [4:0] tag_last_bytes;
+    logic [4:0] tag_source;
+
+    // read issue
+    assign rd_req = frame_active && ({1'b0, held} + {2'b0, read_in_flight} <= 3'd2);
+    assign rd_addr = {page, offset};
+    assign last_word = words_left == 10'd1;
+    assign page_end = offset == 3'd7 || last_word;
+
+    assign next_page_query = page;
+    assign page_free_valid = rd_grant && page_end;
+    assign page_free = page;
+
+    assign desc_pop = desc_valid && (!frame_active || (rd_grant && last_word));
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            frame_active <= 1'b0;
+        end else if (desc_pop) begin
+            frame_active <= 1'b1;
+        end else if (rd_grant && last_word) begin
+            frame_active <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (desc_pop) begin
+            page <= desc_head_page;
+            offset <= 3'd0;
+            words_left <= desc_length;
+            last_bytes <= desc_last_bytes;
+            source <= desc_source;
+        end else if (rd_grant) begin
+            if (offset == 3'd7) begin
+                page <= next_page;
+            end
+            offset <= offset + 3'd1;
+            words_left <= words_left - 10'd1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            read_in_flight <= 1'b0;
+        end else begin
+            read_in_flight <= rd_grant;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (rd_grant) begin
+            tag_last <= last_word;
+            tag_last_bytes <= last_bytes;
+            tag_source <= source;
+        end
+    end
+
+    // output buffer
+    assign buffer_pop = m_axis_tvalid && m_axis_tready;
+
+    always_comb begin
+        for (int k = 0; k < 32; k++) begin
+            arriving_keep[k] = !tag_last || k <= int'(tag_last_bytes);
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            held <= 2'd0;
+        end else begin
+            held <= held - {1'b0, buffer_pop} + {1'b0, rd_data_valid};
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            write_index <= 2'd0;
+        end else if (rd_data_valid) begin
+            write_index <= write_index == 2'd2 ? 2'd0 : write_index + 2'd1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            read_index <= 2'd0;
+        end else if (buffer_pop) begin
+            read_index <= read_index == 2'd2 ? 2'd0 : read_index + 2'd1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int k = 0; k < 3; k++) begin
+            if (rd_data_valid && write_index == 2'(k)) begin
+                buffer_data[k] <= rd_data;
+            end
+        end
+    end
+
+    // Entry tags are reset so that tkeep, tlast and tid are known while tvalid is low.
+    always_ff @(posedge core_clk) begin
+        for (int k = 0; k < 3; k++) begin
+            if (!core_reset_n) begin
+                buffer_keep[k] <= '0;
+                buffer_last[k] <= 1'b0;
+                buffer_id[k] <= '0;
+            end else if (rd_data_valid && write_index == 2'(k)) begin
+                buffer_keep[k] <= arriving_keep;
+                buffer_last[k] <= tag_last;
+                buffer_id[k] <= tag_source;
+            end
+        end
+    end
+
+    assign m_axis_tvalid = held != 2'd0;
+    assign m_axis_tdata = buffer_data[read_index];
+    assign m_axis_tkeep = buffer_keep[read_index];
+    assign m_axis_tlast = buffer_last[read_index];
+    assign m_axis_tid = buffer_id[read_index];
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            ev_frame_sent <= 1'b0;
+        end else begin
+            ev_frame_sent <= buffer_pop && m_axis_tlast;
+        end
+    end
+
+    // checks
+    always_ff @(posedge core_clk) begin
+        if (core_reset_n) begin
+            assert (!(desc_pop && desc_length == 10'd0));
+            assert (!(rd_data_valid && held == 2'd3 && !buffer_pop));
+            assert (rd_data_valid == read_in_flight);
+        end
+    end
+
+endmodule
