@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Builds the haddock_obr testbench with Verilator and runs every run, or the runs named.
+#   scripts/run_bench.sh                 all runs
+#   scripts/run_bench.sh errors pages    some runs
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+out=build/tb/bench
+mkdir -p "$out"
+
+runs=(workload deskew resets reset_sweep schedule errors pages backpressure back_to_back lane_reset)
+if [ $# -gt 0 ]; then
+    runs=("$@")
+fi
+
+# the design's files as design.json lists them, then the macro and cell models
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+for file in "${rtl[@]}"; do
+    if [ ! -f "$file" ]; then
+        echo "run_bench: missing $file" >&2
+        exit 1
+    fi
+done
+models=(rtl/macros/fakeram7_64x28.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv)
+bench=(tb/obr_tb_pkg.sv tb/obr_tb.sv)
+
+verilator --binary --timing -j 2 --top-module obr_tb --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style \
+    --Mdir "$out/obj" -o obr_tb \
+    "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$out/build.log" 2>&1 || {
+    tail -40 "$out/build.log"
+    echo "run_bench: build failed" >&2
+    exit 1
+}
+
+failed=0
+total=0
+for run in "${runs[@]}"; do
+    log="$out/$run.log"
+    start=$(date +%s%N)
+    set +e
+    timeout 120 "$out/obj/obr_tb" "+test=$run" +period_ns=0.94117 > "$log" 2>&1
+    status=$?
+    set -e
+    milliseconds=$((($(date +%s%N) - start) / 1000000))
+    total=$((total + milliseconds))
+    seconds=$(printf '%d.%01d' $((milliseconds / 1000)) $((milliseconds % 1000 / 100)))
+    # Verilator prints its report after $finish, so the verdict is the last bench line.
+    verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
+    if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+        printf '%-14s FAIL  %6s s  %s\n' "$run" "$seconds" "$(grep -m1 'BENCH FAIL' "$log" || echo "exit $status")"
+        failed=1
+    else
+        printf '%-14s pass  %6s s  %s\n' "$run" "$seconds" "$(grep -h FIGURE "$log" | tr '\n' ' ')"
+    fi
+done
+echo "all runs $((total / 1000)) s"
+exit $failed

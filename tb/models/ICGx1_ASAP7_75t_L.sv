@@ -1,0 +1,20 @@
+// Simulation model of the kit clock gate ICGx1_ASAP7_75t_L
+module ICGx1_ASAP7_75t_L (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    // latch open while CLK is low
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,30 @@
+// Simulation model of the kit macro fakeram_256x128
+module fakeram_256x128 (
+    output logic [127:0] rd_out,
+    input  logic [7:0]   addr_in,
+    input  logic         we_in,
+    input  logic [127:0] wd_in,
+    input  logic         clk,
+    input  logic         ce_in
+);
+
+    logic [127:0] mem [0:255];
+
+    // The kit's own model ORs a write into the old word, so it is replaced here.
+    // A write stores wd_in, and rd_out shows the word as it was before the edge.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+                for (int i = 0; i < 256; i++) begin
+                    mem[i] <= 'x;
+                end
+            end else if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule

@@ -1,0 +1,2633 @@
+// Self-checking top-level testbench of haddock_obr
+module obr_tb;
+    import obr_tb_pkg::*;
+
+    localparam real LANE_PS = 1280.0;
+    localparam int EB_WORDS = 16;
+
+    // clocks
+    real period_ns;
+    real core_period_ps = 941.17;
+    logic core_clk = 0;
+    logic cfg_clk = 0;
+    logic rxclk0;
+    logic rxclk1;
+    logic rxclk2;
+    logic rxclk3;
+
+    // resets
+    logic rst_core_n;
+    logic rst_cfg_n;
+    logic [3:0] rst_rx_n;
+
+    // The resets fall just after time zero, so that every asynchronous reset sees an
+    // edge before the first clock, whatever state the design starts from.
+    initial begin
+        rst_core_n = 1;
+        rst_cfg_n = 1;
+        rst_rx_n = 4'b1111;
+        #1ps;
+        rst_core_n = 0;
+        rst_cfg_n = 0;
+        rst_rx_n = 4'b0000;
+    end
+
+    // lanes
+    logic [63:0] rx0_data;
+    logic [63:0] rx1_data;
+    logic [63:0] rx2_data;
+    logic [63:0] rx3_data;
+    logic rx0_valid;
+    logic rx1_valid;
+    logic rx2_valid;
+    logic rx3_valid;
+
+    // stream
+    logic [255:0] m_axis_tdata;
+    logic [31:0] m_axis_tkeep;
+    logic m_axis_tlast;
+    logic [4:0] m_axis_tid;
+    logic m_axis_tvalid;
+    logic m_axis_tready = 0;
+
+    // register port
+    logic [11:0] s_axil_awaddr = '0;
+    logic s_axil_awvalid = 0;
+    logic s_axil_awready;
+    logic [31:0] s_axil_wdata = '0;
+    logic [3:0] s_axil_wstrb = '0;
+    logic s_axil_wvalid = 0;
+    logic s_axil_wready;
+    logic [1:0] s_axil_bresp;
+    logic s_axil_bvalid;
+    logic s_axil_bready = 0;
+    logic [11:0] s_axil_araddr = '0;
+    logic s_axil_arvalid = 0;
+    logic s_axil_arready;
+    logic [31:0] s_axil_rdata;
+    logic [1:0] s_axil_rresp;
+    logic s_axil_rvalid;
+    logic s_axil_rready = 0;
+
+    // test ports
+    logic [15:0] scan_out;
+
+    haddock_obr dut (
+        .core_clk       (core_clk),
+        .cfg_clk        (cfg_clk),
+        .rxclk0         (rxclk0),
+        .rxclk1         (rxclk1),
+        .rxclk2         (rxclk2),
+        .rxclk3         (rxclk3),
+        .rst_core_n     (rst_core_n),
+        .rst_cfg_n      (rst_cfg_n),
+        .rst_rx0_n      (rst_rx_n[0]),
+        .rst_rx1_n      (rst_rx_n[1]),
+        .rst_rx2_n      (rst_rx_n[2]),
+        .rst_rx3_n      (rst_rx_n[3]),
+        .rx0_data       (rx0_data),
+        .rx0_valid      (rx0_valid),
+        .rx1_data       (rx1_data),
+        .rx1_valid      (rx1_valid),
+        .rx2_data       (rx2_data),
+        .rx2_valid      (rx2_valid),
+        .rx3_data       (rx3_data),
+        .rx3_valid      (rx3_valid),
+        .m_axis_tdata   (m_axis_tdata),
+        .m_axis_tkeep   (m_axis_tkeep),
+        .m_axis_tlast   (m_axis_tlast),
+        .m_axis_tid     (m_axis_tid),
+        .m_axis_tvalid  (m_axis_tvalid),
+        .m_axis_tready  (m_axis_tready),
+        .s_axil_awaddr  (s_axil_awaddr),
+        .s_axil_awvalid (s_axil_awvalid),
+        .s_axil_awready (s_axil_awready),
+        .s_axil_wdata   (s_axil_wdata),
+        .s_axil_wstrb   (s_axil_wstrb),
+        .s_axil_wvalid  (s_axil_wvalid),
+        .s_axil_wready  (s_axil_wready),
+        .s_axil_bresp   (s_axil_bresp),
+        .s_axil_bvalid  (s_axil_bvalid),
+        .s_axil_bready  (s_axil_bready),
+        .s_axil_araddr  (s_axil_araddr),
+        .s_axil_arvalid (s_axil_arvalid),
+        .s_axil_arready (s_axil_arready),
+        .s_axil_rdata   (s_axil_rdata),
+        .s_axil_rresp   (s_axil_rresp),
+        .s_axil_rvalid  (s_axil_rvalid),
+        .s_axil_rready  (s_axil_rready),
+        .scan_en        (1'b0),
+        .test_mode      (1'b0),
+        .scan_in        (16'h0000),
+        .scan_out       (scan_out)
+    );
+
+    obr_tb_model model = new();
+    string test_name;
+    bit trace = 0;
+
+    // core and cfg clocks, cfg rising on every second core rising edge
+    initial begin
+        real now_ps;
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 0.94117;
+        end
+        core_period_ps = period_ns * 1000.0;
+        for (longint k = 0; ; k++) begin
+            now_ps = $realtime / 1ps;
+            #((1000.0 + k * core_period_ps / 2.0 - now_ps) * 1ps);
+            core_clk = (k % 2 == 0);
+            if (k % 4 == 0) begin
+                cfg_clk = 1;
+            end else if (k % 4 == 2) begin
+                cfg_clk = 0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // lanes
+    // ------------------------------------------------------------------
+
+    // Edge j of lane n rises at lane_phase_ps[n] + j * lane_period_ps[n]. A word placed
+    // on edge j is driven just after it and taken by the design on edge j + 1.
+    typedef struct {
+        longint lane_edge;
+        bit [63:0] word;
+    } lane_entry_t;
+
+    real lane_period_ps[4] = '{1280.0, 1280.0, 1280.0, 1280.0};
+    real lane_phase_ps[4] = '{1100.0, 1100.0, 1100.0, 1100.0};
+    bit lanes_started = 0;
+    longint lane_edge_index[4] = '{-1, -1, -1, -1};
+    lane_entry_t lane_entries[4][$];
+    logic [3:0] lane_clock = 4'b0000;
+    logic [63:0] lane_data[4];
+    logic [3:0] lane_valid = 4'b0000;
+
+    assign rxclk0 = lane_clock[0];
+    assign rxclk1 = lane_clock[1];
+    assign rxclk2 = lane_clock[2];
+    assign rxclk3 = lane_clock[3];
+    assign rx0_data = lane_data[0];
+    assign rx1_data = lane_data[1];
+    assign rx2_data = lane_data[2];
+    assign rx3_data = lane_data[3];
+    assign rx0_valid = lane_valid[0];
+    assign rx1_valid = lane_valid[1];
+    assign rx2_valid = lane_valid[2];
+    assign rx3_valid = lane_valid[3];
+
+    function automatic real lane_time(int lane, longint lane_edge);
+        return lane_phase_ps[lane] + lane_edge * lane_period_ps[lane];
+    endfunction
+
+    function automatic longint lane_first(int lane, real time_ps);
+        longint j;
+        if (time_ps <= lane_phase_ps[lane]) begin
+            return 0;
+        end
+        j = longint'((time_ps - lane_phase_ps[lane]) / lane_period_ps[lane]);
+        while (lane_time(lane, j) < time_ps) begin
+            j++;
+        end
+        while (j > 0 && lane_time(lane, j - 1) >= time_ps) begin
+            j--;
+        end
+        return j;
+    endfunction
+
+    function automatic longint lane_last(int lane, real time_ps);
+        longint j = lane_first(lane, time_ps);
+        if (lane_time(lane, j) > time_ps) begin
+            j--;
+        end
+        return j;
+    endfunction
+
+    function automatic void lane_put(int lane, longint lane_edge, bit [63:0] word);
+        lane_entry_t entry;
+        if (lane_edge <= lane_edge_index[lane]) begin
+            fail($sformatf("bench: lane word placed on past edge %0d of lane %0d", lane_edge, lane));
+        end
+        entry.lane_edge = lane_edge;
+        entry.word = word;
+        lane_entries[lane].push_back(entry);
+    endfunction
+
+    function automatic longint lane_edge_now(int lane);
+        return lane_edge_index[lane];
+    endfunction
+
+    task automatic lanes_start(real period0, real period1, real period2, real period3);
+        lane_period_ps = '{period0, period1, period2, period3};
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_phase_ps[lane] = 1100.0 + ($urandom % 1280);
+        end
+        lanes_started = 1;
+    endtask
+
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_driver
+        initial begin
+            real now_ps;
+            lane_data[lane] = '0;
+            wait (lanes_started);
+            for (longint j = 0; ; j++) begin
+                now_ps = $realtime / 1ps;
+                #((lane_time(lane, j) - now_ps) * 1ps);
+                lane_clock[lane] = 1;
+                lane_edge_index[lane] = j;
+                #100ps;
+                while (lane_entries[lane].size() > 0 && lane_entries[lane][0].lane_edge < j) begin
+                    fail($sformatf("bench: lane %0d word for edge %0d missed", lane, lane_entries[lane][0].lane_edge));
+                    void'(lane_entries[lane].pop_front());
+                end
+                if (lane_entries[lane].size() > 0 && lane_entries[lane][0].lane_edge == j) begin
+                    lane_data[lane] = lane_entries[lane][0].word;
+                    lane_valid[lane] = 1;
+                    void'(lane_entries[lane].pop_front());
+                end else begin
+                    lane_data[lane] = {$urandom, $urandom};
+                    lane_valid[lane] = 0;
+                end
+                now_ps = $realtime / 1ps;
+                #((lane_time(lane, j) + lane_period_ps[lane] / 2.0 - now_ps) * 1ps);
+                lane_clock[lane] = 0;
+            end
+        end
+    end
+
+    // reset history, for the rules on ports in reset
+    realtime core_fall_time = 0;
+    realtime core_rise_time = 0;
+    realtime lane_rise_time[4];
+
+    function automatic realtime core_out_of_reset_time();
+        return core_rise_time + 2.0 * core_period_ps * 1ps;
+    endfunction
+
+    // The core domain is in reset from the pin's fall to two core edges after its rise.
+    function automatic bit core_in_reset_at(realtime moment);
+        return (moment >= core_fall_time) &&
+               (rst_core_n == 0 || moment <= core_out_of_reset_time() || core_rise_time < core_fall_time);
+    endfunction
+
+    task automatic core_reset_pulse(real length_ns);
+        rst_core_n = 0;
+        core_fall_time = $realtime;
+        model.core_reset();
+        #(length_ns * 1ns);
+        rst_core_n = 1;
+        core_rise_time = $realtime;
+    endtask
+
+    task automatic cfg_reset_pulse(real length_ns);
+        rst_cfg_n = 0;
+        #(length_ns * 1ns);
+        rst_cfg_n = 1;
+    endtask
+
+    task automatic lane_reset_pulse(int lane, real length_ns);
+        rst_rx_n[lane] = 0;
+        #(length_ns * 1ns);
+        rst_rx_n[lane] = 1;
+        lane_rise_time[lane] = $realtime;
+    endtask
+
+    // ------------------------------------------------------------------
+    // AXI4-Lite master
+    // ------------------------------------------------------------------
+
+    int axil_ready_delay = 0;
+    int last_reset_effect;
+    realtime last_access_taken;
+
+    function automatic bit is_core_address(bit [11:0] address);
+        return (address >= 12'h010 && address <= 12'h01C) ||
+               (address >= REG_COUNT && address < REG_COUNT + 4 * COUNTERS) ||
+               (address >= REG_SHADOW && address < REG_SHADOW + 256);
+    endfunction
+
+    // 0: no core reset touched the access, 1: one arrived after it was taken,
+    // 2: the core was in reset when it was taken, so only SLVERR is right
+    function automatic int core_reset_effect(realtime taken, realtime answered);
+        if (core_in_reset_at(taken)) begin
+            return 2;
+        end
+        if (core_fall_time > taken && core_fall_time <= answered) begin
+            return 1;
+        end
+        return 0;
+    endfunction
+
+    function automatic void check_core_response(bit [11:0] address, realtime taken, realtime answered,
+                                                int response, bit read);
+        real cycles;
+        last_access_taken = taken;
+        if (!is_core_address(address)) begin
+            last_reset_effect = 0;
+            return;
+        end
+        last_reset_effect = core_reset_effect(taken, answered);
+
+        // The cfg side learns of a core reset through its synchronizer, so an access
+        // taken within two cfg cycles of the fall may have been acknowledged before it.
+        if (last_reset_effect == 2 && taken - core_fall_time <= 2.0 * 2.0 * core_period_ps * 1ps) begin
+            last_reset_effect = 1;
+        end
+        if (last_reset_effect == 2) begin
+            if (response != RESP_SLVERR && response != RESP_NONE) begin
+                fail($sformatf("%s of %h taken in a core reset answered %0d, expected SLVERR",
+                               read ? "read" : "write", address, response));
+            end
+            if (taken - core_fall_time > 3.0 * 2.0 * core_period_ps * 1ps) begin
+                fail($sformatf("%s of %h taken while the core was in reset", read ? "read" : "write", address));
+            end
+        end
+        if (last_reset_effect == 0) begin
+            // answered is the edge that saw the response, one cfg period after it rose
+            cycles = (answered - taken) / (core_period_ps * 1ps) - 2.0;
+            if (cycles > 8.01) begin
+                fail($sformatf("core access to %h answered %0.1f core cycles after it was taken",
+                               address, cycles));
+            end
+        end
+    endfunction
+
+    task automatic write_port_access(input bit [11:0] address, input bit [31:0] data, output int response,
+                                     input bit [3:0] strobe);
+        realtime taken;
+        realtime answered;
+        bit address_done = 0;
+        bit data_done = 0;
+        int waited = 0;
+        @(posedge cfg_clk);
+        #100ps;
+        if (!rst_cfg_n) begin
+            response = RESP_NONE;
+            return;
+        end
+        s_axil_awaddr = address;
+        s_axil_awvalid = 1;
+        s_axil_wdata = data;
+        s_axil_wstrb = strobe;
+        s_axil_wvalid = 1;
+        while (!(address_done && data_done)) begin
+            @(posedge cfg_clk);
+            if (!rst_cfg_n) begin
+                #100ps;
+                s_axil_awvalid = 0;
+                s_axil_wvalid = 0;
+                response = RESP_NONE;
+                return;
+            end
+            if (s_axil_awvalid && s_axil_awready) begin
+                address_done = 1;
+            end
+            if (s_axil_wvalid && s_axil_wready) begin
+                data_done = 1;
+            end
+            taken = $realtime;
+            #100ps;
+            if (address_done) begin
+                s_axil_awvalid = 0;
+            end
+            if (data_done) begin
+                s_axil_wvalid = 0;
+            end
+            if (++waited > 400) begin
+                fail($sformatf("write to %h never taken", address));
+                s_axil_awvalid = 0;
+                s_axil_wvalid = 0;
+                response = RESP_NONE;
+                return;
+            end
+        end
+        repeat (axil_ready_delay) @(posedge cfg_clk);
+        if (axil_ready_delay > 0) begin
+            #100ps;
+        end
+        s_axil_bready = 1;
+        waited = 0;
+        forever begin
+            @(posedge cfg_clk);
+            if (!rst_cfg_n) begin
+                #100ps;
+                s_axil_bready = 0;
+                response = RESP_NONE;
+                return;
+            end
+            if (s_axil_bvalid) begin
+                break;
+            end
+            if (++waited > 400) begin
+                fail($sformatf("write to %h never answered", address));
+                #100ps;
+                s_axil_bready = 0;
+                response = RESP_NONE;
+                return;
+            end
+        end
+        answered = $realtime;
+        response = s_axil_bresp;
+        #100ps;
+        s_axil_bready = 0;
+        if (axil_ready_delay > 0) begin
+            answered = taken;
+        end
+        check_core_response(address, taken, answered, response, 0);
+    endtask
+
+    task automatic read_port_access(input bit [11:0] address, output bit [31:0] data, output int response);
+        realtime taken;
+        realtime answered;
+        int waited = 0;
+        @(posedge cfg_clk);
+        #100ps;
+        data = '0;
+        if (!rst_cfg_n) begin
+            response = RESP_NONE;
+            return;
+        end
+        s_axil_araddr = address;
+        s_axil_arvalid = 1;
+        forever begin
+            @(posedge cfg_clk);
+            if (!rst_cfg_n) begin
+                #100ps;
+                s_axil_arvalid = 0;
+                response = RESP_NONE;
+                return;
+            end
+            if (s_axil_arready) begin
+                break;
+            end
+            if (++waited > 400) begin
+                fail($sformatf("read of %h never taken", address));
+                #100ps;
+                s_axil_arvalid = 0;
+                response = RESP_NONE;
+                return;
+            end
+        end
+        taken = $realtime;
+        #100ps;
+        s_axil_arvalid = 0;
+        repeat (axil_ready_delay) @(posedge cfg_clk);
+        if (axil_ready_delay > 0) begin
+            #100ps;
+        end
+        s_axil_rready = 1;
+        waited = 0;
+        forever begin
+            @(posedge cfg_clk);
+            if (!rst_cfg_n) begin
+                #100ps;
+                s_axil_rready = 0;
+                response = RESP_NONE;
+                return;
+            end
+            if (s_axil_rvalid) begin
+                break;
+            end
+            if (++waited > 400) begin
+                fail($sformatf("read of %h never answered", address));
+                #100ps;
+                s_axil_rready = 0;
+                response = RESP_NONE;
+                return;
+            end
+        end
+        answered = $realtime;
+        response = s_axil_rresp;
+        data = s_axil_rdata;
+        #100ps;
+        s_axil_rready = 0;
+        if (axil_ready_delay > 0) begin
+            answered = taken;
+        end
+        check_core_response(address, taken, answered, response, 1);
+    endtask
+
+    // One process drives each direction of the register port, so that the long
+    // access code exists once. Callers queue on a busy flag, which keeps one write
+    // and one read in flight at a time, as the slave serves them.
+    bit write_busy = 0;
+    bit write_request = 0;
+    bit write_done = 0;
+    bit [11:0] write_address;
+    bit [31:0] write_data;
+    bit [3:0] write_strobe;
+    int write_response;
+    bit read_busy = 0;
+    bit read_request = 0;
+    bit read_done = 0;
+    bit [11:0] read_address;
+    bit [31:0] read_data;
+    int read_response;
+
+    initial begin
+        forever begin
+            wait (write_request);
+            write_request = 0;
+            write_port_access(write_address, write_data, write_response, write_strobe);
+            write_done = 1;
+        end
+    end
+
+    initial begin
+        forever begin
+            wait (read_request);
+            read_request = 0;
+            read_port_access(read_address, read_data, read_response);
+            read_done = 1;
+        end
+    end
+
+    task automatic axil_write(input bit [11:0] address, input bit [31:0] data, output int response,
+                              input bit [3:0] strobe = 4'b1111);
+        wait (!write_busy);
+        write_busy = 1;
+        write_address = address;
+        write_data = data;
+        write_strobe = strobe;
+        write_request = 1;
+        wait (write_done);
+        write_done = 0;
+        response = write_response;
+        write_busy = 0;
+    endtask
+
+    task automatic axil_read(input bit [11:0] address, output bit [31:0] data, output int response);
+        wait (!read_busy);
+        read_busy = 1;
+        read_address = address;
+        read_request = 1;
+        wait (read_done);
+        read_done = 0;
+        data = read_data;
+        response = read_response;
+        read_busy = 0;
+    endtask
+
+    // register helpers that check the response
+    task automatic write_expect(bit [11:0] address, bit [31:0] data, int want, string what);
+        int response;
+        axil_write(address, data, response);
+        if (response != want) begin
+            fail($sformatf("%s: write to %h answered %0d, expected %0d", what, address, response, want));
+        end
+    endtask
+
+    task automatic read_expect(bit [11:0] address, bit [31:0] want, bit [31:0] mask, string what);
+        int response;
+        bit [31:0] data;
+        axil_read(address, data, response);
+        if (response != RESP_OKAY) begin
+            fail($sformatf("%s: read of %h answered %0d", what, address, response));
+        end else if ((data & mask) != (want & mask)) begin
+            fail($sformatf("%s: read of %h gave %h, expected %h", what, address, data, want));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // register port monitor
+    // ------------------------------------------------------------------
+
+    int cfg_edges_since_rise = 0;
+    int cfg_edges_since_fall = 0;
+    bit monitors_on = 0;
+    bit b_pending = 0;
+    bit [1:0] b_pending_resp;
+    bit r_pending = 0;
+    bit [33:0] r_pending_value;
+    int writes_open = 0;
+    int reads_open = 0;
+
+    always @(posedge cfg_clk) begin
+        if (!rst_cfg_n) begin
+            cfg_edges_since_fall++;
+            cfg_edges_since_rise = 0;
+        end else begin
+            cfg_edges_since_fall = 0;
+            cfg_edges_since_rise++;
+        end
+        if (monitors_on) begin
+            // nothing is taken or answered while the cfg domain is in reset
+            if (cfg_edges_since_fall >= 2 || (rst_cfg_n && cfg_edges_since_rise <= 2)) begin
+                if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) ||
+                    (s_axil_arvalid && s_axil_arready)) begin
+                    fail("register port took a transfer while the cfg domain was in reset");
+                end
+                if (s_axil_bvalid || s_axil_rvalid) begin
+                    fail("register port answered while the cfg domain was in reset");
+                end
+            end
+            if (rst_cfg_n && s_axil_awvalid && s_axil_wvalid && (s_axil_awready != s_axil_wready)) begin
+                fail("awready and wready differ");
+            end
+
+            // a response only for a transfer taken, and held until it is taken
+            if (!rst_cfg_n) begin
+                writes_open = 0;
+                reads_open = 0;
+            end else begin
+                if (s_axil_bvalid && writes_open == 0) begin
+                    fail("write response with no write taken");
+                end
+                if (s_axil_rvalid && reads_open == 0) begin
+                    fail("read response with no read taken");
+                end
+                writes_open += (s_axil_awvalid && s_axil_awready) - (s_axil_bvalid && s_axil_bready);
+                reads_open += (s_axil_arvalid && s_axil_arready) - (s_axil_rvalid && s_axil_rready);
+            end
+            if (rst_cfg_n && cfg_edges_since_rise > 1) begin
+                if (b_pending && (!s_axil_bvalid || s_axil_bresp != b_pending_resp)) begin
+                    fail("write response changed before bready");
+                end
+                if (r_pending && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_pending_value)) begin
+                    fail("read response changed before rready");
+                end
+            end
+            b_pending = rst_cfg_n && s_axil_bvalid && !s_axil_bready;
+            b_pending_resp = s_axil_bresp;
+            r_pending = rst_cfg_n && s_axil_rvalid && !s_axil_rready;
+            r_pending_value = {s_axil_rresp, s_axil_rdata};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // stream sink and scoreboard
+    // ------------------------------------------------------------------
+
+    int ready_mode = 0;
+    int ready_percent = 100;
+    bit [255:0] sink_words[$];
+    int sink_source;
+    int frames_seen = 0;
+    int words_seen = 0;
+    int partial_frames_dropped = 0;
+    int core_edges_since_fall = 0;
+    int core_edges_since_rise = 0;
+    bit stall_pending = 0;
+    bit [293:0] stall_value;
+    longint core_edges = 0;
+
+    longint frame_first_edge;
+    realtime frame_first_time;
+
+    // The earliest time at which the design can see each boundary: the header of the
+    // burst that makes it, or that burst's trailer, on the last lane to carry it.
+    realtime boundary_time[int];
+
+    // release rate: words over cycles from the first to the last word of each release
+    bit release_rate_on = 0;
+    int release_boundary_seen = -1;
+    longint release_first_edge;
+    longint release_last_edge;
+    longint release_words = 0;
+    longint release_words_total = 0;
+    longint release_cycles_total = 0;
+
+    function automatic void close_release();
+        if (release_boundary_seen >= 0 && release_words > 0) begin
+            release_words_total += release_words;
+            release_cycles_total += release_last_edge - release_first_edge + 1;
+        end
+        release_words = 0;
+        release_boundary_seen = -1;
+    endfunction
+
+    // tready: 0 always high, 1 random, 2 held low
+    initial begin
+        forever begin
+            @(posedge core_clk);
+            #100ps;
+            case (ready_mode)
+                0: m_axis_tready = 1;
+                1: m_axis_tready = ($urandom % 100) < ready_percent;
+                default: m_axis_tready = 0;
+            endcase
+        end
+    end
+
+    always @(posedge core_clk) begin
+        string mismatch;
+        core_edges++;
+        if (!rst_core_n) begin
+            core_edges_since_fall++;
+            core_edges_since_rise = 0;
+        end else begin
+            core_edges_since_fall = 0;
+            core_edges_since_rise++;
+        end
+        if (monitors_on) begin
+            if (core_edges_since_fall >= 2 || (rst_core_n && core_edges_since_rise <= 3)) begin
+                if (m_axis_tvalid) begin
+                    fail("tvalid high while the core domain is in reset");
+                end
+            end
+            if (!rst_core_n) begin
+                if (sink_words.size() > 0) begin
+                    partial_frames_dropped++;
+                end
+                sink_words.delete();
+                stall_pending = 0;
+            end else begin
+                if (stall_pending) begin
+                    if (!m_axis_tvalid) begin
+                        fail("tvalid fell without a handshake");
+                    end else if ({m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid} != stall_value) begin
+                        fail("stream word changed while stalled");
+                    end
+                end
+                if (m_axis_tvalid && m_axis_tready) begin
+                    if (sink_words.size() == 0) begin
+                        sink_source = m_axis_tid;
+                        frame_first_edge = core_edges;
+                        frame_first_time = $realtime;
+                    end else if (m_axis_tid != sink_source) begin
+                        fail($sformatf("tid changed inside a frame from %0d to %0d", sink_source, m_axis_tid));
+                    end
+                    if (!m_axis_tlast && m_axis_tkeep != '1) begin
+                        fail($sformatf("tkeep %h on a word that is not the last", m_axis_tkeep));
+                    end
+                    sink_words.push_back(m_axis_tdata);
+                    words_seen++;
+                    if (m_axis_tlast) begin
+                        mismatch = model.frame_received(sink_source, sink_words, m_axis_tkeep);
+                        if (mismatch != "") begin
+                            fail(mismatch);
+                        end else if (boundary_time.exists(model.matched_boundary) &&
+                                     frame_first_time <= boundary_time[model.matched_boundary]) begin
+                            fail($sformatf("frame of source %0d left before the boundary that releases it",
+                                           sink_source));
+                        end
+                        if (mismatch == "" && release_rate_on) begin
+                            if (model.matched_boundary != release_boundary_seen) begin
+                                close_release();
+                                release_boundary_seen = model.matched_boundary;
+                                release_first_edge = frame_first_edge;
+                            end
+                            release_last_edge = core_edges;
+                            release_words += sink_words.size();
+                        end
+                        model.count(FRAMES_SENT);
+                        frames_seen++;
+                        sink_words.delete();
+                    end
+                end
+                stall_pending = m_axis_tvalid && !m_axis_tready;
+                stall_value = {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // traffic
+    // ------------------------------------------------------------------
+
+    real skew_words[4] = '{0.0, 0.0, 0.0, 0.0};
+    longint lane_next[4] = '{4, 4, 4, 4};
+    int burst_ids = 0;
+    int sent_bursts = 0;
+    real max_skew_seen = 0.0;
+    real min_skew_seen = 1.0e9;
+
+    // release deadline and throughput window
+    bit release_check_on = 0;
+    int release_checked = 0;
+    bit measure_on = 0;
+    int measured_bursts = 0;
+    longint measured_words = 0;
+    real measure_start_ps;
+    real measure_end_ps;
+
+    // generator state of each source's frame
+    bit gen_open[32];
+    bit [7:0] gen_sequence[32];
+    int gen_words[32];
+    int gen_left[32];
+    int gen_epoch = 0;
+    int frag_max = 1;
+    int marker_pattern_percent = 0;
+    int traffic_slot = -1;
+    int traffic_epoch = 0;
+
+    // Places a burst on the four lanes. Lane n starts skew_words[n] lane words after
+    // the earliest lane, so the spread of the four starts never exceeds the largest skew.
+    task automatic place_burst(obr_tb_burst b, real reference_ps);
+        int early = 0;
+        longint start[4];
+        longint early_edge;
+        real early_ps;
+        bit fits;
+        bit [63:0] words[$];
+        real first_ps;
+        real last_ps;
+        for (int lane = 1; lane < 4; lane++) begin
+            if (skew_words[lane] < skew_words[early]) begin
+                early = lane;
+            end
+        end
+        forever begin
+            early_edge = lane_first(early, reference_ps);
+            if (early_edge < lane_next[early]) begin
+                early_edge = lane_next[early];
+            end
+            early_ps = lane_time(early, early_edge);
+            fits = 1;
+            for (int lane = 0; lane < 4; lane++) begin
+                if (lane == early) begin
+                    start[lane] = early_edge;
+                end else begin
+                    start[lane] = lane_last(lane, early_ps + (skew_words[lane] - skew_words[early]) * LANE_PS + 0.5);
+                    if (lane_time(lane, start[lane]) < early_ps) begin
+                        start[lane] = lane_first(lane, early_ps);
+                    end
+                    if (start[lane] < lane_next[lane]) begin
+                        fits = 0;
+                    end
+                end
+            end
+            if (fits) begin
+                break;
+            end
+            reference_ps = early_ps + LANE_PS / 8.0;
+        end
+        first_ps = 1.0e18;
+        last_ps = 0.0;
+        for (int lane = 0; lane < 4; lane++) begin
+            longint lane_edge = start[lane];
+            b.lane_words(lane, words);
+            foreach (words[w]) begin
+                if (lane == b.gap_lane && w == b.gap_at) begin
+                    lane_edge += b.gap_words;
+                end
+                lane_put(lane, lane_edge, words[w]);
+                lane_edge++;
+            end
+            lane_next[lane] = lane_edge;
+            b.marker_launch[lane] = lane_time(lane, start[lane]) * 1ps;
+            b.end_launch[lane] = lane_time(lane, lane_edge - 1) * 1ps;
+            if (lane_time(lane, start[lane]) < first_ps) begin
+                first_ps = lane_time(lane, start[lane]);
+            end
+            if (lane_time(lane, start[lane]) > last_ps) begin
+                last_ps = lane_time(lane, start[lane]);
+            end
+        end
+        b.skew_words = (last_ps - first_ps) / LANE_PS;
+        if (b.skew_words > max_skew_seen) begin
+            max_skew_seen = b.skew_words;
+        end
+        if (b.skew_words < min_skew_seen) begin
+            min_skew_seen = b.skew_words;
+        end
+    endtask
+
+    function automatic real lanes_free_ps();
+        real latest = 0.0;
+        for (int lane = 0; lane < 4; lane++) begin
+            real free_ps = lane_time(lane, lane_next[lane]) - skew_words[lane] * LANE_PS;
+            if (free_ps > latest) begin
+                latest = free_ps;
+            end
+        end
+        return latest;
+    endfunction
+
+    // Sends a burst just in time, so that the model sees it close to when the design does.
+    task automatic place_and_tell(obr_tb_burst b, int idle_words, real not_before_ps, real lead_words);
+        int boundaries_before;
+        real reference_ps;
+        real now_ps = $realtime / 1ps;
+        real lead_ps = lead_words * LANE_PS;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane_edge_now(lane) + 1 > lane_next[lane]) begin
+                lane_next[lane] = lane_edge_now(lane) + 1;
+            end
+        end
+        reference_ps = lanes_free_ps() + idle_words * LANE_PS;
+        if (not_before_ps > 0.0) begin
+            reference_ps = not_before_ps;
+        end
+        if (reference_ps < now_ps + lead_ps) begin
+            reference_ps = now_ps + lead_ps;
+        end else begin
+            #((reference_ps - lead_ps - now_ps) * 1ps);
+        end
+
+        // a lane word goes on a future edge at the earliest
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane_edge_now(lane) + 1 > lane_next[lane]) begin
+                lane_next[lane] = lane_edge_now(lane) + 1;
+            end
+        end
+        place_burst(b, reference_ps);
+        sent_bursts++;
+        if (measure_on) begin
+            if (measured_bursts == 0) begin
+                measure_start_ps = lane_time(0, lane_first(0, b.marker_launch[0] / 1ps));
+            end
+            measured_bursts++;
+            measured_words += b.lane_word_count();
+            measure_end_ps = b.end_launch[0] / 1ps + lane_period_ps[0];
+        end
+        if (trace) begin
+            $display("%0t burst %0d slot %0d source %0d length %0d sequence %0d first %0d last %0d crc %0d header bit %0d marker %0d/%0d gap %0d/%0d skew %0.2f",
+                     $time, b.id, b.slot, b.source, b.length, b.sequence_number, b.first, b.last, b.bad_crc,
+                     b.flip_header_bit, b.kill_marker_lane, b.stale_tag_lane, b.gap_lane, b.gap_words, b.skew_words);
+        end
+        boundaries_before = model.boundaries;
+        model.burst(b);
+        note_boundaries(b, boundaries_before);
+        if (model.window == WINDOW_NONE) begin
+            gen_open[b.source] = model.open_frame[b.source] != null;
+            if (gen_open[b.source]) begin
+                gen_sequence[b.source] = model.open_frame[b.source].sequence_number;
+                gen_words[b.source] = model.open_frame[b.source].words.size();
+            end
+        end
+        if (release_check_on && model.boundaries > release_checked) begin
+            release_checked = model.boundaries;
+            release_deadline(b);
+        end
+    endtask
+
+    function automatic void note_boundaries(obr_tb_burst b, int previous_count);
+        realtime header_time = 0;
+        realtime trailer_time = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (b.marker_launch[lane] > header_time) begin
+                header_time = b.marker_launch[lane];
+            end
+            if (b.end_launch[lane] > trailer_time) begin
+                trailer_time = b.end_launch[lane];
+            end
+        end
+        for (int boundary = previous_count + 1; boundary <= model.boundaries; boundary++) begin
+            boundary_time[boundary] = model.boundary_at_end[boundary - 1] ? trailer_time
+                                                                          : header_time + LANE_PS * 1ps;
+        end
+    endfunction
+
+    // Frames released at a boundary must all have left within their words plus 16 cycles
+    // of it when tready stays high. The deadline counts from the burst that made it.
+    task automatic release_deadline(obr_tb_burst b);
+        int boundary = model.boundaries;
+        int words = 0;
+        real latest_ps = 0.0;
+        foreach (model.expected[i]) begin
+            if (model.expected[i].release_boundary == boundary) begin
+                words += model.expected[i].words.size();
+            end
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            if (b.end_launch[lane] / 1ps > latest_ps) begin
+                latest_ps = b.end_launch[lane] / 1ps;
+            end
+        end
+        fork
+            begin
+                real now_ps = $realtime / 1ps;
+                real deadline_ps = latest_ps + LANE_PS + (words + 16 + 20) * core_period_ps;
+                #((deadline_ps - now_ps) * 1ps);
+                foreach (model.expected[i]) begin
+                    if (!model.expected[i].may && model.expected[i].release_boundary <= boundary) begin
+                        fail($sformatf("release of boundary %0d (%0d words) not finished in time, burst %0d waits",
+                                       boundary, words, model.expected[i].first_burst));
+                        break;
+                    end
+                end
+            end
+        join_none
+    endtask
+
+    task automatic wait_lanes_idle(real extra_ns = 60.0);
+        real now_ps;
+        real idle_ps = 0.0;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane_time(lane, lane_next[lane]) > idle_ps) begin
+                idle_ps = lane_time(lane, lane_next[lane]);
+            end
+        end
+        now_ps = $realtime / 1ps;
+        if (idle_ps > now_ps) begin
+            #((idle_ps - now_ps) * 1ps);
+        end
+        #(extra_ns * 1ns);
+    endtask
+
+    function automatic obr_tb_burst new_burst(int source, int slot, int length, int sequence_number, bit first,
+                                              bit last, int last_bytes);
+        obr_tb_burst b = new(burst_ids, source, slot, length, sequence_number, first, last, last_bytes, gen_epoch);
+        burst_ids++;
+        if (marker_pattern_percent > 0) begin
+            foreach (b.payload[w]) begin
+                if (($urandom % 100) < marker_pattern_percent) begin
+                    int lane = $urandom % 4;
+                    b.payload[w][64*lane +: 64] = {MARKER_PATTERN, 8'h00, b.tag + 8'd1};
+                end
+            end
+        end
+        return b;
+    endfunction
+
+    // The next fragment of a source's frame, as the schedule entry allows.
+    function automatic obr_tb_burst next_fragment(int slot, bit [27:0] entry);
+        int source = entry[5:1];
+        int length = entry[14:6];
+        bit first;
+        bit last;
+        int sequence_number;
+        if (gen_open[source] && model.open_frame[source] == null && model.window == WINDOW_NONE) begin
+            gen_open[source] = 0;
+        end
+        if (!gen_open[source]) begin
+            first = 1;
+            sequence_number = $urandom % 256;
+            gen_left[source] = 1 + ($urandom % frag_max);
+            gen_words[source] = 0;
+        end else begin
+            first = 0;
+            sequence_number = gen_sequence[source] + 1;
+        end
+        gen_left[source]--;
+        last = (gen_left[source] <= 0) || (gen_words[source] + 2 * length > MAX_FRAME_WORDS);
+        if (gen_words[source] + length == 0) begin
+            last = 0;
+        end
+        gen_open[source] = !last;
+        gen_sequence[source] = sequence_number;
+        gen_words[source] += length;
+        return new_burst(source, slot, length, sequence_number, first, last, $urandom % 32);
+    endfunction
+
+    // faults that a run asks for, by epoch and slot
+    localparam int FAULT_SKIP = 0;
+    localparam int FAULT_BAD_CRC = 1;
+    localparam int FAULT_HEADER_BIT = 2;
+    localparam int FAULT_KILL_MARKER = 3;
+    localparam int FAULT_STALE_TAG = 4;
+    localparam int FAULT_SOURCE = 5;
+    localparam int FAULT_LENGTH = 6;
+    localparam int FAULT_SLOT = 7;
+    localparam int FAULT_FIRST = 8;
+    localparam int FAULT_LAST = 9;
+    localparam int FAULT_SEQUENCE = 10;
+    localparam int FAULT_OVERFLOW = 11;
+    localparam int FAULT_EXTRA_HEADER = 12;
+    localparam int FAULT_LANE_GAP = 13;
+
+    typedef struct {
+        int epoch;
+        int slot;
+        int kind;
+        int value;
+    } fault_t;
+
+    fault_t faults[$];
+    bit [27:0] traffic_plan[64];
+    bit follow_model = 1;
+
+    function automatic void add_fault(int epoch, int slot, int kind, int value = 0);
+        fault_t fault;
+        fault.epoch = epoch;
+        fault.slot = slot;
+        fault.kind = kind;
+        fault.value = value;
+        faults.push_back(fault);
+    endfunction
+
+    function automatic bit has_fault(int epoch, int slot, int kind, output int value);
+        foreach (faults[i]) begin
+            if (faults[i].epoch == epoch && faults[i].slot == slot && faults[i].kind == kind) begin
+                value = faults[i].value;
+                return 1;
+            end
+        end
+        value = 0;
+        return 0;
+    endfunction
+
+    // The burst of one slot, with the faults asked for it.
+    function automatic obr_tb_burst slot_burst(int slot, bit [27:0] entry);
+        obr_tb_burst b = next_fragment(slot, entry);
+        int value;
+        if (has_fault(traffic_epoch, slot, FAULT_SOURCE, value)) begin
+            b = new_burst(value, slot, b.length, b.sequence_number, b.first, b.last, b.last_bytes);
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_LENGTH, value)) begin
+            b = new_burst(b.source, slot, value, b.sequence_number, b.first, b.last, b.last_bytes);
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_SLOT, value)) begin
+            b = new_burst(traffic_plan[value][5:1], value, traffic_plan[value][14:6], b.sequence_number, b.first,
+                          b.last, b.last_bytes);
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_FIRST, value)) begin
+            b.first = value[0];
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_LAST, value)) begin
+            b.last = value[0];
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_SEQUENCE, value)) begin
+            b.sequence_number += 8'(value);
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_BAD_CRC, value)) begin
+            b.bad_crc = 1;
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_HEADER_BIT, value)) begin
+            b.flip_header_bit = value;
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_KILL_MARKER, value)) begin
+            b.kill_marker_lane = value;
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_STALE_TAG, value)) begin
+            b.stale_tag_lane = value;
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_EXTRA_HEADER, value)) begin
+            b.header_extra = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_OVERFLOW, value)) begin
+            b.gap_lane = value;
+            b.gap_at = 3;
+            b.gap_words = 3 * EB_WORDS;
+            b.overflow = 1;
+        end
+        if (has_fault(traffic_epoch, slot, FAULT_LANE_GAP, value)) begin
+            b.gap_lane = value % 4;
+            b.gap_at = 2 + b.length / 2;
+            b.gap_words = value / 4;
+        end
+        if (b.kill_marker_lane >= 0 || b.stale_tag_lane >= 0 || b.flip_header_bit >= 0 || b.overflow) begin
+            b.scrub_payload();
+        end
+        return b;
+    endfunction
+
+    function automatic void refresh_plan();
+        if (follow_model && model.running) begin
+            for (int slot = 0; slot < 64; slot++) begin
+                if (model.table_known[model.active][slot] && !model.table_either[model.active][slot]) begin
+                    traffic_plan[slot] = model.tables[model.active][slot];
+                end else begin
+                    traffic_plan[slot] = '0;
+                end
+            end
+        end
+    endfunction
+
+    // One epoch of traffic that follows the plan, from a slot to its end-of-epoch entry.
+    task automatic epoch_traffic(int first_slot);
+        obr_tb_burst b;
+        int value;
+        refresh_plan();
+        for (int slot = first_slot; slot < 64; slot++) begin
+            traffic_slot = slot;
+            if (traffic_plan[slot][0] && !has_fault(traffic_epoch, slot, FAULT_SKIP, value)) begin
+                b = slot_burst(slot, traffic_plan[slot]);
+                place_and_tell(b, 0, 0.0, 4.0);
+            end else if (has_fault(traffic_epoch, slot, FAULT_SOURCE, value)) begin
+                b = new_burst(value, slot, traffic_plan[slot][14:6], 0, 1, 1, 31);
+                place_and_tell(b, 0, 0.0, 4.0);
+            end
+            if (traffic_plan[slot][15]) begin
+                break;
+            end
+        end
+        gen_epoch++;
+        traffic_epoch++;
+        traffic_slot = -1;
+    endtask
+
+    // Traffic has one process too: callers hand it a burst or an epoch and wait.
+    bit traffic_busy = 0;
+    bit traffic_request = 0;
+    bit traffic_done = 0;
+    bit traffic_epoch_request;
+    obr_tb_burst traffic_burst;
+    int traffic_idle_words;
+    real traffic_not_before_ps;
+    real traffic_lead_words;
+    int traffic_first_slot;
+
+    initial begin
+        forever begin
+            wait (traffic_request);
+            traffic_request = 0;
+            if (traffic_epoch_request) begin
+                epoch_traffic(traffic_first_slot);
+            end else begin
+                place_and_tell(traffic_burst, traffic_idle_words, traffic_not_before_ps, traffic_lead_words);
+            end
+            traffic_done = 1;
+        end
+    end
+
+    task automatic traffic_call();
+        traffic_request = 1;
+        wait (traffic_done);
+        traffic_done = 0;
+        traffic_busy = 0;
+    endtask
+
+    task automatic send_burst(obr_tb_burst b, int idle_words = 0, real not_before_ps = 0.0,
+                              real lead_words = 4.0);
+        wait (!traffic_busy);
+        traffic_busy = 1;
+        traffic_epoch_request = 0;
+        traffic_burst = b;
+        traffic_idle_words = idle_words;
+        traffic_not_before_ps = not_before_ps;
+        traffic_lead_words = lead_words;
+        traffic_call();
+    endtask
+
+    task automatic run_epoch(int first_slot = 0);
+        wait (!traffic_busy);
+        traffic_busy = 1;
+        traffic_epoch_request = 1;
+        traffic_first_slot = first_slot;
+        traffic_call();
+    endtask
+
+    task automatic run_epochs(int count);
+        repeat (count) begin
+            run_epoch();
+        end
+    endtask
+
+    function automatic void generator_clear();
+        for (int s = 0; s < 32; s++) begin
+            gen_open[s] = 0;
+            gen_words[s] = 0;
+            gen_left[s] = 0;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // schedules
+    // ------------------------------------------------------------------
+
+    // Every slot's entry, written over the register port with random unused bits.
+    task automatic load_shadow(bit [27:0] plan[64], int from = 0, int to = 63);
+        int response;
+        for (int slot = from; slot <= to; slot++) begin
+            bit [27:0] entry = plan[slot];
+            entry[27:16] = $urandom;
+            axil_write(REG_SHADOW + 12'(4 * slot), {4'($urandom), entry}, response);
+            if (response != RESP_OKAY) begin
+                fail($sformatf("shadow write of slot %0d answered %0d", slot, response));
+                model.shadow_written(slot, entry, 2);
+            end else begin
+                model.shadow_written(slot, entry, 1);
+            end
+            plan[slot] = entry;
+        end
+    endtask
+
+    task automatic check_shadow(int from = 0, int to = 63);
+        int response;
+        bit [31:0] data;
+        for (int slot = from; slot <= to; slot++) begin
+            axil_read(REG_SHADOW + 12'(4 * slot), data, response);
+            if (response != RESP_OKAY) begin
+                fail($sformatf("shadow read of slot %0d answered %0d", slot, response));
+            end else if (data[31:28] != 0 || !model.shadow_read_ok(slot, data[27:0])) begin
+                fail($sformatf("shadow slot %0d reads %h", slot, data));
+            end
+        end
+    endtask
+
+    task automatic arm_swap();
+        int response;
+        axil_write(REG_CONTROL, 32'h0000_0001, response);
+        if (response != RESP_OKAY) begin
+            fail($sformatf("swap request answered %0d", response));
+        end else begin
+            model.swap_armed();
+        end
+    endtask
+
+    // A schedule of n slots, slot s for source (s * step + offset) % 32, all of one length.
+    function automatic void plan_uniform(output bit [27:0] plan[64], input int slots, input int length,
+                                         input int step = 1, input int offset = 0);
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < slots, (slot * step + offset) % 32, length, slot == slots - 1);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // status checks
+    // ------------------------------------------------------------------
+
+    task automatic check_counters(string what);
+        int response;
+        bit [31:0] data;
+        for (int i = 0; i < COUNTERS; i++) begin
+            axil_read(REG_COUNT + 12'(4 * i), data, response);
+            if (response != RESP_OKAY) begin
+                fail($sformatf("%s: read of %s answered %0d", what, counter_name(i), response));
+            end else if (data < model.count_min[i] || data > model.count_max[i]) begin
+                if (model.count_min[i] == model.count_max[i]) begin
+                    fail($sformatf("%s: %s is %0d, expected %0d", what, counter_name(i), data, model.count_min[i]));
+                end else begin
+                    fail($sformatf("%s: %s is %0d, expected %0d to %0d", what, counter_name(i), data,
+                                   model.count_min[i], model.count_max[i]));
+                end
+            end
+            // settle the range on what the design counted, so that one miss is reported once
+            if (response == RESP_OKAY) begin
+                model.count_min[i] = data;
+                model.count_max[i] = data;
+            end
+        end
+    endtask
+
+    task automatic check_status(string what);
+        bit [31:0] want = {29'h0, model.active[0], model.running, model.armed};
+        read_expect(REG_STATUS, want, 32'hFFFF_FFFF, $sformatf("%s STATUS", what));
+    endtask
+
+    task automatic check_free_pages(string what);
+        read_expect(REG_FREE_PAGES, PAGES - model.pages_held_low(), 32'hFFFF_FFFF, $sformatf("%s FREE_PAGES", what));
+    endtask
+
+    // Waits for every frame that must come, then checks counters, status and pages.
+    task automatic drain(string what, real limit_ns = 4000.0);
+        realtime deadline;
+        wait_lanes_idle(80.0);
+        deadline = $realtime + limit_ns * 1ns;
+        while (model.must_pending() > 0 && $realtime < deadline) begin
+            #20ns;
+        end
+        if (model.must_pending() > 0) begin
+            fail($sformatf("%s: %0d frames never left the stream", what, model.must_pending()));
+        end
+        #100ns;
+        check_counters(what);
+        check_status(what);
+        if (model.expected.size() == 0 && model.completed.size() == 0) begin
+            check_free_pages(what);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // start-up
+    // ------------------------------------------------------------------
+
+    task automatic power_up(real reset_ns = 40.0);
+        generator_clear();
+        #1ps;
+        core_fall_time = $realtime;
+        model.sticky = 1;
+        #(reset_ns * 1ns);
+        rst_core_n = 1;
+        rst_cfg_n = 1;
+        rst_rx_n = 4'b1111;
+        core_rise_time = $realtime;
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_rise_time[lane] = $realtime;
+        end
+        repeat (3) @(posedge cfg_clk);
+        #100ps;
+        monitors_on = 1;
+    endtask
+
+    // Reset values, then a schedule in the shadow table and the swap that starts it.
+    task automatic bring_up(bit [27:0] plan[64]);
+        bit [31:0] data;
+        read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+        read_expect(REG_STICKY, 32'h1, 32'hFFFF_FFFF, "STICKY after power-up");
+        write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+        model.sticky = 0;
+        read_expect(REG_STICKY, 32'h0, 32'hFFFF_FFFF, "STICKY cleared");
+        check_status("reset");
+        check_free_pages("reset");
+        load_shadow(plan);
+        arm_swap();
+        check_status("started");
+    endtask
+
+    // ------------------------------------------------------------------
+    // runs
+    // ------------------------------------------------------------------
+
+    // Places the next burst so that its marker leaves one lane on a given edge, with
+    // the other lanes up to one word later.
+    task automatic send_burst_on_edge(obr_tb_burst b, int lane, longint lane_edge);
+        real saved[4] = skew_words;
+        bit lane_free = lane_edge_now(lane) + 2 <= lane_edge;
+        for (int other = 0; other < 4; other++) begin
+            if (lane_next[other] > lane_edge_now(other) + 1) begin
+                lane_free = 0;
+            end
+        end
+        for (int other = 0; other < 4; other++) begin
+            skew_words[other] = (other == lane) ? 0.0 : 1.0;
+        end
+        send_burst(b, 0, lane_time(lane, lane_edge) - 1.0, 0.5);
+        if (lane_free && (lane_time(lane, lane_edge) - b.marker_launch[lane] / 1ps > 0.5 ||
+                          b.marker_launch[lane] / 1ps - lane_time(lane, lane_edge) > 0.5)) begin
+            fail($sformatf("bench: burst %0d could not start on edge %0d of lane %0d (%0.1f ps, started %0.1f ps)",
+                           b.id, lane_edge, lane, lane_time(lane, lane_edge), b.marker_launch[lane] / 1ps));
+        end
+        skew_words = saved;
+    endtask
+
+    // The edge of a lane that launches the first word taken after its reset ends:
+    // the domain leaves reset on the second edge after the pin rises.
+    function automatic longint first_edge_after_reset(int lane, realtime rise);
+        return lane_first(lane, rise / 1ps) + 1;
+    endfunction
+
+    // A lane reset in the middle of one burst. The burst may be lost, and the next one,
+    // whose marker comes on the first lane cycle after the reset, must arrive.
+    task automatic lane_reset_in_burst(int lane, real offset_words, real length_ns);
+        obr_tb_burst b;
+        obr_tb_burst after;
+        int slot;
+        real now_ps;
+        refresh_plan();
+        slot = (traffic_slot < 0) ? 0 : traffic_slot;
+        while (!traffic_plan[slot][0] || traffic_plan[slot][15]) begin
+            slot = (slot + 1) % 64;
+        end
+        // The previous burst is read to its end first, because a lane reset also ends a
+        // burst that the deskew still reads from the other lanes' buffers.
+        wait_lanes_idle(30.0);
+        model.window_begin(WINDOW_LANE);
+        b = next_fragment(slot, traffic_plan[slot]);
+        b.scrub_payload();
+        send_burst(b);
+        now_ps = $realtime / 1ps;
+        if (b.marker_launch[lane] / 1ps + offset_words * LANE_PS > now_ps) begin
+            #((b.marker_launch[lane] / 1ps + offset_words * LANE_PS - now_ps) * 1ps);
+        end
+        lane_reset_pulse(lane, length_ns);
+        model.window_end();
+        slot++;
+        while (!traffic_plan[slot][0]) begin
+            slot++;
+        end
+        after = next_fragment(slot, traffic_plan[slot]);
+        send_burst_on_edge(after, lane, first_edge_after_reset(lane, lane_rise_time[lane]));
+        traffic_slot = slot;
+        for (slot = slot + 1; slot < 64; slot++) begin
+            if (traffic_plan[slot][0]) begin
+                send_burst(next_fragment(slot, traffic_plan[slot]));
+            end
+            if (traffic_plan[slot][15]) begin
+                break;
+            end
+        end
+        gen_epoch++;
+        traffic_epoch++;
+        traffic_slot = -1;
+    endtask
+
+    task automatic wait_slot(int epoch, int slot);
+        while (!(traffic_epoch > epoch || (traffic_epoch == epoch && traffic_slot >= slot))) begin
+            #1ns;
+        end
+    endtask
+
+    task automatic wait_frames_out(real limit_ns = 5000.0);
+        realtime deadline = $realtime + limit_ns * 1ns;
+        while (model.must_pending() > 0 && $realtime < deadline) begin
+            #10ns;
+        end
+    endtask
+
+    // sustained full rate: the activity for power and the throughput figure
+    task automatic run_workload();
+        bit [27:0] plan_a[64];
+        bit [27:0] plan_b[64];
+        real gbps;
+        int bursts_before;
+        longint accepted_before;
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        skew_words = '{0.0, 2.0, 1.0, 3.0};
+        power_up();
+        plan_uniform(plan_a, 32, 17);
+        for (int slot = 0; slot < 64; slot++) begin
+            plan_b[slot] = make_entry(slot < 32, (slot * 5 + 3) % 32, 1 + (slot * 7) % 16, slot == 31);
+        end
+        bring_up(plan_a);
+        ready_mode = 1;
+        ready_percent = 97;
+        marker_pattern_percent = 2;
+        run_epoch();
+
+        // measured window: every burst from here on, with no lane idle
+        measure_on = 1;
+        release_rate_on = 1;
+        accepted_before = model.count_min[BURSTS_OK];
+        fork
+            begin
+                run_epochs(2);
+                frag_max = 2;
+                run_epochs(4);
+            end
+            begin
+                load_shadow(plan_b);
+                wait_slot(3, 6);
+                if (traffic_epoch != 3 || traffic_slot > 24) begin
+                    fail("bench: the second schedule was loaded too late");
+                end
+                arm_swap();
+                check_status("armed in workload");
+            end
+        join
+        measure_on = 0;
+        drain("workload");
+        release_rate_on = 0;
+        close_release();
+
+        gbps = measured_words * 256.0 / ((measure_end_ps - measure_start_ps) / 1000.0);
+        if (model.count_min[BURSTS_OK] - accepted_before != measured_bursts) begin
+            fail($sformatf("workload: %0d of %0d bursts accepted", model.count_min[BURSTS_OK] - accepted_before,
+                           measured_bursts));
+        end
+        $display("workload: %0d bursts, %0d lane words in %0.1f ns, %0d frames out",
+                 measured_bursts, measured_words, (measure_end_ps - measure_start_ps) / 1000.0, frames_seen);
+        $display("FIGURE throughput_gbps %0.3f", gbps);
+        if (release_cycles_total > 0) begin
+            $display("FIGURE release_words_per_cycle %0.3f", real'(release_words_total) / release_cycles_total);
+        end
+    endtask
+
+    // 6 words of lane skew, lanes at +100 and -100 ppm, bursts up to 511 words
+    task automatic run_deskew();
+        bit [27:0] plan[64];
+        real skews[6][4] = '{'{0.0, 6.0, 0.0, 6.0}, '{0.0, 6.0, 6.0, 0.0}, '{6.0, 0.0, 6.0, 0.0},
+                             '{0.0, 3.0, 6.0, 1.0}, '{2.0, 6.0, 0.0, 4.0}, '{6.0, 6.0, 6.0, 0.0}};
+
+        // Lanes 0 and 1 run at +100 ppm, lanes 2 and 3 at -100 ppm. Lane 1 rises 1 ps
+        // before lane 0, and lane 3 before lane 2, so that a late lane of the same pair
+        // lands 6 words after the early one less 1 ps in every burst.
+        lanes_start(1279.872, 1279.872, 1280.128, 1280.128);
+        lane_phase_ps[1] = lane_phase_ps[0] + lane_period_ps[0] - 1.0;
+        lane_phase_ps[3] = lane_phase_ps[2] + lane_period_ps[2] - 1.0;
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(0, 0, 0, 0);
+        end
+        plan[0] = make_entry(1, 0, 100, 0);
+        plan[1] = make_entry(1, 1, 1, 0);
+        plan[2] = make_entry(1, 2, 17, 0);
+        plan[3] = make_entry(1, 3, 40, 0);
+        plan[4] = make_entry(1, 4, 511, 1);
+        bring_up(plan);
+        ready_mode = 0;
+        marker_pattern_percent = 3;
+        for (int config_index = 0; config_index < 6; config_index++) begin
+            skew_words = skews[config_index];
+            // a gap of its own on an early lane keeps the spread within 6 words
+            if (config_index >= 2) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (skew_words[lane] == 0.0) begin
+                        add_fault(traffic_epoch, 4, FAULT_LANE_GAP, lane + 4 * (1 + config_index));
+                        break;
+                    end
+                end
+            end
+            run_epoch();
+            wait_frames_out();
+        end
+        drain("deskew");
+        $display("deskew: lane skew at burst start from %0.2f to %0.2f words", min_skew_seen, max_skew_seen);
+        if (max_skew_seen < 5.9) begin
+            fail($sformatf("bench: deskew run reached only %0.2f words of skew", max_skew_seen));
+        end
+    endtask
+
+    // each reset alone in mid-traffic, and an access in the first cycle after it
+    task automatic run_resets();
+        bit [27:0] plan[64];
+        bit [27:0] plan_s[64];
+        bit [27:0] plan_t[64];
+        bit host_done;
+        bit [31:0] data;
+        int response;
+        lanes_start(1280.05, 1279.95, 1280.0, 1280.1);
+        skew_words = '{0.0, 1.0, 2.0, 3.0};
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 16, slot, 4 + (slot * 5) % 9, slot == 15);
+        end
+        bring_up(plan);
+        ready_mode = 1;
+        ready_percent = 90;
+        run_epoch();
+
+        // cfg reset alone: the datapath runs on and SCRATCH clears
+        write_expect(REG_SCRATCH, 32'hA5A5_5A5A, RESP_OKAY, "SCRATCH");
+        fork
+            run_epochs(2);
+            begin
+                wait_slot(1, 4);
+                fork
+                    begin
+                        axil_read(REG_STATUS, data, response);
+                        if (response != RESP_NONE && response != RESP_OKAY) begin
+                            fail($sformatf("read ended by a cfg reset answered %0d", response));
+                        end
+                    end
+                    begin
+                        #3.3ns;
+                        cfg_reset_pulse(32.0);
+                    end
+                join
+                @(posedge cfg_clk);
+                read_expect(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after cfg reset");
+                read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after cfg reset");
+                check_status("after cfg reset");
+            end
+        join
+        drain("cfg reset");
+
+        // core reset alone: what was in flight is lost, later bursts are dropped as not
+        // running until the host starts the schedule again
+        fork
+            run_epochs(4);
+            begin
+                wait_slot(traffic_epoch, 6);
+                #4.7ns;
+                model.window_begin(WINDOW_RESET);
+                fork
+                    core_reset_pulse(32.0);
+                    begin
+                        #6ns;
+                        read_expect(REG_CORE_STATE, 32'h1, 32'hFFFF_FFFF, "CORE_STATE in a core reset");
+                        read_expect(REG_STICKY, 32'h1, 32'hFFFF_FFFF, "STICKY after core reset");
+                        if ($realtime < core_out_of_reset_time()) begin
+                            fail("STICKY read finished while the core was in reset");
+                        end
+                        read_expect(REG_CORE_STATE, 32'h0, 32'hFFFF_FFFF, "CORE_STATE after a core reset");
+                    end
+                join
+                #40ns;
+                model.window_end();
+                write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+                model.sticky = 0;
+                check_status("after core reset");
+                read_expect(REG_FREE_PAGES, PAGES, 32'hFFFF_FFFF, "FREE_PAGES after core reset");
+                wait_mid_epoch(2, 3);
+                model.window_begin(WINDOW_START);
+                #40ns;
+                arm_swap();
+                model.window_end();
+                check_status("restarted");
+            end
+        join
+        drain("core reset");
+
+        // a core reset alone in a shadow load, after an odd number of swaps
+        for (int slot = 0; slot < 64; slot++) begin
+            plan_s[slot] = make_entry(slot < 16, (slot * 5 + 4) % 32, 3 + (slot * 3) % 8, slot == 15);
+            plan_t[slot] = make_entry(slot < 16, (slot * 9 + 5) % 32, 4 + slot % 5, slot == 15);
+        end
+        if (model.active != 1) begin
+            fail("bench: expected table 1 active after an odd number of swaps");
+        end
+        host_done = 0;
+        fork
+            begin
+                while (!host_done) begin
+                    run_epoch();
+                end
+                run_epochs(2);
+            end
+            begin
+                load_shadow(plan_s, 0, 19);
+                fork
+                    load_shadow_until_reset(plan_s, 20, 63);
+                    begin
+                        #37ns;
+                        model.window_begin(WINDOW_RESET);
+                        traffic_plan = plan_s;
+                        core_reset_pulse(32.0);
+                    end
+                join
+                #40ns;
+                model.window_end();
+                read_expect(REG_STICKY, 32'h1, 32'hFFFF_FFFF, "STICKY after core reset");
+                write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+                model.sticky = 0;
+                check_status("core reset in a shadow load");
+                load_shadow(plan_s);
+                wait_mid_epoch(2, 3);
+                model.window_begin(WINDOW_START);
+                #40ns;
+                arm_swap();
+                model.window_end();
+                host_done = 1;
+            end
+        join
+        check_shadow(0, 63);
+        drain("core reset in a shadow load");
+
+        // a cfg reset alone while a swap is armed
+        load_shadow(plan_t);
+        fork
+            run_epochs(2);
+            begin
+                wait_mid_epoch(2, 3);
+                arm_swap();
+                cfg_reset_pulse(32.0);
+                @(posedge cfg_clk);
+                check_status("armed across a cfg reset");
+                read_expect(REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after cfg reset");
+            end
+        join
+        drain("cfg reset with a swap armed");
+
+        // lane reset alone
+        lane_reset_in_burst(2, 4.0, 32.0);
+        run_epoch();
+        drain("lane reset");
+    endtask
+
+    task automatic wait_core_ready();
+        while ($realtime <= core_out_of_reset_time() + 2.0 * core_period_ps * 1ps || !rst_core_n) begin
+            #1ns;
+        end
+        @(posedge cfg_clk);
+    endtask
+
+    task automatic wait_mid_epoch(int low = 2, int high = 4);
+        while (!(traffic_slot >= low && traffic_slot <= high)) begin
+            #1ns;
+        end
+    endtask
+
+    // Shadow writes that stop at a core reset. The write in flight then may or may not
+    // have reached the table that was the shadow before the reset.
+    task automatic load_shadow_until_reset(bit [27:0] plan[64], int from, int to);
+        int response;
+        int shadow = 1 - model.active;
+        realtime started = $realtime;
+        for (int slot = from; slot <= to; slot++) begin
+            bit [27:0] entry = plan[slot];
+            realtime issued = $realtime;
+            entry[27:16] = $urandom;
+            axil_write(REG_SHADOW + 12'(4 * slot), {4'h0, entry}, response);
+            if (core_fall_time >= issued) begin
+                model.tables_other[shadow][slot] = entry;
+                model.table_either[shadow][slot] = 1;
+                break;
+            end
+            if (response != RESP_OKAY) begin
+                fail($sformatf("shadow write of slot %0d answered %0d", slot, response));
+            end
+            model.tables[shadow][slot] = entry;
+            model.table_known[shadow][slot] = 1;
+            model.table_either[shadow][slot] = 0;
+        end
+    endtask
+
+    // register map, access rules and the order of a write and a read offered together
+    task automatic register_checks();
+        bit [31:0] data;
+        int response;
+        int read_response;
+        bit [11:0] unnamed[7] = '{12'h00C, 12'h020, 12'h0FC, 12'h148, 12'h3FC, 12'h500, 12'hFFC};
+        bit [27:0] entry;
+
+        write_expect(REG_ID, 32'hFFFF_FFFF, RESP_OKAY, "ID write");
+        read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+        write_expect(REG_SCRATCH, 32'h1234_5678, RESP_OKAY, "SCRATCH");
+        read_expect(REG_SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF, "SCRATCH");
+        axil_write(REG_SCRATCH, 32'hAABB_CCDD, response, 4'b0101);
+        read_expect(REG_SCRATCH, 32'h12BB_56DD, 32'hFFFF_FFFF, "SCRATCH byte strobes");
+        read_expect(REG_CORE_STATE, 32'h0, 32'hFFFF_FFFF, "CORE_STATE");
+        read_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL reads zero");
+        write_expect(REG_STATUS, 32'hFFFF_FFFF, RESP_OKAY, "STATUS write");
+        write_expect(REG_FREE_PAGES, 32'h0, RESP_OKAY, "FREE_PAGES write");
+        write_expect(REG_COUNT, 32'h55, RESP_OKAY, "COUNT write");
+        read_expect(REG_FREE_PAGES, PAGES, 32'hFFFF_FFFF, "FREE_PAGES");
+        check_status("before any schedule");
+        foreach (unnamed[i]) begin
+            write_expect(unnamed[i], 32'h0, RESP_DECERR, "unnamed address");
+            axil_read(unnamed[i], data, response);
+            if (response != RESP_DECERR) begin
+                fail($sformatf("read of unnamed address %h answered %0d", unnamed[i], response));
+            end
+        end
+
+        // address bits 1:0 are ignored
+        read_expect(REG_ID + 12'h002, ID_VALUE, 32'hFFFF_FFFF, "ID at byte 2");
+        write_expect(REG_SCRATCH + 12'h003, 32'h0BAD_F00D, RESP_OKAY, "SCRATCH at byte 3");
+        read_expect(REG_SCRATCH + 12'h001, 32'h0BAD_F00D, 32'hFFFF_FFFF, "SCRATCH at byte 1");
+
+        // partial strobes on CONTROL and SHADOW change nothing
+        axil_write(REG_CONTROL, 32'h1, response, 4'b0001);
+        if (response != RESP_SLVERR) begin
+            fail($sformatf("CONTROL write with strobe 0001 answered %0d", response));
+        end
+        check_status("after a refused swap");
+        entry = 28'h00A_BCDE;
+        write_expect(REG_SHADOW + 12'(4 * 40), {4'h0, entry}, RESP_OKAY, "SHADOW");
+        model.shadow_written(40, entry, 1);
+        axil_write(REG_SHADOW + 12'(4 * 40), 32'h0FFF_FFFF, response, 4'b1110);
+        if (response != RESP_SLVERR) begin
+            fail($sformatf("SHADOW write with strobe 1110 answered %0d", response));
+        end
+        check_shadow(40, 40);
+
+        // a write and a read offered in the same cycle: the write is served first
+        fork
+            axil_write(REG_SCRATCH, 32'hCAFE_F00D, response);
+            axil_read(REG_SCRATCH, data, read_response);
+        join
+        if (response != RESP_OKAY || read_response != RESP_OKAY || data != 32'hCAFE_F00D) begin
+            fail($sformatf("SCRATCH write and read together: %0d %0d %h", response, read_response, data));
+        end
+        entry = 28'h123_4567;
+        fork
+            axil_write(REG_SHADOW + 12'(4 * 41), {4'hF, entry}, response);
+            axil_read(REG_SHADOW + 12'(4 * 41), data, read_response);
+        join
+        if (response != RESP_OKAY || read_response != RESP_OKAY || data != {4'h0, entry}) begin
+            fail($sformatf("SHADOW write and read together: %0d %0d %h", response, read_response, data));
+        end
+        model.shadow_written(41, entry, 1);
+
+        // responses held while bready and rready wait
+        axil_ready_delay = 3;
+        write_expect(REG_SCRATCH, 32'h5EED_0001, RESP_OKAY, "SCRATCH with a late bready");
+        read_expect(REG_SCRATCH, 32'h5EED_0001, 32'hFFFF_FFFF, "SCRATCH with a late rready");
+        read_expect(REG_STATUS, {29'h0, model.active[0], model.running, model.armed}, 32'hFFFF_FFFF,
+                    "STATUS with a late rready");
+        write_expect(REG_SHADOW + 12'(4 * 42), 32'h0000_0042, RESP_OKAY, "SHADOW with a late bready");
+        model.shadow_written(42, 28'h000_0042, 1);
+        axil_ready_delay = 0;
+
+        // STICKY clears only on a one
+        write_expect(REG_STICKY, 32'h0, RESP_OKAY, "STICKY write 0");
+        read_expect(REG_STICKY, {31'h0, model.sticky}, 32'hFFFF_FFFF, "STICKY kept");
+        write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+        model.sticky = 0;
+        read_expect(REG_STICKY, 32'h0, 32'hFFFF_FFFF, "STICKY cleared");
+    endtask
+
+    // the resets at their minimum length, alone and together, across transfers
+    task automatic run_reset_sweep();
+        bit [27:0] plan[64];
+        bit [31:0] data;
+        int response;
+        realtime taken;
+        lanes_start(1279.9, 1280.1, 1280.0, 1279.95);
+        skew_words = '{1.0, 0.0, 2.0, 0.0};
+        power_up(32.0);
+        read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+        write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 8, slot + 8, 8, slot == 7);
+        end
+
+        // core reset in each cycle of a shadow write
+        for (int step = 0; step < 20; step++) begin
+            bit [27:0] value = 28'($urandom);
+            fork
+                axil_write(REG_SHADOW + 12'(4 * 5), {4'h0, value}, response);
+                begin
+                    @(posedge cfg_clk);
+                    #((step * core_period_ps + 150.0) * 1ps);
+                    core_reset_pulse(32.0);
+                end
+            join
+            wait_core_ready();
+            if (response == RESP_OKAY) begin
+                model.shadow_written(5, value, 1);
+            end else if (response == RESP_SLVERR && last_reset_effect != 0) begin
+                model.shadow_written(5, value, 2);
+            end else begin
+                fail($sformatf("shadow write with a core reset %0d cycles in answered %0d", step, response));
+                model.shadow_written(5, value, 2);
+            end
+            check_shadow(5, 5);
+            read_expect(REG_STICKY, 32'h1, 32'hFFFF_FFFF, "STICKY after a core reset");
+            write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+            check_status("after a core reset");
+        end
+
+        // core reset in each cycle of a counter read, with one event counted before it
+        for (int step = 0; step < 16; step++) begin
+            send_burst(new_burst(3, 2, 4, 0, 1, 1, 0));
+            wait_lanes_idle(40.0);
+            fork
+                axil_read(REG_COUNT + 12'(4 * NOT_RUNNING), data, response);
+                begin
+                    @(posedge cfg_clk);
+                    #((step * core_period_ps + 150.0) * 1ps);
+                    core_reset_pulse(32.0);
+                end
+            join
+            taken = last_access_taken;
+            wait_core_ready();
+            if (response == RESP_OKAY) begin
+                if (last_reset_effect == 0 && core_fall_time > taken && data != 1) begin
+                    fail($sformatf("counter read before a core reset gave %0d, expected 1", data));
+                end
+                if (last_reset_effect == 0 && core_fall_time < taken && data != 0) begin
+                    fail($sformatf("counter read after a core reset gave %0d, expected 0", data));
+                end
+                if (last_reset_effect == 1 && data != 1) begin
+                    fail($sformatf("counter read answered across a core reset gave %0d, expected 1", data));
+                end
+            end else if (response != RESP_SLVERR || last_reset_effect == 0) begin
+                fail($sformatf("counter read with a core reset %0d cycles in answered %0d", step, response));
+            end
+        end
+
+        // core reset in each cycle of a swap request: whatever it did, the reset undoes it
+        for (int step = 0; step < 12; step++) begin
+            fork
+                axil_write(REG_CONTROL, 32'h1, response);
+                begin
+                    @(posedge cfg_clk);
+                    #((step * core_period_ps + 350.0) * 1ps);
+                    core_reset_pulse(32.0);
+                end
+            join
+            wait_core_ready();
+            if (response != RESP_OKAY && !(response == RESP_SLVERR && last_reset_effect != 0)) begin
+                fail($sformatf("swap request with a core reset %0d cycles in answered %0d", step, response));
+            end
+
+            // a request taken after the reset ended starts the schedule
+            if (response == RESP_OKAY && last_access_taken > core_out_of_reset_time()) begin
+                model.swap_armed();
+            end
+            check_status("swap request across a core reset");
+        end
+        write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+        model.sticky = 0;
+
+        // cfg reset in each cycle of a shadow write and of a counter read
+        write_expect(REG_SHADOW + 12'(4 * 6), 32'h0123_4567, RESP_OKAY, "SHADOW");
+        model.shadow_written(6, 28'h123_4567, 1);
+        for (int step = 0; step < 14; step++) begin
+            bit [27:0] value = 28'($urandom);
+            fork
+                axil_write(REG_SHADOW + 12'(4 * 6), {4'h0, value}, response);
+                begin
+                    @(posedge cfg_clk);
+                    #((step * core_period_ps + 150.0) * 1ps);
+                    cfg_reset_pulse(32.0);
+                end
+            join
+            repeat (2) @(posedge cfg_clk);
+            if (response == RESP_OKAY) begin
+                model.shadow_written(6, value, 1);
+            end else if (response == RESP_NONE) begin
+                model.shadow_written(6, value, 2);
+            end else begin
+                fail($sformatf("shadow write with a cfg reset %0d cycles in answered %0d", step, response));
+            end
+            check_shadow(6, 6);
+            fork
+                axil_read(REG_COUNT + 12'(4 * NOT_RUNNING), data, response);
+                begin
+                    @(posedge cfg_clk);
+                    #((step * core_period_ps + 150.0) * 1ps);
+                    cfg_reset_pulse(32.0);
+                end
+            join
+            repeat (2) @(posedge cfg_clk);
+            if (response != RESP_OKAY && response != RESP_NONE) begin
+                fail($sformatf("counter read with a cfg reset %0d cycles in answered %0d", step, response));
+            end
+            read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a cfg reset");
+        end
+
+        // lane reset in each cycle of a burst
+        load_shadow(plan);
+        arm_swap();
+        ready_mode = 1;
+        ready_percent = 70;
+        for (int step = 0; step < 14; step++) begin
+            lane_reset_in_burst(step % 4, step + 0.37 * (step % 3), 32.0);
+        end
+        drain("lane reset sweep");
+
+        // every reset at once from a disturbed state
+        fork
+            junk_on_lanes(300.0);
+            begin
+                for (int i = 0; i < 6; i++) begin
+                    axil_write(REG_SCRATCH, $urandom, response);
+                    axil_read(REG_STATUS, data, response);
+                end
+            end
+        join
+        ready_mode = 1;
+        ready_percent = 50;
+        fork
+            core_reset_pulse(32.0);
+            cfg_reset_pulse(32.0);
+            lane_reset_pulse(0, 32.0);
+            lane_reset_pulse(1, 32.0);
+            lane_reset_pulse(2, 32.0);
+            lane_reset_pulse(3, 32.0);
+        join
+        wait_core_ready();
+        repeat (2) @(posedge cfg_clk);
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_next[lane] = lane_edge_now(lane) + 4;
+        end
+        model.sticky = 1;
+        bring_up(plan);
+        check_counters("after every reset");
+        run_epochs(2);
+
+        // every reset at once in mid-traffic
+        fork
+            run_epochs(2);
+            begin
+                wait_mid_epoch(3, 4);
+                #2.3ns;
+                model.window_begin(WINDOW_RESET);
+                fork
+                    core_reset_pulse(32.0);
+                    cfg_reset_pulse(32.0);
+                    lane_reset_pulse(0, 32.0);
+                    lane_reset_pulse(1, 32.0);
+                    lane_reset_pulse(2, 32.0);
+                    lane_reset_pulse(3, 32.0);
+                join
+                #40ns;
+                model.window_end();
+            end
+        join
+        wait_lanes_idle(40.0);
+        check_counters("every reset in mid-traffic");
+        bring_up(plan);
+        run_epochs(2);
+        drain("after every reset");
+    endtask
+
+    // random words on every lane, markers among them, with no care for bursts
+    task automatic junk_on_lanes(real length_ns);
+        realtime stop = $realtime + length_ns * 1ns;
+        for (int lane = 0; lane < 4; lane++) begin
+            longint lane_edge = lane_edge_now(lane) + 3;
+            if (lane_edge < lane_next[lane]) begin
+                lane_edge = lane_next[lane];
+            end
+            while (lane_time(lane, lane_edge) * 1ps < stop) begin
+                bit [63:0] word = {$urandom, $urandom};
+                if ($urandom % 4 == 0) begin
+                    word = {MARKER_PATTERN, 8'h00, 8'($urandom % 4)};
+                end
+                if ($urandom % 3 != 0) begin
+                    lane_put(lane, lane_edge, word);
+                end
+                lane_edge++;
+            end
+            lane_next[lane] = lane_edge;
+        end
+        #(length_ns * 1ns);
+    endtask
+
+    // A new plan for a running schedule: the swap is armed, and the burst of the
+    // current end-of-epoch slot alone makes the boundary that applies it.
+    task automatic switch_plan(bit [27:0] plan[64]);
+        int last_slot = 0;
+        refresh_plan();
+        load_shadow(plan);
+        arm_swap();
+        for (int slot = 0; slot < 64; slot++) begin
+            if (traffic_plan[slot][15]) begin
+                last_slot = slot;
+                break;
+            end
+        end
+        run_epoch(last_slot);
+        wait_lanes_idle(40.0);
+    endtask
+
+    // schedule loads and swaps, register rules, silent sources and a corrupted slot number
+    task automatic run_schedule();
+        bit [27:0] plan_p[64];
+        bit [27:0] plan_q[64];
+        bit [27:0] plan[64];
+        bit [27:0] plan_away[64];
+        bit [31:0] data;
+        int response;
+        bit host_done;
+        lanes_start(1280.1, 1279.9, 1280.0, 1280.05);
+        skew_words = '{1.0, 0.0, 2.0, 0.0};
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan_p[slot] = make_entry(slot < 20, (slot * 3) % 32, 2 + slot % 8, slot == 19);
+            plan_q[slot] = make_entry(slot < 20, (slot * 3 + 1) % 32, 3 + (slot * 5) % 7, slot == 19);
+        end
+        read_expect(REG_STICKY, 32'h1, 32'hFFFF_FFFF, "STICKY after power-up");
+        register_checks();
+        ready_mode = 1;
+        ready_percent = 85;
+
+        // the first schedule, loaded while traffic already runs
+        traffic_plan = plan_p;
+        host_done = 0;
+        fork
+            begin
+                while (!host_done) begin
+                    run_epoch();
+                end
+                run_epochs(2);
+            end
+            begin
+                load_shadow(plan_p);
+                wait_mid_epoch(2, 3);
+                model.window_begin(WINDOW_START);
+                #40ns;
+                arm_swap();
+                model.window_end();
+                host_done = 1;
+            end
+        join
+        drain("first schedule");
+
+        // shadow access refused while a swap is armed
+        load_shadow(plan_q);
+        fork
+            run_epochs(2);
+            begin
+                wait_mid_epoch(2, 3);
+                arm_swap();
+                write_expect(REG_SHADOW + 12'(4 * 3), 32'h0000_0000, RESP_SLVERR, "shadow write while armed");
+                axil_read(REG_SHADOW + 12'(4 * 3), data, response);
+                if (response != RESP_SLVERR) begin
+                    fail($sformatf("shadow read while armed answered %0d", response));
+                end
+                write_expect(REG_CONTROL, 32'h1, RESP_OKAY, "second swap request");
+                model.swap_armed();
+                check_status("armed");
+            end
+        join
+        check_status("swapped");
+        check_shadow(0, 63);
+        drain("armed swap");
+
+        // silent slots, one of them the end of the epoch
+        add_fault(traffic_epoch, 5, FAULT_SKIP);
+        add_fault(traffic_epoch + 1, 19, FAULT_SKIP);
+        add_fault(traffic_epoch + 2, 0, FAULT_SKIP);
+        run_epochs(3);
+        drain("silent slots");
+
+        // source 9 leaves the schedule with a frame open, and its pages come back
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 8, slot == 0 ? 9 : slot, slot == 0 ? 100 : 3 + slot, slot == 7);
+            plan_away[slot] = make_entry(slot < 8, slot == 0 ? 19 : slot, slot == 0 ? 10 : 3 + slot, slot == 7);
+        end
+        switch_plan(plan);
+        add_fault(traffic_epoch, 0, FAULT_FIRST, 1);
+        add_fault(traffic_epoch, 0, FAULT_LAST, 0);
+        load_shadow(plan_away);
+        fork
+            run_epoch();
+            begin
+                wait_slot(traffic_epoch, 2);
+                arm_swap();
+            end
+        join
+        if (model.open_frame[9] == null) begin
+            fail("bench: source 9 has no open frame to strand");
+        end
+        run_epoch();
+        wait_frames_out();
+        drain("source swapped away");
+        if (model.count_min[FRAMES_AGED] < 1) begin
+            fail("bench: the frame of source 9 never aged");
+        end
+
+
+    endtask
+
+    // error bursts, one kind per slot, with good bursts around them
+    task automatic run_errors();
+        bit [27:0] plan[64];
+        bit [27:0] plan_r[64];
+        int first;
+        lanes_start(1280.08, 1279.92, 1280.0, 1280.12);
+        skew_words = '{0.0, 2.0, 1.0, 0.0};
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(0, 0, 0, 0);
+        end
+        plan[0] = make_entry(1, 0, 5, 0);
+        plan[1] = make_entry(1, 1, 9, 0);
+        plan[2] = make_entry(1, 2, 0, 0);
+        plan[3] = make_entry(1, 3, 17, 0);
+        plan[4] = make_entry(1, 4, 1, 0);
+        plan[5] = make_entry(0, 5, 3, 0);
+        plan[6] = make_entry(1, 6, 8, 0);
+        plan[7] = make_entry(1, 7, 260, 0);
+        plan[8] = make_entry(1, 8, 4, 0);
+        plan[9] = make_entry(1, 9, 12, 0);
+        plan[10] = make_entry(1, 10, 2, 0);
+        plan[11] = make_entry(1, 11, 7, 0);
+        plan[12] = make_entry(1, 12, 3, 1);
+        bring_up(plan);
+        frag_max = 2;
+        ready_mode = 1;
+        ready_percent = 80;
+        marker_pattern_percent = 5;
+        first = traffic_epoch;
+
+        // bad CRC, header check, source and length mismatch, invalid slot, silence,
+        // a destroyed marker and header bits above 63 that only the CRC covers
+        add_fault(first, 1, FAULT_BAD_CRC);
+        add_fault(first, 3, FAULT_HEADER_BIT, 17);
+        add_fault(first, 4, FAULT_SOURCE, 20);
+        add_fault(first, 5, FAULT_SOURCE, 5);
+        add_fault(first, 6, FAULT_LENGTH, 9);
+        add_fault(first, 8, FAULT_SKIP);
+        add_fault(first, 9, FAULT_KILL_MARKER, 2);
+        add_fault(first, 10, FAULT_EXTRA_HEADER);
+
+        // order errors, a stale marker tag, an empty frame, a lane overflow, a bad check
+        // byte, and a CRC error on the burst that ends the epoch
+        add_fault(first + 1, 0, FAULT_FIRST, 0);
+        add_fault(first + 1, 0, FAULT_SEQUENCE, 5);
+        add_fault(first + 1, 1, FAULT_STALE_TAG, 1);
+        add_fault(first + 1, 2, FAULT_FIRST, 1);
+        add_fault(first + 1, 2, FAULT_LAST, 1);
+        add_fault(first + 1, 7, FAULT_OVERFLOW, 3);
+        add_fault(first + 1, 11, FAULT_HEADER_BIT, 43);
+        add_fault(first + 1, 12, FAULT_BAD_CRC);
+
+        // a frame past 512 words, and a header that names the next slot
+        add_fault(first + 2, 7, FAULT_FIRST, 1);
+        add_fault(first + 2, 7, FAULT_LAST, 0);
+        add_fault(first + 2, 9, FAULT_SLOT, 10);
+        add_fault(first + 3, 7, FAULT_FIRST, 0);
+        add_fault(first + 3, 7, FAULT_LAST, 1);
+        add_fault(first + 3, 6, FAULT_FIRST, 1);
+        add_fault(first + 3, 6, FAULT_LAST, 0);
+
+        // a new first fragment over an open frame, and a lost end-of-epoch burst
+        add_fault(first + 4, 6, FAULT_FIRST, 1);
+        add_fault(first + 4, 12, FAULT_SKIP);
+        add_fault(first + 5, 0, FAULT_KILL_MARKER, 0);
+        add_fault(first + 5, 4, FAULT_KILL_MARKER, 3);
+        for (int epoch = 0; epoch < 7; epoch++) begin
+            run_epoch();
+            drain($sformatf("errors, epoch %0d", epoch));
+        end
+
+        // a slot bit flipped while a swap is armed and frames are open
+        plan_r = plan;
+        for (int slot = 9; slot < 13; slot++) begin
+            plan_r[slot] = make_entry(1, slot + 16, 2 + slot, slot == 12);
+        end
+        load_shadow(plan_r);
+        add_fault(traffic_epoch, 9, FAULT_HEADER_BIT, 5 + 3);
+
+        // frames left open before the flipped header would age at a false boundary
+        for (int slot = 0; slot < 5; slot++) begin
+            add_fault(traffic_epoch, slot, FAULT_LAST, 0);
+        end
+        fork
+            run_epoch();
+            begin
+                wait_slot(traffic_epoch, 2);
+                arm_swap();
+            end
+        join
+        run_epochs(2);
+        drain("flipped slot bit");
+    endtask
+
+    // buffer pages: none free, pages back after a source leaves, the edge of the rule
+    task automatic run_pages();
+        bit [27:0] plan[64];
+        bit [27:0] plan_away[64];
+        lanes_start(LANE_PS, LANE_PS, 1280.05, 1279.95);
+        skew_words = '{0.0, 1.0, 0.0, 1.0};
+        power_up();
+
+        // 16 bursts of 64 words take every page; the rest of the epoch finds none
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 20, slot, slot == 17 ? 0 : 64, slot == 19);
+        end
+        bring_up(plan);
+        ready_mode = 2;
+        for (int slot = 0; slot < 16; slot++) begin
+            traffic_slot = slot;
+            send_burst(next_fragment(slot, plan[slot]));
+        end
+        wait_lanes_idle(60.0);
+        read_expect(REG_FREE_PAGES, 0, 32'hFFFF_FFFF, "FREE_PAGES with every page taken");
+        run_epoch(16);
+        wait_lanes_idle(2000.0);
+        check_counters("no pages, tready low");
+        ready_mode = 0;
+        drain("no pages");
+
+        // a frame of exactly 512 words, and one that would pass it
+        for (int slot = 0; slot < 64; slot++) begin
+            plan_away[slot] = make_entry(slot < 3, 30, slot == 0 ? 511 : slot, slot == 2);
+        end
+        switch_plan(plan_away);
+        wait_frames_out();
+        add_fault(traffic_epoch, 0, FAULT_LAST, 0);
+        add_fault(traffic_epoch + 1, 0, FAULT_LAST, 0);
+        add_fault(traffic_epoch + 1, 1, FAULT_LAST, 0);
+        repeat (3) begin
+            run_epoch();
+            wait_frames_out();
+        end
+        drain("512-word frames");
+
+        // 64 slots of one-word frames, then 32 slots of 17-word frames, at full rate
+        plan_uniform(plan, 64, 1);
+        switch_plan(plan);
+        release_check_on = 1;
+        release_checked = model.boundaries;
+        run_epochs(3);
+        plan_uniform(plan_away, 32, 17, 1, 7);
+        load_shadow(plan_away);
+        fork
+            run_epochs(1);
+            begin
+                wait_slot(traffic_epoch, 10);
+                arm_swap();
+            end
+        join
+        run_epochs(3);
+        release_check_on = 0;
+        drain("edge of the schedule rule");
+
+        // Page churn: dropped chains, aged frames and released pages return in every
+        // order, so that each page in turn ends a chain and a free list.
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 24, (slot * 7 + 5) % 32, 1 + (slot * 5) % 12, slot == 23);
+        end
+        switch_plan(plan);
+        frag_max = 3;
+        ready_mode = 1;
+        ready_percent = 70;
+        for (int epoch = 0; epoch < 8; epoch++) begin
+            for (int slot = 0; slot < 24; slot++) begin
+                int draw = $urandom % 100;
+                if (draw < 15) begin
+                    add_fault(traffic_epoch, slot, FAULT_BAD_CRC);
+                end else if (draw < 20 && slot != 23) begin
+                    add_fault(traffic_epoch, slot, FAULT_SKIP);
+                end else if (draw < 24) begin
+                    add_fault(traffic_epoch, slot, FAULT_SEQUENCE, 3);
+                end
+            end
+            run_epoch();
+            wait_frames_out();
+        end
+        frag_max = 1;
+        run_epoch();
+        drain("page churn");
+    endtask
+
+    // release under back-pressure, and one-word frames read from bank 0 while a long burst writes
+    task automatic run_backpressure();
+        bit [27:0] plan[64];
+        lanes_start(LANE_PS, 1279.95, 1280.05, LANE_PS);
+        skew_words = '{2.0, 0.0, 1.0, 3.0};
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 49, slot == 0 ? 31 : (slot - 1) % 31, slot == 0 ? 200 : 1, slot == 48);
+        end
+        bring_up(plan);
+        ready_mode = 0;
+        release_check_on = 1;
+        release_checked = model.boundaries;
+        run_epochs(4);
+        release_check_on = 0;
+        drain("one-word frames against a long burst");
+
+        // random tready, with time for each release
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 16, slot * 2, 1 + (slot * 11) % 24, slot == 15);
+        end
+        switch_plan(plan);
+        frag_max = 2;
+        ready_mode = 1;
+        ready_percent = 30;
+        repeat (3) begin
+            run_epoch();
+            wait_frames_out();
+        end
+
+        // tready held low while frames wait, then released
+        ready_mode = 2;
+        run_epoch();
+        #1500ns;
+        ready_mode = 1;
+        ready_percent = 60;
+        run_epoch();
+        wait_frames_out();
+        frag_max = 1;
+        ready_mode = 0;
+        run_epoch();
+        drain("back-pressure");
+
+        // Aged chains return while the release frees the pages of one-word frames, so
+        // that both reach the free list in one cycle. Sources 0 to 14 open frames in one
+        // epoch and stay silent in the next, where they age.
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 32, slot, slot < 15 ? 1 + (slot * 7) % 20 : 1, slot == 31);
+        end
+        switch_plan(plan);
+        ready_mode = 1;
+        ready_percent = 60;
+        for (int pair = 0; pair < 14; pair++) begin
+            for (int slot = 0; slot < 15; slot++) begin
+                add_fault(traffic_epoch, slot, FAULT_FIRST, 1);
+                add_fault(traffic_epoch, slot, FAULT_LAST, 0);
+                add_fault(traffic_epoch + 1, slot, FAULT_SKIP);
+            end
+            run_epochs(2);
+        end
+        ready_mode = 0;
+        run_epoch();
+
+        // The free list is then used twice over, so that a wrong link shows in the data.
+        plan_uniform(plan, 32, 17, 5, 1);
+        switch_plan(plan);
+        run_epochs(3);
+        drain("aged chains against released pages");
+        if (model.count_min[FRAMES_AGED] < 14 * 15) begin
+            fail("bench: fewer frames aged than planned");
+        end
+    endtask
+
+    // bursts of one source that follow each other directly, with faults on either
+    task automatic run_back_to_back();
+        bit [27:0] plan[64];
+        int first;
+        lanes_start(LANE_PS, LANE_PS, 1280.1, 1279.9);
+        skew_words = '{0.0, 1.0, 3.0, 2.0};
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(0, 0, 0, 0);
+        end
+        plan[0] = make_entry(1, 1, 3, 0);
+        plan[1] = make_entry(1, 7, 5, 0);
+        plan[2] = make_entry(1, 7, 9, 0);
+        plan[3] = make_entry(1, 7, 0, 0);
+        plan[4] = make_entry(1, 2, 8, 0);
+        plan[5] = make_entry(1, 8, 7, 0);
+        plan[6] = make_entry(1, 8, 1, 0);
+        plan[7] = make_entry(1, 8, 16, 0);
+        plan[8] = make_entry(1, 3, 2, 0);
+        plan[9] = make_entry(1, 4, 1, 1);
+        bring_up(plan);
+        ready_mode = 0;
+        first = traffic_epoch;
+
+        // 1: one frame over three slots; 2: CRC error on the first, the rest out of order
+        for (int slot = 1; slot <= 7; slot++) begin
+            add_fault(first, slot, FAULT_FIRST, slot == 1 || slot == 5);
+            add_fault(first, slot, FAULT_LAST, slot == 3 || slot == 7);
+            add_fault(first + 1, slot, FAULT_FIRST, slot == 1 || slot == 5);
+            add_fault(first + 1, slot, FAULT_LAST, slot == 3 || slot == 7);
+        end
+        add_fault(first + 1, 1, FAULT_BAD_CRC);
+        add_fault(first + 1, 5, FAULT_BAD_CRC);
+
+        // 3: CRC error on the first, then a frame of its own right behind it
+        for (int slot = 1; slot <= 7; slot++) begin
+            add_fault(first + 2, slot, FAULT_FIRST, 1);
+            add_fault(first + 2, slot, FAULT_LAST, 1);
+        end
+        add_fault(first + 2, 1, FAULT_BAD_CRC);
+        add_fault(first + 2, 5, FAULT_BAD_CRC);
+        add_fault(first + 2, 6, FAULT_BAD_CRC);
+
+        // 4: CRC error in the middle; 5: wrong sequence in the middle
+        for (int slot = 1; slot <= 7; slot++) begin
+            add_fault(first + 3, slot, FAULT_FIRST, slot == 1 || slot == 5);
+            add_fault(first + 3, slot, FAULT_LAST, slot == 3 || slot == 7);
+            add_fault(first + 4, slot, FAULT_FIRST, slot == 1 || slot == 5);
+            add_fault(first + 4, slot, FAULT_LAST, slot == 3 || slot == 7);
+        end
+        add_fault(first + 3, 2, FAULT_BAD_CRC);
+        add_fault(first + 3, 6, FAULT_BAD_CRC);
+        add_fault(first + 4, 2, FAULT_SEQUENCE, 1);
+        add_fault(first + 4, 6, FAULT_SEQUENCE, 7);
+
+        // 6: a second first fragment right behind an open one
+        for (int slot = 1; slot <= 7; slot++) begin
+            add_fault(first + 5, slot, FAULT_FIRST, slot != 3 && slot != 7 && slot != 6);
+            add_fault(first + 5, slot, FAULT_LAST, slot == 3 || slot == 7);
+        end
+
+        // 7: frames that span epochs and fill pages to their last word
+        run_epochs(6);
+        frag_max = 4;
+        ready_mode = 1;
+        ready_percent = 75;
+        run_epochs(6);
+        drain("back-to-back");
+    endtask
+
+    // lane resets in mid-traffic on every lane, and a destroyed marker
+    task automatic run_lane_reset();
+        bit [27:0] plan[64];
+        real offsets[6] = '{0.2, 1.1, 3.5, 9.0, 20.0, -3.0};
+        lanes_start(1279.9, 1280.1, 1280.0, 1279.95);
+        skew_words = '{0.0, 3.0, 1.0, 2.0};
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 10, slot + 3, 4 + (slot * 7) % 27, slot == 9);
+        end
+        bring_up(plan);
+        ready_mode = 1;
+        ready_percent = 90;
+        run_epoch();
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_reset_in_burst(lane, offsets[lane], 32.0);
+        end
+        lane_reset_in_burst(1, offsets[4], 100.0);
+        lane_reset_in_burst(3, offsets[5], 40.0);
+        add_fault(traffic_epoch, 4, FAULT_KILL_MARKER, 1);
+        add_fault(traffic_epoch + 1, 0, FAULT_KILL_MARKER, 3);
+        add_fault(traffic_epoch + 1, 6, FAULT_STALE_TAG, 0);
+        run_epochs(3);
+
+        // two lanes reset together while a burst is read
+        wait_lanes_idle(30.0);
+        model.window_begin(WINDOW_LANE);
+        begin
+            obr_tb_burst b;
+            refresh_plan();
+            b = next_fragment(2, traffic_plan[2]);
+            b.scrub_payload();
+            send_burst(b);
+            #((b.marker_launch[0] / 1ps + 5.0 * LANE_PS - $realtime / 1ps) * 1ps);
+            fork
+                lane_reset_pulse(0, 32.0);
+                begin
+                    #7ns;
+                    lane_reset_pulse(2, 32.0);
+                end
+            join
+        end
+        model.window_end();
+        run_epoch(4);
+        run_epochs(2);
+        drain("lane resets");
+    endtask
+
+    task automatic run_test(string name);
+        case (name)
+            "workload": run_workload();
+            "deskew": run_deskew();
+            "resets": run_resets();
+            "reset_sweep": run_reset_sweep();
+            "schedule": run_schedule();
+            "errors": run_errors();
+            "pages": run_pages();
+            "backpressure": run_backpressure();
+            "back_to_back": run_back_to_back();
+            "lane_reset": run_lane_reset();
+            default: fail($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
+    // watchdog
+    initial begin
+        real limit_us = 60.0;
+        void'($value$plusargs("limit_us=%f", limit_us));
+        #(limit_us * 1us);
+        fail("watchdog: run did not finish");
+        $display("BENCH FAIL watchdog after %0.1f us", limit_us);
+        $finish;
+    end
+
+    initial begin
+        trace = $test$plusargs("trace");
+        model.trace = trace;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!crc_self_test()) begin
+            fail("CRC functions fail their check values");
+        end
+        run_test(test_name);
+        $display("%s: %0d bursts sent, %0d frames checked, %0d words taken, %0d frames lost to core resets, %0d cut short",
+                 test_name, sent_bursts, frames_seen, words_seen, model.lost_must, partial_frames_dropped);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
