@@ -1,0 +1,34 @@
+# Floorplan, pins, power grid and global placement settings
+
+FLOOR_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# outline, from the first full synthesis with scan flops (54,221 cells)
+export FLOOR_CELL_AREA   = 8830
+export FLOOR_UTILIZATION = 54
+export FLOOR_ASPECT      = 1.5
+export FLOOR_MARGIN      = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOOR_DIR)/floorplan.tcl
+
+# macros
+export FLOOR_BANK_OFFSET   = 34
+export FLOOR_SOUTH_BAND    = 24
+export FLOOR_PIN_CHANNEL   = 12
+export MACRO_PLACEMENT_TCL = $(FLOOR_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# pins
+export FLOOR_LANE_SPAN = 100
+export IO_CONSTRAINTS  = $(FLOOR_DIR)/pins.tcl
+export IO_PLACER_H     = M4
+export IO_PLACER_V     = M5
+export PLACE_PINS_ARGS = -exclude bottom:*
+
+# power grid
+export FLOOR_STRAP_PITCH = 5.4
+export PDN_TCL           = $(FLOOR_DIR)/pdn.tcl
+
+# global placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner from placement parasitics, in ps. Overflow is the global
+router's total after its congestion iterations, and the DRC count is the
+KLayout deck's markers in rules that stock blocks do not break. Area is the
+standard-cell area, taps included, in um2. A dash means the run did not reach
+that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `01 <01_power_grid.rst>`_ power grid against the deck, IR estimate
+     - floorplan
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (M3 to M9)
+     - \-
+   * - `02 <02_place_first.rst>`_ first placement of the full netlist
+     - placement
+     - -91.1
+     - -28,868
+     - -14.6
+     - 349 tiles (placer)
+     - \-
+     - 9,077
+   * - `03 <03_place_bands.rst>`_ bank row lowered, lanes gathered
+     - placement
+     - -98.2
+     - -31,718
+     - -14.6
+     - 0 (global route)
+     - \-
+     - 9,050
