@@ -19,35 +19,111 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.94117, "target_ns": 0.94117},
-    {"port": "cfg_clk", "period_ns": 1.88234, "target_ns": 1.88234},
-    {"port": "rxclk0", "period_ns": 1.27987, "target_ns": 1.27987},
-    {"port": "rxclk1", "period_ns": 1.27987, "target_ns": 1.27987},
-    {"port": "rxclk2", "period_ns": 1.27987, "target_ns": 1.27987},
-    {"port": "rxclk3", "period_ns": 1.27987, "target_ns": 1.27987}
+    {
+      "port": "core_clk",
+      "period_ns": 0.94117,
+      "target_ns": 0.94117
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.88234,
+      "target_ns": 1.88234
+    },
+    {
+      "port": "rxclk0",
+      "period_ns": 1.27987,
+      "target_ns": 1.27987
+    },
+    {
+      "port": "rxclk1",
+      "period_ns": 1.27987,
+      "target_ns": 1.27987
+    },
+    {
+      "port": "rxclk2",
+      "period_ns": 1.27987,
+      "target_ns": 1.27987
+    },
+    {
+      "port": "rxclk3",
+      "period_ns": 1.27987,
+      "target_ns": 1.27987
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_rx0_n", "active": "low", "sync": false},
-    {"port": "rst_rx1_n", "active": "low", "sync": false},
-    {"port": "rst_rx2_n", "active": "low", "sync": false},
-    {"port": "rst_rx3_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx3_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "obr_tb",
-    "files": ["tb/obr_tb.sv"],
+    "files": [
+      "tb/obr_tb_pkg.sv",
+      "tb/obr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=deskew",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=schedule",
+      "+test=errors",
+      "+test=pages",
+      "+test=backpressure",
+      "+test=back_to_back",
+      "+test=lane_reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/obr_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/haddock_obr_func.sdc"]},
-  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/haddock_obr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

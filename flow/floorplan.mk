@@ -25,8 +25,7 @@ export IO_PLACER_V     = M5
 export PLACE_PINS_ARGS = -exclude bottom:*
 
 # power grid
-export FLOOR_STRAP_PITCH = 5.4
-export PDN_TCL           = $(FLOOR_DIR)/pdn.tcl
+export PDN_TCL = $(FLOOR_DIR)/pdn.tcl
 
 # global placement
 export PLACE_DENSITY          = 0.60

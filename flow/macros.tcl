@@ -52,10 +52,7 @@ if { $last_x > $core_ux - 5.0 } {
 # schedule tables
 #
 # Stacked flush with the north edge above bank 0, pins east toward the slot check. Flush
-# placement leaves no short rows above them. Each starts on the M5 strap pitch, so that
-# three pairs of straps cross it rather than two, which keeps its supply drop down.
-set strap_pitch $::env(FLOOR_STRAP_PITCH)
-set table_x [expr { $core_lx + floor(($bank_x - $core_lx) / $strap_pitch) * $strap_pitch }]
+# placement leaves no short rows above them.
 
 # place_macro rounds up onto the M4 tracks, so each table is asked one track lower to stay
 # inside the core.
@@ -65,7 +62,7 @@ set table_y $core_uy
 foreach name {*table0* *table1*} {
   set table [find_macro fakeram7_64x28 $name]
   set table_y [expr { $table_y - [[$table getMaster] getHeight] / double($dbu) }]
-  place_macro -macro_name [$table getName] -location [list $table_x [expr { $table_y - $m4_pitch }]] \
+  place_macro -macro_name [$table getName] -location [list $bank_x [expr { $table_y - $m4_pitch }]] \
     -orientation MY
   set table_y [expr { [[$table getBBox] yMin] / double($dbu) }]
 }

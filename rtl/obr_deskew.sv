@@ -1,8 +1,9 @@
 // Lane deskew: aligns the four lanes on the burst marker and reads them in lockstep.
 // Between bursts every lane word that is not a marker is discarded, and each lane is
-// held at its first marker until all four show one. Equal tags start a burst, and older
-// tags are discarded. The header, payload and trailer are then read from all four lanes
-// together straight into the dsk registers, with no stage between the lane heads and them.
+// held at its first marker until all four show one. Equal tags start a burst, older tags
+// are discarded, and all held markers go when one lane fills up or waits too long. The
+// header, payload and trailer are then read from all four lanes together straight into
+// the dsk registers, with no stage between the lane heads and them.
 module obr_deskew #(
     parameter int EB_DEPTH = 16
 ) (
@@ -66,15 +67,25 @@ module obr_deskew #(
         end
     end
 
-    // held-marker wait limit
+    // held-marker release
     logic [HOLD_WIDTH-1:0] hold_time [4];
     logic [3:0]            hold_expired;
+    logic [3:0]            held;
+    logic [3:0]            released;
+    logic                  release_all;
 
+    // A lane drops the marker flag of its head once its buffer fills toward the limit, and the
+    // timer catches a marker that no words follow. Either way we discard every marker held since
+    // an earlier cycle, because a lane released alone would still be reading out its old burst
+    // when the others reach the next marker, and their buffers would fill again.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             hold_expired[i] = showing[i] && hold_time[i] == HOLD_WIDTH'(EB_DEPTH - 1);
         end
     end
+
+    assign released = held & head_valid & ~head_marker;
+    assign release_all = released != 4'b0000 || hold_expired != 4'b0000;
 
     always_ff @(posedge core_clk) begin
         for (int i = 0; i < 4; i++) begin
@@ -83,6 +94,14 @@ module obr_deskew #(
             end else begin
                 hold_time[i] <= hold_time[i] + 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n || state != HUNT) begin
+            held <= '0;
+        end else begin
+            held <= head_valid & (showing | held) & ~pop;
         end
     end
 
@@ -131,13 +150,13 @@ module obr_deskew #(
 
         if (state == HUNT) begin
             if (discard_pending != 4'b0000) begin
-                pop = discard_pending & showing;
-                discard_markers = |(discard_pending & showing);
+                pop = (discard_pending & showing) | released;
+                discard_markers = |pop;
             end else if (&showing) begin
                 pop = tags_equal ? 4'b1111 : 4'b0000;
             end else begin
-                pop = (head_valid & ~head_marker) | hold_expired;
-                discard_markers = |hold_expired;
+                pop = (head_valid & ~head_marker) | (held & head_valid & {4{release_all}});
+                discard_markers = release_all;
             end
         end else if (read_word) begin
             pop = 4'b1111;

@@ -3,7 +3,8 @@
 // pattern, and written with its flags into a flop buffer of EB_DEPTH entries. The write
 // and read pointers count through a Gray sequence of 2 x EB_DEPTH codes and cross through
 // two-flop synchronizers, so full and empty are plain code compares. The core side shows
-// the word at the read pointer and steps to the next one on pop.
+// the word at the read pointer, steps to the next one on pop, and stops flagging a marker
+// at the head once it sees EB_DEPTH - 6 words from that marker on.
 module obr_lane_front_end #(
     parameter int EB_DEPTH = 16
 ) (
@@ -26,6 +27,7 @@ module obr_lane_front_end #(
 
     localparam int INDEX_WIDTH = $clog2(EB_DEPTH);
     localparam int CODE_WIDTH = $clog2(2 * EB_DEPTH);
+    localparam int HOLD_LIMIT = EB_DEPTH - 6;
     localparam logic [47:0] MARKER_PATTERN = 48'hD5E7_1A92_4C3B;
 
     // We use the middle 2 x EB_DEPTH codes of the reflected Gray code of CODE_WIDTH
@@ -44,6 +46,16 @@ module obr_lane_front_end #(
 
     function automatic index_t next_index(input index_t index);
         return (index == index_t'(EB_DEPTH - 1)) ? '0 : index + 1'b1;
+    endfunction
+
+    function automatic code_t code_count(input code_t code);
+        code_t count;
+
+        count[CODE_WIDTH-1] = code[CODE_WIDTH-1];
+        for (int i = CODE_WIDTH - 2; i >= 0; i--) begin
+            count[i] = count[i + 1] ^ code[i];
+        end
+        return count;
     endfunction
 
     // rx side reset, also taken by a core reset
@@ -176,8 +188,29 @@ module obr_lane_front_end #(
     end
 
     assign head_data = head_word[63:0];
-    assign head_marker = head_word[64];
     assign head_lost = head_word[65];
+
+    // fill seen by the core, head entry included
+    logic [CODE_WIDTH:0] distance;
+    logic [CODE_WIDTH:0] fill;
+    logic                fill_high;
+
+    assign distance = {1'b0, code_count(write_code_core)} - {1'b0, code_count(read_code)};
+    assign fill = distance[CODE_WIDTH] ? distance + (CODE_WIDTH + 1)'(2 * EB_DEPTH) : distance;
+
+    // We drop the marker flag one cycle after the core sees HOLD_LIMIT words from the head on,
+    // so that the deskew lets go of a marker whose partner lane lost its own before the rx side
+    // fills. The limit sits above the fill that a 6-word skew reaches when the late marker shows,
+    // and leaves room for the words that arrive while the read pointer crosses back.
+    always_ff @(posedge core_clk) begin
+        if (!read_reset_n) begin
+            fill_high <= 1'b0;
+        end else begin
+            fill_high <= pop ? fill > (CODE_WIDTH + 1)'(HOLD_LIMIT) : fill >= (CODE_WIDTH + 1)'(HOLD_LIMIT);
+        end
+    end
+
+    assign head_marker = head_word[64] & !fill_high;
 
     // read pointer
     always_ff @(posedge core_clk) begin
