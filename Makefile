@@ -154,8 +154,10 @@ model-tests:
 	cd $(PROJECT) && python3 -m pytest -q tests/test_model.py
 
 # Everything that CI runs on a landing
-ci: place-ci
-	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci
+ci:
+	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench,mutants --out $(FLOW_BUILD)/signoff_ci
+	$(MAKE) --no-print-directory model-tests latency reset-xsim
+	$(MAKE) --no-print-directory place-ci
 	$(EARLY)
 	$(CHECK_FLOORPLAN)
 
