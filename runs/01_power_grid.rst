@@ -1,12 +1,13 @@
 Run 01: power grid against the deck and an IR estimate
 ======================================================
 
-Sources: working tree before the first commit, with ``flow/pdn.tcl`` as
-committed beside this record. The reassembly RTL did not exist yet, so the
-grid was built on a development netlist that has the top's ports, the ten
-macros under their planned names and about 12,700 flops of filler logic
-(8,700 um2 of cells). That netlist is not kept. The grid depends only on the
-outline and the macros, so the findings carry over.
+Sources: working tree before the first commit, with ``flow/pdn.tcl`` as in
+the last row of the table below (run 04 later halved the M5 pitch). The
+reassembly RTL did not exist yet, so the grid was built on a development
+netlist that has the top's ports, the ten macros under their planned names and
+about 12,700 flops of filler logic (8,700 um2 of cells), in a 243.9 x 162.5 um
+core. That netlist is not kept. The grid depends only on the outline and the
+macros, so the findings carry over.
 
 What was run
 ------------
@@ -87,6 +88,6 @@ Not checked
 
 The M1, M2, V0 and V1 rules were not run. The IR figures rest on the
 development netlist's cell power at default activity and on the macro figures
-of the limits, not on the workload, and they are estimates. The tables stay
-the weakest point of the grid at about 2.1%, which leaves little margin
-under 2.5%.
+of the limits, not on the workload, and they are estimates. The tables stayed
+the weakest point of this grid at about 2.1%, which left little margin under
+2.5%, and run 04 took that up again.

@@ -6,7 +6,8 @@ the slow corner from placement parasitics, in ps. Overflow is the global
 router's total after its congestion iterations, and the DRC count is the
 KLayout deck's markers in rules that stock blocks do not break. Area is the
 standard-cell area, taps included, in um2. A dash means the run did not reach
-that figure.
+that figure. Hold is with ideal clocks and means little before the clock tree.
+The global routes left ``scan_en`` out, because it is unbuffered.
 
 .. list-table::
    :header-rows: 1
@@ -43,3 +44,11 @@ that figure.
      - 0 (global route)
      - \-
      - 9,050
+   * - `04 <04_place_grid.rst>`_ M5 straps at 2.7 um
+     - placement
+     - -138.4
+     - -37,387
+     - -14.6
+     - 0 (global route)
+     - 0 (M3 to M9)
+     - 9,054

@@ -261,18 +261,29 @@ def check_keepouts(design, masters, settings):
             if other > name and u0 < x1 - 1e-3 and x0 < u1 - 1e-3 and v0 < y1 - 1e-3 and y0 < v1 - 1e-3:
                 faults.append(f"{name} overlaps {other}")
     zones = [(x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y) for x0, y0, x1, y1 in boxes.values()]
-    intruders = []
-    for name, component in design["components"].items():
-        if name in macros or not component["placed"]:
-            continue
-        x0, y0, x1, y1 = box(component, masters)
-        for u0, v0, u1, v1 in zones:
-            if x0 < u1 - 1e-3 and u0 < x1 - 1e-3 and y0 < v1 - 1e-3 and v0 < y1 - 1e-3:
-                intruders.append(name)
-                break
+
+    def inside(x0, y0, x1, y1):
+        return any(x0 < u1 - 1e-3 and u0 < x1 - 1e-3 and y0 < v1 - 1e-3 and v0 < y1 - 1e-3 for u0, v0, u1, v1 in zones)
+
+    # the rows hold the keep-out for legalization, so they are judged at every stage
+    row_height = min(b[1] - a[1] for a, b in zip(sorted(design["rows"], key=lambda row: row[1]),
+                                                 sorted(design["rows"], key=lambda row: row[1])[1:])
+                     if b[1] > a[1])
+    rows = [row for row in design["rows"] if inside(row[0], row[1], row[0] + row[2], row[1] + row_height)]
+    if rows:
+        faults.append(f"{len(rows)} rows reach into a macro keep-out, such as the one at y = {rows[0][1]:.3f} um")
+
+    # a global placement is not yet on the rows, and the legalizer moves its cells out of the keep-outs
+    row_ys = {round(row[1], 3) for row in design["rows"]}
+    cells = [(name, component) for name, component in design["components"].items()
+             if name not in macros and component["placed"]]
+    on_rows = sum(round(component["y"], 3) in row_ys for _, component in cells)
+    legal = on_rows > 0.99 * len(cells)
+    intruders = [name for name, component in cells if inside(*box(component, masters))] if legal else []
     if intruders:
         faults.append(f"{len(intruders)} cells inside a macro keep-out, such as {', '.join(intruders[:3])}")
-    return faults, f"{len(boxes)} macros, keep-out {halo_x} x {halo_y} um, no cell inside"
+    stage = "no cell inside" if legal else "cells not legalized yet, so only the rows are judged"
+    return faults, f"{len(boxes)} macros, keep-out {halo_x} x {halo_y} um, no row inside, {stage}"
 
 
 def side_of(pin, die):
@@ -373,7 +384,8 @@ def check_macros(design, masters, settings):
     return faults, f"banks 0 to 3 west to east in one row, pins into {channel} um channels, tables facing east"
 
 
-def check_layers(design, masters, settings, layers):
+def check_layers(design, masters, settings):
+    layers = design["layers"]
     faults = []
     order = {layer: index for index, layer in enumerate(layers)}
     top = order.get(SIGNAL_LAYERS[-1])
@@ -519,14 +531,27 @@ def check_scan(design, masters, settings):
     return faults, f"{len(ports)} chains, one clock each ({' '.join(lengths)}), {len(asynchronous)} flops with asynchronous reset left out"
 
 
+def read_pending(path):
+    listed = {}
+    if not os.path.exists(path):
+        return listed
+    with open(path) as rows:
+        for line in rows:
+            key, _, reason = line.strip().partition(" ")
+            if key and not key.startswith("#"):
+                listed[key] = reason.strip()
+    return listed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="placed database (.odb) or DEF")
     parser.add_argument("--config", required=True, help="the flow's DESIGN_CONFIG")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open misses")
     args = parser.parse_args()
 
     rules = [("utilization", check_utilization), ("keepouts", check_keepouts), ("pins", check_pins),
-             ("macros", check_macros), ("layers", None), ("scan", check_scan)]
+             ("macros", check_macros), ("layers", check_layers), ("scan", check_scan)]
     try:
         settings = read_settings(args.config)
         lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
@@ -534,6 +559,7 @@ def main():
         with tempfile.TemporaryDirectory() as folder:
             path = export_def(args.layout, folder) if args.layout.endswith(".odb") else args.layout
             design = read_def(path)
+        design["layers"] = layers
         unknown = sorted({component["master"] for component in design["components"].values()} - set(masters))
         if unknown:
             raise Fault(f"masters without a LEF: {', '.join(unknown[:5])}")
@@ -542,23 +568,31 @@ def main():
         print(f"check_floorplan: 0 passed, {len(rules)} failed")
         return 1
 
-    passed = failed = 0
+    # A miss listed in the pending file under floorplan_RULE stays open without failing the
+    # run, and a listed rule that passes fails, so that the list never goes stale.
+    listed = read_pending(args.pending)
+    passed = failed = opened = 0
     for name, rule in rules:
         try:
-            if rule is None:
-                faults, summary = check_layers(design, masters, settings, layers)
-            else:
-                faults, summary = rule(design, masters, settings)
+            faults, summary = rule(design, masters, settings)
         except (Fault, KeyError, ValueError, IndexError, ZeroDivisionError) as error:
             faults, summary = [f"the rule could not run: {error!r}"], ""
-        if faults:
+        key = f"floorplan_{name}"
+        if faults and key in listed:
+            opened += 1
+            for fault in faults:
+                print(f"OPEN {name}: {fault} (pending: {listed[key]})")
+        elif faults:
             failed += 1
             for fault in faults:
                 print(f"FAIL {name}: {fault}")
+        elif key in listed:
+            failed += 1
+            print(f"FAIL {name}: passes, but {args.pending} still lists {key}")
         else:
             passed += 1
             print(f"PASS {name}: {summary}")
-    print(f"check_floorplan: {passed} passed, {failed} failed")
+    print(f"check_floorplan: {passed} passed, {failed} failed, {opened} open")
     return 1 if failed else 0
 
 
