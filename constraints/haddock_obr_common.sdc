@@ -48,7 +48,7 @@ set_output_delay {*}$register_outside -min 40 [get_ports s_axil_* -filter "direc
 # elastic buffer entry. Each gets a 600 ps bound on its datapath alone, which
 # is the limit of the specification for every Gray bus, and no hold check,
 # because the two clocks have no fixed phase.
-set lane_readers [get_cells {u_deskew.* u_lane*.read_*}]
+set lane_readers [get_cells {u_deskew.* u_lane*.read_* u_lane*.fill_high*}]
 foreach lane {0 1 2 3} {
   set write_pointer [get_cells u_lane$lane.write_code*]
   set write_sync [get_cells u_lane$lane.u_write_sync.stage1*]
@@ -67,7 +67,7 @@ foreach lane {0 1 2 3} {
   set_false_path -hold -from $read_pointer -to $read_sync
 
   # Buffer entries through the read mux into the deskew registers and, by way
-  # of the pops, the read pointers of all four lanes. An entry is read only
+  # of the pops, the read pointers and fill flags of all four lanes. An entry is read only
   # after the synchronized write pointer shows it, two core edges after it was
   # written, and it stays unchanged until the read pointer frees it.
   set_max_delay 600 -ignore_clock_latency -from $entries -to $lane_readers
