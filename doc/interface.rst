@@ -182,9 +182,11 @@ marker:
   than another (tags exactly 128 apart), every held marker is discarded.
   Either counts as a marker discard.
 
-A lane that has held its marker for ``EB_DEPTH`` core cycles while another lane
-shows none releases it (discarded and counted), so that a lost marker cannot
-fill the other lanes' buffers. After a header that passes its check, the deskew
+Held markers are also released, all together, discarded and counted, when a
+lane that holds one sees ``EB_DEPTH`` - 6 words in its buffer from the marker
+on, or when a marker has been held for ``EB_DEPTH`` core cycles while another
+lane shows none. A legal 6-word skew stays below both, and a marker lost on
+one lane then costs only its own burst. After a header that passes its check, the deskew
 reads the four lanes together for ``length`` payload words and the trailer,
 then returns to hunting. A burst is in flight from the cycle in which its
 four markers match until its trailer is read. An elastic buffer that is full drops the arriving word

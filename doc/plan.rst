@@ -11,8 +11,10 @@ placed cells. Everything seen at the ports and registers is in the interface
 specification. Here we describe how the block is built and derive its main
 sizes and margins.
 
-The placed cell count comes from the first synthesis and will be entered here
-when that run is done.
+The first synthesis, at an elastic buffer depth of 16, gave 54,245 cells
+(50,085 without buffers), of which 13,796 are flops and 375 are clock gates,
+and 7,824 um2 of standard cells. Taps and repair add to that at placement, so
+we took the depth down to 14, the smallest that holds 6 words of skew.
 
 How a burst goes through
 ------------------------
@@ -413,9 +415,12 @@ For a depth that is not a power of two the pointers step through a Gray
 sequence of 2 x ``EB_DEPTH`` codes that changes one bit per step, also across
 the wrap. Four lanes with a write and a read pointer each give 40 Gray bits.
 
-The depth is chosen from the first synthesis within 14 to 24 and will be
-entered here then. The figures in this plan assume 16, and each step of depth
-moves about 500 cells.
+We set ``EB_DEPTH`` to 14 after the first synthesis, because the placed count
+at 16 already stood above the planned 50,000 and each step of depth moves
+about 500 cells. At 14 a lane has 5 pointer bits too, so there are still 40
+Gray bits. The margin against skew is then exactly the 6 words that the
+requirements ask for, and the testbench shows the 6-word case with no word
+lost. The other figures in this plan were worked at 16 and change little.
 
 Latency from the last lane's marker
 -----------------------------------
