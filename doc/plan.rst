@@ -633,8 +633,10 @@ Area and utilization
      - 21,412
 
 At 54% utilization the core is 21,412 / 0.54 = 39,650 um2. At 1.5:1 that is
-243.9 x 162.6 um, which we round to 245 x 163 um. The outline is fixed at RTL
-freeze. About 13,400 of the cells are flops, mostly the elastic buffers (4,224),
+243.9 x 162.6 um. The first synthesis replaced the estimate: with the scan
+flops swapped in it holds 8,830 um2 of standard cells, so the core is
+(8,830 + 11,411) / 0.54 = 37,483 um2, or 237.3 x 158.0 um, which the floorplan
+script derives from that figure. The outline is fixed at RTL freeze. About 13,400 of the cells are flops, mostly the elastic buffers (4,224),
 the completed-frame queue (3,456), the per-bank write registers (1,056) and the
 per-source state and page links (about 2,000). At 0.36 um2 per scan flop they
 take about 4,900 um2, and the rest is logic. Outside the macros the standard
@@ -650,13 +652,13 @@ The edges carry these signal pins.
      - Length
    * - west (lanes, rx clocks, rx resets)
      - 268
-     - 163 um
+     - 158 um
    * - east (stream)
      - 296
-     - 163 um
+     - 158 um
    * - north (clocks, core and cfg resets, AXI4-Lite, scan)
      - 144
-     - 245 um
+     - 237 um
 
 Floorplan
 ---------

@@ -64,14 +64,14 @@ Open:
 - Clock trees, routing, GDS, the whole sign-off run in both modes, coverage,
   and the hand-off views.
 
-Every open item stands in `signoff/pending` or `tb/pending`.
+Every open item stands in `signoff/pending`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the model of the 64x28 table macro |
-| `tb/` | self-checking testbench, kit cell models for simulation, the latency bench, `tb/pending` |
+| `tb/` | self-checking testbench, kit cell models for simulation, the latency bench |
 | `model/` | Python reference model, Murphi models of the reassembly protocol |
 | `constraints/` | SDC by mode (`func`, `shift`), in ps |
 | `flow/` | synthesis, scan, floorplan, pins, power grid and placement scripts on OpenROAD-flow-scripts |
