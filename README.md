@@ -19,18 +19,20 @@ tables at the north-west, lanes on the west edge and the stream on the east.
 ## Targets and results
 
 The design is **not signed off**. No clock tree, routing, GDS or whole
-sign-off run exists yet; the figures below come from the RTL checks and the
-placement runs named beside them.
+sign-off run exists yet. The RTL figures below come from a clean-checkout run
+of `make ci` on commit f53f21d (15 minutes, all steps passing); the placement
+figures come from the runs named beside them, whose netlist was the depth-16
+synthesis before the release's stream fix.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, lane words accepted, none lost | at least 200 Gb/s | 200.0 Gb/s | `signoff --only bench`, run test=workload, commit in Status |
+| Throughput, lane words accepted, none lost | at least 200 Gb/s | 200.0 Gb/s | `signoff --only bench`, run test=workload |
 | Deskew at 6 words, lanes at +100 and -100 ppm | no word lost | no word lost | run test=deskew |
 | Marker-to-bank latency, RTL | at most 14 core cycles | 12.08 worst, 11.63 mean (240 bursts) | `make latency` |
 | Testbench | every run passes | 10 of 10 runs pass (7 s) | `signoff --only bench` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
-| Placed cells | about 50,000 (bar 100,000) | 54,245 at synthesis with EB_DEPTH 16, 50,085 without buffers | first synthesis, run 02 |
+| Placed cells | about 50,000 (bar 100,000) | 53,918 at synthesis with EB_DEPTH 14 (50,067 without buffers; 13,572 flops), 54,245 at 16 | CI rehearsal of f53f21d; first synthesis |
 | Starting utilization | 54% | 54.6% placed, core 237.3 x 158.0 um (1.5:1) | run 04 |
 | Placed setup, slow corner, core_clk | within 5% (-47 ps) | -58.9 ps | run 04, placement parasitics |
 | Crossing bound (Gray buses, buffer entries) | 600 ps | 738 ps worst (-138.4 ps) | run 04 |
@@ -58,8 +60,12 @@ Open:
   ps), and core_clk misses by 59 ps on the unbuffered core reset fan-out. The
   stream port's fan-out, which also failed there, was removed from the RTL
   after that run and is not yet re-measured.
-- The Murphi models of the reassembly are written but their findings are not
-  yet part of the specification.
+- The Murphi models of the reassembly run clean (`make model`), and
+  `model/murphi/findings.rst` gives the rules that they fixed; those rules are
+  not yet merged into the interface specification.
+- Mutant survivors above the bar still want better tests: page-link mutants
+  on pages 62, 41 and 37, counter bit 18, and a frame-entry rewrite on a last
+  fragment.
 - Scan chains are swapped in but not stitched; `scan_en` is not yet buffered.
 - Clock trees, routing, GDS, the whole sign-off run in both modes, coverage,
   and the hand-off views.
