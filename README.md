@@ -20,7 +20,7 @@ tables at the north-west, lanes on the west edge and the stream on the east.
 
 The design is **not signed off**. No clock tree, routing, GDS or whole
 sign-off run exists yet. The RTL figures below come from a clean-checkout run
-of `make ci` on commit f53f21d (15 minutes, all steps passing); the placement
+of `make ci` on commit 0fda85e (15 minutes, all steps passing; later commits change only documents and the Murphi models); the placement
 figures come from the runs named beside them, whose netlist was the depth-16
 synthesis before the release's stream fix.
 
@@ -32,7 +32,7 @@ synthesis before the release's stream fix.
 | Testbench | every run passes | 10 of 10 runs pass (7 s) | `signoff --only bench` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
-| Placed cells | about 50,000 (bar 100,000) | 53,918 at synthesis with EB_DEPTH 14 (50,067 without buffers; 13,572 flops), 54,245 at 16 | CI rehearsal of f53f21d; first synthesis |
+| Placed cells | about 50,000 (bar 100,000) | 53,918 at synthesis with EB_DEPTH 14 (50,067 without buffers; 13,572 flops), 54,245 at 16 | clean `make ci` run on 0fda85e; first synthesis |
 | Starting utilization | 54% | 54.6% placed, core 237.3 x 158.0 um (1.5:1) | run 04 |
 | Placed setup, slow corner, core_clk | within 5% (-47 ps) | -58.9 ps | run 04, placement parasitics |
 | Crossing bound (Gray buses, buffer entries) | 600 ps | 738 ps worst (-138.4 ps) | run 04 |
