@@ -182,13 +182,23 @@ marker:
   than another (tags exactly 128 apart), every held marker is discarded.
   Either counts as a marker discard.
 
-Held markers are also released, all together, discarded and counted, when a
-lane that holds one sees ``EB_DEPTH`` - 6 words in its buffer from the marker
-on, or when a marker has been held for ``EB_DEPTH`` core cycles while another
-lane shows none. A legal 6-word skew stays below both, and a marker lost on
-one lane then costs only its own burst. After a header that passes its check, the deskew
-reads the four lanes together for ``length`` payload words and the trailer,
-then returns to hunting. A burst is in flight from the cycle in which its
+Held markers are also released, all together, discarded and counted once,
+when a lane that holds one has seen ``EB_DEPTH`` - 6 words in its buffer from
+the marker on for one core cycle, or when a marker has been held for
+``EB_DEPTH`` core cycles while another lane shows none. In a cycle that
+discards older tags, only the marker of the lane that filled up is released.
+A marker that reaches the head of a lane that is already that full is
+discarded uncounted, like any other word. A 6-word skew puts at most 7 words
+in the early lane before the late marker shows, and a released lane stores at
+most ``EB_DEPTH`` - 1 words before its freed entries reach the write side,
+with 600 ps on each pointer bus. A marker lost on one lane therefore costs
+only its own burst, unless that lane leads every other lane and the next burst
+follows without a gap. The other lanes must then read out the lost burst one
+word per cycle behind their held markers, and the leading lane can fill up at
+the next marker, which loses that burst too. At an ``EB_DEPTH`` of 14 this
+happens for a lead of 3 words or more, and rarely for a shorter one. After a
+header that passes its check, the deskew reads the four lanes together for
+``length`` payload words and the trailer, then returns to hunting. A burst is in flight from the cycle in which its
 four markers match until its trailer is read. An elastic buffer that is full drops the arriving word
 and marks the next stored word as following a loss. A lane word read with that
 mark, or a lane reset, ends the burst in flight: the burst is dropped as a CRC

@@ -77,7 +77,8 @@ module obr_deskew #(
     // A lane drops the marker flag of its head once its buffer fills toward the limit, and the
     // timer catches a marker that no words follow. Either way we discard every marker held since
     // an earlier cycle, because a lane released alone would still be reading out its old burst
-    // when the others reach the next marker, and their buffers would fill again.
+    // when the others reach the next marker, and their buffers would fill again. The cycle that
+    // discards older tags drops only the withdrawn marker, so that a newer tag survives.
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             hold_expired[i] = showing[i] && hold_time[i] == HOLD_WIDTH'(EB_DEPTH - 1);

@@ -199,9 +199,9 @@ module obr_lane_front_end #(
     assign fill = distance[CODE_WIDTH] ? distance + (CODE_WIDTH + 1)'(2 * EB_DEPTH) : distance;
 
     // We drop the marker flag one cycle after the core sees HOLD_LIMIT words from the head on,
-    // so that the deskew lets go of a marker whose partner lane lost its own before the rx side
-    // fills. The limit sits above the fill that a 6-word skew reaches when the late marker shows,
-    // and leaves room for the words that arrive while the read pointer crosses back.
+    // so that the deskew lets go of a marker that another lane has lost before the rx side
+    // fills. The limit sits above the fill that a 6-word skew reaches before the late marker
+    // shows, and leaves room for the words that arrive while the read pointer crosses back.
     always_ff @(posedge core_clk) begin
         if (!read_reset_n) begin
             fill_high <= 1'b0;
