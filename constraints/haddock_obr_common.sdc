@@ -48,13 +48,13 @@ set_output_delay {*}$register_outside -min 40 [get_ports s_axil_* -filter "direc
 # elastic buffer entry. Each gets a 600 ps bound on its datapath alone, which
 # is the limit of the specification for every Gray bus, and no hold check,
 # because the two clocks have no fixed phase.
-set lane_readers [get_cells {u_deskew.* u_lane*.read_* u_lane*.fill_high*}]
 foreach lane {0 1 2 3} {
   set write_pointer [get_cells u_lane$lane.write_code*]
   set write_sync [get_cells u_lane$lane.u_write_sync.stage1*]
   set read_pointer [get_cells u_lane$lane.read_code*]
   set read_sync [get_cells u_lane$lane.u_read_sync.stage1*]
   set entries [get_cells u_lane$lane.g_entry*.word*]
+  set head [get_cells u_lane$lane.head_word*]
 
   # Gray write pointer into its first core_clk synchronizer stage
   set_max_delay 600 -ignore_clock_latency -from $write_pointer -to $write_sync
@@ -66,13 +66,14 @@ foreach lane {0 1 2 3} {
   # Gray read pointer, no hold check across unrelated clocks
   set_false_path -hold -from $read_pointer -to $read_sync
 
-  # Buffer entries through the read mux into the deskew registers and, by way
-  # of the pops, the read pointers and fill flags of all four lanes. An entry is read only
-  # after the synchronized write pointer shows it, two core edges after it was
-  # written, and it stays unchanged until the read pointer frees it.
-  set_max_delay 600 -ignore_clock_latency -from $entries -to $lane_readers
+  # Buffer entries through the read mux into the head register. An entry is
+  # written at the lane edge that also moves the write pointer, and the head
+  # register samples it at the edge where the second synchronizer stage shows
+  # that pointer, so the 600 ps bound leaves it at least one core period less
+  # 600 ps to settle. It stays unchanged until the read pointer frees it.
+  set_max_delay 600 -ignore_clock_latency -from $entries -to $head
   # Buffer entries, no hold check across unrelated clocks
-  set_false_path -hold -from $entries -to $lane_readers
+  set_false_path -hold -from $entries -to $head
 }
 
 # Reset pins

@@ -82,7 +82,13 @@ deskew never compares 48 bits in its own cycle. On the next edge the word, the
 marker flag and the lost flag are written into the elastic buffer and the Gray
 write pointer steps. The core side sees the write pointer after two
 synchronizer flops and offers the oldest entry to the deskew (``head_valid``,
-``head_data``, ``head_marker``, ``head_lost``). A ``pop`` steps the read
+``head_data``, ``head_marker``, ``head_lost``) from a head register. That
+register is loaded on every core edge with the entry that the read pointer
+will show in the next cycle, the entry after the head when the deskew pops.
+It samples a new entry at the same edge at which the second synchronizer
+stage shows it, so it adds no cycle, and the only logic between the lane
+flops and the core is the read mux. Run 04 had the deskew's decisions on the
+unregistered read mux and missed the 600 ps crossing bound by 138 ps. A ``pop`` steps the read
 pointer, which crosses back to the lane clock the same way. When the buffer is
 full, the arriving word is dropped and the next stored word carries the lost
 flag. ``lane_ready`` tells the deskew that the lane is out of reset on both
@@ -452,7 +458,7 @@ every phase. Payload word 0 is the first stored word.
    * - first synchronizer stage, including phase
      - 1
      - 7.45
-   * - second synchronizer stage
+   * - second synchronizer stage, and the head register in parallel
      - 1
      - 8.45
    * - deskew register

@@ -3,8 +3,8 @@
 // pattern, and written with its flags into a flop buffer of EB_DEPTH entries. The write
 // and read pointers count through a Gray sequence of 2 x EB_DEPTH codes and cross through
 // two-flop synchronizers, so full and empty are plain code compares. The core side shows
-// the word at the read pointer, steps to the next one on pop, and stops flagging a marker
-// at the head once it sees EB_DEPTH - 6 words from that marker on.
+// the word at the read pointer from a head register, steps to the next one on pop, and
+// stops flagging a marker at the head once it sees EB_DEPTH - 6 words from that marker on.
 module obr_lane_front_end #(
     parameter int EB_DEPTH = 16
 ) (
@@ -178,13 +178,25 @@ module obr_lane_front_end #(
 
     assign head_valid = read_reset_n && write_code_core != read_code;
 
-    // The read mux is an AND-OR on a one-hot select, because a binary index would fan
-    // out to every entry bit and the deskew decides its pops on this word in the same cycle.
-    always_comb begin
-        head_word = '0;
+    // head register
+    // We load the head register on every edge, from the entry that the read pointer will
+    // show next, so that the deskew decides on flops and the crossing ends at this register.
+    // An entry is written at the same lane edge as the write pointer that announces it, and
+    // the pointer needs two core edges to show it, so the word settles here within the
+    // 600 ps crossing bound before it is first used. The one-hot select keeps the binary
+    // index from fanning out to every entry bit.
+    logic [EB_DEPTH-1:0] next_select;
+
+    assign next_select = pop ? {read_select[EB_DEPTH-2:0], read_select[EB_DEPTH-1]} : read_select;
+
+    always_ff @(posedge core_clk) begin
+        logic [65:0] word;
+
+        word = '0;
         for (int i = 0; i < EB_DEPTH; i++) begin
-            head_word = head_word | (entry[i] & {66{read_select[i]}});
+            word = word | (entry[i] & {66{next_select[i]}});
         end
+        head_word <= word;
     end
 
     assign head_data = head_word[63:0];
