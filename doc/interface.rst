@@ -281,6 +281,17 @@ At each epoch boundary:
 * every open frame that committed no fragment during the epoch that ended is
   dropped and counted as aged.
 
+A burst in flight at the boundary (admitted at its header, trailer not yet
+reached) keeps its frame. It commits into the new epoch, so its frame leaves
+one boundary later. An aged frame is counted in ``FRAMES_AGED`` once, and a
+header of its source that arrives before the frame's pages are back finds no
+open frame. When a burst's trailer, a boundary and a header meet in one cycle,
+they take effect in that order: the burst belongs to the epoch that ends and
+the header to the new one. A frame that completes with no words still counts
+its last burst in ``BURSTS_OK``. These rules were fixed with the message and
+pipeline models (Reassembly rules from the Murphi models, section Rules that
+the models fixed).
+
 Stream output
 -------------
 

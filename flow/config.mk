@@ -43,3 +43,6 @@ export CORE_ASPECT_RATIO = 0.667
 export CORE_MARGIN = 2
 endif
 
+
+# Stages after placement
+-include $(PROJECT_DIR)/flow/backend.mk

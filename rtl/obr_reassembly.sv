@@ -81,7 +81,6 @@ module obr_reassembly (
     logic       h1_valid;
     logic       h1_match;
     logic [4:0] h1_source;
-    logic [7:0] h1_sequence;
     logic       h1_first;
     logic [8:0] h1_length;
     logic       h1_open;
@@ -89,6 +88,12 @@ module obr_reassembly (
     logic [6:0] h1_tail;
     logic [9:0] h1_count;
     logic [7:0] h1_old_sequence;
+    logic [7:0] h1_sequence_before;
+    logic [9:0] h1_count_limit;
+    logic       h1_empty;
+    logic [2:0] h1_room;
+    logic       h1_within_page;
+    logic [8:0] h1_length_after_page;
     logic       h1_committed;
     logic       h1_aged;
 
@@ -191,7 +196,6 @@ module obr_reassembly (
         if (sc_hdr_valid) begin
             h1_match <= sc_hdr_match;
             h1_source <= sc_hdr_source;
-            h1_sequence <= sc_hdr_sequence;
             h1_first <= sc_hdr_first;
             h1_length <= sc_hdr_length;
             h1_open <= snapshot_open;
@@ -199,6 +203,12 @@ module obr_reassembly (
             h1_tail <= snapshot_tail;
             h1_count <= snapshot_count;
             h1_old_sequence <= snapshot_sequence;
+            h1_sequence_before <= sc_hdr_sequence - 8'd1;
+            h1_count_limit <= 10'd512 - {1'b0, sc_hdr_length};
+            h1_empty <= snapshot_count == 10'd0;
+            h1_room <= 3'd0 - snapshot_count[2:0];
+            h1_within_page <= sc_hdr_length <= 9'd8;
+            h1_length_after_page <= sc_hdr_length - 9'd8;
             h1_committed <= snapshot_committed;
             h1_aged <= snapshot_aged;
         end
@@ -208,10 +218,7 @@ module obr_reassembly (
     logic       aged_now;
     logic       open_now;
     logic       sequence_ok;
-    logic [9:0] total;
     logic       too_long;
-    logic [7:0] pages_held;
-    logic [7:0] pages_usable;
     logic       fits;
     logic       first_fits;
     logic       admit;
@@ -225,12 +232,13 @@ module obr_reassembly (
     // was asserted with sc_hdr_valid.
     assign aged_now = h1_aged || (boundary_now && h1_open && !h1_committed);
     assign open_now = h1_open && !aged_now;
-    assign sequence_ok = h1_sequence == h1_old_sequence + 8'd1;
-    assign total = h1_count + {1'b0, h1_length};
-    assign too_long = total > 10'd512;
-    assign pages_held = pages_of(h1_count);
-    assign pages_usable = free_count + pages_held;
-    assign fits = {pages_usable, 3'b000} >= {1'b0, total};
+    // The header's own fields are prepared in H0, so that H1 only compares registers
+    // with the free count. A frame has room for 8 - count mod 8 more words in its last
+    // page, and an empty frame holds its whole head page.
+    assign sequence_ok = h1_old_sequence == h1_sequence_before;
+    assign too_long = h1_count > h1_count_limit;
+    assign fits = h1_empty ? (h1_within_page || {free_count, 3'b000} >= {2'b00, h1_length_after_page})
+                           : {free_count, h1_room} >= {2'b00, h1_length};
     assign first_fits = free_count != 8'd0 && {free_count, 3'b000} >= {2'b00, h1_length};
 
     always_comb begin
