@@ -21,6 +21,8 @@ PIN_LAYER = "M9"
 
 LANE_PORTS = re.compile(r"^(rx(\d)_(data\[\d+\]|valid)|rxclk(\d)|rst_rx(\d)_n)$")
 EAST_PORTS = re.compile(r"^m_axis_t")
+# a chain never ends on the first stage of a synchronizer
+SYNC_FIRST_STAGE = re.compile(r"^u_.*sync.*\.stage1")
 NORTH_PORTS = re.compile(r"^(core_clk|cfg_clk|rst_core_n|rst_cfg_n|s_axil_.*|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$")
 
 SETTINGS = [
@@ -428,9 +430,10 @@ def check_scan(design, masters, settings):
     def master_of(instance):
         return masters[components[instance]["master"]]
 
-    def passes(instance):
+    # scan_in and scan_out pass a test_mode gate on its A input
+    def passes(instance, pin):
         name = components[instance]["master"]
-        return name.startswith(("BUF", "INV", "HB", "DLL", "DHL"))
+        return name.startswith(("BUF", "INV", "HB", "DLL", "DHL")) or (name.startswith("AND2") and pin == "A")
 
     def outputs(instance):
         return [pin for pin, (direction, use) in master_of(instance)["pins"].items()
@@ -448,7 +451,7 @@ def check_scan(design, masters, settings):
                     stops.append(("port", pin))
             elif pin == "SI" and "SI" in master_of(instance)["pins"]:
                 stops.append(("flop", instance))
-            elif passes(instance) and depth < 12 and pin in inputs(instance):
+            elif passes(instance, pin) and depth < 12 and pin in inputs(instance):
                 for out in outputs(instance):
                     if (instance, out) in pin_net:
                         stops += next_stops(pin_net[(instance, out)], depth + 1)
@@ -494,6 +497,7 @@ def check_scan(design, masters, settings):
 
     on_chain = {}
     lengths = []
+    by_domain = {}
     for port in ports:
         net = next((net for net, connections in design["nets"].items() if ("PIN", port) in connections), None)
         chain = []
@@ -522,13 +526,21 @@ def check_scan(design, masters, settings):
             faults.append(f"{port} chain has flops whose clock does not trace to a port")
         elif len(domains) > 1:
             faults.append(f"{port} chain mixes clocks {', '.join(sorted(domains))}")
+        elif chain:
+            by_domain.setdefault(next(iter(domains)), []).append(len(chain))
+        if chain and SYNC_FIRST_STAGE.match(chain[-1]):
+            faults.append(f"{port} chain ends on the synchronizer stage {chain[-1]}")
         lengths.append(f"{port[7:]}:{'/'.join(sorted(d for d in domains if d))}:{len(chain)}")
+    for clock, sizes in sorted(by_domain.items()):
+        if max(sizes) - min(sizes) > 1:
+            faults.append(f"{clock} chains run from {min(sizes)} to {max(sizes)} flops, not within one flop of each other")
     missing = [flop for flop in flops if flop not in on_chain]
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
     if plain:
         faults.append(f"{len(plain)} flops without scan, such as {plain[0]}")
-    return faults, f"{len(ports)} chains, one clock each ({' '.join(lengths)}), {len(asynchronous)} flops with asynchronous reset left out"
+    return faults, (f"{len(ports)} chains, one clock each and balanced within it ({' '.join(lengths)}), none ending on a "
+                    f"synchronizer stage, {len(asynchronous)} flops with asynchronous reset left out")
 
 
 def read_pending(path):

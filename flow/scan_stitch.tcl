@@ -1,0 +1,280 @@
+# Scan chains by location, stitched between global placement and repair
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_3_place_gp.odb 2_floorplan.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
+if { $chain_count == 0 } {
+  utl::error FLW 950 "The design has no scan_in ports."
+}
+if { [llength [[[$block findBTerm {scan_in[0]}] getNet] getITerms]] > 0 } {
+  utl::error FLW 951 "scan_in\[0\] already has a load, so the chains are stitched already."
+}
+
+# clock domains
+# A flop belongs to the clock port that its CLK pin traces back to, through
+# buffers and clock gates. An inverter on the way would put a falling-edge flop
+# into a rising-edge chain, which the chain order here does not handle.
+proc clock_port { net } {
+  global clock_of
+  set start [$net getName]
+  if { [info exists clock_of($start)] } {
+    return $clock_of($start)
+  }
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      utl::error FLW 952 "Clock net $start has no driver."
+    }
+    set master [[$driver getInst] getMaster]
+    if { [string match ICG* [$master getName]] } {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif { [string match BUF* [$master getName]] } {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      utl::error FLW 953 "Clock net $start passes [$master getName], which the stitch does not follow."
+    }
+  }
+  set clock_of($start) [[lindex [$net getBTerms] 0] getName]
+  return $clock_of($start)
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  dict lappend domains [clock_port [[$inst findITerm CLK] getNet]] [list [$inst getName] $x $y]
+}
+set flop_count 0
+dict for {domain flops} $domains {
+  incr flop_count [llength $flops]
+}
+if { [dict size $domains] > $chain_count } {
+  utl::error FLW 954 "[dict size $domains] clock domains need more than $chain_count chains."
+}
+
+# chains per domain
+# Every domain starts with one chain, and each further chain goes to the
+# domain whose chains are longest. This keeps the longest chain, which sets the
+# shift time, as short as the flop counts allow.
+set shares [dict map {domain flops} $domains { expr 1 }]
+for { set given [dict size $domains] } { $given < $chain_count } { incr given } {
+  set longest ""
+  set longest_length 0
+  dict for {domain flops} $domains {
+    set length [expr { ([llength $flops] + [dict get $shares $domain] - 1) / [dict get $shares $domain] }]
+    if { $length > $longest_length } {
+      set longest $domain
+      set longest_length $length
+    }
+  }
+  dict incr shares $longest
+}
+
+# serpentine order
+# Rows run east and west in turn, and columns north and south in turn.
+proc serpentine { flops direction pitch } {
+  lassign [expr { $direction == "rows" ? {2 1} : {1 2} }] across along
+  set low [tcl::mathfunc::min {*}[lmap flop $flops { lindex $flop $across }]]
+  set keyed {}
+  foreach flop $flops {
+    set stripe [expr { int(([lindex $flop $across] - $low) / $pitch) }]
+    set position [lindex $flop $along]
+    lappend keyed [list $stripe [expr { $stripe % 2 ? -$position : $position }] $flop]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
+}
+
+proc path_length { flops } {
+  set length 0.0
+  set previous [lindex $flops 0]
+  foreach flop [lrange $flops 1 end] {
+    set length [expr { $length + abs([lindex $flop 1] - [lindex $previous 1]) + abs([lindex $flop 2] - [lindex $previous 2]) }]
+    set previous $flop
+  }
+  return $length
+}
+
+# cut into chains
+# The stripe pitch starts from the mean flop spacing of the domain, and the
+# shortest of a few pitches and both stripe directions is kept.
+set chains {}
+dict for {domain flops} $domains {
+  set xs [lmap flop $flops { lindex $flop 1 }]
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set area [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0) }]
+  set spacing [expr { sqrt($area / [llength $flops]) }]
+  set best ""
+  foreach direction {rows columns} {
+    foreach factor {1.0 1.5 2.0 3.0 4.0 6.0} {
+      set order [serpentine $flops $direction [expr { $factor * $spacing }]]
+      set length [path_length $order]
+      if { $best == "" || $length < $best_length } {
+        set best $order
+        set best_length $length
+        set best_pitch [expr { $factor * $spacing }]
+        set best_direction $direction
+      }
+    }
+  }
+  utl::info FLW 955 [format "%s: %d flops in %d chains, %s of %.2f um, %.0f um of chain wire." \
+    $domain [llength $flops] [dict get $shares $domain] $best_direction $best_pitch $best_length]
+
+  set parts [dict get $shares $domain]
+  set start 0
+  for { set part 0 } { $part < $parts } { incr part } {
+    set size [expr { [llength $best] / $parts + ($part < [llength $best] % $parts) }]
+    set chain [lrange $best $start [expr { $start + $size - 1 }]]
+    incr start $size
+
+    # A chain must not end on the first stage of a synchronizer, so the last
+    # flop that is not one moves to the end.
+    set last [expr { [llength $chain] - 1 }]
+    while { $last >= 0 && [string match {u_*sync*.stage1*} [lindex $chain $last 0]] } {
+      incr last -1
+    }
+    if { $last < 0 } {
+      utl::error FLW 956 "A $domain chain holds only synchronizer first stages."
+    }
+    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+    lappend chains [list $domain $chain]
+  }
+}
+
+# scan ports
+# The pins were placed before the chains existed, so each scan_in and scan_out
+# pin moves to the free track of the north edge nearest its chain end. A pin
+# keeps one empty track to either side, as the pin placer does.
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  if { [$pin_box yMax] == [[$block getDieArea] yMax] && ![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]] } {
+    lappend north_pins [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  }
+  if { [$bterm getName] == {scan_in[0]} } {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    set pin_size [list [expr { [$box getDX] / double($dbu) }] [expr { [$box getDY] / double($dbu) }]]
+  }
+}
+set tracks [[$block findTrackGrid $layer] getGridX]
+set pitch [expr { [lindex $tracks 1] - [lindex $tracks 0] }]
+set taken [dict create]
+foreach x $north_pins {
+  dict set taken $x 1
+}
+
+proc free_track { x } {
+  global tracks pitch taken dbu
+  set want [expr { round($x * $dbu) }]
+  set best ""
+  foreach track $tracks {
+    if { [dict exists $taken $track] || [dict exists $taken [expr { $track - $pitch }]] || [dict exists $taken [expr { $track + $pitch }]] } {
+      continue
+    }
+    if { $best == "" || abs($track - $want) < abs($best - $want) } {
+      set best $track
+    }
+  }
+  dict set taken $best 1
+  return $best
+}
+
+proc move_pin { name x } {
+  global layer pin_size dbu block
+  set track [free_track $x]
+  place_pin -pin_name $name -layer [$layer getName] -pin_size $pin_size -force_to_die_boundary \
+    -location [list [expr { $track / double($dbu) }] [expr { [[$block getDieArea] yMax] / double($dbu) }]]
+}
+
+# Chains are numbered from west to east by their first flop.
+set chains [lsort -real -index {1 0 1} $chains]
+
+# port cells
+# Each scan port has a buffer at its pin, as every other port has, and an AND
+# with test_mode. So in functional mode scan_out stays low as in the RTL, the
+# first SI is constant, and neither port is a timing end there. The chain
+# always enters the A input.
+set db [ord::get_db]
+set test_enable [[$block findBTerm test_mode] getNet]
+set core_top [[$block getCoreArea] yMax]
+
+proc add_cell { master name x y inputs output } {
+  global block db dbu
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  foreach pin {A B} net $inputs {
+    if { $net != "" } {
+      [$inst findITerm $pin] connect $net
+    }
+  }
+  [$inst findITerm Y] connect $output
+}
+
+# stitch
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report [format "%-5s %-8s %6s %9s  %s" chain domain length wire_um "first flop, last flop"]
+set total_wire 0.0
+set die_top [expr { [[$block getDieArea] yMax] / double($dbu) }]
+set pin_y [expr { $core_top / double($dbu) - 1.0 }]
+for { set index 0 } { $index < [llength $chains] } { incr index } {
+  lassign [lindex $chains $index] domain chain
+  lassign [lindex $chain 0] first first_x first_y
+  lassign [lindex $chain end] last last_x last_y
+  move_pin "scan_in\[$index\]" $first_x
+  move_pin "scan_out\[$index\]" $last_x
+
+  # scan_in, buffer at the pin, gate at the first flop
+  set buffered [odb::dbNet_create $block scan_in_buffered_$index]
+  set net [odb::dbNet_create $block scan_in_gated_$index]
+  add_cell BUFx2_ASAP7_75t_L scan_in_buffer_$index $first_x $pin_y [list [[$block findBTerm "scan_in\[$index\]"] getNet]] $buffered
+  add_cell AND2x2_ASAP7_75t_L scan_in_gate_$index $first_x $first_y [list $buffered $test_enable] $net
+
+  foreach flop $chain {
+    set inst [$block findInst [lindex $flop 0]]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # The tie that held scan_out low goes, and a gate and a buffer at the pin
+  # drive the port instead.
+  set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    if { ![string match TIELO* [[[$iterm getInst] getMaster] getName]] } {
+      utl::error FLW 957 "scan_out\[$index\] is driven by [[$iterm getInst] getName], not a tie."
+    }
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
+  add_cell AND2x2_ASAP7_75t_L scan_out_gate_$index $last_x $pin_y [list $net $test_enable] $gated
+  add_cell BUFx2_ASAP7_75t_L scan_out_buffer_$index $last_x $pin_y [list $gated] $port_net
+
+  set wire [expr { [path_length $chain] + 2 * $die_top - $first_y - $last_y }]
+  set total_wire [expr { $total_wire + $wire }]
+  puts $report [format "%-5d %-8s %6d %9.1f  %s %s" $index $domain [llength $chain] $wire $first $last]
+}
+close $report
+utl::info FLW 958 [format "Scan stitch: %d flops in %d chains, %.0f um of scan wire by Manhattan distance." \
+  $flop_count [llength $chains] $total_wire]
+
+# scan enable tree
+# The mode files hold scan_en and test_mode constant, and repair_design passes
+# over a constant net, so the 14,000 scan enable pins would never be buffered,
+# nor the nets behind the port gates. We lift the case analysis for this one
+# repair, which then also does the flow's usual repair of every other net a
+# step early.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+utl::info FLW 959 "scan_en now drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins."
+
+orfs_write_db $::env(RESULTS_DIR)/3_3_place_gp.odb
