@@ -36,10 +36,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT)/design.json)
 SETTINGS := EB_DEPTH=$(EB_DEPTH) NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE)
 CONSTRAINTS := constraints/haddock_obr_func.sdc constraints/haddock_obr_shift.sdc constraints/haddock_obr_common.sdc
-SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS)
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS)
 CHECKS := flow/lib.tcl flow/check_placed.tcl
-FLOORPLAN_INPUTS := flow/config.mk $(wildcard flow/floorplan.mk) $(filter-out flow/synth.tcl $(CHECKS),$(wildcard flow/*.tcl)) $(CONSTRAINTS)
-PLACE_INPUTS := $(FLOORPLAN_INPUTS)
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/scan_swap.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(CONSTRAINTS)
+PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl
+DETAIL_PLACE_INPUTS := $(PLACE_INPUTS) flow/place_repair.tcl
 
 # A stage runs again only when the content of its inputs, its settings or the
 # stage before it changed. The key is kept beside the stage's result, so file
@@ -75,16 +76,27 @@ FLOORPLAN_STEPS := $(ORFS) do-2_1_floorplan; \
 floorplan: synth
 	$(call stage,2_floorplan.odb,$(RESULTS)/1_synth.odb.sha256,$(FLOORPLAN_INPUTS),$(FLOORPLAN_STEPS))
 
+# Global placement only, for CI, followed by the flow's own checks. The chains
+# are stitched on the global placement, so that repair buffers scan_en and the
+# long scan wires.
+PLACE_STEPS := $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_3_scan_stitch
+
+# Detailed placement, then a setup repair on it.
+DETAIL_PLACE_STEPS := $(ORFS) do-3_4_place_resized do-3_5_place_dp; \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_5_place_repair; \
+	$(ORFS) do-3_place do-3_place.sdc
+
 # Global placement only, for CI, followed by the flow's own checks.
 place-ci: floorplan
-	$(call stage,3_3_place_gp.odb,$(RESULTS)/2_floorplan.odb.sha256,$(PLACE_INPUTS),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call stage,3_3_place_gp.odb,$(RESULTS)/2_floorplan.odb.sha256,$(PLACE_INPUTS),$(PLACE_STEPS))
 	rm -f $(FLOW_BUILD)/objects/asap7/haddock_obr/base/exception_paths_*.txt
 	cd $(PROJECT); for mode in func shift; do \
 	  CHECK_ODB=3_3_place_gp.odb CHECK_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_$$mode; \
 	done
 
 place: place-ci
-	$(call stage,3_place.odb,$(RESULTS)/3_3_place_gp.odb.sha256,$(PLACE_INPUTS),$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage,3_place.odb,$(RESULTS)/3_3_place_gp.odb.sha256,$(DETAIL_PLACE_INPUTS),$(DETAIL_PLACE_STEPS))
 
 EARLY := cd $(PROJECT) && signoff run signoff/haddock_obr.toml --early $(RESULTS)/3_3_place_gp.odb --out $(FLOW_BUILD)/signoff_early
 CHECK_FLOORPLAN := cd $(PROJECT) && python3 scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb --config flow/config.mk
@@ -95,9 +107,33 @@ early: place-ci
 check-floorplan: place-ci
 	$(CHECK_FLOORPLAN)
 
-cts route final signoff:
-	@echo "make $@: this stage is not part of the flow yet" >&2
-	@exit 1
+# Clock tree, routing and final views
+BACKEND_INPUTS := flow/config.mk flow/backend.mk flow/timing_report.tcl $(CONSTRAINTS)
+CTS_INPUTS := $(BACKEND_INPUTS) flow/cts.tcl flow/cts_finish.tcl
+ROUTE_INPUTS := $(BACKEND_INPUTS) flow/route.tcl
+FINAL_INPUTS := $(BACKEND_INPUTS) flow/final_rc.tcl flow/final.tcl
+
+.PHONY: grt
+
+cts: place
+	$(call stage,4_cts.odb,$(RESULTS)/3_place.odb.sha256,$(CTS_INPUTS),$(ORFS) do-4_1_cts do-4_cts)
+
+# Global routing stops the flow on any overflow, before detailed routing.
+grt: cts
+	$(call stage,5_1_grt.odb,$(RESULTS)/4_cts.odb.sha256,$(ROUTE_INPUTS),$(ORFS) do-5_1_grt)
+
+route: grt
+	$(call stage,5_route.odb,$(RESULTS)/5_1_grt.odb.sha256,$(ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call stage,6_final.gds,$(RESULTS)/5_route.odb.sha256,$(FINAL_INPUTS),$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; $(ORFS) do-gds)
+
+# Sign-off and the project's own checks both run, and either fails the target.
+signoff: final
+	@cd $(PROJECT); status=0; \
+	signoff run signoff/haddock_obr.toml --out $(FLOW_BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Outside the flow
 model:
@@ -117,9 +153,9 @@ VT_DESIGN = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb
 # The routed database is timed with its SPEF, the others with estimates.
 check_spef = $(if $(filter %/6_final.odb,$(1)),$(RESULTS)/6_final.spef)
 
-.PHONY: checks reset-xsim gray-report clock-report vt-share model-tests
+.PHONY: checks reset-xsim gray-report clock-report vt-share scan-shift model-tests
 
-checks: reset-xsim gray-report clock-report vt-share
+checks: reset-xsim gray-report clock-report vt-share scan-shift
 
 reset-xsim:
 	cd $(PROJECT) && scripts/reset_xsim.sh
@@ -149,6 +185,12 @@ clock-report:
 
 vt-share:
 	cd $(PROJECT) && scripts/vt_share.py '$(VT_DESIGN)'
+
+SCAN_ODB = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb))
+SCAN_CHAINS := $(FLOW_BUILD)/reports/asap7/haddock_obr/base/scan_chains.rpt
+
+scan-shift:
+	cd $(PROJECT) && scripts/scan_shift.py '$(SCAN_ODB)' --chains $(SCAN_CHAINS) --out $(CHECK_DIR)/scan_shift
 
 model-tests:
 	cd $(PROJECT) && python3 -m pytest -q tests/test_model.py

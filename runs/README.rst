@@ -52,3 +52,35 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - 0 (M3 to M9)
      - 9,054
+   * - `05 <05_head_register.rst>`_ lane head register, two read muxes
+     - placement
+     - -8.8
+     - -170
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `06 <05_head_register.rst>`_ lane head register, pop in the select
+     - placement
+     - -58.9
+     - -3,074
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `07 <07_admission.rst>`_ admission from registers, setup repair
+     - placement
+     - -13.5
+     - -100
+     - \-
+     - \-
+     - \-
+     - 9,404
+   * - `08 <08_scan_stitch.rst>`_ scan chains stitched, ``scan_en`` buffered
+     - placement
+     - -115.4
+     - -27,101
+     - \-
+     - \-
+     - \-
+     - \-

@@ -2,9 +2,13 @@
 include = "signoff/haddock_obr.limits.toml"
 design = "design.json"
 
+# A check on an earlier stage: -D layout=3_place
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/haddock_obr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/haddock_obr/base/6_final.odb"
+odb = "build/flow/results/asap7/haddock_obr/base/$layout.odb"
 gds = "build/flow/results/asap7/haddock_obr/base/6_final.gds"
 
 [[mode]]
