@@ -145,10 +145,13 @@ than that rule allows.
 Scan
 ----
 
-Sixteen scan chains are stitched after synthesis, each within one clock domain.
-In ``shift`` all six clocks run at 200 MHz, ``scan_en`` opens every clock gate
-and ``test_mode`` holds the synchronized resets inactive. In functional mode
-both must be tied low.
+Sixteen scan chains are stitched after global placement, each within one clock
+domain. In ``shift`` all six clocks run at 200 MHz, ``scan_en`` opens every
+clock gate and ``test_mode`` holds the synchronized resets inactive. In
+functional mode both must be tied low. Each chain's clock and length follow
+from the placement, so the stitch's chain report (chain, clock, length, first
+and last flop) is handed off with the netlist. Every chain inverts at each
+flop, because the ASAP7 scan flops have only an inverted output.
 
 Power
 -----

@@ -76,8 +76,9 @@ Ports
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - per chain
-     - scan chains, stitched after synthesis. Each chain lies in one clock
-       domain.
+     - scan chains, stitched after global placement. Each chain lies in one
+       clock domain and inverts at every flop. ``scan_out`` is low while
+       ``test_mode`` is low.
 
 Bursts on the lanes
 -------------------
