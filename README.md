@@ -10,36 +10,35 @@ AXI4-Stream master at every epoch boundary. An AXI4-Lite slave loads the
 schedule and reads counters. The block is one flat level, `haddock_obr`, on
 ASAP7 at 1.0625 GHz.
 
-![Placed design, run 04: lane front ends west, bank row across the south half, release south-east](runs/place.png)
+![Placed design, run 07: lane front ends west, bank row across the middle, release south-east](runs/place.png)
 
-The picture is the global placement of run 04 (`runs/04_place_grid.rst`):
-the eight bank macros in pairs facing their pin channels, the two schedule
-tables at the north-west, lanes on the west edge and the stream on the east.
+The picture is the placement of run 07 (`runs/07_admission.rst`): the eight
+bank macros in pairs facing their pin channels, the two schedule tables at the
+north-west, lanes on the west edge and the stream on the east.
 
 ## Targets and results
 
-The design is **not signed off**. No clock tree, routing, GDS or whole
-sign-off run exists yet. The RTL figures below come from a clean-checkout run
-of `make ci` on commit 0fda85e (15 minutes, all steps passing; later commits change only documents and the Murphi models); the placement
-figures come from the runs named beside them, whose netlist was the depth-16
-synthesis before the release's stream fix.
+The design is **not signed off**. No routed database, GDS or whole sign-off
+run exists yet. The RTL figures come from commit dd06c23; the placement
+figures come from the runs named beside them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, lane words accepted, none lost | at least 200 Gb/s | 200.0 Gb/s | `signoff --only bench`, run test=workload |
 | Deskew at 6 words, lanes at +100 and -100 ppm | no word lost | no word lost | run test=deskew |
 | Marker-to-bank latency, RTL | at most 14 core cycles | 12.08 worst, 11.63 mean (240 bursts) | `make latency` |
-| Testbench | every run passes | 10 of 10 runs pass (7 s) | `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
+| Testbench | every run passes | 10 of 10 runs pass (6 s) | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (before the head register) | `signoff --only mutants` |
+| Gate-level bench, synthesized and placed netlists | every run passes | 22 of 22 items | `signoff --only gatesim -D layout=3_place` |
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
-| Placed cells | about 50,000 (bar 100,000) | 53,918 at synthesis with EB_DEPTH 14 (50,067 without buffers; 13,572 flops), 54,245 at 16 | clean `make ci` run on 0fda85e; first synthesis |
-| Starting utilization | 54% | 54.6% placed, core 237.3 x 158.0 um (1.5:1) | run 04 |
-| Placed setup, slow corner, core_clk | within 5% (-47 ps) | -58.9 ps | run 04, placement parasitics |
-| Crossing bound (Gray buses, buffer entries) | 600 ps | 738 ps worst (-138.4 ps) | run 04 |
-| Global route overflow | none | 0, 16% of resources | run 04 |
+| Placed cells | about 50,000 (bar 100,000) | 59,571 at synthesis (13,860 flops), EB_DEPTH 14 | run 07 |
+| Starting utilization | 54% | 56.7% placed with the chains, core 237.3 x 158.0 um (1.5:1) | main flow on dd06c23 |
+| Placed setup, slow corner, core_clk | within 5% (-47 ps) | -8.65 ps after setup repair (TNS -27 ps) | main flow on dd06c23 |
+| Crossing bound (Gray buses, buffer entries) | 600 ps | 259 ps worst (+341 ps) | run 07 |
+| Scan chains | 16, one domain each | 16, longest 1,010 flops; shift simulation returns every pattern | run 08, `make scan-shift` |
 | Static IR drop per rail | at most 2.5% | 1.22% VDD, 1.59% VSS (estimate, default activity) | run 04 |
-| Insertion delay, skew, cfg match | 350, 80, 80 ps | not measured: no clock tree | |
-| Gray bus delay and spread | 600 and 150 ps | not measured on this design: no clock tree | |
+| Insertion delay, skew, cfg match | 350, 80, 80 ps | trial tree: core_clk 402 ps mean, 161 ps skew (fails); rx 187 to 218 ps | trial on the run 04 placement |
+| Gray bus delay and spread | 600 and 150 ps | not measured on this design: no routed tree | |
 | SLVT share | at most 35% | 0% (LVT only so far) | synthesis |
 | Setup and hold at both corners, DRC, LVS | sign-off | not run | |
 
@@ -47,28 +46,23 @@ synthesis before the release's stream fix.
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 review table (`doc/design_review.rst`), the Python reference model with its
-cases, the full RTL at size (EB_DEPTH 14, chosen from the first synthesis so
-that the placed count comes nearest to 50,000), the testbench with its ten
+cases, the Murphi models with their rules merged into the interface
+specification, the full RTL at size (EB_DEPTH 14), the testbench with its
 runs and mutants, the latency measurement, the constraints of both modes, and
-the flow through global placement on the designed floorplan, with the CI
-checks on constraints, macros and supplies.
+the flow through placement on the designed floorplan, with scan chains
+stitched by location and placed timing within 5% of every period.
 
 Open:
 
-- Placed timing misses the 5% margin (run 04): the lane crossing paths run
-  through the deskew's tag compare into the read pointers (600 ps bound, 738
-  ps), and core_clk misses by 59 ps on the unbuffered core reset fan-out. The
-  stream port's fan-out, which also failed there, was removed from the RTL
-  after that run and is not yet re-measured.
-- The Murphi models of the reassembly run clean (`make model`), and
-  `model/murphi/findings.rst` gives the rules that they fixed; those rules are
-  not yet merged into the interface specification.
-- Mutant survivors above the bar still want better tests: page-link mutants
-  on pages 62, 41 and 37, counter bit 18, and a frame-entry rewrite on a last
-  fragment.
-- Scan chains are swapped in but not stitched; `scan_en` is not yet buffered.
-- Clock trees, routing, GDS, the whole sign-off run in both modes, coverage,
-  and the hand-off views.
+- The clock trees: the trial core_clk tree misses insertion and skew, and
+  the hold repair behind it is large.
+- Routing, GDS and the whole sign-off run in both modes.
+- Coverage and the mutant survivors (page links 62, 41, 37, counter bit 18,
+  frame-entry rewrite on a last fragment).
+- A marker destroyed on a lane that leads every other lane by 3 words or more
+  also loses the next burst at EB_DEPTH 14.
+- The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
+  from ABC's mapping of the flat netlist.
 
 Every open item stands in `signoff/pending`.
 
