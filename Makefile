@@ -197,7 +197,7 @@ model-tests:
 
 # Everything that CI runs on a landing
 ci:
-	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench,mutants --out $(FLOW_BUILD)/signoff_ci
+	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench,coverage,mutants --out $(FLOW_BUILD)/signoff_ci
 	$(MAKE) --no-print-directory model-tests latency reset-xsim
 	$(MAKE) --no-print-directory place-ci
 	$(EARLY)

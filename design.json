@@ -102,7 +102,9 @@
       "+test=pages",
       "+test=backpressure",
       "+test=back_to_back",
-      "+test=lane_reset"
+      "+test=lane_reset",
+      "+test=markers",
+      "+test=leading_lane"
     ]
   },
   "spec": "doc/plan.rst",

@@ -123,7 +123,7 @@ model shows a case, its pytest case is named.
      - high
      - A write that has already waited one cycle wins its bank in the next
        cycle, and the release read waits.
-     - bench run to be named (one-word frames released while a burst writes
+     - test=backpressure (one-word frames released while a burst writes
        bank 0), model ``test_case1_waiting_write_wins_its_bank``
    * - S2
      - With the next slot predicted from the last accepted header, a silent
@@ -140,8 +140,10 @@ model shows a case, its pytest case is named.
        discarded until all four tags match. A held marker is released after
        ``EB_DEPTH`` cycles, the header gives the payload length, and marker
        patterns are ignored until the trailer.
-     - test=lane_reset (one lane silent), bench run to be named (lost, stale
-       and payload markers), model ``test_case3_*`` (five cases)
+     - test=lane_reset (one lane silent), test=errors (lost, stale and
+       payload markers), test=markers (held-marker release, tags 128 apart),
+       test=leading_lane (fails: a 3-word lead can also lose the next
+       burst), model ``test_case3_*`` (five cases)
    * - S4
      - A bit error in a header's slot number makes a false boundary, with a
        swap in mid-epoch and healthy open frames aged.

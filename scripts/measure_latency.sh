@@ -7,7 +7,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 limit=${1:-14}
-out=build/tb/latency
+out=${LATENCY_OUT:-build/tb/latency}
 mkdir -p "$out"
 
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')

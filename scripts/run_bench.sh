@@ -2,14 +2,15 @@
 # Builds the haddock_obr testbench with Verilator and runs every run, or the runs named.
 #   scripts/run_bench.sh                 all runs
 #   scripts/run_bench.sh errors pages    some runs
+#   BENCH_OUT=DIR scripts/run_bench.sh   another output folder
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/tb/bench
+out=${BENCH_OUT:-build/tb/bench}
 mkdir -p "$out"
 
-runs=(workload deskew resets reset_sweep schedule errors pages backpressure back_to_back lane_reset)
+runs=(workload deskew resets reset_sweep schedule errors pages backpressure back_to_back lane_reset markers leading_lane)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi

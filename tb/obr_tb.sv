@@ -3,7 +3,8 @@ module obr_tb;
     import obr_tb_pkg::*;
 
     localparam real LANE_PS = 1280.0;
-    localparam int EB_WORDS = 16;
+    // The design's EB_DEPTH, which the bench cannot read from it.
+    localparam int EB_DEPTH = 14;
 
     // clocks
     real period_ns;
@@ -793,6 +794,7 @@ module obr_tb;
     int sent_bursts = 0;
     real max_skew_seen = 0.0;
     real min_skew_seen = 1.0e9;
+    real killed_lead_words = 0.0;
 
     // release deadline and throughput window
     bit release_check_on = 0;
@@ -926,6 +928,15 @@ module obr_tb;
         end
         place_burst(b, reference_ps);
         sent_bursts++;
+        if (b.kill_marker_lane >= 0) begin
+            killed_lead_words = 1.0e9;
+            for (int lane = 0; lane < 4; lane++) begin
+                real lead = (b.marker_launch[lane] - b.marker_launch[b.kill_marker_lane]) / 1ps / LANE_PS;
+                if (lane != b.kill_marker_lane && lead < killed_lead_words) begin
+                    killed_lead_words = lead;
+                end
+            end
+        end
         if (measure_on) begin
             if (measured_bursts == 0) begin
                 measure_start_ps = lane_time(0, lane_first(0, b.marker_launch[0] / 1ps));
@@ -1079,6 +1090,8 @@ module obr_tb;
     localparam int FAULT_OVERFLOW = 11;
     localparam int FAULT_EXTRA_HEADER = 12;
     localparam int FAULT_LANE_GAP = 13;
+    localparam int FAULT_IDLE = 14;
+    localparam int FAULT_FAR_TAG = 15;
 
     typedef struct {
         int epoch;
@@ -1146,13 +1159,16 @@ module obr_tb;
         if (has_fault(traffic_epoch, slot, FAULT_STALE_TAG, value)) begin
             b.stale_tag_lane = value;
         end
+        if (has_fault(traffic_epoch, slot, FAULT_FAR_TAG, value)) begin
+            b.far_tag_lane = value;
+        end
         if (has_fault(traffic_epoch, slot, FAULT_EXTRA_HEADER, value)) begin
             b.header_extra = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         end
         if (has_fault(traffic_epoch, slot, FAULT_OVERFLOW, value)) begin
             b.gap_lane = value;
             b.gap_at = 3;
-            b.gap_words = 3 * EB_WORDS;
+            b.gap_words = 3 * EB_DEPTH;
             b.overflow = 1;
         end
         if (has_fault(traffic_epoch, slot, FAULT_LANE_GAP, value)) begin
@@ -1160,7 +1176,8 @@ module obr_tb;
             b.gap_at = 2 + b.length / 2;
             b.gap_words = value / 4;
         end
-        if (b.kill_marker_lane >= 0 || b.stale_tag_lane >= 0 || b.flip_header_bit >= 0 || b.overflow) begin
+        if (b.kill_marker_lane >= 0 || b.stale_tag_lane >= 0 || b.far_tag_lane >= 0 || b.flip_header_bit >= 0 ||
+            b.overflow) begin
             b.scrub_payload();
         end
         return b;
@@ -1187,7 +1204,8 @@ module obr_tb;
             traffic_slot = slot;
             if (traffic_plan[slot][0] && !has_fault(traffic_epoch, slot, FAULT_SKIP, value)) begin
                 b = slot_burst(slot, traffic_plan[slot]);
-                place_and_tell(b, 0, 0.0, 4.0);
+                void'(has_fault(traffic_epoch, slot, FAULT_IDLE, value));
+                place_and_tell(b, value, 0.0, 4.0);
             end else if (has_fault(traffic_epoch, slot, FAULT_SOURCE, value)) begin
                 b = new_burst(value, slot, traffic_plan[slot][14:6], 0, 1, 1, 31);
                 place_and_tell(b, 0, 0.0, 4.0);
@@ -2207,7 +2225,27 @@ module obr_tb;
             fail("bench: the frame of source 9 never aged");
         end
 
-
+        // The end-of-epoch burst goes missing while a swap is armed, so the next slot 0
+        // header makes the boundary and must meet the new table, where its entry differs.
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 8, (slot * 5 + 11) % 32, 2 + (slot * 3) % 7, slot == 7);
+        end
+        load_shadow(plan);
+        add_fault(traffic_epoch, 7, FAULT_SKIP);
+        fork
+            run_epoch();
+            begin
+                wait_slot(traffic_epoch, 2);
+                arm_swap();
+            end
+        join
+        follow_model = 0;
+        traffic_plan = plan;
+        run_epoch();
+        follow_model = 1;
+        check_status("swapped at a header");
+        run_epoch();
+        drain("boundary at a header with a swap armed");
     endtask
 
     // error bursts, one kind per slot, with good bursts around them
@@ -2313,19 +2351,26 @@ module obr_tb;
         skew_words = '{0.0, 1.0, 0.0, 1.0};
         power_up();
 
-        // 16 bursts of 64 words take every page; the rest of the epoch finds none
+        // 16 bursts of 64 words take every page, and the rest of the epoch finds none.
+        // The bad CRC of slot 15 hands its pages back while the free list is empty.
         for (int slot = 0; slot < 64; slot++) begin
-            plan[slot] = make_entry(slot < 20, slot, slot == 17 ? 0 : 64, slot == 19);
+            plan[slot] = make_entry(slot < 20, slot, slot == 18 ? 0 : 64, slot == 19);
         end
         bring_up(plan);
         ready_mode = 2;
-        for (int slot = 0; slot < 16; slot++) begin
+        for (int slot = 0; slot < 17; slot++) begin
+            obr_tb_burst b = next_fragment(slot, plan[slot]);
             traffic_slot = slot;
-            send_burst(next_fragment(slot, plan[slot]));
+            b.bad_crc = slot == 15;
+            send_burst(b);
+            if (slot == 15) begin
+                wait_lanes_idle(60.0);
+                read_expect(REG_FREE_PAGES, 8, 32'hFFFF_FFFF, "FREE_PAGES after a bad CRC on the last pages");
+            end
         end
         wait_lanes_idle(60.0);
         read_expect(REG_FREE_PAGES, 0, 32'hFFFF_FFFF, "FREE_PAGES with every page taken");
-        run_epoch(16);
+        run_epoch(17);
         wait_lanes_idle(2000.0);
         check_counters("no pages, tready low");
         ready_mode = 0;
@@ -2391,11 +2436,14 @@ module obr_tb;
         frag_max = 1;
         run_epoch();
         drain("page churn");
+        fill_every_page("every page after page churn");
     endtask
 
     // release under back-pressure, and one-word frames read from bank 0 while a long burst writes
     task automatic run_backpressure();
         bit [27:0] plan[64];
+        longint aged_before;
+        int opened;
         lanes_start(LANE_PS, 1279.95, 1280.05, LANE_PS);
         skew_words = '{2.0, 0.0, 1.0, 3.0};
         power_up();
@@ -2436,34 +2484,46 @@ module obr_tb;
         run_epoch();
         drain("back-pressure");
 
-        // Aged chains return while the release frees the pages of one-word frames, so
-        // that both reach the free list in one cycle. Sources 0 to 14 open frames in one
-        // epoch and stay silent in the next, where they age.
+        // Aged chains and dropped first fragments return while the release frees the
+        // pages of one-word frames, often in the same cycle, and the random choice of who
+        // opens a frame shuffles the free list so that every page in turn ends such a
+        // chain. Sources 0 to 23 open frames in one epoch and stay silent in the next,
+        // where they age.
         for (int slot = 0; slot < 64; slot++) begin
-            plan[slot] = make_entry(slot < 32, slot, slot < 15 ? 1 + (slot * 7) % 20 : 1, slot == 31);
+            plan[slot] = make_entry(slot < 48, slot < 24 ? slot : 24 + slot % 8, slot < 24 ? 1 + (slot * 5) % 12 : 1,
+                                    slot == 47);
         end
         switch_plan(plan);
-        ready_mode = 1;
-        ready_percent = 60;
-        for (int pair = 0; pair < 14; pair++) begin
-            for (int slot = 0; slot < 15; slot++) begin
-                add_fault(traffic_epoch, slot, FAULT_FIRST, 1);
-                add_fault(traffic_epoch, slot, FAULT_LAST, 0);
+        ready_mode = 0;
+        aged_before = model.count_min[FRAMES_AGED];
+        opened = 0;
+        for (int pair = 0; pair < 40; pair++) begin
+            for (int slot = 24; slot < 47; slot++) begin
+                if ($urandom % 100 < 20) begin
+                    add_fault(traffic_epoch + $urandom % 2, slot, FAULT_SKIP);
+                end
+            end
+            for (int slot = 0; slot < 24; slot++) begin
+                if ($urandom % 100 < 75) begin
+                    add_fault(traffic_epoch, slot, FAULT_FIRST, 1);
+                    add_fault(traffic_epoch, slot, FAULT_LAST, 0);
+                    if (slot < 6 && $urandom % 100 < 30) begin
+                        add_fault(traffic_epoch, slot, FAULT_BAD_CRC);
+                    end else begin
+                        opened++;
+                    end
+                end else begin
+                    add_fault(traffic_epoch, slot, FAULT_SKIP);
+                end
                 add_fault(traffic_epoch + 1, slot, FAULT_SKIP);
             end
             run_epochs(2);
         end
-        ready_mode = 0;
-        run_epoch();
-
-        // The free list is then used twice over, so that a wrong link shows in the data.
-        plan_uniform(plan, 32, 17, 5, 1);
-        switch_plan(plan);
-        run_epochs(3);
         drain("aged chains against released pages");
-        if (model.count_min[FRAMES_AGED] < 14 * 15) begin
+        if (model.count_min[FRAMES_AGED] - aged_before < opened) begin
             fail("bench: fewer frames aged than planned");
         end
+        fill_every_page("every page after aged chains");
     endtask
 
     // bursts of one source that follow each other directly, with faults on either
@@ -2584,6 +2644,174 @@ module obr_tb;
         drain("lane resets");
     endtask
 
+    // Every page held at once by frames that wait behind a low tready, then sent. A page
+    // link that went wrong earlier hands a page out twice here, which shows in the data.
+    task automatic fill_every_page(string what);
+        bit [27:0] plan[64];
+        int last_slot = 0;
+
+        // one epoch with only its end-of-epoch slot, so that every open frame ages
+        frag_max = 1;
+        ready_mode = 0;
+        refresh_plan();
+        while (!traffic_plan[last_slot][15]) begin
+            last_slot++;
+        end
+        for (int slot = 0; slot < last_slot; slot++) begin
+            add_fault(traffic_epoch, slot, FAULT_SKIP);
+        end
+        add_fault(traffic_epoch, last_slot, FAULT_FIRST, 1);
+        add_fault(traffic_epoch, last_slot, FAULT_LAST, 1);
+        run_epoch();
+        wait_frames_out();
+        foreach (model.open_frame[source]) begin
+            if (model.open_frame[source] != null) begin
+                fail($sformatf("bench: source %0d still holds a frame before the fill", source));
+            end
+        end
+
+        // 16 frames of 64 words take all 128 pages, and the one-word burst that ends the
+        // epoch finds none
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 17, (slot * 3 + 2) % 32, slot < 16 ? 64 : 1, slot == 16);
+        end
+        switch_plan(plan);
+        wait_frames_out();
+        ready_mode = 2;
+        run_epoch();
+        wait_lanes_idle(60.0);
+        read_expect(REG_FREE_PAGES, 0, 32'hFFFF_FFFF, $sformatf("%s: FREE_PAGES", what));
+        ready_mode = 0;
+        drain(what);
+    endtask
+
+    // Marker words on the lanes of a mask alone, each with some plain words behind it.
+    // The held markers must go in exactly one discard, and the next burst must arrive.
+    task automatic lone_markers(bit [3:0] lanes, int words_after, string what);
+        bit [7:0] tag = {gen_epoch[1:0], 6'd0};
+        wait_lanes_idle(30.0);
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lanes[lane]) begin
+                longint lane_edge = lane_edge_now(lane) + 2 + lane % 2;
+                if (lane_edge < lane_next[lane]) begin
+                    lane_edge = lane_next[lane];
+                end
+                lane_put(lane, lane_edge, {MARKER_PATTERN, 8'h00, tag});
+                for (int w = 1; w <= words_after; w++) begin
+                    bit [63:0] word = {$urandom, $urandom};
+                    if (word[63:16] == MARKER_PATTERN) begin
+                        word[63:16] = ~MARKER_PATTERN;
+                    end
+                    lane_put(lane, lane_edge + w, word);
+                end
+                lane_next[lane] = lane_edge + 1 + words_after;
+            end
+        end
+        wait_lanes_idle(60.0);
+        model.count(MARKER_DISCARDS);
+        check_counters(what);
+
+        // The next burst carries the same tag, so a marker still held would pair with it.
+        run_epoch();
+        drain(what);
+    endtask
+
+    // held markers that only the wait timer or the fill limit releases, and tags 128 apart
+    task automatic run_markers();
+        bit [27:0] plan[64];
+        lanes_start(1280.1, 1279.9, 1280.05, 1279.95);
+        skew_words = '{2.0, 0.0, 1.0, 3.0};
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 6, slot + 20, 3 + slot * 4, slot == 5);
+        end
+        bring_up(plan);
+        ready_mode = 1;
+        ready_percent = 80;
+        run_epoch();
+        drain("first epoch");
+
+        // Only the wait timer can release these, because no word follows the marker and
+        // the lane never fills.
+        lone_markers(4'b0100, 0, "marker alone on lane 2");
+        lone_markers(4'b1000, 0, "marker alone on lane 3");
+        lone_markers(4'b1011, 0, "markers on lanes 0, 1 and 3");
+
+        // released at the fill limit of EB_DEPTH - 6 words
+        lone_markers(4'b0001, 3 * EB_DEPTH, "marker alone on lane 0 with words behind it");
+        lone_markers(4'b0110, EB_DEPTH - 6, "markers on lanes 1 and 2 with words behind them");
+
+        // one lane's tag exactly 128 from the others, then the next burst right behind
+        add_fault(traffic_epoch, 2, FAULT_FAR_TAG, 3);
+        add_fault(traffic_epoch + 1, 0, FAULT_FAR_TAG, 1);
+        add_fault(traffic_epoch + 1, 4, FAULT_FAR_TAG, 0);
+        run_epochs(2);
+        drain("tags 128 apart");
+        run_epoch();
+        drain("after tags 128 apart");
+    endtask
+
+    // A marker destroyed on a lane that leads the other three by 3 to 6 words, with the
+    // next burst right behind it and a gap after that one. Only the burst with the
+    // destroyed marker may be lost.
+    task automatic run_leading_lane();
+        bit [27:0] plan[64];
+        real skews[8][4] = '{'{0.0, 3.0, 3.0, 3.0}, '{3.0, 0.0, 4.0, 3.0}, '{4.0, 5.0, 0.0, 6.0},
+                             '{6.0, 6.0, 6.0, 0.0}, '{0.0, 3.0, 5.0, 6.0}, '{3.0, 3.0, 0.0, 3.0},
+                             '{5.0, 0.0, 5.0, 4.0}, '{0.0, 6.0, 6.0, 6.0}};
+        int lengths[10] = '{12, 0, 1, 3, 7, 20, 2, 40, 5, 9};
+        bit [31:0] data;
+        int response;
+
+        // Equal clocks and phases keep each lead at exactly the words asked for.
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 10, slot + 1, slot < 10 ? lengths[slot] : 0, slot == 9);
+        end
+        bring_up(plan);
+        ready_mode = 0;
+        run_epoch();
+        drain("first epoch");
+
+        for (int config_index = 0; config_index < 8; config_index++) begin
+            int lead_lane = 0;
+            int slot = 1 + config_index % 7;
+            int lost;
+            skew_words = skews[config_index];
+            for (int lane = 0; lane < 4; lane++) begin
+                if (skew_words[lane] == 0.0) begin
+                    lead_lane = lane;
+                end
+            end
+            add_fault(traffic_epoch, slot, FAULT_KILL_MARKER, lead_lane);
+            add_fault(traffic_epoch, slot + 2, FAULT_IDLE, 24);
+            run_epoch();
+            wait_frames_out(1500.0);
+            if (killed_lead_words < 2.99) begin
+                fail($sformatf("bench: lane %0d led by only %0.2f words", lead_lane, killed_lead_words));
+            end
+            axil_read(REG_COUNT + 12'(4 * BURSTS_OK), data, response);
+            if (response != RESP_OKAY) begin
+                fail($sformatf("BURSTS_OK read answered %0d", response));
+            end
+            lost = model.count_min[BURSTS_OK] - data;
+            if (lost != 0) begin
+                fail($sformatf("%0d more bursts lost after a destroyed marker on lane %0d, which led by %0.2f words, behind a burst of %0d payload words (BURSTS_OK %0d, expected %0d)",
+                               lost, lead_lane, killed_lead_words, lengths[slot], data, model.count_min[BURSTS_OK]));
+            end
+            $display("leading_lane: lane %0d led by %0.2f words, destroyed marker on a burst of %0d payload words, %0d more lost",
+                     lead_lane, killed_lead_words, lengths[slot], lost);
+
+            // Forget what was lost, so that every case is judged by itself.
+            model.expected.delete();
+            drain($sformatf("lane %0d leading", lead_lane));
+        end
+    endtask
+
     task automatic run_test(string name);
         case (name)
             "workload": run_workload();
@@ -2596,6 +2824,8 @@ module obr_tb;
             "backpressure": run_backpressure();
             "back_to_back": run_back_to_back();
             "lane_reset": run_lane_reset();
+            "markers": run_markers();
+            "leading_lane": run_leading_lane();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -156,6 +156,7 @@ package obr_tb_pkg;
         bit bad_crc = 0;
         int kill_marker_lane = -1;
         int stale_tag_lane = -1;
+        int far_tag_lane = -1;
         bit [191:0] header_extra = '0;
         int gap_lane = -1;
         int gap_at = 0;
@@ -222,6 +223,9 @@ package obr_tb_pkg;
             end
             if (lane == stale_tag_lane) begin
                 return {MARKER_PATTERN, 8'h00, tag - 8'd1};
+            end
+            if (lane == far_tag_lane) begin
+                return {MARKER_PATTERN, 8'h00, tag + 8'd128};
             end
             return {MARKER_PATTERN, 8'h00, tag};
         endfunction
@@ -528,6 +532,13 @@ package obr_tb_pkg;
             int free_low;
             int free_high;
             bit end_of_epoch;
+
+            // A tag 128 away from the others is neither older nor newer, so every held
+            // marker goes in one discard.
+            if (b.far_tag_lane >= 0) begin
+                count(MARKER_DISCARDS);
+                return;
+            end
 
             // a burst without a full set of markers is lost at the deskew
             if (b.kill_marker_lane >= 0 || b.stale_tag_lane >= 0) begin
