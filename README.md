@@ -27,8 +27,9 @@ figures come from the runs named beside them.
 | Throughput, lane words accepted, none lost | at least 200 Gb/s | 200.0 Gb/s | `signoff --only bench`, run test=workload |
 | Deskew at 6 words, lanes at +100 and -100 ppm | no word lost | no word lost | run test=deskew |
 | Marker-to-bank latency, RTL | at most 14 core cycles | 12.08 worst, 11.63 mean (240 bursts) | `make latency` |
-| Testbench | every run passes | 10 of 10 runs pass (6 s) | `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (before the head register) | `signoff --only mutants` |
+| Testbench | every run passes | 11 of 12 runs pass (11 s); test=leading_lane fails | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 | not judged while test=leading_lane fails; 29 of 30, 19 of 20 on the other 11 runs | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | not measured while test=leading_lane fails; 100% and 100% on the other 11 runs | `signoff --only coverage` |
 | Gate-level bench, synthesized and placed netlists | every run passes | 22 of 22 items | `signoff --only gatesim -D layout=3_place` |
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
 | Placed cells | about 50,000 (bar 100,000) | 59,571 at synthesis (13,860 flops), EB_DEPTH 14 | run 07 |
@@ -57,10 +58,11 @@ Open:
 - The clock trees: the trial core_clk tree misses insertion and skew, and
   the hold repair behind it is large.
 - Routing, GDS and the whole sign-off run in both modes.
-- Coverage and the mutant survivors (page links 62, 41, 37, counter bit 18,
-  frame-entry rewrite on a last fragment).
 - A marker destroyed on a lane that leads every other lane by 3 words or more
-  also loses the next burst at EB_DEPTH 14.
+  can also lose the next burst at EB_DEPTH 14 (test=leading_lane fails). While
+  it fails, sign-off measures no coverage and judges no mutants. The mutant
+  survivors on the other runs are counter bit 18 (out of reach in a short run)
+  and a frame-entry rewrite on a last fragment (no effect at the outputs).
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
   from ABC's mapping of the flat netlist.
 
@@ -92,7 +94,7 @@ for `make model`.
 
     make ci
 
-It runs `signoff run signoff/haddock_obr.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/haddock_obr.toml --only lock,design,bench,coverage,mutants`,
 the model cases, the marker-to-bank latency measurement, the flow through
 global placement with its checks, `signoff run --early` on the placed
 database, and the floorplan and scan target check.
