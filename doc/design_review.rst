@@ -139,11 +139,12 @@ model shows a case, its pytest case is named.
      - Each marker carries an epoch and slot tag, and older held markers are
        discarded until all four tags match. A held marker is released after
        ``EB_DEPTH`` cycles, the header gives the payload length, and marker
-       patterns are ignored until the trailer.
+       patterns are ignored until the trailer. A lane whose first word after
+       a trailer is not a marker drops the first marker of the other lanes.
      - test=lane_reset (one lane silent), test=errors (lost, stale and
        payload markers), test=markers (held-marker release, tags 128 apart),
-       test=leading_lane (fails: a 3-word lead can also lose the next
-       burst), model ``test_case3_*`` (five cases)
+       test=leading_lane (leads of 3 to 6 words, the next burst kept),
+       model ``test_case3_*`` (five cases)
    * - S4
      - A bit error in a header's slot number makes a false boundary, with a
        swap in mid-epoch and healthy open frames aged.

@@ -183,28 +183,48 @@ marker:
   than another (tags exactly 128 apart), every held marker is discarded.
   Either counts as a marker discard.
 
+After a header that passes its check, the deskew reads the four lanes together
+for ``length`` payload words and the trailer, then returns to hunting. A burst
+is in flight from the cycle in which its four markers match until its trailer
+is read. An elastic buffer that is full drops the arriving word and marks the
+next stored word as following a loss. A lane word read with that mark, or a
+lane reset, ends the burst in flight: the burst is dropped as a CRC failure
+would be, counted as an abort, and the deskew hunts for the next marker. A loss
+mark read while hunting is counted and ends nothing.
+
+A burst that ends with its trailer leaves every lane at the next burst's
+marker, because bursts follow one another on all four lanes. If the first word
+that a lane shows after a trailer is not a marker, that lane has lost the next
+marker. The deskew then discards the first marker of every other lane that has
+read nothing since the trailer, whether that lane holds it already or shows it
+later, and counts one marker discard. When the lane that lost its marker leads
+the others, it shows the wrong word no later than they show their markers, so
+they drop them within a cycle and read the dead burst out as fast as it
+arrives. A stray word in front of the first marker after a trailer counts as a
+lost marker and costs the next burst.
+
 Held markers are also released, all together, discarded and counted once,
 when a lane that holds one has seen ``EB_DEPTH`` - 6 words in its buffer from
 the marker on for one core cycle, or when a marker has been held for
 ``EB_DEPTH`` core cycles while another lane shows none. In a cycle that
 discards older tags, only the marker of the lane that filled up is released.
 A marker that reaches the head of a lane that is already that full is
-discarded uncounted, like any other word. A 6-word skew puts at most 7 words
-in the early lane before the late marker shows, and a released lane stores at
-most ``EB_DEPTH`` - 1 words before its freed entries reach the write side,
-with 600 ps on each pointer bus. A marker lost on one lane therefore costs
-only its own burst, unless that lane leads every other lane and the next burst
-follows without a gap. The other lanes must then read out the lost burst one
-word per cycle behind their held markers, and the leading lane can fill up at
-the next marker, which loses that burst too. At an ``EB_DEPTH`` of 14 this
-happens for a lead of 3 words or more, and rarely for a shorter one. After a
-header that passes its check, the deskew reads the four lanes together for
-``length`` payload words and the trailer, then returns to hunting. A burst is in flight from the cycle in which its
-four markers match until its trailer is read. An elastic buffer that is full drops the arriving word
-and marks the next stored word as following a loss. A lane word read with that
-mark, or a lane reset, ends the burst in flight: the burst is dropped as a CRC
-failure would be, counted as an abort, and the deskew hunts for the next
-marker. A loss mark read while hunting is counted and ends nothing.
+discarded uncounted, like any other word. The release level lies between two
+bounds. A 6-word skew puts at most 7 words in the early lane before the late
+marker shows, so a good burst is not released at 8 words (``EB_DEPTH`` of 14).
+A released lane stores at most ``EB_DEPTH`` - 1 words before its freed entries
+reach the write side, with 600 ps on each pointer bus, so it never overflows.
+
+A marker lost on one lane costs only its own burst. This also holds when that
+lane leads every other lane and the next burst follows without a gap, because
+the leading lane then waits at the next marker only for its own lead, at most
+7 words, as it does for a good burst. The first words are checked only after a
+trailer, though. After an aborted burst, a header that failed its check, a
+reset, or a second lost marker before the lanes align again, the other lanes
+hold the dead marker until the leading lane shows a newer tag. They must then
+read out the dead burst one word per cycle, and at an ``EB_DEPTH`` of 14 a lead
+of 3 words or more can fill the leading lane at the next marker and lose that
+burst too.
 
 Schedule and slot check
 -----------------------
@@ -398,7 +418,8 @@ again.
      - headers that failed their check
    * - 2
      - ``MARKER_DISCARDS``
-     - cycles in which held markers were discarded
+     - cycles in which held markers were discarded or a lane's first word
+       after a trailer was not a marker
    * - 3
      - ``BURST_ABORTS``
      - bursts ended by a lost word or a lane reset

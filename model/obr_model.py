@@ -314,6 +314,8 @@ class ObrModel:
         self.state = "hunt"
         self.held = [None] * LANES
         self.held_cycles = [0] * LANES
+        self.fresh = [False] * LANES
+        self.doomed = [False] * LANES
         self.remaining = 0
         self.burst = None
 
@@ -348,6 +350,8 @@ class ObrModel:
             self.buffers[lane].clear()
             self.held[lane] = None
             self.held_cycles[lane] = 0
+            self.fresh[lane] = False
+            self.doomed[lane] = False
             if self.state != "hunt":
                 self._abort()
 
@@ -529,6 +533,8 @@ class ObrModel:
             self._slot_word(word)
         else:
             self.state = "hunt"
+            self.fresh = [True] * LANES
+            self.doomed = [False] * LANES
             self._slot_end(word)
 
     def _hunt(self):
@@ -543,13 +549,21 @@ class ObrModel:
             if lost:
                 self.count(f"LANE{lane}_LOSSES")
             tag = marker_tag(word)
-            if tag is not None:
+            if tag is None:
+                if self.fresh[lane]:
+                    self._first_word_missed(lane)
+                self.fresh[lane] = False
+            elif self.doomed[lane]:
+                self.doomed[lane] = False
+                self.fresh[lane] = False
+            else:
                 self.held[lane] = tag
                 self.held_cycles[lane] = 0
 
         if all(tag is not None for tag in self.held):
             if len(set(self.held)) == 1:
                 self.held = [None] * LANES
+                self.fresh = [False] * LANES
                 self.state = "header"
                 return
             discard = [any(tag_older(self.held[lane], other) for other in self.held)
@@ -561,6 +575,7 @@ class ObrModel:
             for lane in range(LANES):
                 if discard[lane]:
                     self.held[lane] = None
+                    self.fresh[lane] = False
             self.count("MARKER_DISCARDS")
             return
 
@@ -571,10 +586,24 @@ class ObrModel:
             self.held_cycles[lane] += 1
             if self.held_cycles[lane] >= self.eb_depth:
                 self.held[lane] = None
+                self.fresh[lane] = False
                 released = True
         if released:
             self.count("MARKER_DISCARDS")
             self.activity = True
+
+    def _first_word_missed(self, lane):
+        # Every lane starts with the next marker after a clean trailer. One that does not has
+        # lost it, so the other lanes give up that burst's marker, held or still to come.
+        for other in range(LANES):
+            if other == lane or not self.fresh[other]:
+                continue
+            if self.held[other] is not None:
+                self.held[other] = None
+                self.fresh[other] = False
+            else:
+                self.doomed[other] = True
+        self.count("MARKER_DISCARDS")
 
     def _abort(self):
         self.count("BURST_ABORTS")

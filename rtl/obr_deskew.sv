@@ -1,9 +1,9 @@
 // Lane deskew: aligns the four lanes on the burst marker and reads them in lockstep.
-// Between bursts every lane word that is not a marker is discarded, and each lane is
-// held at its first marker until all four show one. Equal tags start a burst, older tags
-// are discarded, and all held markers go when one lane fills up or waits too long. The
-// header, payload and trailer are then read from all four lanes together straight into
-// the dsk registers, with no stage between the lane heads and them.
+// Between bursts every lane word that is not a marker is discarded, and each lane is held at
+// its first marker until all four show one. Equal tags start a burst, older tags are
+// discarded, and held markers go when a lane fills up, waits too long, or follows a lane whose
+// first word after a trailer was not a marker. The header, payload and trailer are then read
+// from all four lanes together straight into the dsk registers.
 module obr_deskew #(
     parameter int EB_DEPTH = 16
 ) (
@@ -41,14 +41,17 @@ module obr_deskew #(
 
     // tag compare
     logic [7:0] tag [4];
+    logic [3:0] marker;
     logic [3:0] showing;
     logic       tags_equal;
     logic [3:0] older;
+    logic [3:0] doomed;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             tag[i] = head_data[64 * i +: 8];
-            showing[i] = head_valid[i] & head_marker[i];
+            marker[i] = head_marker[i] & ~doomed[i];
+            showing[i] = head_valid[i] & marker[i];
         end
 
         tags_equal = tag[0] == tag[1] && tag[0] == tag[2] && tag[0] == tag[3];
@@ -106,6 +109,36 @@ module obr_deskew #(
         end
     end
 
+    // lost first marker
+    // After a clean trailer every lane must start with the next marker, so a lane that starts
+    // with another word has lost it. We then drop the first marker of every lane that has not
+    // moved since the trailer. Held on, that dead marker would stall the other lanes while a
+    // leading lane fills up at the next marker and loses that burst as well. A held first
+    // marker that the fill limit takes away is a release, not a miss.
+    logic [3:0] fresh;
+    logic [3:0] first_missed;
+    logic       clean_end;
+
+    assign first_missed = (state == HUNT) ? fresh & head_valid & ~head_marker & ~held : 4'b0000;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            fresh <= '0;
+        end else if (clean_end) begin
+            fresh <= 4'b1111;
+        end else begin
+            fresh <= fresh & lane_ready & ~pop;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            doomed <= '0;
+        end else begin
+            doomed <= (doomed | (fresh & ~first_missed & {4{first_missed != 4'b0000}})) & lane_ready & ~pop;
+        end
+    end
+
     // lane reads and burst sequence
     logic       all_ready;
     logic       all_valid;
@@ -130,6 +163,7 @@ module obr_deskew #(
     assign read_word = state != HUNT && all_ready && all_valid && !header_gap;
     assign word_taken = read_word && !any_lost;
     assign abort_burst = state != HUNT && (!all_ready || (all_valid && any_lost));
+    assign clean_end = state == BODY && word_taken && remaining == 10'd1;
 
     // Unequal tags are resolved one cycle late, because the older-tag compare is too deep
     // to drive the pops in the cycle the last marker shows. The held markers stay at the lane
@@ -156,7 +190,7 @@ module obr_deskew #(
             end else if (&showing) begin
                 pop = tags_equal ? 4'b1111 : 4'b0000;
             end else begin
-                pop = (head_valid & ~head_marker) | (held & head_valid & {4{release_all}});
+                pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
                 discard_markers = release_all;
             end
         end else if (read_word) begin
@@ -210,7 +244,7 @@ module obr_deskew #(
         end else begin
             dsk_valid <= word_taken;
             dsk_sop <= state == HEADER && word_taken;
-            dsk_eop <= state == BODY && word_taken && remaining == 10'd1;
+            dsk_eop <= clean_end;
             dsk_hdr_ok <= state == HEADER && word_taken && header_ok;
             dsk_abort <= state == BODY && abort_burst;
         end
@@ -229,7 +263,7 @@ module obr_deskew #(
             ev_lane_lost <= '0;
         end else begin
             ev_header_error <= state == HEADER && word_taken && !header_ok;
-            ev_marker_discard <= discard_markers;
+            ev_marker_discard <= discard_markers || (first_missed & pop) != 4'b0000;
             ev_burst_abort <= abort_burst;
             ev_lane_lost <= pop & head_valid & head_lost;
         end

@@ -27,9 +27,9 @@ figures come from the runs named beside them.
 | Throughput, lane words accepted, none lost | at least 200 Gb/s | 200.0 Gb/s | `signoff --only bench`, run test=workload |
 | Deskew at 6 words, lanes at +100 and -100 ppm | no word lost | no word lost | run test=deskew |
 | Marker-to-bank latency, RTL | at most 14 core cycles | 12.08 worst, 11.63 mean (240 bursts) | `make latency` |
-| Testbench | every run passes | 11 of 12 runs pass (11 s); test=leading_lane fails | `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 | not judged while test=leading_lane fails; 29 of 30, 19 of 20 on the other 11 runs | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | not measured while test=leading_lane fails; 100% and 100% on the other 11 runs | `signoff --only coverage` |
+| Testbench | every run passes | 12 of 12 runs pass (9 s) | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 100% of 825 lines, 100% of 326 branches | `signoff --only coverage` |
 | Gate-level bench, synthesized and placed netlists | every run passes | 22 of 22 items | `signoff --only gatesim -D layout=3_place` |
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
 | Placed cells | about 50,000 (bar 100,000) | 59,571 at synthesis (13,860 flops), EB_DEPTH 14 | run 07 |
@@ -58,11 +58,13 @@ Open:
 - The clock trees: the trial core_clk tree misses insertion and skew, and
   the hold repair behind it is large.
 - Routing, GDS and the whole sign-off run in both modes.
-- A marker destroyed on a lane that leads every other lane by 3 words or more
-  can also lose the next burst at EB_DEPTH 14 (test=leading_lane fails). While
-  it fails, sign-off measures no coverage and judges no mutants. The mutant
-  survivors on the other runs are counter bit 18 (out of reach in a short run)
-  and a frame-entry rewrite on a last fragment (no effect at the outputs).
+- A marker lost on a leading lane is caught only after a clean trailer. After
+  an aborted burst, a failed header, a reset or a second lost marker, a lead
+  of 3 words or more can still lose the next burst at EB_DEPTH 14, and a stray
+  word in front of the first marker after a trailer costs the next burst.
+  Neither has a bench run yet.
+- The mutant survivors are counter bit 18 (out of reach in a short run) and a
+  frame-entry rewrite on a last fragment (no effect at the outputs).
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
   from ABC's mapping of the flat netlist.
 
