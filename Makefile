@@ -111,9 +111,10 @@ check-floorplan: place-ci
 BACKEND_INPUTS := flow/config.mk flow/backend.mk flow/timing_report.tcl $(CONSTRAINTS)
 CTS_INPUTS := $(BACKEND_INPUTS) flow/cts.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := $(BACKEND_INPUTS) flow/route.tcl
+ECO_INPUTS := $(BACKEND_INPUTS) flow/eco.tcl
 FINAL_INPUTS := $(BACKEND_INPUTS) flow/final_rc.tcl flow/final.tcl
 
-.PHONY: grt
+.PHONY: grt eco
 
 cts: place
 	$(call stage,4_cts.odb,$(RESULTS)/3_place.odb.sha256,$(CTS_INPUTS),$(ORFS) do-4_1_cts do-4_cts)
@@ -123,16 +124,21 @@ grt: cts
 	$(call stage,5_1_grt.odb,$(RESULTS)/4_cts.odb.sha256,$(ROUTE_INPUTS),$(ORFS) do-5_1_grt)
 
 route: grt
-	$(call stage,5_route.odb,$(RESULTS)/5_1_grt.odb.sha256,$(ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,5_2_route.odb,$(RESULTS)/5_1_grt.odb.sha256,$(ROUTE_INPUTS),$(ORFS) do-5_2_route)
 
-final: route
+# The timing ECO repairs the routed design on extracted parasitics, routes
+# the nets that it touched again and places the fill cells.
+eco: route
+	$(call stage,5_route.odb,$(RESULTS)/5_2_route.odb.sha256,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; $(ORFS) do-5_route do-5_route.sdc)
+
+final: eco
 	$(call stage,6_final.gds,$(RESULTS)/5_route.odb.sha256,$(FINAL_INPUTS),$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; $(ORFS) do-gds)
 
 # Sign-off and the project's own checks both run, and either fails the target.
 signoff: final
 	@cd $(PROJECT); status=0; \
 	signoff run signoff/haddock_obr.toml --out $(FLOW_BUILD)/signoff || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 # Outside the flow
@@ -153,9 +159,17 @@ VT_DESIGN = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb
 # The routed database is timed with its SPEF, the others with estimates.
 check_spef = $(if $(filter %/6_final.odb,$(1)),$(RESULTS)/6_final.spef)
 
-.PHONY: checks reset-xsim gray-report clock-report vt-share scan-shift model-tests
+.PHONY: checks reset-xsim gray-report clock-report vt-share scan-shift floorplan-final layout-png model-tests
 
-checks: reset-xsim gray-report clock-report vt-share scan-shift
+checks: reset-xsim gray-report clock-report vt-share scan-shift floorplan-final
+
+# Picture of the routed layout
+layout-png:
+	cd $(PROJECT) && $(PYTHON_EXE) scripts/gds_png.py $(RESULTS)/6_final.gds $(CHECK_DIR)/layout.png
+
+# Utilization and the floorplan targets on the routed database
+floorplan-final:
+	cd $(PROJECT) && python3 scripts/check_floorplan.py $(RESULTS)/6_final.odb --config flow/config.mk
 
 reset-xsim:
 	cd $(PROJECT) && scripts/reset_xsim.sh

@@ -599,6 +599,31 @@ split is an allocation, and the clock tree report replaces it.
    * - total, against 350
      - 330
 
+The trees are built as follows (``flow/cts.tcl`` and ``flow/cts_finish.tcl``).
+
+* Every clock gate drives its registers directly. A gate with more than 24
+  registers is cloned, one clone to each cluster of neighboring registers, and
+  each gate is sized for its load (ICGx2 up to 8 registers, ICGx4 above) and
+  placed in the middle of its registers. The 367 gates of the netlist become
+  788.
+* The tree builder gets the six port nets alone, with BUFx12 as the only
+  buffer, clusters of at most 24 sinks within 40 um, and the clock wires
+  estimated on M5 (about 19 ohm/um, where the platform's default is 51). It
+  sees gates and free registers as sinks at one level, and builds one tree for
+  the gates and one for the free registers of each clock.
+* The ten macro clock pins are held back from the tree builder, which would
+  give them a tree of their own. Afterwards each gets a BUFx12 beside the
+  driver of the nearest register leaf, fed from the same net, so it lands
+  with the flops that talk to it.
+* On ``core_clk`` the extra buffer that joins the free registers' tree to the
+  port is removed, because the gated registers land one gate delay after the
+  leaves of their tree.
+* Each clock gets a root buffer just inside the core at its pin, because the
+  port's small driver took 85 ps to reach the first tree buffer in the middle
+  of the die.
+* ``cfg_clk`` is padded at its pin with BUFx4f until its mean arrival lies
+  within 15 ps of ``core_clk``'s.
+
 ``cfg_clk`` drives only the AXI4-Lite slave and a few registers in the north
 band, so its tree is short. It is padded at the root to land within 80 ps of
 the core tree's mean arrival, because the pair is timed as synchronous and each

@@ -1,0 +1,204 @@
+# Macro clocks, cfg_clk padding and timing repair, sourced after clock_tree_synthesis
+
+source [file join [file dirname [info script]] timing_report.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Register leaves of one tree, as {net x y} with the driver's place. The walk
+# follows buffers only, so leaves behind a clock gate are never chosen.
+proc obr_leaf_nets { net } {
+  set leaves {}
+  set queue [list $net]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set flops 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [$iterm isOutputSignal] } {
+        set driver $inst
+      } elseif { [string match BUF* $master] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif { [[$iterm getMTerm] getSigType] == "CLOCK" && [regexp {^(SDF|DFF)} $master] } {
+        incr flops
+      }
+    }
+    if { $flops && $driver != "NULL" } {
+      lassign [$driver getLocation] x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+  return $leaves
+}
+
+proc obr_mean_insertion { clock_name } {
+  set clock [get_clocks $clock_name]
+  set origin [get_property [lindex [get_property $clock sources] 0] arrival_max_rise]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { [string is double -strict $arrival] } {
+      set total [expr { $total + $arrival - $origin }]
+      incr count
+    }
+  }
+  return [expr { $count ? $total / $count * [sta::unit_scale time] / 1e-12 : 0.0 }]
+}
+
+# register trees
+# The tree builder puts a clock's gates and its free registers on two trees
+# and joins them with one more buffer on the register side. Behind their
+# gates the gated registers then came 30 ps before the free ones on core_clk,
+# so that buffer comes out for the clocks named here.
+# remove_buffers with no instance strips every buffer, the trees too, so it
+# is called only on a buffer found by name.
+foreach port $::env(BACKEND_DIRECT_REGS) {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if { [string match clkbuf_regs_* $name] && [llength [get_cells -quiet $name]] == 1 } {
+      remove_buffers [get_cells $name]
+      utl::info FLW 949 "Register tree of $port joined to the port net, $name removed."
+    }
+  }
+}
+
+# root buffers
+# The port's driver is a small buffer, and on the wire to the tree's first
+# buffer in the middle of the die it took 85 ps. Each clock gets a buffer just
+# inside the core at its pin. The tree builder does not start from a net
+# behind a buffer, so this comes after the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set root_cell $::env(BACKEND_ROOT_BUFFER)
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { [[$block getCoreArea] yMax] / double($dbu) - 2.0 }]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $root_cell -location [list $x $y] \
+    -buffer_name ${port}_root -net_name ${port}_root
+}
+
+# macros onto the register trees
+# Each macro clock pin joins the leaf whose driver is nearest, which in the
+# bank channels is the leaf of the bank's own write and read registers.
+set leaves {}
+set macro_buffer [[ord::get_db] findMaster $::env(BACKEND_MACRO_CLOCK_BUFFER)]
+foreach entry $::obr_macro_clocks {
+  lassign $entry inst_name pin_name net_name
+  if { ![dict exists $leaves $net_name] } {
+    dict set leaves $net_name [obr_leaf_nets [$block findNet $net_name]]
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance {}
+  foreach leaf [dict get $leaves $net_name] {
+    lassign $leaf net x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best_distance == {} || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 942 "No register leaf of $net_name for $inst_name/$pin_name."
+  }
+
+  # A macro clock pin loads a leaf as much as a dozen flops, and on the leaf
+  # itself it came 60 ps after them. It gets a buffer of its own beside the
+  # leaf's, fed from the same net, so that it lands with the leaf's flops. At
+  # the macro's pin the buffer's input wire slowed every leaf of that net by
+  # up to 100 ps.
+  set leaf_driver {}
+  foreach leaf_iterm [$best getITerms] {
+    if { [$leaf_iterm isOutputSignal] } {
+      set leaf_driver [$leaf_iterm getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer ${inst_name}_clkbuf]
+  set net [odb::dbNet_create $block ${inst_name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$leaf_driver getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x [expr { $leaf_y + 270 * $dbu / 1000 }]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 943 [format "%s/%s buffered from %s beside the driver of leaf %s, %.1f um away" \
+    $inst_name $pin_name [$parent getName] [$best getName] [expr { $best_distance / double($dbu) }]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# cfg_clk padding
+# cfg_clk's tree is short, and the pair is timed as one synchronous system,
+# so each picosecond between their mean arrivals comes off the 2:1 paths.
+# Buffers go in at the cfg_clk port until its mean lands within
+# BACKEND_CFG_MATCH of core_clk's.
+set match $::env(BACKEND_CFG_MATCH)
+set pad_cell $::env(BACKEND_CFG_PAD_BUFFER)
+set cfg_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks cfg_clk] sources] 0]]]
+set port_box [$cfg_port getBBox]
+set pad_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu }]
+set pad_y [expr { [[$block getCoreArea] yMax] / double($dbu) - 3.0 }]
+set core_mean [obr_mean_insertion core_clk]
+set cfg_mean [obr_mean_insertion cfg_clk]
+set pads 0
+utl::info FLW 944 [format "Mean insertion before padding: core_clk %.1f ps, cfg_clk %.1f ps." $core_mean $cfg_mean]
+while { $core_mean - $cfg_mean > $match && $pads < 40 } {
+  insert_buffer -net [[$cfg_port getNet] getName] -buffer_cell $pad_cell -location [list $pad_x $pad_y] \
+    -buffer_name cfg_clk_pad -net_name cfg_clk_pad
+  incr pads
+  estimate_parasitics -placement
+  set cfg_mean [obr_mean_insertion cfg_clk]
+}
+utl::info FLW 945 [format "cfg_clk padded with %d %s, mean insertion %.1f ps against core_clk %.1f ps." \
+  $pads $pad_cell $cfg_mean $core_mean]
+if { abs($core_mean - $cfg_mean) > $match } {
+  utl::warn FLW 947 [format "cfg_clk is still %.1f ps from core_clk after padding." [expr { $core_mean - $cfg_mean }]]
+}
+
+# constraints after the tree
+# The port budgets in the SDC count from the mean arrival at the registers,
+# so it is read again now that the tree exists. Its shared part is sourced by
+# a path from the project's root.
+set ::clock_tree_built 1
+set caller_dir [pwd]
+cd [file dirname [file dirname $::env(BACKEND_SDC)]]
+read_sdc $::env(BACKEND_SDC)
+cd $caller_dir
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# hold cells
+# The bank inputs need about 50 ps of hold at every corner, and the scan paths
+# join neighboring flops. The delay cells give that in a fraction of the area
+# of a chain of buffers, but the platform bars them with every other xp cell.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# repair
+set timing_report $::env(REPORTS_DIR)/4_cts_timing.rpt
+file delete $timing_report
+obr_report_slack $timing_report "Before repair"
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+obr_report_slack $timing_report "After repair"
