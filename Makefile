@@ -111,10 +111,9 @@ check-floorplan: place-ci
 BACKEND_INPUTS := flow/config.mk flow/backend.mk flow/timing_report.tcl $(CONSTRAINTS)
 CTS_INPUTS := $(BACKEND_INPUTS) flow/cts.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := $(BACKEND_INPUTS) flow/route.tcl
-ECO_INPUTS := $(BACKEND_INPUTS) flow/eco.tcl
 FINAL_INPUTS := $(BACKEND_INPUTS) flow/final_rc.tcl flow/final.tcl
 
-.PHONY: grt eco
+.PHONY: grt
 
 cts: place
 	$(call stage,4_cts.odb,$(RESULTS)/3_place.odb.sha256,$(CTS_INPUTS),$(ORFS) do-4_1_cts do-4_cts)
@@ -124,14 +123,9 @@ grt: cts
 	$(call stage,5_1_grt.odb,$(RESULTS)/4_cts.odb.sha256,$(ROUTE_INPUTS),$(ORFS) do-5_1_grt)
 
 route: grt
-	$(call stage,5_2_route.odb,$(RESULTS)/5_1_grt.odb.sha256,$(ROUTE_INPUTS),$(ORFS) do-5_2_route)
+	$(call stage,5_route.odb,$(RESULTS)/5_1_grt.odb.sha256,$(ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The timing ECO repairs the routed design on extracted parasitics, routes
-# the nets that it touched again and places the fill cells.
-eco: route
-	$(call stage,5_route.odb,$(RESULTS)/5_2_route.odb.sha256,$(ECO_INPUTS),$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; $(ORFS) do-5_route do-5_route.sdc)
-
-final: eco
+final: route
 	$(call stage,6_final.gds,$(RESULTS)/5_route.odb.sha256,$(FINAL_INPUTS),$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; $(ORFS) do-gds)
 
 # Sign-off and the project's own checks both run, and either fails the target.

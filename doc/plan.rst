@@ -769,3 +769,12 @@ back-pressure. The reassembly's ordering rules are model-checked in Murphi at
 two sources, four pages and two slots before its RTL is written. A four-state
 simulation checks that no control output is unknown after reset, and a short
 simulation measures the marker-to-bank latency.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9a56465. At that point synthesis gives 60,074
+cells (13,868 flops) with ``EB_DEPTH`` at 14, the die is 241.65 x 162.27 um
+around a core of 237.33 x 157.95 um, and the routed design fills 60.5% of the
+core (cells, taps and macros). From here on an RTL change needs a reason from
+a report, a review or a failing test, named in its commit.

@@ -5,3 +5,18 @@
 # extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# net names
+# insert_buffer numbers a buffer and its net alike, so the clock tree's root,
+# padding and fan-out buffers left nets named as instances, which no Verilog
+# netlist can hold. Those nets get a suffix before the final netlist is
+# written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] != "NULL" } {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 961 "$renamed nets renamed that had an instance's name."

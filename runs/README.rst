@@ -84,3 +84,19 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - \-
      - \-
      - \-
+   * - `09 <09_clock_tree.rst>`_ clock trees, six trials
+     - clock tree
+     - -22.2
+     - -482
+     - -25.8
+     - \-
+     - \-
+     - \-
+   * - `10 <10_first_pass.rst>`_ first full pass, whole sign-off run
+     - GDS
+     - -19.2
+     - -179
+     - -12.0
+     - 0 (global route)
+     - 0 (sign-off deck)
+     - 11,099

@@ -13,7 +13,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1200)
-    parser.add_argument("--layers", default="M1,M2,M3,M4,M5,M6,M7,M8,M9",
+    parser.add_argument("--layers", default="M2,M3,M4,M5,M6,M7",
                         help="layer names from the layer properties to show")
     args = parser.parse_args()
 
@@ -40,10 +40,12 @@ def main():
         node = iterator.current()
         words = node.name.split()
         node.visible = "drawing" in words and bool(shown.intersection(words))
+        node.dither_pattern = 0
         iterator.next()
 
     view.zoom_fit()
-    height = int(args.width * view.box().height() / max(view.box().width(), 1e-9))
+    outline = view.cellview(0).layout().top_cell().dbbox()
+    height = int(args.width * outline.height() / max(outline.width(), 1e-9))
     view.save_image(args.png, args.width, height)
     print(f"gds_png: {args.png}, {args.width} x {height} pixels")
 

@@ -172,7 +172,14 @@ def write_models(cells, path):
         with open(os.path.join(ROOT, file)) as text:
             modelled.update(re.findall(r"^module\s+(\w+)", text.read(), re.M))
     wanted = {}
+    # The clock tree sizes the gates up. Liberty gives their latch no
+    # function, so every drive strength takes the written ICGx1 model.
+    gates = {}
     for cell in sorted(cells - modelled):
+        if re.fullmatch(r"ICGx\d+_ASAP7_75t_L", cell):
+            gates[cell] = (f"module {cell} (input logic CLK, input logic ENA, input logic SE, output logic GCLK);\n"
+                           f"    ICGx1_ASAP7_75t_L gate (.CLK, .ENA, .SE, .GCLK);\nendmodule\n")
+    for cell in sorted(cells - modelled - set(gates)):
         match = re.fullmatch(r"\w+_ASAP7_75t_(L|R|SL)", cell)
         if not match:
             raise Fault(f"no model of {cell}")
@@ -192,6 +199,7 @@ def write_models(cells, path):
                 match = re.search(rf"\bcell\s*\(\s*\"?{name}\"?\s*\)", text)
                 if match:
                     models[name] = cell_model(name, block_at(text, match.start()))
+    models.update(gates)
     missing = sorted(set(name for names in wanted.values() for name in names) - set(models))
     if missing:
         raise Fault(f"no Liberty cell for {', '.join(missing)}")

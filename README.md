@@ -10,17 +10,18 @@ AXI4-Stream master at every epoch boundary. An AXI4-Lite slave loads the
 schedule and reads counters. The block is one flat level, `haddock_obr`, on
 ASAP7 at 1.0625 GHz.
 
-![Placed design, run 07: lane front ends west, bank row across the middle, release south-east](runs/place.png)
+![Routed design, run 10: M2 to M7 wiring, the bank row across the middle](runs/layout.png)
 
-The picture is the placement of run 07 (`runs/07_admission.rst`): the eight
-bank macros in pairs facing their pin channels, the two schedule tables at the
-north-west, lanes on the west edge and the stream on the east.
+The picture is the routed GDS of run 10 (`runs/10_first_pass.rst`, M2 to M7
+shown): the eight bank macros in pairs across the middle, the two schedule
+tables at the north-west, lanes on the west edge and the stream on the east.
 
 ## Targets and results
 
-The design is **not signed off**. No routed database, GDS or whole sign-off
-run exists yet. The RTL figures come from commit dd06c23; the placement
-figures come from the runs named beside them.
+The design is **not signed off**: the whole sign-off run of run 10 ends in
+SIGNOFF FAIL on slack, clocks and electrical, with every miss listed in
+`signoff/pending`. The figures come from run 10, on RTL commit 9a56465 with
+the flow of the commit that added run 10, unless another run is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -30,18 +31,21 @@ figures come from the runs named beside them.
 | Testbench | every run passes | 12 of 12 runs pass (9 s) | `signoff --only bench` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% of 825 lines, 100% of 326 branches | `signoff --only coverage` |
-| Gate-level bench, synthesized and placed netlists | every run passes | 22 of 22 items | `signoff --only gatesim -D layout=3_place` |
+| Gate-level bench, synthesized and routed netlists | every run passes | pass | run 10, sign-off gatesim |
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
-| Placed cells | about 50,000 (bar 100,000) | 59,571 at synthesis (13,860 flops), EB_DEPTH 14 | run 07 |
-| Starting utilization | 54% | 56.7% placed with the chains, core 237.3 x 158.0 um (1.5:1) | main flow on dd06c23 |
-| Placed setup, slow corner, core_clk | within 5% (-47 ps) | -8.65 ps after setup repair (TNS -27 ps) | main flow on dd06c23 |
-| Crossing bound (Gray buses, buffer entries) | 600 ps | 259 ps worst (+341 ps) | run 07 |
-| Scan chains | 16, one domain each | 16, longest 1,010 flops; shift simulation returns every pattern | run 08, `make scan-shift` |
-| Static IR drop per rail | at most 2.5% | 1.22% VDD, 1.59% VSS (estimate, default activity) | run 04 |
-| Insertion delay, skew, cfg match | 350, 80, 80 ps | trial tree: core_clk 402 ps mean, 161 ps skew (fails); rx 187 to 218 ps | trial on the run 04 placement |
-| Gray bus delay and spread | 600 and 150 ps | not measured on this design: no routed tree | |
-| SLVT share | at most 35% | 0% (LVT only so far) | synthesis |
-| Setup and hold at both corners, DRC, LVS | sign-off | not run | |
+| Placed cells | about 50,000 (bar 100,000) | 60,074 at synthesis (13,868 flops), 73,069 routed with tree and hold cells, EB_DEPTH 14 | run 10 |
+| Starting utilization | 54% | core 237.3 x 158.0 um (1.5:1); 60.5% routed | run 10, sign-off placement |
+| Crossing bound (Gray buses, buffer entries) | 600 ps | sign-off crossings and exceptions pass | run 10 |
+| Scan chains | 16, one domain each | 16, longest 1,010 flops; shift simulation of the routed netlist returns every pattern | run 10, `make scan-shift` |
+| Setup, slow corner | no negative slack | -17.0 ps at a clock gate enable (10 endpoints), -19.2 ps at m_axis outputs (24 ports) | run 10, sign-off slack |
+| Hold, all corners and modes | no negative slack | -8.8 ps func, -12.0 ps shift (scan_in ports), 2 to 10 endpoints each | run 10, sign-off slack |
+| Slew and clock checks | Liberty, SDC, 60 ps clock slew | 14 data pins over 320 ps; clock slew 172 ps at 63 pins; core_clk port-register skew 52 ps against 47 | run 10, sign-off electrical and clocks |
+| DRC, LVS, routing, antennas | clean | clean; 0 router violations, no overflow | run 10 |
+| Equivalence, RTL match, gate-level bench | pass | pass | run 10 |
+| Power, static IR drop per rail | at most 2.5% | 98.9 mW on the workload (80.2 mW macros), 1.29% (9.0 mV) | run 10 |
+| Insertion delay, skew, cfg match | 350, 80, 80 ps | core_clk 259.8 to 403.4 ps, skew 143.6 ps (fails); rx at most 279.9 ps, skew at most 32.9 ps; cfg_clk 8.8 ps from core_clk | run 10, `make clock-report` |
+| Gray bus delay and spread | 600 and 150 ps | pass at both corners, all 40 bits | run 10, `make gray-report` |
+| SLVT share | at most 35% | 0% (LVT only) | run 10, `make vt-share` |
 
 ## Status
 
@@ -49,15 +53,27 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 review table (`doc/design_review.rst`), the Python reference model with its
 cases, the Murphi models with their rules merged into the interface
 specification, the full RTL at size (EB_DEPTH 14), the testbench with its
-runs and mutants, the latency measurement, the constraints of both modes, and
-the flow through placement on the designed floorplan, with scan chains
-stitched by location and placed timing within 5% of every period.
+runs, coverage and mutants in CI, the latency measurement, the constraints of
+both modes, scan chains stitched by location, the clock trees, routing, GDS
+and a whole sign-off run in both modes at every corner. The RTL is frozen at
+commit 9a56465 (`doc/plan.rst`, section RTL freeze): 60,074 cells at
+synthesis, EB_DEPTH 14, die 241.65 x 162.27 um, 60.5% routed utilization.
 
 Open:
 
-- The clock trees: the trial core_clk tree misses insertion and skew, and
-  the hold repair behind it is large.
-- Routing, GDS and the whole sign-off run in both modes.
+- Timing closure. Setup misses by 17 to 19 ps at clock-gate enables and
+  stream outputs, hold by up to 12 ps (scan inputs in shift mode among them),
+  14 data pins break the slew limit and 63 clock pins the clock slew limit.
+  A scripted timing ECO on the routed database crashed in the repair's buffer
+  removal and then stopped in detailed routing (DRT-1231), so it is not in
+  the flow yet (run 10).
+- The core_clk tree misses the 350 ps insertion cap and the 80 ps skew limit,
+  and the stream port registers spread over 52 ps against 47 (run 09). A trunk
+  of its own for the late east group is the next step.
+- The routed cell area (11,099 um2) is over the outline's 8,830 um2 figure
+  by more than the floorplan check allows, from about 4,500 hold cells and the
+  tree. Most hold cells sit on scan inputs between leaves, and a chain order
+  that follows the clock leaves would cut them.
 - A marker lost on a leading lane is caught only after a clean trailer. After
   an aborted burst, a failed header, a reset or a second lost marker, a lead
   of 3 words or more can still lose the next burst at EB_DEPTH 14, and a stray
@@ -78,7 +94,7 @@ Every open item stands in `signoff/pending`.
 | `tb/` | self-checking testbench, kit cell models for simulation, the latency bench |
 | `model/` | Python reference model, Murphi models of the reassembly protocol |
 | `constraints/` | SDC by mode (`func`, `shift`), in ps |
-| `flow/` | synthesis, scan, floorplan, pins, power grid and placement scripts on OpenROAD-flow-scripts |
+| `flow/` | synthesis, scan, floorplan, pins, power grid, placement, clock tree, routing and final-view scripts on OpenROAD-flow-scripts |
 | `signoff/` | sign-off configuration, the specification's limits, `signoff/pending` |
 | `scripts/` | the project's own checks and helpers |
 | `doc/` | the plan (specification, floorplan, clocking), interface, design review, integration notes |
