@@ -91,3 +91,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 200.0
+
+# Outline fixed at RTL freeze: 241.65 x 162.27 um, from 54% starting
+# utilization of the first full synthesis, 1.5:1 with the lanes on a short edge.
+[[goal]]
+figure = "die_area_um2"
+max = 39215.0
