@@ -136,11 +136,12 @@ assumed driven by a ``BUFx2_ASAP7_75t_L`` and every pin loaded with 5 fF.
      - ``shift``
 
 ``m_axis_tready`` has the same window as the stream outputs because it crosses
-the same distance from the switch. Inside, it goes only into the skid buffer's
-registers. The lanes have no back-pressure, and the stream must take the
-released frames in time, as the schedule rule of the interface specification
-states. The switch must therefore not hold ``m_axis_tready`` low for longer
-than that rule allows.
+the same distance from the switch. Inside, it goes only into the load enable of
+the stream register and the read side of the output buffer, and every stream
+output is driven straight from the stream register. The lanes have no
+back-pressure, and the stream must take the released frames in time, as the
+schedule rule of the interface specification states. The switch must therefore
+not hold ``m_axis_tready`` low for longer than that rule allows.
 
 Scan
 ----

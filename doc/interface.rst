@@ -321,6 +321,13 @@ words with ``tid`` set to its source and ``tlast`` on its last word. ``tkeep``
 is all ones except on the last word, where its low ``last_bytes + 1`` bits are
 set. A page returns to the free list once its last word has been read.
 
+Every stream output, ``m_axis_tvalid`` included, is driven straight from a
+register, and ``m_axis_tready`` goes only into registers. A word is valid on
+the stream three cycles after the cycle of its bank read. When no write holds
+the bank, the first word of a release is therefore valid 6 core cycles after
+the slot check signals the boundary, inside the 16 cycles that the schedule
+rule allows.
+
 The release reads a bank in the same cycle in which a burst may want to write
 it. The read wins, and the write waits one cycle. A write that has already
 waited wins its bank in the next cycle, and the read waits instead. Neither

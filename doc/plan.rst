@@ -63,7 +63,7 @@ Units
        completed-frame queue
    * - ``obr_epoch_release``
      - core
-     - release mark, bank read, stream skid buffer
+     - release mark, bank read, output buffer, stream register
    * - ``obr_config``
      - cfg, core
      - AXI4-Lite slave, register file, table access, counters
@@ -146,9 +146,14 @@ Epoch release
 
 At each boundary the release marks the current end of the completed-frame
 queue and then sends every frame up to that mark, in order. It reads one word
-per cycle through the bank read mux into a two-entry skid buffer that drives
-the stream, so ``m_axis_tready`` goes only into registers. A page goes back to
-the free list once its last word has been read.
+per cycle through the bank read mux into a three-entry buffer. The buffer's
+head word moves into the stream register whenever that register is empty or
+handshakes, and every stream output comes straight from it. ``m_axis_tready``
+therefore reaches only the stream register's load enable and the buffer's read
+side. A read is issued only when the buffer and the stream register together
+have room for it and for the read still in flight, which keeps one word per
+cycle while ``m_axis_tready`` stays high. A page goes back to the free list
+once its last word has been read.
 
 Register file
 ~~~~~~~~~~~~~

@@ -1,10 +1,11 @@
 // Epoch release: sends the frames completed before the last boundary.
 // It takes one descriptor at a time from the reassembly's queue, follows the frame's
-// page links and reads one word per cycle from the banks. Every word read lands in a
-// three-entry output buffer, and a read is issued only when the buffer has room for it
-// and the read still in flight. The buffer entries never move: m_axis_tready steps only
-// a read index and the fill count, so the port does not fan out to the 256-bit entries.
-// A page goes back to the free list with the read of its last word.
+// page links and reads one word per cycle from the banks into a three-entry buffer.
+// Every stream output comes straight from the stream register, which loads the buffer's
+// head word whenever it is empty or handshakes, so m_axis_tready reaches only that load
+// enable and the buffer's read side. A read is issued only when the buffer and the
+// stream register together have room for it and the read still in flight, and a page
+// goes back to the free list with the read of its last word.
 module obr_epoch_release (
     input  logic         core_clk,
     input  logic         core_reset_n,
@@ -59,13 +60,21 @@ module obr_epoch_release (
     logic [4:0]   buffer_id [3];
     logic [31:0]  arriving_keep;
 
+    // stream register
+    logic         stream_load;
+    logic         stream_valid;
+    logic [255:0] stream_data;
+    logic [31:0]  stream_keep;
+    logic         stream_last;
+    logic [4:0]   stream_id;
+
     // tag of the read in flight
     logic       tag_last;
     logic [4:0] tag_last_bytes;
     logic [4:0] tag_source;
 
     // read issue
-    assign rd_req = frame_active && ({1'b0, held} + {2'b0, read_in_flight} <= 3'd2);
+    assign rd_req = frame_active && ({1'b0, held} + {2'b0, stream_valid} + {2'b0, read_in_flight} <= 3'd3);
     assign rd_addr = {page, offset};
     assign last_word = words_left == 10'd1;
     assign page_end = offset == 3'd7 || last_word;
@@ -119,7 +128,8 @@ module obr_epoch_release (
     end
 
     // output buffer
-    assign buffer_pop = m_axis_tvalid && m_axis_tready;
+    assign stream_load = !stream_valid || m_axis_tready;
+    assign buffer_pop = stream_load && held != 2'd0;
 
     always_comb begin
         for (int k = 0; k < 32; k++) begin
@@ -159,14 +169,9 @@ module obr_epoch_release (
         end
     end
 
-    // Entry tags are reset so that tkeep, tlast and tid are known while tvalid is low.
     always_ff @(posedge core_clk) begin
         for (int k = 0; k < 3; k++) begin
-            if (!core_reset_n) begin
-                buffer_keep[k] <= '0;
-                buffer_last[k] <= 1'b0;
-                buffer_id[k] <= '0;
-            end else if (rd_data_valid && write_index == 2'(k)) begin
+            if (rd_data_valid && write_index == 2'(k)) begin
                 buffer_keep[k] <= arriving_keep;
                 buffer_last[k] <= tag_last;
                 buffer_id[k] <= tag_source;
@@ -174,17 +179,45 @@ module obr_epoch_release (
         end
     end
 
-    assign m_axis_tvalid = held != 2'd0;
-    assign m_axis_tdata = buffer_data[read_index];
-    assign m_axis_tkeep = buffer_keep[read_index];
-    assign m_axis_tlast = buffer_last[read_index];
-    assign m_axis_tid = buffer_id[read_index];
+    // stream register
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            stream_valid <= 1'b0;
+        end else if (stream_load) begin
+            stream_valid <= held != 2'd0;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (buffer_pop) begin
+            stream_data <= buffer_data[read_index];
+        end
+    end
+
+    // The tags are reset so that tkeep, tlast and tid are known while tvalid is low.
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            stream_keep <= '0;
+            stream_last <= 1'b0;
+            stream_id <= '0;
+        end else if (buffer_pop) begin
+            stream_keep <= buffer_keep[read_index];
+            stream_last <= buffer_last[read_index];
+            stream_id <= buffer_id[read_index];
+        end
+    end
+
+    assign m_axis_tvalid = stream_valid;
+    assign m_axis_tdata = stream_data;
+    assign m_axis_tkeep = stream_keep;
+    assign m_axis_tlast = stream_last;
+    assign m_axis_tid = stream_id;
 
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
             ev_frame_sent <= 1'b0;
         end else begin
-            ev_frame_sent <= buffer_pop && m_axis_tlast;
+            ev_frame_sent <= stream_valid && m_axis_tready && stream_last;
         end
     end
 
@@ -194,6 +227,9 @@ module obr_epoch_release (
             assert (!(desc_pop && desc_length == 10'd0));
             assert (!(rd_data_valid && held == 2'd3 && !buffer_pop));
             assert (rd_data_valid == read_in_flight);
+            // the stream register holds while tvalid waits for tready
+            assert (!(stream_valid && !m_axis_tready && buffer_pop));
+            assert ({1'b0, held} + {2'b0, stream_valid} + {2'b0, read_in_flight} <= 3'd4);
         end
     end
 
