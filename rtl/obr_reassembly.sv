@@ -72,6 +72,7 @@ module obr_reassembly (
     logic [SOURCES-1:0] frame_open;
     logic [SOURCES-1:0] frame_committed;
     logic [SOURCES-1:0] frame_aged;
+    logic [SOURCES-1:0] frame_aged_next;
     logic [6:0]         frame_head [SOURCES];
     logic [6:0]         frame_tail [SOURCES];
     logic [9:0]         frame_count [SOURCES];
@@ -130,6 +131,9 @@ module obr_reassembly (
     // ageing sweep
     logic       sweep_active;
     logic [4:0] sweep_source;
+    logic [4:0] sweep_source_next;
+    logic       sweep_aged;
+    logic [6:0] sweep_tail;
 
     // end stage decode
     logic end_active;
@@ -489,7 +493,7 @@ module obr_reassembly (
     logic [7:0] chain_pages;
 
     assign sweep_stall = sc_hdr_valid || h1_valid || end_drop || boundary_now;
-    assign sweep_drop = sweep_active && !sweep_stall && frame_aged[sweep_source];
+    assign sweep_drop = sweep_active && !sweep_stall && sweep_aged;
     assign chain_valid = h1_drop || end_drop || sweep_drop;
 
     always_comb begin
@@ -503,8 +507,17 @@ module obr_reassembly (
             chain_pages = pages_of(burst_count);
         end else begin
             chain_head = frame_head[sweep_source];
-            chain_tail = frame_tail[sweep_source];
+            chain_tail = sweep_tail;
             chain_pages = pages_of(frame_count[sweep_source]);
+        end
+    end
+
+    always_comb begin
+        sweep_source_next = sweep_source;
+        if (boundary_now) begin
+            sweep_source_next = 5'd0;
+        end else if (sweep_active && !sweep_stall) begin
+            sweep_source_next = sweep_source + 5'd1;
         end
     end
 
@@ -512,12 +525,32 @@ module obr_reassembly (
         if (!core_reset_n) begin
             sweep_active <= 1'b0;
             sweep_source <= 5'd0;
-        end else if (boundary_now) begin
-            sweep_active <= 1'b1;
-            sweep_source <= 5'd0;
-        end else if (sweep_active && !sweep_stall) begin
-            sweep_active <= sweep_source != 5'd31;
-            sweep_source <= sweep_source + 5'd1;
+        end else begin
+            if (boundary_now) begin
+                sweep_active <= 1'b1;
+            end else if (sweep_active && !sweep_stall) begin
+                sweep_active <= sweep_source != 5'd31;
+            end
+            sweep_source <= sweep_source_next;
+        end
+    end
+
+    // The aged flag and tail of the swept source are held in registers, loaded from the
+    // next-state values, to keep the 32:1 source muxes off the link table's gate enables.
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            sweep_aged <= 1'b0;
+        end else begin
+            sweep_aged <= frame_aged_next[sweep_source_next];
+        end
+    end
+
+    // The frame table's gates are open in reset, so the tail follows burst_tail there too.
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n || (end_commit && !burst_last && burst_source == sweep_source_next)) begin
+            sweep_tail <= burst_tail;
+        end else begin
+            sweep_tail <= frame_tail[sweep_source_next];
         end
     end
 
@@ -652,15 +685,22 @@ module obr_reassembly (
         end
 
         // The burst in flight and the header in H1 keep their frames at a boundary.
-        always_ff @(posedge core_clk) begin
-            if (!core_reset_n) begin
-                frame_aged[s] <= 1'b0;
-            end else if (boundary_now) begin
-                frame_aged[s] <= frame_open[s] && !frame_committed[s]
+        always_comb begin
+            frame_aged_next[s] = frame_aged[s];
+            if (boundary_now) begin
+                frame_aged_next[s] = frame_open[s] && !frame_committed[s]
                     && !(burst_admitted && burst_source == 5'(s))
                     && !(h1_valid && h1_source == 5'(s));
             end else if ((h1_valid && h1_source == 5'(s)) || (sweep_drop && sweep_source == 5'(s))) begin
+                frame_aged_next[s] = 1'b0;
+            end
+        end
+
+        always_ff @(posedge core_clk) begin
+            if (!core_reset_n) begin
                 frame_aged[s] <= 1'b0;
+            end else begin
+                frame_aged[s] <= frame_aged_next[s];
             end
         end
     end
@@ -749,6 +789,8 @@ module obr_reassembly (
             assert (!(queue_push && queue_tail - queue_head == 8'd128));
             assert (!(desc_pop && !desc_valid));
             assert (!(h1_sequence_error && end_active && end_zero));
+            assert (sweep_aged == frame_aged[sweep_source]);
+            assert (sweep_tail == frame_tail[sweep_source]);
         end
     end
 
