@@ -104,7 +104,12 @@
       "+test=back_to_back",
       "+test=lane_reset",
       "+test=markers",
-      "+test=leading_lane"
+      "+test=leading_lane",
+      "+test=leading_lane_abort",
+      "+test=leading_lane_header",
+      "+test=leading_lane_reset",
+      "+test=leading_lane_double",
+      "+test=stray_word"
     ]
   },
   "spec": "doc/plan.rst",

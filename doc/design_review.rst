@@ -144,7 +144,11 @@ model shows a case, its pytest case is named.
      - test=lane_reset (one lane silent), test=errors (lost, stale and
        payload markers), test=markers (held-marker release, tags 128 apart),
        test=leading_lane (leads of 3 to 6 words, the next burst kept),
-       model ``test_case3_*`` (five cases)
+       test=leading_lane_abort, test=leading_lane_header,
+       test=leading_lane_reset, test=leading_lane_double (the lost marker
+       after an abort, a failed header, a reset or a second lost marker),
+       test=stray_word (a word in front of the first marker after a
+       trailer), model ``test_case3_*`` (five cases)
    * - S4
      - A bit error in a header's slot number makes a false boundary, with a
        swap in mid-epoch and healthy open frames aged.

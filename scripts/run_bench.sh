@@ -10,7 +10,8 @@ cd "$root"
 out=${BENCH_OUT:-build/tb/bench}
 mkdir -p "$out"
 
-runs=(workload deskew resets reset_sweep schedule errors pages backpressure back_to_back lane_reset markers leading_lane)
+runs=(workload deskew resets reset_sweep schedule errors pages backpressure back_to_back lane_reset markers leading_lane
+      leading_lane_abort leading_lane_header leading_lane_reset leading_lane_double stray_word)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi
@@ -50,10 +51,10 @@ for run in "${runs[@]}"; do
     # Verilator prints its report after $finish, so the verdict is the last bench line.
     verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)
     if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
-        printf '%-14s FAIL  %6s s  %s\n' "$run" "$seconds" "$(grep -m1 'BENCH FAIL' "$log" || echo "exit $status")"
+        printf '%-20s FAIL  %6s s  %s\n' "$run" "$seconds" "$(grep -m1 'BENCH FAIL' "$log" || echo "exit $status")"
         failed=1
     else
-        printf '%-14s pass  %6s s  %s\n' "$run" "$seconds" "$(grep -h FIGURE "$log" | tr '\n' ' ')"
+        printf '%-20s pass  %6s s  %s\n' "$run" "$seconds" "$(grep -h FIGURE "$log" | tr '\n' ' ')"
     fi
 done
 echo "all runs $((total / 1000)) s"

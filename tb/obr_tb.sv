@@ -1092,6 +1092,7 @@ module obr_tb;
     localparam int FAULT_LANE_GAP = 13;
     localparam int FAULT_IDLE = 14;
     localparam int FAULT_FAR_TAG = 15;
+    localparam int FAULT_STRAY_WORD = 16;
 
     typedef struct {
         int epoch;
@@ -1162,6 +1163,9 @@ module obr_tb;
         if (has_fault(traffic_epoch, slot, FAULT_FAR_TAG, value)) begin
             b.far_tag_lane = value;
         end
+        if (has_fault(traffic_epoch, slot, FAULT_STRAY_WORD, value)) begin
+            b.stray_lane = value;
+        end
         if (has_fault(traffic_epoch, slot, FAULT_EXTRA_HEADER, value)) begin
             b.header_extra = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         end
@@ -1177,7 +1181,7 @@ module obr_tb;
             b.gap_words = value / 4;
         end
         if (b.kill_marker_lane >= 0 || b.stale_tag_lane >= 0 || b.far_tag_lane >= 0 || b.flip_header_bit >= 0 ||
-            b.overflow) begin
+            b.overflow || b.stray_lane >= 0) begin
             b.scrub_payload();
         end
         return b;
@@ -2812,6 +2816,170 @@ module obr_tb;
         end
     endtask
 
+    // Short bursts on lanes with equal clocks and phases, so that every lead is exact.
+    // Slot 1 is long enough to overflow the other lanes while one lane pauses.
+    task automatic leading_setup();
+        bit [27:0] plan[64];
+        int lengths[8] = '{6, 24, 1, 3, 7, 2, 5, 4};
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 8, slot + 1, slot < 8 ? lengths[slot] : 0, slot == 7);
+        end
+        bring_up(plan);
+        ready_mode = 0;
+        run_epoch();
+        drain("first epoch");
+    endtask
+
+    // One lane leads the other three by the same number of words.
+    function automatic void set_lead(int lead_lane, int lead);
+        for (int lane = 0; lane < 4; lane++) begin
+            skew_words[lane] = (lane == lead_lane) ? 0.0 : real'(lead);
+        end
+    endfunction
+
+    function automatic void check_lead(int lead_lane, string what);
+        if (killed_lead_words < 2.99) begin
+            fail($sformatf("bench: %s: lane %0d led by only %0.2f words", what, lead_lane, killed_lead_words));
+        end
+    endfunction
+
+    // Counts the bursts that had to arrive and did not, then forgets their frames, so
+    // that each case is judged by itself. The scoreboard names the frames that never came.
+    task automatic judge_case(string what);
+        bit [31:0] data;
+        int response;
+        longint lost;
+        wait_frames_out(1500.0);
+        axil_read(REG_COUNT + 12'(4 * BURSTS_OK), data, response);
+        if (response != RESP_OKAY) begin
+            fail($sformatf("%s: BURSTS_OK read answered %0d", what, response));
+        end
+        lost = model.count_min[BURSTS_OK] - data;
+        if (lost != 0) begin
+            fail($sformatf("%s: %0d bursts lost that had to arrive (BURSTS_OK %0d, expected %0d)", what, lost, data,
+                           model.count_min[BURSTS_OK]));
+        end
+        $display("%s: %0d bursts lost that had to arrive", what, lost);
+        model.expected.delete();
+        drain(what);
+    endtask
+
+    // A destroyed marker on the leading lane right after a burst aborted by an overflow
+    // of the other lanes, while a fourth lane paused in slot 1
+    task automatic run_leading_lane_abort();
+        leading_setup();
+        for (int config_index = 0; config_index < 16; config_index++) begin
+            int lead_lane = config_index % 4;
+            int lead = 3 + config_index / 4;
+            string what = $sformatf("abort, lane %0d leading by %0d", lead_lane, lead);
+            set_lead(lead_lane, lead);
+            add_fault(traffic_epoch, 1, FAULT_OVERFLOW, (lead_lane + 1 + config_index % 3) % 4);
+            add_fault(traffic_epoch, 2, FAULT_KILL_MARKER, lead_lane);
+            add_fault(traffic_epoch, 4, FAULT_IDLE, 24);
+            run_epoch();
+            check_lead(lead_lane, what);
+            judge_case(what);
+        end
+    endtask
+
+    // a destroyed marker on the leading lane right after a header that failed its check
+    // The second half of the cases leaves the lanes idle between the two bursts, as an
+    // abort does.
+    task automatic run_leading_lane_header();
+        leading_setup();
+        for (int config_index = 0; config_index < 32; config_index++) begin
+            int lead_lane = (config_index + 2) % 4;
+            int lead = 3 + (config_index / 4) % 4;
+            int slot = 1 + config_index % 3;
+            string what = $sformatf("failed header in slot %0d, lane %0d leading by %0d", slot, lead_lane, lead);
+            if (config_index >= 16) begin
+                what = {what, ", lanes idle before the next burst"};
+            end
+            set_lead(lead_lane, lead);
+            add_fault(traffic_epoch, slot, FAULT_HEADER_BIT, 17);
+            add_fault(traffic_epoch, slot + 1, FAULT_KILL_MARKER, lead_lane);
+            if (config_index >= 16) begin
+                add_fault(traffic_epoch, slot + 1, FAULT_IDLE, 30);
+            end
+            add_fault(traffic_epoch, slot + 3, FAULT_IDLE, 24);
+            run_epoch();
+            check_lead(lead_lane, what);
+            judge_case(what);
+        end
+    endtask
+
+    // A destroyed marker on the leading lane in the first burst after a core reset, or
+    // after a reset of the leading lane alone. Both resets fall while the lanes are idle.
+    task automatic run_leading_lane_reset();
+        leading_setup();
+        for (int config_index = 0; config_index < 16; config_index++) begin
+            int lead_lane = (config_index + 1) % 4;
+            int lead = 3 + config_index / 4;
+            bit core = config_index % 2 == 0;
+            string what = $sformatf("%s reset, lane %0d leading by %0d", core ? "core" : "lane", lead_lane, lead);
+            wait_lanes_idle(30.0);
+            if (core) begin
+                core_reset_pulse(32.0);
+                wait_core_ready();
+                write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+                model.sticky = 0;
+                arm_swap();
+            end else begin
+                lane_reset_pulse(lead_lane, 32.0);
+                #20ns;
+            end
+            set_lead(lead_lane, lead);
+            add_fault(traffic_epoch, 0, FAULT_KILL_MARKER, lead_lane);
+            add_fault(traffic_epoch, 2, FAULT_IDLE, 24);
+            run_epoch();
+            check_lead(lead_lane, what);
+            judge_case(what);
+        end
+    endtask
+
+    // Destroyed markers on the leading lane in two bursts in a row. The first comes after
+    // a clean trailer, the second does not.
+    task automatic run_leading_lane_double();
+        leading_setup();
+        for (int config_index = 0; config_index < 16; config_index++) begin
+            int lead_lane = (config_index + 3) % 4;
+            int lead = 3 + config_index / 4;
+            int slot = 1 + config_index % 3;
+            string what = $sformatf("markers lost in slots %0d and %0d, lane %0d leading by %0d", slot, slot + 1,
+                                    lead_lane, lead);
+            set_lead(lead_lane, lead);
+            add_fault(traffic_epoch, slot, FAULT_KILL_MARKER, lead_lane);
+            add_fault(traffic_epoch, slot + 1, FAULT_KILL_MARKER, lead_lane);
+            add_fault(traffic_epoch, slot + 3, FAULT_IDLE, 24);
+            run_epoch();
+            check_lead(lead_lane, what);
+            judge_case(what);
+        end
+    endtask
+
+    // One word that is not a marker in front of a lane's marker, right after a clean
+    // trailer. No marker is lost, so every burst must arrive.
+    task automatic run_stray_word();
+        int stray_lanes[4] = '{0, 2, 1, 3};
+        leading_setup();
+        for (int config_index = 0; config_index < 4; config_index++) begin
+            int lead_lane = config_index;
+            int stray_lane = stray_lanes[config_index];
+            string what = $sformatf("stray word on lane %0d, lane %0d leading by %0d", stray_lane, lead_lane,
+                                    3 + config_index);
+            set_lead(lead_lane, 3 + config_index);
+            add_fault(traffic_epoch, 2 + config_index % 2, FAULT_STRAY_WORD, stray_lane);
+            add_fault(traffic_epoch, 5, FAULT_IDLE, 24);
+            run_epoch();
+            judge_case(what);
+        end
+    endtask
+
     task automatic run_test(string name);
         case (name)
             "workload": run_workload();
@@ -2826,6 +2994,11 @@ module obr_tb;
             "lane_reset": run_lane_reset();
             "markers": run_markers();
             "leading_lane": run_leading_lane();
+            "leading_lane_abort": run_leading_lane_abort();
+            "leading_lane_header": run_leading_lane_header();
+            "leading_lane_reset": run_leading_lane_reset();
+            "leading_lane_double": run_leading_lane_double();
+            "stray_word": run_stray_word();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -157,6 +157,7 @@ package obr_tb_pkg;
         int kill_marker_lane = -1;
         int stale_tag_lane = -1;
         int far_tag_lane = -1;
+        int stray_lane = -1;
         bit [191:0] header_extra = '0;
         int gap_lane = -1;
         int gap_at = 0;
@@ -233,6 +234,9 @@ package obr_tb_pkg;
         // lane words in order: marker, header, payload, trailer
         function void lane_words(int lane, ref bit [63:0] words[$]);
             words.delete();
+            if (lane == stray_lane) begin
+                words.push_back({~MARKER_PATTERN, 16'h5A5A});
+            end
             words.push_back(marker_word(lane));
             words.push_back(header_word()[64*lane +: 64]);
             foreach (payload[w]) begin
@@ -538,6 +542,13 @@ package obr_tb_pkg;
             if (b.far_tag_lane >= 0) begin
                 count(MARKER_DISCARDS);
                 return;
+            end
+
+            // A word in front of the marker counts as a lost marker, and the burst
+            // behind it must still arrive.
+            if (b.stray_lane >= 0) begin
+                count_min[MARKER_DISCARDS] += 1;
+                count_max[MARKER_DISCARDS] += 4;
             end
 
             // a burst without a full set of markers is lost at the deskew

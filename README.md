@@ -28,9 +28,9 @@ the flow of the commit that added run 10, unless another run is named.
 | Throughput, lane words accepted, none lost | at least 200 Gb/s | 200.0 Gb/s | `signoff --only bench`, run test=workload |
 | Deskew at 6 words, lanes at +100 and -100 ppm | no word lost | no word lost | run test=deskew |
 | Marker-to-bank latency, RTL | at most 14 core cycles | 12.08 worst, 11.63 mean (240 bursts) | `make latency` |
-| Testbench | every run passes | 12 of 12 runs pass (9 s) | `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100% of 825 lines, 100% of 326 branches | `signoff --only coverage` |
+| Testbench | every run passes | 12 of 17 runs pass (11 s), the five deskew runs fail | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 | not judged while a run fails; 29 of 30, 19 of 20 before the five deskew runs | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | not judged while a run fails; 100% of 825 lines and 326 branches before the five deskew runs | `signoff --only coverage` |
 | Gate-level bench, synthesized and routed netlists | every run passes | pass | run 10, sign-off gatesim |
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
 | Placed cells | about 50,000 (bar 100,000) | 60,074 at synthesis (13,868 flops), 73,069 routed with tree and hold cells, EB_DEPTH 14 | run 10 |
@@ -74,11 +74,19 @@ Open:
   by more than the floorplan check allows, from about 4,500 hold cells and the
   tree. Most hold cells sit on scan inputs between leaves, and a chain order
   that follows the clock leaves would cut them.
-- A marker lost on a leading lane is caught only after a clean trailer. After
-  an aborted burst, a failed header, a reset or a second lost marker, a lead
-  of 3 words or more can still lose the next burst at EB_DEPTH 14, and a stray
-  word in front of the first marker after a trailer costs the next burst.
-  Neither has a bench run yet.
+- A marker lost on a leading lane is caught only after a clean trailer, and
+  the bench now shows the cost. Runs test=leading_lane_abort,
+  test=leading_lane_header, test=leading_lane_reset and
+  test=leading_lane_double lose a marker on a lane that leads by 3 to 6 words
+  right after an aborted burst, a failed header, a core or lane reset, or a
+  second lost marker. The burst behind the dead one is then lost in 8 of 16,
+  2 of 32, 8 of 16 and 1 of 16 cases. After an abort the other lanes still
+  hold the tail of the aborted burst, and the wait timer discards the next
+  burst's markers before they catch up. In test=stray_word a stray word in
+  front of the first marker after a trailer loses 1 to 3 whole bursts in
+  every case. These five runs fail and are listed in `signoff/pending`.
+  Coverage and mutants are not judged while a run fails.
+- The bench has 17 runs, and sign-off allows 12 (`signoff/pending`).
 - The mutant survivors are counter bit 18 (out of reach in a short run) and a
   frame-entry rewrite on a last fragment (no effect at the outputs).
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
