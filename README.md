@@ -87,8 +87,10 @@ Open:
   every case. These five runs fail and are listed in `signoff/pending`.
   Coverage and mutants are not judged while a run fails.
 - The bench has 17 runs, and sign-off allows 12 (`signoff/pending`).
-- The mutant survivors are counter bit 18 (out of reach in a short run) and a
-  frame-entry rewrite on a last fragment (no effect at the outputs).
+- The mutant survivors are counter bit 18 (262,144 lane-3 losses, and no
+  counter can be loaded) and a frame-entry rewrite on a last fragment, which
+  no output can show because every reader of the entry needs an open frame.
+  Both are listed in `signoff/pending`.
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
   from ABC's mapping of the flat netlist.
 
