@@ -213,3 +213,136 @@ ci:
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# Hand-off views
+# Every view is written afresh from the routed database and read back once by
+# the tool that the top uses. Two tool runs go at a time.
+VIEWS := $(BUILD)/views
+VIEW_WORK := $(VIEWS)/work
+VIEW_REPORTS := $(VIEWS)/reports
+VIEW_CASES := func_slow func_fast shift_slow shift_fast
+VIEW_CLOCKS = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(PROJECT)/design.json)
+VIEW_FLAVORS = $(shell sed -n 's/^flavors\t//p' $(VIEW_WORK)/block.tsv 2>/dev/null)
+VIEW_TOOL := openroad -no_splash -no_init -exit -threads 4
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEWS_PROJECT=$(PROJECT) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEW_WORK) \
+	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CLOCKS='$(VIEW_CLOCKS)' VIEWS_FLAVORS='$(VIEW_FLAVORS)'
+VIEW_LOG := python3 $(PROJECT)/scripts/views.py log
+# The lane clocks have no common period with core_clk. Their crossings are
+# bounded by set_max_delay, so the timer's note on it is expected.
+VIEW_ALLOW := --allow STA-1010
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+
+.PHONY: views view-files
+.SECONDARY: $(foreach case,$(VIEW_CASES),$(VIEWS)/haddock_obr_$(case).lib $(VIEW_WORK)/$(case).raw.lib \
+	$(VIEW_WORK)/$(case).block.tsv) $(VIEW_REPORTS)/clock_func_slow.rpt $(VIEW_REPORTS)/clock_func_fast.rpt \
+	$(foreach mode,func shift,$(VIEWS)/sdc/haddock_obr_$(mode).sdc $(VIEW_WORK)/$(mode)_model.sdc $(VIEW_WORK)/$(mode)_ports.sdc) \
+	$(VIEWS)/haddock_obr.gds $(VIEWS)/haddock_obr.lef $(VIEWS)/haddock_obr_slow.spef $(VIEWS)/haddock_obr_fast.spef \
+	$(VIEW_REPORTS)/gray_slow.rpt $(VIEW_REPORTS)/gray_fast.rpt
+
+views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEW_WORK) $(VIEW_REPORTS) $(VIEWS)/sdc
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j2 view-files; \
+	echo "Views in $(VIEWS), made and read back in $$(( $$(date +%s) - start )) s"
+
+view-files: $(VIEW_WORK)/gds.log $(VIEW_WORK)/lef_check.log $(VIEW_WORK)/netlist_func.log $(VIEW_WORK)/netlist_shift.log \
+	$(VIEW_REPORTS)/arcs.rpt $(VIEW_REPORTS)/gray_report.rpt
+
+# Constraints: as signed off, without drivers for the models, and without port delays for the block's own arcs
+$(VIEWS)/sdc/haddock_obr_%.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc
+	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) $< $@
+
+$(VIEW_WORK)/%_model.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc
+	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) --no-driving-cell $< $@
+
+$(VIEW_WORK)/%_ports.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc
+	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) --no-driving-cell --no-port-delays $< $@
+
+# GDS, the flow's merged layout
+$(VIEWS)/haddock_obr.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+# The kit has no layout of the fakeram macros, only their abstracts.
+VIEW_ABSTRACT_MACROS := fakeram_256x128 fakeram7_64x28
+
+$(VIEW_WORK)/gds.log: $(VIEWS)/haddock_obr.gds $(VIEW_WORK)/block.tsv
+	klayout -b -r $(PROJECT)/scripts/views_gds.py -rd gds=$< -rd block=$(VIEW_WORK)/block.tsv \
+	  -rd abstract_only='$(VIEW_ABSTRACT_MACROS)' > $@ 2>&1
+	$(VIEW_LOG) $@ --expect "GDS_CHECK PASS"
+
+# Abstract and netlists
+$(VIEW_WORK)/block.tsv: $(RESULTS)/6_final.odb
+	$(VIEW_ENV) $(VIEW_TOOL) $(PROJECT)/flow/views_layout.tcl > $(VIEW_WORK)/layout.log 2>&1
+	$(VIEW_LOG) $(VIEW_WORK)/layout.log
+
+$(VIEWS)/haddock_obr.lef: $(VIEW_WORK)/block.tsv
+	python3 $(PROJECT)/scripts/views.py lef $(VIEW_WORK)/abstract.lef $@ --block $<
+
+# This session links the physical netlist against the LEFs alone, so every
+# cell is reported without a Liberty view (ORD-2011).
+$(VIEW_WORK)/lef_check.log: $(VIEWS)/haddock_obr.lef $(VIEW_WORK)/block.tsv
+	$(VIEW_ENV) VIEWS_LEF=$< VIEWS_BLOCK=$(VIEW_WORK)/block.tsv VIEWS_NETLIST=$(VIEWS)/haddock_obr_physical.v \
+	  $(VIEW_TOOL) $(PROJECT)/flow/views_lef_check.tcl > $@ 2>&1
+	$(VIEW_LOG) $@ --allow ORD-2011 --expect "LEF_CHECK PASS"
+
+$(VIEW_WORK)/netlist_%.log: $(VIEW_WORK)/block.tsv $(VIEWS)/haddock_obr_slow.spef $(VIEWS)/sdc/haddock_obr_%.sdc
+	$(VIEW_ENV) VIEWS_CORNER=slow VIEWS_NETLIST=$(VIEWS)/haddock_obr.v VIEWS_SPEF=$(VIEWS)/haddock_obr_slow.spef \
+	  VIEWS_SDC=$(VIEWS)/sdc/haddock_obr_$*.sdc $(VIEW_TOOL) $(PROJECT)/flow/views_netlist_check.tcl > $@ 2>&1
+	$(VIEW_LOG) $@ $(VIEW_ALLOW) --expect "NETLIST_CHECK PASS"
+
+# Parasitics, extracted once: ASAP7 has one set of rules for both corners
+$(VIEWS)/haddock_obr_%.spef: $(RESULTS)/6_final_%.spef
+	cp $< $@
+
+# Clock insertion at each corner, for the models
+# The report's verdict judges the insertion targets, not the view, so only a
+# report without its verdict line stops the views.
+$(VIEW_REPORTS)/clock_%.rpt: $(VIEW_WORK)/func_model.sdc $(VIEWS)/haddock_obr_slow.spef $(VIEWS)/haddock_obr_fast.spef
+	CHECK_CORNER=$(call view_corner,$*) CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(VIEWS)/haddock_obr_$(call view_corner,$*).spef \
+	  CHECK_SDC=$(VIEW_WORK)/$(call view_mode,$*)_model.sdc CHECK_REPORT=$@ \
+	  $(VIEW_TOOL) $(PROJECT)/scripts/clock_report.tcl > $(VIEW_WORK)/clock_$*.log 2>&1 || true
+	$(VIEW_LOG) $(VIEW_WORK)/clock_$*.log $(VIEW_ALLOW) --expect CLOCK_REPORT
+
+# Timing models
+$(VIEW_WORK)/%.raw.lib: $(VIEW_WORK)/block.tsv $(VIEWS)/haddock_obr_slow.spef $(VIEWS)/haddock_obr_fast.spef \
+	  $(VIEW_WORK)/shift_model.sdc $(VIEW_WORK)/func_model.sdc
+	$(VIEW_ENV) VIEWS_TASK=model VIEWS_MODE=$(call view_mode,$*) VIEWS_CORNER=$(call view_corner,$*) \
+	  VIEWS_SPEF=$(VIEWS)/haddock_obr_$(call view_corner,$*).spef VIEWS_SDC=$(VIEW_WORK)/$(call view_mode,$*)_model.sdc \
+	  VIEWS_OUT=$@ $(VIEW_TOOL) $(PROJECT)/flow/views_timing.tcl > $(VIEW_WORK)/model_$*.log 2>&1
+	$(VIEW_LOG) $(VIEW_WORK)/model_$*.log $(VIEW_ALLOW)
+
+# In shift, OpenSTA passes no clock edge through a clock gate whose test
+# enable is held at 1, so most sinks would have no arrival. Both modes use the
+# same tree, and the models take its functional insertion.
+$(VIEWS)/haddock_obr_%.lib: $(VIEW_WORK)/%.raw.lib $(VIEW_REPORTS)/clock_func_slow.rpt $(VIEW_REPORTS)/clock_func_fast.rpt
+	python3 $(PROJECT)/scripts/views.py liberty $< $@ --block $(VIEW_WORK)/block.tsv \
+	  --clock-report $(VIEW_REPORTS)/clock_func_$(call view_corner,$*).rpt \
+	  --title "haddock_obr, $(call view_mode,$*) mode, $(call view_corner,$*) corner"
+
+# Port arcs of the block, and of each model read back into OpenSTA
+$(VIEW_WORK)/%.block.tsv: $(VIEW_WORK)/block.tsv $(VIEWS)/haddock_obr_slow.spef $(VIEWS)/haddock_obr_fast.spef \
+	  $(VIEW_WORK)/shift_ports.sdc $(VIEW_WORK)/func_ports.sdc
+	$(VIEW_ENV) VIEWS_TASK=block VIEWS_MODE=$(call view_mode,$*) VIEWS_CORNER=$(call view_corner,$*) \
+	  VIEWS_SPEF=$(VIEWS)/haddock_obr_$(call view_corner,$*).spef VIEWS_SDC=$(VIEW_WORK)/$(call view_mode,$*)_ports.sdc \
+	  VIEWS_OUT=$@ $(VIEW_TOOL) $(PROJECT)/flow/views_timing.tcl > $(VIEW_WORK)/block_$*.log 2>&1
+	$(VIEW_LOG) $(VIEW_WORK)/block_$*.log $(VIEW_ALLOW)
+
+$(VIEW_WORK)/%.model.tsv: $(VIEWS)/haddock_obr_%.lib $(VIEW_WORK)/%.block.tsv
+	VIEWS_PROJECT=$(PROJECT) VIEWS_LIB=$< VIEWS_OUT=$@ VIEWS_CLOCK_FILE=$(VIEW_WORK)/$*.block.tsv.clocks VIEWS_LOAD=5 \
+	  VIEWS_CLOCKS='$(VIEW_CLOCKS)' sta -no_splash -exit $(PROJECT)/flow/views_readback.tcl > $(VIEW_WORK)/readback_$*.log 2>&1
+	$(VIEW_LOG) $(VIEW_WORK)/readback_$*.log $(VIEW_ALLOW)
+
+$(VIEW_REPORTS)/arcs.rpt: $(foreach case,$(VIEW_CASES),$(VIEW_WORK)/$(case).model.tsv)
+	python3 $(PROJECT)/scripts/views.py compare --work $(VIEW_WORK) --out $@ $(VIEW_CASES)
+
+# Gray pointer buses against the signed-off functional constraints
+$(VIEW_REPORTS)/gray_%.rpt: $(VIEWS)/haddock_obr_%.spef $(VIEWS)/sdc/haddock_obr_func.sdc
+	CHECK_CORNER=$* CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$< CHECK_SDC=$(VIEWS)/sdc/haddock_obr_func.sdc \
+	  CHECK_EB_DEPTH=$(EB_DEPTH) CHECK_REPORT=$@ $(VIEW_TOOL) $(PROJECT)/scripts/gray_report.tcl > $(VIEW_WORK)/gray_$*.log 2>&1 || true
+	$(VIEW_LOG) $(VIEW_WORK)/gray_$*.log $(VIEW_ALLOW) --expect GRAY_REPORT
+	test $$(grep -cE '^lane[0-3] (write|read) +[0-9]+  u_lane' $@) -eq 40
+
+$(VIEW_REPORTS)/gray_report.rpt: $(VIEW_REPORTS)/gray_slow.rpt $(VIEW_REPORTS)/gray_fast.rpt
+	cat $^ > $@

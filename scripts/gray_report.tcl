@@ -50,6 +50,7 @@ foreach lane $lanes {
     set problems {}
     set late_delays {}
     set early_delays {}
+    set bits {}
     set captures [get_cells -quiet u_lane$lane.u_${direction}_sync.stage1*]
     if { [llength $captures] != $bus_width } {
       lappend problems "[llength $captures] synchronizer flops for $bus_width bits"
@@ -90,7 +91,19 @@ foreach lane $lanes {
       lappend late_delays $late
       lappend early_delays $early
       incr bit_count
-      lappend details [format "%-12s %3d  %-36s %-40s %8.1f %8.1f" $bus $bit $launch $name $late $early]
+      lappend bits [list $bit $launch $name $late $early]
+    }
+
+    # A bit's share of the spread is its late delay less the bus's earliest
+    # early delay, so the largest share is the bus's spread.
+    if { [llength $early_delays] > 0 } {
+      set earliest [tcl::mathfunc::min {*}$early_delays]
+      foreach row $bits {
+        lassign $row bit launch name late early
+        set share [expr { $late - $earliest }]
+        set bit_result [expr { $late <= $delay_limit && $share <= $spread_limit ? "pass" : "FAIL" }]
+        lappend details [format "%-12s %3d  %-36s %-40s %8.1f %8.1f %8.1f  %s" $bus $bit $launch $name $late $early $share $bit_result]
+      }
     }
 
     set worst -
@@ -135,7 +148,8 @@ set stream [open $report_file w]
 puts $stream [join $header \n]
 puts $stream [join $lines \n]
 puts $stream ""
-puts $stream [format "%-12s %3s  %-36s %-40s %8s %8s" Bus Bit Launch Capture "Late ps" "Early ps"]
+puts $stream "Per bit: the share of the spread is the bit's late delay less the earliest early delay of its bus."
+puts $stream [format "%-12s %3s  %-36s %-40s %8s %8s %8s  %s" Bus Bit Launch Capture "Late ps" "Early ps" "Share ps" Result]
 puts $stream [join $details \n]
 puts $stream ""
 puts $stream $verdict
