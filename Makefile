@@ -234,6 +234,8 @@ view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(lastword $(subst _, ,$(1)))
 
 .PHONY: views view-files
+# A tool that fails leaves its log behind, which must not count as made.
+.DELETE_ON_ERROR:
 .SECONDARY: $(foreach case,$(VIEW_CASES),$(VIEWS)/haddock_obr_$(case).lib $(VIEW_WORK)/$(case).raw.lib \
 	$(VIEW_WORK)/$(case).block.tsv) $(VIEW_REPORTS)/clock_func_slow.rpt $(VIEW_REPORTS)/clock_func_fast.rpt \
 	$(foreach mode,func shift,$(VIEWS)/sdc/haddock_obr_$(mode).sdc $(VIEW_WORK)/$(mode)_model.sdc $(VIEW_WORK)/$(mode)_ports.sdc) \

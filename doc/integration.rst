@@ -288,7 +288,8 @@ parasitics.
    * - GDS
      - ``haddock_obr.gds``, the flow's final layout, already merged with the
        cell and macro layouts
-     - KLayout: one top cell ``haddock_obr``, no empty cell, covering the die
+     - KLayout: one top cell ``haddock_obr`` covering the die, no empty cell
+       but the two SRAM masters
    * - LEF
      - ``haddock_obr.lef``, from OpenROAD ``write_abstract_lef
        -bloat_occupied_layers``, then obstructions set over the whole
@@ -323,6 +324,10 @@ parasitics.
        corners against 600 ps, and each bit's share of its bus's spread
        against 150 ps
      - none, it is a report
+
+The kit has only abstracts of the ``fakeram_256x128`` and ``fakeram7_64x28``
+macros, so the GDS holds them as empty cells of those names. The chip must
+put the macro layouts in at its own merge.
 
 Each model carries the clock insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on its clock pins, and its setup, hold and clock
