@@ -39,7 +39,7 @@ CONSTRAINTS := constraints/haddock_obr_func.sdc constraints/haddock_obr_shift.sd
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS)
 CHECKS := flow/lib.tcl flow/check_placed.tcl
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/scan_swap.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(CONSTRAINTS)
-PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl
+PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/place_stream.tcl flow/place_stream_release.tcl flow/scan_stitch.tcl
 DETAIL_PLACE_INPUTS := $(PLACE_INPUTS) flow/place_repair.tcl
 
 # A stage runs again only when the content of its inputs, its settings or the
@@ -109,9 +109,10 @@ check-floorplan: place-ci
 
 # Clock tree, routing and final views
 BACKEND_INPUTS := flow/config.mk flow/backend.mk flow/timing_report.tcl $(CONSTRAINTS)
-CTS_INPUTS := $(BACKEND_INPUTS) flow/cts.tcl flow/cts_finish.tcl
+CTS_INPUTS := $(BACKEND_INPUTS) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := $(BACKEND_INPUTS) flow/route.tcl
-FINAL_INPUTS := $(BACKEND_INPUTS) flow/final_rc.tcl flow/final.tcl
+FINAL_INPUTS := $(BACKEND_INPUTS) flow/eco.mk flow/eco.tcl flow/final_rc.tcl flow/final.tcl
+include $(PROJECT)/flow/eco.mk
 
 .PHONY: grt
 
@@ -125,8 +126,14 @@ grt: cts
 route: grt
 	$(call stage,5_route.odb,$(RESULTS)/5_1_grt.odb.sha256,$(ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# The timing ECO works on the routed design after the density fill step,
+# which starts again from the routed database every time.
+FINAL_STEPS := $(ORFS) do-6_1_fill do-6_1_fill.sdc; \
+	$(if $(filter 1,$(ECO)),$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco;) \
+	$(ORFS) do-6_final.sdc do-6_report; $(ORFS) do-gds
+
 final: route
-	$(call stage,6_final.gds,$(RESULTS)/5_route.odb.sha256,$(FINAL_INPUTS),$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report; $(ORFS) do-gds)
+	$(call stage,6_final.gds,$(RESULTS)/5_route.odb.sha256,$(FINAL_INPUTS),$(FINAL_STEPS))
 
 # Sign-off and the project's own checks both run, and either fails the target.
 signoff: final

@@ -604,30 +604,44 @@ split is an allocation, and the clock tree report replaces it.
    * - total, against 350
      - 330
 
-The trees are built as follows (``flow/cts.tcl`` and ``flow/cts_finish.tcl``).
+The trees are built as follows (``flow/cts.tcl``, ``flow/clock_tree.tcl`` and
+``flow/cts_finish.tcl``).
 
-* Every clock gate drives its registers directly. A gate with more than 24
-  registers is cloned, one clone to each cluster of neighboring registers, and
-  each gate is sized for its load (ICGx2 up to 8 registers, ICGx4 above) and
-  placed in the middle of its registers. The 367 gates of the netlist become
-  788.
-* The tree builder gets the six port nets alone, with BUFx12 as the only
-  buffer, clusters of at most 24 sinks within 40 um, and the clock wires
-  estimated on M5 (about 19 ohm/um, where the platform's default is 51). It
-  sees gates and free registers as sinks at one level, and builds one tree for
-  the gates and one for the free registers of each clock.
-* The ten macro clock pins are held back from the tree builder, which would
-  give them a tree of their own. Afterwards each gets a BUFx12 beside the
-  driver of the nearest register leaf, fed from the same net, so it lands
-  with the flops that talk to it.
-* On ``core_clk`` the extra buffer that joins the free registers' tree to the
-  port is removed, because the gated registers land one gate delay after the
-  leaves of their tree.
-* Each clock gets a root buffer just inside the core at its pin, because the
-  port's small driver took 85 ps to reach the first tree buffer in the middle
-  of the die.
+* Every clock gate drives its registers directly. A gate with more than 16
+  registers, or whose registers span more than 25 um, is cloned, one clone to
+  each cluster of neighboring registers, and each gate is sized for its load
+  and placed in the middle of its registers. The 367 gates of the netlist
+  become about 1,000.
+* ``core_clk`` gets a tree of its own. The free flops are split into clusters
+  of at most 16 within 25 um, each behind a BUFx6f, so that every flop hangs
+  below a leaf cell (a gate or such a buffer) of about the same delay. The
+  leaf cells, about 960, are split in quarters across the floorplan three
+  times, and each of the 64 groups of about 15 gets a BUFx12 at its middle.
+  The quarters above them get a BUFx16f and the four quarters of the die a
+  BUFx24, fed by a BUFx24 root just inside the core at the pin. Every flop is
+  then five cells from the pin: root, quarter, sixteenth, group and leaf cell.
+* The tree is balanced by sizing. In each of up to 12 rounds every tree cell
+  is sized one step up or down (BUFx4f to BUFx24, ICGx2 to ICGx5) toward the
+  mean arrival of its siblings, judged by the flops below it, and the sizes of
+  the round with the least spread stay.
+* The macros need about 50 ps of hold at their inputs, and their address
+  paths have about 170 ps of setup slack after the tree. Each macro clock pin
+  gets a BUFx12 beside a tree cell above its group, fed from that cell's input
+  net, so that the macro is clocked ahead of the flops around it and its hold
+  is met without delay cells. ``BACKEND_MACRO_LIFT`` sets how many levels.
+* The tree builder gets the port nets of the other five clocks, with BUFx12 as
+  the only buffer, clusters of at most 24 sinks within 40 um, and the clock
+  wires estimated on M5 (about 19 ohm/um, where the platform's default is
+  51). Each of those clocks gets a BUFx12 root buffer just inside the core at
+  its pin, because the port's small driver took 85 ps to reach the first tree
+  buffer in the middle of the die.
 * ``cfg_clk`` is padded at its pin with BUFx4f until its mean arrival lies
   within 15 ps of ``core_clk``'s.
+* The scan chains are put in tree order once the trees exist
+  (``flow/scan_order.tcl``). Each chain keeps its flops and ports, and visits
+  the groups of leaves that share a net above them nearest first, then the
+  leaves of a group, then the flops of a leaf. Chain neighbors then share a
+  leaf or a group, so the scan paths need almost no hold cells.
 
 ``cfg_clk`` drives only the AXI4-Lite slave and a few registers in the north
 band, so its tree is short. It is padded at the root to land within 80 ps of
@@ -783,3 +797,24 @@ cells (13,868 flops) with ``EB_DEPTH`` at 14, the die is 241.65 x 162.27 um
 around a core of 237.33 x 157.95 um, and the routed design fills 60.5% of the
 core (cells, taps and macros). From here on an RTL change needs a reason from
 a report, a review or a failing test, named in its commit.
+
+.. list-table:: Changes after RTL freeze
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Reason
+     - Checked by
+   * - Stream outputs straight from the stream register, loaded from the
+       three-entry output buffer (``obr_epoch_release``), one more cycle from
+       boundary to the first word
+     - run 10 sign-off slack: output setup -19.2 ps at ``m_axis_tdata[38]``,
+       24 of 336 stream ports, through the buffer's read mux
+     - bench, latency, coverage and mutants; run 11
+   * - Registered aged flag and tail of the swept source
+       (``sweep_aged``, ``sweep_tail`` in ``obr_reassembly``), with assertions
+       that they equal the muxed values every cycle
+     - run 10 sign-off slack: setup -17.0 ps at the enable of
+       ``g_link[34].u_gate.u_icg``, through the 32:1 sweep mux
+     - bench with the assertions, coverage and mutants; run 11
+

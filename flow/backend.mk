@@ -10,10 +10,26 @@ export PRE_CTS_TCL  = $(BACKEND_DIR)/cts.tcl
 export POST_CTS_TCL = $(BACKEND_DIR)/cts_finish.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
                   -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -repair_clock_nets
-export BACKEND_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+export BACKEND_ROOT_BUFFER    = BUFx24_ASAP7_75t_L
 export BACKEND_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-export BACKEND_DIRECT_REGS    = core_clk
-export BACKEND_GATE_SINKS     = 24
+export BACKEND_DIRECT_REGS    =
+
+# core_clk reaches the whole outline, and the builder left a late corner
+# behind one long wire, so it gets a tree of its own (clock_tree.tcl): leaf
+# cells in groups of BACKEND_TREE_GROUP, quartered from the die down, with
+# one buffer type per level from the top.
+export BACKEND_OWN_TREE     = core_clk
+export BACKEND_TREE_GROUP   = 16
+export BACKEND_TREE_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export BACKEND_FREE_LEAF    = BUFx6f_ASAP7_75t_L
+export BACKEND_FREE_SINKS   = 16
+export BACKEND_LEAF_SPAN    = 25
+export BACKEND_MACRO_LIFT   = 2
+export BACKEND_TREE_LADDERS = BUFx4f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx10_ASAP7_75t_L,BUFx12_ASAP7_75t_L,BUFx16f_ASAP7_75t_L,BUFx24_ASAP7_75t_L \
+                              ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L,ICGx4_ASAP7_75t_L,ICGx5_ASAP7_75t_L
+export BACKEND_TREE_ROUNDS    = 12
+export BACKEND_TREE_TOLERANCE = 3
+export BACKEND_GATE_SINKS     = 16
 export BACKEND_GATE_SMALL     = ICGx2_ASAP7_75t_L
 export BACKEND_GATE_LARGE     = ICGx4_ASAP7_75t_L
 export BACKEND_FANOUT_LIMIT   = 24
@@ -33,6 +49,10 @@ export HOLD_SLACK_MARGIN  = 15
 # 15 minutes, so the pass covers the worst 5%.
 export TNS_END_PERCENT    = 5
 
+# Repair keeps a margin against sign-off's own extraction.
+export SLEW_MARGIN = 15
+export CAP_MARGIN  = 15
+
 # routing
 # M8 and M9 carry only the power mesh.
 export MIN_ROUTING_LAYER     = M2
@@ -44,3 +64,7 @@ export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/route.tcl
 export PRE_FINAL_REPORT_TCL  = $(BACKEND_DIR)/final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(BACKEND_DIR)/final.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# timing ECO on the routed design (eco.tcl)
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 10

@@ -26,6 +26,23 @@ proc obr_split { loads size } {
     [obr_split [lrange $sorted $half end] $size]]
 }
 
+# Pins {x y ...} split in halves until no group has more than size pins or
+# spans more than span on either side.
+proc obr_split_compact { loads size span } {
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $loads] <= $size && max($width, $height) <= $span } {
+    return [list $loads]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [obr_split_compact [lrange $sorted 0 [expr { $half - 1 }]] $size $span] \
+    [obr_split_compact [lrange $sorted $half end] $size $span]]
+}
+
 proc obr_net_loads { net_name } {
   set loads {}
   foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
@@ -70,7 +87,7 @@ foreach port [all_inputs] {
       set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group] * $dbu) }]
       insert_buffer -net $net_name -load_pins [lmap load $group { lindex $load 2 }] \
         -buffer_cell $fanout_cell -location [list $x $y] \
-        -buffer_name ${net_name}_fanout -net_name ${net_name}_fanout
+        -buffer_name ${net_name}_fanout -net_name ${net_name}_fanout_net
       incr buffers
     }
     set loads [obr_net_loads $net_name]
@@ -105,7 +122,7 @@ foreach gate $gates {
       lappend loads [list $x $y $iterm]
     }
   }
-  set groups [obr_split $loads $gate_limit]
+  set groups [obr_split_compact $loads $gate_limit [expr { $::env(BACKEND_LEAF_SPAN) * $dbu }]]
   set members [list $gate]
   for { set i 1 } { $i < [llength $groups] } { incr i } {
     set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$i]
@@ -133,12 +150,19 @@ foreach gate $gates {
 }
 utl::info FLW 946 "[llength $gates] clock gates, $clones clones added."
 
+# own trees
+set own_tree_clocks {}
+set ::obr_own_nets {}
+if { [info exists ::env(BACKEND_OWN_TREE)] && $::env(BACKEND_OWN_TREE) != "" } {
+  set own_tree_clocks $::env(BACKEND_OWN_TREE)
+  source [file join [file dirname [info script]] clock_tree.tcl]
+}
 
 # macro clock pins
 # The tree builder gives the macros a tree of their own, which lands well
 # before or after the registers that talk to them. Their clock pins come off
 # the clock here and are hung on the nearest register leaf once the tree is
-# built (cts_finish.tcl).
+# built (cts_finish.tcl). Macros on an own tree are on it already.
 set ::obr_macro_clocks {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -147,6 +171,9 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { [[$iterm getMTerm] getSigType] != "CLOCK" || $net == "NULL" } {
+      continue
+    }
+    if { [dict exists $::obr_own_nets [$net getName]] } {
       continue
     }
     lappend ::obr_macro_clocks [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
@@ -158,6 +185,8 @@ utl::info FLW 941 "[llength $::obr_macro_clocks] macro clock pins held back from
 # The tree builder gets the port nets alone, so it builds nothing below a gate.
 set port_nets {}
 foreach port $clock_ports {
-  lappend port_nets [[[$block findBTerm $port] getNet] getName]
+  if { $port ni $own_tree_clocks } {
+    lappend port_nets [[[$block findBTerm $port] getNet] getName]
+  }
 }
 append ::env(CTS_ARGS) " -clk_nets {[join $port_nets]}"

@@ -83,12 +83,15 @@ foreach clock [all_clocks] {
 }
 set root_cell $::env(BACKEND_ROOT_BUFFER)
 foreach port $clock_ports {
+  if { [info exists ::env(BACKEND_OWN_TREE)] && $port in $::env(BACKEND_OWN_TREE) } {
+    continue
+  }
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   set y [expr { [[$block getCoreArea] yMax] / double($dbu) - 2.0 }]
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell $root_cell -location [list $x $y] \
-    -buffer_name ${port}_root -net_name ${port}_root
+    -buffer_name ${port}_root -net_name ${port}_root_net
 }
 
 # macros onto the register trees
@@ -162,7 +165,7 @@ set pads 0
 utl::info FLW 944 [format "Mean insertion before padding: core_clk %.1f ps, cfg_clk %.1f ps." $core_mean $cfg_mean]
 while { $core_mean - $cfg_mean > $match && $pads < 40 } {
   insert_buffer -net [[$cfg_port getNet] getName] -buffer_cell $pad_cell -location [list $pad_x $pad_y] \
-    -buffer_name cfg_clk_pad -net_name cfg_clk_pad
+    -buffer_name cfg_clk_pad -net_name cfg_clk_pad_net
   incr pads
   estimate_parasitics -placement
   set cfg_mean [obr_mean_insertion cfg_clk]
@@ -172,6 +175,9 @@ utl::info FLW 945 [format "cfg_clk padded with %d %s, mean insertion %.1f ps aga
 if { abs($core_mean - $cfg_mean) > $match } {
   utl::warn FLW 947 [format "cfg_clk is still %.1f ps from core_clk after padding." [expr { $core_mean - $cfg_mean }]]
 }
+
+# scan order
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # constraints after the tree
 # The port budgets in the SDC count from the mean arrival at the registers,

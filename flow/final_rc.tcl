@@ -7,10 +7,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # net names
-# insert_buffer numbers a buffer and its net alike, so the clock tree's root,
-# padding and fan-out buffers left nets named as instances, which no Verilog
-# netlist can hold. Those nets get a suffix before the final netlist is
-# written.
+# A Verilog netlist can't hold a net named like an instance. The tree scripts
+# name their buffers and nets apart, and should any step still make such a
+# pair, the net gets a suffix here and the count shows in the log.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

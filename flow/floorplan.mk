@@ -31,3 +31,5 @@ export PDN_TCL = $(FLOOR_DIR)/pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOOR_DIR)/place_stream.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOOR_DIR)/place_stream_release.tcl
