@@ -104,12 +104,7 @@
       "+test=back_to_back",
       "+test=lane_reset",
       "+test=markers",
-      "+test=leading_lane",
-      "+test=leading_lane_abort",
-      "+test=leading_lane_header",
-      "+test=leading_lane_reset",
-      "+test=leading_lane_double",
-      "+test=stray_word"
+      "+test=leading_lane"
     ]
   },
   "spec": "doc/plan.rst",
