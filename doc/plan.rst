@@ -617,23 +617,27 @@ The trees are built as follows (``flow/cts.tcl``, ``flow/clock_tree.tcl`` and
   below a leaf cell (a gate or such a buffer) of about the same delay. The
   leaf cells, about 960, are split in quarters across the floorplan three
   times, and each of the 64 groups of about 15 gets a BUFx12 at its middle.
-  The quarters above them get a BUFx16f and the four quarters of the die a
-  BUFx24, fed by a BUFx24 root just inside the core at the pin. Every flop is
-  then five cells from the pin: root, quarter, sixteenth, group and leaf cell.
-* The tree is balanced by sizing. In each of up to 12 rounds every tree cell
-  is sized one step up or down (BUFx4f to BUFx24, ICGx2 to ICGx5) toward the
-  mean arrival of its siblings, judged by the flops below it, and the sizes of
-  the round with the least spread stay.
+  The sixteenths above them get a BUFx16f and the four quarters of the die a
+  BUFx24, fed by a BUFx24 root just inside the core at the pin. A buffer
+  above a group sits halfway between its parent and the middle of its loads,
+  so that the long wires from the north pin to the far corners are split.
+  Every flop is then five cells from the pin: root, quarter, sixteenth, group
+  and leaf cell.
+* The tree is balanced by sizing once its buffers are legalized. In each of
+  up to 12 rounds every tree cell is sized one step up or down (BUFx4f to
+  BUFx24, ICGx2 to ICGx5) toward the mean arrival of its siblings, judged by
+  the flops below it, and the sizes of the round with the least spread stay.
 * The macros need about 50 ps of hold at their inputs, and their address
   paths have about 170 ps of setup slack after the tree. Each macro clock pin
-  gets a BUFx12 beside a tree cell above its group, fed from that cell's input
-  net, so that the macro is clocked ahead of the flops around it and its hold
-  is met without delay cells. ``BACKEND_MACRO_LIFT`` sets how many levels.
+  gets a BUFx4f beside its group's buffer, fed from that buffer's input net,
+  so that the macro is clocked about 40 ps ahead of the flops around it and
+  its hold is met with few delay cells (``BACKEND_MACRO_LIFT`` sets how many
+  levels up).
 * The tree builder gets the port nets of the other five clocks, with BUFx12 as
   the only buffer, clusters of at most 24 sinks within 40 um, and the clock
   wires estimated on M5 (about 19 ohm/um, where the platform's default is
-  51). Each of those clocks gets a BUFx12 root buffer just inside the core at
-  its pin, because the port's small driver took 85 ps to reach the first tree
+  51). Each of those clocks gets a BUFx12 root buffer 2 um inside the core
+  nearest its pin, because the port's small driver took 85 ps to reach the first tree
   buffer in the middle of the die.
 * ``cfg_clk`` is padded at its pin with BUFx4f until its mean arrival lies
   within 15 ps of ``core_clk``'s.

@@ -8,10 +8,13 @@ BACKEND_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # keeps the branches' delays alike.
 export PRE_CTS_TCL  = $(BACKEND_DIR)/cts.tcl
 export POST_CTS_TCL = $(BACKEND_DIR)/cts_finish.tcl
+# No -repair_clock_nets: it put a long-wire buffer on the own tree's root
+# net and made one quarter of core_clk 40 ps late.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-                  -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -repair_clock_nets
-export BACKEND_ROOT_BUFFER    = BUFx24_ASAP7_75t_L
-export BACKEND_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+                  -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+export BACKEND_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+export BACKEND_OWN_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export BACKEND_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export BACKEND_DIRECT_REGS    =
 
 # core_clk reaches the whole outline, and the builder left a late corner
@@ -24,7 +27,7 @@ export BACKEND_TREE_BUFFERS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP
 export BACKEND_FREE_LEAF    = BUFx6f_ASAP7_75t_L
 export BACKEND_FREE_SINKS   = 16
 export BACKEND_LEAF_SPAN    = 25
-export BACKEND_MACRO_LIFT   = 2
+export BACKEND_MACRO_LIFT   = 1
 export BACKEND_TREE_LADDERS = BUFx4f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,BUFx8_ASAP7_75t_L,BUFx10_ASAP7_75t_L,BUFx12_ASAP7_75t_L,BUFx16f_ASAP7_75t_L,BUFx24_ASAP7_75t_L \
                               ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L,ICGx4_ASAP7_75t_L,ICGx5_ASAP7_75t_L
 export BACKEND_TREE_ROUNDS    = 12

@@ -45,11 +45,19 @@ proc obr_tree_buffer { master name parent x y } {
   return $net
 }
 
-proc obr_tree_level { loads depth path parent } {
+# A group's buffer sits at the middle of its loads. A buffer above that sits
+# halfway between its parent and the middle of its loads, so that the wire
+# from a far corner of the die is split, and a quarter's buffer does not send
+# its clock south only for its children to bring it north again.
+proc obr_tree_level { loads depth path parent parent_x parent_y } {
   set db [ord::get_db]
   set level [expr { [llength [split $path _]] - 2 }]
   set master [$db findMaster [lindex $::obr_tree_levels [expr { min($level, [llength $::obr_tree_levels] - 1) }]]]
   lassign [obr_middle $loads] x y
+  if { $depth > 0 } {
+    set x [expr { ($x + $parent_x) / 2 }]
+    set y [expr { ($y + $parent_y) / 2 }]
+  }
   set net [obr_tree_buffer $master ${::obr_tree_clock}_tree${path} $parent $x $y]
   if { $depth == 0 } {
     foreach load $loads {
@@ -61,7 +69,7 @@ proc obr_tree_level { loads depth path parent } {
   set groups 0
   set index 0
   foreach part [obr_quarters $loads] {
-    incr groups [obr_tree_level $part [expr { $depth - 1 }] ${path}_$index $net]
+    incr groups [obr_tree_level $part [expr { $depth - 1 }] ${path}_$index $net $x $y]
     incr index
   }
   return $groups
@@ -108,7 +116,7 @@ foreach own_clock $::env(BACKEND_OWN_TREE) {
   set box [[$block findBTerm $own_clock] getBBox]
   set root_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set root_y [expr { [[$block getCoreArea] yMax] - 2 * $dbu }]
-  set root_net [obr_tree_buffer [$db findMaster $::env(BACKEND_ROOT_BUFFER)] ${own_clock}_root $port_net $root_x $root_y]
+  set root_net [obr_tree_buffer [$db findMaster $::env(BACKEND_OWN_ROOT_BUFFER)] ${own_clock}_root $port_net $root_x $root_y]
   set depth 1
   while { [llength $sinks] > $own_group * 4 ** $depth } {
     incr depth
@@ -117,7 +125,7 @@ foreach own_clock $::env(BACKEND_OWN_TREE) {
   set leaves 0
   set index 0
   foreach part [obr_quarters $sinks] {
-    incr leaves [obr_tree_level $part [expr { $depth - 1 }] _$index $root_net]
+    incr leaves [obr_tree_level $part [expr { $depth - 1 }] _$index $root_net $root_x $root_y]
     incr index
   }
   # The macros need about 50 ps of hold at their inputs, and their address
@@ -244,7 +252,3 @@ proc obr_balance { root rounds tolerance } {
   utl::info FLW 962 [format "[$root getName] balanced to a spread of %.1f ps." $best_spread]
 }
 
-set_propagated_clock [all_clocks]
-foreach own_clock $::env(BACKEND_OWN_TREE) {
-  obr_balance [$block findInst ${own_clock}_root] $::env(BACKEND_TREE_ROUNDS) $::env(BACKEND_TREE_TOLERANCE)
-}

@@ -53,6 +53,19 @@ proc obr_mean_insertion { clock_name } {
   return [expr { $count ? $total / $count * [sta::unit_scale time] / 1e-12 : 0.0 }]
 }
 
+# The point 2 um inside the core nearest a pin, in microns
+proc obr_inside_core { box } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inset [expr { 2 * $dbu }]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set x [expr { max([$core xMin] + $inset, min($x, [$core xMax] - $inset)) }]
+  set y [expr { max([$core yMin] + $inset, min($y, [$core yMax] - $inset)) }]
+  return [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+}
+
 # register trees
 # The tree builder puts a clock's gates and its free registers on two trees
 # and joins them with one more buffer on the register side. Behind their
@@ -87,9 +100,7 @@ foreach port $clock_ports {
     continue
   }
   set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-  set y [expr { [[$block getCoreArea] yMax] / double($dbu) - 2.0 }]
+  lassign [obr_inside_core [$bterm getBBox]] x y
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell $root_cell -location [list $x $y] \
     -buffer_name ${port}_root -net_name ${port}_root_net
 }
@@ -174,6 +185,15 @@ utl::info FLW 945 [format "cfg_clk padded with %d %s, mean insertion %.1f ps aga
   $pads $pad_cell $cfg_mean $core_mean]
 if { abs($core_mean - $cfg_mean) > $match } {
   utl::warn FLW 947 [format "cfg_clk is still %.1f ps from core_clk after padding." [expr { $core_mean - $cfg_mean }]]
+}
+
+# own trees, balanced once their buffers are legal
+if { [info exists ::env(BACKEND_OWN_TREE)] && $::env(BACKEND_OWN_TREE) != "" } {
+  foreach own_clock $::env(BACKEND_OWN_TREE) {
+    obr_balance [$block findInst ${own_clock}_root] $::env(BACKEND_TREE_ROUNDS) $::env(BACKEND_TREE_TOLERANCE)
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # scan order
