@@ -45,6 +45,7 @@ export BACKEND_CFG_PAD_BUFFER = BUFx4f_ASAP7_75t_L
 # tree's arrivals, so it is skipped and cts_finish.tcl repairs instead.
 export SKIP_CTS_REPAIR_TIMING = 1
 export BACKEND_SDC        = $(PROJECT_DIR)/constraints/haddock_obr_func.sdc
+export BACKEND_SHIFT_SDC  = $(PROJECT_DIR)/constraints/haddock_obr_shift.sdc
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
 # The crossing paths under the 600 ps bound are deeper than repair can mend,

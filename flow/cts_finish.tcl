@@ -203,13 +203,16 @@ source [file join [file dirname [info script]] scan_order.tcl]
 # The port budgets in the SDC count from the mean arrival at the registers,
 # so it is read again now that the tree exists. Its shared part is sourced by
 # a path from the project's root.
+proc obr_read_sdc { file } {
+  set caller_dir [pwd]
+  cd [file dirname [file dirname $file]]
+  read_sdc $file
+  cd $caller_dir
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
-set caller_dir [pwd]
-cd [file dirname [file dirname $::env(BACKEND_SDC)]]
-read_sdc $::env(BACKEND_SDC)
-cd $caller_dir
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+obr_read_sdc $::env(BACKEND_SDC)
 
 # hold cells
 # The bank inputs need about 50 ps of hold at every corner, and the scan paths
@@ -228,3 +231,16 @@ check_placement -verbose
 estimate_parasitics -placement
 
 obr_report_slack $timing_report "After repair"
+
+# shift-mode hold
+# The functional constraints hold scan_en and test_mode at 0, so the repair
+# above never sees a scan port, whose shift-mode path reaches the first flop
+# of a chain. Hold is repaired once more under the shift constraints, and the
+# functional ones are read back for the later stages.
+obr_read_sdc $::env(BACKEND_SHIFT_SDC)
+obr_report_slack $timing_report "Shift mode, before its hold repair"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+obr_read_sdc $::env(BACKEND_SDC)
+obr_report_slack $timing_report "Functional mode, after the shift-mode hold repair"
