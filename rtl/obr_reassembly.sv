@@ -789,8 +789,8 @@ module obr_reassembly (
             assert (!(queue_push && queue_tail - queue_head == 8'd128));
             assert (!(desc_pop && !desc_valid));
             assert (!(h1_sequence_error && end_active && end_zero));
-            assert (sweep_aged == frame_aged[sweep_source]);
-            assert (sweep_tail == frame_tail[sweep_source]);
+            assert (sweep_aged === frame_aged[sweep_source]);
+            assert (sweep_tail === frame_tail[sweep_source]);
         end
     end
 
