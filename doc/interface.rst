@@ -194,14 +194,18 @@ mark read while hunting is counted and ends nothing.
 
 A burst that ends with its trailer leaves every lane at the next burst's
 marker, because bursts follow one another on all four lanes. If the first word
-that a lane shows after a trailer is not a marker, that lane has lost the next
-marker. The deskew then discards the first marker of every other lane that has
-read nothing since the trailer, whether that lane holds it already or shows it
-later, and counts one marker discard. When the lane that lost its marker leads
-the others, it shows the wrong word no later than they show their markers, so
-they drop them within a cycle and read the dead burst out as fast as it
-arrives. A stray word in front of the first marker after a trailer counts as a
-lost marker and costs the next burst.
+that a lane shows after a trailer is not a marker, it is discarded and counted
+as a marker discard. If the second word is not a marker either, that lane has
+lost the next marker. The deskew then discards the first marker of every other
+lane that has read nothing since the trailer, whether that lane holds it
+already or shows it later. When the lane that lost its marker leads the others
+by a word or more, it shows its second word no later than they show their
+markers, so they drop them within a cycle and read the dead burst out as fast
+as it arrives. A single stray word in front of a marker destroys nothing, so
+the lane then holds its marker as usual and the burst arrives. For example,
+when lane 1 shows one word that is not a marker after a trailer and then the
+marker of slot 4, one marker discard is counted and the burst of slot 4 is
+delivered.
 
 Held markers are also released, all together, discarded and counted once,
 when a lane that holds one has seen ``EB_DEPTH`` - 6 words in its buffer from

@@ -315,6 +315,7 @@ class ObrModel:
         self.held = [None] * LANES
         self.held_cycles = [0] * LANES
         self.fresh = [False] * LANES
+        self.strayed = [False] * LANES
         self.doomed = [False] * LANES
         self.remaining = 0
         self.burst = None
@@ -351,6 +352,7 @@ class ObrModel:
             self.held[lane] = None
             self.held_cycles[lane] = 0
             self.fresh[lane] = False
+            self.strayed[lane] = False
             self.doomed[lane] = False
             if self.state != "hunt":
                 self._abort()
@@ -534,6 +536,7 @@ class ObrModel:
         else:
             self.state = "hunt"
             self.fresh = [True] * LANES
+            self.strayed = [False] * LANES
             self.doomed = [False] * LANES
             self._slot_end(word)
 
@@ -551,7 +554,11 @@ class ObrModel:
             tag = marker_tag(word)
             if tag is None:
                 if self.fresh[lane]:
-                    self._first_word_missed(lane)
+                    self.strayed[lane] = True
+                    self.count("MARKER_DISCARDS")
+                elif self.strayed[lane]:
+                    self.strayed[lane] = False
+                    self._marker_missed(lane)
                 self.fresh[lane] = False
             elif self.doomed[lane]:
                 self.doomed[lane] = False
@@ -559,11 +566,13 @@ class ObrModel:
             else:
                 self.held[lane] = tag
                 self.held_cycles[lane] = 0
+                self.strayed[lane] = False
 
         if all(tag is not None for tag in self.held):
             if len(set(self.held)) == 1:
                 self.held = [None] * LANES
                 self.fresh = [False] * LANES
+                self.strayed = [False] * LANES
                 self.state = "header"
                 return
             discard = [any(tag_older(self.held[lane], other) for other in self.held)
@@ -592,9 +601,10 @@ class ObrModel:
             self.count("MARKER_DISCARDS")
             self.activity = True
 
-    def _first_word_missed(self, lane):
-        # Every lane starts with the next marker after a clean trailer. One that does not has
-        # lost it, so the other lanes give up that burst's marker, held or still to come.
+    def _marker_missed(self, lane):
+        # Every lane starts with the next marker after a clean trailer, give or take one stray
+        # word. One whose second word is no marker either has lost it, so the other lanes give
+        # up that burst's marker, held or still to come. The first word was counted already.
         for other in range(LANES):
             if other == lane or not self.fresh[other]:
                 continue
@@ -603,7 +613,6 @@ class ObrModel:
                 self.fresh[other] = False
             else:
                 self.doomed[other] = True
-        self.count("MARKER_DISCARDS")
 
     def _abort(self):
         self.count("BURST_ABORTS")

@@ -2,7 +2,7 @@
 // Between bursts every lane word that is not a marker is discarded, and each lane is held at
 // its first marker until all four show one. Equal tags start a burst, older tags are
 // discarded, and held markers go when a lane fills up, waits too long, or follows a lane whose
-// first word after a trailer was not a marker. The header, payload and trailer are then read
+// first two words after a trailer were not markers. The header, payload and trailer are then read
 // from all four lanes together straight into the dsk registers.
 module obr_deskew #(
     parameter int EB_DEPTH = 16
@@ -110,16 +110,21 @@ module obr_deskew #(
     end
 
     // lost first marker
-    // After a clean trailer every lane must start with the next marker, so a lane that starts
-    // with another word has lost it. We then drop the first marker of every lane that has not
-    // moved since the trailer. Held on, that dead marker would stall the other lanes while a
-    // leading lane fills up at the next marker and loses that burst as well. A held first
-    // marker that the fill limit takes away is a release, not a miss.
+    // After a clean trailer every lane must start with the next marker. A lane whose first word
+    // is another one is counted as a marker discard, and if its second word is no marker either,
+    // it has lost the marker. We then drop the first marker of every lane that has not moved
+    // since the trailer. Held on, that dead marker would stall the other lanes while a leading
+    // lane fills up at the next marker and loses that burst as well. A single stray word costs
+    // no burst this way. A held first marker that the fill limit takes away is a release, not a
+    // miss.
     logic [3:0] fresh;
     logic [3:0] first_missed;
+    logic [3:0] strayed;
+    logic [3:0] second_missed;
     logic       clean_end;
 
     assign first_missed = (state == HUNT) ? fresh & head_valid & ~head_marker & ~held : 4'b0000;
+    assign second_missed = (state == HUNT) ? strayed & head_valid & ~head_marker : 4'b0000;
 
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
@@ -132,10 +137,18 @@ module obr_deskew #(
     end
 
     always_ff @(posedge core_clk) begin
+        if (!core_reset_n || state != HUNT) begin
+            strayed <= '0;
+        end else begin
+            strayed <= (strayed | (first_missed & pop)) & ~(head_valid & head_marker) & ~second_missed & lane_ready;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
             doomed <= '0;
         end else begin
-            doomed <= (doomed | (fresh & ~first_missed & {4{first_missed != 4'b0000}})) & lane_ready & ~pop;
+            doomed <= (doomed | (fresh & {4{second_missed != 4'b0000}})) & lane_ready & ~pop;
         end
     end
 

@@ -369,6 +369,23 @@ def test_case3_lost_marker_costs_one_burst():
     assert model.counter("HEADER_ERRORS") == 0
 
 
+def test_case3_stray_word_before_a_marker_costs_nothing():
+    lengths = [3, 5, 2]
+    model = started(simple_schedule(lengths))
+    traffic = obr.LaneTraffic(skew_words=(0, 3, 3, 3))
+    expected = []
+    for slot, length in enumerate(lengths):
+        data = payload(length, 31 + slot)
+        if slot == 1:
+            traffic.lanes[2].append(0x2A18_E56D_B3C4_5A5A)
+        traffic.burst(obr.Header(slot, slot, length), data, epoch=0)
+        expected.append((slot, data))
+    model.run(traffic)
+    assert frames_of(model) == expected
+    assert model.counter("MARKER_DISCARDS") == 1
+    assert model.counter("BURSTS_OK") == 3
+
+
 def test_case3_stale_marker_on_one_lane_is_discarded():
     lengths = [5, 5]
     model = started(simple_schedule(lengths))
