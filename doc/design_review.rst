@@ -141,7 +141,8 @@ model shows a case, its pytest case is named.
        ``EB_DEPTH`` cycles, the header gives the payload length, and marker
        patterns are ignored until the trailer. A lane whose first two words
        after a trailer are not markers drops the first marker of the other
-       lanes, and a single stray word costs no burst.
+       lanes, and a single stray word costs no burst. The burst behind a
+       failed header is read out in step, and the same check follows it.
      - test=lane_reset (one lane silent), test=errors (lost, stale and
        payload markers), test=markers (held-marker release, tags 128 apart),
        test=leading_lane (leads of 3 to 6 words, the next burst kept),
@@ -149,7 +150,7 @@ model shows a case, its pytest case is named.
        test=leading_lane_reset, test=leading_lane_double (the lost marker
        after an abort, a failed header, a reset or a second lost marker),
        test=stray_word (a word in front of the first marker after a
-       trailer), model ``test_case3_*`` (six cases)
+       trailer), model ``test_case3_*`` (seven cases)
    * - S4
      - A bit error in a header's slot number makes a false boundary, with a
        swap in mid-epoch and healthy open frames aged.

@@ -184,13 +184,19 @@ marker:
   Either counts as a marker discard.
 
 After a header that passes its check, the deskew reads the four lanes together
-for ``length`` payload words and the trailer, then returns to hunting. A burst
-is in flight from the cycle in which its four markers match until its trailer
-is read. An elastic buffer that is full drops the arriving word and marks the
-next stored word as following a loss. A lane word read with that mark, or a
-lane reset, ends the burst in flight: the burst is dropped as a CRC failure
-would be, counted as an abort, and the deskew hunts for the next marker. A loss
-mark read while hunting is counted and ends nothing.
+for ``length`` payload words and the trailer, then returns to hunting. After a
+header that fails its check, it goes on reading the four lanes together, one
+word of each at a time, until a word with the marker pattern shows on any lane.
+It then hunts, and the first-word check below applies as after a trailer. A
+loss mark or a lane reset during that readout ends it, and the deskew hunts
+without that check. Reading in step fills the early lane no more than a burst
+body does, so the buffer margin below holds. A burst is in flight from the
+cycle in which its four markers match until its trailer is read. An elastic
+buffer that is full drops the arriving word and marks the next stored word as
+following a loss. A lane word read with that mark, or a lane reset, ends the
+burst in flight: the burst is dropped as a CRC failure would be, counted as an
+abort, and the deskew hunts for the next marker. A loss mark read while hunting
+is counted and ends nothing.
 
 A burst that ends with its trailer leaves every lane at the next burst's
 marker, because bursts follow one another on all four lanes. If the first word
@@ -221,14 +227,19 @@ reach the write side, with 600 ps on each pointer bus, so it never overflows.
 
 A marker lost on one lane costs only its own burst. This also holds when that
 lane leads every other lane and the next burst follows without a gap, because
-the leading lane then waits at the next marker only for its own lead, at most
-7 words, as it does for a good burst. The first words are checked only after a
-trailer, though. After an aborted burst, a header that failed its check, a
-reset, or a second lost marker before the lanes align again, the other lanes
-hold the dead marker until the leading lane shows a newer tag. They must then
-read out the dead burst one word per cycle, and at an ``EB_DEPTH`` of 14 a lead
-of 3 words or more can fill the leading lane at the next marker and lose that
-burst too.
+the leading lane then waits at the next marker only for its own lead, at most 7
+words, as it does for a good burst. It holds after a header that failed its
+check as well, because the lanes read that burst out in step and reach the next
+marker together. The first words are not checked after an aborted burst, a
+reset, or a second lost marker before the lanes align again, though. Then the
+other lanes hold the dead marker until the leading lane shows a newer tag. They
+must then read out the dead burst one word per cycle, and at an ``EB_DEPTH`` of
+14 a lead of 3 words or more can fill the leading lane at the next marker and
+lose that burst too. After an overflow abort there is a second cost. When the
+overflow swallowed the end of a burst, the loss mark rides on the next burst's
+first word, so the deskew waits in the body until that word arrives, and the
+lane that paused fills with the rest of its burst meanwhile and can overflow at
+the next marker.
 
 Schedule and slot check
 -----------------------

@@ -354,7 +354,9 @@ class ObrModel:
             self.fresh[lane] = False
             self.strayed[lane] = False
             self.doomed[lane] = False
-            if self.state != "hunt":
+            if self.state == "drain":
+                self.state = "hunt"
+            elif self.state != "hunt":
                 self._abort()
 
     def reset_cfg(self):
@@ -502,6 +504,9 @@ class ObrModel:
         if self.state == "hunt":
             self._hunt()
             return
+        if self.state == "drain":
+            self._drain()
+            return
 
         heads = [self.buffers[lane].head(self.cycle) for lane in range(LANES)]
         if any(head is None for head in heads):
@@ -523,7 +528,7 @@ class ObrModel:
             header, good = parse_header(word)
             if not good:
                 self.count("HEADER_ERRORS")
-                self.state = "hunt"
+                self.state = "drain"
                 return
             self.state = "body"
             self.remaining = header.length + 1
@@ -600,6 +605,25 @@ class ObrModel:
         if released:
             self.count("MARKER_DISCARDS")
             self.activity = True
+
+    def _drain(self):
+        # The lanes still stand in step after a failed header, so its burst is read out on all
+        # four together, and the first marker on any lane is judged as after a trailer.
+        heads = [self.buffers[lane].head(self.cycle) for lane in range(LANES)]
+        if any(head is not None and marker_tag(head[0]) is not None for head in heads):
+            self.state = "hunt"
+            self.fresh = [True] * LANES
+            self.strayed = [False] * LANES
+            self.doomed = [False] * LANES
+            return
+        if any(head is None for head in heads):
+            return
+        if any(head[1] for head in heads):
+            self.state = "hunt"
+            return
+        for lane in range(LANES):
+            self.buffers[lane].pop(self.cycle)
+        self.activity = True
 
     def _marker_missed(self, lane):
         # Every lane starts with the next marker after a clean trailer, give or take one stray

@@ -3,7 +3,8 @@
 // its first marker until all four show one. Equal tags start a burst, older tags are
 // discarded, and held markers go when a lane fills up, waits too long, or follows a lane whose
 // first two words after a trailer were not markers. The header, payload and trailer are then read
-// from all four lanes together straight into the dsk registers.
+// from all four lanes together straight into the dsk registers, and so is the rest of a burst
+// whose header fails its check.
 module obr_deskew #(
     parameter int EB_DEPTH = 16
 ) (
@@ -32,7 +33,8 @@ module obr_deskew #(
     typedef enum logic [1:0] {
         HUNT,
         HEADER,
-        BODY
+        BODY,
+        DRAIN
     } state_t;
 
     state_t     state;
@@ -122,6 +124,7 @@ module obr_deskew #(
     logic [3:0] strayed;
     logic [3:0] second_missed;
     logic       clean_end;
+    logic       drain_end;
 
     assign first_missed = (state == HUNT) ? fresh & head_valid & ~head_marker & ~held : 4'b0000;
     assign second_missed = (state == HUNT) ? strayed & head_valid & ~head_marker : 4'b0000;
@@ -129,7 +132,7 @@ module obr_deskew #(
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
             fresh <= '0;
-        end else if (clean_end) begin
+        end else if (clean_end || drain_end) begin
             fresh <= 4'b1111;
         end else begin
             fresh <= fresh & lane_ready & ~pop;
@@ -173,10 +176,22 @@ module obr_deskew #(
 
     // We skip one cycle after a good header, so that the slot check has decided on it before
     // payload word 0 reaches it and needs no stage of its own on the payload path.
-    assign read_word = state != HUNT && all_ready && all_valid && !header_gap;
+    assign read_word = (state == HEADER || state == BODY) && all_ready && all_valid && !header_gap;
     assign word_taken = read_word && !any_lost;
-    assign abort_burst = state != HUNT && (!all_ready || (all_valid && any_lost));
+    assign abort_burst = (state == HEADER || state == BODY) && (!all_ready || (all_valid && any_lost));
     assign clean_end = state == BODY && word_taken && remaining == 10'd1;
+
+    // dead burst behind a failed header
+    // The lanes still stand in step after a failed header, so we read its burst out on all four
+    // together instead of hunting. The first word with the marker flag on any lane then stands
+    // where every lane should show the next marker, and the first-word check applies as after a
+    // trailer. A loss mark or a lane reset breaks the step, and we hunt as usual.
+    logic drain_read;
+    logic drain_broken;
+
+    assign drain_end = state == DRAIN && (head_valid & head_marker) != 4'b0000;
+    assign drain_read = state == DRAIN && !drain_end && all_ready && all_valid && !any_lost;
+    assign drain_broken = state == DRAIN && !drain_end && (!all_ready || (all_valid && any_lost));
 
     // Unequal tags are resolved one cycle late, because the older-tag compare is too deep
     // to drive the pops in the cycle the last marker shows. The held markers stay at the lane
@@ -206,7 +221,7 @@ module obr_deskew #(
                 pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
                 discard_markers = release_all;
             end
-        end else if (read_word) begin
+        end else if (read_word || drain_read) begin
             pop = 4'b1111;
         end
     end
@@ -227,11 +242,19 @@ module obr_deskew #(
                 end
 
                 HEADER: begin
-                    if (abort_burst || (read_word && !header_ok)) begin
+                    if (abort_burst) begin
                         state <= HUNT;
+                    end else if (read_word && !header_ok) begin
+                        state <= DRAIN;
                     end else if (read_word) begin
                         state <= BODY;
                         remaining <= {1'b0, head_data[19:11]} + 10'd1;
+                    end
+                end
+
+                DRAIN: begin
+                    if (drain_end || drain_broken) begin
+                        state <= HUNT;
                     end
                 end
 

@@ -386,6 +386,25 @@ def test_case3_stray_word_before_a_marker_costs_nothing():
     assert model.counter("BURSTS_OK") == 3
 
 
+def test_case3_lost_marker_behind_a_failed_header_costs_one_burst():
+    lengths = [6, 1, 3, 7, 2]
+    model = started(simple_schedule(lengths), eb_depth=14)
+    traffic = obr.LaneTraffic(skew_words=(0, 5, 5, 5))
+    expected = []
+    for slot, length in enumerate(lengths):
+        data = payload(length, 41 + slot)
+        flip = 1 << 17 if slot == 1 else 0
+        sent = traffic.burst(obr.Header(slot, slot, length), data, epoch=0, header_flip=flip)
+        if slot == 2:
+            traffic.lanes[0][sent.position] ^= 1 << 63
+        elif slot != 1:
+            expected.append((slot, data))
+    model.run(traffic)
+    assert frames_of(model) == expected
+    assert model.counter("HEADER_ERRORS") == 1
+    assert model.counter("BURSTS_OK") == 3
+
+
 def test_case3_stale_marker_on_one_lane_is_discarded():
     lengths = [5, 5]
     model = started(simple_schedule(lengths))
