@@ -100,3 +100,19 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - 0 (sign-off deck)
      - 11,099
+   * - `11 <11_own_tree.rst>`_ stream and gate-enable RTL changes, own core_clk tree, tree-order scan, whole sign-off run
+     - GDS
+     - -17.4
+     - -311
+     - -25.4
+     - 0 (global route)
+     - 0 (sign-off deck)
+     - 10,249
+   * - `12 <11_own_tree.rst>`_ tree fixes from the trials, shift-mode hold repair (run 11 placement)
+     - global route
+     - -24.6
+     - \-
+     - 15.0
+     - \-
+     - \-
+     - \-

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small picture of a placed haddock_obr: macros, pins, and registers coloured by unit."""
+"""Small picture of a placed haddock_obr: macros, pins, registers coloured by unit, clock tree cells."""
 
 import argparse
 import os
@@ -22,6 +22,8 @@ UNITS = [
     ("u_config", "config", 0x9467bd),
 ]
 OTHER_FLOP = 0x7f7f7f
+CLOCK = 0xe000e0
+CLOCK_PREFIXES = ("core_clk_", "cfg_clk_", "rxclk", "clkbuf_", "clkload")
 LOGIC = 0xc8c8c8
 MACRO = 0x505050
 PIN = 0x000000
@@ -52,6 +54,7 @@ def draw(design, masters, out, width):
         top.shapes(layer(key, colour, fill)).insert(db.DBox(x0, y0, x1, y1))
 
     frames = []
+    clocks = []
 
     die = design["die"]
     rect("die", 0x000000, *die, fill=False)
@@ -74,7 +77,11 @@ def draw(design, masters, out, width):
             continue
         flop = component["master"].startswith(("DFF", "SDF", "DLL", "DHL"))
         unit = unit_of(name)
-        if flop and unit is not None:
+        if component["master"].startswith("ICG") or name.lstrip("\\").startswith(CLOCK_PREFIXES):
+            # Clock cells are drawn a little larger so that the tree shows.
+            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+            clocks.append((middle_x - 0.6, middle_y - 0.6, middle_x + 0.6, middle_y + 0.6))
+        elif flop and unit is not None:
             rect(f"unit{unit}", UNITS[unit][2], x0, y0, x1, y1)
         elif flop:
             rect("flop", OTHER_FLOP, x0, y0, x1, y1)
@@ -83,6 +90,8 @@ def draw(design, masters, out, width):
 
     for frame in frames:
         rect("frame", 0xffffff, *frame, fill=False)
+    for cell in clocks:
+        rect("clock", CLOCK, *cell)
 
     for name, shapes in design["pins"].items():
         pin = shapes[0]
@@ -91,10 +100,12 @@ def draw(design, masters, out, width):
         rect("port", PIN, pin["x"] - 0.6, pin["y"] - 0.6, pin["x"] + 0.6, pin["y"] + 0.6)
 
     # legend below the die
-    step = (die[2] - die[0]) / len(UNITS)
-    for index, (_, label, colour) in enumerate(UNITS):
+    legend = [(f"unit{index}", label, colour) for index, (_, label, colour) in enumerate(UNITS)]
+    legend.append(("clock", "clock cells", CLOCK))
+    step = (die[2] - die[0]) / len(legend)
+    for index, (key, label, colour) in enumerate(legend):
         x = die[0] + index * step
-        rect(f"unit{index}", colour, x, die[1] - 9, x + 4, die[1] - 5)
+        rect(key, colour, x, die[1] - 9, x + 4, die[1] - 5)
         top.shapes(layer("text", 0x000000)).insert(db.DText(label, db.DTrans(x + 5, die[1] - 8.5)))
 
     with tempfile.TemporaryDirectory() as folder:
