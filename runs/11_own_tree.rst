@@ -8,7 +8,8 @@ whole sign-off run is ``signoff run signoff/haddock_obr.toml --record`` on
 the final database, and the project's checks are ``make -k checks``. Run 12
 is the clock stage and global routing of commit e59ce8b on run 11's
 placement, in a build folder of its own; its detailed routing had not ended
-when this record was written. The clock-stage trials below ran on copies of
+when the first draft of this record was written, and it then ended with no
+violation; its final stage ran, but no sign-off run. The clock-stage trials below ran on copies of
 run 10's and run 11's placement, four threads.
 
 Cause
@@ -170,7 +171,11 @@ What failed or went unchecked
   518 ps into the cycle. A trial that clocked the stream registers 20 ps
   later moved the port budget with them and made the other tready paths
   worse (-30.0 ps), so it was not kept.
-- Run 12 has no routed figures or sign-off run yet.
+- Run 12 routed with no violation. On its final database with the extracted
+  parasitics the clock report passes at both corners (``core_clk`` 220.2 to
+  292.3 ps at SS, skew 72.1 ps; 123.9 to 192.8 ps at FF, skew 68.9 ps; rx
+  clocks at most 218.7 ps), and the flow's own timing reads -11.2 ps setup
+  and +9.9 ps hold. No sign-off run was made on it.
 - The scan chains in tree order need 44,747 um of flop-to-flop wire, twice
   the 22,408 um of the stitch's order.
 

@@ -109,10 +109,10 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (sign-off deck)
      - 10,249
    * - `12 <11_own_tree.rst>`_ tree fixes from the trials, shift-mode hold repair (run 11 placement)
-     - global route
-     - -24.6
-     - \-
-     - 15.0
-     - \-
+     - GDS, no sign-off run
+     - -11.2 (routed, flow's own)
+     - -122
+     - 9.9
+     - 0 (global route)
      - \-
      - \-

@@ -50,7 +50,7 @@ figures are from the current commit.
 | DRC, LVS, routing, antennas | clean | clean; 0 router violations, no overflow | run 11 |
 | Equivalence, RTL match, gate-level bench | pass | equivalence and gate-level bench pass; RTL match fails on 124 of 14,162 registers (release buffer tags) | run 11 |
 | Power, static IR drop per rail | at most 2.5% | 99.2 mW on the workload (estimate, typical-only SRAM views), 0.99% VDD, 1.29% VSS | run 11 |
-| Insertion delay, skew, cfg match | 350, 80, 80 ps | routed core_clk 203.3 to 358.8 ps, skew 155.5 ps (fails); rx at most 300.1 ps, skew at most 32.5 ps; cfg_clk 9.2 ps from core_clk. Run 12 at global route: core_clk 224.2 to 294.0 ps, skew 69.8 ps, every clock passes at both corners (placement estimates) | run 11 and run 12, `make clock-report` |
+| Insertion delay, skew, cfg match | 350, 80, 80 ps | routed core_clk 203.3 to 358.8 ps, skew 155.5 ps (fails); rx at most 300.1 ps, skew at most 32.5 ps; cfg_clk 9.2 ps from core_clk. Run 12 routed (extracted): core_clk 220.2 to 292.3 ps, skew 72.1 ps, rx at most 218.7 ps, cfg_clk 22.7 ps; every clock passes at both corners | run 11 and run 12, `make clock-report` |
 | Gray bus delay and spread | 600 and 150 ps | pass at both corners, all 40 bits | run 11, `make gray-report` |
 | SLVT share | at most 35% | 0% (LVT only) | run 11, `make vt-share` |
 
@@ -79,8 +79,10 @@ Open:
   its first pass.
 - The core_clk tree of run 11 missed the insertion cap and the skew limit
   (358.8 ps, skew 155.5 ps with the macros 100 ps early). The fixes found in
-  its trials (run 12) pass the clock report at the clock stage and at global
-  route; run 12 has no routed result or sign-off run yet.
+  its trials (run 12) pass the clock report at both corners on the routed,
+  extracted design (core_clk 220.2 to 292.3 ps, skew 72.1 ps; the flow's own
+  timing there is -11.2 ps setup, +9.9 ps hold); run 12 has no sign-off run
+  yet.
 - The RTL match fails on 124 registers of the release's output buffer tags;
   equivalence and gate-level simulation pass, and the cause is not found.
 - The layout figures are from run 11, one RTL step behind the deskew fixes.
