@@ -59,6 +59,10 @@ module obr_epoch_release (
     logic         buffer_last [3];
     logic [4:0]   buffer_id [3];
     logic [31:0]  arriving_keep;
+    logic [255:0] head_data;
+    logic [31:0]  head_keep;
+    logic         head_last;
+    logic [4:0]   head_id;
 
     // stream register
     logic         stream_load;
@@ -179,6 +183,32 @@ module obr_epoch_release (
         end
     end
 
+    // The buffer head is selected by a case with constant indexes. With the
+    // array read by read_index instead, synthesis builds a fourth entry of 293
+    // flops that nothing writes.
+    always_comb begin
+        case (read_index)
+            2'd1: begin
+                head_data = buffer_data[1];
+                head_keep = buffer_keep[1];
+                head_last = buffer_last[1];
+                head_id = buffer_id[1];
+            end
+            2'd2: begin
+                head_data = buffer_data[2];
+                head_keep = buffer_keep[2];
+                head_last = buffer_last[2];
+                head_id = buffer_id[2];
+            end
+            default: begin
+                head_data = buffer_data[0];
+                head_keep = buffer_keep[0];
+                head_last = buffer_last[0];
+                head_id = buffer_id[0];
+            end
+        endcase
+    end
+
     // stream register
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
@@ -190,7 +220,7 @@ module obr_epoch_release (
 
     always_ff @(posedge core_clk) begin
         if (buffer_pop) begin
-            stream_data <= buffer_data[read_index];
+            stream_data <= head_data;
         end
     end
 
@@ -201,9 +231,9 @@ module obr_epoch_release (
             stream_last <= 1'b0;
             stream_id <= '0;
         end else if (buffer_pop) begin
-            stream_keep <= buffer_keep[read_index];
-            stream_last <= buffer_last[read_index];
-            stream_id <= buffer_id[read_index];
+            stream_keep <= head_keep;
+            stream_last <= head_last;
+            stream_id <= head_id;
         end
     end
 
