@@ -59,10 +59,11 @@ module obr_epoch_release (
     logic         buffer_last [3];
     logic [4:0]   buffer_id [3];
     logic [31:0]  arriving_keep;
-    logic [255:0] head_data;
-    logic [31:0]  head_keep;
-    logic         head_last;
-    logic [4:0]   head_id;
+    (* keep *) logic [255:0] head_data;
+    (* keep *) logic [31:0]  head_keep;
+    (* keep *) logic         head_last;
+    (* keep *) logic [4:0]   head_id;
+    logic         tag_load;
 
     // stream register
     logic         stream_load;
@@ -185,7 +186,10 @@ module obr_epoch_release (
 
     // The buffer head is selected by a case with constant indexes. With the
     // array read by read_index instead, synthesis builds a fourth entry of 293
-    // flops that nothing writes.
+    // flops that nothing writes. The head wires are kept, and the tags' reset
+    // comes in ahead of them, so that synthesis leaves the load select, which
+    // m_axis_tready drives late in the cycle, alone in the last gate before
+    // each stream flop.
     always_comb begin
         case (read_index)
             2'd1: begin
@@ -207,7 +211,14 @@ module obr_epoch_release (
                 head_id = buffer_id[0];
             end
         endcase
+        if (!core_reset_n) begin
+            head_keep = '0;
+            head_last = 1'b0;
+            head_id = '0;
+        end
     end
+
+    assign tag_load = buffer_pop || !core_reset_n;
 
     // stream register
     always_ff @(posedge core_clk) begin
@@ -226,11 +237,7 @@ module obr_epoch_release (
 
     // The tags are reset so that tkeep, tlast and tid are known while tvalid is low.
     always_ff @(posedge core_clk) begin
-        if (!core_reset_n) begin
-            stream_keep <= '0;
-            stream_last <= 1'b0;
-            stream_id <= '0;
-        end else if (buffer_pop) begin
+        if (tag_load) begin
             stream_keep <= head_keep;
             stream_last <= head_last;
             stream_id <= head_id;
