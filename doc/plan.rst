@@ -822,3 +822,29 @@ a report, a review or a failing test, named in its commit.
        ``g_link[34].u_gate.u_icg``, through the 32:1 sweep mux
      - bench with the assertions, coverage and mutants; run 11
 
+   * - A lane counts as having lost its marker only when its first two
+       words after a trailer are not markers (``obr_deskew``)
+     - bench run ``stray_word``: every case lost 1 to 3 bursts that carried
+       all their markers
+     - bench, coverage and mutants
+   * - The burst behind a failed header is read out in step, and the
+       first-word check follows it (``obr_deskew``)
+     - bench run ``leading_lane_header``: 2 of 32 cases lost the burst
+       behind the dead one
+     - bench, coverage and mutants
+   * - The output buffer's head is selected by a case on ``read_index``
+       with constant indexes (``obr_epoch_release``)
+     - run 11 sign-off RTL match: 124 registers of the buffer tags differ.
+       The three-entry arrays read by ``read_index`` became four-word
+       memories in synthesis, with a fourth entry of 293 flops that nothing
+       writes, and the keep memory's constant bit 0 was dropped, which
+       renumbered the other keep flops one bit down
+     - sign-off rtl on the floorplan netlist (passes), bench, latency
+   * - The head wires are kept, and the tags' reset is folded into the head
+       and the load enable (``obr_epoch_release``)
+     - run 11 sign-off slack: setup -17.4 ps from ``m_axis_tready`` to
+       ``u_epoch_release.m_axis_tdata[49]_reg/D``. Synthesis had merged the
+       head select with the load enable, so tready passed two gates (84 ps)
+       after its buffer tree. At placement the worst tready path goes from
+       +2.9 ps to +36.7 ps
+     - bench, latency, the four-state reset simulation, run 14
