@@ -118,7 +118,8 @@ module obr_deskew #(
     // since the trailer. Held on, that dead marker would stall the other lanes while a leading
     // lane fills up at the next marker and loses that burst as well. A single stray word costs
     // no burst this way. A held first marker that the fill limit takes away is a release, not a
-    // miss.
+    // miss. A reset of the core or of one lane leaves that lane empty, so we check its first
+    // words as after a trailer.
     logic [3:0] fresh;
     logic [3:0] first_missed;
     logic [3:0] strayed;
@@ -131,11 +132,17 @@ module obr_deskew #(
 
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
-            fresh <= '0;
+            fresh <= 4'b1111;
         end else if (clean_end || drain_end) begin
             fresh <= 4'b1111;
         end else begin
-            fresh <= fresh & lane_ready & ~pop;
+            fresh <= (fresh & ~pop) | ~lane_ready;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset_n) begin
+            assert ((head_valid & ~lane_ready) == 4'b0000);
         end
     end
 
