@@ -101,7 +101,7 @@ module obr_lane_front_end #(
     );
 
     assign full = read_code_rx == pointer_code(!write_phase, write_index);
-    assign write_enable = port_valid & !full;
+    assign write_enable = (port_valid | lost_pending) & !full;
 
     // write pointer, Gray code registered as it crosses
     always_ff @(posedge rx_clk) begin
@@ -117,11 +117,16 @@ module obr_lane_front_end #(
     end
 
     // A word that finds the buffer full is dropped, and the next stored word carries the mark.
+    // When no lane word is there to take it, we store an empty entry with the mark as soon as
+    // the buffer has room. Left waiting for the next burst, the mark would hold the deskew in
+    // the body of a dead burst while a lane that paused fills up behind it.
     always_ff @(posedge rx_clk) begin
         if (!rx_reset_n) begin
             lost_pending <= 1'b0;
         end else if (port_valid) begin
             lost_pending <= full;
+        end else if (!full) begin
+            lost_pending <= 1'b0;
         end
     end
 
@@ -129,7 +134,13 @@ module obr_lane_front_end #(
     logic [65:0] write_word;
     logic [65:0] entry [EB_DEPTH];
 
-    assign write_word = {lost_pending, port_data[63:16] == MARKER_PATTERN, port_data};
+    assign write_word = {lost_pending, port_valid && port_data[63:16] == MARKER_PATTERN, port_data};
+
+    always_ff @(posedge rx_clk) begin
+        if (rx_reset_n && write_enable && !port_valid) begin
+            assert (lost_pending && !write_word[64]);
+        end
+    end
 
     for (genvar i = 0; i < EB_DEPTH; i++) begin : g_entry
         logic        entry_clk;
