@@ -48,11 +48,12 @@ module obr_deskew #(
     logic       tags_equal;
     logic [3:0] older;
     logic [3:0] doomed;
+    logic [3:0] overtaken;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             tag[i] = head_data[64 * i +: 8];
-            marker[i] = head_marker[i] & ~doomed[i];
+            marker[i] = head_marker[i] & ~doomed[i] & ~overtaken[i];
             showing[i] = head_valid[i] & marker[i];
         end
 
@@ -159,6 +160,77 @@ module obr_deskew #(
             doomed <= '0;
         end else begin
             doomed <= (doomed | (fresh & {4{second_missed != 4'b0000}})) & lane_ready & ~pop;
+        end
+    end
+
+    // later lost markers
+    // The lanes read the same words after a trailer, so a lane that lost its first marker stays
+    // in step by word count with the others until they align. When it has read two words past
+    // the place where another lane shows a marker, or one word and shows no marker now, it has
+    // lost that marker as well, and we drop it on the other lane at once. Held on until the
+    // leading lane shows a newer tag, it would stall that lane while the leading lane fills up.
+    // A reset breaks the step, so the check is armed only after a trailer with every lane ready
+    // since, and it ends when the lost lane shows a marker again. The counts wrap at 64, far
+    // beyond the spread that the buffers and the skew allow.
+    logic [5:0] word_count [4];
+    logic       in_step;
+    logic [3:0] lost_lane;
+    logic [3:0] passed;
+
+    always_ff @(posedge core_clk) begin
+        for (int i = 0; i < 4; i++) begin
+            if (!core_reset_n || clean_end || drain_end || !lane_ready[i]) begin
+                word_count[i] <= '0;
+            end else if (pop[i]) begin
+                word_count[i] <= word_count[i] + 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n || !(&lane_ready)) begin
+            in_step <= 1'b0;
+        end else if (clean_end || drain_end) begin
+            in_step <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n || state != HUNT || !(&lane_ready) || (head_valid & head_marker & lost_lane) != 4'b0000) begin
+            lost_lane <= '0;
+        end else begin
+            lost_lane <= lost_lane | (second_missed & {4{in_step}});
+        end
+    end
+
+    always_comb begin
+        passed = '0;
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                logic [5:0] lead;
+
+                lead = word_count[j] - word_count[i];
+                if (lost_lane[j] && i != j && !lead[5]
+                        && (lead >= 6'd2 || (lead == 6'd1 && head_valid[j] && !head_marker[j]))) begin
+                    passed[i] = 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n || state != HUNT) begin
+            overtaken <= '0;
+        end else begin
+            overtaken <= passed & lane_ready & ~pop;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int i = 0; i < 4; i++) begin
+            if (core_reset_n && second_missed[i]) begin
+                assert (word_count[i] == 6'd1);
+            end
         end
     end
 
@@ -306,7 +378,7 @@ module obr_deskew #(
             ev_lane_lost <= '0;
         end else begin
             ev_header_error <= state == HEADER && word_taken && !header_ok;
-            ev_marker_discard <= discard_markers || (first_missed & pop) != 4'b0000;
+            ev_marker_discard <= discard_markers || (first_missed & pop) != 4'b0000 || (overtaken & head_marker & pop) != 4'b0000;
             ev_burst_abort <= abort_burst;
             ev_lane_lost <= pop & head_valid & head_lost;
         end
