@@ -193,7 +193,10 @@ without that check. Reading in step fills the early lane no more than a burst
 body does, so the buffer margin below holds. A burst is in flight from the
 cycle in which its four markers match until its trailer is read. An elastic
 buffer that is full drops the arriving word and marks the next stored word as
-following a loss. A lane word read with that mark, or a lane reset, ends the
+following a loss. When no lane word follows, the buffer stores an empty entry
+with the mark (and without the marker flag) as soon as it has room, so the
+mark never waits for the next burst. A lane word read with that mark, or a
+lane reset, ends the
 burst in flight: the burst is dropped as a CRC failure would be, counted as an
 abort, and the deskew hunts for the next marker. A loss mark read while hunting
 is counted and ends nothing.
@@ -213,6 +216,15 @@ when lane 1 shows one word that is not a marker after a trailer and then the
 marker of slot 4, one marker discard is counted and the burst of slot 4 is
 delivered.
 
+A reset of the core or of one lane leaves that lane empty, so its first words
+are checked in the same way as after a trailer. A lane that has lost its first
+marker after a trailer stays in step with the other lanes by word count until
+they align, because all four read the same words. When it has read two words
+past the place where another lane shows a marker, or one word and shows no
+marker now, it has lost that marker as well, and the other lane's marker is
+discarded at once and counted. This check is armed only after a trailer with
+every lane ready since, and it ends when the lost lane shows a marker again.
+
 Held markers are also released, all together, discarded and counted once,
 when a lane that holds one has seen ``EB_DEPTH`` - 6 words in its buffer from
 the marker on for one core cycle, or when a marker has been held for
@@ -230,16 +242,12 @@ lane leads every other lane and the next burst follows without a gap, because
 the leading lane then waits at the next marker only for its own lead, at most 7
 words, as it does for a good burst. It holds after a header that failed its
 check as well, because the lanes read that burst out in step and reach the next
-marker together. The first words are not checked after an aborted burst, a
-reset, or a second lost marker before the lanes align again, though. Then the
-other lanes hold the dead marker until the leading lane shows a newer tag. They
-must then read out the dead burst one word per cycle, and at an ``EB_DEPTH`` of
-14 a lead of 3 words or more can fill the leading lane at the next marker and
-lose that burst too. After an overflow abort there is a second cost. When the
-overflow swallowed the end of a burst, the loss mark rides on the next burst's
-first word, so the deskew waits in the body until that word arrives, and the
-lane that paused fills with the rest of its burst meanwhile and can overflow at
-the next marker.
+marker together, and after a reset or a second lost marker, by the checks
+above. The first words are not checked after an aborted burst, though. Then the
+other lanes hold the dead marker until the leading lane shows a newer tag, and
+must read out the dead burst one word per cycle. When that burst is long, at
+an ``EB_DEPTH`` of 14 a lead of 3 words or more can fill the leading lane at
+the next marker and lose that burst too.
 
 Schedule and slot check
 -----------------------
