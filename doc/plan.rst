@@ -847,19 +847,19 @@ a report, a review or a failing test, named in its commit.
        head select with the load enable, so tready passed two gates (84 ps)
        after its buffer tree. At placement the worst tready path goes from
        +2.9 ps to +36.7 ps
-     - bench, latency, the four-state reset simulation, run 14
+     - bench, latency, the four-state reset simulation, run 13
    * - A core or lane reset arms the first-word check as a trailer does
        (``obr_deskew``)
      - bench run ``leading_lane_reset``: 15 of 16 cases lost the burst
        behind the dead one
-     - bench, coverage and mutants, run 15
+     - bench, coverage and mutants, run 14
    * - An overflow with no lane word behind it stores an empty entry with
        the loss mark (``obr_lane_front_end``)
      - bench run ``leading_lane_abort``: 8 of 16 cases lost the burst behind
        the dead one, because the mark rode on the next burst's first word
-     - bench, coverage and mutants, run 15
+     - bench, coverage and mutants, run 14
    * - After a lost first marker, a later marker that the lost lane has read
        past by word count is discarded at once (``obr_deskew``, 33 flops)
      - bench run ``leading_lane_double``: 1 of 16 cases lost the burst
        behind the second dead one
-     - bench, coverage and mutants, run 15
+     - bench, coverage and mutants, run 14
