@@ -160,6 +160,7 @@ module obr_tb;
     real lane_period_ps[4] = '{1280.0, 1280.0, 1280.0, 1280.0};
     real lane_phase_ps[4] = '{1100.0, 1100.0, 1100.0, 1100.0};
     bit lanes_started = 0;
+    real lanes_origin_ps = 0.0;
     longint lane_edge_index[4] = '{-1, -1, -1, -1};
     lane_entry_t lane_entries[4][$];
     logic [3:0] lane_clock = 4'b0000;
@@ -223,7 +224,7 @@ module obr_tb;
     task automatic lanes_start(real period0, real period1, real period2, real period3);
         lane_period_ps = '{period0, period1, period2, period3};
         for (int lane = 0; lane < 4; lane++) begin
-            lane_phase_ps[lane] = 1100.0 + ($urandom % 1280);
+            lane_phase_ps[lane] = lanes_origin_ps + 1100.0 + ($urandom % 1280);
         end
         lanes_started = 1;
     endtask
@@ -232,28 +233,31 @@ module obr_tb;
         initial begin
             real now_ps;
             lane_data[lane] = '0;
-            wait (lanes_started);
-            for (longint j = 0; ; j++) begin
-                now_ps = $realtime / 1ps;
-                #((lane_time(lane, j) - now_ps) * 1ps);
-                lane_clock[lane] = 1;
-                lane_edge_index[lane] = j;
-                #100ps;
-                while (lane_entries[lane].size() > 0 && lane_entries[lane][0].lane_edge < j) begin
-                    fail($sformatf("bench: lane %0d word for edge %0d missed", lane, lane_entries[lane][0].lane_edge));
-                    void'(lane_entries[lane].pop_front());
+            forever begin
+                wait (lanes_started);
+                for (longint j = 0; lanes_started; j++) begin
+                    now_ps = $realtime / 1ps;
+                    #((lane_time(lane, j) - now_ps) * 1ps);
+                    lane_clock[lane] = 1;
+                    lane_edge_index[lane] = j;
+                    #100ps;
+                    while (lane_entries[lane].size() > 0 && lane_entries[lane][0].lane_edge < j) begin
+                        fail($sformatf("bench: lane %0d word for edge %0d missed", lane,
+                                       lane_entries[lane][0].lane_edge));
+                        void'(lane_entries[lane].pop_front());
+                    end
+                    if (lane_entries[lane].size() > 0 && lane_entries[lane][0].lane_edge == j) begin
+                        lane_data[lane] = lane_entries[lane][0].word;
+                        lane_valid[lane] = 1;
+                        void'(lane_entries[lane].pop_front());
+                    end else begin
+                        lane_data[lane] = {$urandom, $urandom};
+                        lane_valid[lane] = 0;
+                    end
+                    now_ps = $realtime / 1ps;
+                    #((lane_time(lane, j) + lane_period_ps[lane] / 2.0 - now_ps) * 1ps);
+                    lane_clock[lane] = 0;
                 end
-                if (lane_entries[lane].size() > 0 && lane_entries[lane][0].lane_edge == j) begin
-                    lane_data[lane] = lane_entries[lane][0].word;
-                    lane_valid[lane] = 1;
-                    void'(lane_entries[lane].pop_front());
-                end else begin
-                    lane_data[lane] = {$urandom, $urandom};
-                    lane_valid[lane] = 0;
-                end
-                now_ps = $realtime / 1ps;
-                #((lane_time(lane, j) + lane_period_ps[lane] / 2.0 - now_ps) * 1ps);
-                lane_clock[lane] = 0;
             end
         end
     end
@@ -1001,13 +1005,14 @@ module obr_tb;
         end
         fork
             begin
+                obr_tb_model judged = model;
                 real now_ps = $realtime / 1ps;
                 real deadline_ps = latest_ps + LANE_PS + (words + 16 + 20) * core_period_ps;
                 #((deadline_ps - now_ps) * 1ps);
-                foreach (model.expected[i]) begin
-                    if (!model.expected[i].may && model.expected[i].release_boundary <= boundary) begin
+                foreach (judged.expected[i]) begin
+                    if (!judged.expected[i].may && judged.expected[i].release_boundary <= boundary) begin
                         fail($sformatf("release of boundary %0d (%0d words) not finished in time, burst %0d waits",
-                                       boundary, words, model.expected[i].first_burst));
+                                       boundary, words, judged.expected[i].first_burst));
                         break;
                     end
                 end
@@ -1415,6 +1420,77 @@ module obr_tb;
         repeat (3) @(posedge cfg_clk);
         #100ps;
         monitors_on = 1;
+    endtask
+
+    // Puts the design and the bench back to power-up between the tests of one run: every
+    // reset pin low, the lane clocks stopped, a new model and the bench state at its start
+    // values. The next test then starts its lanes and calls power_up as in a run of its own.
+    task automatic restart();
+        wait (!traffic_busy && !write_busy && !read_busy);
+        wait_lanes_idle(100.0);
+        monitors_on = 0;
+        rst_core_n = 0;
+        rst_cfg_n = 0;
+        rst_rx_n = 4'b0000;
+
+        // Every lane driver finishes its cycle and waits, so no old edge number remains.
+        lanes_started = 0;
+        #(3.0 * LANE_PS * 1ps);
+        lanes_origin_ps = $realtime / 1ps;
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_entries[lane].delete();
+            lane_edge_index[lane] = -1;
+            lane_next[lane] = 4;
+            lane_period_ps[lane] = LANE_PS;
+            lane_phase_ps[lane] = lanes_origin_ps + 1100.0;
+            skew_words[lane] = 0.0;
+        end
+
+        model = new();
+        model.trace = trace;
+
+        // register port and stream sink
+        axil_ready_delay = 0;
+        writes_open = 0;
+        reads_open = 0;
+        b_pending = 0;
+        r_pending = 0;
+        ready_mode = 0;
+        ready_percent = 100;
+        sink_words.delete();
+        stall_pending = 0;
+        frames_seen = 0;
+        words_seen = 0;
+        partial_frames_dropped = 0;
+        boundary_time.delete();
+        release_rate_on = 0;
+        release_boundary_seen = -1;
+        release_words = 0;
+        release_words_total = 0;
+        release_cycles_total = 0;
+
+        // traffic
+        burst_ids = 0;
+        sent_bursts = 0;
+        max_skew_seen = 0.0;
+        min_skew_seen = 1.0e9;
+        killed_lead_words = 0.0;
+        release_check_on = 0;
+        release_checked = 0;
+        measure_on = 0;
+        measured_bursts = 0;
+        measured_words = 0;
+        for (int source = 0; source < 32; source++) begin
+            gen_sequence[source] = 0;
+        end
+        gen_epoch = 0;
+        frag_max = 1;
+        marker_pattern_percent = 0;
+        traffic_slot = -1;
+        traffic_epoch = 0;
+        faults.delete();
+        traffic_plan = '{default: '0};
+        follow_model = 1;
     endtask
 
     // Reset values, then a schedule in the shadow table and the swap that starts it.
@@ -3003,28 +3079,57 @@ module obr_tb;
         endcase
     endtask
 
-    // watchdog
+    // watchdog, which every test of a run gets afresh
+    realtime test_start = 0;
+
     initial begin
         real limit_us = 60.0;
+        realtime started;
         void'($value$plusargs("limit_us=%f", limit_us));
-        #(limit_us * 1us);
-        fail("watchdog: run did not finish");
+        do begin
+            started = test_start;
+            #(started + limit_us * 1us - $realtime);
+        end while (test_start != started);
+        fail($sformatf("watchdog: test %s did not finish", test_name));
         $display("BENCH FAIL watchdog after %0.1f us", limit_us);
         $finish;
     end
 
+    // A run takes one test, or several separated by commas, each from power-up.
     initial begin
+        string tests;
+        string names[$];
+        int from = 0;
+        int errors_before;
         trace = $test$plusargs("trace");
         model.trace = trace;
-        if (!$value$plusargs("test=%s", test_name)) begin
-            test_name = "workload";
+        if (!$value$plusargs("test=%s", tests)) begin
+            tests = "workload";
+        end
+        for (int i = 0; i <= tests.len(); i++) begin
+            if (i == tests.len() || tests[i] == ",") begin
+                names.push_back(tests.substr(from, i - 1));
+                from = i + 1;
+            end
         end
         if (!crc_self_test()) begin
             fail("CRC functions fail their check values");
         end
-        run_test(test_name);
-        $display("%s: %0d bursts sent, %0d frames checked, %0d words taken, %0d frames lost to core resets, %0d cut short",
-                 test_name, sent_bursts, frames_seen, words_seen, model.lost_must, partial_frames_dropped);
+
+        foreach (names[n]) begin
+            errors_before = errors;
+            if (n > 0) begin
+                restart();
+            end
+            test_name = names[n];
+            test_start = $realtime;
+            run_test(test_name);
+            $display("%s: %0d bursts sent, %0d frames checked, %0d words taken, %0d frames lost to core resets, %0d cut short",
+                     test_name, sent_bursts, frames_seen, words_seen, model.lost_must, partial_frames_dropped);
+            if (names.size() > 1) begin
+                $display("%s: %s", test_name, (errors == errors_before) ? "pass" : "FAIL");
+            end
+        end
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
