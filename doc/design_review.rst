@@ -142,15 +142,20 @@ model shows a case, its pytest case is named.
        patterns are ignored until the trailer. A lane whose first two words
        after a trailer are not markers drops the first marker of the other
        lanes, and a single stray word costs no burst. The burst behind a
-       failed header is read out in step, and the same check follows it.
+       failed header is read out in step, and the same check follows it. A
+       reset arms the same check, an overflow with no word behind it stores
+       its loss mark in an empty entry, and a second lost marker is found by
+       word count. After an aborted burst the first words are still not
+       checked, so a long dead burst behind a lead of 3 words or more can
+       still cost the next burst.
      - test=lane_reset (one lane silent), test=errors (lost, stale and
        payload markers), test=markers (held-marker release, tags 128 apart),
-       test=leading_lane (leads of 3 to 6 words, the next burst kept),
-       test=leading_lane_abort, test=leading_lane_header,
-       test=leading_lane_reset, test=leading_lane_double (the lost marker
-       after an abort, a failed header, a reset or a second lost marker),
-       test=stray_word (a word in front of the first marker after a
-       trailer), model ``test_case3_*`` (seven cases)
+       test=leading_lane (leads of 3 to 6 words, the next burst kept), and
+       in the same sign-off run leading_lane_abort, leading_lane_header,
+       leading_lane_reset and leading_lane_double (the lost marker after an
+       abort, a failed header, a reset or a second lost marker) and
+       stray_word (a word in front of the first marker after a trailer),
+       all passing; model ``test_case3_*`` (seven cases)
    * - S4
      - A bit error in a header's slot number makes a false boundary, with a
        swap in mid-epoch and healthy open frames aged.
