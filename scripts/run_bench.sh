@@ -11,7 +11,8 @@ out=${BENCH_OUT:-build/tb/bench}
 mkdir -p "$out"
 
 runs=(workload deskew resets reset_sweep schedule errors pages backpressure back_to_back lane_reset markers leading_lane
-      leading_lane_abort leading_lane_header leading_lane_reset leading_lane_double stray_word)
+      leading_lane_abort leading_lane_header leading_lane_reset leading_lane_double stray_word
+      lagging_lane full_buffer)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi

@@ -3056,6 +3056,76 @@ module obr_tb;
         end
     endtask
 
+    // A destroyed marker on a lane that lags the other three or keeps step with them, right
+    // after a clean trailer. The lost lane reaches the next marker last, and in the first half
+    // of the cases it waits there with an empty buffer while the lanes are idle. Only the
+    // burst with the destroyed marker may be lost.
+    task automatic run_lagging_lane();
+        int lost_lanes[8] = '{0, 1, 2, 3, 3, 2, 1, 0};
+        int lags[8] = '{0, 1, 2, 3, 0, 1, 3, 2};
+        leading_setup();
+        for (int config_index = 0; config_index < 8; config_index++) begin
+            int lost_lane = lost_lanes[config_index];
+            int lag = lags[config_index];
+            int slot = 1 + config_index % 3;
+            bit idle = config_index < 4;
+            string what = $sformatf("marker lost on lane %0d, %0d words behind the others%s", lost_lane, lag,
+                                    idle ? ", lanes idle before the next burst" : "");
+            for (int lane = 0; lane < 4; lane++) begin
+                skew_words[lane] = (lane == lost_lane) ? real'(lag) : 0.0;
+            end
+            add_fault(traffic_epoch, slot, FAULT_KILL_MARKER, lost_lane);
+            if (idle) begin
+                add_fault(traffic_epoch, slot + 1, FAULT_IDLE, 16);
+            end
+            add_fault(traffic_epoch, slot + 3, FAULT_IDLE, 24);
+            run_epoch();
+            if (killed_lead_words < -lag - 0.01 || killed_lead_words > -lag + 0.01) begin
+                fail($sformatf("bench: %s: lane %0d lagged by %0.2f words", what, lost_lane, -killed_lead_words));
+            end
+            judge_case(what);
+        end
+    endtask
+
+    // A lane that stalls in the middle of a long burst while the others send the rest of it.
+    // The stall starts EB_DEPTH words before the end of the burst, so lane 0 holds exactly
+    // EB_DEPTH words after its trailer and then stays idle until the stall ends. No word is
+    // dropped, so the burst must arrive with no loss or abort counted.
+    task automatic run_full_buffer();
+        bit [27:0] plan[64];
+        int lengths[6] = '{4, 25, 2, 26, 1, 3};
+        real skews[6][4] = '{'{0.0, 0.0, 0.0, 0.0}, '{0.0, 3.0, 3.0, 3.0}, '{4.0, 0.0, 2.0, 1.0},
+                             '{0.0, 6.0, 2.0, 5.0}, '{6.0, 0.0, 0.0, 0.0}, '{1.0, 1.0, 3.0, 0.0}};
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 6, slot + 1, slot < 6 ? lengths[slot] : 0, slot == 5);
+        end
+        bring_up(plan);
+        ready_mode = 0;
+        run_epoch();
+        drain("first epoch");
+
+        for (int config_index = 0; config_index < 6; config_index++) begin
+            int stall_lane = 1 + config_index % 3;
+            int slot = (config_index % 2 == 0) ? 1 : 3;
+            int stall_at = 2 + lengths[slot] / 2;
+            string what = $sformatf("lane %0d stalled in slot %0d, lane 0 full and idle", stall_lane, slot);
+            if (lengths[slot] + 3 - stall_at != EB_DEPTH) begin
+                fail($sformatf("bench: %s: lane 0 holds %0d words, not %0d", what, lengths[slot] + 3 - stall_at,
+                               EB_DEPTH));
+            end
+            skew_words = skews[config_index];
+            add_fault(traffic_epoch, slot, FAULT_LANE_GAP, stall_lane + 4 * 2 * EB_DEPTH);
+            add_fault(traffic_epoch, slot + 1, FAULT_IDLE, 24);
+            run_epoch();
+            judge_case(what);
+        end
+    endtask
+
     task automatic run_test(string name);
         case (name)
             "workload": run_workload();
@@ -3075,6 +3145,8 @@ module obr_tb;
             "leading_lane_reset": run_leading_lane_reset();
             "leading_lane_double": run_leading_lane_double();
             "stray_word": run_stray_word();
+            "lagging_lane": run_lagging_lane();
+            "full_buffer": run_full_buffer();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask
