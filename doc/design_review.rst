@@ -155,7 +155,9 @@ model shows a case, its pytest case is named.
        leading_lane_reset and leading_lane_double (the lost marker after an
        abort, a failed header, a reset or a second lost marker) and
        stray_word (a word in front of the first marker after a trailer),
-       all passing; model ``test_case3_*`` (seven cases)
+       lagging_lane (the lost marker on a lagging lane) and full_buffer (a
+       lane buffer exactly full and idle, no loss counted), all passing;
+       model ``test_case3_*`` (seven cases)
    * - S4
      - A bit error in a header's slot number makes a false boundary, with a
        swap in mid-epoch and healthy open frames aged.
