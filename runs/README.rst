@@ -116,3 +116,19 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - \-
      - \-
+   * - `13 <13_closing.rst>`_ buffer head by case, tready in the last gate (stopped in detailed routing)
+     - global route
+     - -17.0 (global route)
+     - -66
+     - 15.0
+     - 0 (global route)
+     - \-
+     - \-
+   * - `14 <13_closing.rst>`_ deskew fixes, closing run from a clean checkout
+     - GDS, whole sign-off run
+     - -14.5
+     - -361
+     - -5.5 (shift, FF)
+     - 0 (global route)
+     - not yet judged
+     - 10,224
