@@ -115,10 +115,37 @@ starts at the sweep register and runs through the page-link write logic,
 The shift-mode hold misses sit on scan inputs that global routing's hold
 repair does not see, because it runs under the functional constraints only.
 
-SIGNOFF_PLACEHOLDER
+The sign-off run's lines as it printed them, before it was stopped::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 61 s
+    PASS  placement    4 of 4 items passed, 64 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  grid         7 of 7 items passed, 96 s
+    PASS  crossings    6 of 6 items passed, 184 s
+    PASS  equiv        6 of 6 items passed, 289 s
+    PASS  parasitics   3 of 3 items passed, 337 s
+    PASS  electrical   13 of 13 items passed, 338 s
+    PASS  corners      11 of 11 items passed, 340 s
+    FAIL  slack        36 of 41 items passed, 341 s
+    PASS  lvs          7 of 7 items passed, 396 s
+    PASS  macros       11 of 11 items passed, 2231 s
+
+The sign-off run was stopped before gatesim, rtl, bench, coverage, mutants,
+routing, power, ir, drc, clocks, sdc, constrained, exceptions, levels, goals,
+faults and record had ended (their Verilator builds of the bench took most
+of its 40 minutes), so it has no verdict and runs/signoff.csv is still run
+11's. The lock check was not judged in that build folder; CI runs it.
 
 What failed or went unchecked
 -----------------------------
+
+- Run 14's sign-off run has no verdict (see above). The RTL match rests on
+  the floorplan netlist of commit 017c64f, and power, IR drop, DRC, the gray
+  report and the views were not run on run 14.
 
 - Run 13 reached global route with -17.0 ps at the enable of
   ``u_reassembly.g_link[60].u_gate.u_icg`` (flow estimate) and was stopped.

@@ -125,10 +125,10 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - \-
      - \-
    * - `14 <13_closing.rst>`_ deskew fixes, closing run from a clean checkout
-     - GDS, whole sign-off run
+     - GDS, sign-off run stopped unfinished
      - -14.5
      - -361
      - -5.5 (shift, FF)
      - 0 (global route)
-     - not yet judged
+     - \-
      - 10,224
