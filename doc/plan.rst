@@ -847,7 +847,7 @@ a report, a review or a failing test, named in its commit.
        head select with the load enable, so tready passed two gates (84 ps)
        after its buffer tree. At placement the worst tready path goes from
        +2.9 ps to +36.7 ps
-     - bench, latency, the four-state reset simulation, run 13
+     - bench, latency, the four-state reset simulation; run 14 sign-off slack (the tready paths pass)
    * - A core or lane reset arms the first-word check as a trailer does
        (``obr_deskew``)
      - bench run ``leading_lane_reset``: 15 of 16 cases lost the burst
