@@ -133,18 +133,23 @@ The sign-off run's lines as it printed them, before it was stopped::
     FAIL  slack        36 of 41 items passed, 341 s
     PASS  lvs          7 of 7 items passed, 396 s
     PASS  macros       11 of 11 items passed, 2231 s
+    PASS  bench        20 of 20 items passed, 2509 s
+    PASS  power        8 of 8 items passed, 2799 s
+    PASS  exceptions   3 of 3 items passed, 2859 s
+    PASS  constrained  19 of 19 items passed, 2859 s
+    PASS  clocks       40 of 40 items passed, 2859 s
+    PASS  sdc          27 of 27 items passed, 2860 s
 
-The sign-off run was stopped before gatesim, rtl, bench, coverage, mutants,
-routing, power, ir, drc, clocks, sdc, constrained, exceptions, levels, goals,
-faults and record had ended (their Verilator builds of the bench took most
-of its 40 minutes), so it has no verdict and runs/signoff.csv is still run
+The sign-off run was stopped before gatesim, rtl, coverage, mutants,
+routing, ir, drc, levels, goals, faults and record had ended (their
+Verilator builds of the bench took most of its 50 minutes), so it has no verdict and runs/signoff.csv is still run
 11's. The lock check was not judged in that build folder; CI runs it.
 
 What failed or went unchecked
 -----------------------------
 
 - Run 14's sign-off run has no verdict (see above). The RTL match rests on
-  the floorplan netlist of commit 017c64f, and power, IR drop, DRC, the gray
+  the floorplan netlist of commit 017c64f, and IR drop, DRC, the gray
   report and the views were not run on run 14.
 
 - Run 13 reached global route with -17.0 ps at the enable of

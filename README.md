@@ -23,7 +23,7 @@ The design is **not signed off**. The closing run is run 14: `make signoff`
 stages from a clean checkout of commit 35db913 in one build folder, with its
 sign-off step run as `signoff run signoff/haddock_obr.toml --record` at
 commit 8da07bf (same stage inputs; only the bench, documents and pending list
-differ). That sign-off run was stopped before its bench-based checks (gatesim, rtl, bench, coverage, mutants), routing, power, IR drop, DRC and the clock and record checks had ended, so it has no verdict. Of the checks that ended, only slack fails (setup -14.5 ps, shift-mode hold -5.5 ps); size, placement, structure, design, grid, crossings, equiv, parasitics, electrical, corners, LVS and macros pass, and the project's clock report and floorplan check pass. The layout figures below are run 14's unless
+differ). That sign-off run was stopped before gatesim, rtl, coverage, mutants, routing, IR drop, DRC and the record check had ended, so it has no verdict. Of the checks that ended, only slack fails (setup -14.5 ps, shift-mode hold -5.5 ps); size, placement, structure, design, grid, crossings, equiv, parasitics, electrical, corners, LVS, macros, bench, power, exceptions, constrained, clocks and sdc pass, and the project's clock report and floorplan check pass. The layout figures below are run 14's unless
 another run is named; the bench, coverage, mutant and latency figures are
 from the current commit.
 
@@ -39,14 +39,14 @@ from the current commit.
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
 | Placed cells | about 50,000 (bar 100,000) | 60,011 at synthesis (13,903 flops), 64,203 routed with tree and hold cells, EB_DEPTH 14 | run 14 |
 | Starting utilization | 54% | core 237.3 x 158.0 um (1.5:1); 58.2% routed, cell area 10,224 um2 | run 14, `make floorplan-final` |
-| Crossing bound (Gray buses, buffer entries) | 600 ps | sign-off crossings pass; exceptions not judged in run 14 (its sign-off run was stopped first) | run 14 |
+| Crossing bound (Gray buses, buffer entries) | 600 ps | sign-off crossings and exceptions pass | run 14 |
 | Scan chains | 16, one domain each | 16, longest 1,010 flops, in clock-tree order (46,090 um of flop-to-flop wire), none ending on a synchronizer stage | run 14, `make floorplan-final` |
 | Setup, slow corner | no negative slack | -14.5 ps from `u_reassembly.sweep_source[1]` to the page-link registers (69 endpoints, 0.361 ns in all); the m_axis_tready paths of run 11 pass | run 14, sign-off slack |
 | Hold, all corners and modes | no negative slack | functional hold passes at every corner; shift mode -5.5 ps at FF (2 endpoints) and -1.2 ps at TT (1), at scan inputs | run 14, sign-off slack |
-| Slew and clock checks | Liberty, SDC, 60 ps clock slew, port skew | electrical passes; clocks not judged in run 14 (its sign-off run was stopped first) | run 14, sign-off electrical and clocks |
+| Slew and clock checks | Liberty, SDC, 60 ps clock slew, port skew | electrical and clocks pass | run 14, sign-off electrical and clocks |
 | DRC, LVS, routing, antennas | clean | LVS passes; DRC not judged in run 14 (its sign-off run was stopped first); 0 router violations, no overflow; the kit has no antenna rules | run 14 |
 | Equivalence, RTL match, gate-level bench | pass | equivalence passes; RTL match not judged in run 14 (its sign-off run was stopped first) (passes on the floorplan netlist of commit 017c64f); gate-level bench not judged in run 14 (its sign-off run was stopped first) | run 14 |
-| Power, static IR drop per rail | at most 2.5% | not judged in run 14 (its sign-off run was stopped first); run 11: 99.2 mW on the workload, 0.99% VDD, 1.29% VSS | run 14 |
+| Power, static IR drop per rail | at most 2.5% | sign-off power passes (run 14); IR drop not judged in run 14; run 11: 99.2 mW on the workload, 0.99% VDD, 1.29% VSS | run 14 |
 | Insertion delay, skew, cfg match | 350, 80, 80 ps | core_clk 209.7 to 287.3 ps, skew 77.6 ps (FF 118.7 to 195.0, skew 76.3); rx clocks at most 221.5 ps, skew at most 23.3 ps; cfg_clk mean 15.4 ps below core_clk's; every clock passes at both corners | run 14, `make clock-report` |
 | Gray bus delay and spread | 600 and 150 ps | pass at both corners, all 40 bits | run 11, `make gray-report` (not run on run 14) |
 | SLVT share | at most 35% | 0% (LVT only) | run 11, `make vt-share` |
@@ -69,8 +69,8 @@ Open:
 
 - Run 14's sign-off run was stopped before it ended, so the closing run has
   no verdict and `runs/signoff.csv` is still run 11's. Its gate-level bench,
-  RTL match, power, IR drop, DRC, clock, exception and record checks, the
-  Gray bus report and the hand-off views have not been run on run 14.
+  RTL match, coverage, mutant, routing, IR drop, DRC and record checks, the
+  Gray bus report and the hand-off views have not been judged on run 14.
 - Setup misses by 14.5 ps at 69 page-link registers, behind the sweep
   register (`u_reassembly.sweep_source`): the link write logic is 16 gates
   deep after it, with one select buffered to 60 loads. Shift-mode hold misses
