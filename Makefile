@@ -127,10 +127,12 @@ route: grt
 	$(call stage,5_route.odb,$(RESULTS)/5_1_grt.odb.sha256,$(ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The timing ECO works on the routed design after the density fill step,
-# which starts again from the routed database every time.
-FINAL_STEPS := $(ORFS) do-6_1_fill do-6_1_fill.sdc; \
-	$(if $(filter 1,$(ECO)),$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco;) \
-	$(ORFS) do-6_final.sdc do-6_report; $(ORFS) do-gds
+# which starts again from the routed database every time. The final stage
+# loads the threshold flavors that the ECO may use (eco.mk).
+ORFS_FINAL := $(ORFS) 'ASAP7_USE_VT=$(FINAL_VT)'
+FINAL_STEPS := $(ORFS_FINAL) do-6_1_fill do-6_1_fill.sdc; \
+	$(if $(filter 1,$(ECO)),$(ORFS_FINAL) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco;) \
+	$(ORFS_FINAL) do-6_final.sdc do-6_report; $(ORFS_FINAL) do-gds
 
 final: route
 	$(call stage,6_final.gds,$(RESULTS)/5_route.odb.sha256,$(FINAL_INPUTS),$(FINAL_STEPS))

@@ -1,6 +1,9 @@
 # Timing ECO on the routed design (eco.tcl), run by the final stage when 1
 
-# Off: its incremental detailed routing reported 738,000 violations a third
-# of the way into the first pass on the run 10 database, so it does not yet
-# serve the last misses.
-ECO = 0
+# It swaps cells to their SLVT and RVT twins, which have the same outline and
+# pins, so the routing stays as it is. The final stage then loads all three
+# flavors, for its reports and the merged layout.
+ECO = 1
+FINAL_VT := $(if $(filter 1,$(ECO)),LVT SLVT RVT,LVT)
+# Setup rounds, each on the endpoints still short of ECO_SETUP_MARGIN
+export ECO_ROUNDS = 4

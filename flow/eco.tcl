@@ -1,147 +1,156 @@
-# Timing ECO on the routed design, with extracted parasitics at both corners
+# Timing ECO on the routed design, by threshold-voltage swaps
+#
+# An ASAP7 cell's SLVT and RVT twins have the LVT cell's outline and pins, so
+# a swap moves no wire and the routing stays as it is. Setup misses take
+# faster SLVT cells along their paths. Hold misses of the scan inputs take
+# slower RVT cells on the port paths. The final stage loads the three flavors
+# (eco.mk), so that its reports and the merged layout know the new cells.
+#
+# An ECO that sized cells and added buffers, with incremental global and
+# detailed routing, was tried twice on routed databases of this design. Its
+# detailed routing routed every net again on top of the old wires: 738,000
+# violations a third of the way into the first pass on the run 10 database,
+# and 851,000 (at 31 GB) on run 14's, where the repair had added 26 cells.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source [file join [file dirname [info script]] timing_report.tcl]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
+
+# The twins' abstracts join the database's libraries.
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if { [regexp {asap7sc7p5t_28_(SL|R)_1x_} [file tail $lef]] } {
+    read_lef -library $lef
+  }
+}
 
 # parasitics
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 # Each still gets its own read_spef, or the fast corner's hold is a few
-# picoseconds off sign-off's.
-proc obr_extract { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# picoseconds off sign-off's. No wire changes, so the SPEF serves after the
+# swaps as well.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_1_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
-obr_extract 6_1_eco_before
 
 set timing_report $::env(REPORTS_DIR)/6_1_eco_timing.rpt
 file delete $timing_report
 obr_report_slack $timing_report "Routed, before the ECO"
-set before_cells [llength [$block getInsts]]
 
-# Every cell that is there now keeps its place, and only new and resized
-# cells move in the legalization.
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-global_route -start_incremental
-
-# Sign-off extracts its own parasitics, so the repair keeps a few
-# picoseconds in hand on both sides. Buffer removal crashed in this repair on
-# the routed design (stack overflow in the slew estimate of UnbufferMove),
-# so the setup moves are sizing, pin swaps and new buffers.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -sequence "sizeup,swap,buffer" -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] \
-         && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# swaps
+# A cell is swapped to the named flavor when its master has that twin.
+# Sequential cells, clock gates and the clock tree keep their flavor.
+proc obr_flavor_twin { inst flavor } {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem current] || $current == $flavor } {
+    return ""
   }
+  if { [regexp {^(SDF|DFF|ASYNC|DHL|DLL|ICG)} $master] || [string match "*_clk_*" [$inst getName]] } {
+    return ""
+  }
+  set twin $stem$flavor
+  if { [[ord::get_db] findMaster $twin] == "NULL" || [llength [get_lib_cells -quiet */$twin]] == 0 } {
+    return ""
+  }
+  return $twin
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# rip-up
-# The wires of every net on a new, resized or moved cell go. So do those of
-# the cells within a micron of such a cell: a new neighbor can take the only
-# access point of an untouched pin, and the router then stops (DRT-1231).
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] || [dict get $before $name] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    lappend changed $inst
-  }
+proc obr_swap { inst twin } {
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$twin] 0]
 }
-set bin [expr { 5 * $dbu }]
-set bins {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for { set column [expr { [$box xMin] / $bin }] } { $column <= [$box xMax] / $bin } { incr column } {
-    dict lappend bins "$column [expr { [$box yMin] / $bin }]" $inst
+
+# The logic cells of a path, from the endpoint back to the launching
+# register, which stays as it is.
+proc obr_path_cells { path_end } {
+  set cells {}
+  set pins [[$path_end path] pins]
+  foreach pin [lrange $pins 1 end] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { $inst == "NULL" } {
+      break
+    }
+    if { [regexp {^(SDF|DFF|ASYNC|DHL|DLL|ICG)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock] } {
+      break
+    }
+    if { $inst ni $cells } {
+      lappend cells $inst
+    }
   }
+  return $cells
 }
-set margin $dbu
-set near {}
-foreach inst $changed {
-  dict set near [$inst getName] $inst
-  set box [$inst getBBox]
-  set x0 [expr { [$box xMin] - $margin }]
-  set x1 [expr { [$box xMax] + $margin }]
-  set y0 [expr { [$box yMin] - $margin }]
-  set y1 [expr { [$box yMax] + $margin }]
-  for { set column [expr { $x0 / $bin }] } { $column <= $x1 / $bin } { incr column } {
-    for { set row [expr { $y0 / $bin }] } { $row <= $y1 / $bin } { incr row } {
-      if { ![dict exists $bins "$column $row"] } {
-        continue
+
+# setup
+# Each round swaps every LVT logic cell on the worst path of each endpoint
+# that is short of the margin, at the slow corner, in the functional mode.
+set setup_margin [expr { $::env(ECO_SETUP_MARGIN) * 1e-12 }]
+set setup_swaps 0
+for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+  set ends [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+              -slack_max $setup_margin -sort_by_slack]
+  set swapped 0
+  foreach path_end $ends {
+    foreach inst [obr_path_cells $path_end] {
+      set twin [obr_flavor_twin $inst SL]
+      if { $twin != "" && [string match "*_L" [[$inst getMaster] getName]] } {
+        obr_swap $inst $twin
+        incr swapped
       }
-      foreach other [dict get $bins "$column $row"] {
-        set other_box [$other getBBox]
-        if { [$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1 } {
-          dict set near [$other getName] $other
-        }
+    }
+  }
+  incr setup_swaps $swapped
+  utl::info FLW 983 "ECO setup round $round: [llength $ends] endpoints under [expr { $setup_margin * 1e12 }] ps, $swapped cells to SLVT."
+  if { $swapped == 0 } {
+    break
+  }
+}
+
+# shift-mode hold
+# The functional constraints hold scan_en and test_mode at 0, so a scan
+# input's path to the first flop of its chain is timed only in shift mode.
+# The timer here passes no clock through a clock gate whose test enable is
+# held at 1, which is the case in shift mode, so the registers behind gates,
+# and the mean arrival that the port budgets count from, differ from
+# sign-off's, where run 14 missed hold by up to 5.5 ps at three scan inputs.
+# The port buffer, the test-mode gate and any buffer between them and the
+# first flop of each chain carry no functional path, and each takes its
+# slower RVT twin on all 16 inputs.
+set hold_swaps 0
+foreach bterm [$block getBTerms] {
+  if { ![string match "scan_in*" [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  for { set step 0 } { $step < 20 && $net != "NULL" } { incr step } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set twin [obr_flavor_twin $inst R]
+    if { $twin == "" } {
+      break
+    }
+    obr_swap $inst $twin
+    incr hold_swaps
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set net [$iterm getNet]
       }
     }
   }
 }
-set touched {}
-dict for {name inst} $near {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 980 "ECO: [expr { [llength [$block getInsts]] - [dict size $before] }] cells added,\
-  [llength $changed] new, resized or moved, [dict size $touched] nets to route again."
+utl::info FLW 984 "ECO: $setup_swaps cells to SLVT on setup paths, $hold_swaps cells to RVT on the scan inputs."
 
-global_route -end_incremental
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -verbose 1 {*}$route_args
-if { ![design_is_routed] } {
-  utl::error FLW 981 "The ECO left unrouted nets."
-}
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-obr_extract 6_1_eco_after
 obr_report_slack $timing_report "Routed, after the ECO"
-utl::info FLW 982 "ECO: [expr { [llength [$block getInsts]] - $before_cells }] cells more than before, fill included."
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
