@@ -111,7 +111,7 @@ check-floorplan: place-ci
 BACKEND_INPUTS := flow/config.mk flow/backend.mk flow/timing_report.tcl $(CONSTRAINTS)
 CTS_INPUTS := $(BACKEND_INPUTS) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := $(BACKEND_INPUTS) flow/route.tcl
-FINAL_INPUTS := $(BACKEND_INPUTS) flow/eco.mk flow/eco.tcl flow/final_rc.tcl flow/final.tcl
+FINAL_INPUTS := $(BACKEND_INPUTS) flow/eco.mk flow/eco_rc.tcl flow/eco.tcl flow/final_rc.tcl flow/final.tcl
 include $(PROJECT)/flow/eco.mk
 
 .PHONY: grt
@@ -131,7 +131,8 @@ route: grt
 # loads the threshold flavors that the ECO may use (eco.mk).
 ORFS_FINAL := $(ORFS) 'ASAP7_USE_VT=$(FINAL_VT)'
 FINAL_STEPS := $(ORFS_FINAL) do-6_1_fill do-6_1_fill.sdc; \
-	$(if $(filter 1,$(ECO)),$(ORFS_FINAL) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco;) \
+	$(if $(filter 1,$(ECO)),$(ORFS_FINAL) run RUN_SCRIPT=$(PROJECT)/flow/eco_rc.tcl RUN_LOG_NAME_STEM=6_1_eco_rc; \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco;) \
 	$(ORFS_FINAL) do-6_final.sdc do-6_report; $(ORFS_FINAL) do-gds
 
 final: route

@@ -26,16 +26,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 
 # parasitics
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-# Each still gets its own read_spef, or the fast corner's hold is a few
-# picoseconds off sign-off's. No wire changes, so the SPEF serves after the
-# swaps as well.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_1_eco.spef
-write_spef $spef
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF
+# (eco_rc.tcl). Each still gets its own read_spef, or the fast corner's hold
+# is a few picoseconds off sign-off's. No wire changes, so the SPEF serves
+# after the swaps as well.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_eco.spef
 }
 
 set timing_report $::env(REPORTS_DIR)/6_1_eco_timing.rpt
