@@ -38,7 +38,8 @@ class Fault(Exception):
 
 
 def read_settings(config):
-    command = ["make", "-s", "-C", FLOW_HOME, f"DESIGN_CONFIG={os.path.abspath(config)}"]
+    # The timing ECO may leave SLVT and RVT cells, so every flavor's LEF is read.
+    command = ["make", "-s", "-C", FLOW_HOME, f"DESIGN_CONFIG={os.path.abspath(config)}", "ASAP7_USE_VT=LVT SLVT RVT"]
     command += [f"print-{name}" for name in SETTINGS]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     if result.returncode:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small picture of a placed haddock_obr: macros, pins, registers coloured by unit, clock tree cells."""
+"""Small picture of a placed haddock_obr: macros, pins, registers coloured by unit, clock tree cells, Vt-swapped cells."""
 
 import argparse
 import os
@@ -14,7 +14,7 @@ from check_floorplan import Fault, box, export_def, read_def, read_lefs, read_se
 
 # unit prefix, label, colour
 UNITS = [
-    ("u_lane", "lane front ends", 0x1f77b4),
+    ("u_lane", "lanes", 0x1f77b4),
     ("u_deskew", "deskew", 0x17becf),
     ("u_slot_check", "slot check", 0x2ca02c),
     ("u_reassembly", "reassembly", 0xd62728),
@@ -23,6 +23,7 @@ UNITS = [
 ]
 OTHER_FLOP = 0x7f7f7f
 CLOCK = 0xe000e0
+SWAPPED = 0x000000
 CLOCK_PREFIXES = ("core_clk_", "cfg_clk_", "rxclk", "clkbuf_", "clkload")
 LOGIC = 0xc8c8c8
 MACRO = 0x505050
@@ -55,6 +56,7 @@ def draw(design, masters, out, width):
 
     frames = []
     clocks = []
+    swapped = []
 
     die = design["die"]
     rect("die", 0x000000, *die, fill=False)
@@ -75,6 +77,9 @@ def draw(design, masters, out, width):
             continue
         if component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
+        if component["master"].endswith(("_SL", "_R")):
+            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+            swapped.append((middle_x - 0.6, middle_y - 0.6, middle_x + 0.6, middle_y + 0.6))
         flop = component["master"].startswith(("DFF", "SDF", "DLL", "DHL"))
         unit = unit_of(name)
         if component["master"].startswith("ICG") or name.lstrip("\\").startswith(CLOCK_PREFIXES):
@@ -92,6 +97,8 @@ def draw(design, masters, out, width):
         rect("frame", 0xffffff, *frame, fill=False)
     for cell in clocks:
         rect("clock", CLOCK, *cell)
+    for cell in swapped:
+        rect("swapped", SWAPPED, *cell)
 
     for name, shapes in design["pins"].items():
         pin = shapes[0]
@@ -102,6 +109,8 @@ def draw(design, masters, out, width):
     # legend below the die
     legend = [(f"unit{index}", label, colour) for index, (_, label, colour) in enumerate(UNITS)]
     legend.append(("clock", "clock cells", CLOCK))
+    if swapped:
+        legend.append(("swapped", "SLVT, RVT", SWAPPED))
     step = (die[2] - die[0]) / len(legend)
     for index, (key, label, colour) in enumerate(legend):
         x = die[0] + index * step
