@@ -1,7 +1,9 @@
 # Abstract and physical netlist read back into OpenROAD
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef -tech $platform/asap7_tech_1x_201209.lef
-read_lef -library $platform/asap7sc7p5t_28_L_1x_220121a.lef
+foreach flavor $::env(VIEWS_FLAVORS) {
+  read_lef -library $platform/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
 read_lef -library $platform/fakeram_256x128.lef
 read_lef -library $platform/fakeram7_64x28.lef
 read_lef -library $::env(VIEWS_LEF)
