@@ -6,61 +6,73 @@ abstract, timing models and constraints. The chip places one per optical
 uplink. These notes give what the chip needs around the block. The function of
 every port and register is in the interface specification.
 
-The block is not signed off yet. Every figure below comes from the routed
-database of run 10 (RTL at commit 9a56465, elastic buffer depth 14) and is
-marked as a run 10 figure. The closing run will replace them. Figures that
-pass through an SRAM macro rest on its typical-only view, derated by 10%, and
-are estimates.
+Every figure below is from run 15, the closing database of the block. Its
+stages from synthesis to detailed routing were made by ``make signoff`` in a
+clean checkout of commit 35db913, whose stage inputs up to routing equal those
+of commit 6d45680. The final stage was then made again at 6d45680 with the
+timing ECO (``flow/eco.tcl``), which swapped 209 cells to SLVT on setup paths
+and 34 cells on the 16 scan-input port paths to RVT and moved no wire. The
+netlist therefore holds LVT, SLVT and RVT cells, and the chip must load all
+three libraries. The sign-off run of run 15 had not ended when these notes
+were written, so its verdict and its power, IR drop and clock check figures
+are not yet available from run 15 (see the last section). Figures that pass through an SRAM macro rest
+on its typical-only view, derated by 10%, and are estimates.
 
 Outline and ports
 -----------------
 
-The block is 241.65 x 162.27 um (run 10). Lanes enter on the west edge, the
-stream leaves on the east edge, and clocks, resets, the register slave and the
-test ports are on the north edge. The south edge has no pins. Pins sit on the
-block's edge on M4 (west and east) and M5 (north).
+The block is 241.65 x 162.27 um. Lanes enter on the west edge, the stream
+leaves on the east edge, and clocks, resets, the register slave and the test
+ports are on the north edge. The south edge has no pins. Every signal pin sits
+on the block's edge, on M4 (west and east) or M5 (north). Positions are from
+the south-west corner of the outline.
 
-.. list-table:: Signal pins by edge (run 10 abstract)
+.. list-table:: Signal pins by edge (run 15 abstract)
    :header-rows: 1
-   :widths: 10 8 54 10 18
+   :widths: 8 7 45 8 14 18
 
    * - Edge
      - Layer
      - Ports
      - Count
+     - Span
      - Clock
    * - west
      - M4
      - ``rxclk0`` .. ``rxclk3``, ``rst_rx0_n`` .. ``rst_rx3_n``,
        ``rx0_data[63:0]``, ``rx0_valid`` .. ``rx3_data[63:0]``,
-       ``rx3_valid``, in lane order from lane 0
+       ``rx3_valid``, lane 0 at the top
      - 268
+     - y 49.7 to 131.1 um
      - each lane's own ``rxclkN``
    * - east
      - M4
      - ``m_axis_tdata[255:0]``, ``m_axis_tkeep[31:0]``, ``m_axis_tlast``,
        ``m_axis_tid[4:0]``, ``m_axis_tvalid``, ``m_axis_tready``
      - 296
+     - y 10.9 to 87.0 um
      - ``core_clk``
    * - north
      - M5
-     - ``core_clk``, ``cfg_clk``, ``rst_core_n``, ``rst_cfg_n``,
-       ``s_axil_*``
+     - ``core_clk`` (x 125.8 um), ``cfg_clk`` (x 115.9 um),
+       ``rst_core_n``, ``rst_cfg_n``, ``s_axil_*``
      - 110
+     - x 58.2 to 240.8 um
      - ``cfg_clk`` for ``s_axil_*``
    * - north
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 34
+     - x 3.3 to 238.9 um
      - static, or the chain's clock in ``shift``
 
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide
-and running the full height of the core (22 of each, alternating at a
-5.4 um pitch). The chip grid connects to them from the Pad layer above.
-Signals inside use M2 to M7, and the block's own mesh fills M8, so the
-abstract obstructs M1 to M8 over the whole outline. M9 outside the straps is
-free, but the chip must not put signals there, because the straps must stay
-reachable from above.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 22 of each,
+1.6 um wide and running from y 2.15 to 160.12 um. They come in pairs, each
+``VSS`` strap 2.8 um left of its ``VDD`` strap, repeated every 10.8 um. The
+chip grid connects to them from the Pad layer above. Signals inside use M2 to
+M7 and the block's own mesh fills M8, so the abstract obstructs M1 to M8 over
+the whole outline. M9 outside the straps is free, but the chip must not put
+signals there, because the straps must stay reachable from above.
 
 Clocks
 ------
@@ -89,18 +101,14 @@ Clocks
 ``cfg_clk`` must come from the same chip tree as ``core_clk``, aligned at
 the block's pins, because the pair is timed as one synchronous system inside.
 It is a divided clock, and the block takes it on its own pin so that the
-AXI4-Lite ports are timed against the clock that the host side uses. The
-block's ``cfg_clk`` tree matches its ``core_clk`` tree within 11 ps of mean
-insertion at both corners (run 10).
+AXI4-Lite ports are timed against the clock that the host side uses.
 
 The egress switch neighbor balances to the ``core_clk`` insertion. The table
 gives the insertion from each clock pin to the flop and macro clock pins, at
 the late rising edge with 5% derate, with the pin driven ideally as in the
-timing models. Sign-off drives each clock pin through a ``BUFx2_ASAP7_75t_L``,
-which adds about 32 ps at the slow corner and 14 ps at the fast corner (the
-sign-off figure for ``core_clk`` is 259.8 to 403.4 ps at the slow corner).
+timing models. These are the figures that the models carry.
 
-.. list-table:: Clock insertion, run 10 (min, mean and max over the sinks, ps)
+.. list-table:: Clock insertion, run 15 (min, mean and max over the sinks, ps)
    :header-rows: 1
 
    * - Clock
@@ -109,47 +117,60 @@ sign-off figure for ``core_clk`` is 259.8 to 403.4 ps at the slow corner).
      - Fast corner
      - Skew, slow and fast
    * - ``core_clk``
-     - 9,712
-     - 228.1, 293.4, 371.5
-     - 144.9, 181.3, 241.6
-     - 143.5, 96.7
+     - 9,747
+     - 173.6, 219.7, 251.3
+     - 102.4, 136.5, 178.7
+     - 77.8, 76.3
    * - ``cfg_clk``
      - 118
-     - 300.2, 304.0, 308.7
-     - 176.7, 179.7, 182.8
-     - 8.6, 6.0
+     - 208.5, 210.4, 212.7
+     - 122.2, 124.2, 126.3
+     - 4.1, 4.1
    * - ``rxclk0``
      - 1,012
-     - 170.2, 179.0, 192.4
-     - 104.2, 108.4, 116.7
-     - 22.2, 12.5
+     - 158.8, 168.2, 178.1
+     - 94.5, 99.5, 106.2
+     - 19.3, 11.7
    * - ``rxclk1``
      - 1,012
-     - 182.6, 189.3, 198.5
-     - 113.5, 118.2, 124.0
-     - 16.0, 10.6
+     - 154.5, 164.5, 175.0
+     - 90.6, 96.9, 103.6
+     - 20.5, 12.9
    * - ``rxclk2``
      - 1,012
-     - 194.7, 199.1, 206.8
-     - 124.1, 127.9, 132.6
-     - 12.1, 8.5
+     - 157.4, 166.0, 176.4
+     - 92.6, 98.4, 104.6
+     - 19.0, 12.0
    * - ``rxclk3``
      - 1,012
-     - 191.0, 215.3, 224.0
-     - 128.3, 141.0, 146.3
-     - 32.9, 18.0
+     - 165.3, 176.3, 188.5
+     - 99.4, 105.5, 114.1
+     - 23.2, 14.7
 
-The specification caps the insertion at 350 ps and the skew at 80 ps in every
-domain. Run 10 misses both on ``core_clk`` (a late group of leaves behind one
-long-wire buffer), so the chip should balance the neighbor to the mean, and
-the figure will move in the closing run.
+The specification caps the insertion of ``core_clk`` and the rx clocks at
+350 ps, the skew at 80 ps in every domain, and the distance between the mean
+insertions of ``cfg_clk`` and ``core_clk`` at 80 ps. Every clock meets its
+caps at both corners. The neighbor should be balanced to the ``core_clk``
+mean, 219.7 ps at the slow corner and 136.5 ps at the fast corner, plus
+whatever the chip's own driver adds at the pin. Sign-off drives each clock
+pin through a ``BUFx2_ASAP7_75t_L``, which adds 30 to 36 ps at the slow
+corner and 14 to 16 ps at the fast corner. With that driver ``core_clk``
+reaches its sinks in 209.7 to 287.3 ps (mean 255.7) at the slow corner and
+118.7 to 195.0 ps (mean 152.8) at the fast corner.
+
+The ``cfg_clk`` tree is short and padded at its root, so its mean insertion
+lies 9.3 ps (slow) and 12.4 ps (fast) below that of ``core_clk`` from an ideal
+pin, and 15.4 ps and 15.1 ps below with the sign-off driver. Sign-off's own
+clock checks (port register skew and clock slew) are not yet available from
+run 15.
 
 Port timing budgets
 -------------------
 
-The budgets count from the mean clock arrival at the port registers, because
+The budgets are those of the signed-off constraints of both modes. Each counts
+from the mean clock arrival at the port registers of its interface, because
 the chip balances each neighbor to the block's insertion. Every input is
-assumed driven by a ``BUFx2_ASAP7_75t_L`` and every pin loaded with 5 fF.
+driven by a ``BUFx2_ASAP7_75t_L`` and every pin is loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +201,7 @@ assumed driven by a ``BUFx2_ASAP7_75t_L`` and every pin loaded with 5 fF.
      - 40 ps
      - ``func``, ``shift``
    * - ``scan_in``, ``scan_out``
-     - the chain's clock
+     - the clock of the chain's end flop
      - 2.0 ns
      - 0 ps
      - ``shift``
@@ -201,12 +222,28 @@ not hold ``m_axis_tready`` low for longer than that rule allows.
 Resets
 ------
 
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum low time
+   * - ``rst_core_n``
+     - the ``core_clk`` domain and both ends of every lane's elastic buffer
+     - 32 ns
+   * - ``rst_rx0_n`` .. ``rst_rx3_n``
+     - both ends of that lane's elastic buffer
+     - 32 ns
+   * - ``rst_cfg_n``
+     - the ``cfg_clk`` domain
+     - 32 ns
+
 All six resets are active low and asserted asynchronously. Each must stay low
 for at least 32 ns with its clocks running, because the pointers and state are
-cleared synchronously behind the reset synchronizers. Each domain leaves reset
-two edges of its own clock after its pin rises. No order between the resets is
-required, and each may be asserted alone. A port accepts no transfer while the
-logic behind it is in reset.
+cleared synchronously behind the reset synchronizers. Each domain that a reset
+clears leaves reset two edges of its own clock after the pin rises. No order
+between the resets is required, and each may be asserted alone. A port accepts
+no transfer while the logic behind it is in reset.
 
 At power-up we hold all six low until every clock runs, release them, and then
 load the schedule through the shadow table and ``CONTROL.swap``. After any
@@ -216,57 +253,60 @@ tells it so. In ``test_mode`` the synchronized resets stay inactive.
 Scan
 ----
 
-Sixteen scan chains are stitched by location after global placement. Each
-keeps to one clock domain and inverts at every flop, because the ASAP7 scan
-flops have only an inverted output. Chain N runs from ``scan_in[N]`` to
-``scan_out[N]``.
+Sixteen scan chains were stitched by location after global placement and put
+in clock-tree order after the clock stage. Each keeps to one clock domain and
+inverts at every flop, because the ASAP7 scan flops have only an inverted
+output. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 
-.. list-table:: Scan chains, run 10
+.. list-table:: Scan chains, run 15
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops per chain
    * - 0
-     - ``rxclk1``
-     - 1,010
-   * - 1
-     - ``rxclk3``
-     - 1,010
-   * - 2
      - ``rxclk2``
      - 1,010
-   * - 4, 6
+   * - 1
+     - ``rxclk1``
+     - 1,010
+   * - 4
+     - ``rxclk3``
+     - 1,010
+   * - 2, 5
      - ``rxclk0``
      - 505
-   * - 5
+   * - 6
      - ``cfg_clk``
      - 116
-   * - 3, 7
+   * - 3, 7 to 12
      - ``core_clk``
-     - 970
-   * - 8 to 15
+     - 973
+   * - 13 to 15
      - ``core_clk``
-     - 969
+     - 972
 
 In ``shift`` all six clocks run at 200 MHz from one tester edge, with 150 ps
-of setup uncertainty. ``scan_en`` and ``test_mode`` are held high, which opens
-every clock gate and holds the synchronized resets inactive. Each scan port
-is timed against the clock of the flop at its end of the chain, with 2.0 ns
-outside (max) and 0 ps (min). In functional mode both test inputs must be tied
+of setup uncertainty and 8 ps of hold uncertainty. ``scan_en`` and
+``test_mode`` are held high, which opens every clock gate and holds the
+synchronized resets inactive. Each scan port is timed against the clock of
+the flop at its end of the chain, from that clock's mean arrival, with 2.0 ns
+outside (max) and 0 ps (min). The lane, stream and register budgets above
+hold in ``shift`` as well. In functional mode both test inputs must be tied
 low. The chain order follows the placement, so the stitch's chain report
 (chain, clock, length, first and last flop) is handed off with the netlist.
+The project's scan shift simulation on the routed netlist of run 15 shifted a
+pattern through all 16 chains and got it back on each (1,266 shift cycles).
 
 Power
 -----
 
-The sustained workload draws 98.9 mW at the typical corner, of which 80.2 mW
-is in the SRAM macros (run 10). The static drop inside the block, counted
-from its M9 pins with 6 mW for each ``fakeram_256x128`` and 1 mW for each
-``fakeram7_64x28``, is 6.9 mV (0.99%) on ``VDD`` and 9.0 mV (1.29%) on
-``VSS``, against the specification's 2.5% per rail. The drop of the chip grid
-down to those pins comes on top of it, so the chip must budget its own share
-separately.
+Power on the sustained workload and the static IR drop are not yet available
+from run 15, because its sign-off run had not ended. The limit is 2.5% per
+rail, counted from the block's M9 pins with 6 mW for each
+``fakeram_256x128`` and 1 mW for each ``fakeram7_64x28``. The drop of the
+chip grid down to those pins comes on top of it, so the chip must budget its
+own share separately.
 
 Hand-off views
 --------------
@@ -274,46 +314,56 @@ Hand-off views
 ``make views`` writes every view afresh from the routed database into the
 build folder's ``views`` directory and reads each one back with the tool that
 the top will use. A view that can't be written or read back, or a tool
-warning in its log, fails the target. For run 10 the database was the
-routed ``6_final.odb`` of that run, with its merged GDS, its netlist and its
-parasitics.
+warning in its log, fails the target. For run 15 it ran at commit 6d45680 on
+run 15's ``6_final.odb``, with its merged ``6_final.gds`` and its
+``6_final.spef``. It did not finish. The LEF read-back failed, and make
+stopped before the functional models were completed and before any model was
+read back (see the read-back column). The run is recorded in the run 15
+views record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 44 38
+   :widths: 16 44 40
 
    * - View
      - Contents and how it is made
-     - Read back
+     - Read back in run 15
    * - GDS
      - ``haddock_obr.gds``, the flow's final layout, already merged with the
        cell and macro layouts
-     - KLayout: one top cell ``haddock_obr`` covering the die, no empty cell
-       but the two SRAM masters
+     - KLayout: one top cell ``haddock_obr`` of 241.650 x 162.270 um, equal
+       to the die, 136 cells, no empty cell but the two SRAM masters. Passes.
    * - LEF
      - ``haddock_obr.lef``, from OpenROAD ``write_abstract_lef
        -bloat_occupied_layers``, then obstructions set over the whole
        outline on M1 to M8
-     - OpenROAD: outline equal to the die, one pin for each port on the
-       same layer and edge, supply pins on M9 only
+     - OpenROAD: outline equal to the die, 710 pins, one for each port on
+       the same layer and edge, supply pins on M9 only, obstructions on M1
+       to M8. The physical netlist then failed to link (ORD-2013), because
+       the check reads only the LVT cell abstracts and the netlist holds the
+       ECO's SLVT and RVT cells. Fails.
    * - Liberty
      - ``haddock_obr_MODE_CORNER.lib`` for ``func`` and ``shift`` at the slow
        and fast corners, from OpenSTA ``write_timing_model``, each in a
        session with only that corner's Liberty and parasitics and the mode's
        SDC without ``set_driving_cell``
-     - OpenSTA: the model placed alone in a wrapper, its port arcs compared
-       with the block's own (below)
+     - The two ``shift`` models were written. The ``func`` models stopped
+       after ``write_timing_model``. No model was read back.
    * - netlist
      - ``haddock_obr.v`` without fill, tap and decap cells, and
        ``haddock_obr_physical.v`` with them, from ``write_verilog``
-     - OpenROAD: the first linked with the slow corner's Liberty, the SPEF and
-       each mode's SDC, the second linked against the cell LEFs with as many
-       instances as the database
+     - OpenROAD: the first linked with the slow corner's Liberty of all three
+       flavors, the SPEF and each mode's SDC. Passes in both modes (worst
+       setup 11.5 ps in ``func`` and worst hold 33.4 ps, at the slow
+       corner). The second is the LEF check's, which failed.
    * - SPEF
      - ``haddock_obr_slow.spef`` and ``haddock_obr_fast.spef``, the flow's
        extraction. ASAP7 has one set of rules, so both corners carry the same
        parasitics, as in sign-off.
-     - OpenROAD, in the model, arc and netlist sessions
+     - OpenROAD, in the netlist, model and block sessions. 118 drivers have
+       no parasitics: 114 unconnected clock-tree load cells (``clkload*``)
+       and the four unread low address bits of ``s_axil_awaddr`` and
+       ``s_axil_araddr``.
    * - SDC
      - ``sdc/haddock_obr_func.sdc`` and ``sdc/haddock_obr_shift.sdc``, each
        mode's constraints as signed off, with the shared part inlined
@@ -323,7 +373,7 @@ parasitics.
        and read, five bits each), the datapath delay at the slow and fast
        corners against 600 ps, and each bit's share of its bus's spread
        against 150 ps
-     - none, it is a report
+     - none, it is a report. Every bus passes at both corners (below).
 
 The kit has only abstracts of the ``fakeram_256x128`` and ``fakeram7_64x28``
 macros, so the GDS holds them as empty cells of those names. The chip must
@@ -333,27 +383,57 @@ Each model carries the clock insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on its clock pins, and its setup, hold and clock
 to output arcs already contain that insertion. ``write_timing_model`` writes
 the max arc without the late derate, so the views replace both arcs with the
-measured minimum and maximum of the table above (the functional figures in
-both modes, because OpenSTA passes no clock edge through a clock gate whose
-test enable is held high). The supply pins, which the tool writes as signal
-inputs, become ``pg_pin`` entries. Note that OpenSTA reads the arcs as they
-stand only with propagated clocks. With an ideal clock on the block's pin, it
-takes the clock tree path back out of every arc, so the top sees the block as
-if its clock arrived at the registers with the edge.
+measured minimum and maximum of the insertion table above (the functional
+figures in both modes, because OpenSTA passes no clock edge through a clock
+gate whose test enable is held high). The supply pins, which the tool writes
+as signal inputs, become ``pg_pin`` entries. Note that OpenSTA reads the arcs
+as they stand only with propagated clocks. With an ideal clock on the block's
+pin, it takes the clock tree path back out of every arc, so the top sees the
+block as if its clock arrived at the registers with the edge.
+
+Gray pointer buses
+~~~~~~~~~~~~~~~~~~
+
+Each lane has a write pointer bus into ``core_clk`` and a read pointer bus
+back to its lane clock, five bits each. The delay runs from the launching
+flop's clock pin to the first synchronizer stage, and the spread is the
+latest bit's late delay less the earliest bit's early delay.
+
+.. list-table:: Gray buses, run 15, worst delay and spread (ps)
+   :header-rows: 1
+
+   * - Bus
+     - Slow corner
+     - Fast corner
+   * - write pointers, lanes 0 to 3
+     - 87.7 to 95.1, spread 17.5 to 25.2
+     - 44.7 to 48.1, spread 7.9 to 11.5
+   * - read pointers, lanes 0 to 3
+     - 115.8 to 130.9, spread 33.5 to 45.4
+     - 60.5 to 67.9, spread 16.5 to 23.2
+
+The limits are 600 ps of delay on every bit and 150 ps of spread within a bus.
 
 Timing models against the block
 -------------------------------
 
-Each model was read back into OpenSTA, alone in a wrapper with propagated
-clocks, and its port arcs were timed exactly as the block's own: every data
-port from or to the edge of each clock at its pin, with 5 fF on the outputs,
-no input driver and no clock uncertainty. ``make views`` writes the full table
-(``reports/arcs.rpt``, one row for each port group, clock and arc in each
-model). The differences below are model less block, over the port groups of
-each interface, in the functional models (run 10). The ``shift`` models give
-the same figures on the same ports.
+Each model is compared with the block by reading it back into OpenSTA, alone
+in a wrapper with propagated clocks, and timing its port arcs exactly as the
+block's own: every data port from or to the edge of each clock at its pin,
+with 5 fF on the outputs, no input driver and no clock uncertainty. In run 15
+``make views`` timed the block's own arcs in all four cases and wrote the
+four raw models, but it stopped before it read any model back, so it wrote
+no ``reports/arcs.rpt``. The comparison below was made afterwards with the
+views' own steps (``scripts/views.py liberty`` and ``compare``,
+``flow/views_readback.tcl``) on the raw models and block arcs in its work
+folder, outside the build folder. The ``shift`` models made that way equal
+the delivered ones byte for byte, and the ``func`` models are not among the
+delivered views yet. The figures are model less block, over the port groups
+of each interface, in the functional models (run 15). The ``shift`` models
+give the same figures on the same ports, and have no reset arcs because
+``test_mode`` holds the synchronized resets inactive.
 
-.. list-table:: Model less block (ps, run 10)
+.. list-table:: Model less block (ps, run 15, not from make views)
    :header-rows: 1
 
    * - Ports
@@ -362,81 +442,87 @@ the same figures on the same ports.
      - Fast corner
    * - lanes
      - setup, hold
-     - -10.8 to -8.6, -11.4 to -9.0
-     - -7.2 to -5.3, -7.4 to -5.5
+     - -9.7 to -8.3, -10.2 to -8.6
+     - -5.9 to -5.0, -6.0 to -5.1
    * - ``m_axis_tready``
      - setup, hold
-     - -25.5, -18.6
-     - -14.8, -15.7
+     - -23.5, -17.4
+     - -16.7, -11.0
    * - ``m_axis`` outputs
      - clock to output, late
-     - -30.2 to -10.1
-     - -20.1 to -7.5
+     - -4.5 to -3.6
+     - -4.9 to -4.1
    * - ``m_axis`` outputs
      - clock to output, early
-     - +57.2 to +288.6
-     - +32.9 to +182.0
+     - +42.4 to +46.6
+     - +23.9 to +26.4
    * - ``s_axil`` inputs
      - setup, hold
-     - -43.5 to -16.6, -20.4 to -16.5
-     - -23.7 to -9.6, -11.8 to -9.6
+     - -36.5 to -13.0, -13.9 to -12.2
+     - -20.6 to -7.5, -8.0 to -7.1
    * - ``s_axil`` outputs
      - clock to output, late and early
-     - -8.1 to -6.2, +45.5 to +50.2
-     - -6.0 to -5.0, +24.6 to +26.8
+     - -2.8 to -1.6, +40.0 to +44.1
+     - -3.0 to -2.5, +21.2 to +22.9
    * - resets
      - setup (600 ps bound)
-     - -21.0 to -11.8
-     - -13.4 to -7.0
+     - -23.0 to -10.9
+     - -13.2 to -6.3
+   * - ``scan_in`` (``shift``)
+     - setup, hold
+     - -18.3 to -11.0, -16.6 to -11.4
+     - -10.1 to -6.4, -9.6 to -6.5
+   * - ``scan_out`` (``shift``)
+     - clock to output, late and early
+     - -12.2 to -5.4, +40.9 to +50.0
+     - -8.9 to -3.4, +21.5 to +25.1
 
-Every model arc is a little optimistic against the block, by 5 to 45 ps,
-because the model's setup, hold and late output arcs come out a few percent
-below the block's own derated paths. The top should therefore keep about
-45 ps of margin at the slow corner (25 ps at the fast corner) on every path
-to or from the block until the closing run's models are compared again.
+Every model arc is optimistic against the block, because the model's setup,
+hold and late output arcs come out a few percent below the block's own derated
+paths. The top should therefore keep 37 ps of margin at the slow corner and
+21 ps at the fast corner on every setup path to or from the block, and 18 ps
+and 11 ps on every hold path into it.
 
-The early clock to output is the large difference. A model has one table per
-output arc, built from the late path, so the top's hold checks at the stream
-receivers see the block's outputs change up to 289 ps (slow) or 182 ps (fast)
-later than they really can. For ``m_axis_t*`` the early figures of the block
-are 348.6 ps at the slow corner and 211.0 ps at the fast corner for the
-fastest bit, and the top must time hold at the switch with those figures, not
-with the model's.
+The early clock to output is the largest difference. A model has one table
+per output arc, built from the late path, so the top's hold checks at the
+stream and register receivers see the block's outputs change up to 47 ps
+(slow) or 26 ps (fast) later than they really can, and up to 50 ps on
+``scan_out`` in ``shift``. The top must time hold at
+the switch with the block's own early figures. The fastest ``m_axis_t*``
+output changes 289.1 ps after the ``core_clk`` edge at the pin at the slow
+corner and 177.2 ps at the fast corner, and the fastest ``s_axil_*`` output
+280.5 ps and 159.5 ps after the ``cfg_clk`` edge (run 15).
 
 Paths through a clock gate whose test enable is held high are not timed by
-OpenSTA, so in ``shift`` the models have no arcs for scan ports whose chains
-start or end behind a gate. Sign-off times those paths itself.
+OpenSTA, so in ``shift`` the block has arcs for only 6 of the 16 ``scan_in``
+ports and 10 of the 16 ``scan_out`` ports, and the models have none for the
+others. Sign-off times those paths itself.
 
-Open items (run 10)
--------------------
+Sign-off of run 15
+------------------
 
-Every miss below stands in the sign-off pending list with its figure, and the
-closing run is meant to clear it. None of them changes a view's format, but
-each moves its figures.
+The sign-off run of run 15 (``signoff run signoff/haddock_obr.toml
+--record``) had not ended when these notes were written, so it has no verdict
+yet. Setup and hold pass in both modes at every corner, so the timing ECO
+cleared run 14's setup and shift-mode hold misses. The slack check still fails,
+but only on the three pending rows of run 14 under which nothing fails any
+more, and those rows must be removed.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Item
-     - Run 10 figure
-   * - setup, ``func``, slow corner
-     - -17.0 ps at a clock gate enable (10 endpoints), -19.2 ps at the
-       ``m_axis`` outputs (24 of 336 ports)
-   * - hold, ``func``
-     - -8.8 ps at the slow corner, -6.5 ps at the fast corner
-   * - hold, ``shift``
-     - -12.0 ps (slow), -7.3 ps (typical), -7.7 ps (fast), at ``scan_in``
-       ports
-   * - ``core_clk`` port register skew
-     - 52 to 56 ps against 47 ps at every corner
-   * - clock slew
-     - 172 ps against 60 ps at 63 clock pins (typical)
-   * - data slew
-     - 14 pins over 320 ps at the slow corner, worst 364 ps
-   * - ``core_clk`` insertion and skew
-     - 259.8 to 403.4 ps at the slow corner (skew 143.6 ps), 96.7 ps of skew
-       at the fast corner, with the sign-off driver
-   * - standard cell area
-     - 11,099 um2 against the outline's 8,830 um2, from hold cells and the
-       tree
+   * - Checks
+     - Run 15
+   * - placement, size, structure, design, grid, crossings, LVS, equivalence,
+       macros, coverage, electrical, parasitics, corners
+     - pass
+   * - slack
+     - setup and hold pass in ``func`` and ``shift`` at every corner. Fails
+       on the pending rows ``slack:setup/func/SS``,
+       ``slack:hold/shift/TT`` and ``slack:hold/shift/FF``, which nothing
+       fails under.
+   * - bench, gate-level bench, RTL match, mutants, routing, power, IR drop,
+       DRC, clocks, SDC, constrained, exceptions, levels, goals, faults,
+       record
+     - not yet available from run 15
