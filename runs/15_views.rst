@@ -5,41 +5,29 @@ Sources: run 15's routed database. Its stages up to detailed routing are run
 14's (``make signoff`` in a clean checkout of commit 35db913), and its final
 stage was made again at commit 6d45680 with the timing ECO, which swapped 209
 cells to SLVT and 34 cells on the scan-input port paths to RVT. The views
-were made by ``make views`` at 6d45680 in that build folder, from
-``6_final.odb`` with its ``6_final.gds`` and ``6_final.spef``, two tool runs
-at a time with four threads each. ``make clock-report`` and ``make
-scan-shift`` ran on the same database afterwards.
+were made by ``make views`` with the views scripts of commit 74c9b34 in that
+build folder, from ``6_final.odb`` with its ``6_final.gds`` and
+``6_final.spef``, two tool runs at a time with four threads each. Every view
+was written and read back in 2187 s::
 
-``make views`` did not finish. After 34 minutes it stopped on the LEF
-read-back::
+    ARCS PASS: 304 port groups and arcs in 4 models
+    Views in .../build/views, made and read back in 2187 s
 
-    [ERROR ORD-2013] instance _060582_ LEF master NOR2x1_ASAP7_75t_SL not found.
-    Error: views_lef_check.tcl, 85 ORD-2013
-    make[1]: *** [Makefile:298: .../build/views/work/lef_check.log] Error 1
-    make: *** [Makefile:258: views] Error 2
+``make clock-report`` and ``make scan-shift`` ran on the same database.
 
-Cause
------
-
-The LEF check (``flow/views_lef_check.tcl``) links the physical netlist
-against the LVT cell abstracts only. Before the ECO the block held LVT cells
-alone, so that was enough. The ECO's SLVT and RVT cells now have no master,
-and the link fails on the first of them (29 masters are missing). The
-abstract itself passed every test before the link: outline, 710 pins on their
-edges and layers, and obstructions on M1 to M8. The netlist check already
-reads the abstracts and Liberty of every flavor in the block, so the LEF check
-must do the same. Until it does, ``make views`` fails on any database with
-the ECO.
-
-Make deletes the log of a failed step, so the tool lines above are from the
-same session repeated outside the build folder.
+The first attempt, at 6d45680, stopped after 34 minutes in the LEF read-back
+with ``[ERROR ORD-2013] instance _060582_ LEF master NOR2x1_ASAP7_75t_SL not
+found``, because the check linked the physical netlist against the LVT LEF
+alone and the ECO had put in 29 SLVT and RVT masters. Commit 74c9b34 fixed it
+by reading the LEF of every flavor that the block uses, as the netlist check
+already did, and the run above is the one after that fix.
 
 Results
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 20 55 25
 
    * - View
      - Read back
@@ -50,14 +38,13 @@ Results
      - pass
    * - LEF
      - OpenROAD: outline, 710 pins (north M5 144, east M4 296, west M4 268,
-       supply M9), obstructions M1 to M8, then the physical netlist
-     - fail, ORD-2013 in the link
-   * - Liberty, ``shift``
-     - written for both corners, clock tree paths and ``pg_pin`` set
-     - not read back
-   * - Liberty, ``func``
-     - raw models written, make stopped before the final step
-     - not made
+       supply M9), obstructions M1 to M8, then the physical netlist linked
+       with all three flavors, 167,879 instances as in the database
+     - pass
+   * - Liberty, ``func`` and ``shift``
+     - both corners, clock tree paths and ``pg_pin`` set, each model read
+       back into OpenSTA and its port arcs timed
+     - pass
    * - netlist, ``func`` and ``shift``
      - OpenROAD with all three flavors, slow SPEF and the mode's SDC: worst
        setup 11.5 ps (``func``) and 435.1 ps (``shift``), worst hold 33.4 ps
@@ -71,12 +58,19 @@ Results
    * - Gray report
      - 8 buses, 40 bits, at both corners
      - pass
-   * - block arcs
-     - the block's own port arcs in all four cases
-     - made
    * - arc comparison
-     - ``reports/arcs.rpt``
-     - not made
+     - ``reports/arcs.rpt``, 304 port groups and arcs in 4 models
+     - pass
+
+The LEF read-back now ends::
+
+    Obstructions: M1 M2 M3 M4 M5 M6 M7 M8
+    Physical netlist: 167879 instances, as in the routed database
+    LEF_CHECK PASS
+
+Its log also holds 110 ORD-2011 warnings, one for each master in the
+netlist, because that session reads no Liberty. ``make views`` allows that
+warning in this log only.
 
 The netlist check reported 118 drivers without parasitics. They are the 114
 clock-tree load cells (``clkload*``), whose outputs are open, and the four
@@ -128,17 +122,12 @@ since the ECO touched no clock cell. ``make scan-shift`` shifted a pattern
 through all 16 chains of the routed netlist (``SCAN_SHIFT PASS``, 1,266 shift
 cycles).
 
-Because make stopped before the read-back, the arc comparison was made with
-the views' own steps (``scripts/views.py liberty`` and ``compare``,
-``flow/views_readback.tcl``) on the raw models and block arcs left in the
-work folder, outside the build folder. The ``shift`` models made that way
-equal the ones that ``make views`` wrote. Its largest differences, model less
-block::
+The largest differences in ``reports/arcs.rpt``, model less block::
 
     shift_slow  scan_out         core_clk  output_min  +50.0
+    shift_slow  m_axis_tlast     core_clk  output_min  +46.6
     func_slow   m_axis_tlast     core_clk  output_min  +46.6
     func_slow   m_axis_tvalid    core_clk  output_min  +45.9
-    func_slow   m_axis_tkeep     core_clk  output_min  +45.5
     ARCS PASS: 304 port groups and arcs in 4 models
 
 and the largest setup and hold differences, both in the functional model at
@@ -164,17 +153,20 @@ the slow corner::
      - 289.1 and 177.2 ps
    * - largest model less block, early output
      - +288.6 ps
-     - +50.0 ps (not from make views)
+     - +50.0 ps
    * - largest model less block, setup
      - -43.5 ps
-     - -36.5 ps (not from make views)
+     - -36.5 ps
 
 What failed or went unchecked
 -----------------------------
 
-- ``make views`` failed, so run 15 has no complete set of views: the
-  functional Liberty models and ``reports/arcs.rpt`` are missing, and no
-  model was read back by it. The figures marked as not from make views rest
-  on the same steps run by hand, and must be replaced once it passes.
-- The physical netlist was not linked against the abstracts, so its
-  instance count (167,879 in the database) was not compared.
+- Timing on paths that touch an SRAM macro, in the netlist check and in the
+  models alike, rests on the macro's typical-only view derated by 10%, so it
+  is an estimate.
+- In ``shift`` OpenSTA passes no clock edge through a clock gate whose test
+  enable is held high, so the block has arcs for only 6 of the 16
+  ``scan_in`` and 10 of the 16 ``scan_out`` ports, and the models and the
+  comparison have none for the others.
+- The GDS holds the SRAM macros as empty cells, so nothing of their layout
+  was read back.
