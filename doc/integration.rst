@@ -13,10 +13,9 @@ of commit 6d45680. The final stage was then made again at 6d45680 with the
 timing ECO (``flow/eco.tcl``), which swapped 209 cells to SLVT on setup paths
 and 34 cells on the 16 scan-input port paths to RVT and moved no wire. The
 netlist therefore holds LVT, SLVT and RVT cells, and the chip must load all
-three libraries. The sign-off run of run 15 had not ended when these notes
-were written, so its verdict and its power, IR drop and clock check figures
-are not yet available from run 15 (see the last section). Figures that pass through an SRAM macro rest
-on its typical-only view, derated by 10%, and are estimates.
+three libraries. The block is not signed off yet (see the last section).
+Figures that pass through an SRAM macro rest on its typical-only view,
+derated by 10%, and are estimates.
 
 Outline and ports
 -----------------
@@ -160,14 +159,65 @@ reaches its sinks in 209.7 to 287.3 ps (mean 255.7) at the slow corner and
 
 The ``cfg_clk`` tree is short and padded at its root, so its mean insertion
 lies 9.3 ps (slow) and 12.4 ps (fast) below that of ``core_clk`` from an ideal
-pin, and 15.4 ps and 15.1 ps below with the sign-off driver. Sign-off's own
-clock checks (port register skew and clock slew) are not yet available from
-run 15.
+pin, and 15.4 ps and 15.1 ps below with the sign-off driver.
+
+Sign-off also checks how far each port register's clock arrival lies from the
+mean arrival over the port registers of its interface, because the port
+budgets below count from that mean. The table gives the worst register of
+each clock in ``func``. In ``shift`` the scan ports add a few registers, and
+the worst is 30.3 ps (``core_clk``, against 250 ps). The worst clock slew at
+a register clock pin is 54.8 ps against 60 ps, at the typical corner.
+
+.. list-table:: Port register clock arrival against the mean, ``func``, run 15 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+   * - ``core_clk``
+     - 300
+     - 9.9
+     - 16.8
+     - 19.8
+     - 47.1
+   * - ``cfg_clk``
+     - 116
+     - 1.9
+     - 1.9
+     - 1.9
+     - 94.1
+   * - ``rxclk0``
+     - 65
+     - 6.7
+     - 4.1
+     - 2.9
+     - 64.0
+   * - ``rxclk1``
+     - 65
+     - 2.2
+     - 2.7
+     - 3.2
+     - 64.0
+   * - ``rxclk2``
+     - 65
+     - 4.6
+     - 2.5
+     - 1.6
+     - 64.0
+   * - ``rxclk3``
+     - 65
+     - 8.5
+     - 6.1
+     - 4.9
+     - 64.0
 
 Port timing budgets
 -------------------
 
-The budgets are those of the signed-off constraints of both modes. Each counts
+The budgets are those of the sign-off constraints of both modes. Each counts
 from the mean clock arrival at the port registers of its interface, because
 the chip balances each neighbor to the block's insertion. Every input is
 driven by a ``BUFx2_ASAP7_75t_L`` and every pin is loaded with 5 fF.
@@ -301,12 +351,49 @@ pattern through all 16 chains and got it back on each (1,266 shift cycles).
 Power
 -----
 
-Power on the sustained workload and the static IR drop are not yet available
-from run 15, because its sign-off run had not ended. The limit is 2.5% per
-rail, counted from the block's M9 pins with 6 mW for each
-``fakeram_256x128`` and 1 mW for each ``fakeram7_64x28``. The drop of the
-chip grid down to those pins comes on top of it, so the chip must budget its
-own share separately.
+On the sustained full-rate workload of the testbench (6.15 us in ``func``,
+typical corner) the block draws 98.5 mW. The SRAM macros take most of it,
+and their figure is only what their models give, so the total is an
+estimate. Glitch power is not counted, because the activity comes from a
+simulation without cell delays.
+
+.. list-table:: Power on the workload, run 15
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - SRAM macros
+     - 80.2
+   * - registers
+     - 6.5
+   * - clock tree
+     - 6.1
+   * - other logic
+     - 5.6
+   * - total
+     - 98.5
+
+The static IR drop is counted from the block's 22 M9 pins of each rail with
+ideal supplies, and with 6 mW for each ``fakeram_256x128`` and 1 mW for each
+``fakeram7_64x28``. Both rails are well inside the limit of 2.5%, and both
+worst points lie at the schedule table ``u_slot_check.u_table0`` near the
+north edge. These figures rest on the macro estimates as well.
+
+.. list-table:: Static IR drop, run 15
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Limit
+   * - ``VDD``
+     - 0.99% (6.9 mV)
+     - 2.5%
+   * - ``VSS``
+     - 1.29% (9.0 mV)
+     - 2.5%
+
+The drop of the chip grid down to the block's pins comes on top of these, so
+the chip must budget its own share separately.
 
 Hand-off views
 --------------
@@ -363,7 +450,7 @@ in 4 models``). The run is recorded in the run 15 views record.
        ``s_axil_araddr``.
    * - SDC
      - ``sdc/haddock_obr_func.sdc`` and ``sdc/haddock_obr_shift.sdc``, each
-       mode's constraints as signed off, with the shared part inlined
+       mode's constraints as used in sign-off, with the shared part inlined
      - OpenROAD, on the netlist with its parasitics, and in the Gray report
    * - Gray report
      - ``reports/gray_report.rpt``: for all 40 pointer bits (four lanes, write
@@ -492,11 +579,55 @@ Sign-off of run 15
 ------------------
 
 The sign-off run of run 15 (``signoff run signoff/haddock_obr.toml
---record``) had not ended when these notes were written, so it has no verdict
-yet. Setup and hold pass in both modes at every corner, so the timing ECO
-cleared run 14's setup and shift-mode hold misses. The slack check still fails,
-but only on the three pending rows of run 14 under which nothing fails any
-more, and those rows must be removed.
+--record``) ended with::
+
+    SIGNOFF FAIL haddock_obr (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every check passed except slack, and all 39 of its items on the design
+passed. Setup and hold pass in both modes at every corner, so the timing ECO
+cleared run 14's setup and shift-mode hold misses. The slack check failed
+only on run 14's three pending rows (``slack:setup/func/SS``,
+``slack:hold/shift/TT`` and ``slack:hold/shift/FF``), because nothing failed
+under them any more. Those rows have since been removed from the pending
+list. The block is signed off only when a whole run gives ``SIGNOFF PASS``,
+so it is not signed off yet.
+
+.. list-table:: Worst slack, run 15 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - ``func``
+     - slow
+     - 11.5
+     - 33.4
+   * - ``func``
+     - typical
+     - 117.6
+     - 21.6
+   * - ``func``
+     - fast
+     - 158.5
+     - 6.0
+   * - ``shift``
+     - slow
+     - 317.7
+     - 16.0
+   * - ``shift``
+     - typical
+     - 407.5
+     - 6.6
+   * - ``shift``
+     - fast
+     - 458.3
+     - 2.2
+
+The worst setup path runs from ``u_reassembly.burst_count[1]`` to the page
+link registers. The worst hold paths in ``shift`` start at ``scan_in[3]``
+and ``scan_in[14]``, on the scan-input port paths where the ECO put RVT
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -504,15 +635,20 @@ more, and those rows must be removed.
 
    * - Checks
      - Run 15
-   * - placement, size, structure, design, grid, crossings, LVS, equivalence,
-       macros, coverage, electrical, parasitics, corners
+   * - design, bench, coverage, mutants, gate-level bench, size,
+       equivalence, RTL match, structure, crossings, placement, macros,
+       grid, routing, power, IR drop, LVS, corners, parasitics, clocks,
+       electrical, SDC, constrained, exceptions, goals
      - pass
+   * - DRC
+     - pass. No marker in the judged rules, and the GDS holds every wire,
+       via, pin and cell of the database. The deck ran on 85 of the die's
+       425 windows, and 87,216 markers in 16 rules that stock blocks also
+       break were not judged.
    * - slack
-     - setup and hold pass in ``func`` and ``shift`` at every corner. Fails
-       on the pending rows ``slack:setup/func/SS``,
-       ``slack:hold/shift/TT`` and ``slack:hold/shift/FF``, which nothing
-       fails under.
-   * - bench, gate-level bench, RTL match, mutants, routing, power, IR drop,
-       DRC, clocks, SDC, constrained, exceptions, levels, goals, faults,
-       record
-     - not yet available from run 15
+     - fails on the three pending rows above, 39 of 42 items pass
+   * - lock, frozen, antenna, rebuilt, levels, faults, record
+     - not applicable. The kit has no antenna rules and no macro is a
+       hardened block. The configuration freezes nothing and lists no
+       rebuilt view or fault, and there was no lock to compare with. The 15
+       recorded figures were written but not compared.
