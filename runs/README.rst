@@ -132,3 +132,19 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - \-
      - 10,224
+   * - `15 <15_eco.rst>`_ timing ECO by Vt swaps on run 14's routed database, whole sign-off run
+     - GDS
+     - 11.5
+     - 0
+     - 2.2 (shift, FF)
+     - 0 (global route)
+     - 0 (sign-off deck)
+     - 10,224
+   * - `16 <15_eco.rst>`_ closing run, ``make signoff`` from a clean checkout of 6d45680 (sign-off not ended)
+     - GDS
+     - \-
+     - \-
+     - \-
+     - 0 (global route)
+     - \-
+     - 10,224

@@ -10,46 +10,49 @@ AXI4-Stream master at every epoch boundary. An AXI4-Lite slave loads the
 schedule and reads counters. The block is one flat level, `haddock_obr`, on
 ASAP7 at 1.0625 GHz.
 
-![Routed design, run 14: registers coloured by unit, clock tree cells in magenta, the bank row across the middle](runs/layout.png)
+![Routed design, run 15: registers coloured by unit, clock tree cells in magenta, the ECO's SLVT and RVT cells in black, the bank row across the middle](runs/layout.png)
 
-The picture is the routed design of run 14 (`runs/13_closing.rst`): the
-eight bank macros in pairs across the middle, the two schedule tables at the
+The picture is the routed design of run 15 (`runs/15_eco.rst`): the eight
+bank macros in pairs across the middle, the two schedule tables at the
 north-west, lanes on the west edge and the stream on the east, with the
-registers coloured by unit and the clock tree cells in magenta.
+registers coloured by unit, the clock tree cells in magenta and the cells
+that the timing ECO swapped to SLVT or RVT in black.
 
 ## Targets and results
 
-The design is **not signed off**. The closing run is run 14: `make signoff`
-stages from a clean checkout of commit 35db913 in one build folder, with its
-sign-off step run as `signoff run signoff/haddock_obr.toml --record` at
-commit 8da07bf (same stage inputs; only the bench, documents and pending list
-differ). That sign-off run was stopped before gatesim, rtl, coverage, mutants, routing, IR drop, DRC and the record check had ended, so it has no verdict. Of the checks that ended, only slack fails (setup -14.5 ps, shift-mode hold -5.5 ps); size, placement, structure, design, grid, crossings, equiv, parasitics, electrical, corners, LVS, macros, bench, power, exceptions, constrained, clocks and sdc pass, and the project's clock report and floorplan check pass. The layout figures below are run 14's unless
-another run is named; the bench, coverage, mutant and latency figures are
-from the current commit.
+The design is **not signed off** yet. The figures below are run 15's
+(`runs/15_eco.rst`): run 14's stages from synthesis to detailed routing,
+made by `make signoff` in a clean checkout of commit 35db913, with the final
+stage and its timing ECO made again at commit 6d45680, and the sign-off run
+`signoff run signoff/haddock_obr.toml --record` there. Every check of that
+run passed except slack, whose 39 design items all passed and which failed
+only on three pending rows of run 14 that nothing failed under any more. The
+rows were removed. The closing run, run 16, is `make signoff` in a clean
+checkout of commit 6d45680, and it had not ended when this was written.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, lane words accepted, none lost | at least 200 Gb/s | 200.0 Gb/s | `signoff --only bench`, run test=workload |
 | Deskew at 6 words, lanes at +100 and -100 ppm | no word lost | no word lost | run test=deskew |
 | Marker-to-bank latency, RTL | at most 14 core cycles | 12.08 worst, 11.63 mean (240 bursts) | `make latency` |
-| Testbench | every run passes | the 12 sign-off runs pass, the last of them taking eight deskew fault tests in turn; `make bench` runs all 19 tests alone and every one passes (18 s) | `signoff --only bench`, `make bench` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 before the lagging-lane and full-buffer cases; their two survivors fail those cases on mutated copies | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100% of lines and branches | `signoff --only coverage` |
-| Gate-level bench, synthesized and routed netlists | every run passes | not judged in run 14 (its sign-off run was stopped first) (run 11 passed) | run 14, sign-off gatesim |
+| Testbench | every run passes | the 12 sign-off runs pass, the last of them taking eight deskew fault tests in turn; `make bench` runs all 19 tests alone and every one passes | sign-off bench, `make bench` |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20; the survivor is counter bit 18 | run 15, sign-off mutants |
+| Coverage | 90% of lines and branches | 100% of lines and branches | run 15, sign-off coverage |
+| Gate-level bench, synthesized and routed netlists | every run passes | every run passes on both netlists (24 of 24 items) | run 15, sign-off gatesim |
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
-| Placed cells | about 50,000 (bar 100,000) | 60,011 at synthesis (13,903 flops), 64,203 routed with tree and hold cells, EB_DEPTH 14 | run 14 |
-| Starting utilization | 54% | core 237.3 x 158.0 um (1.5:1); 58.2% routed, cell area 10,224 um2 | run 14, `make floorplan-final` |
-| Crossing bound (Gray buses, buffer entries) | 600 ps | sign-off crossings and exceptions pass | run 14 |
-| Scan chains | 16, one domain each | 16, longest 1,010 flops, in clock-tree order (46,090 um of flop-to-flop wire), none ending on a synchronizer stage | run 14, `make floorplan-final` |
-| Setup, slow corner | no negative slack | -14.5 ps from `u_reassembly.sweep_source[1]` to the page-link registers (69 endpoints, 0.361 ns in all); the m_axis_tready paths of run 11 pass | run 14, sign-off slack |
-| Hold, all corners and modes | no negative slack | functional hold passes at every corner; shift mode -5.5 ps at FF (2 endpoints) and -1.2 ps at TT (1), at scan inputs | run 14, sign-off slack |
-| Slew and clock checks | Liberty, SDC, 60 ps clock slew, port skew | electrical and clocks pass | run 14, sign-off electrical and clocks |
-| DRC, LVS, routing, antennas | clean | LVS passes; DRC not judged in run 14 (its sign-off run was stopped first); 0 router violations, no overflow; the kit has no antenna rules | run 14 |
-| Equivalence, RTL match, gate-level bench | pass | equivalence passes; RTL match not judged in run 14 (its sign-off run was stopped first) (passes on the floorplan netlist of commit 017c64f); gate-level bench not judged in run 14 (its sign-off run was stopped first) | run 14 |
-| Power, static IR drop per rail | at most 2.5% | sign-off power passes (run 14); IR drop not judged in run 14; run 11: 99.2 mW on the workload, 0.99% VDD, 1.29% VSS | run 14 |
-| Insertion delay, skew, cfg match | 350, 80, 80 ps | core_clk 209.7 to 287.3 ps, skew 77.6 ps (FF 118.7 to 195.0, skew 76.3); rx clocks at most 221.5 ps, skew at most 23.3 ps; cfg_clk mean 15.4 ps below core_clk's; every clock passes at both corners | run 14, `make clock-report` |
-| Gray bus delay and spread | 600 and 150 ps | pass at both corners, all 40 bits | run 11, `make gray-report` (not run on run 14) |
-| SLVT share | at most 35% | 0% (LVT only) | run 11, `make vt-share` |
+| Placed cells | about 50,000 (bar 100,000) | 60,011 at synthesis (13,903 flops), 64,203 routed with tree and hold cells, EB_DEPTH 14 | run 15 |
+| Starting utilization | 54% | core 237.3 x 158.0 um (1.5:1); 58.2% routed, cell area 10,224 um2 | run 15, `make floorplan-final` |
+| Crossing bound (Gray buses, buffer entries) | 600 ps | sign-off crossings and exceptions pass | run 15 |
+| Scan chains | 16, one domain each | 16, longest 1,010 flops, in clock-tree order, none ending on a synchronizer stage; every chain shifts a pattern through in the routed netlist (1,266 cycles) | run 15, `make floorplan-final`, `make scan-shift` |
+| Setup, every corner | no negative slack | +11.5 ps (func, SS), after 209 cells were swapped to SLVT on the routed design | run 15, sign-off slack |
+| Hold, all corners and modes | no negative slack | func +6.0 ps (FF); shift +2.2 ps (FF), +6.6 ps (TT), after the 34 scan-input port cells were swapped to RVT | run 15, sign-off slack |
+| Slew and clock checks | Liberty, SDC, 60 ps clock slew, port skew | electrical and clocks pass; worst clock slew 54.8 ps, worst port register skew 19.8 ps (core_clk, FF) against 47.1 ps | run 15, sign-off electrical and clocks |
+| DRC, LVS, routing, antennas | clean | LVS and routing pass; DRC 0 markers in the judged rules (the deck ran on 85 of the die's 425 windows); 0 router violations, no overflow; the kit has no antenna rules | run 15 |
+| Equivalence, RTL match | pass | equivalence passes; RTL match passes | run 15 |
+| Power, static IR drop per rail | at most 2.5% | 98.5 mW on the workload (TT, the SRAM views' power an estimate); IR drop 0.99% VDD, 1.29% VSS | run 15, sign-off power and ir |
+| Insertion delay, skew, cfg match | 350, 80, 80 ps | core_clk 209.7 to 287.3 ps, skew 77.6 ps (FF 118.7 to 195.0, skew 76.3); rx clocks at most 221.5 ps, skew at most 23.3 ps; cfg_clk mean 15.4 ps below core_clk's; every clock passes at both corners | run 15, `make clock-report` |
+| Gray bus delay and spread | 600 and 150 ps | all 40 bits pass at both corners, worst 130.9 ps delay and 45.4 ps spread (SS) | run 15, `make views` |
+| SLVT share | at most 35% | 0.3% (209 cells; 34 RVT, the rest LVT) | run 15, `make vt-share` |
 
 ## Status
 
@@ -59,28 +62,18 @@ cases, the Murphi models with their rules merged into the interface
 specification, the full RTL at size (EB_DEPTH 14), the testbench with its
 runs, coverage and mutants in CI, the latency measurement, the constraints of
 both modes, scan chains stitched by location and reordered along the clock
-tree, an own core_clk tree that passes the clock report at both corners, routing,
-GDS, a whole sign-off run in both modes at every corner (run 11), and the hand-off views (`make views`, tried on run
-10's database; `doc/integration.rst`). The RTL was frozen at commit 9a56465;
-the changes since, each with its reason, are listed in `doc/plan.rst`,
-section RTL freeze.
+tree, an own core_clk tree that passes the clock report at both corners,
+routing with no violation, the timing ECO on the routed database as a stage
+of `make signoff`, GDS, and the hand-off views (`make views`, made and read
+back on run 15's database; `doc/integration.rst`). The RTL was frozen at
+commit 9a56465; the changes since, each with its reason, are listed in
+`doc/plan.rst`, section RTL freeze.
 
 Open:
 
-- Run 14's sign-off run was stopped before it ended, so the closing run has
-  no verdict and `runs/signoff.csv` is still run 11's. Its gate-level bench,
-  RTL match, coverage, mutant, routing, IR drop, DRC and record checks, the
-  Gray bus report and the hand-off views have not been judged on run 14.
-- Setup misses by 14.5 ps at 69 page-link registers, behind the sweep
-  register (`u_reassembly.sweep_source`): the link write logic is 16 gates
-  deep after it, with one select buffered to 60 loads. Shift-mode hold misses
-  by up to 5.5 ps at three scan inputs, because global routing repairs hold
-  under the functional constraints only.
-- The timing ECO on the routed database (`flow/eco.tcl`) is written but off
-  (`flow/eco.mk`): on run 10's database its incremental detailed routing
-  reported 738,000 violations in its first pass, where a full detailed route
-  starts with about 25,000, so it seems to route every net again; not
-  confirmed.
+- Run 16, the closing run from a clean checkout, has no verdict yet, so
+  the design has no SIGNOFF PASS, and `signoff run --release` has not been
+  judged.
 - After an aborted burst, the first words of the lanes are still not checked,
   so a long dead burst behind a lane that leads by 3 words or more can still
   cost the next burst (no bench case has such a burst). The deskew's
@@ -89,9 +82,6 @@ Open:
   could make it drop a good marker (not tested).
 - The one listed mutant survivor is counter bit 18 (262,144 lane-3 losses,
   and no counter can be loaded).
-- Release 1.0: the views, the integration notes and the runs table are not
-  yet brought to the closing run; `doc/integration.rst` still gives run 10's
-  figures.
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
   from ABC's mapping of the flat netlist.
 
