@@ -13,7 +13,9 @@ of commit 6d45680. The final stage was then made again at 6d45680 with the
 timing ECO (``flow/eco.tcl``), which swapped 209 cells to SLVT on setup paths
 and 34 cells on the 16 scan-input port paths to RVT and moved no wire. The
 netlist therefore holds LVT, SLVT and RVT cells, and the chip must load all
-three libraries. The block is not signed off yet (see the last section).
+three libraries. The block is signed off: run 16, ``make signoff`` in a clean
+checkout of commit 6d45680, rebuilt the same database and ended in
+``SIGNOFF PASS`` with the same figures (see the last section).
 Figures that pass through an SRAM macro rest on its typical-only view,
 derated by 10%, and are estimates.
 
@@ -575,22 +577,22 @@ OpenSTA, so in ``shift`` the block has arcs for only 6 of the 16 ``scan_in``
 ports and 10 of the 16 ``scan_out`` ports, and the models have none for the
 others. Sign-off times those paths itself.
 
-Sign-off of run 15
-------------------
+Sign-off
+--------
 
-The sign-off run of run 15 (``signoff run signoff/haddock_obr.toml
---record``) ended with::
+Run 16 is ``make signoff`` in a clean checkout of commit 6d45680, every stage
+in one build folder. Its routing and ECO repeat run 15's exactly, and its
+sign-off run ended with::
 
-    SIGNOFF FAIL haddock_obr (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Every check passed except slack, and all 39 of its items on the design
-passed. Setup and hold pass in both modes at every corner, so the timing ECO
-cleared run 14's setup and shift-mode hold misses. The slack check failed
-only on run 14's three pending rows (``slack:setup/func/SS``,
-``slack:hold/shift/TT`` and ``slack:hold/shift/FF``), because nothing failed
-under them any more. Those rows have since been removed from the pending
-list. The block is signed off only when a whole run gives ``SIGNOFF PASS``,
-so it is not signed off yet.
+The record check compares the run's figures with those of run 15 in
+``runs/signoff.csv``, so the figures in these notes hold for run 16 too. The
+sign-off run of run 15 itself (``signoff run signoff/haddock_obr.toml
+--record``) failed only its slack check, on three pending rows of run 14
+that nothing failed under any more and that were then removed. Every one of
+its 39 slack items on the design passed.
 
 .. list-table:: Worst slack, run 15 (ps)
    :header-rows: 1
@@ -634,21 +636,22 @@ cells.
    :widths: 40 60
 
    * - Checks
-     - Run 15
+     - Run 16 (run 15 where it differs)
    * - design, bench, coverage, mutants, gate-level bench, size,
        equivalence, RTL match, structure, crossings, placement, macros,
        grid, routing, power, IR drop, LVS, corners, parasitics, clocks,
-       electrical, SDC, constrained, exceptions, goals
+       electrical, SDC, constrained, exceptions, goals, slack, record
      - pass
    * - DRC
      - pass. No marker in the judged rules, and the GDS holds every wire,
        via, pin and cell of the database. The deck ran on 85 of the die's
        425 windows, and 87,216 markers in 16 rules that stock blocks also
        break were not judged.
-   * - slack
-     - fails on the three pending rows above, 39 of 42 items pass
-   * - lock, frozen, antenna, rebuilt, levels, faults, record
+   * - slack, record (run 15)
+     - slack failed on the three stale pending rows, 39 of 42 items passed;
+       record wrote the 15 figures of ``runs/signoff.csv``
+   * - lock, frozen, antenna, rebuilt, levels, faults
      - not applicable. The kit has no antenna rules and no macro is a
        hardened block. The configuration freezes nothing and lists no
-       rebuilt view or fault, and there was no lock to compare with. The 15
-       recorded figures were written but not compared.
+       rebuilt view or fault. The lock is compared in CI, not in these
+       build folders.

@@ -125,8 +125,21 @@ Run 16 reached the same ECO as run 15, line for line::
     [INFO FLW-0984] ECO: 209 cells to SLVT on setup paths, 34 cells to RVT on the scan inputs.
 
 Its detailed routing repeated run 14's violation counts in every iteration
-(24,309, 3,623, 2,777, 126, 6, 4, 4, 0). Its sign-off run had not ended when
-this record was written.
+(24,309, 3,623, 2,777, 126, 6, 4, 4, 0), and took 103 minutes. Its sign-off
+run, the plain ``signoff run`` of ``make signoff``, compared its figures with
+run 15's in ``runs/signoff.csv`` and passed::
+
+    PASS  slack        39 of 39 items passed, 355 s
+    PASS  gatesim      24 of 24 items passed, 3081 s
+    PASS  drc          3 of 3 items passed, 3145 s
+    PASS  mutants      2 of 2 items passed, 3778 s
+    PASS  ir           2 of 2 items passed, 3911 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The project's checks that ``make signoff`` runs beside it passed as well
+(reset simulation, Gray report and clock report at both corners, SLVT
+share, scan shift and the floorplan check).
 
 What failed or went unchecked
 -----------------------------

@@ -140,11 +140,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - 0 (sign-off deck)
      - 10,224
-   * - `16 <15_eco.rst>`_ closing run, ``make signoff`` from a clean checkout of 6d45680 (sign-off not ended)
+   * - `16 <15_eco.rst>`_ closing run, ``make signoff`` from a clean checkout of 6d45680, SIGNOFF PASS
      - GDS
-     - \-
-     - \-
-     - \-
+     - 11.5
+     - 0
+     - 2.2 (shift, FF)
      - 0 (global route)
-     - \-
+     - 0 (sign-off deck)
      - 10,224

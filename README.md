@@ -20,15 +20,18 @@ that the timing ECO swapped to SLVT or RVT in black.
 
 ## Targets and results
 
-The design is **not signed off** yet. The figures below are run 15's
-(`runs/15_eco.rst`): run 14's stages from synthesis to detailed routing,
-made by `make signoff` in a clean checkout of commit 35db913, with the final
-stage and its timing ECO made again at commit 6d45680, and the sign-off run
-`signoff run signoff/haddock_obr.toml --record` there. Every check of that
-run passed except slack, whose 39 design items all passed and which failed
-only on three pending rows of run 14 that nothing failed under any more. The
-rows were removed. The closing run, run 16, is `make signoff` in a clean
-checkout of commit 6d45680, and it had not ended when this was written.
+The design is **signed off**. The closing run, run 16, is `make signoff` in
+a clean checkout of commit 6d45680, every stage from synthesis in one build
+folder at eight threads, and its sign-off run ended in
+
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the project's own checks passing beside it. Its record check compares
+its figures with `runs/signoff.csv`, which run 15 wrote, and all 17 items
+pass. The figures below are run 15's (`runs/15_eco.rst`), which run 16
+repeated: run 14's routed stages (from a clean checkout of commit 35db913,
+the same stage inputs) with the final stage and its timing ECO made again at
+commit 6d45680.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -71,9 +74,8 @@ commit 9a56465; the changes since, each with its reason, are listed in
 
 Open:
 
-- Run 16, the closing run from a clean checkout, has no verdict yet, so
-  the design has no SIGNOFF PASS, and `signoff run --release` has not been
-  judged.
+- `signoff run --release` on run 16's build folder had not ended when this
+  was written.
 - After an aborted burst, the first words of the lanes are still not checked,
   so a long dead burst behind a lane that leads by 3 words or more can still
   cost the next burst (no bench case has such a burst). The deskew's
@@ -85,7 +87,8 @@ Open:
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
   from ABC's mapping of the flat netlist.
 
-Every open item stands in `signoff/pending`.
+Every open item stands in `signoff/pending`. The deskew items are
+weaknesses found by reasoning, with no failing bench run.
 
 ## Layout of the repository
 
