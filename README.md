@@ -87,8 +87,21 @@ Open:
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
   from ABC's mapping of the flat netlist.
 
-Every open item stands in `signoff/pending`. The deskew items are
-weaknesses found by reasoning, with no failing bench run.
+The deskew items and the mutant survivor stand in `signoff/pending`. The
+deskew items are weaknesses found by reasoning, with no failing bench run.
+
+## Deliverables
+
+| Deliverable | State | Where |
+|---|---|---|
+| RTL, EB_DEPTH 14 | frozen at commit 9a56465, changes since listed in the plan | `rtl/`, `doc/plan.rst` |
+| Specification, design review | up to date | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` |
+| Testbench, latency bench, reference models | every run passes | `tb/`, `model/`, `tests/` |
+| Constraints, `func` and `shift` | signed off in run 16 | `constraints/` |
+| Flow to GDS, timing ECO | run 16 from a clean checkout | `flow/`, `make signoff` |
+| GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back on run 15's database | `make views` into `build/views`, record `runs/15_views.rst` |
+| Integration notes | from run 15 and 16 | `doc/integration.rst` |
+| Sign-off record | run 15's figures, run 16's verdict | `runs/signoff.csv`, `runs/15_eco.rst` |
 
 ## Layout of the repository
 
