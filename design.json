@@ -95,8 +95,7 @@
     "plusargs": [
       "+test=workload",
       "+test=deskew",
-      "+test=resets",
-      "+test=reset_sweep",
+      "+test=resets,reset_sweep",
       "+test=schedule",
       "+test=errors",
       "+test=pages",
@@ -104,7 +103,8 @@
       "+test=back_to_back",
       "+test=lane_reset",
       "+test=markers",
-      "+test=leading_lane,leading_lane_abort,leading_lane_header,leading_lane_reset,leading_lane_double,stray_word,lagging_lane,full_buffer"
+      "+test=leading_lane,leading_lane_abort,leading_lane_header,leading_lane_reset,leading_lane_double,stray_word,lagging_lane,full_buffer",
+      "+test=long_abort,stray_words"
     ]
   },
   "spec": "doc/plan.rst",

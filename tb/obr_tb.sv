@@ -1098,6 +1098,7 @@ module obr_tb;
     localparam int FAULT_IDLE = 14;
     localparam int FAULT_FAR_TAG = 15;
     localparam int FAULT_STRAY_WORD = 16;
+    localparam int FAULT_STRAY_WORDS = 17;
 
     typedef struct {
         int epoch;
@@ -1171,6 +1172,12 @@ module obr_tb;
         if (has_fault(traffic_epoch, slot, FAULT_STRAY_WORD, value)) begin
             b.stray_lane = value;
         end
+        // value: lane mask in bits 3:0, words per lane above
+        if (has_fault(traffic_epoch, slot, FAULT_STRAY_WORDS, value)) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                b.stray_words[lane] = value[lane] ? value >> 4 : 0;
+            end
+        end
         if (has_fault(traffic_epoch, slot, FAULT_EXTRA_HEADER, value)) begin
             b.header_extra = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         end
@@ -1186,7 +1193,7 @@ module obr_tb;
             b.gap_words = value / 4;
         end
         if (b.kill_marker_lane >= 0 || b.stale_tag_lane >= 0 || b.far_tag_lane >= 0 || b.flip_header_bit >= 0 ||
-            b.overflow || b.stray_lane >= 0) begin
+            b.overflow || b.stray_lane >= 0 || b.stray_words.sum() > 0) begin
             b.scrub_payload();
         end
         return b;
@@ -2924,6 +2931,8 @@ module obr_tb;
         end
     endfunction
 
+    int lossy_cases = 0;
+
     // Counts the bursts that had to arrive and did not, then forgets their frames, so
     // that each case is judged by itself. The scoreboard names the frames that never came.
     task automatic judge_case(string what);
@@ -2937,6 +2946,7 @@ module obr_tb;
         end
         lost = model.count_min[BURSTS_OK] - data;
         if (lost != 0) begin
+            lossy_cases++;
             fail($sformatf("%s: %0d bursts lost that had to arrive (BURSTS_OK %0d, expected %0d)", what, lost, data,
                            model.count_min[BURSTS_OK]));
         end
@@ -3056,6 +3066,91 @@ module obr_tb;
         end
     endtask
 
+    // An aborted burst, then a dead burst of 10 to 511 payload words whose marker is destroyed
+    // on a lane that leads the others by 3 to 6 words, then a good burst right behind it.
+    // Slots 2 to 5 hold the dead-burst lengths, and each case skips all but one of them.
+    task automatic run_long_abort();
+        bit [27:0] plan[64];
+        int lengths[8] = '{6, 24, 10, 40, 160, 511, 5, 4};
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 8, slot + 1, slot < 8 ? lengths[slot] : 0, slot == 7);
+        end
+        bring_up(plan);
+        ready_mode = 0;
+        for (int slot = 2; slot < 6; slot++) begin
+            add_fault(traffic_epoch, slot, FAULT_SKIP);
+        end
+        run_epoch();
+        drain("first epoch");
+
+        lossy_cases = 0;
+        for (int config_index = 0; config_index < 16; config_index++) begin
+            int lead_lane = (config_index + 2) % 4;
+            int lead = 3 + config_index % 4;
+            int dead_slot = 2 + config_index / 4;
+            string what = $sformatf("abort, dead burst of %0d words, lane %0d leading by %0d", lengths[dead_slot],
+                                    lead_lane, lead);
+            set_lead(lead_lane, lead);
+            add_fault(traffic_epoch, 1, FAULT_OVERFLOW, (lead_lane + 1 + config_index % 3) % 4);
+            for (int slot = 2; slot < 6; slot++) begin
+                if (slot != dead_slot) begin
+                    add_fault(traffic_epoch, slot, FAULT_SKIP);
+                end
+            end
+            add_fault(traffic_epoch, dead_slot, FAULT_KILL_MARKER, lead_lane);
+            add_fault(traffic_epoch, 7, FAULT_IDLE, 24);
+            run_epoch();
+            check_lead(lead_lane, what);
+            judge_case(what);
+        end
+        $display("long_abort: %0d of 16 cases lost a good burst", lossy_cases);
+    endtask
+
+    // A destroyed marker after a clean trailer, then 2 to 4 stray words in front of the next
+    // burst's markers on one lane or several. That burst carries all its markers, so it
+    // must arrive. The lost lane leads the others by 2 words, keeps step or lags by 2.
+    task automatic run_stray_words();
+        leading_setup();
+        lossy_cases = 0;
+        for (int config_index = 0; config_index < 16; config_index++) begin
+            int lost_lane = config_index % 4;
+            int other_lane = (lost_lane + 1 + config_index / 8) % 4;
+            int words = 2 + config_index % 3;
+            int slot = 1 + config_index % 3;
+            int offset = (config_index / 2) % 3 - 1;
+            bit [3:0] stray_lanes;
+            string place = "in step";
+            string what;
+            case (config_index / 4)
+                0: stray_lanes = 4'(1 << lost_lane);
+                1: stray_lanes = 4'(1 << other_lane);
+                2: stray_lanes = 4'((1 << lost_lane) | (1 << other_lane));
+                default: stray_lanes = 4'b1111;
+            endcase
+            if (offset < 0) begin
+                place = "leading by 2";
+            end else if (offset > 0) begin
+                place = "lagging by 2";
+            end
+            what = $sformatf("marker lost on lane %0d %s, %0d stray words on lanes %4b", lost_lane, place, words,
+                             stray_lanes);
+            for (int lane = 0; lane < 4; lane++) begin
+                skew_words[lane] = (lane == lost_lane) ? real'(1 + offset) : real'(1 - offset);
+            end
+            add_fault(traffic_epoch, slot, FAULT_KILL_MARKER, lost_lane);
+            add_fault(traffic_epoch, slot + 1, FAULT_STRAY_WORDS, stray_lanes | (words << 4));
+            add_fault(traffic_epoch, slot + 3, FAULT_IDLE, 24);
+            run_epoch();
+            judge_case(what);
+        end
+        $display("stray_words: %0d of 16 cases lost a good burst", lossy_cases);
+    endtask
+
     // A destroyed marker on a lane that lags the other three or keeps step with them, right
     // after a clean trailer. The lost lane reaches the next marker last, and in the first half
     // of the cases it waits there with an empty buffer while the lanes are idle. Only the
@@ -3147,6 +3242,8 @@ module obr_tb;
             "stray_word": run_stray_word();
             "lagging_lane": run_lagging_lane();
             "full_buffer": run_full_buffer();
+            "long_abort": run_long_abort();
+            "stray_words": run_stray_words();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask

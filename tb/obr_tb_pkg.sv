@@ -158,6 +158,7 @@ package obr_tb_pkg;
         int stale_tag_lane = -1;
         int far_tag_lane = -1;
         int stray_lane = -1;
+        int stray_words[4] = '{0, 0, 0, 0};
         bit [191:0] header_extra = '0;
         int gap_lane = -1;
         int gap_at = 0;
@@ -236,6 +237,9 @@ package obr_tb_pkg;
             words.delete();
             if (lane == stray_lane) begin
                 words.push_back({~MARKER_PATTERN, 16'h5A5A});
+            end
+            for (int w = 0; w < stray_words[lane]; w++) begin
+                words.push_back({~MARKER_PATTERN, 8'hA5, 8'(w)});
             end
             words.push_back(marker_word(lane));
             words.push_back(header_word()[64*lane +: 64]);
@@ -548,6 +552,12 @@ package obr_tb_pkg;
             // behind it must still arrive.
             if (b.stray_lane >= 0) begin
                 count_min[MARKER_DISCARDS] += 1;
+                count_max[MARKER_DISCARDS] += 4;
+            end
+
+            // Stray words behind a dead burst come while the deskew hunts, where it may
+            // count them or not. The burst behind them must still arrive.
+            if (b.stray_words.sum() > 0) begin
                 count_max[MARKER_DISCARDS] += 4;
             end
 
