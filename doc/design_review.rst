@@ -146,8 +146,8 @@ model shows a case, its pytest case is named.
        reset arms the same check, an overflow with no word behind it stores
        its loss mark in an empty entry, and a second lost marker is found by
        word count. After an aborted burst the first words are still not
-       checked, so a long dead burst behind a lead of 3 words or more can
-       still cost the next burst.
+       checked, and the word count assumes the same words on every lane
+       after a trailer, so a good burst can still be lost in both cases.
      - test=lane_reset (one lane silent), test=errors (lost, stale and
        payload markers), test=markers (held-marker release, tags 128 apart),
        test=leading_lane (leads of 3 to 6 words, the next burst kept), and
@@ -156,8 +156,11 @@ model shows a case, its pytest case is named.
        abort, a failed header, a reset or a second lost marker) and
        stray_word (a word in front of the first marker after a trailer),
        lagging_lane (the lost marker on a lagging lane) and full_buffer (a
-       lane buffer exactly full and idle, no loss counted), all passing;
-       model ``test_case3_*`` (seven cases)
+       lane buffer exactly full and idle, no loss counted), all passing.
+       The sign-off run of long_abort (a dead burst of 10 to 511 words
+       after an abort, leads of 3 to 6) and stray_words (2 to 4 stray words
+       after a lost marker) fails, with 3 and 7 of 16 cases losing a good
+       burst, and is listed as open. Model ``test_case3_*`` (seven cases)
    * - S4
      - A bit error in a header's slot number makes a false boundary, with a
        swap in mid-epoch and healthy open frames aged.

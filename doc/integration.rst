@@ -655,3 +655,26 @@ cells.
        hardened block. The configuration freezes nothing and lists no
        rebuilt view or fault. The lock is compared in CI, not in these
        build folders.
+
+Open items
+----------
+
+Two items stand open in ``signoff/pending``. Neither changes the block's
+ports, timing or views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure
+   * - Bench run ``long_abort``, ``stray_words``
+     - The deskew can lose a good burst behind a lost marker. After an
+       aborted burst, 3 of 16 cases lost the good burst behind a dead burst
+       of 10 words at a lead of 4 to 6 words. After a lost marker, 7 of 16
+       cases lost a good burst with 2 to 4 stray words in front of its
+       markers on the lost lane. The top sees this as a burst counted lost
+       at the deskew, never as a corrupt frame.
+   * - Mutant survivor, bit 18 of the ``LANE3_LOSSES`` counter
+     - No bench run of the 40-second budget counts 262,144 losses, and no
+       counter can be preset.
