@@ -266,11 +266,17 @@ view-files: $(VIEW_WORK)/gds.log $(VIEW_WORK)/lef_check.log $(VIEW_WORK)/netlist
 $(VIEWS)/sdc/haddock_obr_%.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc
 	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) $< $@
 
-$(VIEW_WORK)/%_model.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc
-	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) --no-driving-cell $< $@
+# In shift, the models and the block's arcs take scan_en as held on its loads
+# but not on the clock gates, whose registers would otherwise have no clock.
+view_sdc_options = $(if $(filter shift,$(1)),--scan-enable-at-loads)
 
-$(VIEW_WORK)/%_ports.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc
-	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) --no-driving-cell --no-port-delays $< $@
+$(VIEW_WORK)/%_model.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc \
+	  $(PROJECT)/flow/views_scan_enable.tcl
+	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) --no-driving-cell $(call view_sdc_options,$*) $< $@
+
+$(VIEW_WORK)/%_ports.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc \
+	  $(PROJECT)/flow/views_scan_enable.tcl
+	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) --no-driving-cell --no-port-delays $(call view_sdc_options,$*) $< $@
 
 # GDS, the flow's merged layout
 $(VIEWS)/haddock_obr.gds: $(RESULTS)/6_final.gds
@@ -325,9 +331,8 @@ $(VIEW_WORK)/%.raw.lib: $(VIEW_WORK)/block.tsv $(VIEWS)/haddock_obr_slow.spef $(
 	  VIEWS_OUT=$@ $(VIEW_TOOL) $(PROJECT)/flow/views_timing.tcl > $(VIEW_WORK)/model_$*.log 2>&1
 	$(VIEW_LOG) $(VIEW_WORK)/model_$*.log $(VIEW_ALLOW)
 
-# In shift, OpenSTA passes no clock edge through a clock gate whose test
-# enable is held at 1, so most sinks would have no arrival. Both modes use the
-# same tree, and the models take its functional insertion.
+# Both modes use the same tree, so the models of both take the insertion that
+# the clock report measures with the functional constraints.
 $(VIEWS)/haddock_obr_%.lib: $(VIEW_WORK)/%.raw.lib $(VIEW_REPORTS)/clock_func_slow.rpt $(VIEW_REPORTS)/clock_func_fast.rpt
 	python3 $(PROJECT)/scripts/views.py liberty $< $@ --block $(VIEW_WORK)/block.tsv \
 	  --clock-report $(VIEW_REPORTS)/clock_func_$(call view_corner,$*).rpt \

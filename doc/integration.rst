@@ -405,8 +405,10 @@ build folder's ``views`` directory and reads each one back with the tool that
 the top will use. A view that can't be written or read back, or a tool
 warning in its log, fails the target. For run 15 it ran on run 15's
 ``6_final.odb``, with its merged ``6_final.gds`` and its ``6_final.spef``,
-and every view was made and read back (``ARCS PASS: 304 port groups and arcs
-in 4 models``). The run is recorded in the run 15 views record.
+and every view was made and read back. The run is recorded in the run 15
+views record. Made again on the same database with the scan port arcs of the
+``shift`` models (below), the views took 2412 s and ended in ``ARCS PASS: 324
+port groups and arcs in 4 models``.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +434,8 @@ in 4 models``). The run is recorded in the run 15 views record.
      - ``haddock_obr_MODE_CORNER.lib`` for ``func`` and ``shift`` at the slow
        and fast corners, from OpenSTA ``write_timing_model``, each in a
        session with only that corner's Liberty and parasitics and the mode's
-       SDC without ``set_driving_cell``
+       SDC without ``set_driving_cell``, in ``shift`` with ``scan_en`` held
+       on its loads (see the timing models below)
      - OpenSTA: each of the four models alone in a wrapper, its port arcs
        timed and compared with the block's own (below). Passes.
    * - netlist
@@ -470,9 +473,8 @@ Each model carries the clock insertion as ``min_clock_tree_path`` and
 to output arcs already contain that insertion. ``write_timing_model`` writes
 the max arc without the late derate, so the views replace both arcs with the
 measured minimum and maximum of the insertion table above (the functional
-figures in both modes, because OpenSTA passes no clock edge through a clock
-gate whose test enable is held high). The supply pins, which the tool writes
-as signal inputs, become ``pg_pin`` entries. Note that OpenSTA reads the arcs
+figures in both modes, which share the tree). The supply pins, which the tool
+writes as signal inputs, become ``pg_pin`` entries. Note that OpenSTA reads the arcs
 as they stand only with propagated clocks. With an ideal clock on the block's
 pin, it takes the clock tree path back out of every arc, so the top sees the
 block as if its clock arrived at the registers with the edge.
@@ -508,11 +510,11 @@ in a wrapper with propagated clocks, and timing its port arcs exactly as the
 block's own: every data port from or to the edge of each clock at its pin,
 with 5 fF on the outputs, no input driver and no clock uncertainty. The
 figures below are model less block, over the port groups of each interface,
-in the functional models of run 15 (``reports/arcs.rpt``). The ``shift``
-models give the same figures on the same ports, and have no reset arcs
-because ``test_mode`` holds the synchronized resets inactive.
+in the models of run 15's database (``reports/arcs.rpt``). The ``shift``
+models give the functional figures on the functional ports, and have no reset
+arcs because ``test_mode`` holds the synchronized resets inactive.
 
-.. list-table:: Model less block (ps, run 15)
+.. list-table:: Model less block (ps, run 15's database)
    :header-rows: 1
 
    * - Ports
@@ -549,12 +551,12 @@ because ``test_mode`` holds the synchronized resets inactive.
      - -13.2 to -6.3
    * - ``scan_in`` (``shift``)
      - setup, hold
-     - -18.3 to -11.0, -16.6 to -11.4
-     - -10.1 to -6.4, -9.6 to -6.5
+     - -18.3 to -11.0, -16.6 to -11.7
+     - -10.1 to -6.4, -9.2 to -6.6
    * - ``scan_out`` (``shift``)
      - clock to output, late and early
-     - -12.2 to -5.4, +40.9 to +50.0
-     - -8.9 to -3.4, +21.5 to +25.1
+     - -12.2 to -4.9, +40.9 to +50.0
+     - -8.9 to -2.9, +21.5 to +25.1
 
 Every model arc is optimistic against the block, because the model's setup,
 hold and late output arcs come out a few percent below the block's own derated
@@ -572,10 +574,38 @@ output changes 289.1 ps after the ``core_clk`` edge at the pin at the slow
 corner and 177.2 ps at the fast corner, and the fastest ``s_axil_*`` output
 280.5 ps and 159.5 ps after the ``cfg_clk`` edge (run 15).
 
-Paths through a clock gate whose test enable is held high are not timed by
-OpenSTA, so in ``shift`` the block has arcs for only 6 of the 16 ``scan_in``
-ports and 10 of the 16 ``scan_out`` ports, and the models have none for the
-others. Sign-off times those paths itself.
+The signed-off ``shift`` constraints hold ``scan_en`` at 1 on its port, and
+OpenSTA then passes only the falling clock edge through every clock gate.
+With SE held at 1, the ASAP7 gate's conditional clock arc, which has only a
+falling edge, takes the place of its plain arc, so OpenSTA leaves the
+registers behind the 995 gates untimed, and with them the scan ports whose
+chain starts or ends on one. Sign-off times these registers itself. For the
+``shift`` models and the block's own arcs, the views therefore hold
+``scan_en`` at 1 on the SE pins of the 13,883 scan flops, found through its
+buffer tree, and leave it free on the clock gates, which are open in shift
+all the same. A false path from ``scan_en`` keeps it without arcs of its own,
+and ``test_mode`` stays held at its port, so the resets still have none.
+
+.. list-table:: Scan ports with arcs in ``shift``, run 15's database
+   :header-rows: 1
+
+   * - Ports
+     - ``scan_en`` held at its port
+     - ``scan_en`` held at its loads
+   * - ``scan_in``
+     - 6 of 16
+     - 16 of 16
+   * - ``scan_out``
+     - 10 of 16
+     - 16 of 16
+
+Both ``shift`` models and the block agree on this at both corners, and
+``make views`` fails if a scan port has no arcs in ``shift``. Each ``shift``
+model gains 26 arcs (20 on ``scan_in``, 6 on ``scan_out``) and has 1,028 in
+all. Every other arc of the four models is unchanged, and both ``func``
+models are identical, byte for byte, to those of the first views of run 15.
+A top that times the netlist flat in ``shift`` with the delivered SDC meets
+the same limit of OpenSTA and needs the same change.
 
 Sign-off
 --------

@@ -27,6 +27,14 @@ def sdc(args):
         else:
             lines.append(line)
 
+    # scan_en held at its loads, not at the port
+    if args.scan_enable_at_loads:
+        held = [number for number, line in enumerate(lines) if re.fullmatch(r"\s*set_case_analysis 1 \[get_ports scan_en\]\s*", line)]
+        if len(held) != 1:
+            fail(f"{args.mode_sdc} holds scan_en at 1 on {len(held)} lines, expected one")
+        script = Path(args.root) / "flow/views_scan_enable.tcl"
+        lines[held[0]:held[0] + 1] = ["# flow/views_scan_enable.tcl"] + script.read_text().splitlines()
+
     dropped = []
     if args.no_driving_cell:
         dropped.append(r"set_driving_cell\b")
@@ -177,6 +185,15 @@ def arcs(path):
     return {key: CHECKS[key[2]](items) for key, items in values.items()}
 
 
+def scan_ports_without_arcs(path, scan_ports):
+    found = collections.defaultdict(set)
+    for line in Path(path).read_text().splitlines():
+        port, clock, check, value = line.split("\t")
+        found[port].add(check)
+    needed = {"input": {"setup", "hold"}, "output": {"output_max", "output_min"}}
+    return [port for port, direction in scan_ports.items() if not needed[direction.lower()] <= found[port]]
+
+
 def compare(args):
     lines = ["Timing models against the block, port arcs in ps",
              "Setup and hold are referred to the clock pin; output is the clock to output delay.",
@@ -184,6 +201,9 @@ def compare(args):
              "Difference is model less block.", ""]
     largest = []
     missing = []
+    block_ports = read_block(Path(args.work) / "block.tsv")["ports"]
+    scan_ports = {name: direction for name, (direction, signal, layers) in block_ports.items() if re.match(r"scan_(in|out)\[", name)}
+    coverage = []
     for case in args.cases:
         mode, corner = case.split("_")
         model = arcs(Path(args.work) / f"{case}.model.tsv")
@@ -202,13 +222,24 @@ def compare(args):
                 missing.append(f"{case} {group} {clock} {check} only in the {'model' if key in model else 'block'}")
             lines.append(f"{group:<16} {clock:<9} {check:<11} {model_value:>9} {block_value:>9} {difference:>8}")
         lines.append("")
+
+        # Every scan port must have its arcs in shift, in the model and in the block.
+        if mode == "shift":
+            for side in ("model", "block"):
+                without = scan_ports_without_arcs(Path(args.work) / f"{case}.{side}.tsv", scan_ports)
+                coverage.append(f"  {case:<11} {side:<5} {len(scan_ports) - len(without)} of {len(scan_ports)}")
+                missing.extend(f"{case} {port} has no arcs in the {side}" for port in sorted(without))
+    if coverage:
+        lines.append("Scan ports with both arcs")
+        lines.extend(coverage)
+        lines.append("")
     lines.append("Largest differences")
     for size, case, (group, clock, check), difference in sorted(largest, reverse=True)[:8]:
         lines.append(f"  {case:<11} {group:<16} {clock:<9} {check:<11} {difference:+.1f}")
     lines.append("")
     if missing:
         lines.extend(missing)
-        lines.append("ARCS FAIL: an arc is missing on one side")
+        lines.append("ARCS FAIL: an arc is missing on one side, or a scan port has none")
     else:
         lines.append(f"ARCS PASS: {len(largest)} port groups and arcs in {len(args.cases)} models")
     Path(args.out).write_text("\n".join(lines) + "\n")
@@ -242,6 +273,7 @@ def main():
     command.add_argument("--root", default=".")
     command.add_argument("--no-driving-cell", action="store_true")
     command.add_argument("--no-port-delays", action="store_true")
+    command.add_argument("--scan-enable-at-loads", action="store_true")
     command.set_defaults(run=sdc)
 
     command = commands.add_parser("lef")
