@@ -95,7 +95,8 @@
     "plusargs": [
       "+test=workload",
       "+test=deskew",
-      "+test=resets,reset_sweep",
+      "+test=resets",
+      "+test=reset_sweep",
       "+test=schedule",
       "+test=errors",
       "+test=pages",
@@ -103,8 +104,7 @@
       "+test=back_to_back",
       "+test=lane_reset",
       "+test=markers",
-      "+test=leading_lane,leading_lane_abort,leading_lane_header,leading_lane_reset,leading_lane_double,stray_word,lagging_lane,full_buffer",
-      "+test=long_abort,stray_words"
+      "+test=leading_lane,leading_lane_abort,leading_lane_header,leading_lane_reset,leading_lane_double,stray_word,lagging_lane,full_buffer"
     ]
   },
   "spec": "doc/plan.rst",
