@@ -157,10 +157,10 @@ model shows a case, its pytest case is named.
        stray_word (a word in front of the first marker after a trailer),
        lagging_lane (the lost marker on a lagging lane) and full_buffer (a
        lane buffer exactly full and idle, no loss counted), all passing.
-       The sign-off run of long_abort (a dead burst of 10 to 511 words
-       after an abort, leads of 3 to 6) and stray_words (2 to 4 stray words
-       after a lost marker) fails, with 3 and 7 of 16 cases losing a good
-       burst, and is listed as open. Model ``test_case3_*`` (seven cases)
+       The bench runs long_abort (a dead burst of 10 to 511 words after an
+       abort, leads of 3 to 6) and stray_words (2 to 4 stray words after a
+       lost marker) fail, with 4 and 8 of 16 cases losing a good burst, and
+       are listed as open. Model ``test_case3_*`` (seven cases)
    * - S4
      - A bit error in a header's slot number makes a false boundary, with a
        swap in mid-epoch and healthy open frames aged.

@@ -698,13 +698,13 @@ ports, timing or views.
 
    * - Item
      - Figure
-   * - Bench run ``long_abort``, ``stray_words``
+   * - Bench runs ``long_abort`` and ``stray_words``
      - The deskew can lose a good burst behind a lost marker. After an
-       aborted burst, 3 of 16 cases lost the good burst behind a dead burst
-       of 10 words at a lead of 4 to 6 words. After a lost marker, 7 of 16
-       cases lost a good burst with 2 to 4 stray words in front of its
-       markers on the lost lane. In these runs the lost burst's frame was
-       missing from the stream, and no frame came out corrupt.
+       aborted burst, the good burst behind a dead burst of 10 words was lost
+       at every lead from 3 to 6 words (4 of 16 cases). After a lost marker,
+       8 of 16 cases lost a good burst with 2 to 4 stray words in front of
+       its markers on the lost lane. In these runs the lost burst's frame
+       was missing from the stream, and no frame came out corrupt.
    * - Mutant survivor, bit 18 of the ``LANE3_LOSSES`` counter
      - No bench run of the 40-second budget counts 262,144 losses, and no
        counter can be preset.
