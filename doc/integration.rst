@@ -610,15 +610,18 @@ the same limit of OpenSTA and needs the same change.
 Sign-off
 --------
 
-Run 16 is ``make signoff`` in a clean checkout of commit 6d45680, every stage
-in one build folder. Its routing and ECO repeat run 15's exactly, and its
-sign-off run ended with::
+Run 17, the release run, is ``make signoff`` in a clean checkout, with every
+stage made at commit c675b19 and the sign-off run at commit 1349892, which
+changes no stage input. Run 16 did the same at commit 6d45680. The routing and
+ECO of both repeat run 15's exactly, and both sign-off runs ended with::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The record check compares the run's figures with those of run 15 in
-``runs/signoff.csv``, so the figures in these notes hold for run 16 too. The
+``runs/signoff.csv``, so the figures in these notes hold for runs 16 and 17
+too. The views of run 17 are byte for byte those made on run 15's database,
+apart from time stamps. The
 sign-off run of run 15 itself (``signoff run signoff/haddock_obr.toml
 --record``) failed only its slack check, on three pending rows of run 14
 that nothing failed under any more and that were then removed. Every one of

@@ -148,3 +148,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - 0 (sign-off deck)
      - 10,224
+   * - `17 <17_release.rst>`_ release run, clean checkout, ``make signoff``, ``make views``, ``--release``
+     - GDS
+     - 11.5
+     - 0
+     - 2.2 (shift, FF)
+     - 0 (global route)
+     - 0 (sign-off deck)
+     - 10,224

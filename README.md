@@ -20,18 +20,29 @@ that the timing ECO swapped to SLVT or RVT in black.
 
 ## Targets and results
 
-The design is **signed off**. The closing run, run 16, is `make signoff` in
-a clean checkout of commit 6d45680, every stage from synthesis in one build
-folder at eight threads, and its sign-off run ended in
+The design is **signed off**, and release 1.0 is this commit. The release
+run, run 17 (`runs/17_release.rst`), is `make signoff` and `make views` in a
+clean checkout: every stage from synthesis was made in one empty build folder
+at eight threads at commit c675b19, and the sign-off run, the project's checks
+and the views at commit 1349892, which changes no stage input. Later commits
+change only documents and the text of a project row. Its sign-off run ended in
 
     SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-with the project's own checks passing beside it. Its record check compares
-its figures with `runs/signoff.csv`, which run 15 wrote, and all 17 items
-pass. The figures below are run 15's (`runs/15_eco.rst`), which run 16
-repeated: run 14's routed stages (from a clean checkout of commit 35db913,
-the same stage inputs) with the final stage and its timing ECO made again at
-commit 6d45680.
+with the project's own checks passing beside it, and its record check found
+all 17 figures equal to those in `runs/signoff.csv`. The release bars
+(`signoff run signoff/haddock_obr.toml --release`) gave, on run 16's build
+folder at commit c675b19, before the two failing deskew runs were written,
+
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The same command on run 17's build folder had not ended when this was
+written.
+
+Run 17 repeated runs 15 and 16 exactly (the same router violations at every
+iteration, the same ECO, the same figures), so the figures below are run 15's
+(`runs/15_eco.rst`), where that run is named. One weakness of the deskew is
+open (see Status): two `make bench` runs fail, and they are listed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,7 +65,7 @@ commit 6d45680.
 | Equivalence, RTL match | pass | equivalence passes; RTL match passes | run 15 |
 | Power, static IR drop per rail | at most 2.5% | 98.5 mW on the workload (TT, the SRAM views' power an estimate); IR drop 0.99% VDD, 1.29% VSS | run 15, sign-off power and ir |
 | Insertion delay, skew, cfg match | 350, 80, 80 ps | core_clk 209.7 to 287.3 ps, skew 77.6 ps (FF 118.7 to 195.0, skew 76.3); rx clocks at most 221.5 ps, skew at most 23.3 ps; cfg_clk mean 15.4 ps below core_clk's; every clock passes at both corners | run 15, `make clock-report` |
-| Gray bus delay and spread | 600 and 150 ps | all 40 bits pass at both corners, worst 130.9 ps delay and 45.4 ps spread (SS) | run 15, `make views` |
+| Gray bus delay and spread | 600 and 150 ps | all 40 bits pass at both corners, worst 130.9 ps delay and 45.4 ps spread (SS) | runs 15 and 17, `make views` |
 | SLVT share | at most 35% | 0.3% (209 cells; 34 RVT, the rest LVT) | run 15, `make vt-share` |
 
 ## Status
@@ -67,15 +78,14 @@ runs, coverage and mutants in CI, the latency measurement, the constraints of
 both modes, scan chains stitched by location and reordered along the clock
 tree, an own core_clk tree that passes the clock report at both corners,
 routing with no violation, the timing ECO on the routed database as a stage
-of `make signoff`, GDS, and the hand-off views (`make views`, made and read
-back on run 15's database; `doc/integration.rst`). The RTL was frozen at
+of `make signoff`, GDS, the hand-off views with arcs on every scan port in
+both modes (`make views`, made and read back in run 17;
+`doc/integration.rst`), and release 1.0 (run 17). The RTL was frozen at
 commit 9a56465; the changes since, each with its reason, are listed in
 `doc/plan.rst`, section RTL freeze.
 
 Open:
 
-- `signoff run --release` on run 16's build folder had not ended when this
-  was written.
 - The deskew can lose a good burst behind a lost marker in two cases,
   which the `make bench` runs `long_abort` and `stray_words` show. After an
   aborted burst the first words of the lanes are not checked, and the good
@@ -100,12 +110,12 @@ The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
 |---|---|---|
 | RTL, EB_DEPTH 14 | frozen at commit 9a56465, changes since listed in the plan | `rtl/`, `doc/plan.rst` |
 | Specification, design review | up to date | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` |
-| Testbench, latency bench, reference models | every run passes | `tb/`, `model/`, `tests/` |
-| Constraints, `func` and `shift` | signed off in run 16 | `constraints/` |
-| Flow to GDS, timing ECO | run 16 from a clean checkout | `flow/`, `make signoff` |
-| GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back on run 15's database | `make views` into `build/views`, record `runs/15_views.rst` |
-| Integration notes | from run 15 and 16 | `doc/integration.rst` |
-| Sign-off record | run 15's figures, run 16's verdict | `runs/signoff.csv`, `runs/15_eco.rst` |
+| Testbench, latency bench, reference models | every sign-off run passes; `make bench` has two listed failing runs | `tb/`, `model/`, `tests/` |
+| Constraints, `func` and `shift` | signed off in runs 16 and 17 | `constraints/` |
+| Flow to GDS, timing ECO | runs 16 and 17 from clean checkouts | `flow/`, `make signoff` |
+| GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back in run 17 | `make views` into `build/views`, records `runs/15_views.rst` and `runs/17_release.rst` |
+| Integration notes | from runs 15 to 17 | `doc/integration.rst` |
+| Sign-off record | run 15's figures, the verdicts of runs 16 and 17 | `runs/signoff.csv`, `runs/15_eco.rst`, `runs/17_release.rst` |
 
 ## Layout of the repository
 
