@@ -20,7 +20,8 @@ that the timing ECO swapped to SLVT or RVT in black.
 
 ## Targets and results
 
-The design is **signed off**, and release 1.0 is this commit. The release
+The design is **signed off**. Release 1.0 is prepared at this commit, and
+its release bars are still open on the release run (see below). The release
 run, run 17 (`runs/17_release.rst`), is `make signoff` and `make views` in a
 clean checkout: every stage from synthesis was made in one empty build folder
 at eight threads at commit c675b19, and the sign-off run, the project's checks
@@ -80,12 +81,15 @@ tree, an own core_clk tree that passes the clock report at both corners,
 routing with no violation, the timing ECO on the routed database as a stage
 of `make signoff`, GDS, the hand-off views with arcs on every scan port in
 both modes (`make views`, made and read back in run 17;
-`doc/integration.rst`), and release 1.0 (run 17). The RTL was frozen at
+`doc/integration.rst`). The RTL was frozen at
 commit 9a56465; the changes since, each with its reason, are listed in
 `doc/plan.rst`, section RTL freeze.
 
 Open:
 
+- Release 1.0: the release bars (`signoff run --release`) on run 17's build
+  folder had not ended, so this release has the verdict of run 16's folder
+  at commit c675b19 only.
 - The deskew can lose a good burst behind a lost marker in two cases,
   which the `make bench` runs `long_abort` and `stray_words` show. After an
   aborted burst the first words of the lanes are not checked, and the good
