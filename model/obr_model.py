@@ -317,6 +317,7 @@ class ObrModel:
         self.fresh = [False] * LANES
         self.strayed = [False] * LANES
         self.doomed = [False] * LANES
+        self.unmarked = [True] * LANES
         self.remaining = 0
         self.burst = None
 
@@ -354,6 +355,7 @@ class ObrModel:
             self.fresh[lane] = False
             self.strayed[lane] = False
             self.doomed[lane] = False
+            self.unmarked[lane] = True
             if self.state == "drain":
                 self.state = "hunt"
             elif self.state != "hunt":
@@ -514,13 +516,13 @@ class ObrModel:
         entries = [self.buffers[lane].pop(self.cycle) for lane in range(LANES)]
         self.activity = True
 
-        lost = False
+        lost_lanes = []
         for lane, entry in enumerate(entries):
             if entry[1]:
                 self.count(f"LANE{lane}_LOSSES")
-                lost = True
-        if lost:
-            self._abort()
+                lost_lanes.append(lane)
+        if lost_lanes:
+            self._abort(lost_lanes)
             return
 
         word = sum(entry[0] << (64 * lane) for lane, entry in enumerate(entries))
@@ -543,6 +545,7 @@ class ObrModel:
             self.fresh = [True] * LANES
             self.strayed = [False] * LANES
             self.doomed = [False] * LANES
+            self.unmarked = [True] * LANES
             self._slot_end(word)
 
     def _hunt(self):
@@ -568,6 +571,7 @@ class ObrModel:
             elif self.doomed[lane]:
                 self.doomed[lane] = False
                 self.fresh[lane] = False
+                self.unmarked[lane] = False
             else:
                 self.held[lane] = tag
                 self.held_cycles[lane] = 0
@@ -590,6 +594,7 @@ class ObrModel:
                 if discard[lane]:
                     self.held[lane] = None
                     self.fresh[lane] = False
+                    self.unmarked[lane] = False
             self.count("MARKER_DISCARDS")
             return
 
@@ -601,6 +606,7 @@ class ObrModel:
             if self.held_cycles[lane] >= self.eb_depth:
                 self.held[lane] = None
                 self.fresh[lane] = False
+                self.unmarked[lane] = False
                 released = True
         if released:
             self.count("MARKER_DISCARDS")
@@ -615,6 +621,7 @@ class ObrModel:
             self.fresh = [True] * LANES
             self.strayed = [False] * LANES
             self.doomed = [False] * LANES
+            self.unmarked = [True] * LANES
             return
         if any(head is None for head in heads):
             return
@@ -628,21 +635,32 @@ class ObrModel:
     def _marker_missed(self, lane):
         # Every lane starts with the next marker after a clean trailer, give or take one stray
         # word. One whose second word is no marker either has lost it, so the other lanes give
-        # up that burst's marker, held or still to come. The first word was counted already.
+        # up that burst's marker, held or still to come, also behind stray words or the rest of
+        # an aborted burst. The first word was counted already.
+        self.doomed[lane] = False
         for other in range(LANES):
-            if other == lane or not self.fresh[other]:
+            if other == lane or not self.unmarked[other]:
                 continue
             if self.held[other] is not None:
                 self.held[other] = None
                 self.fresh[other] = False
+                self.unmarked[other] = False
             else:
                 self.doomed[other] = True
 
-    def _abort(self):
+    def _abort(self, lost_lanes=()):
         self.count("BURST_ABORTS")
         if self.state == "body":
             self._slot_end(None)
         self.state = "hunt"
+
+        # A lane read with the loss mark that is empty in the next cycle has nothing left of
+        # the aborted burst, so its first words are checked as after a trailer.
+        for lane in range(LANES):
+            self.fresh[lane] = lane in lost_lanes and self.buffers[lane].head(self.cycle + 1) is None
+        self.strayed = [False] * LANES
+        self.doomed = [False] * LANES
+        self.unmarked = [True] * LANES
 
     # slot check
 

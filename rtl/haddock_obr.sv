@@ -88,6 +88,8 @@ module haddock_obr #(
     logic [255:0] head_data;
     logic [3:0]   head_marker;
     logic [3:0]   head_lost;
+    logic [3:0]   head_pattern;
+    logic [3:0]   head_backlog;
     logic [3:0]   lane_pop;
 
     obr_lane_front_end #(.EB_DEPTH(EB_DEPTH)) u_lane0 (
@@ -105,6 +107,8 @@ module haddock_obr #(
         .head_data    (head_data[63:0]),
         .head_marker  (head_marker[0]),
         .head_lost    (head_lost[0]),
+        .head_pattern (head_pattern[0]),
+        .head_backlog (head_backlog[0]),
         .pop          (lane_pop[0])
     );
 
@@ -123,6 +127,8 @@ module haddock_obr #(
         .head_data    (head_data[127:64]),
         .head_marker  (head_marker[1]),
         .head_lost    (head_lost[1]),
+        .head_pattern (head_pattern[1]),
+        .head_backlog (head_backlog[1]),
         .pop          (lane_pop[1])
     );
 
@@ -141,6 +147,8 @@ module haddock_obr #(
         .head_data    (head_data[191:128]),
         .head_marker  (head_marker[2]),
         .head_lost    (head_lost[2]),
+        .head_pattern (head_pattern[2]),
+        .head_backlog (head_backlog[2]),
         .pop          (lane_pop[2])
     );
 
@@ -159,6 +167,8 @@ module haddock_obr #(
         .head_data    (head_data[255:192]),
         .head_marker  (head_marker[3]),
         .head_lost    (head_lost[3]),
+        .head_pattern (head_pattern[3]),
+        .head_backlog (head_backlog[3]),
         .pop          (lane_pop[3])
     );
 
@@ -181,6 +191,8 @@ module haddock_obr #(
         .head_data        (head_data),
         .head_marker      (head_marker),
         .head_lost        (head_lost),
+        .head_pattern     (head_pattern),
+        .head_backlog     (head_backlog),
         .pop              (lane_pop),
         .dsk_valid        (dsk_valid),
         .dsk_data         (dsk_data),

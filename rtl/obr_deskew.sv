@@ -2,9 +2,9 @@
 // Between bursts every lane word that is not a marker is discarded, and each lane is held at
 // its first marker until all four show one. Equal tags start a burst, older tags are
 // discarded, and held markers go when a lane fills up, waits too long, or follows a lane whose
-// first two words after a trailer were not markers. The header, payload and trailer are then read
-// from all four lanes together straight into the dsk registers, and so is the rest of a burst
-// whose header fails its check.
+// first two words after a trailer or an abort were not markers. The header, payload and
+// trailer are then read from all four lanes together straight into the dsk registers, and so
+// is the rest of a burst whose header fails its check.
 module obr_deskew #(
     parameter int EB_DEPTH = 16
 ) (
@@ -15,6 +15,8 @@ module obr_deskew #(
     input  logic [255:0] head_data,
     input  logic [3:0]   head_marker,
     input  logic [3:0]   head_lost,
+    input  logic [3:0]   head_pattern,
+    input  logic [3:0]   head_backlog,
     output logic [3:0]   pop,
     output logic         dsk_valid,
     output logic [255:0] dsk_data,
@@ -115,21 +117,35 @@ module obr_deskew #(
     // lost first marker
     // After a clean trailer every lane must start with the next marker. A lane whose first word
     // is another one is counted as a marker discard, and if its second word is no marker either,
-    // it has lost the marker. We then drop the first marker of every lane that has not moved
-    // since the trailer. Held on, that dead marker would stall the other lanes while a leading
-    // lane fills up at the next marker and loses that burst as well. A single stray word costs
-    // no burst this way. A held first marker that the fill limit takes away is a release, not a
-    // miss. A reset of the core or of one lane leaves that lane empty, so we check its first
-    // words as after a trailer.
+    // it has lost the marker. We then drop the first marker of every other lane that has not
+    // passed one since the trailer, stray words or not. Held on, that dead marker would stall the
+    // other lanes while a leading lane fills up at the next marker and loses that burst as well.
+    // A single stray word costs no burst this way. A held first marker that the fill limit takes
+    // away is a release, not a miss. A reset of the core or of one lane leaves that lane empty,
+    // so we check its first words as after a trailer.
     logic [3:0] fresh;
     logic [3:0] first_missed;
     logic [3:0] strayed;
     logic [3:0] second_missed;
+    logic [3:0] unmarked;
+    logic [3:0] emptied;
     logic       clean_end;
     logic       drain_end;
+    logic       abort_burst;
 
     assign first_missed = (state == HUNT) ? fresh & head_valid & ~head_marker & ~held : 4'b0000;
     assign second_missed = (state == HUNT) ? strayed & head_valid & ~head_marker : 4'b0000;
+
+    // An abort leaves the other lanes somewhere in the dropped burst, but a lane that was read
+    // with the loss mark and then stands empty has nothing of it left, so we check its first
+    // words as after a trailer. The lane is judged one cycle after the abort, from head_valid.
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n || !abort_burst) begin
+            emptied <= '0;
+        end else begin
+            emptied <= pop & head_lost;
+        end
+    end
 
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
@@ -137,7 +153,17 @@ module obr_deskew #(
         end else if (clean_end || drain_end) begin
             fresh <= 4'b1111;
         end else begin
-            fresh <= (fresh & ~pop) | ~lane_ready;
+            fresh <= (fresh & ~pop) | ~lane_ready | (emptied & ~head_valid);
+        end
+    end
+
+    // Lanes still before their first marker since the end of a burst. A marker that the fill
+    // limit hides still counts, because the burst behind it is the next one on that lane.
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n || state != HUNT) begin
+            unmarked <= 4'b1111;
+        end else begin
+            unmarked <= (unmarked & ~(pop & head_pattern)) | ~lane_ready;
         end
     end
 
@@ -155,23 +181,33 @@ module obr_deskew #(
         end
     end
 
+    // A doomed lane keeps the mark through the rest of an aborted burst and through stray words,
+    // up to its first marker. A lane that loses its own marker as well drops the mark, so that
+    // the next burst keeps its marker there.
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
             doomed <= '0;
         end else begin
-            doomed <= (doomed | (fresh & {4{second_missed != 4'b0000}})) & lane_ready & ~pop;
+            doomed <= (doomed | (unmarked & {4{second_missed != 4'b0000}})) & ~second_missed & lane_ready
+                    & ~(pop & head_pattern);
         end
     end
 
     // later lost markers
     // The lanes read the same words after a trailer, so a lane that lost its first marker stays
-    // in step by word count with the others until they align. When it has read two words past
-    // the place where another lane shows a marker, or one word and shows no marker now, it has
-    // lost that marker as well, and we drop it on the other lane at once. Held on until the
-    // leading lane shows a newer tag, it would stall that lane while the leading lane fills up.
-    // A reset breaks the step, so the check is armed only after a trailer with every lane ready
-    // since, and it ends when the lost lane shows a marker again. The counts wrap at 64, far
-    // beyond the spread that the buffers and the skew allow.
+    // in step by word count with the others until they align, apart from stray words in front
+    // of a marker. When the lost lane has read two words past the place where another lane
+    // shows a marker, or one word and shows no marker now, it has lost that marker as well, and
+    // we drop it on the other lane at once. Held on until the leading lane shows a newer tag, it
+    // would stall that lane while the leading lane fills up. Stray words on the lost lane would
+    // pass that place too, but they come no faster than the lane delivers. So we decide that
+    // early only while at least two more words wait in the lost lane's buffer, which means that
+    // it leads, and otherwise allow for STRAY_WORDS stray words first. A reset or an abort
+    // breaks the step, so the check is armed only after a trailer with every lane ready since,
+    // and it ends when the lost lane shows a marker again. The counts wrap at 64, far beyond
+    // the spread that the buffers and the skew allow.
+    localparam int STRAY_WORDS = 4;
+
     logic [5:0] word_count [4];
     logic       in_step;
     logic [3:0] lost_lane;
@@ -179,7 +215,7 @@ module obr_deskew #(
 
     always_ff @(posedge core_clk) begin
         for (int i = 0; i < 4; i++) begin
-            if (!core_reset_n || clean_end || drain_end || !lane_ready[i]) begin
+            if (!core_reset_n || clean_end || drain_end || abort_burst || !lane_ready[i]) begin
                 word_count[i] <= '0;
             end else if (pop[i]) begin
                 word_count[i] <= word_count[i] + 1'b1;
@@ -188,7 +224,7 @@ module obr_deskew #(
     end
 
     always_ff @(posedge core_clk) begin
-        if (!core_reset_n || !(&lane_ready)) begin
+        if (!core_reset_n || !(&lane_ready) || abort_burst) begin
             in_step <= 1'b0;
         end else if (clean_end || drain_end) begin
             in_step <= 1'b1;
@@ -210,9 +246,14 @@ module obr_deskew #(
                 logic [5:0] lead;
 
                 lead = word_count[j] - word_count[i];
-                if (lost_lane[j] && i != j && !lead[5]
-                        && (lead >= 6'd2 || (lead == 6'd1 && head_valid[j] && !head_marker[j]))) begin
-                    passed[i] = 1'b1;
+                if (lost_lane[j] && i != j && !lead[5]) begin
+                    if (head_backlog[j] && (lead >= 6'd2 || (lead == 6'd1 && head_valid[j] && !head_marker[j]))) begin
+                        passed[i] = 1'b1;
+                    end
+                    if (lead >= 6'(STRAY_WORDS + 2)
+                            || (lead == 6'(STRAY_WORDS + 1) && head_valid[j] && !head_marker[j])) begin
+                        passed[i] = 1'b1;
+                    end
                 end
             end
         end
@@ -241,7 +282,6 @@ module obr_deskew #(
     logic       header_ok;
     logic       read_word;
     logic       word_taken;
-    logic       abort_burst;
     logic       discard_markers;
 
     obr_header_check u_header_check (

@@ -22,6 +22,8 @@ module obr_lane_front_end #(
     output logic [63:0] head_data,
     output logic        head_marker,
     output logic        head_lost,
+    output logic        head_pattern,
+    output logic        head_backlog,
     input  logic        pop
 );
 
@@ -234,6 +236,16 @@ module obr_lane_front_end #(
     end
 
     assign head_marker = head_word[64] & !fill_high;
+    assign head_pattern = head_word[64];
+
+    // at least two words wait behind the head
+    always_ff @(posedge core_clk) begin
+        if (!read_reset_n) begin
+            head_backlog <= 1'b0;
+        end else begin
+            head_backlog <= pop ? fill > (CODE_WIDTH + 1)'(3) : fill >= (CODE_WIDTH + 1)'(3);
+        end
+    end
 
     // read pointer
     always_ff @(posedge core_clk) begin
