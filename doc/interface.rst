@@ -206,24 +206,44 @@ marker, because bursts follow one another on all four lanes. If the first word
 that a lane shows after a trailer is not a marker, it is discarded and counted
 as a marker discard. If the second word is not a marker either, that lane has
 lost the next marker. The deskew then discards the first marker of every other
-lane that has read nothing since the trailer, whether that lane holds it
-already or shows it later. When the lane that lost its marker leads the others
-by a word or more, it shows its second word no later than they show their
-markers, so they drop them within a cycle and read the dead burst out as fast
-as it arrives. A single stray word in front of a marker destroys nothing, so
-the lane then holds its marker as usual and the burst arrives. For example,
-when lane 1 shows one word that is not a marker after a trailer and then the
-marker of slot 4, one marker discard is counted and the burst of slot 4 is
-delivered.
+lane that has passed no marker since the trailer, whether that lane holds it
+already, shows it later or reads stray words in front of it. A lane that turns
+out to have lost its own marker as well keeps its next one. When the lane that
+lost its marker leads the others by a word or more, it shows its second word no
+later than they show their markers, so they drop them within a cycle and read
+the dead burst out as fast as it arrives. A single stray word in front of a
+marker destroys nothing, so the lane then holds its marker as usual and the
+burst arrives. For example, when lane 1 shows one word that is not a marker
+after a trailer and then the marker of slot 4, one marker discard is counted
+and the burst of slot 4 is delivered.
 
 A reset of the core or of one lane leaves that lane empty, so its first words
-are checked in the same way as after a trailer. A lane that has lost its first
-marker after a trailer stays in step with the other lanes by word count until
-they align, because all four read the same words. When it has read two words
+are checked in the same way as after a trailer. So are the first words of a
+lane that was read with the loss mark in the cycle that aborted a burst and
+that is empty in the next cycle, because that lane has no word of the aborted
+burst left. The other lanes are not checked after an abort, but when a lost
+marker is found, their first marker is discarded as well, after the rest of the
+aborted burst. For example, when lanes 0, 1 and 3 overflow while lane 2 pauses,
+the burst is aborted at the loss mark, and lanes 0, 1 and 3 stand empty. If the
+next marker is then destroyed on lane 0, lane 0 shows two words that are not
+markers, and lanes 1 and 3 drop that marker as they reach it, as does lane 2
+once it has read out the rest of the aborted burst.
+
+A lane that has lost its first marker after a trailer stays in step with the
+other lanes by word count until they align, because all four read the same
+words, apart from stray words in front of a marker. When it has read two words
 past the place where another lane shows a marker, or one word and shows no
-marker now, it has lost that marker as well, and the other lane's marker is
-discarded at once and counted. This check is armed only after a trailer with
-every lane ready since, and it ends when the lost lane shows a marker again.
+marker now, while at least two more words wait in its buffer, it has lost that
+marker as well, and the other lane's marker is discarded at once and counted.
+Those waiting words show that the lane leads the others. A lane that reads its
+words as they arrive may be reading stray words, so up to four of them are
+allowed for. It has then lost the marker when it has read six words past that
+place, or five words and shows no marker now. This check is armed only after a
+trailer with every lane ready since, so an abort or a reset disarms it, and it
+ends when the lost lane shows a marker again. For example, when lane 2 lost the
+marker of slot 3 and reads three stray words in front of the marker of slot 4,
+lanes 0, 1 and 3 hold their slot 4 markers while lane 2 reads the stray words
+one by one as they arrive, and the burst of slot 4 is delivered.
 
 Held markers are also released, all together, discarded and counted once,
 when a lane that holds one has seen ``EB_DEPTH`` - 6 words in its buffer from
@@ -242,12 +262,17 @@ lane leads every other lane and the next burst follows without a gap, because
 the leading lane then waits at the next marker only for its own lead, at most 7
 words, as it does for a good burst. It holds after a header that failed its
 check as well, because the lanes read that burst out in step and reach the next
-marker together, and after a reset or a second lost marker, by the checks
-above. The first words are not checked after an aborted burst, though. Then the
-other lanes hold the dead marker until the leading lane shows a newer tag, and
-must read out the dead burst one word per cycle. When that burst is long, at
-an ``EB_DEPTH`` of 14 a lead of 3 words or more can fill the leading lane at
-the next marker and lose that burst too.
+marker together, and after a reset, an abort that left the lane empty, or a
+second lost marker, by the checks above. It also holds with up to four stray
+words in front of the next marker on any lane after a lost marker, unless the
+lane that lost it leads the others by 3 words or more. It does not hold when,
+after an abort, the marker is lost on a lane that still held words of the
+aborted burst, because that lane is not checked. Then the other lanes hold the
+dead marker until the leading lane shows a newer tag, and must read out the
+dead burst one word per cycle. When that burst is about 10 payload words long,
+at an ``EB_DEPTH`` of 14 a lead of 4 words or more can fill the leading lane at
+the next marker and lose that burst too. Longer dead bursts release the held
+marker by the wait limit before that.
 
 Schedule and slot check
 -----------------------

@@ -92,7 +92,10 @@ unregistered read mux and missed the 600 ps crossing bound by 138 ps. A ``pop`` 
 pointer, which crosses back to the lane clock the same way. When the buffer is
 full, the arriving word is dropped and the next stored word carries the lost
 flag. ``lane_ready`` tells the deskew that the lane is out of reset on both
-sides.
+sides. Two more flags serve the deskew's checks for lost markers.
+``head_pattern`` is the stored marker flag before the fill limit hides it, and
+``head_backlog`` is a register that is set while at least two words wait
+behind the head.
 
 Deskew
 ~~~~~~
@@ -107,7 +110,9 @@ comes out with the header. After a good header the deskew reads exactly
 ``length`` payload words and the trailer in step and then hunts again. A word
 read with the lost flag, or a lane reset, ends the burst with ``dsk_abort``.
 The lane read and the alignment share one register, because the latency budget
-below has no room for a second.
+below has no room for a second. The checks for a lost marker after a trailer,
+a reset or an abort work on registered flags and counts beside this path, and
+none of them adds a stage or a gate level to the pops.
 
 Slot check
 ~~~~~~~~~~
@@ -863,3 +868,22 @@ a report, a review or a failing test, named in its commit.
      - bench run ``leading_lane_double``: 1 of 16 cases lost the burst
        behind the second dead one
      - bench, coverage and mutants, run 14
+   * - After an abort, a lane that was read with the loss mark and is empty
+       in the next cycle gets the first-word check. When a lane has lost its
+       first marker, every other lane drops its own first marker, also behind
+       stray words or the rest of the aborted burst (``obr_deskew``, with the
+       raw marker flag of ``obr_lane_front_end``, 8 flops)
+     - bench run ``long_abort``: 3 of 16 cases lost the good burst behind a
+       dead one of 10 payload words after an aborted burst, at leads of 4, 5
+       and 6 words
+     - bench runs ``long_abort`` and ``leading_lane_abort``, bench, coverage
+       and mutants, latency
+   * - The word-count check for a second lost marker decides at two words
+       only while two more words wait in the lost lane's buffer, and
+       otherwise allows for four stray words (``obr_deskew``, backlog flag
+       from ``obr_lane_front_end``, 4 flops)
+     - bench run ``stray_words``: 7 of 16 cases lost a good burst with 2 to
+       4 stray words in front of its markers on the lane that lost the
+       marker before
+     - bench runs ``stray_words`` and ``leading_lane_double``, bench,
+       coverage and mutants, latency
