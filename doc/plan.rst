@@ -873,16 +873,16 @@ a report, a review or a failing test, named in its commit.
        first marker, every other lane drops its own first marker, also behind
        stray words or the rest of the aborted burst (``obr_deskew``, with the
        raw marker flag of ``obr_lane_front_end``, 8 flops)
-     - bench run ``long_abort``: 3 of 16 cases lost the good burst behind a
-       dead one of 10 payload words after an aborted burst, at leads of 4, 5
-       and 6 words
+     - bench run ``long_abort``: 4 of 16 cases lost the good burst behind a
+       dead one of 10 payload words after an aborted burst, at leads of 3 to
+       6 words
      - bench runs ``long_abort`` and ``leading_lane_abort``, bench, coverage
        and mutants, latency
    * - The word-count check for a second lost marker decides at two words
        only while two more words wait in the lost lane's buffer, and
        otherwise allows for four stray words (``obr_deskew``, backlog flag
        from ``obr_lane_front_end``, 4 flops)
-     - bench run ``stray_words``: 7 of 16 cases lost a good burst with 2 to
+     - bench run ``stray_words``: 8 of 16 cases lost a good burst with 2 to
        4 stray words in front of its markers on the lane that lost the
        marker before
      - bench runs ``stray_words`` and ``leading_lane_double``, bench,
