@@ -3151,6 +3151,116 @@ module obr_tb;
         $display("stray_words: %0d of 16 cases lost a good burst", lossy_cases);
     endtask
 
+    // An aborted burst in slot 1, in which one lane pauses while the others overflow, then a
+    // dead burst of 8 to 14 payload words whose marker is destroyed on that paused lane, then a
+    // good burst right behind it. The paused lane leads the others by 3 to 6 words and is the
+    // one that still holds words of the aborted burst after the abort. Slots 2 to 5 hold the
+    // dead-burst lengths, and each case skips all but one of them.
+    task automatic run_abort_backlog();
+        bit [27:0] plan[64];
+        int lengths[8] = '{6, 24, 8, 10, 12, 14, 5, 4};
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 8, slot + 1, slot < 8 ? lengths[slot] : 0, slot == 7);
+        end
+        bring_up(plan);
+        ready_mode = 0;
+        for (int slot = 2; slot < 6; slot++) begin
+            add_fault(traffic_epoch, slot, FAULT_SKIP);
+        end
+        run_epoch();
+        drain("first epoch");
+
+        // The paused lane resumes with more words than the other buffers hold up to the loss
+        // mark, so it has words of the aborted burst left when the others are read with it.
+        if (lengths[1] <= EB_DEPTH + 1) begin
+            fail($sformatf("bench: the paused lane has no words left after the abort of a %0d-word burst",
+                           lengths[1]));
+        end
+
+        lossy_cases = 0;
+        for (int config_index = 0; config_index < 16; config_index++) begin
+            int lead_lane = (config_index + config_index / 4) % 4;
+            int lead = 3 + config_index % 4;
+            int dead_slot = 2 + config_index / 4;
+            string what = $sformatf("abort with lane %0d paused and leading by %0d, dead burst of %0d words",
+                                    lead_lane, lead, lengths[dead_slot]);
+            set_lead(lead_lane, lead);
+            add_fault(traffic_epoch, 1, FAULT_OVERFLOW, lead_lane);
+            for (int slot = 2; slot < 6; slot++) begin
+                if (slot != dead_slot) begin
+                    add_fault(traffic_epoch, slot, FAULT_SKIP);
+                end
+            end
+            add_fault(traffic_epoch, dead_slot, FAULT_KILL_MARKER, lead_lane);
+            add_fault(traffic_epoch, 7, FAULT_IDLE, 24);
+            run_epoch();
+            if (killed_lead_words < lead - 0.01 || killed_lead_words > lead + 0.01) begin
+                fail($sformatf("bench: %s: lane %0d led by %0.2f words", what, lead_lane, killed_lead_words));
+            end
+            judge_case(what);
+        end
+        $display("abort_backlog: %0d of 16 cases lost a good burst", lossy_cases);
+    endtask
+
+    // A destroyed marker after a clean trailer on a lane that leads the other three by 3 to 6
+    // words, then 2 to 4 stray words in front of the next burst's markers on the lost lane, on
+    // another lane, on both, or on all four. That burst carries all its markers, so it must
+    // arrive. Every lead and stray count meets once with stray words on the lost lane. Stray
+    // words on a lagging lane alone add to its skew, so those cases keep the lead and the
+    // stray words within 6 words together.
+    task automatic run_stray_lead();
+        int leads[16] = '{3, 3, 4, 5, 5, 6, 4, 6, 3, 4, 3, 4, 5, 6, 6, 3};
+        int counts[16] = '{2, 4, 3, 2, 4, 3, 2, 4, 3, 2, 3, 4, 3, 2, 4, 2};
+        int groups[16] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 2, 2, 3, 3};
+        leading_setup();
+        lossy_cases = 0;
+        for (int config_index = 0; config_index < 16; config_index++) begin
+            int lost_lane = config_index % 4;
+            int other_lane = (lost_lane + 1 + config_index % 3) % 4;
+            int lead = leads[config_index];
+            int words = counts[config_index];
+            int slot = 1 + (config_index / 2) % 3;
+            int earliest = 1000;
+            int latest = -1000;
+            bit [3:0] stray_lanes;
+            string what;
+            case (groups[config_index])
+                0: stray_lanes = 4'(1 << lost_lane);
+                1: stray_lanes = 4'(1 << other_lane);
+                2: stray_lanes = 4'((1 << lost_lane) | (1 << other_lane));
+                default: stray_lanes = 4'b1111;
+            endcase
+            what = $sformatf("marker lost on lane %0d leading by %0d, %0d stray words on lanes %4b", lost_lane,
+                             lead, words, stray_lanes);
+            set_lead(lost_lane, lead);
+
+            // markers of the burst behind the stray words, in lane words from the earliest start
+            for (int lane = 0; lane < 4; lane++) begin
+                int marker = int'(skew_words[lane]) + (stray_lanes[lane] ? words : 0);
+                earliest = (marker < earliest) ? marker : earliest;
+                latest = (marker > latest) ? marker : latest;
+            end
+            if (latest - earliest > 6) begin
+                fail($sformatf("bench: %s: the next markers are %0d words apart", what, latest - earliest));
+            end
+
+            add_fault(traffic_epoch, slot, FAULT_KILL_MARKER, lost_lane);
+            add_fault(traffic_epoch, slot + 1, FAULT_STRAY_WORDS, stray_lanes | (words << 4));
+            add_fault(traffic_epoch, slot + 3, FAULT_IDLE, 24);
+            run_epoch();
+            if (killed_lead_words < lead - 0.01 || killed_lead_words > lead + 0.01) begin
+                fail($sformatf("bench: %s: lane %0d led by %0.2f words", what, lost_lane, killed_lead_words));
+            end
+            judge_case(what);
+        end
+        $display("stray_lead: %0d of 16 cases lost a good burst", lossy_cases);
+    endtask
+
     // A destroyed marker on a lane that lags the other three or keeps step with them, right
     // after a clean trailer. The lost lane reaches the next marker last, and in the first half
     // of the cases it waits there with an empty buffer while the lanes are idle. Only the
@@ -3244,6 +3354,8 @@ module obr_tb;
             "full_buffer": run_full_buffer();
             "long_abort": run_long_abort();
             "stray_words": run_stray_words();
+            "abort_backlog": run_abort_backlog();
+            "stray_lead": run_stray_lead();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask
