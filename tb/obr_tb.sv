@@ -3214,8 +3214,8 @@ module obr_tb;
     // words on a lagging lane alone add to its skew, so those cases keep the lead and the
     // stray words within 6 words together.
     task automatic run_stray_lead();
-        int leads[16] = '{3, 3, 4, 5, 5, 6, 4, 6, 3, 4, 3, 4, 5, 6, 6, 3};
-        int counts[16] = '{2, 4, 3, 2, 4, 3, 2, 4, 3, 2, 3, 4, 3, 2, 4, 2};
+        int leads[16] = '{3, 3, 4, 5, 5, 6, 4, 6, 3, 4, 3, 5, 4, 6, 6, 3};
+        int counts[16] = '{2, 4, 3, 2, 4, 3, 2, 4, 3, 2, 3, 3, 4, 2, 4, 2};
         int groups[16] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 2, 2, 3, 3};
         leading_setup();
         lossy_cases = 0;
