@@ -263,16 +263,21 @@ the leading lane then waits at the next marker only for its own lead, at most 7
 words, as it does for a good burst. It holds after a header that failed its
 check as well, because the lanes read that burst out in step and reach the next
 marker together, and after a reset, an abort that left the lane empty, or a
-second lost marker, by the checks above. It also holds with up to four stray
-words in front of the next marker on any lane after a lost marker, unless the
-lane that lost it leads the others by 3 words or more. It does not hold when,
-after an abort, the marker is lost on a lane that still held words of the
-aborted burst, because that lane is not checked. Then the other lanes hold the
-dead marker until the leading lane shows a newer tag, and must read out the
-dead burst one word per cycle. When that burst is about 10 payload words long,
-at an ``EB_DEPTH`` of 14 a lead of 4 words or more can fill the leading lane at
-the next marker and lose that burst too. Longer dead bursts release the held
-marker by the wait limit before that.
+second lost marker, by the checks above. With up to four stray words in front
+of the next marker after a lost marker, the testbench lost no good burst while
+the lane that lost it led the others by up to 4 words. It does not hold in two
+cases, which the testbench shows as failing runs. After an abort, the marker
+can be lost on a lane that still held words of the aborted burst, and that lane
+is not checked. Then the other lanes hold the dead marker until the leading
+lane shows a newer tag, and must read out the dead burst one word per cycle.
+Behind dead bursts of 8 to 14 payload words, at an ``EB_DEPTH`` of 14, a lead
+of 3 to 6 words filled the leading lane at the next marker and lost that burst
+too in 12 of 16 cases. Dead bursts of 40 words and more release the held
+marker by the wait limit before that. With 3 or 4 stray words in front of the
+next marker on the lane that lost its marker, at a lead of 5 or 6 words, 3 of
+16 such cases lost a good burst. Whether a case loses its burst depends on more
+than the lead and the number of stray words, and the testbench does not sweep
+the phase between the core clock and the lane clocks.
 
 Schedule and slot check
 -----------------------
