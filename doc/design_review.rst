@@ -145,9 +145,12 @@ model shows a case, its pytest case is named.
        failed header is read out in step, and the same check follows it. A
        reset arms the same check, an overflow with no word behind it stores
        its loss mark in an empty entry, and a second lost marker is found by
-       word count. After an aborted burst the first words are still not
-       checked, and the word count assumes the same words on every lane
-       after a trailer, so a good burst can still be lost in both cases.
+       word count. After an abort, a lane that was read with the loss mark
+       and stands empty gets the same first-word check, and the word count
+       waits for up to four stray words unless the lost lane's buffer shows
+       that it leads. A lane that still holds words of the aborted burst is
+       not checked, and stray words on a lane that leads by 5 or 6 words can
+       still cost a good burst.
      - test=lane_reset (one lane silent), test=errors (lost, stale and
        payload markers), test=markers (held-marker release, tags 128 apart),
        test=leading_lane (leads of 3 to 6 words, the next burst kept), and
@@ -157,9 +160,12 @@ model shows a case, its pytest case is named.
        stray_word (a word in front of the first marker after a trailer),
        lagging_lane (the lost marker on a lagging lane) and full_buffer (a
        lane buffer exactly full and idle, no loss counted), all passing.
-       The bench runs long_abort (a dead burst of 10 to 511 words after an
-       abort, leads of 3 to 6) and stray_words (2 to 4 stray words after a
-       lost marker) fail, with 4 and 8 of 16 cases losing a good burst, and
+       The sign-off bench also has long_abort (a dead burst of 10 to 511
+       words after an abort, leads of 3 to 6) and stray_words (2 to 4 stray
+       words after a lost marker), which pass. The bench runs abort_backlog
+       (the marker lost after an abort on the lane holding the rest of the
+       aborted burst) and stray_lead (stray words with the lost lane leading
+       by 3 to 6) fail, with 12 and 3 of 16 cases losing a good burst, and
        are listed as open. Model ``test_case3_*`` (seven cases)
    * - S4
      - A bit error in a header's slot number makes a false boundary, with a

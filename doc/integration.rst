@@ -701,13 +701,15 @@ ports, timing or views.
 
    * - Item
      - Figure
-   * - Bench runs ``long_abort`` and ``stray_words``
+   * - Bench runs ``abort_backlog`` and ``stray_lead``
      - The deskew can lose a good burst behind a lost marker. After an
-       aborted burst, the good burst behind a dead burst of 10 words was lost
-       at every lead from 3 to 6 words (4 of 16 cases). After a lost marker,
-       8 of 16 cases lost a good burst with 2 to 4 stray words in front of
-       its markers on the lost lane. In these runs the lost burst's frame
-       was missing from the stream, and no frame came out corrupt.
+       aborted burst, when the next marker is lost on the lane that still
+       holds the rest of the aborted burst, the good burst behind a dead
+       burst of 8 to 14 words was lost in 12 of 16 cases, at leads of 3 to 6
+       words. After a lost marker, 3 of 16 cases lost a good burst with 3 or
+       4 stray words in front of its markers on the lost lane at a lead of 5
+       or 6 words. In these runs the lost burst's frame was missing from the
+       stream, and no frame came out corrupt.
    * - Mutant survivor, bit 18 of the ``LANE3_LOSSES`` counter
      - No bench run of the 40-second budget counts 262,144 losses, and no
        counter can be preset.
