@@ -80,6 +80,47 @@ proc obr_path_cells { path_end } {
   return $cells
 }
 
+# core_clk skew
+# The macro clock buffers of the own tree come early on purpose, for the
+# macros' input hold. When the earliest of them sets core_clk's skew over
+# ECO_CLOCK_SKEW, that buffer takes its slower RVT twin, which moves no wire.
+# This runs before the setup rounds, which then see the later macro clock.
+# Both corners are loaded, so the arrivals are the slow corner's.
+set core_source [lindex [get_property [get_clocks core_clk] sources] 0]
+set picoseconds [expr { [sta::unit_scale time] / 1e-12 }]
+set skew_limit $::env(ECO_CLOCK_SKEW)
+set skew_swaps 0
+for { set step 0 } { $step < 8 } { incr step } {
+  set earliest ""
+  set low 1e30
+  set high -1e30
+  foreach pin [all_registers -clock_pins] {
+    if { "core_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }] } {
+      continue
+    }
+    set insertion [expr { ([get_property $pin arrival_max_rise] - [get_property $core_source arrival_max_rise]) * $picoseconds }]
+    set high [expr { max($high, $insertion) }]
+    if { $insertion < $low } {
+      set low $insertion
+      set earliest $pin
+    }
+  }
+  set skew [expr { $high - $low }]
+  utl::info FLW 985 [format "ECO core_clk skew %.1f ps, earliest %.1f ps at %s." $skew $low [get_full_name $earliest]]
+  if { $skew <= $skew_limit } {
+    break
+  }
+  set net [sta::sta_to_db_net [get_net -of_objects $earliest]]
+  set buffer [[$net getFirstOutput] getInst]
+  set master [[$buffer getMaster] getName]
+  if { ![string match "core_clk_macro_*" [$buffer getName]] || ![regexp {^(BUF.*_ASAP7_75t_)L$} $master -> stem] } {
+    utl::warn FLW 986 "ECO: the earliest core_clk sink is not behind an LVT macro clock buffer, so the skew stays."
+    break
+  }
+  obr_swap $buffer ${stem}R
+  incr skew_swaps
+}
+
 # setup
 # Each round swaps every LVT logic cell on the worst path of each endpoint
 # that is short of the margin, at the slow corner, in the functional mode.
@@ -146,7 +187,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-utl::info FLW 984 "ECO: $setup_swaps cells to SLVT on setup paths, $hold_swaps cells to RVT on the scan inputs."
+utl::info FLW 984 "ECO: $setup_swaps cells to SLVT on setup paths, $hold_swaps cells to RVT on the scan inputs, $skew_swaps macro clock buffers to RVT."
 
 obr_report_slack $timing_report "Routed, after the ECO"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
