@@ -932,11 +932,22 @@ module obr_tb;
         end
         place_burst(b, reference_ps);
         sent_bursts++;
-        if (b.kill_marker_lane >= 0) begin
+        // lead of the earliest lane with a marker over the last lane without one
+        if (b.kill_marker_lane >= 0 || b.kill_marker_mask != 4'b0000) begin
+            bit [3:0] killed = b.kill_marker_mask;
+            realtime latest = 0;
+            if (b.kill_marker_lane >= 0) begin
+                killed[b.kill_marker_lane] = 1'b1;
+            end
+            for (int lane = 0; lane < 4; lane++) begin
+                if (killed[lane] && b.marker_launch[lane] > latest) begin
+                    latest = b.marker_launch[lane];
+                end
+            end
             killed_lead_words = 1.0e9;
             for (int lane = 0; lane < 4; lane++) begin
-                real lead = (b.marker_launch[lane] - b.marker_launch[b.kill_marker_lane]) / 1ps / LANE_PS;
-                if (lane != b.kill_marker_lane && lead < killed_lead_words) begin
+                real lead = (b.marker_launch[lane] - latest) / 1ps / LANE_PS;
+                if (!killed[lane] && lead < killed_lead_words) begin
                     killed_lead_words = lead;
                 end
             end
@@ -1099,6 +1110,7 @@ module obr_tb;
     localparam int FAULT_FAR_TAG = 15;
     localparam int FAULT_STRAY_WORD = 16;
     localparam int FAULT_STRAY_WORDS = 17;
+    localparam int FAULT_KILL_MARKERS = 18;
 
     typedef struct {
         int epoch;
@@ -1163,6 +1175,10 @@ module obr_tb;
         if (has_fault(traffic_epoch, slot, FAULT_KILL_MARKER, value)) begin
             b.kill_marker_lane = value;
         end
+        // value: lane mask
+        if (has_fault(traffic_epoch, slot, FAULT_KILL_MARKERS, value)) begin
+            b.kill_marker_mask = value[3:0];
+        end
         if (has_fault(traffic_epoch, slot, FAULT_STALE_TAG, value)) begin
             b.stale_tag_lane = value;
         end
@@ -1192,8 +1208,8 @@ module obr_tb;
             b.gap_at = 2 + b.length / 2;
             b.gap_words = value / 4;
         end
-        if (b.kill_marker_lane >= 0 || b.stale_tag_lane >= 0 || b.far_tag_lane >= 0 || b.flip_header_bit >= 0 ||
-            b.overflow || b.stray_lane >= 0 || b.stray_words.sum() > 0) begin
+        if (b.kill_marker_lane >= 0 || b.kill_marker_mask != 4'b0000 || b.stale_tag_lane >= 0 || b.far_tag_lane >= 0 ||
+            b.flip_header_bit >= 0 || b.overflow || b.stray_lane >= 0 || b.stray_words.sum() > 0) begin
             b.scrub_payload();
         end
         return b;
@@ -3261,6 +3277,42 @@ module obr_tb;
         $display("stray_lead: %0d of 16 cases lost a good burst", lossy_cases);
     endtask
 
+    // Destroyed markers after a clean trailer on two lanes that keep step with each other and
+    // lead the other two by 5 or 6 words, then 1 to 3 stray words on one of the two in front
+    // of the next marker. Both lanes read the short dead burst from their buffers in lockstep,
+    // so the lane with stray words shows the first of them, with more words waiting, at the
+    // word count where the other shows its next marker. It has read no word past that marker,
+    // so the next burst keeps all its markers and must arrive. Slots 2 and 5 hold the dead
+    // bursts of 1 and 2 payload words, short enough that the words still wait when the next
+    // burst comes.
+    task automatic run_lost_pair_stray();
+        int pairs[6][2] = '{'{0, 1}, '{2, 3}, '{1, 2}, '{3, 0}, '{0, 2}, '{3, 1}};
+        leading_setup();
+        lossy_cases = 0;
+        for (int config_index = 0; config_index < 12; config_index++) begin
+            int stray_lane = pairs[config_index % 6][config_index / 6];
+            int partner = pairs[config_index % 6][1 - config_index / 6];
+            int lead = 5 + config_index % 2;
+            int words = 1 + config_index % 3;
+            int slot = (config_index % 4 < 2) ? 2 : 5;
+            string what = $sformatf("markers lost on lanes %0d and %0d leading by %0d, %0d stray words on lane %0d",
+                                    stray_lane, partner, lead, words, stray_lane);
+            for (int lane = 0; lane < 4; lane++) begin
+                skew_words[lane] = (lane == stray_lane || lane == partner) ? 0.0 : real'(lead);
+            end
+            add_fault(traffic_epoch, slot, FAULT_KILL_MARKERS, (1 << stray_lane) | (1 << partner));
+            add_fault(traffic_epoch, slot + 1, FAULT_STRAY_WORDS, (1 << stray_lane) | (words << 4));
+            add_fault(traffic_epoch, slot + 3, FAULT_IDLE, 24);
+            run_epoch();
+            if (killed_lead_words < lead - 0.01 || killed_lead_words > lead + 0.01) begin
+                fail($sformatf("bench: %s: lanes %0d and %0d led by %0.2f words", what, stray_lane, partner,
+                               killed_lead_words));
+            end
+            judge_case(what);
+        end
+        $display("lost_pair_stray: %0d of 12 cases lost a good burst", lossy_cases);
+    endtask
+
     // A destroyed marker on a lane that lags the other three or keeps step with them, right
     // after a clean trailer. The lost lane reaches the next marker last, and in the first half
     // of the cases it waits there with an empty buffer while the lanes are idle. Only the
@@ -3356,6 +3408,7 @@ module obr_tb;
             "stray_words": run_stray_words();
             "abort_backlog": run_abort_backlog();
             "stray_lead": run_stray_lead();
+            "lost_pair_stray": run_lost_pair_stray();
             default: fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -155,6 +155,7 @@ package obr_tb_pkg;
         int flip_header_bit = -1;
         bit bad_crc = 0;
         int kill_marker_lane = -1;
+        bit [3:0] kill_marker_mask = 4'b0000;
         int stale_tag_lane = -1;
         int far_tag_lane = -1;
         int stray_lane = -1;
@@ -220,7 +221,7 @@ package obr_tb_pkg;
         endfunction
 
         function bit [63:0] marker_word(int lane);
-            if (lane == kill_marker_lane) begin
+            if (lane == kill_marker_lane || kill_marker_mask[lane]) begin
                 return {MARKER_PATTERN ^ 48'h0000_0000_0040, 8'h00, tag};
             end
             if (lane == stale_tag_lane) begin
@@ -562,7 +563,7 @@ package obr_tb_pkg;
             end
 
             // a burst without a full set of markers is lost at the deskew
-            if (b.kill_marker_lane >= 0 || b.stale_tag_lane >= 0) begin
+            if (b.kill_marker_lane >= 0 || b.kill_marker_mask != 4'b0000 || b.stale_tag_lane >= 0) begin
                 count_min[MARKER_DISCARDS] += 1;
                 count_max[MARKER_DISCARDS] += 4;
                 return;
