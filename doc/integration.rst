@@ -621,7 +621,9 @@ ECO of both repeat run 15's exactly, and both sign-off runs ended with::
 The record check compares the run's figures with those of run 15 in
 ``runs/signoff.csv``, so the figures in these notes hold for runs 16 and 17
 too. The views of run 17 are byte for byte those made on run 15's database,
-apart from time stamps. The
+apart from time stamps. Release 1.0 is commit 6581b10, and the release bars
+(``signoff run signoff/haddock_obr.toml --release``) in run 17's build
+folder at that commit ended with the same ``SIGNOFF PASS`` line. The
 sign-off run of run 15 itself (``signoff run signoff/haddock_obr.toml
 --record``) failed only its slack check, on three pending rows of run 14
 that nothing failed under any more and that were then removed. Every one of

@@ -101,8 +101,10 @@ under load)::
     SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The project rows of ``signoff/pending`` (the mutant survivor, and then the
-two deskew weaknesses found by reasoning) did not bar it. The same command in
-run 17's build folder had not ended when this record was written.
+two deskew weaknesses found by reasoning) did not bar it. In run 17's build
+folder, at commit 6581b10, the same command (2 h 5 min under load) gave::
+
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Not checked
 -----------

@@ -20,8 +20,8 @@ that the timing ECO swapped to SLVT or RVT in black.
 
 ## Targets and results
 
-The design is **signed off**. Release 1.0 is prepared at this commit, and
-its release bars are still open on the release run (see below). The release
+The design is **signed off**, and release 1.0 (tag `v1.0`, commit 6581b10)
+passed its release bars on the release run. The release
 run, run 17 (`runs/17_release.rst`), is `make signoff` and `make views` in a
 clean checkout: every stage from synthesis was made in one empty build folder
 at eight threads at commit c675b19, and the sign-off run, the project's checks
@@ -37,8 +37,9 @@ folder at commit c675b19, before the two failing deskew runs were written,
 
     SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The same command on run 17's build folder had not ended when this was
-written.
+On run 17's build folder, at commit 6581b10, it gave
+
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Run 17 repeated runs 15 and 16 exactly (the same router violations at every
 iteration, the same ECO, the same figures), so the figures below are run 15's
@@ -87,9 +88,6 @@ commit 9a56465; the changes since, each with its reason, are listed in
 
 Open:
 
-- Release 1.0: the release bars (`signoff run --release`) on run 17's build
-  folder had not ended, so this release has the verdict of run 16's folder
-  at commit c675b19 only.
 - The deskew can lose a good burst behind a lost marker in two cases,
   which the `make bench` runs `long_abort` and `stray_words` show. After an
   aborted burst the first words of the lanes are not checked, and the good
