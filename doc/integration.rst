@@ -19,6 +19,15 @@ checkout of commit 6d45680, rebuilt the same database and ended in
 Figures that pass through an SRAM macro rest on its typical-only view,
 derated by 10%, and are estimates.
 
+These notes describe release 1.0 (run 17, tag ``v1.0``). Run 18 adds the
+deskew fix of the interface specification, section on the deskew, and
+changes no port and no constraint. Its pins stay on the same edges and
+layers, but the pin placer put 562 of the 708 signal pins at other positions
+along their edges, so a top that takes run 18 must take its own abstract. Its
+views were made and read back by ``make views``, but the figures below were
+not carried over to it. Run 18's own clock insertion and Gray bus figures are
+in its run record.
+
 Outline and ports
 -----------------
 

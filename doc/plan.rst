@@ -877,7 +877,7 @@ a report, a review or a failing test, named in its commit.
        dead one of 10 payload words after an aborted burst, at leads of 3 to
        6 words
      - bench runs ``long_abort`` and ``leading_lane_abort``, bench, coverage
-       and mutants, latency
+       and mutants, latency, run 18
    * - The word-count check for a second lost marker decides at two words
        only while two more words wait in the lost lane's buffer, and
        otherwise allows for four stray words (``obr_deskew``, backlog flag
@@ -885,5 +885,5 @@ a report, a review or a failing test, named in its commit.
      - bench run ``stray_words``: 8 of 16 cases lost a good burst with 2 to
        4 stray words in front of its markers on the lane that lost the
        marker before
-     - bench runs ``stray_words`` and ``leading_lane_double``, bench,
-       coverage and mutants, latency
+     - bench runs ``stray_words``, ``lost_pair_stray`` and
+       ``leading_lane_double``, bench, coverage and mutants, latency, run 18
