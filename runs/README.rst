@@ -156,3 +156,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - 0 (sign-off deck)
      - 10,224
+   * - `18 <18_deskew_fix.rst>`_ deskew fix, macro clock buffer for core_clk's skew
+     - GDS
+     - 12.1
+     - 0
+     - 5.5 (shift, FF)
+     - 0 (global route)
+     - 0 (sign-off deck)
+     - 9,950
