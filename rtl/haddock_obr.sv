@@ -65,21 +65,27 @@ module haddock_obr #(
     assign scan_out = '0;
 
     // domain resets
+    // The lanes' read side takes the core reset from its own release flop. It enters the
+    // deskew's pop through lane_ready and head_valid, and behind the buffer tree of the
+    // core-wide reset it set the worst setup paths of the block.
     logic core_reset_n;
+    logic core_read_reset_n;
     logic cfg_reset_n;
 
-    obr_reset_sync u_core_reset_sync (
+    obr_reset_sync #(.COPY(1'b1)) u_core_reset_sync (
         .clk       (core_clk),
         .rst_n     (rst_core_n),
         .test_mode (test_mode),
-        .reset_n   (core_reset_n)
+        .reset_n   (core_reset_n),
+        .copy_n    (core_read_reset_n)
     );
 
     obr_reset_sync u_cfg_reset_sync (
         .clk       (cfg_clk),
         .rst_n     (rst_cfg_n),
         .test_mode (test_mode),
-        .reset_n   (cfg_reset_n)
+        .reset_n   (cfg_reset_n),
+        .copy_n    ()
     );
 
     // lane front ends
@@ -99,7 +105,7 @@ module haddock_obr #(
         .rx_valid     (rx0_valid),
         .core_clk     (core_clk),
         .rst_core_n   (rst_core_n),
-        .core_reset_n (core_reset_n),
+        .core_reset_n (core_read_reset_n),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .lane_ready   (lane_ready[0]),
@@ -119,7 +125,7 @@ module haddock_obr #(
         .rx_valid     (rx1_valid),
         .core_clk     (core_clk),
         .rst_core_n   (rst_core_n),
-        .core_reset_n (core_reset_n),
+        .core_reset_n (core_read_reset_n),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .lane_ready   (lane_ready[1]),
@@ -139,7 +145,7 @@ module haddock_obr #(
         .rx_valid     (rx2_valid),
         .core_clk     (core_clk),
         .rst_core_n   (rst_core_n),
-        .core_reset_n (core_reset_n),
+        .core_reset_n (core_read_reset_n),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .lane_ready   (lane_ready[2]),
@@ -159,7 +165,7 @@ module haddock_obr #(
         .rx_valid     (rx3_valid),
         .core_clk     (core_clk),
         .rst_core_n   (rst_core_n),
-        .core_reset_n (core_reset_n),
+        .core_reset_n (core_read_reset_n),
         .test_mode    (test_mode),
         .scan_en      (scan_en),
         .lane_ready   (lane_ready[3]),

@@ -67,7 +67,8 @@ module obr_lane_front_end #(
         .clk       (rx_clk),
         .rst_n     (rst_rx_n & rst_core_n),
         .test_mode (test_mode),
-        .reset_n   (rx_reset_n)
+        .reset_n   (rx_reset_n),
+        .copy_n    ()
     );
 
     // port register
@@ -170,7 +171,8 @@ module obr_lane_front_end #(
         .clk       (core_clk),
         .rst_n     (rst_rx_n),
         .test_mode (test_mode),
-        .reset_n   (lane_reset_core_n)
+        .reset_n   (lane_reset_core_n),
+        .copy_n    ()
     );
 
     assign read_reset_n = lane_reset_core_n & core_reset_n;
