@@ -38,8 +38,9 @@ SETTINGS := EB_DEPTH=$(EB_DEPTH) NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE)
 CONSTRAINTS := constraints/haddock_obr_func.sdc constraints/haddock_obr_shift.sdc constraints/haddock_obr_common.sdc
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS)
 CHECKS := flow/lib.tcl flow/check_placed.tcl
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/scan_swap.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(CONSTRAINTS)
-PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/place_stream.tcl flow/place_stream_release.tcl flow/scan_stitch.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/scan_swap.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+	flow/pin_plan.csv flow/pdn.tcl $(CONSTRAINTS)
+PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/place_iop.tcl flow/place_stream.tcl flow/place_stream_release.tcl flow/scan_stitch.tcl
 DETAIL_PLACE_INPUTS := $(PLACE_INPUTS) flow/place_repair.tcl
 
 # A stage runs again only when the content of its inputs, its settings or the
@@ -59,7 +60,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place place-ci early check-floorplan cts route final signoff model bench latency ci clean
+.PHONY: synth floorplan place place-ci early check-floorplan check-floorplan-probe pin-plan cts route final signoff model bench latency ci clean
 
 synth:
 	$(call stage,1_synth.odb,,$(SYNTH_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -76,10 +77,22 @@ FLOORPLAN_STEPS := $(ORFS) do-2_1_floorplan; \
 floorplan: synth
 	$(call stage,2_floorplan.odb,$(RESULTS)/1_synth.odb.sha256,$(FLOORPLAN_INPUTS),$(FLOORPLAN_STEPS))
 
-# Global placement only, for CI, followed by the flow's own checks. The chains
-# are stitched on the global placement, so that repair buffers scan_en and the
+# Pin plan, written from release 1.0's routed database, whose abstract the top
+# integrates
+RELEASE_COMMIT := 6581b10
+
+pin-plan:
+	@test -n '$(RELEASE_ODB)' || { echo "pin-plan needs RELEASE_ODB, the 6_final.odb of release 1.0 (commit $(RELEASE_COMMIT))"; exit 1; }
+	cd $(PROJECT) && PIN_PLAN_ODB='$(RELEASE_ODB)' PIN_PLAN_COMMIT=$(RELEASE_COMMIT) PIN_PLAN_OUT=flow/pin_plan.csv \
+	  openroad -no_splash -no_init -exit scripts/pin_plan.tcl
+
+# Global placement only, for CI, followed by the flow's own checks. The
+# floorplan fixed every pin, so the pin step only checks them. The chains are
+# stitched on the global placement, so that repair buffers scan_en and the
 # long scan wires.
-PLACE_STEPS := $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
+PLACE_STEPS := $(ORFS) do-3_1_place_gp_skip_io; \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/place_iop.tcl RUN_LOG_NAME_STEM=3_2_place_iop; \
+	$(ORFS) do-3_3_place_gp; \
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_3_scan_stitch
 
 # Detailed placement, then a setup repair on it.
@@ -106,6 +119,11 @@ early: place-ci
 
 check-floorplan: place-ci
 	$(CHECK_FLOORPLAN)
+
+# The pin plan check must fail on a placed database with one pin moved, and on
+# a plan that lacks a port or names one that the design does not have.
+check-floorplan-probe: place-ci
+	cd $(PROJECT) && scripts/check_floorplan_probe.sh $(RESULTS)/3_3_place_gp.odb $(BUILD)/probe
 
 # Clock tree, routing and final views
 BACKEND_INPUTS := flow/config.mk flow/backend.mk flow/timing_report.tcl $(CONSTRAINTS)
@@ -259,8 +277,8 @@ views:
 	$(MAKE) --no-print-directory -j2 view-files; \
 	echo "Views in $(VIEWS), made and read back in $$(( $$(date +%s) - start )) s"
 
-view-files: $(VIEW_WORK)/gds.log $(VIEW_WORK)/lef_check.log $(VIEW_WORK)/netlist_func.log $(VIEW_WORK)/netlist_shift.log \
-	$(VIEW_REPORTS)/arcs.rpt $(VIEW_REPORTS)/gray_report.rpt
+view-files: $(VIEW_WORK)/gds.log $(VIEW_WORK)/lef_check.log $(VIEW_REPORTS)/pins.rpt $(VIEW_WORK)/netlist_func.log \
+	$(VIEW_WORK)/netlist_shift.log $(VIEW_REPORTS)/arcs.rpt $(VIEW_REPORTS)/gray_report.rpt
 
 # Constraints: as signed off, without drivers for the models, and without port delays for the block's own arcs
 $(VIEWS)/sdc/haddock_obr_%.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc
@@ -304,6 +322,10 @@ $(VIEW_WORK)/lef_check.log: $(VIEWS)/haddock_obr.lef $(VIEW_WORK)/block.tsv
 	$(VIEW_ENV) VIEWS_LEF=$< VIEWS_BLOCK=$(VIEW_WORK)/block.tsv VIEWS_NETLIST=$(VIEWS)/haddock_obr_physical.v \
 	  $(VIEW_TOOL) $(PROJECT)/flow/views_lef_check.tcl > $@ 2>&1
 	$(VIEW_LOG) $@ --allow ORD-2011 --expect "LEF_CHECK PASS"
+
+# The top integrates release 1.0's pins, so the abstract must match the pin plan.
+$(VIEW_REPORTS)/pins.rpt: $(VIEWS)/haddock_obr.lef $(PROJECT)/flow/pin_plan.csv
+	python3 $(PROJECT)/scripts/views.py pins $^ --out $@
 
 $(VIEW_WORK)/netlist_%.log: $(VIEW_WORK)/block.tsv $(VIEWS)/haddock_obr_slow.spef $(VIEWS)/sdc/haddock_obr_%.sdc
 	$(VIEW_ENV) VIEWS_CORNER=slow VIEWS_NETLIST=$(VIEWS)/haddock_obr.v VIEWS_SPEF=$(VIEWS)/haddock_obr_slow.spef \

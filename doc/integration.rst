@@ -26,7 +26,11 @@ layers, but the pin placer put 562 of the 708 signal pins at other positions
 along their edges, so a top that takes run 18 must take its own abstract. Its
 views were made and read back by ``make views``, but the figures below were
 not carried over to it. Run 18's own clock insertion and Gray bus figures are
-in its run record.
+in its run record. After run 18 the flow was changed to fix every signal pin
+from a plan copied from release 1.0's routed database (the plan, section
+Floorplan), so that a later build keeps release 1.0's pins exactly, and
+``make views`` fails on any pin of the abstract that differs from the plan.
+No routed build has been made with the plan yet.
 
 Outline and ports
 -----------------

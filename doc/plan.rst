@@ -751,8 +751,26 @@ beside its flop array and its core-side synchronizers next to that. The deskew
 sits between the lanes and bank 0. The two table macros sit beside the slot
 check in the north band. The release and the stream port registers are at the
 east edge. The macros block M1 to M4, and signals cross them on M5 to M7. The
-floorplan script finds the macros and ports by query and places them from
-these rules.
+floorplan script finds the macros by query and places them from these rules.
+
+The signal pins were placed by the same rules up to release 1.0, with the
+lanes in the middle 100 um of the west edge and lane 0 at its north end. The
+pin placer then chose each position along the edge in every build, and run 18
+had 562 of the 708 signal pins away from release 1.0's. The top integrates
+release 1.0's abstract, so every signal pin now comes from the pin plan
+(``flow/pin_plan.csv``), a copy of release 1.0's pin names, layers and
+rectangles in database units, written by ``make pin-plan`` from that
+release's routed database. For example the row
+``m_axis_tlast,OUTPUT,east,M4,241566,28416,241650,28440`` puts that pin on M4
+at the east edge, from 28.416 to 28.440 um above the south edge. The
+floorplan step places all 708 pins from the plan and fixes them before the
+first global placement. Because ``place_pins`` aborts
+when a region constraint names a fixed pin, and would place any pin that came
+loose, the flow's pin step only checks that every signal pin is fixed. The
+scan stitch keeps the scan ports where the plan puts them and numbers the
+chains from west to east by their first flop, as the ``scan_in`` pins run.
+The floorplan check fails on any pin away from its planned rectangle or
+layer, and ``make views`` compares the abstract's pins with the plan.
 
 Power grid and IR drop
 ----------------------

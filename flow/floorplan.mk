@@ -18,11 +18,12 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
 # pins
-export FLOOR_LANE_SPAN = 100
-export IO_CONSTRAINTS  = $(FLOOR_DIR)/pins.tcl
-export IO_PLACER_H     = M4
-export IO_PLACER_V     = M5
-export PLACE_PINS_ARGS = -exclude bottom:*
+# Every signal pin is placed from the plan, which holds release 1.0's pins.
+# The floorplan check holds the pins to the layers below.
+export PIN_PLAN       = $(FLOOR_DIR)/pin_plan.csv
+export IO_CONSTRAINTS = $(FLOOR_DIR)/pins.tcl
+export IO_PLACER_H    = M4
+export IO_PLACER_V    = M5
 
 # power grid
 export PDN_TCL = $(FLOOR_DIR)/pdn.tcl

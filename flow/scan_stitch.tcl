@@ -147,49 +147,12 @@ dict for {domain flops} $domains {
 }
 
 # scan ports
-# The pins were placed before the chains existed, so each scan_in and scan_out
-# pin moves to the free track of the north edge nearest its chain end. A pin
-# keeps one empty track to either side, as the pin placer does.
-set north_pins {}
-foreach bterm [$block getBTerms] {
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  if { [$pin_box yMax] == [[$block getDieArea] yMax] && ![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]] } {
-    lappend north_pins [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-  }
-  if { [$bterm getName] == {scan_in[0]} } {
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set layer [$box getTechLayer]
-    set pin_size [list [expr { [$box getDX] / double($dbu) }] [expr { [$box getDY] / double($dbu) }]]
-  }
-}
-set tracks [[$block findTrackGrid $layer] getGridX]
-set pitch [expr { [lindex $tracks 1] - [lindex $tracks 0] }]
-set taken [dict create]
-foreach x $north_pins {
-  dict set taken $x 1
-}
-
-proc free_track { x } {
-  global tracks pitch taken dbu
-  set want [expr { round($x * $dbu) }]
-  set best ""
-  foreach track $tracks {
-    if { [dict exists $taken $track] || [dict exists $taken [expr { $track - $pitch }]] || [dict exists $taken [expr { $track + $pitch }]] } {
-      continue
-    }
-    if { $best == "" || abs($track - $want) < abs($best - $want) } {
-      set best $track
-    }
-  }
-  dict set taken $best 1
-  return $best
-}
-
-proc move_pin { name x } {
-  global layer pin_size dbu block
-  set track [free_track $x]
-  place_pin -pin_name $name -layer [$layer getName] -pin_size $pin_size -force_to_die_boundary \
-    -location [list [expr { $track / double($dbu) }] [expr { [[$block getDieArea] yMax] / double($dbu) }]]
+# The scan pins are fixed from the pin plan, with scan_in numbered from west
+# to east, as the chains are below. The port cells go beside the pins.
+proc pin_x { name } {
+  global block dbu
+  set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
 }
 
 # Chains are numbered from west to east by their first flop.
@@ -227,13 +190,13 @@ for { set index 0 } { $index < [llength $chains] } { incr index } {
   lassign [lindex $chains $index] domain chain
   lassign [lindex $chain 0] first first_x first_y
   lassign [lindex $chain end] last last_x last_y
-  move_pin "scan_in\[$index\]" $first_x
-  move_pin "scan_out\[$index\]" $last_x
+  set in_x [pin_x "scan_in\[$index\]"]
+  set out_x [pin_x "scan_out\[$index\]"]
 
   # scan_in, buffer at the pin, gate at the first flop
   set buffered [odb::dbNet_create $block scan_in_buffered_$index]
   set net [odb::dbNet_create $block scan_in_gated_$index]
-  add_cell BUFx2_ASAP7_75t_L scan_in_buffer_$index $first_x $pin_y [list [[$block findBTerm "scan_in\[$index\]"] getNet]] $buffered
+  add_cell BUFx2_ASAP7_75t_L scan_in_buffer_$index $in_x $pin_y [list [[$block findBTerm "scan_in\[$index\]"] getNet]] $buffered
   add_cell AND2x2_ASAP7_75t_L scan_in_gate_$index $first_x $first_y [list $buffered $test_enable] $net
 
   foreach flop $chain {
@@ -254,10 +217,10 @@ for { set index 0 } { $index < [llength $chains] } { incr index } {
     odb::dbInst_destroy [$iterm getInst]
   }
   set gated [odb::dbNet_create $block scan_out_gated_$index]
-  add_cell AND2x2_ASAP7_75t_L scan_out_gate_$index $last_x $pin_y [list $net $test_enable] $gated
-  add_cell BUFx2_ASAP7_75t_L scan_out_buffer_$index $last_x $pin_y [list $gated] $port_net
+  add_cell AND2x2_ASAP7_75t_L scan_out_gate_$index $out_x $pin_y [list $net $test_enable] $gated
+  add_cell BUFx2_ASAP7_75t_L scan_out_buffer_$index $out_x $pin_y [list $gated] $port_net
 
-  set wire [expr { [path_length $chain] + 2 * $die_top - $first_y - $last_y }]
+  set wire [expr { [path_length $chain] + abs($in_x - $first_x) + abs($out_x - $last_x) + 2 * $die_top - $first_y - $last_y }]
   set total_wire [expr { $total_wire + $wire }]
   puts $report [format "%-5d %-8s %6d %9.1f  %s %s" $index $domain [llength $chain] $wire $first $last]
 }

@@ -29,8 +29,14 @@ SETTINGS = [
     "FLOOR_CELL_AREA", "FLOOR_UTILIZATION", "FLOOR_ASPECT", "FLOOR_PIN_CHANNEL",
     "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "IO_PLACER_H", "IO_PLACER_V",
     "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER",
-    "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS",
+    "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "PIN_PLAN",
 ]
+
+# DEF orientations as (x, y) maps, the flipped ones mirrored about the y axis first
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FW": lambda x, y: (-y, -x), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (y, x),
+}
 
 
 class Fault(Exception):
@@ -98,7 +104,7 @@ def read_def(path):
     if not units or not die:
         raise Fault("the DEF has no UNITS or rectangular DIEAREA")
     scale = float(units.group(1))
-    design = {"die": [int(value) / scale for value in die.groups()], "rows": [], "components": {},
+    design = {"units": int(units.group(1)), "die": [int(value) / scale for value in die.groups()], "rows": [], "components": {},
               "pins": {}, "special": [], "nets": {}, "routed_layers": {}}
 
     for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
@@ -129,8 +135,13 @@ def read_def(path):
             elif token == "LAYER":
                 pin["layer"] = tokens[index + 1]
                 pin.setdefault("layers", set()).add(tokens[index + 1])
+                corner = tokens.index("(", index)
+                pin.setdefault("shapes", []).append(
+                    (tokens[index + 1], [int(tokens[at]) for at in (corner + 1, corner + 2, corner + 5, corner + 6)]))
             elif token in ("PLACED", "FIXED"):
                 pin["placed"] = True
+                pin["status"] = token
+                pin["origin"] = (int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
                 pin["x"] = int(tokens[index + 2]) / scale
                 pin["y"] = int(tokens[index + 3]) / scale
         design["pins"].setdefault(name, []).append(pin)
@@ -336,6 +347,75 @@ def check_pins(design, masters, settings):
     if sorted(lane_span) != [0, 1, 2, 3]:
         faults.append(f"pins found for lanes {sorted(lane_span)} only")
     return faults, f"{count} signal pins on their sides and layers, lanes 0 to 3 from north to south"
+
+
+def read_pin_plan(path):
+    plan = {}
+    units = None
+    try:
+        with open(path) as rows:
+            for line in rows:
+                line = line.strip()
+                die = re.match(r"# die -?\d+ -?\d+ -?\d+ -?\d+, (\d+) units per um$", line)
+                if die:
+                    units = int(die.group(1))
+                if not line or line.startswith("#") or line.startswith("name,"):
+                    continue
+                name, direction, edge, layer, *corners = line.split(",")
+                if len(corners) != 4:
+                    raise Fault(f"{path}: the row of {name} has no rectangle")
+                plan[name] = {"direction": direction, "edge": edge, "layer": layer, "rect": [int(value) for value in corners]}
+    except OSError as error:
+        raise Fault(f"the pin plan can't be read: {error}")
+    if units is None or not plan:
+        raise Fault(f"{path} has no die line or no pins")
+    return plan, units
+
+
+def check_pin_plan(design, masters, settings):
+    path = settings["PIN_PLAN"]
+    plan, units = read_pin_plan(path)
+    if units != design["units"]:
+        return [f"the plan is in {units} units per um, the design in {design['units']}"], ""
+
+    def microns(rect):
+        return "(" + " ".join(f"{value / units:.3f}" for value in rect) + ")"
+
+    faults = []
+    count = 0
+    for name, shapes in design["pins"].items():
+        pin = shapes[0]
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        count += 1
+        planned = plan.get(name)
+        if planned is None:
+            faults.append(f"{name} is a signal pin that the plan does not hold")
+            continue
+        if not pin["placed"]:
+            faults.append(f"{name} is not placed")
+            continue
+        count_shapes = sum(len(entry.get("shapes", [])) for entry in shapes)
+        if count_shapes != 1:
+            faults.append(f"{name} has {count_shapes} shapes, where the plan holds one rectangle")
+            continue
+        layer, corners = pin["shapes"][0]
+        x, y, orient = pin["origin"]
+        if orient not in ORIENTATIONS:
+            faults.append(f"{name} is placed in orientation {orient}")
+            continue
+        points = [ORIENTATIONS[orient](corners[0], corners[1]), ORIENTATIONS[orient](corners[2], corners[3])]
+        rect = [x + min(point[0] for point in points), y + min(point[1] for point in points),
+                x + max(point[0] for point in points), y + max(point[1] for point in points)]
+        if layer != planned["layer"] or rect != planned["rect"]:
+            faults.append(f"{name} is at {microns(rect)} on {layer}, planned at {microns(planned['rect'])} on {planned['layer']}")
+        if pin.get("direction") != planned["direction"]:
+            faults.append(f"{name} is an {pin.get('direction')} pin, planned as {planned['direction']}")
+        if pin["status"] != "FIXED":
+            faults.append(f"{name} is {pin['status']}, not FIXED, so a pin placer may move it")
+    for name in sorted(set(plan) - set(design["pins"])):
+        faults.append(f"{name} is in the plan but not in the design")
+    return faults, f"{count} signal pins fixed on their planned layers and rectangles ({os.path.basename(path)}, {len(plan)} pins)"
 
 
 def pin_edge(component):
@@ -561,12 +641,15 @@ def main():
     parser.add_argument("layout", help="placed database (.odb) or DEF")
     parser.add_argument("--config", required=True, help="the flow's DESIGN_CONFIG")
     parser.add_argument("--pending", default="signoff/pending", help="list of open misses")
+    parser.add_argument("--plan", help="pin plan in place of the flow's PIN_PLAN")
     args = parser.parse_args()
 
     rules = [("utilization", check_utilization), ("keepouts", check_keepouts), ("pins", check_pins),
-             ("macros", check_macros), ("layers", check_layers), ("scan", check_scan)]
+             ("pin_plan", check_pin_plan), ("macros", check_macros), ("layers", check_layers), ("scan", check_scan)]
     try:
         settings = read_settings(args.config)
+        if args.plan:
+            settings["PIN_PLAN"] = args.plan
         lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
         masters, layers = read_lefs(lefs)
         with tempfile.TemporaryDirectory() as folder:

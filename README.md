@@ -141,6 +141,14 @@ and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, Python 3 with pytest, and `rumur`
 for `make model`.
 
+## Build
+
+`make` builds the flow through placement in `build/`, `make signoff`
+builds it to GDS and runs the sign-off, and `make views` writes the hand-off
+views into `build/views`. The pin plan `flow/pin_plan.csv` holds release
+1.0's signal pins, and `make pin-plan RELEASE_ODB=.../6_final.odb` writes it
+again from that release's routed database.
+
 ## Test command
 
     make ci
