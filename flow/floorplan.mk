@@ -25,6 +25,11 @@ export IO_CONSTRAINTS = $(FLOOR_DIR)/pins.tcl
 export IO_PLACER_H    = M4
 export IO_PLACER_V    = M5
 
+# Clock domain of each scan chain, scan_in[0] and scan_out[0] first, as in
+# release 1.0, so that every scan port keeps its clock
+export SCAN_PORT_DOMAINS = rxclk2 rxclk1 rxclk0 core_clk rxclk3 rxclk0 cfg_clk \
+                           core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
+
 # power grid
 export PDN_TCL = $(FLOOR_DIR)/pdn.tcl
 

@@ -155,8 +155,27 @@ proc pin_x { name } {
   return [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
 }
 
-# Chains are numbered from west to east by their first flop.
+# Chains are numbered from west to east by their first flop. Each scan port
+# keeps the clock domain that SCAN_PORT_DOMAINS gives it, so a domain's
+# chains take that domain's ports in the same order.
 set chains [lsort -real -index {1 0 1} $chains]
+set port_domains $::env(SCAN_PORT_DOMAINS)
+if { [llength $port_domains] != [llength $chains] } {
+  utl::error FLW 957 "SCAN_PORT_DOMAINS names [llength $port_domains] ports for [llength $chains] chains."
+}
+set waiting {}
+foreach chain $chains {
+  dict lappend waiting [lindex $chain 0] $chain
+}
+set ordered {}
+foreach domain $port_domains {
+  if { ![dict exists $waiting $domain] || [llength [dict get $waiting $domain]] == 0 } {
+    utl::error FLW 958 "SCAN_PORT_DOMAINS has more $domain ports than the stitch made $domain chains."
+  }
+  lappend ordered [lindex [dict get $waiting $domain] 0]
+  dict set waiting $domain [lrange [dict get $waiting $domain] 1 end]
+}
+set chains $ordered
 
 # port cells
 # Each scan port has a buffer at its pin, as every other port has, and an AND
