@@ -38,6 +38,14 @@ SETTINGS := EB_DEPTH=$(EB_DEPTH) NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE)
 CONSTRAINTS := constraints/haddock_obr_func.sdc constraints/haddock_obr_shift.sdc constraints/haddock_obr_common.sdc
 SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS)
 CHECKS := flow/lib.tcl flow/check_placed.tcl
+
+# Shift mode for the flow's own timing, with scan_en held at its loads but not
+# at the clock gates, as in the timing models. Held at the port, it would leave
+# every register behind a gate without a clock.
+SHIFT_FLOW_SDC := $(FLOW_BUILD)/haddock_obr_shift_flow.sdc
+SHIFT_FLOW_INPUTS := scripts/views.py flow/scan_enable_loads.tcl
+SHIFT_FLOW_STEP := mkdir -p $(FLOW_BUILD); python3 scripts/views.py sdc --root $(PROJECT) --scan-enable-at-loads --keep-sources \
+	constraints/haddock_obr_shift.sdc $(SHIFT_FLOW_SDC)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/scan_swap.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(CONSTRAINTS)
 PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/place_stream.tcl flow/place_stream_release.tcl flow/scan_stitch.tcl
 DETAIL_PLACE_INPUTS := $(PLACE_INPUTS) flow/place_repair.tcl
@@ -91,9 +99,11 @@ DETAIL_PLACE_STEPS := $(ORFS) do-3_4_place_resized do-3_5_place_dp; \
 place-ci: floorplan
 	$(call stage,3_3_place_gp.odb,$(RESULTS)/2_floorplan.odb.sha256,$(PLACE_INPUTS),$(PLACE_STEPS))
 	rm -f $(FLOW_BUILD)/objects/asap7/haddock_obr/base/exception_paths_*.txt
-	cd $(PROJECT); for mode in func shift; do \
-	  CHECK_ODB=3_3_place_gp.odb CHECK_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_$$mode; \
-	done
+	cd $(PROJECT); $(SHIFT_FLOW_STEP); \
+	CHECK_ODB=3_3_place_gp.odb CHECK_MODE=func CHECK_SDC=constraints/haddock_obr_func.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_func; \
+	CHECK_ODB=3_3_place_gp.odb CHECK_MODE=shift CHECK_SDC=$(SHIFT_FLOW_SDC) \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_shift
 
 place: place-ci
 	$(call stage,3_place.odb,$(RESULTS)/3_3_place_gp.odb.sha256,$(DETAIL_PLACE_INPUTS),$(DETAIL_PLACE_STEPS))
@@ -109,15 +119,15 @@ check-floorplan: place-ci
 
 # Clock tree, routing and final views
 BACKEND_INPUTS := flow/config.mk flow/backend.mk flow/timing_report.tcl $(CONSTRAINTS)
-CTS_INPUTS := $(BACKEND_INPUTS) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl flow/cts_finish.tcl
+CTS_INPUTS := $(BACKEND_INPUTS) $(SHIFT_FLOW_INPUTS) flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl flow/cts_finish.tcl
 ROUTE_INPUTS := $(BACKEND_INPUTS) flow/route.tcl
-FINAL_INPUTS := $(BACKEND_INPUTS) flow/eco.mk flow/eco_rc.tcl flow/eco.tcl flow/final_rc.tcl flow/final.tcl
+FINAL_INPUTS := $(BACKEND_INPUTS) $(SHIFT_FLOW_INPUTS) flow/eco.mk flow/eco_rc.tcl flow/eco.tcl flow/final_rc.tcl flow/final.tcl
 include $(PROJECT)/flow/eco.mk
 
 .PHONY: grt
 
 cts: place
-	$(call stage,4_cts.odb,$(RESULTS)/3_place.odb.sha256,$(CTS_INPUTS),$(ORFS) do-4_1_cts do-4_cts)
+	$(call stage,4_cts.odb,$(RESULTS)/3_place.odb.sha256,$(CTS_INPUTS),$(SHIFT_FLOW_STEP); $(ORFS) do-4_1_cts do-4_cts)
 
 # Global routing stops the flow on any overflow, before detailed routing.
 grt: cts
@@ -130,7 +140,7 @@ route: grt
 # which starts again from the routed database every time. The final stage
 # loads the threshold flavors that the ECO may use (eco.mk).
 ORFS_FINAL := $(ORFS) 'ASAP7_USE_VT=$(FINAL_VT)'
-FINAL_STEPS := $(ORFS_FINAL) do-6_1_fill do-6_1_fill.sdc; \
+FINAL_STEPS := $(SHIFT_FLOW_STEP); $(ORFS_FINAL) do-6_1_fill do-6_1_fill.sdc; \
 	$(if $(filter 1,$(ECO)),$(ORFS_FINAL) run RUN_SCRIPT=$(PROJECT)/flow/eco_rc.tcl RUN_LOG_NAME_STEM=6_1_eco_rc; \
 	  $(ORFS_FINAL) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco;) \
 	$(ORFS_FINAL) do-6_final.sdc do-6_report; $(ORFS_FINAL) do-gds
@@ -271,11 +281,11 @@ $(VIEWS)/sdc/haddock_obr_%.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJE
 view_sdc_options = $(if $(filter shift,$(1)),--scan-enable-at-loads)
 
 $(VIEW_WORK)/%_model.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc \
-	  $(PROJECT)/flow/views_scan_enable.tcl
+	  $(PROJECT)/flow/scan_enable_loads.tcl
 	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) --no-driving-cell $(call view_sdc_options,$*) $< $@
 
 $(VIEW_WORK)/%_ports.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/constraints/haddock_obr_common.sdc \
-	  $(PROJECT)/flow/views_scan_enable.tcl
+	  $(PROJECT)/flow/scan_enable_loads.tcl
 	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) --no-driving-cell --no-port-delays $(call view_sdc_options,$*) $< $@
 
 # GDS, the flow's merged layout

@@ -15,6 +15,13 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cluster
 export BACKEND_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export BACKEND_OWN_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export BACKEND_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+# Macro clock buffers, fastest first, and the window for each macro's clock:
+# at most BACKEND_MACRO_SKEW before the latest register, 10 ps inside the
+# clock report's 80 ps skew limit, and at least BACKEND_MACRO_SKEW less
+# BACKEND_MACRO_BAND.
+export BACKEND_MACRO_LADDER = BUFx6f_ASAP7_75t_L,BUFx4f_ASAP7_75t_L,BUFx3_ASAP7_75t_L,BUFx2_ASAP7_75t_L
+export BACKEND_MACRO_SKEW   = 70
+export BACKEND_MACRO_BAND   = 12
 export BACKEND_DIRECT_REGS    =
 
 # core_clk reaches the whole outline, and the builder left a late corner
@@ -45,7 +52,10 @@ export BACKEND_CFG_PAD_BUFFER = BUFx4f_ASAP7_75t_L
 # tree's arrivals, so it is skipped and cts_finish.tcl repairs instead.
 export SKIP_CTS_REPAIR_TIMING = 1
 export BACKEND_SDC        = $(PROJECT_DIR)/constraints/haddock_obr_func.sdc
-export BACKEND_SHIFT_SDC  = $(PROJECT_DIR)/constraints/haddock_obr_shift.sdc
+# The shift constraints as the flow reads them, written by the Makefile before
+# each stage that times shift mode. Every SDC is read from the project's root.
+export BACKEND_SHIFT_SDC  = $(WORK_HOME)/haddock_obr_shift_flow.sdc
+export BACKEND_PROJECT    = $(PROJECT_DIR)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
 # The crossing paths under the 600 ps bound are deeper than repair can mend,

@@ -7,18 +7,12 @@ read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 set mode $::env(CHECK_MODE)
 obr::watch_queries
 obr::watch_exceptions
-read_sdc constraints/haddock_obr_$mode.sdc
+read_sdc $::env(CHECK_SDC)
 
 obr::check_queries $mode
 obr::check_crossing_bounds $mode {core_clk cfg_clk}
 obr::count_exception_paths $mode $::env(OBJECTS_DIR)/exception_paths_$mode.txt
-
-# OpenSTA passes no clock through a clock gate whose test enable is held
-# high, so the registers behind the gates look unclocked in shift. Sign-off
-# times them, and here only the functional mode is held to this check.
-if { $mode == "func" } {
-  obr::check_timing_setup $mode
-}
+obr::check_timing_setup $mode
 
 # The last mode also judges what needs every mode, and the layout.
 if { $mode == "shift" } {

@@ -196,6 +196,114 @@ if { [info exists ::env(BACKEND_OWN_TREE)] && $::env(BACKEND_OWN_TREE) != "" } {
   estimate_parasitics -placement
 }
 
+# macro clock buffers
+# Each macro of an own tree has a clock buffer one level up the tree, so that
+# it is clocked early for its input hold. Left at one size, the earliest macro
+# set core_clk's skew 3 ps over the clock report's 80 ps limit in run 18. Each
+# buffer now steps down its ladder, and at the slowest size moves one level
+# down the tree, until its macro lands at most BACKEND_MACRO_SKEW before the
+# latest register at either corner. It steps up again when it lands more than
+# BACKEND_MACRO_BAND later than that, to keep the hold that an early clock
+# gives. Both corners are loaded, so the late arrival is the slow corner's and
+# the early one the fast corner's.
+proc obr_insertion { pin early } {
+  set kind [expr { $early ? "arrival_min_rise" : "arrival_max_rise" }]
+  set clock [lindex [get_property $pin clocks] 0]
+  set source [lindex [get_property $clock sources] 0]
+  return [expr { ([get_property $pin $kind] - [get_property $source $kind]) * [sta::unit_scale time] / 1e-12 }]
+}
+
+proc obr_fit_macro_clocks { own_clock } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set ladder [split $::env(BACKEND_MACRO_LADDER) ,]
+  set limit $::env(BACKEND_MACRO_SKEW)
+  set band $::env(BACKEND_MACRO_BAND)
+  set buffers [lmap inst [$block getInsts] { expr { [string match ${own_clock}_macro_* [$inst getName]] ? $inst : [continue] } }]
+  set lowered {}
+  set floors {}
+  set rewired 1
+  for { set round 0 } { $round < 12 } { incr round } {
+    # A size swap keeps every wire, so only a move to another net needs new parasitics.
+    if { $rewired } {
+      estimate_parasitics -placement
+      set rewired 0
+    }
+    set latest {0 0}
+    foreach pin [all_registers -clock [get_clocks $own_clock] -clock_pins] {
+      if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+        set latest [list [expr { max([lindex $latest 0], [obr_insertion $pin 0]) }] \
+                         [expr { max([lindex $latest 1], [obr_insertion $pin 1]) }]]
+      }
+    }
+    set moves 0
+    set lines {}
+    foreach buffer $buffers {
+      set output [$buffer findITerm Y]
+      set macro_pin [lindex [lmap iterm [[$output getNet] getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0]
+      set pin [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]
+      set lead [expr { max([lindex $latest 0] - [obr_insertion $pin 0], [lindex $latest 1] - [obr_insertion $pin 1]) }]
+      set master [[$buffer getMaster] getName]
+      set step [lsearch -exact $ladder $master]
+      lappend lines [format "%s %s %.1f ps" [$buffer getName] $master $lead]
+      # A buffer that had to slow down never speeds up again, so the rounds end.
+      if { $lead > $limit && $step < [llength $ladder] - 1 } {
+        $buffer swapMaster [$db findMaster [lindex $ladder [expr { $step + 1 }]]]
+        dict set floors $buffer 1
+        incr moves
+      } elseif { $lead > $limit && $buffer ni $lowered } {
+        # one level down: beside the tree cell whose input net feeds the buffer
+        set input [[$buffer findITerm A] getNet]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set cell ""
+        set distance {}
+        foreach iterm [$input getITerms] {
+          set inst [$iterm getInst]
+          if { [$iterm isInputSignal] && $inst != $buffer && [string match ${own_clock}_tree* [$inst getName]] } {
+            lassign [$inst getLocation] x y
+            set gap [expr { abs($x - $buffer_x) + abs($y - $buffer_y) }]
+            if { $distance == {} || $gap < $distance } {
+              set cell $inst
+              set distance $gap
+            }
+          }
+        }
+        if { $cell == "" } {
+          utl::warn FLW 951 "[$buffer getName] has no tree cell beside it to move below."
+          lappend lowered $buffer
+          continue
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$cell findITerm Y] getNet]
+        $buffer swapMaster [$db findMaster [lindex $ladder 0]]
+        lappend lowered $buffer
+        dict unset floors $buffer
+        set rewired 1
+        incr moves
+      } elseif { $lead < $limit - $band && $step > 0 && ![dict exists $floors $buffer] } {
+        $buffer swapMaster [$db findMaster [lindex $ladder [expr { $step - 1 }]]]
+        incr moves
+      }
+    }
+    utl::info FLW 952 [format "$own_clock macro clocks, round %d: latest register %.1f ps slow, %.1f ps fast, %d buffers changed." \
+      $round {*}$latest $moves]
+    if { $moves == 0 } {
+      break
+    }
+  }
+  foreach line $lines {
+    utl::info FLW 953 "Macro clock buffer $line before the latest register."
+  }
+}
+
+if { [info exists ::env(BACKEND_OWN_TREE)] && $::env(BACKEND_OWN_TREE) != "" } {
+  foreach own_clock $::env(BACKEND_OWN_TREE) {
+    obr_fit_macro_clocks $own_clock
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # scan order
 source [file join [file dirname [info script]] scan_order.tcl]
 
@@ -205,7 +313,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 # a path from the project's root.
 proc obr_read_sdc { file } {
   set caller_dir [pwd]
-  cd [file dirname [file dirname $file]]
+  cd $::env(BACKEND_PROJECT)
   read_sdc $file
   cd $caller_dir
   set_propagated_clock [all_clocks]

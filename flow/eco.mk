@@ -7,6 +7,5 @@ ECO = 1
 FINAL_VT := $(if $(filter 1,$(ECO)),LVT SLVT RVT,LVT)
 # Setup rounds, each on the endpoints still short of ECO_SETUP_MARGIN
 export ECO_ROUNDS = 4
-# Skew of core_clk that the ECO aims at, below the 80 ps limit of the
-# clock report
-export ECO_CLOCK_SKEW = 78
+# Functional setup slack that a cell keeps when it takes its RVT twin for hold
+export ECO_HOLD_SETUP_ROOM = 40

@@ -2,8 +2,7 @@
 #
 # An ASAP7 cell's SLVT and RVT twins have the LVT cell's outline and pins, so
 # a swap moves no wire and the routing stays as it is. Setup misses take
-# faster SLVT cells along their paths. Hold misses of the scan inputs take
-# slower RVT cells on the port paths. The final stage loads the three flavors
+# faster SLVT cells along their paths, and hold misses slower RVT cells. The final stage loads the three flavors
 # (eco.mk), so that its reports and the merged layout know the new cells.
 #
 # An ECO that sized cells and added buffers, with incremental global and
@@ -80,47 +79,6 @@ proc obr_path_cells { path_end } {
   return $cells
 }
 
-# core_clk skew
-# The macro clock buffers of the own tree come early on purpose, for the
-# macros' input hold. When the earliest of them sets core_clk's skew over
-# ECO_CLOCK_SKEW, that buffer takes its slower RVT twin, which moves no wire.
-# This runs before the setup rounds, which then see the later macro clock.
-# Both corners are loaded, so the arrivals are the slow corner's.
-set core_source [lindex [get_property [get_clocks core_clk] sources] 0]
-set picoseconds [expr { [sta::unit_scale time] / 1e-12 }]
-set skew_limit $::env(ECO_CLOCK_SKEW)
-set skew_swaps 0
-for { set step 0 } { $step < 8 } { incr step } {
-  set earliest ""
-  set low 1e30
-  set high -1e30
-  foreach pin [all_registers -clock_pins] {
-    if { "core_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }] } {
-      continue
-    }
-    set insertion [expr { ([get_property $pin arrival_max_rise] - [get_property $core_source arrival_max_rise]) * $picoseconds }]
-    set high [expr { max($high, $insertion) }]
-    if { $insertion < $low } {
-      set low $insertion
-      set earliest $pin
-    }
-  }
-  set skew [expr { $high - $low }]
-  utl::info FLW 985 [format "ECO core_clk skew %.1f ps, earliest %.1f ps at %s." $skew $low [get_full_name $earliest]]
-  if { $skew <= $skew_limit } {
-    break
-  }
-  set net [sta::sta_to_db_net [get_net -of_objects $earliest]]
-  set buffer [[$net getFirstOutput] getInst]
-  set master [[$buffer getMaster] getName]
-  if { ![string match "core_clk_macro_*" [$buffer getName]] || ![regexp {^(BUF.*_ASAP7_75t_)L$} $master -> stem] } {
-    utl::warn FLW 986 "ECO: the earliest core_clk sink is not behind an LVT macro clock buffer, so the skew stays."
-    break
-  }
-  obr_swap $buffer ${stem}R
-  incr skew_swaps
-}
-
 # setup
 # Each round swaps every LVT logic cell on the worst path of each endpoint
 # that is short of the margin, at the slow corner, in the functional mode.
@@ -146,48 +104,79 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   }
 }
 
-# shift-mode hold
-# The functional constraints hold scan_en and test_mode at 0, so a scan
-# input's path to the first flop of its chain is timed only in shift mode.
-# The timer here passes no clock through a clock gate whose test enable is
-# held at 1, which is the case in shift mode, so the registers behind gates,
-# and the mean arrival that the port budgets count from, differ from
-# sign-off's, where run 14 missed hold by up to 5.5 ps at three scan inputs.
-# The port buffer, the test-mode gate and any buffer between them and the
-# first flop of each chain carry no functional path, and each takes its
-# slower RVT twin on all 16 inputs.
-set hold_swaps 0
-foreach bterm [$block getBTerms] {
-  if { ![string match "scan_in*" [$bterm getName]] } {
-    continue
+# hold
+# Hold is judged in both modes at the fast corner, shift mode with scan_en
+# held at its loads but not at the clock gates. Each endpoint short of
+# ECO_HOLD_MARGIN takes the slower RVT twin of every LVT logic cell on its
+# path whose functional setup slack keeps ECO_HOLD_SETUP_ROOM after the swap.
+# A scan input's port path carries no functional path at all.
+proc obr_hold_cells { path_end } {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { $inst == "NULL" || $inst in $cells } {
+      continue
+    }
+    if { [regexp {^(SDF|DFF|ASYNC|DHL|DLL|ICG)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    lappend cells $inst
   }
-  set net [$bterm getNet]
-  for { set step 0 } { $step < 20 && $net != "NULL" } { incr step } {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
+  return $cells
+}
+
+proc obr_read_mode { mode } {
+  set caller_dir [pwd]
+  cd $::env(BACKEND_PROJECT)
+  read_sdc [expr { $mode == "shift" ? $::env(BACKEND_SHIFT_SDC) : "$::env(RESULTS_DIR)/6_1_fill.sdc" }]
+  cd $caller_dir
+  set_propagated_clock [all_clocks]
+}
+
+set hold_margin [expr { $::env(ECO_HOLD_MARGIN) * 1e-12 }]
+set setup_room $::env(ECO_HOLD_SETUP_ROOM)
+set picoseconds [expr { [sta::unit_scale time] / 1e-12 }]
+set hold_swaps 0
+foreach mode {func shift} {
+  for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+    obr_read_mode $mode
+    set ends [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $hold_margin -sort_by_slack]
+    set candidates {}
+    foreach path_end $ends {
+      foreach inst [obr_hold_cells $path_end] {
+        if { [string match "*_L" [[$inst getMaster] getName]] && [obr_flavor_twin $inst R] != "" && $inst ni $candidates } {
+          lappend candidates $inst
+        }
       }
     }
-    if { [llength $loads] != 1 } {
-      break
-    }
-    set inst [[lindex $loads 0] getInst]
-    set twin [obr_flavor_twin $inst R]
-    if { $twin == "" } {
-      break
-    }
-    obr_swap $inst $twin
-    incr hold_swaps
-    set net "NULL"
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set net [$iterm getNet]
+    set worst [expr { [llength $ends] ? [[lindex $ends 0] slack] * 1e12 : "none" }]
+    obr_read_mode func
+    set swapped 0
+    foreach inst $candidates {
+      set outputs [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }]
+      set pin [get_pins [$inst getName]/[[[lindex $outputs 0] getMTerm] getName]]
+      set slack [get_property $pin slack_max]
+      if { [string is double -strict $slack] && $slack * $picoseconds <= $setup_room } {
+        continue
       }
+      obr_swap $inst [obr_flavor_twin $inst R]
+      set slack [get_property $pin slack_max]
+      if { [string is double -strict $slack] && $slack * $picoseconds < $setup_room / 2.0 } {
+        obr_swap $inst [regsub {_R$} [[$inst getMaster] getName] _L]
+        continue
+      }
+      incr swapped
+    }
+    incr hold_swaps $swapped
+    utl::info FLW 984 "ECO $mode hold round $round: [llength $ends] endpoints under [expr { $hold_margin * 1e12 }] ps (worst $worst ps), $swapped of [llength $candidates] path cells to RVT."
+    if { $swapped == 0 } {
+      break
     }
   }
 }
-utl::info FLW 984 "ECO: $setup_swaps cells to SLVT on setup paths, $hold_swaps cells to RVT on the scan inputs, $skew_swaps macro clock buffers to RVT."
+obr_read_mode func
+utl::info FLW 987 "ECO: $setup_swaps cells to SLVT on setup paths, $hold_swaps cells to RVT on hold paths."
 
 obr_report_slack $timing_report "Routed, after the ECO"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

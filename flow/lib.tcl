@@ -94,7 +94,9 @@ proc obr::count_exception_paths { mode file } {
   set out [open $file w]
   foreach exception $exceptions {
     lassign $exception where command ends
-    if { [catch { find_timing_paths {*}$ends -path_delay max -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint } paths] } {
+    # A false path's own paths are found only among the unconstrained ones.
+    set unconstrained [expr { $command == "set_false_path" ? "-unconstrained" : "" }]
+    if { [catch { find_timing_paths {*}$ends {*}$unconstrained -path_delay max -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint } paths] } {
       puts "Exception at $where: $paths"
       set paths {}
     }
@@ -130,14 +132,32 @@ proc obr::check_exception_paths { files } {
   }
 }
 
+# In shift, the clock gates' test enables hang off scan_en, whose paths are
+# false, so they are the only endpoints that may stand unconstrained there.
 proc obr::check_timing_setup { mode } {
-  set errors [sta::check_timing_cmd 0 0 1 1 1 1 1]
+  set errors {}
+  set static_enables 0
+  foreach error [sta::check_timing_cmd 0 0 1 1 1 1 1] {
+    set objects [lrange $error 1 end]
+    if { $mode == "shift" && [string match "*unconstrained endpoints*" [lindex $error 0]] } {
+      set gate_enables [lmap pin $objects { expr { [string match */SE $pin]
+        && [string match ICG* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]] ? $pin : [continue] } }]
+      set static_enables [llength $gate_enables]
+      set objects [lmap pin $objects { expr { $pin in $gate_enables ? [continue] : $pin } }]
+      if { ![llength $objects] } {
+        continue
+      }
+      set error [list "[llength $objects] unconstrained endpoints besides the clock gates' test enables."]
+    }
+    lappend errors [list [lindex $error 0] {*}$objects]
+  }
   foreach error $errors {
     set objects [lrange $error 1 end]
     obr::fail "$mode: [lindex $error 0] [lrange $objects 0 9][expr { [llength $objects] > 10 ? { ...} : {} }]"
   }
   if { ![llength $errors] } {
-    obr::pass "$mode: no unconstrained endpoint, unclocked register or loop"
+    set note [expr { $static_enables ? ", beside $static_enables static clock-gate test enables" : "" }]
+    obr::pass "$mode: no unconstrained endpoint, unclocked register or loop$note"
   }
 }
 

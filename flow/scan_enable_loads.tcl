@@ -1,9 +1,10 @@
-# scan_en in shift, held at its loads for the timing models
+# scan_en in shift, held at its loads but not at the clock gates
 
 # An ASAP7 clock gate whose SE is held at 1 passes only the falling clock edge
 # in OpenSTA, because its conditional arc then replaces the plain one, so every
 # register behind a gate would lose its clock. We hold scan_en at 1 on every
 # load of its buffer tree but the clock gates, which are open in shift anyway.
+# The flow's own shift timing and the timing models both read it.
 set scan_enable_loads {}
 set scan_enable_gates 0
 set scan_enable_nets [get_nets scan_en]
@@ -26,6 +27,3 @@ if { $scan_enable_gates == 0 || [llength $scan_enable_loads] == 0 } {
   error "scan_en tree: $scan_enable_gates clock gates and [llength $scan_enable_loads] other loads"
 }
 set_case_analysis 1 $scan_enable_loads
-
-# scan_en is static for the whole of shift, so it gets no arcs of its own.
-set_false_path -from [get_ports scan_en]
