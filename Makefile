@@ -245,9 +245,19 @@ model-tests:
 	cd $(PROJECT) && python3 -m pytest -q tests/test_model.py
 
 # Everything that CI runs on a landing
+# The RTL checks and the flow through global placement run side by side.
+# Coverage and mutants each build the bench again, which took CI to an hour,
+# so they are judged in every full sign-off run instead.
+.PHONY: ci-function ci-layout
+
 ci:
-	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench,coverage,mutants --out $(FLOW_BUILD)/signoff_ci
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci
 	$(MAKE) --no-print-directory model-tests latency reset-xsim
+
+ci-layout:
 	$(MAKE) --no-print-directory place-ci
 	$(EARLY)
 	$(CHECK_FLOORPLAN)
