@@ -345,10 +345,15 @@ obr_report_slack $timing_report "After repair"
 # above never sees a scan port, whose shift-mode path reaches the first flop
 # of a chain. Hold is repaired once more under the shift constraints, and the
 # functional ones are read back for the later stages.
+# read_sdc adds to the constraints in the session, so scan_en is freed at the
+# port before shift and at its loads after it. Left behind, the loads' case
+# analysis went into 4_cts.sdc and every later stage's functional timing.
+unset_case_analysis [get_ports scan_en]
 obr_read_sdc $::env(BACKEND_SHIFT_SDC)
 obr_report_slack $timing_report "Shift mode, before its hold repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+unset_case_analysis [obr_scan_enable_loads]
 obr_read_sdc $::env(BACKEND_SDC)
 obr_report_slack $timing_report "Functional mode, after the shift-mode hold repair"

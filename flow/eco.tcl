@@ -82,11 +82,17 @@ proc obr_path_cells { path_end } {
 # setup
 # Each round swaps every LVT logic cell on the worst path of each endpoint
 # that is short of the margin, at the slow corner, in the functional mode.
-set setup_margin [expr { $::env(ECO_SETUP_MARGIN) * 1e-12 }]
+# find_timing_paths takes its slack bound in the library's time unit. Given
+# in seconds, as up to run 19, the margins stood at zero.
+proc obr_user_time { picoseconds } {
+  return [expr { $picoseconds * 1e-12 / [sta::unit_scale time] }]
+}
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set setup_swaps 0
 for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   set ends [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-              -slack_max $setup_margin -sort_by_slack]
+              -slack_max [obr_user_time $setup_margin] -sort_by_slack]
   set swapped 0
   foreach path_end $ends {
     foreach inst [obr_path_cells $path_end] {
@@ -98,7 +104,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
     }
   }
   incr setup_swaps $swapped
-  utl::info FLW 983 "ECO setup round $round: [llength $ends] endpoints under [expr { $setup_margin * 1e12 }] ps, $swapped cells to SLVT."
+  utl::info FLW 983 "ECO setup round $round: [llength $ends] endpoints under $setup_margin ps, $swapped cells to SLVT."
   if { $swapped == 0 } {
     break
   }
@@ -125,15 +131,25 @@ proc obr_hold_cells { path_end } {
   return $cells
 }
 
+# read_sdc adds to the constraints in the session, so scan_en is freed at the
+# port before shift and at its loads before func.
 proc obr_read_mode { mode } {
   set caller_dir [pwd]
   cd $::env(BACKEND_PROJECT)
-  read_sdc [expr { $mode == "shift" ? $::env(BACKEND_SHIFT_SDC) : "$::env(RESULTS_DIR)/6_1_fill.sdc" }]
+  if { $mode == "shift" } {
+    unset_case_analysis [get_ports scan_en]
+    read_sdc $::env(BACKEND_SHIFT_SDC)
+  } else {
+    if { [info commands ::obr_scan_enable_loads] != "" } {
+      unset_case_analysis [obr_scan_enable_loads]
+    }
+    read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  }
   cd $caller_dir
   set_propagated_clock [all_clocks]
 }
 
-set hold_margin [expr { $::env(ECO_HOLD_MARGIN) * 1e-12 }]
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_room $::env(ECO_HOLD_SETUP_ROOM)
 set picoseconds [expr { [sta::unit_scale time] / 1e-12 }]
 set hold_swaps 0
@@ -141,7 +157,7 @@ foreach mode {func shift} {
   for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
     obr_read_mode $mode
     set ends [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $hold_margin -sort_by_slack]
+                -slack_max [obr_user_time $hold_margin] -sort_by_slack]
     set candidates {}
     foreach path_end $ends {
       foreach inst [obr_hold_cells $path_end] {
@@ -169,7 +185,7 @@ foreach mode {func shift} {
       incr swapped
     }
     incr hold_swaps $swapped
-    utl::info FLW 984 "ECO $mode hold round $round: [llength $ends] endpoints under [expr { $hold_margin * 1e12 }] ps (worst $worst ps), $swapped of [llength $candidates] path cells to RVT."
+    utl::info FLW 984 "ECO $mode hold round $round: [llength $ends] endpoints under $hold_margin ps (worst $worst ps), $swapped of [llength $candidates] path cells to RVT."
     if { $swapped == 0 } {
       break
     }
