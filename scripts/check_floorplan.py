@@ -307,16 +307,18 @@ def side_of(pin, die):
     return side if distances[side] < 1.0 else None
 
 
+def signal_pins(design):
+    return [(name, shapes) for name, shapes in design["pins"].items() if shapes[0]["use"] not in ("POWER", "GROUND")]
+
+
 def check_pins(design, masters, settings):
     die = design["die"]
     faults = []
     lane_span = {}
     layers = {"west": settings["IO_PLACER_H"], "east": settings["IO_PLACER_H"], "north": settings["IO_PLACER_V"]}
     count = 0
-    for name, shapes in design["pins"].items():
+    for name, shapes in signal_pins(design):
         pin = shapes[0]
-        if pin["use"] in ("POWER", "GROUND"):
-            continue
         count += 1
         if not pin["placed"]:
             faults.append(f"{name} is not placed")
@@ -383,10 +385,8 @@ def check_pin_plan(design, masters, settings):
 
     faults = []
     count = 0
-    for name, shapes in design["pins"].items():
+    for name, shapes in signal_pins(design):
         pin = shapes[0]
-        if pin["use"] in ("POWER", "GROUND"):
-            continue
         count += 1
         planned = plan.get(name)
         if planned is None:
