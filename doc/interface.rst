@@ -546,8 +546,9 @@ That covers, with margin, the longest chain that a reset must clear: three
 edges of a lane clock for the lane's own synchronizer, then three core edges
 for the cleared write pointer to cross, or the same in the other direction
 (6.7 ns together). Each domain leaves reset two edges of its own clock after
-its reset pin rises. A port accepts no transfer while the logic behind it is in
-reset.
+its reset pin rises, except the lanes' read side in the core domain, which
+leaves a core reset one core edge later. A port accepts no transfer while the
+logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
