@@ -65,19 +65,20 @@ module haddock_obr #(
     assign scan_out = '0;
 
     // domain resets
-    // The lanes' read side takes the core reset from its own release flop. It enters the
-    // deskew's pop through lane_ready and head_valid, and behind the buffer tree of the
-    // core-wide reset it set the worst setup paths of the block.
+    // The lanes' read side takes the core reset from a third synchronizer stage, so it
+    // leaves reset one cycle after the rest of the core. The reset enters the deskew's pop
+    // through lane_ready and head_valid, and behind the buffer tree of the core-wide reset
+    // it set the worst setup paths of the block.
     logic core_reset_n;
     logic core_read_reset_n;
     logic cfg_reset_n;
 
-    obr_reset_sync #(.COPY(1'b1)) u_core_reset_sync (
+    obr_reset_sync #(.DELAYED(1'b1)) u_core_reset_sync (
         .clk       (core_clk),
         .rst_n     (rst_core_n),
         .test_mode (test_mode),
         .reset_n   (core_reset_n),
-        .copy_n    (core_read_reset_n)
+        .delayed_n (core_read_reset_n)
     );
 
     obr_reset_sync u_cfg_reset_sync (
@@ -85,7 +86,7 @@ module haddock_obr #(
         .rst_n     (rst_cfg_n),
         .test_mode (test_mode),
         .reset_n   (cfg_reset_n),
-        .copy_n    ()
+        .delayed_n ()
     );
 
     // lane front ends

@@ -68,7 +68,7 @@ module obr_lane_front_end #(
         .rst_n     (rst_rx_n & rst_core_n),
         .test_mode (test_mode),
         .reset_n   (rx_reset_n),
-        .copy_n    ()
+        .delayed_n ()
     );
 
     // port register
@@ -172,7 +172,7 @@ module obr_lane_front_end #(
         .rst_n     (rst_rx_n),
         .test_mode (test_mode),
         .reset_n   (lane_reset_core_n),
-        .copy_n    ()
+        .delayed_n ()
     );
 
     assign read_reset_n = lane_reset_core_n & core_reset_n;

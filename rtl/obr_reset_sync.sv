@@ -1,12 +1,12 @@
 // Reset synchronizer, asynchronous assert and two-flop release
 module obr_reset_sync #(
-    parameter bit COPY = 1'b0
+    parameter bit DELAYED = 1'b0
 ) (
     input  logic clk,
     input  logic rst_n,
     input  logic test_mode,
     output logic reset_n,
-    output logic copy_n
+    output logic delayed_n
 );
 
     // The clear is blocked in test mode so that the reset pins cannot disturb scan shift.
@@ -28,24 +28,24 @@ module obr_reset_sync #(
 
     assign reset_n = stage2 | test_mode;
 
-    // second release flop
-    // A copy of the last stage releases in the same cycle as reset_n and drives a few
-    // timing-critical loads, away from the buffer tree of the main output. Synthesis would
-    // merge the two flops, so the copy is kept.
-    if (COPY) begin : g_copy
-        (* keep *) logic stage2_copy;
+    // delayed release
+    // A third stage releases one cycle after reset_n and drives a few timing-critical
+    // loads, away from the buffer tree of the main output. A second last stage beside
+    // stage2 would give stage1 two loads, which a two-flop synchronizer must not have.
+    if (DELAYED) begin : g_delayed
+        logic stage3;
 
         always_ff @(posedge clk or negedge clear_n) begin
             if (!clear_n) begin
-                stage2_copy <= 1'b0;
+                stage3 <= 1'b0;
             end else begin
-                stage2_copy <= stage1;
+                stage3 <= stage2;
             end
         end
 
-        assign copy_n = stage2_copy | test_mode;
+        assign delayed_n = stage3 | test_mode;
     end else begin : g_shared
-        assign copy_n = reset_n;
+        assign delayed_n = reset_n;
     end
 
 endmodule
