@@ -638,6 +638,16 @@ The trees are built as follows (``flow/cts.tcl``, ``flow/clock_tree.tcl`` and
   so that the macro is clocked about 40 ps ahead of the flops around it and
   its hold is met with few delay cells (``BACKEND_MACRO_LIFT`` sets how many
   levels up).
+* Clocked that early, a macro can set the domain's skew, since the skew
+  counts the macro clock pins with the flops. Once the tree is balanced, each
+  macro clock buffer is therefore sized down a ladder (BUFx6f, BUFx4f, BUFx3,
+  BUFx2), and moved one level down the tree if the slowest size is not
+  enough, until its macro lands at most 70 ps before the latest flop at both
+  SS and FF. That leaves 10 ps of the 80 ps limit for the difference between
+  the clock stage's wire estimate and the extracted routing, which was 2 ps
+  of skew in run 18. A buffer that lands more than 12 ps later than that
+  window steps back up, so that the macro keeps what the early clock gives
+  its hold.
 * The tree builder gets the port nets of the other five clocks, with BUFx12 as
   the only buffer, clusters of at most 24 sinks within 40 um, and the clock
   wires estimated on M5 (about 19 ohm/um, where the platform's default is
@@ -905,3 +915,17 @@ a report, a review or a failing test, named in its commit.
        marker before
      - bench runs ``stray_words``, ``lost_pair_stray`` and
        ``leading_lane_double``, bench, coverage and mutants, latency, run 18
+   * - The lanes' read side takes the core reset from a third stage of the
+       core reset synchronizer, one cycle after the rest of the core
+       (``obr_reset_sync``, 1 flop). Run 19 had a kept copy of the second
+       stage instead, which sign-off's crossings check rejects, because the
+       first stage then feeds two flops
+     - run 18 global route: -39.8 ps at ``u_lane3.head_word[6]_reg/D``, and
+       50 of the 60 worst endpoints start at
+       ``u_core_reset_sync.stage2_reg``. Its release reaches the deskew's
+       pop through ``read_reset_n``, ``lane_ready`` and ``head_valid`` after
+       77 ps of the core-wide reset's buffer tree. On the routed run 18
+       database the same paths set the worst setup, -15.9 ps before the ECO
+     - the copy: bench, latency, coverage and mutants, equivalence, run 19
+       (global route -6.1 ps). The third stage: ``make bench``, latency and
+       the four-state reset simulation

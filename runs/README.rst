@@ -164,3 +164,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - 0 (sign-off deck)
      - 9,950
+   * - `19 <19_pin_plan.rst>`_ release 1.0's pins from a pin plan, a reset copy for the lanes' read side, shift timed behind the clock gates, macro clocks from the tree
+     - GDS
+     - 8.1
+     - 0
+     - 1.3 (func and shift, FF)
+     - 0 (global route)
+     - 0 (sign-off deck)
+     - 9,999

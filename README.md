@@ -10,38 +10,48 @@ AXI4-Stream master at every epoch boundary. An AXI4-Lite slave loads the
 schedule and reads counters. The block is one flat level, `haddock_obr`, on
 ASAP7 at 1.0625 GHz.
 
-![Routed design, run 18: registers coloured by unit, clock tree cells in magenta, the ECO's SLVT and RVT cells in black, the bank row across the middle](runs/layout.png)
+![Routed design, run 19: registers coloured by unit, clock tree cells in magenta, the bank row across the middle](runs/layout.png)
 
-The picture is the routed design of run 18 (`runs/18_deskew_fix.rst`): the
+The picture is the routed design of run 19 (`runs/19_pin_plan.rst`): the
 eight bank macros in pairs across the middle, the two schedule tables at the
 north-west, lanes on the west edge and the stream on the east, with the
-registers coloured by unit, the clock tree cells in magenta and the cells
-that the timing ECO swapped to SLVT or RVT in black.
+registers coloured by unit and the clock tree cells in magenta. The ECO of
+run 19 swapped no cell.
 
 ## Targets and results
 
-The design is **signed off** on run 18 (`runs/18_deskew_fix.rst`), the
-first run with the deskew fix: every stage from synthesis was made in one
-empty build folder at eight threads at commit 2c95b6e, the final stage again
-with the ECO's clock skew step at commit 1889736, and the sign-off run
-(`signoff run signoff/haddock_obr.toml --record`), the project's checks and
-the views at commit f2112b4, which changes no stage input. Later commits
-change only documents. The sign-off run ended in
+The last design that was **signed off** is run 18 (`runs/18_deskew_fix.rst`),
+the first run with the deskew fix, at commit f2112b4: its sign-off run
+(`signoff run signoff/haddock_obr.toml --record`) ended in
 
     SIGNOFF PASS haddock_obr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-with the project's own checks and `make views` passing beside it, and its
-figures are in `runs/signoff.csv`. The release bars were not run on run 18.
+with the project's own checks and `make views` passing beside it. The table
+below gives run 18's figures, where no other run is named, and
+`runs/signoff.csv` holds them.
 
-Release 1.0 (tag `v1.0`, commit 6581b10) is run 17 (`runs/17_release.rst`),
-before the deskew fix: `make signoff` and `make views` in a clean checkout,
-whose sign-off run and release bars (`signoff run --release`) both ended in
+Main has moved on since, and its head has **not been signed off**. It holds
+release 1.0's pins from a pin plan, shift mode timed behind the clock gates
+in the flow, the macros' clock buffers set by the clock stage, and a third
+reset synchronizer stage for the lanes' read side. Run 19
+(`runs/19_pin_plan.rst`, a clone of commit ab5e878) built all but the last
+of these to GDS, with a kept copy of the reset synchronizer's last stage in
+place of the third stage. Its sign-off run ended in
 
-    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL haddock_obr (not signed off): 25 passed; failed: crossings, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The figures below are run 18's, where no other run is named. One weakness
-of the deskew is open (see Status): two `make bench` runs fail, and they are
-listed.
+The crossings check rejected the reset copy, which main has replaced by the
+third stage, and 4 pins broke the slow corner's slew limit (see Status). Its
+setup passed at +8.1 ps with no SLVT swap, and its hold at +1.3 ps (FF, both
+modes); every pin stands on the plan, and the clock report passed at both
+corners before the ECO (core_clk skew 73.0 ps at SS).
+
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | 6581b10 | 17 (`runs/17_release.rst`) | sign-off and release bars (`--release`) both `SIGNOFF PASS`, 28 passed |
+| 1.1 | not made yet | | the deskew fix with release 1.0's pins; its run from a clean checkout, `make views` and the release bars are open |
+
+The repository carries no tags, so each release is named by its commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -73,11 +83,14 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 review table (`doc/design_review.rst`), the Python reference model with its
 cases, the Murphi models with their rules merged into the interface
 specification, the full RTL at size (EB_DEPTH 14), the testbench with its
-runs, coverage and mutants in CI, the latency measurement, the constraints of
+runs, coverage and mutants, the latency measurement, the constraints of
 both modes, scan chains stitched by location and reordered along the clock
 tree, an own core_clk tree that passes the clock report at both corners,
 routing with no violation, the timing ECO on the routed database as a stage
-of `make signoff`, GDS, the hand-off views with arcs on every scan port in
+of `make signoff`, a pin plan that holds release 1.0's pins (run 19 placed
+all 708 on it), the flow's shift timing behind the clock gates, macro clock
+buffers set by the clock stage (run 19: core_clk skew 73.0 ps at SS before
+the ECO), GDS, the hand-off views with arcs on every scan port in
 both modes (`make views`, made and read back in runs 17 and 18;
 `doc/integration.rst`, which gives release 1.0's figures), and release
 1.0. The RTL was frozen at commit 9a56465; the changes since, each with its
@@ -96,8 +109,17 @@ Open:
   stops sign-off from measuring coverage and mutants. The deskew fix of run
   18 closed the cases of `long_abort` and `stray_words` (4 and 8 of 16 lost
   in release 1.0), which are now in the sign-off bench.
-- The release bars were not run on run 18, and the integration notes keep
-  release 1.0's figures.
+- Release 1.1: main's head has not been built end to end. Its run from a
+  clean checkout (`make signoff`, `make views`, `signoff run --release`) is
+  open, and the integration notes keep release 1.0's figures.
+- The third reset stage of the lanes' read side has passed `make bench`,
+  latency and the four-state reset simulation only; sign-off's coverage,
+  mutants, equivalence and crossings, and its timing after routing, come
+  with the release run.
+- Run 19's misses: the crossings check rejected its reset copy (replaced by
+  the third stage), and the electrical check found 4 pins over the slow
+  corner's 320 ps slew limit, the worst at hold buffer `hold10109` (342 ps).
+  The flow's hold cells after global routing get no slew repair.
 - The one listed mutant survivor is counter bit 18 (262,144 lane-3 losses,
   and no counter can be loaded).
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
@@ -114,10 +136,10 @@ The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
 | Specification, design review | up to date | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` |
 | Testbench, latency bench, reference models | every sign-off run passes; `make bench` has two listed failing runs | `tb/`, `model/`, `tests/` |
 | Constraints, `func` and `shift` | signed off in runs 16 to 18 | `constraints/` |
-| Flow to GDS, timing ECO | runs 16 and 17 from clean checkouts, run 18 with the ECO's skew step | `flow/`, `make signoff` |
+| Flow to GDS, timing ECO | runs 16 and 17 from clean checkouts, run 18 with the ECO's skew step; run 19 with the pin plan, shift timing and macro clocks, before two flow fixes (commit 46ce094) | `flow/`, `make signoff` |
 | GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back in runs 17 and 18 | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst` and `runs/18_deskew_fix.rst` |
 | Integration notes | release 1.0, from runs 15 to 17 | `doc/integration.rst` |
-| Sign-off record | run 18's figures; the verdicts of runs 16 and 17 for release 1.0 | `runs/signoff.csv`, `runs/18_deskew_fix.rst`, `runs/17_release.rst` |
+| Sign-off record | run 18's figures; the verdicts of runs 16 and 17 for release 1.0; run 19's verdict and figures in its record | `runs/signoff.csv`, `runs/18_deskew_fix.rst`, `runs/17_release.rst`, `runs/19_pin_plan.rst` |
 
 ## Layout of the repository
 
@@ -153,7 +175,9 @@ again from that release's routed database.
 
     make ci
 
-It runs `signoff run signoff/haddock_obr.toml --only lock,design,bench,coverage,mutants`,
-the model cases, the marker-to-bank latency measurement, the flow through
-global placement with its checks, `signoff run --early` on the placed
-database, and the floorplan and scan target check.
+It runs `signoff run signoff/haddock_obr.toml --only lock,design,bench`, the
+model cases, the marker-to-bank latency measurement and the four-state reset
+simulation, and beside them the flow through global placement with its
+checks, `signoff run --early` on the placed database, and the floorplan and
+scan target check, which holds every signal pin to the pin plan. Coverage
+and mutants are judged in every full sign-off run.
