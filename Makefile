@@ -194,9 +194,9 @@ VT_DESIGN = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb
 # The routed database is timed with its SPEF, the others with estimates.
 check_spef = $(if $(filter %/6_final.odb,$(1)),$(RESULTS)/6_final.spef)
 
-.PHONY: checks reset-xsim gray-report clock-report vt-share scan-shift floorplan-final layout-png model-tests
+.PHONY: checks reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final layout-png model-tests
 
-checks: reset-xsim gray-report clock-report vt-share scan-shift floorplan-final
+checks: reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final
 
 # Picture of the routed layout
 layout-png:
@@ -229,6 +229,20 @@ clock-report:
 	  CHECK_CORNER=$$corner CHECK_ODB='$(CLOCK_ODB)' CHECK_SPEF='$(call check_spef,$(CLOCK_ODB))' \
 	    openroad -no_splash -exit -no_init scripts/clock_report.tcl > $(CHECK_DIR)/clock_report_$$corner.log 2>&1 || status=1; \
 	  cat $(CHECK_DIR)/clock_report_$$corner.log; \
+	done; \
+	exit $$status
+
+# The tree as the clock stage left it: the routed database before the ECO,
+# with the SPEF that the ECO read
+clock-report-routed:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/$@*.rpt
+	@cd $(PROJECT); status=0; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_ODB='$(RESULTS)/5_route.odb' CHECK_SPEF='$(RESULTS)/6_1_eco.spef' \
+	    CHECK_REPORT=$(CHECK_DIR)/$@_$$corner.rpt \
+	    openroad -no_splash -exit -no_init scripts/clock_report.tcl > $(CHECK_DIR)/$@_$$corner.log 2>&1 || status=1; \
+	  cat $(CHECK_DIR)/$@_$$corner.log; \
 	done; \
 	exit $$status
 

@@ -9,3 +9,7 @@ FINAL_VT := $(if $(filter 1,$(ECO)),LVT SLVT RVT,LVT)
 export ECO_ROUNDS = 4
 # Functional setup slack that a cell keeps when it takes its RVT twin for hold
 export ECO_HOLD_SETUP_ROOM = 40
+# Slew at SS, in ps, over which a net's driver takes its faster flavor: the
+# library's 320 ps less 10%, for the difference between this SPEF and the
+# final one.
+export ECO_SLEW_LIMIT = 290

@@ -192,6 +192,121 @@ foreach mode {func shift} {
   }
 }
 obr_read_mode func
+
+# slew
+# A hold cell that the clock stage put at a register's output can drive a long
+# wire, and global routing's estimate of such a wire stays under the routed
+# one: in run 19, hold10109 drove 40 um into bank 3's low macro input with
+# 12.2 fF of wire at global route and 17.4 fF routed, 243 ps of slew at SS
+# against 340 ps over the library's 320 ps. The global-route repair, at 15% of
+# margin, left it. Each net whose slew at SS passes ECO_SLEW_LIMIT takes the
+# next faster flavor of its driver (RVT to LVT, LVT to SLVT), which keeps the
+# outline and the wires. A swap that leaves the driver's output under
+# ECO_HOLD_MARGIN of hold slack in either mode is undone.
+proc obr_slew_pins { limit } {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if { $line == "" || $line == "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name] } {
+      utl::error FLW 989 "ECO slew: unparsed line in the slew report: $line"
+    }
+    if { $name ni $pins } {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc obr_faster_twin { inst } {
+  set master [[$inst getMaster] getName]
+  if { [string match "*_R" $master] } {
+    return [obr_flavor_twin $inst L]
+  }
+  if { [string match "*_L" $master] } {
+    return [obr_flavor_twin $inst SL]
+  }
+  return ""
+}
+
+proc obr_driver_inst { pin_name } {
+  set pin [get_pins -quiet $pin_name]
+  if { [llength $pin] == 0 } {
+    return "NULL"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { [llength $net] == 0 } {
+    return "NULL"
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    return "NULL"
+  }
+  return [sta::sta_to_db_inst [[lindex $driver 0] instance]]
+}
+
+proc obr_output_pin { inst } {
+  set outputs [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }]
+  return [get_pins [$inst getName]/[[[lindex $outputs 0] getMTerm] getName]]
+}
+
+proc obr_hold_slack { inst } {
+  set slack [get_property [obr_output_pin $inst] slack_min]
+  if { ![string is double -strict $slack] } {
+    return 1e9
+  }
+  return [expr { $slack * [sta::unit_scale time] / 1e-12 }]
+}
+
+set slew_limit $::env(ECO_SLEW_LIMIT)
+set over [obr_slew_pins [obr_user_time $slew_limit]]
+set drivers {}
+foreach name $over {
+  set inst [obr_driver_inst $name]
+  if { $inst != "NULL" && $inst ni $drivers } {
+    lappend drivers $inst
+  }
+}
+set slew_swaps {}
+set before [dict create]
+foreach inst $drivers {
+  set twin [obr_faster_twin $inst]
+  if { $twin == "" } {
+    utl::warn FLW 990 "ECO slew: [$inst getName] ([[$inst getMaster] getName]) has no faster twin."
+    continue
+  }
+  dict set before $inst [list [[$inst getMaster] getName] [obr_hold_slack $inst]]
+  obr_swap $inst $twin
+  lappend slew_swaps $inst
+}
+set undone {}
+foreach mode {func shift} {
+  obr_read_mode $mode
+  foreach inst $slew_swaps {
+    if { $inst in $undone } {
+      continue
+    }
+    set slack [obr_hold_slack $inst]
+    lassign [dict get $before $inst] master func_slack
+    if { $slack < $hold_margin && ($mode == "shift" || $slack < $func_slack) } {
+      utl::warn FLW 991 "ECO slew: [$inst getName] keeps $master for $mode hold ([format %.1f $slack] ps)."
+      obr_swap $inst $master
+      lappend undone $inst
+    }
+  }
+}
+obr_read_mode func
+set left [obr_slew_pins [obr_user_time $slew_limit]]
+utl::info FLW 988 "ECO slew: [llength $over] pins over $slew_limit ps on [llength $drivers] nets, [expr { [llength $slew_swaps] - [llength $undone] }] drivers to a faster flavor, [llength $undone] kept for hold, [llength $left] pins still over."
+foreach name $left {
+  utl::warn FLW 992 "ECO slew: $name is still over $slew_limit ps."
+}
 utl::info FLW 987 "ECO: $setup_swaps cells to SLVT on setup paths, $hold_swaps cells to RVT on hold paths."
 
 obr_report_slack $timing_report "Routed, after the ECO"

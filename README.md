@@ -119,7 +119,12 @@ Open:
 - Run 19's misses: the crossings check rejected its reset copy (replaced by
   the third stage), and the electrical check found 4 pins over the slow
   corner's 320 ps slew limit, the worst at hold buffer `hold10109` (342 ps).
-  The flow's hold cells after global routing get no slew repair.
+  Global routing's estimate of the clock stage's hold cells' wires stayed
+  under the routed ones (12.2 fF against 17.4 fF), so its repair left them.
+  The ECO now gives the driver of each net over 290 ps at SS its faster
+  flavor: on run 19's routed database it swapped 9 drivers to SLVT and
+  took the worst pin to 294.7 ps, with hold in both modes kept. Its first
+  end-to-end run is the release run.
 - The one listed mutant survivor is counter bit 18 (262,144 lane-3 losses,
   and no counter can be loaded).
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
