@@ -6,31 +6,42 @@ abstract, timing models and constraints. The chip places one per optical
 uplink. These notes give what the chip needs around the block. The function of
 every port and register is in the interface specification.
 
-Every figure below is from run 15, the closing database of the block. Its
-stages from synthesis to detailed routing were made by ``make signoff`` in a
-clean checkout of commit 35db913, whose stage inputs up to routing equal those
-of commit 6d45680. The final stage was then made again at 6d45680 with the
-timing ECO (``flow/eco.tcl``), which swapped 209 cells to SLVT on setup paths
-and 34 cells on the 16 scan-input port paths to RVT and moved no wire. The
-netlist therefore holds LVT, SLVT and RVT cells, and the chip must load all
-three libraries. The block is signed off: run 16, ``make signoff`` in a clean
-checkout of commit 6d45680, rebuilt the same database and ended in
-``SIGNOFF PASS`` with the same figures (see the last section).
-Figures that pass through an SRAM macro rest on its typical-only view,
-derated by 10%, and are estimates.
+These notes are for release 1.1 and give the figures of run 20, its build:
+``make signoff`` in a clean checkout of commit 0a3beaa, every stage from
+synthesis to the timing ECO and the merged layout made there at eight threads
+in one empty build folder, then ``make views`` in the same folder. Every
+figure below is from run 20 unless another run is named. Release 1.1 is not
+made yet: run 20's sign-off run passed every check of the design but failed
+its record check, whose recorded figures were run 18's (Sign-off, below).
+The timing ECO (``flow/eco.tcl``) swaps cells to their SLVT and RVT twins and
+moves no wire, so the netlist holds LVT, SLVT and RVT cells, and the chip
+must load all three libraries. Figures that pass through an SRAM macro rest
+on its typical-only view, derated by 10%, and are estimates.
 
-These notes describe release 1.0 (run 17, tag ``v1.0``). Run 18 adds the
-deskew fix of the interface specification, section on the deskew, and
-changes no port and no constraint. Its pins stay on the same edges and
-layers, but the pin placer put 562 of the 708 signal pins at other positions
-along their edges, so a top that takes run 18 must take its own abstract. Its
-views were made and read back by ``make views``, but the figures below were
-not carried over to it. Run 18's own clock insertion and Gray bus figures are
-in its run record. After run 18 the flow was changed to fix every signal pin
-from a plan copied from release 1.0's routed database (the plan, section
-Floorplan), so that a later build keeps release 1.0's pins exactly, and
-``make views`` fails on any pin of the abstract that differs from the plan.
-No routed build has been made with the plan yet.
+Release 1.0 is commit 6581b10, made by run 17. What changed for the chip
+since then:
+
+* Behaviour: the deskew fix of the interface specification, section Deskew.
+  After a trailer, a reset or an abort that left a lane empty, the deskew
+  checks each lane's first words for the next marker, and a lane found to have
+  lost it makes the other lanes drop their copy of that marker at once, so a
+  marker lost on one lane costs only its own burst in the cases that release
+  1.0 lost (the testbench's ``long_abort`` and ``stray_words`` runs, 4 and 8 of
+  16 bursts lost in release 1.0, none now). Two cases still lose a good burst
+  (Open items, below).
+* Resets: the lanes' read side in the core domain leaves a core reset one
+  ``core_clk`` edge after the rest of the core, three edges after
+  ``rst_core_n`` rises instead of two (Resets, below). The minimum low time
+  and the order rules are unchanged.
+* Ports: none. The ports, their directions and widths, the constraints of both
+  modes and the port budgets are those of release 1.0, and every signal pin
+  stands where release 1.0 put it. The flow places each pin from a pin plan
+  written from release 1.0's routed database (the plan, section Floorplan),
+  and ``make views`` compares the new abstract's pins with it: 708 pins
+  equal to the plan. Run 20's abstract is byte for byte release 1.0's.
+* Timing: the clock tree, the insertion, the models' arcs and the slack below
+  are run 20's, from a new placement and tree. The chip must take the new
+  timing models and balance its neighbors to the new insertion.
 
 Outline and ports
 -----------------
@@ -41,7 +52,7 @@ ports are on the north edge. The south edge has no pins. Every signal pin sits
 on the block's edge, on M4 (west and east) or M5 (north). Positions are from
 the south-west corner of the outline.
 
-.. list-table:: Signal pins by edge (run 15 abstract)
+.. list-table:: Signal pins by edge (release 1.0's abstract, which run 20's equals byte for byte)
    :header-rows: 1
    :widths: 8 7 45 8 14 18
 
@@ -122,7 +133,7 @@ gives the insertion from each clock pin to the flop and macro clock pins, at
 the late rising edge with 5% derate, with the pin driven ideally as in the
 timing models. These are the figures that the models carry.
 
-.. list-table:: Clock insertion, run 15 (min, mean and max over the sinks, ps)
+.. list-table:: Clock insertion, run 20 (min, mean and max over the sinks, ps)
    :header-rows: 1
 
    * - Clock
@@ -131,59 +142,61 @@ timing models. These are the figures that the models carry.
      - Fast corner
      - Skew, slow and fast
    * - ``core_clk``
-     - 9,747
-     - 173.6, 219.7, 251.3
-     - 102.4, 136.5, 178.7
-     - 77.8, 76.3
+     - 9,760
+     - 194.7, 223.4, 253.1
+     - 114.3, 138.6, 173.3
+     - 58.4, 59.0
    * - ``cfg_clk``
      - 118
-     - 208.5, 210.4, 212.7
-     - 122.2, 124.2, 126.3
-     - 4.1, 4.1
+     - 206.7, 213.2, 216.6
+     - 120.8, 127.5, 131.3
+     - 9.9, 10.5
    * - ``rxclk0``
      - 1,012
-     - 158.8, 168.2, 178.1
-     - 94.5, 99.5, 106.2
-     - 19.3, 11.7
+     - 159.9, 171.8, 182.4
+     - 95.3, 101.6, 109.1
+     - 22.5, 13.8
    * - ``rxclk1``
      - 1,012
-     - 154.5, 164.5, 175.0
-     - 90.6, 96.9, 103.6
-     - 20.5, 12.9
+     - 154.0, 163.5, 173.8
+     - 90.1, 96.5, 104.2
+     - 19.9, 14.1
    * - ``rxclk2``
      - 1,012
-     - 157.4, 166.0, 176.4
-     - 92.6, 98.4, 104.6
-     - 19.0, 12.0
+     - 155.1, 163.7, 172.7
+     - 91.4, 97.0, 103.4
+     - 17.6, 12.0
    * - ``rxclk3``
      - 1,012
-     - 165.3, 176.3, 188.5
-     - 99.4, 105.5, 114.1
-     - 23.2, 14.7
+     - 162.1, 175.5, 184.6
+     - 97.3, 104.3, 109.9
+     - 22.5, 12.6
 
 The specification caps the insertion of ``core_clk`` and the rx clocks at
 350 ps, the skew at 80 ps in every domain, and the distance between the mean
 insertions of ``cfg_clk`` and ``core_clk`` at 80 ps. Every clock meets its
 caps at both corners. The neighbor should be balanced to the ``core_clk``
-mean, 219.7 ps at the slow corner and 136.5 ps at the fast corner, plus
-whatever the chip's own driver adds at the pin. Sign-off drives each clock
-pin through a ``BUFx2_ASAP7_75t_L``, which adds 30 to 36 ps at the slow
-corner and 14 to 16 ps at the fast corner. With that driver ``core_clk``
-reaches its sinks in 209.7 to 287.3 ps (mean 255.7) at the slow corner and
-118.7 to 195.0 ps (mean 152.8) at the fast corner.
+mean, 223.4 ps at the slow corner and 138.6 ps at the fast corner, plus
+whatever the chip's own driver adds at the pin. Release 1.0's means were
+219.7 ps and 136.5 ps. Sign-off drives each clock pin through a
+``BUFx2_ASAP7_75t_L``, which adds 30 to 36 ps at the slow corner and 14 to
+16 ps at the fast corner. With that driver ``core_clk`` reaches its sinks in
+230.8 to 289.1 ps (mean 259.4) at the slow corner and 130.5 to 189.5 ps
+(mean 154.9) at the fast corner (``make clock-report``).
 
 The ``cfg_clk`` tree is short and padded at its root, so its mean insertion
-lies 9.3 ps (slow) and 12.4 ps (fast) below that of ``core_clk`` from an ideal
-pin, and 15.4 ps and 15.1 ps below with the sign-off driver.
+lies 10.2 ps (slow) and 11.2 ps (fast) below that of ``core_clk`` from an
+ideal pin, and 15.8 ps and 13.7 ps below with the sign-off driver.
 
 Sign-off also checks how far each port register's clock arrival lies from the
 mean arrival over the port registers of its interface, because the port
 budgets below count from that mean. The table gives the worst register of
 each clock in ``func``. In ``shift`` the scan ports add a few registers, and
-the worst is 30.3 ps (``core_clk``, against 250 ps). The worst clock slew at
-a register clock pin is 54.8 ps against 60 ps, at the typical corner.
+the worst is 28.4 ps (``core_clk``, fast corner, against 250 ps). The worst
+clock slew at a register clock pin is 51.4 ps against 60 ps, at the typical
+corner.
 
-.. list-table:: Port register clock arrival against the mean, ``func``, run 15 (ps)
+.. list-table:: Port register clock arrival against the mean, ``func``, run 20 (ps)
    :header-rows: 1
 
    * - Clock
@@ -194,39 +207,39 @@ a register clock pin is 54.8 ps against 60 ps, at the typical corner.
      - Limit
    * - ``core_clk``
      - 300
-     - 9.9
+     - 5.6
+     - 13.3
      - 16.8
-     - 19.8
      - 47.1
    * - ``cfg_clk``
      - 116
-     - 1.9
-     - 1.9
-     - 1.9
+     - 5.9
+     - 5.9
+     - 5.9
      - 94.1
    * - ``rxclk0``
      - 65
-     - 6.7
-     - 4.1
-     - 2.9
+     - 7.8
+     - 5.0
+     - 3.4
      - 64.0
    * - ``rxclk1``
      - 65
-     - 2.2
-     - 2.7
-     - 3.2
+     - 1.8
+     - 1.9
+     - 2.5
      - 64.0
    * - ``rxclk2``
      - 65
-     - 4.6
-     - 2.5
-     - 1.6
+     - 2.4
+     - 1.5
+     - 1.9
      - 64.0
    * - ``rxclk3``
      - 65
-     - 8.5
-     - 6.1
-     - 4.9
+     - 9.1
+     - 6.0
+     - 4.4
      - 64.0
 
 Port timing budgets
@@ -306,7 +319,9 @@ Resets
 All six resets are active low and asserted asynchronously. Each must stay low
 for at least 32 ns with its clocks running, because the pointers and state are
 cleared synchronously behind the reset synchronizers. Each domain that a reset
-clears leaves reset two edges of its own clock after the pin rises. No order
+clears leaves reset two edges of its own clock after the pin rises, except the
+lanes' read side in the core domain, which leaves a core reset one
+``core_clk`` edge later (new in release 1.1). No order
 between the resets is required, and each may be asserted alone. A port accepts
 no transfer while the logic behind it is in reset.
 
@@ -323,7 +338,7 @@ in clock-tree order after the clock stage. Each keeps to one clock domain and
 inverts at every flop, because the ASAP7 scan flops have only an inverted
 output. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 
-.. list-table:: Scan chains, run 15
+.. list-table:: Scan chains, run 20
    :header-rows: 1
 
    * - Chains
@@ -344,12 +359,12 @@ output. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
    * - 6
      - ``cfg_clk``
      - 116
-   * - 3, 7 to 12
+   * - 3, 7 to 14
+     - ``core_clk``
+     - 974
+   * - 15
      - ``core_clk``
      - 973
-   * - 13 to 15
-     - ``core_clk``
-     - 972
 
 In ``shift`` all six clocks run at 200 MHz from one tester edge, with 150 ps
 of setup uncertainty and 8 ps of hold uncertainty. ``scan_en`` and
@@ -367,12 +382,12 @@ Power
 -----
 
 On the sustained full-rate workload of the testbench (6.15 us in ``func``,
-typical corner) the block draws 98.5 mW. The SRAM macros take most of it,
+typical corner) the block draws 98.3 mW. The SRAM macros take most of it,
 and their figure is only what their models give, so the total is an
 estimate. Glitch power is not counted, because the activity comes from a
 simulation without cell delays.
 
-.. list-table:: Power on the workload, run 15
+.. list-table:: Power on the workload, run 20
    :header-rows: 1
 
    * - Group
@@ -384,9 +399,9 @@ simulation without cell delays.
    * - clock tree
      - 6.1
    * - other logic
-     - 5.6
+     - 5.4
    * - total
-     - 98.5
+     - 98.3
 
 The static IR drop is counted from the block's 22 M9 pins of each rail with
 ideal supplies, and with 6 mW for each ``fakeram_256x128`` and 1 mW for each
@@ -394,7 +409,7 @@ ideal supplies, and with 6 mW for each ``fakeram_256x128`` and 1 mW for each
 worst points lie at the schedule table ``u_slot_check.u_table0`` near the
 north edge. These figures rest on the macro estimates as well.
 
-.. list-table:: Static IR drop, run 15
+.. list-table:: Static IR drop, run 20
    :header-rows: 1
 
    * - Rail
@@ -416,12 +431,13 @@ Hand-off views
 ``make views`` writes every view afresh from the routed database into the
 build folder's ``views`` directory and reads each one back with the tool that
 the top will use. A view that can't be written or read back, or a tool
-warning in its log, fails the target. For run 15 it ran on run 15's
-``6_final.odb``, with its merged ``6_final.gds`` and its ``6_final.spef``,
-and every view was made and read back. The run is recorded in the run 15
-views record. Made again on the same database with the scan port arcs of the
-``shift`` models (below), the views took 2412 s and ended in ``ARCS PASS: 324
-port groups and arcs in 4 models``.
+warning in its log, fails the target. In run 20 it ran on the release
+build's ``6_final.odb``, with its merged ``6_final.gds`` and its
+``6_final.spef``, made and read back every view in 2385 s, and ended in
+``ARCS PASS: 324 port groups and arcs in 4 models`` and ``PINS PASS: 708
+pins equal to the plan``. The abstract ``haddock_obr.lef`` is byte for byte
+release 1.0's (compared with ``cmp``): the same outline, pins and
+obstructions.
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +445,12 @@ port groups and arcs in 4 models``.
 
    * - View
      - Contents and how it is made
-     - Read back in run 15
+     - Read back in run 20
    * - GDS
      - ``haddock_obr.gds``, the flow's final layout, already merged with the
        cell and macro layouts
      - KLayout: one top cell ``haddock_obr`` of 241.650 x 162.270 um, equal
-       to the die, 136 cells, no empty cell but the two SRAM masters. Passes.
+       to the die, 120 cells, no empty cell but the two SRAM masters. Passes.
    * - LEF
      - ``haddock_obr.lef``, from OpenROAD ``write_abstract_lef
        -bloat_occupied_layers``, then obstructions set over the whole
@@ -442,7 +458,9 @@ port groups and arcs in 4 models``.
      - OpenROAD: outline equal to the die, 710 pins, one for each port on
        the same layer and edge, supply pins on M9 only, obstructions on M1
        to M8, and the physical netlist linked against the abstracts of all
-       three flavors, 167,879 instances as in the database. Passes.
+       three flavors, 163,332 instances as in the database. The 708 signal
+       pins equal the pin plan in name, direction, layer and rectangle.
+       Passes.
    * - Liberty
      - ``haddock_obr_MODE_CORNER.lib`` for ``func`` and ``shift`` at the slow
        and fast corners, from OpenSTA ``write_timing_model``, each in a
@@ -456,16 +474,17 @@ port groups and arcs in 4 models``.
        ``haddock_obr_physical.v`` with them, from ``write_verilog``
      - OpenROAD: the first linked with the slow corner's Liberty of all three
        flavors, the SPEF and each mode's SDC. Passes in both modes (worst
-       setup 11.5 ps in ``func`` and worst hold 33.4 ps, at the slow
+       setup 9.9 ps in ``func`` and worst hold 34.7 ps, at the slow
        corner). The second is linked in the LEF check.
    * - SPEF
      - ``haddock_obr_slow.spef`` and ``haddock_obr_fast.spef``, the flow's
        extraction. ASAP7 has one set of rules, so both corners carry the same
        parasitics, as in sign-off.
-     - OpenROAD, in the netlist, model and block sessions. 118 drivers have
-       no parasitics: 114 unconnected clock-tree load cells (``clkload*``)
-       and the four unread low address bits of ``s_axil_awaddr`` and
-       ``s_axil_araddr``.
+     - OpenROAD, in the netlist, model and block sessions. 116 drivers have
+       no parasitics (118 in release 1.0's views, where 114 of them were
+       unconnected clock-tree load cells, ``clkload*``, and four the unread
+       low address bits of ``s_axil_awaddr`` and ``s_axil_araddr``). Run 20's
+       netlist holds 112 ``clkload*`` cells.
    * - SDC
      - ``sdc/haddock_obr_func.sdc`` and ``sdc/haddock_obr_shift.sdc``, each
        mode's constraints as used in sign-off, with the shared part inlined
@@ -500,18 +519,18 @@ back to its lane clock, five bits each. The delay runs from the launching
 flop's clock pin to the first synchronizer stage, and the spread is the
 latest bit's late delay less the earliest bit's early delay.
 
-.. list-table:: Gray buses, run 15, worst delay and spread (ps)
+.. list-table:: Gray buses, run 20, worst delay and spread (ps)
    :header-rows: 1
 
    * - Bus
      - Slow corner
      - Fast corner
    * - write pointers, lanes 0 to 3
-     - 87.7 to 95.1, spread 17.5 to 25.2
-     - 44.7 to 48.1, spread 7.9 to 11.5
+     - 86.9 to 89.1, spread 19.0 to 20.6
+     - 44.7 to 45.5, spread 8.9 to 9.5
    * - read pointers, lanes 0 to 3
-     - 115.8 to 130.9, spread 33.5 to 45.4
-     - 60.5 to 67.9, spread 16.5 to 23.2
+     - 119.4 to 128.9, spread 31.3 to 47.6
+     - 61.6 to 66.4, spread 14.9 to 21.5
 
 The limits are 600 ps of delay on every bit and 150 ps of spread within a bus.
 
@@ -523,11 +542,11 @@ in a wrapper with propagated clocks, and timing its port arcs exactly as the
 block's own: every data port from or to the edge of each clock at its pin,
 with 5 fF on the outputs, no input driver and no clock uncertainty. The
 figures below are model less block, over the port groups of each interface,
-in the models of run 15's database (``reports/arcs.rpt``). The ``shift``
+in the models of run 20's database (``reports/arcs.rpt``). The ``shift``
 models give the functional figures on the functional ports, and have no reset
 arcs because ``test_mode`` holds the synchronized resets inactive.
 
-.. list-table:: Model less block (ps, run 15's database)
+.. list-table:: Model less block (ps, run 20's database)
    :header-rows: 1
 
    * - Ports
@@ -536,70 +555,70 @@ arcs because ``test_mode`` holds the synchronized resets inactive.
      - Fast corner
    * - lanes
      - setup, hold
-     - -9.7 to -8.3, -10.2 to -8.6
-     - -5.9 to -5.0, -6.0 to -5.1
+     - -9.5 to -8.3, -9.9 to -8.6
+     - -5.7 to -5.0, -5.8 to -5.1
    * - ``m_axis_tready``
      - setup, hold
-     - -23.5, -17.4
-     - -16.7, -11.0
+     - -24.2, -17.1
+     - -15.4, -10.3
    * - ``m_axis`` outputs
      - clock to output, late
-     - -4.5 to -3.6
-     - -4.9 to -4.1
+     - -5.0 to -3.8
+     - -5.1 to -3.9
    * - ``m_axis`` outputs
      - clock to output, early
-     - +42.4 to +46.6
-     - +23.9 to +26.4
+     - +44.6 to +49.2
+     - +25.0 to +26.8
    * - ``s_axil`` inputs
      - setup, hold
-     - -36.5 to -13.0, -13.9 to -12.2
-     - -20.6 to -7.5, -8.0 to -7.1
+     - -39.6 to -13.4, -14.0 to -12.5
+     - -21.8 to -7.8, -8.2 to -7.4
    * - ``s_axil`` outputs
      - clock to output, late and early
-     - -2.8 to -1.6, +40.0 to +44.1
-     - -3.0 to -2.5, +21.2 to +22.9
+     - -4.1 to -2.1, +40.9 to +45.2
+     - -3.4 to -2.7, +22.0 to +24.1
    * - resets
      - setup (600 ps bound)
-     - -23.0 to -10.9
-     - -13.2 to -6.3
+     - -21.7 to -10.8
+     - -13.0 to -6.2
    * - ``scan_in`` (``shift``)
      - setup, hold
-     - -18.3 to -11.0, -16.6 to -11.7
-     - -10.1 to -6.4, -9.2 to -6.6
+     - -17.6 to -10.0, -15.1 to -10.7
+     - -9.0 to -6.0, -9.4 to -6.2
    * - ``scan_out`` (``shift``)
      - clock to output, late and early
-     - -12.2 to -4.9, +40.9 to +50.0
-     - -8.9 to -2.9, +21.5 to +25.1
+     - -12.3 to -5.5, +38.8 to +47.6
+     - -9.1 to -3.5, +20.1 to +24.4
 
 Every model arc is optimistic against the block, because the model's setup,
 hold and late output arcs come out a few percent below the block's own derated
-paths. The top should therefore keep 37 ps of margin at the slow corner and
-21 ps at the fast corner on every setup path to or from the block, and 18 ps
+paths. The top should therefore keep 40 ps of margin at the slow corner and
+22 ps at the fast corner on every setup path to or from the block, and 18 ps
 and 11 ps on every hold path into it.
 
 The early clock to output is the largest difference. A model has one table
 per output arc, built from the late path, so the top's hold checks at the
-stream and register receivers see the block's outputs change up to 47 ps
-(slow) or 26 ps (fast) later than they really can, and up to 50 ps on
+stream and register receivers see the block's outputs change up to 50 ps
+(slow) or 27 ps (fast) later than they really can, and up to 48 ps on
 ``scan_out`` in ``shift``. The top must time hold at
 the switch with the block's own early figures. The fastest ``m_axis_t*``
-output changes 289.1 ps after the ``core_clk`` edge at the pin at the slow
-corner and 177.2 ps at the fast corner, and the fastest ``s_axil_*`` output
-280.5 ps and 159.5 ps after the ``cfg_clk`` edge (run 15).
+output changes 286.5 ps after the ``core_clk`` edge at the pin at the slow
+corner and 174.1 ps at the fast corner, and the fastest ``s_axil_*`` output
+280.3 ps and 159.0 ps after the ``cfg_clk`` edge (run 20).
 
 The signed-off ``shift`` constraints hold ``scan_en`` at 1 on its port, and
 OpenSTA then passes only the falling clock edge through every clock gate.
 With SE held at 1, the ASAP7 gate's conditional clock arc, which has only a
 falling edge, takes the place of its plain arc, so OpenSTA leaves the
-registers behind the 995 gates untimed, and with them the scan ports whose
+registers behind the clock gates untimed, and with them the scan ports whose
 chain starts or ends on one. Sign-off times these registers itself. For the
 ``shift`` models and the block's own arcs, the views therefore hold
-``scan_en`` at 1 on the SE pins of the 13,883 scan flops, found through its
+``scan_en`` at 1 on the SE pins of the scan flops, found through its
 buffer tree, and leave it free on the clock gates, which are open in shift
 all the same. A false path from ``scan_en`` keeps it without arcs of its own,
 and ``test_mode`` stays held at its port, so the resets still have none.
 
-.. list-table:: Scan ports with arcs in ``shift``, run 15's database
+.. list-table:: Scan ports with arcs in ``shift``, release 1.0's database (run 15)
    :header-rows: 1
 
    * - Ports
@@ -613,36 +632,32 @@ and ``test_mode`` stays held at its port, so the resets still have none.
      - 16 of 16
 
 Both ``shift`` models and the block agree on this at both corners, and
-``make views`` fails if a scan port has no arcs in ``shift``. Each ``shift``
-model gains 26 arcs (20 on ``scan_in``, 6 on ``scan_out``) and has 1,028 in
-all. Every other arc of the four models is unchanged, and both ``func``
-models are identical, byte for byte, to those of the first views of run 15.
+``make views`` fails if a scan port has no arcs in ``shift``. In run 20's
+views every scan port has arcs in both ``shift`` models, as in release 1.0's.
 A top that times the netlist flat in ``shift`` with the delivered SDC meets
 the same limit of OpenSTA and needs the same change.
 
 Sign-off
 --------
 
-Run 17, the release run, is ``make signoff`` in a clean checkout, with every
-stage made at commit c675b19 and the sign-off run at commit 1349892, which
-changes no stage input. Run 16 did the same at commit 6d45680. The routing and
-ECO of both repeat run 15's exactly, and both sign-off runs ended with::
+Run 20's sign-off run (``signoff run signoff/haddock_obr.toml``, inside
+``make signoff``) passed every check of the design and failed its record
+check::
 
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  record       16 of 17 items passed, 0 s
+            fail excepted_endpoints: 1270, recorded as 1268 (within 0.02)
+    SIGNOFF FAIL haddock_obr (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The record check compares the run's figures with those of run 15 in
-``runs/signoff.csv``, so the figures in these notes hold for runs 16 and 17
-too. The views of run 17 are byte for byte those made on run 15's database,
-apart from time stamps. Release 1.0 is commit 6581b10, and the release bars
-(``signoff run signoff/haddock_obr.toml --release``) in run 17's build
-folder at that commit ended with the same ``SIGNOFF PASS`` line. The
-sign-off run of run 15 itself (``signoff run signoff/haddock_obr.toml
---record``) failed only its slack check, on three pending rows of run 14
-that nothing failed under any more and that were then removed. Every one of
-its 39 slack items on the design passed.
+The record check compares the run's main figures with those in
+``runs/signoff.csv``, which were run 18's. Run 20 has 1,270 endpoints under
+the constraints' exceptions against run 18's 1,268, because the third stage
+of the core reset synchronizer is one more register that the resets' bounded
+paths reach (run 19, with a copy of that stage, had 1,270 as well). The
+record is to be written again from run 20's build folder, and the sign-off
+run and the release bars made again against it. Until then these figures are
+those of a design that is not signed off.
 
-.. list-table:: Worst slack, run 15 (ps)
+.. list-table:: Worst slack, run 20 (ps)
    :header-rows: 1
 
    * - Mode
@@ -651,64 +666,71 @@ its 39 slack items on the design passed.
      - Hold
    * - ``func``
      - slow
-     - 11.5
-     - 33.4
+     - 9.9
+     - 34.7
    * - ``func``
      - typical
-     - 117.6
-     - 21.6
+     - 121.3
+     - 20.2
    * - ``func``
      - fast
-     - 158.5
-     - 6.0
+     - 181.8
+     - 10.0
    * - ``shift``
      - slow
-     - 317.7
-     - 16.0
+     - 348.5
+     - 30.7
    * - ``shift``
      - typical
-     - 407.5
-     - 6.6
+     - 429.1
+     - 18.9
    * - ``shift``
      - fast
-     - 458.3
-     - 2.2
+     - 474.4
+     - 10.0
 
-The worst setup path runs from ``u_reassembly.burst_count[1]`` to the page
-link registers. The worst hold paths in ``shift`` start at ``scan_in[3]``
-and ``scan_in[14]``, on the scan-input port paths where the ECO put RVT
-cells.
+The worst setup path runs from ``u_epoch_release.offset[0]`` to the clock
+gate of page link 70. The worst hold path at the fast corner, in both modes,
+runs from ``u_reassembly.g_write[1].data[1]`` into bank 1's low macro, at
+the 10 ps that the ECO keeps. The ECO swapped 4 cells to RVT for hold and 7
+drivers of slow nets to SLVT, and none for setup.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Checks
-     - Run 16 (run 15 where it differs)
+     - Run 20
    * - design, bench, coverage, mutants, gate-level bench, size,
        equivalence, RTL match, structure, crossings, placement, macros,
        grid, routing, power, IR drop, LVS, corners, parasitics, clocks,
-       electrical, SDC, constrained, exceptions, goals, slack, record
+       electrical, SDC, constrained, exceptions, goals, slack
      - pass
    * - DRC
      - pass. No marker in the judged rules, and the GDS holds every wire,
        via, pin and cell of the database. The deck ran on 85 of the die's
-       425 windows, and 87,216 markers in 16 rules that stock blocks also
+       425 windows, and 85,978 markers in 16 rules that stock blocks also
        break were not judged.
-   * - slack, record (run 15)
-     - slack failed on the three stale pending rows, 39 of 42 items passed;
-       record wrote the 15 figures of ``runs/signoff.csv``
+   * - record
+     - fail, on the count of excepted endpoints against run 18's record
+       (above)
    * - lock, frozen, antenna, rebuilt, levels, faults
      - not applicable. The kit has no antenna rules and no macro is a
        hardened block. The configuration freezes nothing and lists no
        rebuilt view or fault. The lock is compared in CI, not in these
        build folders.
 
+Release 1.0 (commit 6581b10) was made by run 17, ``make signoff`` in a clean
+checkout, and its release bars (``signoff run signoff/haddock_obr.toml
+--release``) in the same folder. Both ended in ``SIGNOFF PASS``, 28 passed,
+with the record check passing against run 15's figures.
+
 Open items
 ----------
 
-Two items stand open in ``signoff/pending``. Neither changes the block's
-ports, timing or views.
+Release 1.1 stays open until the record holds run 20's figures and the
+sign-off run and the release bars pass against it. Two items stand open in
+``signoff/pending``. Neither changes the block's ports, timing or views.
 
 .. list-table::
    :header-rows: 1

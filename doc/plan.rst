@@ -928,4 +928,6 @@ a report, a review or a failing test, named in its commit.
        database the same paths set the worst setup, -15.9 ps before the ECO
      - the copy: bench, latency, coverage and mutants, equivalence, run 19
        (global route -6.1 ps). The third stage: ``make bench``, latency and
-       the four-state reset simulation
+       the four-state reset simulation; run 20: crossings, equivalence, RTL
+       match, bench, coverage (956 lines, 387 branches), mutants (29 of 30,
+       20 of 20), gate-level bench, routed setup +9.9 ps with no SLVT swap

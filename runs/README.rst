@@ -172,3 +172,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - 0 (sign-off deck)
      - 9,999
+   * - `20 <20_release_build.rst>`_ release 1.1 build from a clean checkout: third core reset stage, the ECO's slew step, ``make views``
+     - GDS
+     - 9.9
+     - 0
+     - 10.0 (func and shift, FF)
+     - 0 (global route)
+     - 0 (sign-off deck)
+     - 9,945

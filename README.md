@@ -10,46 +10,38 @@ AXI4-Stream master at every epoch boundary. An AXI4-Lite slave loads the
 schedule and reads counters. The block is one flat level, `haddock_obr`, on
 ASAP7 at 1.0625 GHz.
 
-![Routed design, run 19: registers coloured by unit, clock tree cells in magenta, the bank row across the middle](runs/layout.png)
+![Routed design, run 20: registers coloured by unit, clock tree cells in magenta, the bank row across the middle](runs/layout.png)
 
-The picture is the routed design of run 19 (`runs/19_pin_plan.rst`): the
-eight bank macros in pairs across the middle, the two schedule tables at the
-north-west, lanes on the west edge and the stream on the east, with the
-registers coloured by unit and the clock tree cells in magenta. The ECO of
-run 19 swapped no cell.
+The picture is the routed design of run 20 (`runs/20_release_build.rst`):
+the eight bank macros in pairs across the middle, the two schedule tables at
+the north-west, lanes on the west edge and the stream on the east, with the
+registers coloured by unit, the clock tree cells in magenta and the 11 cells
+that the ECO swapped in black.
 
 ## Targets and results
 
-The last design that was **signed off** is run 18 (`runs/18_deskew_fix.rst`),
-the first run with the deskew fix, at commit f2112b4: its sign-off run
-(`signoff run signoff/haddock_obr.toml --record`) ended in
+Run 20 built main at commit 0a3beaa from a clean checkout: `make signoff`
+in an empty build folder at eight threads, `make views` in the same folder.
+Every check of the design passed, and the sign-off run
+(`signoff run signoff/haddock_obr.toml`, inside `make signoff`) ended in
 
-    SIGNOFF PASS haddock_obr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL haddock_obr (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-with the project's own checks and `make views` passing beside it. The table
-below gives run 18's figures, where no other run is named, and
-`runs/signoff.csv` holds them.
-
-Main has moved on since, and its head has **not been signed off**. It holds
-release 1.0's pins from a pin plan, shift mode timed behind the clock gates
-in the flow, the macros' clock buffers set by the clock stage, and a third
-reset synchronizer stage for the lanes' read side. Run 19
-(`runs/19_pin_plan.rst`, a clone of commit ab5e878) built all but the last
-of these to GDS, with a kept copy of the reset synchronizer's last stage in
-place of the third stage. Its sign-off run ended in
-
-    SIGNOFF FAIL haddock_obr (not signed off): 25 passed; failed: crossings, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-The crossings check rejected the reset copy, which main has replaced by the
-third stage, and 4 pins broke the slow corner's slew limit (see Status). Its
-setup passed at +8.1 ps with no SLVT swap, and its hold at +1.3 ps (FF, both
-modes); every pin stands on the plan, and the clock report passed at both
-corners before the ECO (core_clk skew 73.0 ps at SS).
+The record check compares the run's main figures with `runs/signoff.csv`,
+which held run 18's, and run 20 has 1,270 endpoints under the exceptions
+against run 18's 1,268: the third stage of the core reset synchronizer is
+one more register that the reset's bounded paths reach. The design is
+therefore **not signed off** at this commit. The last design that was signed
+off is run 18 (`runs/18_deskew_fix.rst`, commit f2112b4, `SIGNOFF PASS`, 27
+passed). `runs/signoff.csv` is to be written again from run 20's build
+folder with `--record`, and the sign-off run and the release bars run
+against it (see Status). The table below gives run 20's figures, where no
+other run is named.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 6581b10 | 17 (`runs/17_release.rst`) | sign-off and release bars (`--release`) both `SIGNOFF PASS`, 28 passed |
-| 1.1 | not made yet | | the deskew fix with release 1.0's pins; its run from a clean checkout, `make views` and the release bars are open |
+| 1.1 | not made yet; built from 0a3beaa | 20 (`runs/20_release_build.rst`) | sign-off `SIGNOFF FAIL` on the record check alone (see above); `make views` passes, with the abstract byte for byte release 1.0's; the release bars are open |
 
 The repository carries no tags, so each release is named by its commit.
 
@@ -59,23 +51,23 @@ The repository carries no tags, so each release is named by its commit.
 | Deskew at 6 words, lanes at +100 and -100 ppm | no word lost | no word lost | run test=deskew |
 | Marker-to-bank latency, RTL | at most 14 core cycles | 12.08 worst, 11.63 mean (240 bursts) | `make latency` |
 | Testbench | every run passes | the 12 sign-off runs pass, the last of them taking eleven deskew fault tests in turn; `make bench` runs all 24 tests alone, and 22 pass while `abort_backlog` and `stray_lead` fail (listed, see Status) | sign-off bench, `make bench` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20; the survivor is counter bit 18 | run 18, sign-off mutants |
-| Coverage | 90% of lines and branches | 100% of lines and branches (951 lines, 385 branches) | run 18, sign-off coverage |
-| Gate-level bench, synthesized and routed netlists | every run passes | every run passes on both netlists (24 of 24 items) | run 18, sign-off gatesim |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 20 of 20; the survivor is counter bit 18 | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% of lines and branches (956 lines, 387 branches) | sign-off coverage |
+| Gate-level bench, synthesized and routed netlists | every run passes | every run passes on both netlists (24 of 24 items) | sign-off gatesim |
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
-| Placed cells | about 50,000 (bar 100,000) | 57,542 at synthesis (13,915 flops), 60,976 routed with tree and hold cells, EB_DEPTH 14 | run 18 |
-| Starting utilization | 54% | core 237.3 x 158.0 um (1.5:1); 57.4% routed, cell area 9,950 um2 | run 18, `make floorplan-final` |
-| Crossing bound (Gray buses, buffer entries) | 600 ps | sign-off crossings and exceptions pass | run 18 |
-| Scan chains | 16, one domain each | 16, longest 1,010 flops, in clock-tree order, none ending on a synchronizer stage; every chain shifts a pattern through in the routed netlist (1,266 cycles) | run 18, `make floorplan-final`, `make scan-shift` |
-| Setup, every corner | no negative slack | +12.1 ps (func, SS), after 197 cells were swapped to SLVT on the routed design | run 18, sign-off slack |
-| Hold, all corners and modes | no negative slack | func +8.9 ps (FF); shift +5.5 ps (FF), +13.7 ps (TT), after the 33 scan-input port cells were swapped to RVT | run 18, sign-off slack |
-| Slew and clock checks | Liberty, SDC, 60 ps clock slew, port skew | electrical and clocks pass; worst clock slew 47.0 ps, worst port register skew 28.8 ps (core_clk, FF) against 47.1 ps | run 18, sign-off electrical and clocks |
-| DRC, LVS, routing, antennas | clean | LVS and routing pass; DRC 0 markers in the judged rules (the deck ran on 85 of the die's 425 windows); 0 router violations, no overflow; the kit has no antenna rules | run 18 |
-| Equivalence, RTL match | pass | equivalence passes; RTL match passes | run 18 |
-| Power, static IR drop per rail | at most 2.5% | 98.4 mW on the workload (TT, the SRAM views' power an estimate); IR drop 0.99% VDD, 1.29% VSS | run 18, sign-off power and ir |
-| Insertion delay, skew, cfg match | 350, 80, 80 ps | core_clk 223.9 to 296.6 ps, skew 72.7 ps (FF 125.9 to 197.6, skew 71.7), after the ECO swapped bank 1's low macro clock buffer to RVT; rx clocks at most 218.4 ps, skew at most 25.2 ps; cfg_clk mean 19.9 ps below core_clk's; every clock passes at both corners | run 18, `make clock-report` |
-| Gray bus delay and spread | 600 and 150 ps | all 40 bits pass at both corners, worst 129.5 ps delay and 59.2 ps spread (SS) | run 18, `make gray-report` |
-| SLVT share | at most 35% | 0.3% (197 cells; 34 RVT, the rest LVT) | run 18, `make vt-share` |
+| Placed cells | about 50,000 (bar 100,000) | 57,542 at synthesis (13,916 registers), 61,054 routed with tree and hold cells, EB_DEPTH 14 | sign-off size and placement |
+| Starting utilization | 54% | core 237.3 x 158.0 um (1.5:1); 57.4% routed, cell area 9,945 um2 | sign-off placement, `make floorplan-final` |
+| Crossing bound (Gray buses, buffer entries) | 600 ps | sign-off crossings and exceptions pass | sign-off |
+| Scan chains | 16, one domain each | 16, longest 1,010 flops, in clock-tree order, none ending on a synchronizer stage; every chain shifts a pattern through in the routed netlist (1,266 cycles) | `make floorplan-final`, `make scan-shift` |
+| Setup, every corner | no negative slack | +9.9 ps (func, SS), with no cell swapped to SLVT for setup | sign-off slack |
+| Hold, all corners and modes | no negative slack | func +34.7 / +20.2 / +10.0 ps (SS / TT / FF); shift +30.7 / +18.9 / +10.0 ps, after the ECO swapped 4 cells to RVT by slack | sign-off slack |
+| Slew and clock checks | Liberty, SDC, 60 ps clock slew, port skew | electrical and clocks pass, after the ECO gave 7 slew drivers their SLVT twin; worst clock slew 51.4 ps, worst port register skew 16.8 ps (core_clk, FF) against 47.1 ps | sign-off electrical and clocks |
+| DRC, LVS, routing, antennas | clean | LVS and routing pass; DRC 0 markers in the judged rules (the deck ran on 85 of the die's 425 windows); 0 router violations, no overflow; the kit has no antenna rules | sign-off |
+| Equivalence, RTL match | pass | equivalence passes; RTL match passes | sign-off |
+| Power, static IR drop per rail | at most 2.5% | 98.3 mW on the workload (TT, the SRAM views' power an estimate); IR drop 0.99% VDD, 1.29% VSS | sign-off power and ir |
+| Insertion delay, skew, cfg match | 350, 80, 80 ps | core_clk 230.8 to 289.1 ps, skew 58.3 ps (FF 130.5 to 189.5, skew 59.0), from the clock stage alone, the ECO changing no clock cell; rx clocks at most 217.4 ps, skew at most 22.6 ps; cfg_clk mean 15.8 ps below core_clk's; every clock passes at both corners | `make clock-report` |
+| Gray bus delay and spread | 600 and 150 ps | all 40 bits pass at both corners, worst 128.9 ps delay and 47.6 ps spread (SS) | `make gray-report` |
+| SLVT share | at most 35% | 0.0% (7 cells; 4 RVT, the rest LVT) | `make vt-share` |
 
 ## Status
 
@@ -87,13 +79,15 @@ runs, coverage and mutants, the latency measurement, the constraints of
 both modes, scan chains stitched by location and reordered along the clock
 tree, an own core_clk tree that passes the clock report at both corners,
 routing with no violation, the timing ECO on the routed database as a stage
-of `make signoff`, a pin plan that holds release 1.0's pins (run 19 placed
-all 708 on it), the flow's shift timing behind the clock gates, macro clock
-buffers set by the clock stage (run 19: core_clk skew 73.0 ps at SS before
-the ECO), GDS, the hand-off views with arcs on every scan port in
-both modes (`make views`, made and read back in runs 17 and 18;
-`doc/integration.rst`, which gives release 1.0's figures), and release
-1.0. The RTL was frozen at commit 9a56465; the changes since, each with its
+of `make signoff` (repairing hold by slack in both modes and slew at SS),
+a pin plan that holds release 1.0's pins (runs 19 and 20 placed all 708 on
+it, and run 20's abstract is byte for byte release 1.0's), the flow's shift
+timing behind the clock gates, macro clock buffers set by the clock stage
+(run 20: core_clk skew 58.3 ps at SS), a third core reset stage for the
+lanes' read side (crossings, equivalence, bench, coverage and mutants pass
+in run 20), GDS, the hand-off views with arcs on every scan port in both
+modes (`make views`, made and read back in runs 17, 18 and 20;
+`doc/integration.rst`, which now gives run 20's figures), and release 1.0. The RTL was frozen at commit 9a56465; the changes since, each with its
 reason, are listed in `doc/plan.rst`, section RTL freeze.
 
 Open:
@@ -109,22 +103,21 @@ Open:
   stops sign-off from measuring coverage and mutants. The deskew fix of run
   18 closed the cases of `long_abort` and `stray_words` (4 and 8 of 16 lost
   in release 1.0), which are now in the sign-off bench.
-- Release 1.1: main's head has not been built end to end. Its run from a
-  clean checkout (`make signoff`, `make views`, `signoff run --release`) is
-  open, and the integration notes keep release 1.0's figures.
-- The third reset stage of the lanes' read side has passed `make bench`,
-  latency and the four-state reset simulation only; sign-off's coverage,
-  mutants, equivalence and crossings, and its timing after routing, come
-  with the release run.
-- Run 19's misses: the crossings check rejected its reset copy (replaced by
-  the third stage), and the electrical check found 4 pins over the slow
-  corner's 320 ps slew limit, the worst at hold buffer `hold10109` (342 ps).
-  Global routing's estimate of the clock stage's hold cells' wires stayed
-  under the routed ones (12.2 fF against 17.4 fF), so its repair left them.
-  The ECO now gives the driver of each net over 290 ps at SS its faster
-  flavor: on run 19's routed database it swapped 9 drivers to SLVT and
-  took the worst pin to 294.7 ps, with hold in both modes kept. Its first
-  end-to-end run is the release run.
+- Release 1.1: run 20 built main at commit 0a3beaa from a clean checkout,
+  and every check of the design passed, with the views and the abstract
+  unchanged at the ports (byte for byte release 1.0's LEF). Its sign-off run
+  failed only the record check, because `runs/signoff.csv` held run 18's
+  figures. Open: the record written again from run 20's build folder, then
+  the sign-off run and the release bars (`--release`) against it in the same
+  folder, whose stage inputs do not change, and the release commit. The
+  release bars were also started beside run 20's sign-off run, against run
+  18's record; they had not ended when this was written, and their result is
+  not used.
+- The record check's message for the failing count reads "1270, recorded
+  as 1268 (within 0.02)", while the two are 0.16% apart and the stated bound
+  for the record is 2%; it seems to hold this count to an absolute
+  difference. Not looked into further: a changed design needs a new record
+  in any case.
 - The one listed mutant survivor is counter bit 18 (262,144 lane-3 losses,
   and no counter can be loaded).
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
@@ -140,11 +133,11 @@ The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
 | RTL, EB_DEPTH 14 | frozen at commit 9a56465, changes since listed in the plan | `rtl/`, `doc/plan.rst` |
 | Specification, design review | up to date | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` |
 | Testbench, latency bench, reference models | every sign-off run passes; `make bench` has two listed failing runs | `tb/`, `model/`, `tests/` |
-| Constraints, `func` and `shift` | signed off in runs 16 to 18 | `constraints/` |
-| Flow to GDS, timing ECO | runs 16 and 17 from clean checkouts, run 18 with the ECO's skew step; run 19 with the pin plan, shift timing and macro clocks, before two flow fixes (commit 46ce094) | `flow/`, `make signoff` |
-| GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back in runs 17 and 18 | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst` and `runs/18_deskew_fix.rst` |
-| Integration notes | release 1.0, from runs 15 to 17 | `doc/integration.rst` |
-| Sign-off record | run 18's figures; the verdicts of runs 16 and 17 for release 1.0; run 19's verdict and figures in its record | `runs/signoff.csv`, `runs/18_deskew_fix.rst`, `runs/17_release.rst`, `runs/19_pin_plan.rst` |
+| Constraints, `func` and `shift` | signed off in runs 16 to 18; unchanged since release 1.0, every timing check passing in run 20 | `constraints/` |
+| Flow to GDS, timing ECO | runs 16, 17 and 20 from clean checkouts; run 20 with the pin plan, shift timing, macro clocks and the ECO's slew step | `flow/`, `make signoff` |
+| GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back in runs 17, 18 and 20 | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/18_deskew_fix.rst` and `runs/20_release_build.rst` |
+| Integration notes | run 20's figures, for release 1.1, with what changed since release 1.0 | `doc/integration.rst` |
+| Sign-off record | run 18's figures, to be written again from run 20; the verdicts of runs 16 and 17 for release 1.0; runs 19 and 20 in their records | `runs/signoff.csv`, `runs/17_release.rst`, `runs/18_deskew_fix.rst`, `runs/19_pin_plan.rst`, `runs/20_release_build.rst` |
 
 ## Layout of the repository
 
