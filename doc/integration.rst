@@ -652,10 +652,11 @@ The record check compares the run's main figures with those in
 ``runs/signoff.csv``, which were run 18's. Run 20 has 1,270 endpoints under
 the constraints' exceptions against run 18's 1,268, because the third stage
 of the core reset synchronizer is one more register that the resets' bounded
-paths reach (run 19, with a copy of that stage, had 1,270 as well). The
-record is to be written again from run 20's build folder, and the sign-off
-run and the release bars made again against it. Until then these figures are
-those of a design that is not signed off.
+paths reach (run 19, with a copy of that stage, had 1,270 as well).
+``runs/signoff.csv`` now holds run 20's figures, written from its build
+folder with ``--record``. The sign-off run and the release bars are to be
+made again against it; until then these figures are those of a design that
+is not signed off.
 
 .. list-table:: Worst slack, run 20 (ps)
    :header-rows: 1
@@ -728,8 +729,8 @@ with the record check passing against run 15's figures.
 Open items
 ----------
 
-Release 1.1 stays open until the record holds run 20's figures and the
-sign-off run and the release bars pass against it. Two items stand open in
+Release 1.1 stays open until the sign-off run and the release bars pass
+against the record of run 20's figures. Two items stand open in
 ``signoff/pending``. Neither changes the block's ports, timing or views.
 
 .. list-table::

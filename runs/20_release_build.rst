@@ -98,9 +98,15 @@ reached by the reset's bounded paths. Every other recorded figure lies within
 2% of run 18's. The check's own message gives a bound of 0.02 while the two
 counts are 0.16% apart, so it seems to hold this count to an absolute
 difference; that was not looked into further. A change that moves the
-figures needs a new record, so ``runs/signoff.csv`` is to be written from
-this build folder with ``--record``, and the sign-off and the release bars
-run again against it. Until then the block is not signed off at this commit.
+figures needs a new record. ``signoff run --record --only
+size,placement,routing,power,slack,constrained,exceptions`` on this build
+folder (from a second clone of 0a3beaa, so that the record that the running
+checks compared with stayed as it was) wrote run 20's figures into
+``runs/signoff.csv``; the two bench figures, 200 Gb/s and 0.966 words per
+cycle, are unchanged. It passed those 7 checks and ended in ``SIGNOFF
+PARTIAL``, as any ``--only`` run does. The sign-off run and the release bars
+are to be run again against the new record; until then the block is not
+signed off at this commit.
 
 The project's checks in the same recipe (``make checks``) all passed::
 

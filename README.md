@@ -33,9 +33,11 @@ against run 18's 1,268: the third stage of the core reset synchronizer is
 one more register that the reset's bounded paths reach. The design is
 therefore **not signed off** at this commit. The last design that was signed
 off is run 18 (`runs/18_deskew_fix.rst`, commit f2112b4, `SIGNOFF PASS`, 27
-passed). `runs/signoff.csv` is to be written again from run 20's build
-folder with `--record`, and the sign-off run and the release bars run
-against it (see Status). The table below gives run 20's figures, where no
+passed). `runs/signoff.csv` now holds run 20's figures, written from run
+20's build folder by `signoff run --record --only
+size,placement,routing,power,slack,constrained,exceptions` (the bench's two
+figures are unchanged); the sign-off run and the release bars against it
+are open (see Status). The table below gives run 20's figures, where no
 other run is named.
 
 | Release | Commit | Run | Verdict |
@@ -107,9 +109,9 @@ Open:
   and every check of the design passed, with the views and the abstract
   unchanged at the ports (byte for byte release 1.0's LEF). Its sign-off run
   failed only the record check, because `runs/signoff.csv` held run 18's
-  figures. Open: the record written again from run 20's build folder, then
-  the sign-off run and the release bars (`--release`) against it in the same
-  folder, whose stage inputs do not change, and the release commit. The
+  figures. The record now holds run 20's figures. Open: the sign-off run and
+  the release bars (`--release`) against it in run 20's build folder, whose
+  stage inputs do not change, and the release commit. The
   release bars were also started beside run 20's sign-off run, against run
   18's record; they had not ended when this was written, and their result is
   not used.
@@ -137,7 +139,7 @@ The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
 | Flow to GDS, timing ECO | runs 16, 17 and 20 from clean checkouts; run 20 with the pin plan, shift timing, macro clocks and the ECO's slew step | `flow/`, `make signoff` |
 | GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back in runs 17, 18 and 20 | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/18_deskew_fix.rst` and `runs/20_release_build.rst` |
 | Integration notes | run 20's figures, for release 1.1, with what changed since release 1.0 | `doc/integration.rst` |
-| Sign-off record | run 18's figures, to be written again from run 20; the verdicts of runs 16 and 17 for release 1.0; runs 19 and 20 in their records | `runs/signoff.csv`, `runs/17_release.rst`, `runs/18_deskew_fix.rst`, `runs/19_pin_plan.rst`, `runs/20_release_build.rst` |
+| Sign-off record | run 20's figures; the verdicts of runs 16 and 17 for release 1.0; runs 19 and 20 in their records | `runs/signoff.csv`, `runs/17_release.rst`, `runs/18_deskew_fix.rst`, `runs/19_pin_plan.rst`, `runs/20_release_build.rst` |
 
 ## Layout of the repository
 
