@@ -259,17 +259,19 @@ model-tests:
 	cd $(PROJECT) && python3 -m pytest -q tests/test_model.py
 
 # Everything that CI runs on a landing
-# The RTL checks and the flow through global placement run side by side.
-# Coverage and mutants each build the bench again, which took CI to an hour,
-# so they are judged in every full sign-off run instead.
-.PHONY: ci-function ci-layout
+# The bench, the model cases, the latency bench, the reset simulation and the
+# flow through global placement run side by side, each in its own folder;
+# output is kept together by target. Run one after another, they took CI to
+# 38 minutes, 28 of them in the bench. Coverage and mutants each build the
+# bench again, which took CI to an hour, so they are judged in every full
+# sign-off run instead.
+.PHONY: ci-bench ci-layout
 
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j5 -O ci-bench model-tests latency reset-xsim ci-layout
 
-ci-function:
+ci-bench:
 	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci
-	$(MAKE) --no-print-directory model-tests latency reset-xsim
 
 ci-layout:
 	$(MAKE) --no-print-directory place-ci
