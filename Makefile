@@ -27,7 +27,9 @@ NUM_CORES := 8
 # repair can size the scan flops.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Each call names its steps in order, and they must run one after another,
+# also under a parallel make such as the one of 'make ci' (-j1).
+ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
 	'DONT_USE_CELLS=$(DONT_USE)'
