@@ -263,10 +263,10 @@ model-tests:
 # Everything that CI runs on a landing
 # The bench, the model cases, the latency bench, the reset simulation and the
 # flow through global placement run side by side, each in its own folder;
-# output is kept together by target. Run one after another, they took CI to
-# 38 minutes, 28 of them in the bench. Coverage and mutants each build the
-# bench again, which took CI to an hour, so they are judged in every full
-# sign-off run instead.
+# output is kept together by target. With the RTL checks one after another,
+# CI took 2,312 s, and the bench's build is most of it. Coverage and mutants
+# each build the bench again, which took CI to an hour, so they are judged in
+# every full sign-off run instead.
 .PHONY: ci-bench ci-layout
 
 ci:
