@@ -10,9 +10,10 @@ These notes are for release 1.1 and give the figures of run 20, its build:
 ``make signoff`` in a clean checkout of commit 0a3beaa, every stage from
 synthesis to the timing ECO and the merged layout made there at eight threads
 in one empty build folder, then ``make views`` in the same folder. Every
-figure below is from run 20 unless another run is named. Release 1.1 is not
-made yet: run 20's sign-off run passed every check of the design but failed
-its record check, whose recorded figures were run 18's (Sign-off, below).
+figure below is from run 20 unless another run is named. Release 1.1 is
+commit 1dadf7f, which changes no stage input of 0a3beaa: at that commit the
+sign-off run and the release bars, in run 20's build folder, both ended in
+``SIGNOFF PASS`` (Sign-off, below).
 The timing ECO (``flow/eco.tcl``) swaps cells to their SLVT and RVT twins and
 moves no wire, so the netlist holds LVT, SLVT and RVT cells, and the chip
 must load all three libraries. Figures that pass through an SRAM macro rest
@@ -640,23 +641,27 @@ the same limit of OpenSTA and needs the same change.
 Sign-off
 --------
 
-Run 20's sign-off run (``signoff run signoff/haddock_obr.toml``, inside
-``make signoff``) passed every check of the design and failed its record
-check::
+At commit 1dadf7f, ``make signoff`` in run 20's build folder found every
+stage up to date by content and ran the sign-off run (``signoff run
+signoff/haddock_obr.toml``) and the project's checks; the release bars
+(``signoff run signoff/haddock_obr.toml --release``) ran beside it in the
+same folder::
 
-    FAIL  record       16 of 17 items passed, 0 s
-            fail excepted_endpoints: 1270, recorded as 1268 (within 0.02)
-    SIGNOFF FAIL haddock_obr (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The record check compares the run's main figures with those in
-``runs/signoff.csv``, which were run 18's. Run 20 has 1,270 endpoints under
-the constraints' exceptions against run 18's 1,268, because the third stage
-of the core reset synchronizer is one more register that the resets' bounded
-paths reach (run 19, with a copy of that stage, had 1,270 as well).
-``runs/signoff.csv`` now holds run 20's figures, written from its build
-folder with ``--record``. The sign-off run and the release bars are to be
-made again against it; until then these figures are those of a design that
-is not signed off.
+for the sign-off run, and the same for the release bars, which passed all
+28 checks under the release rules (an open item fails)::
+
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compares the run's main figures with ``runs/signoff.csv``,
+which holds run 20's figures, written from its build folder with
+``--record``. Run 20's first sign-off run, at commit 0a3beaa, had passed
+every check of the design and failed the record check alone, on 1,270
+endpoints under the constraints' exceptions against run 18's recorded 1,268:
+the third stage of the core reset synchronizer is one more register that the
+resets' bounded paths reach (run 19, with a copy of that stage, had 1,270 as
+well).
 
 .. list-table:: Worst slack, run 20 (ps)
    :header-rows: 1
@@ -713,8 +718,9 @@ drivers of slow nets to SLVT, and none for setup.
        425 windows, and 85,978 markers in 16 rules that stock blocks also
        break were not judged.
    * - record
-     - fail, on the count of excepted endpoints against run 18's record
-       (above)
+     - pass, 17 of 17 figures against run 20's record (at commit 0a3beaa,
+       before the record held run 20's figures, it failed on the count of
+       excepted endpoints; above)
    * - lock, frozen, antenna, rebuilt, levels, faults
      - not applicable. The kit has no antenna rules and no macro is a
        hardened block. The configuration freezes nothing and lists no
@@ -729,9 +735,7 @@ with the record check passing against run 15's figures.
 Open items
 ----------
 
-Release 1.1 stays open until the sign-off run and the release bars pass
-against the record of run 20's figures. Two items stand open in
-``signoff/pending``. Neither changes the block's ports, timing or views.
+Two items stand open in ``signoff/pending``. Neither changes the block's ports, timing or views.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,10 @@ detailed routing; the sign-off run and ``make checks`` followed in the same
 recipe. ``make views`` ran in the same folder once the final stage was made,
 beside the sign-off run. ``signoff run signoff/haddock_obr.toml --release``
 was started beside them as well, against the same record of run 18; it had
-not ended when this record was written, and its result is not used. The third reset stage's bench, coverage and mutants were
+not ended when this record was written, and its result is not used. At
+commit 1dadf7f, once the record held run 20's figures, ``make signoff`` and
+the release bars ran again in the same build folder (Release 1.1 verdicts,
+below). The third reset stage's bench, coverage and mutants were
 also run on their own before the build, with ``signoff run --only
 bench,coverage,mutants`` on the same commit. Runs 18 and 19 are the base of
 every comparison.
@@ -105,8 +108,7 @@ checks compared with stayed as it was) wrote run 20's figures into
 ``runs/signoff.csv``; the two bench figures, 200 Gb/s and 0.966 words per
 cycle, are unchanged. It passed those 7 checks and ended in ``SIGNOFF
 PARTIAL``, as any ``--only`` run does. The sign-off run and the release bars
-are to be run again against the new record; until then the block is not
-signed off at this commit.
+then ran again against the new record (Release 1.1 verdicts, below).
 
 The project's checks in the same recipe (``make checks``) all passed::
 
@@ -136,6 +138,45 @@ report at SS::
     lane2 read      5      128.7       41.5  pass
     lane3 read      5      128.9       47.6  pass
     GRAY_REPORT PASS: 8 buses, 40 bits, slow corner
+
+Release 1.1 verdicts
+--------------------
+
+Commit 1dadf7f adds run 20's figures to ``runs/signoff.csv`` and changes the
+docs and the picture, and no stage input. In the same build folder, ``make
+signoff`` at that commit found every stage up to date by content (the final
+stage's key unchanged), ran the sign-off run in 4,961 s and then ``make
+checks``, and ``signoff run signoff/haddock_obr.toml --release -j 5 --out
+build/flow/signoff_release`` ran beside it::
+
+    PASS  bench        20 of 20 items passed, 2675 s
+    PASS  coverage     3 of 3 items passed, 3197 s
+    PASS  drc          3 of 3 items passed, 3282 s
+    PASS  gatesim      24 of 24 items passed, 4446 s
+    PASS  mutants      2 of 2 items passed, 4961 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and the release bars::
+
+    PASS  bench        20 of 20 items passed, 8025 s
+    PASS  coverage     3 of 3 items passed, 9103 s
+    PASS  rtl          6 of 6 items passed, 10126 s
+    PASS  gatesim      24 of 24 items passed, 10150 s
+    PASS  drc          3 of 3 items passed, 10216 s
+    PASS  mutants      2 of 2 items passed, 10386 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release run's report marks it as a release run, and it ran with five
+cores beside the sign-off run, hence its 10,386 s. Both runs passed all 28
+checks that apply, and no check was open in either.
+
+The sign-off run's figures are run 20's: setup +9.9 ps (func, SS), hold
++10.0 ps at FF in both modes, 98.33 mW, IR drop 1.29%. ``make checks`` in the
+same recipe passed every check again, with the lines given above (reset
+simulation, Gray buses and clock report at both corners, the clock report
+on the routed database before the ECO, SLVT share, scan shift, floorplan).
 
 Views
 -----

@@ -172,7 +172,7 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - 0 (sign-off deck)
      - 9,999
-   * - `20 <20_release_build.rst>`_ release 1.1 build from a clean checkout: third core reset stage, the ECO's slew step, ``make views``
+   * - `20 <20_release_build.rst>`_ release 1.1 from a clean checkout: third core reset stage, the ECO's slew step, ``make views``; sign-off and release bars ``SIGNOFF PASS`` at 1dadf7f
      - GDS
      - 9.9
      - 0

@@ -20,30 +20,38 @@ that the ECO swapped in black.
 
 ## Targets and results
 
-Run 20 built main at commit 0a3beaa from a clean checkout: `make signoff`
-in an empty build folder at eight threads, `make views` in the same folder.
-Every check of the design passed, and the sign-off run
-(`signoff run signoff/haddock_obr.toml`, inside `make signoff`) ended in
+Release 1.1 is commit 1dadf7f, and the design is **signed off** there. Run
+20 built main at commit 0a3beaa from a clean checkout: `make signoff` in an
+empty build folder at eight threads, then `make views` in the same folder.
+Commit 1dadf7f changes no stage input (only the record `runs/signoff.csv`,
+the docs and the picture), so at that commit `make signoff` in run 20's build
+folder found every stage up to date by content and ran the sign-off and the
+project's checks again, and `signoff run signoff/haddock_obr.toml --release`
+ran beside it in the same folder:
 
-    SIGNOFF FAIL haddock_obr (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The record check compares the run's main figures with `runs/signoff.csv`,
-which held run 18's, and run 20 has 1,270 endpoints under the exceptions
-against run 18's 1,268: the third stage of the core reset synchronizer is
-one more register that the reset's bounded paths reach. The design is
-therefore **not signed off** at this commit. The last design that was signed
-off is run 18 (`runs/18_deskew_fix.rst`, commit f2112b4, `SIGNOFF PASS`, 27
-passed). `runs/signoff.csv` now holds run 20's figures, written from run
-20's build folder by `signoff run --record --only
+for the sign-off run, and for the release bars, which apply the release
+rules (an open item fails) and passed all 28 checks in 10,386 s at five cores:
+
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Run 20's first sign-off run, at commit 0a3beaa, had passed every check of
+the design and failed the record check alone, because `runs/signoff.csv`
+then held run 18's figures and run 20 has 1,270 endpoints under the
+exceptions against run 18's 1,268 (the third stage of the core reset
+synchronizer is one more register that the reset's bounded paths reach).
+`runs/signoff.csv` holds run 20's figures, written from its build folder by
+`signoff run --record --only
 size,placement,routing,power,slack,constrained,exceptions` (the bench's two
-figures are unchanged); the sign-off run and the release bars against it
-are open (see Status). The table below gives run 20's figures, where no
-other run is named.
+figures are unchanged). The commits after 1dadf7f change the CI recipe
+(`make ci` runs its parts side by side) and the docs, and no stage input.
+The table below gives run 20's figures, where no other run is named.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 6581b10 | 17 (`runs/17_release.rst`) | sign-off and release bars (`--release`) both `SIGNOFF PASS`, 28 passed |
-| 1.1 | not made yet; built from 0a3beaa | 20 (`runs/20_release_build.rst`) | sign-off `SIGNOFF FAIL` on the record check alone (see above); `make views` passes, with the abstract byte for byte release 1.0's; the release bars are open |
+| 1.1 | 1dadf7f (stages built from 0a3beaa) | 20 (`runs/20_release_build.rst`) | sign-off `SIGNOFF PASS`, 28 passed; release bars (`--release`) `SIGNOFF PASS`, 28 passed; `make views` passes, with the abstract byte for byte release 1.0's |
 
 The repository carries no tags, so each release is named by its commit.
 
@@ -89,7 +97,9 @@ timing behind the clock gates, macro clock buffers set by the clock stage
 lanes' read side (crossings, equivalence, bench, coverage and mutants pass
 in run 20), GDS, the hand-off views with arcs on every scan port in both
 modes (`make views`, made and read back in runs 17, 18 and 20;
-`doc/integration.rst`, which now gives run 20's figures), and release 1.0. The RTL was frozen at commit 9a56465; the changes since, each with its
+`doc/integration.rst`, which gives run 20's figures), release 1.0 and
+release 1.1 (commit 1dadf7f: sign-off and release bars pass in run 20's
+build folder). The RTL was frozen at commit 9a56465; the changes since, each with its
 reason, are listed in `doc/plan.rst`, section RTL freeze.
 
 Open:
@@ -105,21 +115,12 @@ Open:
   stops sign-off from measuring coverage and mutants. The deskew fix of run
   18 closed the cases of `long_abort` and `stray_words` (4 and 8 of 16 lost
   in release 1.0), which are now in the sign-off bench.
-- Release 1.1: run 20 built main at commit 0a3beaa from a clean checkout,
-  and every check of the design passed, with the views and the abstract
-  unchanged at the ports (byte for byte release 1.0's LEF). Its sign-off run
-  failed only the record check, because `runs/signoff.csv` held run 18's
-  figures. The record now holds run 20's figures. Open: the sign-off run and
-  the release bars (`--release`) against it in run 20's build folder, whose
-  stage inputs do not change, and the release commit. The
-  release bars were also started beside run 20's sign-off run, against run
-  18's record; they had not ended when this was written, and their result is
-  not used.
-- The record check's message for the failing count reads "1270, recorded
-  as 1268 (within 0.02)", while the two are 0.16% apart and the stated bound
-  for the record is 2%; it seems to hold this count to an absolute
-  difference. Not looked into further: a changed design needs a new record
-  in any case.
+- Run 20's first sign-off run failed its record check with the message
+  "1270, recorded as 1268 (within 0.02)", while the two counts are 0.16%
+  apart and the stated bound for the record is 2%; the check seems to hold
+  this count to an absolute difference. Not looked into further: a changed
+  design needs a new record in any case, and the record now holds run 20's
+  figures.
 - The one listed mutant survivor is counter bit 18 (262,144 lane-3 losses,
   and no counter can be loaded).
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
@@ -139,7 +140,7 @@ The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
 | Flow to GDS, timing ECO | runs 16, 17 and 20 from clean checkouts; run 20 with the pin plan, shift timing, macro clocks and the ECO's slew step | `flow/`, `make signoff` |
 | GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back in runs 17, 18 and 20 | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/18_deskew_fix.rst` and `runs/20_release_build.rst` |
 | Integration notes | run 20's figures, for release 1.1, with what changed since release 1.0 | `doc/integration.rst` |
-| Sign-off record | run 20's figures; the verdicts of runs 16 and 17 for release 1.0; runs 19 and 20 in their records | `runs/signoff.csv`, `runs/17_release.rst`, `runs/18_deskew_fix.rst`, `runs/19_pin_plan.rst`, `runs/20_release_build.rst` |
+| Sign-off record | run 20's figures; the verdicts of runs 16 and 17 for release 1.0 and of run 20 for release 1.1; runs 19 and 20 in their records | `runs/signoff.csv`, `runs/17_release.rst`, `runs/18_deskew_fix.rst`, `runs/19_pin_plan.rst`, `runs/20_release_build.rst` |
 
 ## Layout of the repository
 
@@ -175,9 +176,10 @@ again from that release's routed database.
 
     make ci
 
-It runs `signoff run signoff/haddock_obr.toml --only lock,design,bench`, the
-model cases, the marker-to-bank latency measurement and the four-state reset
-simulation, and beside them the flow through global placement with its
-checks, `signoff run --early` on the placed database, and the floorplan and
-scan target check, which holds every signal pin to the pin plan. Coverage
+It runs, side by side, `signoff run signoff/haddock_obr.toml --only
+lock,design,bench`, the model cases, the marker-to-bank latency measurement,
+the four-state reset simulation, and the flow through global placement with
+its checks, `signoff run --early` on the placed database, and the floorplan
+and scan target check, which holds every signal pin to the pin plan. The
+bench's build sets its time: 2,180 s on this machine beside other runs. Coverage
 and mutants are judged in every full sign-off run.
