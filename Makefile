@@ -264,7 +264,8 @@ model-tests:
 # The bench, the model cases, the latency bench, the reset simulation and the
 # flow through global placement run side by side, each in its own folder;
 # output is kept together by target. With the RTL checks one after another,
-# CI took 2,312 s, and the bench's build is most of it. Coverage and mutants
+# CI took 2,312 s; side by side, 2,214 s, of which the bench took 2,211 s,
+# nearly all in compiling the testbench's main initial block. Coverage and mutants
 # each build the bench again, which took CI to an hour, so they are judged in
 # every full sign-off run instead.
 .PHONY: ci-bench ci-layout

@@ -180,6 +180,9 @@ It runs, side by side, `signoff run signoff/haddock_obr.toml --only
 lock,design,bench`, the model cases, the marker-to-bank latency measurement,
 the four-state reset simulation, and the flow through global placement with
 its checks, `signoff run --early` on the placed database, and the floorplan
-and scan target check, which holds every signal pin to the pin plan. The
-bench's build sets its time: 2,180 s on this machine beside other runs. Coverage
+and scan target check, which holds every signal pin to the pin plan. It
+took 2,214 s from a clean checkout on an idle machine, 2,211 s of them in
+the bench, whose build compiles the testbench's main initial block as one
+C++ coroutine of about 135,000 lines (every test task inlined into it) for
+about 36 minutes. Splitting that block is open. Coverage
 and mutants are judged in every full sign-off run.
