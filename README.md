@@ -121,6 +121,9 @@ Open:
   this count to an absolute difference. Not looked into further: a changed
   design needs a new record in any case, and the record now holds run 20's
   figures.
+- `make ci` takes about 37 minutes, above its aim of 20: the bench's build
+  compiles the testbench's main initial block, with every test task inlined,
+  as one C++ coroutine (see Test command).
 - The one listed mutant survivor is counter bit 18 (262,144 lane-3 losses,
   and no counter can be loaded).
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
