@@ -3383,34 +3383,74 @@ module obr_tb;
         end
     endtask
 
+    // Every test has a process of its own, which waits for its turn. Verilator inlines
+    // each task into its caller, and with all the tests in one process the bench became
+    // one C++ function that took over half an hour to compile.
+    typedef enum int {
+        TEST_NONE, TEST_WORKLOAD, TEST_DESKEW, TEST_RESETS, TEST_RESET_SWEEP, TEST_SCHEDULE,
+        TEST_ERRORS, TEST_PAGES, TEST_BACKPRESSURE, TEST_BACK_TO_BACK, TEST_LANE_RESET, TEST_MARKERS,
+        TEST_LEADING_LANE, TEST_LEADING_LANE_ABORT, TEST_LEADING_LANE_HEADER,
+        TEST_LEADING_LANE_RESET, TEST_LEADING_LANE_DOUBLE, TEST_STRAY_WORD, TEST_LAGGING_LANE,
+        TEST_FULL_BUFFER, TEST_LONG_ABORT, TEST_STRAY_WORDS, TEST_ABORT_BACKLOG, TEST_STRAY_LEAD,
+        TEST_LOST_PAIR_STRAY
+    } test_t;
+
+    test_t test_turn = TEST_NONE;
+
+    initial forever begin wait (test_turn == TEST_WORKLOAD); run_workload(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_DESKEW); run_deskew(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_RESETS); run_resets(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_RESET_SWEEP); run_reset_sweep(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_SCHEDULE); run_schedule(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_ERRORS); run_errors(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_PAGES); run_pages(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_BACKPRESSURE); run_backpressure(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_BACK_TO_BACK); run_back_to_back(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_LANE_RESET); run_lane_reset(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_MARKERS); run_markers(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_LEADING_LANE); run_leading_lane(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_LEADING_LANE_ABORT); run_leading_lane_abort(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_LEADING_LANE_HEADER); run_leading_lane_header(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_LEADING_LANE_RESET); run_leading_lane_reset(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_LEADING_LANE_DOUBLE); run_leading_lane_double(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_STRAY_WORD); run_stray_word(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_LAGGING_LANE); run_lagging_lane(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_FULL_BUFFER); run_full_buffer(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_LONG_ABORT); run_long_abort(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_STRAY_WORDS); run_stray_words(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_ABORT_BACKLOG); run_abort_backlog(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_STRAY_LEAD); run_stray_lead(); test_turn = TEST_NONE; end
+    initial forever begin wait (test_turn == TEST_LOST_PAIR_STRAY); run_lost_pair_stray(); test_turn = TEST_NONE; end
+
     task automatic run_test(string name);
         case (name)
-            "workload": run_workload();
-            "deskew": run_deskew();
-            "resets": run_resets();
-            "reset_sweep": run_reset_sweep();
-            "schedule": run_schedule();
-            "errors": run_errors();
-            "pages": run_pages();
-            "backpressure": run_backpressure();
-            "back_to_back": run_back_to_back();
-            "lane_reset": run_lane_reset();
-            "markers": run_markers();
-            "leading_lane": run_leading_lane();
-            "leading_lane_abort": run_leading_lane_abort();
-            "leading_lane_header": run_leading_lane_header();
-            "leading_lane_reset": run_leading_lane_reset();
-            "leading_lane_double": run_leading_lane_double();
-            "stray_word": run_stray_word();
-            "lagging_lane": run_lagging_lane();
-            "full_buffer": run_full_buffer();
-            "long_abort": run_long_abort();
-            "stray_words": run_stray_words();
-            "abort_backlog": run_abort_backlog();
-            "stray_lead": run_stray_lead();
-            "lost_pair_stray": run_lost_pair_stray();
+            "workload":            test_turn = TEST_WORKLOAD;
+            "deskew":              test_turn = TEST_DESKEW;
+            "resets":              test_turn = TEST_RESETS;
+            "reset_sweep":         test_turn = TEST_RESET_SWEEP;
+            "schedule":            test_turn = TEST_SCHEDULE;
+            "errors":              test_turn = TEST_ERRORS;
+            "pages":               test_turn = TEST_PAGES;
+            "backpressure":        test_turn = TEST_BACKPRESSURE;
+            "back_to_back":        test_turn = TEST_BACK_TO_BACK;
+            "lane_reset":          test_turn = TEST_LANE_RESET;
+            "markers":             test_turn = TEST_MARKERS;
+            "leading_lane":        test_turn = TEST_LEADING_LANE;
+            "leading_lane_abort":  test_turn = TEST_LEADING_LANE_ABORT;
+            "leading_lane_header": test_turn = TEST_LEADING_LANE_HEADER;
+            "leading_lane_reset":  test_turn = TEST_LEADING_LANE_RESET;
+            "leading_lane_double": test_turn = TEST_LEADING_LANE_DOUBLE;
+            "stray_word":          test_turn = TEST_STRAY_WORD;
+            "lagging_lane":        test_turn = TEST_LAGGING_LANE;
+            "full_buffer":         test_turn = TEST_FULL_BUFFER;
+            "long_abort":          test_turn = TEST_LONG_ABORT;
+            "stray_words":         test_turn = TEST_STRAY_WORDS;
+            "abort_backlog":       test_turn = TEST_ABORT_BACKLOG;
+            "stray_lead":          test_turn = TEST_STRAY_LEAD;
+            "lost_pair_stray":     test_turn = TEST_LOST_PAIR_STRAY;
             default: fail($sformatf("unknown test %s", name));
         endcase
+        wait (test_turn == TEST_NONE);
     endtask
 
     // watchdog, which every test of a run gets afresh
