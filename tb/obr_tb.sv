@@ -3397,30 +3397,39 @@ module obr_tb;
 
     test_t test_turn = TEST_NONE;
 
-    initial forever begin wait (test_turn == TEST_WORKLOAD); run_workload(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_DESKEW); run_deskew(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_RESETS); run_resets(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_RESET_SWEEP); run_reset_sweep(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_SCHEDULE); run_schedule(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_ERRORS); run_errors(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_PAGES); run_pages(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_BACKPRESSURE); run_backpressure(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_BACK_TO_BACK); run_back_to_back(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_LANE_RESET); run_lane_reset(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_MARKERS); run_markers(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_LEADING_LANE); run_leading_lane(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_LEADING_LANE_ABORT); run_leading_lane_abort(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_LEADING_LANE_HEADER); run_leading_lane_header(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_LEADING_LANE_RESET); run_leading_lane_reset(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_LEADING_LANE_DOUBLE); run_leading_lane_double(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_STRAY_WORD); run_stray_word(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_LAGGING_LANE); run_lagging_lane(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_FULL_BUFFER); run_full_buffer(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_LONG_ABORT); run_long_abort(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_STRAY_WORDS); run_stray_words(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_ABORT_BACKLOG); run_abort_backlog(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_STRAY_LEAD); run_stray_lead(); test_turn = TEST_NONE; end
-    initial forever begin wait (test_turn == TEST_LOST_PAIR_STRAY); run_lost_pair_stray(); test_turn = TEST_NONE; end
+    // Every process waits on the one event of test_turn. A wait on a condition of its
+    // own adds a trigger that Verilator checks in every step, and 25 of them made the
+    // runs about a third slower.
+    task automatic wait_turn(test_t test);
+        while (test_turn != test) begin
+            @(test_turn);
+        end
+    endtask
+
+    initial forever begin wait_turn(TEST_WORKLOAD); run_workload(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_DESKEW); run_deskew(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESETS); run_resets(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_SWEEP); run_reset_sweep(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_SCHEDULE); run_schedule(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_ERRORS); run_errors(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_PAGES); run_pages(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_BACKPRESSURE); run_backpressure(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_BACK_TO_BACK); run_back_to_back(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_LANE_RESET); run_lane_reset(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_MARKERS); run_markers(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_LEADING_LANE); run_leading_lane(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_LEADING_LANE_ABORT); run_leading_lane_abort(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_LEADING_LANE_HEADER); run_leading_lane_header(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_LEADING_LANE_RESET); run_leading_lane_reset(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_LEADING_LANE_DOUBLE); run_leading_lane_double(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_STRAY_WORD); run_stray_word(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_LAGGING_LANE); run_lagging_lane(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_FULL_BUFFER); run_full_buffer(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_LONG_ABORT); run_long_abort(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_STRAY_WORDS); run_stray_words(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_ABORT_BACKLOG); run_abort_backlog(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_STRAY_LEAD); run_stray_lead(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_LOST_PAIR_STRAY); run_lost_pair_stray(); test_turn = TEST_NONE; end
 
     task automatic run_test(string name);
         case (name)
@@ -3450,7 +3459,7 @@ module obr_tb;
             "lost_pair_stray":     test_turn = TEST_LOST_PAIR_STRAY;
             default: fail($sformatf("unknown test %s", name));
         endcase
-        wait (test_turn == TEST_NONE);
+        wait_turn(TEST_NONE);
     endtask
 
     // watchdog, which every test of a run gets afresh
