@@ -111,15 +111,17 @@ DETAIL_PLACE_STEPS := $(ORFS) do-3_4_place_resized do-3_5_place_dp; \
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_5_place_repair; \
 	$(ORFS) do-3_place do-3_place.sdc
 
-# Global placement only, for CI, followed by the flow's own checks.
+# Global placement only, for CI, followed by the flow's own checks in both
+# modes, side by side. Each reads the placed database and writes only its log.
 place-ci: floorplan
 	$(call stage,3_3_place_gp.odb,$(RESULTS)/2_floorplan.odb.sha256,$(PLACE_INPUTS),$(PLACE_STEPS))
 	rm -f $(FLOW_BUILD)/objects/asap7/haddock_obr/base/exception_paths_*.txt
 	cd $(PROJECT); $(SHIFT_FLOW_STEP); \
 	CHECK_ODB=3_3_place_gp.odb CHECK_MODE=func CHECK_SDC=constraints/haddock_obr_func.sdc \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_func; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_func & func=$$!; \
 	CHECK_ODB=3_3_place_gp.odb CHECK_MODE=shift CHECK_SDC=$(SHIFT_FLOW_SDC) \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_shift
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_check_shift & shift=$$!; \
+	status=0; wait $$func || status=1; wait $$shift || status=1; exit $$status
 
 place: place-ci
 	$(call stage,3_place.odb,$(RESULTS)/3_3_place_gp.odb.sha256,$(DETAIL_PLACE_INPUTS),$(DETAIL_PLACE_STEPS))
@@ -263,11 +265,8 @@ model-tests:
 # Everything that CI runs on a landing
 # The bench, the model cases, the latency bench, the reset simulation and the
 # flow through global placement run side by side, each in its own folder;
-# output is kept together by target. With the RTL checks one after another,
-# CI took 2,312 s; side by side, 2,214 s, of which the bench took 2,211 s,
-# nearly all in compiling the testbench's main initial block. Coverage and mutants
-# each build the bench again, which took CI to an hour, so they are judged in
-# every full sign-off run instead.
+# output is kept together by target. The flow sets CI's time, most of it in
+# global placement. Coverage and mutants are judged in every full sign-off run.
 .PHONY: ci-bench ci-layout
 
 ci:
@@ -276,10 +275,11 @@ ci:
 ci-bench:
 	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci
 
+# The early check and the floorplan check both only read the placed database.
 ci-layout:
 	$(MAKE) --no-print-directory place-ci
-	$(EARLY)
-	$(CHECK_FLOORPLAN)
+	status=0; ( $(EARLY) ) > $(FLOW_BUILD)/early.log 2>&1 & early=$$!; \
+	( $(CHECK_FLOORPLAN) ) || status=1; wait $$early || status=1; cat $(FLOW_BUILD)/early.log; exit $$status
 
 clean:
 	rm -rf $(FLOW_BUILD)
