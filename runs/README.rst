@@ -180,3 +180,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - 0 (sign-off deck)
      - 9,945
+   * - `21 <21_bench_split.rst>`_ testbench in one process per test: bench build from 36 min to 2 min; bench, coverage, mutants and gatesim pass as in run 20
+     - bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -121,9 +121,6 @@ Open:
   this count to an absolute difference. Not looked into further: a changed
   design needs a new record in any case, and the record now holds run 20's
   figures.
-- `make ci` takes about 37 minutes, above its aim of 20: the bench's build
-  compiles the testbench's main initial block, with every test task inlined,
-  as one C++ coroutine (see Test command).
 - The one listed mutant survivor is counter bit 18 (262,144 lane-3 losses,
   and no counter can be loaded).
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
@@ -183,9 +180,9 @@ It runs, side by side, `signoff run signoff/haddock_obr.toml --only
 lock,design,bench`, the model cases, the marker-to-bank latency measurement,
 the four-state reset simulation, and the flow through global placement with
 its checks, `signoff run --early` on the placed database, and the floorplan
-and scan target check, which holds every signal pin to the pin plan. It
-took 2,214 s from a clean checkout on an idle machine, 2,211 s of them in
-the bench, whose build compiles the testbench's main initial block as one
-C++ coroutine of about 135,000 lines (every test task inlined into it) for
-about 36 minutes. Splitting that block is open. Coverage
+and scan target check, which holds every signal pin to the pin plan. At
+commit CI_COMMIT, from a clean checkout with an empty HOME, it took CI_TIME.
+The flow sets that time, most of it in timing- and routability-driven global
+placement (376 s); the testbench builds in about two minutes, since each test
+runs in a process of its own (`runs/21_bench_split.rst`). Coverage
 and mutants are judged in every full sign-off run.
