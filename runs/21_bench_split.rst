@@ -82,7 +82,7 @@ Results
      - 29 of 30, 20 of 20 (same draw, same survivor)
    * - ``make ci`` from a clean checkout, empty HOME
      - 2,214 s
-     - CI_S
+     - 854 s (commit 67ffe0a, beside a routing job of eight threads)
 
 The check times are the tool's own, from the start of each run. The sign-off
 run of ``lock,design,bench,coverage,mutants`` took 13 min 33 s in all.

@@ -181,7 +181,8 @@ lock,design,bench`, the model cases, the marker-to-bank latency measurement,
 the four-state reset simulation, and the flow through global placement with
 its checks, `signoff run --early` on the placed database, and the floorplan
 and scan target check, which holds every signal pin to the pin plan. At
-commit CI_COMMIT, from a clean checkout with an empty HOME, it took CI_TIME.
+commit 67ffe0a, from a clean checkout with an empty HOME, it took 854 s, on a
+machine shared with a routing job of eight threads.
 The flow sets that time, most of it in timing- and routability-driven global
 placement (376 s); the testbench builds in about two minutes, since each test
 runs in a process of its own (`runs/21_bench_split.rst`). Coverage
