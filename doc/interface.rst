@@ -221,29 +221,56 @@ A reset of the core or of one lane leaves that lane empty, so its first words
 are checked in the same way as after a trailer. So are the first words of a
 lane that was read with the loss mark in the cycle that aborted a burst and
 that is empty in the next cycle, because that lane has no word of the aborted
-burst left. The other lanes are not checked after an abort, but when a lost
-marker is found, their first marker is discarded as well, after the rest of the
-aborted burst. For example, when lanes 0, 1 and 3 overflow while lane 2 pauses,
-the burst is aborted at the loss mark, and lanes 0, 1 and 3 stand empty. If the
-next marker is then destroyed on lane 0, lane 0 shows two words that are not
-markers, and lanes 1 and 3 drop that marker as they reach it, as does lane 2
-once it has read out the rest of the aborted burst.
+burst left. A lane that was read with the loss mark and is not empty then holds
+an unknown part of the burst, and it is not checked.
+
+Every other lane that is ready still holds the rest of the aborted burst,
+because it lost none of its words. When the burst was aborted after its header,
+the deskew knows the length of that rest. It is the number of the burst's
+words, trailer included, that had not been read before the aborting cycle, less
+the word read in that cycle, if any. When at most 63 words had not been read
+before that cycle, the first words that the lane shows after its rest are
+checked as after a trailer. A lane that reads a word with the loss mark during
+its rest is not checked, because its count no longer holds. A longer rest is
+not checked either, and the other lanes then hold the dead marker until the
+wait limit below releases it.
+
+When a lost marker is found after an abort, the first marker of every other
+lane is discarded as well, after the rest of the aborted burst. For example,
+lane 0 pauses in a burst of 24 payload words while lanes 1, 2 and 3 overflow.
+The burst is aborted when lanes 1 to 3 read the loss mark, with 10 of its words
+not yet read, so lanes 1 to 3 stand empty and lane 0 still holds 9 words of it.
+If the marker of the next burst is destroyed on lane 0, lane 0 shows two words
+that are not markers right after those 9 words. Lanes 1 to 3 then drop the dead
+marker as they reach it and read the dead burst out as it arrives. When lane 0
+leads them, they have not reached the dead marker by then, and the burst behind
+it is delivered.
 
 A lane that has lost its first marker after a trailer stays in step with the
 other lanes by word count until they align, because all four read the same
-words, apart from stray words in front of a marker. When it has read two words
-past the place where another lane shows a marker, or one word and shows no
-marker now, while at least two more words wait in its buffer, it has lost that
-marker as well, and the other lane's marker is discarded at once and counted.
-Those waiting words show that the lane leads the others. A lane that reads its
-words as they arrive may be reading stray words, so up to four of them are
-allowed for. It has then lost the marker when it has read six words past that
-place, or five words and shows no marker now. This check is armed only after a
+words, apart from stray words in front of a marker. It has lost the marker of
+another lane as well when it has read six words past the place where that lane
+shows its marker, or five words and shows no marker now. That marker is then
+discarded at once and counted. The allowance covers four stray words in front
+of the marker and one in front of the lost first marker. While at least two
+more words wait in the lost lane's buffer, the lane leads the others, and it is
+judged one word sooner, at five words past that place, or four words with no
+marker showing. Otherwise a leading lane that has lost the next marker as well
+would fill up at the marker after it while the other lanes hold the dead one.
+Four stray words are still allowed for then, or three when a stray word also
+stood in front of the lost first marker. This check is armed only after a
 trailer with every lane ready since, so an abort or a reset disarms it, and it
-ends when the lost lane shows a marker again. For example, when lane 2 lost the
-marker of slot 3 and reads three stray words in front of the marker of slot 4,
-lanes 0, 1 and 3 hold their slot 4 markers while lane 2 reads the stray words
-one by one as they arrive, and the burst of slot 4 is delivered.
+ends when the lost lane shows a marker again.
+
+For example, when lane 2 lost the marker of slot 3 and reads three stray words
+in front of the marker of slot 4, lanes 0, 1 and 3 hold their slot 4 markers
+while lane 2 reads the stray words one by one as they arrive, and the burst of
+slot 4 is delivered. A leading lost lane reads its stray words from its backlog
+instead. Say lane 0 leads the others by 5 words, loses the marker of slot 3 and
+has four stray words in front of its marker of slot 4. Lane 0 still has words
+waiting in its buffer when lanes 1 to 3 show the marker of slot 4. It reads the
+stray words one per cycle and shows its own marker of slot 4 four words past
+their place, so the markers match and the burst of slot 4 is delivered.
 
 Held markers are also released, all together, discarded and counted once,
 when a lane that holds one has seen ``EB_DEPTH`` - 6 words in its buffer from
@@ -262,22 +289,19 @@ lane leads every other lane and the next burst follows without a gap, because
 the leading lane then waits at the next marker only for its own lead, at most 7
 words, as it does for a good burst. It holds after a header that failed its
 check as well, because the lanes read that burst out in step and reach the next
-marker together, and after a reset, an abort that left the lane empty, or a
-second lost marker, by the checks above. With up to four stray words in front
-of the next marker after a lost marker, the testbench lost no good burst while
-the lane that lost it led the others by up to 4 words. It does not hold in two
-cases, which the testbench shows as failing runs. After an abort, the marker
-can be lost on a lane that still held words of the aborted burst, and that lane
-is not checked. Then the other lanes hold the dead marker until the leading
-lane shows a newer tag, and must read out the dead burst one word per cycle.
-Behind dead bursts of 8 to 14 payload words, at an ``EB_DEPTH`` of 14, a lead
-of 3 to 6 words filled the leading lane at the next marker and lost that burst
-too in 12 of 16 cases. Dead bursts of 40 words and more release the held
-marker by the wait limit before that. With 3 or 4 stray words in front of the
-next marker on the lane that lost its marker, at a lead of 5 or 6 words, 3 of
-16 such cases lost a good burst. Whether a case loses its burst depends on more
-than the lead and the number of stray words, and the testbench does not sweep
-the phase between the core clock and the lane clocks.
+marker together. It holds after a reset, after an abort when the lane that lost
+the marker is checked as above, after a second lost marker, and with up to four
+stray words in front of the marker behind a lost one, by the checks above. The
+testbench shows these cases at leads of 3 to 6 words. It does not sweep the
+phase between the core clock and the lane clocks, and that phase can decide by
+one word whether a leading lane fills up at a marker.
+
+Release 1.1 did not check a lane that still held the rest of an aborted burst,
+and it judged a lost lane with words waiting at two words past the other lane's
+marker. In the testbench it lost the good burst behind a dead one in 12 of 16
+cases when the next marker was destroyed after an abort on the lane that still
+held the rest of the aborted burst, and in 3 of 16 cases with 3 or 4 stray
+words in front of the next marker on a lost lane that led by 5 or 6 words.
 
 Schedule and slot check
 -----------------------
@@ -478,8 +502,8 @@ again.
      - headers that failed their check
    * - 2
      - ``MARKER_DISCARDS``
-     - cycles in which held markers were discarded or a lane's first word
-       after a trailer was not a marker
+     - cycles in which held markers were discarded or a lane's checked first
+       word (see Deskew) was not a marker
    * - 3
      - ``BURST_ABORTS``
      - bursts ended by a lost word or a lane reset

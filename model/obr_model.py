@@ -17,6 +17,11 @@ MAX_FRAME_WORDS = 512
 SLOTS = 64
 SKID_DEPTH = 2
 
+# stray words allowed for in front of a marker after a lost one
+STRAY_WORDS = 4
+# longest rest of an aborted burst whose end is tracked, the word count's range
+REST_WORDS = 63
+
 # A word written into an elastic buffer is seen by the reader three core
 # cycles later, and a freed entry by the writer three cycles after the read.
 # These stand in for the pointer synchronizers, and only the order of events
@@ -240,10 +245,18 @@ class ElasticBuffer:
         self.lose_next = False
         return True
 
+    def settle(self, cycle):
+        # With no lane word to take a pending loss mark, an empty entry takes it once there is room.
+        if self.lose_next:
+            self.write(0, cycle)
+
     def head(self, cycle):
         if self.stored and self.stored[0][2] <= cycle:
             return self.stored[0]
         return None
+
+    def visible(self, cycle):
+        return sum(1 for entry in self.stored if entry[2] <= cycle)
 
     def pop(self, cycle):
         self.recent_reads.append(cycle)
@@ -318,6 +331,11 @@ class ObrModel:
         self.strayed = [False] * LANES
         self.doomed = [False] * LANES
         self.unmarked = [True] * LANES
+        self.rest = [None] * LANES
+        self.word_count = [0] * LANES
+        self.held_at = [0] * LANES
+        self.lost_lane = [False] * LANES
+        self.in_step = False
         self.remaining = 0
         self.burst = None
 
@@ -356,10 +374,14 @@ class ObrModel:
             self.strayed[lane] = False
             self.doomed[lane] = False
             self.unmarked[lane] = True
+            self.rest[lane] = None
+            self.word_count[lane] = 0
+            self.lost_lane = [False] * LANES
+            self.in_step = False
             if self.state == "drain":
                 self.state = "hunt"
             elif self.state != "hunt":
-                self._abort()
+                self._abort(read=False)
 
     def reset_cfg(self):
         self.scratch = 0
@@ -479,6 +501,7 @@ class ObrModel:
     def _lane_arrivals(self, traffic, positions, now_ns):
         for lane in range(LANES):
             words = traffic.lanes[lane]
+            written = False
             while positions[lane] < len(words) and traffic.arrival_ns(lane, positions[lane]) <= now_ns:
                 word = words[positions[lane]]
                 positions[lane] += 1
@@ -486,6 +509,9 @@ class ObrModel:
                     continue
                 self.buffers[lane].write(word, self.cycle)
                 self.activity = True
+                written = True
+            if not written and not self.lane_in_reset[lane] and not self.core_in_reset:
+                self.buffers[lane].settle(self.cycle)
 
     def step(self, tready=True):
         if self.core_in_reset:
@@ -542,11 +568,45 @@ class ObrModel:
             self._slot_word(word)
         else:
             self.state = "hunt"
-            self.fresh = [True] * LANES
-            self.strayed = [False] * LANES
-            self.doomed = [False] * LANES
-            self.unmarked = [True] * LANES
+            self._burst_end()
             self._slot_end(word)
+
+    def _burst_end(self):
+        # Every lane should start with the next marker after a trailer, or after the marker that
+        # ends a drained burst, so the first words are checked and the lanes are in step by word
+        # count from here.
+        self.fresh = [True] * LANES
+        self.strayed = [False] * LANES
+        self.doomed = [False] * LANES
+        self.unmarked = [True] * LANES
+        self.rest = [None] * LANES
+        self.word_count = [0] * LANES
+        self.lost_lane = [False] * LANES
+        self.in_step = not any(self.lane_in_reset)
+
+    def _hunt_word(self, lane, tag, position):
+        if tag is not None and not self.doomed[lane] and self._overtaken(lane, position):
+            self.count("MARKER_DISCARDS")
+            self.fresh[lane] = False
+            self.unmarked[lane] = False
+        elif tag is None:
+            if self.fresh[lane]:
+                self.strayed[lane] = True
+                self.count("MARKER_DISCARDS")
+            elif self.strayed[lane]:
+                self.strayed[lane] = False
+                self._marker_missed(lane)
+            self.fresh[lane] = False
+        elif self.doomed[lane]:
+            self.doomed[lane] = False
+            self.fresh[lane] = False
+            self.unmarked[lane] = False
+        else:
+            self.held[lane] = tag
+            self.held_at[lane] = position
+            self.held_cycles[lane] = 0
+            self.strayed[lane] = False
+            self.lost_lane[lane] = False
 
     def _hunt(self):
         for lane in range(LANES):
@@ -557,31 +617,31 @@ class ObrModel:
                 continue
             word, lost, _ = self.buffers[lane].pop(self.cycle)
             self.activity = True
+            position = self.word_count[lane]
+            self.word_count[lane] += 1
             if lost:
                 self.count(f"LANE{lane}_LOSSES")
-            tag = marker_tag(word)
-            if tag is None:
-                if self.fresh[lane]:
-                    self.strayed[lane] = True
-                    self.count("MARKER_DISCARDS")
-                elif self.strayed[lane]:
-                    self.strayed[lane] = False
-                    self._marker_missed(lane)
-                self.fresh[lane] = False
-            elif self.doomed[lane]:
-                self.doomed[lane] = False
+            self._hunt_word(lane, marker_tag(word), position)
+            if self.rest[lane] is not None:
+                self._rest_word(lane, lost)
+
+        overtaken = False
+        for lane in range(LANES):
+            if self.held[lane] is not None and self._overtaken(lane, self.held_at[lane]):
+                self.held[lane] = None
                 self.fresh[lane] = False
                 self.unmarked[lane] = False
-            else:
-                self.held[lane] = tag
-                self.held_cycles[lane] = 0
-                self.strayed[lane] = False
+                overtaken = True
+        if overtaken:
+            self.count("MARKER_DISCARDS")
 
         if all(tag is not None for tag in self.held):
             if len(set(self.held)) == 1:
                 self.held = [None] * LANES
                 self.fresh = [False] * LANES
                 self.strayed = [False] * LANES
+                self.rest = [None] * LANES
+                self.lost_lane = [False] * LANES
                 self.state = "header"
                 return
             discard = [any(tag_older(self.held[lane], other) for other in self.held)
@@ -618,15 +678,13 @@ class ObrModel:
         heads = [self.buffers[lane].head(self.cycle) for lane in range(LANES)]
         if any(head is not None and marker_tag(head[0]) is not None for head in heads):
             self.state = "hunt"
-            self.fresh = [True] * LANES
-            self.strayed = [False] * LANES
-            self.doomed = [False] * LANES
-            self.unmarked = [True] * LANES
+            self._burst_end()
             return
         if any(head is None for head in heads):
             return
         if any(head[1] for head in heads):
             self.state = "hunt"
+            self.in_step = False
             return
         for lane in range(LANES):
             self.buffers[lane].pop(self.cycle)
@@ -638,6 +696,8 @@ class ObrModel:
         # up that burst's marker, held or still to come, also behind stray words or the rest of
         # an aborted burst. The first word was counted already.
         self.doomed[lane] = False
+        if self.in_step:
+            self.lost_lane[lane] = True
         for other in range(LANES):
             if other == lane or not self.unmarked[other]:
                 continue
@@ -648,19 +708,60 @@ class ObrModel:
             else:
                 self.doomed[other] = True
 
-    def _abort(self, lost_lanes=()):
+    def _abort(self, lost_lanes=(), read=True):
         self.count("BURST_ABORTS")
-        if self.state == "body":
+        in_body = self.state == "body"
+        if in_body:
             self._slot_end(None)
         self.state = "hunt"
 
         # A lane read with the loss mark that is empty in the next cycle has nothing left of
-        # the aborted burst, so its first words are checked as after a trailer.
+        # the aborted burst, so its first words are checked as after a trailer. Every other
+        # lane still holds the rest of it, up to the trailer, and is checked after that rest
+        # when the header gave its length.
+        rest = self.remaining - int(read)
+        tracked = in_body and self.remaining <= REST_WORDS
         for lane in range(LANES):
             self.fresh[lane] = lane in lost_lanes and self.buffers[lane].head(self.cycle + 1) is None
+            self.rest[lane] = None
+            if tracked and lane not in lost_lanes and not self.lane_in_reset[lane]:
+                self.rest[lane] = rest
+                if rest == 0:
+                    self.fresh[lane] = True
+                    self.rest[lane] = None
         self.strayed = [False] * LANES
         self.doomed = [False] * LANES
         self.unmarked = [True] * LANES
+        self.word_count = [0] * LANES
+        self.lost_lane = [False] * LANES
+        self.in_step = False
+
+    def _rest_word(self, lane, lost):
+        # The word is taken as any other while hunting, and the lane is checked from the word
+        # after the rest on. A loss mark breaks the count, and the lane is not checked then.
+        if lost:
+            self.rest[lane] = None
+            return
+        self.rest[lane] -= 1
+        if self.rest[lane] == 0:
+            self.rest[lane] = None
+            self.fresh[lane] = True
+
+    def _overtaken(self, lane, position):
+        # A lane that lost its first marker after a trailer stays in step by word count. Once it
+        # has read past another lane's marker by more than the stray words allow, it has lost
+        # that marker too. With two more words waiting it leads and is judged a word sooner.
+        for other in range(LANES):
+            if other == lane or not self.lost_lane[other]:
+                continue
+            lead = self.word_count[other] - position
+            head = self.buffers[other].head(self.cycle + 1)
+            bare = head is not None and marker_tag(head[0]) is None
+            leading = self.buffers[other].visible(self.cycle + 1) >= 3
+            allowance = STRAY_WORDS if leading else STRAY_WORDS + 1
+            if lead > allowance or (lead == allowance and bare):
+                return True
+        return False
 
     # slot check
 

@@ -451,6 +451,86 @@ def test_case3_payload_equal_to_marker_is_data():
     assert model.counter("MARKER_DISCARDS") == 0
 
 
+def killed(word):
+    return word ^ 1 << 22
+
+
+def test_case3_lost_marker_behind_the_rest_of_an_aborted_burst():
+    """Bench run abort_backlog: one lane pauses in a burst of 24 payload words while the
+    others overflow, so it still holds the rest of that burst after the abort. The next marker
+    is destroyed on that lane, which leads by 3 to 6 words. The lane is checked after its rest,
+    so the other lanes drop the dead marker as they reach it, and the bursts behind arrive."""
+    lengths = [6, 24, 8, 10, 12, 14, 5, 4]
+    for case in range(16):
+        lead_lane = (case + case // 4) % 4
+        lead = 3 + case % 4
+        dead_slot = 2 + case // 4
+        schedule = [obr.schedule_entry(slot, lengths[slot], end_of_epoch=slot == 7)
+                    for slot in (0, 1, dead_slot, 6, 7)]
+        model = started(schedule, eb_depth=14)
+        skew = [lead] * 4
+        skew[lead_lane] = 0
+        traffic = obr.LaneTraffic(skew_words=skew)
+        expected = []
+        for slot_index, slot in enumerate((0, 1, dead_slot, 6, 7)):
+            data = payload(lengths[slot], 500 + 10 * case + slot)
+            sent = traffic.burst(obr.Header(slot, slot_index, lengths[slot]), data, epoch=0)
+            if slot == 1:
+                gap = sent.position + 3
+                traffic.lanes[lead_lane][gap:gap] = [None] * 42
+            elif slot == dead_slot:
+                traffic.lanes[lead_lane][sent.position] = killed(traffic.lanes[lead_lane][sent.position])
+            else:
+                expected.append((slot, data))
+
+        dead_tag = obr.marker_tag_of(0, 2)
+        held_dead = set()
+
+        def watch(model, cycle):
+            held_dead.update(lane for lane in range(4) if model.held[lane] == dead_tag)
+
+        model.run(traffic, on_cycle=watch)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 1
+        assert model.counter("MARKER_DISCARDS") == 1
+        assert held_dead == set(), case
+
+
+def test_case3_stray_words_on_a_leading_lane_that_lost_its_marker():
+    """Bench run stray_lead: a marker destroyed after a clean trailer on a lane that leads by
+    3 to 6 words, then 2 to 4 stray words in front of the next burst's markers on that lane, on
+    another lane, on both or on all four. The lost lane still reads its backlog when the other
+    lanes show the next marker, and its stray words must not count as a second lost marker."""
+    lengths = [6, 24, 1, 3, 7, 2, 5, 4]
+    leads = [3, 3, 4, 5, 5, 6, 4, 6, 3, 4, 3, 5, 4, 6, 6, 3]
+    counts = [2, 4, 3, 2, 4, 3, 2, 4, 3, 2, 3, 3, 4, 2, 4, 2]
+    groups = [0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 2, 2, 3, 3]
+    for case in range(16):
+        lost_lane = case % 4
+        other_lane = (lost_lane + 1 + case % 3) % 4
+        slot = 1 + (case // 2) % 3
+        stray_lanes = [(lost_lane,), (other_lane,), (lost_lane, other_lane), (0, 1, 2, 3)][groups[case]]
+        model = started(simple_schedule(lengths), eb_depth=14)
+        skew = [leads[case]] * 4
+        skew[lost_lane] = 0
+        traffic = obr.LaneTraffic(skew_words=skew)
+        expected = send_epochs(traffic, lengths, 1, seed=600 + 10 * case)
+        for burst_slot, length in enumerate(lengths):
+            data = payload(length, 700 + 10 * case + burst_slot)
+            sent = traffic.burst(obr.Header(burst_slot, burst_slot, length), data, epoch=1)
+            if burst_slot == slot:
+                traffic.lanes[lost_lane][sent.position] = killed(traffic.lanes[lost_lane][sent.position])
+                continue
+            if burst_slot == slot + 1:
+                for lane in stray_lanes:
+                    strays = [0x2A18_E56D_B3C4_A500 + word for word in range(counts[case])]
+                    traffic.lanes[lane][sent.position:sent.position] = strays
+            expected.append((burst_slot, data))
+        model.run(traffic)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 0
+
+
 def test_case3_held_marker_wait_limit_with_lane_in_reset():
     lengths = [8, 8]
     model = started(simple_schedule(lengths))
