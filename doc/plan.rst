@@ -931,3 +931,14 @@ a report, a review or a failing test, named in its commit.
        the four-state reset simulation; run 20: crossings, equivalence, RTL
        match, bench, coverage (956 lines, 387 branches), mutants (29 of 30,
        20 of 20), gate-level bench, routed setup +9.9 ps with no SLVT swap
+   * - After an abort, a lane that was not read with the loss mark is
+       checked for a lost first marker once it has read the rest of the
+       aborted burst, up to 63 words by its word count. The word-count check
+       for a second lost marker allows four stray words also while words wait
+       in the lost lane's buffer (``obr_deskew``, 4 flops). The change is
+       kept as an ECO patch against the RTL here (``eco/deskew_rtl.patch``),
+       and the RTL stays as signed off in release 1.1
+     - bench runs ``abort_backlog`` (12 of 16 cases lost the good burst
+       behind a dead one) and ``stray_lead`` (3 of 16)
+     - with the patch: ``make bench`` (24 of 24 runs), latency, the
+       four-state reset simulation, the model cases of both runs
