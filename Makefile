@@ -57,17 +57,18 @@ DETAIL_PLACE_INPUTS := $(PLACE_INPUTS) flow/place_repair.tcl
 # A stage runs again only when the content of its inputs, its settings or the
 # stage before it changed. The key is kept beside the stage's result, so file
 # dates never matter.
-# $(1) result, $(2) key of the stage before, $(3) input files, $(4) commands
+# $(1) result, $(2) key of the stage before, $(3) input files, $(4) commands,
+# $(5) results folder when not the base flow's
 define stage
-	@mkdir -p $(RESULTS)
+	@mkdir -p $(or $(5),$(RESULTS))
 	@cd $(PROJECT); \
 	key=$$( { echo '$(SETTINGS)'; cat $(2) /dev/null; sha256sum $(3); } | sha256sum | cut -c1-64 ); \
-	if [ -f $(RESULTS)/$(1) ] && [ "$$(cat $(RESULTS)/$(1).sha256 2>/dev/null)" = "$$key" ]; then \
+	if [ -f $(or $(5),$(RESULTS))/$(1) ] && [ "$$(cat $(or $(5),$(RESULTS))/$(1).sha256 2>/dev/null)" = "$$key" ]; then \
 	  echo "$(1) is up to date"; \
 	else \
-	  rm -f $(RESULTS)/$(1).sha256; \
+	  rm -f $(or $(5),$(RESULTS))/$(1).sha256; \
 	  $(4); \
-	  echo $$key > $(RESULTS)/$(1).sha256; \
+	  echo $$key > $(or $(5),$(RESULTS))/$(1).sha256; \
 	fi
 endef
 
@@ -146,6 +147,7 @@ CTS_INPUTS := $(BACKEND_INPUTS) $(SHIFT_FLOW_INPUTS) flow/cts.tcl flow/clock_tre
 ROUTE_INPUTS := $(BACKEND_INPUTS) flow/route.tcl
 FINAL_INPUTS := $(BACKEND_INPUTS) $(SHIFT_FLOW_INPUTS) flow/eco.mk flow/eco_rc.tcl flow/eco.tcl flow/final_rc.tcl flow/final.tcl
 include $(PROJECT)/flow/eco.mk
+include $(PROJECT)/eco/eco.mk
 
 .PHONY: grt
 
@@ -173,11 +175,21 @@ final: route
 	@cd $(PROJECT); $(SHIFT_FLOW_STEP)
 	$(call stage,6_final.gds,$(RESULTS)/5_route.odb.sha256,$(FINAL_INPUTS),$(FINAL_STEPS))
 
-# Sign-off and the project's own checks both run, and either fails the target.
-signoff: final
+# Sign-off of release 1.1's database and of the deskew ECO on it, side by
+# side with a pinned thread count each, then the project's own checks on
+# both. Any failure fails the target.
+SIGNOFF_JOBS := 6
+
+signoff: final eco
 	@cd $(PROJECT); status=0; \
-	signoff run signoff/haddock_obr.toml --out $(FLOW_BUILD)/signoff || status=1; \
+	signoff run signoff/haddock_obr.toml -j $(SIGNOFF_JOBS) --out $(FLOW_BUILD)/signoff \
+	  > $(FLOW_BUILD)/signoff.log 2>&1 & base=$$!; \
+	signoff run signoff/haddock_obr_eco.toml -j $(SIGNOFF_JOBS) --out $(FLOW_BUILD)/signoff_eco \
+	  > $(FLOW_BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(FLOW_BUILD)/signoff.log $(FLOW_BUILD)/signoff_eco.log; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks VARIANT=eco || status=1; \
 	exit $$status
 
 # Outside the flow
@@ -191,12 +203,18 @@ latency:
 	cd $(PROJECT) && scripts/measure_latency.sh
 
 # Project checks beside sign-off
-CHECK_DIR := $(BUILD)/checks
-CLOCK_ODB = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb))
-GRAY_ODB = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb))
-VT_DESIGN = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb $(RESULTS)/1_2_yosys.v))
+# VARIANT=eco runs them, and makes the views, on the deskew ECO's database.
+VARIANT ?= base
+VARIANT_RESULTS := $(FLOW_BUILD)/results/asap7/haddock_obr/$(VARIANT)
+VARIANT_SUFFIX := $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+CHECK_DIR := $(BUILD)/checks$(VARIANT_SUFFIX)
+# the routed database before the timing ECO
+ROUTED_ODB := $(VARIANT_RESULTS)/$(if $(VARIANT_SUFFIX),6_1_eco_route.odb,5_route.odb)
+CLOCK_ODB = $(firstword $(wildcard $(VARIANT_RESULTS)/6_final.odb $(VARIANT_RESULTS)/4_cts.odb))
+GRAY_ODB = $(firstword $(wildcard $(VARIANT_RESULTS)/6_final.odb $(VARIANT_RESULTS)/4_cts.odb $(VARIANT_RESULTS)/3_place.odb))
+VT_DESIGN = $(firstword $(wildcard $(VARIANT_RESULTS)/6_final.odb $(VARIANT_RESULTS)/3_place.odb $(VARIANT_RESULTS)/1_2_yosys.v))
 # The routed database is timed with its SPEF, the others with estimates.
-check_spef = $(if $(filter %/6_final.odb,$(1)),$(RESULTS)/6_final.spef)
+check_spef = $(if $(filter %/6_final.odb,$(1)),$(VARIANT_RESULTS)/6_final.spef)
 
 .PHONY: checks reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final layout-png model-tests
 
@@ -204,11 +222,11 @@ checks: reset-xsim gray-report clock-report clock-report-routed vt-share scan-sh
 
 # Picture of the routed layout
 layout-png:
-	cd $(PROJECT) && $(PYTHON_EXE) scripts/gds_png.py $(RESULTS)/6_final.gds $(CHECK_DIR)/layout.png
+	cd $(PROJECT) && $(PYTHON_EXE) scripts/gds_png.py $(VARIANT_RESULTS)/6_final.gds $(CHECK_DIR)/layout.png
 
 # Utilization and the floorplan targets on the routed database
 floorplan-final:
-	cd $(PROJECT) && python3 scripts/check_floorplan.py $(RESULTS)/6_final.odb --config flow/config.mk
+	cd $(PROJECT) && python3 scripts/check_floorplan.py $(VARIANT_RESULTS)/6_final.odb --config flow/config.mk
 
 reset-xsim:
 	cd $(PROJECT) && scripts/reset_xsim.sh
@@ -243,7 +261,7 @@ clock-report-routed:
 	@rm -f $(CHECK_DIR)/$@*.rpt
 	@cd $(PROJECT); status=0; \
 	for corner in slow fast; do \
-	  CHECK_CORNER=$$corner CHECK_ODB='$(RESULTS)/5_route.odb' CHECK_SPEF='$(RESULTS)/6_1_eco.spef' \
+	  CHECK_CORNER=$$corner CHECK_ODB='$(ROUTED_ODB)' CHECK_SPEF='$(VARIANT_RESULTS)/6_1_eco.spef' \
 	    CHECK_REPORT=$(CHECK_DIR)/$@_$$corner.rpt \
 	    openroad -no_splash -exit -no_init scripts/clock_report.tcl > $(CHECK_DIR)/$@_$$corner.log 2>&1 || status=1; \
 	  cat $(CHECK_DIR)/$@_$$corner.log; \
@@ -253,8 +271,8 @@ clock-report-routed:
 vt-share:
 	cd $(PROJECT) && scripts/vt_share.py '$(VT_DESIGN)'
 
-SCAN_ODB = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb))
-SCAN_CHAINS := $(FLOW_BUILD)/reports/asap7/haddock_obr/base/scan_chains.rpt
+SCAN_ODB = $(firstword $(wildcard $(VARIANT_RESULTS)/6_final.odb $(VARIANT_RESULTS)/3_place.odb))
+SCAN_CHAINS := $(FLOW_BUILD)/reports/asap7/haddock_obr/$(VARIANT)/scan_chains.rpt
 
 scan-shift:
 	cd $(PROJECT) && scripts/scan_shift.py '$(SCAN_ODB)' --chains $(SCAN_CHAINS) --out $(CHECK_DIR)/scan_shift
@@ -267,13 +285,18 @@ model-tests:
 # flow through global placement run side by side, each in its own folder;
 # output is kept together by target. The flow sets CI's time, most of it in
 # global placement. Coverage and mutants are judged in every full sign-off run.
-.PHONY: ci-bench ci-layout
+.PHONY: ci-bench ci-bench-eco ci-layout
 
 ci:
-	$(MAKE) --no-print-directory -j5 -O ci-bench model-tests latency reset-xsim ci-layout
+	$(MAKE) --no-print-directory -j6 -O ci-bench ci-bench-eco model-tests latency reset-xsim ci-layout
 
 ci-bench:
 	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci
+
+# The deskew ECO's configuration on its patched copy of the sources
+ci-bench-eco:
+	$(MAKE) --no-print-directory eco-source
+	cd $(PROJECT) && signoff run signoff/haddock_obr_eco.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci_eco
 
 # The early check and the floorplan check both only read the placed database.
 ci-layout:
@@ -287,7 +310,7 @@ clean:
 # Hand-off views
 # Every view is written afresh from the routed database and read back once by
 # the tool that the top uses. Two tool runs go at a time.
-VIEWS := $(BUILD)/views
+VIEWS := $(BUILD)/views$(VARIANT_SUFFIX)
 VIEW_WORK := $(VIEWS)/work
 VIEW_REPORTS := $(VIEWS)/reports
 VIEW_CASES := func_slow func_fast shift_slow shift_fast
@@ -295,7 +318,7 @@ VIEW_CLOCKS = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for
 VIEW_FLAVORS = $(shell sed -n 's/^flavors\t//p' $(VIEW_WORK)/block.tsv 2>/dev/null)
 VIEW_TOOL := openroad -no_splash -no_init -exit -threads 4
 VIEW_ENV = FLOW_HOME=$(FLOW_HOME) VIEWS_PROJECT=$(PROJECT) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEW_WORK) \
-	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_CLOCKS='$(VIEW_CLOCKS)' VIEWS_FLAVORS='$(VIEW_FLAVORS)'
+	VIEWS_ODB=$(VARIANT_RESULTS)/6_final.odb VIEWS_CLOCKS='$(VIEW_CLOCKS)' VIEWS_FLAVORS='$(VIEW_FLAVORS)'
 VIEW_LOG := python3 $(PROJECT)/scripts/views.py log
 # The lane clocks have no common period with core_clk. Their crossings are
 # bounded by set_max_delay, so the timer's note on it is expected.
@@ -339,7 +362,7 @@ $(VIEW_WORK)/%_ports.sdc: $(PROJECT)/constraints/haddock_obr_%.sdc $(PROJECT)/co
 	python3 $(PROJECT)/scripts/views.py sdc --root $(PROJECT) --no-driving-cell --no-port-delays $(call view_sdc_options,$*) $< $@
 
 # GDS, the flow's merged layout
-$(VIEWS)/haddock_obr.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/haddock_obr.gds: $(VARIANT_RESULTS)/6_final.gds
 	cp $< $@
 
 # The kit has no layout of the fakeram macros, only their abstracts.
@@ -351,7 +374,7 @@ $(VIEW_WORK)/gds.log: $(VIEWS)/haddock_obr.gds $(VIEW_WORK)/block.tsv
 	$(VIEW_LOG) $@ --expect "GDS_CHECK PASS"
 
 # Abstract and netlists
-$(VIEW_WORK)/block.tsv: $(RESULTS)/6_final.odb
+$(VIEW_WORK)/block.tsv: $(VARIANT_RESULTS)/6_final.odb
 	$(VIEW_ENV) $(VIEW_TOOL) $(PROJECT)/flow/views_layout.tcl > $(VIEW_WORK)/layout.log 2>&1
 	$(VIEW_LOG) $(VIEW_WORK)/layout.log
 
@@ -375,14 +398,14 @@ $(VIEW_WORK)/netlist_%.log: $(VIEW_WORK)/block.tsv $(VIEWS)/haddock_obr_slow.spe
 	$(VIEW_LOG) $@ $(VIEW_ALLOW) --expect "NETLIST_CHECK PASS"
 
 # Parasitics, extracted once: ASAP7 has one set of rules for both corners
-$(VIEWS)/haddock_obr_%.spef: $(RESULTS)/6_final_%.spef
+$(VIEWS)/haddock_obr_%.spef: $(VARIANT_RESULTS)/6_final_%.spef
 	cp $< $@
 
 # Clock insertion at each corner, for the models
 # The report's verdict judges the insertion targets, not the view, so only a
 # report without its verdict line stops the views.
 $(VIEW_REPORTS)/clock_%.rpt: $(VIEW_WORK)/func_model.sdc $(VIEWS)/haddock_obr_slow.spef $(VIEWS)/haddock_obr_fast.spef
-	CHECK_CORNER=$(call view_corner,$*) CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(VIEWS)/haddock_obr_$(call view_corner,$*).spef \
+	CHECK_CORNER=$(call view_corner,$*) CHECK_ODB=$(VARIANT_RESULTS)/6_final.odb CHECK_SPEF=$(VIEWS)/haddock_obr_$(call view_corner,$*).spef \
 	  CHECK_SDC=$(VIEW_WORK)/$(call view_mode,$*)_model.sdc CHECK_REPORT=$@ \
 	  $(VIEW_TOOL) $(PROJECT)/scripts/clock_report.tcl > $(VIEW_WORK)/clock_$*.log 2>&1 || true
 	$(VIEW_LOG) $(VIEW_WORK)/clock_$*.log $(VIEW_ALLOW) --expect CLOCK_REPORT
@@ -420,7 +443,7 @@ $(VIEW_REPORTS)/arcs.rpt: $(foreach case,$(VIEW_CASES),$(VIEW_WORK)/$(case).mode
 
 # Gray pointer buses against the signed-off functional constraints
 $(VIEW_REPORTS)/gray_%.rpt: $(VIEWS)/haddock_obr_%.spef $(VIEWS)/sdc/haddock_obr_func.sdc
-	CHECK_CORNER=$* CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$< CHECK_SDC=$(VIEWS)/sdc/haddock_obr_func.sdc \
+	CHECK_CORNER=$* CHECK_ODB=$(VARIANT_RESULTS)/6_final.odb CHECK_SPEF=$< CHECK_SDC=$(VIEWS)/sdc/haddock_obr_func.sdc \
 	  CHECK_EB_DEPTH=$(EB_DEPTH) CHECK_REPORT=$@ $(VIEW_TOOL) $(PROJECT)/scripts/gray_report.tcl > $(VIEW_WORK)/gray_$*.log 2>&1 || true
 	$(VIEW_LOG) $(VIEW_WORK)/gray_$*.log $(VIEW_ALLOW) --expect GRAY_REPORT
 	test $$(grep -cE '^lane[0-3] (write|read) +[0-9]+  u_lane' $@) -eq 40

@@ -1,0 +1,392 @@
+#!/usr/bin/env python3
+"""Writes the netlist edits of a functional ECO as Tcl, from the frozen and the patched synthesis."""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+# Registers, clock gates and macros bound the cones. Their input pins are the
+# sinks that the two netlists compare, and their outputs are cone leaves.
+BOUNDARY = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG|fakeram)")
+CLOCK_PINS = {"CLK"}
+
+
+class Fault(Exception):
+    pass
+
+
+class Netlist:
+    def __init__(self, path, top):
+        with open(path) as source:
+            modules = json.load(source)["modules"]
+        if top not in modules:
+            raise Fault(f"{path} has no module {top}")
+        module = modules[top]
+        self.path = path
+        self.cells = module["cells"]
+        self.ports = module["ports"]
+        self.driver = {}
+        for name, port in self.ports.items():
+            if port["direction"] == "input":
+                for index, bit in enumerate(port["bits"]):
+                    self.driver[bit] = ("port", name, index)
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions")
+            if not directions:
+                raise Fault(f"{path}: cell {name} ({cell['type']}) has no pin directions")
+            for pin, bits in cell["connections"].items():
+                if directions[pin] == "output":
+                    for index, bit in enumerate(bits):
+                        self.driver[bit] = ("cell", name, pin, index)
+        self.names = {}
+        for name, net in module["netnames"].items():
+            if not net.get("hide_name"):
+                for index, bit in enumerate(net["bits"]):
+                    label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+                    self.names.setdefault(bit, []).append(label)
+        self.digests = {}
+
+    def boundary(self, name):
+        return bool(BOUNDARY.match(self.cells[name]["type"]))
+
+    def inputs(self, name):
+        cell = self.cells[name]
+        for pin in sorted(cell["connections"]):
+            if cell["port_directions"][pin] == "input":
+                yield pin, cell["connections"][pin]
+
+    def sinks(self):
+        """Every input bit of a boundary cell, and every output port bit, with the bit that drives it."""
+        found = {}
+        for name in self.cells:
+            if self.boundary(name):
+                for pin, bits in self.inputs(name):
+                    for index, bit in enumerate(bits):
+                        found[("cell", name, pin, index)] = bit
+        for name, port in self.ports.items():
+            if port["direction"] == "output":
+                for index, bit in enumerate(port["bits"]):
+                    found[("port", name, index)] = bit
+        return found
+
+    def cut(self, sinks, prefix):
+        """Writes the cones of the given sinks as a combinational module, with
+        leaves as input ports and sinks as output ports named alike in both netlists."""
+        cells = {}
+        ports = {}
+        stack = []
+        for sink, bit in sinks:
+            ports["sink_" + "_".join(map(str, sink[1:]))] = {"direction": "output", "bits": [bit]}
+            stack.append(bit)
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            if isinstance(bit, str) or bit in seen:
+                continue
+            seen.add(bit)
+            source = self.driver.get(bit)
+            if source is None:
+                continue
+            if source[0] == "port":
+                ports[f"port_{source[1]}_{source[2]}"] = {"direction": "input", "bits": [bit]}
+                continue
+            _, name, pin, index = source
+            if self.boundary(name):
+                ports[f"leaf_{name}_{pin}_{index}"] = {"direction": "input", "bits": [bit]}
+                continue
+            # Gate names of the two syntheses mean different things, so
+            # none may match the other side's.
+            if prefix + name not in cells:
+                cells[prefix + name] = self.cells[name]
+                for _, bits in self.inputs(name):
+                    stack.extend(bits)
+        return {"ports": ports, "cells": cells, "netnames": {}}
+
+    def digest(self, bit):
+        """Structural digest of the cone that drives a bit, down to leaves."""
+        stack = [bit]
+        while stack:
+            top = stack[-1]
+            if top in self.digests:
+                stack.pop()
+                continue
+            if isinstance(top, str):
+                self.digests[top] = f"const {top}"
+                stack.pop()
+                continue
+            source = self.driver.get(top)
+            if source is None:
+                self.digests[top] = "undriven"
+                stack.pop()
+                continue
+            if source[0] == "port":
+                self.digests[top] = f"port {source[1]} {source[2]}"
+                stack.pop()
+                continue
+            _, name, pin, index = source
+            if self.boundary(name):
+                self.digests[top] = f"leaf {name} {pin} {index}"
+                stack.pop()
+                continue
+            pending = [b for _, bits in self.inputs(name) for b in bits if b not in self.digests]
+            if pending:
+                stack.extend(pending)
+                continue
+            text = [self.cells[name]["type"], pin, str(index)]
+            for input_pin, bits in self.inputs(name):
+                text.append(input_pin + "=" + ",".join(self.digests[b] for b in bits))
+            self.digests[top] = hashlib.sha1("|".join(text).encode()).hexdigest()
+            stack.pop()
+        return self.digests[bit]
+
+
+def prove(frozen, patched, frozen_sinks, patched_sinks, differing, args):
+    if not differing:
+        return []
+    os.makedirs(args.work, exist_ok=True)
+    cuts = {"frozen": frozen.cut([(sink, frozen_sinks[sink]) for sink in differing], "frozen_"),
+            "patched": patched.cut([(sink, patched_sinks[sink]) for sink in differing], "patched_")}
+    # Both sides need the same inputs, so a leaf that only one side reads is
+    # an unread input on the other.
+    inputs = {name for cut in cuts.values() for name, port in cut["ports"].items() if port["direction"] == "input"}
+    # The proof takes minutes, so it runs again only when a cut changed.
+    same = os.path.exists(os.path.join(args.work, "equiv_unproven.txt"))
+    for side, cut in cuts.items():
+        spare = 10 ** 9
+        for name in sorted(inputs - set(cut["ports"])):
+            cut["ports"][name] = {"direction": "input", "bits": [spare]}
+            spare += 1
+        text = json.dumps({"modules": {"cut": cut}}, sort_keys=True)
+        path = os.path.join(args.work, f"{side}_cut.json")
+        if not os.path.exists(path) or open(path).read() != text:
+            same = False
+            with open(path, "w") as out:
+                out.write(text)
+    script = [f"read_liberty -ignore_miss_func {lib}" for lib in args.liberty]
+    script += [
+        "read_json frozen_cut.json", "rename cut gold",
+        "read_json patched_cut.json", "rename cut gate",
+        "flatten", "opt_clean",
+        "equiv_make -blacklist /dev/null gold gate equiv",
+        "hierarchy -top equiv",
+        "equiv_simple", "equiv_status",
+        "tee -o equiv_unproven.txt equiv_status",
+    ]
+    with open(os.path.join(args.work, "equiv.ys"), "w") as out:
+        out.write("\n".join(script) + "\n")
+    log = os.path.join(args.work, "equiv.log")
+    if not same:
+        if os.path.exists(os.path.join(args.work, "equiv_unproven.txt")):
+            os.remove(os.path.join(args.work, "equiv_unproven.txt"))
+        with open(log, "w") as out:
+            result = subprocess.run(["yosys", "-s", "equiv.ys"], cwd=args.work, stdout=out, stderr=subprocess.STDOUT)
+        if result.returncode:
+            raise Fault(f"yosys equivalence run failed, see {log}")
+    names = {"sink_" + "_".join(map(str, sink[1:])): sink for sink in differing}
+    unproven = set()
+    proved_count = None
+    with open(os.path.join(args.work, "equiv_unproven.txt")) as report:
+        for line in report:
+            match = re.search(r"Unproven \$equiv .*: (\S+) (\S+)", line)
+            if match:
+                unproven.add(match.group(1).lstrip("\\"))
+            match = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", line)
+            if match:
+                proved_count = (int(match.group(1)), int(match.group(2)))
+            if "Equivalence successfully proven" in line:
+                proved_count = (len(differing), 0)
+    if proved_count is None:
+        raise Fault(f"no equivalence summary in {args.work}/equiv_unproven.txt")
+    changed = []
+    for name in unproven:
+        port = re.sub(r"_(gold|gate)$", "", name)
+        if port not in names:
+            raise Fault(f"unproven point {name} is no sink")
+        changed.append(names[port])
+    print(f"cones: {len(differing)} register inputs differ in structure, {proved_count[0]} proved equal, "
+          f"{proved_count[1]} not")
+    return sorted(set(changed))
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def tcl_name(name):
+    # The database keeps the netlist's escaped brackets.
+    return "{" + name.replace("[", "\\[").replace("]", "\\]") + "}"
+
+
+def pin_name(cell, pin, index):
+    width = len(cell["connections"][pin])
+    return pin if width == 1 else f"{pin}\\[{index}\\]"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("frozen", help="yosys JSON of the frozen design's synthesis")
+    parser.add_argument("patched", help="yosys JSON of the patched design's synthesis")
+    parser.add_argument("--top", default="haddock_obr")
+    parser.add_argument("--tcl", required=True, help="edits to write")
+    parser.add_argument("--summary", required=True, help="registers and cells, one per line")
+    parser.add_argument("--work", required=True, help="folder for the equivalence run")
+    parser.add_argument("--nets", required=True, help="net names of the routed database, one per line")
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell libraries with functions")
+    args = parser.parse_args()
+    sys.setrecursionlimit(10000)
+
+    frozen = Netlist(args.frozen, args.top)
+    patched = Netlist(args.patched, args.top)
+
+    frozen_sinks = frozen.sinks()
+    patched_sinks = patched.sinks()
+
+    # sinks whose cone differs, and boundary cells that come or go
+    added = sorted(n for n in patched.cells if patched.boundary(n) and n not in frozen.cells)
+    removed = sorted(n for n in frozen.cells if frozen.boundary(n) and n not in patched.cells)
+    for name in sorted(n for n in patched.cells if patched.boundary(n) and n in frozen.cells):
+        if patched.cells[name]["type"] != frozen.cells[name]["type"]:
+            raise Fault(f"{name} is {frozen.cells[name]['type']} in the frozen netlist and "
+                        f"{patched.cells[name]['type']} in the patched one")
+    # Synthesis maps the whole design again, so many cones differ in
+    # structure only. Those are proved equal by SAT, and the rest changed.
+    differing = []
+    for sink, bit in sorted(patched_sinks.items()):
+        if sink[0] == "cell" and sink[1] in added:
+            continue
+        if sink not in frozen_sinks:
+            raise Fault(f"sink {sink} is new on a kept cell")
+        if patched.digest(bit) != frozen.digest(frozen_sinks[sink]):
+            differing.append(sink)
+    changed = prove(frozen, patched, frozen_sinks, patched_sinks, differing, args)
+    for sink in changed:
+        if sink[0] == "port":
+            raise Fault(f"output port {sink[1]}[{sink[2]}] changes function, which this ECO does not cover")
+        if sink[2] in CLOCK_PINS:
+            raise Fault(f"the clock of {sink[1]} changes, which this ECO does not cover")
+
+    # new cones, from every changed sink and every input of an added register
+    roots = [(sink, patched_sinks[sink]) for sink in changed]
+    for name in added:
+        for pin, bits in patched.inputs(name):
+            if pin not in CLOCK_PINS:
+                for index, bit in enumerate(bits):
+                    roots.append((("cell", name, pin, index), bit))
+    # A new cone stops at every net that the routed database has with the
+    # same structure behind it, so that only new logic is added.
+    with open(args.nets) as listing:
+        routed_nets = set(line.strip() for line in listing)
+    frozen_by_digest = {}
+    for bit in list(frozen.driver):
+        if frozen.driver[bit][0] == "cell" and not frozen.boundary(frozen.driver[bit][1]):
+            for label in frozen.names.get(bit, []):
+                if escaped(label) in routed_nets:
+                    frozen_by_digest.setdefault(frozen.digest(bit), escaped(label))
+                    break
+    reused = {}
+    gates = set()
+    stack = [bit for _, bit in roots]
+    while stack:
+        bit = stack.pop()
+        source = patched.driver.get(bit)
+        if source is None or source[0] == "port" or isinstance(bit, str):
+            continue
+        name = source[1]
+        if patched.boundary(name) or name in gates or bit in reused:
+            continue
+        match = frozen_by_digest.get(patched.digest(bit))
+        if match is not None:
+            reused[bit] = match
+            continue
+        gates.add(name)
+        for _, bits in patched.inputs(name):
+            stack.extend(bits)
+
+    gate_names = {name: f"eco_cell_{number}" for number, name in enumerate(sorted(gates))}
+    net_names = {}
+
+    def reference(bit):
+        if isinstance(bit, str):
+            if bit not in ("0", "1"):
+                raise Fault(f"constant {bit} in a cone")
+            return f"{{tie {bit}}}"
+        source = patched.driver.get(bit)
+        if source is None:
+            raise Fault(f"bit {bit} of {patched.path} has no driver")
+        if source[0] == "port":
+            return f"{{port {source[1]} {source[2]}}}"
+        _, name, pin, index = source
+        if bit in reused:
+            return "{reuse {" + reused[bit] + "}}"
+        if patched.boundary(name):
+            if name in removed:
+                raise Fault(f"{name} is removed but still read")
+            return "{pin " + tcl_name(name) + " " + pin_name(patched.cells[name], pin, index) + "}"
+        if bit not in net_names:
+            net_names[bit] = f"eco_net_{len(net_names)}"
+        return f"{{net {net_names[bit]}}}"
+
+    lines = [f"# Netlist edits written by eco/cones.py from {args.frozen} and {args.patched}"]
+    lines.append("")
+    lines.append("# registers added by the patch, each with registers of its clock that the frozen design has")
+    for name in added:
+        cell = patched.cells[name]
+        clock_bits = cell["connections"].get("CLK")
+        if not clock_bits:
+            raise Fault(f"added cell {name} has no CLK pin")
+        module = name.rsplit(".", 1)[0] + "." if "." in name else ""
+        peers = sorted(n for n in frozen.cells if frozen.boundary(n)
+                       and frozen.cells[n]["type"] == cell["type"]
+                       and patched.cells.get(n, {}).get("connections", {}).get("CLK") == clock_bits)
+        local = [n for n in peers if n.startswith(module)] or peers
+        if not local:
+            raise Fault(f"no frozen register shares the clock of {name}")
+        lines.append(f"eco_register {tcl_name(name)} {cell['type']} {{{' '.join(tcl_name(n) for n in local[:64])}}}")
+    lines.append("")
+    lines.append("# registers removed by the patch")
+    for name in removed:
+        lines.append(f"eco_unregister {tcl_name(name)}")
+    lines.append("")
+    lines.append("# cells of the new cones")
+    for name in sorted(gates):
+        lines.append(f"eco_cell {gate_names[name]} {patched.cells[name]['type']}")
+    for name in sorted(gates):
+        cell = patched.cells[name]
+        for pin, bits in sorted(cell["connections"].items()):
+            for index, bit in enumerate(bits):
+                if cell["port_directions"][pin] == "output":
+                    if bit not in net_names:
+                        net_names[bit] = f"eco_net_{len(net_names)}"
+                    lines.append(f"eco_connect {gate_names[name]} {pin_name(cell, pin, index)} {{net {net_names[bit]}}} output")
+                else:
+                    lines.append(f"eco_connect {gate_names[name]} {pin_name(cell, pin, index)} {reference(bit)} input")
+    lines.append("")
+    lines.append("# register inputs driven by the new cones")
+    for sink, bit in roots:
+        _, name, pin, index = sink
+        lines.append(f"eco_drive {tcl_name(name)} {pin_name(patched.cells[name], pin, index)} {reference(bit)}")
+
+    with open(args.tcl, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    with open(args.summary, "w") as out:
+        for name in added:
+            out.write(f"added {name} {patched.cells[name]['type']}\n")
+        for name in removed:
+            out.write(f"removed {name} {frozen.cells[name]['type']}\n")
+        for sink in changed:
+            out.write(f"changed {sink[1]} {sink[2]} {sink[3]}\n")
+        out.write(f"cells {len(gates)}\n")
+    print(f"cones: {len(added)} registers added, {len(removed)} removed, {len(changed)} register inputs changed, "
+          f"{len(gates)} cells in the new cones, {len(set(reused.values()))} nets of the routed database reused")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Fault as fault:
+        print(f"cones: {fault}", file=sys.stderr)
+        sys.exit(1)
