@@ -217,12 +217,16 @@ burst arrives. For example, when lane 1 shows one word that is not a marker
 after a trailer and then the marker of slot 4, one marker discard is counted
 and the burst of slot 4 is delivered.
 
-A reset of the core or of one lane leaves that lane empty, so its first words
-are checked in the same way as after a trailer. So are the first words of a
-lane that was read with the loss mark in the cycle that aborted a burst and
-that is empty in the next cycle, because that lane has no word of the aborted
-burst left. A lane that was read with the loss mark and is not empty then holds
-an unknown part of the burst, and it is not checked.
+The first words of a lane that was read with the loss mark in the cycle that
+aborted a burst, and that is empty in the next cycle, are checked in the same
+way as after a trailer, because that lane has no word of the aborted burst
+left. A lane that was read with the loss mark and is not empty then holds an
+unknown part of the burst, and it is not checked. A lane that leaves reset,
+and every lane after a core reset, is not checked either. It can start
+anywhere in a burst, and two words of that burst would then be taken for a
+lost marker and cost the next burst, which all four lanes carry. For example,
+when lane 2 leaves reset four words before the marker of slot 4, it discards
+those four words and holds that marker, and the burst of slot 4 is delivered.
 
 Every other lane that is ready still holds the rest of the aborted burst,
 because it lost none of its words. When the burst was aborted after its header,
@@ -233,7 +237,7 @@ before that cycle, the first words that the lane shows after its rest are
 checked as after a trailer. A lane that reads a word with the loss mark during
 its rest is not checked, because its count no longer holds. A longer rest is
 not checked either, and the other lanes then hold the dead marker until the
-wait limit below releases it.
+release level or a newer tag below lets it go.
 
 When a lost marker is found after an abort, the first marker of every other
 lane is discarded as well, after the rest of the aborted burst. For example,
@@ -259,8 +263,9 @@ marker showing. Otherwise a leading lane that has lost the next marker as well
 would fill up at the marker after it while the other lanes hold the dead one.
 Four stray words are still allowed for then, or three when a stray word also
 stood in front of the lost first marker. This check is armed only after a
-trailer with every lane ready since, so an abort or a reset disarms it, and it
-ends when the lost lane shows a marker again.
+trailer, or after the marker that ends the readout of a failed header, with
+every lane ready since. An abort or a reset disarms it, and it ends when the
+lost lane shows a marker again.
 
 For example, when lane 2 lost the marker of slot 3 and reads three stray words
 in front of the marker of slot 4, lanes 0, 1 and 3 hold their slot 4 markers
@@ -274,27 +279,62 @@ their place, so the markers match and the burst of slot 4 is delivered.
 
 Held markers are also released, all together, discarded and counted once,
 when a lane that holds one has seen ``EB_DEPTH`` - 6 words in its buffer from
-the marker on for one core cycle, or when a marker has been held for
-``EB_DEPTH`` core cycles while another lane shows none. In a cycle that
-discards older tags, only the marker of the lane that filled up is released.
-A marker that reaches the head of a lane that is already that full is
-discarded uncounted, like any other word. The release level lies between two
-bounds. A 6-word skew puts at most 7 words in the early lane before the late
-marker shows, so a good burst is not released at 8 words (``EB_DEPTH`` of 14).
+the marker on for one core cycle (the release level), or when a marker has
+been held for ``EB_DEPTH`` core cycles while another lane shows none (the wait
+limit). In a cycle that discards older tags, only the marker of the lane that
+filled up is released, and a wait limit reached in that cycle releases its
+marker in the next one. A marker that reaches the head of a lane that is
+already that full is discarded uncounted, like any other word. In either case
+the marker still counts in the cycle in which it goes: when all four lanes show
+a marker with equal tags in that cycle, the burst starts. The release level
+lies between two bounds. A 6-word skew puts at most 7 words in the early lane
+before the late marker shows, so a good burst is not released at 8 words
+(``EB_DEPTH`` of 14).
 A released lane stores at most ``EB_DEPTH`` - 1 words before its freed entries
 reach the write side, with 600 ps on each pointer bus, so it never overflows.
+
+Once a marker has been discarded on one lane while hunting, for any of the
+reasons above, no burst can start on its tag. The deskew keeps that tag until
+a burst starts or until every lane stands empty in the same cycle, and a
+marker that shows the tag on another lane in that time is discarded one cycle
+after it reaches the head and counted. A lane that was late, in reset, or
+still behind the dead burst when its marker went then drops its copy at once
+instead of holding it until the release level. For example, lane 3 loses the
+marker of slot 4 after an abort that lane 2 caused with its reset. Lanes 0
+and 1 drop their marker of slot 4 by the checks above, and when lane 2 leaves
+reset just in front of its own marker of slot 4, it drops that marker as well
+and reaches the marker of slot 5 with the other lanes. Note that the tag is
+forgotten when the lanes go empty, because a marker discarded alone, with no
+burst behind it, can carry the tag of the next burst.
 
 A marker lost on one lane costs only its own burst. This also holds when that
 lane leads every other lane and the next burst follows without a gap, because
 the leading lane then waits at the next marker only for its own lead, at most 7
 words, as it does for a good burst. It holds after a header that failed its
 check as well, because the lanes read that burst out in step and reach the next
-marker together. It holds after a reset, after an abort when the lane that lost
-the marker is checked as above, after a second lost marker, and with up to four
-stray words in front of the marker behind a lost one, by the checks above. The
-testbench shows these cases at leads of 3 to 6 words. It does not sweep the
-phase between the core clock and the lane clocks, and that phase can decide by
-one word whether a leading lane fills up at a marker.
+marker together. It holds after an abort when the lane that lost the marker
+is checked as above, after a second lost marker, also behind dead bursts of
+only a few words, and with up to four stray words in front of the marker
+behind a lost one, by the checks above. The testbench shows these cases at
+leads of 3 to 6 words. It does not sweep the phase between the core clock and
+the lane clocks, and that phase can decide by one word whether a leading lane
+fills up at a marker.
+
+Where no check applies, the other lanes hold the dead marker until the release
+level or a newer tag lets it go. This happens when the marker is lost on the
+first burst after a reset, after an abort before the header, or after the rest
+of an aborted burst longer than 63 words. The lanes that held it then have
+about ``EB_DEPTH`` - 6 words queued, and they shed them only at the difference
+between the read rate and the arrival rate, one word per core cycle against
+0.735, so about 30 core cycles. With bursts back to back, the marker of the
+next burst on the leading lane can reach the release level before the other
+lanes reach it, and that burst is lost as well. The discarded tag and the match
+in the release cycle above end this after one or two more bursts. In a
+simulation of the deskew alone, with a lead of 1 to 6 words, bursts back to
+back and ``EB_DEPTH`` of 14, up to two more bursts were lost at 2 to 17
+payload words, and none at 0, 20 or 24. The block cannot do better without a lane read
+of more than one word per core cycle or a deeper buffer, because nothing tells
+the held lanes earlier that their marker is dead.
 
 Release 1.1 did not check a lane that still held the rest of an aborted burst,
 and it judged a lost lane with words waiting at two words past the other lane's
@@ -302,6 +342,12 @@ marker. In the testbench it lost the good burst behind a dead one in 12 of 16
 cases when the next marker was destroyed after an abort on the lane that still
 held the rest of the aborted burst, and in 3 of 16 cases with 3 or 4 stray
 words in front of the next marker on a lost lane that led by 5 or 6 words.
+Release 1.1 also checked a lane that left reset as after a trailer, so it lost
+the next burst when the lane left reset inside a burst. It had neither the
+discarded tag nor the match in the release cycle, so after a dead marker held
+to the release level, with bursts of up to about 17 payload words back to back,
+the lanes went on releasing each other's markers and delivered no further
+burst until a gap.
 
 Schedule and slot check
 -----------------------

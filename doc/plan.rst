@@ -935,10 +935,17 @@ a report, a review or a failing test, named in its commit.
        checked for a lost first marker once it has read the rest of the
        aborted burst, up to 63 words by its word count. The word-count check
        for a second lost marker allows four stray words also while words wait
-       in the lost lane's buffer (``obr_deskew``, 4 flops). The change is
-       kept as an ECO patch against the RTL here (``eco/deskew_rtl.patch``),
-       and the RTL stays as signed off in release 1.1
+       in the lost lane's buffer. A marker that the release level takes away
+       still matches in that cycle, the tag of a discarded marker is kept
+       until a burst starts or the lanes go empty and drops that marker on
+       every other lane, a lane leaving reset is not checked, and the wait
+       limit also acts one cycle after a discard of older tags
+       (``obr_deskew``, 17 flops). The change is kept as an ECO patch against
+       the RTL here (``eco/deskew_rtl.patch``), and the RTL stays as signed
+       off in release 1.1
      - bench runs ``abort_backlog`` (12 of 16 cases lost the good burst
-       behind a dead one) and ``stray_lead`` (3 of 16)
-     - with the patch: ``make bench`` (24 of 24 runs), latency, the
-       four-state reset simulation, the model cases of both runs
+       behind a dead one) and ``stray_lead`` (3 of 16); a lane reset that
+       ends inside a burst, short dead bursts behind two lost markers, a lane
+       back from reset at a dead marker, and bursts back to back after a
+       dead marker held to the release level
+     - with the patch: ``make bench`` (24 of 24 runs), the model cases

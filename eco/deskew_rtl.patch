@@ -1,8 +1,73 @@
 diff --git a/rtl/obr_deskew.sv b/rtl/obr_deskew.sv
-index 9647a0e..2a2bbae 100644
+index 9647a0e..6c82c61 100644
 --- a/rtl/obr_deskew.sv
 +++ b/rtl/obr_deskew.sv
-@@ -129,11 +129,16 @@ module obr_deskew #(
+@@ -1,8 +1,9 @@
+ // Lane deskew: aligns the four lanes on the burst marker and reads them in lockstep.
+ // Between bursts every lane word that is not a marker is discarded, and each lane is held at
+ // its first marker until all four show one. Equal tags start a burst, older tags are
+-// discarded, and held markers go when a lane fills up, waits too long, or follows a lane whose
+-// first two words after a trailer or an abort were not markers. The header, payload and
++// discarded, and held markers go when a lane fills up, waits too long, carries a tag that
++// another lane has discarded, or follows a lane whose first two words after a trailer or an
++// abort were not markers. The header, payload and
+ // trailer are then read from all four lanes together straight into the dsk registers, and so
+ // is the rest of a burst whose header fails its check.
+ module obr_deskew #(
+@@ -48,19 +49,27 @@ module obr_deskew #(
+     logic [3:0] marker;
+     logic [3:0] showing;
+     logic       tags_equal;
++    logic       matched;
+     logic [3:0] older;
+     logic [3:0] doomed;
+     logic [3:0] overtaken;
++    logic [3:0] dead_marker;
+ 
+     always_comb begin
+         for (int i = 0; i < 4; i++) begin
+             tag[i] = head_data[64 * i +: 8];
+-            marker[i] = head_marker[i] & ~doomed[i] & ~overtaken[i];
++            marker[i] = head_marker[i] & ~doomed[i] & ~overtaken[i] & ~dead_marker[i];
+             showing[i] = head_valid[i] & marker[i];
+         end
+ 
+         tags_equal = tag[0] == tag[1] && tag[0] == tag[2] && tag[0] == tag[3];
+ 
++        // A marker that the fill limit has just taken away still matches in its last cycle at
++        // the head. Released there just as the other lanes arrive, it would leave them holding
++        // a dead marker, and with back-to-back bursts the lanes would go on releasing each
++        // other's markers.
++        matched = (head_valid & head_pattern & ~doomed & ~overtaken & ~dead_marker) == 4'b1111 && tags_equal;
++
+         // Tag a is older than tag b when (b - a) modulo 256 lies in 1 to 127.
+         older = '0;
+         for (int i = 0; i < 4; i++) begin
+@@ -87,9 +96,11 @@ module obr_deskew #(
+     // an earlier cycle, because a lane released alone would still be reading out its old burst
+     // when the others reach the next marker, and their buffers would fill again. The cycle that
+     // discards older tags drops only the withdrawn marker, so that a newer tag survives.
++    // The compare is >= so that a limit reached in a cycle that discards older tags still
++    // releases the marker in the next cycle, before the counter wraps.
+     always_comb begin
+         for (int i = 0; i < 4; i++) begin
+-            hold_expired[i] = showing[i] && hold_time[i] == HOLD_WIDTH'(EB_DEPTH - 1);
++            hold_expired[i] = showing[i] && hold_time[i] >= HOLD_WIDTH'(EB_DEPTH - 1);
+         end
+     end
+ 
+@@ -121,19 +132,25 @@ module obr_deskew #(
+     // passed one since the trailer, stray words or not. Held on, that dead marker would stall the
+     // other lanes while a leading lane fills up at the next marker and loses that burst as well.
+     // A single stray word costs no burst this way. A held first marker that the fill limit takes
+-    // away is a release, not a miss. A reset of the core or of one lane leaves that lane empty,
+-    // so we check its first words as after a trailer.
++    // away is a release, not a miss. A lane that leaves reset, and every lane after a core
++    // reset, is not checked, because it can start anywhere in a burst, and its first two words
++    // would then doom a burst that all four lanes carry.
+     logic [3:0] fresh;
+     logic [3:0] first_missed;
+     logic [3:0] strayed;
      logic [3:0] second_missed;
      logic [3:0] unmarked;
      logic [3:0] emptied;
@@ -20,16 +85,21 @@ index 9647a0e..2a2bbae 100644
      assign second_missed = (state == HUNT) ? strayed & head_valid & ~head_marker : 4'b0000;
  
      // An abort leaves the other lanes somewhere in the dropped burst, but a lane that was read
-@@ -153,7 +158,7 @@ module obr_deskew #(
+@@ -149,11 +166,11 @@ module obr_deskew #(
+ 
+     always_ff @(posedge core_clk) begin
+         if (!core_reset_n) begin
+-            fresh <= 4'b1111;
++            fresh <= 4'b0000;
          end else if (clean_end || drain_end) begin
              fresh <= 4'b1111;
          end else begin
 -            fresh <= (fresh & ~pop) | ~lane_ready | (emptied & ~head_valid);
-+            fresh <= (checked & ~pop) | ~lane_ready | (emptied & ~head_valid);
++            fresh <= (checked & ~pop & lane_ready) | (emptied & ~head_valid);
          end
      end
  
-@@ -196,16 +201,18 @@ module obr_deskew #(
+@@ -196,16 +213,18 @@ module obr_deskew #(
      // later lost markers
      // The lanes read the same words after a trailer, so a lane that lost its first marker stays
      // in step by word count with the others until they align, apart from stray words in front
@@ -58,7 +128,7 @@ index 9647a0e..2a2bbae 100644
      localparam int STRAY_WORDS = 4;
  
      logic [5:0] word_count [4];
-@@ -215,14 +222,40 @@ module obr_deskew #(
+@@ -215,14 +234,40 @@ module obr_deskew #(
  
      always_ff @(posedge core_clk) begin
          for (int i = 0; i < 4; i++) begin
@@ -79,8 +149,8 @@ index 9647a0e..2a2bbae 100644
 +    // a marker lost there would keep the other lanes at the dead marker while this lane fills up
 +    // at the next one. The word count restarts at the abort and takes in that cycle's read, so the
 +    // rest is over when it reaches remaining. The count wraps at 64, so a longer rest is not
-+    // tracked, and the wait limit lets the dead marker go instead. A loss mark on the lane breaks
-+    // the count and ends the tracking.
++    // tracked, and the release level or a newer tag lets the dead marker go instead. A loss mark
++    // on the lane breaks the count and ends the tracking.
 +    always_comb begin
 +        for (int i = 0; i < 4; i++) begin
 +            rest_done[i] = rest_left[i] && word_count[i] == remaining[5:0];
@@ -100,7 +170,7 @@ index 9647a0e..2a2bbae 100644
      always_ff @(posedge core_clk) begin
          if (!core_reset_n || !(&lane_ready) || abort_burst) begin
              in_step <= 1'b0;
-@@ -247,7 +280,8 @@ module obr_deskew #(
+@@ -247,7 +292,8 @@ module obr_deskew #(
  
                  lead = word_count[j] - word_count[i];
                  if (lost_lane[j] && i != j && !lead[5]) begin
@@ -110,7 +180,7 @@ index 9647a0e..2a2bbae 100644
                          passed[i] = 1'b1;
                      end
                      if (lead >= 6'(STRAY_WORDS + 2)
-@@ -269,7 +303,7 @@ module obr_deskew #(
+@@ -269,18 +315,60 @@ module obr_deskew #(
  
      always_ff @(posedge core_clk) begin
          for (int i = 0; i < 4; i++) begin
@@ -119,7 +189,53 @@ index 9647a0e..2a2bbae 100644
                  assert (word_count[i] == 6'd1);
              end
          end
-@@ -280,7 +314,6 @@ module obr_deskew #(
+     end
+ 
++    // discarded tag
++    // Once one lane has discarded a marker, no burst can start on that tag. We keep the tag
++    // until the next burst starts and drop a marker that shows it on any other lane one cycle
++    // after it reaches the head, instead of holding it until a lane fills up. A lane that was
++    // late, in reset or behind a dead burst when the marker went then catches up by a burst.
++    // The tag is forgotten as soon as every lane stands empty, because a marker discarded
++    // alone, with no burst behind it, can carry the tag of the next burst.
++    logic [7:0] dead_tag;
++    logic       dead_tag_valid;
++    logic [3:0] discarded;
++
++    assign discarded = (state == HUNT && !matched) ? pop & head_valid & head_pattern : 4'b0000;
++
++    always_ff @(posedge core_clk) begin
++        if (!core_reset_n || state != HUNT || head_valid == 4'b0000) begin
++            dead_tag_valid <= 1'b0;
++        end else if (discarded != 4'b0000) begin
++            dead_tag_valid <= 1'b1;
++        end
++    end
++
++    always_ff @(posedge core_clk) begin
++        if (discarded[0]) begin
++            dead_tag <= tag[0];
++        end else if (discarded[1]) begin
++            dead_tag <= tag[1];
++        end else if (discarded[2]) begin
++            dead_tag <= tag[2];
++        end else if (discarded[3]) begin
++            dead_tag <= tag[3];
++        end
++    end
++
++    always_ff @(posedge core_clk) begin
++        for (int i = 0; i < 4; i++) begin
++            if (!core_reset_n || state != HUNT) begin
++                dead_marker[i] <= 1'b0;
++            end else begin
++                dead_marker[i] <= dead_tag_valid && head_valid[i] && head_pattern[i] && !pop[i] && tag[i] == dead_tag;
++            end
++        end
++    end
++
+     // lane reads and burst sequence
+     logic       all_ready;
      logic       all_valid;
      logic       any_lost;
      logic       header_ok;
@@ -127,3 +243,33 @@ index 9647a0e..2a2bbae 100644
      logic       word_taken;
      logic       discard_markers;
  
+@@ -334,8 +422,10 @@ module obr_deskew #(
+             if (discard_pending != 4'b0000) begin
+                 pop = (discard_pending & showing) | released;
+                 discard_markers = |pop;
++            end else if (matched) begin
++                pop = 4'b1111;
+             end else if (&showing) begin
+-                pop = tags_equal ? 4'b1111 : 4'b0000;
++                pop = 4'b0000;
+             end else begin
+                 pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
+                 discard_markers = release_all;
+@@ -355,7 +445,7 @@ module obr_deskew #(
+ 
+             case (state)
+                 HUNT: begin
+-                    if (discard_pending == 4'b0000 && &showing && tags_equal) begin
++                    if (discard_pending == 4'b0000 && matched) begin
+                         state <= HEADER;
+                     end
+                 end
+@@ -418,7 +508,7 @@ module obr_deskew #(
+             ev_lane_lost <= '0;
+         end else begin
+             ev_header_error <= state == HEADER && word_taken && !header_ok;
+-            ev_marker_discard <= discard_markers || (first_missed & pop) != 4'b0000 || (overtaken & head_marker & pop) != 4'b0000;
++            ev_marker_discard <= discard_markers || (!matched && (first_missed & pop) != 4'b0000) || ((overtaken | dead_marker) & head_marker & pop) != 4'b0000;
+             ev_burst_abort <= abort_burst;
+             ev_lane_lost <= pop & head_valid & head_lost;
+         end

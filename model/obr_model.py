@@ -336,6 +336,8 @@ class ObrModel:
         self.held_at = [0] * LANES
         self.lost_lane = [False] * LANES
         self.in_step = False
+        self.dead_tag = None
+        self.dead_tag_cycle = None
         self.remaining = 0
         self.burst = None
 
@@ -584,8 +586,21 @@ class ObrModel:
         self.lost_lane = [False] * LANES
         self.in_step = not any(self.lane_in_reset)
 
+    def _discard_tag(self, tag):
+        # No burst can start on a tag that one lane has discarded, so the same marker on
+        # another lane goes as soon as it shows. The first tag discarded in a cycle is kept.
+        if self.dead_tag_cycle != self.cycle:
+            self.dead_tag = tag
+            self.dead_tag_cycle = self.cycle
+
     def _hunt_word(self, lane, tag, position):
-        if tag is not None and not self.doomed[lane] and self._overtaken(lane, position):
+        if tag is not None and tag == self.dead_tag and not self.doomed[lane]:
+            self._discard_tag(tag)
+            self.count("MARKER_DISCARDS")
+            self.fresh[lane] = False
+            self.unmarked[lane] = False
+        elif tag is not None and not self.doomed[lane] and self._overtaken(lane, position):
+            self._discard_tag(tag)
             self.count("MARKER_DISCARDS")
             self.fresh[lane] = False
             self.unmarked[lane] = False
@@ -598,6 +613,7 @@ class ObrModel:
                 self._marker_missed(lane)
             self.fresh[lane] = False
         elif self.doomed[lane]:
+            self._discard_tag(tag)
             self.doomed[lane] = False
             self.fresh[lane] = False
             self.unmarked[lane] = False
@@ -628,6 +644,13 @@ class ObrModel:
         overtaken = False
         for lane in range(LANES):
             if self.held[lane] is not None and self._overtaken(lane, self.held_at[lane]):
+                self._discard_tag(self.held[lane])
+                self.held[lane] = None
+                self.fresh[lane] = False
+                self.unmarked[lane] = False
+                overtaken = True
+        for lane in range(LANES):
+            if self.held[lane] is not None and self.held[lane] == self.dead_tag:
                 self.held[lane] = None
                 self.fresh[lane] = False
                 self.unmarked[lane] = False
@@ -642,6 +665,7 @@ class ObrModel:
                 self.strayed = [False] * LANES
                 self.rest = [None] * LANES
                 self.lost_lane = [False] * LANES
+                self.dead_tag = None
                 self.state = "header"
                 return
             discard = [any(tag_older(self.held[lane], other) for other in self.held)
@@ -652,6 +676,7 @@ class ObrModel:
                 discard = [True] * LANES
             for lane in range(LANES):
                 if discard[lane]:
+                    self._discard_tag(self.held[lane])
                     self.held[lane] = None
                     self.fresh[lane] = False
                     self.unmarked[lane] = False
@@ -664,6 +689,7 @@ class ObrModel:
                 continue
             self.held_cycles[lane] += 1
             if self.held_cycles[lane] >= self.eb_depth:
+                self._discard_tag(self.held[lane])
                 self.held[lane] = None
                 self.fresh[lane] = False
                 self.unmarked[lane] = False
@@ -702,6 +728,7 @@ class ObrModel:
             if other == lane or not self.unmarked[other]:
                 continue
             if self.held[other] is not None:
+                self._discard_tag(self.held[other])
                 self.held[other] = None
                 self.fresh[other] = False
                 self.unmarked[other] = False

@@ -1,5 +1,6 @@
 """Cases of the interface specification and the design review on the reference model."""
 
+import math
 import pathlib
 import random
 import sys
@@ -667,3 +668,77 @@ def test_lane_reset_aborts_burst_in_flight():
     assert model.counter("BURST_ABORTS") == 1
     assert frames_of(model) == expected[1:]
     assert model.read(obr.ADDRESS_FREE_PAGES)[0] == 128
+
+
+def lane_reset_cycles(traffic, lane, first, last):
+    """Core cycles in which a lane reset keeps words first to last of a lane out."""
+    start = math.floor(traffic.arrival_ns(lane, first) / obr.CORE_PERIOD_NS) - 1
+    end = math.floor(traffic.arrival_ns(lane, last) / obr.CORE_PERIOD_NS)
+    return start, end
+
+
+def test_case3_discarded_marker_on_a_lane_back_from_reset():
+    """A lane reset aborts the burst of slot 2, and the lane returns just in front of the
+    marker of slot 3, which another lane has lost. The lanes that still hold the rest of the
+    aborted burst drop their dead marker, and the lane back from reset drops its own as soon
+    as it shows, because that tag has been discarded. The bursts behind arrive."""
+    lengths = [6, 8, 12, 8, 8, 8, 5, 4]
+    for case in range(8):
+        lead = 2 + case % 4
+        reset_lane = (case // 4) * 2
+        model = started(simple_schedule(lengths), eb_depth=14)
+        traffic = obr.LaneTraffic(skew_words=[lead, lead, lead, 0])
+        expected = []
+        for slot, length in enumerate(lengths):
+            data = payload(length, 900 + 10 * case + slot)
+            sent = traffic.burst(obr.Header(slot, slot, length), data, epoch=0)
+            if slot == 2:
+                reset = lane_reset_cycles(traffic, reset_lane, sent.position + 4, sent.position + length + 2)
+            elif slot == 3:
+                traffic.lanes[3][sent.position] = killed(traffic.lanes[3][sent.position])
+            else:
+                expected.append((slot, data))
+
+        def drive(model, cycle):
+            if cycle == reset[0]:
+                model.set_lane_reset(reset_lane, True)
+            if cycle == reset[1]:
+                model.set_lane_reset(reset_lane, False)
+
+        model.run(traffic, on_cycle=drive)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 1
+
+
+def test_case3_lane_leaving_reset_inside_a_burst_is_not_checked():
+    """A lane that leaves reset in the middle of a burst shows no marker in its first two
+    words. It is not checked, so the next burst, which all four lanes carry, arrives."""
+    lengths = [6, 10, 10, 8, 8, 5]
+    for case in range(8):
+        lane = case % 4
+        model = started(simple_schedule(lengths), eb_depth=14)
+        skew = [0, 0, 0, 0]
+        skew[(lane + 1) % 4] = 2 + case // 4
+        traffic = obr.LaneTraffic(skew_words=skew)
+        expected = []
+        for slot, length in enumerate(lengths):
+            data = payload(length, 950 + 10 * case + slot)
+            sent = traffic.burst(obr.Header(slot, slot, length), data, epoch=0)
+            if slot == 2:
+                # start once every lane has sent the header, so that the burst before is read
+                start = max(traffic.arrival_ns(other, sent.position + 2) for other in range(4))
+                end = traffic.arrival_ns(lane, sent.position + 11)
+                reset = (math.ceil(start / obr.CORE_PERIOD_NS) + obr.CROSSING_CYCLES + 2,
+                         math.floor(end / obr.CORE_PERIOD_NS))
+            else:
+                expected.append((slot, data))
+
+        def drive(model, cycle):
+            if cycle == reset[0]:
+                model.set_lane_reset(lane, True)
+            if cycle == reset[1]:
+                model.set_lane_reset(lane, False)
+
+        model.run(traffic, on_cycle=drive)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 1
