@@ -72,7 +72,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place place-ci early check-floorplan check-floorplan-probe pin-plan cts route final signoff model bench latency ci clean
+.PHONY: synth floorplan place place-ci early check-floorplan check-floorplan-probe pin-plan cts route final signoff signoff-eco model bench latency ci clean
 
 synth:
 	$(call stage,1_synth.odb,,$(SYNTH_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -175,20 +175,17 @@ final: route
 	@cd $(PROJECT); $(SHIFT_FLOW_STEP)
 	$(call stage,6_final.gds,$(RESULTS)/5_route.odb.sha256,$(FINAL_INPUTS),$(FINAL_STEPS))
 
-# Sign-off of release 1.1's database and of the deskew ECO on it, side by
-# side with a pinned thread count each, then the project's own checks on
-# both. Any failure fails the target.
-SIGNOFF_JOBS := 6
-
-signoff: final eco
+# Sign-off and the project's own checks both run, and either fails the target.
+signoff: final
 	@cd $(PROJECT); status=0; \
-	signoff run signoff/haddock_obr.toml -j $(SIGNOFF_JOBS) --out $(FLOW_BUILD)/signoff \
-	  > $(FLOW_BUILD)/signoff.log 2>&1 & base=$$!; \
-	signoff run signoff/haddock_obr_eco.toml -j $(SIGNOFF_JOBS) --out $(FLOW_BUILD)/signoff_eco \
-	  > $(FLOW_BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	cat $(FLOW_BUILD)/signoff.log $(FLOW_BUILD)/signoff_eco.log; \
+	signoff run signoff/haddock_obr.toml --out $(FLOW_BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+# The deskew ECO's sign-off and checks, on its own database (eco/eco.mk)
+signoff-eco: eco
+	@cd $(PROJECT); status=0; \
+	signoff run signoff/haddock_obr_eco.toml --out $(FLOW_BUILD)/signoff_eco || status=1; \
 	$(MAKE) --no-print-directory -k checks VARIANT=eco || status=1; \
 	exit $$status
 
@@ -228,8 +225,9 @@ layout-png:
 floorplan-final:
 	cd $(PROJECT) && python3 scripts/check_floorplan.py $(VARIANT_RESULTS)/6_final.odb --config flow/config.mk
 
+# On the ECO, the reset simulation runs in the patched copy of the sources.
 reset-xsim:
-	cd $(PROJECT) && scripts/reset_xsim.sh
+	cd $(if $(VARIANT_SUFFIX),$(ECO_SOURCE),$(PROJECT)) && scripts/reset_xsim.sh
 
 gray-report:
 	@mkdir -p $(CHECK_DIR)

@@ -195,3 +195,81 @@ model shows a case, its pytest case is named.
      - test=pages, model
        ``test_case6_old_rule_schedule_loses_bursts_across_swap`` (13 bursts
        lost) and ``test_case6_new_rule_schedule_loses_nothing``
+
+Deskew ECO review
+-----------------
+
+The deskew fix that goes into release 1.1's layout as an ECO was read by a
+reviewer who had only the specification's Deskew section and the fix. The
+reviewer drove the deskew module alone in a simulation harness, with the
+elastic buffers modelled from that section, and swept leads, stray words,
+dead-burst lengths, resets and the phase of every lane clock against the core
+clock. Cases D1 to D4 rest on that simulation, D5 and D6 on reading the RTL.
+D1 and D2 were faults of the first version of the fix, which release 1.1 did
+not have. D3 and D4 were in release 1.1 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Lane 0 leads by 6 words and loses two markers in a row, behind dead
+       bursts of 3 and 4 words. It shows the next good marker at a lead of
+       4 words, so neither later-loss rule fires, the older tag is dropped a
+       cycle late, and the others reach the good marker in the cycle in
+       which the fill limit takes it from lane 0. Bursts 5 to 8 were lost.
+     - high
+     - A burst starts when all four lanes show equal tags, also in the
+       cycle in which the fill limit takes one of them. A tag that any lane
+       discards while hunting is kept, and another lane's marker with that
+       tag is dropped one cycle after it shows.
+     - TEST_D1
+   * - D2
+     - A lane reset aborts a burst, and the lane that still holds its rest
+       loses the next marker. The reset lane is not ready when the others
+       are marked to drop their first marker, so it holds the dead marker
+       until the fill limit, and bursts 5 to 8 were lost.
+     - high
+     - Closed by the same two changes as D1. The reviewer's proposal, to
+       mark lanes that are not ready as well, lost the next good marker when
+       the reset lane returned after the dead burst, and was not taken.
+     - TEST_D2
+   * - D3
+     - A dead marker held to the release level, with one lane leading by 3
+       words or more and bursts back to back, left the lanes releasing each
+       other's markers in turn, and no burst was delivered again.
+     - high
+     - The lanes no longer lock up (D1's match in the release cycle). Up to
+       two more bursts can still be lost after a dead marker that is held to
+       the release level, because the held lanes shed their queued words at
+       only 0.27 words a cycle. The Deskew section states the limit. Closing
+       it needs a second read per cycle in the lane front end or a deeper
+       buffer, which an ECO cannot give.
+     - TEST_D3
+   * - D4
+     - A lane that leaves reset in the middle of a burst shows two words that
+       are not markers and is taken for a lane that lost the next marker, so
+       the next burst, intact on all four lanes, was lost.
+     - high
+     - A lane leaving reset, and every lane after a core reset, is no
+       longer checked as after a trailer.
+     - TEST_D4, model
+       ``test_case3_lane_leaving_reset_inside_a_burst_is_not_checked``
+   * - D5
+     - The section said that the later-loss check is armed only after a
+       trailer. The RTL also arms it at the end of a failed header's
+       readout.
+     - low
+     - The section now says so.
+     - reading
+   * - D6
+     - A wait-limit expiry that falls in a cycle that discards older tags
+       was ignored, so the counter wrapped and the marker was held 30 cycles.
+     - low
+     - The expiry compares with ``>=`` and acts in the next cycle.
+     - reading

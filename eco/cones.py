@@ -2,9 +2,11 @@
 """Writes the netlist edits of a functional ECO as Tcl, from the frozen and the patched synthesis."""
 
 import argparse
+import gzip
 import hashlib
 import json
 import os
+import random
 import re
 import subprocess
 import sys
@@ -144,24 +146,90 @@ class Netlist:
         return self.digests[bit]
 
 
-def prove(frozen, patched, frozen_sinks, patched_sinks, differing, args):
-    if not differing:
-        return []
-    os.makedirs(args.work, exist_ok=True)
-    cuts = {"frozen": frozen.cut([(sink, frozen_sinks[sink]) for sink in differing], "frozen_"),
-            "patched": patched.cut([(sink, patched_sinks[sink]) for sink in differing], "patched_")}
+# Random patterns for the signatures that pair a new net with an old one
+PATTERN_BITS = 1024
+MASK = (1 << PATTERN_BITS) - 1
+
+
+def read_functions(paths):
+    """Output functions of the library cells, as Python expressions over pin names."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        for cell in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n  \}', text, re.S):
+            name, body = cell.groups()
+            for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n    \}', body, re.S):
+                pin_name, pin_body = pin.groups()
+                found = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
+                if found and re.search(r"direction\s*:\s*output", pin_body):
+                    expression = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions[(name, pin_name)] = compile(expression, f"{name}.{pin_name}", "eval")
+    return functions
+
+
+def signatures(netlist, functions, bits):
+    """Simulates the cones of the given bits on random patterns that depend only on the leaf's name."""
+    values = {}
+    stack = list(bits)
+    while stack:
+        bit = stack[-1]
+        if bit in values:
+            stack.pop()
+            continue
+        if isinstance(bit, str):
+            values[bit] = MASK if bit == "1" else 0
+            stack.pop()
+            continue
+        source = netlist.driver.get(bit)
+        if source is None or source[0] == "port" or netlist.boundary(source[1]):
+            leaf = "undriven" if source is None else " ".join(map(str, source[1:]))
+            values[bit] = random.Random(leaf).getrandbits(PATTERN_BITS)
+            stack.pop()
+            continue
+        _, name, pin, index = source
+        pending = [b for _, bits_in in netlist.inputs(name) for b in bits_in if b not in values]
+        if pending:
+            stack.extend(pending)
+            continue
+        cell = netlist.cells[name]
+        code = functions.get((cell["type"], pin))
+        if code is None:
+            raise Fault(f"no function for pin {pin} of {cell['type']}")
+        scope = {input_pin: values[bits_in[0]] for input_pin, bits_in in netlist.inputs(name)}
+        values[bit] = eval(code, {"__builtins__": {}}, scope) & MASK
+        stack.pop()
+    return values
+
+
+def prove_pairs(frozen, patched, pairs, args, label):
+    """Proves pairs of (frozen bit, patched bit) equal by SAT and returns the proved ones."""
+    if not pairs:
+        return set()
+    sinks_frozen = [(("pair", f"pair_{k}"), f) for k, (f, _) in enumerate(pairs)]
+    sinks_patched = [(("pair", f"pair_{k}"), p) for k, (_, p) in enumerate(pairs)]
+    unproven = equivalence(frozen, patched, sinks_frozen, sinks_patched, args, label)
+    return {pair for k, pair in enumerate(pairs) if f"sink_pair_{k}" not in unproven}
+
+
+def equivalence(frozen, patched, sinks_frozen, sinks_patched, args, label):
+    """Runs yosys on the cones of matching sinks and returns the names of the unproven ones."""
+    work = os.path.join(args.work, label)
+    os.makedirs(work, exist_ok=True)
+    cuts = {"frozen": frozen.cut(sinks_frozen, "frozen_"), "patched": patched.cut(sinks_patched, "patched_")}
     # Both sides need the same inputs, so a leaf that only one side reads is
     # an unread input on the other.
     inputs = {name for cut in cuts.values() for name, port in cut["ports"].items() if port["direction"] == "input"}
     # The proof takes minutes, so it runs again only when a cut changed.
-    same = os.path.exists(os.path.join(args.work, "equiv_unproven.txt"))
+    same = os.path.exists(os.path.join(work, "equiv_unproven.txt"))
     for side, cut in cuts.items():
         spare = 10 ** 9
         for name in sorted(inputs - set(cut["ports"])):
             cut["ports"][name] = {"direction": "input", "bits": [spare]}
             spare += 1
         text = json.dumps({"modules": {"cut": cut}}, sort_keys=True)
-        path = os.path.join(args.work, f"{side}_cut.json")
+        path = os.path.join(work, f"{side}_cut.json")
         if not os.path.exists(path) or open(path).read() != text:
             same = False
             with open(path, "w") as out:
@@ -176,39 +244,47 @@ def prove(frozen, patched, frozen_sinks, patched_sinks, differing, args):
         "equiv_simple", "equiv_status",
         "tee -o equiv_unproven.txt equiv_status",
     ]
-    with open(os.path.join(args.work, "equiv.ys"), "w") as out:
+    with open(os.path.join(work, "equiv.ys"), "w") as out:
         out.write("\n".join(script) + "\n")
-    log = os.path.join(args.work, "equiv.log")
+    log = os.path.join(work, "equiv.log")
     if not same:
-        if os.path.exists(os.path.join(args.work, "equiv_unproven.txt")):
-            os.remove(os.path.join(args.work, "equiv_unproven.txt"))
+        if os.path.exists(os.path.join(work, "equiv_unproven.txt")):
+            os.remove(os.path.join(work, "equiv_unproven.txt"))
         with open(log, "w") as out:
-            result = subprocess.run(["yosys", "-s", "equiv.ys"], cwd=args.work, stdout=out, stderr=subprocess.STDOUT)
+            result = subprocess.run(["yosys", "-s", "equiv.ys"], cwd=work, stdout=out, stderr=subprocess.STDOUT)
         if result.returncode:
             raise Fault(f"yosys equivalence run failed, see {log}")
-    names = {"sink_" + "_".join(map(str, sink[1:])): sink for sink in differing}
     unproven = set()
-    proved_count = None
-    with open(os.path.join(args.work, "equiv_unproven.txt")) as report:
+    summary = None
+    with open(os.path.join(work, "equiv_unproven.txt")) as report:
         for line in report:
             match = re.search(r"Unproven \$equiv .*: (\S+) (\S+)", line)
             if match:
-                unproven.add(match.group(1).lstrip("\\"))
+                unproven.add(re.sub(r"_(gold|gate)$", "", match.group(1).lstrip("\\")))
             match = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", line)
             if match:
-                proved_count = (int(match.group(1)), int(match.group(2)))
+                summary = (int(match.group(1)), int(match.group(2)))
             if "Equivalence successfully proven" in line:
-                proved_count = (len(differing), 0)
-    if proved_count is None:
-        raise Fault(f"no equivalence summary in {args.work}/equiv_unproven.txt")
+                summary = (len(sinks_frozen), 0)
+    if summary is None:
+        raise Fault(f"no equivalence summary in {work}/equiv_unproven.txt")
+    if summary[1] != len(unproven):
+        raise Fault(f"{work}: {summary[1]} unproven points, {len(unproven)} read")
+    print(f"cones: {label}: {summary[0] + summary[1]} points, {summary[0]} proved equal, {summary[1]} not")
+    return unproven
+
+
+def prove(frozen, patched, frozen_sinks, patched_sinks, differing, args):
+    if not differing:
+        return []
+    names = {"sink_" + "_".join(map(str, sink[1:])): sink for sink in differing}
+    unproven = equivalence(frozen, patched, [(sink, frozen_sinks[sink]) for sink in differing],
+                           [(sink, patched_sinks[sink]) for sink in differing], args, "sinks")
     changed = []
     for name in unproven:
-        port = re.sub(r"_(gold|gate)$", "", name)
-        if port not in names:
+        if name not in names:
             raise Fault(f"unproven point {name} is no sink")
-        changed.append(names[port])
-    print(f"cones: {len(differing)} register inputs differ in structure, {proved_count[0]} proved equal, "
-          f"{proved_count[1]} not")
+        changed.append(names[name])
     return sorted(set(changed))
 
 
@@ -287,6 +363,44 @@ def main():
                 if escaped(label) in routed_nets:
                     frozen_by_digest.setdefault(frozen.digest(bit), escaped(label))
                     break
+    # Synthesis maps the patched design afresh, so most old logic that the
+    # new cones still need has another structure. Each net of the new cones
+    # is simulated on random patterns, paired with an old net of the same
+    # signature, and the pair is kept only when SAT proves it.
+    cone_bits = []
+    seen = set()
+    stack = [bit for _, bit in roots]
+    while stack:
+        bit = stack.pop()
+        source = patched.driver.get(bit)
+        if bit in seen or source is None or source[0] == "port" or isinstance(bit, str):
+            continue
+        seen.add(bit)
+        if patched.boundary(source[1]):
+            continue
+        cone_bits.append(bit)
+        for _, bits in patched.inputs(source[1]):
+            stack.extend(bits)
+    functions = read_functions(args.liberty)
+    named_frozen = {}
+    for bit in frozen.driver:
+        if frozen.driver[bit][0] == "cell" and not frozen.boundary(frozen.driver[bit][1]):
+            for label in frozen.names.get(bit, []):
+                if escaped(label) in routed_nets:
+                    named_frozen[bit] = escaped(label)
+                    break
+    frozen_values = signatures(frozen, functions, list(named_frozen))
+    patched_values = signatures(patched, functions, cone_bits)
+    by_value = {}
+    for bit in sorted(named_frozen):
+        by_value.setdefault(frozen_values[bit], bit)
+    pairs = []
+    for bit in cone_bits:
+        if frozen_by_digest.get(patched.digest(bit)) is None and patched_values[bit] in by_value:
+            pairs.append((by_value[patched_values[bit]], bit))
+    proved = prove_pairs(frozen, patched, pairs, args, "pairs")
+    proved_names = {bit: named_frozen[old] for old, bit in proved}
+
     reused = {}
     gates = set()
     stack = [bit for _, bit in roots]
@@ -298,7 +412,7 @@ def main():
         name = source[1]
         if patched.boundary(name) or name in gates or bit in reused:
             continue
-        match = frozen_by_digest.get(patched.digest(bit))
+        match = frozen_by_digest.get(patched.digest(bit)) or proved_names.get(bit)
         if match is not None:
             reused[bit] = match
             continue

@@ -23,7 +23,7 @@ ECO_LIBERTY := $(wildcard $(addprefix $(ECO_LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm
 ECO_PIN_LIBERTY := $(ECO_LIBERTY) $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(ECO_LIB_DIR)/fakeram_256x128.lib $(ECO_LIB_DIR)/fakeram7_64x28.lib
 
-.PHONY: eco-source eco-synth eco-edits eco-route eco
+.PHONY: eco-source eco-synth eco-edits eco-route eco eco-bench
 
 # The patched copy, made afresh every time: rtl/, tb/ and the scripts that
 # the benches use, with design.json's paths pointing into it
@@ -62,7 +62,7 @@ ECO_ROUTE_STEPS := ECO_START_ODB=$(RESULTS)/6_final.odb ECO_EDITS=$(ECO_RESULTS)
 	  ECO_CHAINS_IN=$(FLOW_BUILD)/reports/asap7/haddock_obr/base/scan_chains.rpt \
 	  ECO_CHAINS_OUT=$(ECO_REPORTS)/scan_chains.rpt ECO_CHANGES=$(ECO_REPORTS)/eco_changes.txt \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_eco_route.odb \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(PROJECT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=6_1_functional_eco
+	  $(ORFS_ECO) 'ASAP7_USE_VT=$(FINAL_VT)' run RUN_SCRIPT=$(PROJECT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=6_1_functional_eco
 
 eco-route: eco-edits
 	$(call stage,6_1_eco_route.odb,$(ECO_RESULTS)/eco_edits.tcl.sha256,eco/functional_eco.tcl,$(ECO_ROUTE_STEPS),$(ECO_RESULTS))
@@ -79,3 +79,7 @@ ECO_FINAL_STEPS := cp $(ECO_RESULTS)/6_1_eco_route.odb $(ECO_RESULTS)/6_1_fill.o
 eco: eco-route
 	@cd $(PROJECT); $(SHIFT_FLOW_STEP)
 	$(call stage,6_final.gds,$(ECO_RESULTS)/6_1_eco_route.odb.sha256,$(FINAL_INPUTS),$(ECO_FINAL_STEPS),$(ECO_RESULTS))
+
+# Every testbench run of the patched copy, as make bench runs main's
+eco-bench: eco-source
+	cd $(ECO_SOURCE) && BENCH_OUT=$(ECO_BUILD)/bench scripts/run_bench.sh

@@ -188,3 +188,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - \-
      - \-
      - \-
+   * - `22 <22_deskew_eco.rst>`_ deskew fix as a functional ECO on release 1.1's database, by hand: first fix routed clean (646 cells added, 253 removed, 1,455 nets); second fix too large for a cone copy (7,966 cells)
+     - ECO routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - \-

@@ -115,6 +115,23 @@ Open:
   stops sign-off from measuring coverage and mutants. The deskew fix of run
   18 closed the cases of `long_abort` and `stray_words` (4 and 8 of 16 lost
   in release 1.0), which are now in the sign-off bench.
+- The fix of those two cases is ready as patches of the RTL and the
+  testbench in `eco/`, for an ECO on release 1.1's routed database, and the
+  Deskew section of `doc/interface.rst` states the fixed behaviour. With both
+  patches, every `make bench` run passes, and the new sweeps over the phase
+  between the core and lane clocks lose no burst in 1,650 and 2,212 cases
+  (release 1.1: 646 and 211). A review of the fix against the Deskew section
+  found four more ways to lose bursts (design review D1 to D4). Two of them
+  were also in release 1.1: after a dead marker is held to the release level
+  with bursts back to back, release 1.1 delivers no burst again (D3), and a
+  lane that leaves reset inside a burst costs the next, intact burst (D4).
+  The fix closes D1, D2 and D4 and leaves a stated limit for D3 (up to two
+  more bursts lost). The ECO itself is not done: the first version of the fix
+  routed clean as an ECO, but the second changes the deskew's `pop` outputs,
+  and copying the cones of every register that follows them would add 7,966
+  cells. The cut at the deskew's ports (753 cells) is the next step
+  (`runs/22_deskew_eco.rst`). Release 1.1 is unchanged and still has these
+  faults.
 - Run 20's first sign-off run failed its record check with the message
   "1270, recorded as 1268 (within 0.02)", while the two counts are 0.16%
   apart and the stated bound for the record is 2%; the check seems to hold
@@ -126,7 +143,8 @@ Open:
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
   from ABC's mapping of the flat netlist.
 
-The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
+The failing bench runs (`deskew_lost_burst`), the review's cases D3 and D4
+in release 1.1 (`deskew_review_release_1_1`) and the mutant survivor stand in
 `signoff/pending`.
 
 ## Deliverables
@@ -139,6 +157,7 @@ The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
 | Constraints, `func` and `shift` | signed off in runs 16 to 18; unchanged since release 1.0, every timing check passing in run 20 | `constraints/` |
 | Flow to GDS, timing ECO | runs 16, 17 and 20 from clean checkouts; run 20 with the pin plan, shift timing, macro clocks and the ECO's slew step | `flow/`, `make signoff` |
 | GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back in runs 17, 18 and 20 | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/18_deskew_fix.rst` and `runs/20_release_build.rst` |
+| Deskew fix as an ECO on release 1.1 | RTL and testbench patches done and reviewed; ECO scripts tried by hand, not yet in `make signoff` | `eco/`, `make eco-bench`, `make eco`, `signoff/haddock_obr_eco.toml`, `runs/22_deskew_eco.rst` |
 | Integration notes | run 20's figures, for release 1.1, with what changed since release 1.0 | `doc/integration.rst` |
 | Sign-off record | run 20's figures; the verdicts of runs 16 and 17 for release 1.0 and of run 20 for release 1.1; runs 19 and 20 in their records | `runs/signoff.csv`, `runs/17_release.rst`, `runs/18_deskew_fix.rst`, `runs/19_pin_plan.rst`, `runs/20_release_build.rst` |
 
@@ -151,7 +170,8 @@ The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
 | `model/` | Python reference model, Murphi models of the reassembly protocol |
 | `constraints/` | SDC by mode (`func`, `shift`), in ps |
 | `flow/` | synthesis, scan, floorplan, pins, power grid, placement, clock tree, routing and final-view scripts on OpenROAD-flow-scripts |
-| `signoff/` | sign-off configuration, the specification's limits, `signoff/pending` |
+| `eco/` | the deskew fix as patches of the RTL and testbench, and the functional ECO scripts that put it into release 1.1's routed database |
+| `signoff/` | sign-off configurations (release 1.1 and the deskew ECO), the specification's limits, `signoff/pending` |
 | `scripts/` | the project's own checks and helpers |
 | `doc/` | the plan (specification, floorplan, clocking), interface, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -170,7 +190,10 @@ for `make model`.
 builds it to GDS and runs the sign-off, and `make views` writes the hand-off
 views into `build/views`. The pin plan `flow/pin_plan.csv` holds release
 1.0's signal pins, and `make pin-plan RELEASE_ODB=.../6_final.odb` writes it
-again from that release's routed database.
+again from that release's routed database. `make eco-bench` runs every
+testbench run on the patched copy of the sources in `build/eco/src`, and
+`make eco` takes the deskew fix into release 1.1's routed database
+(`runs/22_deskew_eco.rst` says how far that has been tried).
 
 ## Test command
 
