@@ -206,7 +206,10 @@ elastic buffers modelled from that section, and swept leads, stray words,
 dead-burst lengths, resets and the phase of every lane clock against the core
 clock. Cases D1 to D4 rest on that simulation, D5 and D6 on reading the RTL.
 D1 and D2 were faults of the first version of the fix, which release 1.1 did
-not have. D3 and D4 were in release 1.1 as well.
+not have. D3 and D4 were in release 1.1 as well. Each of D1 to D4 is now a
+testbench run of the ECO's patched copy (``make eco-bench``), swept over
+every phase of the lane clocks. With the second version of the fix, D3 and D4
+pass, and D1 and D2 still lose bursts in some cases.
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +230,11 @@ not have. D3 and D4 were in release 1.1 as well.
      - A burst starts when all four lanes show equal tags, also in the
        cycle in which the fill limit takes one of them. A tag that any lane
        discards while hunting is kept, and another lane's marker with that
-       tag is dropped one cycle after it shows.
-     - TEST_D1
+       tag is dropped one cycle after it shows. Open: behind a header that
+       failed its check, with dead bursts of 6 words or less, the first good
+       burst after the pair is still lost in 153 of 900 cases, more than
+       release 1.1 loses there (3 of 900).
+     - run ``double_loss`` (fails with the fix, listed)
    * - D2
      - A lane reset aborts a burst, and the lane that still holds its rest
        loses the next marker. The reset lane is not ready when the others
@@ -238,7 +244,10 @@ not have. D3 and D4 were in release 1.1 as well.
      - Closed by the same two changes as D1. The reviewer's proposal, to
        mark lanes that are not ready as well, lost the next good marker when
        the reset lane returned after the dead burst, and was not taken.
-     - TEST_D2
+       Open: with an 11-word reset, the reset lane returns just after the
+       dead marker, its first marker is dropped as the lost lane's, and the
+       next burst is lost in 4 of 300 cases (release 1.1: 300 of 300).
+     - run ``reset_abort`` (fails with the fix, listed)
    * - D3
      - A dead marker held to the release level, with one lane leading by 3
        words or more and bursts back to back, left the lanes releasing each
@@ -249,8 +258,11 @@ not have. D3 and D4 were in release 1.1 as well.
        the release level, because the held lanes shed their queued words at
        only 0.27 words a cycle. The Deskew section states the limit. Closing
        it needs a second read per cycle in the lane front end or a deeper
-       buffer, which an ECO cannot give.
-     - TEST_D3
+       buffer, which an ECO cannot give. With one marker lost after a core
+       reset, the fix loses one more burst in 204 of 700 cases, where
+       release 1.1 lost none.
+     - run ``held_marker`` (no third burst lost in 1,400 cases; release
+       1.1: 430 lose every burst up to the next gap)
    * - D4
      - A lane that leaves reset in the middle of a burst shows two words that
        are not markers and is taken for a lane that lost the next marker, so
@@ -258,7 +270,7 @@ not have. D3 and D4 were in release 1.1 as well.
      - high
      - A lane leaving reset, and every lane after a core reset, is no
        longer checked as after a trailer.
-     - TEST_D4, model
+     - run ``reset_in_burst`` (0 of 300 lost; release 1.1: 250), model
        ``test_case3_lane_leaving_reset_inside_a_burst_is_not_checked``
    * - D5
      - The section said that the later-loss check is armed only after a

@@ -315,10 +315,18 @@ check as well, because the lanes read that burst out in step and reach the next
 marker together. It holds after an abort when the lane that lost the marker
 is checked as above, after a second lost marker, also behind dead bursts of
 only a few words, and with up to four stray words in front of the marker
-behind a lost one, by the checks above. The testbench shows these cases at
-leads of 3 to 6 words. It does not sweep the phase between the core clock and
-the lane clocks, and that phase can decide by one word whether a leading lane
-fills up at a marker.
+behind a lost one, by the checks above. The testbench of the fix sweeps
+these cases over every phase between the core clock and the lane clocks,
+because that phase can decide by one word whether a leading lane fills up at a
+marker.
+
+Two cases of this kind still lose a good burst with the fix. Behind a header
+that failed its check, when the leading lane then loses two markers in a row
+behind dead bursts of 6 words or less, the first good burst after them is lost
+in 153 of the testbench's 900 cases. When a lane reset of 11 lane words aborts
+a burst and the lane that still holds its rest loses the next marker, the reset
+lane returns just after the dead marker, its first marker is dropped with the
+lost lane's, and the next burst is lost in 4 of 300 cases.
 
 Where no check applies, the other lanes hold the dead marker until the release
 level or a newer tag lets it go. This happens when the marker is lost on the

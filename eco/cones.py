@@ -51,6 +51,13 @@ class Netlist:
                     label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
                     self.names.setdefault(bit, []).append(label)
         self.digests = {}
+        self.cuts = {}
+
+    def set_cuts(self, labels):
+        """Makes the named nets leaves of every cone that reads them."""
+        by_label = {label: bit for bit, labels_of in self.names.items() for label in labels_of}
+        self.cuts = {by_label[label]: label for label in labels if label in by_label}
+        self.digests = {}
 
     def boundary(self, name):
         return bool(BOUNDARY.match(self.cells[name]["type"]))
@@ -73,6 +80,10 @@ class Netlist:
             if port["direction"] == "output":
                 for index, bit in enumerate(port["bits"]):
                     found[("port", name, index)] = bit
+        for bit, label in self.cuts.items():
+            source = self.driver.get(bit)
+            if source is not None and source[0] == "cell" and not self.boundary(source[1]):
+                found[("net", label, 0)] = bit
         return found
 
     def cut(self, sinks, prefix):
@@ -84,12 +95,16 @@ class Netlist:
         for sink, bit in sinks:
             ports["sink_" + "_".join(map(str, sink[1:]))] = {"direction": "output", "bits": [bit]}
             stack.append(bit)
+        roots = set(stack)
         seen = set()
         while stack:
             bit = stack.pop()
             if isinstance(bit, str) or bit in seen:
                 continue
             seen.add(bit)
+            if bit in self.cuts and bit not in roots:
+                ports[f"cut_{self.cuts[bit]}"] = {"direction": "input", "bits": [bit]}
+                continue
             source = self.driver.get(bit)
             if source is None:
                 continue
@@ -108,12 +123,29 @@ class Netlist:
                     stack.extend(bits)
         return {"ports": ports, "cells": cells, "netnames": {}}
 
+    def sink_digest(self, bit):
+        """Digest of a sink's cone, which starts at its driver even on a cut net."""
+        if bit not in self.cuts:
+            return self.digest(bit)
+        _, name, pin, index = self.driver[bit]
+        for _, bits in self.inputs(name):
+            for input_bit in bits:
+                self.digest(input_bit)
+        text = [self.cells[name]["type"], pin, str(index)]
+        for input_pin, bits in self.inputs(name):
+            text.append(input_pin + "=" + ",".join(self.digests[b] for b in bits))
+        return hashlib.sha1("|".join(text).encode()).hexdigest()
+
     def digest(self, bit):
         """Structural digest of the cone that drives a bit, down to leaves."""
         stack = [bit]
         while stack:
             top = stack[-1]
             if top in self.digests:
+                stack.pop()
+                continue
+            if top in self.cuts:
+                self.digests[top] = f"cut {self.cuts[top]}"
                 stack.pop()
                 continue
             if isinstance(top, str):
@@ -302,9 +334,47 @@ def pin_name(cell, pin, index):
     return pin if width == 1 else f"{pin}\\[{index}\\]"
 
 
+def map_cuts(frozen, old, labels, routed_nets, functions, args):
+    """Finds, for each cut net of the frozen design's keep synthesis, the net
+    or pin of the routed database that carries it."""
+    by_label = {label: bit for bit, labels_of in old.names.items() for label in labels_of}
+    found = {}
+    pairs = []
+    for label in labels:
+        bit = by_label.get(label)
+        source = old.driver.get(bit) if bit is not None else None
+        if source is None:
+            continue
+        if source[0] == "port":
+            found[label] = f"{{port {source[1]} {source[2]}}}"
+        elif old.boundary(source[1]):
+            found[label] = "{pin " + tcl_name(source[1]) + " " + pin_name(old.cells[source[1]], source[2], source[3]) + "}"
+        else:
+            pairs.append((label, bit))
+    named_frozen = {}
+    for bit in frozen.driver:
+        if frozen.driver[bit][0] == "cell" and not frozen.boundary(frozen.driver[bit][1]):
+            for name in frozen.names.get(bit, []):
+                if escaped(name) in routed_nets:
+                    named_frozen[bit] = escaped(name)
+                    break
+    frozen_values = signatures(frozen, functions, list(named_frozen))
+    old_values = signatures(old, functions, [bit for _, bit in pairs])
+    by_value = {}
+    for bit in sorted(named_frozen):
+        by_value.setdefault(frozen_values[bit], bit)
+    candidates = [(by_value[old_values[bit]], bit, label) for label, bit in pairs if old_values[bit] in by_value]
+    proved = prove_pairs(frozen, old, [(f, o) for f, o, _ in candidates], args, "cuts")
+    for frozen_bit, old_bit, label in candidates:
+        if (frozen_bit, old_bit) in proved:
+            found[label] = "{reuse {" + named_frozen[frozen_bit] + "}}"
+    print(f"cones: {len(found)} of {len(labels)} cut nets found in the routed database")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("frozen", help="yosys JSON of the frozen design's synthesis")
+    parser.add_argument("frozen", help="yosys JSON of the frozen design's synthesis, as routed")
     parser.add_argument("patched", help="yosys JSON of the patched design's synthesis")
     parser.add_argument("--top", default="haddock_obr")
     parser.add_argument("--tcl", required=True, help="edits to write")
@@ -312,21 +382,42 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the equivalence run")
     parser.add_argument("--nets", required=True, help="net names of the routed database, one per line")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell libraries with functions")
+    parser.add_argument("--old", help="yosys JSON of the frozen design's synthesis with the cut nets kept; "
+                                      "then the patched synthesis must keep them too")
+    parser.add_argument("--cut-nets", help="names of the kept nets, one per line")
     args = parser.parse_args()
     sys.setrecursionlimit(10000)
 
+    with open(args.nets) as listing:
+        routed_nets = set(line.strip() for line in listing)
+    functions = read_functions(args.liberty)
     frozen = Netlist(args.frozen, args.top)
-    patched = Netlist(args.patched, args.top)
+    patched_full = Netlist(args.patched, args.top)
 
-    frozen_sinks = frozen.sinks()
+    # With kept nets at a module's ports, both syntheses compare cone by cone
+    # up to those nets, and each one found in the routed database is a leaf.
+    cut_map = {}
+    if args.old:
+        with open(args.cut_nets) as listing:
+            labels = [line.strip() for line in listing if line.strip()]
+        cut_map = map_cuts(frozen, Netlist(args.old, args.top), labels, routed_nets, functions, args)
+        old = Netlist(args.old, args.top)
+        patched = Netlist(args.patched, args.top)
+        old.set_cuts(list(cut_map))
+        patched.set_cuts(list(cut_map))
+    else:
+        old = frozen
+        patched = patched_full
+
+    old_sinks = old.sinks()
     patched_sinks = patched.sinks()
 
     # sinks whose cone differs, and boundary cells that come or go
-    added = sorted(n for n in patched.cells if patched.boundary(n) and n not in frozen.cells)
-    removed = sorted(n for n in frozen.cells if frozen.boundary(n) and n not in patched.cells)
-    for name in sorted(n for n in patched.cells if patched.boundary(n) and n in frozen.cells):
-        if patched.cells[name]["type"] != frozen.cells[name]["type"]:
-            raise Fault(f"{name} is {frozen.cells[name]['type']} in the frozen netlist and "
+    added = sorted(n for n in patched.cells if patched.boundary(n) and n not in old.cells)
+    removed = sorted(n for n in old.cells if old.boundary(n) and n not in patched.cells)
+    for name in sorted(n for n in patched.cells if patched.boundary(n) and n in old.cells):
+        if patched.cells[name]["type"] != old.cells[name]["type"]:
+            raise Fault(f"{name} is {old.cells[name]['type']} in the frozen netlist and "
                         f"{patched.cells[name]['type']} in the patched one")
     # Synthesis maps the whole design again, so many cones differ in
     # structure only. Those are proved equal by SAT, and the rest changed.
@@ -334,15 +425,17 @@ def main():
     for sink, bit in sorted(patched_sinks.items()):
         if sink[0] == "cell" and sink[1] in added:
             continue
-        if sink not in frozen_sinks:
+        if sink not in old_sinks:
             raise Fault(f"sink {sink} is new on a kept cell")
-        if patched.digest(bit) != frozen.digest(frozen_sinks[sink]):
+        if patched.sink_digest(bit) != old.sink_digest(old_sinks[sink]):
             differing.append(sink)
-    changed = prove(frozen, patched, frozen_sinks, patched_sinks, differing, args)
+    changed = prove(old, patched, old_sinks, patched_sinks, differing, args)
     for sink in changed:
         if sink[0] == "port":
             raise Fault(f"output port {sink[1]}[{sink[2]}] changes function, which this ECO does not cover")
-        if sink[2] in CLOCK_PINS:
+        if sink[0] == "net" and not cut_map[sink[1]].startswith("{reuse"):
+            raise Fault(f"cut net {sink[1]} changes, but the routed database has it only as {cut_map[sink[1]]}")
+        if sink[0] == "cell" and sink[2] in CLOCK_PINS:
             raise Fault(f"the clock of {sink[1]} changes, which this ECO does not cover")
 
     # new cones, from every changed sink and every input of an added register
@@ -354,8 +447,6 @@ def main():
                     roots.append((("cell", name, pin, index), bit))
     # A new cone stops at every net that the routed database has with the
     # same structure behind it, so that only new logic is added.
-    with open(args.nets) as listing:
-        routed_nets = set(line.strip() for line in listing)
     frozen_by_digest = {}
     for bit in list(frozen.driver):
         if frozen.driver[bit][0] == "cell" and not frozen.boundary(frozen.driver[bit][1]):
@@ -367,21 +458,21 @@ def main():
     # new cones still need has another structure. Each net of the new cones
     # is simulated on random patterns, paired with an old net of the same
     # signature, and the pair is kept only when SAT proves it.
+    root_bits = set(bit for _, bit in roots)
     cone_bits = []
     seen = set()
-    stack = [bit for _, bit in roots]
+    stack = list(root_bits)
     while stack:
         bit = stack.pop()
         source = patched.driver.get(bit)
         if bit in seen or source is None or source[0] == "port" or isinstance(bit, str):
             continue
         seen.add(bit)
-        if patched.boundary(source[1]):
+        if patched.boundary(source[1]) or (bit in patched.cuts and bit not in root_bits):
             continue
         cone_bits.append(bit)
         for _, bits in patched.inputs(source[1]):
             stack.extend(bits)
-    functions = read_functions(args.liberty)
     named_frozen = {}
     for bit in frozen.driver:
         if frozen.driver[bit][0] == "cell" and not frozen.boundary(frozen.driver[bit][1]):
@@ -390,20 +481,20 @@ def main():
                     named_frozen[bit] = escaped(label)
                     break
     frozen_values = signatures(frozen, functions, list(named_frozen))
-    patched_values = signatures(patched, functions, cone_bits)
+    patched_values = signatures(patched_full, functions, cone_bits)
     by_value = {}
     for bit in sorted(named_frozen):
         by_value.setdefault(frozen_values[bit], bit)
     pairs = []
     for bit in cone_bits:
-        if frozen_by_digest.get(patched.digest(bit)) is None and patched_values[bit] in by_value:
+        if frozen_by_digest.get(patched_full.digest(bit)) is None and patched_values[bit] in by_value:
             pairs.append((by_value[patched_values[bit]], bit))
-    proved = prove_pairs(frozen, patched, pairs, args, "pairs")
+    proved = prove_pairs(frozen, patched_full, pairs, args, "pairs")
     proved_names = {bit: named_frozen[old] for old, bit in proved}
 
     reused = {}
     gates = set()
-    stack = [bit for _, bit in roots]
+    stack = list(root_bits)
     while stack:
         bit = stack.pop()
         source = patched.driver.get(bit)
@@ -412,7 +503,10 @@ def main():
         name = source[1]
         if patched.boundary(name) or name in gates or bit in reused:
             continue
-        match = frozen_by_digest.get(patched.digest(bit)) or proved_names.get(bit)
+        if bit in patched.cuts and bit not in root_bits:
+            continue
+        match = None if bit in root_bits and bit in patched.cuts else \
+            frozen_by_digest.get(patched_full.digest(bit)) or proved_names.get(bit)
         if match is not None:
             reused[bit] = match
             continue
@@ -423,7 +517,9 @@ def main():
     gate_names = {name: f"eco_cell_{number}" for number, name in enumerate(sorted(gates))}
     net_names = {}
 
-    def reference(bit):
+    def reference(bit, root=False):
+        if bit in patched.cuts and not root:
+            return cut_map[patched.cuts[bit]]
         if isinstance(bit, str):
             if bit not in ("0", "1"):
                 raise Fault(f"constant {bit} in a cone")
@@ -481,8 +577,15 @@ def main():
     lines.append("")
     lines.append("# register inputs driven by the new cones")
     for sink, bit in roots:
-        _, name, pin, index = sink
-        lines.append(f"eco_drive {tcl_name(name)} {pin_name(patched.cells[name], pin, index)} {reference(bit)}")
+        if sink[0] == "cell":
+            _, name, pin, index = sink
+            lines.append(f"eco_drive {tcl_name(name)} {pin_name(patched.cells[name], pin, index)} {reference(bit)}")
+    lines.append("")
+    lines.append("# nets of the routed database whose loads the new cones take over")
+    for sink, bit in roots:
+        if sink[0] == "net":
+            routed = cut_map[sink[1]][len("{reuse {"):-2]
+            lines.append(f"eco_drive_net {{{routed}}} {reference(bit, root=True)}")
 
     with open(args.tcl, "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -492,7 +595,7 @@ def main():
         for name in removed:
             out.write(f"removed {name} {frozen.cells[name]['type']}\n")
         for sink in changed:
-            out.write(f"changed {sink[1]} {sink[2]} {sink[3]}\n")
+            out.write(f"changed {' '.join(map(str, sink[1:]))}\n")
         out.write(f"cells {len(gates)}\n")
     print(f"cones: {len(added)} registers added, {len(removed)} removed, {len(changed)} register inputs changed, "
           f"{len(gates)} cells in the new cones, {len(set(reused.values()))} nets of the routed database reused")

@@ -221,6 +221,28 @@ proc eco_drive { name pin reference } {
   obr_touch $net
 }
 
+# A net of the routed database whose logic changed: its loads move to the
+# new cone, and its old driver is left to the sweep.
+proc eco_drive_net { name reference } {
+  global block
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 957 "Net $name is not in the database."
+  }
+  if { [llength [$net getBTerms]] > 0 } {
+    utl::error FLW 958 "Net $name reaches a port."
+  }
+  set target [obr_resolve $reference]
+  obr_touch $net
+  obr_touch $target
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+}
+
 # Global routing follows the edits, so that only the changed nets get new guides.
 global_route -start_incremental
 source $::env(ECO_EDITS)

@@ -19,10 +19,13 @@ testbench changes as patches that make applies to a copy of the sources.
 The first version of the fix (4 flops) passed every bench run. A review of it
 against the Deskew section alone found two new ways to lose bursts and two
 that release 1.1 already had (design review, cases D1 to D4). The second
-version closes D1, D2 and D4 and turns D3 into a stated limit, with 17 flops.
-Its bench patch sweeps the phase between the core clock and the lane clocks
+version, with 17 flops, closes D4, turns D3 into a stated limit, and narrows
+D1 and D2. Its bench patch sweeps the phase between the core clock and the lane clocks
 and finds no lost burst in 1,650 and 2,212 cases, where release 1.1 loses 646
-and 211.
+and 211. Each review case is a run of its own. With the second version,
+``reset_in_burst`` (D4) and ``held_marker`` (D3, its stated limit) pass, and
+``double_loss`` (D1) and ``reset_abort`` (D2) still lose a good burst in 153
+of 900 and 4 of 300 cases.
 
 The ECO scripts
 ---------------

@@ -125,8 +125,11 @@ Open:
   were also in release 1.1: after a dead marker is held to the release level
   with bursts back to back, release 1.1 delivers no burst again (D3), and a
   lane that leaves reset inside a burst costs the next, intact burst (D4).
-  The fix closes D1, D2 and D4 and leaves a stated limit for D3 (up to two
-  more bursts lost). The ECO itself is not done: the first version of the fix
+  The fix closes D4, leaves a stated limit for D3 (up to two more bursts
+  lost), and narrows D1 and D2 without closing them: the new runs
+  `double_loss` and `reset_abort` still lose a good burst in 153 of 900 and
+  4 of 300 cases, and D1 behind a failed header is worse than in release 1.1
+  (3 of 900). The ECO itself is not done: the first version of the fix
   routed clean as an ECO, but the second changes the deskew's `pop` outputs,
   and copying the cones of every register that follows them would add 7,966
   cells. The cut at the deskew's ports (753 cells) is the next step
@@ -144,7 +147,8 @@ Open:
   from ABC's mapping of the flat netlist.
 
 The failing bench runs (`deskew_lost_burst`), the review's cases D3 and D4
-in release 1.1 (`deskew_review_release_1_1`) and the mutant survivor stand in
+in release 1.1 (`deskew_review_release_1_1`), the runs that still fail with
+the fix (`deskew_fix_misses`) and the mutant survivor stand in
 `signoff/pending`.
 
 ## Deliverables
@@ -157,7 +161,7 @@ in release 1.1 (`deskew_review_release_1_1`) and the mutant survivor stand in
 | Constraints, `func` and `shift` | signed off in runs 16 to 18; unchanged since release 1.0, every timing check passing in run 20 | `constraints/` |
 | Flow to GDS, timing ECO | runs 16, 17 and 20 from clean checkouts; run 20 with the pin plan, shift timing, macro clocks and the ECO's slew step | `flow/`, `make signoff` |
 | GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back in runs 17, 18 and 20 | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/18_deskew_fix.rst` and `runs/20_release_build.rst` |
-| Deskew fix as an ECO on release 1.1 | RTL and testbench patches done and reviewed; ECO scripts tried by hand, not yet in `make signoff` | `eco/`, `make eco-bench`, `make eco`, `signoff/haddock_obr_eco.toml`, `runs/22_deskew_eco.rst` |
+| Deskew fix as an ECO on release 1.1 | RTL and testbench patches reviewed, two review cases still failing (`double_loss`, `reset_abort`); ECO scripts tried by hand, not yet in `make signoff` | `eco/`, `make eco-bench`, `make eco`, `signoff/haddock_obr_eco.toml`, `runs/22_deskew_eco.rst` |
 | Integration notes | run 20's figures, for release 1.1, with what changed since release 1.0 | `doc/integration.rst` |
 | Sign-off record | run 20's figures; the verdicts of runs 16 and 17 for release 1.0 and of run 20 for release 1.1; runs 19 and 20 in their records | `runs/signoff.csv`, `runs/17_release.rst`, `runs/18_deskew_fix.rst`, `runs/19_pin_plan.rst`, `runs/20_release_build.rst` |
 
