@@ -334,6 +334,18 @@ def pin_name(cell, pin, index):
     return pin if width == 1 else f"{pin}\\[{index}\\]"
 
 
+def routed_names(frozen, routed_nets):
+    """The logic nets of the frozen synthesis that the routed database still has, by name."""
+    found = {}
+    for bit in frozen.driver:
+        if frozen.driver[bit][0] == "cell" and not frozen.boundary(frozen.driver[bit][1]):
+            for label in frozen.names.get(bit, []):
+                if escaped(label) in routed_nets:
+                    found[bit] = escaped(label)
+                    break
+    return found
+
+
 def map_cuts(frozen, old, labels, routed_nets, functions, args):
     """Finds, for each cut net of the frozen design's keep synthesis, the net
     or pin of the routed database that carries it."""
@@ -351,13 +363,7 @@ def map_cuts(frozen, old, labels, routed_nets, functions, args):
             found[label] = "{pin " + tcl_name(source[1]) + " " + pin_name(old.cells[source[1]], source[2], source[3]) + "}"
         else:
             pairs.append((label, bit))
-    named_frozen = {}
-    for bit in frozen.driver:
-        if frozen.driver[bit][0] == "cell" and not frozen.boundary(frozen.driver[bit][1]):
-            for name in frozen.names.get(bit, []):
-                if escaped(name) in routed_nets:
-                    named_frozen[bit] = escaped(name)
-                    break
+    named_frozen = routed_names(frozen, routed_nets)
     frozen_values = signatures(frozen, functions, list(named_frozen))
     old_values = signatures(old, functions, [bit for _, bit in pairs])
     by_value = {}
@@ -448,12 +454,8 @@ def main():
     # A new cone stops at every net that the routed database has with the
     # same structure behind it, so that only new logic is added.
     frozen_by_digest = {}
-    for bit in list(frozen.driver):
-        if frozen.driver[bit][0] == "cell" and not frozen.boundary(frozen.driver[bit][1]):
-            for label in frozen.names.get(bit, []):
-                if escaped(label) in routed_nets:
-                    frozen_by_digest.setdefault(frozen.digest(bit), escaped(label))
-                    break
+    for bit, name in routed_names(frozen, routed_nets).items():
+        frozen_by_digest.setdefault(frozen.digest(bit), name)
     # Synthesis maps the patched design afresh, so most old logic that the
     # new cones still need has another structure. Each net of the new cones
     # is simulated on random patterns, paired with an old net of the same
@@ -473,13 +475,7 @@ def main():
         cone_bits.append(bit)
         for _, bits in patched.inputs(source[1]):
             stack.extend(bits)
-    named_frozen = {}
-    for bit in frozen.driver:
-        if frozen.driver[bit][0] == "cell" and not frozen.boundary(frozen.driver[bit][1]):
-            for label in frozen.names.get(bit, []):
-                if escaped(label) in routed_nets:
-                    named_frozen[bit] = escaped(label)
-                    break
+    named_frozen = routed_names(frozen, routed_nets)
     frozen_values = signatures(frozen, functions, list(named_frozen))
     patched_values = signatures(patched_full, functions, cone_bits)
     by_value = {}
