@@ -390,7 +390,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="cell libraries with functions")
     parser.add_argument("--old", help="yosys JSON of the frozen design's synthesis with the cut nets kept; "
                                       "then the patched synthesis must keep them too")
-    parser.add_argument("--cut-nets", help="names of the kept nets, one per line")
+    parser.add_argument("--cut-nets", nargs="+", default=[], help="names of the nets at the cut, buses by their base name")
     args = parser.parse_args()
     sys.setrecursionlimit(10000)
 
@@ -404,9 +404,11 @@ def main():
     # up to those nets, and each one found in the routed database is a leaf.
     cut_map = {}
     if args.old:
-        with open(args.cut_nets) as listing:
-            labels = [line.strip() for line in listing if line.strip()]
-        cut_map = map_cuts(frozen, Netlist(args.old, args.top), labels, routed_nets, functions, args)
+        old_full = Netlist(args.old, args.top)
+        bases = set(args.cut_nets)
+        labels = sorted(label for labels_of in old_full.names.values() for label in labels_of
+                        if re.sub(r"\[\d+\]$", "", label) in bases)
+        cut_map = map_cuts(frozen, old_full, labels, routed_nets, functions, args)
         old = Netlist(args.old, args.top)
         patched = Netlist(args.patched, args.top)
         old.set_cuts(list(cut_map))

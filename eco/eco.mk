@@ -23,7 +23,7 @@ ECO_LIBERTY := $(wildcard $(addprefix $(ECO_LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm
 ECO_PIN_LIBERTY := $(ECO_LIBERTY) $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(ECO_LIB_DIR)/fakeram_256x128.lib $(ECO_LIB_DIR)/fakeram7_64x28.lib
 
-.PHONY: eco-source eco-synth eco-edits eco-route eco eco-bench
+.PHONY: eco-source eco-synth eco-cut-synth eco-edits eco-route eco eco-bench
 
 # The patched copy, made afresh every time: rtl/, tb/ and the scripts that
 # the benches use, with design.json's paths pointing into it
@@ -37,9 +37,29 @@ eco-source:
 eco-synth: eco-source
 	$(call stage,1_2_yosys.v,,$(ECO_RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS),$(ORFS_ECO) do-yosys-canonicalize do-yosys,$(ECO_RESULTS))
 
+# Syntheses for the cone comparison only. Flat synthesis lets ABC copy the
+# deskew's pop logic into every lane register that reads it, so the frozen
+# script is run with the deskew mapped as a block of its own and flattened
+# after mapping. The nets at its ports are then the same cut in the frozen
+# and the patched design, and the lane registers keep their cones.
+ECO_CUT_MODULE := obr_deskew
+ECO_CUT_NETS := lane_pop lane_ready head_valid head_data head_marker head_lost head_pattern head_backlog core_reset_n
+ECO_CUT_SCRIPT := $(ECO_BUILD)/synth_cut.tcl
+ECO_CUT_SYNTH = sed -e '/^hierarchy -check -top/a setattr -mod -set keep_hierarchy 1 {$(ECO_CUT_MODULE)*}' \
+	  -e 's/^write_verilog /setattr -mod -unset keep_hierarchy {$(ECO_CUT_MODULE)*}\nflatten\nopt_clean\nwrite_verilog /' \
+	  flow/synth.tcl > $(ECO_CUT_SCRIPT); \
+	$(ORFS) FLOW_VARIANT=eco_cut_base SYNTH_SCRIPT=$(ECO_CUT_SCRIPT) do-yosys-canonicalize do-yosys; \
+	$(ORFS_ECO) FLOW_VARIANT=eco_cut SYNTH_SCRIPT=$(ECO_CUT_SCRIPT) do-yosys-canonicalize do-yosys
+
+ECO_CUT_RESULTS := $(FLOW_BUILD)/results/asap7/haddock_obr/eco_cut
+
+eco-cut-synth: eco-source
+	@mkdir -p $(ECO_BUILD)
+	$(call stage,1_2_yosys.v,,$(RTL) $(ECO_RTL) flow/config.mk flow/synth.tcl eco/eco.mk $(CONSTRAINTS),$(ECO_CUT_SYNTH),$(ECO_CUT_RESULTS))
+
 # Netlist edits, from both syntheses and the net names of the routed database
 ECO_EDITS_STEPS := mkdir -p $(ECO_BUILD)/cones; \
-	for side in base eco; do \
+	for side in base eco_cut_base eco_cut; do \
 	  { for lib in $(ECO_PIN_LIBERTY); do echo "read_liberty -lib $$lib"; done; \
 	    echo "read_verilog $(FLOW_BUILD)/results/asap7/haddock_obr/$$side/1_2_yosys.v"; \
 	    echo "hierarchy -top haddock_obr"; echo "write_json $(ECO_BUILD)/cones/$$side.json"; } > $(ECO_BUILD)/cones/$$side.ys; \
@@ -47,13 +67,14 @@ ECO_EDITS_STEPS := mkdir -p $(ECO_BUILD)/cones; \
 	done; \
 	ECO_START_ODB=$(RESULTS)/6_final.odb ECO_NETS=$(ECO_BUILD)/cones/nets.txt \
 	  openroad -no_splash -no_init -exit eco/routed_nets.tcl > $(ECO_BUILD)/cones/nets.log; \
-	python3 eco/cones.py $(ECO_BUILD)/cones/base.json $(ECO_BUILD)/cones/eco.json \
+	python3 eco/cones.py $(ECO_BUILD)/cones/base.json $(ECO_BUILD)/cones/eco_cut.json \
+	  --old $(ECO_BUILD)/cones/eco_cut_base.json --cut-nets $(ECO_CUT_NETS) \
 	  --tcl $(ECO_RESULTS)/eco_edits.tcl --summary $(ECO_REPORTS)/eco_cones.txt \
 	  --work $(ECO_BUILD)/cones/equiv --nets $(ECO_BUILD)/cones/nets.txt --liberty $(ECO_LIBERTY)
 
-eco-edits: final eco-synth
+eco-edits: final eco-synth eco-cut-synth
 	@mkdir -p $(ECO_REPORTS)
-	$(call stage,eco_edits.tcl,$(RESULTS)/6_final.gds.sha256 $(ECO_RESULTS)/1_2_yosys.v.sha256,eco/cones.py eco/routed_nets.tcl,$(ECO_EDITS_STEPS),$(ECO_RESULTS))
+	$(call stage,eco_edits.tcl,$(RESULTS)/6_final.gds.sha256 $(ECO_CUT_RESULTS)/1_2_yosys.v.sha256,eco/cones.py eco/routed_nets.tcl,$(ECO_EDITS_STEPS),$(ECO_RESULTS))
 
 # Netlist edits, placement and routing of the changed nets on the routed
 # database. The result is kept apart from 6_1_fill.odb, which the timing ECO

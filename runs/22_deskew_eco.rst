@@ -99,20 +99,26 @@ outputs. Every read-side register of the four lane front ends follows
    * - at registers and proved-equal nets of the flat netlist
      - 442 (264 of them ``head_word`` bits)
      - 7,966 (570 of 1,799 signature pairs proved)
-   * - at the deskew's ports (module synthesized alone, analysis only)
-     - 51 registers and the 4 ``pop`` outputs, 17 registers added
-     - 753 (359 of 440 pairs proved)
+   * - at the deskew's ports
+     - 42 registers and the 4 ``pop`` nets, 17 registers added
+     - 842 (359 of 405 signature pairs proved)
 
-An ECO of 7,966 cells is no ECO. The next step is the cut at the deskew's
-ports: its inputs become leaves, mapped to the nets of the routed database
-that carry them, and the new ``pop`` logic drives the nets that carry the old
-``pop`` to the lane front ends, so that their registers keep their cones.
-Those nets exist. A synthesis of release 1.1's RTL by the frozen script, with
-the top-level nets at the deskew's ports kept, gave 285 port bits; 281 of
-them, the four ``pop`` bits among them, paired by signature with a net of the
-routed database, and SAT proved all 281 pairs. The other four
-(``head_pattern``) are an inversion of a register output, which the cone can
-copy. The ECO scripts do not use this cut yet.
+An ECO of 7,966 cells is no ECO. Flat synthesis lets ABC copy the ``pop``
+logic into the lane registers' cones, so in both flat netlists those cones
+run through the changed logic, even with the nets at the deskew's ports kept.
+The ECO now compares two more
+syntheses by the frozen script, of the frozen and of the patched RTL, with
+the deskew mapped as a block of its own and flattened after mapping. The nets
+at its ports are then a cut in both: the deskew's inputs are leaves, and each
+changed ``pop`` bit is a sink of its own. Of the 285 port bits, 280 were
+paired by signature with a net of the routed database and proved equal by
+SAT, the four ``pop`` nets among them. The new ``pop`` logic takes over the
+loads of those four nets, and the lane registers keep their cones.
+
+On release 1.1's database that ECO added 859 cells (17 registers), removed
+204 by the sweep, and routed 1,977 nets again (629 of them over new cells).
+The 17 new registers went into all 10 core_clk chains, one or two each, each
+time into the shortest, so the chains stay within one flop (975 and 976). ROUTE_RESULT
 
 Not run
 -------
