@@ -118,12 +118,27 @@ loads of those four nets, and the lane registers keep their cones.
 On release 1.1's database that ECO added 859 cells (17 registers), removed
 204 by the sweep, and routed 1,977 nets again (629 of them over new cells).
 The 17 new registers went into all 10 core_clk chains, one or two each, each
-time into the shortest, so the chains stay within one flop (975 and 976). ROUTE_RESULT
+time into the shortest, so the chains stay within one flop (975 and 976).
+Its detailed routing went from 3,829 violations after the first pass to 191
+in the third, and then stopped, 47 minutes in, on another pin that the ECO
+had not touched::
+
+    [ERROR DRT-1231] Pin u_reassembly.g_write\[0\].data\[211\]_reg/SE does not have access point
+
+So the router can reach an untouched net anywhere that a violation makes it
+rip up, and routing again the nets over the new cells does not settle it. A
+second try, with that net routed again as well, was started and had not
+ended when this record was written. Finding all such pins before the router
+starts is the next step.
 
 Not run
 -------
 
 Timing, the timing ECO, the sign-off configuration ``haddock_obr_eco`` beyond
 its ``design`` and ``bench`` checks, the scan shift through the new chains,
-and the checks of the frozen figures. ``make eco`` and ``make signoff-eco``
-exist but have not been run from a clean checkout.
+and the checks of the frozen figures. Of the make targets, ``eco-source``,
+``eco-bench`` and ``eco-cut-synth`` were run (the last gave netlists equal to
+the trials' own, apart from source attributes); ``make eco`` and ``make
+signoff-eco`` have not been run. The ``[frozen]`` table of the ECO's
+configuration has an empty ``except`` list and no goals yet, because they
+follow from the ECO's final change list.

@@ -132,7 +132,8 @@ Open:
   (3 of 900). The ECO itself is not done: the first version of the fix
   routed clean as an ECO, but the second changes the deskew's `pop` outputs,
   and copying the cones of every register that follows them would add 7,966
-  cells. The cut at the deskew's ports (753 cells) is the next step
+  cells. Cut at the deskew's ports, the ECO adds 859 cells, and its detailed
+  routing stopped on an untouched pin without access point
   (`runs/22_deskew_eco.rst`). Release 1.1 is unchanged and still has these
   faults.
 - Run 20's first sign-off run failed its record check with the message
