@@ -25,12 +25,12 @@ ECO_PIN_LIBERTY := $(ECO_LIBERTY) $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220
 
 .PHONY: eco-source eco-synth eco-cut-synth eco-edits eco-route eco eco-bench
 
-# The patched copy, made afresh every time: rtl/, tb/ and the scripts that
+# The patched copy, made afresh every time: rtl/, tb/, tests/ and the scripts that
 # the benches use, with design.json's paths pointing into it
 eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cd $(PROJECT) && cp -r rtl tb scripts design.json $(ECO_SOURCE)/
+	cd $(PROJECT) && cp -r rtl tb tests scripts design.json $(ECO_SOURCE)/
 	cd $(PROJECT) && for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done
 	cd $(PROJECT) && python3 eco/design.py $(ECO_SOURCE)/design.json build/eco/src $(ECO_DESIGN)
 
@@ -76,17 +76,25 @@ eco-edits: final eco-synth eco-cut-synth
 	@mkdir -p $(ECO_REPORTS)
 	$(call stage,eco_edits.tcl,$(RESULTS)/6_final.gds.sha256 $(ECO_CUT_RESULTS)/1_2_yosys.v.sha256,eco/cones.py eco/routed_nets.tcl,$(ECO_EDITS_STEPS),$(ECO_RESULTS))
 
-# Netlist edits, placement and routing of the changed nets on the routed
-# database. The result is kept apart from 6_1_fill.odb, which the timing ECO
-# rewrites.
-ECO_ROUTE_STEPS := ECO_START_ODB=$(RESULTS)/6_final.odb ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl \
+# Netlist edits and placement on the routed database, routing of the changed
+# nets in a session of their own with every other net held, and the routed
+# nets spliced into the edited design's DEF. The result is kept apart from
+# 6_1_fill.odb, which the timing ECO rewrites.
+ECO_ROUTE_ENV := ECO_START_ODB=$(RESULTS)/6_final.odb ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl \
 	  ECO_CHAINS_IN=$(FLOW_BUILD)/reports/asap7/haddock_obr/base/scan_chains.rpt \
 	  ECO_CHAINS_OUT=$(ECO_REPORTS)/scan_chains.rpt ECO_CHANGES=$(ECO_REPORTS)/eco_changes.txt \
-	  ECO_OUT=$(ECO_RESULTS)/6_1_eco_route.odb \
-	  $(ORFS_ECO) 'ASAP7_USE_VT=$(FINAL_VT)' run RUN_SCRIPT=$(PROJECT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=6_1_functional_eco
+	  ECO_PLACED=$(ECO_RESULTS)/6_1_eco_place.odb ECO_EDITED=$(ECO_RESULTS)/6_1_eco_edit.odb \
+	  ECO_EDITED_DEF=$(ECO_RESULTS)/6_1_eco_edit.def ECO_ROUTED_DEF=$(ECO_RESULTS)/6_1_eco_routed.def \
+	  ECO_SPLICED_DEF=$(ECO_RESULTS)/6_1_eco_spliced.def ECO_OUT=$(ECO_RESULTS)/6_1_eco_route.odb
+ECO_RUN = $(ECO_ROUTE_ENV) $(ORFS_ECO) 'ASAP7_USE_VT=$(FINAL_VT)' run RUN_SCRIPT=$(PROJECT)/eco/$(1).tcl RUN_LOG_NAME_STEM=6_1_eco_$(1)
+ECO_ROUTE_STEPS := $(call ECO_RUN,functional_eco); \
+	$(call ECO_RUN,route_changed); \
+	python3 eco/splice_def.py $(ECO_RESULTS)/6_1_eco_edit.def $(ECO_RESULTS)/6_1_eco_routed.def \
+	  $(ECO_RESULTS)/6_1_eco_spliced.def | tee $(ECO_REPORTS)/eco_splice.txt; \
+	$(call ECO_RUN,eco_assemble)
 
 eco-route: eco-edits
-	$(call stage,6_1_eco_route.odb,$(ECO_RESULTS)/eco_edits.tcl.sha256,eco/functional_eco.tcl,$(ECO_ROUTE_STEPS),$(ECO_RESULTS))
+	$(call stage,6_1_eco_route.odb,$(ECO_RESULTS)/eco_edits.tcl.sha256,eco/functional_eco.tcl eco/route_changed.tcl eco/splice_def.py eco/eco_assemble.tcl,$(ECO_ROUTE_STEPS),$(ECO_RESULTS))
 
 # Timing ECO, reports and layout, as in the base flow's final stage
 ECO_FINAL_STEPS := cp $(ECO_RESULTS)/6_1_eco_route.odb $(ECO_RESULTS)/6_1_fill.odb; \

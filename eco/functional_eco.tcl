@@ -243,8 +243,6 @@ proc eco_drive_net { name reference } {
   }
 }
 
-# Global routing follows the edits, so that only the changed nets get new guides.
-global_route -start_incremental
 source $::env(ECO_EDITS)
 
 # Each new cell starts at the middle of the cells that it connects to.
@@ -480,13 +478,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $frozen_status $name]
   }
 }
+write_db $::env(ECO_PLACED)
 
 # routing
 # Every net whose pins changed or moved loses its wire, and so does every
-# net with wire on M1 or M2 over a new cell. The router would otherwise have
-# to move such an untouched net to clear the new pins, and its pins have no
-# access points in this session (DRT-1231). Old guides are cleared, so the
-# detailed router routes only the nets that got new ones.
+# net with wire on M1 or M2 over a new cell, because the ECO's router holds
+# every net that keeps its wire and could not clear the new pins of it.
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     obr_touch [$iterm getNet]
@@ -510,7 +507,7 @@ set path_shape [odb::dbWirePathShape]
 set covering 0
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if { $wire == "NULL" || [$net getSigType] != "SIGNAL" || [dict exists $touched_nets [$net getName]] } {
+  if { $wire == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched_nets [$net getName]] } {
     continue
   }
   set hit 0
@@ -554,41 +551,15 @@ foreach net [$block getNets] {
 }
 utl::info FLW 963 "ECO: $covering untouched nets have wire over the new cells and are routed again."
 
-# Pins that an earlier try of the detailed router found without access point
-# (DRT-1231): their nets are routed again as well.
-set stuck 0
-if { [info exists ::env(ECO_STUCK_PINS)] && [file exists $::env(ECO_STUCK_PINS)] } {
-  set stream [open $::env(ECO_STUCK_PINS)]
-  while { [gets $stream pin] >= 0 } {
-    if { $pin == "" } {
-      continue
-    }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-    if { $inst == "NULL" } {
-      utl::error FLW 956 "Stuck pin $pin is not in the database."
-    }
-    obr_touch [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-    incr stuck
-  }
-  close $stream
-}
-utl::info FLW 964 "ECO: $stuck nets of pins without access point are routed again."
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
-  if { $net != "NULL" && [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+  if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set rerouted 0
 foreach net [$block getNets] {
-  if { [$net getSigType] != "SIGNAL" } {
-    continue
-  }
-  if { [$net getWire] != "NULL" } {
-    $net clearGuides
-  } else {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] == "NULL" } {
     incr rerouted
   }
 }
@@ -596,18 +567,6 @@ utl::info FLW 960 "ECO: [llength $new_insts] cells added ([llength $new_register
 foreach line $scan_log {
   utl::info FLW 961 "ECO scan: $line"
 }
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1
-if { ![design_is_routed] } {
-  utl::error FLW 954 "The ECO left nets unrouted."
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# fill and results
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
 
 set stream [open $::env(ECO_CHAINS_OUT) w]
 puts $stream [format "%-5s %-8s %6s %9s  %s" chain domain length wire_um "first flop, last flop"]
@@ -629,4 +588,5 @@ foreach name $removed_register_names {
 }
 close $stream
 
-write_db $::env(ECO_OUT)
+write_db $::env(ECO_EDITED)
+write_def $::env(ECO_EDITED_DEF)

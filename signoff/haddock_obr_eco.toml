@@ -16,7 +16,9 @@ gds = "build/flow/results/asap7/haddock_obr/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/haddock_obr/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# except list: written by eco/frozen_except.py from the ECO's change list
 except = []
+# end of except list
 reason = "the deskew ECO adds the cells of its new cones and four registers, and removes the gates that no longer drive anything"
 
 [[mode]]
