@@ -208,8 +208,8 @@ clock. Cases D1 to D4 rest on that simulation, D5 and D6 on reading the RTL.
 D1 and D2 were faults of the first version of the fix, which release 1.1 did
 not have. D3 and D4 were in release 1.1 as well. Each of D1 to D4 is now a
 testbench run of the ECO's patched copy (``make eco-bench``), swept over
-every phase of the lane clocks. With the second version of the fix, D3 and D4
-pass, and D1 and D2 still lose bursts in some cases.
+every phase of the lane clocks. With the third version of the fix, D2, D3 and
+D4 pass, and D1 still loses bursts in some cases.
 
 .. list-table::
    :header-rows: 1
@@ -230,10 +230,13 @@ pass, and D1 and D2 still lose bursts in some cases.
      - A burst starts when all four lanes show equal tags, also in the
        cycle in which the fill limit takes one of them. A tag that any lane
        discards while hunting is kept, and another lane's marker with that
-       tag is dropped one cycle after it shows. Open: behind a header that
-       failed its check, with dead bursts of 6 words or less, the first good
-       burst after the pair is still lost in 153 of 900 cases, more than
-       release 1.1 loses there (3 of 900).
+       tag is dropped one cycle after it shows. When all four lanes show
+       unequal tags and the lost lane has read past another lane's marker
+       place, that lane's marker is dropped in the same cycle. Open: behind a
+       header that failed its check, the first good burst after the pair is
+       still lost in 59 of 900 cases (153 before). 56 of them, with a second
+       dead burst of 2 or 3 words, release 1.1 delivers, because it drops the
+       dead marker after two words and allows no stray words there.
      - run ``double_loss`` (fails with the fix, listed)
    * - D2
      - A lane reset aborts a burst, and the lane that still holds its rest
@@ -244,10 +247,12 @@ pass, and D1 and D2 still lose bursts in some cases.
      - Closed by the same two changes as D1. The reviewer's proposal, to
        mark lanes that are not ready as well, lost the next good marker when
        the reset lane returned after the dead burst, and was not taken.
-       Open: with an 11-word reset, the reset lane returns just after the
-       dead marker, its first marker is dropped as the lost lane's, and the
-       next burst is lost in 4 of 300 cases (release 1.1: 300 of 300).
-     - run ``reset_abort`` (fails with the fix, listed)
+       A lane that has been in reset since the burst ended is no longer made
+       to drop its first marker, and the discarded tag is kept until it has
+       passed a marker, so a reset lane that returns just after the dead
+       marker keeps the next one.
+     - run ``reset_abort`` (0 of 300 lost; release 1.1: 300), model
+       ``test_case3_lane_back_from_reset_behind_the_dead_marker_keeps_its_first_marker``
    * - D3
      - A dead marker held to the release level, with one lane leading by 3
        words or more and bursts back to back, left the lanes releasing each

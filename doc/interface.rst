@@ -224,7 +224,12 @@ left. A lane that was read with the loss mark and is not empty then holds an
 unknown part of the burst, and it is not checked. A lane that leaves reset,
 and every lane after a core reset, is not checked either. It can start
 anywhere in a burst, and two words of that burst would then be taken for a
-lost marker and cost the next burst, which all four lanes carry. For example,
+lost marker and cost the next burst, which all four lanes carry. For the same
+reason, a lane that has been in reset since the last burst ended is not made to
+drop its first marker when another lane is found to have lost its marker. It
+may have come back behind the dead marker, and its first marker is then the
+next good one. Its copy of the dead marker, if it has one, goes by the
+discarded tag below. For example,
 when lane 2 leaves reset four words before the marker of slot 4, it discards
 those four words and holds that marker, and the burst of slot 4 is delivered.
 
@@ -262,7 +267,11 @@ judged one word sooner, at five words past that place, or four words with no
 marker showing. Otherwise a leading lane that has lost the next marker as well
 would fill up at the marker after it while the other lanes hold the dead one.
 Four stray words are still allowed for then, or three when a stray word also
-stood in front of the lost first marker. This check is armed only after a
+stood in front of the lost first marker. When the lost lane shows a marker
+while every other lane shows one, and the tags are not all equal, the marker
+of every lane whose marker place the lost lane has already read past is
+dropped in that cycle, without waiting for the older-tag compare. The lost lane
+has lost that marker as well, so its own marker is the newer one. This check is armed only after a
 trailer, or after the marker that ends the readout of a failed header, with
 every lane ready since. An abort or a reset disarms it, and it ends when the
 lost lane shows a marker again.
@@ -297,7 +306,9 @@ Once a marker has been discarded on one lane while hunting, for any of the
 reasons above, no burst can start on its tag. The deskew keeps that tag until
 a burst starts or until every lane stands empty in the same cycle, and a
 marker that shows the tag on another lane in that time is discarded one cycle
-after it reaches the head and counted. A lane that was late, in reset, or
+after it reaches the head and counted. While a lane that has been in reset
+since the last burst ended has not yet passed a marker, the tag is kept even
+when every lane stands empty. A lane that was late, in reset, or
 still behind the dead burst when its marker went then drops its copy at once
 instead of holding it until the release level. For example, lane 3 loses the
 marker of slot 4 after an abort that lane 2 caused with its reset. Lanes 0
@@ -320,13 +331,19 @@ these cases over every phase between the core clock and the lane clocks,
 because that phase can decide by one word whether a leading lane fills up at a
 marker.
 
-Two cases of this kind still lose a good burst with the fix. Behind a header
-that failed its check, when the leading lane then loses two markers in a row
-behind dead bursts of 6 words or less, the first good burst after them is lost
-in 153 of the testbench's 900 cases. When a lane reset of 11 lane words aborts
-a burst and the lane that still holds its rest loses the next marker, the reset
-lane returns just after the dead marker, its first marker is dropped with the
-lost lane's, and the next burst is lost in 4 of 300 cases.
+One case of this kind still loses a good burst with the fix. Behind a header
+that failed its check, when the leading lane then loses two markers in a row,
+the other lanes hold the second dead marker until the lost lane has read four
+words past its place, because those words could be stray words in front of a
+good marker. The leading lane then fills up at its next marker one cycle before
+the others reach it. In the testbench this loses the first good burst after the
+pair in 59 of 900 cases: 56 with a second dead burst of 2 or 3 payload words,
+which release 1.1 delivers, and 3 with dead bursts of 0 and 1 words at a lead
+of 6 words, where release 1.1 loses four bursts. Release 1.1 decides after two
+words and so loses a good burst behind 3 or 4 stray words instead. When a lane
+reset aborts a burst and the lane that still holds its rest loses the next
+marker, no burst is lost behind the dead one, also when the reset lane returns
+just after the dead marker.
 
 Where no check applies, the other lanes hold the dead marker until the release
 level or a newer tag lets it go. This happens when the marker is lost on the

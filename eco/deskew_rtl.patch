@@ -1,5 +1,5 @@
 diff --git a/rtl/obr_deskew.sv b/rtl/obr_deskew.sv
-index 9647a0e..6c82c61 100644
+index 9647a0e..8f4eaf0 100644
 --- a/rtl/obr_deskew.sv
 +++ b/rtl/obr_deskew.sv
 @@ -1,8 +1,9 @@
@@ -99,7 +99,34 @@ index 9647a0e..6c82c61 100644
          end
      end
  
-@@ -196,16 +213,18 @@ module obr_deskew #(
+@@ -183,12 +200,24 @@ module obr_deskew #(
+ 
+     // A doomed lane keeps the mark through the rest of an aborted burst and through stray words,
+     // up to its first marker. A lane that loses its own marker as well drops the mark, so that
+-    // the next burst keeps its marker there.
++    // the next burst keeps its marker there. A lane that has been in reset since the burst ended
++    // is never doomed, because it may have come back behind the dead marker, and its first marker
++    // would then be the next good one. The discarded tag below drops its copy of the dead marker.
++    logic [3:0] rejoined;
++
++    always_ff @(posedge core_clk) begin
++        if (!core_reset_n || state != HUNT) begin
++            rejoined <= '0;
++        end else begin
++            rejoined <= (rejoined | ~lane_ready) & ~(pop & head_pattern);
++        end
++    end
++
+     always_ff @(posedge core_clk) begin
+         if (!core_reset_n) begin
+             doomed <= '0;
+         end else begin
+-            doomed <= (doomed | (unmarked & {4{second_missed != 4'b0000}})) & ~second_missed & lane_ready
++            doomed <= (doomed | (unmarked & ~rejoined & {4{second_missed != 4'b0000}})) & ~second_missed & lane_ready
+                     & ~(pop & head_pattern);
+         end
+     end
+@@ -196,33 +225,63 @@ module obr_deskew #(
      // later lost markers
      // The lanes read the same words after a trailer, so a lane that lost its first marker stays
      // in step by word count with the others until they align, apart from stray words in front
@@ -128,7 +155,11 @@ index 9647a0e..6c82c61 100644
      localparam int STRAY_WORDS = 4;
  
      logic [5:0] word_count [4];
-@@ -215,14 +234,40 @@ module obr_deskew #(
+     logic       in_step;
+     logic [3:0] lost_lane;
+     logic [3:0] passed;
++    logic [3:0] overrun;
++    logic [3:0] behind_lost;
  
      always_ff @(posedge core_clk) begin
          for (int i = 0; i < 4; i++) begin
@@ -170,18 +201,43 @@ index 9647a0e..6c82c61 100644
      always_ff @(posedge core_clk) begin
          if (!core_reset_n || !(&lane_ready) || abort_burst) begin
              in_step <= 1'b0;
-@@ -247,7 +292,8 @@ module obr_deskew #(
+@@ -241,13 +300,18 @@ module obr_deskew #(
+ 
+     always_comb begin
+         passed = '0;
++        overrun = '0;
+         for (int i = 0; i < 4; i++) begin
+             for (int j = 0; j < 4; j++) begin
+                 logic [5:0] lead;
  
                  lead = word_count[j] - word_count[i];
                  if (lost_lane[j] && i != j && !lead[5]) begin
 -                    if (head_backlog[j] && (lead >= 6'd2 || (lead == 6'd1 && head_valid[j] && !head_marker[j]))) begin
++                    if (lead != 6'd0) begin
++                        overrun[i] = 1'b1;
++                    end
 +                    if (head_backlog[j] && (lead >= 6'(STRAY_WORDS + 1)
 +                            || (lead == 6'(STRAY_WORDS) && head_valid[j] && !head_marker[j]))) begin
                          passed[i] = 1'b1;
                      end
                      if (lead >= 6'(STRAY_WORDS + 2)
-@@ -269,18 +315,60 @@ module obr_deskew #(
+@@ -267,20 +331,75 @@ module obr_deskew #(
+         end
+     end
  
++    // A lost lane that has read past the place of another lane's marker has lost that marker
++    // too, so the first marker that it shows carries a newer tag. When all four lanes then show
++    // markers with unequal tags, we drop the passed lanes' markers in that cycle. Left to the
++    // older-tag compare, they would stay a cycle longer, and behind short dead bursts the lost
++    // lane fills up at its marker just before the others reach it.
++    always_ff @(posedge core_clk) begin
++        if (!core_reset_n || state != HUNT) begin
++            behind_lost <= '0;
++        end else begin
++            behind_lost <= overrun & lane_ready;
++        end
++    end
++
      always_ff @(posedge core_clk) begin
          for (int i = 0; i < 4; i++) begin
 -            if (core_reset_n && second_missed[i]) begin
@@ -205,7 +261,7 @@ index 9647a0e..6c82c61 100644
 +    assign discarded = (state == HUNT && !matched) ? pop & head_valid & head_pattern : 4'b0000;
 +
 +    always_ff @(posedge core_clk) begin
-+        if (!core_reset_n || state != HUNT || head_valid == 4'b0000) begin
++        if (!core_reset_n || state != HUNT || (head_valid == 4'b0000 && rejoined == 4'b0000)) begin
 +            dead_tag_valid <= 1'b0;
 +        end else if (discarded != 4'b0000) begin
 +            dead_tag_valid <= 1'b1;
@@ -243,7 +299,16 @@ index 9647a0e..6c82c61 100644
      logic       word_taken;
      logic       discard_markers;
  
-@@ -334,8 +422,10 @@ module obr_deskew #(
+@@ -322,7 +441,7 @@ module obr_deskew #(
+         if (!core_reset_n || state != HUNT || discard_pending != 4'b0000 || !(&showing) || tags_equal) begin
+             discard_pending <= '0;
+         end else begin
+-            discard_pending <= (|older) ? older : 4'b1111;
++            discard_pending <= ((|older) ? older : 4'b1111) & ~behind_lost;
+         end
+     end
+ 
+@@ -334,8 +453,11 @@ module obr_deskew #(
              if (discard_pending != 4'b0000) begin
                  pop = (discard_pending & showing) | released;
                  discard_markers = |pop;
@@ -251,11 +316,12 @@ index 9647a0e..6c82c61 100644
 +                pop = 4'b1111;
              end else if (&showing) begin
 -                pop = tags_equal ? 4'b1111 : 4'b0000;
-+                pop = 4'b0000;
++                pop = behind_lost;
++                discard_markers = |behind_lost;
              end else begin
                  pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
                  discard_markers = release_all;
-@@ -355,7 +445,7 @@ module obr_deskew #(
+@@ -355,7 +477,7 @@ module obr_deskew #(
  
              case (state)
                  HUNT: begin
@@ -264,7 +330,7 @@ index 9647a0e..6c82c61 100644
                          state <= HEADER;
                      end
                  end
-@@ -418,7 +508,7 @@ module obr_deskew #(
+@@ -418,7 +540,7 @@ module obr_deskew #(
              ev_lane_lost <= '0;
          end else begin
              ev_header_error <= state == HEADER && word_taken && !header_ok;

@@ -331,6 +331,7 @@ class ObrModel:
         self.strayed = [False] * LANES
         self.doomed = [False] * LANES
         self.unmarked = [True] * LANES
+        self.rejoined = [False] * LANES
         self.rest = [None] * LANES
         self.word_count = [0] * LANES
         self.held_at = [0] * LANES
@@ -376,6 +377,7 @@ class ObrModel:
             self.strayed[lane] = False
             self.doomed[lane] = False
             self.unmarked[lane] = True
+            self.rejoined[lane] = True
             self.rest[lane] = None
             self.word_count[lane] = 0
             self.lost_lane = [False] * LANES
@@ -599,11 +601,13 @@ class ObrModel:
             self.count("MARKER_DISCARDS")
             self.fresh[lane] = False
             self.unmarked[lane] = False
+            self.rejoined[lane] = False
         elif tag is not None and not self.doomed[lane] and self._overtaken(lane, position):
             self._discard_tag(tag)
             self.count("MARKER_DISCARDS")
             self.fresh[lane] = False
             self.unmarked[lane] = False
+            self.rejoined[lane] = False
         elif tag is None:
             if self.fresh[lane]:
                 self.strayed[lane] = True
@@ -617,6 +621,7 @@ class ObrModel:
             self.doomed[lane] = False
             self.fresh[lane] = False
             self.unmarked[lane] = False
+            self.rejoined[lane] = False
         else:
             self.held[lane] = tag
             self.held_at[lane] = position
@@ -648,12 +653,14 @@ class ObrModel:
                 self.held[lane] = None
                 self.fresh[lane] = False
                 self.unmarked[lane] = False
+                self.rejoined[lane] = False
                 overtaken = True
         for lane in range(LANES):
             if self.held[lane] is not None and self.held[lane] == self.dead_tag:
                 self.held[lane] = None
                 self.fresh[lane] = False
                 self.unmarked[lane] = False
+                self.rejoined[lane] = False
                 overtaken = True
         if overtaken:
             self.count("MARKER_DISCARDS")
@@ -665,6 +672,7 @@ class ObrModel:
                 self.strayed = [False] * LANES
                 self.rest = [None] * LANES
                 self.lost_lane = [False] * LANES
+                self.rejoined = [False] * LANES
                 self.dead_tag = None
                 self.state = "header"
                 return
@@ -680,6 +688,7 @@ class ObrModel:
                     self.held[lane] = None
                     self.fresh[lane] = False
                     self.unmarked[lane] = False
+                    self.rejoined[lane] = False
             self.count("MARKER_DISCARDS")
             return
 
@@ -693,6 +702,7 @@ class ObrModel:
                 self.held[lane] = None
                 self.fresh[lane] = False
                 self.unmarked[lane] = False
+                self.rejoined[lane] = False
                 released = True
         if released:
             self.count("MARKER_DISCARDS")
@@ -720,12 +730,13 @@ class ObrModel:
         # Every lane starts with the next marker after a clean trailer, give or take one stray
         # word. One whose second word is no marker either has lost it, so the other lanes give
         # up that burst's marker, held or still to come, also behind stray words or the rest of
-        # an aborted burst. The first word was counted already.
+        # an aborted burst. The first word was counted already. A lane back from reset may have
+        # missed the dead marker, so it is left to the discarded tag.
         self.doomed[lane] = False
         if self.in_step:
             self.lost_lane[lane] = True
         for other in range(LANES):
-            if other == lane or not self.unmarked[other]:
+            if other == lane or not self.unmarked[other] or self.rejoined[other]:
                 continue
             if self.held[other] is not None:
                 self._discard_tag(self.held[other])

@@ -742,3 +742,36 @@ def test_case3_lane_leaving_reset_inside_a_burst_is_not_checked():
         model.run(traffic, on_cycle=drive)
         assert frames_of(model) == expected, case
         assert model.counter("BURST_ABORTS") == 1
+
+
+def test_case3_lane_back_from_reset_behind_the_dead_marker_keeps_its_first_marker():
+    """Bench run reset_abort: a lane reset aborts the burst of slot 2, and the lane returns
+    just behind its marker of slot 3, which another lane has lost. The lane back from reset is
+    not doomed, so it holds its first marker, that of slot 4, and the bursts behind arrive."""
+    lengths = [6, 8, 12, 8, 8, 8, 5, 4]
+    for case in range(6):
+        lead = 1 + case % 3
+        reset_lane = (case // 3) * 2
+        model = started(simple_schedule(lengths), eb_depth=14)
+        traffic = obr.LaneTraffic(skew_words=[lead, lead, lead, 0])
+        expected = []
+        positions = []
+        for slot, length in enumerate(lengths):
+            data = payload(length, 980 + 10 * case + slot)
+            sent = traffic.burst(obr.Header(slot, slot, length), data, epoch=0)
+            positions.append(sent.position)
+            if slot == 3:
+                traffic.lanes[3][sent.position] = killed(traffic.lanes[3][sent.position])
+            elif slot != 2:
+                expected.append((slot, data))
+        reset = lane_reset_cycles(traffic, reset_lane, positions[2] + 4, positions[3] + case % 2)
+
+        def drive(model, cycle):
+            if cycle == reset[0]:
+                model.set_lane_reset(reset_lane, True)
+            if cycle == reset[1]:
+                model.set_lane_reset(reset_lane, False)
+
+        model.run(traffic, on_cycle=drive)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 1
