@@ -208,8 +208,8 @@ clock. Cases D1 to D4 rest on that simulation, D5 and D6 on reading the RTL.
 D1 and D2 were faults of the first version of the fix, which release 1.1 did
 not have. D3 and D4 were in release 1.1 as well. Each of D1 to D4 is now a
 testbench run of the ECO's patched copy (``make eco-bench``), swept over
-every phase of the lane clocks. With the third version of the fix, D2, D3 and
-D4 pass, and D1 still loses bursts in some cases.
+every phase of the lane clocks. With the fourth version of the fix, D2, D3 and
+D4 pass, and D1 still loses bursts in 3 cases, where release 1.1 loses more.
 
 .. list-table::
    :header-rows: 1
@@ -232,12 +232,20 @@ D4 pass, and D1 still loses bursts in some cases.
        discards while hunting is kept, and another lane's marker with that
        tag is dropped one cycle after it shows. When all four lanes show
        unequal tags and the lost lane has read past another lane's marker
-       place, that lane's marker is dropped in the same cycle. Open: behind a
+       place, that lane's marker is dropped in the same cycle. A dead marker
+       that the lost lane passes at four words with words waiting is dropped
+       in the cycle in which that lane shows its word there, one cycle
+       sooner than before, from a flag set a cycle ahead. Open: behind a
        header that failed its check, the first good burst after the pair is
-       still lost in 59 of 900 cases (153 before). 56 of them, with a second
-       dead burst of 2 or 3 words, release 1.1 delivers, because it drops the
-       dead marker after two words and allows no stray words there.
-     - run ``double_loss`` (fails with the fix, listed)
+       still lost in 3 of 900 cases (59 before, 153 in the second version),
+       with dead bursts of 0 and 1 words at a lead of 6 words, where
+       release 1.1 loses four bursts. No case is left in which release 1.1
+       delivers the burst and the fix does not. A marker kept matchable for
+       one cycle after the release level takes it passed these 3 cases but
+       lost bursts in runs ``reset_abort`` and ``held_marker``, and was not
+       taken.
+     - run ``double_loss`` (fails with the fix, listed), model
+       ``test_case3_two_lost_markers_on_a_leading_lane_behind_a_failed_header``
    * - D2
      - A lane reset aborts a burst, and the lane that still holds its rest
        loses the next marker. The reset lane is not ready when the others

@@ -267,7 +267,11 @@ judged one word sooner, at five words past that place, or four words with no
 marker showing. Otherwise a leading lane that has lost the next marker as well
 would fill up at the marker after it while the other lanes hold the dead one.
 Four stray words are still allowed for then, or three when a stray word also
-stood in front of the lost first marker. When the lost lane shows a marker
+stood in front of the lost first marker. At four words past that place the
+marker is discarded in the cycle in which the lost lane shows its word there,
+when that word is not a marker. The deskew knows a cycle ahead that the lane
+reaches that place, so only the marker flag of that word is left to check in
+that cycle. When the lost lane shows a marker
 while every other lane shows one, and the tags are not all equal, the marker
 of every lane whose marker place the lost lane has already read past is
 dropped in that cycle, without waiting for the older-tag compare. The lost lane
@@ -332,15 +336,15 @@ because that phase can decide by one word whether a leading lane fills up at a
 marker.
 
 One case of this kind still loses a good burst with the fix. Behind a header
-that failed its check, when the leading lane then loses two markers in a row,
-the other lanes hold the second dead marker until the lost lane has read four
-words past its place, because those words could be stray words in front of a
-good marker. The leading lane then fills up at its next marker one cycle before
-the others reach it. In the testbench this loses the first good burst after the
-pair in 59 of 900 cases: 56 with a second dead burst of 2 or 3 payload words,
-which release 1.1 delivers, and 3 with dead bursts of 0 and 1 words at a lead
-of 6 words, where release 1.1 loses four bursts. Release 1.1 decides after two
-words and so loses a good burst behind 3 or 4 stray words instead. When a lane
+that failed its check, when a lane that leads by 6 words loses two markers in
+a row, behind dead bursts of 0 and 1 payload words, it shows its marker of the
+good burst four words past the place of the second dead marker. The other
+lanes drop the dead marker then, and they reach the good marker one cycle
+after the release level has taken it from the leading lane. In the testbench
+this loses the first good burst after the pair in 3 of 900 cases, where
+release 1.1 loses four bursts. The four words that the leading lane reads
+past that place could have been stray words in front of a good marker, so the
+dead marker cannot go sooner. When a lane
 reset aborts a burst and the lane that still holds its rest loses the next
 marker, no burst is lost behind the dead one, also when the reset lane returns
 just after the dead marker.

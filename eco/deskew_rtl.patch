@@ -1,5 +1,5 @@
 diff --git a/rtl/obr_deskew.sv b/rtl/obr_deskew.sv
-index 9647a0e..8f4eaf0 100644
+index 9647a0e..93ad0eb 100644
 --- a/rtl/obr_deskew.sv
 +++ b/rtl/obr_deskew.sv
 @@ -1,8 +1,9 @@
@@ -14,7 +14,7 @@ index 9647a0e..8f4eaf0 100644
  // trailer are then read from all four lanes together straight into the dsk registers, and so
  // is the rest of a burst whose header fails its check.
  module obr_deskew #(
-@@ -48,19 +49,27 @@ module obr_deskew #(
+@@ -48,19 +49,28 @@ module obr_deskew #(
      logic [3:0] marker;
      logic [3:0] showing;
      logic       tags_equal;
@@ -23,12 +23,13 @@ index 9647a0e..8f4eaf0 100644
      logic [3:0] doomed;
      logic [3:0] overtaken;
 +    logic [3:0] dead_marker;
++    logic [3:0] closed;
  
      always_comb begin
          for (int i = 0; i < 4; i++) begin
              tag[i] = head_data[64 * i +: 8];
 -            marker[i] = head_marker[i] & ~doomed[i] & ~overtaken[i];
-+            marker[i] = head_marker[i] & ~doomed[i] & ~overtaken[i] & ~dead_marker[i];
++            marker[i] = head_marker[i] & ~doomed[i] & ~overtaken[i] & ~dead_marker[i] & ~closed[i];
              showing[i] = head_valid[i] & marker[i];
          end
  
@@ -43,7 +44,7 @@ index 9647a0e..8f4eaf0 100644
          // Tag a is older than tag b when (b - a) modulo 256 lies in 1 to 127.
          older = '0;
          for (int i = 0; i < 4; i++) begin
-@@ -87,9 +96,11 @@ module obr_deskew #(
+@@ -87,9 +97,11 @@ module obr_deskew #(
      // an earlier cycle, because a lane released alone would still be reading out its old burst
      // when the others reach the next marker, and their buffers would fill again. The cycle that
      // discards older tags drops only the withdrawn marker, so that a newer tag survives.
@@ -56,7 +57,7 @@ index 9647a0e..8f4eaf0 100644
          end
      end
  
-@@ -121,19 +132,25 @@ module obr_deskew #(
+@@ -121,19 +133,25 @@ module obr_deskew #(
      // passed one since the trailer, stray words or not. Held on, that dead marker would stall the
      // other lanes while a leading lane fills up at the next marker and loses that burst as well.
      // A single stray word costs no burst this way. A held first marker that the fill limit takes
@@ -85,7 +86,7 @@ index 9647a0e..8f4eaf0 100644
      assign second_missed = (state == HUNT) ? strayed & head_valid & ~head_marker : 4'b0000;
  
      // An abort leaves the other lanes somewhere in the dropped burst, but a lane that was read
-@@ -149,11 +166,11 @@ module obr_deskew #(
+@@ -149,11 +167,11 @@ module obr_deskew #(
  
      always_ff @(posedge core_clk) begin
          if (!core_reset_n) begin
@@ -99,7 +100,7 @@ index 9647a0e..8f4eaf0 100644
          end
      end
  
-@@ -183,12 +200,24 @@ module obr_deskew #(
+@@ -183,12 +201,24 @@ module obr_deskew #(
  
      // A doomed lane keeps the mark through the rest of an aborted burst and through stray words,
      // up to its first marker. A lane that loses its own marker as well drops the mark, so that
@@ -126,7 +127,7 @@ index 9647a0e..8f4eaf0 100644
                      & ~(pop & head_pattern);
          end
      end
-@@ -196,33 +225,63 @@ module obr_deskew #(
+@@ -196,33 +226,65 @@ module obr_deskew #(
      // later lost markers
      // The lanes read the same words after a trailer, so a lane that lost its first marker stays
      // in step by word count with the others until they align, apart from stray words in front
@@ -158,6 +159,8 @@ index 9647a0e..8f4eaf0 100644
      logic       in_step;
      logic [3:0] lost_lane;
      logic [3:0] passed;
++    logic [3:0] nearing;
++    logic [3:0] closing;
 +    logic [3:0] overrun;
 +    logic [3:0] behind_lost;
  
@@ -201,10 +204,11 @@ index 9647a0e..8f4eaf0 100644
      always_ff @(posedge core_clk) begin
          if (!core_reset_n || !(&lane_ready) || abort_burst) begin
              in_step <= 1'b0;
-@@ -241,13 +300,18 @@ module obr_deskew #(
+@@ -241,13 +303,22 @@ module obr_deskew #(
  
      always_comb begin
          passed = '0;
++        nearing = '0;
 +        overrun = '0;
          for (int i = 0; i < 4; i++) begin
              for (int j = 0; j < 4; j++) begin
@@ -216,15 +220,31 @@ index 9647a0e..8f4eaf0 100644
 +                    if (lead != 6'd0) begin
 +                        overrun[i] = 1'b1;
 +                    end
++                    if (lead == 6'(STRAY_WORDS - 1) && pop[j]) begin
++                        nearing[i] = 1'b1;
++                    end
 +                    if (head_backlog[j] && (lead >= 6'(STRAY_WORDS + 1)
 +                            || (lead == 6'(STRAY_WORDS) && head_valid[j] && !head_marker[j]))) begin
                          passed[i] = 1'b1;
                      end
                      if (lead >= 6'(STRAY_WORDS + 2)
-@@ -267,20 +331,75 @@ module obr_deskew #(
+@@ -267,20 +338,90 @@ module obr_deskew #(
          end
      end
  
++    // A held marker that the lost lane will pass at STRAY_WORDS words with words waiting goes in
++    // the cycle in which that lane shows its word there, if no marker. Through overtaken it would
++    // go a cycle later, and behind a failed header with short dead bursts the lost lane then fills
++    // up at its next marker one cycle before the others reach it. We set closing a cycle ahead,
++    // so that only the lost lane's head flags join the pop in that cycle.
++    always_ff @(posedge core_clk) begin
++        if (!core_reset_n || state != HUNT) begin
++            closing <= '0;
++        end else begin
++            closing <= nearing & lane_ready & ~pop;
++        end
++    end
++
 +    // A lost lane that has read past the place of another lane's marker has lost that marker
 +    // too, so the first marker that it shows carries a newer tag. When all four lanes then show
 +    // markers with unequal tags, we drop the passed lanes' markers in that cycle. Left to the
@@ -237,6 +257,8 @@ index 9647a0e..8f4eaf0 100644
 +            behind_lost <= overrun & lane_ready;
 +        end
 +    end
++
++    assign closed = closing & {4{(lost_lane & head_valid & ~head_marker & head_backlog) != 4'b0000}};
 +
      always_ff @(posedge core_clk) begin
          for (int i = 0; i < 4; i++) begin
@@ -299,7 +321,7 @@ index 9647a0e..8f4eaf0 100644
      logic       word_taken;
      logic       discard_markers;
  
-@@ -322,7 +441,7 @@ module obr_deskew #(
+@@ -322,7 +463,7 @@ module obr_deskew #(
          if (!core_reset_n || state != HUNT || discard_pending != 4'b0000 || !(&showing) || tags_equal) begin
              discard_pending <= '0;
          end else begin
@@ -308,7 +330,7 @@ index 9647a0e..8f4eaf0 100644
          end
      end
  
-@@ -334,8 +453,11 @@ module obr_deskew #(
+@@ -334,8 +475,11 @@ module obr_deskew #(
              if (discard_pending != 4'b0000) begin
                  pop = (discard_pending & showing) | released;
                  discard_markers = |pop;
@@ -321,7 +343,7 @@ index 9647a0e..8f4eaf0 100644
              end else begin
                  pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
                  discard_markers = release_all;
-@@ -355,7 +477,7 @@ module obr_deskew #(
+@@ -355,7 +499,7 @@ module obr_deskew #(
  
              case (state)
                  HUNT: begin
@@ -330,12 +352,12 @@ index 9647a0e..8f4eaf0 100644
                          state <= HEADER;
                      end
                  end
-@@ -418,7 +540,7 @@ module obr_deskew #(
+@@ -418,7 +562,7 @@ module obr_deskew #(
              ev_lane_lost <= '0;
          end else begin
              ev_header_error <= state == HEADER && word_taken && !header_ok;
 -            ev_marker_discard <= discard_markers || (first_missed & pop) != 4'b0000 || (overtaken & head_marker & pop) != 4'b0000;
-+            ev_marker_discard <= discard_markers || (!matched && (first_missed & pop) != 4'b0000) || ((overtaken | dead_marker) & head_marker & pop) != 4'b0000;
++            ev_marker_discard <= discard_markers || (!matched && (first_missed & pop) != 4'b0000) || ((overtaken | dead_marker | closed) & head_marker & pop) != 4'b0000;
              ev_burst_abort <= abort_burst;
              ev_lane_lost <= pop & head_valid & head_lost;
          end

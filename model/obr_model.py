@@ -788,7 +788,8 @@ class ObrModel:
     def _overtaken(self, lane, position):
         # A lane that lost its first marker after a trailer stays in step by word count. Once it
         # has read past another lane's marker by more than the stray words allow, it has lost
-        # that marker too. With two more words waiting it leads and is judged a word sooner.
+        # that marker too. With two more words waiting it leads and is judged a word sooner. The
+        # held marker goes in the cycle in which the lost lane shows the word that decides it.
         for other in range(LANES):
             if other == lane or not self.lost_lane[other]:
                 continue

@@ -775,3 +775,32 @@ def test_case3_lane_back_from_reset_behind_the_dead_marker_keeps_its_first_marke
         model.run(traffic, on_cycle=drive)
         assert frames_of(model) == expected, case
         assert model.counter("BURST_ABORTS") == 1
+
+
+def test_case3_two_lost_markers_on_a_leading_lane_behind_a_failed_header():
+    """Bench run double_loss: behind a header that failed its check, a lane that leads by 6
+    words loses the markers of two short dead bursts in a row, with every burst back to back.
+    The others drop the second dead marker at four words past its place on the lost lane, and
+    the good bursts behind the pair arrive."""
+    pairs = [(0, 2), (0, 3), (1, 2), (0, 1), (2, 3)]
+    for case in range(8):
+        first_length, second_length = pairs[case % len(pairs)]
+        lost_lane = case % 4
+        lengths = [6, 8, first_length, second_length, 8, 8, 8, 4]
+        model = started(simple_schedule(lengths), eb_depth=14)
+        skew = [6] * 4
+        skew[lost_lane] = 0
+        traffic = obr.LaneTraffic(skew_words=skew)
+        expected = []
+        for slot, length in enumerate(lengths):
+            data = payload(length, 1200 + 10 * case + slot)
+            flip = 1 << 17 if slot == 1 else 0
+            sent = traffic.burst(obr.Header(slot, slot, length), data, epoch=0, header_flip=flip)
+            if slot in (2, 3):
+                traffic.lanes[lost_lane][sent.position] = killed(traffic.lanes[lost_lane][sent.position])
+            elif slot != 1:
+                expected.append((slot, data))
+        model.run(traffic)
+        assert frames_of(model) == expected, case
+        assert model.counter("HEADER_ERRORS") == 1
+        assert model.counter("BURST_ABORTS") == 0
