@@ -208,8 +208,8 @@ clock. Cases D1 to D4 rest on that simulation, D5 and D6 on reading the RTL.
 D1 and D2 were faults of the first version of the fix, which release 1.1 did
 not have. D3 and D4 were in release 1.1 as well. Each of D1 to D4 is now a
 testbench run of the ECO's patched copy (``make eco-bench``), swept over
-every phase of the lane clocks. With the second version of the fix, D3 and D4
-pass, and D1 and D2 still lose bursts in some cases.
+every phase of the lane clocks. With the fourth version of the fix, D2, D3 and
+D4 pass, and D1 still loses bursts in 3 cases, where release 1.1 loses more.
 
 .. list-table::
    :header-rows: 1
@@ -230,11 +230,22 @@ pass, and D1 and D2 still lose bursts in some cases.
      - A burst starts when all four lanes show equal tags, also in the
        cycle in which the fill limit takes one of them. A tag that any lane
        discards while hunting is kept, and another lane's marker with that
-       tag is dropped one cycle after it shows. Open: behind a header that
-       failed its check, with dead bursts of 6 words or less, the first good
-       burst after the pair is still lost in 153 of 900 cases, more than
-       release 1.1 loses there (3 of 900).
-     - run ``double_loss`` (fails with the fix, listed)
+       tag is dropped one cycle after it shows. When all four lanes show
+       unequal tags and the lost lane has read past another lane's marker
+       place, that lane's marker is dropped in the same cycle. A dead marker
+       that the lost lane passes at four words with words waiting is dropped
+       in the cycle in which that lane shows its word there, one cycle
+       sooner than before, from a flag set a cycle ahead. Open: behind a
+       header that failed its check, the first good burst after the pair is
+       still lost in 3 of 900 cases (59 before, 153 in the second version),
+       with dead bursts of 0 and 1 words at a lead of 6 words, where
+       release 1.1 loses four bursts. No case is left in which release 1.1
+       delivers the burst and the fix does not. A marker kept matchable for
+       one cycle after the release level takes it passed these 3 cases but
+       lost bursts in runs ``reset_abort`` and ``held_marker``, and was not
+       taken.
+     - run ``double_loss`` (fails with the fix, listed), model
+       ``test_case3_two_lost_markers_on_a_leading_lane_behind_a_failed_header``
    * - D2
      - A lane reset aborts a burst, and the lane that still holds its rest
        loses the next marker. The reset lane is not ready when the others
@@ -244,10 +255,12 @@ pass, and D1 and D2 still lose bursts in some cases.
      - Closed by the same two changes as D1. The reviewer's proposal, to
        mark lanes that are not ready as well, lost the next good marker when
        the reset lane returned after the dead burst, and was not taken.
-       Open: with an 11-word reset, the reset lane returns just after the
-       dead marker, its first marker is dropped as the lost lane's, and the
-       next burst is lost in 4 of 300 cases (release 1.1: 300 of 300).
-     - run ``reset_abort`` (fails with the fix, listed)
+       A lane that has been in reset since the burst ended is no longer made
+       to drop its first marker, and the discarded tag is kept until it has
+       passed a marker, so a reset lane that returns just after the dead
+       marker keeps the next one.
+     - run ``reset_abort`` (0 of 300 lost; release 1.1: 300), model
+       ``test_case3_lane_back_from_reset_behind_the_dead_marker_keeps_its_first_marker``
    * - D3
      - A dead marker held to the release level, with one lane leading by 3
        words or more and bursts back to back, left the lanes releasing each
