@@ -175,17 +175,25 @@ final: route
 	@cd $(PROJECT); $(SHIFT_FLOW_STEP)
 	$(call stage,6_final.gds,$(RESULTS)/5_route.odb.sha256,$(FINAL_INPUTS),$(FINAL_STEPS))
 
-# Sign-off and the project's own checks both run, and either fails the target.
-signoff: final
+# Release 1.1's database and the deskew ECO on it are signed off side by
+# side, each on seven cores in its own folder, and the project's checks run
+# on both. Any of them fails the target.
+SIGNOFF_CORES := 7
+
+signoff: final eco
 	@cd $(PROJECT); status=0; \
-	signoff run signoff/haddock_obr.toml --out $(FLOW_BUILD)/signoff || status=1; \
+	signoff run signoff/haddock_obr.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff > $(FLOW_BUILD)/signoff.log 2>&1 & base=$$!; \
+	signoff run signoff/haddock_obr_eco.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff_eco > $(FLOW_BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 40 $(FLOW_BUILD)/signoff.log $(FLOW_BUILD)/signoff_eco.log; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks VARIANT=eco || status=1; \
 	exit $$status
 
-# The deskew ECO's sign-off and checks, on its own database (eco/eco.mk)
+# The deskew ECO alone: its sign-off and checks on its own database
 signoff-eco: eco
 	@cd $(PROJECT); status=0; \
-	signoff run signoff/haddock_obr_eco.toml --out $(FLOW_BUILD)/signoff_eco || status=1; \
+	signoff run signoff/haddock_obr_eco.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff_eco || status=1; \
 	$(MAKE) --no-print-directory -k checks VARIANT=eco || status=1; \
 	exit $$status
 
@@ -215,7 +223,7 @@ check_spef = $(if $(filter %/6_final.odb,$(1)),$(VARIANT_RESULTS)/6_final.spef)
 
 .PHONY: checks reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final layout-png model-tests
 
-checks: reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final
+checks: reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final $(if $(VARIANT_SUFFIX),eco-frozen-list)
 
 # Picture of the routed layout
 layout-png:

@@ -23,7 +23,7 @@ ECO_LIBERTY := $(wildcard $(addprefix $(ECO_LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm
 ECO_PIN_LIBERTY := $(ECO_LIBERTY) $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(ECO_LIB_DIR)/fakeram_256x128.lib $(ECO_LIB_DIR)/fakeram7_64x28.lib
 
-.PHONY: eco-source eco-synth eco-cut-synth eco-edits eco-route eco eco-bench
+.PHONY: eco-source eco-synth eco-cut-synth eco-edits eco-route eco eco-bench eco-frozen-list
 
 # The patched copy, made afresh every time: rtl/, tb/, tests/ and the scripts that
 # the benches use, with design.json's paths pointing into it
@@ -112,3 +112,8 @@ eco: eco-route
 # Every testbench run of the patched copy, as make bench runs main's
 eco-bench: eco-source
 	cd $(ECO_SOURCE) && BENCH_OUT=$(ECO_BUILD)/bench scripts/run_bench.sh
+
+# The sign-off configuration's except list against the ECO's change list
+# (frozen_except.py --write rewrites it)
+eco-frozen-list:
+	cd $(PROJECT) && python3 eco/frozen_except.py $(ECO_REPORTS)/eco_changes.txt signoff/haddock_obr_eco.toml

@@ -482,7 +482,7 @@ write_db $::env(ECO_PLACED)
 
 # routing
 # Every net whose pins changed or moved loses its wire, and so does every
-# net with wire on M1 or M2 over a new cell, because the ECO's router holds
+# net with wire on M1 or M2 over or beside a new cell, because the ECO's router holds
 # every net that keeps its wire and could not clear the new pins of it.
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
@@ -490,14 +490,20 @@ foreach inst $new_insts {
   }
 }
 
-# The new cells' outlines, sorted into 5 um bins
+# The new cells' outlines, widened by 0.1 um for the spacing rules and
+# sorted into 5 um bins
+set halo 100
 set bin 5000
 set bins {}
 foreach inst $new_insts {
   set box [$inst getBBox]
-  for { set bx [expr { [$box xMin] / $bin }] } { $bx <= [$box xMax] / $bin } { incr bx } {
-    for { set by [expr { [$box yMin] / $bin }] } { $by <= [$box yMax] / $bin } { incr by } {
-      dict lappend bins $bx,$by [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set x0 [expr { [$box xMin] - $halo }]
+  set y0 [expr { [$box yMin] - $halo }]
+  set x1 [expr { [$box xMax] + $halo }]
+  set y1 [expr { [$box yMax] + $halo }]
+  for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
+    for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
+      dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]
     }
   }
 }

@@ -59,10 +59,16 @@ utl::info FLW 970 "ECO routing: $held nets held, $changed nets to route."
 # route
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 64 -verbose 1]
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 30 -verbose 1]
 detailed_route {*}$route_args
 if { ![design_is_routed] } {
   utl::error FLW 954 "The ECO left nets unrouted."
+}
+set stream [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+if { $violations > 0 } {
+  utl::error FLW 973 "The ECO's routing left $violations violations (eco_route_drc.rpt)."
 }
 
 # Diodes would be new cells, which the splice does not carry, so an antenna
