@@ -23,7 +23,7 @@ ECO_LIBERTY := $(wildcard $(addprefix $(ECO_LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm
 ECO_PIN_LIBERTY := $(ECO_LIBERTY) $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(ECO_LIB_DIR)/fakeram_256x128.lib $(ECO_LIB_DIR)/fakeram7_64x28.lib
 
-.PHONY: eco-source eco-synth eco-cut-synth eco-edits eco-route eco eco-bench eco-frozen-list
+.PHONY: eco-source eco-synth eco-cut-synth eco-edits eco-place eco-route eco-assemble eco eco-bench eco-frozen-list
 
 # The patched copy, made afresh every time: rtl/, tb/, tests/ and the scripts that
 # the benches use, with design.json's paths pointing into it
@@ -87,14 +87,18 @@ ECO_ROUTE_ENV := ECO_START_ODB=$(RESULTS)/6_final.odb ECO_EDITS=$(ECO_RESULTS)/e
 	  ECO_EDITED_DEF=$(ECO_RESULTS)/6_1_eco_edit.def ECO_ROUTED_DEF=$(ECO_RESULTS)/6_1_eco_routed.def \
 	  ECO_SPLICED_DEF=$(ECO_RESULTS)/6_1_eco_spliced.def ECO_OUT=$(ECO_RESULTS)/6_1_eco_route.odb
 ECO_RUN = $(ECO_ROUTE_ENV) $(ORFS_ECO) 'ASAP7_USE_VT=$(FINAL_VT)' run RUN_SCRIPT=$(PROJECT)/eco/$(1).tcl RUN_LOG_NAME_STEM=6_1_eco_$(1)
-ECO_ROUTE_STEPS := $(call ECO_RUN,functional_eco); \
-	$(call ECO_RUN,route_changed); \
-	python3 eco/splice_def.py $(ECO_RESULTS)/6_1_eco_edit.def $(ECO_RESULTS)/6_1_eco_routed.def \
+ECO_SPLICE_STEPS := python3 eco/splice_def.py $(ECO_RESULTS)/6_1_eco_edit.def $(ECO_RESULTS)/6_1_eco_routed.def \
 	  $(ECO_RESULTS)/6_1_eco_spliced.def | tee $(ECO_REPORTS)/eco_splice.txt; \
 	$(call ECO_RUN,eco_assemble)
 
-eco-route: eco-edits
-	$(call stage,6_1_eco_route.odb,$(ECO_RESULTS)/eco_edits.tcl.sha256,eco/functional_eco.tcl eco/route_changed.tcl eco/splice_def.py eco/eco_assemble.tcl,$(ECO_ROUTE_STEPS),$(ECO_RESULTS))
+eco-place: eco-edits
+	$(call stage,6_1_eco_edit.def,$(ECO_RESULTS)/eco_edits.tcl.sha256,eco/functional_eco.tcl,$(call ECO_RUN,functional_eco),$(ECO_RESULTS))
+
+eco-route: eco-place
+	$(call stage,6_1_eco_routed.def,$(ECO_RESULTS)/6_1_eco_edit.def.sha256,eco/route_changed.tcl,$(call ECO_RUN,route_changed),$(ECO_RESULTS))
+
+eco-assemble: eco-route
+	$(call stage,6_1_eco_route.odb,$(ECO_RESULTS)/6_1_eco_routed.def.sha256,eco/splice_def.py eco/eco_assemble.tcl,$(ECO_SPLICE_STEPS),$(ECO_RESULTS))
 
 # Timing ECO, reports and layout, as in the base flow's final stage
 ECO_FINAL_STEPS := cp $(ECO_RESULTS)/6_1_eco_route.odb $(ECO_RESULTS)/6_1_fill.odb; \
@@ -105,7 +109,7 @@ ECO_FINAL_STEPS := cp $(ECO_RESULTS)/6_1_eco_route.odb $(ECO_RESULTS)/6_1_fill.o
 	$(ORFS_ECO) 'ASAP7_USE_VT=$(FINAL_VT)' do-6_final.sdc do-6_report; \
 	$(ORFS_ECO) 'ASAP7_USE_VT=$(FINAL_VT)' do-gds
 
-eco: eco-route
+eco: eco-assemble
 	@cd $(PROJECT); $(SHIFT_FLOW_STEP)
 	$(call stage,6_final.gds,$(ECO_RESULTS)/6_1_eco_route.odb.sha256,$(FINAL_INPUTS),$(ECO_FINAL_STEPS),$(ECO_RESULTS))
 

@@ -30,6 +30,9 @@ if { $open_nets > 0 } {
 }
 
 # fill
+# DEF carries no global connection rules, so the grid's are set again.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
