@@ -211,6 +211,12 @@ testbench run of the ECO's patched copy (``make eco-bench``), swept over
 every phase of the lane clocks. With the fourth version of the fix, D2, D3 and
 D4 pass, and D1 still loses bursts in 3 cases, where release 1.1 loses more.
 
+A second review of the fourth version was done the same way, with the same
+harness and sweeps and a buffer model checked against the section as it now
+stands. It found D7 to D11. D7 to D9 rest on the simulation, and D10 and D11
+on reading the RTL. The fifth version of the fix answers them, and D7 to D9
+are testbench runs of the patched copy as well.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 7 30 25
@@ -239,8 +245,9 @@ D4 pass, and D1 still loses bursts in 3 cases, where release 1.1 loses more.
        header that failed its check, the first good burst after the pair is
        still lost in 3 of 900 cases (59 before, 153 in the second version),
        with dead bursts of 0 and 1 words at a lead of 6 words, where
-       release 1.1 loses four bursts. No case is left in which release 1.1
-       delivers the burst and the fix does not. A marker kept matchable for
+       release 1.1 loses four bursts. In these runs no case is left in which
+       release 1.1 delivers the burst and the fix does not, but see D7. A
+       marker kept matchable for
        one cycle after the release level takes it passed these 3 cases but
        lost bursts in runs ``reset_abort`` and ``held_marker``, and was not
        taken.
@@ -298,3 +305,82 @@ D4 pass, and D1 still loses bursts in 3 cases, where release 1.1 loses more.
      - low
      - The expiry compares with ``>=`` and acts in the next cycle.
      - reading
+   * - D7
+     - A lane reset or a core reset destroys a marker. Lane 0 leads by about
+       5 words and is in reset for 2 words at word 5 of burst 3, which
+       flushes its marker of slot 3. The other lanes hold the dead marker
+       until the release level, and lane 0 fills up at the next marker.
+       Bursts 4 and 5 were lost, which release 1.1 delivers. Over lane
+       resets the fix lost such a burst in 345 of 18,938 cases, every one
+       with the reset lane leading by 3 words or more, against 4,411 the
+       other way. With a core reset it was 86 against 3,065 of 5,315, and
+       with a marker lost on the first burst after the core reset 151
+       against 15 of 3,880.
+     - high
+     - None in the deskew, which cannot see a marker flushed in reset.
+       The trade comes from D4's fix, no check of a lane that leaves reset,
+       and is taken because that check costs an intact burst. Keeping the
+       tag of a marker at a lane's head as the lane enters reset recovered
+       110 of the 345 cases and was not taken. A flag from the elastic
+       buffer for a marker flushed or dropped in reset would close it. The
+       Deskew section states the trade, and it is listed as open.
+     - run ``reset_flush``
+   * - D8
+     - Lane 0 lags by about half a word and reads four stray words in front
+       of its marker of slot 4, with bursts of no payload back to back. It
+       is taken for a lane that lost that marker, so burst 4 is lost by
+       design. It then shows the old marker one word past the place of the
+       other lanes' slot 5 markers, and those were dropped as passed, so
+       bursts 5 and 6 were lost as well. The rule had no stray allowance and
+       acted on a word count one cycle old. Over four stray words in front
+       of a marker, 125 of 480 cases lost bursts with 0-word bursts and 8 of
+       480 with 1-word bursts, and release 1.1 none.
+     - high
+     - The other lanes' markers are dropped in the cycle in which all four
+       show only when the lost lane has read two words or more past their
+       place, and only from a cycle in which that lane was not read. Closer
+       than that, the older-tag compare drops the lost lane's marker.
+     - run ``stray_four``
+   * - D9
+     - Burst 3, of 30 payload words, is aborted while lane 2 leads by about
+       5.5 words and still holds 17 of its words, and the markers of slots 4
+       and 5 are destroyed on lane 2. The abort disarms the later-loss
+       check, so the other lanes hold the second dead marker until the
+       release level, and burst 6 was lost. The Deskew section claimed
+       that a marker lost after an abort costs only its own burst also
+       after a second lost marker. Over rests of up to 63 words, the fix
+       lost a good burst in 957 of 4,929 cases and release 1.1 in 1,327,
+       and the fix never lost one that release 1.1 delivered.
+     - medium
+     - None in the RTL yet. The section no longer claims the case and
+       states that a second marker lost after an abort is held to the
+       release level.
+     - run ``rest_double``
+   * - D10
+     - The pop decision had more logic in front of it than the section
+       said. The flag that drops a held marker at four words past the place
+       took the lost lane's head valid, marker and backlog flags in the
+       cycle that decides, and the match adds a priority level to the pop.
+     - medium
+     - The backlog at four words past the place is taken a cycle ahead,
+       when the lost lane reads its word three words past, so only the
+       marker flag of the lost lane is left in the deciding cycle. A lane
+       whose backlog drops to one word in that cycle is still judged as
+       leading. Over lost markers with stray words this loses bursts in 480
+       cases against 421, all in the four-plus-one stray case that the
+       section excludes. The match stays, because D1 needs it. No timing
+       analysis was run on the change.
+     - RTL reading
+   * - D11
+     - The section misstated the marker discard count in three places.
+       Markers discarded on two lanes in one cycle count once. Markers
+       dropped because another lane lost its marker are not counted. A
+       marker that reaches the head of a full lane as the first word after
+       a trailer is counted by the first-word check and makes the lane
+       count as one that lost its marker, where the section said it goes
+       uncounted. Release 1.1 does the same.
+     - low
+     - The section now says so. The RTL is unchanged, because a count per
+       marker needs a wider event, and counting the dropped markers would
+       change the counts of cases that release 1.1 handles the same way.
+     - RTL reading

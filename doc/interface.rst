@@ -207,8 +207,9 @@ that a lane shows after a trailer is not a marker, it is discarded and counted
 as a marker discard. If the second word is not a marker either, that lane has
 lost the next marker. The deskew then discards the first marker of every other
 lane that has passed no marker since the trailer, whether that lane holds it
-already, shows it later or reads stray words in front of it. A lane that turns
-out to have lost its own marker as well keeps its next one. When the lane that
+already, shows it later or reads stray words in front of it. These markers are
+not counted, because the first word of the lost lane was counted already. A
+lane that turns out to have lost its own marker as well keeps its next one. When the lane that
 lost its marker leads the others by a word or more, it shows its second word no
 later than they show their markers, so they drop them within a cycle and read
 the dead burst out as fast as it arrives. A single stray word in front of a
@@ -269,13 +270,25 @@ would fill up at the marker after it while the other lanes hold the dead one.
 Four stray words are still allowed for then, or three when a stray word also
 stood in front of the lost first marker. At four words past that place the
 marker is discarded in the cycle in which the lost lane shows its word there,
-when that word is not a marker. The deskew knows a cycle ahead that the lane
-reaches that place, so only the marker flag of that word is left to check in
-that cycle. When the lost lane shows a marker
-while every other lane shows one, and the tags are not all equal, the marker
-of every lane whose marker place the lost lane has already read past is
-dropped in that cycle, without waiting for the older-tag compare. The lost lane
-has lost that marker as well, so its own marker is the newer one. This check is armed only after a
+when that word is not a marker. For this case the place and the backlog are
+both taken a cycle ahead, when the lane reads its word three words past the
+place, so only the marker flag of the next word is left to check in the cycle
+that decides. A lane that has only one more word waiting by then is still
+judged as leading, which costs some of the cases with four stray words and one
+more in front of the lost first marker that are excluded above.
+
+When the lost lane shows a marker while every other lane shows one, and the
+tags are not all equal, the marker of every lane whose marker place the lost
+lane has read past by two words or more is dropped in that cycle, without
+waiting for the older-tag compare. The lost lane has then lost that marker as
+well, and its own marker is the newer one. Closer to that place, the lost
+lane's marker can still be its old one behind stray words, and the older-tag
+compare decides a cycle later. For example, with bursts of no payload back to
+back, lane 0 reads four stray words in front of its marker of slot 4 and is
+taken for a lane that lost that marker, so the burst of slot 4 is lost. It
+shows that marker one word past the place of the slot 5 markers on the other
+lanes, the compare drops it as the older tag, and the burst of slot 5 is
+delivered. This check is armed only after a
 trailer, or after the marker that ends the readout of a failed header, with
 every lane ready since. An abort or a reset disarms it, and it ends when the
 lost lane shows a marker again.
@@ -297,7 +310,10 @@ been held for ``EB_DEPTH`` core cycles while another lane shows none (the wait
 limit). In a cycle that discards older tags, only the marker of the lane that
 filled up is released, and a wait limit reached in that cycle releases its
 marker in the next one. A marker that reaches the head of a lane that is
-already that full is discarded uncounted, like any other word. In either case
+already that full is discarded uncounted, like any other word. The exception
+is the first word that a lane shows after a trailer. Such a marker is then
+counted by the first-word check above, and since the header behind it is no
+marker, the lane is taken for one that lost its marker. In either case
 the marker still counts in the cycle in which it goes: when all four lanes show
 a marker with equal tags in that cycle, the burst starts. The release level
 lies between two bounds. A 6-word skew puts at most 7 words in the early lane
@@ -310,7 +326,9 @@ Once a marker has been discarded on one lane while hunting, for any of the
 reasons above, no burst can start on its tag. The deskew keeps that tag until
 a burst starts or until every lane stands empty in the same cycle, and a
 marker that shows the tag on another lane in that time is discarded one cycle
-after it reaches the head and counted. While a lane that has been in reset
+after it reaches the head and counted. Note that the counter counts cycles,
+so markers discarded on several lanes in the same cycle count once. While a
+lane that has been in reset
 since the last burst ended has not yet passed a marker, the tag is kept even
 when every lane stands empty. A lane that was late, in reset, or
 still behind the dead burst when its marker went then drops its copy at once
@@ -328,9 +346,9 @@ the leading lane then waits at the next marker only for its own lead, at most 7
 words, as it does for a good burst. It holds after a header that failed its
 check as well, because the lanes read that burst out in step and reach the next
 marker together. It holds after an abort when the lane that lost the marker
-is checked as above, after a second lost marker, also behind dead bursts of
-only a few words, and with up to four stray words in front of the marker
-behind a lost one, by the checks above. The testbench of the fix sweeps
+is checked as above. After a trailer it also holds for a second lost marker,
+behind dead bursts of only a few words as well, and with up to four stray
+words in front of the marker behind a lost one, by the checks above. The testbench of the fix sweeps
 these cases over every phase between the core clock and the lane clocks,
 because that phase can decide by one word whether a leading lane fills up at a
 marker.
@@ -352,7 +370,9 @@ just after the dead marker.
 Where no check applies, the other lanes hold the dead marker until the release
 level or a newer tag lets it go. This happens when the marker is lost on the
 first burst after a reset, after an abort before the header, or after the rest
-of an aborted burst longer than 63 words. The lanes that held it then have
+of an aborted burst longer than 63 words. It also happens for a second marker
+lost in a row on the lane that holds the rest of an aborted burst, because the
+abort disarms the later-loss check. The lanes that held it then have
 about ``EB_DEPTH`` - 6 words queued, and they shed them only at the difference
 between the read rate and the arrival rate, one word per core cycle against
 0.735, so about 30 core cycles. With bursts back to back, the marker of the
@@ -364,6 +384,23 @@ back and ``EB_DEPTH`` of 14, up to two more bursts were lost at 2 to 17
 payload words, and none at 0, 20 or 24. The block cannot do better without a lane read
 of more than one word per core cycle or a deeper buffer, because nothing tells
 the held lanes earlier that their marker is dead.
+
+A lane reset or a core reset that destroys a marker can cost up to two more
+good bursts than in release 1.1. The elastic buffer flushes a marker in reset
+without a trace, and a lane that leaves reset is no longer checked as after a
+trailer, so the other lanes hold the dead marker until the release level, and
+a leading lane then fills up at the next marker. For example, lane 0 leads by
+about 5 words and is in reset for 2 words at word 5 of burst 3, which flushes
+its marker of slot 3. Bursts 4 and 5 are then lost, and release 1.1 delivers
+them. In a simulation of the deskew alone, the fix lost a burst that release
+1.1 delivered in 345 of 18,938 lane-reset cases, all with the reset lane
+leading by 3 words or more, and release 1.1 lost one that the fix delivered in
+4,411. With a core reset the counts were 86 and 3,065 of 5,315 cases, and with
+a marker lost on the first burst after the core reset 151 and 15 of 3,880.
+The trade is taken, because checking a lane that leaves reset costs an intact
+burst whenever the lane returns inside a burst. The deskew alone cannot close
+it. That needs a flag from the elastic buffer for a marker that was flushed or
+dropped during reset.
 
 Release 1.1 did not check a lane that still held the rest of an aborted burst,
 and it judged a lost lane with words waiting at two words past the other lane's

@@ -1,5 +1,5 @@
 diff --git a/rtl/obr_deskew.sv b/rtl/obr_deskew.sv
-index 9647a0e..93ad0eb 100644
+index 9647a0e..b44f3ba 100644
 --- a/rtl/obr_deskew.sv
 +++ b/rtl/obr_deskew.sv
 @@ -1,8 +1,9 @@
@@ -217,10 +217,10 @@ index 9647a0e..93ad0eb 100644
                  lead = word_count[j] - word_count[i];
                  if (lost_lane[j] && i != j && !lead[5]) begin
 -                    if (head_backlog[j] && (lead >= 6'd2 || (lead == 6'd1 && head_valid[j] && !head_marker[j]))) begin
-+                    if (lead != 6'd0) begin
++                    if (lead >= 6'(STRAY_WORDS - 2)) begin
 +                        overrun[i] = 1'b1;
 +                    end
-+                    if (lead == 6'(STRAY_WORDS - 1) && pop[j]) begin
++                    if (lead == 6'(STRAY_WORDS - 1) && pop[j] && head_backlog[j]) begin
 +                        nearing[i] = 1'b1;
 +                    end
 +                    if (head_backlog[j] && (lead >= 6'(STRAY_WORDS + 1)
@@ -228,7 +228,7 @@ index 9647a0e..93ad0eb 100644
                          passed[i] = 1'b1;
                      end
                      if (lead >= 6'(STRAY_WORDS + 2)
-@@ -267,20 +338,90 @@ module obr_deskew #(
+@@ -267,20 +338,95 @@ module obr_deskew #(
          end
      end
  
@@ -236,7 +236,9 @@ index 9647a0e..93ad0eb 100644
 +    // the cycle in which that lane shows its word there, if no marker. Through overtaken it would
 +    // go a cycle later, and behind a failed header with short dead bursts the lost lane then fills
 +    // up at its next marker one cycle before the others reach it. We set closing a cycle ahead,
-+    // so that only the lost lane's head flags join the pop in that cycle.
++    // backlog included, so that only the lost lane's marker flag joins the pop in that cycle.
++    // The backlog then dates from the read before, which costs a few of the excluded cases with
++    // STRAY_WORDS + 1 stray words.
 +    always_ff @(posedge core_clk) begin
 +        if (!core_reset_n || state != HUNT) begin
 +            closing <= '0;
@@ -245,20 +247,23 @@ index 9647a0e..93ad0eb 100644
 +        end
 +    end
 +
-+    // A lost lane that has read past the place of another lane's marker has lost that marker
-+    // too, so the first marker that it shows carries a newer tag. When all four lanes then show
-+    // markers with unequal tags, we drop the passed lanes' markers in that cycle. Left to the
-+    // older-tag compare, they would stay a cycle longer, and behind short dead bursts the lost
-+    // lane fills up at its marker just before the others reach it.
++    // A lost lane that has read two words or more past the place of another lane's marker has
++    // lost that marker too, so the first marker that it shows carries a newer tag. When all four
++    // lanes then show markers with unequal tags, we drop the passed lanes' markers in that cycle.
++    // Left to the older-tag compare, they would stay a cycle longer, and behind short dead bursts
++    // the lost lane fills up at its marker just before the others reach it. Nearer the place, the
++    // lost lane can still show its old marker behind stray words, and the compare must decide.
++    // The flag is only set in a cycle that does not read the passed lane, because the count it
++    // compares would be a word stale.
 +    always_ff @(posedge core_clk) begin
 +        if (!core_reset_n || state != HUNT) begin
 +            behind_lost <= '0;
 +        end else begin
-+            behind_lost <= overrun & lane_ready;
++            behind_lost <= overrun & lane_ready & ~pop;
 +        end
 +    end
 +
-+    assign closed = closing & {4{(lost_lane & head_valid & ~head_marker & head_backlog) != 4'b0000}};
++    assign closed = closing & {4{(lost_lane & ~head_marker) != 4'b0000}};
 +
      always_ff @(posedge core_clk) begin
          for (int i = 0; i < 4; i++) begin
@@ -321,7 +326,7 @@ index 9647a0e..93ad0eb 100644
      logic       word_taken;
      logic       discard_markers;
  
-@@ -322,7 +463,7 @@ module obr_deskew #(
+@@ -322,7 +468,7 @@ module obr_deskew #(
          if (!core_reset_n || state != HUNT || discard_pending != 4'b0000 || !(&showing) || tags_equal) begin
              discard_pending <= '0;
          end else begin
@@ -330,7 +335,7 @@ index 9647a0e..93ad0eb 100644
          end
      end
  
-@@ -334,8 +475,11 @@ module obr_deskew #(
+@@ -334,8 +480,11 @@ module obr_deskew #(
              if (discard_pending != 4'b0000) begin
                  pop = (discard_pending & showing) | released;
                  discard_markers = |pop;
@@ -343,7 +348,7 @@ index 9647a0e..93ad0eb 100644
              end else begin
                  pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
                  discard_markers = release_all;
-@@ -355,7 +499,7 @@ module obr_deskew #(
+@@ -355,7 +504,7 @@ module obr_deskew #(
  
              case (state)
                  HUNT: begin
@@ -352,7 +357,7 @@ index 9647a0e..93ad0eb 100644
                          state <= HEADER;
                      end
                  end
-@@ -418,7 +562,7 @@ module obr_deskew #(
+@@ -418,7 +567,7 @@ module obr_deskew #(
              ev_lane_lost <= '0;
          end else begin
              ev_header_error <= state == HEADER && word_taken && !header_ok;
