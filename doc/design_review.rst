@@ -352,10 +352,14 @@ are testbench runs of the patched copy as well.
        lost a good burst in 957 of 4,929 cases and release 1.1 in 1,327,
        and the fix never lost one that release 1.1 delivered.
      - medium
-     - None in the RTL yet. The section no longer claims the case and
-       states that a second marker lost after an abort is held to the
-       release level.
-     - run ``rest_double``
+     - The later-loss check is armed one cycle after an abort in which
+       every lane is either emptied or tracking its rest, and a rest lane's
+       word count restarts where its rest ends. This cut the 957 cases to
+       173, with no new loss over aborts (26,549 cases) or lane resets
+       (26,645). The section no longer claims that the case costs only its
+       own burst, and it gives the 173.
+     - run ``rest_double``, model
+       ``test_case3_two_lost_markers_behind_the_rest_of_an_aborted_burst``
    * - D10
      - The pop decision had more logic in front of it than the section
        said. The flag that drops a held marker at four words past the place

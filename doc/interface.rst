@@ -288,10 +288,15 @@ back, lane 0 reads four stray words in front of its marker of slot 4 and is
 taken for a lane that lost that marker, so the burst of slot 4 is lost. It
 shows that marker one word past the place of the slot 5 markers on the other
 lanes, the compare drops it as the older tag, and the burst of slot 5 is
-delivered. This check is armed only after a
-trailer, or after the marker that ends the readout of a failed header, with
-every lane ready since. An abort or a reset disarms it, and it ends when the
-lost lane shows a marker again.
+delivered.
+
+This check is armed after a trailer, or after the marker that ends the readout
+of a failed header, with every lane ready since. An abort or a reset disarms
+it, and it ends when the lost lane shows a marker again. After an abort in
+which every lane either stands empty after the loss mark or holds a rest that
+is tracked as above, the check is armed again one cycle later. The word count
+of a lane with a rest then restarts where its rest ends, so that it stands in
+step with the emptied lanes.
 
 For example, when lane 2 lost the marker of slot 3 and reads three stray words
 in front of the marker of slot 4, lanes 0, 1 and 3 hold their slot 4 markers
@@ -348,7 +353,11 @@ check as well, because the lanes read that burst out in step and reach the next
 marker together. It holds after an abort when the lane that lost the marker
 is checked as above. After a trailer it also holds for a second lost marker,
 behind dead bursts of only a few words as well, and with up to four stray
-words in front of the marker behind a lost one, by the checks above. The testbench of the fix sweeps
+words in front of the marker behind a lost one, by the checks above. After an
+abort, a second marker lost in a row on the lane that holds the rest can still
+cost a good burst. In a simulation of the deskew alone, with rests of up to 63
+words, this happened in 173 of 4,929 cases, where release 1.1 lost a good
+burst in 1,327. The testbench of the fix sweeps
 these cases over every phase between the core clock and the lane clocks,
 because that phase can decide by one word whether a leading lane fills up at a
 marker.
@@ -370,9 +379,7 @@ just after the dead marker.
 Where no check applies, the other lanes hold the dead marker until the release
 level or a newer tag lets it go. This happens when the marker is lost on the
 first burst after a reset, after an abort before the header, or after the rest
-of an aborted burst longer than 63 words. It also happens for a second marker
-lost in a row on the lane that holds the rest of an aborted burst, because the
-abort disarms the later-loss check. The lanes that held it then have
+of an aborted burst longer than 63 words. The lanes that held it then have
 about ``EB_DEPTH`` - 6 words queued, and they shed them only at the difference
 between the read rate and the arrival rate, one word per core cycle against
 0.735, so about 30 core cycles. With bursts back to back, the marker of the

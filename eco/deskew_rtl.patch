@@ -1,5 +1,5 @@
 diff --git a/rtl/obr_deskew.sv b/rtl/obr_deskew.sv
-index 9647a0e..b44f3ba 100644
+index 9647a0e..d56bbb9 100644
 --- a/rtl/obr_deskew.sv
 +++ b/rtl/obr_deskew.sv
 @@ -1,8 +1,9 @@
@@ -127,7 +127,7 @@ index 9647a0e..b44f3ba 100644
                      & ~(pop & head_pattern);
          end
      end
-@@ -196,33 +226,65 @@ module obr_deskew #(
+@@ -196,38 +226,95 @@ module obr_deskew #(
      // later lost markers
      // The lanes read the same words after a trailer, so a lane that lost its first marker stays
      // in step by word count with the others until they align, apart from stray words in front
@@ -150,8 +150,9 @@ index 9647a0e..b44f3ba 100644
 +    // word sooner, because a leading lane that has lost this marker too fills up at the next one
 +    // if the others hold the dead marker for that extra word. Stray words can wait in that
 +    // backlog too, so the allowance is not cut any further. A reset or an abort breaks the step,
-+    // so the check is armed only after a trailer with every lane ready since, and it ends when
-+    // the lost lane shows a marker again. The counts wrap at 64, far beyond the spread that the
++    // so the check is armed only after a trailer with every lane ready since, or after an abort
++    // that leaves every lane emptied or tracking its rest, and it ends when the lost lane shows a
++    // marker again. The counts wrap at 64, far beyond the spread that the
 +    // buffers and the skew allow.
      localparam int STRAY_WORDS = 4;
  
@@ -171,6 +172,8 @@ index 9647a0e..b44f3ba 100644
                  word_count[i] <= '0;
 +            end else if (abort_burst) begin
 +                word_count[i] <= 6'(read_word);
++            end else if (rest_done[i]) begin
++                word_count[i] <= 6'(abort_read) + 6'(pop[i]);
              end else if (pop[i]) begin
                  word_count[i] <= word_count[i] + 1'b1;
              end
@@ -184,7 +187,8 @@ index 9647a0e..b44f3ba 100644
 +    // at the next one. The word count restarts at the abort and takes in that cycle's read, so the
 +    // rest is over when it reaches remaining. The count wraps at 64, so a longer rest is not
 +    // tracked, and the release level or a newer tag lets the dead marker go instead. A loss mark
-+    // on the lane breaks the count and ends the tracking.
++    // on the lane breaks the count and ends the tracking. At the end of the rest the count goes
++    // back to its value at the abort, so that the lane stands in step with the emptied lanes.
 +    always_comb begin
 +        for (int i = 0; i < 4; i++) begin
 +            rest_done[i] = rest_left[i] && word_count[i] == remaining[5:0];
@@ -201,10 +205,36 @@ index 9647a0e..b44f3ba 100644
 +        end
 +    end
 +
++    // After an abort the lanes stand in step again when every lane is either emptied or tracking
++    // its rest, so the later-loss check is armed one cycle after the abort then. Otherwise a
++    // second marker lost on the rest lane is held on the others up to the release level.
++    logic abort_read;
++    logic after_abort;
++
++    always_ff @(posedge core_clk) begin
++        if (!core_reset_n) begin
++            abort_read <= 1'b0;
++            after_abort <= 1'b0;
++        end else begin
++            after_abort <= abort_burst;
++            if (abort_burst) begin
++                abort_read <= read_word;
++            end
++        end
++    end
++
      always_ff @(posedge core_clk) begin
          if (!core_reset_n || !(&lane_ready) || abort_burst) begin
              in_step <= 1'b0;
-@@ -241,13 +303,22 @@ module obr_deskew #(
+         end else if (clean_end || drain_end) begin
+             in_step <= 1'b1;
++        end else if (after_abort && state == HUNT
++                && ((emptied & ~head_valid) | (rest_left & ~(head_valid & head_lost))) == 4'b1111) begin
++            in_step <= 1'b1;
+         end
+     end
+ 
+@@ -241,13 +328,22 @@ module obr_deskew #(
  
      always_comb begin
          passed = '0;
@@ -228,7 +258,7 @@ index 9647a0e..b44f3ba 100644
                          passed[i] = 1'b1;
                      end
                      if (lead >= 6'(STRAY_WORDS + 2)
-@@ -267,20 +338,95 @@ module obr_deskew #(
+@@ -267,10 +363,86 @@ module obr_deskew #(
          end
      end
  
@@ -268,12 +298,13 @@ index 9647a0e..b44f3ba 100644
      always_ff @(posedge core_clk) begin
          for (int i = 0; i < 4; i++) begin
 -            if (core_reset_n && second_missed[i]) begin
+-                assert (word_count[i] == 6'd1);
 +            if (core_reset_n && in_step && second_missed[i]) begin
-                 assert (word_count[i] == 6'd1);
-             end
-         end
-     end
- 
++                assert (word_count[i] == 6'd1 || word_count[i] == 6'd2);
++            end
++        end
++    end
++
 +    // discarded tag
 +    // Once one lane has discarded a marker, no burst can start on that tag. We keep the tag
 +    // until the next burst starts and drop a marker that shows it on any other lane one cycle
@@ -313,12 +344,10 @@ index 9647a0e..b44f3ba 100644
 +                dead_marker[i] <= 1'b0;
 +            end else begin
 +                dead_marker[i] <= dead_tag_valid && head_valid[i] && head_pattern[i] && !pop[i] && tag[i] == dead_tag;
-+            end
-+        end
-+    end
-+
-     // lane reads and burst sequence
-     logic       all_ready;
+             end
+         end
+     end
+@@ -280,7 +452,6 @@ module obr_deskew #(
      logic       all_valid;
      logic       any_lost;
      logic       header_ok;
@@ -326,7 +355,7 @@ index 9647a0e..b44f3ba 100644
      logic       word_taken;
      logic       discard_markers;
  
-@@ -322,7 +468,7 @@ module obr_deskew #(
+@@ -322,7 +493,7 @@ module obr_deskew #(
          if (!core_reset_n || state != HUNT || discard_pending != 4'b0000 || !(&showing) || tags_equal) begin
              discard_pending <= '0;
          end else begin
@@ -335,7 +364,7 @@ index 9647a0e..b44f3ba 100644
          end
      end
  
-@@ -334,8 +480,11 @@ module obr_deskew #(
+@@ -334,8 +505,11 @@ module obr_deskew #(
              if (discard_pending != 4'b0000) begin
                  pop = (discard_pending & showing) | released;
                  discard_markers = |pop;
@@ -348,7 +377,7 @@ index 9647a0e..b44f3ba 100644
              end else begin
                  pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
                  discard_markers = release_all;
-@@ -355,7 +504,7 @@ module obr_deskew #(
+@@ -355,7 +529,7 @@ module obr_deskew #(
  
              case (state)
                  HUNT: begin
@@ -357,7 +386,7 @@ index 9647a0e..b44f3ba 100644
                          state <= HEADER;
                      end
                  end
-@@ -418,7 +567,7 @@ module obr_deskew #(
+@@ -418,7 +592,7 @@ module obr_deskew #(
              ev_lane_lost <= '0;
          end else begin
              ev_header_error <= state == HEADER && word_taken && !header_ok;

@@ -772,7 +772,9 @@ class ObrModel:
         self.unmarked = [True] * LANES
         self.word_count = [0] * LANES
         self.lost_lane = [False] * LANES
-        self.in_step = False
+        # The lanes are in step again when each one is either emptied or tracking its rest.
+        self.in_step = not any(self.lane_in_reset) and all(
+            self.fresh[lane] or self.rest[lane] is not None for lane in range(LANES))
 
     def _rest_word(self, lane, lost):
         # The word is taken as any other while hunting, and the lane is checked from the word
@@ -784,6 +786,7 @@ class ObrModel:
         if self.rest[lane] == 0:
             self.rest[lane] = None
             self.fresh[lane] = True
+            self.word_count[lane] = 0
 
     def _overtaken(self, lane, position):
         # A lane that lost its first marker after a trailer stays in step by word count. Once it

@@ -497,6 +497,38 @@ def test_case3_lost_marker_behind_the_rest_of_an_aborted_burst():
         assert held_dead == set(), case
 
 
+def test_case3_two_lost_markers_behind_the_rest_of_an_aborted_burst():
+    """As abort_backlog, but the markers of two bursts in a row are destroyed on the lane that
+    holds the rest of the aborted burst. The later-loss check is armed again after the abort, so
+    the second dead marker goes as well and the bursts behind it arrive."""
+    lengths = [6, 24, 8, 10, 12, 14, 5, 4]
+    for case in range(16):
+        lead_lane = (case + case // 4) % 4
+        lead = 3 + case % 4
+        dead_slot = 2 + case // 4
+        slots = (0, 1, dead_slot, dead_slot + 1, 6, 7)
+        schedule = [obr.schedule_entry(slot, lengths[slot], end_of_epoch=slot == 7) for slot in slots]
+        model = started(schedule, eb_depth=14)
+        skew = [lead] * 4
+        skew[lead_lane] = 0
+        traffic = obr.LaneTraffic(skew_words=skew)
+        expected = []
+        for slot_index, slot in enumerate(slots):
+            data = payload(lengths[slot], 800 + 10 * case + slot)
+            sent = traffic.burst(obr.Header(slot, slot_index, lengths[slot]), data, epoch=0)
+            if slot == 1:
+                gap = sent.position + 3
+                traffic.lanes[lead_lane][gap:gap] = [None] * 42
+            elif slot in (dead_slot, dead_slot + 1):
+                traffic.lanes[lead_lane][sent.position] = killed(traffic.lanes[lead_lane][sent.position])
+            else:
+                expected.append((slot, data))
+
+        model.run(traffic)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 1
+
+
 def test_case3_stray_words_on_a_leading_lane_that_lost_its_marker():
     """Bench run stray_lead: a marker destroyed after a clean trailer on a lane that leads by
     3 to 6 words, then 2 to 4 stray words in front of the next burst's markers on that lane, on
