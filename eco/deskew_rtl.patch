@@ -1,5 +1,5 @@
 diff --git a/rtl/obr_deskew.sv b/rtl/obr_deskew.sv
-index 9647a0e..d56bbb9 100644
+index 9647a0e..92c4440 100644
 --- a/rtl/obr_deskew.sv
 +++ b/rtl/obr_deskew.sv
 @@ -1,8 +1,9 @@
@@ -127,7 +127,7 @@ index 9647a0e..d56bbb9 100644
                      & ~(pop & head_pattern);
          end
      end
-@@ -196,38 +226,95 @@ module obr_deskew #(
+@@ -196,38 +226,94 @@ module obr_deskew #(
      // later lost markers
      // The lanes read the same words after a trailer, so a lane that lost its first marker stays
      // in step by word count with the others until they align, apart from stray words in front
@@ -158,6 +158,8 @@ index 9647a0e..d56bbb9 100644
  
      logic [5:0] word_count [4];
      logic       in_step;
++    logic       abort_read;
++    logic       after_abort;
      logic [3:0] lost_lane;
      logic [3:0] passed;
 +    logic [3:0] nearing;
@@ -208,9 +210,6 @@ index 9647a0e..d56bbb9 100644
 +    // After an abort the lanes stand in step again when every lane is either emptied or tracking
 +    // its rest, so the later-loss check is armed one cycle after the abort then. Otherwise a
 +    // second marker lost on the rest lane is held on the others up to the release level.
-+    logic abort_read;
-+    logic after_abort;
-+
 +    always_ff @(posedge core_clk) begin
 +        if (!core_reset_n) begin
 +            abort_read <= 1'b0;
@@ -234,7 +233,7 @@ index 9647a0e..d56bbb9 100644
          end
      end
  
-@@ -241,13 +328,22 @@ module obr_deskew #(
+@@ -241,13 +327,22 @@ module obr_deskew #(
  
      always_comb begin
          passed = '0;
@@ -258,7 +257,7 @@ index 9647a0e..d56bbb9 100644
                          passed[i] = 1'b1;
                      end
                      if (lead >= 6'(STRAY_WORDS + 2)
-@@ -267,10 +363,86 @@ module obr_deskew #(
+@@ -267,10 +362,86 @@ module obr_deskew #(
          end
      end
  
@@ -347,7 +346,7 @@ index 9647a0e..d56bbb9 100644
              end
          end
      end
-@@ -280,7 +452,6 @@ module obr_deskew #(
+@@ -280,7 +451,6 @@ module obr_deskew #(
      logic       all_valid;
      logic       any_lost;
      logic       header_ok;
@@ -355,7 +354,7 @@ index 9647a0e..d56bbb9 100644
      logic       word_taken;
      logic       discard_markers;
  
-@@ -322,7 +493,7 @@ module obr_deskew #(
+@@ -322,7 +492,7 @@ module obr_deskew #(
          if (!core_reset_n || state != HUNT || discard_pending != 4'b0000 || !(&showing) || tags_equal) begin
              discard_pending <= '0;
          end else begin
@@ -364,7 +363,7 @@ index 9647a0e..d56bbb9 100644
          end
      end
  
-@@ -334,8 +505,11 @@ module obr_deskew #(
+@@ -334,8 +504,11 @@ module obr_deskew #(
              if (discard_pending != 4'b0000) begin
                  pop = (discard_pending & showing) | released;
                  discard_markers = |pop;
@@ -377,7 +376,7 @@ index 9647a0e..d56bbb9 100644
              end else begin
                  pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
                  discard_markers = release_all;
-@@ -355,7 +529,7 @@ module obr_deskew #(
+@@ -355,7 +528,7 @@ module obr_deskew #(
  
              case (state)
                  HUNT: begin
@@ -386,7 +385,7 @@ index 9647a0e..d56bbb9 100644
                          state <= HEADER;
                      end
                  end
-@@ -418,7 +592,7 @@ module obr_deskew #(
+@@ -418,7 +591,7 @@ module obr_deskew #(
              ev_lane_lost <= '0;
          end else begin
              ev_header_error <= state == HEADER && word_taken && !header_ok;
