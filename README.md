@@ -149,7 +149,8 @@ Open:
 
 The failing bench runs (`deskew_lost_burst`), the review's cases D3 and D4
 in release 1.1 (`deskew_review_release_1_1`), the runs that still fail with
-the fix (`deskew_fix_misses`) and the mutant survivor stand in
+the fix (`deskew_fix_misses`), the bursts that the fix loses after a reset
+flushes a marker (`deskew_reset_flush`) and the mutant survivor stand in
 `signoff/pending`.
 
 ## Deliverables
