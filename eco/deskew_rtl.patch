@@ -1,5 +1,5 @@
 diff --git a/rtl/obr_deskew.sv b/rtl/obr_deskew.sv
-index 9647a0e..93ad0eb 100644
+index 9647a0e..92c4440 100644
 --- a/rtl/obr_deskew.sv
 +++ b/rtl/obr_deskew.sv
 @@ -1,8 +1,9 @@
@@ -127,7 +127,7 @@ index 9647a0e..93ad0eb 100644
                      & ~(pop & head_pattern);
          end
      end
-@@ -196,33 +226,65 @@ module obr_deskew #(
+@@ -196,38 +226,94 @@ module obr_deskew #(
      // later lost markers
      // The lanes read the same words after a trailer, so a lane that lost its first marker stays
      // in step by word count with the others until they align, apart from stray words in front
@@ -150,13 +150,16 @@ index 9647a0e..93ad0eb 100644
 +    // word sooner, because a leading lane that has lost this marker too fills up at the next one
 +    // if the others hold the dead marker for that extra word. Stray words can wait in that
 +    // backlog too, so the allowance is not cut any further. A reset or an abort breaks the step,
-+    // so the check is armed only after a trailer with every lane ready since, and it ends when
-+    // the lost lane shows a marker again. The counts wrap at 64, far beyond the spread that the
++    // so the check is armed only after a trailer with every lane ready since, or after an abort
++    // that leaves every lane emptied or tracking its rest, and it ends when the lost lane shows a
++    // marker again. The counts wrap at 64, far beyond the spread that the
 +    // buffers and the skew allow.
      localparam int STRAY_WORDS = 4;
  
      logic [5:0] word_count [4];
      logic       in_step;
++    logic       abort_read;
++    logic       after_abort;
      logic [3:0] lost_lane;
      logic [3:0] passed;
 +    logic [3:0] nearing;
@@ -171,6 +174,8 @@ index 9647a0e..93ad0eb 100644
                  word_count[i] <= '0;
 +            end else if (abort_burst) begin
 +                word_count[i] <= 6'(read_word);
++            end else if (rest_done[i]) begin
++                word_count[i] <= 6'(abort_read) + 6'(pop[i]);
              end else if (pop[i]) begin
                  word_count[i] <= word_count[i] + 1'b1;
              end
@@ -184,7 +189,8 @@ index 9647a0e..93ad0eb 100644
 +    // at the next one. The word count restarts at the abort and takes in that cycle's read, so the
 +    // rest is over when it reaches remaining. The count wraps at 64, so a longer rest is not
 +    // tracked, and the release level or a newer tag lets the dead marker go instead. A loss mark
-+    // on the lane breaks the count and ends the tracking.
++    // on the lane breaks the count and ends the tracking. At the end of the rest the count goes
++    // back to its value at the abort, so that the lane stands in step with the emptied lanes.
 +    always_comb begin
 +        for (int i = 0; i < 4; i++) begin
 +            rest_done[i] = rest_left[i] && word_count[i] == remaining[5:0];
@@ -201,10 +207,33 @@ index 9647a0e..93ad0eb 100644
 +        end
 +    end
 +
++    // After an abort the lanes stand in step again when every lane is either emptied or tracking
++    // its rest, so the later-loss check is armed one cycle after the abort then. Otherwise a
++    // second marker lost on the rest lane is held on the others up to the release level.
++    always_ff @(posedge core_clk) begin
++        if (!core_reset_n) begin
++            abort_read <= 1'b0;
++            after_abort <= 1'b0;
++        end else begin
++            after_abort <= abort_burst;
++            if (abort_burst) begin
++                abort_read <= read_word;
++            end
++        end
++    end
++
      always_ff @(posedge core_clk) begin
          if (!core_reset_n || !(&lane_ready) || abort_burst) begin
              in_step <= 1'b0;
-@@ -241,13 +303,22 @@ module obr_deskew #(
+         end else if (clean_end || drain_end) begin
+             in_step <= 1'b1;
++        end else if (after_abort && state == HUNT
++                && ((emptied & ~head_valid) | (rest_left & ~(head_valid & head_lost))) == 4'b1111) begin
++            in_step <= 1'b1;
+         end
+     end
+ 
+@@ -241,13 +327,22 @@ module obr_deskew #(
  
      always_comb begin
          passed = '0;
@@ -217,10 +246,10 @@ index 9647a0e..93ad0eb 100644
                  lead = word_count[j] - word_count[i];
                  if (lost_lane[j] && i != j && !lead[5]) begin
 -                    if (head_backlog[j] && (lead >= 6'd2 || (lead == 6'd1 && head_valid[j] && !head_marker[j]))) begin
-+                    if (lead != 6'd0) begin
++                    if (lead >= 6'(STRAY_WORDS - 2)) begin
 +                        overrun[i] = 1'b1;
 +                    end
-+                    if (lead == 6'(STRAY_WORDS - 1) && pop[j]) begin
++                    if (lead == 6'(STRAY_WORDS - 1) && pop[j] && head_backlog[j]) begin
 +                        nearing[i] = 1'b1;
 +                    end
 +                    if (head_backlog[j] && (lead >= 6'(STRAY_WORDS + 1)
@@ -228,7 +257,7 @@ index 9647a0e..93ad0eb 100644
                          passed[i] = 1'b1;
                      end
                      if (lead >= 6'(STRAY_WORDS + 2)
-@@ -267,20 +338,90 @@ module obr_deskew #(
+@@ -267,10 +362,86 @@ module obr_deskew #(
          end
      end
  
@@ -236,7 +265,9 @@ index 9647a0e..93ad0eb 100644
 +    // the cycle in which that lane shows its word there, if no marker. Through overtaken it would
 +    // go a cycle later, and behind a failed header with short dead bursts the lost lane then fills
 +    // up at its next marker one cycle before the others reach it. We set closing a cycle ahead,
-+    // so that only the lost lane's head flags join the pop in that cycle.
++    // backlog included, so that only the lost lane's marker flag joins the pop in that cycle.
++    // The backlog then dates from the read before, which costs a few of the excluded cases with
++    // STRAY_WORDS + 1 stray words.
 +    always_ff @(posedge core_clk) begin
 +        if (!core_reset_n || state != HUNT) begin
 +            closing <= '0;
@@ -245,30 +276,34 @@ index 9647a0e..93ad0eb 100644
 +        end
 +    end
 +
-+    // A lost lane that has read past the place of another lane's marker has lost that marker
-+    // too, so the first marker that it shows carries a newer tag. When all four lanes then show
-+    // markers with unequal tags, we drop the passed lanes' markers in that cycle. Left to the
-+    // older-tag compare, they would stay a cycle longer, and behind short dead bursts the lost
-+    // lane fills up at its marker just before the others reach it.
++    // A lost lane that has read two words or more past the place of another lane's marker has
++    // lost that marker too, so the first marker that it shows carries a newer tag. When all four
++    // lanes then show markers with unequal tags, we drop the passed lanes' markers in that cycle.
++    // Left to the older-tag compare, they would stay a cycle longer, and behind short dead bursts
++    // the lost lane fills up at its marker just before the others reach it. Nearer the place, the
++    // lost lane can still show its old marker behind stray words, and the compare must decide.
++    // The flag is only set in a cycle that does not read the passed lane, because the count it
++    // compares would be a word stale.
 +    always_ff @(posedge core_clk) begin
 +        if (!core_reset_n || state != HUNT) begin
 +            behind_lost <= '0;
 +        end else begin
-+            behind_lost <= overrun & lane_ready;
++            behind_lost <= overrun & lane_ready & ~pop;
 +        end
 +    end
 +
-+    assign closed = closing & {4{(lost_lane & head_valid & ~head_marker & head_backlog) != 4'b0000}};
++    assign closed = closing & {4{(lost_lane & ~head_marker) != 4'b0000}};
 +
      always_ff @(posedge core_clk) begin
          for (int i = 0; i < 4; i++) begin
 -            if (core_reset_n && second_missed[i]) begin
+-                assert (word_count[i] == 6'd1);
 +            if (core_reset_n && in_step && second_missed[i]) begin
-                 assert (word_count[i] == 6'd1);
-             end
-         end
-     end
- 
++                assert (word_count[i] == 6'd1 || word_count[i] == 6'd2);
++            end
++        end
++    end
++
 +    // discarded tag
 +    // Once one lane has discarded a marker, no burst can start on that tag. We keep the tag
 +    // until the next burst starts and drop a marker that shows it on any other lane one cycle
@@ -308,12 +343,10 @@ index 9647a0e..93ad0eb 100644
 +                dead_marker[i] <= 1'b0;
 +            end else begin
 +                dead_marker[i] <= dead_tag_valid && head_valid[i] && head_pattern[i] && !pop[i] && tag[i] == dead_tag;
-+            end
-+        end
-+    end
-+
-     // lane reads and burst sequence
-     logic       all_ready;
+             end
+         end
+     end
+@@ -280,7 +451,6 @@ module obr_deskew #(
      logic       all_valid;
      logic       any_lost;
      logic       header_ok;
@@ -321,7 +354,7 @@ index 9647a0e..93ad0eb 100644
      logic       word_taken;
      logic       discard_markers;
  
-@@ -322,7 +463,7 @@ module obr_deskew #(
+@@ -322,7 +492,7 @@ module obr_deskew #(
          if (!core_reset_n || state != HUNT || discard_pending != 4'b0000 || !(&showing) || tags_equal) begin
              discard_pending <= '0;
          end else begin
@@ -330,7 +363,7 @@ index 9647a0e..93ad0eb 100644
          end
      end
  
-@@ -334,8 +475,11 @@ module obr_deskew #(
+@@ -334,8 +504,11 @@ module obr_deskew #(
              if (discard_pending != 4'b0000) begin
                  pop = (discard_pending & showing) | released;
                  discard_markers = |pop;
@@ -343,7 +376,7 @@ index 9647a0e..93ad0eb 100644
              end else begin
                  pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
                  discard_markers = release_all;
-@@ -355,7 +499,7 @@ module obr_deskew #(
+@@ -355,7 +528,7 @@ module obr_deskew #(
  
              case (state)
                  HUNT: begin
@@ -352,7 +385,7 @@ index 9647a0e..93ad0eb 100644
                          state <= HEADER;
                      end
                  end
-@@ -418,7 +562,7 @@ module obr_deskew #(
+@@ -418,7 +591,7 @@ module obr_deskew #(
              ev_lane_lost <= '0;
          end else begin
              ev_header_error <= state == HEADER && word_taken && !header_ok;
