@@ -195,3 +195,106 @@ model shows a case, its pytest case is named.
      - test=pages, model
        ``test_case6_old_rule_schedule_loses_bursts_across_swap`` (13 bursts
        lost) and ``test_case6_new_rule_schedule_loses_nothing``
+
+Deskew ECO review
+-----------------
+
+The deskew fix that goes into release 1.1's layout as an ECO was read by a
+reviewer who had only the specification's Deskew section and the fix. The
+reviewer drove the deskew module alone in a simulation harness, with the
+elastic buffers modelled from that section, and swept leads, stray words,
+dead-burst lengths, resets and the phase of every lane clock against the core
+clock. Cases D1 to D4 rest on that simulation, D5 and D6 on reading the RTL.
+D1 and D2 were faults of the first version of the fix, which release 1.1 did
+not have. D3 and D4 were in release 1.1 as well. Each of D1 to D4 is now a
+testbench run of the ECO's patched copy (``make eco-bench``), swept over
+every phase of the lane clocks. With the fourth version of the fix, D2, D3 and
+D4 pass, and D1 still loses bursts in 3 cases, where release 1.1 loses more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Lane 0 leads by 6 words and loses two markers in a row, behind dead
+       bursts of 3 and 4 words. It shows the next good marker at a lead of
+       4 words, so neither later-loss rule fires, the older tag is dropped a
+       cycle late, and the others reach the good marker in the cycle in
+       which the fill limit takes it from lane 0. Bursts 5 to 8 were lost.
+     - high
+     - A burst starts when all four lanes show equal tags, also in the
+       cycle in which the fill limit takes one of them. A tag that any lane
+       discards while hunting is kept, and another lane's marker with that
+       tag is dropped one cycle after it shows. When all four lanes show
+       unequal tags and the lost lane has read past another lane's marker
+       place, that lane's marker is dropped in the same cycle. A dead marker
+       that the lost lane passes at four words with words waiting is dropped
+       in the cycle in which that lane shows its word there, one cycle
+       sooner than before, from a flag set a cycle ahead. Open: behind a
+       header that failed its check, the first good burst after the pair is
+       still lost in 3 of 900 cases (59 before, 153 in the second version),
+       with dead bursts of 0 and 1 words at a lead of 6 words, where
+       release 1.1 loses four bursts. No case is left in which release 1.1
+       delivers the burst and the fix does not. A marker kept matchable for
+       one cycle after the release level takes it passed these 3 cases but
+       lost bursts in runs ``reset_abort`` and ``held_marker``, and was not
+       taken.
+     - run ``double_loss`` (fails with the fix, listed), model
+       ``test_case3_two_lost_markers_on_a_leading_lane_behind_a_failed_header``
+   * - D2
+     - A lane reset aborts a burst, and the lane that still holds its rest
+       loses the next marker. The reset lane is not ready when the others
+       are marked to drop their first marker, so it holds the dead marker
+       until the fill limit, and bursts 5 to 8 were lost.
+     - high
+     - Closed by the same two changes as D1. The reviewer's proposal, to
+       mark lanes that are not ready as well, lost the next good marker when
+       the reset lane returned after the dead burst, and was not taken.
+       A lane that has been in reset since the burst ended is no longer made
+       to drop its first marker, and the discarded tag is kept until it has
+       passed a marker, so a reset lane that returns just after the dead
+       marker keeps the next one.
+     - run ``reset_abort`` (0 of 300 lost; release 1.1: 300), model
+       ``test_case3_lane_back_from_reset_behind_the_dead_marker_keeps_its_first_marker``
+   * - D3
+     - A dead marker held to the release level, with one lane leading by 3
+       words or more and bursts back to back, left the lanes releasing each
+       other's markers in turn, and no burst was delivered again.
+     - high
+     - The lanes no longer lock up (D1's match in the release cycle). Up to
+       two more bursts can still be lost after a dead marker that is held to
+       the release level, because the held lanes shed their queued words at
+       only 0.27 words a cycle. The Deskew section states the limit. Closing
+       it needs a second read per cycle in the lane front end or a deeper
+       buffer, which an ECO cannot give. With one marker lost after a core
+       reset, the fix loses one more burst in 204 of 700 cases, where
+       release 1.1 lost none.
+     - run ``held_marker`` (no third burst lost in 1,400 cases; release
+       1.1: 430 lose every burst up to the next gap)
+   * - D4
+     - A lane that leaves reset in the middle of a burst shows two words that
+       are not markers and is taken for a lane that lost the next marker, so
+       the next burst, intact on all four lanes, was lost.
+     - high
+     - A lane leaving reset, and every lane after a core reset, is no
+       longer checked as after a trailer.
+     - run ``reset_in_burst`` (0 of 300 lost; release 1.1: 250), model
+       ``test_case3_lane_leaving_reset_inside_a_burst_is_not_checked``
+   * - D5
+     - The section said that the later-loss check is armed only after a
+       trailer. The RTL also arms it at the end of a failed header's
+       readout.
+     - low
+     - The section now says so.
+     - reading
+   * - D6
+     - A wait-limit expiry that falls in a cycle that discards older tags
+       was ignored, so the counter wrapped and the marker was held 30 cycles.
+     - low
+     - The expiry compares with ``>=`` and acts in the next cycle.
+     - reading

@@ -217,67 +217,166 @@ burst arrives. For example, when lane 1 shows one word that is not a marker
 after a trailer and then the marker of slot 4, one marker discard is counted
 and the burst of slot 4 is delivered.
 
-A reset of the core or of one lane leaves that lane empty, so its first words
-are checked in the same way as after a trailer. So are the first words of a
-lane that was read with the loss mark in the cycle that aborted a burst and
-that is empty in the next cycle, because that lane has no word of the aborted
-burst left. The other lanes are not checked after an abort, but when a lost
-marker is found, their first marker is discarded as well, after the rest of the
-aborted burst. For example, when lanes 0, 1 and 3 overflow while lane 2 pauses,
-the burst is aborted at the loss mark, and lanes 0, 1 and 3 stand empty. If the
-next marker is then destroyed on lane 0, lane 0 shows two words that are not
-markers, and lanes 1 and 3 drop that marker as they reach it, as does lane 2
-once it has read out the rest of the aborted burst.
+The first words of a lane that was read with the loss mark in the cycle that
+aborted a burst, and that is empty in the next cycle, are checked in the same
+way as after a trailer, because that lane has no word of the aborted burst
+left. A lane that was read with the loss mark and is not empty then holds an
+unknown part of the burst, and it is not checked. A lane that leaves reset,
+and every lane after a core reset, is not checked either. It can start
+anywhere in a burst, and two words of that burst would then be taken for a
+lost marker and cost the next burst, which all four lanes carry. For the same
+reason, a lane that has been in reset since the last burst ended is not made to
+drop its first marker when another lane is found to have lost its marker. It
+may have come back behind the dead marker, and its first marker is then the
+next good one. Its copy of the dead marker, if it has one, goes by the
+discarded tag below. For example,
+when lane 2 leaves reset four words before the marker of slot 4, it discards
+those four words and holds that marker, and the burst of slot 4 is delivered.
+
+Every other lane that is ready still holds the rest of the aborted burst,
+because it lost none of its words. When the burst was aborted after its header,
+the deskew knows the length of that rest. It is the number of the burst's
+words, trailer included, that had not been read before the aborting cycle, less
+the word read in that cycle, if any. When at most 63 words had not been read
+before that cycle, the first words that the lane shows after its rest are
+checked as after a trailer. A lane that reads a word with the loss mark during
+its rest is not checked, because its count no longer holds. A longer rest is
+not checked either, and the other lanes then hold the dead marker until the
+release level or a newer tag below lets it go.
+
+When a lost marker is found after an abort, the first marker of every other
+lane is discarded as well, after the rest of the aborted burst. For example,
+lane 0 pauses in a burst of 24 payload words while lanes 1, 2 and 3 overflow.
+The burst is aborted when lanes 1 to 3 read the loss mark, with 10 of its words
+not yet read, so lanes 1 to 3 stand empty and lane 0 still holds 9 words of it.
+If the marker of the next burst is destroyed on lane 0, lane 0 shows two words
+that are not markers right after those 9 words. Lanes 1 to 3 then drop the dead
+marker as they reach it and read the dead burst out as it arrives. When lane 0
+leads them, they have not reached the dead marker by then, and the burst behind
+it is delivered.
 
 A lane that has lost its first marker after a trailer stays in step with the
 other lanes by word count until they align, because all four read the same
-words, apart from stray words in front of a marker. When it has read two words
-past the place where another lane shows a marker, or one word and shows no
-marker now, while at least two more words wait in its buffer, it has lost that
-marker as well, and the other lane's marker is discarded at once and counted.
-Those waiting words show that the lane leads the others. A lane that reads its
-words as they arrive may be reading stray words, so up to four of them are
-allowed for. It has then lost the marker when it has read six words past that
-place, or five words and shows no marker now. This check is armed only after a
-trailer with every lane ready since, so an abort or a reset disarms it, and it
-ends when the lost lane shows a marker again. For example, when lane 2 lost the
-marker of slot 3 and reads three stray words in front of the marker of slot 4,
-lanes 0, 1 and 3 hold their slot 4 markers while lane 2 reads the stray words
-one by one as they arrive, and the burst of slot 4 is delivered.
+words, apart from stray words in front of a marker. It has lost the marker of
+another lane as well when it has read six words past the place where that lane
+shows its marker, or five words and shows no marker now. That marker is then
+discarded at once and counted. The allowance covers four stray words in front
+of the marker and one in front of the lost first marker. While at least two
+more words wait in the lost lane's buffer, the lane leads the others, and it is
+judged one word sooner, at five words past that place, or four words with no
+marker showing. Otherwise a leading lane that has lost the next marker as well
+would fill up at the marker after it while the other lanes hold the dead one.
+Four stray words are still allowed for then, or three when a stray word also
+stood in front of the lost first marker. At four words past that place the
+marker is discarded in the cycle in which the lost lane shows its word there,
+when that word is not a marker. The deskew knows a cycle ahead that the lane
+reaches that place, so only the marker flag of that word is left to check in
+that cycle. When the lost lane shows a marker
+while every other lane shows one, and the tags are not all equal, the marker
+of every lane whose marker place the lost lane has already read past is
+dropped in that cycle, without waiting for the older-tag compare. The lost lane
+has lost that marker as well, so its own marker is the newer one. This check is armed only after a
+trailer, or after the marker that ends the readout of a failed header, with
+every lane ready since. An abort or a reset disarms it, and it ends when the
+lost lane shows a marker again.
+
+For example, when lane 2 lost the marker of slot 3 and reads three stray words
+in front of the marker of slot 4, lanes 0, 1 and 3 hold their slot 4 markers
+while lane 2 reads the stray words one by one as they arrive, and the burst of
+slot 4 is delivered. A leading lost lane reads its stray words from its backlog
+instead. Say lane 0 leads the others by 5 words, loses the marker of slot 3 and
+has four stray words in front of its marker of slot 4. Lane 0 still has words
+waiting in its buffer when lanes 1 to 3 show the marker of slot 4. It reads the
+stray words one per cycle and shows its own marker of slot 4 four words past
+their place, so the markers match and the burst of slot 4 is delivered.
 
 Held markers are also released, all together, discarded and counted once,
 when a lane that holds one has seen ``EB_DEPTH`` - 6 words in its buffer from
-the marker on for one core cycle, or when a marker has been held for
-``EB_DEPTH`` core cycles while another lane shows none. In a cycle that
-discards older tags, only the marker of the lane that filled up is released.
-A marker that reaches the head of a lane that is already that full is
-discarded uncounted, like any other word. The release level lies between two
-bounds. A 6-word skew puts at most 7 words in the early lane before the late
-marker shows, so a good burst is not released at 8 words (``EB_DEPTH`` of 14).
+the marker on for one core cycle (the release level), or when a marker has
+been held for ``EB_DEPTH`` core cycles while another lane shows none (the wait
+limit). In a cycle that discards older tags, only the marker of the lane that
+filled up is released, and a wait limit reached in that cycle releases its
+marker in the next one. A marker that reaches the head of a lane that is
+already that full is discarded uncounted, like any other word. In either case
+the marker still counts in the cycle in which it goes: when all four lanes show
+a marker with equal tags in that cycle, the burst starts. The release level
+lies between two bounds. A 6-word skew puts at most 7 words in the early lane
+before the late marker shows, so a good burst is not released at 8 words
+(``EB_DEPTH`` of 14).
 A released lane stores at most ``EB_DEPTH`` - 1 words before its freed entries
 reach the write side, with 600 ps on each pointer bus, so it never overflows.
+
+Once a marker has been discarded on one lane while hunting, for any of the
+reasons above, no burst can start on its tag. The deskew keeps that tag until
+a burst starts or until every lane stands empty in the same cycle, and a
+marker that shows the tag on another lane in that time is discarded one cycle
+after it reaches the head and counted. While a lane that has been in reset
+since the last burst ended has not yet passed a marker, the tag is kept even
+when every lane stands empty. A lane that was late, in reset, or
+still behind the dead burst when its marker went then drops its copy at once
+instead of holding it until the release level. For example, lane 3 loses the
+marker of slot 4 after an abort that lane 2 caused with its reset. Lanes 0
+and 1 drop their marker of slot 4 by the checks above, and when lane 2 leaves
+reset just in front of its own marker of slot 4, it drops that marker as well
+and reaches the marker of slot 5 with the other lanes. Note that the tag is
+forgotten when the lanes go empty, because a marker discarded alone, with no
+burst behind it, can carry the tag of the next burst.
 
 A marker lost on one lane costs only its own burst. This also holds when that
 lane leads every other lane and the next burst follows without a gap, because
 the leading lane then waits at the next marker only for its own lead, at most 7
 words, as it does for a good burst. It holds after a header that failed its
 check as well, because the lanes read that burst out in step and reach the next
-marker together, and after a reset, an abort that left the lane empty, or a
-second lost marker, by the checks above. With up to four stray words in front
-of the next marker after a lost marker, the testbench lost no good burst while
-the lane that lost it led the others by up to 4 words. It does not hold in two
-cases, which the testbench shows as failing runs. After an abort, the marker
-can be lost on a lane that still held words of the aborted burst, and that lane
-is not checked. Then the other lanes hold the dead marker until the leading
-lane shows a newer tag, and must read out the dead burst one word per cycle.
-Behind dead bursts of 8 to 14 payload words, at an ``EB_DEPTH`` of 14, a lead
-of 3 to 6 words filled the leading lane at the next marker and lost that burst
-too in 12 of 16 cases. Dead bursts of 40 words and more release the held
-marker by the wait limit before that. With 3 or 4 stray words in front of the
-next marker on the lane that lost its marker, at a lead of 5 or 6 words, 3 of
-16 such cases lost a good burst. Whether a case loses its burst depends on more
-than the lead and the number of stray words, and the testbench does not sweep
-the phase between the core clock and the lane clocks.
+marker together. It holds after an abort when the lane that lost the marker
+is checked as above, after a second lost marker, also behind dead bursts of
+only a few words, and with up to four stray words in front of the marker
+behind a lost one, by the checks above. The testbench of the fix sweeps
+these cases over every phase between the core clock and the lane clocks,
+because that phase can decide by one word whether a leading lane fills up at a
+marker.
+
+One case of this kind still loses a good burst with the fix. Behind a header
+that failed its check, when a lane that leads by 6 words loses two markers in
+a row, behind dead bursts of 0 and 1 payload words, it shows its marker of the
+good burst four words past the place of the second dead marker. The other
+lanes drop the dead marker then, and they reach the good marker one cycle
+after the release level has taken it from the leading lane. In the testbench
+this loses the first good burst after the pair in 3 of 900 cases, where
+release 1.1 loses four bursts. The four words that the leading lane reads
+past that place could have been stray words in front of a good marker, so the
+dead marker cannot go sooner. When a lane
+reset aborts a burst and the lane that still holds its rest loses the next
+marker, no burst is lost behind the dead one, also when the reset lane returns
+just after the dead marker.
+
+Where no check applies, the other lanes hold the dead marker until the release
+level or a newer tag lets it go. This happens when the marker is lost on the
+first burst after a reset, after an abort before the header, or after the rest
+of an aborted burst longer than 63 words. The lanes that held it then have
+about ``EB_DEPTH`` - 6 words queued, and they shed them only at the difference
+between the read rate and the arrival rate, one word per core cycle against
+0.735, so about 30 core cycles. With bursts back to back, the marker of the
+next burst on the leading lane can reach the release level before the other
+lanes reach it, and that burst is lost as well. The discarded tag and the match
+in the release cycle above end this after one or two more bursts. In a
+simulation of the deskew alone, with a lead of 1 to 6 words, bursts back to
+back and ``EB_DEPTH`` of 14, up to two more bursts were lost at 2 to 17
+payload words, and none at 0, 20 or 24. The block cannot do better without a lane read
+of more than one word per core cycle or a deeper buffer, because nothing tells
+the held lanes earlier that their marker is dead.
+
+Release 1.1 did not check a lane that still held the rest of an aborted burst,
+and it judged a lost lane with words waiting at two words past the other lane's
+marker. In the testbench it lost the good burst behind a dead one in 12 of 16
+cases when the next marker was destroyed after an abort on the lane that still
+held the rest of the aborted burst, and in 3 of 16 cases with 3 or 4 stray
+words in front of the next marker on a lost lane that led by 5 or 6 words.
+Release 1.1 also checked a lane that left reset as after a trailer, so it lost
+the next burst when the lane left reset inside a burst. It had neither the
+discarded tag nor the match in the release cycle, so after a dead marker held
+to the release level, with bursts of up to about 17 payload words back to back,
+the lanes went on releasing each other's markers and delivered no further
+burst until a gap.
 
 Schedule and slot check
 -----------------------
@@ -478,8 +577,8 @@ again.
      - headers that failed their check
    * - 2
      - ``MARKER_DISCARDS``
-     - cycles in which held markers were discarded or a lane's first word
-       after a trailer was not a marker
+     - cycles in which held markers were discarded or a lane's checked first
+       word (see Deskew) was not a marker
    * - 3
      - ``BURST_ABORTS``
      - bursts ended by a lost word or a lane reset

@@ -180,3 +180,19 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0 (global route)
      - 0 (sign-off deck)
      - 9,945
+   * - `21 <21_bench_split.rst>`_ testbench in one process per test: bench build from 36 min to 2 min; bench, coverage, mutants and gatesim pass as in run 20
+     - bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `22 <22_deskew_eco.rst>`_ deskew fix as a functional ECO on release 1.1's database, by hand: first fix routed clean (646 cells added, 253 removed, 1,455 nets); second fix too large for a cone copy (7,966 cells)
+     - ECO routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - \-

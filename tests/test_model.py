@@ -1,5 +1,6 @@
 """Cases of the interface specification and the design review on the reference model."""
 
+import math
 import pathlib
 import random
 import sys
@@ -451,6 +452,86 @@ def test_case3_payload_equal_to_marker_is_data():
     assert model.counter("MARKER_DISCARDS") == 0
 
 
+def killed(word):
+    return word ^ 1 << 22
+
+
+def test_case3_lost_marker_behind_the_rest_of_an_aborted_burst():
+    """Bench run abort_backlog: one lane pauses in a burst of 24 payload words while the
+    others overflow, so it still holds the rest of that burst after the abort. The next marker
+    is destroyed on that lane, which leads by 3 to 6 words. The lane is checked after its rest,
+    so the other lanes drop the dead marker as they reach it, and the bursts behind arrive."""
+    lengths = [6, 24, 8, 10, 12, 14, 5, 4]
+    for case in range(16):
+        lead_lane = (case + case // 4) % 4
+        lead = 3 + case % 4
+        dead_slot = 2 + case // 4
+        schedule = [obr.schedule_entry(slot, lengths[slot], end_of_epoch=slot == 7)
+                    for slot in (0, 1, dead_slot, 6, 7)]
+        model = started(schedule, eb_depth=14)
+        skew = [lead] * 4
+        skew[lead_lane] = 0
+        traffic = obr.LaneTraffic(skew_words=skew)
+        expected = []
+        for slot_index, slot in enumerate((0, 1, dead_slot, 6, 7)):
+            data = payload(lengths[slot], 500 + 10 * case + slot)
+            sent = traffic.burst(obr.Header(slot, slot_index, lengths[slot]), data, epoch=0)
+            if slot == 1:
+                gap = sent.position + 3
+                traffic.lanes[lead_lane][gap:gap] = [None] * 42
+            elif slot == dead_slot:
+                traffic.lanes[lead_lane][sent.position] = killed(traffic.lanes[lead_lane][sent.position])
+            else:
+                expected.append((slot, data))
+
+        dead_tag = obr.marker_tag_of(0, 2)
+        held_dead = set()
+
+        def watch(model, cycle):
+            held_dead.update(lane for lane in range(4) if model.held[lane] == dead_tag)
+
+        model.run(traffic, on_cycle=watch)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 1
+        assert model.counter("MARKER_DISCARDS") == 1
+        assert held_dead == set(), case
+
+
+def test_case3_stray_words_on_a_leading_lane_that_lost_its_marker():
+    """Bench run stray_lead: a marker destroyed after a clean trailer on a lane that leads by
+    3 to 6 words, then 2 to 4 stray words in front of the next burst's markers on that lane, on
+    another lane, on both or on all four. The lost lane still reads its backlog when the other
+    lanes show the next marker, and its stray words must not count as a second lost marker."""
+    lengths = [6, 24, 1, 3, 7, 2, 5, 4]
+    leads = [3, 3, 4, 5, 5, 6, 4, 6, 3, 4, 3, 5, 4, 6, 6, 3]
+    counts = [2, 4, 3, 2, 4, 3, 2, 4, 3, 2, 3, 3, 4, 2, 4, 2]
+    groups = [0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 2, 2, 3, 3]
+    for case in range(16):
+        lost_lane = case % 4
+        other_lane = (lost_lane + 1 + case % 3) % 4
+        slot = 1 + (case // 2) % 3
+        stray_lanes = [(lost_lane,), (other_lane,), (lost_lane, other_lane), (0, 1, 2, 3)][groups[case]]
+        model = started(simple_schedule(lengths), eb_depth=14)
+        skew = [leads[case]] * 4
+        skew[lost_lane] = 0
+        traffic = obr.LaneTraffic(skew_words=skew)
+        expected = send_epochs(traffic, lengths, 1, seed=600 + 10 * case)
+        for burst_slot, length in enumerate(lengths):
+            data = payload(length, 700 + 10 * case + burst_slot)
+            sent = traffic.burst(obr.Header(burst_slot, burst_slot, length), data, epoch=1)
+            if burst_slot == slot:
+                traffic.lanes[lost_lane][sent.position] = killed(traffic.lanes[lost_lane][sent.position])
+                continue
+            if burst_slot == slot + 1:
+                for lane in stray_lanes:
+                    strays = [0x2A18_E56D_B3C4_A500 + word for word in range(counts[case])]
+                    traffic.lanes[lane][sent.position:sent.position] = strays
+            expected.append((burst_slot, data))
+        model.run(traffic)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 0
+
+
 def test_case3_held_marker_wait_limit_with_lane_in_reset():
     lengths = [8, 8]
     model = started(simple_schedule(lengths))
@@ -587,3 +668,139 @@ def test_lane_reset_aborts_burst_in_flight():
     assert model.counter("BURST_ABORTS") == 1
     assert frames_of(model) == expected[1:]
     assert model.read(obr.ADDRESS_FREE_PAGES)[0] == 128
+
+
+def lane_reset_cycles(traffic, lane, first, last):
+    """Core cycles in which a lane reset keeps words first to last of a lane out."""
+    start = math.floor(traffic.arrival_ns(lane, first) / obr.CORE_PERIOD_NS) - 1
+    end = math.floor(traffic.arrival_ns(lane, last) / obr.CORE_PERIOD_NS)
+    return start, end
+
+
+def test_case3_discarded_marker_on_a_lane_back_from_reset():
+    """A lane reset aborts the burst of slot 2, and the lane returns just in front of the
+    marker of slot 3, which another lane has lost. The lanes that still hold the rest of the
+    aborted burst drop their dead marker, and the lane back from reset drops its own as soon
+    as it shows, because that tag has been discarded. The bursts behind arrive."""
+    lengths = [6, 8, 12, 8, 8, 8, 5, 4]
+    for case in range(8):
+        lead = 2 + case % 4
+        reset_lane = (case // 4) * 2
+        model = started(simple_schedule(lengths), eb_depth=14)
+        traffic = obr.LaneTraffic(skew_words=[lead, lead, lead, 0])
+        expected = []
+        for slot, length in enumerate(lengths):
+            data = payload(length, 900 + 10 * case + slot)
+            sent = traffic.burst(obr.Header(slot, slot, length), data, epoch=0)
+            if slot == 2:
+                reset = lane_reset_cycles(traffic, reset_lane, sent.position + 4, sent.position + length + 2)
+            elif slot == 3:
+                traffic.lanes[3][sent.position] = killed(traffic.lanes[3][sent.position])
+            else:
+                expected.append((slot, data))
+
+        def drive(model, cycle):
+            if cycle == reset[0]:
+                model.set_lane_reset(reset_lane, True)
+            if cycle == reset[1]:
+                model.set_lane_reset(reset_lane, False)
+
+        model.run(traffic, on_cycle=drive)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 1
+
+
+def test_case3_lane_leaving_reset_inside_a_burst_is_not_checked():
+    """A lane that leaves reset in the middle of a burst shows no marker in its first two
+    words. It is not checked, so the next burst, which all four lanes carry, arrives."""
+    lengths = [6, 10, 10, 8, 8, 5]
+    for case in range(8):
+        lane = case % 4
+        model = started(simple_schedule(lengths), eb_depth=14)
+        skew = [0, 0, 0, 0]
+        skew[(lane + 1) % 4] = 2 + case // 4
+        traffic = obr.LaneTraffic(skew_words=skew)
+        expected = []
+        for slot, length in enumerate(lengths):
+            data = payload(length, 950 + 10 * case + slot)
+            sent = traffic.burst(obr.Header(slot, slot, length), data, epoch=0)
+            if slot == 2:
+                # start once every lane has sent the header, so that the burst before is read
+                start = max(traffic.arrival_ns(other, sent.position + 2) for other in range(4))
+                end = traffic.arrival_ns(lane, sent.position + 11)
+                reset = (math.ceil(start / obr.CORE_PERIOD_NS) + obr.CROSSING_CYCLES + 2,
+                         math.floor(end / obr.CORE_PERIOD_NS))
+            else:
+                expected.append((slot, data))
+
+        def drive(model, cycle):
+            if cycle == reset[0]:
+                model.set_lane_reset(lane, True)
+            if cycle == reset[1]:
+                model.set_lane_reset(lane, False)
+
+        model.run(traffic, on_cycle=drive)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 1
+
+
+def test_case3_lane_back_from_reset_behind_the_dead_marker_keeps_its_first_marker():
+    """Bench run reset_abort: a lane reset aborts the burst of slot 2, and the lane returns
+    just behind its marker of slot 3, which another lane has lost. The lane back from reset is
+    not doomed, so it holds its first marker, that of slot 4, and the bursts behind arrive."""
+    lengths = [6, 8, 12, 8, 8, 8, 5, 4]
+    for case in range(6):
+        lead = 1 + case % 3
+        reset_lane = (case // 3) * 2
+        model = started(simple_schedule(lengths), eb_depth=14)
+        traffic = obr.LaneTraffic(skew_words=[lead, lead, lead, 0])
+        expected = []
+        positions = []
+        for slot, length in enumerate(lengths):
+            data = payload(length, 980 + 10 * case + slot)
+            sent = traffic.burst(obr.Header(slot, slot, length), data, epoch=0)
+            positions.append(sent.position)
+            if slot == 3:
+                traffic.lanes[3][sent.position] = killed(traffic.lanes[3][sent.position])
+            elif slot != 2:
+                expected.append((slot, data))
+        reset = lane_reset_cycles(traffic, reset_lane, positions[2] + 4, positions[3] + case % 2)
+
+        def drive(model, cycle):
+            if cycle == reset[0]:
+                model.set_lane_reset(reset_lane, True)
+            if cycle == reset[1]:
+                model.set_lane_reset(reset_lane, False)
+
+        model.run(traffic, on_cycle=drive)
+        assert frames_of(model) == expected, case
+        assert model.counter("BURST_ABORTS") == 1
+
+
+def test_case3_two_lost_markers_on_a_leading_lane_behind_a_failed_header():
+    """Bench run double_loss: behind a header that failed its check, a lane that leads by 6
+    words loses the markers of two short dead bursts in a row, with every burst back to back.
+    The others drop the second dead marker at four words past its place on the lost lane, and
+    the good bursts behind the pair arrive."""
+    pairs = [(0, 2), (0, 3), (1, 2), (0, 1), (2, 3)]
+    for case in range(8):
+        first_length, second_length = pairs[case % len(pairs)]
+        lost_lane = case % 4
+        lengths = [6, 8, first_length, second_length, 8, 8, 8, 4]
+        model = started(simple_schedule(lengths), eb_depth=14)
+        skew = [6] * 4
+        skew[lost_lane] = 0
+        traffic = obr.LaneTraffic(skew_words=skew)
+        expected = []
+        for slot, length in enumerate(lengths):
+            data = payload(length, 1200 + 10 * case + slot)
+            flip = 1 << 17 if slot == 1 else 0
+            sent = traffic.burst(obr.Header(slot, slot, length), data, epoch=0, header_flip=flip)
+            if slot in (2, 3):
+                traffic.lanes[lost_lane][sent.position] = killed(traffic.lanes[lost_lane][sent.position])
+            elif slot != 1:
+                expected.append((slot, data))
+        model.run(traffic)
+        assert frames_of(model) == expected, case
+        assert model.counter("HEADER_ERRORS") == 1
+        assert model.counter("BURST_ABORTS") == 0

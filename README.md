@@ -115,21 +115,41 @@ Open:
   stops sign-off from measuring coverage and mutants. The deskew fix of run
   18 closed the cases of `long_abort` and `stray_words` (4 and 8 of 16 lost
   in release 1.0), which are now in the sign-off bench.
+- The fix of those two cases is ready as patches of the RTL and the
+  testbench in `eco/`, for an ECO on release 1.1's routed database, and the
+  Deskew section of `doc/interface.rst` states the fixed behaviour. With both
+  patches, every `make bench` run passes, and the new sweeps over the phase
+  between the core and lane clocks lose no burst in 1,650 and 2,212 cases
+  (release 1.1: 646 and 211). A review of the fix against the Deskew section
+  found four more ways to lose bursts (design review D1 to D4). Two of them
+  were also in release 1.1: after a dead marker is held to the release level
+  with bursts back to back, release 1.1 delivers no burst again (D3), and a
+  lane that leaves reset inside a burst costs the next, intact burst (D4).
+  The fix closes D4, leaves a stated limit for D3 (up to two more bursts
+  lost), and narrows D1 and D2 without closing them: the new runs
+  `double_loss` and `reset_abort` still lose a good burst in 153 of 900 and
+  4 of 300 cases, and D1 behind a failed header is worse than in release 1.1
+  (3 of 900). The ECO itself is not done: the first version of the fix
+  routed clean as an ECO, but the second changes the deskew's `pop` outputs,
+  and copying the cones of every register that follows them would add 7,966
+  cells. Cut at the deskew's ports, the ECO adds 859 cells, and its detailed
+  routing stopped on an untouched pin without access point
+  (`runs/22_deskew_eco.rst`). Release 1.1 is unchanged and still has these
+  faults.
 - Run 20's first sign-off run failed its record check with the message
   "1270, recorded as 1268 (within 0.02)", while the two counts are 0.16%
   apart and the stated bound for the record is 2%; the check seems to hold
   this count to an absolute difference. Not looked into further: a changed
   design needs a new record in any case, and the record now holds run 20's
   figures.
-- `make ci` takes about 37 minutes, above its aim of 20: the bench's build
-  compiles the testbench's main initial block, with every test task inlined,
-  as one C++ coroutine (see Test command).
 - The one listed mutant survivor is counter bit 18 (262,144 lane-3 losses,
   and no counter can be loaded).
 - The synthesis grew by 4,582 cells between runs 06 and 07 for 24 more flops,
   from ABC's mapping of the flat netlist.
 
-The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
+The failing bench runs (`deskew_lost_burst`), the review's cases D3 and D4
+in release 1.1 (`deskew_review_release_1_1`), the runs that still fail with
+the fix (`deskew_fix_misses`) and the mutant survivor stand in
 `signoff/pending`.
 
 ## Deliverables
@@ -142,6 +162,7 @@ The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
 | Constraints, `func` and `shift` | signed off in runs 16 to 18; unchanged since release 1.0, every timing check passing in run 20 | `constraints/` |
 | Flow to GDS, timing ECO | runs 16, 17 and 20 from clean checkouts; run 20 with the pin plan, shift timing, macro clocks and the ECO's slew step | `flow/`, `make signoff` |
 | GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back in runs 17, 18 and 20 | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/18_deskew_fix.rst` and `runs/20_release_build.rst` |
+| Deskew fix as an ECO on release 1.1 | RTL and testbench patches reviewed, two review cases still failing (`double_loss`, `reset_abort`); ECO scripts tried by hand, not yet in `make signoff` | `eco/`, `make eco-bench`, `make eco`, `signoff/haddock_obr_eco.toml`, `runs/22_deskew_eco.rst` |
 | Integration notes | run 20's figures, for release 1.1, with what changed since release 1.0 | `doc/integration.rst` |
 | Sign-off record | run 20's figures; the verdicts of runs 16 and 17 for release 1.0 and of run 20 for release 1.1; runs 19 and 20 in their records | `runs/signoff.csv`, `runs/17_release.rst`, `runs/18_deskew_fix.rst`, `runs/19_pin_plan.rst`, `runs/20_release_build.rst` |
 
@@ -154,7 +175,8 @@ The failing bench runs (`deskew_lost_burst`) and the mutant survivor stand in
 | `model/` | Python reference model, Murphi models of the reassembly protocol |
 | `constraints/` | SDC by mode (`func`, `shift`), in ps |
 | `flow/` | synthesis, scan, floorplan, pins, power grid, placement, clock tree, routing and final-view scripts on OpenROAD-flow-scripts |
-| `signoff/` | sign-off configuration, the specification's limits, `signoff/pending` |
+| `eco/` | the deskew fix as patches of the RTL and testbench, and the functional ECO scripts that put it into release 1.1's routed database |
+| `signoff/` | sign-off configurations (release 1.1 and the deskew ECO), the specification's limits, `signoff/pending` |
 | `scripts/` | the project's own checks and helpers |
 | `doc/` | the plan (specification, floorplan, clocking), interface, design review, integration notes |
 | `runs/` | the runs table and a record of each run that decided something |
@@ -173,7 +195,10 @@ for `make model`.
 builds it to GDS and runs the sign-off, and `make views` writes the hand-off
 views into `build/views`. The pin plan `flow/pin_plan.csv` holds release
 1.0's signal pins, and `make pin-plan RELEASE_ODB=.../6_final.odb` writes it
-again from that release's routed database.
+again from that release's routed database. `make eco-bench` runs every
+testbench run on the patched copy of the sources in `build/eco/src`, and
+`make eco` takes the deskew fix into release 1.1's routed database
+(`runs/22_deskew_eco.rst` says how far that has been tried).
 
 ## Test command
 
@@ -183,9 +208,10 @@ It runs, side by side, `signoff run signoff/haddock_obr.toml --only
 lock,design,bench`, the model cases, the marker-to-bank latency measurement,
 the four-state reset simulation, and the flow through global placement with
 its checks, `signoff run --early` on the placed database, and the floorplan
-and scan target check, which holds every signal pin to the pin plan. It
-took 2,214 s from a clean checkout on an idle machine, 2,211 s of them in
-the bench, whose build compiles the testbench's main initial block as one
-C++ coroutine of about 135,000 lines (every test task inlined into it) for
-about 36 minutes. Splitting that block is open. Coverage
+and scan target check, which holds every signal pin to the pin plan. At
+commit 67ffe0a, from a clean checkout with an empty HOME, it took 854 s, on a
+machine shared with a routing job of eight threads.
+The flow sets that time, most of it in timing- and routability-driven global
+placement (376 s); the testbench builds in about two minutes, since each test
+runs in a process of its own (`runs/21_bench_split.rst`). Coverage
 and mutants are judged in every full sign-off run.
