@@ -324,7 +324,8 @@ are testbench runs of the patched copy as well.
        110 of the 345 cases and was not taken. A flag from the elastic
        buffer for a marker flushed or dropped in reset would close it. The
        Deskew section states the trade, and it is listed as open.
-     - run ``reset_flush``
+     - run ``reset_flush`` (fails in 16 of 700 cases, three more bursts
+       lost against the two that the section allows; release 1.1: 403)
    * - D8
      - Lane 0 lags by about half a word and reads four stray words in front
        of its marker of slot 4, with bursts of no payload back to back. It
