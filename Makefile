@@ -243,6 +243,7 @@ gray-report:
 	@cd $(PROJECT); status=0; \
 	for corner in slow fast; do \
 	  CHECK_CORNER=$$corner CHECK_ODB='$(GRAY_ODB)' CHECK_SPEF='$(call check_spef,$(GRAY_ODB))' CHECK_EB_DEPTH=$(EB_DEPTH) \
+	    CHECK_REPORT=$(CHECK_DIR)/gray_report_$$corner.rpt \
 	    openroad -no_splash -exit -no_init scripts/gray_report.tcl > $(CHECK_DIR)/gray_report_$$corner.log 2>&1 || status=1; \
 	  cat $(CHECK_DIR)/gray_report_$$corner.log; \
 	done; \
@@ -255,6 +256,7 @@ clock-report:
 	@cd $(PROJECT); status=0; \
 	for corner in slow fast; do \
 	  CHECK_CORNER=$$corner CHECK_ODB='$(CLOCK_ODB)' CHECK_SPEF='$(call check_spef,$(CLOCK_ODB))' \
+	    CHECK_REPORT=$(CHECK_DIR)/clock_report_$$corner.rpt \
 	    openroad -no_splash -exit -no_init scripts/clock_report.tcl > $(CHECK_DIR)/clock_report_$$corner.log 2>&1 || status=1; \
 	  cat $(CHECK_DIR)/clock_report_$$corner.log; \
 	done; \

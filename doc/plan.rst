@@ -933,19 +933,25 @@ a report, a review or a failing test, named in its commit.
        20 of 20), gate-level bench, routed setup +9.9 ps with no SLVT swap
    * - After an abort, a lane that was not read with the loss mark is
        checked for a lost first marker once it has read the rest of the
-       aborted burst, up to 63 words by its word count. The word-count check
-       for a second lost marker allows four stray words also while words wait
-       in the lost lane's buffer. A marker that the release level takes away
-       still matches in that cycle, the tag of a discarded marker is kept
-       until a burst starts or the lanes go empty and drops that marker on
-       every other lane, a lane leaving reset is not checked, and the wait
-       limit also acts one cycle after a discard of older tags
-       (``obr_deskew``, 17 flops). The change is kept as an ECO patch against
-       the RTL here (``eco/deskew_rtl.patch``), and the RTL stays as signed
-       off in release 1.1
+       aborted burst, up to 63 words by its word count, and the later-loss
+       check is armed again once every lane is emptied or tracking its rest.
+       The word-count check for a second lost marker allows four stray words
+       also while words wait in the lost lane's buffer, and drops a held
+       marker at four words past its place in the cycle that decides it. A
+       marker that the release level takes away still matches in that
+       cycle, and the tag of a discarded marker is kept until a burst starts
+       or the lanes go empty and drops that marker on every other lane. A
+       lane leaving reset is not checked and not made to drop its first
+       marker. When the lost lane shows a marker, the lanes that it has read
+       two words past drop theirs in that cycle (``obr_deskew``, 30 flops).
+       The change is kept as an ECO patch against the RTL here
+       (``eco/deskew_rtl.patch``), and the RTL stays as signed off in
+       release 1.1
      - bench runs ``abort_backlog`` (12 of 16 cases lost the good burst
-       behind a dead one) and ``stray_lead`` (3 of 16); a lane reset that
-       ends inside a burst, short dead bursts behind two lost markers, a lane
-       back from reset at a dead marker, and bursts back to back after a
-       dead marker held to the release level
-     - with the patch: ``make bench`` (24 of 24 runs), the model cases
+       behind a dead one) and ``stray_lead`` (3 of 16); the two reviews of
+       the patch against the Deskew section (design review, Deskew ECO
+       review, D1 to D11)
+     - with the patch (``make eco-bench``): 31 runs, of which
+       ``double_loss`` (3 of 900) and ``reset_flush`` (16 of 700) fail and
+       are listed; the model cases and the marker-to-bank latency. Not yet
+       in a signed-off layout

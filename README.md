@@ -117,25 +117,26 @@ Open:
   in release 1.0), which are now in the sign-off bench.
 - The fix of those two cases is ready as patches of the RTL and the
   testbench in `eco/`, for an ECO on release 1.1's routed database, and the
-  Deskew section of `doc/interface.rst` states the fixed behaviour. With both
-  patches, every `make bench` run passes, and the new sweeps over the phase
-  between the core and lane clocks lose no burst in 1,650 and 2,212 cases
-  (release 1.1: 646 and 211). A review of the fix against the Deskew section
-  found four more ways to lose bursts (design review D1 to D4). Two of them
-  were also in release 1.1: after a dead marker is held to the release level
-  with bursts back to back, release 1.1 delivers no burst again (D3), and a
-  lane that leaves reset inside a burst costs the next, intact burst (D4).
-  The fix closes D4, leaves a stated limit for D3 (up to two more bursts
-  lost), and narrows D1 and D2 without closing them: the new runs
-  `double_loss` and `reset_abort` still lose a good burst in 153 of 900 and
-  4 of 300 cases, and D1 behind a failed header is worse than in release 1.1
-  (3 of 900). The ECO itself is not done: the first version of the fix
-  routed clean as an ECO, but the second changes the deskew's `pop` outputs,
-  and copying the cones of every register that follows them would add 7,966
-  cells. Cut at the deskew's ports, the ECO adds 859 cells, and its detailed
-  routing stopped on an untouched pin without access point
-  (`runs/22_deskew_eco.rst`). Release 1.1 is unchanged and still has these
-  faults.
+  Deskew section of `doc/interface.rst` states the fixed behaviour. Two
+  reviews of the fix against the Deskew section found eleven cases (design
+  review D1 to D11), and each serious one is a run of `make eco-bench`. With
+  the fifth version of the patch, 29 of its 31 runs pass: the sweeps of the
+  two cases lose no burst in 1,650 and 2,212 cases (release 1.1: 646 and
+  211). `double_loss` still loses a good burst in 3 of 900 cases, where
+  release 1.1 loses four, and `reset_flush` loses three more bursts than a
+  lane reset destroys in 16 of 700 cases, one over the bound that the
+  Deskew section gives (release 1.1: 403 over it). A reset that flushes a
+  marker costs up to two more bursts than in release 1.1, because the deskew
+  cannot see the flushed marker (D7); that trade is stated and listed.
+- The ECO routes its changed nets with every other net held as special
+  wire, which leaves untouched wires as signed off. On release 1.1's
+  database with the fourth version of the patch, it added 952 cells (29
+  registers), removed 242, and routed 2,359 nets with no violation in 36
+  minutes (`runs/23_eco_routing.rst`). Timing is not met: the new cones are
+  unsized and unbuffered, and setup at SS was -61.5 ps after the threshold
+  swaps, with 55 pins over the slew limit. A repair step on the new cells
+  before routing is still to be written, and release 1.2 is not made.
+  Release 1.1 is unchanged and still has the faults that the fix closes.
 - Run 20's first sign-off run failed its record check with the message
   "1270, recorded as 1268 (within 0.02)", while the two counts are 0.16%
   apart and the stated bound for the record is 2%; the check seems to hold
@@ -163,7 +164,7 @@ flushes a marker (`deskew_reset_flush`) and the mutant survivor stand in
 | Constraints, `func` and `shift` | signed off in runs 16 to 18; unchanged since release 1.0, every timing check passing in run 20 | `constraints/` |
 | Flow to GDS, timing ECO | runs 16, 17 and 20 from clean checkouts; run 20 with the pin plan, shift timing, macro clocks and the ECO's slew step | `flow/`, `make signoff` |
 | GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back in runs 17, 18 and 20 | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/18_deskew_fix.rst` and `runs/20_release_build.rst` |
-| Deskew fix as an ECO on release 1.1 | RTL and testbench patches reviewed, two review cases still failing (`double_loss`, `reset_abort`); ECO scripts tried by hand, not yet in `make signoff` | `eco/`, `make eco-bench`, `make eco`, `signoff/haddock_obr_eco.toml`, `runs/22_deskew_eco.rst` |
+| Deskew fix as an ECO on release 1.1 | RTL and testbench patches, fifth version after two reviews; 29 of 31 `make eco-bench` runs pass (`double_loss`, `reset_flush` listed); the ECO routes clean on release 1.1's database (fourth version, run 23) but misses setup and slew, so it is not signed off | `eco/`, `make eco-bench`, `make eco`, `make signoff-eco`, `signoff/haddock_obr_eco.toml`, `runs/22_deskew_eco.rst`, `runs/23_eco_routing.rst` |
 | Integration notes | run 20's figures, for release 1.1, with what changed since release 1.0 | `doc/integration.rst` |
 | Sign-off record | run 20's figures; the verdicts of runs 16 and 17 for release 1.0 and of run 20 for release 1.1; runs 19 and 20 in their records | `runs/signoff.csv`, `runs/17_release.rst`, `runs/18_deskew_fix.rst`, `runs/19_pin_plan.rst`, `runs/20_release_build.rst` |
 
@@ -198,8 +199,11 @@ views into `build/views`. The pin plan `flow/pin_plan.csv` holds release
 1.0's signal pins, and `make pin-plan RELEASE_ODB=.../6_final.odb` writes it
 again from that release's routed database. `make eco-bench` runs every
 testbench run on the patched copy of the sources in `build/eco/src`, and
-`make eco` takes the deskew fix into release 1.1's routed database
-(`runs/22_deskew_eco.rst` says how far that has been tried).
+`make eco` takes the deskew fix into release 1.1's routed database, in the
+stages `eco-edits`, `eco-place`, `eco-route`, `eco-assemble` and the final
+steps. `make signoff` signs off release 1.1 and the ECO side by side and
+runs the project's checks on both (`runs/23_eco_routing.rst` says how far
+the ECO has been taken).
 
 ## Test command
 
