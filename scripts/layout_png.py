@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small picture of a placed haddock_obr: macros, pins, registers coloured by unit, clock tree cells, Vt-swapped cells."""
+"""Small picture of a placed haddock_obr: macros, pins, registers coloured by unit, clock tree cells, Vt-swapped cells, ECO cells."""
 
 import argparse
 import os
@@ -28,6 +28,7 @@ CLOCK_PREFIXES = ("core_clk_", "cfg_clk_", "rxclk", "clkbuf_", "clkload")
 LOGIC = 0xc8c8c8
 MACRO = 0x505050
 PIN = 0x000000
+ADDED = 0x00b000
 
 
 def unit_of(name):
@@ -37,7 +38,7 @@ def unit_of(name):
     return None
 
 
-def draw(design, masters, out, width):
+def draw(design, masters, out, width, added=()):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("haddock_obr")
@@ -57,6 +58,7 @@ def draw(design, masters, out, width):
     frames = []
     clocks = []
     swapped = []
+    marked = []
 
     die = design["die"]
     rect("die", 0x000000, *die, fill=False)
@@ -80,6 +82,9 @@ def draw(design, masters, out, width):
         if component["master"].endswith(("_SL", "_R")):
             middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
             swapped.append((middle_x - 0.6, middle_y - 0.6, middle_x + 0.6, middle_y + 0.6))
+        if name in added:
+            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+            marked.append((middle_x - 0.8, middle_y - 0.8, middle_x + 0.8, middle_y + 0.8))
         flop = component["master"].startswith(("DFF", "SDF", "DLL", "DHL"))
         unit = unit_of(name)
         if component["master"].startswith("ICG") or name.lstrip("\\").startswith(CLOCK_PREFIXES):
@@ -99,6 +104,8 @@ def draw(design, masters, out, width):
         rect("clock", CLOCK, *cell)
     for cell in swapped:
         rect("swapped", SWAPPED, *cell)
+    for cell in marked:
+        rect("added", ADDED, *cell)
 
     for name, shapes in design["pins"].items():
         pin = shapes[0]
@@ -111,6 +118,8 @@ def draw(design, masters, out, width):
     legend.append(("clock", "clock cells", CLOCK))
     if swapped:
         legend.append(("swapped", "SLVT, RVT", SWAPPED))
+    if marked:
+        legend.append(("added", "ECO cells", ADDED))
     step = (die[2] - die[0]) / len(legend)
     for index, (key, label, colour) in enumerate(legend):
         x = die[0] + index * step
@@ -148,7 +157,12 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's DESIGN_CONFIG")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--changes", help="an ECO's change list, whose added cells are marked")
     args = parser.parse_args()
+    added = set()
+    if args.changes:
+        with open(args.changes) as stream:
+            added = {line.split()[1] for line in stream if line.startswith("added ")}
     try:
         settings = read_settings(args.config)
         masters, _ = read_lefs([settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split())
@@ -158,7 +172,7 @@ def main():
     except (Fault, OSError) as error:
         print(f"layout_png: {error}")
         return 1
-    draw(design, masters, args.out, args.width)
+    draw(design, masters, args.out, args.width, added)
     size = os.path.getsize(args.out)
     print(f"layout_png: wrote {args.out}, {size // 1024} KB")
     return 0 if size < 300 * 1024 else 1
