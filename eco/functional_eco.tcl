@@ -222,9 +222,11 @@ proc eco_drive { name pin reference } {
 }
 
 # A net of the routed database whose logic changed: its loads move to the
-# new cone, and its old driver is left to the sweep.
+# new cone, and its old driver is left to the sweep. Only the frozen
+# database's loads move, because a new cone that reuses the net needs its
+# old logic.
 proc eco_drive_net { name reference } {
-  global block
+  global block new_insts
   set net [$block findNet $name]
   if { $net == "NULL" } {
     utl::error FLW 957 "Net $name is not in the database."
@@ -236,7 +238,7 @@ proc eco_drive_net { name reference } {
   obr_touch $net
   obr_touch $target
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && [lsearch -exact $new_insts [$iterm getInst]] < 0 } {
       $iterm disconnect
       $iterm connect $target
     }
