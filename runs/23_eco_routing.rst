@@ -74,6 +74,45 @@ The router's own lines::
     [INFO ANT-0002] Found 0 net violations.
     splice_def: 2355 nets routed in the scratch session, 0 new vias, 4 nets left without wire
 
+Equivalence
+-----------
+
+Sign-off's equivalence check found 435 of 13,945 registers whose next state
+differs from the patched synthesis: the lanes' read side (``head_word``,
+``read_select``, ``read_code``, ``read_index``) and most of the deskew's
+registers, among them every added one but three. The same 435 differ
+against the cut synthesis that the edits came from, so the edits are applied
+wrongly, or they are wrong. The power and drop checks failed on the same
+netlist, because their workload failed on it (``admission of burst 42
+depends on release timing``).
+
+One fault was found in the edits. The patched deskew still needs the old
+``pop`` logic in places, so 20 inputs of the new cones reuse the four old
+``pop`` nets, and the edit that hands each old ``pop`` net's loads to the new
+logic moved those 20 inputs as well, after which the old ``pop`` logic drove
+nothing and was swept. The edit now moves only the frozen database's loads.
+With that change the ECO was made again (237 cells removed, 2,341 nets
+routed, again no violation that the router reports), and the check still
+found 441 registers that differ, in the same places. The cause is open.
+Since every lane's read side differs while its cone changed only at the
+``pop`` nets, the new ``pop`` logic itself is the place to look.
+
+Routing rules
+-------------
+
+Sign-off's routing check found 196 violations that the ECO's router did not
+report: corner spacing on M2 (56), M3 (124) and M4 (5), and end-of-line
+keep-out and spacing on M3 (11). Every one is between a rerouted net and a
+held one, for example::
+
+    Corner Spacing/M2: _00818_ and eco_net_142 at 14.677 93.051 um
+
+So the detailed router does not hold a regular wire to these rules against a
+special wire. Holding the untouched nets as special wire keeps their wires
+as signed off and lets the ECO route in half an hour, but the routed nets
+need a cleanup pass in the assembled database, where every wire is regular
+again.
+
 Timing
 ------
 

@@ -196,3 +196,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - \-
      - 0 (router)
      - \-
+   * - `23 <23_eco_routing.rst>`_ deskew ECO (fourth fix) through make eco on release 1.1's database, changed nets routed with every other net held (952 cells added, 242 removed, 2,359 nets); sign-off found 435 registers not equivalent (one edit fault fixed, 441 still differ) and 196 routing-rule violations against held wires
+     - ECO to GDS
+     - -61.5
+     - -3,914
+     - -3.7
+     - 0
+     - 0 (router), 196 (sign-off routing)
+     - 10,026

@@ -131,12 +131,21 @@ Open:
 - The ECO routes its changed nets with every other net held as special
   wire, which leaves untouched wires as signed off. On release 1.1's
   database with the fourth version of the patch, it added 952 cells (29
-  registers), removed 242, and routed 2,359 nets with no violation in 36
-  minutes (`runs/23_eco_routing.rst`). Timing is not met: the new cones are
-  unsized and unbuffered, and setup at SS was -61.5 ps after the threshold
-  swaps, with 55 pins over the slew limit. A repair step on the new cells
-  before routing is still to be written, and release 1.2 is not made.
-  Release 1.1 is unchanged and still has the faults that the fix closes.
+  registers), removed 242, and routed 2,359 nets in 36 minutes with no
+  violation that the router reports (`runs/23_eco_routing.rst`). Sign-off
+  of that database failed in four ways. Its netlist is not equivalent to
+  the patched synthesis: 435 registers differ, the deskew's and the lanes'
+  read side. One fault of the edits was found and fixed (20 inputs of the
+  new cones were moved off the old `pop` logic that they reuse), and 441
+  registers still differ after it, cause open.
+  The router does not hold rerouted wires to the corner and end-of-line
+  rules against held ones, which left 196 routing-rule violations, so a
+  cleanup pass on the assembled database is still to be written. The new
+  cones are unsized and unbuffered: setup at SS was -61.5 ps after the
+  threshold swaps, with 55 pins over the slew limit, so a repair step on
+  the new cells is still to be written as well. Release 1.2 is not made,
+  and release 1.1 is unchanged and still has the faults that the fix
+  closes.
 - Run 20's first sign-off run failed its record check with the message
   "1270, recorded as 1268 (within 0.02)", while the two counts are 0.16%
   apart and the stated bound for the record is 2%; the check seems to hold
