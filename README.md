@@ -219,12 +219,14 @@ the ECO has been taken).
     make ci
 
 It runs, side by side, `signoff run signoff/haddock_obr.toml --only
-lock,design,bench`, the model cases, the marker-to-bank latency measurement,
-the four-state reset simulation, and the flow through global placement with
-its checks, `signoff run --early` on the placed database, and the floorplan
-and scan target check, which holds every signal pin to the pin plan. At
-commit 67ffe0a, from a clean checkout with an empty HOME, it took 854 s, on a
-machine shared with a routing job of eight threads.
+lock,design,bench`, the same on the deskew ECO's configuration with its
+patched copy of the sources, the model cases, the marker-to-bank latency
+measurement, the four-state reset simulation, and the flow through global
+placement with its checks, `signoff run --early` on the placed database,
+and the floorplan and scan target check, which holds every signal pin to
+the pin plan. At commit 4f55613, from a clean checkout with an empty HOME,
+it took 1,317 s, on a machine shared with an eight-thread routing job and a
+ten-core sign-off run (854 s at commit 67ffe0a beside one routing job).
 The flow sets that time, most of it in timing- and routability-driven global
 placement (376 s); the testbench builds in about two minutes, since each test
 runs in a process of its own (`runs/21_bench_split.rst`). Coverage
