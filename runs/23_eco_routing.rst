@@ -95,7 +95,13 @@ With that change the ECO was made again (237 cells removed, 2,341 nets
 routed, again no violation that the router reports), and the check still
 found 441 registers that differ, in the same places. The cause is open.
 Since every lane's read side differs while its cone changed only at the
-``pop`` nets, the new ``pop`` logic itself is the place to look.
+``pop`` nets, the new ``pop`` logic itself is the place to look. Not yet
+checked there: the four of the 284 nets at the deskew's ports that were not
+found in the routed database, and the nets of the routed database that the
+new cones reuse, which were proved equal between the flat frozen synthesis
+and the patched synthesis cut at the deskew's ports. Comparing the ECO's
+netlist with the cut synthesis at the ``pop`` nets alone would separate the
+two.
 
 Routing rules
 -------------
