@@ -93,15 +93,23 @@ logic moved those 20 inputs as well, after which the old ``pop`` logic drove
 nothing and was swept. The edit now moves only the frozen database's loads.
 With that change the ECO was made again (237 cells removed, 2,341 nets
 routed, again no violation that the router reports), and the check still
-found 441 registers that differ, in the same places. The cause is open.
-Since every lane's read side differs while its cone changed only at the
-``pop`` nets, the new ``pop`` logic itself is the place to look. Not yet
-checked there: the four of the 284 nets at the deskew's ports that were not
-found in the routed database, and the nets of the routed database that the
-new cones reuse, which were proved equal between the flat frozen synthesis
-and the patched synthesis cut at the deskew's ports. Comparing the ECO's
-netlist with the cut synthesis at the ``pop`` nets alone would separate the
-two.
+found 441 registers that differ, in the same places.
+
+The rest of the cause lies in the cut at the deskew's ports. In the two cut
+syntheses every lane register reads ``pop`` only through the port net, but
+the routed database comes from the flat synthesis and was then repaired,
+and there the lanes also read ``pop`` in other forms. Each port net was
+paired with one net of the routed database (``lane_pop[0]`` with
+``_43165_``, and so on), and only that net's loads went to the new logic.
+In the routed database ``_43165_`` is an inverter's output whose input
+(``net10976``, a name that the flow gave) is the complement of ``pop`` and
+has loads of its own, and the driver of ``lane_pop[1]``'s net has a clone
+from timing repair (``clone10990``) that drives other loads. Those loads keep
+the old ``pop``. The pairing only looks at nets that the frozen synthesis
+names, so it cannot see either. Next, the ECO has to find every net of the
+routed netlist itself that carries a changed port net or its complement, and
+give all of their loads the new logic, and a sink that reads a changed net
+inside a merged gate needs its cone copied.
 
 Routing rules
 -------------

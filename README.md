@@ -137,7 +137,9 @@ Open:
   the patched synthesis: 435 registers differ, the deskew's and the lanes'
   read side. One fault of the edits was found and fixed (20 inputs of the
   new cones were moved off the old `pop` logic that they reuse), and 441
-  registers still differ after it, cause open.
+  registers still differ after it, because the routed database's lanes also
+  read `pop` through its complement and a clone from timing repair, which
+  keep the old logic.
   The router does not hold rerouted wires to the corner and end-of-line
   rules against held ones, which left 196 routing-rule violations, so a
   cleanup pass on the assembled database is still to be written. The new
