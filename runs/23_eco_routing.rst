@@ -169,3 +169,24 @@ at the added registers and at the scan hookup, where an added register's
 output drives its chain neighbour's scan input across the die. The ECO
 needs a repair step on the new cells before routing (buffering and sizing,
 and scan hookup to a near neighbour), which it does not have yet.
+
+Checks run
+----------
+
+The ECO's sign-off configuration was run on the first database of this run,
+at ten cores, with the ``[frozen]`` except list that ``eco/frozen_except.py``
+wrote from the change list (29 added registers, 242 removed cells). It
+passed design, placement, grid, size, structure, parasitics, corners,
+frozen, crossings, lvs, macros, coverage, bench, exceptions, constrained,
+clocks and sdc, and failed equiv, slack, electrical, routing, power and ir as
+above. It was stopped after the routing check, since the netlist was known
+to be wrong by then, so drc, rtl, gatesim and mutants did not run. On the
+second database only equiv ran (441 registers differ). The project's checks
+with ``VARIANT=eco`` passed on the first database: clock report at SS and FF
+(core_clk skew 58.4 and 59.1 ps, as in release 1.1), Gray report, SLVT share
+(7.7%), scan shift through all 16 chains (core_clk chains of 976 and 977
+flops with the 29 added registers), floorplan and pin plan, the reset
+simulation, and the except list against the change list. The second ECO used
+``eco/functional_eco.tcl`` as of commit f8b3e86 and otherwise the sources
+of commit 1773aee. The ``[frozen]`` goals and the except list for the
+fifth version of the patch are not written yet.
