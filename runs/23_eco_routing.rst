@@ -166,7 +166,7 @@ The second database of this run (after the ``eco_drive_net`` change) came
 out alike: -220.0 ps routed, -50.9 ps (-2.6 ns in all) after 4,678 swaps to
 SLVT, hold -8.8 ps at FF, and 53 pins over the slew limit.
 
-The worst paths run from the lane read side through the new ``pop`` logic
+The worst paths run from the read-side core reset through the new ``pop`` logic
 into the lane front ends' head registers. Release 1.1 had about 10 ps on
 these paths, and the fix adds logic in front of ``pop``. The slew misses are
 at the added registers and at the scan hookup, where an added register's
