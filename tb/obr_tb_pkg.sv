@@ -160,6 +160,7 @@ package obr_tb_pkg;
         int far_tag_lane = -1;
         int stray_lane = -1;
         int stray_words[4] = '{0, 0, 0, 0};
+        bit stray_loss = 0;
         bit [191:0] header_extra = '0;
         int gap_lane = -1;
         int gap_at = 0;
@@ -550,9 +551,13 @@ package obr_tb_pkg;
             end
 
             // A word in front of the marker counts as a lost marker, and the burst
-            // behind it must still arrive.
+            // behind it must still arrive. In front of a destroyed marker on the same
+            // lane, the stray word is the checked first word and the destroyed marker
+            // only shows the loss, so the one sure discard is counted below.
             if (b.stray_lane >= 0) begin
-                count_min[MARKER_DISCARDS] += 1;
+                if (b.stray_lane != b.kill_marker_lane) begin
+                    count_min[MARKER_DISCARDS] += 1;
+                end
                 count_max[MARKER_DISCARDS] += 4;
             end
 
@@ -562,8 +567,9 @@ package obr_tb_pkg;
                 count_max[MARKER_DISCARDS] += 4;
             end
 
-            // a burst without a full set of markers is lost at the deskew
-            if (b.kill_marker_lane >= 0 || b.kill_marker_mask != 4'b0000 || b.stale_tag_lane >= 0) begin
+            // A burst without a full set of markers is lost at the deskew, and so is one behind
+            // two or more stray words right after a trailer, where the lane counts as lost.
+            if (b.kill_marker_lane >= 0 || b.kill_marker_mask != 4'b0000 || b.stale_tag_lane >= 0 || b.stray_loss) begin
                 count_min[MARKER_DISCARDS] += 1;
                 count_max[MARKER_DISCARDS] += 4;
                 return;
