@@ -65,7 +65,9 @@ module haddock_obr #(
     assign scan_out = '0;
 
     // domain resets
-    // The lanes' read side takes the core reset from a third synchronizer stage, so it
+    // The core and cfg resets assert through the same two flops that release them, so they
+    // change only at an edge of their own clock: the other domain reads their registers, and
+    // neither reset clears it. The lanes' read side takes the core reset from a third synchronizer stage, so it
     // leaves reset one cycle after the rest of the core. The reset enters the deskew's pop
     // through lane_ready and head_valid, and behind the buffer tree of the core-wide reset
     // it set the worst setup paths of the block.
@@ -73,7 +75,7 @@ module haddock_obr #(
     logic core_read_reset_n;
     logic cfg_reset_n;
 
-    obr_reset_sync #(.DELAYED(1'b1)) u_core_reset_sync (
+    obr_reset_sync #(.DELAYED(1'b1), .ASYNC_ASSERT(1'b0)) u_core_reset_sync (
         .clk       (core_clk),
         .rst_n     (rst_core_n),
         .test_mode (test_mode),
@@ -81,7 +83,7 @@ module haddock_obr #(
         .delayed_n (core_read_reset_n)
     );
 
-    obr_reset_sync u_cfg_reset_sync (
+    obr_reset_sync #(.ASYNC_ASSERT(1'b0)) u_cfg_reset_sync (
         .clk       (cfg_clk),
         .rst_n     (rst_cfg_n),
         .test_mode (test_mode),

@@ -107,8 +107,21 @@ module obr_lane_front_end #(
     assign write_enable = (port_valid | lost_pending) & !full;
 
     // write pointer, Gray code registered as it crosses
+    // The pointer and the entries are cleared one lane edge after the reset asserts, so that
+    // the core, whose side of the lane enters reset through two flops, sees neither change
+    // before lane_ready has fallen, even when its first reset stage resolves a cycle late.
+    // Release is not delayed.
+    logic rx_reset_seen_n;
+    logic write_reset_n;
+
     always_ff @(posedge rx_clk) begin
-        if (!rx_reset_n) begin
+        rx_reset_seen_n <= rx_reset_n;
+    end
+
+    assign write_reset_n = rx_reset_n | rx_reset_seen_n;
+
+    always_ff @(posedge rx_clk) begin
+        if (!write_reset_n) begin
             write_index <= '0;
             write_phase <= 1'b0;
             write_code <= pointer_code(1'b0, '0);
@@ -151,7 +164,7 @@ module obr_lane_front_end #(
 
         obr_clock_gate u_gate (
             .clk         (rx_clk),
-            .enable      ((write_enable && write_index == index_t'(i)) || !rx_reset_n),
+            .enable      ((write_enable && write_index == index_t'(i)) || !write_reset_n),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
@@ -164,10 +177,14 @@ module obr_lane_front_end #(
     end
 
     // core side reset, from either reset pin
+    // The lane reset enters the core domain through two flops without an asynchronous clear,
+    // so the read side, lane_ready and head_valid change only at a core edge. The deskew, and
+    // through its pops every other lane, read them, and the lane reset clears neither. A core
+    // reset clears all of them, and reaches them asynchronously.
     logic lane_reset_core_n;
     logic read_reset_n;
 
-    obr_reset_sync u_core_reset_sync (
+    obr_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset_sync (
         .clk       (core_clk),
         .rst_n     (rst_rx_n),
         .test_mode (test_mode),

@@ -1,6 +1,8 @@
-// Reset synchronizer, asynchronous assert and two-flop release
+// Reset synchronizer, two-flop release. With ASYNC_ASSERT the pin clears both stages at once;
+// without it the assertion passes the same two flops, so the output changes only at an edge.
 module obr_reset_sync #(
-    parameter bit DELAYED = 1'b0
+    parameter bit DELAYED = 1'b0,
+    parameter bit ASYNC_ASSERT = 1'b1
 ) (
     input  logic clk,
     input  logic rst_n,
@@ -16,12 +18,19 @@ module obr_reset_sync #(
 
     assign clear_n = rst_n | test_mode;
 
-    always_ff @(posedge clk or negedge clear_n) begin
-        if (!clear_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
+    if (ASYNC_ASSERT) begin : g_async
+        always_ff @(posedge clk or negedge clear_n) begin
+            if (!clear_n) begin
+                stage1 <= 1'b0;
+                stage2 <= 1'b0;
+            end else begin
+                stage1 <= 1'b1;
+                stage2 <= stage1;
+            end
+        end
+    end else begin : g_sync
+        always_ff @(posedge clk) begin
+            stage1 <= clear_n;
             stage2 <= stage1;
         end
     end
@@ -35,10 +44,16 @@ module obr_reset_sync #(
     if (DELAYED) begin : g_delayed
         logic stage3;
 
-        always_ff @(posedge clk or negedge clear_n) begin
-            if (!clear_n) begin
-                stage3 <= 1'b0;
-            end else begin
+        if (ASYNC_ASSERT) begin : g_async
+            always_ff @(posedge clk or negedge clear_n) begin
+                if (!clear_n) begin
+                    stage3 <= 1'b0;
+                end else begin
+                    stage3 <= stage2;
+                end
+            end
+        end else begin : g_sync
+            always_ff @(posedge clk) begin
                 stage3 <= stage2;
             end
         end
