@@ -72,7 +72,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place place-ci early check-floorplan check-floorplan-probe pin-plan cts route final signoff signoff-eco model bench latency ci clean
+.PHONY: synth floorplan place place-ci early check-floorplan check-floorplan-probe pin-plan cts route final signoff model bench latency ci clean
 
 synth:
 	$(call stage,1_synth.odb,,$(SYNTH_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -147,7 +147,6 @@ CTS_INPUTS := $(BACKEND_INPUTS) $(SHIFT_FLOW_INPUTS) flow/cts.tcl flow/clock_tre
 ROUTE_INPUTS := $(BACKEND_INPUTS) flow/route.tcl
 FINAL_INPUTS := $(BACKEND_INPUTS) $(SHIFT_FLOW_INPUTS) flow/eco.mk flow/eco_rc.tcl flow/eco.tcl flow/final_rc.tcl flow/final.tcl
 include $(PROJECT)/flow/eco.mk
-include $(PROJECT)/eco/eco.mk
 
 .PHONY: grt
 
@@ -175,26 +174,14 @@ final: route
 	@cd $(PROJECT); $(SHIFT_FLOW_STEP)
 	$(call stage,6_final.gds,$(RESULTS)/5_route.odb.sha256,$(FINAL_INPUTS),$(FINAL_STEPS))
 
-# Release 1.1's database and the deskew ECO on it are signed off side by
-# side, each on seven cores in its own folder, and the project's checks run
-# on both. Any of them fails the target.
-SIGNOFF_CORES := 7
+# The sign-off run, then the project's own checks. Either fails the target.
+SIGNOFF_CORES := 14
 
-signoff: final eco
+signoff: final
 	@cd $(PROJECT); status=0; \
-	signoff run signoff/haddock_obr.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff > $(FLOW_BUILD)/signoff.log 2>&1 & base=$$!; \
-	signoff run signoff/haddock_obr_eco.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff_eco > $(FLOW_BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	tail -n 40 $(FLOW_BUILD)/signoff.log $(FLOW_BUILD)/signoff_eco.log; \
+	signoff run signoff/haddock_obr.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff > $(FLOW_BUILD)/signoff.log 2>&1 || status=1; \
+	tail -n 40 $(FLOW_BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory -k checks VARIANT=eco || status=1; \
-	exit $$status
-
-# The deskew ECO alone: its sign-off and checks on its own database
-signoff-eco: eco
-	@cd $(PROJECT); status=0; \
-	signoff run signoff/haddock_obr_eco.toml -j $(SIGNOFF_CORES) --out $(FLOW_BUILD)/signoff_eco || status=1; \
-	$(MAKE) --no-print-directory -k checks VARIANT=eco || status=1; \
 	exit $$status
 
 # Outside the flow
@@ -208,13 +195,12 @@ latency:
 	cd $(PROJECT) && scripts/measure_latency.sh
 
 # Project checks beside sign-off
-# VARIANT=eco runs them, and makes the views, on the deskew ECO's database.
 VARIANT ?= base
 VARIANT_RESULTS := $(FLOW_BUILD)/results/asap7/haddock_obr/$(VARIANT)
 VARIANT_SUFFIX := $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
 CHECK_DIR := $(BUILD)/checks$(VARIANT_SUFFIX)
 # the routed database before the timing ECO
-ROUTED_ODB := $(VARIANT_RESULTS)/$(if $(VARIANT_SUFFIX),6_1_eco_route.odb,5_route.odb)
+ROUTED_ODB := $(VARIANT_RESULTS)/5_route.odb
 CLOCK_ODB = $(firstword $(wildcard $(VARIANT_RESULTS)/6_final.odb $(VARIANT_RESULTS)/4_cts.odb))
 GRAY_ODB = $(firstword $(wildcard $(VARIANT_RESULTS)/6_final.odb $(VARIANT_RESULTS)/4_cts.odb $(VARIANT_RESULTS)/3_place.odb))
 VT_DESIGN = $(firstword $(wildcard $(VARIANT_RESULTS)/6_final.odb $(VARIANT_RESULTS)/3_place.odb $(VARIANT_RESULTS)/1_2_yosys.v))
@@ -223,7 +209,7 @@ check_spef = $(if $(filter %/6_final.odb,$(1)),$(VARIANT_RESULTS)/6_final.spef)
 
 .PHONY: checks reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final layout-png model-tests
 
-checks: reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final $(if $(VARIANT_SUFFIX),eco-frozen-list)
+checks: reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final
 
 # Picture of the routed layout
 layout-png:
@@ -233,9 +219,8 @@ layout-png:
 floorplan-final:
 	cd $(PROJECT) && python3 scripts/check_floorplan.py $(VARIANT_RESULTS)/6_final.odb --config flow/config.mk
 
-# On the ECO, the reset simulation runs in the patched copy of the sources.
 reset-xsim:
-	cd $(if $(VARIANT_SUFFIX),$(ECO_SOURCE),$(PROJECT)) && scripts/reset_xsim.sh
+	cd $(PROJECT) && scripts/reset_xsim.sh
 
 gray-report:
 	@mkdir -p $(CHECK_DIR)
@@ -293,18 +278,13 @@ model-tests:
 # flow through global placement run side by side, each in its own folder;
 # output is kept together by target. The flow sets CI's time, most of it in
 # global placement. Coverage and mutants are judged in every full sign-off run.
-.PHONY: ci-bench ci-bench-eco ci-layout
+.PHONY: ci-bench ci-layout
 
 ci:
-	$(MAKE) --no-print-directory -j6 -O ci-bench ci-bench-eco model-tests latency reset-xsim ci-layout
+	$(MAKE) --no-print-directory -j5 -O ci-bench model-tests latency reset-xsim ci-layout
 
 ci-bench:
 	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci
-
-# The deskew ECO's configuration on its patched copy of the sources
-ci-bench-eco:
-	$(MAKE) --no-print-directory eco-source
-	cd $(PROJECT) && signoff run signoff/haddock_obr_eco.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci_eco
 
 # The early check and the floorplan check both only read the placed database.
 ci-layout:

@@ -77,10 +77,16 @@ foreach lane {0 1 2 3} {
 }
 
 # Reset pins
-# Every reset asserts asynchronously and is released through a synchronizer
-# in each domain that it clears. The pins get the crossing bound and no hold
+# The pins are asynchronous. Each clears the synchronizers of the domains that
+# it clears, and a lane reset enters the lane's read side at the data input
+# of a two-flop synchronizer. The pins get the crossing bound and no hold
 # check.
 set reset_pins [get_ports {rst_core_n rst_cfg_n rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n}]
+# Lane reset pins, launched from core_clk
+# A lane reset pin reaches the data input of the read side's first stage, and
+# without a launching clock the timer leaves that endpoint unconstrained. The
+# bound below still sets the required time.
+set_input_delay 0 -clock core_clk [get_ports {rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n}]
 # Reset pins, bounded like a crossing
 set_max_delay 600 -ignore_clock_latency -from $reset_pins
 # Reset pins, no hold check on an asynchronous input

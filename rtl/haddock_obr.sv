@@ -65,9 +65,7 @@ module haddock_obr #(
     assign scan_out = '0;
 
     // domain resets
-    // The core and cfg resets assert through the same two flops that release them, so they
-    // change only at an edge of their own clock: the other domain reads their registers, and
-    // neither reset clears it. The lanes' read side takes the core reset from a third synchronizer stage, so it
+    // The lanes' read side takes the core reset from a third synchronizer stage, so it
     // leaves reset one cycle after the rest of the core. The reset enters the deskew's pop
     // through lane_ready and head_valid, and behind the buffer tree of the core-wide reset
     // it set the worst setup paths of the block.
@@ -75,7 +73,7 @@ module haddock_obr #(
     logic core_read_reset_n;
     logic cfg_reset_n;
 
-    obr_reset_sync #(.DELAYED(1'b1), .ASYNC_ASSERT(1'b0)) u_core_reset_sync (
+    obr_reset_sync #(.DELAYED(1'b1)) u_core_reset_sync (
         .clk       (core_clk),
         .rst_n     (rst_core_n),
         .test_mode (test_mode),
@@ -83,7 +81,7 @@ module haddock_obr #(
         .delayed_n (core_read_reset_n)
     );
 
-    obr_reset_sync #(.ASYNC_ASSERT(1'b0)) u_cfg_reset_sync (
+    obr_reset_sync u_cfg_reset_sync (
         .clk       (cfg_clk),
         .rst_n     (rst_cfg_n),
         .test_mode (test_mode),
@@ -99,6 +97,7 @@ module haddock_obr #(
     logic [3:0]   head_lost;
     logic [3:0]   head_pattern;
     logic [3:0]   head_backlog;
+    logic [3:0]   head_flush;
     logic [3:0]   lane_pop;
 
     obr_lane_front_end #(.EB_DEPTH(EB_DEPTH)) u_lane0 (
@@ -118,6 +117,7 @@ module haddock_obr #(
         .head_lost    (head_lost[0]),
         .head_pattern (head_pattern[0]),
         .head_backlog (head_backlog[0]),
+        .head_flush   (head_flush[0]),
         .pop          (lane_pop[0])
     );
 
@@ -138,6 +138,7 @@ module haddock_obr #(
         .head_lost    (head_lost[1]),
         .head_pattern (head_pattern[1]),
         .head_backlog (head_backlog[1]),
+        .head_flush   (head_flush[1]),
         .pop          (lane_pop[1])
     );
 
@@ -158,6 +159,7 @@ module haddock_obr #(
         .head_lost    (head_lost[2]),
         .head_pattern (head_pattern[2]),
         .head_backlog (head_backlog[2]),
+        .head_flush   (head_flush[2]),
         .pop          (lane_pop[2])
     );
 
@@ -178,6 +180,7 @@ module haddock_obr #(
         .head_lost    (head_lost[3]),
         .head_pattern (head_pattern[3]),
         .head_backlog (head_backlog[3]),
+        .head_flush   (head_flush[3]),
         .pop          (lane_pop[3])
     );
 
@@ -202,6 +205,7 @@ module haddock_obr #(
         .head_lost        (head_lost),
         .head_pattern     (head_pattern),
         .head_backlog     (head_backlog),
+        .head_flush       (head_flush),
         .pop              (lane_pop),
         .dsk_valid        (dsk_valid),
         .dsk_data         (dsk_data),

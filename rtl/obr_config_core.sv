@@ -43,8 +43,13 @@ module obr_config_core (
     localparam int COUNTERS = 18;
 
     // reset seen by the cfg side
+    // The core reset asserts asynchronously, and the cfg side, which it does not clear, reads
+    // this flag, so the flag takes the assertion through two flops.
+    logic reset_seen;
+
     always_ff @(posedge core_clk) begin
-        core_in_reset <= ~core_reset_n;
+        reset_seen <= ~core_reset_n;
+        core_in_reset <= reset_seen;
     end
 
     // access handshake

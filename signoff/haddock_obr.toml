@@ -46,10 +46,53 @@ reason = "an elastic buffer entry is read only once the synchronized write point
 
 # Resets
 [[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_cfg_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
+scheme = "synchroniser"
+from = ["rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
+to = ["u_lane*.u_core_reset_sync.stage1"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-flop synchronizer in each domain that it clears"
+reason = "a lane reset enters the lane's read side through two flops without a clear, because the deskew and the other lanes, which it does not clear, read that side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage*", "u_lane*.u_rx_reset_sync.stage*"]
+modes = ["func"]
+reason = "clears the core domain and every lane's rx side at once and releases each through a two-flop synchronizer on its own clock; the cfg side reads only the core's registers, and the core's reset flag through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset_sync.stage*"]
+modes = ["func"]
+reason = "clears the cfg domain at once and releases it through a two-flop synchronizer; the core reads only the cfg side's registers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx0_n"]
+to = ["u_lane0.u_rx_reset_sync.stage*"]
+modes = ["func"]
+reason = "clears lane 0's rx side at once and releases it through a two-flop synchronizer on its lane clock; the core reads that side only through the Gray pointer synchronizer and the entries that it qualifies"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx1_n"]
+to = ["u_lane1.u_rx_reset_sync.stage*"]
+modes = ["func"]
+reason = "clears lane 1's rx side at once and releases it through a two-flop synchronizer on its lane clock; the core reads that side only through the Gray pointer synchronizer and the entries that it qualifies"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx2_n"]
+to = ["u_lane2.u_rx_reset_sync.stage*"]
+modes = ["func"]
+reason = "clears lane 2's rx side at once and releases it through a two-flop synchronizer on its lane clock; the core reads that side only through the Gray pointer synchronizer and the entries that it qualifies"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx3_n"]
+to = ["u_lane3.u_rx_reset_sync.stage*"]
+modes = ["func"]
+reason = "clears lane 3's rx side at once and releases it through a two-flop synchronizer on its lane clock; the core reads that side only through the Gray pointer synchronizer and the entries that it qualifies"
 
 # Netlist structure
 [[allow]]
