@@ -162,9 +162,10 @@ Trailer and burst CRC
 ~~~~~~~~~~~~~~~~~~~~~
 
 The trailer carries in bits 31:0 the CRC-32 of the header and payload words,
-and zero elsewhere. The CRC is the Ethernet CRC-32 (polynomial 0x04C11DB7,
-reflected, initial value 0xFFFFFFFF, final inversion), taken over the bytes
-of each word from byte 0 to byte 31, header first. Its check value over
+and zero elsewhere, which is not checked. The CRC is the Ethernet CRC-32
+(polynomial 0x04C11DB7, reflected, initial value 0xFFFFFFFF, final
+inversion), taken over the bytes of each word from byte 0 to byte 31, header
+first. Its check value over
 ``123456789`` is 0xCBF43926, and it equals Python's ``zlib.crc32``.
 
 Deskew
@@ -181,16 +182,18 @@ marker:
   discarded, and that lane hunts again. Tag a is older than tag b when
   (b - a) modulo 256 lies in 1 to 127. When the tags differ but none is older
   than another (tags exactly 128 apart), every held marker is discarded.
-  Either counts as a marker discard.
+  This costs that burst and can cost the next one. Either counts as a marker
+  discard.
 
 After a header that passes its check, the deskew reads the four lanes together
 for ``length`` payload words and the trailer, then returns to hunting. After a
 header that fails its check, it goes on reading the four lanes together, one
 word of each at a time, until a word with the marker pattern shows on any lane.
 It then hunts, and the first-word check below applies as after a trailer. A
-loss mark or a lane reset during that readout ends it, and the deskew hunts
-without that check. Reading in step fills the early lane no more than a burst
-body does, so the buffer margin below holds. A burst is in flight from the
+loss mark or a lane reset during that readout ends it without counting an
+abort, and the deskew hunts without that check. Reading in step fills the
+early lane no more than a burst body does, so the buffer margin below holds.
+A burst is in flight from the
 cycle in which its four markers match until its trailer is read. An elastic
 buffer that is full drops the arriving word and marks the next stored word as
 following a loss. When no lane word follows, the buffer stores an empty entry
@@ -208,8 +211,10 @@ as a marker discard. If the second word is not a marker either, that lane has
 lost the next marker. The deskew then discards the first marker of every other
 lane that has passed no marker since the trailer, whether that lane holds it
 already, shows it later or reads stray words in front of it. These markers are
-not counted, because the first word of the lost lane was counted already. A
-lane that turns out to have lost its own marker as well keeps its next one. When the lane that
+not counted, because the first word of the lost lane was counted already.
+With the lanes spread by four words or more, a lost marker can count up to
+four marker discards. A lane that turns out to have lost its own marker as
+well keeps its next one. When the lane that
 lost its marker leads the others by a word or more, it shows its second word no
 later than they show their markers, so they drop them within a cycle and read
 the dead burst out as fast as it arrives. A single stray word in front of a
@@ -312,8 +317,9 @@ Held markers are also released, all together, discarded and counted once,
 when a lane that holds one has seen ``EB_DEPTH`` - 6 words in its buffer from
 the marker on for one core cycle (the release level), or when a marker has
 been held for ``EB_DEPTH`` core cycles while another lane shows none (the wait
-limit). In a cycle that discards older tags, only the marker of the lane that
-filled up is released, and a wait limit reached in that cycle releases its
+limit). A burst that a lane leaves out is lost, and the next burst can be
+lost with it. In a cycle that discards older tags, only the marker of the lane
+that filled up is released, and a wait limit reached in that cycle releases its
 marker in the next one. A marker that reaches the head of a lane that is
 already that full is discarded uncounted, like any other word. The exception
 is the first word that a lane shows after a trailer. Such a marker is then
@@ -490,13 +496,19 @@ commits it. A bad CRC or an abort drops it with the open frame, and their pages
 return to the free list after the burst's last write. A committed fragment with
 ``last`` set completes the frame, which then waits in a 128-entry queue in
 completion order. A completed frame of zero words is dropped and counted as a
-sequence error.
+sequence error, not in ``FRAMES_DONE``.
 
 At each epoch boundary:
 
 * every frame completed before the boundary is released, in completion order;
 * every open frame that committed no fragment during the epoch that ended is
   dropped and counted as aged.
+
+The aged frames are dropped one source per cycle after the boundary, so
+``FRAMES_AGED`` and ``FREE_PAGES`` show them within 125 core cycles of the
+boundary, or 40 when no burst arrives meanwhile. The sweep pauses in the cycle
+of each header, in the cycle after it and when a burst is dropped at its end,
+and a further boundary starts it again at source 0.
 
 A burst in flight at the boundary (admitted at its header, trailer not yet
 reached) keeps its frame. It commits into the new epoch, so its frame leaves
@@ -526,8 +538,9 @@ rule allows.
 
 The release reads a bank in the same cycle in which a burst may want to write
 it. The read wins, and the write waits one cycle. A write that has already
-waited wins its bank in the next cycle, and the read waits instead. Neither
-order changes what is stored or sent.
+waited wins its bank in the next cycle, and the read waits instead. Each
+such wait costs the release one cycle, and it happens only where one frame
+ends and the next begins. Neither order changes what is stored or sent.
 
 Schedule rule
 -------------
@@ -537,7 +550,8 @@ the pages of the frames completed in both epochs, plus the pages of the frames
 still open, plus the pages of the largest burst, fit in 128 pages, and each epoch's release
 finishes before the next boundary. A frame of n words takes ceil(n/8) pages.
 The release finishes in time when ``m_axis_tready`` is high for at least the
-number of words released plus 16 cycles within the epoch that follows.
+number of words and frames released plus 16 cycles within the epoch that
+follows.
 
 Registers
 ---------
@@ -589,7 +603,9 @@ writes. Addresses marked core are served by the core domain.
      - ``FREE_PAGES``
      - RO
      - core
-     - bits 7:0 free pages, 128 when the buffer is empty
+     - bits 7:0 pages on the free list, 128 when the buffer is empty. An
+       admitted burst takes its pages from it as it writes them, and the first
+       page of a new frame at admission.
    * - 0x100 + 4i
      - ``COUNT[i]``
      - RO
@@ -678,8 +694,10 @@ served first. The response is OKAY, or:
 Writes to read-only registers are ignored with OKAY. A core access is not
 taken (``awready`` or ``arready`` stays low) while the core domain is in
 reset. Otherwise it completes when the core acknowledges it, within 8 core
-cycles. A shadow write and a swap armed in the same core cycle are served in
-the order that the slave took them.
+cycles. A core access that waited for a core reset is taken within three
+``cfg_clk`` cycles after ``rst_core_n`` rises, so its handshake completes
+within four. A shadow write and a swap armed in the same core cycle are served
+in the order that the slave took them.
 
 Resets
 ------
@@ -712,7 +730,9 @@ logic behind it is in reset.
        next marker. The other lanes, the core and the registers keep running.
    * - ``rst_cfg_n``
      - Ends the AXI4-Lite transaction in flight without a response and clears
-       ``SCRATCH``. A core access already handed to the core still completes
-       there. The datapath, schedule and counters keep running.
+       ``SCRATCH``. A core access is handed to the core in the cycle in which
+       the slave raises its ready signals, so it completes there even when
+       the reset falls before the handshake. The datapath, schedule and
+       counters keep running.
 
 With ``test_mode`` high the synchronized resets stay inactive.

@@ -387,8 +387,8 @@ at most 348 of A's words, which frees about 43 pages. B needs 64 pages and gets
 at most 51, so its last bursts are dropped for lack of pages. The reference
 model drops 13 of them. The two-epoch rule gives 120 + 64 + 8 = 192 pages and
 rejects this schedule. With 5 long frames in A instead of 15 it gives 40 + 64
-+ 8 = 112 pages, A's release needs 320 + 16 cycles of B's 348, and the model
-runs A, B, A, B without a loss.
++ 8 = 112 pages, A's release needs 320 + 5 + 16 cycles of B's 348 (its words,
+its frames and 16), and the model runs A, B, A, B without a loss.
 
 Elastic buffer depth
 --------------------
