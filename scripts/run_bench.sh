@@ -13,7 +13,8 @@ mkdir -p "$out"
 runs=(workload deskew resets reset_sweep schedule errors pages backpressure back_to_back lane_reset markers leading_lane
       leading_lane_abort leading_lane_header leading_lane_reset leading_lane_double stray_word
       lagging_lane full_buffer long_abort stray_words lost_pair_stray abort_backlog stray_lead
-      double_loss reset_abort reset_in_burst held_marker reset_flush stray_four rest_double)
+      double_loss reset_abort reset_in_burst held_marker reset_flush stray_four rest_double
+      reset_between_edges)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi

@@ -903,6 +903,101 @@ module obr_tb;
         return latest;
     endfunction
 
+    // reset placed on the lanes' traffic
+    // A run asks for a lane or core reset at a burst, flush_pending set while that burst is
+    // placed. Bursts with a word on a lane that the reset clears before that lane has left it
+    // are uncertain, and every later burst must arrive. A lane's words count from the first
+    // edge whose word is taken after its rx side, and after a core reset its read side, have
+    // left reset.
+    bit flush_pending = 0;
+    bit flush_active = 0;
+    bit flush_core = 0;
+    int flush_lane = 0;
+    real flush_lead = 0.0;
+    real flush_length_ns = 32.0;
+    real flush_offset_ps = 0.0;
+    int flush_words_ahead = 0;
+    int flush_window = WINDOW_LANE;
+    bit [3:0] flush_lanes;
+    real flush_fall_ps;
+    real flush_rise_ps;
+    real flush_back_ps[4];
+    obr_tb_burst flush_must[$];
+
+    // Lane reset: it falls flush_offset_ps after the last of the other lanes' markers of this
+    // burst. Core reset: it rises flush_offset_ps after the marker of the leading lane
+    // flush_words_ahead lane words later, which back to back traffic puts on a later burst.
+    task automatic flush_start(obr_tb_burst b);
+        real others_ps = 0.0;
+        real now_ps = $realtime / 1ps;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane != flush_lane && b.marker_launch[lane] / 1ps > others_ps) begin
+                others_ps = b.marker_launch[lane] / 1ps;
+            end
+        end
+        if (others_ps - b.marker_launch[flush_lane] / 1ps < flush_lead * LANE_PS - 1.0 ||
+            others_ps - b.marker_launch[flush_lane] / 1ps > flush_lead * LANE_PS + 1.0) begin
+            fail($sformatf("bench: lane %0d led burst %0d by %0.2f words, not %0.2f", flush_lane, b.id,
+                           (others_ps - b.marker_launch[flush_lane] / 1ps) / LANE_PS, flush_lead));
+        end
+        if (flush_core) begin
+            flush_rise_ps = b.marker_launch[flush_lane] / 1ps + flush_words_ahead * LANE_PS + flush_offset_ps;
+            flush_fall_ps = flush_rise_ps - flush_length_ns * 1000.0;
+            flush_lanes = 4'b1111;
+            flush_window = WINDOW_RESET;
+        end else begin
+            flush_fall_ps = others_ps + flush_offset_ps;
+            flush_rise_ps = flush_fall_ps + flush_length_ns * 1000.0;
+            flush_lanes = 4'b0001 << flush_lane;
+            flush_window = WINDOW_LANE;
+        end
+        if (flush_fall_ps < now_ps + 1.0) begin
+            fail($sformatf("bench: reset at burst %0d would fall in the past", b.id));
+            flush_fall_ps = now_ps + 1.0;
+        end
+
+        // first edge of each lane whose word arrives after reset
+        for (int lane = 0; lane < 4; lane++) begin
+            longint back = first_edge_after_reset(lane, flush_rise_ps * 1ps);
+            if (flush_core) begin
+                // the read side leaves reset on the third core edge after the rise
+                real read_back_ps = 1000.0 + ($floor((flush_rise_ps - 1000.0) / core_period_ps) + 3.0) * core_period_ps;
+                longint taken = lane_first(lane, read_back_ps + 0.5);
+                if (taken - 1 > back) begin
+                    back = taken - 1;
+                end
+            end
+            flush_back_ps[lane] = lane_time(lane, back);
+        end
+        flush_must.delete();
+        flush_active = 1;
+
+        fork
+            begin
+                real wait_ps = flush_fall_ps - $realtime / 1ps;
+                #(wait_ps * 1ps);
+                if (flush_core) begin
+                    core_reset_pulse(flush_length_ns);
+                end else begin
+                    lane_reset_pulse(flush_lane, flush_length_ns);
+                end
+            end
+        join_none
+    endtask
+
+    function automatic bit flush_covers(obr_tb_burst b);
+        if (!flush_active) begin
+            return 0;
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            if (flush_lanes[lane] && b.marker_launch[lane] / 1ps < flush_back_ps[lane] - 0.5) begin
+                return 1;
+            end
+        end
+        flush_must.push_back(b);
+        return 0;
+    endfunction
+
     // Sends a burst just in time, so that the model sees it close to when the design does.
     task automatic place_and_tell(obr_tb_burst b, int idle_words, real not_before_ps, real lead_words);
         int boundaries_before;
@@ -932,6 +1027,10 @@ module obr_tb;
         end
         place_burst(b, reference_ps);
         sent_bursts++;
+        if (flush_pending) begin
+            flush_pending = 0;
+            flush_start(b);
+        end
         // lead of the earliest lane with a marker over the last lane without one
         if (b.kill_marker_lane >= 0 || b.kill_marker_mask != 4'b0000) begin
             bit [3:0] killed = b.kill_marker_mask;
@@ -966,7 +1065,13 @@ module obr_tb;
                      b.flip_header_bit, b.kill_marker_lane, b.stale_tag_lane, b.gap_lane, b.gap_words, b.skew_words);
         end
         boundaries_before = model.boundaries;
-        model.burst(b);
+        if (flush_covers(b) && model.window == WINDOW_NONE) begin
+            model.window_begin(flush_window);
+            model.burst(b);
+            model.window_end();
+        end else begin
+            model.burst(b);
+        end
         note_boundaries(b, boundaries_before);
         if (model.window == WINDOW_NONE) begin
             gen_open[b.source] = model.open_frame[b.source] != null;
@@ -1114,6 +1219,7 @@ module obr_tb;
     localparam int FAULT_LANE_RESET = 19;
     localparam int FAULT_UNCERTAIN = 20;
     localparam int FAULT_STRAY_LOSS = 21;
+    localparam int FAULT_FLUSH = 22;
 
     typedef struct {
         int epoch;
@@ -1260,13 +1366,16 @@ module obr_tb;
             if (traffic_plan[slot][0] && !has_fault(traffic_epoch, slot, FAULT_SKIP, value)) begin
                 int reset_value;
                 bit reset_lane = has_fault(traffic_epoch, slot, FAULT_LANE_RESET, reset_value);
-                bit uncertain = has_fault(traffic_epoch, slot, FAULT_UNCERTAIN, value);
+                int uncertain_kind;
+                bit uncertain = has_fault(traffic_epoch, slot, FAULT_UNCERTAIN, uncertain_kind);
                 b = slot_burst(slot, traffic_plan[slot]);
+                flush_pending = has_fault(traffic_epoch, slot, FAULT_FLUSH, value);
                 void'(has_fault(traffic_epoch, slot, FAULT_IDLE, value));
                 if (reset_lane) begin
                     model.window_begin(WINDOW_LANE);
                 end else if (uncertain) begin
-                    model.window_begin(WINDOW_RESET);
+                    // value: kind of window, a reset's by default
+                    model.window_begin((uncertain_kind == WINDOW_NONE) ? WINDOW_RESET : uncertain_kind);
                 end
                 place_and_tell(b, value, 0.0, 4.0);
                 if (reset_lane || uncertain) begin
@@ -4069,58 +4178,160 @@ module obr_tb;
         $display("FIGURE %s_worst_case_beyond %0d", run, beyond_worst);
     endfunction
 
-    // A lane reset on a lane that leads the other three by 3 to 6 words destroys its marker.
-    // The reset starts one word after that lane's marker, which is still in its buffer
-    // because the others have not sent theirs yet, or two words after the others' markers,
-    // once the burst is in flight. That burst comes after an idle gap longer than the lead,
-    // because a reset that finds the trailer of the burst in front still in the lane's
-    // buffer aborts that burst as well. The lane returns inside the same burst or inside a later
-    // one whose marker passed while it was in reset, and the longest reset of each case is
-    // at least the 32 ns minimum (26 words). Nothing checks a lane that leaves reset, so the other
-    // lanes can hold a dead marker. The bursts whose markers the reset took are lost, and
-    // RESET_FLUSH_ALLOWED more may be lost behind them. Every later burst must arrive.
-    // Slots 0 to 49 hold five groups of ten bursts of one length each, and slot 50 the
-    // end-of-epoch burst after 24 idle words.
-    localparam int RESET_FLUSH_GROUP = 10;
-    localparam int RESET_FLUSH_ALLOWED = 2;
+    // Resets of 32 to 35 ns that flush the marker of a lane leading the others by 3 to 6 words,
+    // with every burst back to back. Each group holds twelve bursts of 1 to 19 payload words,
+    // each a frame of its own slot and source, and the end-of-epoch burst follows 24 idle words
+    // later. There are four kinds of case:
+    //   held        the lanes are idle in front of the group, and the leading lane is reset
+    //               while it holds the first marker, 1 ns after the others launch theirs
+    //   in flight   the same at the second marker, so the reset also aborts the first burst
+    //   core early  a core reset rises 0.3 ns after the leading lane's marker of a later burst
+    //   core late   the same, 2.5 words less 0.3 ns before the others' markers
+    // Every burst that has a word on a lane before that lane has left reset may be lost, and
+    // every later one must arrive. After a core reset the schedule stays stopped, so those
+    // bursts are counted in NOT_RUNNING, and the schedule starts again after the case.
+    localparam int FLUSH_GROUP = 12;
 
-    task automatic reset_flush_case(int group, int lead_lane, real lead, int start_word, int passed, int return_word,
-                                    int phase, bit [27:0] plan[64]);
-        int first = RESET_FLUSH_GROUP * group;
-        int reset_slot = first + 1;
-        int length = plan[first][14:6];
-        int reset_words = passed * (length + 3) + return_word - start_word;
+    int flush_cases[2];
+    int flush_cases_lost[2];
+    int flush_bursts_checked = 0;
+    int flush_bursts_lost = 0;
+
+    function automatic string flush_burst_text(obr_tb_burst b);
+        real others_ps = 0.0;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane != flush_lane && b.marker_launch[lane] / 1ps > others_ps) begin
+                others_ps = b.marker_launch[lane] / 1ps;
+            end
+        end
+        return $sformatf("burst %0d (slot %0d, %0d words, markers at %0.1f ns on lane %0d and %0.1f ns on the others from the rise)",
+                         b.id, b.slot, b.length, (b.marker_launch[flush_lane] / 1ps - flush_rise_ps) / 1000.0,
+                         flush_lane, (others_ps - flush_rise_ps) / 1000.0);
+    endfunction
+
+    // A stopped schedule counts the bursts that arrive, and the stream names those that do not.
+    task automatic judge_flush(string what);
+        bit [31:0] delivered;
+        bit [31:0] not_running;
+        int response;
+        int kind = flush_core ? 1 : 0;
+        longint lost = 0;
+        string named = "";
+        string verb = flush_core ? "lost among" : "lost";
+        wait_lanes_idle(80.0);
+        wait_frames_out(1500.0);
+        axil_read(REG_COUNT + 12'(4 * BURSTS_OK), delivered, response);
+        if (response != RESP_OKAY) begin
+            fail($sformatf("%s: BURSTS_OK read answered %0d", what, response));
+        end
+        axil_read(REG_COUNT + 12'(4 * NOT_RUNNING), not_running, response);
+        if (response != RESP_OKAY) begin
+            fail($sformatf("%s: NOT_RUNNING read answered %0d", what, response));
+        end
+        if (delivered < model.count_min[BURSTS_OK]) begin
+            lost += model.count_min[BURSTS_OK] - delivered;
+        end
+        if (not_running < model.count_min[NOT_RUNNING]) begin
+            lost += model.count_min[NOT_RUNNING] - not_running;
+        end
+        foreach (flush_must[i]) begin
+            bit missing = flush_core;
+            foreach (model.skipped[k]) begin
+                if (model.skipped[k] == flush_must[i].id) begin
+                    missing = 1;
+                end
+            end
+            foreach (model.expected[k]) begin
+                if (!model.expected[k].may && model.expected[k].first_burst == flush_must[i].id) begin
+                    missing = 1;
+                end
+            end
+            if (missing) begin
+                named = {named, "; ", flush_burst_text(flush_must[i])};
+            end
+        end
+        flush_cases[kind]++;
+        flush_bursts_checked += flush_must.size();
+        if (lost > 0) begin
+            flush_cases_lost[kind]++;
+            flush_bursts_lost += int'(lost);
+            fail($sformatf("%s: %0d of the %0d bursts that arrived whole after the lanes left reset were lost (BURSTS_OK %0d, expected %0d, NOT_RUNNING %0d, expected %0d), %s%s",
+                           what, lost, flush_must.size(), delivered, model.count_min[BURSTS_OK], not_running,
+                           model.count_min[NOT_RUNNING], verb, named));
+        end
+        $display("%s: %0d of %0d bursts lost that had to arrive", what, lost, flush_must.size());
+        flush_active = 0;
+        model.skipped.delete();
+        model.expected.delete();
+        drain(what);
+        if (flush_core) begin
+            write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+            model.sticky = 0;
+            arm_swap();
+        end
+    endtask
+
+    task automatic reset_flush_case(int kind, int group, int lead_lane, real lead, real length_ns, int phase,
+                                    bit [27:0] plan[64]);
+        int first = 1 + FLUSH_GROUP * group;
+        int flushed = first;
         int errors_before = errors;
         real skews[4];
         real phase_ps;
         string what;
+        string place = (kind == 0) ? "held" : "in flight";
         for (int lane = 0; lane < 4; lane++) begin
             skews[lane] = (lane == lead_lane) ? 0.0 : lead;
         end
         set_skews(skews);
         sweep_case(phase, phase_ps);
-        what = $sformatf("lane %0d leading by %0.1f reset from word %0d for %0d words, %0d markers passed in reset, bursts of %0d words, phase %0.0f ps",
-                         lead_lane, lead, start_word, reset_words, passed, length, phase_ps);
-        for (int slot = 0; slot < 50; slot++) begin
-            if (slot < first || slot >= first + RESET_FLUSH_GROUP) begin
+        for (int slot = 1; slot <= 2 * FLUSH_GROUP; slot++) begin
+            if (slot < first || slot >= first + FLUSH_GROUP) begin
                 add_fault(traffic_epoch, slot, FAULT_SKIP);
             end
         end
-        add_fault(traffic_epoch, reset_slot, FAULT_IDLE, int'($ceil(lead)) + 4);
-        add_fault(traffic_epoch, reset_slot, FAULT_LANE_RESET, lead_lane + 4 * start_word + 256 * reset_words);
-        for (int slot = reset_slot + 1; slot <= reset_slot + passed + RESET_FLUSH_ALLOWED; slot++) begin
-            add_fault(traffic_epoch, slot, FAULT_UNCERTAIN);
+        flush_lane = lead_lane;
+        flush_lead = lead;
+        flush_length_ns = length_ns;
+        flush_core = kind >= 2;
+        if (kind == 0) begin
+            flush_offset_ps = 1000.0;
+            add_fault(traffic_epoch, first, FAULT_FLUSH);
+        end else if (kind == 1) begin
+            flush_offset_ps = 1000.0;
+            flushed = first + 1;
+            add_fault(traffic_epoch, first, FAULT_UNCERTAIN, WINDOW_LANE);
+            add_fault(traffic_epoch, flushed, FAULT_FLUSH);
+        end else begin
+            // The rise goes on the first burst whose leading marker comes late enough for the
+            // fall to follow the first burst's placement.
+            flush_words_ahead = 0;
+            while (flush_words_ahead * LANE_PS < length_ns * 1000.0 + 4.0 * LANE_PS) begin
+                flush_words_ahead += plan[flushed][14:6] + 3;
+                flushed++;
+            end
+            flush_offset_ps = (kind == 2) ? 300.0 : (lead - 2.5) * LANE_PS + 300.0;
+            add_fault(traffic_epoch, first, FAULT_FLUSH);
         end
-        add_fault(traffic_epoch, 50, FAULT_IDLE, 24);
+        add_fault(traffic_epoch, 2 * FLUSH_GROUP + 1, FAULT_IDLE, 24);
+        if (kind < 2) begin
+            what = $sformatf("lane %0d leading by %0.1f reset for %0.1f ns from %0.1f ns after the others' markers of slot %0d (%s), bursts of group %0d, phase %0.0f ps",
+                             lead_lane, lead, length_ns, flush_offset_ps / 1000.0, flushed, place, group, phase_ps);
+        end else begin
+            what = $sformatf("core reset of %0.1f ns rising %0.1f ns after the marker of slot %0d on lane %0d, which leads by %0.1f, bursts of group %0d, phase %0.0f ps",
+                             length_ns, flush_offset_ps / 1000.0, flushed, lead_lane, lead, group, phase_ps);
+        end
         run_epoch();
-        judge_beyond(what, 1 + passed, RESET_FLUSH_ALLOWED);
+        judge_flush(what);
         note_failed_case(what, errors_before);
     endtask
 
     task automatic run_reset_flush();
         bit [27:0] plan[64];
-        int group_lengths[5] = '{3, 5, 8, 12, 17};
-        real leads[4] = '{3.0, 4.0, 5.5, 6.0};
+        int lengths[2 * FLUSH_GROUP] = '{12, 6, 16, 3, 9, 1, 19, 7, 14, 5, 11, 2,
+                                         4, 17, 2, 10, 8, 13, 1, 18, 6, 15, 3, 9};
+        real leads[5] = '{3.0, 4.0, 5.0, 5.8, 6.0};
+        real reset_lengths[3] = '{32.0, 33.4, 35.0};
         int swept = 0;
         int set_index = 0;
         sweep_options();
@@ -4131,58 +4342,37 @@ module obr_tb;
         power_up();
         for (int slot = 0; slot < 64; slot++) begin
             int length = 4;
-            if (slot < 50) begin
-                length = group_lengths[slot / RESET_FLUSH_GROUP];
+            if (slot >= 1 && slot <= 2 * FLUSH_GROUP) begin
+                length = lengths[slot - 1];
             end
-            plan[slot] = make_entry(slot <= 50, (slot + 1) % 32, length, slot == 50);
+            plan[slot] = make_entry(slot >= 1 && slot <= 2 * FLUSH_GROUP + 1, slot, length, slot == 2 * FLUSH_GROUP + 1);
         end
         bring_up(plan);
         ready_mode = 0;
-        for (int slot = 0; slot < 50; slot++) begin
-            if (slot >= RESET_FLUSH_GROUP) begin
-                add_fault(traffic_epoch, slot, FAULT_SKIP);
-            end
+        for (int slot = FLUSH_GROUP + 1; slot <= 2 * FLUSH_GROUP; slot++) begin
+            add_fault(traffic_epoch, slot, FAULT_SKIP);
         end
         run_epoch();
         drain("first epoch");
 
-        lossy_cases = 0;
         failed_cases = 0;
-        beyond_clear();
-        foreach (group_lengths[group]) begin
-            int length = group_lengths[group];
-            // the lane returns half a word after this word, clear of the next marker
-            int return_word = 2 + (length - 2) / 2;
-            foreach (leads[lead_index]) begin
-                real lead = leads[lead_index];
-                int in_flight = int'($ceil(lead)) + 2;
-                for (int start_index = 0; start_index < 2; start_index++) begin
-                    int start_word = (start_index == 0) ? 1 : in_flight;
-                    int longest = 1;
-                    int passed_list[$];
-                    if (start_index == 1 && start_word > length + 1) begin
-                        continue;
-                    end
-                    while (longest * (length + 3) + return_word - start_word < 26) begin
-                        longest++;
-                    end
-                    if (start_index == 0) begin
-                        passed_list.push_back(0);
-                    end
-                    passed_list.push_back(1);
-                    if (longest > 1) begin
-                        passed_list.push_back(longest);
-                    end
-                    foreach (passed_list[passed_index]) begin
+        flush_cases = '{0, 0};
+        flush_cases_lost = '{0, 0};
+        flush_bursts_checked = 0;
+        flush_bursts_lost = 0;
+        for (int kind = 0; kind < 4; kind++) begin
+            for (int group = 0; group < 2; group++) begin
+                foreach (leads[lead_index]) begin
+                    foreach (reset_lengths[length_index]) begin
                         for (int phase = 0; phase < sweep_phases; phase++) begin
-                            int lead_lane = (phase + group + lead_index) % 4;
-                            if (!phase_taken(phase, set_index, 3)) begin
+                            int lead_lane = (phase / 4 + kind + lead_index + length_index) % 4;
+                            if (!phase_taken(phase, set_index, 4)) begin
                                 continue;
                             end
-                            if (worst_only && !(lead >= 5.0 && length inside {5, 8})) begin
+                            if (worst_only && !(leads[lead_index] >= 5.0)) begin
                                 continue;
                             end
-                            reset_flush_case(group, lead_lane, lead, start_word, passed_list[passed_index], return_word,
+                            reset_flush_case(kind, group, lead_lane, leads[lead_index], reset_lengths[length_index],
                                              phase, plan);
                             swept++;
                         end
@@ -4191,7 +4381,14 @@ module obr_tb;
                 end
             end
         end
-        beyond_figures("reset_flush", swept);
+        $display("reset_flush: %0d of %0d lane reset cases and %0d of %0d core reset cases lost a burst that had to arrive, %0d cases failed a check",
+                 flush_cases_lost[0], flush_cases[0], flush_cases_lost[1], flush_cases[1], failed_cases);
+        $display("FIGURE reset_flush_lane_cases %0d", flush_cases[0]);
+        $display("FIGURE reset_flush_lane_cases_lost %0d", flush_cases_lost[0]);
+        $display("FIGURE reset_flush_core_cases %0d", flush_cases[1]);
+        $display("FIGURE reset_flush_core_cases_lost %0d", flush_cases_lost[1]);
+        $display("FIGURE reset_flush_bursts_checked %0d", flush_bursts_checked);
+        $display("FIGURE reset_flush_bursts_lost %0d", flush_bursts_lost);
     endtask
 
     // Four stray words in front of the markers of one lane after a clean trailer, with no
@@ -4368,6 +4565,103 @@ module obr_tb;
         beyond_figures("rest_double", swept);
     endtask
 
+    // A lane reset that falls between two core edges while the deskew reads a burst body, with
+    // all four lanes popped. Until the next core edge the deskew must see that lane as before,
+    // ready and with its head valid, and keep popping the other lanes, because they keep
+    // running and may change only at a core edge. The fall steps through the core cycle on
+    // every lane. The burst is lost, and the bursts behind it must arrive.
+    localparam int FALL_STEPS = 16;
+
+    task automatic run_reset_between_edges();
+        bit [27:0] plan[64];
+        int lengths[4] = '{40, 8, 5, 4};
+        int changed_cases = 0;
+        int swept = 0;
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot < 4, slot + 1, slot < 4 ? lengths[slot] : 0, slot == 3);
+        end
+        bring_up(plan);
+        ready_mode = 0;
+        run_epoch();
+        drain("first epoch");
+
+        failed_cases = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int step = 0; step < FALL_STEPS; step++) begin
+                real offset_ps = (step + 0.5) * core_period_ps / FALL_STEPS;
+                int errors_before = errors;
+                int body_cycles = 0;
+                realtime edge_time;
+                bit [3:0] others = ~(4'b0001 << lane);
+                bit [5:0] view_before;
+                bit [5:0] view_after;
+                bit [5:0] view_late;
+                obr_tb_burst b;
+                string what = $sformatf("lane %0d reset %0.0f ps after a core edge in a burst body", lane, offset_ps);
+
+                test_start = $realtime;
+                wait_lanes_idle(30.0);
+                refresh_plan();
+                model.window_begin(WINDOW_LANE);
+                b = next_fragment(0, traffic_plan[0]);
+                b.scrub_payload();
+                send_burst(b);
+                model.window_end();
+
+                // a few cycles into the body, in a cycle that pops every lane
+                while (body_cycles < 4 + step % 4) begin
+                    @(posedge core_clk);
+                    edge_time = $realtime;
+                    #1ps;
+                    if (dut.u_deskew.state == 2'd2 && dut.u_deskew.pop == 4'b1111) begin
+                        body_cycles++;
+                    end
+                    if ($realtime - test_start > 2us) begin
+                        fail($sformatf("bench: %s: the deskew never read the body", what));
+                        break;
+                    end
+                end
+                #(edge_time + offset_ps * 1ps - $realtime);
+                view_before = {dut.u_deskew.lane_ready[lane], dut.u_deskew.head_valid[lane], dut.u_deskew.pop & others};
+                rst_rx_n[lane] = 0;
+                #1ps;
+                view_after = {dut.u_deskew.lane_ready[lane], dut.u_deskew.head_valid[lane], dut.u_deskew.pop & others};
+                #(edge_time + (core_period_ps - 1.0) * 1ps - $realtime);
+                view_late = {dut.u_deskew.lane_ready[lane], dut.u_deskew.head_valid[lane], dut.u_deskew.pop & others};
+                if (view_before[3:0] != others) begin
+                    fail($sformatf("bench: %s: the other lanes were not popped before the fall", what));
+                end
+                if (view_after != view_before || view_late != view_before) begin
+                    changed_cases++;
+                    fail($sformatf("%s: between the fall and the next core edge the deskew saw lane_ready %b, head_valid %b and pop %b on the other lanes turn to %b, %b and %b",
+                                   what, view_before[5], view_before[4], view_before[3:0], view_late[5], view_late[4],
+                                   view_late[3:0]));
+                end
+                #(32.0 * 1ns - ($realtime - edge_time - offset_ps * 1ps));
+                rst_rx_n[lane] = 1;
+                lane_rise_time[lane] = $realtime;
+
+                // the rest of the epoch, placed once the lane is back
+                #(3.0 * LANE_PS * 1ps);
+                for (int slot = 1; slot < 4; slot++) begin
+                    send_burst(next_fragment(slot, traffic_plan[slot]));
+                end
+                gen_epoch++;
+                traffic_epoch++;
+                traffic_slot = -1;
+                judge_case(what);
+                note_failed_case(what, errors_before);
+                swept++;
+            end
+        end
+        $display("reset_between_edges: %0d of %0d falls changed the deskew's view before the next core edge, %0d cases failed a check",
+                 changed_cases, swept, failed_cases);
+        $display("FIGURE reset_between_edges_cases %0d", swept);
+        $display("FIGURE reset_between_edges_changed %0d", changed_cases);
+    endtask
+
     // Every test has a process of its own, which waits for its turn. Verilator inlines
     // each task into its caller, and with all the tests in one process the bench became
     // one C++ function that took over half an hour to compile.
@@ -4378,7 +4672,7 @@ module obr_tb;
         TEST_LEADING_LANE_RESET, TEST_LEADING_LANE_DOUBLE, TEST_STRAY_WORD, TEST_LAGGING_LANE,
         TEST_FULL_BUFFER, TEST_LONG_ABORT, TEST_STRAY_WORDS, TEST_ABORT_BACKLOG, TEST_STRAY_LEAD,
         TEST_LOST_PAIR_STRAY, TEST_DOUBLE_LOSS, TEST_RESET_ABORT, TEST_HELD_MARKER, TEST_RESET_IN_BURST,
-        TEST_RESET_FLUSH, TEST_STRAY_FOUR, TEST_REST_DOUBLE
+        TEST_RESET_FLUSH, TEST_STRAY_FOUR, TEST_REST_DOUBLE, TEST_RESET_BETWEEN_EDGES
     } test_t;
 
     test_t test_turn = TEST_NONE;
@@ -4423,6 +4717,7 @@ module obr_tb;
     initial forever begin wait_turn(TEST_RESET_FLUSH); run_reset_flush(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_STRAY_FOUR); run_stray_four(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_REST_DOUBLE); run_rest_double(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_BETWEEN_EDGES); run_reset_between_edges(); test_turn = TEST_NONE; end
 
     task automatic run_test(string name);
         case (name)
@@ -4457,6 +4752,7 @@ module obr_tb;
             "reset_flush":         test_turn = TEST_RESET_FLUSH;
             "stray_four":          test_turn = TEST_STRAY_FOUR;
             "rest_double":         test_turn = TEST_REST_DOUBLE;
+            "reset_between_edges": test_turn = TEST_RESET_BETWEEN_EDGES;
             default: fail($sformatf("unknown test %s", name));
         endcase
         wait_turn(TEST_NONE);

@@ -320,6 +320,8 @@ package obr_tb_pkg;
         int window;
         obr_tb_burst window_bursts[$];
         int lost_must;
+        // first bursts of the frames that the stream went past
+        int skipped[$];
         bit trace = 0;
 
         function new();
@@ -731,6 +733,7 @@ package obr_tb_pkg;
                     for (int m = 0; m < k; m++) begin
                         if (!expected[0].may) begin
                             lost = {lost, $sformatf(" %0d", expected[0].first_burst)};
+                            skipped.push_back(expected[0].first_burst);
                         end
                         void'(expected.pop_front());
                     end
