@@ -45,54 +45,48 @@ from = ["u_lane*.g_entry*.word*"]
 reason = "an elastic buffer entry is read only once the synchronized write pointer shows it written, and is not written again until the synchronized read pointer frees it"
 
 # Resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
-to = ["u_lane*.u_core_reset_sync.stage1"]
-modes = ["func"]
-reason = "a lane reset enters the lane's read side through two flops without a clear, because the deskew and the other lanes, which it does not clear, read that side"
-
+# Each pin is listed with the synchronizers that it clears or feeds.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.stage*", "u_lane*.u_rx_reset_sync.stage*"]
+to = ["u_core_reset_sync.*", "u_lane*.u_rx_reset_sync.*"]
 modes = ["func"]
 reason = "clears the core domain and every lane's rx side at once and releases each through a two-flop synchronizer on its own clock; the cfg side reads only the core's registers, and the core's reset flag through two flops"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_cfg_reset_sync.stage*"]
+to = ["u_cfg_reset_sync.*"]
 modes = ["func"]
 reason = "clears the cfg domain at once and releases it through a two-flop synchronizer; the core reads only the cfg side's registers"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_rx0_n"]
-to = ["u_lane0.u_rx_reset_sync.stage*"]
+to = ["u_lane0.u_rx_reset_sync.*", "u_lane0.u_core_reset_sync.*"]
 modes = ["func"]
-reason = "clears lane 0's rx side at once and releases it through a two-flop synchronizer on its lane clock; the core reads that side only through the Gray pointer synchronizer and the entries that it qualifies"
+reason = "clears lane 0's rx side at once and releases it through a two-flop synchronizer on its lane clock; the lane's read side takes it at the data input of two flops without a clear, because the deskew and the other lanes, which it does not clear, read that side"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_rx1_n"]
-to = ["u_lane1.u_rx_reset_sync.stage*"]
+to = ["u_lane1.u_rx_reset_sync.*", "u_lane1.u_core_reset_sync.*"]
 modes = ["func"]
-reason = "clears lane 1's rx side at once and releases it through a two-flop synchronizer on its lane clock; the core reads that side only through the Gray pointer synchronizer and the entries that it qualifies"
+reason = "clears lane 1's rx side at once and releases it through a two-flop synchronizer on its lane clock; the lane's read side takes it at the data input of two flops without a clear, because the deskew and the other lanes, which it does not clear, read that side"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_rx2_n"]
-to = ["u_lane2.u_rx_reset_sync.stage*"]
+to = ["u_lane2.u_rx_reset_sync.*", "u_lane2.u_core_reset_sync.*"]
 modes = ["func"]
-reason = "clears lane 2's rx side at once and releases it through a two-flop synchronizer on its lane clock; the core reads that side only through the Gray pointer synchronizer and the entries that it qualifies"
+reason = "clears lane 2's rx side at once and releases it through a two-flop synchronizer on its lane clock; the lane's read side takes it at the data input of two flops without a clear, because the deskew and the other lanes, which it does not clear, read that side"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_rx3_n"]
-to = ["u_lane3.u_rx_reset_sync.stage*"]
+to = ["u_lane3.u_rx_reset_sync.*", "u_lane3.u_core_reset_sync.*"]
 modes = ["func"]
-reason = "clears lane 3's rx side at once and releases it through a two-flop synchronizer on its lane clock; the core reads that side only through the Gray pointer synchronizer and the entries that it qualifies"
+reason = "clears lane 3's rx side at once and releases it through a two-flop synchronizer on its lane clock; the lane's read side takes it at the data input of two flops without a clear, because the deskew and the other lanes, which it does not clear, read that side"
 
 # Netlist structure
 [[allow]]
