@@ -704,12 +704,14 @@ Resets
 
 Every reset is asserted asynchronously and must stay low for at least 32 ns.
 That covers, with margin, the longest chain that a reset must clear: three
-edges of a lane clock for the lane's own synchronizer, then three core edges
-for the cleared write pointer to cross, or the same in the other direction
-(6.7 ns together). Each domain leaves reset two edges of its own clock after
-its reset pin rises, except the lanes' read side in the core domain, which
-leaves a core reset one core edge later. A port accepts no transfer while the
-logic behind it is in reset.
+core edges for a lane's read side to take a lane reset and clear its pointer,
+then three lane edges for the pointer to cross, or the same in the other
+direction (6.7 ns together). Each domain leaves reset two edges of its own
+clock after its reset pin rises, except the lanes' read side in the core
+domain, which leaves a core reset one core edge later. A lane reset also
+enters the lane's read side two core edges after its pin falls, so the deskew
+and the other lanes see the lane leave the ready state only at a core edge.
+A port accepts no transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
