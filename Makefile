@@ -19,8 +19,8 @@ endif
 # The elastic buffer depth is the top level's parameter default.
 EB_DEPTH := $(shell sed -n 's/.*parameter int EB_DEPTH = \([0-9]*\).*/\1/p' $(PROJECT)/rtl/haddock_obr.sv)
 
-# Eight threads, never the machine's count, so that runs repeat exactly.
-NUM_CORES := 8
+# Twelve threads, never the machine's count, so that runs repeat exactly.
+NUM_CORES := 12
 
 # The platform sets DONT_USE_CELLS with "=", so only the command line can add
 # to it. DFFHQx4 and DFFLQx4 have no scan twin. SDF* stays usable, so that
@@ -278,13 +278,19 @@ model-tests:
 # flow through global placement run side by side, each in its own folder;
 # output is kept together by target. The flow sets CI's time, most of it in
 # global placement. Coverage and mutants are judged in every full sign-off run.
-.PHONY: ci-bench ci-layout
+.PHONY: ci-bench ci-bench-resets ci-layout
 
 ci:
-	$(MAKE) --no-print-directory -j5 -O ci-bench model-tests latency reset-xsim ci-layout
+	$(MAKE) --no-print-directory -j6 -O ci-bench ci-bench-resets model-tests latency reset-xsim ci-layout
 
 ci-bench:
 	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci
+
+# The reset runs that the sign-off bench cannot hold: reset_between_edges reads
+# the deskew's inputs through the top of make bench, and reset_flush takes about
+# 25 s alone.
+ci-bench-resets:
+	cd $(PROJECT) && BENCH_OUT=$(BUILD)/tb/ci scripts/run_bench.sh reset_between_edges reset_flush
 
 # The early check and the floorplan check both only read the placed database.
 ci-layout:

@@ -97,6 +97,7 @@ module haddock_obr #(
     logic [3:0]   head_lost;
     logic [3:0]   head_pattern;
     logic [3:0]   head_backlog;
+    logic [3:0]   head_flush;
     logic [3:0]   lane_pop;
 
     obr_lane_front_end #(.EB_DEPTH(EB_DEPTH)) u_lane0 (
@@ -116,6 +117,7 @@ module haddock_obr #(
         .head_lost    (head_lost[0]),
         .head_pattern (head_pattern[0]),
         .head_backlog (head_backlog[0]),
+        .head_flush   (head_flush[0]),
         .pop          (lane_pop[0])
     );
 
@@ -136,6 +138,7 @@ module haddock_obr #(
         .head_lost    (head_lost[1]),
         .head_pattern (head_pattern[1]),
         .head_backlog (head_backlog[1]),
+        .head_flush   (head_flush[1]),
         .pop          (lane_pop[1])
     );
 
@@ -156,6 +159,7 @@ module haddock_obr #(
         .head_lost    (head_lost[2]),
         .head_pattern (head_pattern[2]),
         .head_backlog (head_backlog[2]),
+        .head_flush   (head_flush[2]),
         .pop          (lane_pop[2])
     );
 
@@ -176,6 +180,7 @@ module haddock_obr #(
         .head_lost    (head_lost[3]),
         .head_pattern (head_pattern[3]),
         .head_backlog (head_backlog[3]),
+        .head_flush   (head_flush[3]),
         .pop          (lane_pop[3])
     );
 
@@ -200,6 +205,7 @@ module haddock_obr #(
         .head_lost        (head_lost),
         .head_pattern     (head_pattern),
         .head_backlog     (head_backlog),
+        .head_flush       (head_flush),
         .pop              (lane_pop),
         .dsk_valid        (dsk_valid),
         .dsk_data         (dsk_data),

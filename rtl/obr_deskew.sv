@@ -2,10 +2,10 @@
 // Between bursts every lane word that is not a marker is discarded, and each lane is held at
 // its first marker until all four show one. Equal tags start a burst, older tags are
 // discarded, and held markers go when a lane fills up, waits too long, carries a tag that
-// another lane has discarded, or follows a lane whose first two words after a trailer or an
-// abort were not markers. The header, payload and
-// trailer are then read from all four lanes together straight into the dsk registers, and so
-// is the rest of a burst whose header fails its check.
+// another lane has discarded or dropped in reset, shows while a lane is in reset, or follows
+// a lane whose first two words after a trailer or an abort were not markers. The header,
+// payload and trailer are then read from all four lanes together straight into the dsk
+// registers, and so is the rest of a burst whose header fails its check.
 module obr_deskew #(
     parameter int EB_DEPTH = 16
 ) (
@@ -18,6 +18,7 @@ module obr_deskew #(
     input  logic [3:0]   head_lost,
     input  logic [3:0]   head_pattern,
     input  logic [3:0]   head_backlog,
+    input  logic [3:0]   head_flush,
     output logic [3:0]   pop,
     output logic         dsk_valid,
     output logic [255:0] dsk_data,
@@ -55,6 +56,9 @@ module obr_deskew #(
     logic [3:0] overtaken;
     logic [3:0] dead_marker;
     logic [3:0] closed;
+    logic [3:0] flushed;
+    logic [3:0] flush_older;
+    logic [3:0] flush_covered;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -73,6 +77,8 @@ module obr_deskew #(
 
         // Tag a is older than tag b when (b - a) modulo 256 lies in 1 to 127.
         older = '0;
+        flush_older = '0;
+        flush_covered = '0;
         for (int i = 0; i < 4; i++) begin
             for (int j = 0; j < 4; j++) begin
                 logic [7:0] distance;
@@ -80,6 +86,10 @@ module obr_deskew #(
                 distance = tag[j] - tag[i];
                 if (distance != 8'd0 && !distance[7]) begin
                     older[i] = 1'b1;
+                    flush_older[i] = flush_older[i] | flushed[j];
+                end
+                if (!distance[7] && i != j) begin
+                    flush_covered[i] = flush_covered[i] | flushed[j];
                 end
             end
         end
@@ -410,29 +420,61 @@ module obr_deskew #(
     // late, in reset or behind a dead burst when the marker went then catches up by a burst.
     // The tag is forgotten as soon as every lane stands empty, because a marker discarded
     // alone, with no burst behind it, can carry the tag of the next burst.
+    // A lane that dropped markers in reset reports the last tag in its first entry. That lane
+    // has passed every older marker as well, so we then also drop older tags, and keep the
+    // newest tag when several lanes report, or when a report meets a tag kept already. A held
+    // marker goes in the cycle after the report shows, because the other lanes queue the dead
+    // burst behind it while they wait, and a leading lane that left reset fills up quickly.
+    // The report comes too late for a marker that the other lanes show while a lane is still
+    // in reset, so we drop every such marker. It reached the pins before that lane left reset,
+    // because lane_ready rises within three core edges of the reset pin, and a word takes two
+    // lane edges and two core edges from the pins to the head.
     logic [7:0] dead_tag;
     logic       dead_tag_valid;
+    logic       dead_older;
     logic [3:0] discarded;
+    logic [7:0] next_dead_tag;
+    logic       next_dead_older;
 
     assign discarded = (state == HUNT && !matched) ? pop & head_valid & head_pattern : 4'b0000;
+    assign flushed = head_valid & head_flush;
+
+    function automatic logic tag_older(input logic [7:0] a, input logic [7:0] b);
+        logic [7:0] distance;
+
+        distance = b - a;
+        return distance != 8'd0 && !distance[7];
+    endfunction
+
+    always_comb begin
+        next_dead_tag = tag[0];
+        for (int i = 3; i >= 0; i--) begin
+            if (discarded[i]) begin
+                next_dead_tag = tag[i];
+            end
+        end
+        for (int i = 3; i >= 0; i--) begin
+            if (flushed[i] && !flush_older[i]) begin
+                next_dead_tag = tag[i];
+            end
+        end
+        next_dead_older = flushed != 4'b0000 || (dead_tag_valid && dead_older);
+    end
 
     always_ff @(posedge core_clk) begin
         if (!core_reset_n || state != HUNT || (head_valid == 4'b0000 && rejoined == 4'b0000)) begin
             dead_tag_valid <= 1'b0;
-        end else if (discarded != 4'b0000) begin
+            dead_older <= 1'b0;
+        end else if (discarded != 4'b0000 || flushed != 4'b0000) begin
             dead_tag_valid <= 1'b1;
+            dead_older <= next_dead_older;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (discarded[0]) begin
-            dead_tag <= tag[0];
-        end else if (discarded[1]) begin
-            dead_tag <= tag[1];
-        end else if (discarded[2]) begin
-            dead_tag <= tag[2];
-        end else if (discarded[3]) begin
-            dead_tag <= tag[3];
+        if ((discarded != 4'b0000 || flushed != 4'b0000)
+                && !(dead_tag_valid && next_dead_older && tag_older(next_dead_tag, dead_tag))) begin
+            dead_tag <= next_dead_tag;
         end
     end
 
@@ -441,7 +483,8 @@ module obr_deskew #(
             if (!core_reset_n || state != HUNT) begin
                 dead_marker[i] <= 1'b0;
             end else begin
-                dead_marker[i] <= dead_tag_valid && head_valid[i] && head_pattern[i] && !pop[i] && tag[i] == dead_tag;
+                dead_marker[i] <= head_valid[i] && head_pattern[i] && !pop[i] && (flush_covered[i] || !(&lane_ready)
+                        || (dead_tag_valid && (tag[i] == dead_tag || (dead_older && tag_older(tag[i], dead_tag)))));
             end
         end
     end
@@ -593,7 +636,7 @@ module obr_deskew #(
             ev_header_error <= state == HEADER && word_taken && !header_ok;
             ev_marker_discard <= discard_markers || (!matched && (first_missed & pop) != 4'b0000) || ((overtaken | dead_marker | closed) & head_marker & pop) != 4'b0000;
             ev_burst_abort <= abort_burst;
-            ev_lane_lost <= pop & head_valid & head_lost;
+            ev_lane_lost <= pop & head_valid & head_lost & ~head_flush;
         end
     end
 

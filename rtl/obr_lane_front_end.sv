@@ -24,6 +24,7 @@ module obr_lane_front_end #(
     output logic        head_lost,
     output logic        head_pattern,
     output logic        head_backlog,
+    output logic        head_flush,
     input  logic        pop
 );
 
@@ -72,20 +73,25 @@ module obr_lane_front_end #(
     );
 
     // port register
+    // The port register also takes words while the lane is in reset, so that a marker dropped
+    // there can be reported. Only a word taken out of reset is valid.
+    logic        rx_reset_seen_n;
+    logic        port_arrived;
     logic        port_valid;
     logic [63:0] port_data;
+    logic        port_pattern;
 
     always_ff @(posedge rx_clk) begin
-        if (!rx_reset_n) begin
-            port_valid <= 1'b0;
-        end else begin
-            port_valid <= rx_valid;
-        end
+        rx_reset_seen_n <= rx_reset_n;
     end
 
     always_ff @(posedge rx_clk) begin
+        port_arrived <= rx_valid;
         port_data <= rx_data;
     end
+
+    assign port_valid = port_arrived & rx_reset_seen_n;
+    assign port_pattern = port_data[63:16] == MARKER_PATTERN;
 
     // full test against the synchronized read pointer
     code_t  read_code;
@@ -96,6 +102,7 @@ module obr_lane_front_end #(
     logic   full;
     logic   write_enable;
     logic   lost_pending;
+    logic   flush_write;
 
     obr_sync #(.WIDTH(CODE_WIDTH)) u_read_sync (
         .clk (rx_clk),
@@ -104,19 +111,14 @@ module obr_lane_front_end #(
     );
 
     assign full = read_code_rx == pointer_code(!write_phase, write_index);
-    assign write_enable = (port_valid | lost_pending) & !full;
+    assign write_enable = (port_valid | lost_pending | flush_write) & !full;
 
     // write pointer, Gray code registered as it crosses
     // The pointer and the entries are cleared one lane edge after the reset asserts, so that
     // the core, whose side of the lane enters reset through two flops, sees neither change
     // before lane_ready has fallen, even when its first reset stage resolves a cycle late.
     // Release is not delayed.
-    logic rx_reset_seen_n;
     logic write_reset_n;
-
-    always_ff @(posedge rx_clk) begin
-        rx_reset_seen_n <= rx_reset_n;
-    end
 
     assign write_reset_n = rx_reset_n | rx_reset_seen_n;
 
@@ -146,15 +148,50 @@ module obr_lane_front_end #(
         end
     end
 
+    // markers dropped in reset
+    // A marker that arrives while the lane is in reset leaves no word, and the other lanes
+    // would hold their copies of it while this lane runs ahead to the next marker. We keep the
+    // tag of the last one and store it, with the loss mark and no marker flag, as the first
+    // entry after reset, in the free write slot of the edge that leaves reset. The deskew knows
+    // that entry by its place and drops that tag and older ones on the other lanes. A marker
+    // that was already in the buffer when the reset came is not reported, because the reset
+    // lasts long enough for its copies to reach the other lanes while this lane is still in
+    // reset, and the deskew drops them there. An idle word in reset clears the flag, which
+    // makes it known after the first reset at power-up, and a gap lets the other lanes read
+    // out the dead burst.
+    logic       dropped_marker;
+    logic       flush_due;
+    logic [7:0] flush_tag;
+    logic       rx_leaving;
+
+    assign dropped_marker = port_arrived && !rx_reset_seen_n && port_pattern;
+    assign rx_leaving = rx_reset_n && !rx_reset_seen_n;
+    assign flush_write = rx_leaving && (flush_due || dropped_marker);
+
+    always_ff @(posedge rx_clk) begin
+        if (dropped_marker) begin
+            flush_tag <= port_data[7:0];
+        end
+    end
+
+    always_ff @(posedge rx_clk) begin
+        if (rx_leaving || (!rx_reset_seen_n && !port_arrived)) begin
+            flush_due <= 1'b0;
+        end else if (dropped_marker) begin
+            flush_due <= 1'b1;
+        end
+    end
+
     // buffer entries
     logic [65:0] write_word;
     logic [65:0] entry [EB_DEPTH];
 
-    assign write_word = {lost_pending, port_valid && port_data[63:16] == MARKER_PATTERN, port_data};
+    assign write_word = {lost_pending || flush_write, port_valid && port_pattern, port_data[63:8],
+                         (flush_write && !dropped_marker) ? flush_tag : port_data[7:0]};
 
     always_ff @(posedge rx_clk) begin
         if (rx_reset_n && write_enable && !port_valid) begin
-            assert (lost_pending && !write_word[64]);
+            assert ((lost_pending || flush_write) && !write_word[64]);
         end
     end
 
@@ -286,5 +323,20 @@ module obr_lane_front_end #(
             assert (head_valid);
         end
     end
+
+    // first entry after reset
+    // No word that the lane stores can carry the loss mark there, so with the mark it is the
+    // report of markers dropped in reset, with their last tag in the low data bits.
+    logic first_read;
+
+    always_ff @(posedge core_clk) begin
+        if (!read_reset_n) begin
+            first_read <= 1'b1;
+        end else if (pop) begin
+            first_read <= 1'b0;
+        end
+    end
+
+    assign head_flush = head_word[65] & first_read;
 
 endmodule

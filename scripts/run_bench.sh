@@ -28,9 +28,9 @@ for file in "${rtl[@]}"; do
     fi
 done
 models=(rtl/macros/fakeram7_64x28.sv tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv)
-bench=(tb/obr_tb_pkg.sv tb/obr_tb.sv)
+bench=(tb/obr_tb_pkg.sv tb/obr_tb.sv tb/obr_probe_tb.sv)
 
-verilator --binary --timing -j 2 --top-module obr_tb --timescale 1ns/1ps \
+verilator --binary --timing -j 2 --top-module obr_probe_tb --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style \
     --Mdir "$out/obj" -o obr_tb \
     "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$out/build.log" 2>&1 || {

@@ -4572,11 +4572,24 @@ module obr_tb;
     // every lane. The burst is lost, and the bursts behind it must arrive.
     localparam int FALL_STEPS = 16;
 
+    // deskew view for reset_between_edges
+    // The run needs the deskew's inputs and pops, which the bench itself must not reach.
+    // obr_probe_tb, the top of make bench, copies them in and sets probe_on.
+    bit       probe_on = 0;
+    bit [1:0] probe_state;
+    bit [3:0] probe_pop;
+    bit [3:0] probe_lane_ready;
+    bit [3:0] probe_head_valid;
+
     task automatic run_reset_between_edges();
         bit [27:0] plan[64];
         int lengths[4] = '{40, 8, 5, 4};
         int changed_cases = 0;
         int swept = 0;
+        if (!probe_on) begin
+            fail("reset_between_edges needs the deskew view, which only obr_probe_tb gives");
+            return;
+        end
         lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
         power_up();
         for (int slot = 0; slot < 64; slot++) begin
@@ -4615,7 +4628,7 @@ module obr_tb;
                     @(posedge core_clk);
                     edge_time = $realtime;
                     #1ps;
-                    if (dut.u_deskew.state == 2'd2 && dut.u_deskew.pop == 4'b1111) begin
+                    if (probe_state == 2'd2 && probe_pop == 4'b1111) begin
                         body_cycles++;
                     end
                     if ($realtime - test_start > 2us) begin
@@ -4624,12 +4637,12 @@ module obr_tb;
                     end
                 end
                 #(edge_time + offset_ps * 1ps - $realtime);
-                view_before = {dut.u_deskew.lane_ready[lane], dut.u_deskew.head_valid[lane], dut.u_deskew.pop & others};
+                view_before = {probe_lane_ready[lane], probe_head_valid[lane], probe_pop & others};
                 rst_rx_n[lane] = 0;
                 #1ps;
-                view_after = {dut.u_deskew.lane_ready[lane], dut.u_deskew.head_valid[lane], dut.u_deskew.pop & others};
+                view_after = {probe_lane_ready[lane], probe_head_valid[lane], probe_pop & others};
                 #(edge_time + (core_period_ps - 1.0) * 1ps - $realtime);
-                view_late = {dut.u_deskew.lane_ready[lane], dut.u_deskew.head_valid[lane], dut.u_deskew.pop & others};
+                view_late = {probe_lane_ready[lane], probe_head_valid[lane], probe_pop & others};
                 if (view_before[3:0] != others) begin
                     fail($sformatf("bench: %s: the other lanes were not popped before the fall", what));
                 end
