@@ -235,9 +235,10 @@ reason, a lane that has been in reset since the last burst ended is not made to
 drop its first marker when another lane is found to have lost its marker. It
 may have come back behind the dead marker, and its first marker is then the
 next good one. Its copy of the dead marker, if it has one, goes by the
-discarded tag below. For example,
-when lane 2 leaves reset four words before the marker of slot 4, it discards
-those four words and holds that marker, and the burst of slot 4 is delivered.
+discarded tag below. For example, when lane 2 leaves reset four words before
+its marker of slot 4, it discards those four words and holds that marker, and
+the burst of slot 4 is delivered when the other lanes' markers of slot 4 also
+arrive after lane 2 has left reset.
 
 Every other lane that is ready still holds the rest of the aborted burst,
 because it lost none of its words. When the burst was aborted after its header,
@@ -362,20 +363,19 @@ behind dead bursts of only a few words as well, and with up to four stray
 words in front of the marker behind a lost one, by the checks above. After an
 abort, a second marker lost in a row on the lane that holds the rest can still
 cost a good burst. In a simulation of the deskew alone, with rests of up to 63
-words, this happened in 173 of 4,929 cases, where release 1.1 lost a good
-burst in 1,327. The testbench of the fix sweeps
-these cases over every phase between the core clock and the lane clocks,
+words, this happened in 173 of 4,929 cases. The testbench sweeps these
+cases over every phase between the core clock and the lane clocks,
 because that phase can decide by one word whether a leading lane fills up at a
 marker.
 
-One case of this kind still loses a good burst with the fix. Behind a header
+One case of this kind still loses a good burst. Behind a header
 that failed its check, when a lane that leads by 6 words loses two markers in
 a row, behind dead bursts of 0 and 1 payload words, it shows its marker of the
 good burst four words past the place of the second dead marker. The other
 lanes drop the dead marker then, and they reach the good marker one cycle
 after the release level has taken it from the leading lane. In the testbench
-this loses the first good burst after the pair in 3 of 900 cases, where
-release 1.1 loses four bursts. The four words that the leading lane reads
+this loses the first good burst after the pair in 3 of 900 cases. The four
+words that the leading lane reads
 past that place could have been stray words in front of a good marker, so the
 dead marker cannot go sooner. When a lane
 reset aborts a burst and the lane that still holds its rest loses the next
@@ -398,35 +398,37 @@ payload words, and none at 0, 20 or 24. The block cannot do better without a lan
 of more than one word per core cycle or a deeper buffer, because nothing tells
 the held lanes earlier that their marker is dead.
 
-A lane reset or a core reset that destroys a marker can cost up to two more
-good bursts than in release 1.1. The elastic buffer flushes a marker in reset
-without a trace, and a lane that leaves reset is no longer checked as after a
-trailer, so the other lanes hold the dead marker until the release level, and
-a leading lane then fills up at the next marker. For example, lane 0 leads by
-about 5 words and is in reset for 2 words at word 5 of burst 3, which flushes
-its marker of slot 3. Bursts 4 and 5 are then lost, and release 1.1 delivers
-them. In a simulation of the deskew alone, the fix lost a burst that release
-1.1 delivered in 345 of 18,938 lane-reset cases, all with the reset lane
-leading by 3 words or more, and release 1.1 lost one that the fix delivered in
-4,411. With a core reset the counts were 86 and 3,065 of 5,315 cases, and with
-a marker lost on the first burst after the core reset 151 and 15 of 3,880.
-The trade is taken, because checking a lane that leaves reset costs an intact
-burst whenever the lane returns inside a burst. The deskew alone cannot close
-it. That needs a flag from the elastic buffer for a marker that was flushed or
-dropped during reset.
+A marker that reaches a lane while its rx side is in reset is dropped with
+the other words. The lane keeps the tag of the last such marker, and an idle
+word in reset clears it. If one is kept, the lane stores it as its first entry
+after the reset, with the loss mark and no marker flag, in the write slot of
+the edge that leaves reset, where no lane word can be stored. When the deskew
+reads that entry, it discards that tag and every older one on the other lanes,
+as it does a discarded tag, without counting a lost word. While any lane is not
+ready, no burst can start, and a marker that another lane shows is discarded
+one cycle after it reaches the head and counted, because the report of the
+lane in reset would come too late for it.
 
-Release 1.1 did not check a lane that still held the rest of an aborted burst,
-and it judged a lost lane with words waiting at two words past the other lane's
-marker. In the testbench it lost the good burst behind a dead one in 12 of 16
-cases when the next marker was destroyed after an abort on the lane that still
-held the rest of the aborted burst, and in 3 of 16 cases with 3 or 4 stray
-words in front of the next marker on a lost lane that led by 5 or 6 words.
-Release 1.1 also checked a lane that left reset as after a trailer, so it lost
-the next burst when the lane left reset inside a burst. It had neither the
-discarded tag nor the match in the release cycle, so after a dead marker held
-to the release level, with bursts of up to about 17 payload words back to back,
-the lanes went on releasing each other's markers and delivered no further
-burst until a gap.
+With resets of at least 32 ns, every burst whose words all arrive on every
+lane after the lanes have left reset is delivered, after a lane reset as well
+as after a core reset, at leads of up to 6 words. A burst with a word that
+arrived on some lane before that lane left reset can be lost. So can a burst
+whose markers the other lanes show while a lagging lane is still in reset. For
+example, lane 2 leads the others by 5.8 words and is in reset for 34.6 ns, and
+the marker of burst A reaches it 3.5 ns before the rise. Lane 2 drops it and
+stores its tag as the first entry after the reset. The other lanes show their
+markers of A about 4 ns after the rise, drop them in the cycle after lane 2's
+report shows, and read the body of A out as it arrives, one word per core
+cycle, while lane 2 discards its own rest of A. The lanes then meet at the
+marker of burst B, 17 ns after the rise on lane 2, and B is delivered.
+
+One case of this kind is known to fail. When the copy of the dead marker
+reaches the head of the other lanes in the same cycle in which the lane that
+was reset becomes ready, it is dropped only when the report shows, a cycle
+later, and at a lead of 6 words the leading lane can then reach the release
+level at the next marker. In a simulation of the design beside the testbench
+this lost one required burst in 3,200 lane-reset cases (lead 6 words, a reset
+of 40 ns), and none in 4,000 core-reset cases.
 
 Schedule and slot check
 -----------------------
@@ -674,7 +676,8 @@ again.
      - epoch boundaries
    * - 14 to 17
      - ``LANE0_LOSSES`` to ``LANE3_LOSSES``
-     - lane words read with the loss mark
+     - lane words read with the loss mark, apart from the entry that reports
+       markers dropped in reset
 
 Register access
 ~~~~~~~~~~~~~~~
