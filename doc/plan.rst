@@ -944,14 +944,35 @@ a report, a review or a failing test, named in its commit.
        lane leaving reset is not checked and not made to drop its first
        marker. When the lost lane shows a marker, the lanes that it has read
        two words past drop theirs in that cycle (``obr_deskew``, 30 flops).
-       The change is kept as an ECO patch against the RTL here
-       (``eco/deskew_rtl.patch``), and the RTL stays as signed off in
-       release 1.1
+       The change was first prepared as an ECO patch on release 1.1
+       (``eco/deskew_rtl.patch``) and is now in the RTL
      - bench runs ``abort_backlog`` (12 of 16 cases lost the good burst
        behind a dead one) and ``stray_lead`` (3 of 16); the two reviews of
        the patch against the Deskew section (design review, Deskew ECO
        review, D1 to D11)
-     - with the patch (``make eco-bench``): 31 runs, of which
-       ``double_loss`` (3 of 900) and ``reset_flush`` (16 of 700) fail and
-       are listed; the model cases and the marker-to-bank latency. Not yet
-       in a signed-off layout
+     - ``make bench``, of which ``double_loss`` (3 of 900) fails and is
+       listed; the model cases and the marker-to-bank latency; run 24
+   * - A lane reset enters the lane's read side through two flops without
+       an asynchronous clear, so ``lane_ready`` and ``head_valid`` change
+       only at a core edge, and the lane's write pointer and entries clear
+       one lane edge after the rx reset asserts (``obr_reset_sync``,
+       ``obr_lane_front_end``, 1 flop per lane). The cfg side reads the
+       core's reset flag through a second flop (``obr_config_core``, 1 flop)
+     - the lane reset's asynchronous assertion reached the deskew's pop and
+       so every other lane's read pointer and the deskew state, which it
+       does not clear, at any phase of ``core_clk``; bench run
+       ``reset_between_edges``: on the earlier RTL the deskew's view changed
+       between the fall and the next core edge in 64 of 64 cases
+     - bench runs ``reset_between_edges`` (0 of 64), ``resets``,
+       ``reset_sweep`` and ``lane_reset``, the four-state reset simulation,
+       sign-off crossings with one entry for each reset pin; run 24
+   * - A marker that reaches a lane in reset is reported by the lane's first
+       entry after the reset, which carries its tag, and the deskew then
+       drops that tag and older ones on the other lanes, and drops every
+       marker shown while a lane is not ready (``obr_lane_front_end``,
+       ``obr_deskew``, 41 flops)
+     - bench run ``reset_flush`` with resets of 32 to 35 ns: a burst whose
+       words all arrived after the lanes left reset was lost in 184 of 375
+       lane-reset cases and 141 of 375 core-reset cases
+     - ``reset_flush`` (0 of 375 and 0 of 375), ``make bench``, latency,
+       the four-state reset simulation; run 24
