@@ -176,6 +176,9 @@ Wrappers
 The SRAM macros, the clock gates and the synchronizers are instantiated only
 through wrappers, so the RTL outside them contains no kit cell. Each domain has
 its own reset synchronizer with asynchronous assertion and a two-flop release.
+The exception is a lane reset's entry into the lane's read side in the core
+domain, which asserts through the same two flops as it releases, because the
+deskew and the other lanes read that side and the lane reset clears neither.
 All other flops use a synchronous reset, because the ASAP7 scan flops have no
 asynchronous one, and every clock gate is forced open while its domain is in
 reset so that the reset reaches the flops behind it.
@@ -313,9 +316,12 @@ The constraints hold only these exceptions.
        within its budget.
    * - ``set_false_path -hold`` on the same paths
      - Hold between asynchronous clocks has no meaning.
-   * - bounded delay from the reset ports into the reset synchronizers
+   * - bounded delay from the reset ports into the reset synchronizers,
+       with a zero input delay on ``core_clk`` for the lane reset pins
      - The resets are asserted asynchronously. Their release is timed inside
-       each domain after the synchronizer.
+       each domain after the synchronizer. A lane reset pin also reaches the
+       data input of its read side's first stage, which the timer leaves
+       unconstrained without a launching clock.
    * - ``scan_en`` and ``test_mode`` at 0 in ``func``, at 1 in ``shift``
      - Both are static in each mode.
 
