@@ -43,13 +43,11 @@ module obr_config_core (
     localparam int COUNTERS = 18;
 
     // reset seen by the cfg side
-    // The core reset asserts asynchronously, and the cfg side, which it does not clear, reads
-    // this flag, so the flag takes the assertion through two flops.
-    logic reset_seen;
-
+    // One flop, so that the slave stops taking core accesses within a cfg cycle of the reset.
+    // The cfg side reads it a core cycle after it changes at the earliest, which lets a flop
+    // that the asynchronous assertion left metastable settle.
     always_ff @(posedge core_clk) begin
-        reset_seen <= ~core_reset_n;
-        core_in_reset <= reset_seen;
+        core_in_reset <= ~core_reset_n;
     end
 
     // access handshake

@@ -33,6 +33,7 @@ module obr_deskew #(
 );
 
     localparam int HOLD_WIDTH = $clog2(EB_DEPTH + 1);
+    localparam int FLUSH_TAGS = 8;
 
     typedef enum logic [1:0] {
         HUNT,
@@ -88,7 +89,7 @@ module obr_deskew #(
                     older[i] = 1'b1;
                     flush_older[i] = flush_older[i] | flushed[j];
                 end
-                if (!distance[7] && i != j) begin
+                if (distance < 8'(FLUSH_TAGS) && i != j) begin
                     flush_covered[i] = flush_covered[i] | flushed[j];
                 end
             end
@@ -421,8 +422,10 @@ module obr_deskew #(
     // The tag is forgotten as soon as every lane stands empty, because a marker discarded
     // alone, with no burst behind it, can carry the tag of the next burst.
     // A lane that dropped markers in reset reports the last tag in its first entry. That lane
-    // has passed every older marker as well, so we then also drop older tags, and keep the
-    // newest tag when several lanes report, or when a report meets a tag kept already. A held
+    // has passed the older markers as well, so we then also drop the FLUSH_TAGS - 1 tags before
+    // it, and keep the newest tag when several lanes report, or when a report meets a tag kept
+    // already. The window is short, because the lane takes a payload word with the marker
+    // pattern for a marker, and its tag can lie anywhere. A held
     // marker goes in the cycle after the report shows, because the other lanes queue the dead
     // burst behind it while they wait, and a leading lane that left reset fills up quickly.
     // The report comes too late for a marker that the other lanes show while a lane is still
@@ -444,6 +447,13 @@ module obr_deskew #(
 
         distance = b - a;
         return distance != 8'd0 && !distance[7];
+    endfunction
+
+    function automatic logic tag_just_before(input logic [7:0] a, input logic [7:0] b);
+        logic [7:0] distance;
+
+        distance = b - a;
+        return distance != 8'd0 && distance < 8'(FLUSH_TAGS);
     endfunction
 
     always_comb begin
@@ -484,7 +494,7 @@ module obr_deskew #(
                 dead_marker[i] <= 1'b0;
             end else begin
                 dead_marker[i] <= head_valid[i] && head_pattern[i] && !pop[i] && (flush_covered[i] || !(&lane_ready)
-                        || (dead_tag_valid && (tag[i] == dead_tag || (dead_older && tag_older(tag[i], dead_tag)))));
+                        || (dead_tag_valid && (tag[i] == dead_tag || (dead_older && tag_just_before(tag[i], dead_tag)))));
             end
         end
     end

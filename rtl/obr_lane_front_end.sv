@@ -151,22 +151,23 @@ module obr_lane_front_end #(
     // markers dropped in reset
     // A marker that arrives while the lane is in reset leaves no word, and the other lanes
     // would hold their copies of it while this lane runs ahead to the next marker. We keep the
-    // tag of the last one and store it, with the loss mark and no marker flag, as the first
-    // entry after reset, in the free write slot of the edge that leaves reset. The deskew knows
-    // that entry by its place and drops that tag and older ones on the other lanes. A marker
-    // that was already in the buffer when the reset came is not reported, because the reset
-    // lasts long enough for its copies to reach the other lanes while this lane is still in
-    // reset, and the deskew drops them there. An idle word in reset clears the flag, which
-    // makes it known after the first reset at power-up, and a gap lets the other lanes read
-    // out the dead burst.
-    logic       dropped_marker;
-    logic       flush_due;
-    logic [7:0] flush_tag;
-    logic       rx_leaving;
+    // tag of the last one, and when one arrived in the last FLUSH_WORDS lane edges of the
+    // reset, we store it, with the loss mark and no marker flag, as the first entry after
+    // reset, in the free write slot of the edge that leaves reset. The deskew knows that entry
+    // by its place. Copies of an earlier marker reach the other lanes' heads while this lane is
+    // still in reset, even 6 words behind it, and the deskew drops them there. The window is a
+    // shift register rather than a flag, so that it is known after any reset of FLUSH_WORDS
+    // lane edges or more from power-up on, and an idle word does not clear it.
+    localparam int FLUSH_WORDS = 12;
+
+    logic                   dropped_marker;
+    logic [FLUSH_WORDS-1:0] dropped_recent;
+    logic [7:0]             flush_tag;
+    logic                   rx_leaving;
 
     assign dropped_marker = port_arrived && !rx_reset_seen_n && port_pattern;
     assign rx_leaving = rx_reset_n && !rx_reset_seen_n;
-    assign flush_write = rx_leaving && (flush_due || dropped_marker);
+    assign flush_write = rx_leaving && (dropped_recent != '0 || dropped_marker);
 
     always_ff @(posedge rx_clk) begin
         if (dropped_marker) begin
@@ -175,11 +176,7 @@ module obr_lane_front_end #(
     end
 
     always_ff @(posedge rx_clk) begin
-        if (rx_leaving || (!rx_reset_seen_n && !port_arrived)) begin
-            flush_due <= 1'b0;
-        end else if (dropped_marker) begin
-            flush_due <= 1'b1;
-        end
+        dropped_recent <= {dropped_recent[FLUSH_WORDS-2:0], dropped_marker};
     end
 
     // buffer entries
