@@ -399,15 +399,17 @@ of more than one word per core cycle or a deeper buffer, because nothing tells
 the held lanes earlier that their marker is dead.
 
 A marker that reaches a lane while its rx side is in reset is dropped with
-the other words. The lane keeps the tag of the last such marker, and an idle
-word in reset clears it. If one is kept, the lane stores it as its first entry
-after the reset, with the loss mark and no marker flag, in the write slot of
-the edge that leaves reset, where no lane word can be stored. When the deskew
-reads that entry, it discards that tag and every older one on the other lanes,
-as it does a discarded tag, without counting a lost word. While any lane is not
-ready, no burst can start, and a marker that another lane shows is discarded
-one cycle after it reaches the head and counted, because the report of the
-lane in reset would come too late for it.
+the other words. When one arrived in the last 12 lane edges of the reset, the
+lane stores the tag of the last one as its first entry after the reset, with
+the loss mark and no marker flag, in the write slot of the edge that leaves
+reset, where no lane word can be stored. When the deskew reads that entry, it
+discards that tag and the seven tags before it on the other lanes, as it does
+a discarded tag, without counting a lost word. The window is short because a
+payload word with the marker pattern is taken for a marker there. While any
+lane is not ready, no burst can start, and a marker that another lane shows is
+discarded one cycle after it reaches the head and counted. This covers the
+copies of markers dropped earlier in the reset, which reach the other lanes'
+heads while the lane is still not ready, also when it leads by 6 words.
 
 With resets of at least 32 ns, every burst whose words all arrive on every
 lane after the lanes have left reset is delivered, after a lane reset as well

@@ -962,8 +962,7 @@ a report, a review or a failing test, named in its commit.
        an asynchronous clear, so ``lane_ready`` and ``head_valid`` change
        only at a core edge, and the lane's write pointer and entries clear
        one lane edge after the rx reset asserts (``obr_reset_sync``,
-       ``obr_lane_front_end``, 1 flop per lane). The cfg side reads the
-       core's reset flag through a second flop (``obr_config_core``, 1 flop)
+       ``obr_lane_front_end``, 1 flop per lane)
      - the lane reset's asynchronous assertion reached the deskew's pop and
        so every other lane's read pointer and the deskew state, which it
        does not clear, at any phase of ``core_clk``; bench run
@@ -971,14 +970,16 @@ a report, a review or a failing test, named in its commit.
        between the fall and the next core edge in 64 of 64 cases
      - bench runs ``reset_between_edges`` (0 of 64), ``resets``,
        ``reset_sweep`` and ``lane_reset``, the four-state reset simulation,
-       sign-off crossings with one entry for each reset pin; run 24
-   * - A marker that reaches a lane in reset is reported by the lane's first
-       entry after the reset, which carries its tag, and the deskew then
-       drops that tag and older ones on the other lanes, and drops every
-       marker shown while a lane is not ready (``obr_lane_front_end``,
-       ``obr_deskew``, 41 flops)
+       sign-off crossings with one entry for each reset pin; run 24. A
+       second flop on the cfg side's core reset flag was tried and taken out
+       again after review case R4
+   * - A marker that reaches a lane in the last 12 lane edges of its reset
+       is reported by the lane's first entry after the reset, which carries
+       its tag, and the deskew then drops that tag and the seven before it
+       on the other lanes, and drops every marker shown while a lane is not
+       ready (``obr_lane_front_end``, ``obr_deskew``, 85 flops)
      - bench run ``reset_flush`` with resets of 32 to 35 ns: a burst whose
        words all arrived after the lanes left reset was lost in 184 of 375
        lane-reset cases and 141 of 375 core-reset cases
      - ``reset_flush`` (0 of 375 and 0 of 375), ``make bench``, latency,
-       the four-state reset simulation; run 24
+       the four-state reset simulation, the reset review (R1 to R3); run 24
