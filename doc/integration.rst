@@ -44,6 +44,36 @@ since then:
   are run 20's, from a new placement and tree. The chip must take the new
   timing models and balance its neighbors to the new insertion.
 
+Changes after release 1.1
+-------------------------
+
+The RTL on main differs from release 1.1 in the lanes and the deskew, and the
+next release will carry these changes. The ports, their directions, widths
+and pin positions stay as they are, and so do the register map and the minimum
+reset length. What the chip sees:
+
+* Lane reset: the lane's read side in the core domain enters reset two
+  ``core_clk`` edges after ``rst_rxN_n`` falls, where release 1.1 entered it
+  at once, so the other lanes and the deskew see the lane leave the ready
+  state only at a core edge. The rx side is still cleared at once. A burst in
+  flight is aborted two core edges later than before.
+* Deskew: the fix of the interface specification's Deskew section. A marker
+  lost on one lane costs only its own burst in the cases of the testbench's
+  ``abort_backlog`` and ``stray_lead`` runs, which release 1.1 lost. After a
+  reset of at least 32 ns, every burst whose words all arrive on every lane
+  after the lanes have left reset is delivered, with the one known exception
+  that the section gives.
+* Counters: ``MARKER_DISCARDS`` also counts the markers that the deskew
+  drops while a lane is not ready. ``LANE0_LOSSES`` to ``LANE3_LOSSES`` do
+  not count the entry with which a lane reports a marker dropped in reset.
+* Constraints: the lane reset pins ``rst_rx0_n`` .. ``rst_rx3_n`` have a
+  zero input delay on ``core_clk`` in both modes, beside the 600 ps bound
+  that every reset pin has, because each now reaches the data input of its
+  read side's first synchronizer stage.
+* Layout and views: the next release is a new placement and clock tree, so
+  the chip must take its timing models and balance its neighbours to its
+  insertion. The pin plan keeps every signal pin where release 1.0 put it.
+
 Outline and ports
 -----------------
 
