@@ -71,7 +71,7 @@ reset length. What the chip sees:
   that every reset pin has, because each now reaches the data input of its
   read side's first synchronizer stage.
 * Layout and views: the next release is a new placement and clock tree, so
-  the chip must take its timing models and balance its neighbours to its
+  the chip must take its timing models and balance its neighbors to its
   insertion. The pin plan keeps every signal pin where release 1.0 put it.
 
 Outline and ports
