@@ -317,15 +317,17 @@ are testbench runs of the patched copy as well.
        with a marker lost on the first burst after the core reset 151
        against 15 of 3,880.
      - high
-     - None in the deskew, which cannot see a marker flushed in reset.
-       The trade comes from D4's fix, no check of a lane that leaves reset,
-       and is taken because that check costs an intact burst. Keeping the
-       tag of a marker at a lane's head as the lane enters reset recovered
-       110 of the 345 cases and was not taken. A flag from the elastic
-       buffer for a marker flushed or dropped in reset would close it. The
-       Deskew section states the trade, and it is listed as open.
-     - run ``reset_flush`` (fails in 16 of 700 cases, three more bursts
-       lost against the two that the section allows; release 1.1: 403)
+     - A lane reports the tag of a marker that it dropped in the last 12
+       lane edges of its reset in its first entry after the reset, and the
+       deskew drops that tag and the seven before it on the other lanes. A
+       marker that another lane shows while a lane is not ready is dropped
+       as well. The Deskew section states the promise that follows (every
+       burst whose words all arrive after the lanes have left reset is
+       delivered) and the one known case that still fails
+       (``deskew_reset_report_late``). The review of this change is below
+       (R1 to R4).
+     - run ``reset_flush`` with resets of 32 to 35 ns (0 of 375 lane and 0
+       of 375 core cases lose a burst)
    * - D8
      - Lane 0 lags by about half a word and reads four stray words in front
        of its marker of slot 4, with bursts of no payload back to back. It
@@ -389,3 +391,75 @@ are testbench runs of the patched copy as well.
        marker needs a wider event, and counting the dropped markers would
        change the counts of cases that release 1.1 handles the same way.
      - RTL reading
+
+Reset review
+------------
+
+The change that makes a lane reset reach the read side only at a core edge,
+and the report of markers dropped in reset, were read by a reviewer who had
+the Resets and Deskew sections, the failing cases that asked for the change
+and the RTL difference. The reviewer ran the project's bench and wrote
+harnesses of the whole design (Icarus), with bursts back to back on four lanes
+at distinct or equal phases, counted at the deskew's output. R1 to R3 rest on
+those harnesses and R4 on a harness of the register port. Each was answered in
+the RTL before the change was laid out, and the reviewer's harness then lost
+nothing in any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Lane 2 leads by 5 words and is reset for 34 ns inside a 60-word
+       burst whose payload words 20 to 28 on lane 2 carry the marker
+       pattern with tag 0x44. The lane reported tag 0x44 as a dropped
+       marker, and the deskew dropped that tag and every older one until
+       all lanes stood empty, so 51 of the 51 bursts after the reset were
+       lost.
+     - high
+     - The report drops its tag and the seven before it only, and the
+       kept tag ends when a burst starts. The lane cannot tell a payload
+       word with the pattern from a marker while it is in reset, so a
+       payload pattern whose tag equals, or lies up to seven ahead of, the
+       tag of a burst that then arrives whole can still cost that burst.
+       That case has no test.
+     - run ``reset_flush``, payload cases (faulty RTL: 188 of 188 cases
+       lost a burst), review harness
+   * - R2
+     - From a random start state, with the lanes busy through the first
+       reset, the report flag could start set with a random tag, and 59 of
+       59 bursts were lost. The four-state reset simulation did not show
+       it, because Icarus took the unknown flag for false.
+     - high
+     - The flag is a shift register of the markers dropped in the last 12
+       lane edges, so it is known after any reset of 12 lane edges or more.
+     - run ``reset_sweep``, power-up with busy lanes, aimed at the
+       gate-level bench from random starts (with random initial state
+       outside the project, the faulty RTL lost bursts in 9 of 30 seeds);
+       review harness
+   * - R3
+     - The issue's lane case with one idle word on lane 2 after the
+       dropped marker, still in reset. The idle word cleared the flag, no
+       report was made, and the next burst was lost at 5 of 5 offsets.
+     - high
+     - An idle word no longer clears the report (the shift register of R2).
+     - run ``reset_flush``, idle cases (faulty RTL: 15 of 125 cases lost
+       the burst), review harness
+   * - R4
+     - ``rst_core_n`` falls 0.05 ns after a ``cfg_clk`` edge while a core
+       read is offered. With the core reset flag behind two flops, the slave
+       raised ``arready`` at the next cfg edge and answered SLVERR, where the
+       Register access section says that no core access is taken while the
+       core is in reset.
+     - medium
+     - The flag is one flop again. The cfg side reads it a core cycle after
+       it changes at the earliest, which lets a flop that the asynchronous
+       assertion left metastable settle.
+     - run ``reset_sweep``: a STATUS read swept against the fall of the
+       core reset, and every core access must be refused from three core
+       periods after the fall (faulty RTL: 11 errors); review harness

@@ -335,9 +335,11 @@ module obr_tb;
         end
         last_reset_effect = core_reset_effect(taken, answered);
 
-        // The cfg side learns of a core reset through its synchronizer, so an access
-        // taken within two cfg cycles of the fall may have been acknowledged before it.
-        if (last_reset_effect == 2 && taken - core_fall_time <= 2.0 * 2.0 * core_period_ps * 1ps) begin
+        // The ready signals are registered at cfg edges, and the core domain shows its reset at
+        // the first core edge after the fall. A handshake within three core periods of the fall
+        // can therefore rest on a ready raised before the slave could know, and may be treated
+        // as taken before the reset. Any later one is an access taken in reset.
+        if (last_reset_effect == 2 && taken - core_fall_time <= 3.0 * core_period_ps * 1ps) begin
             last_reset_effect = 1;
         end
         if (last_reset_effect == 2) begin
@@ -345,9 +347,8 @@ module obr_tb;
                 fail($sformatf("%s of %h taken in a core reset answered %0d, expected SLVERR",
                                read ? "read" : "write", address, response));
             end
-            if (taken - core_fall_time > 3.0 * 2.0 * core_period_ps * 1ps) begin
-                fail($sformatf("%s of %h taken while the core was in reset", read ? "read" : "write", address));
-            end
+            fail($sformatf("%s of %h taken %0.2f ns after rst_core_n fell, while the core was in reset",
+                           read ? "read" : "write", address, (taken - core_fall_time) / 1ns));
         end
         if (last_reset_effect == 0) begin
             // answered is the edge that saw the response, one cfg period after it rose
@@ -912,6 +913,7 @@ module obr_tb;
     bit flush_pending = 0;
     bit flush_active = 0;
     bit flush_core = 0;
+    bit flush_from_rise = 0;
     int flush_lane = 0;
     real flush_lead = 0.0;
     real flush_length_ns = 32.0;
@@ -923,10 +925,12 @@ module obr_tb;
     real flush_rise_ps;
     real flush_back_ps[4];
     obr_tb_burst flush_must[$];
+    obr_tb_burst flush_burst;
 
     // Lane reset: it falls flush_offset_ps after the last of the other lanes' markers of this
-    // burst. Core reset: it rises flush_offset_ps after the marker of the leading lane
-    // flush_words_ahead lane words later, which back to back traffic puts on a later burst.
+    // burst. Core reset, or a lane reset with flush_from_rise: it rises flush_offset_ps after
+    // the marker of the leading lane flush_words_ahead lane words later, which back to back
+    // traffic puts on a later burst.
     task automatic flush_start(obr_tb_burst b);
         real others_ps = 0.0;
         real now_ps = $realtime / 1ps;
@@ -940,17 +944,21 @@ module obr_tb;
             fail($sformatf("bench: lane %0d led burst %0d by %0.2f words, not %0.2f", flush_lane, b.id,
                            (others_ps - b.marker_launch[flush_lane] / 1ps) / LANE_PS, flush_lead));
         end
-        if (flush_core) begin
+        if (flush_core || flush_from_rise) begin
             flush_rise_ps = b.marker_launch[flush_lane] / 1ps + flush_words_ahead * LANE_PS + flush_offset_ps;
             flush_fall_ps = flush_rise_ps - flush_length_ns * 1000.0;
-            flush_lanes = 4'b1111;
-            flush_window = WINDOW_RESET;
         end else begin
             flush_fall_ps = others_ps + flush_offset_ps;
             flush_rise_ps = flush_fall_ps + flush_length_ns * 1000.0;
+        end
+        if (flush_core) begin
+            flush_lanes = 4'b1111;
+            flush_window = WINDOW_RESET;
+        end else begin
             flush_lanes = 4'b0001 << flush_lane;
             flush_window = WINDOW_LANE;
         end
+        flush_burst = b;
         if (flush_fall_ps < now_ps + 1.0) begin
             fail($sformatf("bench: reset at burst %0d would fall in the past", b.id));
             flush_fall_ps = now_ps + 1.0;
@@ -1220,6 +1228,12 @@ module obr_tb;
     localparam int FAULT_UNCERTAIN = 20;
     localparam int FAULT_STRAY_LOSS = 21;
     localparam int FAULT_FLUSH = 22;
+    localparam int FAULT_PAYLOAD_MARKERS = 23;
+    localparam int FAULT_MARKER_GAP = 24;
+
+    // Payload words 20 to 28 of a burst with FAULT_PAYLOAD_MARKERS carry the marker pattern
+    // on one lane, with a tag this far ahead of the burst's own.
+    localparam int PAYLOAD_TAG_AHEAD = 60;
 
     typedef struct {
         int epoch;
@@ -1229,6 +1243,7 @@ module obr_tb;
     } fault_t;
 
     fault_t faults[$];
+    obr_tb_burst gap_burst;
     bit [27:0] traffic_plan[64];
     bit follow_model = 1;
 
@@ -1319,6 +1334,19 @@ module obr_tb;
             b.gap_lane = value % 4;
             b.gap_at = 2 + b.length / 2;
             b.gap_words = value / 4;
+        end
+        // value: lane
+        if (has_fault(traffic_epoch, slot, FAULT_PAYLOAD_MARKERS, value)) begin
+            for (int w = 20; w <= 28 && w < b.length; w++) begin
+                b.payload[w][64*value +: 64] = {MARKER_PATTERN, 8'h00, b.tag + 8'(PAYLOAD_TAG_AHEAD)};
+            end
+        end
+        // one idle word right behind the marker, value: lane
+        if (has_fault(traffic_epoch, slot, FAULT_MARKER_GAP, value)) begin
+            b.gap_lane = value;
+            b.gap_at = 1;
+            b.gap_words = 1;
+            gap_burst = b;
         end
         if (b.kill_marker_lane >= 0 || b.kill_marker_mask != 4'b0000 || b.stale_tag_lane >= 0 || b.far_tag_lane >= 0 ||
             b.flip_header_bit >= 0 || b.overflow || b.stray_lane >= 0 || b.stray_words.sum() > 0) begin
@@ -2140,17 +2168,88 @@ module obr_tb;
         read_expect(REG_STICKY, 32'h0, 32'hFFFF_FFFF, "STICKY cleared");
     endtask
 
+    // Power-up with valid lane words, none of them a marker, on every lane from before the
+    // first lane edge through the whole first reset, and the bursts of slots 1 and up of
+    // epoch 0 back to back right behind them, so that no lane is idle before the bursts. The
+    // schedule is not running then, so each burst that passes the deskew is counted in
+    // NOT_RUNNING, and every one must, because all their words arrive after the lanes have
+    // left reset. It must come first, before the first lane edge.
+    // In this two-state simulation every flop starts at zero and the case passes on any design
+    // that clears its lanes at reset. It is aimed at the gate-level runs from random and
+    // all-ones starts, where a lane that kept a report of markers from before the reset would
+    // drop these bursts.
+    task automatic busy_through_first_reset(int bursts);
+        lane_entry_t placed[$];
+        for (int lane = 0; lane < 4; lane++) begin
+            lane_next[lane] = 32;
+        end
+        for (int slot = 1; slot <= bursts; slot++) begin
+            obr_tb_burst b = new_burst(slot % 32, slot, slot % 3, 0, 1, 1, 0);
+            place_burst(b, 0.0);
+            sent_bursts++;
+            model.burst(b);
+        end
+
+        // random words in front of each lane's first marker
+        for (int lane = 0; lane < 4; lane++) begin
+            placed = lane_entries[lane];
+            lane_entries[lane].delete();
+            for (longint lane_edge = 0; lane_edge < placed[0].lane_edge; lane_edge++) begin
+                lane_put(lane, lane_edge, busy_word());
+            end
+            foreach (placed[i]) begin
+                lane_entries[lane].push_back(placed[i]);
+            end
+        end
+
+        // The word that the first lane edge takes is the one on the pins before it.
+        fork
+            begin
+                #1ps;
+                for (int lane = 0; lane < 4; lane++) begin
+                    lane_data[lane] = busy_word();
+                end
+                lane_valid = 4'b1111;
+            end
+        join_none
+    endtask
+
+    function automatic bit [63:0] busy_word();
+        bit [63:0] word = {$urandom, $urandom};
+        if (word[63:16] == MARKER_PATTERN) begin
+            word[63] = !word[63];
+        end
+        return word;
+    endfunction
+
+    task automatic judge_busy_power_up();
+        bit [31:0] data;
+        int response;
+        wait_lanes_idle(60.0);
+        axil_read(REG_COUNT + 12'(4 * NOT_RUNNING), data, response);
+        if (response != RESP_OKAY) begin
+            fail($sformatf("power-up with busy lanes: NOT_RUNNING read answered %0d", response));
+        end else if (data != model.count_min[NOT_RUNNING]) begin
+            fail($sformatf("power-up with valid words on every lane through the first reset: %0d of the %0d bursts of epoch 0 behind them were lost (NOT_RUNNING %0d)",
+                           model.count_min[NOT_RUNNING] - data, model.count_min[NOT_RUNNING], data));
+        end
+        check_counters("power-up with busy lanes");
+    endtask
+
     // the resets at their minimum length, alone and together, across transfers
     task automatic run_reset_sweep();
         bit [27:0] plan[64];
         bit [31:0] data;
         int response;
         realtime taken;
+        real status_fall_ps[7] = '{50.0, 150.0, 500.0, 900.0, 1000.0, 1400.0, 1830.0};
         lanes_start(1279.9, 1280.1, 1280.0, 1279.95);
         skew_words = '{1.0, 0.0, 2.0, 0.0};
+        busy_through_first_reset(59);
         power_up(32.0);
         read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
         write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+        judge_busy_power_up();
         for (int slot = 0; slot < 64; slot++) begin
             plan[slot] = make_entry(slot < 8, slot + 8, 8, slot == 7);
         end
@@ -2207,6 +2306,28 @@ module obr_tb;
                 end
             end else if (response != RESP_SLVERR || last_reset_effect == 0) begin
                 fail($sformatf("counter read with a core reset %0d cycles in answered %0d", step, response));
+            end
+        end
+
+        // core reset just after a cfg edge, around the raising of a STATUS read's arvalid
+        foreach (status_fall_ps[step]) begin
+            fork
+                axil_read(REG_STATUS, data, response);
+                begin
+                    @(posedge cfg_clk);
+                    #(status_fall_ps[step] * 1ps);
+                    core_reset_pulse(32.0);
+                end
+            join
+            taken = last_access_taken;
+            wait_core_ready();
+            if (core_in_reset_at(taken) && taken - core_fall_time > 3.0 * core_period_ps * 1ps) begin
+                fail($sformatf("core reset %0.2f ns after a cfg edge with a STATUS read offered from 0.10 ns: arready rose while the core was in reset, and the read was taken %0.2f ns after the fall",
+                               status_fall_ps[step] / 1000.0, (taken - core_fall_time) / 1ns));
+            end
+            if (response != RESP_OKAY && !(response == RESP_SLVERR && last_reset_effect != 0)) begin
+                fail($sformatf("STATUS read with a core reset %0.2f ns after a cfg edge answered %0d",
+                               status_fall_ps[step] / 1000.0, response));
             end
         end
 
@@ -4187,13 +4308,25 @@ module obr_tb;
     //   in flight   the same at the second marker, so the reset also aborts the first burst
     //   core early  a core reset rises 0.3 ns after the leading lane's marker of a later burst
     //   core late   the same, 2.5 words less 0.3 ns before the others' markers
+    // Two more kinds of lane reset follow, with fixed lanes and leads:
+    //   payload     the leading lane is reset from its word 9.5 of the 60-word burst of slot 0
+    //               in front of the group, and its payload words 20 to 28 there, all dropped in
+    //               the reset, carry the marker pattern with a tag 60 ahead of that burst's
+    //   idle        the leading lane, 5 or 6 words ahead on the same phase, leaves a reset of
+    //               34 ns 0.5 to 4.5 words after its marker of the first burst of 13 words or
+    //               more, with one idle word behind that marker, still in reset
     // Every burst that has a word on a lane before that lane has left reset may be lost, and
     // every later one must arrive. After a core reset the schedule stays stopped, so those
     // bursts are counted in NOT_RUNNING, and the schedule starts again after the case.
     localparam int FLUSH_GROUP = 12;
+    localparam int FLUSH_LANE = 0;
+    localparam int FLUSH_CORE = 1;
+    localparam int FLUSH_PAYLOAD = 2;
+    localparam int FLUSH_IDLE = 3;
 
-    int flush_cases[2];
-    int flush_cases_lost[2];
+    int flush_variant = FLUSH_LANE;
+    int flush_cases[4];
+    int flush_cases_lost[4];
     int flush_bursts_checked = 0;
     int flush_bursts_lost = 0;
 
@@ -4214,7 +4347,7 @@ module obr_tb;
         bit [31:0] delivered;
         bit [31:0] not_running;
         int response;
-        int kind = flush_core ? 1 : 0;
+        int kind = flush_variant;
         longint lost = 0;
         string named = "";
         string verb = flush_core ? "lost among" : "lost";
@@ -4272,7 +4405,7 @@ module obr_tb;
     endtask
 
     task automatic reset_flush_case(int kind, int group, int lead_lane, real lead, real length_ns, int phase,
-                                    bit [27:0] plan[64]);
+                                    bit [27:0] plan[64], input real rise_words = 0.0);
         int first = 1 + FLUSH_GROUP * group;
         int flushed = first;
         int errors_before = errors;
@@ -4280,6 +4413,7 @@ module obr_tb;
         real phase_ps;
         string what;
         string place = (kind == 0) ? "held" : "in flight";
+        bit [7:0] payload_tag = {2'(gen_epoch), 6'd0} + 8'(PAYLOAD_TAG_AHEAD);
         for (int lane = 0; lane < 4; lane++) begin
             skews[lane] = (lane == lead_lane) ? 0.0 : lead;
         end
@@ -4290,10 +4424,16 @@ module obr_tb;
                 add_fault(traffic_epoch, slot, FAULT_SKIP);
             end
         end
+        if (kind != 4) begin
+            add_fault(traffic_epoch, 0, FAULT_SKIP);
+        end
         flush_lane = lead_lane;
         flush_lead = lead;
         flush_length_ns = length_ns;
-        flush_core = kind >= 2;
+        flush_core = kind == 2 || kind == 3;
+        flush_from_rise = kind == 5;
+        flush_variant = flush_core ? FLUSH_CORE : (kind == 4) ? FLUSH_PAYLOAD : (kind == 5) ? FLUSH_IDLE : FLUSH_LANE;
+        gap_burst = null;
         if (kind == 0) begin
             flush_offset_ps = 1000.0;
             add_fault(traffic_epoch, first, FAULT_FLUSH);
@@ -4302,26 +4442,61 @@ module obr_tb;
             flushed = first + 1;
             add_fault(traffic_epoch, first, FAULT_UNCERTAIN, WINDOW_LANE);
             add_fault(traffic_epoch, flushed, FAULT_FLUSH);
+        end else if (kind == 4) begin
+            // the fall lies half a word after the launch of the leading lane's word 9
+            flushed = 0;
+            flush_offset_ps = (9.5 - lead) * LANE_PS;
+            add_fault(traffic_epoch, 0, FAULT_FLUSH);
+            add_fault(traffic_epoch, 0, FAULT_PAYLOAD_MARKERS, lead_lane);
         end else begin
             // The rise goes on the first burst whose leading marker comes late enough for the
-            // fall to follow the first burst's placement.
+            // fall to follow the first burst's placement, and for the idle kind on the first
+            // such burst of 13 words or more, so that the next one comes 12 words or more
+            // after the rise.
             flush_words_ahead = 0;
-            while (flush_words_ahead * LANE_PS < length_ns * 1000.0 + 4.0 * LANE_PS) begin
+            while (flush_words_ahead * LANE_PS < length_ns * 1000.0 + 4.0 * LANE_PS ||
+                   (kind == 5 && plan[flushed][14:6] < 13)) begin
                 flush_words_ahead += plan[flushed][14:6] + 3;
                 flushed++;
             end
-            flush_offset_ps = (kind == 2) ? 300.0 : (lead - 2.5) * LANE_PS + 300.0;
+            if (kind == 5) begin
+                flush_offset_ps = rise_words * LANE_PS;
+                add_fault(traffic_epoch, flushed, FAULT_MARKER_GAP, lead_lane);
+            end else begin
+                flush_offset_ps = (kind == 2) ? 300.0 : (lead - 2.5) * LANE_PS + 300.0;
+            end
             add_fault(traffic_epoch, first, FAULT_FLUSH);
         end
         add_fault(traffic_epoch, 2 * FLUSH_GROUP + 1, FAULT_IDLE, 24);
-        if (kind < 2) begin
-            what = $sformatf("lane %0d leading by %0.1f reset for %0.1f ns from %0.1f ns after the others' markers of slot %0d (%s), bursts of group %0d, phase %0.0f ps",
-                             lead_lane, lead, length_ns, flush_offset_ps / 1000.0, flushed, place, group, phase_ps);
-        end else begin
-            what = $sformatf("core reset of %0.1f ns rising %0.1f ns after the marker of slot %0d on lane %0d, which leads by %0.1f, bursts of group %0d, phase %0.0f ps",
-                             length_ns, flush_offset_ps / 1000.0, flushed, lead_lane, lead, group, phase_ps);
-        end
+        case (kind)
+            0, 1: what = $sformatf("lane %0d leading by %0.1f reset for %0.1f ns from %0.1f ns after the others' markers of slot %0d (%s), bursts of group %0d, phase %0.0f ps",
+                                   lead_lane, lead, length_ns, flush_offset_ps / 1000.0, flushed, place, group, phase_ps);
+            4: what = $sformatf("lane %0d leading by %0.1f reset for %0.1f ns inside the 60-word burst of slot 0, its payload words 20 to 28 on that lane the marker pattern with tag %h, bursts of group %0d, phase %0.0f ps",
+                                lead_lane, lead, length_ns, payload_tag, group, phase_ps);
+            5: what = $sformatf("lane %0d leading by %0.1f reset for %0.1f ns to %0.1f words after its marker of slot %0d, with an idle word behind that marker in the reset, bursts of group %0d, phase %0.0f ps",
+                                lead_lane, lead, length_ns, rise_words, flushed, group, phase_ps);
+            default: what = $sformatf("core reset of %0.1f ns rising %0.1f ns after the marker of slot %0d on lane %0d, which leads by %0.1f, bursts of group %0d, phase %0.0f ps",
+                                      length_ns, flush_offset_ps / 1000.0, flushed, lead_lane, lead, group, phase_ps);
+        endcase
         run_epoch();
+
+        // the words that the case must put in the reset
+        if (kind == 4) begin
+            real marker_ps = flush_burst.marker_launch[lead_lane] / 1ps;
+            if (marker_ps + 23.0 * LANE_PS < flush_fall_ps || marker_ps + 30.0 * LANE_PS > flush_back_ps[lead_lane] - 0.5) begin
+                fail($sformatf("bench: %s: payload words 20 to 28 not all taken in the reset", what));
+            end
+        end
+        if (kind == 5) begin
+            if (gap_burst == null) begin
+                fail($sformatf("bench: %s: no burst with the idle word", what));
+            end else if (gap_burst.marker_launch[lead_lane] / 1ps + LANE_PS > flush_back_ps[lead_lane] - 0.5 ||
+                         gap_burst.marker_launch[lead_lane] / 1ps < flush_fall_ps ||
+                         flush_rise_ps - gap_burst.marker_launch[lead_lane] / 1ps < rise_words * LANE_PS - 1.0 ||
+                         flush_rise_ps - gap_burst.marker_launch[lead_lane] / 1ps > rise_words * LANE_PS + 1.0) begin
+                fail($sformatf("bench: %s: the marker and the idle word behind it were not both in the reset", what));
+            end
+        end
         judge_flush(what);
         note_failed_case(what, errors_before);
     endtask
@@ -4332,6 +4507,8 @@ module obr_tb;
                                          4, 17, 2, 10, 8, 13, 1, 18, 6, 15, 3, 9};
         real leads[5] = '{3.0, 4.0, 5.0, 5.8, 6.0};
         real reset_lengths[3] = '{32.0, 33.4, 35.0};
+        real idle_leads[2] = '{5.0, 6.0};
+        real rise_words[5] = '{0.5, 1.5, 2.5, 3.5, 4.5};
         int swept = 0;
         int set_index = 0;
         sweep_options();
@@ -4342,13 +4519,16 @@ module obr_tb;
         power_up();
         for (int slot = 0; slot < 64; slot++) begin
             int length = 4;
-            if (slot >= 1 && slot <= 2 * FLUSH_GROUP) begin
+            if (slot == 0) begin
+                length = 60;
+            end else if (slot <= 2 * FLUSH_GROUP) begin
                 length = lengths[slot - 1];
             end
-            plan[slot] = make_entry(slot >= 1 && slot <= 2 * FLUSH_GROUP + 1, slot, length, slot == 2 * FLUSH_GROUP + 1);
+            plan[slot] = make_entry(slot <= 2 * FLUSH_GROUP + 1, slot, length, slot == 2 * FLUSH_GROUP + 1);
         end
         bring_up(plan);
         ready_mode = 0;
+        add_fault(traffic_epoch, 0, FAULT_SKIP);
         for (int slot = FLUSH_GROUP + 1; slot <= 2 * FLUSH_GROUP; slot++) begin
             add_fault(traffic_epoch, slot, FAULT_SKIP);
         end
@@ -4356,11 +4536,11 @@ module obr_tb;
         drain("first epoch");
 
         failed_cases = 0;
-        flush_cases = '{0, 0};
-        flush_cases_lost = '{0, 0};
+        flush_cases = '{0, 0, 0, 0};
+        flush_cases_lost = '{0, 0, 0, 0};
         flush_bursts_checked = 0;
         flush_bursts_lost = 0;
-        for (int kind = 0; kind < 4; kind++) begin
+        for (int kind = 0; kind < 5; kind++) begin
             for (int group = 0; group < 2; group++) begin
                 foreach (leads[lead_index]) begin
                     foreach (reset_lengths[length_index]) begin
@@ -4381,12 +4561,36 @@ module obr_tb;
                 end
             end
         end
+        for (int group = 0; group < 2; group++) begin
+            foreach (idle_leads[lead_index]) begin
+                foreach (rise_words[rise_index]) begin
+                    for (int phase = 0; phase < sweep_phases; phase++) begin
+                        int lead_lane = (phase / 4 + group + lead_index + rise_index) % 4;
+                        if (!phase_taken(phase, set_index, 4)) begin
+                            continue;
+                        end
+                        reset_flush_case(5, group, lead_lane, idle_leads[lead_index], 34.0, phase, plan,
+                                         rise_words[rise_index]);
+                        swept++;
+                    end
+                    set_index++;
+                end
+            end
+        end
         $display("reset_flush: %0d of %0d lane reset cases and %0d of %0d core reset cases lost a burst that had to arrive, %0d cases failed a check",
-                 flush_cases_lost[0], flush_cases[0], flush_cases_lost[1], flush_cases[1], failed_cases);
-        $display("FIGURE reset_flush_lane_cases %0d", flush_cases[0]);
-        $display("FIGURE reset_flush_lane_cases_lost %0d", flush_cases_lost[0]);
-        $display("FIGURE reset_flush_core_cases %0d", flush_cases[1]);
-        $display("FIGURE reset_flush_core_cases_lost %0d", flush_cases_lost[1]);
+                 flush_cases_lost[FLUSH_LANE], flush_cases[FLUSH_LANE], flush_cases_lost[FLUSH_CORE], flush_cases[FLUSH_CORE],
+                 failed_cases);
+        $display("reset_flush: %0d of %0d cases with marker patterns in the payload dropped in reset and %0d of %0d with an idle word behind a marker dropped in reset lost a burst that had to arrive",
+                 flush_cases_lost[FLUSH_PAYLOAD], flush_cases[FLUSH_PAYLOAD], flush_cases_lost[FLUSH_IDLE],
+                 flush_cases[FLUSH_IDLE]);
+        $display("FIGURE reset_flush_lane_cases %0d", flush_cases[FLUSH_LANE]);
+        $display("FIGURE reset_flush_lane_cases_lost %0d", flush_cases_lost[FLUSH_LANE]);
+        $display("FIGURE reset_flush_core_cases %0d", flush_cases[FLUSH_CORE]);
+        $display("FIGURE reset_flush_core_cases_lost %0d", flush_cases_lost[FLUSH_CORE]);
+        $display("FIGURE reset_flush_payload_cases %0d", flush_cases[FLUSH_PAYLOAD]);
+        $display("FIGURE reset_flush_payload_cases_lost %0d", flush_cases_lost[FLUSH_PAYLOAD]);
+        $display("FIGURE reset_flush_idle_cases %0d", flush_cases[FLUSH_IDLE]);
+        $display("FIGURE reset_flush_idle_cases_lost %0d", flush_cases_lost[FLUSH_IDLE]);
         $display("FIGURE reset_flush_bursts_checked %0d", flush_bursts_checked);
         $display("FIGURE reset_flush_bursts_lost %0d", flush_bursts_lost);
     endtask
