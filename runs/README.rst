@@ -204,3 +204,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0
      - 0 (router), 196 (sign-off routing)
      - 10,026
+   * - `24 <24_reset_build.rst>`_ deskew fix and reset changes in the RTL, built from a clean checkout of 51b5328 at twelve threads; sign-off passes 26 checks and fails electrical (27 pins over the slew limit at SS on clock-gate test enables) and record
+     - GDS, sign-off
+     - +7.1
+     - 0
+     - +9.2
+     - 0
+     - 0 (sign-off)
+     - 10,060
