@@ -196,10 +196,11 @@ model shows a case, its pytest case is named.
        ``test_case6_old_rule_schedule_loses_bursts_across_swap`` (13 bursts
        lost) and ``test_case6_new_rule_schedule_loses_nothing``
 
-Deskew ECO review
+Deskew fix review
 -----------------
 
-The deskew fix that goes into release 1.1's layout as an ECO was read by a
+The deskew fix, first prepared as an ECO on release 1.1's layout and now in
+the RTL, was read by a
 reviewer who had only the specification's Deskew section and the fix. The
 reviewer drove the deskew module alone in a simulation harness, with the
 elastic buffers modelled from that section, and swept leads, stray words,
@@ -207,7 +208,7 @@ dead-burst lengths, resets and the phase of every lane clock against the core
 clock. Cases D1 to D4 rest on that simulation, D5 and D6 on reading the RTL.
 D1 and D2 were faults of the first version of the fix, which release 1.1 did
 not have. D3 and D4 were in release 1.1 as well. Each of D1 to D4 is now a
-testbench run of the ECO's patched copy (``make eco-bench``), swept over
+run of ``make bench``, swept over
 every phase of the lane clocks. With the fourth version of the fix, D2, D3 and
 D4 pass, and D1 still loses bursts in 3 cases, where release 1.1 loses more.
 
@@ -215,7 +216,7 @@ A second review of the fourth version was done the same way, with the same
 harness and sweeps and a buffer model checked against the section as it now
 stands. It found D7 to D11. D7 to D9 rest on the simulation, and D10 and D11
 on reading the RTL. The fifth version of the fix answers them, and D7 to D9
-are testbench runs of the patched copy as well.
+are runs of ``make bench`` as well.
 
 .. list-table::
    :header-rows: 1

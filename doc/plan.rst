@@ -954,7 +954,7 @@ a report, a review or a failing test, named in its commit.
        (``eco/deskew_rtl.patch``) and is now in the RTL
      - bench runs ``abort_backlog`` (12 of 16 cases lost the good burst
        behind a dead one) and ``stray_lead`` (3 of 16); the two reviews of
-       the patch against the Deskew section (design review, Deskew ECO
+       the patch against the Deskew section (design review, Deskew fix
        review, D1 to D11)
      - ``make bench``, of which ``double_loss`` (3 of 900) fails and is
        listed; the model cases and the marker-to-bank latency; run 24
