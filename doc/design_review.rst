@@ -444,8 +444,9 @@ nothing in any of them.
        outside the project, the faulty RTL lost bursts in 9 of 30 seeds);
        review harness
    * - R3
-     - The issue's lane case with one idle word on lane 2 after the
-       dropped marker, still in reset. The idle word cleared the flag, no
+     - Lane 2 leads by 6 words and is reset for 34 ns, and the marker of
+       burst A reaches it in reset, followed by one idle word on lane 2 alone,
+       still in reset. The idle word cleared the flag, no
        report was made, and the next burst was lost at 5 of 5 offsets.
      - high
      - An idle word no longer clears the report (the shift register of R2).
