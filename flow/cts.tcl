@@ -52,6 +52,27 @@ proc obr_net_loads { net_name } {
   return $loads
 }
 
+# Splits a net's loads into clusters of at most size pins, a buffer of cell at
+# the middle of each, until the net itself has no more than size. Returns the
+# number of buffers.
+proc obr_split_net { net_name size cell } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads [obr_net_loads $net_name]
+  set buffers 0
+  while { [llength $loads] > $size } {
+    foreach group [obr_split $loads $size] {
+      set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group] * $dbu) }]
+      set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group] * $dbu) }]
+      insert_buffer -net $net_name -load_pins [lmap load $group { lindex $load 2 }] \
+        -buffer_cell $cell -location [list $x $y] \
+        -buffer_name ${net_name}_fanout -net_name ${net_name}_fanout_net
+      incr buffers
+    }
+    set loads [obr_net_loads $net_name]
+  }
+  return $buffers
+}
+
 # high fan-out inputs
 # scan_en is held by case analysis in both modes, so no repair step ever
 # buffers it. Every input port that is not a clock and reaches more than
@@ -80,18 +101,7 @@ foreach port [all_inputs] {
   if { $first <= $fanout_limit } {
     continue
   }
-  set buffers 0
-  while { [llength $loads] > $fanout_limit } {
-    foreach group [obr_split $loads $fanout_limit] {
-      set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group] * $dbu) }]
-      set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group] * $dbu) }]
-      insert_buffer -net $net_name -load_pins [lmap load $group { lindex $load 2 }] \
-        -buffer_cell $fanout_cell -location [list $x $y] \
-        -buffer_name ${net_name}_fanout -net_name ${net_name}_fanout_net
-      incr buffers
-    }
-    set loads [obr_net_loads $net_name]
-  }
+  set buffers [obr_split_net $net_name $fanout_limit $fanout_cell]
   utl::info FLW 940 "Port $net_name reached $first pins, now $buffers buffers of $fanout_cell."
 }
 
@@ -149,6 +159,34 @@ foreach gate $gates {
   }
 }
 utl::info FLW 946 "[llength $gates] clock gates, $clones clones added."
+
+# clock gate test enables
+# The clones hang on their gate's test enable net, which the scan_en tree of
+# the placement stage left with room for the gate alone. scan_en is held by
+# case analysis, so no later repair sees these nets, and in run 24 their
+# routed slew reached 458 ps. Each test enable net with more than
+# BACKEND_FANOUT_LIMIT loads is split here like the ports above.
+set test_nets {}
+foreach inst [$block getInsts] {
+  set test [$inst findITerm SE]
+  if { [$inst findITerm GCLK] == "NULL" || $test == "NULL" || [$test getNet] == "NULL" } {
+    continue
+  }
+  set name [[$test getNet] getName]
+  if { $name ni $test_nets } {
+    lappend test_nets $name
+  }
+}
+set split 0
+set buffers 0
+foreach name $test_nets {
+  set added [obr_split_net $name $fanout_limit $fanout_cell]
+  if { $added > 0 } {
+    incr split
+    incr buffers $added
+  }
+}
+utl::info FLW 964 "[llength $test_nets] clock gate test enable nets, $split split with $buffers buffers of $fanout_cell."
 
 # own trees
 set own_tree_clocks {}
