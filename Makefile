@@ -51,7 +51,9 @@ SHIFT_FLOW_STEP := mkdir -p $(FLOW_BUILD); python3 scripts/views.py sdc --root $
 	constraints/haddock_obr_shift.sdc $(SHIFT_FLOW_SDC)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/scan_swap.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/pin_plan.csv flow/pdn.tcl $(CONSTRAINTS)
-PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/place_iop.tcl flow/place_stream.tcl flow/place_stream_release.tcl flow/scan_stitch.tcl
+# The placement's repairs read the repair margins of flow/backend.mk.
+PLACE_INPUTS := $(FLOORPLAN_INPUTS) flow/backend.mk flow/place_iop.tcl flow/place_stream.tcl flow/place_stream_release.tcl \
+	flow/scan_stitch.tcl
 DETAIL_PLACE_INPUTS := $(PLACE_INPUTS) flow/place_repair.tcl
 
 # A stage runs again only when the content of its inputs, its settings or the

@@ -63,8 +63,10 @@ export HOLD_SLACK_MARGIN  = 15
 # 15 minutes, so the pass covers the worst 5%.
 export TNS_END_PERCENT    = 5
 
-# Repair keeps a margin against sign-off's own extraction.
-export SLEW_MARGIN = 15
+# Repair keeps a margin against sign-off's own extraction. In run 24 a net of
+# 96 loads stood at 233 ps with global-route parasitics and at 322 ps routed,
+# 38% more, so the slew target is 30% under the 320 ps limit.
+export SLEW_MARGIN = 30
 export CAP_MARGIN  = 15
 
 # routing

@@ -44,5 +44,5 @@ export CORE_MARGIN = 2
 endif
 
 
-# Stages after placement
+# Repair margins, routing and the stages after placement
 -include $(PROJECT_DIR)/flow/backend.mk
