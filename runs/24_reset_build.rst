@@ -161,11 +161,54 @@ four-state reset simulation. ``make views`` was not run.
 
 .. image:: 24_layout.png
 
+After the sign-off
+-----------------
+
+Nineteen of the 27 slew misses are test enables of clock-gate clones. The
+clock stage clones a gate onto the gate's own test enable net after the
+scan_en tree of the placement stage was built, and no later repair sees
+that net, because scan_en is held by case analysis in both modes
+(``net7929``: 47 loads on one BUFx12, 391 ps with global-route parasitics).
+The other eight are inputs at 320.2 to 322.2 ps on ``net7030``, 96 loads
+on one buffer, which stood at 233 ps with global-route parasitics, under
+the repair target of 15% below the limit, and came out 38% higher routed.
+Commit e0b05b5 splits each test enable net of more than 24 loads after the
+cloning, and commit 6facda8 sets the repair slew target 30% under the
+limit. The clock stage and the global route of 51b5328 were made again in
+run 24's build folder with both changes (the placement kept, which the
+Makefile now keys on the margins as well)::
+
+    [INFO FLW-0964] 131 clock gate test enable nets, 19 split with 49 buffers of BUFx4f_ASAP7_75t_L.
+
+.. list-table:: Global route, before and after the two changes
+   :header-rows: 1
+
+   * - Figure
+     - 51b5328
+     - with e0b05b5 and 6facda8
+   * - slew at u_slot_check.u_output_gate.u_icg_clone15/SE, ps
+     - 391.5
+     - 170.4
+   * - slew on net7030's loads, ps
+     - 232.8 (96 loads)
+     - 58.9 (63 loads on a new buffer)
+   * - pins over 320 ps (global-route parasitics)
+     - at least 7 (the listing was cut at 7)
+     - none
+   * - buffers added by the global route's design repair
+     - 127
+     - 317
+   * - setup WNS after the global route's repair, ps
+     - -15.8 (19 endpoints)
+     - -8.9 (12 endpoints)
+
+Detailed routing and the sign-off of this change have not run.
+
 Next
 ----
 
-The slew misses need a repair of those nets before detailed routing, in the
-flow, and the build again from the stage that changes. The ``core_clk`` skew
+The build with the two changes, from a clean checkout to GDS, and its
+sign-off. The ``core_clk`` skew
 of 78.5 ps leaves 1.5 ps to the target and is worth a look in the same
 build. Then the record is written and the sign-off run again, for release
 1.2.

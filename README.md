@@ -107,12 +107,18 @@ Done on main since release 1.1 and built in run 24:
 
 Open:
 
-- Run 24's sign-off fails on slew: 27 pins over 320 ps at SS on clock-gate
-  test enables and a few gate inputs, on 8 nets of 47 to 96 loads that a
-  single SLVT buffer drives. The cause in the flow is not confirmed (many
-  loads are clock-gate clones from timing repair). The record check fails
-  on the count of excepted endpoints, and the record is to be written once
-  the slew is mended. Release 1.2 waits for both.
+- Run 24's sign-off fails on slew: 27 pins over 320 ps at SS. Nineteen are
+  test enables of clock-gate clones, which the clock stage hung on their
+  gate's test enable net after the scan_en tree was built, where no repair
+  sees them because scan_en is held by case analysis. Eight are inputs on a
+  net of 96 loads whose routed slew came out 38% above its global-route
+  estimate. Commit e0b05b5 splits the test enable nets after cloning, and
+  commit 6facda8 sets the repair slew target 30% under the limit. A rebuild
+  of run 24's clock stage and global route with both (`runs/24_reset_build.rst`)
+  is the only evidence so far; the build to GDS and the sign-off are still
+  to run. The record check fails on the count of excepted endpoints, and
+  the record is to be written once the slew is mended. Release 1.2 waits for
+  both.
 - `make bench` run `double_loss` fails: behind a failed header, a lane
   that leads by 6 words and loses two markers in a row loses the next good
   burst in 3 of 900 cases.
