@@ -199,7 +199,7 @@ through the top of `make bench`, and the second takes about 35 s), the model
 cases, the marker-to-bank latency measurement, the four-state reset
 simulation, and the flow through global placement with its checks, `signoff
 run --early` on the placed database, and the floorplan and scan target
-check, which holds every signal pin to the pin plan. At commit 2bfee16, from
-a clean checkout with an empty HOME, it took 1,318 s, on a machine shared
-with a twelve-thread routing job. Coverage and mutants are judged in every
+check, which holds every signal pin to the pin plan. At commit 6facda8, from
+a clean checkout with an empty HOME, it took 987 s, on a machine shared with
+a twelve-thread clock-tree and global-route job. Coverage and mutants are judged in every
 full sign-off run.
