@@ -104,7 +104,7 @@
       "+test=back_to_back",
       "+test=lane_reset",
       "+test=markers",
-      "+test=leading_lane,leading_lane_abort,leading_lane_header,leading_lane_reset,leading_lane_double,stray_word,lagging_lane,full_buffer,long_abort,stray_words,lost_pair_stray,abort_backlog,stray_lead,reset_in_burst,held_marker +phases=3 +worst"
+      "+test=leading_lane,leading_lane_abort,leading_lane_header,leading_lane_reset,leading_lane_double,stray_word,lagging_lane,full_buffer,long_abort,stray_words,lost_pair_stray,abort_backlog,stray_lead,reset_in_burst,held_marker,rest_armed,reset_flush_held +phases=3 +worst"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4501,16 +4501,9 @@ module obr_tb;
         note_failed_case(what, errors_before);
     endtask
 
-    task automatic run_reset_flush();
-        bit [27:0] plan[64];
+    task automatic flush_setup(output bit [27:0] plan[64]);
         int lengths[2 * FLUSH_GROUP] = '{12, 6, 16, 3, 9, 1, 19, 7, 14, 5, 11, 2,
                                          4, 17, 2, 10, 8, 13, 1, 18, 6, 15, 3, 9};
-        real leads[5] = '{3.0, 4.0, 5.0, 5.8, 6.0};
-        real reset_lengths[3] = '{32.0, 33.4, 35.0};
-        real idle_leads[2] = '{5.0, 6.0};
-        real rise_words[5] = '{0.5, 1.5, 2.5, 3.5, 4.5};
-        int swept = 0;
-        int set_index = 0;
         sweep_options();
         lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
         for (int lane = 1; lane < 4; lane++) begin
@@ -4540,6 +4533,17 @@ module obr_tb;
         flush_cases_lost = '{0, 0, 0, 0};
         flush_bursts_checked = 0;
         flush_bursts_lost = 0;
+    endtask
+
+    task automatic run_reset_flush();
+        bit [27:0] plan[64];
+        real leads[5] = '{3.0, 4.0, 5.0, 5.8, 6.0};
+        real reset_lengths[3] = '{32.0, 33.4, 35.0};
+        real idle_leads[2] = '{5.0, 6.0};
+        real rise_words[5] = '{0.5, 1.5, 2.5, 3.5, 4.5};
+        int swept = 0;
+        int set_index = 0;
+        flush_setup(plan);
         for (int kind = 0; kind < 5; kind++) begin
             for (int group = 0; group < 2; group++) begin
                 foreach (leads[lead_index]) begin
@@ -4593,6 +4597,34 @@ module obr_tb;
         $display("FIGURE reset_flush_idle_cases_lost %0d", flush_cases_lost[FLUSH_IDLE]);
         $display("FIGURE reset_flush_bursts_checked %0d", flush_bursts_checked);
         $display("FIGURE reset_flush_bursts_lost %0d", flush_bursts_lost);
+    endtask
+
+    // The held kind of reset_flush on the second group, alone. The leading lane is reset while
+    // it holds the marker of slot 13, and in most cases the reset ends just after the markers
+    // of slots 15 and 16 (2 and 10 payload words) have reached it, so it reports the tag of
+    // slot 16. The other lanes then show their copy of the slot 15 marker after the report, and
+    // the window drops it. The deskew must keep the reported tag and its window through that
+    // discard, so that their copy of the slot 16 marker goes as well when it shows. Held, it
+    // would stay until the release level, and the leading lane would then fill up at the marker
+    // of slot 17 while the others read the dead burst out.
+    task automatic run_reset_flush_held();
+        bit [27:0] plan[64];
+        real leads[3] = '{5.0, 5.8, 6.0};
+        real reset_lengths[3] = '{32.0, 33.4, 35.0};
+        int swept = 0;
+        flush_setup(plan);
+        foreach (leads[lead_index]) begin
+            foreach (reset_lengths[length_index]) begin
+                for (int phase = 0; phase < sweep_phases; phase++) begin
+                    int lead_lane = (phase + lead_index + length_index) % 4;
+                    reset_flush_case(0, 1, lead_lane, leads[lead_index], reset_lengths[length_index], phase, plan);
+                    swept++;
+                end
+            end
+        end
+        $display("reset_flush_held: %0d of %0d cases lost a burst that had to arrive, %0d cases failed a check",
+                 flush_cases_lost[FLUSH_LANE], swept, failed_cases);
+        $display("FIGURE reset_flush_held_cases_lost %0d", flush_cases_lost[FLUSH_LANE]);
     endtask
 
     // Four stray words in front of the markers of one lane after a clean trailer, with no
@@ -4694,20 +4726,17 @@ module obr_tb;
     // skips all but one aborted burst and one pair.
     localparam int REST_DOUBLE_ALLOWED = 2;
 
-    task automatic run_rest_double();
+    int rest_lengths[16] = '{6, 24, 40, 8, 8, 0, 1, 2, 5, 12, 3, 8, 5, 2, 8, 4};
+
+    task automatic rest_setup();
         bit [27:0] plan[64];
-        int lengths[16] = '{6, 24, 40, 8, 8, 0, 1, 2, 5, 12, 3, 8, 5, 2, 8, 4};
-        real leads[4] = '{3.0, 4.0, 5.0, 6.0};
-        int swept = 0;
-        int set_index = 0;
-        sweep_options();
         lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
         for (int lane = 1; lane < 4; lane++) begin
             lane_phase_ps[lane] = lane_phase_ps[0];
         end
         power_up();
         for (int slot = 0; slot < 64; slot++) begin
-            plan[slot] = make_entry(slot < 16, slot + 1, slot < 16 ? lengths[slot] : 0, slot == 15);
+            plan[slot] = make_entry(slot < 16, slot + 1, slot < 16 ? rest_lengths[slot] : 0, slot == 15);
         end
         bring_up(plan);
         ready_mode = 0;
@@ -4716,50 +4745,62 @@ module obr_tb;
         end
         run_epoch();
         drain("first epoch");
+    endtask
+
+    // The good bursts of slots 11 onward that a case may lose are given in allowed.
+    task automatic rest_case(int aborted, int first_dead, int lead_lane, real lead, int phase, int allowed);
+        int errors_before = errors;
+        real skews[4];
+        real phase_ps;
+        string what;
+        for (int lane = 0; lane < 4; lane++) begin
+            skews[lane] = (lane == lead_lane) ? 0.0 : lead;
+        end
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+        what = $sformatf("abort of %0d words with lane %0d paused and leading by %0.0f, its markers lost in bursts of %0d and %0d words, phase %0.0f ps",
+                         rest_lengths[aborted], lead_lane, lead, rest_lengths[first_dead], rest_lengths[first_dead + 1],
+                         phase_ps);
+        for (int slot = 1; slot <= 10; slot++) begin
+            if (slot != aborted && slot != first_dead && slot != first_dead + 1) begin
+                add_fault(traffic_epoch, slot, FAULT_SKIP);
+            end
+        end
+        add_fault(traffic_epoch, aborted, FAULT_OVERFLOW, lead_lane);
+        add_fault(traffic_epoch, first_dead, FAULT_KILL_MARKER, lead_lane);
+        add_fault(traffic_epoch, first_dead + 1, FAULT_KILL_MARKER, lead_lane);
+        for (int slot = 11; slot < 11 + allowed; slot++) begin
+            add_fault(traffic_epoch, slot, FAULT_UNCERTAIN);
+        end
+        add_fault(traffic_epoch, 15, FAULT_IDLE, 24);
+        run_epoch();
+        check_killed_lead(lead, what);
+        judge_beyond(what, 0, allowed);
+        note_failed_case(what, errors_before);
+    endtask
+
+    task automatic run_rest_double();
+        real leads[4] = '{3.0, 4.0, 5.0, 6.0};
+        int swept = 0;
+        int set_index = 0;
+        sweep_options();
+        rest_setup();
 
         lossy_cases = 0;
         failed_cases = 0;
         beyond_clear();
         for (int aborted = 1; aborted <= 2; aborted++) begin
             for (int pair = 0; pair < 4; pair++) begin
-                int first_dead = 3 + 2 * pair;
                 foreach (leads[lead_index]) begin
                     for (int phase = 0; phase < sweep_phases; phase++) begin
-                        int lead_lane = (phase + pair + lead_index) % 4;
-                        int errors_before = errors;
-                        real skews[4];
-                        real phase_ps;
-                        string what;
                         if (!phase_taken(phase, set_index, 2)) begin
                             continue;
                         end
                         if (worst_only && !(lead_index >= 2 && pair inside {0, 2})) begin
                             continue;
                         end
-                        for (int lane = 0; lane < 4; lane++) begin
-                            skews[lane] = (lane == lead_lane) ? 0.0 : leads[lead_index];
-                        end
-                        set_skews(skews);
-                        sweep_case(phase, phase_ps);
-                        what = $sformatf("abort of %0d words with lane %0d paused and leading by %0.0f, its markers lost in bursts of %0d and %0d words, phase %0.0f ps",
-                                         lengths[aborted], lead_lane, leads[lead_index], lengths[first_dead],
-                                         lengths[first_dead + 1], phase_ps);
-                        for (int slot = 1; slot <= 10; slot++) begin
-                            if (slot != aborted && slot != first_dead && slot != first_dead + 1) begin
-                                add_fault(traffic_epoch, slot, FAULT_SKIP);
-                            end
-                        end
-                        add_fault(traffic_epoch, aborted, FAULT_OVERFLOW, lead_lane);
-                        add_fault(traffic_epoch, first_dead, FAULT_KILL_MARKER, lead_lane);
-                        add_fault(traffic_epoch, first_dead + 1, FAULT_KILL_MARKER, lead_lane);
-                        for (int slot = 11; slot < 11 + REST_DOUBLE_ALLOWED; slot++) begin
-                            add_fault(traffic_epoch, slot, FAULT_UNCERTAIN);
-                        end
-                        add_fault(traffic_epoch, 15, FAULT_IDLE, 24);
-                        run_epoch();
-                        check_killed_lead(leads[lead_index], what);
-                        judge_beyond(what, 0, REST_DOUBLE_ALLOWED);
-                        note_failed_case(what, errors_before);
+                        rest_case(aborted, 3 + 2 * pair, (phase + pair + lead_index) % 4, leads[lead_index], phase,
+                                  REST_DOUBLE_ALLOWED);
                         swept++;
                     end
                     set_index++;
@@ -4767,6 +4808,36 @@ module obr_tb;
             end
         end
         beyond_figures("rest_double", swept);
+    endtask
+
+    // The case of rest_double in which the lanes stand in step again after the abort: the
+    // other lanes stand empty after the loss mark and the paused lane holds a rest short enough
+    // to track, so the later-loss check is armed one cycle after the abort. The paused lane
+    // leads by 5 or 6 words and loses the markers of the two bursts of 8 payload words. When
+    // another lane shows the second dead marker, the lost lane has read five words or more past
+    // its place and shows a payload word, so that marker goes at once. The lanes then read the
+    // dead burst as it arrives and meet at the next marker as for a good burst, so every burst
+    // behind the pair must arrive. Without the check they would hold the dead marker until the
+    // release level or the lost lane's next marker lets it go, and the leading lane would fill
+    // up at that next marker.
+    task automatic run_rest_armed();
+        real leads[2] = '{5.0, 6.0};
+        int swept = 0;
+        sweep_options();
+        rest_setup();
+
+        lossy_cases = 0;
+        failed_cases = 0;
+        beyond_clear();
+        for (int aborted = 1; aborted <= 2; aborted++) begin
+            foreach (leads[lead_index]) begin
+                for (int phase = 0; phase < sweep_phases; phase++) begin
+                    rest_case(aborted, 3, (phase + aborted + lead_index) % 4, leads[lead_index], phase, 0);
+                    swept++;
+                end
+            end
+        end
+        beyond_figures("rest_armed", swept);
     endtask
 
     // A lane reset that falls between two core edges while the deskew reads a burst body, with
@@ -4889,7 +4960,8 @@ module obr_tb;
         TEST_LEADING_LANE_RESET, TEST_LEADING_LANE_DOUBLE, TEST_STRAY_WORD, TEST_LAGGING_LANE,
         TEST_FULL_BUFFER, TEST_LONG_ABORT, TEST_STRAY_WORDS, TEST_ABORT_BACKLOG, TEST_STRAY_LEAD,
         TEST_LOST_PAIR_STRAY, TEST_DOUBLE_LOSS, TEST_RESET_ABORT, TEST_HELD_MARKER, TEST_RESET_IN_BURST,
-        TEST_RESET_FLUSH, TEST_STRAY_FOUR, TEST_REST_DOUBLE, TEST_RESET_BETWEEN_EDGES
+        TEST_RESET_FLUSH, TEST_STRAY_FOUR, TEST_REST_DOUBLE, TEST_REST_ARMED, TEST_RESET_FLUSH_HELD,
+        TEST_RESET_BETWEEN_EDGES
     } test_t;
 
     test_t test_turn = TEST_NONE;
@@ -4934,6 +5006,8 @@ module obr_tb;
     initial forever begin wait_turn(TEST_RESET_FLUSH); run_reset_flush(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_STRAY_FOUR); run_stray_four(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_REST_DOUBLE); run_rest_double(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_REST_ARMED); run_rest_armed(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_FLUSH_HELD); run_reset_flush_held(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_BETWEEN_EDGES); run_reset_between_edges(); test_turn = TEST_NONE; end
 
     task automatic run_test(string name);
@@ -4969,6 +5043,8 @@ module obr_tb;
             "reset_flush":         test_turn = TEST_RESET_FLUSH;
             "stray_four":          test_turn = TEST_STRAY_FOUR;
             "rest_double":         test_turn = TEST_REST_DOUBLE;
+            "rest_armed":          test_turn = TEST_REST_ARMED;
+            "reset_flush_held":    test_turn = TEST_RESET_FLUSH_HELD;
             "reset_between_edges": test_turn = TEST_RESET_BETWEEN_EDGES;
             default: fail($sformatf("unknown test %s", name));
         endcase
