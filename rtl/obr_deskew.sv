@@ -2,11 +2,10 @@
 // Between bursts every lane word that is not a marker is discarded, and each lane is held at
 // its first marker until all four show one. Equal tags start a burst, older tags are
 // discarded, and held markers go when a lane fills up, waits too long, carries a tag that
-// another lane has discarded or dropped in reset, shows while a lane is in reset or before a
-// leading lane's first entry after reset, or follows a lane whose first two words after a
-// trailer or an abort were not markers. The header, payload and trailer are then read from all
-// four lanes together straight into the dsk registers, and so is the rest of a burst whose
-// header fails its check.
+// another lane has discarded or dropped in reset, shows while a lane is in reset, or follows
+// a lane whose first two words after a trailer or an abort were not markers. The header,
+// payload and trailer are then read from all four lanes together straight into the dsk
+// registers, and so is the rest of a burst whose header fails its check.
 module obr_deskew #(
     parameter int EB_DEPTH = 16
 ) (
@@ -489,52 +488,12 @@ module obr_deskew #(
         end
     end
 
-    // lanes back from reset
-    // A lane shows its first entry after reset, the report or an empty entry, two to four core
-    // cycles after lane_ready rises. A marker that another lane shows in those cycles reached
-    // that lane before the returning lane left reset. When the returning lane leads that lane,
-    // it had the marker in reset, so we drop the marker one cycle after it shows. Held until the
-    // report, it would keep that lane back while the leading lane fills up at its next marker.
-    // Behind a lagging lane the marker may still be good, and it waits for the report.
-    logic [3:0] returning;
-    logic [3:0] leading;
-    logic [3:0] trailing;
-    logic [3:0] passed_in_reset;
-
-    always_ff @(posedge core_clk) begin
-        if (!core_reset_n) begin
-            returning <= 4'b1111;
-        end else begin
-            returning <= (returning & ~head_valid) | ~lane_ready;
-        end
-    end
-
-    // lead between lanes, from the last lockstep read that found a lane empty
-    // A lane with two words waiting behind its head then leads the empty lane by more than two
-    // words as the core sees them, and by more than one at the pins.
-    always_ff @(posedge core_clk) begin
-        if (!core_reset_n) begin
-            leading <= '0;
-            trailing <= '0;
-        end else if (state != HUNT && (&lane_ready) && !(&head_valid) && head_backlog != 4'b0000) begin
-            leading <= head_backlog;
-            trailing <= ~head_valid;
-        end
-    end
-
-    always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            passed_in_reset[i] = trailing[i] && (returning & lane_ready & ~head_valid & leading) != 4'b0000;
-        end
-    end
-
     always_ff @(posedge core_clk) begin
         for (int i = 0; i < 4; i++) begin
             if (!core_reset_n || state != HUNT) begin
                 dead_marker[i] <= 1'b0;
             end else begin
                 dead_marker[i] <= head_valid[i] && head_pattern[i] && !pop[i] && (flush_covered[i] || !(&lane_ready)
-                        || passed_in_reset[i]
                         || (dead_tag_valid && (tag[i] == dead_tag || (dead_older && tag_just_before(tag[i], dead_tag)))));
             end
         end

@@ -103,7 +103,6 @@ module obr_lane_front_end #(
     logic   write_enable;
     logic   lost_pending;
     logic   flush_write;
-    logic   rx_leaving;
 
     obr_sync #(.WIDTH(CODE_WIDTH)) u_read_sync (
         .clk (rx_clk),
@@ -112,7 +111,7 @@ module obr_lane_front_end #(
     );
 
     assign full = read_code_rx == pointer_code(!write_phase, write_index);
-    assign write_enable = (port_valid | lost_pending | rx_leaving) & !full;
+    assign write_enable = (port_valid | lost_pending | flush_write) & !full;
 
     // write pointer, Gray code registered as it crosses
     // The pointer and the entries are cleared one lane edge after the reset asserts, so that
@@ -158,15 +157,13 @@ module obr_lane_front_end #(
     // by its place. Copies of an earlier marker reach the other lanes' heads while this lane is
     // still in reset, even 6 words behind it, and the deskew drops them there. The window is a
     // shift register rather than a flag, so that it is known after any reset of FLUSH_WORDS
-    // lane edges or more from power-up on, and an idle word does not clear it. Without a report
-    // we store an empty entry in that slot, which the deskew discards, so that the first entry
-    // shows at a fixed time after the reset, also on an idle lane. Until then the deskew cannot
-    // tell which markers this lane has dropped.
+    // lane edges or more from power-up on, and an idle word does not clear it.
     localparam int FLUSH_WORDS = 12;
 
     logic                   dropped_marker;
     logic [FLUSH_WORDS-1:0] dropped_recent;
     logic [7:0]             flush_tag;
+    logic                   rx_leaving;
 
     assign dropped_marker = port_arrived && !rx_reset_seen_n && port_pattern;
     assign rx_leaving = rx_reset_n && !rx_reset_seen_n;
@@ -191,7 +188,7 @@ module obr_lane_front_end #(
 
     always_ff @(posedge rx_clk) begin
         if (rx_reset_n && write_enable && !port_valid) begin
-            assert ((lost_pending || rx_leaving) && !write_word[64]);
+            assert ((lost_pending || flush_write) && !write_word[64]);
         end
     end
 
