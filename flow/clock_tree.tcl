@@ -13,6 +13,21 @@ set own_group $::env(BACKEND_TREE_GROUP)
 set ::obr_tree_levels $::env(BACKEND_TREE_BUFFERS)
 set own_free_cell [$db findMaster $::env(BACKEND_FREE_LEAF)]
 
+proc obr_distance { x y place } {
+  return [expr { abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) }]
+}
+
+# Leaves are {x y iterm buffer}.
+proc obr_farthest_leaf { leaves } {
+  set farthest 0
+  foreach leaf $leaves {
+    lassign $leaf x y iterm buffer
+    lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+    set farthest [expr { max($farthest, [obr_distance $x $y [list $buffer_x $buffer_y]]) }]
+  }
+  return $farthest
+}
+
 proc obr_quarters { loads } {
   set halves [obr_split $loads [expr { ([llength $loads] + 1) / 2 }]]
   set parts {}
@@ -128,6 +143,82 @@ foreach own_clock $::env(BACKEND_OWN_TREE) {
     incr leaves [obr_tree_level $part [expr { $depth - 1 }] _$index $root_net $root_x $root_y]
     incr index
   }
+  # leaves to the nearest group
+  # The quarters split by count, so a group can stretch far across the die.
+  # In run 25 a clock gate stood 53 um from its group buffer, with another
+  # group buffer 10 um away, and came 40 ps late routed, while the placement
+  # estimate showed it in line. Every gate and free-flop buffer joins the
+  # nearest group buffer that has room, a quarter more than
+  # BACKEND_TREE_GROUP leaves, and each group buffer then moves to the middle
+  # of its leaves, three times over. The macros stay where the quarters put
+  # them. Every group buffer stands at the same depth, so the tree stays
+  # balanced by construction.
+  set room [expr { $own_group + $own_group / 4 }]
+  set leaf_cells {}
+  set group_buffers {}
+  foreach sink $sinks {
+    lassign $sink x y iterm kind
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if { $driver ni $group_buffers } {
+      lappend group_buffers $driver
+    }
+    if { $kind != "macro" } {
+      lappend leaf_cells [list $x $y $iterm $driver]
+    }
+  }
+  set farthest_before [obr_farthest_leaf $leaf_cells]
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set places {}
+    set members {}
+    foreach buffer $group_buffers {
+      lassign [[$buffer findITerm Y] getAvgXY] found x y
+      dict set places $buffer [list $x $y]
+      dict set members $buffer 0
+    }
+    foreach sink $sinks {
+      lassign $sink x y iterm kind
+      if { $kind == "macro" } {
+        dict incr members [[[$iterm getNet] getFirstOutput] getInst]
+      }
+    }
+    # The leaf with the nearest choice goes first, so that a full group
+    # sends the far leaves elsewhere.
+    set ranked {}
+    foreach leaf $leaf_cells {
+      lassign $leaf x y iterm driver
+      set choices [lsort -real -index 1 [lmap {buffer place} $places { list $buffer [obr_distance $x $y $place] }]]
+      lappend ranked [list [lindex $choices 0 1] $leaf $choices]
+    }
+    set assigned {}
+    foreach entry [lsort -real -index 0 $ranked] {
+      lassign $entry nearest leaf choices
+      lassign $leaf x y iterm driver
+      foreach choice $choices {
+        set buffer [lindex $choice 0]
+        if { [dict get $members $buffer] < $room } {
+          break
+        }
+      }
+      dict incr members $buffer
+      if { $buffer != $driver } {
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+      lappend assigned [list $x $y $iterm $buffer]
+    }
+    set leaf_cells $assigned
+    foreach buffer $group_buffers {
+      set loads [lmap leaf $leaf_cells { expr { [lindex $leaf 3] == $buffer ? $leaf : [continue] } }]
+      if { [llength $loads] } {
+        lassign [obr_middle $loads] x y
+        $buffer setLocation $x $y
+      }
+    }
+  }
+  set empty [llength [lmap buffer $group_buffers { expr { [dict get $members $buffer] ? [continue] : $buffer } }]]
+  utl::info FLW 965 [format "$own_clock: leaf cells regrouped, the farthest %.1f um from its group buffer (%.1f before), %d groups empty." \
+    [expr { [obr_farthest_leaf $leaf_cells] / double($dbu) }] [expr { $farthest_before / double($dbu) }] $empty]
+
   # The macros need about 50 ps of hold at their inputs, and their address
   # paths have three times that of setup slack. Each macro clock pin gets a
   # buffer beside the tree cell BACKEND_MACRO_LIFT levels above its group,
