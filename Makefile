@@ -209,7 +209,7 @@ VT_DESIGN = $(firstword $(wildcard $(VARIANT_RESULTS)/6_final.odb $(VARIANT_RESU
 # The routed database is timed with its SPEF, the others with estimates.
 check_spef = $(if $(filter %/6_final.odb,$(1)),$(VARIANT_RESULTS)/6_final.spef)
 
-.PHONY: checks reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final layout-png model-tests
+.PHONY: checks reset-xsim gray-report clock-report clock-report-routed clock-report-grt vt-share scan-shift floorplan-final layout-png model-tests
 
 checks: reset-xsim gray-report clock-report clock-report-routed vt-share scan-shift floorplan-final
 
@@ -257,6 +257,20 @@ clock-report-routed:
 	@cd $(PROJECT); status=0; \
 	for corner in slow fast; do \
 	  CHECK_CORNER=$$corner CHECK_ODB='$(ROUTED_ODB)' CHECK_SPEF='$(VARIANT_RESULTS)/6_1_eco.spef' \
+	    CHECK_REPORT=$(CHECK_DIR)/$@_$$corner.rpt \
+	    openroad -no_splash -exit -no_init scripts/clock_report.tcl > $(CHECK_DIR)/$@_$$corner.log 2>&1 || status=1; \
+	  cat $(CHECK_DIR)/$@_$$corner.log; \
+	done; \
+	exit $$status
+
+# The tree at global route, with the router's parasitics, to judge a clock
+# change before detailed routing. Not part of checks.
+clock-report-grt:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/$@*.rpt
+	@cd $(PROJECT); status=0; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_ODB='$(VARIANT_RESULTS)/5_1_grt.odb' CHECK_GLOBAL_ROUTE=1 \
 	    CHECK_REPORT=$(CHECK_DIR)/$@_$$corner.rpt \
 	    openroad -no_splash -exit -no_init scripts/clock_report.tcl > $(CHECK_DIR)/$@_$$corner.log 2>&1 || status=1; \
 	  cat $(CHECK_DIR)/$@_$$corner.log; \

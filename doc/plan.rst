@@ -634,6 +634,13 @@ The trees are built as follows (``flow/cts.tcl``, ``flow/clock_tree.tcl`` and
   so that the long wires from the north pin to the far corners are split.
   Every flop is then five cells from the pin: root, quarter, sixteenth, group
   and leaf cell.
+* The quarters split by count, so a group can stretch across the die. In
+  run 25 a gate stood 53 um from its group's buffer, with another group
+  buffer 10 um away, and its registers came 40 ps late routed, where the
+  clock stage's estimate saw nothing. Every leaf cell therefore joins the
+  nearest group buffer that has room for it (20 leaf cells), and each group
+  buffer then moves to the middle of its leaf cells, three times over. The
+  depth of every leaf cell stays the same.
 * The tree is balanced by sizing once its buffers are legalized. In each of
   up to 12 rounds every tree cell is sized one step up or down (BUFx4f to
   BUFx24, ICGx2 to ICGx5) toward the mean arrival of its siblings, judged by

@@ -212,3 +212,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0
      - 0 (sign-off)
      - 10,060
+   * - `25 <25_slew_build.rst>`_ the two slew changes, built from a clean checkout of 6ff4854 at twelve threads; no pin over a slew limit, every sign-off check passes but the pending rows and the record; core_clk skew 98.9 ps at SS fails the clock report; figures recorded
+     - GDS, sign-off
+     - +8.1
+     - 0
+     - +10.0
+     - 0
+     - 0 (sign-off)
+     - 10,109

@@ -1,16 +1,16 @@
 name,figure,value
 haddock_obr,bench_release_words_per_cycle,0.966
 haddock_obr,bench_throughput_gbps,200
-haddock_obr,cell_area_um2,9945.16
+haddock_obr,cell_area_um2,10108.6
 haddock_obr,core_area_um2,37486.3
 haddock_obr,die_area_um2,39212.5
-haddock_obr,excepted_endpoints,1270
+haddock_obr,excepted_endpoints,1262
 haddock_obr,exceptions,12
-haddock_obr,hold_slack_ns,0.010006
+haddock_obr,hold_slack_ns,0.01002
 haddock_obr,max_delays_ns,0.6
 haddock_obr,period_ns,0.94117
-haddock_obr,power_mw,98.3316
-haddock_obr,setup_slack_ns,0.009946
-haddock_obr,synth_cells,57542
-haddock_obr,timed_endpoints,60654
-haddock_obr,wire_length_um,485561
+haddock_obr,power_mw,98.8611
+haddock_obr,setup_slack_ns,0.008052
+haddock_obr,synth_cells,58632
+haddock_obr,timed_endpoints,61256
+haddock_obr,wire_length_um,493481

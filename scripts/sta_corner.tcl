@@ -98,6 +98,10 @@ read_sdc $constraints
 if { $parasitics != "" } {
   read_spef $parasitics
   set parasitics_source "SPEF [file tail $parasitics]"
+} elseif { [setting CHECK_GLOBAL_ROUTE 0] } {
+  source [setting CHECK_RC $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+  estimate_parasitics -global_routing
+  set parasitics_source "global-route estimate"
 } else {
   source [setting CHECK_RC $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
   estimate_parasitics -placement
