@@ -220,3 +220,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0
      - 0 (sign-off)
      - 10,109
+   * - `26 <26_tree_build.rst>`_ the regrouped core_clk tree, from run 25's placement at twelve threads; skew 66.7 ps at SS and 73.6 ps at FF; signed off with ``--record`` as release 1.2, every project check passes; ``make views`` passes
+     - GDS, sign-off, views
+     - +7.2
+     - 0
+     - +1.4
+     - 0
+     - 0 (sign-off)
+     - 10,146
