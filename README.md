@@ -10,9 +10,9 @@ AXI4-Stream master at every epoch boundary. An AXI4-Lite slave loads the
 schedule and reads counters. The block is one flat level, `haddock_obr`, on
 ASAP7 at 1.0625 GHz.
 
-![Routed design, run 24: registers coloured by unit, clock tree cells in magenta, SLVT and RVT cells in black, the bank row across the middle](runs/24_layout.png)
+![Routed design, run 26: registers coloured by unit, clock tree cells in magenta, SLVT and RVT cells in black, the bank row across the middle](runs/26_layout.png)
 
-The picture is the routed design of run 24 (`runs/24_reset_build.rst`):
+The picture is the routed design of run 26 (`runs/26_tree_build.rst`):
 the eight bank macros in pairs across the middle, the two schedule tables at
 the north-west, lanes on the west edge and the stream on the east, with the
 registers coloured by unit, the clock tree cells in magenta and the cells
@@ -20,29 +20,29 @@ that the timing ECO swapped in black.
 
 ## Targets and results
 
-Release 1.1 is commit 1dadf7f, signed off in run 20
-(`runs/20_release_build.rst`), and it is what `doc/integration.rst`
-describes. Main has moved on. The deskew fix that was prepared as an ECO on
-release 1.1, a lane reset that reaches the core side only at a core edge,
-and a report of markers dropped in reset are now in the RTL. Run 24 built
-that RTL from a clean checkout of commit 51b5328 with `make signoff` at
-twelve threads, and its sign-off run gave
+Release 1.2 is commit c08003e, signed off in run 26
+(`runs/26_tree_build.rst`), and it is what `doc/integration.rst`
+describes. Against release 1.1 it carries the deskew fix, a lane reset that
+reaches the core side only at a core edge, a report of markers dropped in
+reset, the slew fixes of the clock stage and a regrouped `core_clk` tree.
+Run 26 took synthesis, floorplan and placement from run 25's build folder
+(a clean checkout of commit 6ff4854 at twelve threads) and made the later
+stages from commit 9327935, which changes no earlier stage input, at twelve
+threads. At commit c852aab, which changes no stage input, its sign-off run
+failed only on the record, which lacked the figures of two new bench runs,
+and the sign-off, run again with `--record` in the same folder, gave
 
-    SIGNOFF FAIL haddock_obr (not signed off): 26 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS haddock_obr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-so main is **not signed off**, and release 1.2 is not made. The electrical
-check finds 27 pins over the 320 ps slew limit at SS, on clock-gate test
-enables, and the record check holds the count of excepted endpoints (1,262)
-to run 20's record (1,270). The commits after 51b5328 change the bench
-(checks for the review cases R1 to R4), the docs and the records, and no
-stage input of the layout. The table gives run 24's figures where no other
-run is named.
+and every project check passed. The release bars (`--release`) were not run
+for release 1.2. The table gives run 26's figures where no
+other run is named. Main has moved on after the release (Status).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 6581b10 | 17 (`runs/17_release.rst`) | sign-off and release bars (`--release`) both `SIGNOFF PASS`, 28 passed |
 | 1.1 | 1dadf7f (stages built from 0a3beaa) | 20 (`runs/20_release_build.rst`) | sign-off `SIGNOFF PASS`, 28 passed; release bars (`--release`) `SIGNOFF PASS`, 28 passed; `make views` passes, with the abstract byte for byte release 1.0's |
-| main | 51b5328 | 24 (`runs/24_reset_build.rst`) | sign-off `SIGNOFF FAIL`, 26 passed, electrical and record failed; not released |
+| 1.2 | c08003e (stages built from 6ff4854 and 9327935) | 26 (`runs/26_tree_build.rst`) | sign-off at c852aab `SIGNOFF FAIL` on the record only (four new bench figures), then with `--record` `SIGNOFF PASS`, 27 passed; release bars not run; `make views` passes, 708 pins equal to the plan |
 
 The repository carries no tags, so each release is named by its commit.
 
@@ -52,23 +52,23 @@ The repository carries no tags, so each release is named by its commit.
 | Deskew at 6 words, lanes at +100 and -100 ppm | no word lost | no word lost | run test=deskew |
 | Marker-to-bank latency, RTL | at most 14 core cycles | 12.08 worst, 11.63 mean (240 bursts) | `make latency` |
 | Testbench | every run passes | the 12 sign-off runs pass; `make bench` runs 32 tests alone, and 31 pass while `double_loss` fails (listed, see Status) | sign-off bench, `make bench` |
-| Mutants | 26 of 30, 14 of 20 | bars met; survivors counter bit 18 and two in the deskew (listed) | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 | bars met; survivors counter bit 18 and one in the deskew (listed) | sign-off mutants |
 | Coverage | 90% of lines and branches | passes | sign-off coverage |
 | Gate-level bench, synthesized and routed netlists | every run passes | every run passes on both netlists (24 of 24 items) | sign-off gatesim |
 | No control output unknown after reset | none | none in 256 samples | `make reset-xsim` |
 | Placed cells | about 50,000 (bar 100,000) | 58,632 at synthesis (14,036 registers), EB_DEPTH 14 | sign-off size and placement |
-| Starting utilization | 54% | core 237.3 x 158.0 um (1.5:1); 57.7% routed, cell area 10,060 um2 | sign-off placement, `make floorplan-final` |
+| Starting utilization | 54% | core 237.3 x 158.0 um (1.5:1); 58.0% routed, cell area 10,146 um2 | sign-off placement, `make floorplan-final` |
 | Crossing bound (Gray buses, buffer entries) | 600 ps | sign-off crossings (11 of 11, one entry for each reset pin) and exceptions pass | sign-off |
 | Scan chains | 16, one domain each | 16, longest 1,031 flops, none ending on a synchronizer stage; every chain shifts a pattern through in the routed netlist (1,287 cycles) | `make floorplan-final`, `make scan-shift` |
-| Setup, every corner | no negative slack | +7.1 ps (func, SS), after the ECO swapped 225 cells to SLVT | sign-off slack |
-| Hold, all corners and modes | no negative slack | +9.2 ps worst, after the ECO swapped 9 cells to RVT | sign-off slack |
-| Slew and clock checks | Liberty, SDC, 60 ps clock slew, port skew | **fails**: 27 pins over 320 ps at SS (worst 458.4 ps, clock-gate test enables); clocks pass | sign-off electrical and clocks |
-| DRC, LVS, routing, antennas | clean | LVS and routing pass; DRC 0 markers in the judged rules (85 of 425 windows); 0 router violations, no overflow; the kit has no antenna rules | sign-off |
+| Setup, every corner | no negative slack | +7.2 ps (func, SS), after the ECO swapped 136 cells to SLVT | sign-off slack |
+| Hold, all corners and modes | no negative slack | +1.4 ps worst (shift, FF, from `scan_in[14]`), +7.7 ps in func, after the ECO swapped 6 cells to RVT | sign-off slack |
+| Slew and clock checks | Liberty, SDC, 60 ps clock slew, port skew | pass, no pin over a limit | sign-off electrical and clocks |
+| DRC, LVS, routing, antennas | clean | LVS and routing pass; DRC 0 markers in the judged rules (85 of 425 windows; 87,801 markers in 16 rules that stock blocks break too, which sign-off does not judge); 0 router violations, no overflow; the kit has no antenna rules | sign-off |
 | Equivalence, RTL match | pass | both pass | sign-off |
 | Power, static IR drop per rail | at most 2.5% | 98.8 mW on the workload (TT, the SRAM views' power an estimate); IR drop passes | sign-off power and ir |
-| Insertion delay, skew, cfg match | 350, 80, 80 ps | core_clk 225.6 to 304.0 ps, skew 78.5 ps (FF 130.0 to 205.6, skew 75.7); rx clocks at most 221.2 ps, skew at most 23.9 ps; cfg_clk mean 16.8 ps below core_clk's; every clock passes at both corners | `make clock-report` |
+| Insertion delay, skew, cfg match | 350, 80, 80 ps | core_clk 230.4 to 297.1 ps, skew 66.7 ps (FF 130.6 to 204.2, skew 73.6); rx clocks at most 230.0 ps, skew at most 32.0 ps; cfg_clk mean 16.8 ps below core_clk's; every clock passes at both corners | `make clock-report` |
 | Gray bus delay and spread | 600 and 150 ps | all 40 bits pass at both corners | `make gray-report` |
-| SLVT share | at most 35% | 0.4% | `make vt-share` |
+| SLVT share | at most 35% | 0.2% | `make vt-share` |
 
 ## Status
 
@@ -80,12 +80,11 @@ runs, coverage and mutants, the latency measurement, the constraints of
 both modes, scan chains stitched by location and reordered along the clock
 tree, an own core_clk tree, routing with no violation, the timing ECO on the
 routed database as a stage of `make signoff`, a pin plan that holds release
-1.0's pins, GDS, the hand-off views (`make views`, last made for release
-1.1 in run 20), release 1.0 and release 1.1. The RTL was frozen at commit
-9a56465; the changes since, each with its reason, are listed in
-`doc/plan.rst`, section RTL freeze.
+1.0's pins, GDS, the hand-off views, and releases 1.0, 1.1 and 1.2. The RTL
+was frozen at commit 9a56465; the changes since, each with its reason, are
+listed in `doc/plan.rst`, section RTL freeze.
 
-Done on main since release 1.1 and built in run 24:
+Release 1.2 carries, against release 1.1:
 
 - The deskew fix: a good burst behind a lost marker is no longer lost in
   the cases of the bench runs `abort_backlog` and `stray_lead`, which both
@@ -104,42 +103,46 @@ Done on main since release 1.1 and built in run 24:
   marker pattern and with idle words in reset.
 - Each reset pin has its own crossing entry in the sign-off configuration,
   naming the synchronizers that it clears or feeds.
+- The clock stage splits the clock gates' test enable nets after cloning,
+  the repair targets 30% under the slew limit (run 25: no pin over a
+  limit), and every leaf cell of the own `core_clk` tree joins the nearest
+  group buffer with room (run 26: skew 66.7 ps at SS and 73.6 ps at FF,
+  where run 25 had 98.9 and 91.0).
+- The sign-off bench has the runs `rest_armed` and `reset_flush_held`, for
+  two deskew mutants that survived in run 24; `reset_flush_held` catches
+  its mutant, `rest_armed` catches a hand-made inversion of the same
+  condition but not the sign-off's mutant 28.
 
 Open:
 
-- Run 24's sign-off fails on slew: 27 pins over 320 ps at SS. Nineteen are
-  test enables of clock-gate clones, which the clock stage hung on their
-  gate's test enable net after the scan_en tree was built, where no repair
-  sees them because scan_en is held by case analysis. Eight are inputs on a
-  net of 96 loads whose routed slew came out 38% above its global-route
-  estimate. Commit e0b05b5 splits the test enable nets after cloning, and
-  commit 6facda8 sets the repair slew target 30% under the limit. A rebuild
-  of run 24's clock stage and global route with both (`runs/24_reset_build.rst`)
-  is the only evidence so far; the build to GDS and the sign-off are still
-  to run. The record check fails on the count of excepted endpoints, and
-  the record is to be written once the slew is mended. Release 1.2 waits for
-  both.
 - `make bench` run `double_loss` fails: behind a failed header, a lane
   that leads by 6 words and loses two markers in a row loses the next good
   burst in 3 of 900 cases.
-- A simulation of the design beside the bench lost one burst in 3,200
-  lane-reset cases that the reset promise covers (lead 6 words, a 40 ns
-  reset: the other lanes' dead marker reaches their heads in the cycle in
-  which the reset lane becomes ready).
+- After a lane reset with the reset lane leading by 5.5 or 6 words, a lane's
+  report of a marker dropped in reset reaches the deskew two to five core
+  cycles after the lane becomes ready, and a copy of that marker shown on
+  the other lanes in those cycles is held until then. With bursts of 0 to
+  2 payload words back to back, each lost burst can cost the next one. A
+  simulation of the design beside the bench lost such bursts after 32 ns
+  resets; with bursts of 0 to 19 words it lost one in 3,200 cases. A change
+  that learned the lanes' order from the last burst read with a lane empty
+  was built and reverted (commit 7afb02f), because a lead that changes
+  across the reset then loses bursts that this RTL delivers.
 - A payload word with the marker pattern in a lane's reset, whose tag
   equals or lies up to seven ahead of that of a burst that then arrives
   whole, can cost that burst (design review R1). It has no test.
 - The sweep that drops aged frames restarts at source 0 at every epoch
   boundary, so with epochs shorter than the sweep the aged frames of
   high-numbered sources keep their pages.
-- Mutant survivors: counter bit 18, and two in the deskew (`in_step`
-  arming after an abort, `dead_older` in the next kept tag).
+- Mutant survivors: counter bit 18, and `in_step`'s arming after an abort
+  in the deskew (mutant 28).
 - The record check holds the count of excepted endpoints to an absolute
   difference ("1262, recorded as 1270 (within 0.02)") where the stated
-  bound for the record is 2%. Not looked into further, since a changed
-  design needs a new record anyway.
+  bound for the record is 2%. Not looked into further.
+- Hold in run 26 is +1.4 ps at FF in shift mode, on the port path from
+  `scan_in[14]`; in func mode it is +7.7 ps.
 
-Each of these stands in `signoff/pending`.
+Each of the design's misses stands in `signoff/pending`.
 
 ## Deliverables
 
@@ -147,13 +150,13 @@ Each of these stands in `signoff/pending`.
 |---|---|---|
 | RTL, EB_DEPTH 14 | frozen at commit 9a56465, changes since listed in the plan | `rtl/`, `doc/plan.rst` |
 | Specification, design review | up to date with main | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` |
-| Testbench, latency bench, reference models | every sign-off run passes; `make bench` has one listed failing run | `tb/`, `model/`, `tests/` |
-| Constraints, `func` and `shift` | the lane reset pins have a zero input delay on `core_clk` since release 1.1; every timing check passes in run 24 | `constraints/` |
-| Flow to GDS, timing ECO | run 24 from a clean checkout at twelve threads; slew misses at sign-off | `flow/`, `make signoff` |
-| GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back for release 1.1 in run 20; not made for run 24 | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/18_deskew_fix.rst` and `runs/20_release_build.rst` |
-| Deskew ECO on release 1.1 | replaced by run 24's build from RTL; its scripts and patches stay in `eco/`, outside the build and CI, and run at commit ba4fb1d (`make eco-bench`, `make eco`, `make signoff-eco`) | `eco/`, `runs/22_deskew_eco.rst`, `runs/23_eco_routing.rst` |
-| Integration notes | release 1.1 with run 20's figures, and what changes at the ports after it | `doc/integration.rst` |
-| Sign-off record | run 20's figures; the verdicts of runs 17, 20 and 24 | `runs/signoff.csv`, `runs/17_release.rst`, `runs/20_release_build.rst`, `runs/24_reset_build.rst` |
+| Testbench, latency bench, reference models | every sign-off run passes; `make bench` has listed failing runs | `tb/`, `model/`, `tests/` |
+| Constraints, `func` and `shift` | the lane reset pins have a zero input delay on `core_clk` since release 1.1; every timing check passes in run 26 | `constraints/` |
+| Flow to GDS, timing ECO | run 26 at twelve threads, signed off; the commit after release 1.2 also moves the tree levels above the groups, judged at global route only | `flow/`, `make signoff` |
+| GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back for release 1.2 in run 26 (708 pins equal to the plan, 324 port groups and arcs in 4 models) | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/20_release_build.rst` and `runs/26_tree_build.rst` |
+| Deskew ECO on release 1.1 | replaced by the builds from RTL (runs 24 to 26); its scripts and patches stay in `eco/`, outside the build and CI, and run at commit ba4fb1d (`make eco-bench`, `make eco`, `make signoff-eco`) | `eco/`, `runs/22_deskew_eco.rst`, `runs/23_eco_routing.rst` |
+| Integration notes | release 1.2 with run 26's figures | `doc/integration.rst` |
+| Sign-off record | run 25's figures, and the bench figures of run 26; the verdicts of runs 17, 20, 24, 25 and 26 | `runs/signoff.csv`, `runs/17_release.rst`, `runs/20_release_build.rst`, `runs/24_reset_build.rst`, `runs/25_slew_build.rst`, `runs/26_tree_build.rst` |
 
 ## Layout of the repository
 
