@@ -862,6 +862,13 @@ module obr_tb;
             end
             reference_ps = early_ps + LANE_PS / 8.0;
         end
+        if (flush_bad_crc && flush_active) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (flush_lanes[lane] && lane_time(lane, start[lane]) < flush_back_ps[lane] - 0.5) begin
+                    b.bad_crc = 1;
+                end
+            end
+        end
         first_ps = 1.0e18;
         last_ps = 0.0;
         for (int lane = 0; lane < 4; lane++) begin
@@ -914,6 +921,7 @@ module obr_tb;
     bit flush_active = 0;
     bit flush_core = 0;
     bit flush_from_rise = 0;
+    bit flush_bad_crc = 0;
     int flush_lane = 0;
     real flush_lead = 0.0;
     real flush_length_ns = 32.0;
@@ -4627,6 +4635,192 @@ module obr_tb;
         $display("FIGURE reset_flush_held_cases_lost %0d", flush_cases_lost[FLUSH_LANE]);
     endtask
 
+    // Lane resets of 32 to 40 ns on a lane that leads the others by 5.5 or 6 words, with short
+    // bursts back to back: a group each of 0, 1 and 2 payload words, and a group of mixed
+    // lengths in which a 2-word burst follows bursts of 0 to 7 words. The reset rises a set
+    // number of words after the leading lane's marker of one burst, so that the lanes leave
+    // reset at each place in it. For the fixed groups that burst is the first whose marker lies
+    // 6 words or more past the length of the reset, and for the mixed group it is the 2-word
+    // burst, with the rise also 1.25 words after its marker. Every burst whose words all arrive
+    // after the lanes left reset must be delivered. If the other lanes held a copy of a marker
+    // that the leading lane dropped in reset until its report shows, the leading lane would reach
+    // the release level at its next marker, and bursts this short could keep it there.
+    // In reset_flush_short a burst of 20 payload words leads each group in, so that the lanes
+    // have read a burst body in step at this lead before the reset. In reset_flush_start the
+    // group starts from idle lanes, and the reset falls 6 to 16 words after its first marker, or
+    // 22 to 33 words for the mixed group.
+    // The bursts that the reset may cost go out with a bad CRC, which the deskew never sees, so
+    // that BURSTS_OK counts only bursts that must arrive. A burst in front of the reset that
+    // still arrived would otherwise hide a lost empty burst, which has no frame to miss.
+    // Slot 0 holds the lead-in burst, slots 1 to 20 the empty bursts, 21 to 36 the 1-word
+    // bursts, 37 to 50 the 2-word bursts and 51 to 62 the mixed group. A case sends one group and
+    // the end-of-epoch burst of slot 63 after 24 idle words. An empty burst is sent as a whole
+    // frame, so that a reset window can take it.
+    localparam int SHORT_GROUPS = 4;
+    localparam int SHORT_END = 63;
+    localparam int SHORT_LEAD_IN = 20;
+    localparam int SHORT_MIXED_RISE = 6;
+
+    int short_first[SHORT_GROUPS] = '{1, 21, 37, 51};
+    int short_count[SHORT_GROUPS] = '{20, 16, 14, 12};
+    int short_mixed[12] = '{19, 0, 7, 0, 5, 4, 2, 18, 0, 9, 3, 6};
+    real short_mixed_rises[6] = '{0.5, 1.25, 1.5, 2.5, 3.5, 4.5};
+    int short_cases[SHORT_GROUPS];
+    int short_cases_lost[SHORT_GROUPS];
+
+    function automatic string short_group_text(int group);
+        return (group < 3) ? $sformatf("bursts of %0d words", group) : "bursts of mixed lengths";
+    endfunction
+
+    task automatic reset_short_case(bit lead_in, int group, int lead_lane, real lead, real length_ns, int rise_burst,
+                                    real rise_words, int phase, bit [27:0] plan[64]);
+        int first = short_first[group];
+        int flushed = lead_in ? 0 : first;
+        int errors_before = errors;
+        int lost_before = flush_cases_lost[FLUSH_LANE];
+        real skews[4];
+        real phase_ps;
+        string what;
+        string start_text = "from idle lanes";
+        if (lead_in) begin
+            start_text = "behind the lead-in";
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            skews[lane] = (lane == lead_lane) ? 0.0 : lead;
+        end
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+        for (int slot = 0; slot < SHORT_END; slot++) begin
+            if (slot == 0 && lead_in) begin
+                continue;
+            end
+            if (slot < first || slot >= first + short_count[group]) begin
+                add_fault(traffic_epoch, slot, FAULT_SKIP);
+            end else if (plan[slot][14:6] == 0) begin
+                add_fault(traffic_epoch, slot, FAULT_LAST, 1);
+            end
+        end
+        flush_lane = lead_lane;
+        flush_lead = lead;
+        flush_length_ns = length_ns;
+        flush_core = 0;
+        flush_from_rise = 1;
+        flush_bad_crc = 1;
+        flush_variant = FLUSH_LANE;
+        flush_words_ahead = lead_in ? plan[0][14:6] + 3 : 0;
+        for (int slot = first; slot < first + rise_burst; slot++) begin
+            flush_words_ahead += plan[slot][14:6] + 3;
+        end
+        flush_offset_ps = rise_words * LANE_PS;
+        add_fault(traffic_epoch, flushed, FAULT_FLUSH);
+        add_fault(traffic_epoch, flushed, FAULT_BAD_CRC);
+        add_fault(traffic_epoch, SHORT_END, FAULT_IDLE, 24);
+        what = $sformatf("lane %0d leading by %0.2f reset for %0.1f ns to %0.2f words after its marker of slot %0d, %s, %s, phase %0.0f ps",
+                         lead_lane, lead, length_ns, rise_words, first + rise_burst, short_group_text(group), start_text,
+                         phase_ps);
+        run_epoch();
+        judge_flush(what);
+        flush_bad_crc = 0;
+        short_cases[group]++;
+        if (flush_cases_lost[FLUSH_LANE] != lost_before) begin
+            short_cases_lost[group]++;
+        end
+        note_failed_case(what, errors_before);
+    endtask
+
+    task automatic run_reset_short(bit lead_in, string run);
+        bit [27:0] plan[64];
+        real leads[2] = '{5.5, 6.0};
+        real reset_lengths[3] = '{32.0, 36.0, 40.0};
+        int swept = 0;
+        int set_index = 0;
+        sweep_options();
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        for (int group = 0; group < SHORT_GROUPS; group++) begin
+            for (int burst = 0; burst < short_count[group]; burst++) begin
+                int slot = short_first[group] + burst;
+                int length = (group < 3) ? group : short_mixed[burst];
+                plan[slot] = make_entry(1, slot % 32, length, 0);
+            end
+        end
+        plan[0] = make_entry(1, 0, SHORT_LEAD_IN, 0);
+        plan[SHORT_END] = make_entry(1, SHORT_END % 32, 4, 1);
+        bring_up(plan);
+        ready_mode = 0;
+        for (int slot = 0; slot < SHORT_END; slot++) begin
+            if (slot < short_first[3]) begin
+                add_fault(traffic_epoch, slot, FAULT_SKIP);
+            end else if (plan[slot][14:6] == 0) begin
+                add_fault(traffic_epoch, slot, FAULT_LAST, 1);
+            end
+        end
+        run_epoch();
+        drain("first epoch");
+
+        failed_cases = 0;
+        flush_cases = '{0, 0, 0, 0};
+        flush_cases_lost = '{0, 0, 0, 0};
+        flush_bursts_checked = 0;
+        flush_bursts_lost = 0;
+        short_cases = '{default: 0};
+        short_cases_lost = '{default: 0};
+        for (int group = 0; group < SHORT_GROUPS; group++) begin
+            foreach (reset_lengths[length_index]) begin
+                int rise_burst = SHORT_MIXED_RISE;
+                int burst_words = group + 3;
+                real rises[$];
+                if (group < 3) begin
+                    rise_burst = 0;
+                    while (rise_burst * burst_words * LANE_PS < reset_lengths[length_index] * 1000.0 + 6.0 * LANE_PS) begin
+                        rise_burst++;
+                    end
+                    for (int word = 0; word < burst_words; word++) begin
+                        rises.push_back(word + 0.5);
+                    end
+                end else begin
+                    foreach (short_mixed_rises[rise_index]) begin
+                        rises.push_back(short_mixed_rises[rise_index]);
+                    end
+                end
+                foreach (leads[lead_index]) begin
+                    foreach (rises[rise_index]) begin
+                        for (int phase = 0; phase < sweep_phases; phase++) begin
+                            int lead_lane = (phase / 4 + group + lead_index + rise_index) % 4;
+                            if (!phase_taken(phase, set_index, 4)) begin
+                                continue;
+                            end
+                            reset_short_case(lead_in, group, lead_lane, leads[lead_index], reset_lengths[length_index],
+                                             rise_burst, rises[rise_index], phase, plan);
+                            swept++;
+                        end
+                        set_index++;
+                    end
+                end
+            end
+        end
+        for (int group = 0; group < SHORT_GROUPS; group++) begin
+            $display("%s: %0d of %0d cases with %s lost a burst that had to arrive", run, short_cases_lost[group],
+                     short_cases[group], short_group_text(group));
+        end
+        $display("%s: %0d of %0d cases lost a burst that had to arrive, %0d bursts of %0d, %0d cases failed a check", run,
+                 flush_cases_lost[FLUSH_LANE], swept, flush_bursts_lost, flush_bursts_checked, failed_cases);
+        $display("FIGURE %s_cases %0d", run, swept);
+        $display("FIGURE %s_cases_lost %0d", run, flush_cases_lost[FLUSH_LANE]);
+        $display("FIGURE %s_bursts_lost %0d", run, flush_bursts_lost);
+    endtask
+
+    task automatic run_reset_flush_short();
+        run_reset_short(1, "reset_flush_short");
+    endtask
+
+    task automatic run_reset_flush_start();
+        run_reset_short(0, "reset_flush_start");
+    endtask
+
     // Four stray words in front of the markers of one lane after a clean trailer, with no
     // marker lost, in bursts of 0 or 1 payload words back to back. The stray lane leads the
     // others by up to 6 words or lags them by up to 2, so its marker is at most 6 words from
@@ -4961,7 +5155,7 @@ module obr_tb;
         TEST_FULL_BUFFER, TEST_LONG_ABORT, TEST_STRAY_WORDS, TEST_ABORT_BACKLOG, TEST_STRAY_LEAD,
         TEST_LOST_PAIR_STRAY, TEST_DOUBLE_LOSS, TEST_RESET_ABORT, TEST_HELD_MARKER, TEST_RESET_IN_BURST,
         TEST_RESET_FLUSH, TEST_STRAY_FOUR, TEST_REST_DOUBLE, TEST_REST_ARMED, TEST_RESET_FLUSH_HELD,
-        TEST_RESET_BETWEEN_EDGES
+        TEST_RESET_BETWEEN_EDGES, TEST_RESET_FLUSH_SHORT, TEST_RESET_FLUSH_START
     } test_t;
 
     test_t test_turn = TEST_NONE;
@@ -5009,6 +5203,8 @@ module obr_tb;
     initial forever begin wait_turn(TEST_REST_ARMED); run_rest_armed(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_FLUSH_HELD); run_reset_flush_held(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_BETWEEN_EDGES); run_reset_between_edges(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_FLUSH_SHORT); run_reset_flush_short(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_FLUSH_START); run_reset_flush_start(); test_turn = TEST_NONE; end
 
     task automatic run_test(string name);
         case (name)
@@ -5046,6 +5242,8 @@ module obr_tb;
             "rest_armed":          test_turn = TEST_REST_ARMED;
             "reset_flush_held":    test_turn = TEST_RESET_FLUSH_HELD;
             "reset_between_edges": test_turn = TEST_RESET_BETWEEN_EDGES;
+            "reset_flush_short":   test_turn = TEST_RESET_FLUSH_SHORT;
+            "reset_flush_start":   test_turn = TEST_RESET_FLUSH_START;
             default: fail($sformatf("unknown test %s", name));
         endcase
         wait_turn(TEST_NONE);
