@@ -14,7 +14,7 @@ runs=(workload deskew resets reset_sweep schedule errors pages backpressure back
       leading_lane_abort leading_lane_header leading_lane_reset leading_lane_double stray_word
       lagging_lane full_buffer long_abort stray_words lost_pair_stray abort_backlog stray_lead
       double_loss reset_abort reset_in_burst held_marker reset_flush stray_four rest_double
-      reset_between_edges reset_flush_short reset_flush_start)
+      reset_between_edges reset_flush_short reset_flush_start held_short)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi

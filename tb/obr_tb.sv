@@ -4821,6 +4821,151 @@ module obr_tb;
         run_reset_short(0, "reset_flush_start");
     endtask
 
+    // A marker lost where no check applies, with one lane 6 words ahead of the others and bursts
+    // of 0, 1 or 2 payload words back to back. The marker is lost on the leading lane or on a
+    // lagging one, and the other lanes hold it until the release level or a newer tag lets it
+    // go. The specification allows one or two more bursts lost behind the dead one, and none
+    // with empty bursts, so for bursts of 1 and 2 words the two bursts behind it are uncertain,
+    // and every later burst must arrive. The marker is lost on the first burst of a group that
+    // follows:
+    //   core     a core reset of 32 ns while the lanes are idle
+    //   lane     a reset of 32 ns of a lagging lane while the lanes are idle
+    //   header   a reset of 32 ns of a lagging lane 2.5 words after its marker of the group's
+    //            first burst, which aborts that burst at about its header, with the next burst
+    //            36 idle words later
+    //   long     a lane reset of 91 words from 10.5 words into a burst of 100 payload words,
+    //            which leaves the other lanes a rest too long to track
+    // Slot 0 holds the long burst, slots 1 to 48 three groups of 16 bursts of one length, and
+    // slot 49 the end-of-epoch burst, 24 idle words behind the group.
+    localparam int HELD_SHORT_GROUP = 16;
+    localparam int HELD_SHORT_END = 49;
+
+    int held_short_cases[3];
+    int held_short_over[3];
+    int held_short_worst[3];
+
+    task automatic held_short_case(string cause, int group, int lead_lane, bit lost_lagging, int phase,
+                                   bit [27:0] plan[64]);
+        int first = 1 + HELD_SHORT_GROUP * group;
+        int lost_lane = lost_lagging ? (lead_lane + 1 + (phase + 1) % 3) % 4 : lead_lane;
+        int dead = first;
+        int allowed = (group == 0) ? 0 : 2;
+        int destroyed = 0;
+        int reset_lane = (lead_lane + 1 + phase % 3) % 4;
+        int errors_before = errors;
+        int lossy_before = lossy_cases;
+        int beyond_before = beyond_total;
+        real skews[4];
+        real phase_ps;
+        string what;
+        if (cause == "core") begin
+            wait_lanes_idle(30.0);
+            core_reset_pulse(32.0);
+            wait_core_ready();
+            write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+            model.sticky = 0;
+            arm_swap();
+        end else if (cause == "lane") begin
+            wait_lanes_idle(30.0);
+            lane_reset_pulse(reset_lane, 32.0);
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            skews[lane] = (lane == lead_lane) ? 0.0 : 6.0;
+        end
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+        what = $sformatf("%s, lane %0d leading by 6, marker lost on lane %0d, bursts of %0d words, phase %0.0f ps",
+                         cause, lead_lane, lost_lane, group, phase_ps);
+        for (int slot = 0; slot < HELD_SHORT_END; slot++) begin
+            if (slot < first || slot >= first + HELD_SHORT_GROUP) begin
+                if (!(slot == 0 && cause == "long")) begin
+                    add_fault(traffic_epoch, slot, FAULT_SKIP);
+                end
+            end else if (group == 0) begin
+                add_fault(traffic_epoch, slot, FAULT_LAST, 1);
+            end
+        end
+        if (cause == "header") begin
+            add_fault(traffic_epoch, first, FAULT_LANE_RESET, reset_lane + 4 * 2 + 256 * 25);
+            add_fault(traffic_epoch, first + 1, FAULT_IDLE, 36);
+            dead++;
+            destroyed = 1;
+        end else if (cause == "long") begin
+            add_fault(traffic_epoch, 0, FAULT_LANE_RESET, reset_lane + 4 * 10 + 256 * 91);
+            destroyed = 1;
+        end
+        add_fault(traffic_epoch, dead, FAULT_KILL_MARKER, lost_lane);
+        for (int slot = dead + 1; slot <= dead + allowed; slot++) begin
+            add_fault(traffic_epoch, slot, FAULT_UNCERTAIN);
+        end
+        add_fault(traffic_epoch, HELD_SHORT_END, FAULT_IDLE, 24);
+        run_epoch();
+        check_killed_lead(lost_lagging ? -6.0 : 6.0, what);
+        judge_beyond(what, destroyed, allowed);
+        held_short_cases[group]++;
+        if (lossy_cases != lossy_before) begin
+            held_short_over[group]++;
+        end
+        if (beyond_total - beyond_before > held_short_worst[group]) begin
+            held_short_worst[group] = beyond_total - beyond_before;
+        end
+        note_failed_case(what, errors_before);
+    endtask
+
+    task automatic run_held_short();
+        bit [27:0] plan[64];
+        string causes[4] = '{"core", "lane", "header", "long"};
+        int swept = 0;
+        sweep_options();
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            int length = 4;
+            if (slot == 0) begin
+                length = 100;
+            end else if (slot < HELD_SHORT_END) begin
+                length = (slot - 1) / HELD_SHORT_GROUP;
+            end
+            plan[slot] = make_entry(slot <= HELD_SHORT_END, slot % 32, length, slot == HELD_SHORT_END);
+        end
+        bring_up(plan);
+        ready_mode = 0;
+        for (int slot = 0; slot < HELD_SHORT_END; slot++) begin
+            if (slot < 1 + 2 * HELD_SHORT_GROUP) begin
+                add_fault(traffic_epoch, slot, FAULT_SKIP);
+            end
+        end
+        run_epoch();
+        drain("first epoch");
+
+        lossy_cases = 0;
+        failed_cases = 0;
+        beyond_clear();
+        held_short_cases = '{0, 0, 0};
+        held_short_over = '{0, 0, 0};
+        held_short_worst = '{0, 0, 0};
+        foreach (causes[cause_index]) begin
+            for (int group = 0; group < 3; group++) begin
+                for (int lagging = 0; lagging < 2; lagging++) begin
+                    for (int phase = 0; phase < sweep_phases; phase++) begin
+                        held_short_case(causes[cause_index], group, (phase + group + cause_index) % 4, lagging, phase,
+                                        plan);
+                        swept++;
+                    end
+                end
+            end
+        end
+        for (int group = 0; group < 3; group++) begin
+            $display("held_short: bursts of %0d words: %0d of %0d cases lost more than %0d bursts behind the dead one, at worst %0d",
+                     group, held_short_over[group], held_short_cases[group], (group == 0) ? 0 : 2,
+                     held_short_worst[group]);
+        end
+        beyond_figures("held_short", swept);
+    endtask
+
     // Four stray words in front of the markers of one lane after a clean trailer, with no
     // marker lost, in bursts of 0 or 1 payload words back to back. The stray lane leads the
     // others by up to 6 words or lags them by up to 2, so its marker is at most 6 words from
@@ -5155,7 +5300,7 @@ module obr_tb;
         TEST_FULL_BUFFER, TEST_LONG_ABORT, TEST_STRAY_WORDS, TEST_ABORT_BACKLOG, TEST_STRAY_LEAD,
         TEST_LOST_PAIR_STRAY, TEST_DOUBLE_LOSS, TEST_RESET_ABORT, TEST_HELD_MARKER, TEST_RESET_IN_BURST,
         TEST_RESET_FLUSH, TEST_STRAY_FOUR, TEST_REST_DOUBLE, TEST_REST_ARMED, TEST_RESET_FLUSH_HELD,
-        TEST_RESET_BETWEEN_EDGES, TEST_RESET_FLUSH_SHORT, TEST_RESET_FLUSH_START
+        TEST_RESET_BETWEEN_EDGES, TEST_RESET_FLUSH_SHORT, TEST_RESET_FLUSH_START, TEST_HELD_SHORT
     } test_t;
 
     test_t test_turn = TEST_NONE;
@@ -5205,6 +5350,7 @@ module obr_tb;
     initial forever begin wait_turn(TEST_RESET_BETWEEN_EDGES); run_reset_between_edges(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_FLUSH_SHORT); run_reset_flush_short(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_FLUSH_START); run_reset_flush_start(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_HELD_SHORT); run_held_short(); test_turn = TEST_NONE; end
 
     task automatic run_test(string name);
         case (name)
@@ -5244,6 +5390,7 @@ module obr_tb;
             "reset_between_edges": test_turn = TEST_RESET_BETWEEN_EDGES;
             "reset_flush_short":   test_turn = TEST_RESET_FLUSH_SHORT;
             "reset_flush_start":   test_turn = TEST_RESET_FLUSH_START;
+            "held_short":          test_turn = TEST_HELD_SHORT;
             default: fail($sformatf("unknown test %s", name));
         endcase
         wait_turn(TEST_NONE);
