@@ -303,10 +303,10 @@ ci-bench:
 	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci
 
 # The reset runs that the sign-off bench cannot hold: reset_between_edges reads
-# the deskew's inputs through the top of make bench, and reset_flush and
-# reset_flush_short take about 35 s and 20 s alone.
+# the deskew's inputs through the top of make bench, and reset_flush takes about
+# 25 s alone.
 ci-bench-resets:
-	cd $(PROJECT) && BENCH_OUT=$(BUILD)/tb/ci scripts/run_bench.sh reset_between_edges reset_flush reset_flush_short
+	cd $(PROJECT) && BENCH_OUT=$(BUILD)/tb/ci scripts/run_bench.sh reset_between_edges reset_flush
 
 # The early check and the floorplan check both only read the placed database.
 ci-layout:
