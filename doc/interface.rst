@@ -424,13 +424,18 @@ report shows, and read the body of A out as it arrives, one word per core
 cycle, while lane 2 discards its own rest of A. The lanes then meet at the
 marker of burst B, 17 ns after the rise on lane 2, and B is delivered.
 
-One case of this kind is known to fail. When the copy of the dead marker
-reaches the head of the other lanes in the same cycle in which the lane that
-was reset becomes ready, it is dropped only when the report shows, a cycle
-later, and at a lead of 6 words the leading lane can then reach the release
-level at the next marker. In a simulation of the design beside the testbench
-this lost one required burst in 3,200 lane-reset cases (lead 6 words, a reset
-of 40 ns), and none in 4,000 core-reset cases.
+This promise is known to fail at leads of 5.5 and 6 words. The report
+reaches the deskew two to five core cycles after the lane that was reset
+becomes ready, so a copy of the dead marker that reaches the other lanes'
+heads in those cycles is held until the report shows, and the leading lane can
+then reach the release level at the next marker. With bursts of 0 to 2
+payload words back to back, each lost burst can cost the next one. The testbench runs ``reset_flush_short`` (from steady
+traffic) and ``reset_flush_start`` (from idle lanes) lose such bursts in 128
+and 122 of 675 cases, most of them with bursts of 0 words, and one burst at
+a time with bursts of mixed lengths. In a simulation of the design beside
+the testbench with bursts of 0 to 19 payload words, it lost one required
+burst in 3,200 lane-reset cases (lead 6 words, a reset of 40 ns), and none in
+4,000 core-reset cases.
 
 Schedule and slot check
 -----------------------

@@ -51,7 +51,7 @@ The repository carries no tags, so each release is named by its commit.
 | Throughput, lane words accepted, none lost | at least 200 Gb/s | 200.0 Gb/s | `signoff --only bench`, run test=workload |
 | Deskew at 6 words, lanes at +100 and -100 ppm | no word lost | no word lost | run test=deskew |
 | Marker-to-bank latency, RTL | at most 14 core cycles | 12.08 worst, 11.63 mean (240 bursts) | `make latency` |
-| Testbench | every run passes | the 12 sign-off runs pass; `make bench` runs 32 tests alone, and 31 pass while `double_loss` fails (listed, see Status) | sign-off bench, `make bench` |
+| Testbench | every run passes | the 12 sign-off runs pass; `make bench` runs 35 tests alone, and 32 pass while `double_loss`, `reset_flush_short` and `reset_flush_start` fail (listed, see Status) | sign-off bench, `make bench` |
 | Mutants | 26 of 30, 14 of 20 | bars met; survivors counter bit 18 and one in the deskew (listed) | sign-off mutants |
 | Coverage | 90% of lines and branches | passes | sign-off coverage |
 | Gate-level bench, synthesized and routed netlists | every run passes | every run passes on both netlists (24 of 24 items) | sign-off gatesim |
@@ -122,9 +122,10 @@ Open:
   report of a marker dropped in reset reaches the deskew two to five core
   cycles after the lane becomes ready, and a copy of that marker shown on
   the other lanes in those cycles is held until then. With bursts of 0 to
-  2 payload words back to back, each lost burst can cost the next one. A
-  simulation of the design beside the bench lost such bursts after 32 ns
-  resets; with bursts of 0 to 19 words it lost one in 3,200 cases. A change
+  2 payload words back to back, each lost burst can cost the next one.
+  `make bench` runs `reset_flush_short` and `reset_flush_start` fail on it
+  (128 and 122 of 675 cases); a simulation of the design beside the bench
+  with bursts of 0 to 19 words lost one burst in 3,200 cases. A change
   that learned the lanes' order from the last burst read with a lane empty
   was built and reverted (commit 7afb02f), because a lead that changes
   across the reset then loses bursts that this RTL delivers.
