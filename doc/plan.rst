@@ -640,7 +640,9 @@ The trees are built as follows (``flow/cts.tcl``, ``flow/clock_tree.tcl`` and
   clock stage's estimate saw nothing. Every leaf cell therefore joins the
   nearest group buffer that has room for it (20 leaf cells), and each group
   buffer then moves to the middle of its leaf cells, three times over. The
-  depth of every leaf cell stays the same.
+  levels above then move too, each halfway between its parent and the
+  middle of the leaf cells below it, as when the tree was built. The depth
+  of every leaf cell stays the same.
 * The tree is balanced by sizing once its buffers are legalized. In each of
   up to 12 rounds every tree cell is sized one step up or down (BUFx4f to
   BUFx24, ICGx2 to ICGx5) toward the mean arrival of its siblings, judged by

@@ -17,6 +17,10 @@ proc obr_distance { x y place } {
   return [expr { abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) }]
 }
 
+proc obr_by_depth { a b } {
+  return [expr { [llength [split [$a getName] _]] - [llength [split [$b getName] _]] }]
+}
+
 # Leaves are {x y iterm buffer}.
 proc obr_farthest_leaf { leaves } {
   set farthest 0
@@ -214,6 +218,24 @@ foreach own_clock $::env(BACKEND_OWN_TREE) {
         $buffer setLocation $x $y
       }
     }
+  }
+  # The levels above follow their groups. Each sits halfway between its
+  # parent and the middle of the leaf cells below it, as when it was built,
+  # from the top down.
+  set below {}
+  foreach leaf $leaf_cells {
+    lassign $leaf x y iterm buffer
+    set cell $buffer
+    while { [set parent [[[$cell findITerm A] getNet] getFirstOutput]] != "NULL"
+            && [[set parent [$parent getInst]] getName] != "${own_clock}_root" } {
+      dict lappend below $parent [list $x $y]
+      set cell $parent
+    }
+  }
+  foreach cell [lsort -command obr_by_depth [dict keys $below]] {
+    lassign [obr_middle [dict get $below $cell]] x y
+    lassign [[[[[$cell findITerm A] getNet] getFirstOutput] getInst] getLocation] parent_x parent_y
+    $cell setLocation [expr { ($x + $parent_x) / 2 }] [expr { ($y + $parent_y) / 2 }]
   }
   set empty [llength [lmap buffer $group_buffers { expr { [dict get $members $buffer] ? [continue] : $buffer } }]]
   utl::info FLW 965 [format "$own_clock: leaf cells regrouped, the farthest %.1f um from its group buffer (%.1f before), %d groups empty." \

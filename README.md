@@ -145,6 +145,13 @@ Open:
 
 Each of the design's misses stands in `signoff/pending`.
 
+On main after release 1.2, the clock stage also moves the tree levels above
+the groups to follow them. On run 25's placement its global route gives
+`core_clk` skew of 66.7 ps at SS and 60.1 ps at FF (`make
+clock-report-grt`; run 26's tree read 76.6 and 82.9 there and 66.7 and 73.6
+routed), with setup at -13.2 ps after the global route's repair. It has not
+been routed or signed off.
+
 ## Deliverables
 
 | Deliverable | State | Where |
