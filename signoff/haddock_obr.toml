@@ -51,7 +51,7 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_sync.*", "u_lane*.u_rx_reset_sync.*"]
 modes = ["func"]
-reason = "clears the core domain and every lane's rx side at once and releases each through a two-flop synchronizer on its own clock; the cfg side reads only the core's registers, and the core's reset flag through two flops"
+reason = "clears the core domain and every lane's rx side at once and releases each through a two-flop synchronizer on its own clock; the cfg side reads only the core's registers, and the core's reset flag from one core flop, which takes the asynchronous assertion and has a full core cycle to settle before a cfg edge reads it, because cfg_clk edges line up with every second core_clk edge"
 
 [[crossing]]
 scheme = "reset"
