@@ -54,7 +54,7 @@ foreach lane {0 1 2 3} {
   set read_pointer [get_cells u_lane$lane.read_code*]
   set read_sync [get_cells u_lane$lane.u_read_sync.stage1*]
   set entries [get_cells u_lane$lane.g_entry*.word*]
-  set head [get_cells u_lane$lane.head_word*]
+  set head [get_cells [list u_lane$lane.head_word* u_lane$lane.head_dead*]]
 
   # Gray write pointer into its first core_clk synchronizer stage
   set_max_delay 600 -ignore_clock_latency -from $write_pointer -to $write_sync
@@ -66,11 +66,12 @@ foreach lane {0 1 2 3} {
   # Gray read pointer, no hold check across unrelated clocks
   set_false_path -hold -from $read_pointer -to $read_sync
 
-  # Buffer entries through the read mux into the head register. An entry is
-  # written at the lane edge that also moves the write pointer, and the head
-  # register samples it at the edge where the second synchronizer stage shows
-  # that pointer, so the 600 ps bound leaves it at least one core period less
-  # 600 ps to settle. It stays unchanged until the read pointer frees it.
+  # Buffer entries through the read mux into the head register and the
+  # dead-marker flag beside it. An entry is written at the lane edge that also
+  # moves the write pointer, and the head register samples it at the edge
+  # where the second synchronizer stage shows that pointer, so the 600 ps bound
+  # leaves it at least one core period less 600 ps to settle. It stays
+  # unchanged until the read pointer frees it.
   set_max_delay 600 -ignore_clock_latency -from $entries -to $head
   # Buffer entries, no hold check across unrelated clocks
   set_false_path -hold -from $entries -to $head

@@ -399,17 +399,28 @@ of more than one word per core cycle or a deeper buffer, because nothing tells
 the held lanes earlier that their marker is dead.
 
 A marker that reaches a lane while its rx side is in reset is dropped with
-the other words. When one arrived in the last 12 lane edges of the reset, the
-lane stores the tag of the last one as its first entry after the reset, with
-the loss mark and no marker flag, in the write slot of the edge that leaves
-reset, where no lane word can be stored. When the deskew reads that entry, it
-discards that tag and the seven tags before it on the other lanes, as it does
-a discarded tag, without counting a lost word. The window is short because a
-payload word with the marker pattern is taken for a marker there. While any
-lane is not ready, no burst can start, and a marker that another lane shows is
-discarded one cycle after it reaches the head and counted. This covers the
-copies of markers dropped earlier in the reset, which reach the other lanes'
-heads while the lane is still not ready, also when it leads by 6 words.
+the other words. When markers arrived in the last 12 lane edges of the reset,
+the lane stores the tags of the first and the last of them (bits 15:8 and 7:0)
+as its first entry after the reset, with the loss mark and no marker flag, in
+the write slot of the edge that leaves reset, where no lane word can be stored.
+Bursts are at least three words long, so at most five markers fall in that
+window, and their tags step forward from the first to the last. From the cycle
+in which the deskew reads that entry, every other lane checks the markers that
+it has stored up to 14 core cycles later. One whose tag lies in the range,
+counted forward from the first tag to the last, is a copy of a dropped marker:
+the lane marks it as it reaches the head, and the deskew discards it in that
+cycle and counts it, without counting a lost word. Reports of several lanes
+widen the range, one report a cycle. Fourteen core cycles cover a copy that
+reaches a lane 6 words behind the one that was reset, and the check goes no
+further, because a payload word with the marker pattern in the last lane
+edges of the reset is reported as well. Such a word can still cost the first
+burst after the reset, when its tag lies in the reported range and the other
+lanes store that burst's markers within the 14 cycles, so within about 9 lane
+words of the rise. While any lane is not ready, no burst
+can start, and a marker that another lane shows is discarded one cycle after
+it reaches the head and counted. This covers the copies of markers dropped
+earlier in the reset, which reach the other lanes' heads while the lane is
+still not ready, also when it leads by 6 words.
 
 With resets of at least 32 ns, every burst whose words all arrive on every
 lane after the lanes have left reset is delivered, after a lane reset as well
@@ -418,24 +429,11 @@ arrived on some lane before that lane left reset can be lost. So can a burst
 whose markers the other lanes show while a lagging lane is still in reset. For
 example, lane 2 leads the others by 5.8 words and is in reset for 34.6 ns, and
 the marker of burst A reaches it 3.5 ns before the rise. Lane 2 drops it and
-stores its tag as the first entry after the reset. The other lanes show their
-markers of A about 4 ns after the rise, drop them in the cycle after lane 2's
-report shows, and read the body of A out as it arrives, one word per core
-cycle, while lane 2 discards its own rest of A. The lanes then meet at the
-marker of burst B, 17 ns after the rise on lane 2, and B is delivered.
-
-This promise is known to fail at leads of 5.5 and 6 words. The report
-reaches the deskew two to five core cycles after the lane that was reset
-becomes ready, so a copy of the dead marker that reaches the other lanes'
-heads in those cycles is held until the report shows, and the leading lane can
-then reach the release level at the next marker. With bursts of 0 to 2
-payload words back to back, each lost burst can cost the next one. The testbench runs ``reset_flush_short`` (from steady
-traffic) and ``reset_flush_start`` (from idle lanes) lose such bursts in 128
-and 122 of 675 cases, most of them with bursts of 0 words, and one burst at
-a time with bursts of mixed lengths. In a simulation of the design beside
-the testbench with bursts of 0 to 19 payload words, it lost one required
-burst in 3,200 lane-reset cases (lead 6 words, a reset of 40 ns), and none in
-4,000 core-reset cases.
+stores its tag as the first entry after the reset. The other lanes store their
+markers of A about 4 ns after the rise, discard them as they reach the head,
+and read the body of A out as it arrives, one word per core cycle, while lane
+2 discards its own rest of A. The lanes then meet at the marker of burst B, 17
+ns after the rise on lane 2, and B is delivered.
 
 Schedule and slot check
 -----------------------

@@ -98,6 +98,14 @@ module haddock_obr #(
     logic [3:0]   head_pattern;
     logic [3:0]   head_backlog;
     logic [3:0]   head_flush;
+    logic [3:0]   head_dead;
+    logic [3:0]   head_window;
+    logic         flush_open;
+    logic [7:0]   flush_first;
+    logic [7:0]   flush_last;
+    logic         report_now;
+    logic [7:0]   report_first;
+    logic [7:0]   report_last;
     logic [3:0]   lane_pop;
 
     obr_lane_front_end #(.EB_DEPTH(EB_DEPTH)) u_lane0 (
@@ -118,6 +126,14 @@ module haddock_obr #(
         .head_pattern (head_pattern[0]),
         .head_backlog (head_backlog[0]),
         .head_flush   (head_flush[0]),
+        .head_dead    (head_dead[0]),
+        .head_window  (head_window[0]),
+        .flush_open   (flush_open),
+        .flush_first  (flush_first),
+        .flush_last   (flush_last),
+        .report_now   (report_now),
+        .report_first (report_first),
+        .report_last  (report_last),
         .pop          (lane_pop[0])
     );
 
@@ -139,6 +155,14 @@ module haddock_obr #(
         .head_pattern (head_pattern[1]),
         .head_backlog (head_backlog[1]),
         .head_flush   (head_flush[1]),
+        .head_dead    (head_dead[1]),
+        .head_window  (head_window[1]),
+        .flush_open   (flush_open),
+        .flush_first  (flush_first),
+        .flush_last   (flush_last),
+        .report_now   (report_now),
+        .report_first (report_first),
+        .report_last  (report_last),
         .pop          (lane_pop[1])
     );
 
@@ -160,6 +184,14 @@ module haddock_obr #(
         .head_pattern (head_pattern[2]),
         .head_backlog (head_backlog[2]),
         .head_flush   (head_flush[2]),
+        .head_dead    (head_dead[2]),
+        .head_window  (head_window[2]),
+        .flush_open   (flush_open),
+        .flush_first  (flush_first),
+        .flush_last   (flush_last),
+        .report_now   (report_now),
+        .report_first (report_first),
+        .report_last  (report_last),
         .pop          (lane_pop[2])
     );
 
@@ -181,6 +213,14 @@ module haddock_obr #(
         .head_pattern (head_pattern[3]),
         .head_backlog (head_backlog[3]),
         .head_flush   (head_flush[3]),
+        .head_dead    (head_dead[3]),
+        .head_window  (head_window[3]),
+        .flush_open   (flush_open),
+        .flush_first  (flush_first),
+        .flush_last   (flush_last),
+        .report_now   (report_now),
+        .report_first (report_first),
+        .report_last  (report_last),
         .pop          (lane_pop[3])
     );
 
@@ -206,6 +246,14 @@ module haddock_obr #(
         .head_pattern     (head_pattern),
         .head_backlog     (head_backlog),
         .head_flush       (head_flush),
+        .head_dead        (head_dead),
+        .head_window      (head_window),
+        .flush_open       (flush_open),
+        .flush_first      (flush_first),
+        .flush_last       (flush_last),
+        .report_now       (report_now),
+        .report_first     (report_first),
+        .report_last      (report_last),
         .pop              (lane_pop),
         .dsk_valid        (dsk_valid),
         .dsk_data         (dsk_data),

@@ -19,6 +19,14 @@ module obr_deskew #(
     input  logic [3:0]   head_pattern,
     input  logic [3:0]   head_backlog,
     input  logic [3:0]   head_flush,
+    input  logic [3:0]   head_dead,
+    input  logic [3:0]   head_window,
+    output logic         flush_open,
+    output logic [7:0]   flush_first,
+    output logic [7:0]   flush_last,
+    output logic         report_now,
+    output logic [7:0]   report_first,
+    output logic [7:0]   report_last,
     output logic [3:0]   pop,
     output logic         dsk_valid,
     output logic [255:0] dsk_data,
@@ -33,7 +41,7 @@ module obr_deskew #(
 );
 
     localparam int HOLD_WIDTH = $clog2(EB_DEPTH + 1);
-    localparam int FLUSH_TAGS = 8;
+    localparam int FLUSH_CYCLES = 14;
 
     typedef enum logic [1:0] {
         HUNT,
@@ -58,13 +66,11 @@ module obr_deskew #(
     logic [3:0] dead_marker;
     logic [3:0] closed;
     logic [3:0] flushed;
-    logic [3:0] flush_older;
-    logic [3:0] flush_covered;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             tag[i] = head_data[64 * i +: 8];
-            marker[i] = head_marker[i] & ~doomed[i] & ~overtaken[i] & ~dead_marker[i] & ~closed[i];
+            marker[i] = head_marker[i] & ~doomed[i] & ~overtaken[i] & ~dead_marker[i] & ~closed[i] & ~head_dead[i];
             showing[i] = head_valid[i] & marker[i];
         end
 
@@ -74,12 +80,10 @@ module obr_deskew #(
         // the head. Released there just as the other lanes arrive, it would leave them holding
         // a dead marker, and with back-to-back bursts the lanes would go on releasing each
         // other's markers.
-        matched = (head_valid & head_pattern & ~doomed & ~overtaken & ~dead_marker) == 4'b1111 && tags_equal;
+        matched = (head_valid & head_pattern & ~doomed & ~overtaken & ~dead_marker & ~head_dead) == 4'b1111 && tags_equal;
 
         // Tag a is older than tag b when (b - a) modulo 256 lies in 1 to 127.
         older = '0;
-        flush_older = '0;
-        flush_covered = '0;
         for (int i = 0; i < 4; i++) begin
             for (int j = 0; j < 4; j++) begin
                 logic [7:0] distance;
@@ -87,10 +91,6 @@ module obr_deskew #(
                 distance = tag[j] - tag[i];
                 if (distance != 8'd0 && !distance[7]) begin
                     older[i] = 1'b1;
-                    flush_older[i] = flush_older[i] | flushed[j];
-                end
-                if (distance < 8'(FLUSH_TAGS) && i != j) begin
-                    flush_covered[i] = flush_covered[i] | flushed[j];
                 end
             end
         end
@@ -421,39 +421,22 @@ module obr_deskew #(
     // late, in reset or behind a dead burst when the marker went then catches up by a burst.
     // The tag is forgotten as soon as every lane stands empty, because a marker discarded
     // alone, with no burst behind it, can carry the tag of the next burst.
-    // A lane that dropped markers in reset reports the last tag in its first entry. That lane
-    // has passed the older markers as well, so we then also drop the FLUSH_TAGS - 1 tags before
-    // it, and keep the newest tag when several lanes report, or when a report meets a tag kept
-    // already. The window is short, because the lane takes a payload word with the marker
-    // pattern for a marker, and its tag can lie anywhere. A held
-    // marker goes in the cycle after the report shows, because the other lanes queue the dead
-    // burst behind it while they wait, and a leading lane that left reset fills up quickly.
-    // The report comes too late for a marker that the other lanes show while a lane is still
-    // in reset, so we drop every such marker. It reached the pins before that lane left reset,
-    // because lane_ready rises within three core edges of the reset pin, and a word takes two
-    // lane edges and two core edges from the pins to the head.
+    // The same holds for a marker that the other lanes show while a lane is still in reset.
+    // It reached the pins before that lane left reset, because lane_ready rises within three
+    // core edges of the reset pin, and a word takes two lane edges and two core edges from the
+    // pins to the head.
     logic [7:0] dead_tag;
     logic       dead_tag_valid;
-    logic       dead_older;
     logic [3:0] discarded;
     logic [7:0] next_dead_tag;
-    logic       next_dead_older;
 
     assign discarded = (state == HUNT && !matched) ? pop & head_valid & head_pattern : 4'b0000;
-    assign flushed = head_valid & head_flush;
 
     function automatic logic tag_older(input logic [7:0] a, input logic [7:0] b);
         logic [7:0] distance;
 
         distance = b - a;
         return distance != 8'd0 && !distance[7];
-    endfunction
-
-    function automatic logic tag_just_before(input logic [7:0] a, input logic [7:0] b);
-        logic [7:0] distance;
-
-        distance = b - a;
-        return distance != 8'd0 && distance < 8'(FLUSH_TAGS);
     endfunction
 
     always_comb begin
@@ -463,27 +446,18 @@ module obr_deskew #(
                 next_dead_tag = tag[i];
             end
         end
-        for (int i = 3; i >= 0; i--) begin
-            if (flushed[i] && !flush_older[i]) begin
-                next_dead_tag = tag[i];
-            end
-        end
-        next_dead_older = flushed != 4'b0000 || (dead_tag_valid && dead_older);
     end
 
     always_ff @(posedge core_clk) begin
         if (!core_reset_n || state != HUNT || (head_valid == 4'b0000 && rejoined == 4'b0000)) begin
             dead_tag_valid <= 1'b0;
-            dead_older <= 1'b0;
-        end else if (discarded != 4'b0000 || flushed != 4'b0000) begin
+        end else if (discarded != 4'b0000) begin
             dead_tag_valid <= 1'b1;
-            dead_older <= next_dead_older;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if ((discarded != 4'b0000 || flushed != 4'b0000)
-                && !(dead_tag_valid && next_dead_older && tag_older(next_dead_tag, dead_tag))) begin
+        if (discarded != 4'b0000) begin
             dead_tag <= next_dead_tag;
         end
     end
@@ -493,9 +467,64 @@ module obr_deskew #(
             if (!core_reset_n || state != HUNT) begin
                 dead_marker[i] <= 1'b0;
             end else begin
-                dead_marker[i] <= head_valid[i] && head_pattern[i] && !pop[i] && (flush_covered[i] || !(&lane_ready)
-                        || (dead_tag_valid && (tag[i] == dead_tag || (dead_older && tag_just_before(tag[i], dead_tag)))));
+                dead_marker[i] <= head_valid[i] && head_pattern[i] && !pop[i]
+                        && (!(&lane_ready) || (dead_tag_valid && tag[i] == dead_tag));
             end
+        end
+    end
+
+    // markers dropped in reset
+    // A lane that dropped markers in reset reports the first and the last of their tags in its
+    // first entry. We take one report a cycle, widen the range held so far to cover it, and
+    // keep the lanes' windows open for FLUSH_CYCLES cycles, the time that a copy needs to reach
+    // a lane 6 words behind the reporting one. Each lane marks its copies as they reach its
+    // head (head_dead), and we drop them there. Two reports in one cycle come only from a core
+    // reset or resets that end together, so waiting a cycle costs nothing.
+    logic [3:0] report_taken;
+    logic       flush_kept;
+    logic [3:0] flush_time;
+
+    always_comb begin
+        report_taken = '0;
+        report_first = head_data[15:8];
+        report_last = head_data[7:0];
+        for (int i = 3; i >= 0; i--) begin
+            if (flushed[i]) begin
+                report_taken = 4'(1) << i;
+                report_first = head_data[64 * i + 8 +: 8];
+                report_last = head_data[64 * i +: 8];
+            end
+        end
+    end
+
+    assign flushed = head_valid & head_flush;
+    assign report_now = flushed != 4'b0000;
+    assign flush_kept = flush_open || head_window != 4'b0000;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            flush_open <= 1'b0;
+            flush_time <= '0;
+        end else if (report_taken != 4'b0000) begin
+            flush_open <= 1'b1;
+            flush_time <= 4'(FLUSH_CYCLES - 1);
+        end else if (flush_time != '0) begin
+            flush_time <= flush_time - 1'b1;
+        end else begin
+            flush_open <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (report_taken != 4'b0000) begin
+            flush_first <= (flush_kept && tag_older(flush_first, report_first)) ? flush_first : report_first;
+            flush_last <= (flush_kept && tag_older(report_last, flush_last)) ? flush_last : report_last;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (core_reset_n && flushed != 4'b0000) begin
+            assert (state == HUNT);
         end
     end
 
@@ -555,7 +584,7 @@ module obr_deskew #(
 
         if (state == HUNT) begin
             if (discard_pending != 4'b0000) begin
-                pop = (discard_pending & showing) | released;
+                pop = (discard_pending & head_valid & head_pattern) | released | (head_valid & ~marker);
                 discard_markers = |pop;
             end else if (matched) begin
                 pop = 4'b1111;
@@ -566,6 +595,7 @@ module obr_deskew #(
                 pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
                 discard_markers = release_all;
             end
+            pop = pop & ~(flushed & ~report_taken);
         end else if (read_word || drain_read) begin
             pop = 4'b1111;
         end
@@ -644,7 +674,7 @@ module obr_deskew #(
             ev_lane_lost <= '0;
         end else begin
             ev_header_error <= state == HEADER && word_taken && !header_ok;
-            ev_marker_discard <= discard_markers || (!matched && (first_missed & pop) != 4'b0000) || ((overtaken | dead_marker | closed) & head_marker & pop) != 4'b0000;
+            ev_marker_discard <= discard_markers || (!matched && (first_missed & pop) != 4'b0000) || ((overtaken | dead_marker | closed | head_dead) & head_marker & pop) != 4'b0000;
             ev_burst_abort <= abort_burst;
             ev_lane_lost <= pop & head_valid & head_lost & ~head_flush;
         end

@@ -25,6 +25,14 @@ module obr_lane_front_end #(
     output logic        head_pattern,
     output logic        head_backlog,
     output logic        head_flush,
+    output logic        head_dead,
+    output logic        head_window,
+    input  logic        flush_open,
+    input  logic [7:0]  flush_first,
+    input  logic [7:0]  flush_last,
+    input  logic        report_now,
+    input  logic [7:0]  report_first,
+    input  logic [7:0]  report_last,
     input  logic        pop
 );
 
@@ -150,19 +158,26 @@ module obr_lane_front_end #(
 
     // markers dropped in reset
     // A marker that arrives while the lane is in reset leaves no word, and the other lanes
-    // would hold their copies of it while this lane runs ahead to the next marker. We keep the
-    // tag of the last one, and when one arrived in the last FLUSH_WORDS lane edges of the
-    // reset, we store it, with the loss mark and no marker flag, as the first entry after
+    // would hold their copies of it while this lane runs ahead to the next marker. When markers
+    // arrived in the last FLUSH_WORDS lane edges of the reset, we store the tags of the first
+    // and the last of them, with the loss mark and no marker flag, as the first entry after
     // reset, in the free write slot of the edge that leaves reset. The deskew knows that entry
     // by its place. Copies of an earlier marker reach the other lanes' heads while this lane is
     // still in reset, even 6 words behind it, and the deskew drops them there. The window is a
     // shift register rather than a flag, so that it is known after any reset of FLUSH_WORDS
-    // lane edges or more from power-up on, and an idle word does not clear it.
+    // lane edges or more from power-up on, and an idle word does not clear it. Bursts are at
+    // least three words long, so the window holds at most five markers, and we keep the last
+    // five tags. More markers than that are payload words with the pattern, whose tags mean
+    // nothing.
     localparam int FLUSH_WORDS = 12;
 
     logic                   dropped_marker;
     logic [FLUSH_WORDS-1:0] dropped_recent;
-    logic [7:0]             flush_tag;
+    logic [7:0]             dropped_tag [4];
+    logic [7:0]             flush_tags [5];
+    logic [3:0]             flush_count;
+    logic [7:0]             flush_tag_first;
+    logic [7:0]             flush_tag_last;
     logic                   rx_leaving;
 
     assign dropped_marker = port_arrived && !rx_reset_seen_n && port_pattern;
@@ -171,7 +186,10 @@ module obr_lane_front_end #(
 
     always_ff @(posedge rx_clk) begin
         if (dropped_marker) begin
-            flush_tag <= port_data[7:0];
+            dropped_tag[0] <= port_data[7:0];
+            for (int i = 1; i < 4; i++) begin
+                dropped_tag[i] <= dropped_tag[i - 1];
+            end
         end
     end
 
@@ -179,12 +197,30 @@ module obr_lane_front_end #(
         dropped_recent <= {dropped_recent[FLUSH_WORDS-2:0], dropped_marker};
     end
 
+    always_comb begin
+        flush_tags[0] = dropped_marker ? port_data[7:0] : dropped_tag[0];
+        for (int i = 1; i < 5; i++) begin
+            flush_tags[i] = dropped_marker ? dropped_tag[i - 1] : (i < 4 ? dropped_tag[i] : dropped_tag[3]);
+        end
+        flush_count = 4'(dropped_marker);
+        for (int i = 0; i < FLUSH_WORDS; i++) begin
+            flush_count = flush_count + 4'(dropped_recent[i]);
+        end
+        flush_tag_last = flush_tags[0];
+        flush_tag_first = flush_tags[4];
+        for (int i = 3; i >= 0; i--) begin
+            if (flush_count <= 4'(i + 1)) begin
+                flush_tag_first = flush_tags[i];
+            end
+        end
+    end
+
     // buffer entries
     logic [65:0] write_word;
     logic [65:0] entry [EB_DEPTH];
 
-    assign write_word = {lost_pending || flush_write, port_valid && port_pattern, port_data[63:8],
-                         (flush_write && !dropped_marker) ? flush_tag : port_data[7:0]};
+    assign write_word = {lost_pending || flush_write, port_valid && port_pattern, port_data[63:16],
+                         flush_write ? {flush_tag_first, flush_tag_last} : port_data[15:0]};
 
     always_ff @(posedge rx_clk) begin
         if (rx_reset_n && write_enable && !port_valid) begin
@@ -290,6 +326,65 @@ module obr_lane_front_end #(
 
     assign head_marker = head_word[64] & !fill_high;
     assign head_pattern = head_word[64];
+
+    // markers dropped in another lane's reset
+    // For a while after a report, a marker whose tag lies between the reported first and last
+    // tags is a copy of one that the reporting lane dropped. The window covers the words that
+    // the lane has stored up to FLUSH_CYCLES core cycles after the report, so that copies still
+    // reach us 6 words behind the reporting lane, and ends there, because a payload word with
+    // the pattern can stand behind the report's tags. We mark such a head as the head register
+    // loads, so that the deskew drops it in its first cycle there, and the report counts from
+    // the cycle in which the deskew reads it. A lane held up by a dead
+    // marker for a cycle queues one more word of the dead burst, and with bursts back to back
+    // it would then reach the next marker too late for a leading lane.
+    logic [CODE_WIDTH:0] window_words;
+    logic [7:0]          stay_tag;
+    logic                stay_marker;
+    logic [7:0]          next_tag;
+    logic                next_marker;
+
+    function automatic logic covers(input logic [7:0] tag, input logic [7:0] first, input logic [7:0] last);
+        return 8'(tag - first) <= 8'(last - first);
+    endfunction
+
+    always_ff @(posedge core_clk) begin
+        if (!read_reset_n) begin
+            window_words <= '0;
+        end else if (flush_open || report_now) begin
+            window_words <= fill - (CODE_WIDTH + 1)'(pop);
+        end else if (pop && window_words != '0) begin
+            window_words <= window_words - 1'b1;
+        end
+    end
+
+    assign head_window = flush_open || window_words != '0;
+
+    // The mark is taken from the entries, as the head register is, so that it settles with it.
+    always_comb begin
+        stay_tag = '0;
+        stay_marker = 1'b0;
+        next_tag = '0;
+        next_marker = 1'b0;
+        for (int i = 0; i < EB_DEPTH; i++) begin
+            stay_tag = stay_tag | (entry[i][7:0] & {8{read_select[i]}});
+            stay_marker = stay_marker | (entry[i][64] & read_select[i]);
+            next_tag = next_tag | (entry[i][7:0] & {8{read_select[(i + EB_DEPTH - 1) % EB_DEPTH]}});
+            next_marker = next_marker | (entry[i][64] & read_select[(i + EB_DEPTH - 1) % EB_DEPTH]);
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!read_reset_n) begin
+            head_dead <= 1'b0;
+        end else if (pop) begin
+            head_dead <= next_marker && ((covers(next_tag, flush_first, flush_last)
+                    && (flush_open || window_words > (CODE_WIDTH + 1)'(1)))
+                    || (report_now && covers(next_tag, report_first, report_last)));
+        end else begin
+            head_dead <= stay_marker && ((covers(stay_tag, flush_first, flush_last) && head_window)
+                    || (report_now && covers(stay_tag, report_first, report_last)));
+        end
+    end
 
     // at least two words wait behind the head
     always_ff @(posedge core_clk) begin
