@@ -68,6 +68,34 @@ module obr_reassembly (
         return {1'b0, count[9:3]} + {7'd0, count[2:0] != 3'd0};
     endfunction
 
+    // lowest set flag as {found, index}, written as a prefix OR and an OR tree to keep it shallow
+    function automatic logic [5:0] lowest_set(input logic [SOURCES-1:0] flags);
+        logic [SOURCES-1:0] below;
+        logic [SOURCES-1:0] first;
+        logic [4:0]         index;
+        below = flags << 1;
+        for (int step = 1; step < SOURCES; step *= 2) begin
+            below = below | (below << step);
+        end
+        first = flags & ~below;
+        index = 5'd0;
+        for (int s = 0; s < SOURCES; s++) begin
+            index = index | ({5{first[s]}} & 5'(s));
+        end
+        return {|flags, index};
+    endfunction
+
+    // first aged source after the given one, wrapping round to source 0
+    function automatic logic [5:0] next_aged(input logic [SOURCES-1:0] aged, input logic [4:0] after);
+        logic [SOURCES-1:0] above;
+        logic [5:0]         upper;
+        for (int s = 0; s < SOURCES; s++) begin
+            above[s] = 5'(s) > after;
+        end
+        upper = lowest_set(aged & above);
+        return upper[5] ? upper : lowest_set(aged);
+    endfunction
+
     // per-source frame table
     logic [SOURCES-1:0] frame_open;
     logic [SOURCES-1:0] frame_committed;
@@ -129,11 +157,12 @@ module obr_reassembly (
     logic [4:0] queue_source [QUEUE];
 
     // ageing sweep
-    logic       sweep_active;
     logic [4:0] sweep_source;
     logic [4:0] sweep_source_next;
     logic       sweep_aged;
     logic [6:0] sweep_tail;
+    logic       sweep_target_valid;
+    logic [4:0] sweep_target;
 
     // end stage decode
     logic end_active;
@@ -485,15 +514,21 @@ module obr_reassembly (
     end
 
     // chain return: H1 drop, then end-stage drop, then the ageing sweep
-    logic       sweep_stall;
+    logic       sweep_blocked;
+    logic       sweep_taken;
     logic       sweep_drop;
+    logic       sweep_move;
     logic       chain_valid;
     logic [6:0] chain_head;
     logic [6:0] chain_tail;
     logic [7:0] chain_pages;
 
-    assign sweep_stall = sc_hdr_valid || h1_valid || end_drop || boundary_now;
-    assign sweep_drop = sweep_active && !sweep_stall && sweep_aged;
+    // H1 and the end stage may take the chain port. A header of the swept source drops
+    // the aged frame itself in H1, so the sweep leaves that frame alone and moves on.
+    assign sweep_blocked = h1_valid || end_drop;
+    assign sweep_taken = sc_hdr_valid && sc_hdr_source == sweep_source;
+    assign sweep_drop = sweep_aged && !sweep_blocked && !sweep_taken;
+    assign sweep_move = !sweep_aged || sweep_taken || !sweep_blocked;
     assign chain_valid = h1_drop || end_drop || sweep_drop;
 
     always_comb begin
@@ -512,26 +547,31 @@ module obr_reassembly (
         end
     end
 
-    always_comb begin
-        sweep_source_next = sweep_source;
-        if (boundary_now) begin
-            sweep_source_next = 5'd0;
-        end else if (sweep_active && !sweep_stall) begin
-            sweep_source_next = sweep_source + 5'd1;
-        end
-    end
+    // A boundary does not restart the sweep, which steps to the next aged source in turn,
+    // so every aged frame is reached within about one round however short the epochs. The
+    // pick is made a cycle ahead from the registered flags to keep it off the 32:1 muxes,
+    // and a pick that H1 has dropped meanwhile costs one cycle.
+    logic [SOURCES-1:0] sweep_pending;
+    logic [5:0]         after_source;
+    logic [5:0]         after_target;
+
+    assign sweep_pending = frame_aged & ~(SOURCES'(1) << sweep_source);
+    assign after_source = next_aged(sweep_pending, sweep_source);
+    assign after_target = next_aged(sweep_pending, sweep_target);
+    assign sweep_source_next = (sweep_move && sweep_target_valid) ? sweep_target : sweep_source;
 
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
-            sweep_active <= 1'b0;
             sweep_source <= 5'd0;
+            sweep_target_valid <= 1'b0;
+            sweep_target <= 5'd0;
         end else begin
-            if (boundary_now) begin
-                sweep_active <= 1'b1;
-            end else if (sweep_active && !sweep_stall) begin
-                sweep_active <= sweep_source != 5'd31;
-            end
             sweep_source <= sweep_source_next;
+            if (sweep_move && sweep_target_valid) begin
+                {sweep_target_valid, sweep_target} <= after_target;
+            end else begin
+                {sweep_target_valid, sweep_target} <= after_source;
+            end
         end
     end
 
@@ -684,13 +724,15 @@ module obr_reassembly (
             end
         end
 
-        // The burst in flight and the header in H1 keep their frames at a boundary.
+        // The burst in flight and the header in H1 keep their frames at a boundary. A frame
+        // that the sweep drops in the boundary cycle must not age again.
         always_comb begin
             frame_aged_next[s] = frame_aged[s];
             if (boundary_now) begin
                 frame_aged_next[s] = frame_open[s] && !frame_committed[s]
                     && !(burst_admitted && burst_source == 5'(s))
-                    && !(h1_valid && h1_source == 5'(s));
+                    && !(h1_valid && h1_source == 5'(s))
+                    && !(sweep_drop && sweep_source == 5'(s));
             end else if ((h1_valid && h1_source == 5'(s)) || (sweep_drop && sweep_source == 5'(s))) begin
                 frame_aged_next[s] = 1'b0;
             end
@@ -789,6 +831,7 @@ module obr_reassembly (
             assert (!(queue_push && queue_tail - queue_head == 8'd128));
             assert (!(desc_pop && !desc_valid));
             assert (!(h1_sequence_error && end_active && end_zero));
+            assert ((frame_aged & ~frame_open) == '0);
             assert (sweep_aged === frame_aged[sweep_source]);
             assert (sweep_tail === frame_tail[sweep_source]);
         end
