@@ -7,6 +7,9 @@ const
   BURST_WORDS: 2;
   FRAME_WORDS: 3;
   QUEUE: 4;
+  -- An aged frame waits at most one free cycle for the first pick and one for
+  -- each other source.
+  SWEEP_CYCLES: SOURCES;
 
 type
   source_t: 0..SOURCES-1;
@@ -108,8 +111,10 @@ var
 
   frames: array[source_t] of frame_t;
   aged: array[source_t] of boolean;
-  sweep_active: boolean;
   sweep_source: source_t;
+  sweep_target_valid: boolean;
+  sweep_target: source_t;
+  sweep_wait: array[source_t] of 0..SWEEP_CYCLES + 1;
 
   free_head: page_t;
   free_tail: page_t;
@@ -165,6 +170,26 @@ begin
     return 1;
   end;
   return (count + PAGE_WORDS - 1) / PAGE_WORDS;
+end;
+
+-- first aged source after the given one, wrapping round to source 0
+procedure next_aged(pending: array[source_t] of boolean; after: source_t;
+                    var found: boolean; var target: source_t);
+begin
+  found := false;
+  undefine target;
+  for s: source_t do
+    if !found & s > after & pending[s] then
+      found := true;
+      target := s;
+    end;
+  end;
+  for s: source_t do
+    if !found & pending[s] then
+      found := true;
+      target := s;
+    end;
+  end;
 end;
 
 -- ghost: the specification applied to the port events in their order
@@ -330,6 +355,7 @@ end;
 
 procedure cycle(i: input_t);
 var old: array[source_t] of frame_t;
+var old_aged: array[source_t] of boolean;
 var old_link: array[page_t] of page_t;
 var old_writes: array[offset_t] of write_t;
 var snapshot: frame_t;
@@ -358,8 +384,14 @@ var chain_valid: boolean;
 var chain_head: page_t;
 var chain_tail: page_t;
 var chain_pages: page_count_t;
+var sweep_blocked: boolean;
+var sweep_taken: boolean;
 var sweep_drop: boolean;
-var sweep_stall: boolean;
+var sweep_move: boolean;
+var pending: array[source_t] of boolean;
+var after: source_t;
+var found: boolean;
+var target: source_t;
 
 var read_request: boolean;
 var read_go: boolean;
@@ -373,6 +405,7 @@ var popped: page_t;
 var read_word: word_t;
 begin
   old := frames;
+  old_aged := aged;
   was_admitted := b_admitted;
   old_link := link;
   old_writes := writes;
@@ -470,10 +503,14 @@ begin
     chain_pages := pages_of(b_count);
   end;
 
-  sweep_drop := false;
-  sweep_stall := i.event = HeaderEvent | h1_valid | chain_valid | boundary_now;
-  if sweep_active & !sweep_stall & aged[sweep_source] then
-    sweep_drop := true;
+  -- The sweep waits only for the chain port. A header of the swept source in H0
+  -- drops the aged frame itself in H1, so the sweep moves on without it.
+  sweep_blocked := h1_valid | e_drop;
+  sweep_taken := i.event = HeaderEvent & i.header.source = sweep_source;
+  sweep_drop := old_aged[sweep_source] & !sweep_blocked & !sweep_taken;
+  sweep_move := !old_aged[sweep_source] | sweep_taken | !sweep_blocked;
+  if sweep_drop then
+    assert !chain_valid "two chain returns in one cycle";
     chain_valid := true;
     chain_head := old[sweep_source].head;
     chain_tail := old[sweep_source].tail;
@@ -568,14 +605,6 @@ begin
     clear_frame(sweep_source, old[sweep_source].committed);
     aged[sweep_source] := false;
   end;
-  if sweep_active & !sweep_stall then
-    if sweep_source = SOURCES - 1 then
-      sweep_active := false;
-      undefine sweep_source;
-    else
-      sweep_source := sweep_source + 1;
-    end;
-  end;
 
   -- descriptor queue
   if e_queue then
@@ -586,17 +615,45 @@ begin
     queued := queued + 1;
   end;
 
-  -- boundary: the end stage of this cycle counts before it, and the
-  -- burst in flight and the header in H1 keep their frames
+  -- boundary: the end stage of this cycle counts before it, and the burst in
+  -- flight, the header in H1 and the frame that the sweep drops keep clear
   if boundary_now then
     marked := queued;
     for s: source_t do
-      busy := (b_admitted & b_source = s) | (h1_valid & h1.source = s);
+      busy := (b_admitted & b_source = s) | (h1_valid & h1.source = s)
+              | (sweep_drop & sweep_source = s);
       aged[s] := old[s].open & !old[s].committed & !busy;
       frames[s].committed := false;
     end;
-    sweep_active := true;
-    sweep_source := 0;
+  end;
+
+  -- sweep target, picked a cycle ahead from the registered aged flags
+  for s: source_t do
+    pending[s] := old_aged[s] & s != sweep_source;
+  end;
+  if sweep_move & sweep_target_valid then
+    after := sweep_target;
+    sweep_source := sweep_target;
+  else
+    after := sweep_source;
+  end;
+  next_aged(pending, after, found, target);
+  sweep_target_valid := found;
+  if found then
+    sweep_target := target;
+  else
+    undefine sweep_target;
+  end;
+
+  -- A cycle with the frame's own header in H0 is not counted, because H1 drops
+  -- the frame in the next cycle.
+  for s: source_t do
+    if !aged[s] then
+      sweep_wait[s] := 0;
+    elsif old_aged[s] & !sweep_blocked
+          & !(i.event = HeaderEvent & i.header.source = s) then
+      sweep_wait[s] := sweep_wait[s] + 1;
+    end;
   end;
 
   -- release state
@@ -672,7 +729,7 @@ begin
       busy := was_admitted & b_source = i.header.source;
       snapshot_aged := old[i.header.source].open & !old[i.header.source].committed & !busy;
     else
-      snapshot_aged := aged[i.header.source];
+      snapshot_aged := old_aged[i.header.source];
     end;
     h1_valid := true;
     h1 := i.header;
@@ -735,9 +792,11 @@ begin
   for s: source_t do
     clear_frame(s, false);
     aged[s] := false;
+    sweep_wait[s] := 0;
   end;
-  sweep_active := false;
-  undefine sweep_source;
+  sweep_source := 0;
+  sweep_target_valid := false;
+  undefine sweep_target;
 
   undefine link;
   grow_write := false;
@@ -999,6 +1058,16 @@ invariant "the mark never passes the queue tail"
 invariant "the queue holds what the specification completed"
   queued + (e_valid & b_admitted & e_good & b_last & b_count > 0 ? 1 : 0)
   >= g_queued;
+
+invariant "every aged flag belongs to an open frame"
+  forall s: source_t do
+    aged[s] -> frames[s].open
+  end;
+
+invariant "the sweep reaches every aged frame in bounded time"
+  forall s: source_t do
+    sweep_wait[s] <= SWEEP_CYCLES
+  end;
 
 liveness "the buffer can always drain"
   free_count = PAGES;
