@@ -3,8 +3,15 @@ module obr_tb;
     import obr_tb_pkg::*;
 
     localparam real LANE_PS = 1280.0;
-    // The design's EB_DEPTH, which the bench cannot read from it.
+
+    // The design's EB_DEPTH, which the bench cannot read from it. The sign-off bench must
+    // build the design with its own parameters, so only scripts/run_bench.sh sets another
+    // depth, through OBR_TB_EB_DEPTH (BENCH_EB_DEPTH).
+`ifdef OBR_TB_EB_DEPTH
+    localparam int EB_DEPTH = `OBR_TB_EB_DEPTH;
+`else
     localparam int EB_DEPTH = 14;
+`endif
 
     // clocks
     real period_ns;
@@ -73,7 +80,11 @@ module obr_tb;
     // test ports
     logic [15:0] scan_out;
 
+`ifdef OBR_TB_EB_DEPTH
+    haddock_obr #(.EB_DEPTH(EB_DEPTH)) dut (
+`else
     haddock_obr dut (
+`endif
         .core_clk       (core_clk),
         .cfg_clk        (cfg_clk),
         .rxclk0         (rxclk0),
@@ -863,10 +874,12 @@ module obr_tb;
             reference_ps = early_ps + LANE_PS / 8.0;
         end
         if (flush_bad_crc && flush_active) begin
+            real start_ps[4];
             for (int lane = 0; lane < 4; lane++) begin
-                if (flush_lanes[lane] && lane_time(lane, start[lane]) < flush_back_ps[lane] - 0.5) begin
-                    b.bad_crc = 1;
-                end
+                start_ps[lane] = lane_time(lane, start[lane]);
+            end
+            if (flush_early(start_ps)) begin
+                b.bad_crc = 1;
             end
         end
         first_ps = 1.0e18;
@@ -1001,14 +1014,39 @@ module obr_tb;
         join_none
     endtask
 
+    // With flush_every_lane, every lane's words must also come after the reset lanes have left
+    // reset, because the deskew may drop a burst whose markers other lanes show while a reset
+    // lane is still in reset (Deskew).
+    bit flush_every_lane = 0;
+
+    function automatic bit flush_early(real marker_ps[4]);
+        real back_ps = 0.0;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (flush_lanes[lane] && flush_back_ps[lane] > back_ps) begin
+                back_ps = flush_back_ps[lane];
+            end
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            if (flush_every_lane && marker_ps[lane] < back_ps - 0.5) begin
+                return 1;
+            end
+            if (flush_lanes[lane] && marker_ps[lane] < flush_back_ps[lane] - 0.5) begin
+                return 1;
+            end
+        end
+        return 0;
+    endfunction
+
     function automatic bit flush_covers(obr_tb_burst b);
+        real marker_ps[4];
         if (!flush_active) begin
             return 0;
         end
         for (int lane = 0; lane < 4; lane++) begin
-            if (flush_lanes[lane] && b.marker_launch[lane] / 1ps < flush_back_ps[lane] - 0.5) begin
-                return 1;
-            end
+            marker_ps[lane] = b.marker_launch[lane] / 1ps;
+        end
+        if (flush_early(marker_ps)) begin
+            return 1;
         end
         flush_must.push_back(b);
         return 0;
@@ -3190,11 +3228,15 @@ module obr_tb;
         end
     endtask
 
+    // Payload words of a burst that overflows the other lanes while one lane pauses at its
+    // word 3, 24 at an EB_DEPTH of 14. The paused lane then keeps the same rest at any depth.
+    localparam int OVERFLOW_WORDS = EB_DEPTH + 10;
+
     // Short bursts on lanes with equal clocks and phases, so that every lead is exact.
     // Slot 1 is long enough to overflow the other lanes while one lane pauses.
     task automatic leading_setup();
         bit [27:0] plan[64];
-        int lengths[8] = '{6, 24, 1, 3, 7, 2, 5, 4};
+        int lengths[8] = '{6, OVERFLOW_WORDS, 1, 3, 7, 2, 5, 4};
         lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
         for (int lane = 1; lane < 4; lane++) begin
             lane_phase_ps[lane] = lane_phase_ps[0];
@@ -3305,6 +3347,24 @@ module obr_tb;
 
     // Only the first 30 errors are printed, so a case that fails any check says so itself.
     int failed_cases = 0;
+
+    // The swept runs below name every case that loses a burst in a line of its own, past the
+    // first 30 errors as well.
+    bit name_every_case = 0;
+
+    function automatic void fail_case(string message);
+        fail(message);
+        if (name_every_case && errors > 30) begin
+            $display("BENCH FAIL %0t: %s", $time, message);
+        end
+    endfunction
+
+    // +case=N runs only case N of such a run, with the setup that the run does first.
+    int only_case = -1;
+
+    function automatic bit case_selected(int index);
+        return only_case < 0 || index == only_case;
+    endfunction
 
     function automatic void note_failed_case(string what, int errors_before);
         if (errors != errors_before) begin
@@ -3429,7 +3489,7 @@ module obr_tb;
     // Slots 2 to 5 hold the dead-burst lengths, and each case skips all but one of them.
     task automatic run_long_abort();
         bit [27:0] plan[64];
-        int lengths[8] = '{6, 24, 10, 40, 160, 511, 5, 4};
+        int lengths[8] = '{6, OVERFLOW_WORDS, 10, 40, 160, 511, 5, 4};
         lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
         for (int lane = 1; lane < 4; lane++) begin
             lane_phase_ps[lane] = lane_phase_ps[0];
@@ -3551,13 +3611,13 @@ module obr_tb;
         end
         power_up();
 
-        // slot 0 of 6 words, slot 1 of 24, the dead slots, then 5 and 4 words
+        // slot 0 of 6 words, slot 1 of OVERFLOW_WORDS, the dead slots, then 5 and 4 words
         for (int slot = 0; slot < 64; slot++) begin
             int length = 0;
             if (slot == 0) begin
                 length = 6;
             end else if (slot == 1) begin
-                length = 24;
+                length = OVERFLOW_WORDS;
             end else if (slot < last_slot - 1) begin
                 length = dead_lengths[slot - 2];
             end else if (slot == last_slot - 1) begin
@@ -3808,7 +3868,7 @@ module obr_tb;
     // dropped, so the burst must arrive with no loss or abort counted.
     task automatic run_full_buffer();
         bit [27:0] plan[64];
-        int lengths[6] = '{4, 25, 2, 26, 1, 3};
+        int lengths[6] = '{4, 2 * EB_DEPTH - 3, 2, 2 * EB_DEPTH - 2, 1, 3};
         real skews[6][4] = '{'{0.0, 0.0, 0.0, 0.0}, '{0.0, 3.0, 3.0, 3.0}, '{4.0, 0.0, 2.0, 1.0},
                              '{0.0, 6.0, 2.0, 5.0}, '{6.0, 0.0, 0.0, 0.0}, '{1.0, 1.0, 3.0, 0.0}};
         lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
@@ -4396,9 +4456,9 @@ module obr_tb;
         if (lost > 0) begin
             flush_cases_lost[kind]++;
             flush_bursts_lost += int'(lost);
-            fail($sformatf("%s: %0d of the %0d bursts that arrived whole after the lanes left reset were lost (BURSTS_OK %0d, expected %0d, NOT_RUNNING %0d, expected %0d), %s%s",
-                           what, lost, flush_must.size(), delivered, model.count_min[BURSTS_OK], not_running,
-                           model.count_min[NOT_RUNNING], verb, named));
+            fail_case($sformatf("%s: %0d of the %0d bursts that arrived whole after the lanes left reset were lost (BURSTS_OK %0d, expected %0d, NOT_RUNNING %0d, expected %0d), %s%s",
+                                what, lost, flush_must.size(), delivered, model.count_min[BURSTS_OK], not_running,
+                                model.count_min[NOT_RUNNING], verb, named));
         end
         $display("%s: %0d of %0d bursts lost that had to arrive", what, lost, flush_must.size());
         flush_active = 0;
@@ -5065,7 +5125,7 @@ module obr_tb;
     // skips all but one aborted burst and one pair.
     localparam int REST_DOUBLE_ALLOWED = 2;
 
-    int rest_lengths[16] = '{6, 24, 40, 8, 8, 0, 1, 2, 5, 12, 3, 8, 5, 2, 8, 4};
+    int rest_lengths[16] = '{6, OVERFLOW_WORDS, OVERFLOW_WORDS + 16, 8, 8, 0, 1, 2, 5, 12, 3, 8, 5, 2, 8, 4};
 
     task automatic rest_setup();
         bit [27:0] plan[64];
@@ -5289,6 +5349,555 @@ module obr_tb;
         $display("FIGURE reset_between_edges_changed %0d", changed_cases);
     endtask
 
+    // Lane and core resets of 32 to 40 ns that flush the markers of a leading lane, with every
+    // burst back to back. The tables hold their bursts in slots 0, 8, ... 56, so the tag that
+    // a lane reports after its reset, with the seven tags before it, never covers another
+    // marker that the lane dropped. Slot 0 holds a long burst and the seven slots behind it
+    // hold short ones:
+    //   mixed        28 payload words, then bursts of 0 to 3
+    //   empty        28 payload words, then bursts of none
+    //   alternating  bursts of 0 or 1 payload words in turn with bursts of 10 to 16
+    // A case sends three epochs. The mixed and empty tables leave slot 0 out of the second and
+    // third, so that only short bursts follow the reset. The reset rises a quarter, a half or
+    // three quarters of a word after a word of the leading lane in the first epoch, anywhere
+    // from its first short burst to four words before its end-of-epoch burst, and falls at most
+    // three words before the first marker of the case. One lane leads another by 3 to 6 words
+    // in quarter words and a third by as much or up to 1.5 words less. The fourth lane lags as
+    // well, keeps step with the leading lane, leads it by up to 0.75 words or lags it by 1 to
+    // 2.5 words. After a core reset the schedule stays stopped, so the bursts that must arrive
+    // are counted in NOT_RUNNING, and the schedule starts again after the case.
+    // A burst must arrive when all its words reach the pins of every lane after the lanes have
+    // left reset. The rx side of a lane leaves reset on the second rxclk edge at or after its
+    // reset pin rises (Resets), so the first word that it takes is the one launched on that
+    // edge, and the words of every lane are compared with the latest such edge of the lanes
+    // that were reset. After a core reset the lanes' read side leaves one core edge after the
+    // core domain, and the later of the two counts (flush_start).
+    localparam int SWEEP_TABLES = 3;
+    localparam int SWEEP_SLOTS = 8;
+    localparam int SWEEP_PHASE_STEP = 5;
+
+    // +spacing=N puts the slots N apart instead, from 1 to 9
+    int sweep_spacing = 8;
+
+    int sweep_lengths[SWEEP_TABLES][SWEEP_SLOTS] = '{'{28, 2, 0, 3, 1, 0, 3, 2},
+                                                     '{28, 0, 0, 0, 0, 0, 0, 0},
+                                                     '{14, 0, 12, 1, 16, 0, 10, 1}};
+    string sweep_table_names[SWEEP_TABLES] = '{"mixed", "empty", "alternating"};
+    real sweep_reset_lengths[4] = '{32.0, 34.6, 37.3, 40.0};
+    int sweep_cases_lost[SWEEP_TABLES];
+    int sweep_cases[SWEEP_TABLES];
+
+    function automatic void case_options();
+        void'($value$plusargs("case=%d", only_case));
+        name_every_case = 1;
+    endfunction
+
+    // lane words from the marker of slot 0 to the marker of each slot of a table
+    function automatic int sweep_marker(int table_index, int slot_index);
+        int words = 0;
+        for (int k = 0; k < slot_index; k++) begin
+            words += sweep_lengths[table_index][k] + 3;
+        end
+        return words;
+    endfunction
+
+    function automatic void sweep_plan(int table_index, output bit [27:0] plan[64]);
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(0, 0, 0, 0);
+        end
+        for (int k = 0; k < SWEEP_SLOTS; k++) begin
+            plan[sweep_spacing * k] = make_entry(1, 3 * k + 1, sweep_lengths[table_index][k], k == SWEEP_SLOTS - 1);
+        end
+    endfunction
+
+    task automatic flush_sweep_case(bit core, int index, int table_index, int lead_lane, int fourth_lane,
+                                    int pattern, real lead, real spread, real length_ns, int rise_word,
+                                    real rise_fraction, int phase);
+        int errors_before = errors;
+        int lost_before = flush_cases_lost[core ? FLUSH_CORE : FLUSH_LANE];
+        int rise_slot = 0;
+        int near_lane = -1;
+        real ahead = (pattern == 2) ? ((6.0 - lead < 0.75) ? 6.0 - lead : 0.75) : 0.0;
+        real behind = 1.0 + 0.5 * (phase % 4);
+        real skews[4];
+        real phase_ps;
+        string fourth_text;
+        string what;
+
+        // the lagging lanes, the nearest of them spread words closer
+        for (int lane = 0; lane < 4; lane++) begin
+            skews[lane] = ahead + lead;
+            if (near_lane < 0 && lane != lead_lane && lane != fourth_lane) begin
+                near_lane = lane;
+            end
+        end
+        skews[near_lane] = ahead + lead - spread;
+        skews[lead_lane] = ahead;
+        if (pattern == 1 || pattern == 2) begin
+            skews[fourth_lane] = 0.0;
+        end else if (pattern == 3) begin
+            skews[fourth_lane] = behind;
+        end
+        if (pattern == 0) begin
+            fourth_text = "lagging as well";
+        end else if (pattern == 3) begin
+            fourth_text = $sformatf("%0.2f words behind it", behind);
+        end else if (ahead == 0.0) begin
+            fourth_text = "in step with it";
+        end else begin
+            fourth_text = $sformatf("%0.2f words ahead of it", ahead);
+        end
+        for (int k = 1; k < SWEEP_SLOTS; k++) begin
+            if (sweep_marker(table_index, k) <= rise_word) begin
+                rise_slot = sweep_spacing * k;
+            end
+        end
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+
+        // three epochs, slot 0 only in the first unless the table alternates
+        for (int epoch = 0; epoch < 3; epoch++) begin
+            for (int k = 0; k < SWEEP_SLOTS; k++) begin
+                if (k == 0 && epoch > 0 && table_index != 2) begin
+                    add_fault(traffic_epoch + epoch, 0, FAULT_SKIP);
+                end else if (sweep_lengths[table_index][k] == 0) begin
+                    add_fault(traffic_epoch + epoch, sweep_spacing * k, FAULT_LAST, 1);
+                end
+            end
+        end
+        flush_lane = lead_lane;
+        flush_lead = lead;
+        flush_length_ns = length_ns;
+        flush_core = core;
+        flush_from_rise = 1;
+        flush_bad_crc = !core;
+        flush_variant = core ? FLUSH_CORE : FLUSH_LANE;
+        flush_words_ahead = rise_word;
+        flush_offset_ps = rise_fraction * LANE_PS;
+        add_fault(traffic_epoch, 0, FAULT_FLUSH);
+        if (!core) begin
+            add_fault(traffic_epoch, 0, FAULT_BAD_CRC);
+        end
+        what = $sformatf("case %0d: %s reset of %0.1f ns rising %0.2f words after lane %0d's marker of slot 0 (in slot %0d), lane %0d leading by %0.2f words (lane %0d by %0.2f), lane %0d %s, %s table, phase %0.0f ps",
+                         index, core ? "core" : $sformatf("lane %0d", lead_lane), length_ns, rise_word + rise_fraction,
+                         lead_lane, rise_slot, lead_lane, lead, near_lane, lead - spread, fourth_lane, fourth_text,
+                         sweep_table_names[table_index], phase_ps);
+        run_epochs(3);
+        judge_flush(what);
+        flush_bad_crc = 0;
+        sweep_cases[table_index]++;
+        if (flush_cases_lost[core ? FLUSH_CORE : FLUSH_LANE] != lost_before) begin
+            sweep_cases_lost[table_index]++;
+        end
+        note_failed_case(what, errors_before);
+    endtask
+
+    task automatic run_flush_sweep(bit core, string run);
+        bit [27:0] plans[SWEEP_TABLES][64];
+        int variant = core ? FLUSH_CORE : FLUSH_LANE;
+        int index = 0;
+        int set_index = 0;
+        int swept = 0;
+        sweep_options();
+        case_options();
+        void'($value$plusargs("spacing=%d", sweep_spacing));
+        if (sweep_spacing < 1 || sweep_spacing > 9) begin
+            fail($sformatf("bench: +spacing=%0d lies outside 1 to 9", sweep_spacing));
+            sweep_spacing = 8;
+        end
+        flush_every_lane = 1;
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        for (int table_index = 0; table_index < SWEEP_TABLES; table_index++) begin
+            sweep_plan(table_index, plans[table_index]);
+        end
+        bring_up(plans[0]);
+        ready_mode = 0;
+        for (int k = 0; k < SWEEP_SLOTS; k++) begin
+            if (sweep_lengths[0][k] == 0) begin
+                add_fault(traffic_epoch, sweep_spacing * k, FAULT_LAST, 1);
+            end
+        end
+        run_epoch();
+        drain("first epoch");
+
+        failed_cases = 0;
+        flush_cases = '{0, 0, 0, 0};
+        flush_cases_lost = '{0, 0, 0, 0};
+        flush_bursts_checked = 0;
+        flush_bursts_lost = 0;
+        sweep_cases = '{default: 0};
+        sweep_cases_lost = '{default: 0};
+        for (int table_index = 0; table_index < SWEEP_TABLES; table_index++) begin
+            int last_marker = sweep_marker(table_index, SWEEP_SLOTS - 1);
+
+            // A core reset makes table 0 active and the swap after it table 1, so both hold the plan.
+            if (table_index > 0) begin
+                add_fault(traffic_epoch, sweep_spacing * (SWEEP_SLOTS - 1), FAULT_LAST, 1);
+                switch_plan(plans[table_index]);
+                if (core) begin
+                    add_fault(traffic_epoch, sweep_spacing * (SWEEP_SLOTS - 1), FAULT_LAST, 1);
+                    switch_plan(plans[table_index]);
+                end
+                drain($sformatf("%s table", sweep_table_names[table_index]));
+            end
+            for (int lead_index = 0; lead_index <= 12; lead_index++) begin
+                real lead = 3.0 + 0.25 * lead_index;
+                foreach (sweep_reset_lengths[length_index]) begin
+                    real length_ns = sweep_reset_lengths[length_index];
+                    int first_word = sweep_marker(table_index, 1);
+                    int last_word = last_marker - 4;
+                    int positions;
+                    if (first_word < int'($ceil(length_ns * 1000.0 / LANE_PS - 3.5))) begin
+                        first_word = int'($ceil(length_ns * 1000.0 / LANE_PS - 3.5));
+                    end
+                    positions = last_word - first_word + 1;
+                    for (int phase = 0; phase < sweep_phases; phase++) begin
+                        int lead_lane = (phase / 4 + lead_index + length_index + table_index) % 4;
+                        int fourth_lane = (lead_lane + 1 + (phase + set_index) % 3) % 4;
+                        int pattern = (phase + lead_index + length_index) % 4;
+                        real spread = 0.75 * ((phase / 5 + length_index) % 3);
+                        int rise_word = first_word + (phase * 11 + set_index * 5) % positions;
+                        real rise_fraction = 0.25 * (1 + (phase + set_index + table_index) % 3);
+                        if (!phase_taken(phase, set_index, SWEEP_PHASE_STEP)) begin
+                            continue;
+                        end
+                        if (case_selected(index)) begin
+                            flush_sweep_case(core, index, table_index, lead_lane, fourth_lane, pattern, lead, spread,
+                                             length_ns, rise_word, rise_fraction, phase);
+                            swept++;
+                        end
+                        index++;
+                    end
+                    set_index++;
+                end
+            end
+        end
+        foreach (sweep_table_names[table_index]) begin
+            $display("%s: %0d of %0d cases on the %s table lost a burst that had to arrive", run,
+                     sweep_cases_lost[table_index], sweep_cases[table_index], sweep_table_names[table_index]);
+        end
+        $display("%s: %0d of %0d bursts that had to arrive were lost, in %0d of %0d cases, %0d cases failed a check", run,
+                 flush_bursts_lost, flush_bursts_checked, flush_cases_lost[variant], swept, failed_cases);
+        $display("FIGURE %s_cases %0d", run, swept);
+        $display("FIGURE %s_cases_lost %0d", run, flush_cases_lost[variant]);
+        $display("FIGURE %s_bursts_checked %0d", run, flush_bursts_checked);
+        $display("FIGURE %s_bursts_lost %0d", run, flush_bursts_lost);
+        flush_every_lane = 0;
+    endtask
+
+    task automatic run_reset_flush_sweep();
+        run_flush_sweep(0, "reset_flush_sweep");
+    endtask
+
+    task automatic run_core_flush_sweep();
+        run_flush_sweep(1, "core_flush_sweep");
+    endtask
+
+    // A reset of lane 1 for 33.3 ns inside burst A (slot 0, 44 payload words), falling half a
+    // word after its payload word 3 on that lane. Lane 1's payload words of A in the last ten
+    // lane words before the rise carry the marker pattern, with a tag from that of the next
+    // burst B (slot 11, 9 payload words, one idle word behind A) to seven past it. Payload
+    // means nothing to the deskew between a header and its trailer (Marker), and B arrives
+    // whole after the reset, so B must be delivered, and so must the burst of slot 22 right
+    // behind it and the end-of-epoch burst 24 idle words later. A may be lost. Lane 1 leads
+    // the others by 0 to 6 words in quarter words.
+    localparam int PATTERN_A_SLOT = 0;
+    localparam int PATTERN_B_SLOT = 11;
+    localparam int PATTERN_C_SLOT = 22;
+    localparam int PATTERN_END_SLOT = 40;
+    localparam int PATTERN_LANE = 1;
+    localparam real PATTERN_FALL_WORDS = 5.5;
+    localparam real PATTERN_RESET_NS = 33.3;
+    localparam int PATTERN_PHASE_STEP = 7;
+
+    // +tag_ahead=N starts the eight tags N past that of B instead
+    int pattern_tag_first = 0;
+    int pattern_tag_cases[8];
+    int pattern_tag_lost[8];
+
+    task automatic reset_pattern_case(int index, int ahead_index, real lead, int phase);
+        int errors_before = errors;
+        int lost_before = flush_cases_lost[FLUSH_LANE];
+        int ahead = pattern_tag_first + ahead_index;
+        real rise_ps = PATTERN_FALL_WORDS * LANE_PS + PATTERN_RESET_NS * 1000.0;
+        bit [7:0] tag = {2'(gen_epoch), 6'(PATTERN_B_SLOT)} + 8'(ahead);
+        real skews[4];
+        real phase_ps;
+        obr_tb_burst a;
+        string what;
+        for (int lane = 0; lane < 4; lane++) begin
+            skews[lane] = (lane == PATTERN_LANE) ? 0.0 : lead;
+        end
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+        what = $sformatf("case %0d: lane %0d leading by %0.2f words, reset for %0.1f ns from %0.1f words after its marker of slot %0d, payload pattern with tag %h (slot %0d's tag plus %0d), phase %0.0f ps",
+                         index, PATTERN_LANE, lead, PATTERN_RESET_NS, PATTERN_FALL_WORDS, PATTERN_A_SLOT, tag,
+                         PATTERN_B_SLOT, ahead, phase_ps);
+
+        // burst A, its lane words counted from the marker
+        refresh_plan();
+        a = next_fragment(PATTERN_A_SLOT, traffic_plan[PATTERN_A_SLOT]);
+        for (int word = 2; word < a.length + 2; word++) begin
+            if (word * LANE_PS >= rise_ps - 10.0 * LANE_PS && word * LANE_PS < rise_ps) begin
+                a.payload[word - 2][64 * PATTERN_LANE +: 64] = {MARKER_PATTERN, 8'h00, tag};
+            end
+        end
+        flush_lane = PATTERN_LANE;
+        flush_lead = lead;
+        flush_length_ns = PATTERN_RESET_NS;
+        flush_core = 0;
+        flush_from_rise = 1;
+        flush_bad_crc = 1;
+        flush_variant = FLUSH_LANE;
+        flush_words_ahead = 0;
+        flush_offset_ps = rise_ps;
+        flush_pending = 1;
+        a.bad_crc = 1;
+        traffic_slot = PATTERN_A_SLOT;
+        send_burst(a);
+        for (int slot = PATTERN_A_SLOT + 1; slot < 64; slot++) begin
+            if (slot == PATTERN_B_SLOT) begin
+                send_burst(next_fragment(slot, traffic_plan[slot]), 1);
+            end else if (slot == PATTERN_C_SLOT) begin
+                send_burst(next_fragment(slot, traffic_plan[slot]));
+            end else if (slot == PATTERN_END_SLOT) begin
+                send_burst(next_fragment(slot, traffic_plan[slot]), 24);
+                break;
+            end
+        end
+        gen_epoch++;
+        traffic_epoch++;
+        traffic_slot = -1;
+        if (flush_must.size() != 3) begin
+            fail($sformatf("bench: %s: %0d bursts arrived whole after the reset, not 3", what, flush_must.size()));
+        end
+        judge_flush(what);
+        flush_bad_crc = 0;
+        pattern_tag_cases[ahead_index]++;
+        if (flush_cases_lost[FLUSH_LANE] != lost_before) begin
+            pattern_tag_lost[ahead_index]++;
+        end
+        note_failed_case(what, errors_before);
+    endtask
+
+    task automatic run_reset_pattern();
+        bit [27:0] plan[64];
+        int index = 0;
+        int set_index = 0;
+        int swept = 0;
+        sweep_options();
+        case_options();
+        void'($value$plusargs("tag_ahead=%d", pattern_tag_first));
+        flush_every_lane = 1;
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(0, 0, 0, 0);
+        end
+        plan[PATTERN_A_SLOT] = make_entry(1, 3, 44, 0);
+        plan[PATTERN_B_SLOT] = make_entry(1, 11, 9, 0);
+        plan[PATTERN_C_SLOT] = make_entry(1, 22, 5, 0);
+        plan[PATTERN_END_SLOT] = make_entry(1, 8, 4, 1);
+        bring_up(plan);
+        ready_mode = 0;
+        run_epoch();
+        drain("first epoch");
+
+        failed_cases = 0;
+        flush_cases = '{0, 0, 0, 0};
+        flush_cases_lost = '{0, 0, 0, 0};
+        flush_bursts_checked = 0;
+        flush_bursts_lost = 0;
+        pattern_tag_cases = '{default: 0};
+        pattern_tag_lost = '{default: 0};
+        for (int ahead = 0; ahead < 8; ahead++) begin
+            for (int lead_index = 0; lead_index <= 24; lead_index++) begin
+                for (int phase = 0; phase < sweep_phases; phase++) begin
+                    if (!phase_taken(phase, set_index, PATTERN_PHASE_STEP)) begin
+                        continue;
+                    end
+                    if (case_selected(index)) begin
+                        reset_pattern_case(index, ahead, 0.25 * lead_index, phase);
+                        swept++;
+                    end
+                    index++;
+                end
+                set_index++;
+            end
+        end
+        for (int ahead = 0; ahead < 8; ahead++) begin
+            $display("reset_pattern: tag of slot %0d plus %0d: %0d of %0d cases lost a burst that had to arrive",
+                     PATTERN_B_SLOT, pattern_tag_first + ahead, pattern_tag_lost[ahead], pattern_tag_cases[ahead]);
+        end
+        $display("reset_pattern: %0d of %0d bursts that had to arrive were lost, in %0d of %0d cases, %0d cases failed a check",
+                 flush_bursts_lost, flush_bursts_checked, flush_cases_lost[FLUSH_LANE], swept, failed_cases);
+        $display("FIGURE reset_pattern_cases %0d", swept);
+        $display("FIGURE reset_pattern_cases_lost %0d", flush_cases_lost[FLUSH_LANE]);
+        $display("FIGURE reset_pattern_bursts_checked %0d", flush_bursts_checked);
+        $display("FIGURE reset_pattern_bursts_lost %0d", flush_bursts_lost);
+        flush_every_lane = 0;
+    endtask
+
+    // Open frames that age at a boundary while the epochs behind it are shorter than the sweep
+    // over the sources. The first epoch opens frames that never finish and ends with a one-word
+    // frame of source 0. The swap is armed, and the second epoch holds only another one-word
+    // frame of source 0, so at its end the open frames age and the shadow table, with slot 4
+    // alone, becomes active. Bursts of slot 4 then follow, each an epoch of its own.
+    //   two     frames of 320 words (40 pages) from sources 30 and 31, then 60 bursts of 8 words
+    //           back to back (about 15 core cycles each) that make one 480-word frame of source
+    //           5, then four one-burst frames of source 5
+    //   single  one frame of 40 words (5 pages) from source 31, then 40 one-word frames of
+    //           source 5 with an idle word between them (about 7 core cycles each)
+    // FRAMES_AGED and FREE_PAGES must show the aged frames within 125 core cycles of the
+    // boundary (Frames and the buffer), and with them gone the schedule rule holds, so no
+    // burst may be dropped for lack of pages.
+    localparam int AGEING_BOUND_CYCLES = 125;
+    // The one-word frame of the second epoch is the first word released at its boundary, and
+    // it is on the stream 6 core cycles after the slot check signals the boundary, or later
+    // when a write holds its bank (Stream output). The boundary therefore lies no later than 6
+    // cycles before the sink takes that word, and the registers are read from 119 cycles after.
+    localparam int AGEING_RELEASE_CYCLES = 6;
+
+    int ageing_failed = 0;
+    int ageing_bursts_checked = 0;
+    int ageing_bursts_lost = 0;
+
+    task automatic ageing_case(bit single);
+        bit [27:0] plan_first[64];
+        bit [27:0] plan_next[64];
+        string what = single ? "single" : "two";
+        int errors_before = errors;
+        int long_length = single ? 40 : 320;
+        int next_length = single ? 1 : 8;
+        int next_bursts = single ? 40 : 64;
+        int aged_sources[$];
+        int frames_before;
+        int response;
+        bit [31:0] free_pages;
+        bit [31:0] aged;
+        bit [31:0] delivered;
+        int held;
+        longint aged_expected;
+        realtime released;
+        obr_tb_burst b;
+
+        lanes_start(LANE_PS, 1280.05, 1279.95, LANE_PS);
+        skew_words = '{0.0, 2.0, 1.0, 3.0};
+        power_up();
+        if (single) begin
+            aged_sources = '{31};
+        end else begin
+            aged_sources = '{30, 31};
+        end
+        for (int slot = 0; slot < 64; slot++) begin
+            plan_first[slot] = make_entry(0, 0, 0, 0);
+            plan_next[slot] = make_entry(0, 0, 0, 0);
+        end
+        foreach (aged_sources[i]) begin
+            plan_first[1 + i] = make_entry(1, aged_sources[i], long_length, 0);
+        end
+        plan_first[3] = make_entry(1, 0, 1, 1);
+        plan_next[4] = make_entry(1, 5, next_length, 1);
+        bring_up(plan_first);
+        load_shadow(plan_next);
+        ready_mode = 0;
+
+        // first epoch: the frames that will age, and a one-word frame
+        foreach (aged_sources[i]) begin
+            send_burst(new_burst(aged_sources[i], 1 + i, long_length, $urandom % 256, 1, 0, 31));
+        end
+        send_burst(new_burst(0, 3, 1, $urandom % 256, 1, 1, $urandom % 32));
+        gen_epoch++;
+        wait_lanes_idle(60.0);
+        wait_frames_out();
+        arm_swap();
+        frames_before = frames_seen;
+
+        fork
+            begin
+                // second epoch, then the short epochs back to back
+                send_burst(new_burst(0, 3, 1, $urandom % 256, 1, 1, $urandom % 32));
+                gen_epoch++;
+                for (int burst = 0; burst < next_bursts; burst++) begin
+                    if (single) begin
+                        b = new_burst(5, 4, 1, $urandom % 256, 1, 1, $urandom % 32);
+                        send_burst(b, 1);
+                    end else if (burst < 60) begin
+                        b = new_burst(5, 4, 8, burst, burst == 0, burst == 59, 31);
+                        send_burst(b);
+                    end else begin
+                        b = new_burst(5, 4, 8, 0, 1, 1, $urandom % 32);
+                        send_burst(b);
+                    end
+                    gen_epoch++;
+                end
+            end
+            begin
+                wait (frames_seen > frames_before);
+                released = $realtime;
+                #((AGEING_BOUND_CYCLES - AGEING_RELEASE_CYCLES) * core_period_ps * 1ps);
+                held = model.pages_held_high();
+                aged_expected = model.count_min[FRAMES_AGED];
+                axil_read(REG_FREE_PAGES, free_pages, response);
+                if (model.pages_held_high() > held) begin
+                    held = model.pages_held_high();
+                end
+                if (response != RESP_OKAY) begin
+                    fail($sformatf("ageing, %s: FREE_PAGES read answered %0d", what, response));
+                end else if (free_pages < PAGES - held) begin
+                    fail_case($sformatf("ageing, %s: FREE_PAGES read %0d at %0d core cycles after the boundary that ages %0d pages, at least %0d expected (%0d pages held)",
+                                        what, free_pages, AGEING_BOUND_CYCLES, long_length / 8 * aged_sources.size(),
+                                        PAGES - held, held));
+                end
+                axil_read(REG_COUNT + 12'(4 * FRAMES_AGED), aged, response);
+                if (response != RESP_OKAY) begin
+                    fail($sformatf("ageing, %s: FRAMES_AGED read answered %0d", what, response));
+                end else if (aged != aged_expected) begin
+                    fail_case($sformatf("ageing, %s: FRAMES_AGED read %0d after %0d core cycles from the boundary, expected %0d",
+                                        what, aged, AGEING_BOUND_CYCLES, aged_expected));
+                end
+                $display("ageing, %s: FREE_PAGES %0d and FRAMES_AGED %0d read from %0d core cycles after the boundary, %0d pages held by frames that did not age",
+                         what, free_pages, aged, AGEING_BOUND_CYCLES, held);
+                $display("FIGURE ageing_short_epochs_%s_free_pages %0d", what, free_pages);
+            end
+        join
+
+        // the stream must carry every frame, the 480-word one whole
+        wait_lanes_idle(80.0);
+        wait_frames_out(3000.0);
+        axil_read(REG_COUNT + 12'(4 * BURSTS_OK), delivered, response);
+        ageing_bursts_checked += int'(model.count_min[BURSTS_OK]);
+        if (response == RESP_OKAY && delivered < model.count_min[BURSTS_OK]) begin
+            ageing_bursts_lost += int'(model.count_min[BURSTS_OK] - delivered);
+            fail_case($sformatf("ageing, %s: %0d of %0d bursts lost (BURSTS_OK %0d)", what,
+                                model.count_min[BURSTS_OK] - delivered, model.count_min[BURSTS_OK], delivered));
+        end
+        drain($sformatf("ageing, %s", what));
+        if (errors != errors_before) begin
+            ageing_failed++;
+            $display("ageing, %s: %0d checks failed", what, errors - errors_before);
+        end
+    endtask
+
+    task automatic run_ageing_short_epochs();
+        name_every_case = 1;
+        ageing_case(0);
+        restart();
+        test_start = $realtime;
+        ageing_case(1);
+        $display("ageing_short_epochs: %0d of 2 cases failed, %0d of %0d bursts lost", ageing_failed, ageing_bursts_lost,
+                 ageing_bursts_checked);
+        $display("FIGURE ageing_short_epochs_bursts_checked %0d", ageing_bursts_checked);
+        $display("FIGURE ageing_short_epochs_bursts_lost %0d", ageing_bursts_lost);
+    endtask
+
     // Every test has a process of its own, which waits for its turn. Verilator inlines
     // each task into its caller, and with all the tests in one process the bench became
     // one C++ function that took over half an hour to compile.
@@ -5300,7 +5909,8 @@ module obr_tb;
         TEST_FULL_BUFFER, TEST_LONG_ABORT, TEST_STRAY_WORDS, TEST_ABORT_BACKLOG, TEST_STRAY_LEAD,
         TEST_LOST_PAIR_STRAY, TEST_DOUBLE_LOSS, TEST_RESET_ABORT, TEST_HELD_MARKER, TEST_RESET_IN_BURST,
         TEST_RESET_FLUSH, TEST_STRAY_FOUR, TEST_REST_DOUBLE, TEST_REST_ARMED, TEST_RESET_FLUSH_HELD,
-        TEST_RESET_BETWEEN_EDGES, TEST_RESET_FLUSH_SHORT, TEST_RESET_FLUSH_START, TEST_HELD_SHORT
+        TEST_RESET_BETWEEN_EDGES, TEST_RESET_FLUSH_SHORT, TEST_RESET_FLUSH_START, TEST_HELD_SHORT,
+        TEST_RESET_FLUSH_SWEEP, TEST_CORE_FLUSH_SWEEP, TEST_RESET_PATTERN, TEST_AGEING_SHORT_EPOCHS
     } test_t;
 
     test_t test_turn = TEST_NONE;
@@ -5351,6 +5961,10 @@ module obr_tb;
     initial forever begin wait_turn(TEST_RESET_FLUSH_SHORT); run_reset_flush_short(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_FLUSH_START); run_reset_flush_start(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_HELD_SHORT); run_held_short(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_FLUSH_SWEEP); run_reset_flush_sweep(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_CORE_FLUSH_SWEEP); run_core_flush_sweep(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_PATTERN); run_reset_pattern(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_AGEING_SHORT_EPOCHS); run_ageing_short_epochs(); test_turn = TEST_NONE; end
 
     task automatic run_test(string name);
         case (name)
@@ -5391,6 +6005,10 @@ module obr_tb;
             "reset_flush_short":   test_turn = TEST_RESET_FLUSH_SHORT;
             "reset_flush_start":   test_turn = TEST_RESET_FLUSH_START;
             "held_short":          test_turn = TEST_HELD_SHORT;
+            "reset_flush_sweep":   test_turn = TEST_RESET_FLUSH_SWEEP;
+            "core_flush_sweep":    test_turn = TEST_CORE_FLUSH_SWEEP;
+            "reset_pattern":       test_turn = TEST_RESET_PATTERN;
+            "ageing_short_epochs": test_turn = TEST_AGEING_SHORT_EPOCHS;
             default: fail($sformatf("unknown test %s", name));
         endcase
         wait_turn(TEST_NONE);
