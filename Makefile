@@ -297,16 +297,24 @@ model-tests:
 .PHONY: ci-bench ci-bench-resets ci-layout
 
 ci:
-	$(MAKE) --no-print-directory -j6 -O ci-bench ci-bench-resets model-tests latency reset-xsim ci-layout
+	$(MAKE) --no-print-directory -j7 -O ci-bench ci-bench-resets ci-bench-depth24 model-tests latency reset-xsim ci-layout
 
 ci-bench:
 	cd $(PROJECT) && signoff run signoff/haddock_obr.toml --only lock,design,bench --out $(FLOW_BUILD)/signoff_ci
 
-# The reset runs that the sign-off bench cannot hold: reset_between_edges reads
-# the deskew's inputs through the top of make bench, and reset_flush takes about
-# 25 s alone.
+# The reset and ageing runs that the sign-off bench cannot hold: reset_between_edges
+# reads the deskew's inputs through the top of make bench, and the others take 20 to 40 s
+# each. The same runs go again with the design at EB_DEPTH 24, the top of its range.
+CI_RESET_RUNS := reset_between_edges reset_flush reset_flush_short reset_flush_start reset_flush_sweep \
+	core_flush_sweep reset_pattern ageing_short_epochs
+
+.PHONY: ci-bench-depth24
+
 ci-bench-resets:
-	cd $(PROJECT) && BENCH_OUT=$(BUILD)/tb/ci scripts/run_bench.sh reset_between_edges reset_flush
+	cd $(PROJECT) && BENCH_OUT=$(BUILD)/tb/ci scripts/run_bench.sh $(CI_RESET_RUNS)
+
+ci-bench-depth24:
+	cd $(PROJECT) && BENCH_EB_DEPTH=24 BENCH_OUT=$(BUILD)/tb/ci_depth24 scripts/run_bench.sh $(CI_RESET_RUNS)
 
 # The early check and the floorplan check both only read the placed database.
 ci-layout:
