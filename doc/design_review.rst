@@ -318,15 +318,15 @@ are runs of ``make bench`` as well.
        with a marker lost on the first burst after the core reset 151
        against 15 of 3,880.
      - high
-     - A lane reports the tag of a marker that it dropped in the last 12
-       lane edges of its reset in its first entry after the reset, and the
-       deskew drops that tag and the seven before it on the other lanes. A
-       marker that another lane shows while a lane is not ready is dropped
-       as well. The Deskew section states the promise that follows (every
-       burst whose words all arrive after the lanes have left reset is
-       delivered) and the one known case that still fails
-       (``deskew_reset_report_late``). The review of this change is below
-       (R1 to R4).
+     - A lane reports the tags of the first and the last marker that it
+       dropped in the last 12 lane edges of its reset in its first entry
+       after the reset. The other lanes drop every marker in that range of
+       tags that they store within 14 core cycles of the report, as it
+       reaches the head. A marker that another lane shows while a lane is
+       not ready is dropped as well. The Deskew section states the promise
+       that follows (every burst whose words all arrive after the lanes have
+       left reset is delivered). The review of the first form of the report
+       is below (R1 to R4).
      - run ``reset_flush`` with resets of 32 to 35 ns (0 of 375 lane and 0
        of 375 core cases lose a burst)
    * - D8
@@ -423,14 +423,16 @@ nothing in any of them.
        all lanes stood empty, so 51 of the 51 bursts after the reset were
        lost.
      - high
-     - The report drops its tag and the seven before it only, and the
-       kept tag ends when a burst starts. The lane cannot tell a payload
-       word with the pattern from a marker while it is in reset, so a
-       payload pattern whose tag equals, or lies up to seven ahead of, the
-       tag of a burst that then arrives whole can still cost that burst.
-       That case has no test.
-     - run ``reset_flush``, payload cases (faulty RTL: 188 of 188 cases
-       lost a burst), review harness
+     - The report's range applies only to the markers that the other lanes
+       store within 14 core cycles of it, the time a copy needs to reach a
+       lane 6 words behind. The lane cannot tell a payload word with the
+       pattern from a marker while it is in reset, so such a word whose tag
+       range covers the first burst after the reset can still cost that
+       burst when the other lanes store its markers within those 14 cycles.
+       That case has no test. Run ``reset_pattern`` covers the case of a
+       later burst.
+     - runs ``reset_flush``, payload cases (faulty RTL: 188 of 188 cases
+       lost a burst), and ``reset_pattern``; review harness
    * - R2
      - From a random start state, with the lanes busy through the first
        reset, the report flag could start set with a random tag, and 59 of

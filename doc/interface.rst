@@ -511,11 +511,12 @@ At each epoch boundary:
 * every open frame that committed no fragment during the epoch that ended is
   dropped and counted as aged.
 
-The aged frames are dropped one source per cycle after the boundary, so
-``FRAMES_AGED`` and ``FREE_PAGES`` show them within 125 core cycles of the
-boundary, or 40 when no burst arrives meanwhile. The sweep pauses in the cycle
-of each header, in the cycle after it and when a burst is dropped at its end,
-and a further boundary starts it again at source 0.
+The aged frames are dropped one a cycle after the boundary, each source with
+an aged frame in turn, so ``FRAMES_AGED`` and ``FREE_PAGES`` show them within
+125 core cycles of the boundary, or 40 when no burst arrives meanwhile,
+however short the epochs that follow. The sweep waits while a header or a
+burst dropped at its end returns pages, and a further boundary does not move
+it. A frame whose source's header arrives first is dropped at that header.
 
 A burst in flight at the boundary (admitted at its header, trailer not yet
 reached) keeps its frame. It commits into the new epoch, so its frame leaves

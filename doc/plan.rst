@@ -984,11 +984,33 @@ a report, a review or a failing test, named in its commit.
        again after review case R4
    * - A marker that reaches a lane in the last 12 lane edges of its reset
        is reported by the lane's first entry after the reset, which carries
-       its tag, and the deskew then drops that tag and the seven before it
+       its tag, and the deskew then dropped that tag and the seven before it
        on the other lanes, and drops every marker shown while a lane is not
-       ready (``obr_lane_front_end``, ``obr_deskew``, 85 flops)
+       ready (``obr_lane_front_end``, ``obr_deskew``, 85 flops). The next row
+       replaces the tag by a range
      - bench run ``reset_flush`` with resets of 32 to 35 ns: a burst whose
        words all arrived after the lanes left reset was lost in 184 of 375
        lane-reset cases and 141 of 375 core-reset cases
      - ``reset_flush`` (0 of 375 and 0 of 375), ``make bench``, latency,
        the four-state reset simulation, the reset review (R1 to R3); run 24
+   * - The report carries the tags of the first and the last marker dropped
+       in the window, and every other lane drops a marker in that range as
+       it reaches the head, when it stored it within 14 core cycles of the
+       report. The older-tag discard also pops a lane whose marker was
+       dropped meanwhile (``obr_lane_front_end``, ``obr_deskew``, about 150
+       flops)
+     - bench runs ``reset_flush_short`` and ``reset_flush_start`` (128 and
+       122 of 675 cases lost a burst that arrived whole after the reset),
+       ``reset_flush_sweep`` and ``core_flush_sweep`` (lane and core resets
+       of 32 to 40 ns, leads of 3 to 6 words, ``EB_DEPTH`` 14 and 24) and
+       ``reset_pattern`` (payload with the marker pattern in the reset's last
+       words)
+     - those runs at ``EB_DEPTH`` 14 and 24, ``make bench``, the sign-off
+       bench; run 27
+   * - The ageing sweep steps from one aged source to the next and no longer
+       starts again at source 0 at a boundary, and waits only for the chain
+       port (``obr_reassembly``, 5 flops)
+     - bench run ``ageing_short_epochs``: with epochs shorter than the sweep,
+       80 pages of aged frames stayed taken and a 60-page frame lost a
+       fragment for lack of pages
+     - ``ageing_short_epochs``, ``make bench``, the pipeline model; run 27

@@ -51,7 +51,7 @@ The repository carries no tags, so each release is named by its commit.
 | Throughput, lane words accepted, none lost | at least 200 Gb/s | 200.0 Gb/s | `signoff --only bench`, run test=workload |
 | Deskew at 6 words, lanes at +100 and -100 ppm | no word lost | no word lost | run test=deskew |
 | Marker-to-bank latency, RTL | at most 14 core cycles | 12.08 worst, 11.63 mean (240 bursts) | `make latency` |
-| Testbench | every run passes | the 12 sign-off runs pass; `make bench` runs 35 tests alone, and 32 pass while `double_loss`, `reset_flush_short` and `reset_flush_start` fail (listed, see Status) | sign-off bench, `make bench` |
+| Testbench | every run passes | the 12 sign-off runs pass; `make bench` runs 39 tests alone, and on the RTL of main 38 pass while `double_loss` fails (listed, see Status); at `EB_DEPTH` 24 all 39 pass | sign-off bench, `make bench` |
 | Mutants | 26 of 30, 14 of 20 | bars met; survivors counter bit 18 and one in the deskew (listed) | sign-off mutants |
 | Coverage | 90% of lines and branches | passes | sign-off coverage |
 | Gate-level bench, synthesized and routed netlists | every run passes | every run passes on both netlists (24 of 24 items) | sign-off gatesim |
@@ -118,23 +118,6 @@ Open:
 - `make bench` run `double_loss` fails: behind a failed header, a lane
   that leads by 6 words and loses two markers in a row loses the next good
   burst in 3 of 900 cases.
-- After a lane reset with the reset lane leading by 5.5 or 6 words, a lane's
-  report of a marker dropped in reset reaches the deskew two to five core
-  cycles after the lane becomes ready, and a copy of that marker shown on
-  the other lanes in those cycles is held until then. With bursts of 0 to
-  2 payload words back to back, each lost burst can cost the next one.
-  `make bench` runs `reset_flush_short` and `reset_flush_start` fail on it
-  (128 and 122 of 675 cases); a simulation of the design beside the bench
-  with bursts of 0 to 19 words lost one burst in 3,200 cases. A change
-  that learned the lanes' order from the last burst read with a lane empty
-  was built and reverted (commit 7afb02f), because a lead that changes
-  across the reset then loses bursts that this RTL delivers.
-- A payload word with the marker pattern in a lane's reset, whose tag
-  equals or lies up to seven ahead of that of a burst that then arrives
-  whole, can cost that burst (design review R1). It has no test.
-- The sweep that drops aged frames restarts at source 0 at every epoch
-  boundary, so with epochs shorter than the sweep the aged frames of
-  high-numbered sources keep their pages.
 - Mutant survivors: counter bit 18, and `in_step`'s arming after an abort
   in the deskew (mutant 28).
 - The record check holds the count of excepted endpoints to an absolute
@@ -145,12 +128,34 @@ Open:
 
 Each of the design's misses stands in `signoff/pending`.
 
-On main after release 1.2, the clock stage also moves the tree levels above
-the groups to follow them. On run 25's placement its global route gives
-`core_clk` skew of 66.7 ps at SS and 60.1 ps at FF (`make
-clock-report-grt`; run 26's tree read 76.6 and 82.9 there and 66.7 and 73.6
-routed), with setup at -13.2 ps after the global route's repair. It has not
-been routed or signed off.
+On main after release 1.2, and not yet laid out or signed off:
+
+- A lane's report of markers dropped in reset carries the tags of the first
+  and the last of them, and every other lane drops a marker in that range
+  that it stores within 14 core cycles of the report, as it reaches the
+  head. The older-tag discard also pops a lane whose marker was dropped in
+  the meantime. `make bench` runs `reset_flush_short` and
+  `reset_flush_start` pass (release 1.2: 128 and 122 of 675 cases lost a
+  burst), and so do the new runs `reset_flush_sweep` (lane resets),
+  `core_flush_sweep` (core resets) and `reset_pattern` (payload words with
+  the marker pattern in the reset's last words) at `EB_DEPTH` 14 and 24,
+  which fail on release 1.2.
+- The ageing sweep steps from one aged source to the next and no longer
+  starts again at source 0 at a boundary. `make bench` run
+  `ageing_short_epochs` passes (release 1.2: 80 pages of aged frames still
+  taken 125 core cycles after the boundary, and a 60-page frame cut short).
+- The sign-off configuration's reason for `rst_core_n` states that the cfg
+  side reads the core's reset flag from one core flop, as it does.
+- The clock stage also moves the tree levels above the groups to follow
+  them.
+- `make bench` builds the design at another depth with `BENCH_EB_DEPTH`,
+  and CI runs the reset and ageing runs at `EB_DEPTH` 14 and 24.
+
+A payload word with the marker pattern in the last lane edges of a lane's
+reset is reported like a dropped marker. It can still cost the first burst
+after the reset when that burst's tag lies in the reported range and the
+other lanes store its markers within the 14 cycles (about 9 lane words of
+the rise). That case has no test.
 
 ## Deliverables
 
@@ -204,9 +209,10 @@ process of its own.
     make ci
 
 It runs, side by side, `signoff run signoff/haddock_obr.toml --only
-lock,design,bench`, the bench runs `reset_between_edges` and `reset_flush`
-(which the sign-off bench cannot hold: the first reads the deskew's inputs
-through the top of `make bench`, and the second takes about 35 s), the model
+lock,design,bench`, the reset and ageing bench runs that the sign-off
+bench cannot hold (`reset_between_edges` reads the deskew's inputs through
+the top of `make bench`, and the others take 20 to 40 s each) with the design
+at `EB_DEPTH` 14 and again at 24, the model
 cases, the marker-to-bank latency measurement, the four-state reset
 simulation, and the flow through global placement with its checks, `signoff
 run --early` on the placed database, and the floorplan and scan target
