@@ -103,3 +103,11 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 mode = "func"
+
+# The reset and ageing runs at one phase each, for coverage and mutants. At
+# full length they run in make bench and CI, beyond the sign-off bench's
+# 40 seconds.
+[[extra_bench]]
+top = "obr_tb"
+files = ["tb/obr_tb_pkg.sv", "tb/obr_tb.sv"]
+plusargs = ["+test=reset_flush_sweep,core_flush_sweep,reset_pattern,ageing_short_epochs +phases=1"]
