@@ -467,3 +467,50 @@ nothing in any of them.
      - run ``reset_sweep``: a STATUS read swept against the fall of the
        core reset, and every core access must be refused from three core
        periods after the fall (faulty RTL: 11 errors); review harness
+
+Reset range review
+------------------
+
+The report's range (release 1.3) was read by a reviewer who had the Resets,
+Marker and Deskew sections and the RTL difference, and who swept cases
+beyond the bench's runs with a copy of the bench (lane resets leading and
+lagging, two resets close together, a core reset during a lane reset, long
+bursts, lanes at ±100 ppm, tags crossing 255, payload words with the
+pattern), at ``EB_DEPTH`` 14 and 24. Long bursts, ±100 ppm and the tag wrap
+lost nothing, nor did any clean case at 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R5
+     - While one lane is not ready the others discard markers and keep the
+       newest tag. A marker dropped by the range, or a discard in the same
+       cycle on a lower-numbered lane, then replaced it with an older tag,
+       and the other lanes held their copies of the newer dead marker until
+       a leading lane reached the release level. Lost a required burst in 2
+       of 1,440 cases of two lane resets up to 24 ns apart, 10 of 1,440 with
+       the second reset inside the first report's window, 1 of 2,160 with
+       the reset lane lagging and 1 of 1,008 with a core reset during a lane
+       reset, at ``EB_DEPTH`` 14.
+     - medium
+     - None in release 1.3; listed (``deskew_second_reset``).
+     - review harness only
+   * - R6
+     - A payload word with the pattern in the last 12 lane edges of a reset,
+       with a 40-word burst hit by the reset and bursts of no payload behind
+       it: its tag widened the range (up to every tag) or pushed real dropped
+       tags out of it. Required bursts were lost in 406 of 720 cases at
+       ``EB_DEPTH`` 14 and 401 of 720 at 24, up to about 18 lane words
+       after the rise, where the Deskew section had said only the first
+       burst within about 9 words.
+     - high
+     - None. The lane cannot tell payload from a marker in reset, and the
+       deskew has no other source of the dropped tags. The Deskew section
+       states the loss, and ``deskew_reset_payload_pattern`` lists it.
+     - review harness only; run ``reset_pattern`` covers a later burst

@@ -6,27 +6,53 @@ abstract, timing models and constraints. The chip places one per optical
 uplink. These notes give what the chip needs around the block. The function of
 every port and register is in the interface specification.
 
-These notes are for release 1.2 and give the figures of run 26, its build.
-Synthesis, floorplan and placement are run 25's, made from a clean checkout
-of commit 6ff4854 at twelve threads, and that build folder was copied up to
-placement. A clean checkout of commit 9327935, whose stage inputs up to
-placement equal 6ff4854's by content, then made the clock tree, global and
-detailed routing, the timing ECO and the merged layout at twelve threads.
-``make signoff`` at commit c852aab, which changes no stage input, found every
-stage up to date and ran the sign-off run and the project's checks, and
-``make views`` ran in the same folder. Every figure below is from run 26
-unless another run is named. Release 1.2 is commit c08003e.
+These notes are for release 1.3 and give the figures of run 27, its build,
+made from a clean checkout of commit caa63b6 at twelve threads, synthesis to
+GDS. ``make signoff`` at commit f520f06, which changes no stage input, found
+every stage up to date and ran the sign-off run and the project's checks,
+and ``make views`` ran in the same folder. Every figure below is from run 27
+unless another run is named.
 The timing ECO (``flow/eco.tcl``) swaps cells to their SLVT and RVT twins and
 moves no wire, so the netlist holds LVT, SLVT and RVT cells, and the chip
 must load all three libraries. Figures that pass through an SRAM macro rest
 on its typical-only view, derated by 10%, and are estimates.
 
 Release 1.0 (commit 6581b10, run 17) was followed by release 1.1 (commit
-1dadf7f, run 20). Release 1.1 brought the first deskew fix, which stopped the
+1dadf7f, run 20) and release 1.2 (commit c08003e, run 26). Release 1.1 brought the first deskew fix, which stopped the
 losses of the testbench's ``long_abort`` and ``stray_words`` runs, and let the
 lanes' read side leave a core reset one ``core_clk`` edge after the rest of
 the core. It kept every port and pin of release 1.0 and came with a new
 placement and clock tree.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes the deskew's handling of markers dropped in a lane reset
+and the ageing of frames against release 1.2. The ports, their directions,
+widths and pin positions, the register map, the counters and the minimum
+reset length are unchanged. What the chip sees:
+
+* Deskew: a lane's first entry after a reset carries the tags of the first
+  and the last marker that it dropped in the last 12 lane edges of the
+  reset, and the other lanes discard the copies of those markers that they
+  store within 14 core cycles, as they reach the head. After a lane or core
+  reset of at least 32 ns, every burst whose words all arrive on every lane
+  after the lanes have left reset is delivered at leads of up to 6 words,
+  also where release 1.2 lost bursts (short bursts back to back at leads of
+  5.5 and 6 words, several markers dropped in one reset, and payload words
+  with the marker pattern in a reset's last words with the next burst well
+  after the rise). The exceptions left, payload words with the marker
+  pattern close to the rise and two lane resets close together, are given
+  in the interface specification's Deskew section and under Open items.
+* Ageing: every frame aged at a boundary is dropped, counted in
+  ``FRAMES_AGED`` and its pages returned within 125 core cycles, however
+  short the epochs that follow. In release 1.2 a boundary started the sweep
+  again at source 0, so epochs shorter than the sweep could leave aged
+  frames of high-numbered sources holding their pages, and a later frame
+  could then lose a fragment for lack of pages (``NO_PAGES``).
+* Layout and views: a new placement and ``core_clk`` tree (run 27), so the
+  chip must take the new timing models and balance its neighbors to the new
+  insertion (Clocks, below).
 
 Changes in release 1.2
 ----------------------
@@ -67,7 +93,7 @@ ports are on the north edge. The south edge has no pins. Every signal pin sits
 on the block's edge, on M4 (west and east) or M5 (north). Positions are from
 the south-west corner of the outline.
 
-.. list-table:: Signal pins by edge (the pin plan, which run 26's abstract equals)
+.. list-table:: Signal pins by edge (the pin plan, which run 27's abstract equals)
    :header-rows: 1
    :widths: 8 7 45 8 14 18
 
@@ -148,7 +174,7 @@ gives the insertion from each clock pin to the flop and macro clock pins, at
 the late rising edge with 5% derate, with the pin driven ideally as in the
 timing models. These are the figures that the models carry.
 
-.. list-table:: Clock insertion, run 26 (min, mean and max over the sinks, ps)
+.. list-table:: Clock insertion, run 27 (min, mean and max over the sinks, ps)
    :header-rows: 1
 
    * - Clock
@@ -157,61 +183,61 @@ timing models. These are the figures that the models carry.
      - Fast corner
      - Skew, slow and fast
    * - ``core_clk``
-     - 9,796
-     - 194.2, 223.9, 261.1
-     - 114.3, 139.0, 188.0
-     - 66.9, 73.7
+     - 9,849
+     - 191.7, 222.4, 247.0
+     - 110.9, 139.9, 174.9
+     - 55.3, 64.0
    * - ``cfg_clk``
      - 118
-     - 209.0, 213.0, 216.8
-     - 122.2, 126.2, 130.2
-     - 7.8, 8.1
+     - 207.7, 210.1, 212.2
+     - 121.7, 124.1, 126.3
+     - 4.6, 4.6
    * - ``rxclk0``
-     - 1,033
-     - 158.1, 166.3, 176.2
-     - 93.4, 98.5, 105.5
-     - 18.1, 12.1
+     - 1,057
+     - 145.4, 167.4, 181.6
+     - 86.4, 98.9, 108.6
+     - 36.2, 22.2
    * - ``rxclk1``
-     - 1,033
-     - 157.2, 167.0, 181.5
-     - 93.0, 98.8, 107.3
-     - 24.3, 14.3
+     - 1,057
+     - 143.9, 163.6, 174.6
+     - 85.8, 96.5, 104.3
+     - 30.6, 18.5
    * - ``rxclk2``
-     - 1,033
-     - 155.4, 163.9, 174.9
-     - 91.8, 97.0, 104.2
-     - 19.5, 12.4
+     - 1,057
+     - 162.4, 185.6, 198.0
+     - 98.4, 111.5, 118.0
+     - 35.5, 19.7
    * - ``rxclk3``
-     - 1,033
-     - 164.9, 181.5, 196.9
-     - 98.8, 110.3, 123.2
-     - 32.0, 24.3
+     - 1,057
+     - 153.0, 180.2, 191.0
+     - 90.8, 107.6, 114.0
+     - 38.0, 23.2
 
 The specification caps the insertion of ``core_clk`` and the rx clocks at
 350 ps, the skew at 80 ps in every domain, and the distance between the mean
 insertions of ``cfg_clk`` and ``core_clk`` at 80 ps. Every clock meets its
 caps at both corners. The neighbor should be balanced to the ``core_clk``
-mean, 223.9 ps at the slow corner and 139.0 ps at the fast corner, plus
-whatever the chip's own driver adds at the pin. Release 1.1's means were
-223.4 ps and 138.6 ps. Sign-off drives each clock pin through a
+mean, 222.4 ps at the slow corner and 139.9 ps at the fast corner, plus
+whatever the chip's own driver adds at the pin. Release 1.2's means were
+223.9 ps and 139.0 ps. Sign-off drives each clock pin through a
 ``BUFx2_ASAP7_75t_L``, which adds 30 to 36 ps at the slow corner and 14 to
 16 ps at the fast corner. With that driver ``core_clk`` reaches its sinks in
-230.4 to 297.1 ps (mean 259.9) at the slow corner and 130.6 to 204.2 ps
-(mean 155.3) at the fast corner (``make clock-report``).
+227.9 to 283.0 ps (mean 258.5) at the slow corner and 127.2 to 191.1 ps
+(mean 156.1) at the fast corner (``make clock-report``).
 
 The ``cfg_clk`` tree is short and padded at its root, so its mean insertion
-lies 10.9 ps (slow) and 12.9 ps (fast) below that of ``core_clk`` from an
-ideal pin, and 16.8 ps and 15.5 ps below with the sign-off driver.
+lies 12.4 ps (slow) and 15.7 ps (fast) below that of ``core_clk`` from an
+ideal pin, and 18.7 ps and 18.5 ps below with the sign-off driver.
 
 Sign-off also checks how far each port register's clock arrival lies from the
 mean arrival over the port registers of its interface, because the port
 budgets below count from that mean. The table gives the worst register of
 each clock in ``func``. In ``shift`` the scan ports add a few registers, and
-the worst is 42.2 ps (``core_clk``, fast corner, against 250 ps). The worst
-clock slew at a register clock pin is 54.1 ps against 60 ps, at the typical
+the worst is 24.0 ps (``core_clk``, fast corner, against 250 ps). The worst
+clock slew at a register clock pin is 58.1 ps against 60 ps, at the typical
 corner.
 
-.. list-table:: Port register clock arrival against the mean, ``func``, run 26 (ps)
+.. list-table:: Port register clock arrival against the mean, ``func``, run 27 (ps)
    :header-rows: 1
 
    * - Clock
@@ -222,39 +248,39 @@ corner.
      - Limit
    * - ``core_clk``
      - 300
-     - 16.3
-     - 19.1
-     - 22.0
+     - 12.7
+     - 19.9
+     - 23.6
      - 47.1
    * - ``cfg_clk``
      - 116
-     - 3.5
-     - 3.4
-     - 3.6
+     - 2.1
+     - 2.1
+     - 2.2
      - 94.1
    * - ``rxclk0``
      - 65
-     - 3.2
-     - 1.5
-     - 2.5
+     - 19.6
+     - 14.3
+     - 11.2
      - 64.0
    * - ``rxclk1``
      - 65
-     - 3.4
-     - 1.4
-     - 1.9
+     - 17.5
+     - 12.4
+     - 9.5
      - 64.0
    * - ``rxclk2``
      - 65
-     - 1.8
-     - 2.5
-     - 3.2
+     - 7.5
+     - 6.3
+     - 5.4
      - 64.0
    * - ``rxclk3``
      - 65
-     - 13.4
-     - 10.6
-     - 9.4
+     - 4.9
+     - 3.9
+     - 3.5
      - 64.0
 
 Port timing budgets
@@ -355,36 +381,30 @@ in clock-tree order after the clock stage. Each keeps to one clock domain and
 inverts at every flop, because the ASAP7 scan flops have only an inverted
 output. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 
-.. list-table:: Scan chains, run 26
+.. list-table:: Scan chains, run 27
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops per chain
-   * - 0
-     - ``rxclk2``
-     - 1,031
-   * - 1
-     - ``rxclk1``
-     - 1,031
-   * - 4
-     - ``rxclk3``
-     - 1,031
+   * - 0, 1, 4
+     - ``rxclk2``, ``rxclk1``, ``rxclk3``
+     - 1,055
    * - 2
      - ``rxclk0``
-     - 516
+     - 528
    * - 5
      - ``rxclk0``
-     - 515
+     - 527
    * - 6
      - ``cfg_clk``
      - 116
-   * - 3, 7, 8
+   * - 3, 7 to 11
      - ``core_clk``
-     - 979
-   * - 9 to 15
+     - 984
+   * - 12 to 15
      - ``core_clk``
-     - 978
+     - 983
 
 In ``shift`` all six clocks run at 200 MHz from one tester edge, with 150 ps
 of setup uncertainty and 8 ps of hold uncertainty. ``scan_en`` and
@@ -395,19 +415,19 @@ outside (max) and 0 ps (min). The lane, stream and register budgets above
 hold in ``shift`` as well. In functional mode both test inputs must be tied
 low. The chain order follows the placement, so the stitch's chain report
 (chain, clock, length, first and last flop) is handed off with the netlist.
-The project's scan shift simulation on the routed netlist of run 26 shifted a
-pattern through all 16 chains and got it back on each (1,287 shift cycles).
+The project's scan shift simulation on the routed netlist of run 27 shifted a
+pattern through all 16 chains and got it back on each (1,311 shift cycles).
 
 Power
 -----
 
 On the sustained full-rate workload of the testbench (6.15 us in ``func``,
-typical corner) the block draws 98.8 mW. The SRAM macros take most of it,
+typical corner) the block draws 99.8 mW. The SRAM macros take most of it,
 and their figure is only what their models give, so the total is an
 estimate. Glitch power is not counted, because the activity comes from a
 simulation without cell delays.
 
-.. list-table:: Power on the workload, run 26
+.. list-table:: Power on the workload, run 27
    :header-rows: 1
 
    * - Group
@@ -415,13 +435,13 @@ simulation without cell delays.
    * - SRAM macros
      - 80.2
    * - registers
-     - 6.7
+     - 6.9
    * - clock tree
-     - 6.3
+     - 6.6
    * - other logic
-     - 5.7
+     - 6.2
    * - total
-     - 98.8
+     - 99.8
 
 The static IR drop is counted from the block's 22 M9 pins of each rail with
 ideal supplies, and with 6 mW for each ``fakeram_256x128`` and 1 mW for each
@@ -429,7 +449,7 @@ ideal supplies, and with 6 mW for each ``fakeram_256x128`` and 1 mW for each
 worst points lie at the schedule table ``u_slot_check.u_table0`` near the
 north edge. These figures rest on the macro estimates as well.
 
-.. list-table:: Static IR drop, run 26
+.. list-table:: Static IR drop, run 27
    :header-rows: 1
 
    * - Rail
@@ -451,9 +471,9 @@ Hand-off views
 ``make views`` writes every view afresh from the routed database into the
 build folder's ``views`` directory and reads each one back with the tool that
 the top will use. A view that can't be written or read back, or a tool
-warning in its log, fails the target. In run 26 it ran on the build's
+warning in its log, fails the target. In run 27 it ran on the build's
 ``6_final.odb``, with its merged ``6_final.gds`` and its extraction, made
-and read back every view in 2279 s, and ended in ``ARCS PASS: 324 port
+and read back every view in 1413 s, and ended in ``ARCS PASS: 324 port
 groups and arcs in 4 models`` and ``PINS PASS: 708 pins equal to the
 plan``. The 708 signal pins of the abstract ``haddock_obr.lef`` equal the
 pin plan in name, direction, layer and rectangle, so they stand where
@@ -465,12 +485,12 @@ release 1.0 put them.
 
    * - View
      - Contents and how it is made
-     - Read back in run 26
+     - Read back in run 27
    * - GDS
      - ``haddock_obr.gds``, the flow's final layout, already merged with the
        cell and macro layouts
      - KLayout: one top cell ``haddock_obr`` of 241.650 x 162.270 um, equal
-       to the die, 128 cells, no empty cell but the two SRAM masters. Passes.
+       to the die, 153 cells, no empty cell but the two SRAM masters. Passes.
    * - LEF
      - ``haddock_obr.lef``, from OpenROAD ``write_abstract_lef
        -bloat_occupied_layers``, then obstructions set over the whole
@@ -478,7 +498,7 @@ release 1.0 put them.
      - OpenROAD: outline equal to the die, 710 pins, one for each port on
        the same layer and edge, supply pins on M9 only, obstructions on M1
        to M8, and the physical netlist linked against the abstracts of all
-       three flavors, 166,409 instances as in the database. The 708 signal
+       three flavors, 174,521 instances as in the database. The 708 signal
        pins equal the pin plan in name, direction, layer and rectangle.
        Passes.
    * - Liberty
@@ -494,17 +514,17 @@ release 1.0 put them.
        ``haddock_obr_physical.v`` with them, from ``write_verilog``
      - OpenROAD: the first linked with the slow corner's Liberty of all three
        flavors, the SPEF and each mode's SDC. Passes in both modes (worst
-       setup 7.2 ps in ``func`` and worst hold 32.2 ps, at the slow
-       corner, and worst setup 447.2 ps and worst hold 28.1 ps in ``shift``).
+       setup 6.1 ps in ``func`` and worst hold 26.5 ps, at the slow
+       corner, and worst setup 447.1 ps and worst hold 26.5 ps in ``shift``).
        The second is linked in the LEF check.
    * - SPEF
      - ``haddock_obr_slow.spef`` and ``haddock_obr_fast.spef``, the flow's
        extraction. ASAP7 has one set of rules, so both corners carry the same
        parasitics, as in sign-off.
-     - OpenROAD, in the netlist, model and block sessions. 115 drivers have
-       no parasitics (116 in run 20's views). Run 26's netlist holds 111
-       unconnected clock-tree load cells (``clkload*``), and in release
-       1.0's views the drivers beside these were the four unread low address
+     - OpenROAD, in the netlist, model and block sessions. 146 drivers have
+       no parasitics (115 in run 26's views and 116 in run 20's), which were
+       not traced in run 27. In release 1.0's views they were unconnected
+       clock-tree load cells (``clkload*``) and the four unread low address
        bits of ``s_axil_awaddr`` and ``s_axil_araddr``.
    * - SDC
      - ``sdc/haddock_obr_func.sdc`` and ``sdc/haddock_obr_shift.sdc``, each
@@ -540,18 +560,18 @@ back to its lane clock, five bits each. The delay runs from the launching
 flop's clock pin to the first synchronizer stage, and the spread is the
 latest bit's late delay less the earliest bit's early delay.
 
-.. list-table:: Gray buses, run 26, worst delay and spread (ps)
+.. list-table:: Gray buses, run 27, worst delay and spread (ps)
    :header-rows: 1
 
    * - Bus
      - Slow corner
      - Fast corner
    * - write pointers, lanes 0 to 3
-     - 89.3 to 96.4, spread 19.9 to 26.7
-     - 45.9 to 49.4, spread 9.5 to 12.9
+     - 87.3 to 99.5, spread 18.3 to 22.5
+     - 44.8 to 50.7, spread 8.5 to 9.4
    * - read pointers, lanes 0 to 3
-     - 119.3 to 120.8, spread 36.9 to 37.9
-     - 61.7 to 62.6, spread 17.9 to 18.5
+     - 114.6 to 125.5, spread 28.9 to 39.3
+     - 58.5 to 64.6, spread 13.5 to 18.5
 
 The limits are 600 ps of delay on every bit and 150 ps of spread within a bus.
 
@@ -563,11 +583,11 @@ in a wrapper with propagated clocks, and timing its port arcs exactly as the
 block's own: every data port from or to the edge of each clock at its pin,
 with 5 fF on the outputs, no input driver and no clock uncertainty. The
 figures below are model less block, over the port groups of each interface,
-in the models of run 26's database (``reports/arcs.rpt``). The ``shift``
+in the models of run 27's database (``reports/arcs.rpt``). The ``shift``
 models give the functional figures on the functional ports, and have no reset
 arcs because ``test_mode`` holds the synchronized resets inactive.
 
-.. list-table:: Model less block (ps, run 26's database)
+.. list-table:: Model less block (ps, run 27's database)
    :header-rows: 1
 
    * - Ports
@@ -576,56 +596,56 @@ arcs because ``test_mode`` holds the synchronized resets inactive.
      - Fast corner
    * - lanes
      - setup, hold
-     - -8.8 to -8.2, -9.0 to -8.6
-     - -5.3 to -5.0, -5.4 to -5.1
+     - -9.9 to -7.4, -9.4 to -7.8
+     - -5.8 to -4.5, -5.6 to -4.6
    * - ``m_axis_tready``
      - setup, hold
-     - -24.2, -15.2
-     - -17.6, -9.0
+     - -25.1, -18.7
+     - -17.4, -12.2
    * - ``m_axis`` outputs
      - clock to output, late
-     - -5.6 to -3.3
-     - -5.4 to -3.5
+     - -5.4 to -3.9
+     - -5.5 to -4.8
    * - ``m_axis`` outputs
      - clock to output, early
-     - +41.2 to +49.8
-     - +22.9 to +28.8
+     - +43.4 to +51.3
+     - +25.3 to +29.9
    * - ``s_axil`` inputs
      - setup, hold
-     - -39.8 to -13.3, -13.8 to -12.4
-     - -22.0 to -7.8, -8.1 to -7.3
+     - -40.6 to -13.0, -13.8 to -12.3
+     - -22.3 to -7.5, -7.9 to -7.1
    * - ``s_axil`` outputs
      - clock to output, late and early
-     - -2.9 to -2.3, +41.5 to +44.2
-     - -3.0 to -2.6, +22.0 to +23.0
+     - -2.6 to -1.7, +41.4 to +44.6
+     - -3.0 to -2.5, +21.9 to +23.2
    * - resets
      - setup (600 ps bound)
-     - -22.9 to -10.6
-     - -13.8 to -6.3
+     - -21.7 to -10.0
+     - -13.1 to -1.4
    * - ``scan_in`` (``shift``)
      - setup, hold
-     - -17.0 to -11.9, -15.5 to -11.4
-     - -9.8 to -7.2, -12.5 to -6.5
+     - -17.2 to -11.0, -15.1 to -10.1
+     - -9.3 to -6.6, -8.9 to -5.9
    * - ``scan_out`` (``shift``)
      - clock to output, late and early
-     - -11.5 to -4.0, +40.7 to +50.5
-     - -8.6 to -2.6, +20.4 to +24.6
+     - -10.6 to -4.0, +40.9 to +48.6
+     - -7.8 to -2.5, +20.6 to +25.0
 
 Every model arc is optimistic against the block, because the model's setup,
 hold and late output arcs come out a few percent below the block's own derated
-paths. The top should therefore keep 40 ps of margin at the slow corner and
-22 ps at the fast corner on every setup path to or from the block, and 18 ps
+paths. The top should therefore keep 41 ps of margin at the slow corner and
+23 ps at the fast corner on every setup path to or from the block, and 19 ps
 and 13 ps on every hold path into it.
 
 The early clock to output is the largest difference. A model has one table
 per output arc, built from the late path, so the top's hold checks at the
-stream and register receivers see the block's outputs change up to 50 ps
-(slow) or 29 ps (fast) later than they really can, and up to 51 ps on
+stream and register receivers see the block's outputs change up to 52 ps
+(slow) or 30 ps (fast) later than they really can, and up to 49 ps on
 ``scan_out`` in ``shift``. The top must time hold at
 the switch with the block's own early figures. The fastest ``m_axis_t*``
-output changes 275.0 ps after the ``core_clk`` edge at the pin at the slow
-corner and 163.5 ps at the fast corner, and the fastest ``s_axil_*`` output
-281.0 ps and 159.2 ps after the ``cfg_clk`` edge.
+output changes 286.4 ps after the ``core_clk`` edge at the pin at the slow
+corner and 182.1 ps at the fast corner, and the fastest ``s_axil_*`` output
+279.3 ps and 159.4 ps after the ``cfg_clk`` edge.
 
 The signed-off ``shift`` constraints hold ``scan_en`` at 1 on its port, and
 OpenSTA then passes only the falling clock edge through every clock gate.
@@ -653,7 +673,7 @@ and ``test_mode`` stays held at its port, so the resets still have none.
      - 16 of 16
 
 Both ``shift`` models and the block agree on this at both corners, and
-``make views`` fails if a scan port has no arcs in ``shift``. In run 26's
+``make views`` fails if a scan port has no arcs in ``shift``. In run 27's
 views all 32 scan ports have arcs in both ``shift`` models and in the block,
 as in release 1.0's.
 A top that times the netlist flat in ``shift`` with the delivered SDC meets
@@ -662,25 +682,30 @@ the same limit of OpenSTA and needs the same change.
 Sign-off
 --------
 
-At commit c852aab, ``make signoff`` in run 26's build folder found every
+At commit f520f06, ``make signoff`` in run 27's build folder found every
 stage up to date by content and ran the sign-off run (``signoff run
 signoff/haddock_obr.toml``) and the project's checks. Every check of the
-design passed, and the record check failed only because the bench now
-measures four figures of the ``rest_armed`` and ``reset_flush_held`` runs
-(all 0) that the record, written from run 25, did not hold::
+design passed, and the record check failed on four figures that the new RTL
+moves beyond the tolerance of run 26's record::
 
-    FAIL  record       16 of 17 items passed, 0 s
-            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): bench_reset_flush_held_cases_lost, bench_rest_armed_bursts_beyond, bench_rest_armed_cases_over, bench_rest_armed_worst_case_beyond
+    FAIL  record       17 of 21 items passed, 0 s
+            fail cell_area_um2: 10742, recorded as 10146 (within 203)
+            fail excepted_endpoints: 1278, recorded as 1262 (within 0.02)
+            fail synth_cells: 64214, recorded as 58632 (within 1.17e+03)
+            fail wire_length_um: 5.2673e+05, recorded as 4.947e+05 (within 9.89e+03)
 
 The sign-off run was made again in the same folder with ``--record``, which
 writes the run's figures into ``runs/signoff.csv``, and ended in::
 
     SIGNOFF PASS haddock_obr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Every project check passed. The release bars (``--release``) were started
-beside the first sign-off run and stopped, and were not run for release 1.2.
+Every project check passed but the floorplan check on the routed design,
+whose cell area (10,742 um2) is 1.22 times the 8,830 um2 from which the
+outline was sized, over its bound of 1.2 (``signoff/pending``,
+``routed_cell_area``). The release bars (``--release``) were not run for
+release 1.3.
 
-.. list-table:: Worst slack, run 26 (ps)
+.. list-table:: Worst slack, run 27 (ps)
    :header-rows: 1
 
    * - Mode
@@ -689,45 +714,43 @@ beside the first sign-off run and stopped, and were not run for release 1.2.
      - Hold
    * - ``func``
      - slow
-     - 7.2
-     - 32.2
+     - 6.1
+     - 26.5
    * - ``func``
      - typical
-     - 110.5
-     - 20.5
+     - 111.8
+     - 18.1
    * - ``func``
      - fast
-     - 149.3
-     - 7.7
+     - 159.0
+     - 11.2
    * - ``shift``
      - slow
-     - 261.6
-     - 22.3
+     - 7.7
+     - 26.5
    * - ``shift``
      - typical
-     - 363.9
-     - 17.7
+     - 185.8
+     - 18.1
    * - ``shift``
      - fast
-     - 423.3
-     - 1.4
+     - 283.9
+     - 11.2
 
-The worst setup path runs from ``u_reassembly.burst_count[8]`` to
-``u_reassembly.g_link[72].value[3]``. The worst hold paths are at the fast
-corner. In ``func`` the worst runs from ``u_slot_check.sc_word_data[127]``
-into ``u_reassembly.g_write[0].data[127]``, and in ``shift`` from
-``scan_in[14]`` into the scan input of
-``u_epoch_release.buffer_data[0][663]``. Both stay under the 10 ps that the
-ECO aims to keep, because its hold rounds found no cell left to swap on them.
-The ECO swapped 136 cells to SLVT for setup and 6 to RVT for hold, and no
-driver for slew.
+The worst setup path runs from ``u_reassembly.burst_count[5]`` to
+``u_reassembly.sweep_tail[2]``. In ``shift`` the worst setup is the 600 ps
+bound from a lane's buffer entries to its ``head_dead`` flag, which holds in
+both modes. The worst hold path is at the fast corner, from
+``u_reassembly.g_write[0].data[21]`` into the write data of
+``u_reassembly.u_bank0_lo``, in both modes. The ECO swapped 453 cells to
+SLVT for setup and 1 to RVT for hold, and no driver for slew.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Checks
-     - Run 26
+     - Run 27
    * - design, bench, coverage, mutants, gate-level bench, size,
        equivalence, RTL match, structure, crossings, placement, macros,
        grid, routing, power, IR drop, LVS, corners, parasitics, clocks,
@@ -735,28 +758,28 @@ driver for slew.
      - pass
    * - DRC
      - pass. No marker in the judged rules, and the GDS holds every wire,
-       via, pin and cell of the database. The deck ran on 85 of the die's
-       425 windows, and 87,801 markers in 16 rules that stock blocks also
-       break were not judged.
+       via, pin and cell of the database. 86,306 markers in rules that
+       stock blocks also break were not judged.
    * - record
-     - fail, 16 of 17 items. The 15 recorded figures are within tolerance
-       of run 25's record, and 4 new bench figures are not in the record
-       (above).
+     - fail in the first run, 17 of 21 items (above); not applicable in the
+       run with ``--record``.
    * - lock, frozen, antenna, rebuilt, levels, faults
      - not applicable. The kit has no antenna rules and no macro is a
        hardened block. The configuration freezes nothing and lists no
        rebuilt view or fault. The lock is compared in CI, not in these
        build folders.
 
-Release 1.1 (commit 1dadf7f, run 20) and release 1.0 (commit 6581b10, run
+Release 1.2 (commit c08003e, run 26) ended in ``SIGNOFF PASS`` with 27
+checks passed, after a record run like this one, and without the release
+bars. Release 1.1 (commit 1dadf7f, run 20) and release 1.0 (commit 6581b10, run
 17) each ended in ``SIGNOFF PASS`` with 28 checks passed, in the sign-off
 run and in the release bars.
 
 Open items
 ----------
 
-Five items stand open in ``signoff/pending``. None changes the block's
-ports, timing or views.
+Six items stand open in ``signoff/pending``. None changes the block's ports
+or views.
 
 .. list-table::
    :header-rows: 1
@@ -764,6 +787,25 @@ ports, timing or views.
 
    * - Item
      - Figure
+   * - Payload with the marker pattern at the end of a lane reset
+       (``deskew_reset_payload_pattern``)
+     - A payload word with the marker pattern in the last 12 lane edges of a
+       lane's reset is reported like a dropped marker. Its tag can widen the
+       reported range or push real dropped tags out of it. A harness beside
+       the bench, with a 40-word burst hit by the reset and bursts of no
+       payload behind it, lost bursts that arrived whole after the reset in
+       406 of 720 cases at ``EB_DEPTH`` 14 and 401 of 720 at 24, up to about
+       18 lane words after the rise.
+   * - A second lane reset close to the first (``deskew_second_reset``)
+     - In the same harness this release lost a required burst in 2 of 1,440
+       cases of two lane resets up to 24 ns apart, 10 of 1,440 with the
+       second reset inside the first report's window, 1 of 2,160 with the
+       reset lane lagging, and 1 of 1,008 with a core reset during a lane
+       reset, all at ``EB_DEPTH`` 14 and none at 24.
+   * - Routed cell area against the outline (``routed_cell_area``)
+     - 10,742 um2, 1.22 times the 8,830 um2 from which the outline was sized,
+       over the floorplan check's bound of 1.2. The outline and its pins are
+       release 1.0's, and the block meets timing and routes clean in it.
    * - Mutant survivor, bit 18 of the ``LANE3_LOSSES`` counter
        (``counter_bit_18``)
      - No bench run of the 40-second budget counts 262,144 losses, and no
@@ -776,28 +818,10 @@ ports, timing or views.
        reads past its place could be stray words in front of a good marker.
        The run is in ``make bench`` only, because a failing run in the
        sign-off bench would leave coverage and mutants unmeasured.
-   * - Ageing sweep restarts at every epoch boundary
-       (``ageing_sweep_restart``)
-     - The sweep that drops aged frames after an epoch boundary visits one
-       source per cycle from source 0 and pauses at each header, and every
-       boundary starts it again at source 0. While epochs are shorter than
-       the sweep (40 core cycles without bursts, up to 125 with them), the
-       aged frames of high-numbered sources keep their pages. A simulation
-       with an aged frame on source 31 and epochs of two bursts dropped it
-       only after the traffic stopped. The design is not changed.
-   * - Lane reset report a cycle late (``deskew_reset_report_late``)
-     - In 3,200 lane-reset cases (the reset lane leading by 3 to 6 words,
-       resets of 32 to 40 ns, 25 phases, bursts of 0 to 19 payload words
-       back to back), one burst whose words all arrived after the lanes left
-       reset was lost, at a lead of 6 words and a reset of 40 ns. The other
-       lanes' copy of the dead marker reached their heads in the cycle in
-       which the reset lane became ready, one cycle before its report. None
-       of 4,000 core-reset cases lost a burst, and the bench run
-       ``reset_flush`` passes.
-   * - Mutant survivor in the deskew (``deskew_mutant_survivors``)
-     - The mutants check passes its bars (28 of 30 caught), and beside
-       counter bit 18 one mutant survives in ``u_deskew``: the condition
-       ``after_abort && state == HUNT`` inverted in ``u_deskew.in_step``
-       (the arming of the later-loss check after an abort). No test tells it
-       apart yet. The other deskew survivor of run 24, ``dead_older``
-       inverted, is caught in run 26.
+   * - Mutant survivors in the deskew and the lanes
+       (``deskew_mutant_survivors``)
+     - The mutants check passes its bars (27 of 30 and 17 of 20 caught).
+       Beside counter bit 18 five mutants survive: ``in_step``'s arming
+       after an abort in ``u_deskew``, the merge of two reports' first tags
+       (``flush_first``), and three places in lane 3's select of the entry
+       that ``head_dead`` judges. No test tells them apart yet.

@@ -413,10 +413,13 @@ cycle and counts it, without counting a lost word. Reports of several lanes
 widen the range, one report a cycle. Fourteen core cycles cover a copy that
 reaches a lane 6 words behind the one that was reset, and the check goes no
 further, because a payload word with the marker pattern in the last lane
-edges of the reset is reported as well. Such a word can still cost the first
-burst after the reset, when its tag lies in the reported range and the other
-lanes store that burst's markers within the 14 cycles, so within about 9 lane
-words of the rise. While any lane is not ready, no burst
+edges of the reset is reported as well. Such a word can still cost bursts
+after the reset. Its tag can widen the range up to every tag, or push the
+tags of real dropped markers out of it, so a good burst whose markers the
+other lanes store within the 14 cycles can be dropped, and a dead one that
+falls out of the range can be held and cost the next bursts as above. With
+bursts of no payload back to back, losses reached bursts about 18 lane words
+after the rise. While any lane is not ready, no burst
 can start, and a marker that another lane shows is discarded one cycle after
 it reaches the head and counted. This covers the copies of markers dropped
 earlier in the reset, which reach the other lanes' heads while the lane is
@@ -424,7 +427,13 @@ still not ready, also when it leads by 6 words.
 
 With resets of at least 32 ns, every burst whose words all arrive on every
 lane after the lanes have left reset is delivered, after a lane reset as well
-as after a core reset, at leads of up to 6 words. A burst with a word that
+as after a core reset, at leads of up to 6 words, unless a payload word with
+the marker pattern reached a lane in the last 12 lane edges of its reset
+(above). Two lane resets close together can also cost a burst: when a lane
+that lags by 6 words and dropped a marker becomes ready just as the other
+lanes' copies reach their heads, its report comes two to five core cycles
+later, and a leading lane that left an earlier reset can reach the release
+level at the next marker first. A burst with a word that
 arrived on some lane before that lane left reset can be lost. So can a burst
 whose markers the other lanes show while a lagging lane is still in reset. For
 example, lane 2 leads the others by 5.8 words and is in reset for 34.6 ns, and

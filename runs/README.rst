@@ -228,3 +228,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0
      - 0 (sign-off)
      - 10,146
+   * - `27 <27_reset_range_build.rst>`_ the reset report's range and the ageing sweep, synthesis to GDS from a clean clone at twelve threads; ``core_clk`` skew 55.2 ps at SS and 63.9 ps at FF; signed off with ``--record`` as release 1.3; ``make floorplan-final`` fails on routed cell area (1.22 times the outline's figure); ``make views`` passes
+     - GDS, sign-off, views
+     - +6.1
+     - 0
+     - +11.2
+     - 0
+     - 0 (sign-off)
+     - 10,742
