@@ -499,7 +499,13 @@ lost nothing, nor did any clean case at 24.
        the reset lane lagging and 1 of 1,008 with a core reset during a lane
        reset, at ``EB_DEPTH`` 14.
      - medium
-     - None in release 1.3; listed (``deskew_second_reset``).
+     - In release 1.3's layout: none. On main after it, the range's drops no
+       longer set the tag, the newest of one cycle's discards is kept, and
+       an older tag does not replace a newer one while a window is open;
+       the reviewer's harness then lost 1 of 1,440, 0 of 1,440, 0 of 2,160
+       and 0 of 1,008. The case left is a lane lagging by 6 words whose
+       report comes after the copies of its dropped marker reach the other
+       lanes' heads (``deskew_second_reset``).
      - review harness only
    * - R6
      - A payload word with the pattern in the last 12 lane edges of a reset,

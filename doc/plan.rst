@@ -1014,3 +1014,13 @@ a report, a review or a failing test, named in its commit.
        80 pages of aged frames stayed taken and a 60-page frame lost a
        fragment for lack of pages
      - ``ageing_short_epochs``, ``make bench``, the pipeline model; run 27
+   * - The kept discarded tag takes the newest of one cycle's discards, is
+       not replaced by an older tag while a report's window is open, and is
+       not set by markers that the report's range drops (``obr_deskew``, no
+       flop)
+     - design review R5: an older tag replaced the newer one kept while a
+       lane was not ready, and the other lanes held the newer dead marker
+       (2 and 10 of 1,440 two-reset cases, 1 of 2,160 lagging, 1 of 1,008
+       core during lane)
+     - the reviewer's harness (1 of 1,440, 0, 0 and 0), ``make bench``;
+       not laid out

@@ -427,10 +427,11 @@ module obr_deskew #(
     // pins to the head.
     logic [7:0] dead_tag;
     logic       dead_tag_valid;
+    logic       flush_kept;
     logic [3:0] discarded;
     logic [7:0] next_dead_tag;
 
-    assign discarded = (state == HUNT && !matched) ? pop & head_valid & head_pattern : 4'b0000;
+    assign discarded = (state == HUNT && !matched) ? pop & head_valid & head_pattern & ~head_dead : 4'b0000;
 
     function automatic logic tag_older(input logic [7:0] a, input logic [7:0] b);
         logic [7:0] distance;
@@ -439,10 +440,21 @@ module obr_deskew #(
         return distance != 8'd0 && !distance[7];
     endfunction
 
+    // Of the markers discarded in one cycle we keep the newest tag, and while a report's window
+    // is open we also keep the tag held so far when it is newer. An older tag would let the
+    // other lanes hold their copies of the newer dead marker up to the release level.
     always_comb begin
         next_dead_tag = tag[0];
         for (int i = 3; i >= 0; i--) begin
-            if (discarded[i]) begin
+            logic newest;
+
+            newest = discarded[i];
+            for (int j = 0; j < 4; j++) begin
+                if (discarded[j] && tag_older(tag[i], tag[j])) begin
+                    newest = 1'b0;
+                end
+            end
+            if (newest) begin
                 next_dead_tag = tag[i];
             end
         end
@@ -457,7 +469,7 @@ module obr_deskew #(
     end
 
     always_ff @(posedge core_clk) begin
-        if (discarded != 4'b0000) begin
+        if (discarded != 4'b0000 && !(dead_tag_valid && flush_kept && tag_older(next_dead_tag, dead_tag))) begin
             dead_tag <= next_dead_tag;
         end
     end
@@ -481,7 +493,6 @@ module obr_deskew #(
     // head (head_dead), and we drop them there. Two reports in one cycle come only from a core
     // reset or resets that end together, so waiting a cycle costs nothing.
     logic [3:0] report_taken;
-    logic       flush_kept;
     logic [3:0] flush_time;
 
     always_comb begin

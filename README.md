@@ -20,7 +20,7 @@ that the timing ECO swapped in black.
 
 ## Targets and results
 
-Release 1.3 is the commit that adds run 27's record, and it is what
+Release 1.3 is commit abb4faa, signed off in run 27, and it is what
 `doc/integration.rst` describes. Against release 1.2 it carries the
 reset report's range and the ageing sweep that no longer restarts (Status).
 Run 27 built synthesis to GDS from a clean clone of commit caa63b6 at
@@ -44,7 +44,7 @@ not run. The table gives run 27's figures where no other run is named.
 | 1.0 | 6581b10 | 17 (`runs/17_release.rst`) | sign-off and release bars (`--release`) both `SIGNOFF PASS`, 28 passed |
 | 1.1 | 1dadf7f (stages built from 0a3beaa) | 20 (`runs/20_release_build.rst`) | sign-off `SIGNOFF PASS`, 28 passed; release bars (`--release`) `SIGNOFF PASS`, 28 passed; `make views` passes, with the abstract byte for byte release 1.0's |
 | 1.2 | c08003e (stages built from 6ff4854 and 9327935) | 26 (`runs/26_tree_build.rst`) | sign-off at c852aab `SIGNOFF FAIL` on the record only (four new bench figures), then with `--record` `SIGNOFF PASS`, 27 passed; release bars not run; `make views` passes, 708 pins equal to the plan |
-| 1.3 | the commit of run 27's record (stages built from caa63b6) | 27 (`runs/27_reset_range_build.rst`) | sign-off at f520f06 `SIGNOFF FAIL` on the record only (four figures of the new RTL), then with `--record` `SIGNOFF PASS`, 27 passed; `make floorplan-final` fails on routed cell area (listed); release bars not run; `make views` passes, 708 pins equal to the plan |
+| 1.3 | abb4faa (stages built from caa63b6) | 27 (`runs/27_reset_range_build.rst`) | sign-off at f520f06 `SIGNOFF FAIL` on the record only (four figures of the new RTL), then with `--record` `SIGNOFF PASS`, 27 passed; `make floorplan-final` fails on routed cell area (listed); release bars not run; `make views` passes, 708 pins equal to the plan |
 
 The repository carries no tags, so each release is named by its commit.
 
@@ -128,7 +128,9 @@ Open:
   to 24 ns apart, 10 of 1,440 with the second reset inside the first
   report's window, 1 of 2,160 with the reset lane lagging and 1 of 1,008
   with a core reset during a lane reset, because an older discarded tag
-  could replace a newer one. No bench run covers these cases.
+  could replace a newer one. Main keeps the newer tag (below) and loses 1 of
+  1,440, where a lagging lane's report comes two to five cycles after it is
+  ready. No bench run covers these cases.
 - `make floorplan-final` fails on run 27: 10,742 um2 of routed cells, 1.22
   times the 8,830 um2 from which the outline was sized, over the bound of
   1.2. The outline needs a new figure and a new layout.
@@ -144,11 +146,18 @@ Open:
 
 Each of the design's misses stands in `signoff/pending`.
 
+On main after release 1.3, and not yet laid out or signed off: the deskew
+keeps the newest of the tags discarded in one cycle, keeps the tag held so
+far while a report's window is open when a discard would replace it with an
+older one, and no longer takes the tag of a marker dropped by the report's
+range. `make bench` gives the same verdicts as on release 1.3 (38 of 39
+runs pass, `double_loss` fails as listed).
+
 ## Deliverables
 
 | Deliverable | State | Where |
 |---|---|---|
-| RTL, EB_DEPTH 14 | frozen at commit 9a56465, changes since listed in the plan | `rtl/`, `doc/plan.rst` |
+| RTL, EB_DEPTH 14 | frozen at commit 9a56465, changes since listed in the plan; main's deskew differs from release 1.3's by the kept discarded tag (Status) | `rtl/`, `doc/plan.rst` |
 | Specification, design review | up to date with main | `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst` |
 | Testbench, latency bench, reference models | every sign-off run passes; `make bench` has listed failing runs | `tb/`, `model/`, `tests/` |
 | Constraints, `func` and `shift` | the lane reset pins have a zero input delay on `core_clk` since release 1.1; every timing check passes in run 27 | `constraints/` |
