@@ -945,6 +945,10 @@ module obr_tb;
     real flush_fall_ps;
     real flush_rise_ps;
     real flush_back_ps[4];
+    int flush_second_lane = -1;
+    real flush_second_offset_ps = 0.0;
+    real flush_second_length_ns = 32.0;
+    real flush_second_rise_ps;
     obr_tb_burst flush_must[$];
     obr_tb_burst flush_burst;
 
@@ -985,9 +989,20 @@ module obr_tb;
             flush_fall_ps = now_ps + 1.0;
         end
 
+        // a second lane reset, which rises flush_second_offset_ps after the first
+        if (!flush_core && flush_second_lane >= 0) begin
+            flush_second_rise_ps = flush_rise_ps + flush_second_offset_ps;
+            flush_lanes[flush_second_lane] = 1'b1;
+            if (flush_second_rise_ps - flush_second_length_ns * 1000.0 < now_ps + 1.0) begin
+                fail($sformatf("bench: second reset at burst %0d would fall in the past", b.id));
+                flush_second_rise_ps = now_ps + 1.0 + flush_second_length_ns * 1000.0;
+            end
+        end
+
         // first edge of each lane whose word arrives after reset
         for (int lane = 0; lane < 4; lane++) begin
-            longint back = first_edge_after_reset(lane, flush_rise_ps * 1ps);
+            real rise_ps = (!flush_core && lane == flush_second_lane) ? flush_second_rise_ps : flush_rise_ps;
+            longint back = first_edge_after_reset(lane, rise_ps * 1ps);
             if (flush_core) begin
                 // the read side leaves reset on the third core edge after the rise
                 real read_back_ps = 1000.0 + ($floor((flush_rise_ps - 1000.0) / core_period_ps) + 3.0) * core_period_ps;
@@ -1012,6 +1027,17 @@ module obr_tb;
                 end
             end
         join_none
+        if (!flush_core && flush_second_lane >= 0) begin
+            fork
+                begin
+                    int lane = flush_second_lane;
+                    real length_ns = flush_second_length_ns;
+                    real wait_ps = flush_second_rise_ps - length_ns * 1000.0 - $realtime / 1ps;
+                    #(wait_ps * 1ps);
+                    lane_reset_pulse(lane, length_ns);
+                end
+            join_none
+        end
     endtask
 
     // With flush_every_lane, every lane's words must also come after the reset lanes have left
@@ -5745,6 +5771,432 @@ module obr_tb;
         flush_every_lane = 0;
     endtask
 
+    // Tags that repeat inside a reset's report window. The active table holds slot 47 alone
+    // (source 16, end_of_epoch), so every burst is an epoch and a one-burst frame of its own,
+    // and the tags step by 64 and come back every four bursts (2F, 6F, AF, EF). Bursts of 0 or
+    // 1 payload words run back to back through a lane reset of 32 to 40 ns, and every burst
+    // whose words reach every lane after the reset lanes have left reset must be delivered.
+    // Bursts with a word before that get a bad CRC, so BURSTS_OK counts exactly the ones that
+    // must arrive, and with one payload word the stream must carry each of their frames.
+    // Three families, with lane 1 always reset:
+    //   leading     lane 1 leads the others by 3 to 6 words, one of them up to 0.75 words less
+    //   lagging     lane 1 lags the others by 3 to 6 words, one of them up to 0.75 words less
+    //   two_resets  as leading or lagging in turn, and a second lane, on the other side of the
+    //               lead, is reset for 32 to 40 ns with its rise up to 24 ns before or after
+    //               lane 1's
+    // The product is too long to run whole, so it is sampled. A family has 104 sets (payload,
+    // lead in quarter words, reset length of 32, 34.6, 37.3 or 40 ns), and each set takes six
+    // of the 25 phases (sweep_case), picked by a fixed stride from a start of its own, which
+    // gives 624 cases a family. The rise point within the burst period, the spread of the other
+    // lanes and the second reset follow from the set and the phase.
+    localparam int REPEAT_SLOT = 47;
+    localparam int REPEAT_SOURCE = 16;
+    localparam int REPEAT_FAMILIES = 3;
+    localparam int REPEAT_PHASES = 6;
+    localparam real REPEAT_AFTER_NS = 50.0;
+
+    string repeat_family_names[REPEAT_FAMILIES] = '{"leading", "lagging", "two_resets"};
+    int repeat_cases[REPEAT_FAMILIES];
+    int repeat_cases_lost[REPEAT_FAMILIES];
+    int repeat_checked[REPEAT_FAMILIES];
+    int repeat_lost[REPEAT_FAMILIES];
+
+    function automatic void repeat_plan(int length, output bit [27:0] plan[64]);
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(slot == REPEAT_SLOT, REPEAT_SOURCE, (slot == REPEAT_SLOT) ? length : 0,
+                                    slot == REPEAT_SLOT);
+        end
+    endfunction
+
+    task automatic send_repeat_burst(int length, output obr_tb_burst b, input bit bad_crc = 0);
+        b = new_burst(REPEAT_SOURCE, REPEAT_SLOT, length, $urandom % 256, 1, 1, $urandom % 32);
+        b.bad_crc = bad_crc;
+        send_burst(b);
+        gen_epoch++;
+        traffic_epoch++;
+    endtask
+
+    // The table's length changes at the boundary that the burst under the old one makes.
+    int repeat_length = 0;
+
+    task automatic repeat_switch(int length);
+        bit [27:0] plan[64];
+        obr_tb_burst b;
+        if (length != repeat_length) begin
+            repeat_plan(length, plan);
+            load_shadow(plan);
+            arm_swap();
+            send_repeat_burst(repeat_length, b);
+            wait_lanes_idle(40.0);
+            repeat_length = length;
+        end
+        send_repeat_burst(length, b);
+        drain($sformatf("bursts of %0d payload words", length));
+    endtask
+
+    task automatic repeat_tags_case(int family, int index, int length, real lead, real spread, real length_ns,
+                                    bit lane_leads, int second_lane, real second_offset_ns, real second_length_ns,
+                                    real rise_words, int phase);
+        int errors_before = errors;
+        int lost_before = flush_bursts_lost;
+        int checked_before = flush_bursts_checked;
+        int period = length + 3;
+        int words_before = (family == 2) ? 52 : 30;
+        int near_lane = -1;
+        real skews[4];
+        real others = 0.0;
+        real phase_ps;
+        real last_rise_ps;
+        string second_text = "";
+        string what;
+        obr_tb_burst b;
+
+        // lane 1 against the others, the nearest of them spread words closer
+        for (int lane = 0; lane < 4; lane++) begin
+            skews[lane] = lane_leads ? lead : 0.0;
+            if (near_lane < 0 && lane != 1 && lane != second_lane) begin
+                near_lane = lane;
+            end
+        end
+        skews[1] = lane_leads ? 0.0 : lead;
+        skews[near_lane] = lane_leads ? lead - spread : spread;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane != 1 && skews[lane] > others) begin
+                others = skews[lane];
+            end
+        end
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+
+        flush_lane = 1;
+        flush_lead = others - skews[1];
+        flush_length_ns = length_ns;
+        flush_core = 0;
+        flush_from_rise = 1;
+        flush_bad_crc = 1;
+        flush_variant = FLUSH_LANE;
+        flush_words_ahead = period * ((words_before + period - 1) / period) + int'($floor(rise_words));
+        flush_offset_ps = (rise_words - $floor(rise_words)) * LANE_PS;
+        flush_second_lane = second_lane;
+        flush_second_offset_ps = second_offset_ns * 1000.0;
+        flush_second_length_ns = second_length_ns;
+        if (second_lane >= 0) begin
+            second_text = $sformatf(", lane %0d reset for %0.1f ns rising %0.1f ns after lane 1", second_lane,
+                                    second_length_ns, second_offset_ns);
+        end
+        what = $sformatf("case %0d: %s, lane 1 %s the others by %0.2f words (lane %0d by %0.2f), reset for %0.1f ns rising %0.2f words after its marker of a burst%s, bursts of %0d payload words, phase %0.0f ps",
+                         index, repeat_family_names[family], lane_leads ? "leading" : "lagging", lead, near_lane,
+                         lead - spread, length_ns, rise_words, second_text, length, phase_ps);
+
+        // bursts until 50 ns past the later rise on every lane, the first one before the fall
+        flush_pending = 1;
+        send_repeat_burst(length, b, 1);
+        last_rise_ps = flush_rise_ps;
+        if (second_lane >= 0 && flush_second_rise_ps > last_rise_ps) begin
+            last_rise_ps = flush_second_rise_ps;
+        end
+        for (int count = 0; count < 200; count++) begin
+            real earliest_ps = 1.0e18;
+            send_repeat_burst(length, b);
+            for (int lane = 0; lane < 4; lane++) begin
+                if (b.marker_launch[lane] / 1ps < earliest_ps) begin
+                    earliest_ps = b.marker_launch[lane] / 1ps;
+                end
+            end
+            if (earliest_ps > last_rise_ps + REPEAT_AFTER_NS * 1000.0) begin
+                break;
+            end
+        end
+        judge_flush(what);
+        flush_bad_crc = 0;
+        flush_second_lane = -1;
+        repeat_cases[family]++;
+        repeat_checked[family] += flush_bursts_checked - checked_before;
+        repeat_lost[family] += flush_bursts_lost - lost_before;
+        if (flush_bursts_lost != lost_before) begin
+            repeat_cases_lost[family]++;
+        end
+        note_failed_case(what, errors_before);
+    endtask
+
+    task automatic run_reset_repeat_tags();
+        bit [27:0] plan[64];
+        int index = 0;
+        int swept = 0;
+        sweep_options();
+        case_options();
+        flush_every_lane = 1;
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        model.uncertain_boundaries = 1;
+        repeat_length = 0;
+        repeat_plan(0, plan);
+        bring_up(plan);
+        ready_mode = 0;
+
+        failed_cases = 0;
+        flush_cases = '{0, 0, 0, 0};
+        flush_cases_lost = '{0, 0, 0, 0};
+        flush_bursts_checked = 0;
+        flush_bursts_lost = 0;
+        repeat_cases = '{default: 0};
+        repeat_cases_lost = '{default: 0};
+        repeat_checked = '{default: 0};
+        repeat_lost = '{default: 0};
+        for (int family = 0; family < REPEAT_FAMILIES; family++) begin
+            for (int length = 0; length <= 1; length++) begin
+                repeat_switch(length);
+                for (int lead_index = 0; lead_index <= 12; lead_index++) begin
+                    foreach (sweep_reset_lengths[length_index]) begin
+                        int set_index = (length * 13 + lead_index) * 4 + length_index;
+                        for (int k = 0; k < REPEAT_PHASES; k++) begin
+                            int phase = (set_index * 7 + k * 4) % LANE_PHASES;
+                            real lead = 3.0 + 0.25 * lead_index;
+                            real spread = 0.25 * ((k + lead_index + family) % 4);
+                            real rise_words = ((set_index + 2 * k) % (length + 3)) + 0.25 * (1 + (k + set_index) % 3);
+                            bit lane_leads = (family == 0) || (family == 2 && (k + set_index) % 2 == 0);
+                            int second_lane = -1;
+                            real second_offset_ns = 0.0;
+                            real second_length_ns = 32.0;
+                            if (family == 2) begin
+                                second_lane = (2 + (k + lead_index) % 3) % 4;
+                                second_offset_ns = 6.0 * ((k * 5 + set_index * 3) % 9 - 4);
+                                second_length_ns = sweep_reset_lengths[(length_index + k + 1) % 4];
+                            end
+                            if (sweep_phases < LANE_PHASES) begin
+                                phase = k % sweep_phases;
+                            end
+                            if (case_selected(index)) begin
+                                repeat_tags_case(family, index, length, lead, spread, sweep_reset_lengths[length_index],
+                                                 lane_leads, second_lane, second_offset_ns, second_length_ns,
+                                                 rise_words, phase);
+                                swept++;
+                            end
+                            index++;
+                        end
+                    end
+                end
+            end
+        end
+        for (int family = 0; family < REPEAT_FAMILIES; family++) begin
+            $display("reset_repeat_tags: %s: %0d of %0d bursts that had to arrive were lost, in %0d of %0d cases",
+                     repeat_family_names[family], repeat_lost[family], repeat_checked[family], repeat_cases_lost[family],
+                     repeat_cases[family]);
+            $display("FIGURE reset_repeat_tags_%s_bursts_lost %0d of %0d", repeat_family_names[family],
+                     repeat_lost[family], repeat_checked[family]);
+            $display("FIGURE reset_repeat_tags_%s_cases_lost %0d of %0d", repeat_family_names[family],
+                     repeat_cases_lost[family], repeat_cases[family]);
+        end
+        $display("reset_repeat_tags: %0d of %0d bursts that had to arrive were lost, in %0d of %0d cases, %0d cases failed a check",
+                 flush_bursts_lost, flush_bursts_checked, flush_cases_lost[FLUSH_LANE], swept, failed_cases);
+        $display("FIGURE reset_repeat_tags_bursts_lost %0d of %0d", flush_bursts_lost, flush_bursts_checked);
+        $display("FIGURE reset_repeat_tags_cases_lost %0d of %0d", flush_cases_lost[FLUSH_LANE], swept);
+        flush_every_lane = 0;
+    endtask
+
+    // A payload word with the marker pattern in the last words of a lane reset. Lane 2 is reset
+    // for 35.9 ns inside burst A (slot 0, 30 payload words, tag 40), and its payload words of A
+    // in the last ten lane words before the rise carry the marker pattern. Bursts of 0 to 3
+    // payload words follow A back to back: B (slot 6, none, tag 46), C (slot 10, one word), and
+    // five more up to the end-of-epoch burst of slot 40. Every burst is a frame of its own.
+    // Payload means nothing between a header and its trailer (Marker) and words on a lane in
+    // reset are ignored (Resets), so every burst whose words all reach every lane after lane 2
+    // has left reset must be delivered. A may be lost, with a bad CRC so that it can never
+    // count in BURSTS_OK. Swept:
+    //   rise     from 8 words before A's trailer on lane 2 to the word of B's header, a quarter,
+    //            a half or three quarters of a word after a lane edge (33 points)
+    //   tag      of the pattern: B's plus 0 to 7, older than B's by 1 to 64, or any (10 kinds)
+    //   lead     lane 2 leads or lags the others by 0 to 6 words in quarter words (49), one of
+    //            them up to 0.75 words closer
+    // The product is too long to run whole, so it is sampled. Each tag and lead takes three
+    // cases, with rise points and phases picked by fixed strides, which gives 1,470 cases.
+    localparam int PAYLOAD_LANE = 2;
+    localparam int PAYLOAD_SLOTS = 8;
+    localparam real PAYLOAD_RESET_NS = 35.9;
+    localparam int PAYLOAD_RISE_FIRST = 24;
+    localparam int PAYLOAD_RISE_POINTS = 33;
+    localparam int PAYLOAD_TAG_KINDS = 10;
+    localparam int PAYLOAD_PICKS = 3;
+
+    int payload_slots[PAYLOAD_SLOTS] = '{0, 6, 10, 14, 19, 25, 33, 40};
+    int payload_sources[PAYLOAD_SLOTS] = '{3, 6, 10, 14, 19, 25, 1, 8};
+    int payload_lengths[PAYLOAD_SLOTS] = '{30, 0, 1, 2, 0, 3, 1, 2};
+    int payload_tag_cases[PAYLOAD_TAG_KINDS];
+    int payload_tag_lost[PAYLOAD_TAG_KINDS];
+
+    function automatic string payload_tag_text(int kind);
+        if (kind < 8) begin
+            return $sformatf("B's tag plus %0d", kind);
+        end
+        return (kind == 8) ? "older than B's tag" : "any tag";
+    endfunction
+
+    function automatic void payload_bursts(output obr_tb_burst bursts[PAYLOAD_SLOTS]);
+        for (int k = 0; k < PAYLOAD_SLOTS; k++) begin
+            bursts[k] = new_burst(payload_sources[k], payload_slots[k], payload_lengths[k], $urandom % 256, 1, 1,
+                                  $urandom % 32);
+        end
+    endfunction
+
+    task automatic reset_payload_case(int index, int tag_kind, real lead, real spread, real rise_words, int phase);
+        int errors_before = errors;
+        int lost_before = flush_cases_lost[FLUSH_LANE];
+        real skews[4];
+        real others = 0.0;
+        real phase_ps;
+        int near_lane;
+        bit [7:0] tag;
+        obr_tb_burst bursts[PAYLOAD_SLOTS];
+        string what;
+
+        // A's tag is 40: epoch 1, slot 0
+        gen_epoch += (5 - gen_epoch % 4) % 4;
+        tag = {2'(gen_epoch), 6'(payload_slots[1])};
+        if (tag_kind < 8) begin
+            tag += 8'(tag_kind);
+        end else if (tag_kind == 8) begin
+            tag -= 8'(1 + (index * 37) % 64);
+        end else begin
+            tag = 8'((index * 151 + 89) % 256);
+        end
+
+        // lane 2 leads (lead above zero) or lags the others, the nearest of them spread words closer
+        for (int lane = 0; lane < 4; lane++) begin
+            skews[lane] = (lead > 0.0) ? lead : 0.0;
+        end
+        near_lane = (PAYLOAD_LANE + 1 + index % 3) % 4;
+        skews[PAYLOAD_LANE] = (lead > 0.0) ? 0.0 : -lead;
+        if (spread > ((lead > 0.0) ? lead : -lead)) begin
+            spread = (lead > 0.0) ? lead : -lead;
+        end
+        skews[near_lane] = (lead > 0.0) ? lead - spread : spread;
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane != PAYLOAD_LANE && skews[lane] > others) begin
+                others = skews[lane];
+            end
+        end
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+        what = $sformatf("case %0d: lane %0d %s the others by %0.2f words (lane %0d by %0.2f), reset for %0.1f ns rising %0.2f words after its marker of A (%0.2f before A's trailer), payload pattern with tag %h (%s), phase %0.0f ps",
+                         index, PAYLOAD_LANE, (lead > 0.0) ? "leading" : "lagging", (lead > 0.0) ? lead : -lead,
+                         near_lane, ((lead > 0.0) ? lead : -lead) - spread, PAYLOAD_RESET_NS, rise_words,
+                         payload_lengths[0] + 2 - rise_words, tag, payload_tag_text(tag_kind), phase_ps);
+
+        payload_bursts(bursts);
+
+        // A's lane words counted from its marker, the pattern in the ten before the rise
+        for (int word = 2; word < payload_lengths[0] + 2; word++) begin
+            if (word > rise_words - 10.0 && word < rise_words) begin
+                bursts[0].payload[word - 2][64 * PAYLOAD_LANE +: 64] = {MARKER_PATTERN, 8'h00, tag};
+            end
+        end
+        bursts[0].bad_crc = 1;
+        flush_lane = PAYLOAD_LANE;
+        flush_lead = others - skews[PAYLOAD_LANE];
+        flush_length_ns = PAYLOAD_RESET_NS;
+        flush_core = 0;
+        flush_from_rise = 1;
+        flush_bad_crc = 1;
+        flush_variant = FLUSH_LANE;
+        flush_words_ahead = 0;
+        flush_offset_ps = rise_words * LANE_PS;
+        flush_pending = 1;
+        traffic_slot = payload_slots[0];
+        send_burst(bursts[0], 0, 0.0, 8.0);
+        for (int k = 1; k < PAYLOAD_SLOTS; k++) begin
+            traffic_slot = payload_slots[k];
+            send_burst(bursts[k]);
+        end
+        gen_epoch++;
+        traffic_epoch++;
+        traffic_slot = -1;
+
+        // the pattern words must all have been dropped in the reset
+        for (int word = 2; word < payload_lengths[0] + 2; word++) begin
+            real word_ps = bursts[0].marker_launch[PAYLOAD_LANE] / 1ps + word * LANE_PS;
+            if (word > rise_words - 10.0 && word < rise_words &&
+                (word_ps < flush_fall_ps || word_ps > flush_back_ps[PAYLOAD_LANE] - 0.5)) begin
+                fail($sformatf("bench: %s: pattern word %0d not taken in the reset", what, word));
+            end
+        end
+        judge_flush(what);
+        flush_bad_crc = 0;
+        payload_tag_cases[tag_kind]++;
+        if (flush_cases_lost[FLUSH_LANE] != lost_before) begin
+            payload_tag_lost[tag_kind]++;
+        end
+        note_failed_case(what, errors_before);
+    endtask
+
+    task automatic run_reset_payload_marker();
+        bit [27:0] plan[64];
+        obr_tb_burst bursts[PAYLOAD_SLOTS];
+        int index = 0;
+        int swept = 0;
+        sweep_options();
+        case_options();
+        flush_every_lane = 1;
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(0, 0, 0, 0);
+        end
+        for (int k = 0; k < PAYLOAD_SLOTS; k++) begin
+            plan[payload_slots[k]] = make_entry(1, payload_sources[k], payload_lengths[k], k == PAYLOAD_SLOTS - 1);
+        end
+        bring_up(plan);
+        ready_mode = 0;
+        payload_bursts(bursts);
+        foreach (bursts[k]) begin
+            send_burst(bursts[k]);
+        end
+        gen_epoch++;
+        traffic_epoch++;
+        drain("first epoch");
+
+        failed_cases = 0;
+        flush_cases = '{0, 0, 0, 0};
+        flush_cases_lost = '{0, 0, 0, 0};
+        flush_bursts_checked = 0;
+        flush_bursts_lost = 0;
+        payload_tag_cases = '{default: 0};
+        payload_tag_lost = '{default: 0};
+        for (int tag_kind = 0; tag_kind < PAYLOAD_TAG_KINDS; tag_kind++) begin
+            for (int lead_index = -24; lead_index <= 24; lead_index++) begin
+                int set_index = tag_kind * 49 + lead_index + 24;
+                for (int k = 0; k < PAYLOAD_PICKS; k++) begin
+                    int point = (set_index * 7 + k * 10) % PAYLOAD_RISE_POINTS;
+                    real rise_words = PAYLOAD_RISE_FIRST + point / 3 + 0.25 * (1 + point % 3);
+                    real spread = 0.25 * ((set_index + k) % 4);
+                    int phase = (set_index * 11 + k * 8) % LANE_PHASES;
+                    if (sweep_phases < LANE_PHASES) begin
+                        phase = k % sweep_phases;
+                    end
+                    if (case_selected(index)) begin
+                        reset_payload_case(index, tag_kind, 0.25 * lead_index, spread, rise_words, phase);
+                        swept++;
+                    end
+                    index++;
+                end
+            end
+        end
+        for (int tag_kind = 0; tag_kind < PAYLOAD_TAG_KINDS; tag_kind++) begin
+            $display("reset_payload_marker: pattern with %s: %0d of %0d cases lost a burst that had to arrive",
+                     payload_tag_text(tag_kind), payload_tag_lost[tag_kind], payload_tag_cases[tag_kind]);
+        end
+        $display("reset_payload_marker: %0d of %0d bursts that had to arrive were lost, in %0d of %0d cases, %0d cases failed a check",
+                 flush_bursts_lost, flush_bursts_checked, flush_cases_lost[FLUSH_LANE], swept, failed_cases);
+        $display("FIGURE reset_payload_marker_bursts_lost %0d of %0d", flush_bursts_lost, flush_bursts_checked);
+        $display("FIGURE reset_payload_marker_cases_lost %0d of %0d", flush_cases_lost[FLUSH_LANE], swept);
+        flush_every_lane = 0;
+    endtask
+
     // Open frames that age at a boundary while the epochs behind it are shorter than the sweep
     // over the sources. The first epoch opens frames that never finish and ends with a one-word
     // frame of source 0. The swap is armed, and the second epoch holds only another one-word
@@ -5910,7 +6362,8 @@ module obr_tb;
         TEST_LOST_PAIR_STRAY, TEST_DOUBLE_LOSS, TEST_RESET_ABORT, TEST_HELD_MARKER, TEST_RESET_IN_BURST,
         TEST_RESET_FLUSH, TEST_STRAY_FOUR, TEST_REST_DOUBLE, TEST_REST_ARMED, TEST_RESET_FLUSH_HELD,
         TEST_RESET_BETWEEN_EDGES, TEST_RESET_FLUSH_SHORT, TEST_RESET_FLUSH_START, TEST_HELD_SHORT,
-        TEST_RESET_FLUSH_SWEEP, TEST_CORE_FLUSH_SWEEP, TEST_RESET_PATTERN, TEST_AGEING_SHORT_EPOCHS
+        TEST_RESET_FLUSH_SWEEP, TEST_CORE_FLUSH_SWEEP, TEST_RESET_PATTERN, TEST_AGEING_SHORT_EPOCHS,
+        TEST_RESET_REPEAT_TAGS, TEST_RESET_PAYLOAD_MARKER
     } test_t;
 
     test_t test_turn = TEST_NONE;
@@ -5965,6 +6418,8 @@ module obr_tb;
     initial forever begin wait_turn(TEST_CORE_FLUSH_SWEEP); run_core_flush_sweep(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_PATTERN); run_reset_pattern(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_AGEING_SHORT_EPOCHS); run_ageing_short_epochs(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_REPEAT_TAGS); run_reset_repeat_tags(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_PAYLOAD_MARKER); run_reset_payload_marker(); test_turn = TEST_NONE; end
 
     task automatic run_test(string name);
         case (name)
@@ -6009,6 +6464,8 @@ module obr_tb;
             "core_flush_sweep":    test_turn = TEST_CORE_FLUSH_SWEEP;
             "reset_pattern":       test_turn = TEST_RESET_PATTERN;
             "ageing_short_epochs": test_turn = TEST_AGEING_SHORT_EPOCHS;
+            "reset_repeat_tags":   test_turn = TEST_RESET_REPEAT_TAGS;
+            "reset_payload_marker": test_turn = TEST_RESET_PAYLOAD_MARKER;
             default: fail($sformatf("unknown test %s", name));
         endcase
         wait_turn(TEST_NONE);

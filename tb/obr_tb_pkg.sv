@@ -320,6 +320,10 @@ package obr_tb_pkg;
         int window;
         obr_tb_burst window_bursts[$];
         int lost_must;
+        // An uncertain burst may end an epoch when no open frame can age, so that only the
+        // release of frames completed earlier moves with its boundary. The model counts the
+        // boundary as if the burst arrived, which is the earliest release, and EPOCHS gets a range.
+        bit uncertain_boundaries = 0;
         // first bursts of the frames that the stream went past
         int skipped[$];
         bit trace = 0;
@@ -713,7 +717,7 @@ package obr_tb_pkg;
 
         function void finish_burst(bit end_of_epoch, obr_tb_burst b);
             if (end_of_epoch) begin
-                if (b.may) begin
+                if (b.may && !uncertain_boundaries) begin
                     fail($sformatf("bench: uncertain burst %0d ends an epoch", b.id));
                 end
                 boundary(1);
