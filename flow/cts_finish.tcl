@@ -322,18 +322,27 @@ proc obr_read_sdc { file } {
 set ::clock_tree_built 1
 obr_read_sdc $::env(BACKEND_SDC)
 
-# hold cells
-# The bank inputs need about 50 ps of hold at every corner, and the scan paths
-# join neighboring flops. The delay cells give that in a fraction of the area
-# of a chain of buffers, but the platform bars them with every other xp cell.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
 # repair
 set timing_report $::env(REPORTS_DIR)/4_cts_timing.rpt
 file delete $timing_report
 obr_report_slack $timing_report "Before repair"
 
-repair_timing_helper
+# hold cells
+# The bank inputs need about 50 ps of hold at every corner, and the delay
+# cells give that in a fraction of the area of a chain of buffers, but the
+# platform bars them with every other xp cell. Most scan inputs between
+# neighboring leaves of the tree lack only a few picoseconds of the margin,
+# and in run 27 each of about 1,200 got an HB4xp67 (30 ps at FF) for it. So
+# HB4xp67 repairs to within hold_step of the margin, and HB1xp67 (10 ps, 57%
+# of the area) closes the rest.
+set hold_step 9
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_*]
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin [expr { $hold_margin - $hold_step }] \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose
+set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -351,7 +360,7 @@ obr_report_slack $timing_report "After repair"
 unset_case_analysis [get_ports scan_en]
 obr_read_sdc $::env(BACKEND_SHIFT_SDC)
 obr_report_slack $timing_report "Shift mode, before its hold repair"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 unset_case_analysis [obr_scan_enable_loads]

@@ -248,11 +248,78 @@ utl::info FLW 958 [format "Scan stitch: %d flops in %d chains, %.0f um of scan w
   $flop_count [llength $chains] $total_wire]
 
 # scan enable tree
+# scan_en is constant in every mode, so its tree needs only the slew and load
+# limits. Left to repair_design, the 14,000 scan enable pins took about 1,450
+# BUFx10 and BUFx6f at ten pins each, 260 um2. Each group of
+# BACKEND_FANOUT_LIMIT neighboring pins gets one BACKEND_FANOUT_BUFFER
+# instead, level by level, and the repair below mends any net of the tree
+# that still breaks a limit.
+proc split_even { loads size } {
+  set count [llength $loads]
+  set groups [expr { ($count + $size - 1) / $size }]
+  if { $groups <= 1 } {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -real -index [expr { $width >= $height ? 0 : 1 }] $loads]
+  set cut [expr { round(double($count) * ($groups / 2) / $groups) }]
+  return [concat [split_even [lrange $sorted 0 [expr { $cut - 1 }]] $size] \
+    [split_even [lrange $sorted $cut end] $size]]
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+while { [llength [$enable_net getITerms]] == 1 } {
+  set inst [[lindex [$enable_net getITerms] 0] getInst]
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    break
+  }
+  set enable_net [[$inst findITerm Y] getNet]
+}
+set fanout_limit $::env(BACKEND_FANOUT_LIMIT)
+set fanout_master [$db findMaster $::env(BACKEND_FANOUT_BUFFER)]
+set level 0
+set enable_buffers 0
+while 1 {
+  set loads {}
+  foreach iterm [$enable_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if { [llength $loads] <= $fanout_limit } {
+    break
+  }
+  set index 0
+  foreach group [split_even $loads $fanout_limit] {
+    set name scan_en_fanout_${level}_$index
+    set inst [odb::dbInst_create $block $fanout_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $enable_net
+    [$inst findITerm Y] connect $net
+    foreach load $group {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $net
+    }
+    set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  incr enable_buffers $index
+  incr level
+}
+utl::info FLW 948 "scan_en tree: $enable_buffers $::env(BACKEND_FANOUT_BUFFER) in $level levels."
+
 # The mode files hold scan_en and test_mode constant, and repair_design passes
-# over a constant net, so the 14,000 scan enable pins would never be buffered,
-# nor the nets behind the port gates. We lift the case analysis for this one
-# repair, which then also does the flow's usual repair of every other net a
-# step early.
+# over a constant net, so neither the tree above nor the nets behind the port
+# gates would be checked. We lift the case analysis for this one repair,
+# which then also does the flow's usual repair of every other net a step
+# early.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
