@@ -305,8 +305,8 @@ ci-bench:
 # The reset and ageing runs that the sign-off bench cannot hold: reset_between_edges
 # reads the deskew's inputs through the top of make bench, and the others take 20 to 40 s
 # each. The same runs go again with the design at EB_DEPTH 24, the top of its range.
-CI_RESET_RUNS := reset_between_edges reset_flush reset_flush_short reset_flush_start reset_flush_sweep \
-	core_flush_sweep reset_pattern ageing_short_epochs
+CI_RESET_RUNS := reset_between_edges reset_flush reset_flush_short reset_flush_start reset_flush_sweep reset_repeat_tags \
+	core_flush_sweep reset_pattern reset_payload_marker ageing_short_epochs
 
 .PHONY: ci-bench-depth24
 

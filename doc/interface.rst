@@ -181,9 +181,9 @@ marker:
 * otherwise every held marker whose tag is older than another held tag is
   discarded, and that lane hunts again. Tag a is older than tag b when
   (b - a) modulo 256 lies in 1 to 127. When the tags differ but none is older
-  than another (tags exactly 128 apart), every held marker is discarded.
-  This costs that burst and can cost the next one. Either counts as a marker
-  discard.
+  than another (tags exactly 128 apart), every held marker is discarded,
+  unless the places below tell them apart. This costs that burst and can cost
+  the next one. Either counts as a marker discard.
 
 After a header that passes its check, the deskew reads the four lanes together
 for ``length`` payload words and the trailer, then returns to hunting. After a
@@ -399,46 +399,72 @@ of more than one word per core cycle or a deeper buffer, because nothing tells
 the held lanes earlier that their marker is dead.
 
 A marker that reaches a lane while its rx side is in reset is dropped with
-the other words. When markers arrived in the last 12 lane edges of the reset,
-the lane stores the tags of the first and the last of them (bits 15:8 and 7:0)
-as its first entry after the reset, with the loss mark and no marker flag, in
-the write slot of the edge that leaves reset, where no lane word can be stored.
-Bursts are at least three words long, so at most five markers fall in that
-window, and their tags step forward from the first to the last. From the cycle
-in which the deskew reads that entry, every other lane checks the markers that
-it has stored up to 14 core cycles later. One whose tag lies in the range,
-counted forward from the first tag to the last, is a copy of a dropped marker:
-the lane marks it as it reaches the head, and the deskew discards it in that
-cycle and counts it, without counting a lost word. Reports of several lanes
-widen the range, one report a cycle. Fourteen core cycles cover a copy that
-reaches a lane 6 words behind the one that was reset, and the check goes no
-further, because a payload word with the marker pattern in the last lane
-edges of the reset is reported as well. Such a word can still cost bursts
-after the reset. Its tag can widen the range up to every tag, or push the
-tags of real dropped markers out of it, so a good burst whose markers the
-other lanes store within the 14 cycles can be dropped, and a dead one that
-falls out of the range can be held and cost the next bursts as above. With
-bursts of no payload back to back, losses reached bursts about 18 lane words
-after the rise. While any lane is not ready, no burst
-can start, and a marker that another lane shows is discarded one cycle after
-it reaches the head and counted. This covers the copies of markers dropped
-earlier in the reset, which reach the other lanes' heads while the lane is
-still not ready, also when it leads by 6 words.
+the other words, and the other lanes' copies of it must go as well, or they
+are held while the reset lane runs ahead to the next marker. The deskew finds
+them by place. Every lane carries the words of the bursts in the same order,
+so when a burst starts, the four heads stand at the same word, and from then
+on each read moves a lane on by one place (counted modulo 128). A lane that
+reads a word with the loss mark has lost an unknown number of words, and it
+is placed again when the next burst starts. After a core reset no lane is
+placed until the first burst starts.
+
+Every reset of a lane ends with a report, which the lane stores as its first
+entry after the reset, with the loss mark and no marker flag, in the write
+slot of the edge that leaves reset, where no lane word can be stored. The
+report carries the write count at which the lane stopped storing and the
+number of valid words that it dropped in reset, up to the word in its port
+register at the edge that leaves reset. The lane keeps its read count from the
+last cycle before the reset, so the words that stood unread in the cleared
+buffer are known too. A lane that was placed when the reset came is placed
+again from its report, which takes the place right behind those unread and
+dropped words. Those words never show on the reset lane. For 64 core cycles
+from the report, every other placed lane marks a marker at one of the last 32
+of their places as it reaches the head, whatever its tag, and the deskew
+discards it in that cycle and counts it, without counting a lost word. No
+burst whose words all arrive after the lane has left reset lies among them,
+whatever the tags or payload in front of it, and resets of several lanes each
+report their own places. For example, with one valid slot whose entry ends
+the epoch, the tags repeat every four bursts. Lane 1 leads by 5 words and
+drops the markers of tags 0x2F, 0x6F and 0xAF in its reset. The other lanes
+drop their copies of those three at their places, and the next bursts of tags
+0x2F and 0x6F, which lie behind the report, are delivered.
+
+A lane that cannot be placed at its report (after a core reset, after a loss
+mark since the last burst started, or when it is reset again before its report
+was read) falls back on the tags. Its report also carries the tags of the
+first and the last marker that arrived in the last 12 lane edges of the reset
+(bits 15:8 and 7:0). From the cycle in which the deskew reads that report,
+every other lane checks the markers that it has stored up to 14 core cycles
+later, and one whose tag lies in the range, counted forward from the first tag
+to the last, is discarded one cycle after it reaches the head and counted.
+Reports of several lanes widen the range, one report a cycle. Fourteen core
+cycles cover a copy that reaches a lane 6 words behind the one that was
+reset. The tags only tell copies from good markers while no tag comes twice
+in that window, so after such a reset, one-burst epochs or a payload word
+with the marker pattern in the last 12 lane edges of the reset can cost a
+burst that arrives whole afterwards or leave a dead marker held.
+
+While any lane is not ready, no burst can start, and a marker that another
+lane shows is discarded one cycle after it reaches the head and counted. This
+covers the copies of markers dropped earlier in the reset, which reach the
+other lanes' heads while the lane is still not ready, also when it leads by 6
+words. When the held tags lie exactly 128 apart and every lane is placed, the
+places decide which markers are older. A leading lane that read on while
+another lane was in reset can show a marker two bursts ahead of the others,
+and with one-burst epochs the tags would then be 128 apart at every try.
+Stray words in front of a marker move a lane's place, so tags decide first.
+For the same reason, a lane that is placed drops a marker with the discarded
+tag only within 5 places of the discarded marker.
 
 With resets of at least 32 ns, every burst whose words all arrive on every
-lane after the lanes have left reset is delivered, after a lane reset as well
-as after a core reset, at leads of up to 6 words, unless a payload word with
-the marker pattern reached a lane in the last 12 lane edges of its reset
-(above). Two lane resets close together can also cost a burst: when a lane
-that lags by 6 words and dropped a marker becomes ready just as the other
-lanes' copies reach their heads, its report comes two to five core cycles
-later, and a leading lane that left an earlier reset can reach the release
-level at the next marker first. A burst with a word that
-arrived on some lane before that lane left reset can be lost. So can a burst
-whose markers the other lanes show while a lagging lane is still in reset. For
-example, lane 2 leads the others by 5.8 words and is in reset for 34.6 ns, and
-the marker of burst A reaches it 3.5 ns before the rise. Lane 2 drops it and
-stores its tag as the first entry after the reset. The other lanes store their
+lane after the lanes have left reset is delivered after a lane reset of a
+placed lane, at leads of up to 6 words, also when several lanes are reset
+together, and after a core reset with the exceptions of the fallback above. A
+burst with a word that arrived on some lane before that lane left reset can be
+lost. So can a burst whose markers the other lanes show while a lagging lane
+is still in reset. For example, lane 2 leads the others by 5.8 words and is in
+reset for 34.6 ns, and the marker of burst A reaches it 3.5 ns before the
+rise. Lane 2 drops it and reports its place. The other lanes store their
 markers of A about 4 ns after the rise, discard them as they reach the head,
 and read the body of A out as it arrives, one word per core cycle, while lane
 2 discards its own rest of A. The lanes then meet at the marker of burst B, 17
@@ -691,8 +717,8 @@ again.
      - epoch boundaries
    * - 14 to 17
      - ``LANE0_LOSSES`` to ``LANE3_LOSSES``
-     - lane words read with the loss mark, apart from the entry that reports
-       markers dropped in reset
+     - lane words read with the loss mark, apart from the report that a lane
+       stores after each reset
 
 Register access
 ~~~~~~~~~~~~~~~

@@ -100,12 +100,13 @@ module haddock_obr #(
     logic [3:0]   head_flush;
     logic [3:0]   head_dead;
     logic [3:0]   head_window;
+    logic [3:0]   head_fresh;
+    logic [31:0]  head_gap;
+    logic [3:0]   head_long;
+    logic [3:0]   copy_here;
+    logic [3:0]   copy_after;
     logic         flush_open;
-    logic [7:0]   flush_first;
-    logic [7:0]   flush_last;
     logic         report_now;
-    logic [7:0]   report_first;
-    logic [7:0]   report_last;
     logic [3:0]   lane_pop;
 
     obr_lane_front_end #(.EB_DEPTH(EB_DEPTH)) u_lane0 (
@@ -128,12 +129,13 @@ module haddock_obr #(
         .head_flush   (head_flush[0]),
         .head_dead    (head_dead[0]),
         .head_window  (head_window[0]),
+        .head_fresh   (head_fresh[0]),
+        .head_gap     (head_gap[7:0]),
+        .head_long    (head_long[0]),
+        .copy_here    (copy_here[0]),
+        .copy_after   (copy_after[0]),
         .flush_open   (flush_open),
-        .flush_first  (flush_first),
-        .flush_last   (flush_last),
         .report_now   (report_now),
-        .report_first (report_first),
-        .report_last  (report_last),
         .pop          (lane_pop[0])
     );
 
@@ -157,12 +159,13 @@ module haddock_obr #(
         .head_flush   (head_flush[1]),
         .head_dead    (head_dead[1]),
         .head_window  (head_window[1]),
+        .head_fresh   (head_fresh[1]),
+        .head_gap     (head_gap[15:8]),
+        .head_long    (head_long[1]),
+        .copy_here    (copy_here[1]),
+        .copy_after   (copy_after[1]),
         .flush_open   (flush_open),
-        .flush_first  (flush_first),
-        .flush_last   (flush_last),
         .report_now   (report_now),
-        .report_first (report_first),
-        .report_last  (report_last),
         .pop          (lane_pop[1])
     );
 
@@ -186,12 +189,13 @@ module haddock_obr #(
         .head_flush   (head_flush[2]),
         .head_dead    (head_dead[2]),
         .head_window  (head_window[2]),
+        .head_fresh   (head_fresh[2]),
+        .head_gap     (head_gap[23:16]),
+        .head_long    (head_long[2]),
+        .copy_here    (copy_here[2]),
+        .copy_after   (copy_after[2]),
         .flush_open   (flush_open),
-        .flush_first  (flush_first),
-        .flush_last   (flush_last),
         .report_now   (report_now),
-        .report_first (report_first),
-        .report_last  (report_last),
         .pop          (lane_pop[2])
     );
 
@@ -215,12 +219,13 @@ module haddock_obr #(
         .head_flush   (head_flush[3]),
         .head_dead    (head_dead[3]),
         .head_window  (head_window[3]),
+        .head_fresh   (head_fresh[3]),
+        .head_gap     (head_gap[31:24]),
+        .head_long    (head_long[3]),
+        .copy_here    (copy_here[3]),
+        .copy_after   (copy_after[3]),
         .flush_open   (flush_open),
-        .flush_first  (flush_first),
-        .flush_last   (flush_last),
         .report_now   (report_now),
-        .report_first (report_first),
-        .report_last  (report_last),
         .pop          (lane_pop[3])
     );
 
@@ -248,12 +253,13 @@ module haddock_obr #(
         .head_flush       (head_flush),
         .head_dead        (head_dead),
         .head_window      (head_window),
+        .head_fresh       (head_fresh),
+        .head_gap         (head_gap),
+        .head_long        (head_long),
+        .copy_here        (copy_here),
+        .copy_after       (copy_after),
         .flush_open       (flush_open),
-        .flush_first      (flush_first),
-        .flush_last       (flush_last),
         .report_now       (report_now),
-        .report_first     (report_first),
-        .report_last      (report_last),
         .pop              (lane_pop),
         .dsk_valid        (dsk_valid),
         .dsk_data         (dsk_data),

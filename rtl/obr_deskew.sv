@@ -2,7 +2,8 @@
 // Between bursts every lane word that is not a marker is discarded, and each lane is held at
 // its first marker until all four show one. Equal tags start a burst, older tags are
 // discarded, and held markers go when a lane fills up, waits too long, carries a tag that
-// another lane has discarded or dropped in reset, shows while a lane is in reset, or follows
+// another lane has discarded, stands where another lane dropped words in reset (or carries a
+// tag that it dropped, when that lane has no place), shows while a lane is in reset, or follows
 // a lane whose first two words after a trailer or an abort were not markers. The header,
 // payload and trailer are then read from all four lanes together straight into the dsk
 // registers, and so is the rest of a burst whose header fails its check.
@@ -21,12 +22,13 @@ module obr_deskew #(
     input  logic [3:0]   head_flush,
     input  logic [3:0]   head_dead,
     input  logic [3:0]   head_window,
+    input  logic [3:0]   head_fresh,
+    input  logic [31:0]  head_gap,
+    input  logic [3:0]   head_long,
+    output logic [3:0]   copy_here,
+    output logic [3:0]   copy_after,
     output logic         flush_open,
-    output logic [7:0]   flush_first,
-    output logic [7:0]   flush_last,
     output logic         report_now,
-    output logic [7:0]   report_first,
-    output logic [7:0]   report_last,
     output logic [3:0]   pop,
     output logic         dsk_valid,
     output logic [255:0] dsk_data,
@@ -66,6 +68,14 @@ module obr_deskew #(
     logic [3:0] dead_marker;
     logic [3:0] closed;
     logic [3:0] flushed;
+    logic [3:0] discard_pending;
+    logic [7:0] flush_first;
+    logic [7:0] flush_last;
+    logic [7:0] report_first;
+    logic [7:0] report_last;
+    logic [6:0] place [4];
+    logic [3:0] placed;
+    logic [6:0] place_now [4];
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -425,13 +435,36 @@ module obr_deskew #(
     // It reached the pins before that lane left reset, because lane_ready rises within three
     // core edges of the reset pin, and a word takes two lane edges and two core edges from the
     // pins to the head.
+    // A lane that is placed only drops a marker near the dead marker's own place, because with
+    // one-burst epochs the same tag comes back four bursts, 12 words or more, later. Up to
+    // STRAY_PLACES stray words in front of a marker can move it.
+    localparam int STRAY_PLACES = 5;
+
     logic [7:0] dead_tag;
     logic       dead_tag_valid;
+    logic [6:0] dead_place;
+    logic       dead_placed;
     logic       flush_kept;
     logic [3:0] discarded;
     logic [7:0] next_dead_tag;
+    logic [6:0] next_dead_place;
+    logic       next_dead_placed;
+    logic [3:0] far_from_dead;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            logic [6:0] offset;
+
+            offset = place[i] - dead_place;
+            far_from_dead[i] = offset > 7'(STRAY_PLACES) && offset < 7'(128 - STRAY_PLACES);
+        end
+    end
 
     assign discarded = (state == HUNT && !matched) ? pop & head_valid & head_pattern & ~head_dead : 4'b0000;
+
+    function automatic logic covers(input logic [7:0] value, input logic [7:0] first, input logic [7:0] last);
+        return 8'(value - first) <= 8'(last - first);
+    endfunction
 
     function automatic logic tag_older(input logic [7:0] a, input logic [7:0] b);
         logic [7:0] distance;
@@ -445,6 +478,8 @@ module obr_deskew #(
     // other lanes hold their copies of the newer dead marker up to the release level.
     always_comb begin
         next_dead_tag = tag[0];
+        next_dead_place = place[0];
+        next_dead_placed = placed[0];
         for (int i = 3; i >= 0; i--) begin
             logic newest;
 
@@ -456,6 +491,8 @@ module obr_deskew #(
             end
             if (newest) begin
                 next_dead_tag = tag[i];
+                next_dead_place = place[i];
+                next_dead_placed = placed[i];
             end
         end
     end
@@ -471,6 +508,8 @@ module obr_deskew #(
     always_ff @(posedge core_clk) begin
         if (discarded != 4'b0000 && !(dead_tag_valid && flush_kept && tag_older(next_dead_tag, dead_tag))) begin
             dead_tag <= next_dead_tag;
+            dead_place <= next_dead_place;
+            dead_placed <= next_dead_placed;
         end
     end
 
@@ -480,8 +519,121 @@ module obr_deskew #(
                 dead_marker[i] <= 1'b0;
             end else begin
                 dead_marker[i] <= head_valid[i] && head_pattern[i] && !pop[i]
-                        && (!(&lane_ready) || (dead_tag_valid && tag[i] == dead_tag));
+                        && (!(&lane_ready)
+                            || (dead_tag_valid && tag[i] == dead_tag && !(dead_placed && placed[i] && far_from_dead[i]))
+                            || (head_window[i] && covers(tag[i], flush_first, flush_last))
+                            || (report_now && covers(tag[i], report_first, report_last)));
             end
+        end
+    end
+
+    // places of the lanes' words
+    // Every lane carries the same words, apart from stray words between bursts, so once the
+    // lanes have started a burst together we count each lane's reads and know which word of
+    // the common sequence its head shows (place, modulo 128). A lane keeps its place through its own reset, as the place of its
+    // last read, and its report puts the report entry right behind the words that the lane
+    // lost with its buffer and dropped in reset (head_gap of them). Those words, up to 32 of
+    // them, are the copies that the other lanes must drop, whatever their tags: a marker at
+    // one of those places never shows on the reset lane. A loss mark breaks the count, and the
+    // next burst start places the lane again. The copies are kept for 64 cycles, well inside
+    // the 96 reads that a place can run past the report before the count wraps onto it again.
+    localparam int COPY_SPAN = 32;
+    localparam int COPY_CYCLES = 64;
+
+    logic [3:0] copy_valid;
+    logic [6:0] copy_last [4];
+    logic [5:0] copy_count [4];
+    logic [5:0] copy_age [4];
+    logic [3:0] copy_new;
+    logic [3:0] copy_live;
+    logic [6:0] copy_last_now [4];
+    logic [5:0] copy_count_now [4];
+    logic       started;
+    logic [6:0] start_place;
+    logic [3:0] stop_fresh;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            logic [7:0] gap;
+
+            gap = head_gap[8 * i +: 8];
+            copy_new[i] = flushed[i] && placed[i];
+            place_now[i] = flushed[i] ? place[i] + gap[6:0] - 7'd1 : place[i];
+            copy_last_now[i] = copy_new[i] ? place_now[i] : copy_last[i];
+            copy_count_now[i] = !copy_new[i] ? copy_count[i]
+                    : (head_long[i] || gap >= 8'(COPY_SPAN)) ? 6'(COPY_SPAN) : gap[5:0];
+            copy_live[i] = copy_new[i] || (copy_valid[i] && !flushed[i]);
+        end
+
+        copy_here = '0;
+        copy_after = '0;
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                logic [6:0] ahead;
+
+                ahead = copy_last_now[j] - place_now[i];
+                if (i != j && copy_live[j] && placed[i]) begin
+                    if (ahead < 7'(copy_count_now[j])) begin
+                        copy_here[i] = 1'b1;
+                    end
+                    if (7'(ahead - 7'd1) < 7'(copy_count_now[j])) begin
+                        copy_after[i] = 1'b1;
+                    end
+                end
+            end
+        end
+
+        started = state == HUNT && discard_pending == 4'b0000 && matched;
+        start_place = 7'd0;
+        for (int i = 3; i >= 0; i--) begin
+            if (placed[i]) begin
+                start_place = place[i];
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            placed <= '0;
+        end else if (started) begin
+            placed <= 4'b1111;
+            for (int i = 0; i < 4; i++) begin
+                place[i] <= start_place + 7'd1;
+            end
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                place[i] <= place_now[i] + 7'(pop[i]);
+                if ((pop[i] && head_lost[i] && !head_flush[i]) || (!lane_ready[i] && stop_fresh[i])) begin
+                    placed[i] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // A lane reset again before its report was read has lost that report, and with it the
+    // place of the words behind it.
+    always_ff @(posedge core_clk) begin
+        for (int i = 0; i < 4; i++) begin
+            if (lane_ready[i]) begin
+                stop_fresh[i] <= head_fresh[i] && !pop[i];
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int i = 0; i < 4; i++) begin
+            if (!core_reset_n || (started && placed == 4'b0000)) begin
+                copy_valid[i] <= 1'b0;
+            end else if (flushed[i]) begin
+                copy_valid[i] <= placed[i];
+                copy_age[i] <= '0;
+            end else if (copy_age[i] == 6'(COPY_CYCLES - 1)) begin
+                copy_valid[i] <= 1'b0;
+            end else begin
+                copy_age[i] <= copy_age[i] + 1'b1;
+            end
+            copy_last[i] <= copy_last_now[i];
+            copy_count[i] <= copy_count_now[i];
         end
     end
 
@@ -494,13 +646,21 @@ module obr_deskew #(
     // reset or resets that end together, so waiting a cycle costs nothing.
     logic [3:0] report_taken;
     logic [3:0] flush_time;
+    logic [3:0] ranged;
+    logic [3:0] ranged_markers;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            ranged_markers[i] = head_data[64 * i + 16];
+        end
+    end
 
     always_comb begin
         report_taken = '0;
         report_first = head_data[15:8];
         report_last = head_data[7:0];
         for (int i = 3; i >= 0; i--) begin
-            if (flushed[i]) begin
+            if (ranged[i]) begin
                 report_taken = 4'(1) << i;
                 report_first = head_data[64 * i + 8 +: 8];
                 report_last = head_data[64 * i +: 8];
@@ -509,7 +669,8 @@ module obr_deskew #(
     end
 
     assign flushed = head_valid & head_flush;
-    assign report_now = flushed != 4'b0000;
+    assign ranged = flushed & ~placed & ranged_markers;
+    assign report_now = ranged != 4'b0000;
     assign flush_kept = flush_open || head_window != 4'b0000;
 
     always_ff @(posedge core_clk) begin
@@ -575,17 +736,35 @@ module obr_deskew #(
     assign drain_read = state == DRAIN && !drain_end && all_ready && all_valid && !any_lost;
     assign drain_broken = state == DRAIN && !drain_end && (!all_ready || (all_valid && any_lost));
 
+    // Tags exactly 128 apart are told apart by the places when every lane is placed. A leading
+    // lane that ran ahead of the others while another lane was in reset can show a marker two
+    // bursts ahead, and with one-burst epochs the tags are then 128 apart on every try. Stray
+    // words in front of a marker move a lane's place, so the tags come first.
+    logic [3:0] behind;
+
+    always_comb begin
+        behind = '0;
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                logic [6:0] lead;
+
+                lead = place[j] - place[i];
+                if (placed == 4'b1111 && lead != 7'd0 && !lead[6]) begin
+                    behind[i] = 1'b1;
+                end
+            end
+        end
+    end
+
     // Unequal tags are resolved one cycle late, because the older-tag compare is too deep
     // to drive the pops in the cycle the last marker shows. The held markers stay at the lane
     // heads meanwhile, so the decision still applies. Tags exactly 128 apart are neither older
     // nor newer, so then every held marker goes, to avoid a hold that nothing would end.
-    logic [3:0] discard_pending;
-
     always_ff @(posedge core_clk) begin
         if (!core_reset_n || state != HUNT || discard_pending != 4'b0000 || !(&showing) || tags_equal) begin
             discard_pending <= '0;
         end else begin
-            discard_pending <= ((|older) ? older : 4'b1111) & ~behind_lost;
+            discard_pending <= ((|older) ? older : (behind != 4'b0000) ? behind : 4'b1111) & ~behind_lost;
         end
     end
 
@@ -606,7 +785,7 @@ module obr_deskew #(
                 pop = (head_valid & ~marker) | (held & head_valid & {4{release_all}});
                 discard_markers = release_all;
             end
-            pop = pop & ~(flushed & ~report_taken);
+            pop = pop & ~(ranged & ~report_taken);
         end else if (read_word || drain_read) begin
             pop = 4'b1111;
         end
@@ -690,5 +869,6 @@ module obr_deskew #(
             ev_lane_lost <= pop & head_valid & head_lost & ~head_flush;
         end
     end
+
 
 endmodule

@@ -27,12 +27,13 @@ module obr_lane_front_end #(
     output logic        head_flush,
     output logic        head_dead,
     output logic        head_window,
+    output logic        head_fresh,
+    output logic [7:0]  head_gap,
+    output logic        head_long,
+    input  logic        copy_here,
+    input  logic        copy_after,
     input  logic        flush_open,
-    input  logic [7:0]  flush_first,
-    input  logic [7:0]  flush_last,
     input  logic        report_now,
-    input  logic [7:0]  report_first,
-    input  logic [7:0]  report_last,
     input  logic        pop
 );
 
@@ -158,17 +159,21 @@ module obr_lane_front_end #(
 
     // markers dropped in reset
     // A marker that arrives while the lane is in reset leaves no word, and the other lanes
-    // would hold their copies of it while this lane runs ahead to the next marker. When markers
-    // arrived in the last FLUSH_WORDS lane edges of the reset, we store the tags of the first
-    // and the last of them, with the loss mark and no marker flag, as the first entry after
-    // reset, in the free write slot of the edge that leaves reset. The deskew knows that entry
-    // by its place. Copies of an earlier marker reach the other lanes' heads while this lane is
-    // still in reset, even 6 words behind it, and the deskew drops them there. The window is a
-    // shift register rather than a flag, so that it is known after any reset of FLUSH_WORDS
-    // lane edges or more from power-up on, and an idle word does not clear it. Bursts are at
-    // least three words long, so the window holds at most five markers, and we keep the last
-    // five tags. More markers than that are payload words with the pattern, whose tags mean
-    // nothing.
+    // would hold their copies of it while this lane runs ahead to the next marker. Every reset
+    // ends with a report, stored with the loss mark and no marker flag as the first entry after
+    // reset, in the free write slot of the edge that leaves reset, where the deskew expects it.
+    // The report tells the deskew where this lane's words stop and start again:
+    // the write count when the lane stopped storing (stop_write) and the number of valid words
+    // that it dropped in reset, counted up to the word in the port register at the edge that
+    // leaves reset. The deskew places the dropped words among the other lanes' words from that.
+    // For a lane that the deskew cannot place, the report also carries the tags of the first
+    // and last markers that arrived in the last FLUSH_WORDS lane edges of the reset. Copies of
+    // an earlier marker reach the other lanes' heads while this lane is still in reset, even
+    // 6 words behind it, and the deskew drops them there. The window is a shift register rather
+    // than a flag, so that it is known after any reset of FLUSH_WORDS lane edges or more from
+    // power-up on, and an idle word does not clear it. Bursts are at least three words long, so
+    // the window holds at most five markers, and we keep the last five tags. More markers than
+    // that are payload words with the pattern, whose tags mean nothing.
     localparam int FLUSH_WORDS = 12;
 
     logic                   dropped_marker;
@@ -179,10 +184,15 @@ module obr_lane_front_end #(
     logic [7:0]             flush_tag_first;
     logic [7:0]             flush_tag_last;
     logic                   rx_leaving;
+    code_t                  stop_write;
+    logic [6:0]             dropped_words;
+    logic                   dropped_long;
+    logic [6:0]             report_words;
+    logic                   report_long;
 
     assign dropped_marker = port_arrived && !rx_reset_seen_n && port_pattern;
     assign rx_leaving = rx_reset_n && !rx_reset_seen_n;
-    assign flush_write = rx_leaving && (dropped_recent != '0 || dropped_marker);
+    assign flush_write = rx_leaving;
 
     always_ff @(posedge rx_clk) begin
         if (dropped_marker) begin
@@ -215,12 +225,32 @@ module obr_lane_front_end #(
         end
     end
 
+    // stop count and dropped words
+    // The count wraps at 128 like the deskew's places, and a longer reset is flagged, so that
+    // the deskew still covers the last words before the report.
+    always_ff @(posedge rx_clk) begin
+        if (rx_reset_seen_n) begin
+            stop_write <= code_count(write_enable ? pointer_code(write_phase ^ (write_index == index_t'(EB_DEPTH - 1)),
+                                                                 next_index(write_index))
+                                                  : write_code);
+            dropped_words <= '0;
+            dropped_long <= 1'b0;
+        end else if (port_arrived) begin
+            dropped_words <= dropped_words + 1'b1;
+            dropped_long <= dropped_long || dropped_words == 7'h7F;
+        end
+    end
+
+    assign report_words = dropped_words + 7'(port_arrived);
+    assign report_long = dropped_long || (dropped_words == 7'h7F && port_arrived);
+
     // buffer entries
     logic [65:0] write_word;
     logic [65:0] entry [EB_DEPTH];
 
-    assign write_word = {lost_pending || flush_write, port_valid && port_pattern, port_data[63:16],
-                         flush_write ? {flush_tag_first, flush_tag_last} : port_data[15:0]};
+    assign write_word = flush_write ? {2'b10, 33'd0, 6'(stop_write), report_long, report_words, flush_count != '0,
+                                       flush_tag_first, flush_tag_last}
+                                    : {lost_pending, port_valid && port_pattern, port_data};
 
     always_ff @(posedge rx_clk) begin
         if (rx_reset_n && write_enable && !port_valid) begin
@@ -328,24 +358,17 @@ module obr_lane_front_end #(
     assign head_pattern = head_word[64];
 
     // markers dropped in another lane's reset
-    // For a while after a report, a marker whose tag lies between the reported first and last
-    // tags is a copy of one that the reporting lane dropped. The window covers the words that
-    // the lane has stored up to FLUSH_CYCLES core cycles after the report, so that copies still
-    // reach us 6 words behind the reporting lane, and ends there, because a payload word with
-    // the pattern can stand behind the report's tags. We mark such a head as the head register
-    // loads, so that the deskew drops it in its first cycle there, and the report counts from
-    // the cycle in which the deskew reads it. A lane held up by a dead
-    // marker for a cycle queues one more word of the dead burst, and with bursts back to back
-    // it would then reach the next marker too late for a leading lane.
+    // For a while after a report that the deskew cannot place, a marker whose tag lies between
+    // the reported first and last tags is taken for a copy of one that the reporting lane
+    // dropped. The window covers the words that the lane has stored up to FLUSH_CYCLES core
+    // cycles after the report, so that copies still reach us 6 words behind the reporting
+    // lane, and ends there, because a payload word with the pattern can stand behind the
+    // report's tags. The deskew checks the tags at the head. Copies that the deskew places
+    // are marked as the head register loads (copy_here, copy_after), so that the deskew drops
+    // them in their first cycle there.
     logic [CODE_WIDTH:0] window_words;
-    logic [7:0]          stay_tag;
     logic                stay_marker;
-    logic [7:0]          next_tag;
     logic                next_marker;
-
-    function automatic logic covers(input logic [7:0] tag, input logic [7:0] first, input logic [7:0] last);
-        return 8'(tag - first) <= 8'(last - first);
-    endfunction
 
     always_ff @(posedge core_clk) begin
         if (!read_reset_n) begin
@@ -361,14 +384,10 @@ module obr_lane_front_end #(
 
     // The mark is taken from the entries, as the head register is, so that it settles with it.
     always_comb begin
-        stay_tag = '0;
         stay_marker = 1'b0;
-        next_tag = '0;
         next_marker = 1'b0;
         for (int i = 0; i < EB_DEPTH; i++) begin
-            stay_tag = stay_tag | (entry[i][7:0] & {8{read_select[i]}});
             stay_marker = stay_marker | (entry[i][64] & read_select[i]);
-            next_tag = next_tag | (entry[i][7:0] & {8{read_select[(i + EB_DEPTH - 1) % EB_DEPTH]}});
             next_marker = next_marker | (entry[i][64] & read_select[(i + EB_DEPTH - 1) % EB_DEPTH]);
         end
     end
@@ -377,12 +396,9 @@ module obr_lane_front_end #(
         if (!read_reset_n) begin
             head_dead <= 1'b0;
         end else if (pop) begin
-            head_dead <= next_marker && ((covers(next_tag, flush_first, flush_last)
-                    && (flush_open || window_words > (CODE_WIDTH + 1)'(1)))
-                    || (report_now && covers(next_tag, report_first, report_last)));
+            head_dead <= next_marker && copy_after;
         end else begin
-            head_dead <= stay_marker && ((covers(stay_tag, flush_first, flush_last) && head_window)
-                    || (report_now && covers(stay_tag, report_first, report_last)));
+            head_dead <= stay_marker && copy_here;
         end
     end
 
@@ -418,7 +434,7 @@ module obr_lane_front_end #(
 
     // first entry after reset
     // No word that the lane stores can carry the loss mark there, so with the mark it is the
-    // report of markers dropped in reset, with their last tag in the low data bits.
+    // report of the reset.
     logic first_read;
 
     always_ff @(posedge core_clk) begin
@@ -430,5 +446,26 @@ module obr_lane_front_end #(
     end
 
     assign head_flush = head_word[65] & first_read;
+    assign head_fresh = first_read;
+
+    // words between the last read before reset and the report
+    // The read count is kept from the last cycle before the reset up to the report, and the
+    // words written after it up to stop_write were lost with the buffer. Together with the
+    // dropped words they give the report's place after the last word that the deskew read here.
+    code_t               stop_read;
+    logic [CODE_WIDTH:0] unread;
+    logic [CODE_WIDTH:0] lost_words;
+
+    always_ff @(posedge core_clk) begin
+        if (read_reset_n && !first_read) begin
+            stop_read <= code_count(pop ? pointer_code(read_phase ^ (read_index == index_t'(EB_DEPTH - 1)), next_index(read_index))
+                                        : read_code);
+        end
+    end
+
+    assign unread = {1'b0, head_word[25 +: CODE_WIDTH]} - {1'b0, stop_read};
+    assign lost_words = unread[CODE_WIDTH] ? unread + (CODE_WIDTH + 1)'(2 * EB_DEPTH) : unread;
+    assign head_gap = 8'(lost_words) + 8'(head_word[23:17]);
+    assign head_long = head_word[24];
 
 endmodule
