@@ -6,6 +6,11 @@ abstract, timing models and constraints. The chip places one per optical
 uplink. These notes give what the chip needs around the block. The function of
 every port and register is in the interface specification.
 
+The design is not signed off. Release 1.3 passed the sign-off run but fails
+the project's floorplan check on its routed cell area (Open items), and the
+main branch changes the deskew and the lanes' reset report after it, with no
+layout built from them yet.
+
 These notes are for release 1.3 and give the figures of run 27, its build,
 made from a clean checkout of commit caa63b6 at twelve threads, synthesis to
 GDS. ``make signoff`` at commit f520f06, which changes no stage input, found

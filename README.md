@@ -20,6 +20,12 @@ that the timing ECO swapped in black.
 
 ## Targets and results
 
+Main (commit cd7fade and later) is not signed off. Release 1.3 passed the
+sign-off run but fails `make floorplan-final` (its routed cell area is 1.22
+times the outline's figure, over the bound of 1.2), and main changes the
+deskew, the lanes' reset report and the flow after it, with no layout built
+from them yet. The table below is release 1.3's.
+
 Release 1.3 is commit abb4faa, signed off in run 27, and it is what
 `doc/integration.rst` describes. Against release 1.2 it carries the
 reset report's range and the ageing sweep that no longer restarts (Status).
