@@ -458,8 +458,12 @@ tag only within 5 places of the discarded marker.
 
 With resets of at least 32 ns, every burst whose words all arrive on every
 lane after the lanes have left reset is delivered after a lane reset of a
-placed lane, at leads of up to 6 words, also when several lanes are reset
-together, and after a core reset with the exceptions of the fallback above. A
+placed lane, at leads of up to 6 words, and after a core reset with the
+exceptions of the fallback above. Two lane resets close together can still
+cost such a burst. The other lanes hold their copies of the second lane's
+dropped markers from the cycle in which that lane is ready again until its
+report is read, two to four cycles later, and meanwhile a lane that returned
+from the first reset can hold its next marker up to the release level. A
 burst with a word that arrived on some lane before that lane left reset can be
 lost. So can a burst whose markers the other lanes show while a lagging lane
 is still in reset. For example, lane 2 leads the others by 5.8 words and is in
