@@ -499,14 +499,15 @@ lost nothing, nor did any clean case at 24.
        the reset lane lagging and 1 of 1,008 with a core reset during a lane
        reset, at ``EB_DEPTH`` 14.
      - medium
-     - In release 1.3's layout: none. On main after it, the range's drops no
-       longer set the tag, the newest of one cycle's discards is kept, and
-       an older tag does not replace a newer one while a window is open;
-       the reviewer's harness then lost 1 of 1,440, 0 of 1,440, 0 of 2,160
-       and 0 of 1,008. The case left is a lane lagging by 6 words whose
-       report comes after the copies of its dropped marker reach the other
-       lanes' heads (``deskew_second_reset``).
-     - review harness only
+     - The kept tag is the newest (b66896e), and copies of words dropped in
+       reset now go by place (cd7fade). The reviewer's harness, run again on
+       cd7fade, lost 1 of 1,440, 0 of 1,440, 0 of 2,160 and 1 of 1,008. The
+       two-reset case left is a lane back from the first reset that holds
+       its next marker up to the release level while the other lanes hold
+       copies of the second lane's dropped markers until its report is read
+       (``deskew_second_reset``). The core case goes through the tag range,
+       which stays for lanes that have no place (``deskew_unplaced_reset``).
+     - bench run ``reset_repeat_tags`` (two-reset family), review harness
    * - R6
      - A payload word with the pattern in the last 12 lane edges of a reset,
        with a 40-word burst hit by the reset and bursts of no payload behind
@@ -516,7 +517,10 @@ lost nothing, nor did any clean case at 24.
        after the rise, where the Deskew section had said only the first
        burst within about 9 words.
      - high
-     - None. The lane cannot tell payload from a marker in reset, and the
-       deskew has no other source of the dropped tags. The Deskew section
-       states the loss, and ``deskew_reset_payload_pattern`` lists it.
-     - review harness only; run ``reset_pattern`` covers a later burst
+     - Fixed on main (cd7fade). The lane still cannot tell payload from a
+       marker in reset, but the other lanes now drop the words at the places
+       that the reset lane dropped, whatever their tags, so a payload word's
+       tag no longer reaches a later burst. The reviewer's harness, run again
+       on cd7fade, lost 0 of 720 cases.
+     - bench runs ``reset_payload_marker`` and ``reset_pattern``, review
+       harness
