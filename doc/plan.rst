@@ -1023,4 +1023,18 @@ a report, a review or a failing test, named in its commit.
        (2 and 10 of 1,440 two-reset cases, 1 of 2,160 lagging, 1 of 1,008
        core during lane)
      - the reviewer's harness (1 of 1,440, 0, 0 and 0), ``make bench``;
-       not laid out
+       run 28
+   * - Every lane reset ends with a report of its stop count and dropped
+       words, the deskew keeps each lane's place and drops the other lanes'
+       markers at the places that the reset lane lost, whatever their tags.
+       The tag range stays for lanes without a place and is checked at the
+       head. Tags 128 apart are told apart by place, and a placed lane drops
+       the discarded tag only near its place (``obr_lane_front_end``,
+       ``obr_deskew``, about 200 flops, 44 um2 of synthesis against
+       release 1.3)
+     - bench runs ``reset_repeat_tags`` (one-burst epochs, tags repeating in
+       the report's window: 8,718 of 22,563 required bursts lost) and
+       ``reset_payload_marker`` (payload words with the marker pattern in the
+       reset's last words: 878 of 9,408), design review R6
+     - those runs at ``EB_DEPTH`` 14 and 24, ``make bench``, the reviewer's
+       harness; run 28
