@@ -13,3 +13,6 @@ export ECO_HOLD_SETUP_ROOM = 40
 # library's 320 ps less 10%, for the difference between this SPEF and the
 # final one.
 export ECO_SLEW_LIMIT = 290
+# Register clock pins at SS that stand within about 2 ps of the sign-off's
+# 60 ps at TT, from run 28's ratio of 62.1 ps at TT to 90.6 ps at SS
+export ECO_CLOCK_SLEW = 84

@@ -88,6 +88,55 @@ proc obr_user_time { picoseconds } {
   return [expr { $picoseconds * 1e-12 / [sta::unit_scale time] }]
 }
 
+# clock slew
+# The sign-off holds every register clock pin to 60 ps at TT, a corner that
+# this session does not load. In run 28 a group of frame registers stood at
+# 62.1 ps at TT and 90.6 ps at SS behind one clock gate clone. A register
+# clock pin at ECO_CLOCK_SLEW ps or more at SS has its driver, a clock gate
+# or a tree buffer, take its SLVT twin, which drives the same load faster.
+# This comes first, so that the setup and hold rounds see the new clock.
+proc obr_clock_twin { inst } {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t_)L$} $master -> stem] } {
+    return ""
+  }
+  set twin ${stem}SL
+  if { [[ord::get_db] findMaster $twin] == "NULL" || [llength [get_lib_cells -quiet */$twin]] == 0 } {
+    return ""
+  }
+  return $twin
+}
+
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set clock_drivers {}
+set clock_pins 0
+foreach pin [all_registers -clock_pins] {
+  if { [string match "fakeram*" [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
+  if { [get_property $pin slew_max] < $clock_slew_limit } {
+    continue
+  }
+  incr clock_pins
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if { [lsearch -exact $clock_drivers $inst] < 0 } {
+      lappend clock_drivers $inst
+    }
+  }
+}
+set clock_swaps 0
+foreach inst $clock_drivers {
+  set twin [obr_clock_twin $inst]
+  if { $twin == "" } {
+    utl::warn FLW 993 "ECO clock slew: [$inst getName] ([[$inst getMaster] getName]) has no SLVT twin."
+    continue
+  }
+  obr_swap $inst $twin
+  incr clock_swaps
+}
+utl::info FLW 994 "ECO clock slew: $clock_pins register clock pins at $clock_slew_limit ps or more at SS, $clock_swaps of [llength $clock_drivers] drivers to SLVT."
+
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set setup_swaps 0
 for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
