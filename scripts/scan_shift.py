@@ -172,11 +172,12 @@ def write_models(cells, path):
         with open(os.path.join(ROOT, file)) as text:
             modelled.update(re.findall(r"^module\s+(\w+)", text.read(), re.M))
     wanted = {}
-    # The clock tree sizes the gates up. Liberty gives their latch no
-    # function, so every drive strength takes the written ICGx1 model.
+    # The clock tree sizes the gates up, and the timing ECO can swap one to
+    # another flavor. Liberty gives their latch no function, so every drive
+    # strength and flavor takes the written ICGx1 model.
     gates = {}
     for cell in sorted(cells - modelled):
-        if re.fullmatch(r"ICGx\d+_ASAP7_75t_L", cell):
+        if re.fullmatch(r"ICGx\d+_ASAP7_75t_(L|R|SL)", cell):
             gates[cell] = (f"module {cell} (input logic CLK, input logic ENA, input logic SE, output logic GCLK);\n"
                            f"    ICGx1_ASAP7_75t_L gate (.CLK, .ENA, .SE, .GCLK);\nendmodule\n")
     for cell in sorted(cells - modelled - set(gates)):
