@@ -6,28 +6,53 @@ abstract, timing models and constraints. The chip places one per optical
 uplink. These notes give what the chip needs around the block. The function of
 every port and register is in the interface specification.
 
-The design is not signed off. Release 1.3 passed the sign-off run but fails
-the project's floorplan check on its routed cell area (Open items), and the
-main branch changes the deskew and the lanes' reset report after it, with no
-layout built from them yet.
+The design is not signed off. Run 28's layout passes the sign-off run, but
+the project's floorplan check fails on its routed cell area, 1.203 times the
+outline's figure against a bound of 1.2 (Open items).
 
-These notes are for release 1.3 and give the figures of run 27, its build,
-made from a clean checkout of commit caa63b6 at twelve threads, synthesis to
-GDS. ``make signoff`` at commit f520f06, which changes no stage input, found
-every stage up to date and ran the sign-off run and the project's checks,
-and ``make views`` ran in the same folder. Every figure below is from run 27
-unless another run is named.
+These notes are for run 28's layout, built from a clean checkout of commit
+cd7fade at twelve threads, synthesis to GDS. Its final stage and sign-off
+ran again at commit 04966b6, which changes only the timing ECO, and ``make
+views`` ran in the same folder at commit 6a6f46a. Every figure below is from
+run 28 unless another run is named, and a table that names run 27 was not
+measured again; the ports, pins and outline are the same in both.
 The timing ECO (``flow/eco.tcl``) swaps cells to their SLVT and RVT twins and
-moves no wire, so the netlist holds LVT, SLVT and RVT cells, and the chip
-must load all three libraries. Figures that pass through an SRAM macro rest
+moves no wire, so the netlist holds LVT, SLVT and RVT cells, three clock gates
+among them, and the chip must load all three libraries. Figures that pass through an SRAM macro rest
 on its typical-only view, derated by 10%, and are estimates.
 
 Release 1.0 (commit 6581b10, run 17) was followed by release 1.1 (commit
-1dadf7f, run 20) and release 1.2 (commit c08003e, run 26). Release 1.1 brought the first deskew fix, which stopped the
+1dadf7f, run 20), release 1.2 (commit c08003e, run 26) and release 1.3
+(commit abb4faa, run 27). Release 1.1 brought the first deskew fix, which stopped the
 losses of the testbench's ``long_abort`` and ``stray_words`` runs, and let the
 lanes' read side leave a core reset one ``core_clk`` edge after the rest of
 the core. It kept every port and pin of release 1.0 and came with a new
 placement and clock tree.
+
+Changes in run 28's layout
+--------------------------
+
+Run 28's layout changes the deskew's handling of a lane reset against
+release 1.3. The ports, their directions, widths and pin positions (the pin
+plan, 708 pins), the outline, the register map, the counters and the minimum
+reset length are unchanged. What the chip sees:
+
+* Deskew: the other lanes drop the markers at the places of the words that a
+  reset lane lost, whatever their tags, where release 1.3 dropped markers by
+  a range of tags. After a lane reset of at least 32 ns, every burst whose
+  words all arrive on every lane after the lanes have left reset is
+  delivered at leads of up to 6 words, also with one-burst epochs, whose
+  tags repeat every four bursts, and with payload words that carry the
+  marker pattern in the reset's last words, which release 1.3 lost. The
+  exceptions left, two lane resets close together and a core reset with
+  repeated tags, are given in the interface specification's Deskew section
+  and under Open items.
+* Counters: ``MARKER_DISCARDS`` counts the markers dropped at those places.
+  A lane now stores a report entry after every reset, and
+  ``LANE0_LOSSES`` to ``LANE3_LOSSES`` do not count it.
+* Layout and views: a new placement and clock tree, so the chip must take
+  the new timing models and balance its neighbors to the new insertion
+  (Clocks, below). Three clock gates of the reassembly are SLVT cells.
 
 Changes in release 1.3
 ----------------------
@@ -386,7 +411,7 @@ in clock-tree order after the clock stage. Each keeps to one clock domain and
 inverts at every flop, because the ASAP7 scan flops have only an inverted
 output. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 
-.. list-table:: Scan chains, run 27
+.. list-table:: Scan chains, run 28
    :header-rows: 1
 
    * - Chains
@@ -394,22 +419,16 @@ output. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
      - Flops per chain
    * - 0, 1, 4
      - ``rxclk2``, ``rxclk1``, ``rxclk3``
-     - 1,055
-   * - 2
+     - 1,068
+   * - 2, 5
      - ``rxclk0``
-     - 528
-   * - 5
-     - ``rxclk0``
-     - 527
+     - 534
    * - 6
      - ``cfg_clk``
      - 116
-   * - 3, 7 to 11
+   * - 3, 7 to 15
      - ``core_clk``
-     - 984
-   * - 12 to 15
-     - ``core_clk``
-     - 983
+     - 998
 
 In ``shift`` all six clocks run at 200 MHz from one tester edge, with 150 ps
 of setup uncertainty and 8 ps of hold uncertainty. ``scan_en`` and
@@ -420,19 +439,19 @@ outside (max) and 0 ps (min). The lane, stream and register budgets above
 hold in ``shift`` as well. In functional mode both test inputs must be tied
 low. The chain order follows the placement, so the stitch's chain report
 (chain, clock, length, first and last flop) is handed off with the netlist.
-The project's scan shift simulation on the routed netlist of run 27 shifted a
-pattern through all 16 chains and got it back on each (1,311 shift cycles).
+The project's scan shift simulation on the routed netlist of run 28 shifted a
+pattern through all 16 chains and got it back on each (1,324 shift cycles).
 
 Power
 -----
 
 On the sustained full-rate workload of the testbench (6.15 us in ``func``,
-typical corner) the block draws 99.8 mW. The SRAM macros take most of it,
+typical corner) the block draws 100.3 mW. The SRAM macros take most of it,
 and their figure is only what their models give, so the total is an
 estimate. Glitch power is not counted, because the activity comes from a
 simulation without cell delays.
 
-.. list-table:: Power on the workload, run 27
+.. list-table:: Power on the workload, run 28
    :header-rows: 1
 
    * - Group
@@ -440,13 +459,13 @@ simulation without cell delays.
    * - SRAM macros
      - 80.2
    * - registers
-     - 6.9
+     - 7.2
    * - clock tree
      - 6.6
    * - other logic
-     - 6.2
+     - 6.3
    * - total
-     - 99.8
+     - 100.3
 
 The static IR drop is counted from the block's 22 M9 pins of each rail with
 ideal supplies, and with 6 mW for each ``fakeram_256x128`` and 1 mW for each
@@ -454,7 +473,7 @@ ideal supplies, and with 6 mW for each ``fakeram_256x128`` and 1 mW for each
 worst points lie at the schedule table ``u_slot_check.u_table0`` near the
 north edge. These figures rest on the macro estimates as well.
 
-.. list-table:: Static IR drop, run 27
+.. list-table:: Static IR drop, run 28
    :header-rows: 1
 
    * - Rail
@@ -565,18 +584,18 @@ back to its lane clock, five bits each. The delay runs from the launching
 flop's clock pin to the first synchronizer stage, and the spread is the
 latest bit's late delay less the earliest bit's early delay.
 
-.. list-table:: Gray buses, run 27, worst delay and spread (ps)
+.. list-table:: Gray buses, run 28, worst delay and spread (ps)
    :header-rows: 1
 
    * - Bus
      - Slow corner
      - Fast corner
    * - write pointers, lanes 0 to 3
-     - 87.3 to 99.5, spread 18.3 to 22.5
-     - 44.8 to 50.7, spread 8.5 to 9.4
+     - 89.0 to 110.1, spread 17.7 to 37.6
+     - 45.6 to 56.0, spread 8.4 to 17.9
    * - read pointers, lanes 0 to 3
-     - 114.6 to 125.5, spread 28.9 to 39.3
-     - 58.5 to 64.6, spread 13.5 to 18.5
+     - 103.0 to 128.2, spread 31.7 to 43.0
+     - 53.3 to 65.4, spread 12.9 to 19.2
 
 The limits are 600 ps of delay on every bit and 150 ps of spread within a bus.
 
@@ -687,30 +706,29 @@ the same limit of OpenSTA and needs the same change.
 Sign-off
 --------
 
-At commit f520f06, ``make signoff`` in run 27's build folder found every
-stage up to date by content and ran the sign-off run (``signoff run
-signoff/haddock_obr.toml``) and the project's checks. Every check of the
-design passed, and the record check failed on four figures that the new RTL
-moves beyond the tolerance of run 26's record::
+``make signoff`` built run 28 from a clean checkout of commit cd7fade and
+ran the sign-off run (``signoff run signoff/haddock_obr.toml``) and the
+project's checks. The sign-off failed only on clock slew, where 16 frame
+registers behind one clock gate clone stood at 62.1 ps at the typical corner
+against 60 ps::
 
-    FAIL  record       17 of 21 items passed, 0 s
-            fail cell_area_um2: 10742, recorded as 10146 (within 203)
-            fail excepted_endpoints: 1278, recorded as 1262 (within 0.02)
-            fail synth_cells: 64214, recorded as 58632 (within 1.17e+03)
-            fail wire_length_um: 5.2673e+05, recorded as 4.947e+05 (within 9.89e+03)
+    FAIL  clocks       38 of 40 items passed, 720 s
+            fail slew/func/TT: 62.101 ps (at most 60), u_reassembly.g_frame[10].tail[4]_reg/CLK; 16 of 14381 pins over
 
-The sign-off run was made again in the same folder with ``--record``, which
-writes the run's figures into ``runs/signoff.csv``, and ended in::
+At commit 04966b6 the timing ECO gives the driver of every register clock
+pin near that limit its SLVT twin (three clock gates). The final stage and
+the sign-off ran again in the same folder and ended in::
 
-    SIGNOFF PASS haddock_obr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Every project check passed but the floorplan check on the routed design,
-whose cell area (10,742 um2) is 1.22 times the 8,830 um2 from which the
-outline was sized, over its bound of 1.2 (``signoff/pending``,
-``routed_cell_area``). The release bars (``--release``) were not run for
-release 1.3.
+The record check passed against run 27's figures. Every project check passed
+but the floorplan check on the routed design, whose cell area (10,626 um2) is
+1.203 times the 8,830 um2 from which the outline was sized, over its bound
+of 1.2 (``signoff/pending``, ``routed_cell_area``). The scan shift check ran
+at commit 6a6f46a, which lets it model the SLVT clock gates. The release
+bars (``--release``) were not run.
 
-.. list-table:: Worst slack, run 27 (ps)
+.. list-table:: Worst slack, run 28 (ps)
    :header-rows: 1
 
    * - Mode
@@ -719,43 +737,44 @@ release 1.3.
      - Hold
    * - ``func``
      - slow
-     - 6.1
-     - 26.5
+     - 5.6
+     - 28.3
    * - ``func``
      - typical
-     - 111.8
-     - 18.1
+     - 135.0
+     - 20.3
    * - ``func``
      - fast
-     - 159.0
-     - 11.2
+     - 190.0
+     - 10.6
    * - ``shift``
      - slow
-     - 7.7
-     - 26.5
+     - 127.3
+     - 22.9
    * - ``shift``
      - typical
-     - 185.8
-     - 18.1
+     - 275.0
+     - 16.0
    * - ``shift``
      - fast
-     - 283.9
-     - 11.2
+     - 355.5
+     - 8.9
 
-The worst setup path runs from ``u_reassembly.burst_count[5]`` to
-``u_reassembly.sweep_tail[2]``. In ``shift`` the worst setup is the 600 ps
-bound from a lane's buffer entries to its ``head_dead`` flag, which holds in
-both modes. The worst hold path is at the fast corner, from
-``u_reassembly.g_write[0].data[21]`` into the write data of
-``u_reassembly.u_bank0_lo``, in both modes. The ECO swapped 453 cells to
-SLVT for setup and 1 to RVT for hold, and no driver for slew.
+The worst setup path runs from the core reset's delayed synchronizer stage
+(``u_core_reset_sync.g_delayed.stage3``) to lane 2's head register. In
+``shift`` the worst setup is the 600 ps bound from a lane's buffer entries to
+its ``head_dead`` flag, which holds in both modes. The worst hold paths are
+at the fast corner: in ``func`` from ``u_reassembly.g_write[2].data[82]``
+into the write data of ``u_reassembly.u_bank2_lo``, in ``shift`` from
+``scan_in[7]`` to the first flop of its chain. The ECO swapped 238 cells to
+SLVT for setup, 4 to RVT for hold and 3 clock gates to SLVT for clock slew.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Checks
-     - Run 27
+     - Run 28
    * - design, bench, coverage, mutants, gate-level bench, size,
        equivalence, RTL match, structure, crossings, placement, macros,
        grid, routing, power, IR drop, LVS, corners, parasitics, clocks,
@@ -763,28 +782,27 @@ SLVT for setup and 1 to RVT for hold, and no driver for slew.
      - pass
    * - DRC
      - pass. No marker in the judged rules, and the GDS holds every wire,
-       via, pin and cell of the database. 86,306 markers in rules that
+       via, pin and cell of the database. 85,659 markers in rules that
        stock blocks also break were not judged.
    * - record
-     - fail in the first run, 17 of 21 items (above); not applicable in the
-       run with ``--record``.
+     - pass, 21 of 21 items against run 27's figures.
    * - lock, frozen, antenna, rebuilt, levels, faults
      - not applicable. The kit has no antenna rules and no macro is a
        hardened block. The configuration freezes nothing and lists no
        rebuilt view or fault. The lock is compared in CI, not in these
        build folders.
 
-Release 1.2 (commit c08003e, run 26) ended in ``SIGNOFF PASS`` with 27
-checks passed, after a record run like this one, and without the release
-bars. Release 1.1 (commit 1dadf7f, run 20) and release 1.0 (commit 6581b10, run
+Release 1.3 (commit abb4faa, run 27) and release 1.2 (commit c08003e, run
+26) ended in ``SIGNOFF PASS`` with 27 checks passed, after a record run, and
+without the release bars. Release 1.1 (commit 1dadf7f, run 20) and release 1.0 (commit 6581b10, run
 17) each ended in ``SIGNOFF PASS`` with 28 checks passed, in the sign-off
 run and in the release bars.
 
 Open items
 ----------
 
-Six items stand open in ``signoff/pending``. None changes the block's ports
-or views.
+Seven items stand open in ``signoff/pending``. None changes the block's
+ports or views.
 
 .. list-table::
    :header-rows: 1
@@ -792,25 +810,31 @@ or views.
 
    * - Item
      - Figure
-   * - Payload with the marker pattern at the end of a lane reset
-       (``deskew_reset_payload_pattern``)
-     - A payload word with the marker pattern in the last 12 lane edges of a
-       lane's reset is reported like a dropped marker. Its tag can widen the
-       reported range or push real dropped tags out of it. A harness beside
-       the bench, with a 40-word burst hit by the reset and bursts of no
-       payload behind it, lost bursts that arrived whole after the reset in
-       406 of 720 cases at ``EB_DEPTH`` 14 and 401 of 720 at 24, up to about
-       18 lane words after the rise.
-   * - A second lane reset close to the first (``deskew_second_reset``)
-     - In the same harness this release lost a required burst in 2 of 1,440
-       cases of two lane resets up to 24 ns apart, 10 of 1,440 with the
-       second reset inside the first report's window, 1 of 2,160 with the
-       reset lane lagging, and 1 of 1,008 with a core reset during a lane
-       reset, all at ``EB_DEPTH`` 14 and none at 24.
    * - Routed cell area against the outline (``routed_cell_area``)
-     - 10,742 um2, 1.22 times the 8,830 um2 from which the outline was sized,
-       over the floorplan check's bound of 1.2. The outline and its pins are
-       release 1.0's, and the block meets timing and routes clean in it.
+     - 10,626 um2, 1.203 times the 8,830 um2 from which the outline was
+       sized, over the floorplan check's bound of 1.2. The specification's
+       limit fixes the die, and the netlist with its scan flops holds 9,865
+       um2 at the floorplan, so the starting utilization at that outline is
+       56.8% against the plan's 54%. The block meets timing and routes clean
+       in it.
+   * - A second lane reset close to the first (``deskew_second_reset``)
+     - The other lanes hold their copies of the second lane's dropped
+       markers for the two to four cycles until its report is read, and a
+       lane back from the first reset can meanwhile reach the release level.
+       A harness beside the bench lost a required burst in 1 of 1,440 cases
+       of two lane resets up to 24 ns apart at ``EB_DEPTH`` 14.
+   * - Resets of a lane that has no place (``deskew_unplaced_reset``)
+     - After a core reset before the first burst starts, after a loss mark,
+       or for a lane reset again before its report was read, the deskew
+       falls back on the reported range of tags, which one-burst epochs and
+       payload words with the marker pattern can mislead. The same harness
+       lost a required burst in 1 of 1,008 cases of a core reset during a
+       lane reset and 2 of 360 with tags crossing 255.
+   * - Stray words before a lane reset (``deskew_stray_places``)
+     - Stray words in front of a marker move a lane's place until the next
+       burst starts, so after stray words on the reset lane a burst that
+       starts within that many words after the reset can be dropped on a
+       lane with fewer. Found by reasoning, in no bench run.
    * - Mutant survivor, bit 18 of the ``LANE3_LOSSES`` counter
        (``counter_bit_18``)
      - No bench run of the 40-second budget counts 262,144 losses, and no
@@ -827,6 +851,7 @@ or views.
        (``deskew_mutant_survivors``)
      - The mutants check passes its bars (27 of 30 and 17 of 20 caught).
        Beside counter bit 18 five mutants survive: ``in_step``'s arming
-       after an abort in ``u_deskew``, the merge of two reports' first tags
-       (``flush_first``), and three places in lane 3's select of the entry
-       that ``head_dead`` judges. No test tells them apart yet.
+       after an abort in ``u_deskew``, the tag fallback's merge of two first
+       tags (``flush_first``), the count of words dropped in reset on a lane
+       gap, and two places in lane 3's next-marker select. No test tells
+       them apart yet.
