@@ -14,8 +14,8 @@ These notes are for run 28's layout, built from a clean checkout of commit
 cd7fade at twelve threads, synthesis to GDS. Its final stage and sign-off
 ran again at commit 04966b6, which changes only the timing ECO, and ``make
 views`` ran in the same folder at commit 6a6f46a. Every figure below is from
-run 28 unless another run is named, and a table that names run 27 was not
-measured again; the ports, pins and outline are the same in both.
+run 28 unless another run is named. The ports, pins and outline are release
+1.3's.
 The timing ECO (``flow/eco.tcl``) swaps cells to their SLVT and RVT twins and
 moves no wire, so the netlist holds LVT, SLVT and RVT cells, three clock gates
 among them, and the chip must load all three libraries. Figures that pass through an SRAM macro rest
@@ -123,7 +123,7 @@ ports are on the north edge. The south edge has no pins. Every signal pin sits
 on the block's edge, on M4 (west and east) or M5 (north). Positions are from
 the south-west corner of the outline.
 
-.. list-table:: Signal pins by edge (the pin plan, which run 27's abstract equals)
+.. list-table:: Signal pins by edge (the pin plan, which run 28's abstract equals)
    :header-rows: 1
    :widths: 8 7 45 8 14 18
 
@@ -204,7 +204,7 @@ gives the insertion from each clock pin to the flop and macro clock pins, at
 the late rising edge with 5% derate, with the pin driven ideally as in the
 timing models. These are the figures that the models carry.
 
-.. list-table:: Clock insertion, run 27 (min, mean and max over the sinks, ps)
+.. list-table:: Clock insertion, run 28 (min, mean and max over the sinks, ps)
    :header-rows: 1
 
    * - Clock
@@ -213,61 +213,62 @@ timing models. These are the figures that the models carry.
      - Fast corner
      - Skew, slow and fast
    * - ``core_clk``
-     - 9,849
-     - 191.7, 222.4, 247.0
-     - 110.9, 139.9, 174.9
-     - 55.3, 64.0
+     - 9,993
+     - 169.4, 222.7, 248.9
+     - 99.1, 137.6, 164.8
+     - 79.5, 65.7
    * - ``cfg_clk``
      - 118
-     - 207.7, 210.1, 212.2
-     - 121.7, 124.1, 126.3
-     - 4.6, 4.6
+     - 203.1, 206.3, 209.7
+     - 120.0, 122.4, 125.4
+     - 6.6, 5.3
    * - ``rxclk0``
-     - 1,057
-     - 145.4, 167.4, 181.6
-     - 86.4, 98.9, 108.6
-     - 36.2, 22.2
+     - 1,070
+     - 146.5, 164.9, 177.4
+     - 87.2, 97.6, 105.7
+     - 30.9, 18.5
    * - ``rxclk1``
-     - 1,057
-     - 143.9, 163.6, 174.6
-     - 85.8, 96.5, 104.3
-     - 30.6, 18.5
+     - 1,070
+     - 144.2, 164.7, 181.0
+     - 85.7, 97.4, 109.3
+     - 36.8, 23.7
    * - ``rxclk2``
-     - 1,057
-     - 162.4, 185.6, 198.0
-     - 98.4, 111.5, 118.0
-     - 35.5, 19.7
+     - 1,070
+     - 149.2, 167.4, 179.7
+     - 88.5, 100.0, 110.5
+     - 30.5, 22.1
    * - ``rxclk3``
-     - 1,057
-     - 153.0, 180.2, 191.0
-     - 90.8, 107.6, 114.0
-     - 38.0, 23.2
+     - 1,070
+     - 159.2, 187.9, 200.4
+     - 98.6, 116.0, 124.3
+     - 41.2, 25.6
 
 The specification caps the insertion of ``core_clk`` and the rx clocks at
 350 ps, the skew at 80 ps in every domain, and the distance between the mean
 insertions of ``cfg_clk`` and ``core_clk`` at 80 ps. Every clock meets its
-caps at both corners. The neighbor should be balanced to the ``core_clk``
-mean, 222.4 ps at the slow corner and 139.9 ps at the fast corner, plus
-whatever the chip's own driver adds at the pin. Release 1.2's means were
-223.9 ps and 139.0 ps. Sign-off drives each clock pin through a
-``BUFx2_ASAP7_75t_L``, which adds 30 to 36 ps at the slow corner and 14 to
-16 ps at the fast corner. With that driver ``core_clk`` reaches its sinks in
-227.9 to 283.0 ps (mean 258.5) at the slow corner and 127.2 to 191.1 ps
-(mean 156.1) at the fast corner (``make clock-report``).
+caps at both corners, ``core_clk``'s skew at the slow corner with 0.5 ps to
+spare. The neighbor should be balanced to the ``core_clk`` mean, 222.7 ps at
+the slow corner and 137.6 ps at the fast corner, plus whatever the chip's own
+driver adds at the pin. Release 1.3's means were 222.4 ps and 139.9 ps.
+Sign-off drives each clock pin through a ``BUFx2_ASAP7_75t_L``, which adds
+about 36 ps at the slow corner and 16 ps at the fast corner. With that
+driver ``core_clk`` reaches its sinks in 205.5 to 284.9 ps (mean 258.7) at
+the slow corner and 115.3 to 181.0 ps (mean 153.9) at the fast corner
+(``make clock-report``).
 
 The ``cfg_clk`` tree is short and padded at its root, so its mean insertion
-lies 12.4 ps (slow) and 15.7 ps (fast) below that of ``core_clk`` from an
-ideal pin, and 18.7 ps and 18.5 ps below with the sign-off driver.
+lies 16.4 ps (slow) and 15.2 ps (fast) below that of ``core_clk`` from an
+ideal pin, and 22.4 ps and 17.8 ps below with the sign-off driver.
 
 Sign-off also checks how far each port register's clock arrival lies from the
 mean arrival over the port registers of its interface, because the port
 budgets below count from that mean. The table gives the worst register of
 each clock in ``func``. In ``shift`` the scan ports add a few registers, and
-the worst is 24.0 ps (``core_clk``, fast corner, against 250 ps). The worst
+the worst is 25.0 ps (``rxclk3``, slow corner, against 250 ps). The worst
 clock slew at a register clock pin is 58.1 ps against 60 ps, at the typical
 corner.
 
-.. list-table:: Port register clock arrival against the mean, ``func``, run 27 (ps)
+.. list-table:: Port register clock arrival against the mean, ``func``, run 28 (ps)
    :header-rows: 1
 
    * - Clock
@@ -278,39 +279,39 @@ corner.
      - Limit
    * - ``core_clk``
      - 300
-     - 12.7
-     - 19.9
-     - 23.6
+     - 8.4
+     - 15.7
+     - 18.8
      - 47.1
    * - ``cfg_clk``
      - 116
-     - 2.1
-     - 2.1
-     - 2.2
+     - 3.0
+     - 2.7
+     - 2.6
      - 94.1
    * - ``rxclk0``
      - 65
-     - 19.6
-     - 14.3
-     - 11.2
+     - 15.3
+     - 10.9
+     - 8.3
      - 64.0
    * - ``rxclk1``
      - 65
-     - 17.5
-     - 12.4
-     - 9.5
+     - 18.2
+     - 13.2
+     - 10.5
      - 64.0
    * - ``rxclk2``
      - 65
-     - 7.5
-     - 6.3
-     - 5.4
+     - 13.1
+     - 9.5
+     - 7.2
      - 64.0
    * - ``rxclk3``
      - 65
-     - 4.9
-     - 3.9
-     - 3.5
+     - 24.6
+     - 18.7
+     - 15.3
      - 64.0
 
 Port timing budgets
@@ -495,11 +496,11 @@ Hand-off views
 ``make views`` writes every view afresh from the routed database into the
 build folder's ``views`` directory and reads each one back with the tool that
 the top will use. A view that can't be written or read back, or a tool
-warning in its log, fails the target. In run 27 it ran on the build's
-``6_final.odb``, with its merged ``6_final.gds`` and its extraction, made
-and read back every view in 1413 s, and ended in ``ARCS PASS: 324 port
-groups and arcs in 4 models`` and ``PINS PASS: 708 pins equal to the
-plan``. The 708 signal pins of the abstract ``haddock_obr.lef`` equal the
+warning in its log, fails the target. In run 28 it ran on the build's
+``6_final.odb``, with its merged ``6_final.gds`` and its extraction, at commit
+6a6f46a, made and read back every view in 1,184 s, and ended in ``ARCS PASS:
+324 port groups and arcs in 4 models`` and ``PINS PASS: 708 pins equal to
+the plan``. The 708 signal pins of the abstract ``haddock_obr.lef`` equal the
 pin plan in name, direction, layer and rectangle, so they stand where
 release 1.0 put them.
 
@@ -509,7 +510,7 @@ release 1.0 put them.
 
    * - View
      - Contents and how it is made
-     - Read back in run 27
+     - Read back in run 28
    * - GDS
      - ``haddock_obr.gds``, the flow's final layout, already merged with the
        cell and macro layouts
@@ -522,7 +523,7 @@ release 1.0 put them.
      - OpenROAD: outline equal to the die, 710 pins, one for each port on
        the same layer and edge, supply pins on M9 only, obstructions on M1
        to M8, and the physical netlist linked against the abstracts of all
-       three flavors, 174,521 instances as in the database. The 708 signal
+       three flavors, 174,995 instances as in the database. The 708 signal
        pins equal the pin plan in name, direction, layer and rectangle.
        Passes.
    * - Liberty
@@ -538,16 +539,16 @@ release 1.0 put them.
        ``haddock_obr_physical.v`` with them, from ``write_verilog``
      - OpenROAD: the first linked with the slow corner's Liberty of all three
        flavors, the SPEF and each mode's SDC. Passes in both modes (worst
-       setup 6.1 ps in ``func`` and worst hold 26.5 ps, at the slow
-       corner, and worst setup 447.1 ps and worst hold 26.5 ps in ``shift``).
+       setup 5.6 ps in ``func`` and worst hold 28.3 ps, at the slow
+       corner, and worst setup 440.2 ps and worst hold 29.7 ps in ``shift``).
        The second is linked in the LEF check.
    * - SPEF
      - ``haddock_obr_slow.spef`` and ``haddock_obr_fast.spef``, the flow's
        extraction. ASAP7 has one set of rules, so both corners carry the same
        parasitics, as in sign-off.
-     - OpenROAD, in the netlist, model and block sessions. 146 drivers have
-       no parasitics (115 in run 26's views and 116 in run 20's), which were
-       not traced in run 27. In release 1.0's views they were unconnected
+     - OpenROAD, in the netlist, model and block sessions. 133 drivers have
+       no parasitics (146 in run 27's views, 115 in run 26's and 116 in run
+       20's), which were not traced in run 28. In release 1.0's views they were unconnected
        clock-tree load cells (``clkload*``) and the four unread low address
        bits of ``s_axil_awaddr`` and ``s_axil_araddr``.
    * - SDC
@@ -607,11 +608,11 @@ in a wrapper with propagated clocks, and timing its port arcs exactly as the
 block's own: every data port from or to the edge of each clock at its pin,
 with 5 fF on the outputs, no input driver and no clock uncertainty. The
 figures below are model less block, over the port groups of each interface,
-in the models of run 27's database (``reports/arcs.rpt``). The ``shift``
+in the models of run 28's database (``reports/arcs.rpt``). The ``shift``
 models give the functional figures on the functional ports, and have no reset
 arcs because ``test_mode`` holds the synchronized resets inactive.
 
-.. list-table:: Model less block (ps, run 27's database)
+.. list-table:: Model less block (ps, run 28's database)
    :header-rows: 1
 
    * - Ports
@@ -620,56 +621,56 @@ arcs because ``test_mode`` holds the synchronized resets inactive.
      - Fast corner
    * - lanes
      - setup, hold
-     - -9.9 to -7.4, -9.4 to -7.8
-     - -5.8 to -4.5, -5.6 to -4.6
+     - -10.8 to -7.3, -9.8 to -7.8
+     - -6.5 to -4.4, -6.0 to -4.5
    * - ``m_axis_tready``
      - setup, hold
-     - -25.1, -18.7
-     - -17.4, -12.2
+     - -23.6, -18.0
+     - -15.3, -11.5
    * - ``m_axis`` outputs
      - clock to output, late
-     - -5.4 to -3.9
-     - -5.5 to -4.8
+     - -5.1 to -4.1
+     - -5.2 to -4.7
    * - ``m_axis`` outputs
      - clock to output, early
-     - +43.4 to +51.3
-     - +25.3 to +29.9
+     - +42.0 to +47.0
+     - +24.2 to +27.1
    * - ``s_axil`` inputs
      - setup, hold
-     - -40.6 to -13.0, -13.8 to -12.3
-     - -22.3 to -7.5, -7.9 to -7.1
+     - -36.8 to -13.0, -13.3 to -12.2
+     - -20.2 to -7.5, -7.7 to -7.1
    * - ``s_axil`` outputs
      - clock to output, late and early
-     - -2.6 to -1.7, +41.4 to +44.6
-     - -3.0 to -2.5, +21.9 to +23.2
+     - -2.5 to -1.4, +37.9 to +42.0
+     - -2.7 to -2.3, +20.3 to +22.2
    * - resets
      - setup (600 ps bound)
-     - -21.7 to -10.0
-     - -13.1 to -1.4
+     - -21.9 to -10.2
+     - -12.9 to -6.0
    * - ``scan_in`` (``shift``)
      - setup, hold
-     - -17.2 to -11.0, -15.1 to -10.1
-     - -9.3 to -6.6, -8.9 to -5.9
+     - -17.4 to -9.6, -14.3 to -10.8
+     - -11.5 to -6.2, -8.8 to -6.4
    * - ``scan_out`` (``shift``)
      - clock to output, late and early
-     - -10.6 to -4.0, +40.9 to +48.6
-     - -7.8 to -2.5, +20.6 to +25.0
+     - -11.5 to -4.2, +41.3 to +52.4
+     - -8.5 to -2.6, +21.0 to +26.0
 
 Every model arc is optimistic against the block, because the model's setup,
 hold and late output arcs come out a few percent below the block's own derated
-paths. The top should therefore keep 41 ps of margin at the slow corner and
-23 ps at the fast corner on every setup path to or from the block, and 19 ps
-and 13 ps on every hold path into it.
+paths. The top should therefore keep 37 ps of margin at the slow corner and
+21 ps at the fast corner on every setup path to or from the block, and 18 ps
+and 12 ps on every hold path into it.
 
 The early clock to output is the largest difference. A model has one table
 per output arc, built from the late path, so the top's hold checks at the
-stream and register receivers see the block's outputs change up to 52 ps
-(slow) or 30 ps (fast) later than they really can, and up to 49 ps on
+stream and register receivers see the block's outputs change up to 47 ps
+(slow) or 27 ps (fast) later than they really can, and up to 52 ps on
 ``scan_out`` in ``shift``. The top must time hold at
 the switch with the block's own early figures. The fastest ``m_axis_t*``
-output changes 286.4 ps after the ``core_clk`` edge at the pin at the slow
-corner and 182.1 ps at the fast corner, and the fastest ``s_axil_*`` output
-279.3 ps and 159.4 ps after the ``cfg_clk`` edge.
+output changes 286.1 ps after the ``core_clk`` edge at the pin at the slow
+corner and 177.9 ps at the fast corner, and the fastest ``s_axil_*`` output
+276.9 ps and 158.0 ps after the ``cfg_clk`` edge.
 
 The signed-off ``shift`` constraints hold ``scan_en`` at 1 on its port, and
 OpenSTA then passes only the falling clock edge through every clock gate.
@@ -697,7 +698,7 @@ and ``test_mode`` stays held at its port, so the resets still have none.
      - 16 of 16
 
 Both ``shift`` models and the block agree on this at both corners, and
-``make views`` fails if a scan port has no arcs in ``shift``. In run 27's
+``make views`` fails if a scan port has no arcs in ``shift``. In run 28's
 views all 32 scan ports have arcs in both ``shift`` models and in the block,
 as in release 1.0's.
 A top that times the netlist flat in ``shift`` with the delivered SDC meets

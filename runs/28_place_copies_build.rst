@@ -147,7 +147,10 @@ so the starting utilization there is 56.8%, and the flow adds 8% more by
 routing. The flow change took 225 um2 off release 1.3's RTL, and the new RTL
 put 109 um2 back, so the routed area misses the bound by 30 um2 (listed).
 
-VIEWSPARA
+``make views`` in the same folder at 6a6f46a made and read back every view
+in 1,184 s (``PINS PASS: 708 pins equal to the plan``, ``ARCS PASS: 324
+port groups and arcs in 4 models``). 133 drivers have no parasitics in the
+read-back sessions (146 in run 27's views); they were not traced.
 
 The release bars (``signoff run ... --release``) were not run.
 

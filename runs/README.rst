@@ -236,7 +236,7 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0
      - 0 (sign-off)
      - 10,742
-   * - `28 <28_place_copies_build.rst>`_ copies of dropped words by place, the scan-enable tree from clusters and the two-step hold repair, synthesis to GDS from a clean clone at twelve threads; sign-off fails on clock slew (62.1 ps at TT), then passes after the ECO gives 3 clock drivers their SLVT twins; ``core_clk`` skew 79.4 ps at SS; ``make floorplan-final`` fails on routed cell area (1.203 times the outline's figure); ``make views`` VIEWS28
+   * - `28 <28_place_copies_build.rst>`_ copies of dropped words by place, the scan-enable tree from clusters and the two-step hold repair, synthesis to GDS from a clean clone at twelve threads; sign-off fails on clock slew (62.1 ps at TT), then passes after the ECO gives 3 clock drivers their SLVT twins; ``core_clk`` skew 79.4 ps at SS; ``make floorplan-final`` fails on routed cell area (1.203 times the outline's figure); ``make views`` passes
      - GDS, sign-off, views
      - +5.6
      - 0

@@ -44,7 +44,7 @@ other run is named. Run 28's layout is not a release.
 | 1.1 | 1dadf7f (stages built from 0a3beaa) | 20 (`runs/20_release_build.rst`) | sign-off `SIGNOFF PASS`, 28 passed; release bars (`--release`) `SIGNOFF PASS`, 28 passed; `make views` passes, with the abstract byte for byte release 1.0's |
 | 1.2 | c08003e (stages built from 6ff4854 and 9327935) | 26 (`runs/26_tree_build.rst`) | sign-off at c852aab `SIGNOFF FAIL` on the record only (four new bench figures), then with `--record` `SIGNOFF PASS`, 27 passed; release bars not run; `make views` passes, 708 pins equal to the plan |
 | 1.3 | abb4faa (stages built from caa63b6) | 27 (`runs/27_reset_range_build.rst`) | sign-off at f520f06 `SIGNOFF FAIL` on the record only (four figures of the new RTL), then with `--record` `SIGNOFF PASS`, 27 passed; `make floorplan-final` fails on routed cell area (listed); release bars not run; `make views` passes, 708 pins equal to the plan |
-| main, not a release | stages built from cd7fade, final stage and sign-off at 04966b6 | 28 (`runs/28_place_copies_build.rst`) | sign-off at cd7fade `SIGNOFF FAIL` on clock slew (16 pins at 62.1 ps at TT); at 04966b6 `SIGNOFF PASS`, 28 passed; `make floorplan-final` fails on routed cell area, 1.203 times the outline's figure (listed); release bars not run; `make views` VIEWS |
+| main, not a release | stages built from cd7fade, final stage and sign-off at 04966b6 | 28 (`runs/28_place_copies_build.rst`) | sign-off at cd7fade `SIGNOFF FAIL` on clock slew (16 pins at 62.1 ps at TT); at 04966b6 `SIGNOFF PASS`, 28 passed; `make floorplan-final` fails on routed cell area, 1.203 times the outline's figure (listed); release bars not run; `make views` at 6a6f46a passes, 708 pins equal to the plan |
 
 The repository carries no tags, so each release is named by its commit.
 
@@ -152,7 +152,7 @@ Each of the design's misses stands in `signoff/pending`.
 | Testbench, latency bench, reference models | every sign-off run passes; `make bench` has listed failing runs | `tb/`, `model/`, `tests/` |
 | Constraints, `func` and `shift` | the lane reset pins have a zero input delay on `core_clk` since release 1.1; every timing check passes in run 28 | `constraints/` |
 | Flow to GDS, timing ECO | run 28 at twelve threads, `SIGNOFF PASS`; `make floorplan-final` fails on routed cell area (listed) | `flow/`, `make signoff` |
-| GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | VIEWSROW | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/20_release_build.rst`, `runs/26_tree_build.rst`, `runs/27_reset_range_build.rst` and `runs/28_place_copies_build.rst` |
+| GDS, LEF, Liberty (func and shift, SS and FF), netlists, SPEF, SDC, Gray bus report | made and read back for run 28's layout at commit 6a6f46a (708 pins equal to the plan, 324 port groups and arcs in 4 models) | `make views` into `build/views`, records `runs/15_views.rst`, `runs/17_release.rst`, `runs/20_release_build.rst`, `runs/26_tree_build.rst`, `runs/27_reset_range_build.rst` and `runs/28_place_copies_build.rst` |
 | Deskew ECO on release 1.1 | replaced by the builds from RTL (runs 24 to 28); its scripts and patches stay in `eco/`, outside the build and CI, and run at commit ba4fb1d (`make eco-bench`, `make eco`, `make signoff-eco`) | `eco/`, `runs/22_deskew_eco.rst`, `runs/23_eco_routing.rst` |
 | Integration notes | run 28's layout, with its figures where run 28 measured them again and run 27's (or earlier) where it names them | `doc/integration.rst` |
 | Sign-off record | run 27's figures (written by `--record`), which run 28's sign-off meets within the record's bounds; the verdicts of runs 17, 20, 24 to 28 | `runs/signoff.csv`, `runs/17_release.rst`, `runs/20_release_build.rst`, `runs/24_reset_build.rst`, `runs/25_slew_build.rst`, `runs/26_tree_build.rst`, `runs/27_reset_range_build.rst`, `runs/28_place_copies_build.rst` |
@@ -202,7 +202,7 @@ at `EB_DEPTH` 14 and again at 24, the model
 cases, the marker-to-bank latency measurement, the four-state reset
 simulation, and the flow through global placement with its checks, `signoff
 run --early` on the placed database, and the floorplan and scan target
-check, which holds every signal pin to the pin plan. At commit 6facda8, from
-a clean checkout with an empty HOME, it took 987 s, on a machine shared with
-a twelve-thread clock-tree and global-route job. Coverage and mutants are judged in every
+check, which holds every signal pin to the pin plan. At commit 316881a, from
+a clean checkout with an empty HOME, it took about 10 minutes, on a machine
+shared with a `make views` job. Coverage and mutants are judged in every
 full sign-off run.
