@@ -403,10 +403,13 @@ the other words, and the other lanes' copies of it must go as well, or they
 are held while the reset lane runs ahead to the next marker. The deskew finds
 them by place. Every lane carries the words of the bursts in the same order,
 so when a burst starts, the four heads stand at the same word, and from then
-on each read moves a lane on by one place (counted modulo 128). A lane that
-reads a word with the loss mark has lost an unknown number of words, and it
-is placed again when the next burst starts. After a core reset no lane is
-placed until the first burst starts.
+on each read moves a lane on by one place (counted modulo 128). After a core
+reset every lane starts at place 0. That holds when no lane word arrived while
+any lane was in reset, since the first word after the reset is then the same
+on every lane, and each lane's first report tells (see below). When one of
+those reports shows a dropped word, no lane is placed until the first burst
+starts. A lane that reads a word with the loss mark has lost an unknown
+number of words, and it is placed again when the next burst starts.
 
 Every reset of a lane ends with a report, which the lane stores as its first
 entry after the reset, with the loss mark and no marker flag, in the write
@@ -429,9 +432,20 @@ drops the markers of tags 0x2F, 0x6F and 0xAF in its reset. The other lanes
 drop their copies of those three at their places, and the next bursts of tags
 0x2F and 0x6F, which lie behind the report, are delivered.
 
-A lane that cannot be placed at its report (after a core reset, after a loss
-mark since the last burst started, or when it is reset again before its report
-was read) falls back on the tags. Its report also carries the tags of the
+A lane that is reset again before the deskew has read its report loses that
+report with its buffer, together with the words that it stored in between.
+The next report then also carries the stop count of the first reset of the
+row and the number of words dropped or stored since, so the lane is placed as
+if the resets had been one. The lane takes a report as unread while it sees
+no read since the reset, and the deskew, which knows, picks the plain or the
+chained fields. A word dropped on a full buffer between the resets is not
+counted, and the lane then has no place.
+
+A lane that cannot be placed at its report falls back on the tags. That is a
+lane that read a word with the loss mark since the last burst started, every
+lane after a core reset in which a lane word arrived, until the first burst
+starts, and a lane reset again before its report was read with a word dropped
+on its full buffer in between. Its report also carries the tags of the
 first and the last marker that arrived in the last 12 lane edges of the reset
 (bits 15:8 and 7:0). From the cycle in which the deskew reads that report,
 every other lane checks the markers that it has stored up to 14 core cycles

@@ -100,7 +100,8 @@ module haddock_obr #(
     logic [3:0]   head_flush;
     logic [3:0]   head_dead;
     logic [3:0]   head_window;
-    logic [3:0]   head_fresh;
+    logic [3:0]   head_broken;
+    logic [3:0]   head_clean;
     logic [31:0]  head_gap;
     logic [3:0]   head_long;
     logic [3:0]   copy_here;
@@ -129,7 +130,8 @@ module haddock_obr #(
         .head_flush   (head_flush[0]),
         .head_dead    (head_dead[0]),
         .head_window  (head_window[0]),
-        .head_fresh   (head_fresh[0]),
+        .head_broken  (head_broken[0]),
+        .head_clean   (head_clean[0]),
         .head_gap     (head_gap[7:0]),
         .head_long    (head_long[0]),
         .copy_here    (copy_here[0]),
@@ -159,7 +161,8 @@ module haddock_obr #(
         .head_flush   (head_flush[1]),
         .head_dead    (head_dead[1]),
         .head_window  (head_window[1]),
-        .head_fresh   (head_fresh[1]),
+        .head_broken  (head_broken[1]),
+        .head_clean   (head_clean[1]),
         .head_gap     (head_gap[15:8]),
         .head_long    (head_long[1]),
         .copy_here    (copy_here[1]),
@@ -189,7 +192,8 @@ module haddock_obr #(
         .head_flush   (head_flush[2]),
         .head_dead    (head_dead[2]),
         .head_window  (head_window[2]),
-        .head_fresh   (head_fresh[2]),
+        .head_broken  (head_broken[2]),
+        .head_clean   (head_clean[2]),
         .head_gap     (head_gap[23:16]),
         .head_long    (head_long[2]),
         .copy_here    (copy_here[2]),
@@ -219,7 +223,8 @@ module haddock_obr #(
         .head_flush   (head_flush[3]),
         .head_dead    (head_dead[3]),
         .head_window  (head_window[3]),
-        .head_fresh   (head_fresh[3]),
+        .head_broken  (head_broken[3]),
+        .head_clean   (head_clean[3]),
         .head_gap     (head_gap[31:24]),
         .head_long    (head_long[3]),
         .copy_here    (copy_here[3]),
@@ -253,7 +258,8 @@ module haddock_obr #(
         .head_flush       (head_flush),
         .head_dead        (head_dead),
         .head_window      (head_window),
-        .head_fresh       (head_fresh),
+        .head_broken      (head_broken),
+        .head_clean       (head_clean),
         .head_gap         (head_gap),
         .head_long        (head_long),
         .copy_here        (copy_here),

@@ -22,7 +22,8 @@ module obr_deskew #(
     input  logic [3:0]   head_flush,
     input  logic [3:0]   head_dead,
     input  logic [3:0]   head_window,
-    input  logic [3:0]   head_fresh,
+    input  logic [3:0]   head_broken,
+    input  logic [3:0]   head_clean,
     input  logic [31:0]  head_gap,
     input  logic [3:0]   head_long,
     output logic [3:0]   copy_here,
@@ -535,7 +536,8 @@ module obr_deskew #(
     // lost with its buffer and dropped in reset (head_gap of them). Those words, up to 32 of
     // them, are the copies that the other lanes must drop, whatever their tags: a marker at
     // one of those places never shows on the reset lane. A loss mark breaks the count, and the
-    // next burst start places the lane again. The copies are kept for 64 cycles, well inside
+    // next burst start places the lane again. A report that comes after another one that was
+    // never read takes the lane's chained fields (head_gap), or leaves it unplaced. The copies are kept for 64 cycles, well inside
     // the 96 reads that a place can run past the report before the count wraps onto it again.
     localparam int COPY_SPAN = 32;
     localparam int COPY_CYCLES = 64;
@@ -550,15 +552,17 @@ module obr_deskew #(
     logic [5:0] copy_count_now [4];
     logic       started;
     logic [6:0] start_place;
-    logic [3:0] stop_fresh;
+    logic [3:0] core_start;
+    logic [3:0] placeable;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             logic [7:0] gap;
 
             gap = head_gap[8 * i +: 8];
-            copy_new[i] = flushed[i] && placed[i];
-            place_now[i] = flushed[i] ? place[i] + gap[6:0] - 7'd1 : place[i];
+            placeable[i] = placed[i] && !head_broken[i] && !(core_start[i] && !head_clean[i]);
+            copy_new[i] = flushed[i] && placeable[i] && !core_start[i];
+            place_now[i] = flushed[i] ? place[i] + (core_start[i] ? 7'd0 : gap[6:0]) - 7'd1 : place[i];
             copy_last_now[i] = copy_new[i] ? place_now[i] : copy_last[i];
             copy_count_now[i] = !copy_new[i] ? copy_count[i]
                     : (head_long[i] || gap >= 8'(COPY_SPAN)) ? 6'(COPY_SPAN) : gap[5:0];
@@ -592,30 +596,36 @@ module obr_deskew #(
         end
     end
 
+    // After a core reset every lane starts at place 0, which holds when no lane word arrived
+    // while any lane was in reset. The lanes' first reports tell, and one that dropped words
+    // leaves every lane without a place until the first burst starts.
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
-            placed <= '0;
+            core_start <= 4'b1111;
+        end else begin
+            core_start <= core_start & ~(flushed & pop);
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            placed <= 4'b1111;
+            for (int i = 0; i < 4; i++) begin
+                place[i] <= '0;
+            end
         end else if (started) begin
             placed <= 4'b1111;
             for (int i = 0; i < 4; i++) begin
                 place[i] <= start_place + 7'd1;
             end
+        end else if ((flushed & core_start & ~head_clean) != 4'b0000) begin
+            placed <= 4'b0000;
         end else begin
             for (int i = 0; i < 4; i++) begin
                 place[i] <= place_now[i] + 7'(pop[i]);
-                if ((pop[i] && head_lost[i] && !head_flush[i]) || (!lane_ready[i] && stop_fresh[i])) begin
+                if ((pop[i] && head_lost[i] && !head_flush[i]) || (flushed[i] && !placeable[i])) begin
                     placed[i] <= 1'b0;
                 end
-            end
-        end
-    end
-
-    // A lane reset again before its report was read has lost that report, and with it the
-    // place of the words behind it.
-    always_ff @(posedge core_clk) begin
-        for (int i = 0; i < 4; i++) begin
-            if (lane_ready[i]) begin
-                stop_fresh[i] <= head_fresh[i] && !pop[i];
             end
         end
     end
@@ -669,7 +679,7 @@ module obr_deskew #(
     end
 
     assign flushed = head_valid & head_flush;
-    assign ranged = flushed & ~placed & ranged_markers;
+    assign ranged = flushed & ~placeable & ranged_markers;
     assign report_now = ranged != 4'b0000;
     assign flush_kept = flush_open || head_window != 4'b0000;
 

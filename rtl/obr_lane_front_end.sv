@@ -27,7 +27,8 @@ module obr_lane_front_end #(
     output logic        head_flush,
     output logic        head_dead,
     output logic        head_window,
-    output logic        head_fresh,
+    output logic        head_broken,
+    output logic        head_clean,
     output logic [7:0]  head_gap,
     output logic        head_long,
     input  logic        copy_here,
@@ -244,11 +245,59 @@ module obr_lane_front_end #(
     assign report_words = dropped_words + 7'(port_arrived);
     assign report_long = dropped_long || (dropped_words == 7'h7F && port_arrived);
 
+    // reports of resets in a row
+    // A lane reset again before the core has read its report loses that report with the
+    // buffer, and the words that it stored in between. The next report then also carries the
+    // stop count of the first reset in the row and every word lost since, so that the deskew
+    // can still place the lane. This side takes the report as unread while it sees no read
+    // since the reset. The core knows for sure, and picks the plain or the chained fields.
+    // Words dropped on a full buffer are not counted, so they break the row.
+    code_t      last_stop;
+    logic [6:0] last_words;
+    logic       last_long;
+    logic       last_broken;
+    logic       row_open;
+    logic       row_full;
+    code_t      row_stop;
+    logic [8:0] row_words;
+    logic       row_long;
+    logic       row_broken;
+
+    always_ff @(posedge rx_clk) begin
+        if (rx_reset_seen_n) begin
+            row_open <= read_code_rx == pointer_code(1'b0, '0);
+        end
+    end
+
+    always_ff @(posedge rx_clk) begin
+        if (rx_leaving) begin
+            row_full <= 1'b0;
+        end else if (port_valid && full) begin
+            row_full <= 1'b1;
+        end
+    end
+
+    assign row_stop = row_open ? last_stop : stop_write;
+    assign row_words = row_open ? 9'(last_words) + 9'(stop_write - code_t'(CODE_OFFSET + 1)) + 9'(report_words)
+                                : 9'(report_words);
+    assign row_long = row_open ? last_long || report_long || row_words[8:7] != 2'b00 : report_long;
+    assign row_broken = row_open && (last_broken || row_full);
+
+    always_ff @(posedge rx_clk) begin
+        if (rx_leaving) begin
+            last_stop <= row_stop;
+            last_words <= row_words[6:0];
+            last_long <= row_long;
+            last_broken <= row_broken;
+        end
+    end
+
     // buffer entries
     logic [65:0] write_word;
     logic [65:0] entry [EB_DEPTH];
 
-    assign write_word = flush_write ? {2'b10, 33'd0, 6'(stop_write), report_long, report_words, flush_count != '0,
+    assign write_word = flush_write ? {2'b10, 18'd0, row_broken, 6'(row_stop), row_long, row_words[6:0],
+                                       6'(stop_write), report_long, report_words, flush_count != '0,
                                        flush_tag_first, flush_tag_last}
                                     : {lost_pending, port_valid && port_pattern, port_data};
 
@@ -446,7 +495,21 @@ module obr_lane_front_end #(
     end
 
     assign head_flush = head_word[65] & first_read;
-    assign head_fresh = first_read;
+
+    // A lane reset while its report was still unread takes the chained fields of the next one.
+    logic unread_report;
+    logic chained;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            unread_report <= 1'b0;
+            chained <= 1'b0;
+        end else if (read_reset_n) begin
+            unread_report <= first_read && !pop;
+        end else begin
+            chained <= unread_report;
+        end
+    end
 
     // words between the last read before reset and the report
     // The read count is kept from the last cycle before the reset up to the report, and the
@@ -463,9 +526,16 @@ module obr_lane_front_end #(
         end
     end
 
-    assign unread = {1'b0, head_word[25 +: CODE_WIDTH]} - {1'b0, stop_read};
+    code_t      report_stop;
+    logic [6:0] report_dropped;
+
+    assign report_stop = chained ? head_word[39 +: CODE_WIDTH] : head_word[25 +: CODE_WIDTH];
+    assign report_dropped = chained ? head_word[37:31] : head_word[23:17];
+    assign unread = {1'b0, report_stop} - {1'b0, stop_read};
     assign lost_words = unread[CODE_WIDTH] ? unread + (CODE_WIDTH + 1)'(2 * EB_DEPTH) : unread;
-    assign head_gap = 8'(lost_words) + 8'(head_word[23:17]);
-    assign head_long = head_word[24];
+    assign head_gap = 8'(lost_words) + 8'(report_dropped);
+    assign head_long = chained ? head_word[38] : head_word[24];
+    assign head_broken = chained && head_word[45];
+    assign head_clean = report_dropped == 7'd0 && !head_long;
 
 endmodule
