@@ -306,7 +306,8 @@ ci-bench:
 # reads the deskew's inputs through the top of make bench, and the others take 20 to 40 s
 # each. The same runs go again with the design at EB_DEPTH 24, the top of its range.
 CI_RESET_RUNS := reset_between_edges reset_flush reset_flush_short reset_flush_start reset_flush_sweep reset_repeat_tags \
-	core_flush_sweep reset_pattern reset_payload_marker ageing_short_epochs
+	core_flush_sweep reset_pattern reset_payload_marker ageing_short_epochs reset_unplaced_epochs reset_unplaced_pattern \
+	reset_second_lane
 
 .PHONY: ci-bench-depth24
 

@@ -4444,6 +4444,7 @@ module obr_tb;
         int kind = flush_variant;
         longint lost = 0;
         string named = "";
+        string unnamed = "";
         string verb = flush_core ? "lost among" : "lost";
         wait_lanes_idle(80.0);
         wait_frames_out(1500.0);
@@ -4475,16 +4476,21 @@ module obr_tb;
             end
             if (missing) begin
                 named = {named, "; ", flush_burst_text(flush_must[i])};
+            end else if (flush_must[i].length == 0) begin
+                unnamed = {unnamed, $sformatf(" %0d", flush_must[i].id)};
             end
+        end
+        if (unnamed != "") begin
+            unnamed = $sformatf("; bursts%s had no payload and leave no frame that could name them", unnamed);
         end
         flush_cases[kind]++;
         flush_bursts_checked += flush_must.size();
         if (lost > 0) begin
             flush_cases_lost[kind]++;
             flush_bursts_lost += int'(lost);
-            fail_case($sformatf("%s: %0d of the %0d bursts that arrived whole after the lanes left reset were lost (BURSTS_OK %0d, expected %0d, NOT_RUNNING %0d, expected %0d), %s%s",
+            fail_case($sformatf("%s: %0d of the %0d bursts that arrived whole after the lanes left reset were lost (BURSTS_OK %0d, expected %0d, NOT_RUNNING %0d, expected %0d), %s%s%s",
                                 what, lost, flush_must.size(), delivered, model.count_min[BURSTS_OK], not_running,
-                                model.count_min[NOT_RUNNING], verb, named));
+                                model.count_min[NOT_RUNNING], verb, named, unnamed));
         end
         $display("%s: %0d of %0d bursts lost that had to arrive", what, lost, flush_must.size());
         flush_active = 0;
@@ -5816,6 +5822,27 @@ module obr_tb;
         traffic_epoch++;
     endtask
 
+    // back to back until one starts 50 ns past the later rise
+    task automatic send_repeat_bursts_past(int length);
+        obr_tb_burst b;
+        real last_rise_ps = flush_rise_ps;
+        if (flush_second_lane >= 0 && flush_second_rise_ps > last_rise_ps) begin
+            last_rise_ps = flush_second_rise_ps;
+        end
+        for (int count = 0; count < 200; count++) begin
+            real earliest_ps = 1.0e18;
+            send_repeat_burst(length, b);
+            for (int lane = 0; lane < 4; lane++) begin
+                if (b.marker_launch[lane] / 1ps < earliest_ps) begin
+                    earliest_ps = b.marker_launch[lane] / 1ps;
+                end
+            end
+            if (earliest_ps > last_rise_ps + REPEAT_AFTER_NS * 1000.0) begin
+                break;
+            end
+        end
+    endtask
+
     // The table's length changes at the boundary that the burst under the old one makes.
     int repeat_length = 0;
 
@@ -5846,7 +5873,6 @@ module obr_tb;
         real skews[4];
         real others = 0.0;
         real phase_ps;
-        real last_rise_ps;
         string second_text = "";
         string what;
         obr_tb_burst b;
@@ -5891,22 +5917,7 @@ module obr_tb;
         // bursts until 50 ns past the later rise on every lane, the first one before the fall
         flush_pending = 1;
         send_repeat_burst(length, b, 1);
-        last_rise_ps = flush_rise_ps;
-        if (second_lane >= 0 && flush_second_rise_ps > last_rise_ps) begin
-            last_rise_ps = flush_second_rise_ps;
-        end
-        for (int count = 0; count < 200; count++) begin
-            real earliest_ps = 1.0e18;
-            send_repeat_burst(length, b);
-            for (int lane = 0; lane < 4; lane++) begin
-                if (b.marker_launch[lane] / 1ps < earliest_ps) begin
-                    earliest_ps = b.marker_launch[lane] / 1ps;
-                end
-            end
-            if (earliest_ps > last_rise_ps + REPEAT_AFTER_NS * 1000.0) begin
-                break;
-            end
-        end
+        send_repeat_bursts_past(length);
         judge_flush(what);
         flush_bad_crc = 0;
         flush_second_lane = -1;
@@ -6197,6 +6208,562 @@ module obr_tb;
         flush_every_lane = 0;
     endtask
 
+    // Lane resets that come before any lane is placed. The design starts from power-up, or
+    // from a core reset of 32 to 40 ns with the lanes idle, after which STICKY.core_reset is
+    // cleared and the schedule is loaded again and started with a swap. A lane is then reset
+    // for 32 to 40 ns, falling from 3.5 words before to half a word after the last lane's
+    // marker of the first burst, so that burst cannot start before the reset and the lane has
+    // no place when its report is read. The reset lane leads or lags the others by 0 to 6
+    // words in quarter words, one of them up to 0.75 words closer. Words on a lane in reset
+    // are ignored (Resets), so every burst whose words all reach every lane after the lanes
+    // have left reset must be delivered. One case in four starts from power-up, the others
+    // from a core reset.
+    string unplaced_start_names[2] = '{"core reset", "power-up"};
+    int unplaced_cases[2];
+    int unplaced_cases_lost[2];
+
+    // The reset lane leads the others (lead above zero) or lags them, and near_lane is spread
+    // words closer to it. Returns the latest skew of the other lanes.
+    function automatic real lead_skews(int lane, real lead, real spread, int near_lane, output real skews[4]);
+        real size = (lead > 0.0) ? lead : -lead;
+        real others = 0.0;
+        if (spread > size) begin
+            spread = size;
+        end
+        for (int other = 0; other < 4; other++) begin
+            skews[other] = (lead > 0.0) ? lead : 0.0;
+        end
+        skews[lane] = (lead > 0.0) ? 0.0 : size;
+        skews[near_lane] = (lead > 0.0) ? lead - spread : spread;
+        for (int other = 0; other < 4; other++) begin
+            if (other != lane && skews[other] > others) begin
+                others = skews[other];
+            end
+        end
+        return others;
+    endfunction
+
+    // Power-up, or a core reset with the lanes idle, and the host's restart of the schedule.
+    task automatic unplaced_start(bit power_cycle, real reset_ns, bit [27:0] plan[64]);
+        if (power_cycle) begin
+            restart();
+            lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+            for (int lane = 1; lane < 4; lane++) begin
+                lane_phase_ps[lane] = lane_phase_ps[0];
+            end
+            power_up(reset_ns);
+            bring_up(plan);
+        end else begin
+            wait_lanes_idle(20.0);
+            core_reset_pulse(reset_ns);
+            wait_core_ready();
+            read_expect(REG_STICKY, 32'h1, 32'hFFFF_FFFF, "STICKY after the core reset");
+            write_expect(REG_STICKY, 32'h1, RESP_OKAY, "STICKY clear");
+            model.sticky = 0;
+            load_shadow(plan);
+            arm_swap();
+            check_status("schedule started again");
+        end
+        ready_mode = 0;
+        model.uncertain_boundaries = 1;
+    endtask
+
+    function automatic string offset_text(real words, string place);
+        if (words < 0.0) begin
+            return $sformatf("%0.2f words before %s", -words, place);
+        end
+        return $sformatf("%0.2f words after %s", words, place);
+    endfunction
+
+    function automatic string unplaced_start_text(bit power_cycle, real reset_ns);
+        if (power_cycle) begin
+            return $sformatf("power-up (resets released %0.1f ns after the lane clocks start)", reset_ns);
+        end
+        return $sformatf("a core reset of %0.1f ns", reset_ns);
+    endfunction
+
+    // Sets the reset of the lane to fall fall_words after the last lane's marker of the next
+    // burst, and returns where it rises, in lane words after the lane's own marker.
+    function automatic real unplaced_reset(int lane, real lead, real fall_words, real length_ns);
+        real last_marker = (lead > 0.0) ? lead : 0.0;
+        real rise_words = last_marker + fall_words + length_ns * 1000.0 / LANE_PS;
+        flush_lane = lane;
+        flush_lead = lead;
+        flush_length_ns = length_ns;
+        flush_core = 0;
+        flush_from_rise = 1;
+        flush_bad_crc = 1;
+        flush_variant = FLUSH_LANE;
+        flush_words_ahead = 0;
+        flush_offset_ps = rise_words * LANE_PS;
+        flush_second_lane = -1;
+        return rise_words;
+    endfunction
+
+    // One-burst epochs: the table of reset_repeat_tags, slot 47 alone with end_of_epoch, so the
+    // tags repeat every four bursts and a reset's last 12 lane edges hold every one of them.
+    // Bursts of 0 or 1 payload words run back to back from the first burst to 50 ns past the
+    // rise. The sweep takes six cases for each lead, three of each payload.
+    localparam int UNPLACED_EPOCH_PICKS = 6;
+
+    task automatic unplaced_epochs_case(int index, bit power_cycle, real start_ns, int length, int lane, real lead,
+                                        real spread, real fall_words, real length_ns, int phase);
+        int errors_before = errors;
+        int lost_before = flush_cases_lost[FLUSH_LANE];
+        int near_lane = (lane + 1 + index % 3) % 4;
+        real skews[4];
+        real others;
+        real rise_words;
+        real phase_ps;
+        bit [27:0] plan[64];
+        obr_tb_burst b;
+        string what;
+
+        repeat_plan(length, plan);
+        unplaced_start(power_cycle, start_ns, plan);
+        others = lead_skews(lane, lead, spread, near_lane, skews);
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+        rise_words = unplaced_reset(lane, others - skews[lane], fall_words, length_ns);
+        what = $sformatf("case %0d: after %s, lane %0d %s the others by %0.2f words (lane %0d by %0.2f), reset for %0.1f ns falling %s and rising %0.2f words after its own, bursts of %0d payload words, phase %0.0f ps",
+                         index, unplaced_start_text(power_cycle, start_ns), lane, (lead > 0.0) ? "leading" : "lagging",
+                         (lead > 0.0) ? lead : -lead, near_lane, (lead > 0.0) ? skews[near_lane] : skews[lane] - skews[near_lane],
+                         length_ns, offset_text(fall_words, "the last marker of the first burst"), rise_words, length,
+                         phase_ps);
+
+        flush_pending = 1;
+        send_repeat_burst(length, b, 1);
+        send_repeat_bursts_past(length);
+        if (flush_must.size() < 8) begin
+            fail($sformatf("bench: %s: only %0d bursts arrived whole after the reset", what, flush_must.size()));
+        end
+        judge_flush(what);
+        flush_bad_crc = 0;
+        unplaced_cases[power_cycle]++;
+        if (flush_cases_lost[FLUSH_LANE] != lost_before) begin
+            unplaced_cases_lost[power_cycle]++;
+        end
+        note_failed_case(what, errors_before);
+    endtask
+
+    function automatic void unplaced_clear();
+        failed_cases = 0;
+        flush_cases = '{0, 0, 0, 0};
+        flush_cases_lost = '{0, 0, 0, 0};
+        flush_bursts_checked = 0;
+        flush_bursts_lost = 0;
+        unplaced_cases = '{0, 0};
+        unplaced_cases_lost = '{0, 0};
+    endfunction
+
+    function automatic void unplaced_figures(string run, int swept);
+        foreach (unplaced_start_names[start]) begin
+            $display("%s: after %s: %0d of %0d cases lost a burst that had to arrive", run,
+                     unplaced_start_names[start], unplaced_cases_lost[start], unplaced_cases[start]);
+        end
+        $display("%s: %0d of %0d bursts that had to arrive were lost, in %0d of %0d cases, %0d cases failed a check", run,
+                 flush_bursts_lost, flush_bursts_checked, flush_cases_lost[FLUSH_LANE], swept, failed_cases);
+        $display("FIGURE %s_bursts_lost %0d of %0d", run, flush_bursts_lost, flush_bursts_checked);
+        $display("FIGURE %s_cases_lost %0d of %0d", run, flush_cases_lost[FLUSH_LANE], swept);
+    endfunction
+
+    task automatic run_reset_unplaced_epochs();
+        bit [27:0] plan[64];
+        obr_tb_burst b;
+        int index = 0;
+        int swept = 0;
+        sweep_options();
+        case_options();
+        flush_every_lane = 1;
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        model.uncertain_boundaries = 1;
+        repeat_plan(0, plan);
+        bring_up(plan);
+        ready_mode = 0;
+        repeat (4) begin
+            send_repeat_burst(0, b);
+        end
+        drain("first bursts");
+
+        unplaced_clear();
+        for (int lead_index = -24; lead_index <= 24; lead_index++) begin
+            int set_index = lead_index + 24;
+            for (int k = 0; k < UNPLACED_EPOCH_PICKS; k++) begin
+                int pick = set_index * UNPLACED_EPOCH_PICKS + k;
+                bit power_cycle = pick % 4 == 1;
+                int length = k % 2;
+                int lane = (set_index + 3 * k) % 4;
+                real spread = 0.25 * ((set_index + k) % 4);
+                real fall_words = -3.5 + 0.25 * ((set_index * 5 + k * 7) % 17);
+                real length_ns = 32.0 + (set_index * 3 + k * 5) % 9;
+                real start_ns = 32.0 + (set_index + k * 3) % 9;
+                int phase = (set_index * 11 + k * 8) % LANE_PHASES;
+                if (sweep_phases < LANE_PHASES) begin
+                    phase = k % sweep_phases;
+                end
+                if (case_selected(index)) begin
+                    unplaced_epochs_case(index, power_cycle, start_ns, length, lane, 0.25 * lead_index, spread,
+                                         fall_words, length_ns, phase);
+                    swept++;
+                end
+                index++;
+            end
+        end
+        unplaced_figures("reset_unplaced_epochs", swept);
+        flush_every_lane = 0;
+    endtask
+
+    // A payload word with the marker pattern in the last words of the reset, on the first burst
+    // A of the table of reset_payload_marker (eight slots, every burst a frame of its own). A's
+    // length is set in each case so that its trailer comes 1 word before to 8 words after the
+    // first lane word at or after the rise, and its payload words on the reset lane in the last
+    // ten lane words before the rise carry the marker pattern, zero in bits 15:8 and a tag:
+    //   B's tag        that of the next burst B
+    //   ahead of B's   B's tag plus 1 to 16
+    //   behind B's     B's tag less 1 to 64
+    //   across B's     from behind B's tag to ahead of it, one step a word
+    //   unrelated      a different tag in every word
+    // Payload means nothing between a header and its trailer (Marker). A may be lost. The sweep
+    // takes eight cases for each lead, the tags in turn.
+    localparam int UNPLACED_TAG_KINDS = 5;
+    localparam int UNPLACED_PATTERN_PICKS = 8;
+
+    string unplaced_tag_names[UNPLACED_TAG_KINDS] = '{"B's tag", "ahead of B's", "behind B's", "across B's",
+                                                      "unrelated"};
+    int unplaced_tag_cases[UNPLACED_TAG_KINDS];
+    int unplaced_tag_lost[UNPLACED_TAG_KINDS];
+
+    task automatic unplaced_pattern_case(int index, bit power_cycle, real start_ns, int tag_kind, int lane, real lead,
+                                         real spread, real fall_words, real length_ns, int trailer_words, int phase);
+        int errors_before = errors;
+        int lost_before = flush_cases_lost[FLUSH_LANE];
+        int near_lane = (lane + 1 + index % 3) % 4;
+        int a_length;
+        int pattern_words[$];
+        real skews[4];
+        real others;
+        real last_marker;
+        real rise_words;
+        real phase_ps;
+        bit [7:0] tag_b;
+        bit [7:0] first_tag;
+        bit [7:0] last_tag;
+        bit [27:0] plan[64];
+        obr_tb_burst bursts[PAYLOAD_SLOTS];
+        string what;
+
+        // A's length from where the reset rises
+        others = lead_skews(lane, lead, spread, near_lane, skews);
+        last_marker = (others - skews[lane] > 0.0) ? others - skews[lane] : 0.0;
+        rise_words = last_marker + fall_words + length_ns * 1000.0 / LANE_PS;
+        a_length = int'($ceil(rise_words)) + trailer_words - 2;
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(0, 0, 0, 0);
+        end
+        for (int k = 0; k < PAYLOAD_SLOTS; k++) begin
+            plan[payload_slots[k]] = make_entry(1, payload_sources[k], (k == 0) ? a_length : payload_lengths[k],
+                                                k == PAYLOAD_SLOTS - 1);
+        end
+        unplaced_start(power_cycle, start_ns, plan);
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+        for (int k = 0; k < PAYLOAD_SLOTS; k++) begin
+            bursts[k] = new_burst(payload_sources[k], payload_slots[k], (k == 0) ? a_length : payload_lengths[k],
+                                  $urandom % 256, 1, 1, $urandom % 32);
+        end
+
+        // the pattern in A's payload words among the ten lane words before the rise
+        tag_b = bursts[1].tag;
+        for (int word = 2; word < a_length + 2; word++) begin
+            if (word > rise_words - 10.0 && word < rise_words) begin
+                pattern_words.push_back(word);
+            end
+        end
+        foreach (pattern_words[j]) begin
+            bit [7:0] tag;
+            case (tag_kind)
+                0: tag = tag_b;
+                1: tag = tag_b + 8'(1 + (index * 5) % 16);
+                2: tag = tag_b - 8'(1 + (index * 37) % 64);
+                3: begin
+                    int below = 1 + index % 32;
+                    int span = below + 1 + (index * 7) % 16;
+                    tag = tag_b - 8'(below) + 8'((pattern_words.size() > 1) ? span * j / (pattern_words.size() - 1) : 0);
+                end
+                default: tag = 8'((index * 151 + pattern_words[j] * 97 + 89) % 256);
+            endcase
+            bursts[0].payload[pattern_words[j] - 2][64 * lane +: 64] = {MARKER_PATTERN, 8'h00, tag};
+            if (j == 0) begin
+                first_tag = tag;
+            end
+            last_tag = tag;
+        end
+        bursts[0].bad_crc = 1;
+
+        void'(unplaced_reset(lane, others - skews[lane], fall_words, length_ns));
+        what = $sformatf("case %0d: after %s, lane %0d %s the others by %0.2f words (lane %0d by %0.2f), reset for %0.1f ns falling %s and rising %0.2f words after its own, A's trailer %s, payload pattern tags %h to %h (%s, B's tag %h), phase %0.0f ps",
+                         index, unplaced_start_text(power_cycle, start_ns), lane, (lead > 0.0) ? "leading" : "lagging",
+                         (lead > 0.0) ? lead : -lead, near_lane, (lead > 0.0) ? skews[near_lane] : skews[lane] - skews[near_lane],
+                         length_ns, offset_text(fall_words, $sformatf("the last marker of A (%0d payload words)", a_length)),
+                         rise_words, offset_text(a_length + 2 - rise_words, "the rise"), first_tag, last_tag,
+                         unplaced_tag_names[tag_kind], tag_b, phase_ps);
+        flush_pending = 1;
+        traffic_slot = payload_slots[0];
+        send_burst(bursts[0]);
+        for (int k = 1; k < PAYLOAD_SLOTS; k++) begin
+            traffic_slot = payload_slots[k];
+            send_burst(bursts[k]);
+        end
+        gen_epoch++;
+        traffic_epoch++;
+        traffic_slot = -1;
+
+        // the pattern words must all have been dropped in the reset
+        if (pattern_words.size() == 0) begin
+            fail($sformatf("bench: %s: no payload word with the pattern", what));
+        end
+        foreach (pattern_words[j]) begin
+            real word_ps = bursts[0].marker_launch[lane] / 1ps + pattern_words[j] * LANE_PS;
+            if (word_ps < flush_fall_ps || word_ps > flush_back_ps[lane] - 0.5) begin
+                fail($sformatf("bench: %s: pattern word %0d not taken in the reset", what, pattern_words[j]));
+            end
+        end
+        if (flush_must.size() < PAYLOAD_SLOTS - 3) begin
+            fail($sformatf("bench: %s: only %0d bursts arrived whole after the reset", what, flush_must.size()));
+        end
+        judge_flush(what);
+        flush_bad_crc = 0;
+        unplaced_cases[power_cycle]++;
+        unplaced_tag_cases[tag_kind]++;
+        if (flush_cases_lost[FLUSH_LANE] != lost_before) begin
+            unplaced_cases_lost[power_cycle]++;
+            unplaced_tag_lost[tag_kind]++;
+        end
+        note_failed_case(what, errors_before);
+    endtask
+
+    task automatic run_reset_unplaced_pattern();
+        bit [27:0] plan[64];
+        obr_tb_burst bursts[PAYLOAD_SLOTS];
+        int index = 0;
+        int swept = 0;
+        sweep_options();
+        case_options();
+        flush_every_lane = 1;
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        model.uncertain_boundaries = 1;
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(0, 0, 0, 0);
+        end
+        for (int k = 0; k < PAYLOAD_SLOTS; k++) begin
+            plan[payload_slots[k]] = make_entry(1, payload_sources[k], payload_lengths[k], k == PAYLOAD_SLOTS - 1);
+        end
+        bring_up(plan);
+        ready_mode = 0;
+        payload_bursts(bursts);
+        foreach (bursts[k]) begin
+            send_burst(bursts[k]);
+        end
+        gen_epoch++;
+        traffic_epoch++;
+        drain("first epoch");
+
+        unplaced_clear();
+        unplaced_tag_cases = '{default: 0};
+        unplaced_tag_lost = '{default: 0};
+        for (int lead_index = -24; lead_index <= 24; lead_index++) begin
+            int set_index = lead_index + 24;
+            for (int k = 0; k < UNPLACED_PATTERN_PICKS; k++) begin
+                int pick = set_index * UNPLACED_PATTERN_PICKS + k;
+                bit power_cycle = pick % 4 == 2;
+                int tag_kind = (set_index + k) % UNPLACED_TAG_KINDS;
+                int lane = (set_index + 3 * k) % 4;
+                real spread = 0.25 * ((set_index + k) % 4);
+                real fall_words = -3.5 + 0.25 * ((set_index * 5 + k * 7) % 17);
+                real length_ns = 32.0 + (set_index * 3 + k * 5) % 9;
+                real start_ns = 32.0 + (set_index + k * 3) % 9;
+                int trailer_words = (set_index * 7 + k * 3) % 10 - 1;
+                int phase = (set_index * 11 + k * 8) % LANE_PHASES;
+                if (sweep_phases < LANE_PHASES) begin
+                    phase = k % sweep_phases;
+                end
+                if (case_selected(index)) begin
+                    unplaced_pattern_case(index, power_cycle, start_ns, tag_kind, lane, 0.25 * lead_index, spread,
+                                          fall_words, length_ns, trailer_words, phase);
+                    swept++;
+                end
+                index++;
+            end
+        end
+        for (int tag_kind = 0; tag_kind < UNPLACED_TAG_KINDS; tag_kind++) begin
+            $display("reset_unplaced_pattern: pattern with %s: %0d of %0d cases lost a burst that had to arrive",
+                     unplaced_tag_names[tag_kind], unplaced_tag_lost[tag_kind], unplaced_tag_cases[tag_kind]);
+        end
+        unplaced_figures("reset_unplaced_pattern", swept);
+        flush_every_lane = 0;
+    endtask
+
+    // Two lane resets close together while every lane is placed. The first lane is reset for
+    // 32 to 40 ns, rising 30 to 36 lane words after its marker of the first burst of the case,
+    // and a second lane for 32 to 40 ns, rising 0 to 24 ns after the first. The lanes then
+    // hold copies of the second lane's dropped markers until its report is read, while the
+    // lane back from the first reset goes on filling. Bursts of 0 or 1 payload words run back
+    // to back on the table of reset_repeat_tags. Two families of skew:
+    //   lane 0 lagging   lane 0 lags the earliest lane by 5.5 to 6 words, and the other lanes
+    //                    lie within half a word of that one. The second reset rises 8 to 16 ns
+    //                    after the first, in steps of 0.5 ns.
+    //   mixed            every lane 0 to 6 words from the earliest, and the second reset rises
+    //                    0 to 24 ns after the first, in steps of 1.5 ns
+    // Each family takes every ordered pair of reset lanes at every step, with the reset
+    // lengths, the rise within the burst and the phase picked by fixed strides, which gives
+    // 816 cases. Every burst whose words all reach every lane after both lanes have left reset
+    // must be delivered (Deskew).
+    localparam int SECOND_FAMILIES = 2;
+
+    string second_family_names[SECOND_FAMILIES] = '{"lane 0 lagging", "mixed"};
+    int second_cases[SECOND_FAMILIES];
+    int second_cases_lost[SECOND_FAMILIES];
+
+    task automatic second_lane_case(int index, int family, int length, int first_lane, int second_lane,
+                                    real skews[4], real length_ns, real second_length_ns, real second_offset_ns,
+                                    real rise_words, int phase);
+        int errors_before = errors;
+        int lost_before = flush_cases_lost[FLUSH_LANE];
+        int period = length + 3;
+        real others = 0.0;
+        real phase_ps;
+        obr_tb_burst b;
+        string what;
+
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane != first_lane && skews[lane] > others) begin
+                others = skews[lane];
+            end
+        end
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+        flush_lane = first_lane;
+        flush_lead = others - skews[first_lane];
+        flush_length_ns = length_ns;
+        flush_core = 0;
+        flush_from_rise = 1;
+        flush_bad_crc = 1;
+        flush_variant = FLUSH_LANE;
+        flush_words_ahead = period * ((30 + period - 1) / period) + int'($floor(rise_words));
+        flush_offset_ps = (rise_words - $floor(rise_words)) * LANE_PS;
+        flush_second_lane = second_lane;
+        flush_second_offset_ps = second_offset_ns * 1000.0;
+        flush_second_length_ns = second_length_ns;
+        what = $sformatf("case %0d: %s, lanes 0 to 3 at %0.2f, %0.2f, %0.2f and %0.2f words, lane %0d reset for %0.1f ns rising %0.2f words after its marker of a burst, lane %0d reset for %0.1f ns rising %0.1f ns after lane %0d, bursts of %0d payload words, phase %0.0f ps",
+                         index, second_family_names[family], skews[0], skews[1], skews[2], skews[3], first_lane,
+                         length_ns, flush_words_ahead + rise_words - $floor(rise_words), second_lane, second_length_ns,
+                         second_offset_ns, first_lane, length, phase_ps);
+
+        flush_pending = 1;
+        send_repeat_burst(length, b, 1);
+        send_repeat_bursts_past(length);
+        judge_flush(what);
+        flush_bad_crc = 0;
+        flush_second_lane = -1;
+        second_cases[family]++;
+        if (flush_cases_lost[FLUSH_LANE] != lost_before) begin
+            second_cases_lost[family]++;
+        end
+        note_failed_case(what, errors_before);
+    endtask
+
+    task automatic run_reset_second_lane();
+        bit [27:0] plan[64];
+        int index = 0;
+        int swept = 0;
+        sweep_options();
+        case_options();
+        flush_every_lane = 1;
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        model.uncertain_boundaries = 1;
+        repeat_length = 0;
+        repeat_plan(0, plan);
+        bring_up(plan);
+        ready_mode = 0;
+
+        failed_cases = 0;
+        flush_cases = '{0, 0, 0, 0};
+        flush_cases_lost = '{0, 0, 0, 0};
+        flush_bursts_checked = 0;
+        flush_bursts_lost = 0;
+        second_cases = '{default: 0};
+        second_cases_lost = '{default: 0};
+        for (int length = 0; length <= 1; length++) begin
+            repeat_switch(length);
+            for (int family = 0; family < SECOND_FAMILIES; family++) begin
+                for (int step = 0; step <= 16; step++) begin
+                    for (int pair = 0; pair < 12; pair++) begin
+                        int set_index = ((length * SECOND_FAMILIES + family) * 17 + step) * 12 + pair;
+                        int first_lane = pair / 3;
+                        int second_lane = (first_lane + 1 + pair % 3) % 4;
+                        real second_offset_ns = (family == 0) ? 8.0 + 0.5 * step : 1.5 * step;
+                        real length_ns = 32.0 + 0.5 * ((set_index * 7) % 17);
+                        real second_length_ns = 32.0 + 0.5 * ((set_index * 11 + 5) % 17);
+                        real rise_words = (set_index * 5) % (length + 3) + 0.25 * (1 + (set_index / 12) % 3);
+                        int phase = (set_index * 11) % LANE_PHASES;
+                        real skews[4];
+                        real lowest = 6.0;
+                        if (family == 0) begin
+                            // lane 0 lags by 6 words in half the cases, by 5.5 or 5.75 in the others
+                            real lags[4] = '{6.0, 5.75, 6.0, 5.5};
+                            skews[0] = lags[(set_index / 12 + pair) % 4];
+                            for (int lane = 1; lane < 4; lane++) begin
+                                skews[lane] = 0.25 * ((set_index + 2 * lane) % 3);
+                            end
+                        end else begin
+                            for (int lane = 0; lane < 4; lane++) begin
+                                skews[lane] = 0.25 * ((set_index * (5 + 2 * lane) + 7 * lane) % 25);
+                            end
+                        end
+                        for (int lane = 0; lane < 4; lane++) begin
+                            if (skews[lane] < lowest) begin
+                                lowest = skews[lane];
+                            end
+                        end
+                        for (int lane = 0; lane < 4; lane++) begin
+                            skews[lane] -= lowest;
+                        end
+                        if (sweep_phases < LANE_PHASES) begin
+                            phase = set_index % sweep_phases;
+                        end
+                        if (case_selected(index)) begin
+                            second_lane_case(index, family, length, first_lane, second_lane, skews, length_ns,
+                                             second_length_ns, second_offset_ns, rise_words, phase);
+                            swept++;
+                        end
+                        index++;
+                    end
+                end
+            end
+        end
+        foreach (second_family_names[family]) begin
+            $display("reset_second_lane: %s: %0d of %0d cases lost a burst that had to arrive",
+                     second_family_names[family], second_cases_lost[family], second_cases[family]);
+        end
+        $display("reset_second_lane: %0d of %0d bursts that had to arrive were lost, in %0d of %0d cases, %0d cases failed a check",
+                 flush_bursts_lost, flush_bursts_checked, flush_cases_lost[FLUSH_LANE], swept, failed_cases);
+        $display("FIGURE reset_second_lane_bursts_lost %0d of %0d", flush_bursts_lost, flush_bursts_checked);
+        $display("FIGURE reset_second_lane_cases_lost %0d of %0d", flush_cases_lost[FLUSH_LANE], swept);
+        flush_every_lane = 0;
+    endtask
+
     // Open frames that age at a boundary while the epochs behind it are shorter than the sweep
     // over the sources. The first epoch opens frames that never finish and ends with a one-word
     // frame of source 0. The swap is armed, and the second epoch holds only another one-word
@@ -6363,7 +6930,8 @@ module obr_tb;
         TEST_RESET_FLUSH, TEST_STRAY_FOUR, TEST_REST_DOUBLE, TEST_REST_ARMED, TEST_RESET_FLUSH_HELD,
         TEST_RESET_BETWEEN_EDGES, TEST_RESET_FLUSH_SHORT, TEST_RESET_FLUSH_START, TEST_HELD_SHORT,
         TEST_RESET_FLUSH_SWEEP, TEST_CORE_FLUSH_SWEEP, TEST_RESET_PATTERN, TEST_AGEING_SHORT_EPOCHS,
-        TEST_RESET_REPEAT_TAGS, TEST_RESET_PAYLOAD_MARKER
+        TEST_RESET_REPEAT_TAGS, TEST_RESET_PAYLOAD_MARKER, TEST_RESET_UNPLACED_EPOCHS, TEST_RESET_UNPLACED_PATTERN,
+        TEST_RESET_SECOND_LANE
     } test_t;
 
     test_t test_turn = TEST_NONE;
@@ -6420,6 +6988,9 @@ module obr_tb;
     initial forever begin wait_turn(TEST_AGEING_SHORT_EPOCHS); run_ageing_short_epochs(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_REPEAT_TAGS); run_reset_repeat_tags(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_PAYLOAD_MARKER); run_reset_payload_marker(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_UNPLACED_EPOCHS); run_reset_unplaced_epochs(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_UNPLACED_PATTERN); run_reset_unplaced_pattern(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_SECOND_LANE); run_reset_second_lane(); test_turn = TEST_NONE; end
 
     task automatic run_test(string name);
         case (name)
@@ -6466,6 +7037,9 @@ module obr_tb;
             "ageing_short_epochs": test_turn = TEST_AGEING_SHORT_EPOCHS;
             "reset_repeat_tags":   test_turn = TEST_RESET_REPEAT_TAGS;
             "reset_payload_marker": test_turn = TEST_RESET_PAYLOAD_MARKER;
+            "reset_unplaced_epochs": test_turn = TEST_RESET_UNPLACED_EPOCHS;
+            "reset_unplaced_pattern": test_turn = TEST_RESET_UNPLACED_PATTERN;
+            "reset_second_lane":   test_turn = TEST_RESET_SECOND_LANE;
             default: fail($sformatf("unknown test %s", name));
         endcase
         wait_turn(TEST_NONE);
