@@ -307,7 +307,7 @@ ci-bench:
 # each. The same runs go again with the design at EB_DEPTH 24, the top of its range.
 CI_RESET_RUNS := reset_between_edges reset_flush reset_flush_short reset_flush_start reset_flush_sweep reset_repeat_tags \
 	core_flush_sweep reset_pattern reset_payload_marker ageing_short_epochs reset_unplaced_epochs reset_unplaced_pattern \
-	reset_second_lane
+	reset_second_lane reset_twice
 
 .PHONY: ci-bench-depth24
 

@@ -28,7 +28,7 @@ runs=(workload deskew resets reset_sweep schedule errors pages backpressure back
       double_loss reset_abort reset_in_burst held_marker reset_flush stray_four rest_double
       reset_between_edges reset_flush_short reset_flush_start held_short reset_flush_sweep core_flush_sweep
       reset_pattern ageing_short_epochs reset_repeat_tags reset_payload_marker reset_unplaced_epochs
-      reset_unplaced_pattern reset_second_lane)
+      reset_unplaced_pattern reset_second_lane reset_twice)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi

@@ -4426,14 +4426,15 @@ module obr_tb;
 
     function automatic string flush_burst_text(obr_tb_burst b);
         real others_ps = 0.0;
+        real rise_ps = (flush_second_lane == flush_lane) ? flush_second_rise_ps : flush_rise_ps;
         for (int lane = 0; lane < 4; lane++) begin
             if (lane != flush_lane && b.marker_launch[lane] / 1ps > others_ps) begin
                 others_ps = b.marker_launch[lane] / 1ps;
             end
         end
         return $sformatf("burst %0d (slot %0d, %0d words, markers at %0.1f ns on lane %0d and %0.1f ns on the others from the rise)",
-                         b.id, b.slot, b.length, (b.marker_launch[flush_lane] / 1ps - flush_rise_ps) / 1000.0,
-                         flush_lane, (others_ps - flush_rise_ps) / 1000.0);
+                         b.id, b.slot, b.length, (b.marker_launch[flush_lane] / 1ps - rise_ps) / 1000.0,
+                         flush_lane, (others_ps - rise_ps) / 1000.0);
     endfunction
 
     // A stopped schedule counts the bursts that arrive, and the stream names those that do not.
@@ -6764,6 +6765,362 @@ module obr_tb;
         flush_every_lane = 0;
     endtask
 
+    // One lane reset twice in a row while every lane is placed. The lane is reset for 32 to 40
+    // ns, and again for 32 to 40 ns from 0.1 to 6 ns after the first rise, before the deskew can
+    // have read the report of the first reset. One case in eight falls again 8 to 12 ns after
+    // the rise instead, when that report can have been read. The reset lane leads or lags the
+    // others by 0 to 6 words in quarter words, one of them up to 0.75 words closer. Two families:
+    //   one-burst    the table of reset_repeat_tags, with bursts of 0 or 1 payload words back
+    //                to back from before the first fall to 50 ns past the second rise. The
+    //                first rise lies anywhere in a burst period.
+    //   eight slots  the table of reset_payload_marker with 80 payload words in A, for two
+    //                epochs. The second rise lies from 8 words before A's trailer on the reset
+    //                lane to B's header. In four cases of five, A's payload words on that lane
+    //                among the last ten before the second rise carry the marker pattern, with
+    //                B's tag, B's tag plus 1 to 7, an older tag or a different tag in every word.
+    // Every burst whose words all reach every lane after the lane has left its second reset must
+    // be delivered (Deskew). Each lead takes eight one-burst cases and six of eight slots, which
+    // gives 686 cases.
+    localparam int TWICE_FAMILIES = 2;
+    localparam int TWICE_EPOCH_PICKS = 4;
+    localparam int TWICE_SLOT_PICKS = 6;
+    localparam int TWICE_GAPS = 18;
+    localparam int TWICE_EARLY_GAPS = 13;
+    localparam int TWICE_A_LENGTH = 80;
+    localparam int TWICE_RISE_FIRST = 74;
+    localparam int TWICE_RISE_POINTS = 33;
+    localparam int TWICE_TAG_KINDS = 5;
+
+    // The shortest gap is 0.1 ns, because at zero the pin would not rise at all.
+    real twice_gaps[TWICE_GAPS] = '{0.1, 0.5, 1.0, 1.5, 2.0, 2.5, 3.0, 3.5, 4.0, 4.5, 5.0, 5.5, 6.0,
+                                    8.0, 9.0, 10.0, 11.0, 12.0};
+    string twice_family_names[TWICE_FAMILIES] = '{"one-burst", "eight slots"};
+    string twice_tag_names[TWICE_TAG_KINDS] = '{"no pattern", "B's tag", "ahead of B's", "behind B's", "unrelated"};
+    int twice_cases[TWICE_FAMILIES];
+    int twice_cases_lost[TWICE_FAMILIES];
+    int twice_checked[TWICE_FAMILIES];
+    int twice_lost[TWICE_FAMILIES];
+    int twice_gap_cases[TWICE_GAPS];
+    int twice_gap_lost[TWICE_GAPS];
+    int twice_tag_cases[TWICE_TAG_KINDS];
+    int twice_tag_lost[TWICE_TAG_KINDS];
+
+    // Sets the first reset to rise rise_words after the lane's marker of the next burst, and the
+    // second to fall gap_ns after that.
+    function automatic void twice_reset(int lane, real lead, real length_ns, real gap_ns, real second_length_ns,
+                                        real rise_words);
+        flush_lane = lane;
+        flush_lead = lead;
+        flush_length_ns = length_ns;
+        flush_core = 0;
+        flush_from_rise = 1;
+        flush_bad_crc = 1;
+        flush_variant = FLUSH_LANE;
+        flush_words_ahead = int'($floor(rise_words));
+        flush_offset_ps = (rise_words - $floor(rise_words)) * LANE_PS;
+        flush_second_lane = lane;
+        flush_second_offset_ps = (gap_ns + second_length_ns) * 1000.0;
+        flush_second_length_ns = second_length_ns;
+    endfunction
+
+    function automatic string twice_reset_text(real length_ns, real gap_ns, real second_length_ns);
+        return $sformatf("reset for %0.1f ns and again for %0.1f ns from %0.1f ns after the rise", length_ns,
+                         second_length_ns, gap_ns);
+    endfunction
+
+    task automatic twice_judge(int family, int gap_index, int tag_kind, string what, int errors_before);
+        int lost_before = flush_bursts_lost;
+        int checked_before = flush_bursts_checked;
+        int cases_before = flush_cases_lost[FLUSH_LANE];
+        judge_flush(what);
+        flush_bad_crc = 0;
+        flush_second_lane = -1;
+        twice_cases[family]++;
+        twice_checked[family] += flush_bursts_checked - checked_before;
+        twice_lost[family] += flush_bursts_lost - lost_before;
+        twice_gap_cases[gap_index]++;
+        if (family == 1) begin
+            twice_tag_cases[tag_kind]++;
+        end
+        if (flush_cases_lost[FLUSH_LANE] != cases_before) begin
+            twice_cases_lost[family]++;
+            twice_gap_lost[gap_index]++;
+            if (family == 1) begin
+                twice_tag_lost[tag_kind]++;
+            end
+        end
+        note_failed_case(what, errors_before);
+    endtask
+
+    task automatic twice_epochs_case(int index, int length, int lane, real lead, real spread, real length_ns,
+                                     int gap_index, real second_length_ns, real rise_words, int phase);
+        int errors_before = errors;
+        int period = length + 3;
+        int near_lane = (lane + 1 + index % 3) % 4;
+        real gap_ns = twice_gaps[gap_index];
+        real skews[4];
+        real others;
+        real phase_ps;
+        obr_tb_burst b;
+        string what;
+
+        others = lead_skews(lane, lead, spread, near_lane, skews);
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+        twice_reset(lane, others - skews[lane], length_ns, gap_ns, second_length_ns,
+                    period * ((32 + period - 1) / period) + rise_words);
+        what = $sformatf("case %0d: one-burst, lane %0d %s the others by %0.2f words (lane %0d by %0.2f), %s, the first rising %0.2f words after its marker of a burst, bursts of %0d payload words, phase %0.0f ps",
+                         index, lane, (lead > 0.0) ? "leading" : "lagging", (lead > 0.0) ? lead : -lead, near_lane,
+                         (lead > 0.0) ? skews[near_lane] : skews[lane] - skews[near_lane],
+                         twice_reset_text(length_ns, gap_ns, second_length_ns),
+                         flush_words_ahead + rise_words - $floor(rise_words), length, phase_ps);
+
+        flush_pending = 1;
+        send_repeat_burst(length, b, 1);
+        send_repeat_bursts_past(length);
+        if (flush_must.size() < 8) begin
+            fail($sformatf("bench: %s: only %0d bursts arrived whole after the resets", what, flush_must.size()));
+        end
+        twice_judge(0, gap_index, 0, what, errors_before);
+    endtask
+
+    // One epoch of the eight-slot table, the first burst lead_words ahead.
+    task automatic twice_epoch(obr_tb_burst bursts[PAYLOAD_SLOTS], real lead_words);
+        for (int k = 0; k < PAYLOAD_SLOTS; k++) begin
+            traffic_slot = payload_slots[k];
+            send_burst(bursts[k], 0, 0.0, (k == 0) ? lead_words : 4.0);
+        end
+        gen_epoch++;
+        traffic_epoch++;
+        traffic_slot = -1;
+    endtask
+
+    function automatic void twice_bursts(output obr_tb_burst bursts[PAYLOAD_SLOTS]);
+        for (int k = 0; k < PAYLOAD_SLOTS; k++) begin
+            bursts[k] = new_burst(payload_sources[k], payload_slots[k], (k == 0) ? TWICE_A_LENGTH : payload_lengths[k],
+                                  $urandom % 256, 1, 1, $urandom % 32);
+        end
+    endfunction
+
+    function automatic void twice_slots_plan(output bit [27:0] plan[64]);
+        for (int slot = 0; slot < 64; slot++) begin
+            plan[slot] = make_entry(0, 0, 0, 0);
+        end
+        for (int k = 0; k < PAYLOAD_SLOTS; k++) begin
+            plan[payload_slots[k]] = make_entry(1, payload_sources[k], (k == 0) ? TWICE_A_LENGTH : payload_lengths[k],
+                                                k == PAYLOAD_SLOTS - 1);
+        end
+    endfunction
+
+    task automatic twice_slots_case(int index, int lane, real lead, real spread, real length_ns, int gap_index,
+                                    real second_length_ns, int point, int tag_kind, int phase);
+        int errors_before = errors;
+        int near_lane = (lane + 1 + index % 3) % 4;
+        int pattern_words[$];
+        real gap_ns = twice_gaps[gap_index];
+        real rise_words = TWICE_RISE_FIRST + point / 3 + 0.25 * (1 + point % 3);
+        real skews[4];
+        real others;
+        real phase_ps;
+        real second_fall_ps;
+        bit [7:0] tag_b;
+        bit [7:0] first_tag;
+        bit [7:0] last_tag;
+        obr_tb_burst bursts[PAYLOAD_SLOTS];
+        string pattern_text = "no payload pattern";
+        string what;
+
+        others = lead_skews(lane, lead, spread, near_lane, skews);
+        set_skews(skews);
+        sweep_case(phase, phase_ps);
+        twice_bursts(bursts);
+
+        // the pattern in A's payload words among the ten lane words before the second rise
+        tag_b = bursts[1].tag;
+        for (int word = 2; word < TWICE_A_LENGTH + 2; word++) begin
+            if (tag_kind > 0 && word > rise_words - 10.0 && word < rise_words) begin
+                pattern_words.push_back(word);
+            end
+        end
+        foreach (pattern_words[j]) begin
+            bit [7:0] tag;
+            case (tag_kind)
+                1: tag = tag_b;
+                2: tag = tag_b + 8'(1 + (index * 5) % 7);
+                3: tag = tag_b - 8'(1 + (index * 37) % 64);
+                default: tag = 8'((index * 151 + pattern_words[j] * 97 + 89) % 256);
+            endcase
+            bursts[0].payload[pattern_words[j] - 2][64 * lane +: 64] = {MARKER_PATTERN, 8'h00, tag};
+            if (j == 0) begin
+                first_tag = tag;
+            end
+            last_tag = tag;
+        end
+        if (pattern_words.size() > 0 && first_tag == last_tag) begin
+            pattern_text = $sformatf("payload pattern tag %h (%s, B's tag %h)", first_tag, twice_tag_names[tag_kind],
+                                     tag_b);
+        end else if (pattern_words.size() > 0) begin
+            pattern_text = $sformatf("payload pattern tags %h to %h (%s, B's tag %h)", first_tag, last_tag,
+                                     twice_tag_names[tag_kind], tag_b);
+        end
+        bursts[0].bad_crc = 1;
+
+        twice_reset(lane, others - skews[lane], length_ns, gap_ns, second_length_ns,
+                    rise_words - (gap_ns + second_length_ns) * 1000.0 / LANE_PS);
+        what = $sformatf("case %0d: eight slots, lane %0d %s the others by %0.2f words (lane %0d by %0.2f), %s, the second rising %0.2f words after its marker of A (%s), %s, phase %0.0f ps",
+                         index, lane, (lead > 0.0) ? "leading" : "lagging", (lead > 0.0) ? lead : -lead, near_lane,
+                         (lead > 0.0) ? skews[near_lane] : skews[lane] - skews[near_lane],
+                         twice_reset_text(length_ns, gap_ns, second_length_ns), rise_words,
+                         offset_text(rise_words - TWICE_A_LENGTH - 2, "A's trailer"), pattern_text, phase_ps);
+
+        // A's epoch with the resets, then one whole epoch
+        flush_pending = 1;
+        twice_epoch(bursts, 8.0);
+        twice_bursts(bursts);
+        twice_epoch(bursts, 4.0);
+
+        // the pattern words must all have been dropped in the second reset
+        second_fall_ps = flush_second_rise_ps - second_length_ns * 1000.0;
+        if (tag_kind > 0 && pattern_words.size() == 0) begin
+            fail($sformatf("bench: %s: no payload word with the pattern", what));
+        end
+        foreach (pattern_words[j]) begin
+            real word_ps = flush_burst.marker_launch[lane] / 1ps + pattern_words[j] * LANE_PS;
+            if (word_ps < second_fall_ps || word_ps > flush_back_ps[lane] - 0.5) begin
+                fail($sformatf("bench: %s: pattern word %0d not taken in the second reset", what, pattern_words[j]));
+            end
+        end
+        if (flush_must.size() < PAYLOAD_SLOTS + 3) begin
+            fail($sformatf("bench: %s: only %0d bursts arrived whole after the resets", what, flush_must.size()));
+        end
+        twice_judge(1, gap_index, tag_kind, what, errors_before);
+    endtask
+
+    // One case in eight takes a late gap, the others an early one.
+    function automatic int twice_gap_index(int pick);
+        if (pick % 8 == 7) begin
+            return TWICE_EARLY_GAPS + (pick / 8) % (TWICE_GAPS - TWICE_EARLY_GAPS);
+        end
+        return (pick * 7) % TWICE_EARLY_GAPS;
+    endfunction
+
+    task automatic run_reset_twice();
+        bit [27:0] plan[64];
+        obr_tb_burst b;
+        obr_tb_burst bursts[PAYLOAD_SLOTS];
+        int index = 0;
+        int swept = 0;
+        sweep_options();
+        case_options();
+        flush_every_lane = 1;
+        lanes_start(LANE_PS, LANE_PS, LANE_PS, LANE_PS);
+        for (int lane = 1; lane < 4; lane++) begin
+            lane_phase_ps[lane] = lane_phase_ps[0];
+        end
+        power_up();
+        model.uncertain_boundaries = 1;
+        repeat_length = 0;
+        repeat_plan(0, plan);
+        bring_up(plan);
+        ready_mode = 0;
+        repeat (4) begin
+            send_repeat_burst(0, b);
+        end
+        drain("first bursts");
+
+        failed_cases = 0;
+        flush_cases = '{0, 0, 0, 0};
+        flush_cases_lost = '{0, 0, 0, 0};
+        flush_bursts_checked = 0;
+        flush_bursts_lost = 0;
+        twice_cases = '{default: 0};
+        twice_cases_lost = '{default: 0};
+        twice_checked = '{default: 0};
+        twice_lost = '{default: 0};
+        twice_gap_cases = '{default: 0};
+        twice_gap_lost = '{default: 0};
+        twice_tag_cases = '{default: 0};
+        twice_tag_lost = '{default: 0};
+
+        // one-burst epochs
+        for (int length = 0; length <= 1; length++) begin
+            repeat_switch(length);
+            for (int lead_index = -24; lead_index <= 24; lead_index++) begin
+                int set_index = length * 49 + lead_index + 24;
+                for (int k = 0; k < TWICE_EPOCH_PICKS; k++) begin
+                    int pick = set_index * TWICE_EPOCH_PICKS + k;
+                    int lane = (set_index + 3 * k) % 4;
+                    real spread = 0.25 * ((set_index + k) % 4);
+                    real length_ns = 32.0 + 0.5 * ((pick * 7) % 17);
+                    real second_length_ns = 32.0 + 0.5 * ((pick * 11 + 5) % 17);
+                    real rise_words = (set_index + 2 * k) % (length + 3) + 0.25 * (1 + (set_index + k) % 3);
+                    int phase = (set_index * 11 + k * 8) % LANE_PHASES;
+                    if (sweep_phases < LANE_PHASES) begin
+                        phase = k % sweep_phases;
+                    end
+                    if (case_selected(index)) begin
+                        twice_epochs_case(index, length, lane, 0.25 * lead_index, spread, length_ns,
+                                          twice_gap_index(pick), second_length_ns, rise_words, phase);
+                        swept++;
+                    end
+                    index++;
+                end
+            end
+        end
+
+        // The swap to the eight-slot table takes effect at the end of the next one-burst epoch.
+        twice_slots_plan(plan);
+        load_shadow(plan);
+        arm_swap();
+        send_repeat_burst(repeat_length, b);
+        wait_lanes_idle(40.0);
+        twice_bursts(bursts);
+        twice_epoch(bursts, 4.0);
+        drain("eight-slot table");
+
+        for (int lead_index = -24; lead_index <= 24; lead_index++) begin
+            int set_index = lead_index + 24;
+            for (int k = 0; k < TWICE_SLOT_PICKS; k++) begin
+                int pick = set_index * TWICE_SLOT_PICKS + k;
+                int lane = (set_index + 3 * k) % 4;
+                real spread = 0.25 * ((set_index + k) % 4);
+                real length_ns = 32.0 + 0.5 * ((pick * 7 + 3) % 17);
+                real second_length_ns = 32.0 + 0.5 * ((pick * 11 + 8) % 17);
+                int point = (set_index * 7 + k * 10) % TWICE_RISE_POINTS;
+                int tag_kind = (set_index + k) % TWICE_TAG_KINDS;
+                int phase = (set_index * 11 + k * 8 + 4) % LANE_PHASES;
+                if (sweep_phases < LANE_PHASES) begin
+                    phase = k % sweep_phases;
+                end
+                if (case_selected(index)) begin
+                    twice_slots_case(index, lane, 0.25 * lead_index, spread, length_ns, twice_gap_index(pick),
+                                     second_length_ns, point, tag_kind, phase);
+                    swept++;
+                end
+                index++;
+            end
+        end
+
+        foreach (twice_gaps[gap_index]) begin
+            $display("reset_twice: second fall %0.1f ns after the first rise: %0d of %0d cases lost a burst that had to arrive",
+                     twice_gaps[gap_index], twice_gap_lost[gap_index], twice_gap_cases[gap_index]);
+        end
+        foreach (twice_tag_names[tag_kind]) begin
+            $display("reset_twice: eight slots, %s: %0d of %0d cases lost a burst that had to arrive",
+                     twice_tag_names[tag_kind], twice_tag_lost[tag_kind], twice_tag_cases[tag_kind]);
+        end
+        foreach (twice_family_names[family]) begin
+            $display("reset_twice: %s: %0d of %0d bursts that had to arrive were lost, in %0d of %0d cases",
+                     twice_family_names[family], twice_lost[family], twice_checked[family], twice_cases_lost[family],
+                     twice_cases[family]);
+        end
+        $display("reset_twice: %0d of %0d bursts that had to arrive were lost, in %0d of %0d cases, %0d cases failed a check",
+                 flush_bursts_lost, flush_bursts_checked, flush_cases_lost[FLUSH_LANE], swept, failed_cases);
+        $display("FIGURE reset_twice_bursts_lost %0d of %0d", flush_bursts_lost, flush_bursts_checked);
+        $display("FIGURE reset_twice_cases_lost %0d of %0d", flush_cases_lost[FLUSH_LANE], swept);
+        flush_every_lane = 0;
+    endtask
+
     // Open frames that age at a boundary while the epochs behind it are shorter than the sweep
     // over the sources. The first epoch opens frames that never finish and ends with a one-word
     // frame of source 0. The swap is armed, and the second epoch holds only another one-word
@@ -6931,7 +7288,7 @@ module obr_tb;
         TEST_RESET_BETWEEN_EDGES, TEST_RESET_FLUSH_SHORT, TEST_RESET_FLUSH_START, TEST_HELD_SHORT,
         TEST_RESET_FLUSH_SWEEP, TEST_CORE_FLUSH_SWEEP, TEST_RESET_PATTERN, TEST_AGEING_SHORT_EPOCHS,
         TEST_RESET_REPEAT_TAGS, TEST_RESET_PAYLOAD_MARKER, TEST_RESET_UNPLACED_EPOCHS, TEST_RESET_UNPLACED_PATTERN,
-        TEST_RESET_SECOND_LANE
+        TEST_RESET_SECOND_LANE, TEST_RESET_TWICE
     } test_t;
 
     test_t test_turn = TEST_NONE;
@@ -6991,6 +7348,7 @@ module obr_tb;
     initial forever begin wait_turn(TEST_RESET_UNPLACED_EPOCHS); run_reset_unplaced_epochs(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_UNPLACED_PATTERN); run_reset_unplaced_pattern(); test_turn = TEST_NONE; end
     initial forever begin wait_turn(TEST_RESET_SECOND_LANE); run_reset_second_lane(); test_turn = TEST_NONE; end
+    initial forever begin wait_turn(TEST_RESET_TWICE); run_reset_twice(); test_turn = TEST_NONE; end
 
     task automatic run_test(string name);
         case (name)
@@ -7040,6 +7398,7 @@ module obr_tb;
             "reset_unplaced_epochs": test_turn = TEST_RESET_UNPLACED_EPOCHS;
             "reset_unplaced_pattern": test_turn = TEST_RESET_UNPLACED_PATTERN;
             "reset_second_lane":   test_turn = TEST_RESET_SECOND_LANE;
+            "reset_twice":         test_turn = TEST_RESET_TWICE;
             default: fail($sformatf("unknown test %s", name));
         endcase
         wait_turn(TEST_NONE);
