@@ -436,10 +436,13 @@ A lane that is reset again before the deskew has read its report loses that
 report with its buffer, together with the words that it stored in between.
 The next report then also carries the stop count of the first reset of the
 row and the number of words dropped or stored since, so the lane is placed as
-if the resets had been one. The lane takes a report as unread while it sees
-no read since the reset, and the deskew, which knows, picks the plain or the
-chained fields. A word dropped on a full buffer between the resets is not
-counted, and the lane then has no place.
+if the resets had been one. The lane takes a report as unread from the edge
+that writes it until it sees a read, and the deskew, which knows, picks the
+plain or the chained fields; a read of the report in the last cycle before
+the next reset counts as a read. A lane reset again before it has left reset
+writes no report in between, and its next report is that of one reset. A
+word dropped on a full buffer between the resets is not counted, and the
+lane then has no place.
 
 A lane that cannot be placed at its report falls back on the tags. That is a
 lane that read a word with the loss mark since the last burst started, every
@@ -471,9 +474,15 @@ For the same reason, a lane that is placed drops a marker with the discarded
 tag only within 5 places of the discarded marker.
 
 With resets of at least 32 ns, every burst whose words all arrive on every
-lane after the lanes have left reset is delivered after a lane reset of a
-placed lane, at leads of up to 6 words, and after a core reset with the
-exceptions of the fallback above. Two lane resets close together can still
+lane after the lanes have left reset is delivered after a lane reset that the
+deskew can place, at leads of up to 6 words. That is every lane reset after
+power-up or after a core reset with the lanes idle, from the first burst on,
+and a lane reset again before its report was read. For example, after a core
+reset, with one valid slot whose entry ends the epoch, lane 3 leads by 4.75
+words and is reset for 39.7 ns from just after its marker of the first burst.
+It reports its place from 0, the other lanes drop the copies of the markers
+that it lost, and the bursts behind its report are delivered. The cases of the
+fallback above are the exceptions. Two lane resets close together can still
 cost such a burst. The other lanes hold their copies of the second lane's
 dropped markers from the cycle in which that lane is ready again until its
 report is read, two to four cycles later, and meanwhile a lane that returned

@@ -1038,3 +1038,15 @@ a report, a review or a failing test, named in its commit.
        reset's last words: 878 of 9,408), design review R6
      - those runs at ``EB_DEPTH`` 14 and 24, ``make bench``, the reviewer's
        harness; run 28
+   * - After a core reset every lane starts at place 0 when no lane's first
+       report shows a dropped word, and a report that follows an unread one
+       carries chained fields (the first reset's stop count and every word
+       lost since), so those lanes are placed too (``obr_lane_front_end``,
+       ``obr_deskew``, about 70 flops)
+     - bench runs ``reset_unplaced_epochs`` and ``reset_unplaced_pattern``
+       (a lane reset in the first burst after power-up or a core reset, with
+       one-burst epochs or payload words with the marker pattern: 171 of 294
+       and 109 of 392 cases lost a required burst through the tag range), and
+       ``reset_twice`` (a lane reset again 0.1 to 12 ns after it rose: 72 of
+       686 cases lost a required burst with the first chained fields)
+     - those runs at ``EB_DEPTH`` 14 and 24, ``make bench``; run 29

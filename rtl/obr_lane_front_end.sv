@@ -249,8 +249,8 @@ module obr_lane_front_end #(
     // A lane reset again before the core has read its report loses that report with the
     // buffer, and the words that it stored in between. The next report then also carries the
     // stop count of the first reset in the row and every word lost since, so that the deskew
-    // can still place the lane. This side takes the report as unread while it sees no read
-    // since the reset. The core knows for sure, and picks the plain or the chained fields.
+    // can still place the lane. This side takes the report as unread from the edge that writes
+    // it until it sees a read. The core knows for sure, and picks the plain or the chained fields.
     // Words dropped on a full buffer are not counted, so they break the row.
     code_t      last_stop;
     logic [6:0] last_words;
@@ -263,9 +263,15 @@ module obr_lane_front_end #(
     logic       row_long;
     logic       row_broken;
 
+    // The report is written at the read pointer's first code, where the core's read side stands
+    // after its reset, so the first read that this side sees moves the pointer off that code.
+    // With no report since the last one was read, as when a lane is reset again before it has
+    // left reset, the reset goes on and the plain fields equal the chained ones.
     always_ff @(posedge rx_clk) begin
-        if (rx_reset_seen_n) begin
-            row_open <= read_code_rx == pointer_code(1'b0, '0);
+        if (rx_leaving) begin
+            row_open <= 1'b1;
+        end else if (rx_reset_seen_n && read_code_rx != pointer_code(1'b0, '0)) begin
+            row_open <= 1'b0;
         end
     end
 
@@ -515,27 +521,32 @@ module obr_lane_front_end #(
     // The read count is kept from the last cycle before the reset up to the report, and the
     // words written after it up to stop_write were lost with the buffer. Together with the
     // dropped words they give the report's place after the last word that the deskew read here.
+    // While the report is unread the count stays at the one before that reset, for the chained
+    // fields, and the read of the report itself counts, since a reset can follow in the next cycle.
     code_t               stop_read;
-    logic [CODE_WIDTH:0] unread;
-    logic [CODE_WIDTH:0] lost_words;
 
     always_ff @(posedge core_clk) begin
-        if (read_reset_n && !first_read) begin
+        if (read_reset_n && (!first_read || pop)) begin
             stop_read <= code_count(pop ? pointer_code(read_phase ^ (read_index == index_t'(EB_DEPTH - 1)), next_index(read_index))
                                         : read_code);
         end
     end
 
-    code_t      report_stop;
-    logic [6:0] report_dropped;
+    // Both candidates are formed side by side and chosen last, so that the chained flag does not
+    // start the path into the deskew's place arithmetic.
+    logic [CODE_WIDTH:0] unread_plain, unread_chained;
+    logic [CODE_WIDTH:0] lost_plain, lost_chained;
+    logic [7:0]          gap_plain, gap_chained;
 
-    assign report_stop = chained ? head_word[39 +: CODE_WIDTH] : head_word[25 +: CODE_WIDTH];
-    assign report_dropped = chained ? head_word[37:31] : head_word[23:17];
-    assign unread = {1'b0, report_stop} - {1'b0, stop_read};
-    assign lost_words = unread[CODE_WIDTH] ? unread + (CODE_WIDTH + 1)'(2 * EB_DEPTH) : unread;
-    assign head_gap = 8'(lost_words) + 8'(report_dropped);
+    assign unread_plain = {1'b0, head_word[25 +: CODE_WIDTH]} - {1'b0, stop_read};
+    assign unread_chained = {1'b0, head_word[39 +: CODE_WIDTH]} - {1'b0, stop_read};
+    assign lost_plain = unread_plain[CODE_WIDTH] ? unread_plain + (CODE_WIDTH + 1)'(2 * EB_DEPTH) : unread_plain;
+    assign lost_chained = unread_chained[CODE_WIDTH] ? unread_chained + (CODE_WIDTH + 1)'(2 * EB_DEPTH) : unread_chained;
+    assign gap_plain = 8'(lost_plain) + 8'(head_word[23:17]);
+    assign gap_chained = 8'(lost_chained) + 8'(head_word[37:31]);
+    assign head_gap = chained ? gap_chained : gap_plain;
     assign head_long = chained ? head_word[38] : head_word[24];
     assign head_broken = chained && head_word[45];
-    assign head_clean = report_dropped == 7'd0 && !head_long;
+    assign head_clean = (chained ? head_word[37:31] : head_word[23:17]) == 7'd0 && !head_long;
 
 endmodule
