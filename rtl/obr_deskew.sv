@@ -635,7 +635,7 @@ module obr_deskew #(
             if (!core_reset_n || (started && placed == 4'b0000)) begin
                 copy_valid[i] <= 1'b0;
             end else if (flushed[i]) begin
-                copy_valid[i] <= placed[i];
+                copy_valid[i] <= copy_new[i];
                 copy_age[i] <= '0;
             end else if (copy_age[i] == 6'(COPY_CYCLES - 1)) begin
                 copy_valid[i] <= 1'b0;
