@@ -5,8 +5,10 @@
 # flavors, for its reports and the merged layout.
 ECO = 1
 FINAL_VT := $(if $(filter 1,$(ECO)),LVT SLVT RVT,LVT)
-# Setup rounds, each on the endpoints still short of ECO_SETUP_MARGIN
-export ECO_ROUNDS = 4
+# Setup rounds, each on the endpoints still short of ECO_SETUP_MARGIN, and the
+# number of paths of each such endpoint whose cells a round swaps
+export ECO_ROUNDS = 8
+export ECO_SETUP_PATHS = 20
 # Functional setup slack that a cell keeps when it takes its RVT twin for hold
 export ECO_HOLD_SETUP_ROOM = 40
 # Slew at SS, in ps, over which a net's driver takes its faster flavor: the

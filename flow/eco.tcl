@@ -80,8 +80,12 @@ proc obr_path_cells { path_end } {
 }
 
 # setup
-# Each round swaps every LVT logic cell on the worst path of each endpoint
-# that is short of the margin, at the slow corner, in the functional mode.
+# Each round swaps every LVT logic cell on the ECO_SETUP_PATHS worst paths of
+# each endpoint that are short of the margin, at the slow corner, in the
+# functional mode. A register with a wide fan-in cone, such as a lane's
+# head_dead flag, has many paths within a few ps of its worst one: in run 29,
+# with the worst path alone, four rounds left all four head_dead flags short
+# (-101.5 ps routed, -47.6 ps after 1,240 swaps).
 # find_timing_paths takes its slack bound in the library's time unit. Given
 # in seconds, as up to run 19, the margins stood at zero.
 proc obr_user_time { picoseconds } {
@@ -140,8 +144,8 @@ utl::info FLW 994 "ECO clock slew: $clock_pins register clock pins at $clock_sle
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set setup_swaps 0
 for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
-  set ends [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-              -slack_max [obr_user_time $setup_margin] -sort_by_slack]
+  set ends [sta::find_timing_paths -path_delay max -group_path_count 100000 \
+              -endpoint_path_count $::env(ECO_SETUP_PATHS) -slack_max [obr_user_time $setup_margin] -sort_by_slack]
   set swapped 0
   foreach path_end $ends {
     foreach inst [obr_path_cells $path_end] {
@@ -153,7 +157,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
     }
   }
   incr setup_swaps $swapped
-  utl::info FLW 983 "ECO setup round $round: [llength $ends] endpoints under $setup_margin ps, $swapped cells to SLVT."
+  utl::info FLW 983 "ECO setup round $round: [llength $ends] paths under $setup_margin ps, $swapped cells to SLVT."
   if { $swapped == 0 } {
     break
   }
