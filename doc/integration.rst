@@ -6,16 +6,17 @@ abstract, timing models and constraints. The chip places one per optical
 uplink. These notes give what the chip needs around the block. The function of
 every port and register is in the interface specification.
 
-The design is not signed off. Run 28's layout passes the sign-off run, but
-the project's floorplan check fails on its routed cell area, 1.203 times the
-outline's figure against a bound of 1.2 (Open items).
+The design is not signed off. Run 29's sign-off run failed only its record
+check, which compared with run 27's figures, and passed when run again with
+``--record``; the project's floorplan check fails on its routed cell area, 1.240 times the outline's figure
+against a bound of 1.2 (Open items).
 
-These notes are for run 28's layout, built from a clean checkout of commit
-cd7fade at twelve threads, synthesis to GDS. Its final stage and sign-off
-ran again at commit 04966b6, which changes only the timing ECO, and ``make
-views`` ran in the same folder at commit 6a6f46a. Every figure below is from
-run 28 unless another run is named. The ports, pins and outline are release
-1.3's.
+These notes are for run 29's layout, built from a clean checkout of commit
+26b8a85 at twelve threads, synthesis to GDS. Its final stage and sign-off
+ran again at commit 6f1b959, which changes only the timing ECO. The
+sections Changes in run 29's layout, Sign-off, Open items and the clock
+insertion figures are from run 29; ``make views`` ran in the same folder at 6f1b959 and read every view back (708 pins equal to the plan, 324 port groups and arcs in 4 models), but the tables of views, ports, power, IR drop, scan chains and Gray buses below still give run 28's figures where they name run 28. The ports, pins and outline
+are release 1.3's.
 The timing ECO (``flow/eco.tcl``) swaps cells to their SLVT and RVT twins and
 moves no wire, so the netlist holds LVT, SLVT and RVT cells, three clock gates
 among them, and the chip must load all three libraries. Figures that pass through an SRAM macro rest
@@ -28,6 +29,34 @@ losses of the testbench's ``long_abort`` and ``stray_words`` runs, and let the
 lanes' read side leave a core reset one ``core_clk`` edge after the rest of
 the core. It kept every port and pin of release 1.0 and came with a new
 placement and clock tree.
+
+Changes in run 29's layout
+--------------------------
+
+Run 29's layout changes the deskew's handling of lane resets against run
+28's. The ports, their directions, widths and pin positions (the pin plan,
+708 pins), the outline, the register map, the counters and the minimum
+reset length are unchanged. What the chip sees:
+
+* Deskew: after power-up, and after a core reset in which no lane word
+  arrived, every lane starts at place 0, so a lane reset during the first
+  burst after the schedule is started is placed from its report and the
+  other lanes drop the copies of the markers that it lost. Run 28 fell back
+  on a range of tags there, and with one-burst epochs, whose tags repeat
+  every four bursts, or with payload words that carry the marker pattern in
+  the reset's last words, it dropped good bursts that arrived whole after
+  the reset.
+* Deskew: a lane reset again before the deskew has read its report is
+  placed from the next report, which also carries the stop count of the
+  first reset and every word lost since. Run 28 left such a lane without a
+  place. The exceptions left (a loss mark since the last burst start, a
+  core reset in which lane words arrived, a word dropped on a full buffer
+  between two resets of one lane, and two lane resets close together) are
+  given in the interface specification's Deskew section and under Open
+  items.
+* Layout and views: a new placement and clock tree, so the chip must take
+  the new timing models and balance its neighbors to the new insertion
+  (Clocks, below).
 
 Changes in run 28's layout
 --------------------------
@@ -204,7 +233,7 @@ gives the insertion from each clock pin to the flop and macro clock pins, at
 the late rising edge with 5% derate, with the pin driven ideally as in the
 timing models. These are the figures that the models carry.
 
-.. list-table:: Clock insertion, run 28 (min, mean and max over the sinks, ps)
+.. list-table:: Clock insertion, run 29 (min, mean and max over the sinks, ps)
    :header-rows: 1
 
    * - Clock
@@ -213,60 +242,61 @@ timing models. These are the figures that the models carry.
      - Fast corner
      - Skew, slow and fast
    * - ``core_clk``
-     - 9,993
-     - 169.4, 222.7, 248.9
-     - 99.1, 137.6, 164.8
-     - 79.5, 65.7
+     - 10,001
+     - 196.5, 224.6, 252.8
+     - 114.7, 140.0, 172.9
+     - 56.3, 58.2
    * - ``cfg_clk``
      - 118
-     - 203.1, 206.3, 209.7
-     - 120.0, 122.4, 125.4
-     - 6.6, 5.3
+     - 204.2, 206.4, 210.1
+     - 121.0, 122.5, 125.1
+     - 5.9, 4.1
    * - ``rxclk0``
-     - 1,070
-     - 146.5, 164.9, 177.4
-     - 87.2, 97.6, 105.7
-     - 30.9, 18.5
+     - 1,086
+     - 146.9, 164.3, 177.6
+     - 87.3, 97.4, 106.4
+     - 30.7, 19.1
    * - ``rxclk1``
-     - 1,070
-     - 144.2, 164.7, 181.0
-     - 85.7, 97.4, 109.3
-     - 36.8, 23.7
+     - 1,086
+     - 157.0, 165.7, 178.1
+     - 93.3, 98.1, 105.5
+     - 21.1, 12.2
    * - ``rxclk2``
-     - 1,070
-     - 149.2, 167.4, 179.7
-     - 88.5, 100.0, 110.5
-     - 30.5, 22.1
+     - 1,086
+     - 152.0, 171.5, 186.2
+     - 90.6, 102.8, 112.6
+     - 34.2, 22.0
    * - ``rxclk3``
-     - 1,070
-     - 159.2, 187.9, 200.4
-     - 98.6, 116.0, 124.3
-     - 41.2, 25.6
+     - 1,086
+     - 160.9, 187.8, 204.2
+     - 98.6, 116.0, 127.9
+     - 43.3, 29.3
 
 The specification caps the insertion of ``core_clk`` and the rx clocks at
 350 ps, the skew at 80 ps in every domain, and the distance between the mean
 insertions of ``cfg_clk`` and ``core_clk`` at 80 ps. Every clock meets its
-caps at both corners, ``core_clk``'s skew at the slow corner with 0.5 ps to
-spare. The neighbor should be balanced to the ``core_clk`` mean, 222.7 ps at
-the slow corner and 137.6 ps at the fast corner, plus whatever the chip's own
-driver adds at the pin. Release 1.3's means were 222.4 ps and 139.9 ps.
+caps at both corners. The neighbor should be balanced to the ``core_clk``
+mean, 224.6 ps at the slow corner and 140.0 ps at the fast corner, plus
+whatever the chip's own driver adds at the pin. Run 28's means were 222.7 ps
+and 137.6 ps.
 Sign-off drives each clock pin through a ``BUFx2_ASAP7_75t_L``, which adds
 about 36 ps at the slow corner and 16 ps at the fast corner. With that
-driver ``core_clk`` reaches its sinks in 205.5 to 284.9 ps (mean 258.7) at
-the slow corner and 115.3 to 181.0 ps (mean 153.9) at the fast corner
-(``make clock-report``).
+driver ``core_clk`` reaches its sinks in 232.4 to 288.7 ps (mean 260.5, skew
+56.3) at the slow corner and 131.0 to 189.1 ps (mean 156.2, skew 58.1) at the
+fast corner in run 29 (``make clock-report``; run 28: 205.5 to 284.9 ps and
+115.3 to 181.0 ps).
 
 The ``cfg_clk`` tree is short and padded at its root, so its mean insertion
-lies 16.4 ps (slow) and 15.2 ps (fast) below that of ``core_clk`` from an
-ideal pin, and 22.4 ps and 17.8 ps below with the sign-off driver.
+lies 18.2 ps (slow) and 17.5 ps (fast) below that of ``core_clk`` from an
+ideal pin, and 23.7 ps and 19.9 ps below with the sign-off driver.
 
 Sign-off also checks how far each port register's clock arrival lies from the
 mean arrival over the port registers of its interface, because the port
 budgets below count from that mean. The table gives the worst register of
 each clock in ``func``. In ``shift`` the scan ports add a few registers, and
 the worst is 25.0 ps (``rxclk3``, slow corner, against 250 ps). The worst
-clock slew at a register clock pin is 58.1 ps against 60 ps, at the typical
-corner.
+clock slew at a register clock pin is 55.5 ps against 60 ps, at the typical
+corner, in run 29 (run 28: 58.1 ps).
 
 .. list-table:: Port register clock arrival against the mean, ``func``, run 28 (ps)
    :header-rows: 1
@@ -707,29 +737,25 @@ the same limit of OpenSTA and needs the same change.
 Sign-off
 --------
 
-``make signoff`` built run 28 from a clean checkout of commit cd7fade and
+``make signoff`` built run 29 from a clean checkout of commit 26b8a85 and
 ran the sign-off run (``signoff run signoff/haddock_obr.toml``) and the
-project's checks. The sign-off failed only on clock slew, where 16 frame
-registers behind one clock gate clone stood at 62.1 ps at the typical corner
-against 60 ps::
+project's checks. Routed, the lanes' ``head_dead`` flags stood at -101.5 ps,
+and the timing ECO of that commit left them at -47.6 ps. At commit 6f1b959
+the ECO takes the 20 worst paths of each short endpoint for up to eight
+rounds; the final stage and the sign-off ran again in the same folder and
+ended in::
 
-    FAIL  clocks       38 of 40 items passed, 720 s
-            fail slew/func/TT: 62.101 ps (at most 60), u_reassembly.g_frame[10].tail[4]_reg/CLK; 16 of 14381 pins over
+    FAIL  record       19 of 21 items passed, 0 s
+            fail synth_cells: 66175, recorded as 64214 (within 1.28e+03)
+            fail wire_length_um: 5.4283e+05, recorded as 5.2672e+05 (within 1.05e+04)
+    SIGNOFF FAIL haddock_obr (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-At commit 04966b6 the timing ECO gives the driver of every register clock
-pin near that limit its SLVT twin (three clock gates). The final stage and
-the sign-off ran again in the same folder and ended in::
+The record check compares with run 27's figures; this RTL synthesizes to 1,961 more cells with 3% more wire. The sign-off ran again in the same folder with ``--record``, which writes run 29's figures to the record, and ended in ``SIGNOFF PASS`` with 27 checks passed. Every project check passed but the floorplan check on the
+routed design, whose cell area (10,949 um2) is 1.240 times the 8,830 um2
+from which the outline was sized, over its bound of 1.2 (``signoff/pending``,
+``routed_cell_area``). The release bars (``--release``) were not run.
 
-    SIGNOFF PASS haddock_obr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-The record check passed against run 27's figures. Every project check passed
-but the floorplan check on the routed design, whose cell area (10,626 um2) is
-1.203 times the 8,830 um2 from which the outline was sized, over its bound
-of 1.2 (``signoff/pending``, ``routed_cell_area``). The scan shift check ran
-at commit 6a6f46a, which lets it model the SLVT clock gates. The release
-bars (``--release``) were not run.
-
-.. list-table:: Worst slack, run 28 (ps)
+.. list-table:: Worst slack, run 29 (ps)
    :header-rows: 1
 
    * - Mode
@@ -738,62 +764,61 @@ bars (``--release``) were not run.
      - Hold
    * - ``func``
      - slow
-     - 5.6
-     - 28.3
+     - 4.4
+     - 29.7
    * - ``func``
      - typical
-     - 135.0
-     - 20.3
+     - 124.4
+     - 19.2
    * - ``func``
      - fast
-     - 190.0
-     - 10.6
+     - 168.1
+     - 10.9
    * - ``shift``
      - slow
-     - 127.3
-     - 22.9
+     - 144.5
+     - 29.7
    * - ``shift``
      - typical
-     - 275.0
-     - 16.0
+     - 287.6
+     - 17.6
    * - ``shift``
      - fast
-     - 355.5
-     - 8.9
+     - 363.8
+     - 10.9
 
-The worst setup path runs from the core reset's delayed synchronizer stage
-(``u_core_reset_sync.g_delayed.stage3``) to lane 2's head register. In
-``shift`` the worst setup is the 600 ps bound from a lane's buffer entries to
-its ``head_dead`` flag, which holds in both modes. The worst hold paths are
-at the fast corner: in ``func`` from ``u_reassembly.g_write[2].data[82]``
-into the write data of ``u_reassembly.u_bank2_lo``, in ``shift`` from
-``scan_in[7]`` to the first flop of its chain. The ECO swapped 238 cells to
-SLVT for setup, 4 to RVT for hold and 3 clock gates to SLVT for clock slew.
+The worst setup path runs from lane 2's kept read count (``stop_read``)
+through the report's gap and the places into lane 3's ``head_dead`` flag.
+The ECO swapped 2,020 cells to SLVT for setup and 3 to RVT for one
+shift-mode hold path; no clock driver needed its SLVT twin. The worst hold
+in ``shift`` at the typical corner runs from ``scan_in[7]`` to the first flop
+of its chain.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Checks
-     - Run 28
+     - Run 29
    * - design, bench, coverage, mutants, gate-level bench, size,
        equivalence, RTL match, structure, crossings, placement, macros,
        grid, routing, power, IR drop, LVS, corners, parasitics, clocks,
        electrical, SDC, constrained, exceptions, goals, slack
      - pass
    * - DRC
-     - pass. No marker in the judged rules, and the GDS holds every wire,
-       via, pin and cell of the database. 85,659 markers in rules that
+     - pass. No marker in the judged rules. 86,597 markers in rules that
        stock blocks also break were not judged.
    * - record
-     - pass, 21 of 21 items against run 27's figures.
+     - fails against run 27's figures (synthesized cells, wire length); not applicable in the run with ``--record``, which wrote run 29's figures.
    * - lock, frozen, antenna, rebuilt, levels, faults
      - not applicable. The kit has no antenna rules and no macro is a
        hardened block. The configuration freezes nothing and lists no
        rebuilt view or fault. The lock is compared in CI, not in these
        build folders.
 
-Release 1.3 (commit abb4faa, run 27) and release 1.2 (commit c08003e, run
+Run 28 (stages from commit cd7fade, final stage and sign-off at 04966b6)
+ended in ``SIGNOFF PASS`` with 28 checks passed, and failed the same
+floorplan check at 1.203 times. Release 1.3 (commit abb4faa, run 27) and release 1.2 (commit c08003e, run
 26) ended in ``SIGNOFF PASS`` with 27 checks passed, after a record run, and
 without the release bars. Release 1.1 (commit 1dadf7f, run 20) and release 1.0 (commit 6581b10, run
 17) each ended in ``SIGNOFF PASS`` with 28 checks passed, in the sign-off
@@ -812,25 +837,29 @@ ports or views.
    * - Item
      - Figure
    * - Routed cell area against the outline (``routed_cell_area``)
-     - 10,626 um2, 1.203 times the 8,830 um2 from which the outline was
+     - 10,949 um2, 1.240 times the 8,830 um2 from which the outline was
        sized, over the floorplan check's bound of 1.2. The specification's
-       limit fixes the die, and the netlist with its scan flops holds 9,865
+       limit fixes the die, and the netlist with its scan flops holds 10,030
        um2 at the floorplan, so the starting utilization at that outline is
-       56.8% against the plan's 54%. The block meets timing and routes clean
+       57.7% against the plan's 54%. The block meets timing and routes clean
        in it.
    * - A second lane reset close to the first (``deskew_second_reset``)
      - The other lanes hold their copies of the second lane's dropped
        markers for the two to four cycles until its report is read, and a
        lane back from the first reset can meanwhile reach the release level.
        A harness beside the bench lost a required burst in 1 of 1,440 cases
-       of two lane resets up to 24 ns apart at ``EB_DEPTH`` 14.
+       of two lane resets up to 24 ns apart at ``EB_DEPTH`` 14 (commit
+       cd7fade). The bench run ``reset_second_lane``, written from that
+       description (816 cases), loses none, so the case is not reproduced.
    * - Resets of a lane that has no place (``deskew_unplaced_reset``)
-     - After a core reset before the first burst starts, after a loss mark,
-       or for a lane reset again before its report was read, the deskew
-       falls back on the reported range of tags, which one-burst epochs and
-       payload words with the marker pattern can mislead. The same harness
-       lost a required burst in 1 of 1,008 cases of a core reset during a
-       lane reset and 2 of 360 with tags crossing 255.
+     - A lane that read a word with the loss mark since the last burst
+       started, every lane after a core reset in which a lane word arrived
+       (until the first burst starts), and a lane reset again before its
+       report was read with a word dropped on its full buffer in between
+       fall back on the reported range of tags, which one-burst epochs and
+       payload words with the marker pattern can mislead. After power-up,
+       after a core reset with the lanes idle and for a lane reset again
+       before its report was read, every lane is placed.
    * - Stray words before a lane reset (``deskew_stray_places``)
      - Stray words in front of a marker move a lane's place until the next
        burst starts, so after stray words on the reset lane a burst that
@@ -850,9 +879,11 @@ ports or views.
        sign-off bench would leave coverage and mutants unmeasured.
    * - Mutant survivors in the deskew and the lanes
        (``deskew_mutant_survivors``)
-     - The mutants check passes its bars (27 of 30 and 17 of 20 caught).
-       Beside counter bit 18 five mutants survive: ``in_step``'s arming
-       after an abort in ``u_deskew``, the tag fallback's merge of two first
-       tags (``flush_first``), the count of words dropped in reset on a lane
-       gap, and two places in lane 3's next-marker select. No test tells
-       them apart yet.
+     - The mutants check passes its bars (26 of 30 and 16 of 20 caught).
+       Beside counter bit 18 seven mutants survive: ``in_step``'s arming
+       after an abort in ``u_deskew``, the tag fallback's merge of first
+       tags (``flush_first``), the chained flag in ``head_clean``'s select
+       and ``row_open``'s clear, which only bench runs outside the sign-off
+       bench reach, the count of words dropped in reset on a lane gap, and
+       two places in lane 3's next-marker select. No test in the sign-off
+       bench tells them apart yet.

@@ -1050,3 +1050,14 @@ a report, a review or a failing test, named in its commit.
        ``reset_twice`` (a lane reset again 0.1 to 12 ns after it rose: 72 of
        686 cases lost a required burst with the first chained fields)
      - those runs at ``EB_DEPTH`` 14 and 24, ``make bench``; run 29
+   * - The read of a report counts in the read count kept for the next
+       report, a lane takes a report as unread from the edge that writes it
+       until it sees a read, and a lane's copy window opens only with a new
+       copy; the gap of the plain and of the chained fields are formed side
+       by side and chosen last (``obr_lane_front_end``, ``obr_deskew``, no
+       flop added)
+     - bench run ``reset_twice`` (72 of 686 cases, then 4 of 686 with the
+       first of these) and the sign-off bench's ``held_marker`` (core and
+       double cases after a core reset: 2 and 4 bursts lost where 2 may be)
+     - those runs at ``EB_DEPTH`` 14 and 24, ``make bench``, the sign-off
+       bench; run 29

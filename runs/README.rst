@@ -244,3 +244,11 @@ The global routes left ``scan_en`` out, because it is unbuffered.
      - 0
      - 0 (sign-off)
      - 10,626
+   * - `29 <29_unplaced_reset_build.rst>`_ every lane placed after a core reset with the lanes idle, chained reports of a lane reset twice, and a timing ECO over the 20 worst paths of each short endpoint, synthesis to GDS from a clean clone at twelve threads; sign-off fails on the record only (synthesized cells and wire length against run 27's figures); ``core_clk`` skew 56.3 ps at SS; ``make floorplan-final`` fails on routed cell area (1.240 times the outline's figure)
+     - GDS, sign-off
+     - +4.4
+     - 0
+     - +10.9
+     - 0
+     - 0 (sign-off)
+     - 10,949
