@@ -207,11 +207,7 @@ at `EB_DEPTH` 14 and again at 24, the model
 cases, the marker-to-bank latency measurement, the four-state reset
 simulation, and the flow through global placement with its checks, `signoff
 run --early` on the placed database, and the floorplan and scan target
-check, which holds every signal pin to the pin plan. At commit 26b8a85,
-from a clean checkout with an empty HOME, every part but the flow passed
-(the sign-off bench, the reset runs at both depths, the model cases, the
-latency bench and the reset simulation, in about 15 minutes beside a
-layout run); the flow part is the same placement as run 29's, whose
-floorplan check passed and whose early sign-off run ended `SIGNOFF PARTIAL`
-with 4 checks passed. Coverage and mutants are judged in every full
-sign-off run.
+check, which holds every signal pin to the pin plan. At commit e908a96,
+from a clean checkout with an empty HOME, `.ci/run` passed in about 15
+minutes on an otherwise idle machine. Coverage and mutants are judged in
+every full sign-off run.
